@@ -1,0 +1,16 @@
+// Shift-mode clock select, one kit mux so the flow can find and keep it
+module lrx_clock_mux (
+  input  logic clk_func,
+  input  logic clk_test,
+  input  logic test_mode,
+  output logic clk
+);
+
+  sg13g2_mux2_2 u_mux (
+    .A0(clk_func),
+    .A1(clk_test),
+    .S(test_mode),
+    .X(clk)
+  );
+
+endmodule
