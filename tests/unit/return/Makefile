@@ -1,0 +1,17 @@
+# Return-lane unit testbench (the simulator, with the kit's cell models for the wrappers' cells)
+BUILD ?= ../../../build/control/return
+KIT_VERILOG = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+RTL = ../../../rtl
+SOURCES = tb_return_lane.sv \
+	$(RTL)/lrx_return_lane.sv $(RTL)/lrx_return_tx.sv $(RTL)/lrx_encode_8b10b.sv \
+	$(RTL)/lrx_status_crossing.sv $(RTL)/lrx_async_fifo.sv $(RTL)/lrx_sync.sv $(RTL)/lrx_clock_forward.sv \
+	$(KIT_VERILOG)/sg13g2_udp.v $(KIT_VERILOG)/sg13g2_stdcell.v
+
+.PHONY: run
+run: $(BUILD)/Vtb_return_lane
+	$(BUILD)/Vtb_return_lane | tee $(BUILD)/run.log
+	grep -q "^PASS tb_return_lane" $(BUILD)/run.log
+
+$(BUILD)/Vtb_return_lane: $(SOURCES)
+	verilator --binary --timing -j 4 -Wno-fatal -Wno-SPECIFYIGN -Wno-lint -Wno-style \
+		--top-module tb_return_lane -Mdir $(BUILD) $(SOURCES)
