@@ -1,0 +1,57 @@
+// DAC output: takes one sample per dac_clk from the converter FIFO into the pad
+// registers, with dac_frame high on the first sample of a packet. An empty FIFO
+// holds the last sample; it counts as an underflow only between a first and a
+// last sample. The pop count goes back to the core side in Gray code.
+module lrx_dac_out (
+  input  logic        dac_clk,
+  input  logic        rst_n,
+
+  input  logic        fifo_valid,
+  input  logic [17:0] fifo_data,
+  output logic        fifo_pop,
+
+  output logic [15:0] dac_d,
+  output logic        dac_frame,
+  output logic        dac_clk_out,
+  output logic [5:0]  pop_gray,
+  output logic        underflow_toggle
+);
+
+  logic       in_packet;
+  logic [5:0] pop_count;
+  logic [5:0] pop_count_next;
+
+  assign fifo_pop = fifo_valid;
+  assign pop_count_next = pop_count + 6'd1;
+
+  always_ff @(posedge dac_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dac_d <= '0;
+      dac_frame <= 1'b0;
+      in_packet <= 1'b0;
+      pop_count <= '0;
+      pop_gray <= '0;
+      underflow_toggle <= 1'b0;
+    end else begin
+      if (fifo_valid) begin
+        dac_d <= fifo_data[15:0];
+        dac_frame <= fifo_data[17];
+        in_packet <= ~fifo_data[16] & (in_packet | fifo_data[17]);
+        pop_count <= pop_count_next;
+        pop_gray <= pop_count_next ^ (pop_count_next >> 1);
+      end else begin
+        dac_frame <= 1'b0;
+        if (in_packet) begin
+          underflow_toggle <= ~underflow_toggle;
+        end
+      end
+    end
+  end
+
+  // Forwarded clock from the same tree as the output registers
+  lrx_clock_forward u_clock_forward (
+    .clk(dac_clk),
+    .clk_out(dac_clk_out)
+  );
+
+endmodule
