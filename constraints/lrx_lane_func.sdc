@@ -1,0 +1,58 @@
+# Lane partition, functional mode
+
+source /opt/signoff/sdc.tcl
+
+# Mode
+# Functional mode: the shift-mode clock mux passes lane_clk, and the scan flops take D
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+# Clocks
+create_clock -name lane_clk -period 20.0 [get_ports lane_clk]
+create_clock -name core_clk -period 7.5 [get_ports core_clk]
+set_clock_uncertainty -setup 0.25 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# Boundary
+set_input_transition 0.2 [all_inputs]
+set_load 0.2 [all_outputs]
+
+# Lane data, sampled on both edges of lane_clk
+# The chip's pads delay the falling clock edge up to 0.8 ns more than the data, so the lane keeps
+# hold against 0.2 ns rather than the 1.0 ns seen at the pins.
+set lane_data [get_ports {lane_d[*]}]
+set_input_delay -clock lane_clk -max 4.0 $lane_data
+set_input_delay -clock lane_clk -min 0.2 $lane_data
+set_input_delay -clock lane_clk -clock_fall -max 4.0 -add_delay $lane_data
+set_input_delay -clock lane_clk -clock_fall -min 0.2 -add_delay $lane_data
+
+# Characters to the deskew unit
+set core_side [at_mean_arrival core_clk]
+set characters [get_ports {char_valid char_data[*] char_k char_err char_count[*] lane_sync}]
+set_output_delay {*}$core_side -max 4.5 $characters
+set_output_delay {*}$core_side -min 0.0 $characters
+
+# Scan ports
+set_input_delay {*}$core_side -max 3.0 [get_ports scan_in]
+set_input_delay {*}$core_side -min 0.5 [get_ports scan_in]
+set_output_delay {*}$core_side -max 3.0 [get_ports scan_out]
+set_output_delay {*}$core_side -min 0.0 [get_ports scan_out]
+
+# Reset request
+# rst_req_n asserts asynchronously and is released through the reset synchronizers of each side, so
+# only its recovery into their first stage is bounded, by less than one core period.
+set_input_delay -clock core_clk 0.0 [get_ports rst_req_n]
+set_max_delay -ignore_clock_latency 5.0 -from [get_ports rst_req_n]
+# Removal at the first synchronizer stage is settled by its second stage.
+set_false_path -hold -from [get_ports rst_req_n]
+
+# Elastic buffer crossings
+# The Gray pointers pass two-flop synchronizers, and an entry is read only after its pointer has
+# crossed. Each path is bounded by one core period so a pointer arrives whole before it is sampled.
+set_max_delay -ignore_clock_latency 7.5 -from [get_clocks lane_clk] -to [get_clocks core_clk]
+set_max_delay -ignore_clock_latency 7.5 -from [get_clocks core_clk] -to [get_clocks lane_clk]
+# Hold across the two clocks is met by the synchronizers' second stage.
+set_false_path -hold -from [get_clocks lane_clk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks lane_clk]
