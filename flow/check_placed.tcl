@@ -1,0 +1,109 @@
+# Checks of a placed level: constraints that match nothing, timing set-up, supplies, and the run's figures
+
+read_db $::env(LRX_ODB)
+define_corners slow fast
+foreach lib $::env(LRX_SLOW_LIBS) {
+  read_liberty -corner slow $lib
+}
+foreach lib $::env(LRX_FAST_LIBS) {
+  read_liberty -corner fast $lib
+}
+source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+set report [open $::env(LRX_REPORT) w]
+set failures 0
+
+proc fail {message} {
+  global report failures
+  puts "check: $message"
+  puts $report "fail $message"
+  incr failures
+}
+
+# Constraints, with every query required to match
+set queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
+foreach query $queries {
+  rename $query ::unchecked_$query
+  proc $query {args} [string map [list QUERY $query] {
+    set found [::unchecked_QUERY {*}$args]
+    if {![llength $found] && "-quiet" ni $args} {
+      fail "constraint matches nothing: QUERY $args"
+    }
+    return $found
+  }]
+}
+read_sdc $::env(LRX_SDC)
+foreach query $queries {
+  rename $query ""
+  rename ::unchecked_$query $query
+}
+
+# Timing set-up: unconstrained endpoints, missing port delays, unclocked registers, loops
+estimate_parasitics -placement
+set setup_file $::env(LRX_REPORT).setup
+check_setup -verbose > $setup_file
+set handle [open $setup_file]
+set gaps [string trim [read $handle]]
+close $handle
+if {$gaps ne ""} {
+  fail "timing set-up has gaps, see $setup_file"
+  puts $gaps
+}
+
+# Supplies: every supply pin of every instance on VDD or VSS
+set block [ord::get_db_block]
+set open_supplies 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {$type ne "POWER" && $type ne "GROUND"} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne $type} {
+      incr open_supplies
+      if {$open_supplies <= 10} { puts "check: [$inst getName]/[[$iterm getMTerm] getName] has no supply" }
+    }
+  }
+}
+if {$open_supplies > 0} {
+  fail "$open_supplies supply pins unconnected"
+}
+
+# Placement legality, once cells are legalized; macros alone are held by the floorplan check before that
+if {$::env(LRX_LEGAL)} {
+  if {[catch {check_placement -verbose} message]} {
+    fail "illegal placement: $message"
+  }
+}
+
+# Figures for the run table
+set flops 0
+set plain 0
+set cells 0
+set area 0.0
+set dbu [$block getDbUnitsPerMicron]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set name [$master getName]
+  if {[$master isBlock] || [$master isPad] || [string match "sg13g2_Filler*" $name] || [string match "bondpad*" $name] || $name eq "sg13g2_Corner"} continue
+  incr cells
+  set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[string match "sg13g2_sdf*" $name]} { incr flops }
+  if {[string match "sg13g2_df*" $name]} { incr plain }
+}
+set core [$block getCoreArea]
+set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+puts $report "cells $cells"
+puts $report "area_um2 [format %.0f $area]"
+puts $report "core_area_um2 [format %.0f $core_area]"
+puts $report "scan_flops $flops"
+puts $report "plain_flops $plain"
+puts $report "setup_wns_ns [format %.3f [sta::worst_slack -max -corner slow]]"
+puts $report "setup_tns_ns [format %.3f [sta::total_negative_slack -max -corner slow]]"
+puts $report "hold_wns_ns [format %.3f [sta::worst_slack -min -corner fast]]"
+report_checks -path_delay max -corner slow -group_path_count 5 -format full_clock_expanded > $::env(LRX_REPORT).paths
+
+write_def $::env(LRX_DEF)
+close $report
+puts "check: $failures failures"
+if {$failures} {
+  exit 1
+}

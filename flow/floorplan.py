@@ -1,0 +1,404 @@
+#!/usr/bin/env python3
+"""Floorplan generator: die, pads, macros and regions from the pad table and the data flow."""
+
+import argparse
+import math
+import re
+import sys
+from pathlib import Path
+
+SITE_WIDTH = 0.48
+ROW_HEIGHT = 3.78
+PAD_WIDTH = 80.0
+PAD_DEPTH = 180.0
+CORNER = 180.0
+# bond pad (70 um) and seal ring space (70 um) outside the pad row, as the platform's pad ring has them
+IO_OFFSET = 140.0
+# room for the TopMetal1/TopMetal2 core ring between the pads and the rows
+RING_SPACE = 30.0
+# I/O filler on each side of a supply pad, which must not abut a signal pad
+SUPPLY_GAP = 5.0
+
+SRAM = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+SRAM_CHANNEL = 80.0
+SRAM_PAIR_GAP = 20.0
+SRAM_HALO = 5.0
+LANE = "lrx_lane"
+LANE_HEIGHT = 460.0
+LANE_SIDE_PINS = ["lane_d[0]", "lane_d[1]", "lane_clk", "lane_d[2]", "lane_d[3]", "lane_d[4]"]
+LANE_CORE_PINS = (["core_clk", "rst_req_n", "test_mode", "scan_en", "scan_in", "scan_out", "lane_sync",
+                   "char_valid", "char_k", "char_err"]
+                  + [f"char_data[{bit}]" for bit in range(8)]
+                  + [f"char_count[{bit}]" for bit in range(5)])
+CORE_UTILIZATION = 0.50
+LANE_UTILIZATION = 0.55
+# scan flops and repair buffers still to come after synthesis
+GROWTH = 1.20
+
+SUPPLY_PADS = {"sg13g2_IOPadIOVdd", "sg13g2_IOPadIOVss", "sg13g2_IOPadVdd", "sg13g2_IOPadVss"}
+
+# Pad order of the bond list: west and east north to south, north and south west to east
+PAD_TABLE = {
+    "west": ["lane0_d0", "lane0_d1", "lane0_clk", "lane0_d2", "lane0_d3", "lane0_d4", "iovdd_west0",
+             "iovss_west0", "lane1_d0", "lane1_d1", "lane1_clk", "lane1_d2", "lane1_d3", "lane1_d4",
+             "lane2_d0", "lane2_d1", "lane2_clk", "lane2_d2", "lane2_d3", "lane2_d4", "iovdd_west1",
+             "iovss_west1", "lane3_d0", "lane3_d1", "lane3_clk", "lane3_d2", "lane3_d3", "lane3_d4"],
+    "east": ["dac_d15", "dac_d14", "dac_d13", "dac_d12", "iovdd_east0", "iovss_east0", "dac_d11", "dac_d10",
+             "dac_d9", "dac_d8", "dac_frame", "dac_clk_out", "dac_clk", "dac_d7", "dac_d6", "dac_d5", "dac_d4",
+             "iovss_east1", "iovdd_east1", "dac_d3", "dac_d2", "dac_d1", "dac_d0"],
+    "north": ["ret_d0", "ret_d1", "ret_d2", "vdd_north0", "vss_north0", "ret_clk_out", "ret_d3", "ret_d4",
+              "ref_clk"],
+    "south": ["spi_sclk", "spi_cs_n", "spi_mosi", "spi_miso", "vdd_south0", "vss_south0", "core_clk", "rst_n",
+              "test_mode", "scan_en"],
+}
+
+# Units by the data flow: strip (west or east of the SRAM column, or column for the bank channels),
+# and the instance paths that belong to each
+UNITS = [
+    ("deskew", "west", ["u_deskew."]),
+    ("framer", "west", ["u_path.u_framer.", "u_path.u_crc"]),
+    ("accept", "west", ["u_path.u_accept."]),
+    ("buffer", "column", ["u_path.u_buffer."]),
+    ("playout", "east", ["u_path.u_playout.", "u_path.u_converter_fifo."]),
+    ("dac", "east", ["u_path.u_dac_out."]),
+    ("return", "both", ["u_return."]),
+    ("control", "both", ["u_control."]),
+]
+
+
+def snap(value, grid):
+    return round(math.floor(value / grid + 1e-6) * grid, 3)
+
+
+def snap_up(value, grid):
+    return round(math.ceil(value / grid - 1e-6) * grid, 3)
+
+
+def lef_sizes(paths):
+    sizes = {}
+    macro = None
+    for path in paths:
+        for line in Path(path).read_text().splitlines():
+            words = line.split()
+            if words[:1] == ["MACRO"]:
+                macro = words[1]
+            elif words[:1] == ["SIZE"] and macro:
+                sizes[macro] = (float(words[1]), float(words[3]))
+            elif words[:1] == ["END"] and len(words) > 1 and words[1] == macro:
+                macro = None
+    return sizes
+
+
+def netlist_cells(path):
+    """(master, instance name) of every cell in a flat structural netlist."""
+    cells = []
+    pattern = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$\[\]]*)\s*\(")
+    keywords = {"module", "input", "output", "inout", "wire", "assign", "endmodule", "reg"}
+    for line in Path(path).read_text().splitlines():
+        match = pattern.match(line)
+        if match and match.group(1) not in keywords:
+            cells.append((match.group(1), match.group(2).lstrip("\\")))
+    return cells
+
+
+def area_by_unit(cells, sizes):
+    areas = {name: 0.0 for name, _, _ in UNITS}
+    areas["other"] = 0.0
+    macros = {}
+    for master, name in cells:
+        if master not in sizes:
+            raise SystemExit(f"floorplan: no LEF size for {master} ({name})")
+        width, height = sizes[master]
+        if master == SRAM or master == LANE or master.startswith("sg13g2_IOPad") or master.startswith("bondpad"):
+            macros.setdefault(master, []).append(name)
+            continue
+        unit = next((unit for unit, _, prefixes in UNITS if any(name.startswith(p) for p in prefixes)), "other")
+        areas[unit] += width * height
+    return areas, macros
+
+
+def write(path, text):
+    Path(path).write_text(text)
+    print(f"floorplan: wrote {path}")
+
+
+def lane_floorplan(args):
+    sizes = lef_sizes(args.lef)
+    cells = netlist_cells(args.netlist)
+    cell_area = sum(sizes[master][0] * sizes[master][1] for master, _ in cells)
+    core_height = snap(LANE_HEIGHT, ROW_HEIGHT)
+    core_width = snap_up(cell_area * GROWTH / LANE_UTILIZATION / core_height, SITE_WIDTH)
+    margin_x = 10 * SITE_WIDTH
+    margin_y = ROW_HEIGHT
+    die_width = round(core_width + 2 * margin_x, 3)
+    die_height = round(core_height + 2 * margin_y, 3)
+    print(f"floorplan: lane cells {len(cells)}, area {cell_area:.0f} um2, core {core_width} x {core_height} um,"
+          f" utilization {cell_area / (core_width * core_height):.1%} at synthesis")
+
+    write(args.out_mk, "# Generated by flow/floorplan.py from the synthesized netlist\n"
+          f"export DIE_AREA = 0 0 {die_width} {die_height}\n"
+          f"export CORE_AREA = {margin_x} {margin_y} {round(margin_x + core_width, 3)} {round(margin_y + core_height, 3)}\n")
+
+    # West pins face the lane's six pads, 80 um apart, north to south; core-side pins are centred on the east edge
+    lines = ["# Generated by flow/floorplan.py: lane pins", ""]
+    lines.append("# Pad side")
+    top = die_height - (die_height - len(LANE_SIDE_PINS) * PAD_WIDTH) / 2
+    for index, pin in enumerate(LANE_SIDE_PINS):
+        y = snap(top - (index + 0.5) * PAD_WIDTH, 0.48)
+        lines.append(f"place_pin -pin_name {{{pin}}} -layer Metal3 -location {{0 {y}}} -pin_size {{0.6 0.6}}"
+                     " -force_to_die_boundary")
+    lines.append("")
+    lines.append("# Core side")
+    pitch = 4.32
+    start = die_height / 2 + pitch * (len(LANE_CORE_PINS) - 1) / 2
+    for index, pin in enumerate(LANE_CORE_PINS):
+        y = snap(start - index * pitch, 0.48)
+        lines.append(f"place_pin -pin_name {{{pin}}} -layer Metal3 -location {{{die_width} {y}}} -pin_size {{0.6 0.6}}"
+                     " -force_to_die_boundary")
+    write(args.out_tcl, "\n".join(lines) + "\n")
+
+
+def pad_master(name, masters):
+    return masters[name]
+
+
+def chip_floorplan(args):
+    sizes = lef_sizes(args.lef)
+    cells = netlist_cells(args.netlist)
+    areas, macros = area_by_unit(cells, sizes)
+    pad_masters = {}
+    for master, name in cells:
+        if master.startswith("sg13g2_IOPad"):
+            pad_masters[name.split(".")[-1].removeprefix("u_pad_")] = (master, name)
+    missing = [pad for side in PAD_TABLE.values() for pad in side if pad not in pad_masters]
+    if missing:
+        raise SystemExit(f"floorplan: pads of the table missing from the netlist: {' '.join(missing)}")
+    if len(pad_masters) != sum(len(side) for side in PAD_TABLE.values()):
+        extra = sorted(set(pad_masters) - {pad for side in PAD_TABLE.values() for pad in side})
+        raise SystemExit(f"floorplan: pads in the netlist but not in the table: {' '.join(extra)}")
+
+    # Die height from the west pad column
+    def column_length(side):
+        length = 0.0
+        for pad in PAD_TABLE[side]:
+            length += PAD_WIDTH
+            if pad_masters[pad][0] in SUPPLY_PADS:
+                length += 2 * SUPPLY_GAP
+        return length
+
+    die_height = snap_up(2 * (IO_OFFSET + CORNER) + column_length("west"), 10.0)
+    core_y0 = snap_up(IO_OFFSET + PAD_DEPTH + RING_SPACE, ROW_HEIGHT)
+    core_height = snap(die_height - 2 * core_y0, ROW_HEIGHT)
+
+    # Width for the utilization target: standard cells, lanes and SRAMs over the core area
+    lane_w, lane_h = sizes[LANE]
+    sram_w, sram_h = sizes[SRAM]
+    lanes = macros.get(LANE, [])
+    srams = macros.get(SRAM, [])
+    if len(lanes) != 4 or len(srams) != 8:
+        raise SystemExit(f"floorplan: expected 4 lanes and 8 SRAMs, found {len(lanes)} and {len(srams)}")
+    cell_area = sum(areas.values())
+    macro_area = 4 * lane_w * lane_h + 8 * sram_w * sram_h
+    core_width = snap_up((cell_area + macro_area) / CORE_UTILIZATION / core_height, SITE_WIDTH)
+    core_x0 = core_y0
+    die_width = snap_up(core_width + 2 * core_x0, 10.0)
+    core_width = snap(die_width - 2 * core_x0, SITE_WIDTH)
+    core_x1 = round(core_x0 + core_width, 3)
+    core_y1 = round(core_y0 + core_height, 3)
+
+    # SRAM column between the strips, sized from the units on each side
+    west = 4 * lane_w * lane_h + sum(areas[u] for u, strip, _ in UNITS if strip == "west")
+    east = sum(areas[u] for u, strip, _ in UNITS if strip == "east")
+    shared = sum(areas[u] for u, strip, _ in UNITS if strip == "both") + areas["other"]
+    west += shared / 2
+    east += shared / 2
+    free_width = core_width - sram_w
+    column_x = snap(core_x0 + free_width * west / (west + east), SITE_WIDTH)
+    column_height = 8 * sram_h + 4 * SRAM_CHANNEL + 3 * SRAM_PAIR_GAP
+    column_y = snap(core_y0 + (core_height - column_height) / 2, ROW_HEIGHT)
+
+    summary = {
+        "die": (die_width, die_height),
+        "core": (core_x0, core_y0, core_x1, core_y1),
+        "column_x": column_x,
+        "cell_area": cell_area,
+        "west_area": west,
+        "east_area": east,
+    }
+    for key, value in summary.items():
+        print(f"floorplan: {key} {value}")
+    for unit, area in areas.items():
+        print(f"floorplan: unit {unit} {area:.0f} um2")
+
+    write(args.out_mk, "# Generated by flow/floorplan.py from the synthesized netlist\n"
+          f"export DIE_AREA = 0 0 {die_width} {die_height}\n"
+          f"export CORE_AREA = {core_x0} {core_y0} {core_x1} {core_y1}\n"
+          f"export LRX_SRAM_COLUMN_X = {column_x}\n")
+
+    tcl = ["# Generated by flow/floorplan.py: pad ring, macros and regions of the chip", ""]
+
+    # Pad ring
+    tcl += [
+        "# I/O sites",
+        "make_fake_io_site -name IOLibSite -width 1 -height 180",
+        "make_fake_io_site -name IOLibCSite -width 180 -height 180",
+        f"make_io_sites -horizontal_site IOLibSite -vertical_site IOLibSite -corner_site IOLibCSite -offset {IO_OFFSET}",
+        "",
+        "# Pads in bond-list order, with room for fillers beside each supply pad",
+    ]
+    row = {"west": "IO_WEST", "east": "IO_EAST", "north": "IO_NORTH", "south": "IO_SOUTH"}
+    for side, pads in PAD_TABLE.items():
+        along = die_height if side in ("west", "east") else die_width
+        length = column_length(side)
+        spare = along - 2 * (IO_OFFSET + CORNER) - length
+        if spare < 0:
+            raise SystemExit(f"floorplan: the {side} pads need {length} um, the die gives {along - 2 * (IO_OFFSET + CORNER)}")
+        # west and east run north to south, so count down from the top
+        position = IO_OFFSET + CORNER + spare / 2
+        order = list(reversed(pads)) if side in ("west", "east") else pads
+        for pad in order:
+            master, name = pad_masters[pad]
+            if master in SUPPLY_PADS:
+                position += SUPPLY_GAP
+            centre = round(position + PAD_WIDTH / 2, 3)
+            tcl.append(f"place_pad -row {row[side]} -location {centre} {{{name}}}")
+            position += PAD_WIDTH
+            if master in SUPPLY_PADS:
+                position += SUPPLY_GAP
+    tcl += [
+        "",
+        "# Corners, fillers and bond pads",
+        "place_corners sg13g2_Corner",
+        "foreach row {IO_NORTH IO_EAST IO_SOUTH IO_WEST} {",
+        "  place_io_fill -row $row sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000 sg13g2_Filler1000"
+        " sg13g2_Filler400 sg13g2_Filler200",
+        "}",
+        "connect_by_abutment",
+        "place_bondpad -bond bondpad_70x70 sg13g2_IOPad* -offset {5.0 -70.0}",
+        "remove_io_rows",
+        "",
+    ]
+
+    # Lanes flush with the core's west edge, centred on their pad groups
+    tcl += ["# Lanes beside their pads", "set block [ord::get_db_block]"]
+    west_pads = PAD_TABLE["west"]
+    top = die_height - IO_OFFSET - CORNER - (die_height - 2 * (IO_OFFSET + CORNER) - column_length("west")) / 2
+    offsets = []
+    position = top
+    for pad in west_pads:
+        master = pad_masters[pad][0]
+        if master in SUPPLY_PADS:
+            position -= SUPPLY_GAP
+        offsets.append((pad, position - PAD_WIDTH / 2))
+        position -= PAD_WIDTH
+        if master in SUPPLY_PADS:
+            position -= SUPPLY_GAP
+    centres = dict(offsets)
+    for lane in range(4):
+        middle = (centres[f"lane{lane}_d0"] + centres[f"lane{lane}_d4"]) / 2
+        y = snap(middle - lane_h / 2, ROW_HEIGHT)
+        y = min(max(y, core_y0), core_y1 - lane_h)
+        tcl.append(f"place_macro_by_master {LANE} {lane} {core_x0} {y} R0")
+    tcl.append("")
+
+    # SRAM column: pairs of R0 over MX facing their channel
+    tcl.append("# SRAM column, each pair facing its channel")
+    for pair in range(4):
+        y_low = column_y + pair * (2 * sram_h + SRAM_CHANNEL + SRAM_PAIR_GAP)
+        y_high = y_low + sram_h + SRAM_CHANNEL
+        tcl.append(f"place_macro_by_master {SRAM} {2 * pair} {column_x} {snap(y_low, 0.01)} MX")
+        tcl.append(f"place_macro_by_master {SRAM} {2 * pair + 1} {column_x} {snap(y_high, 0.01)} R0")
+    tcl.append("")
+
+    # Regions for units that belong beside their pads
+    band = 240.0
+    regions = {
+        "deskew": (core_x0 + lane_w + 10, centres["lane1_d4"] - 200, column_x - 60, centres["lane2_d0"] + 200),
+        "return": (core_x0 + lane_w + 10, core_y1 - band, core_x1, core_y1),
+        "control": (core_x0 + lane_w + 10, core_y0, core_x1, core_y0 + band),
+        "dac": (core_x1 - 160, column_y, core_x1, column_y + column_height),
+    }
+    tcl.append("# Regions by unit")
+    for unit, (x0, y0, x1, y1) in regions.items():
+        prefixes = next(p for u, _, p in UNITS if u == unit)
+        tcl.append(f"region_by_prefix {unit} {{{' '.join(prefixes)}}} {snap(x0, SITE_WIDTH)} {snap(y0, ROW_HEIGHT)}"
+                   f" {snap(x1, SITE_WIDTH)} {snap(y1, ROW_HEIGHT)}")
+    tcl.append("")
+
+    header = [
+        "proc place_macro_by_master {master index x y orientation} {",
+        "  set found {}",
+        "  foreach inst [[ord::get_db_block] getInsts] {",
+        "    if {[[$inst getMaster] getName] eq $master} { lappend found [list [$inst getName] $inst] }",
+        "  }",
+        "  set inst [lindex [lsort -dictionary -index 0 $found] $index 1]",
+        "  if {$inst eq \"\"} { error \"floorplan: no instance $index of $master\" }",
+        "  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation",
+        "  $inst setPlacementStatus FIRM",
+        "}",
+        "",
+        "proc region_by_prefix {unit prefixes x0 y0 x1 y1} {",
+        "  set block [ord::get_db_block]",
+        "  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]",
+        "  set region [odb::dbRegion_create $block $unit]",
+        "  $region setRegionType INCLUSIVE",
+        "  odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]",
+        "  set group [odb::dbGroup_create $region $unit]",
+        "  set count 0",
+        "  foreach inst [$block getInsts] {",
+        "    set name [$inst getName]",
+        "    foreach prefix $prefixes {",
+        "      if {[string first $prefix $name] == 0} { $group addInst $inst; incr count; break }",
+        "    }",
+        "  }",
+        "  puts \"floorplan: region $unit holds $count cells\"",
+        "  if {$count == 0} { error \"floorplan: region $unit matches no cell\" }",
+        "}",
+        "",
+    ]
+    write(args.out_tcl, "\n".join(tcl[:2] + header + tcl[2:]) + "\n")
+
+
+def cell_counts(args):
+    """Cells, registers and area of a synthesized level, by unit."""
+    sizes = lef_sizes(args.lef)
+    cells = netlist_cells(args.netlist)
+    rows = {}
+    for master, name in cells:
+        if master not in sizes:
+            raise SystemExit(f"cells: no LEF size for {master} ({name})")
+        unit = next((unit for unit, _, prefixes in UNITS if any(name.startswith(p) for p in prefixes)), "other")
+        if master in (SRAM, LANE) or master.startswith(("sg13g2_IOPad", "bondpad")):
+            unit = "macros and pads"
+        count, registers, area = rows.get(unit, (0, 0, 0.0))
+        flop = master.startswith(("sg13g2_df", "sg13g2_sdf", "sg13g2_dl"))
+        width, height = sizes[master]
+        rows[unit] = (count + 1, registers + flop, area + width * height)
+    print(f"{'unit':<16} {'cells':>7} {'registers':>9} {'area um2':>10}")
+    for unit, (count, registers, area) in sorted(rows.items()):
+        print(f"{unit:<16} {count:>7} {registers:>9} {area:>10.0f}")
+    logic = [row for unit, row in rows.items() if unit != "macros and pads"]
+    print(f"{'total logic':<16} {sum(r[0] for r in logic):>7} {sum(r[1] for r in logic):>9}"
+          f" {sum(r[2] for r in logic):>10.0f}")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("level", choices=["lane", "chip", "cells"])
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--lef", action="append", required=True)
+    parser.add_argument("--out-mk")
+    parser.add_argument("--out-tcl")
+    args = parser.parse_args()
+    if args.level == "cells":
+        cell_counts(args)
+    elif not (args.out_mk and args.out_tcl):
+        parser.error("--out-mk and --out-tcl are needed for a floorplan")
+    elif args.level == "lane":
+        lane_floorplan(args)
+    else:
+        chip_floorplan(args)
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,162 @@
+# Physical flow of the lane partition and the chip, through placement
+# Each stage is redone only when the content of its inputs, or its command, has changed.
+
+LRX_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+include $(LRX_ROOT)/tools/flow.mk
+
+THREADS ?= 4
+BUILD := $(LRX_ROOT)/build
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM := RM_IHPSG13_1P_256x32_c2_bm_bist
+TECH_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+STDCELL_LEF := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+IO_LEF := $(PLATFORM_DIR)/lef/sg13g2_io.lef $(PLATFORM_DIR)/lef/bondpad_70x70.lef
+STDCELL_SLOW := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+STDCELL_FAST := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+IO_SLOW := $(PLATFORM_DIR)/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
+IO_FAST := $(PLATFORM_DIR)/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib
+RTL := $(sort $(wildcard $(LRX_ROOT)/rtl/*.sv)) $(EXTRA_RTL)
+
+# Global placement is the last stage that CI runs; the lane's views for the chip come from it there
+LANE_VIEW_STAGE ?= 3_3_place_gp
+
+# $(call stage,STAMP,INPUTS,COMMANDS): runs COMMANDS unless STAMP holds the hash of the inputs' content
+define stage
+@mkdir -p $(dir $(1))
+@hash=$$( { echo '$(subst ','"'"',$(2) $(3))'; cat $(2); } | sha256sum | cut -c1-16 ); \
+if [ -f $(1) ] && [ "$$(cat $(1))" = "$$hash" ]; then \
+  echo "flow: $(notdir $(1)) is current"; \
+else \
+  rm -f $(1); \
+  echo "flow: $(notdir $(1)) runs"; \
+  ( $(3) ) && echo $$hash > $(1); \
+fi; \
+test -f $(1)
+endef
+
+# Per level: build folder, ORFS call, results
+level_build = $(BUILD)/$(1)
+orfs_call = $(ORFS) DESIGN_CONFIG=$(LRX_ROOT)/flow/$(1)/config.mk WORK_HOME=$(BUILD)/$(1)/orfs LRX_ROOT=$(LRX_ROOT) LRX_LEVEL_BUILD=$(BUILD)/$(1)
+results = $(BUILD)/$(1)/orfs/results/ihp-sg13g2/$(1)/base
+FLOORPLAN_STEPS = do-2_3_floorplan_tapcell do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
+GLOBAL_PLACE_STEPS = do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+DETAIL_PLACE_STEPS = do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+.PHONY: lane-synth lane-floorplan lane-global-place lane-place lane-views
+.PHONY: chip-synth chip-floorplan chip-global-place chip-place
+.PHONY: flow-place ci-flow flow-eqcheck flow-early
+
+# ---------------------------------------------------------------------------
+# Lane partition
+
+LANE_BUILD := $(call level_build,lrx_lane)
+LANE_RESULTS := $(call results,lrx_lane)
+LANE_ORFS := $(call orfs_call,lrx_lane)
+LANE_SDC := $(LRX_ROOT)/constraints/lrx_lane_func.sdc
+
+lane-synth:
+	$(call stage,$(LANE_BUILD)/synth.stamp,$(RTL) $(LRX_ROOT)/tools/synth.tcl $(LANE_SDC),\
+	  cd $(LANE_BUILD) && mkdir -p synth && \
+	  SYNTH_TOP=lrx_lane SYNTH_RESULTS=$(LANE_BUILD)/synth SYNTH_LIBS="$(STDCELL_SLOW)" \
+	  TECH_LEF=$(TECH_LEF) SC_LEF=$(STDCELL_LEF) SYNTH_LEFS="" SYNTH_THREADS=$(THREADS) SYNTH_KEEP="" \
+	  SYNTH_BLACKBOXES="" SYNTH_RTL="$(RTL)" SYNTH_SDC=$(LANE_SDC) \
+	  $(SYNTHESIS) > synth/synth.log 2>&1 && \
+	  python3 $(LRX_ROOT)/flow/floorplan.py cells --netlist synth/lrx_lane.v --lef $(STDCELL_LEF) > synth/cells.txt && \
+	  cat synth/cells.txt)
+
+lane-floorplan: lane-synth
+	$(call stage,$(LANE_BUILD)/floorplan.stamp,$(LANE_BUILD)/synth.stamp $(LRX_ROOT)/flow/floorplan.py \
+	  $(LRX_ROOT)/flow/lrx_lane/config.mk $(LRX_ROOT)/flow/pdn.tcl $(LRX_ROOT)/flow/scan_swap.tcl $(LANE_SDC),\
+	  mkdir -p $(LANE_BUILD)/floorplan $(LANE_RESULTS) && \
+	  python3 $(LRX_ROOT)/flow/floorplan.py lane --netlist $(LANE_BUILD)/synth/lrx_lane.v --lef $(STDCELL_LEF) \
+	    --out-mk $(LANE_BUILD)/floorplan/floorplan.mk --out-tcl $(LANE_BUILD)/floorplan/floorplan.tcl && \
+	  cp $(LANE_BUILD)/synth/lrx_lane.v $(LANE_RESULTS)/1_2_yosys.v && cp $(LANE_SDC) $(LANE_RESULTS)/1_2_yosys.sdc && \
+	  $(LANE_ORFS) do-1_synth do-2_1_floorplan do-2_2_floorplan_macro $(FLOORPLAN_STEPS))
+
+lane-global-place: lane-floorplan
+	$(call stage,$(LANE_BUILD)/global_place.stamp,$(LANE_BUILD)/floorplan.stamp,\
+	  $(LANE_ORFS) $(GLOBAL_PLACE_STEPS) && \
+	  $(call placed_checks,lrx_lane,$(LANE_RESULTS),3_3_place_gp,$(LANE_SDC),$(STDCELL_SLOW),$(STDCELL_FAST),$(STDCELL_LEF)))
+
+lane-place: lane-global-place
+	$(call stage,$(LANE_BUILD)/place.stamp,$(LANE_BUILD)/global_place.stamp,\
+	  $(LANE_ORFS) $(DETAIL_PLACE_STEPS) && \
+	  $(call placed_checks,lrx_lane,$(LANE_RESULTS),3_place,$(LANE_SDC),$(STDCELL_SLOW),$(STDCELL_FAST),$(STDCELL_LEF)))
+
+# Abstract and timing views for the chip, one session a corner
+lane-views: lane-global-place
+	$(call stage,$(LANE_BUILD)/views.stamp,$(LANE_BUILD)/global_place.stamp $(wildcard $(LANE_BUILD)/place.stamp),\
+	  for corner in slow fast typ; do \
+	    $(LANE_ORFS) do-generate_abstract ABSTRACT_SOURCE=$(LANE_VIEW_STAGE) CORNERS=$$corner || exit 1; \
+	  done && \
+	  mkdir -p $(LANE_BUILD)/views && \
+	  cp $(LANE_RESULTS)/lrx_lane.lef $(LANE_RESULTS)/lrx_lane_slow.lib $(LANE_RESULTS)/lrx_lane_fast.lib \
+	    $(LANE_RESULTS)/lrx_lane_typ.lib $(LANE_BUILD)/views/)
+
+# ---------------------------------------------------------------------------
+# Chip
+
+CHIP_BUILD := $(call level_build,lrx_chip)
+CHIP_RESULTS := $(call results,lrx_chip)
+CHIP_ORFS := $(call orfs_call,lrx_chip)
+CHIP_SDC := $(LRX_ROOT)/constraints/lrx_chip_func.sdc
+CHIP_LEFS := $(IO_LEF) $(SRAM_DIR)/lef/$(SRAM).lef $(LANE_BUILD)/views/lrx_lane.lef
+CHIP_LIBS := $(STDCELL_SLOW) $(IO_SLOW) $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib $(LANE_BUILD)/views/lrx_lane_slow.lib
+CHIP_FAST_LIBS := $(STDCELL_FAST) $(IO_FAST) $(SRAM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib $(LANE_BUILD)/views/lrx_lane_fast.lib
+
+chip-synth: lane-views
+	$(call stage,$(CHIP_BUILD)/synth.stamp,$(RTL) $(LRX_ROOT)/tools/synth.tcl $(CHIP_SDC) $(LANE_BUILD)/views.stamp,\
+	  cd $(CHIP_BUILD) && mkdir -p synth && \
+	  SYNTH_TOP=lrx_chip SYNTH_RESULTS=$(CHIP_BUILD)/synth SYNTH_LIBS="$(CHIP_LIBS)" \
+	  TECH_LEF=$(TECH_LEF) SC_LEF=$(STDCELL_LEF) SYNTH_LEFS="$(CHIP_LEFS)" SYNTH_THREADS=$(THREADS) \
+	  SYNTH_KEEP="-all -across" SYNTH_BLACKBOXES="lrx_lane" SYNTH_RTL="$(RTL)" SYNTH_SDC=$(CHIP_SDC) \
+	  $(SYNTHESIS) > synth/synth.log 2>&1 && \
+	  python3 $(LRX_ROOT)/flow/floorplan.py cells --netlist synth/lrx_chip.v --lef $(STDCELL_LEF) $(addprefix --lef ,$(CHIP_LEFS)) > synth/cells.txt && \
+	  cat synth/cells.txt)
+
+chip-floorplan: chip-synth
+	$(call stage,$(CHIP_BUILD)/floorplan.stamp,$(CHIP_BUILD)/synth.stamp $(LRX_ROOT)/flow/floorplan.py \
+	  $(LRX_ROOT)/flow/lrx_chip/config.mk $(LRX_ROOT)/flow/pdn.tcl $(LRX_ROOT)/flow/scan_swap.tcl $(CHIP_SDC),\
+	  mkdir -p $(CHIP_BUILD)/floorplan $(CHIP_RESULTS) && \
+	  python3 $(LRX_ROOT)/flow/floorplan.py chip --netlist $(CHIP_BUILD)/synth/lrx_chip.v --lef $(STDCELL_LEF) \
+	    $(addprefix --lef ,$(CHIP_LEFS)) \
+	    --out-mk $(CHIP_BUILD)/floorplan/floorplan.mk --out-tcl $(CHIP_BUILD)/floorplan/floorplan.tcl && \
+	  cp $(CHIP_BUILD)/synth/lrx_chip.v $(CHIP_RESULTS)/1_2_yosys.v && cp $(CHIP_SDC) $(CHIP_RESULTS)/1_2_yosys.sdc && \
+	  $(CHIP_ORFS) do-1_synth do-2_1_floorplan && \
+	  cp $(CHIP_RESULTS)/2_1_floorplan.odb $(CHIP_RESULTS)/2_2_floorplan_macro.odb && \
+	  $(CHIP_ORFS) $(FLOORPLAN_STEPS))
+
+chip-global-place: chip-floorplan
+	$(call stage,$(CHIP_BUILD)/global_place.stamp,$(CHIP_BUILD)/floorplan.stamp,\
+	  $(CHIP_ORFS) $(GLOBAL_PLACE_STEPS) && \
+	  $(call placed_checks,lrx_chip,$(CHIP_RESULTS),3_3_place_gp,$(CHIP_SDC),$(CHIP_LIBS),$(CHIP_FAST_LIBS),$(STDCELL_LEF) $(CHIP_LEFS)))
+
+chip-place: chip-global-place
+	$(call stage,$(CHIP_BUILD)/place.stamp,$(CHIP_BUILD)/global_place.stamp,\
+	  $(CHIP_ORFS) $(DETAIL_PLACE_STEPS) && \
+	  $(call placed_checks,lrx_chip,$(CHIP_RESULTS),3_place,$(CHIP_SDC),$(CHIP_LIBS),$(CHIP_FAST_LIBS),$(STDCELL_LEF) $(CHIP_LEFS)))
+
+# ---------------------------------------------------------------------------
+# Checks of a placed level: timing set-up, supplies, floorplan targets, DEF for sign-off and pictures
+# $(call placed_checks,LEVEL,RESULTS,STAGE,SDC,SLOW LIBS,FAST LIBS,LEFS)
+
+placed_checks = \
+  LRX_LEGAL=$(if $(filter 3_place,$(3)),1,0) LRX_ODB=$(2)/$(3).odb LRX_SDC=$(4) LRX_DEF=$(BUILD)/$(1)/$(3).def \
+  LRX_SLOW_LIBS="$(5)" LRX_FAST_LIBS="$(6)" \
+  LRX_REPORT=$(BUILD)/$(1)/$(3).checks.txt $(PNR_DEF) $(LRX_ROOT)/flow/check_placed.tcl \
+    > $(BUILD)/$(1)/$(3).checks.log 2>&1 && \
+  python3 $(LRX_ROOT)/flow/check_floorplan.py --level $(1) --def $(BUILD)/$(1)/$(3).def $(addprefix --lef ,$(7)) \
+    --config $(LRX_ROOT)/flow/$(1)/config.mk --floorplan $(BUILD)/$(1)/floorplan/floorplan.mk \
+    --checks $(BUILD)/$(1)/$(3).checks.txt
+
+# ---------------------------------------------------------------------------
+# Whole runs
+
+flow-place: lane-place chip-place
+
+ci-flow: chip-global-place flow-eqcheck flow-early
+
+flow-early: chip-global-place
+	signoff run signoff/lrx_lane.toml --early $(LANE_BUILD)/3_3_place_gp.def
+	signoff run signoff/lrx_chip.toml --early $(CHIP_BUILD)/3_3_place_gp.def

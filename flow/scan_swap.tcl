@@ -1,0 +1,84 @@
+# Scan flops in place of plain ones, and the clock gates' test enables, ahead of the power grid
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# Scan enable: the partition's port, or the core side of the chip's pad
+set enable_net ""
+set enable_term [$block findBTerm scan_en]
+if {$enable_term ne "NULL" && [$enable_term getNet] ne "NULL"} {
+  set enable_net [$enable_term getNet]
+}
+set pad [$block findInst u_pads.u_pad_scan_en]
+if {$pad ne "NULL"} {
+  set enable_net [[$pad findITerm p2c] getNet]
+}
+if {$enable_net eq "" || $enable_net eq "NULL"} {
+  error "scan: no scan enable net"
+}
+
+proc driver_master {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [[[$iterm getInst] getMaster] getName] }
+  }
+  return ""
+}
+
+# Flop swap
+# Until the chains are stitched after placement, each scan input is held on the flop's own output.
+set twins {
+  sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+}
+set swapped 0
+set gates 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[dict exists $twins $master]} {
+    # The scan twin has two more pins, so the flop is built anew under its own name
+    set name [$inst getName]
+    set group [$inst getGroup]
+    set nets {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$iterm isSpecial]} {
+        lappend nets [[$iterm getMTerm] getName] $net
+      }
+    }
+    odb::dbInst_destroy $inst
+    set flop [odb::dbInst_create $block [$db findMaster [dict get $twins $master]] $name]
+    dict for {pin net} $nets {
+      [$flop findITerm $pin] connect $net
+    }
+    if {$group ne "NULL"} {
+      $group addInst $flop
+    }
+    set output [[$flop findITerm Q] getNet]
+    if {$output eq "NULL"} {
+      set output [[$flop findITerm Q_N] getNet]
+    }
+    [$flop findITerm SCD] connect $output
+    [$flop findITerm SCE] connect $enable_net
+    incr swapped
+  } elseif {$master eq "sg13g2_slgcp_1"} {
+    # Gates that synthesis inferred have their test enable tied low; shift needs them open
+    set test_enable [$inst findITerm SCE]
+    set net [$test_enable getNet]
+    if {$net eq "NULL" || [string match "sg13g2_tie*" [driver_master $net]]} {
+      $test_enable disconnect
+      $test_enable connect $enable_net
+      incr gates
+    }
+  }
+}
+puts "scan: $swapped flops swapped, $gates inferred clock gates opened by [$enable_net getName]"
+
+set plain 0
+foreach inst [$block getInsts] {
+  if {[string match "sg13g2_df*" [[$inst getMaster] getName]]} { incr plain }
+}
+if {$plain > 0} {
+  error "scan: $plain plain flops left"
+}
