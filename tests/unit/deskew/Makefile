@@ -1,0 +1,18 @@
+# Deskew unit testbench (Verilator)
+ROOT := ../../..
+BUILD := $(ROOT)/build/deskew/unit
+DEPTH ?= 32
+RTL := $(addprefix $(ROOT)/rtl/,lrx_deskew.sv lrx_deskew_fifo.sv lrx_deskew_train.sv lrx_deskew_align.sv lrx_deskew_column.sv)
+
+.PHONY: test clean
+
+test: $(BUILD)/Vtb_deskew
+	$(BUILD)/Vtb_deskew +test=all | tee $(BUILD)/run.log
+	grep -q '^PASS' $(BUILD)/run.log
+
+$(BUILD)/Vtb_deskew: tb_deskew.sv $(RTL)
+	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -GDEPTH=$(DEPTH) \
+	  --top-module tb_deskew --Mdir $(BUILD) -o Vtb_deskew tb_deskew.sv $(RTL)
+
+clean:
+	rm -rf $(BUILD)
