@@ -26,6 +26,10 @@ module lrx_deskew #(
 );
 
   localparam int ENTRY_WIDTH = 14;
+
+  // Tolerated skew in characters. The training names an /A/ by its own and the previous two distances, so
+  // lanes may be two /A/ apart at most (at least 16 characters each); beyond 32 entries the depth adds margin only.
+  localparam int SKEW_LIMIT = (DESKEW_DEPTH - 6 < 26) ? DESKEW_DEPTH - 6 : 26;
   localparam logic [7:0] ALIGN = 8'hFB;
 
   logic [3:0]             input_valid;
@@ -94,7 +98,8 @@ module lrx_deskew #(
   for (genvar i = 0; i < 4; i++) begin : g_lane
     lrx_deskew_fifo #(
       .DEPTH(DESKEW_DEPTH),
-      .WIDTH(ENTRY_WIDTH)
+      .WIDTH(ENTRY_WIDTH),
+      .NEARLY_FULL(SKEW_LIMIT + 4)
     ) u_fifo (
       .clk(clk),
       .rst_n(rst_n),
@@ -120,7 +125,7 @@ module lrx_deskew #(
 
   // Training and lane set
   lrx_deskew_train #(
-    .HOLD_LIMIT(4 * DESKEW_DEPTH)
+    .HOLD_LIMIT(4 * (SKEW_LIMIT + 6))
   ) u_train (
     .clk(clk),
     .rst_n(rst_n),

@@ -1,7 +1,8 @@
 // Per-lane deskew FIFO with a registered head entry
 module lrx_deskew_fifo #(
   parameter int DEPTH = 32,
-  parameter int WIDTH = 14
+  parameter int WIDTH = 14,
+  parameter int NEARLY_FULL = DEPTH - 2
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -20,7 +21,7 @@ module lrx_deskew_fifo #(
   localparam int LEVEL_WIDTH = $clog2(DEPTH + 1);
   localparam logic [POINTER_WIDTH-1:0] LAST_INDEX = POINTER_WIDTH'(DEPTH - 1);
   localparam logic [LEVEL_WIDTH-1:0] FULL_LEVEL = LEVEL_WIDTH'(DEPTH);
-  localparam logic [LEVEL_WIDTH-1:0] NEARLY_FULL_LEVEL = LEVEL_WIDTH'(DEPTH - 2);
+  localparam logic [LEVEL_WIDTH-1:0] NEARLY_FULL_LEVEL = LEVEL_WIDTH'(NEARLY_FULL);
 
   logic [WIDTH-1:0]         storage [DEPTH];
   logic [POINTER_WIDTH-1:0] write_pointer;

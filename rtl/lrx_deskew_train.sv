@@ -207,7 +207,7 @@ module lrx_deskew_train #(
   end
 
   for (genvar i = 0; i < 4; i++) begin : g_expired
-    assign hold_expired[i] = (hold_time[i] == HOLD_LIMIT);
+    assign hold_expired[i] = (hold_time[i] == HOLD_WIDTH'(HOLD_LIMIT));
   end
 
   always_comb begin

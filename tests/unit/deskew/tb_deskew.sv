@@ -384,7 +384,7 @@ module tb_deskew #(
       selected = "all";
     end
     if (!$value$plusargs("skew=%d", skew_limit)) begin
-      skew_limit = DEPTH - 6;
+      skew_limit = (DEPTH - 6 < 26) ? DEPTH - 6 : 26;
     end
     failures = 0;
     characters = 6000;
