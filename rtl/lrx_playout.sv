@@ -138,9 +138,9 @@ module lrx_playout (
     end
   end
 
-  // Read mux register: sample words queue here, counts in their own queue
+  // Read mux register: sample words queue here with their sample pair number, counts in their own queue
   logic [31:0] word_data [4];
-  logic [6:0]  word_tag [4];
+  logic [6:0]  word_pair [4];
   logic [1:0]  word_write;
   logic [1:0]  word_read;
   logic [2:0]  word_fill;
@@ -166,7 +166,7 @@ module lrx_playout (
       count_fill <= '0;
       for (int i = 0; i < 4; i++) begin
         word_data[i] <= '0;
-        word_tag[i] <= '0;
+        word_pair[i] <= '0;
       end
       for (int i = 0; i < 2; i++) begin
         count_value[i] <= '0;
@@ -174,7 +174,7 @@ module lrx_playout (
     end else begin
       if (word_push) begin
         word_data[word_write] <= read_data;
-        word_tag[word_write] <= read_tag;
+        word_pair[word_write] <= read_tag - 7'd2;
         word_write <= word_write + 2'd1;
       end
       if (word_pop) begin
@@ -197,7 +197,7 @@ module lrx_playout (
   logic        half;
   logic        head_valid;
   logic [31:0] head_data;
-  logic [6:0]  head_tag;
+  logic [6:0]  head_pair;
   logic [7:0]  head_sample;
   logic        head_first;
   logic        count_valid;
@@ -215,9 +215,9 @@ module lrx_playout (
 
   assign head_valid = (word_fill != 3'd0);
   assign head_data = word_data[word_read];
-  assign head_tag = word_tag[word_read];
-  assign head_sample = {head_tag - 7'd2, half};
-  assign head_first = (head_tag == 7'd2) & ~half;
+  assign head_pair = word_pair[word_read];
+  assign head_sample = {head_pair, half};
+  assign head_first = (head_pair == 7'd0) & ~half;
   assign count_valid = (count_fill != 2'd0);
   assign count_head = count_value[count_read];
 
@@ -266,17 +266,24 @@ module lrx_playout (
     end
   end
 
-  // FIFO entries and words in flight
+  // FIFO entries and words in flight; entries and words come back a cycle late, which only delays an issue
+  logic [1:0] credits_back_late;
+  logic       word_pop_late;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pop_binary_seen <= '0;
+      credits_back_late <= '0;
+      word_pop_late <= 1'b0;
       credits <= 6'd32;
       outstanding <= '0;
       counts_pending <= '0;
     end else begin
       pop_binary_seen <= pop_binary;
-      credits <= credits + pops + {4'b0000, credits_back} - ((issue_first | issue_sample) ? 6'd2 : 6'd0);
-      outstanding <= outstanding + {2'b00, issue_first | issue_sample} - {2'b00, word_pop};
+      credits_back_late <= credits_back;
+      word_pop_late <= word_pop;
+      credits <= credits + pops + {4'b0000, credits_back_late} - ((issue_first | issue_sample) ? 6'd2 : 6'd0);
+      outstanding <= outstanding + {2'b00, issue_first | issue_sample} - {2'b00, word_pop_late};
       counts_pending <= counts_pending + {1'b0, issue_count} - {1'b0, count_pop};
     end
   end
