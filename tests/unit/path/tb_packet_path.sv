@@ -621,6 +621,55 @@ module tb_packet_path;
       end
     end
 
+    // A stall inside a packet counts underflows; the idle time after it does not
+    $display("test underflow inside a packet");
+    begin
+      automatic int underflows_before = underflows;
+      send_packet(ackid, 128, 900, 1'b1);
+      wanted.push_back(answer(ANSWER_ACCEPTED, ackid, 0));
+      ackid = (ackid + 1) % 32;
+      while (samples_seen == 0 || expected_samples.size() > 100) begin
+        @(posedge clk);
+      end
+      force dut.read_grant = 1'b0;
+      wait_cycles(100);
+      release dut.read_grant;
+      drain();
+      wait_played();
+      check_answers(wanted, "stall");
+      wanted.delete();
+      if (underflows - underflows_before < 20) begin
+        fail($sformatf("%0d underflows counted in a 100-cycle stall", underflows - underflows_before));
+      end
+      $display("underflows in a forced stall: %0d", underflows - underflows_before);
+      underflows_before = underflows;
+      wait_cycles(2000);
+      check_equal("underflows while idle", underflows - underflows_before, 0);
+    end
+
+    // A packet in the first cycle after link_reset ends
+    $display("test access right after link_reset");
+    begin
+      link_rst_n = 1'b0;
+      play_rst_n = 1'b0;
+      dac_rst_n = 1'b0;
+      wait_cycles(30);
+      @(posedge clk);
+      link_rst_n <= 1'b1;
+      play_rst_n <= 1'b1;
+      full_rate = 1'b1;
+      send_packet(ackid, 5, 950, 1'b1);
+      wanted.push_back(answer(ANSWER_ACCEPTED, ackid, 0));
+      ackid = (ackid + 1) % 32;
+      @(posedge dac_clk);
+      dac_rst_n <= 1'b1;
+      drain();
+      full_rate = 1'b0;
+      wait_played();
+      check_answers(wanted, "first cycle after link_reset");
+      wanted.delete();
+    end
+
     $display("FIGURE latency_cycles %0d (maximum seen by the monitor)", latency_max);
     $display("samples %0d, answers %0d, accepted %0d, retried %0d, discarded %0d, underflows %0d",
              samples_seen, answers_total, count_accepted, count_retried, count_discarded, underflows);
