@@ -106,13 +106,13 @@ module lrx_comma_align (
       slip_count <= '0;
       slip_offset <= '0;
     end else if (!lane_sync) begin
-      // Hunting: a code error on a character cut at an older offset says nothing about the current one
-      if (comma_at_offset) begin
+      // Hunting: the two characters behind an offset change were cut at the old offset, so their code errors
+      // are ignored and lock waits for a comma decoded at the new offset, which also sets the running disparity
+      if (comma_at_offset && comma_count != 2'd2) begin
         comma_count <= comma_count + 2'd1;
-        if (comma_count == 2'd2) begin
-          lane_sync <= 1'b1;
-          comma_count <= '0;
-        end
+      end else if (comma_at_offset && !stale) begin
+        lane_sync <= 1'b1;
+        comma_count <= '0;
       end else if (comma_elsewhere) begin
         align_offset <= decoded_comma_offset;
         comma_count <= 2'd1;

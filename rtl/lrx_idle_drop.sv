@@ -10,7 +10,8 @@ module lrx_idle_drop (
   input  logic        code_error,
   input  logic        disparity_error,
   output logic        write_valid,
-  output logic [14:0] write_data
+  output logic [14:0] write_data,
+  output logic        write_locked
 );
 
   localparam logic [7:0] IDLE_K = 8'hBC;
@@ -39,14 +40,16 @@ module lrx_idle_drop (
     end
   end
 
-  // Kept characters
+  // Kept characters, and the lock state in step with them
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_valid <= 1'b0;
       write_data <= '0;
+      write_locked <= 1'b0;
     end else begin
       write_valid <= enable & ~idle;
       write_data <= {error, k & ~error, count_next, error ? 8'h00 : data};
+      write_locked <= enable;
     end
   end
 

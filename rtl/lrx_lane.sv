@@ -31,8 +31,11 @@ module lrx_lane (
   logic        disparity_error;
   logic        write_valid;
   logic [14:0] write_data;
+  logic        write_locked;
   logic        fifo_valid;
   logic [14:0] fifo_data;
+  logic        locked_synced;
+  logic [1:0]  locked_hold;
 
   assign scan_out = 1'b0;
 
@@ -95,7 +98,8 @@ module lrx_lane (
     .code_error(code_error),
     .disparity_error(disparity_error),
     .write_valid(write_valid),
-    .write_data(write_data)
+    .write_data(write_data),
+    .write_locked(write_locked)
   );
 
   // Elastic FIFO; a write into a full FIFO is lost, which only a stopped core clock can cause
@@ -119,9 +123,21 @@ module lrx_lane (
   lrx_sync u_sync_lane_sync (
     .clk(core_clk),
     .rst_n(core_rst_n),
-    .d(locked),
-    .q(lane_sync)
+    .d(write_locked),
+    .q(locked_synced)
   );
+
+  // The fall of lane_sync is held back two cycles, so that it follows the last character written in lock
+  // through the FIFO, whose pointer crossing may resolve a cycle later than this one
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      locked_hold <= '0;
+      lane_sync <= 1'b0;
+    end else begin
+      locked_hold <= {locked_hold[0], locked_synced};
+      lane_sync <= locked_synced | locked_hold[0] | locked_hold[1];
+    end
+  end
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
