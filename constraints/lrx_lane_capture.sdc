@@ -3,9 +3,12 @@
 source /opt/signoff/sdc.tcl
 
 # Mode
-# Capture mode: the clock mux passes core_clk to the lane side, and the flops take their functional inputs
+# test_mode high: the clock muxes pass core_clk to every domain
 set_case_analysis 1 [get_ports test_mode]
+# scan_en low: the scan flops take their functional input
 set_case_analysis 0 [get_ports scan_en]
+# The tester holds lane_clk low while the clock mux passes core_clk.
+set_case_analysis 0 [get_ports lane_clk]
 
 # Clocks
 create_clock -name core_clk -period 40.0 [get_ports core_clk]
@@ -15,7 +18,10 @@ set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
 # Boundary
-set_input_transition 0.2 [all_inputs]
+# Timing views are written without the drivers, so the chip counts its own drivers once.
+if {![info exists ::lrx_views]} {
+  set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
 set_load 0.2 [all_outputs]
 
 # Scan ports

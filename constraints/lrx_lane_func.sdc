@@ -3,8 +3,9 @@
 source /opt/signoff/sdc.tcl
 
 # Mode
-# Functional mode: the shift-mode clock mux passes lane_clk, and the scan flops take D
+# test_mode low: the clock muxes pass each domain's own clock
 set_case_analysis 0 [get_ports test_mode]
+# scan_en low: the scan flops take their functional input
 set_case_analysis 0 [get_ports scan_en]
 
 # Clocks
@@ -16,7 +17,10 @@ set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
 # Boundary
-set_input_transition 0.2 [all_inputs]
+# Timing views are written without the drivers, so the chip counts its own drivers once.
+if {![info exists ::lrx_views]} {
+  set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
 set_load 0.2 [all_outputs]
 
 # Lane data, sampled on both edges of lane_clk

@@ -3,9 +3,12 @@
 source /opt/signoff/sdc.tcl
 
 # Mode
-# Shift mode: the clock mux passes core_clk to the lane side, and every flop takes its scan input
+# test_mode high: the clock muxes pass core_clk to every domain
 set_case_analysis 1 [get_ports test_mode]
+# scan_en high: every scan flop takes its scan input
 set_case_analysis 1 [get_ports scan_en]
+# The tester holds lane_clk low while the clock mux passes core_clk.
+set_case_analysis 0 [get_ports lane_clk]
 
 # Clocks
 create_clock -name core_clk -period 40.0 [get_ports core_clk]
@@ -15,7 +18,10 @@ set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
 # Boundary
-set_input_transition 0.2 [all_inputs]
+# Timing views are written without the drivers, so the chip counts its own drivers once.
+if {![info exists ::lrx_views]} {
+  set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
 set_load 0.2 [all_outputs]
 
 # Scan ports
@@ -35,3 +41,8 @@ set_input_delay {*}$core_side -min 0.5 [get_ports rst_req_n]
 set characters [get_ports {char_valid char_data[*] char_k char_err char_count[*] lane_sync}]
 set_output_delay {*}$core_side -max 10.0 $characters
 set_output_delay {*}$core_side -min 0.0 $characters
+
+# Lane data, launched by the tester against core_clk
+set lane_data [get_ports {lane_d[*]}]
+set_input_delay {*}$core_side -max 10.0 $lane_data
+set_input_delay {*}$core_side -min 0.5 $lane_data

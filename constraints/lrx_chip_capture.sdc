@@ -1,0 +1,46 @@
+# Chip, scan capture mode
+
+source /opt/signoff/sdc.tcl
+
+# Mode
+# test_mode high: the clock muxes pass core_clk to every domain
+set_case_analysis 1 [get_ports test_mode]
+# scan_en low: the scan flops take their functional input
+set_case_analysis 0 [get_ports scan_en]
+# The tester holds the other clock inputs low while their muxes pass core_clk.
+set_case_analysis 0 [get_ports {ref_clk dac_clk spi_sclk}]
+
+# Clocks
+create_clock -name core_clk -period 40.0 [get_ports core_clk]
+# The lane partitions' timing views are the functional ones, which time lane data against lane_clk, so
+# each lane clock pin gets a tester clock of the shift period.
+create_clock -name lane0_clk -period 40.0 [get_ports lane0_clk]
+create_clock -name lane1_clk -period 40.0 [get_ports lane1_clk]
+create_clock -name lane2_clk -period 40.0 [get_ports lane2_clk]
+create_clock -name lane3_clk -period 40.0 [get_ports lane3_clk]
+set_clock_uncertainty -setup 0.25 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# Board
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 10.0 [all_outputs]
+
+# Tester inputs and outputs against core_clk, the forwarded clocks among the outputs
+set tester [at_mean_arrival core_clk]
+set inputs [get_ports {spi_mosi spi_cs_n rst_n}]
+set_input_delay {*}$tester -max 10.0 $inputs
+set_input_delay {*}$tester -min 0.5 $inputs
+set outputs [all_outputs]
+set_output_delay {*}$tester -max 10.0 $outputs
+set_output_delay {*}$tester -min 0.0 $outputs
+
+# Lane data against the lane clock pins
+foreach lane {0 1 2 3} {
+  set lane_data [get_ports lane${lane}_d[*]]
+  set_input_delay -clock lane${lane}_clk -max 10.0 -add_delay $lane_data
+  set_input_delay -clock lane${lane}_clk -min 0.5 -add_delay $lane_data
+  set_input_delay -clock lane${lane}_clk -clock_fall -max 10.0 -add_delay $lane_data
+  set_input_delay -clock lane${lane}_clk -clock_fall -min 0.5 -add_delay $lane_data
+}
