@@ -104,6 +104,7 @@ def main():
     parser.add_argument("--config", required=True)
     parser.add_argument("--floorplan", required=True)
     parser.add_argument("--checks", required=True)
+    parser.add_argument("--legal", action="store_true", help="cells are legalized, so keep-outs must be clear")
     args = parser.parse_args()
 
     report = Report()
@@ -187,7 +188,10 @@ def main():
                 width, height = sizes[cell["master"]]
                 if overlap(grown, (cell["x"], cell["y"], cell["x"] + width, cell["y"] + height)) > 0:
                     intruders += 1
-        report.check(intruders == 0, f"keep-outs around macros free of cells ({intruders} inside)")
+        if args.legal:
+            report.check(intruders == 0, f"keep-outs around macros free of cells ({intruders} inside)")
+        else:
+            print(f"info  {intruders} cells inside keep-outs before legalization, held after it")
 
     # Pins and pads on their sides
     die = design["die"]

@@ -8,6 +8,8 @@ import sys
 from pathlib import Path
 
 SITE_WIDTH = 0.48
+# macros are placed on the routing track grid, which place_macro enforces
+TRACK_PITCH = 0.48
 ROW_HEIGHT = 3.78
 PAD_WIDTH = 80.0
 PAD_DEPTH = 180.0
@@ -31,6 +33,8 @@ LANE_CORE_PINS = (["core_clk", "rst_req_n", "test_mode", "scan_en", "scan_in", "
                   + [f"char_data[{bit}]" for bit in range(8)]
                   + [f"char_count[{bit}]" for bit in range(5)])
 CORE_UTILIZATION = 0.50
+# cell density inside a unit's region
+REGION_DENSITY = 0.60
 LANE_UTILIZATION = 0.55
 # scan flops and repair buffers still to come after synthesis
 GROWTH = 1.20
@@ -200,7 +204,7 @@ def chip_floorplan(args):
     cell_area = sum(areas.values())
     macro_area = 4 * lane_w * lane_h + 8 * sram_w * sram_h
     core_width = snap_up((cell_area + macro_area) / CORE_UTILIZATION / core_height, SITE_WIDTH)
-    core_x0 = core_y0
+    core_x0 = snap_up(IO_OFFSET + PAD_DEPTH + RING_SPACE, SITE_WIDTH)
     die_width = snap_up(core_width + 2 * core_x0, 10.0)
     core_width = snap(die_width - 2 * core_x0, SITE_WIDTH)
     core_x1 = round(core_x0 + core_width, 3)
@@ -260,8 +264,7 @@ def chip_floorplan(args):
             master, name = pad_masters[pad]
             if master in SUPPLY_PADS:
                 position += SUPPLY_GAP
-            centre = round(position + PAD_WIDTH / 2, 3)
-            tcl.append(f"place_pad -row {row[side]} -location {centre} {{{name}}}")
+            tcl.append(f"place_pad -row {row[side]} -location {round(position, 3)} {{{name}}}")
             position += PAD_WIDTH
             if master in SUPPLY_PADS:
                 position += SUPPLY_GAP
@@ -274,7 +277,7 @@ def chip_floorplan(args):
         " sg13g2_Filler400 sg13g2_Filler200",
         "}",
         "connect_by_abutment",
-        "place_bondpad -bond bondpad_70x70 sg13g2_IOPad* -offset {5.0 -70.0}",
+        "place_bondpad -bond bondpad_70x70 u_pads.u_pad_* -offset {5.0 -70.0}",
         "remove_io_rows",
         "",
     ]
@@ -294,10 +297,20 @@ def chip_floorplan(args):
         if master in SUPPLY_PADS:
             position -= SUPPLY_GAP
     centres = dict(offsets)
+    centres_east = {}
+    position = die_height - IO_OFFSET - CORNER - (die_height - 2 * (IO_OFFSET + CORNER) - column_length("east")) / 2
+    for pad in PAD_TABLE["east"]:
+        master = pad_masters[pad][0]
+        if master in SUPPLY_PADS:
+            position -= SUPPLY_GAP
+        centres_east[pad] = position - PAD_WIDTH / 2
+        position -= PAD_WIDTH
+        if master in SUPPLY_PADS:
+            position -= SUPPLY_GAP
     for lane in range(4):
         middle = (centres[f"lane{lane}_d0"] + centres[f"lane{lane}_d4"]) / 2
-        y = snap(middle - lane_h / 2, ROW_HEIGHT)
-        y = min(max(y, core_y0), core_y1 - lane_h)
+        y = min(max(middle - lane_h / 2, core_y0), core_y1 - lane_h)
+        y = max(snap(y, TRACK_PITCH), snap_up(core_y0, TRACK_PITCH))
         tcl.append(f"place_macro_by_master {LANE} {lane} {core_x0} {y} R0")
     tcl.append("")
 
@@ -306,23 +319,37 @@ def chip_floorplan(args):
     for pair in range(4):
         y_low = column_y + pair * (2 * sram_h + SRAM_CHANNEL + SRAM_PAIR_GAP)
         y_high = y_low + sram_h + SRAM_CHANNEL
-        tcl.append(f"place_macro_by_master {SRAM} {2 * pair} {column_x} {snap(y_low, 0.01)} MX")
-        tcl.append(f"place_macro_by_master {SRAM} {2 * pair + 1} {column_x} {snap(y_high, 0.01)} R0")
+        tcl.append(f"place_macro_by_master {SRAM} {2 * pair} {column_x} {snap(y_low, TRACK_PITCH)} MX")
+        tcl.append(f"place_macro_by_master {SRAM} {2 * pair + 1} {column_x} {snap(y_high, TRACK_PITCH)} R0")
     tcl.append("")
 
-    # Regions for units that belong beside their pads
-    band = 240.0
+    # Keep-outs around every macro, so that no cell crowds its pins or its power connections
+    tcl += ["# Keep-outs around the macros", f"keep_out_around_macros {SRAM_HALO}", ""]
+
+    # Regions for units that belong beside their pads, sized from their areas
+    density = REGION_DENSITY
+    strip_x0 = core_x0 + lane_w + 5.0
+    strip_x1 = column_x - SRAM_HALO - 5.0
+    deskew_height = areas["deskew"] / density / (strip_x1 - strip_x0)
+    deskew_middle = (centres["lane1_d4"] + centres["lane2_d0"]) / 2
+    deskew_y0 = min(max(deskew_middle - deskew_height / 2, core_y0), core_y1 - deskew_height)
+    band_width = core_x1 - strip_x0
+    return_height = areas["return"] / density / band_width
+    control_height = areas["control"] / density / band_width
+    dac_width = 40.0
+    dac_height = areas["dac"] / density / dac_width
+    dac_middle = centres_east["dac_clk"]
     regions = {
-        "deskew": (core_x0 + lane_w + 10, centres["lane1_d4"] - 200, column_x - 60, centres["lane2_d0"] + 200),
-        "return": (core_x0 + lane_w + 10, core_y1 - band, core_x1, core_y1),
-        "control": (core_x0 + lane_w + 10, core_y0, core_x1, core_y0 + band),
-        "dac": (core_x1 - 160, column_y, core_x1, column_y + column_height),
+        "deskew": (strip_x0, deskew_y0, strip_x1, deskew_y0 + deskew_height),
+        "return": (strip_x0, core_y1 - return_height, core_x1, core_y1),
+        "control": (strip_x0, core_y0, core_x1, core_y0 + control_height),
+        "dac": (core_x1 - dac_width, dac_middle - dac_height / 2, core_x1, dac_middle + dac_height / 2),
     }
     tcl.append("# Regions by unit")
     for unit, (x0, y0, x1, y1) in regions.items():
         prefixes = next(p for u, _, p in UNITS if u == unit)
         tcl.append(f"region_by_prefix {unit} {{{' '.join(prefixes)}}} {snap(x0, SITE_WIDTH)} {snap(y0, ROW_HEIGHT)}"
-                   f" {snap(x1, SITE_WIDTH)} {snap(y1, ROW_HEIGHT)}")
+                   f" {snap_up(x1, SITE_WIDTH)} {snap_up(y1, ROW_HEIGHT)}")
     tcl.append("")
 
     header = [
@@ -335,6 +362,17 @@ def chip_floorplan(args):
         "  if {$inst eq \"\"} { error \"floorplan: no instance $index of $master\" }",
         "  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation",
         "  $inst setPlacementStatus FIRM",
+        "}",
+        "",
+        "proc keep_out_around_macros {halo} {",
+        "  set block [ord::get_db_block]",
+        "  set margin [expr {round($halo * [$block getDbUnitsPerMicron])}]",
+        "  foreach inst [$block getInsts] {",
+        "    if {![[$inst getMaster] isBlock]} continue",
+        "    set box [$inst getBBox]",
+        "    odb::dbBlockage_create $block [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \\",
+        "      [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]",
+        "  }",
         "}",
         "",
         "proc region_by_prefix {unit prefixes x0 y0 x1 y1} {",

@@ -41,7 +41,7 @@ orfs_call = $(ORFS) DESIGN_CONFIG=$(LRX_ROOT)/flow/$(1)/config.mk WORK_HOME=$(BU
 results = $(BUILD)/$(1)/orfs/results/ihp-sg13g2/$(1)/base
 FLOORPLAN_STEPS = do-2_3_floorplan_tapcell do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
 GLOBAL_PLACE_STEPS = do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
-DETAIL_PLACE_STEPS = do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+DETAIL_PLACE_STEPS = do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc do-3_6_place_repair_timing
 
 .PHONY: lane-synth lane-floorplan lane-global-place lane-place lane-views
 .PHONY: chip-synth chip-floorplan chip-global-place chip-place
@@ -60,7 +60,7 @@ lane-synth:
 	  cd $(LANE_BUILD) && mkdir -p synth && \
 	  SYNTH_TOP=lrx_lane SYNTH_RESULTS=$(LANE_BUILD)/synth SYNTH_LIBS="$(STDCELL_SLOW)" \
 	  TECH_LEF=$(TECH_LEF) SC_LEF=$(STDCELL_LEF) SYNTH_LEFS="" SYNTH_THREADS=$(THREADS) SYNTH_KEEP="" \
-	  SYNTH_BLACKBOXES="" SYNTH_RTL="$(RTL)" SYNTH_SDC=$(LANE_SDC) \
+	  SYNTH_BLACKBOXES="" SYNTH_RTL="$(RTL)" SYNTH_SDC=$(LANE_SDC) SYNTH_FORWARDED_OUTPUTS="" \
 	  $(SYNTHESIS) > synth/synth.log 2>&1 && \
 	  python3 $(LRX_ROOT)/flow/floorplan.py cells --netlist synth/lrx_lane.v --lef $(STDCELL_LEF) > synth/cells.txt && \
 	  cat synth/cells.txt)
@@ -82,17 +82,23 @@ lane-global-place: lane-floorplan
 lane-place: lane-global-place
 	$(call stage,$(LANE_BUILD)/place.stamp,$(LANE_BUILD)/global_place.stamp,\
 	  $(LANE_ORFS) $(DETAIL_PLACE_STEPS) && \
+	  cp $(LANE_RESULTS)/3_6_place_repair_timing.odb $(LANE_RESULTS)/3_place.odb && \
 	  $(call placed_checks,lrx_lane,$(LANE_RESULTS),3_place,$(LANE_SDC),$(STDCELL_SLOW),$(STDCELL_FAST),$(STDCELL_LEF)))
 
 # Abstract and timing views for the chip, one session a corner
-lane-views: lane-global-place
-	$(call stage,$(LANE_BUILD)/views.stamp,$(LANE_BUILD)/global_place.stamp $(wildcard $(LANE_BUILD)/place.stamp),\
-	  for corner in slow fast typ; do \
-	    $(LANE_ORFS) do-generate_abstract ABSTRACT_SOURCE=$(LANE_VIEW_STAGE) CORNERS=$$corner || exit 1; \
-	  done && \
+LANE_VIEW_LIBS := slow:$(STDCELL_SLOW) fast:$(STDCELL_FAST) typ:$(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+
+lane-views: $(if $(filter 3_place,$(LANE_VIEW_STAGE)),lane-place,lane-global-place)
+	$(call stage,$(LANE_BUILD)/views.stamp,$(LANE_BUILD)/global_place.stamp $(wildcard $(LANE_BUILD)/place.stamp) \
+	  $(LRX_ROOT)/flow/write_views.tcl,\
 	  mkdir -p $(LANE_BUILD)/views && \
-	  cp $(LANE_RESULTS)/lrx_lane.lef $(LANE_RESULTS)/lrx_lane_slow.lib $(LANE_RESULTS)/lrx_lane_fast.lib \
-	    $(LANE_RESULTS)/lrx_lane_typ.lib $(LANE_BUILD)/views/)
+	  for view in $(LANE_VIEW_LIBS); do \
+	    corner=$${view%%:*}; \
+	    LRX_ODB=$(LANE_RESULTS)/$(LANE_VIEW_STAGE).odb LRX_LIBS=$${view#*:} LRX_SDC=$(LANE_SDC) \
+	    LRX_VIEW_NAME=lrx_lane_$$corner LRX_VIEW_LIB=$(LANE_BUILD)/views/lrx_lane_$$corner.lib \
+	    LRX_VIEW_LEF=$(LANE_BUILD)/views/lrx_lane.lef \
+	    $(PNR_DEF) $(LRX_ROOT)/flow/write_views.tcl > $(LANE_BUILD)/views/$$corner.log 2>&1 || exit 1; \
+	  done)
 
 # ---------------------------------------------------------------------------
 # Chip
@@ -111,6 +117,7 @@ chip-synth: lane-views
 	  SYNTH_TOP=lrx_chip SYNTH_RESULTS=$(CHIP_BUILD)/synth SYNTH_LIBS="$(CHIP_LIBS)" \
 	  TECH_LEF=$(TECH_LEF) SC_LEF=$(STDCELL_LEF) SYNTH_LEFS="$(CHIP_LEFS)" SYNTH_THREADS=$(THREADS) \
 	  SYNTH_KEEP="-all -across" SYNTH_BLACKBOXES="lrx_lane" SYNTH_RTL="$(RTL)" SYNTH_SDC=$(CHIP_SDC) \
+	  SYNTH_FORWARDED_OUTPUTS="dac_d* dac_frame ret_d*" \
 	  $(SYNTHESIS) > synth/synth.log 2>&1 && \
 	  python3 $(LRX_ROOT)/flow/floorplan.py cells --netlist synth/lrx_chip.v --lef $(STDCELL_LEF) $(addprefix --lef ,$(CHIP_LEFS)) > synth/cells.txt && \
 	  cat synth/cells.txt)
@@ -135,6 +142,7 @@ chip-global-place: chip-floorplan
 chip-place: chip-global-place
 	$(call stage,$(CHIP_BUILD)/place.stamp,$(CHIP_BUILD)/global_place.stamp,\
 	  $(CHIP_ORFS) $(DETAIL_PLACE_STEPS) && \
+	  cp $(CHIP_RESULTS)/3_6_place_repair_timing.odb $(CHIP_RESULTS)/3_place.odb && \
 	  $(call placed_checks,lrx_chip,$(CHIP_RESULTS),3_place,$(CHIP_SDC),$(CHIP_LIBS),$(CHIP_FAST_LIBS),$(STDCELL_LEF) $(CHIP_LEFS)))
 
 # ---------------------------------------------------------------------------
@@ -148,12 +156,13 @@ placed_checks = \
     > $(BUILD)/$(1)/$(3).checks.log 2>&1 && \
   python3 $(LRX_ROOT)/flow/check_floorplan.py --level $(1) --def $(BUILD)/$(1)/$(3).def $(addprefix --lef ,$(7)) \
     --config $(LRX_ROOT)/flow/$(1)/config.mk --floorplan $(BUILD)/$(1)/floorplan/floorplan.mk \
-    --checks $(BUILD)/$(1)/$(3).checks.txt
+    --checks $(BUILD)/$(1)/$(3).checks.txt $(if $(filter 3_place,$(3)),--legal)
 
 # ---------------------------------------------------------------------------
 # Whole runs
 
-flow-place: lane-place chip-place
+flow-place:
+	$(MAKE) -f $(LRX_ROOT)/flow/flow.mk chip-place LANE_VIEW_STAGE=3_place
 
 ci-flow: chip-global-place flow-eqcheck flow-early
 

@@ -6,21 +6,25 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD!$}
 add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDDARRAY!$}
 add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS!$}
-add_global_connection -net VDD -pin_pattern {^vdd$}
-add_global_connection -net VSS -pin_pattern {^vss$}
-add_global_connection -net IOVDD -pin_pattern {^iovdd$} -power
-add_global_connection -net IOVSS -pin_pattern {^iovss$} -ground
-global_connect
-set_voltage_domain -name CORE -power VDD -ground VSS
 
 if {$::env(DESIGN_NAME) eq "lrx_lane"} {
   # Lane: rails tied up to TopMetal1 stripes, which are the partition's supply pins
+  global_connect
+  set_voltage_domain -name CORE -power VDD -ground VSS
   define_pdn_grid -name lane -voltage_domains CORE -pins TopMetal1
   add_pdn_stripe -grid lane -layer Metal1 -width 0.44 -pitch 7.56 -offset 0 -followpins
   add_pdn_stripe -grid lane -layer TopMetal1 -width 2.2 -pitch 25.2 -offset 6.0
   add_pdn_connect -grid lane -layers {Metal1 TopMetal1}
   return
 }
+
+# Pad ring supplies
+add_global_connection -net VDD -pin_pattern {^vdd$}
+add_global_connection -net VSS -pin_pattern {^vss$}
+add_global_connection -net IOVDD -pin_pattern {^iovdd$} -power
+add_global_connection -net IOVSS -pin_pattern {^iovss$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Core ring and straps, fed from the VDD and VSS pads
 define_pdn_grid -name core -voltage_domains CORE -pins {TopMetal1 TopMetal2}
