@@ -139,6 +139,7 @@ module lrx_lane (
     end
   end
 
+  // Character register, held between characters
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       char_valid <= 1'b0;
@@ -148,10 +149,12 @@ module lrx_lane (
       char_count <= '0;
     end else begin
       char_valid <= fifo_valid;
-      char_data <= fifo_data[7:0];
-      char_k <= fifo_data[13];
-      char_err <= fifo_data[14];
-      char_count <= fifo_data[12:8];
+      if (fifo_valid) begin
+        char_data <= fifo_data[7:0];
+        char_k <= fifo_data[13];
+        char_err <= fifo_data[14];
+        char_count <= fifo_data[12:8];
+      end
     end
   end
 
