@@ -1,0 +1,385 @@
+Electrum-LRX specification
+==========================
+
+Electrum-LRX is a standalone receiver chip on IHP SG13G2. A baseband DSP sends sample packets to it
+over four 500 Mbaud lanes, and the chip plays the samples into one 16-bit DAC at up to 90 MSPS.
+Every packet is answered on a one-lane return link with accepted, retry or not-accepted, and the DSP
+replays from its own buffer, so a bit error on the link costs a replay and never a sample. The core
+runs at 133 MHz (7.5 ns). The design is about 30,000 cells with eight 256x32 single-port SRAMs
+inside a 70-pad ring.
+
+In normal operation the DSP streams packets of up to 128 samples across the four lanes. Each lane
+is captured, aligned on commas, decoded and stripped of idle characters, and the deskew unit lines
+the four lanes up into one 32-bit column per core cycle. The framer checks each control symbol and
+packet, writes the packet into the SRAM ring as it arrives, and one cycle after the last column the
+accept unit commits or discards it and queues its answer. The playout reads committed packets in
+order and feeds the converter FIFO, and the DAC output registers send one sample per converter
+clock. Everything seen at the pins and registers is given in the interface specification.
+
+Levels and names
+----------------
+
+==========  ==========  ======================  ==============================================================
+level       module      instances               contents
+==========  ==========  ======================  ==============================================================
+chip        lrx_chip    top                     pad ring, clock muxes, reset synchronizers, deskew, framer,
+                                                accept, buffer manager with the eight SRAMs, playout, DAC
+                                                output, return-lane transmitter, SPI slave and registers
+lane        lrx_lane    u_lane0 to u_lane3      one lane's capture, comma alignment, 8b/10b decode, idle drop
+                                                and elastic buffer, hardened once and placed four times
+==========  ==========  ======================  ==============================================================
+
+Each level has its own sign-off configuration and limits. Every module name starts with ``lrx_``.
+The packet path (``lrx_packet_path``) holds the framer, accept unit, buffer manager, playout,
+converter FIFO and DAC output registers, and ``lrx_control`` holds the clock muxes, reset
+generation, SPI slave and registers.
+
+Clocks and modes
+----------------
+
+===============  =======  ==================  ==========================================================
+clock            pad      period              domain
+===============  =======  ==================  ==========================================================
+core_clk         south    7.5 ns              deskew, packet path up to the converter FIFO write side,
+                                              registers, read side of the elastic buffers
+lane0_clk..3     west     20 ns               each lane's capture to elastic buffer write side
+ref_clk          north    20 ns               return-lane transmitter, answer queue read side
+dac_clk          east     11.11 ns at least   converter FIFO read side, DAC output registers
+spi_sclk         south    100 ns at least     SPI shift register
+dac_clk_out      east     generated           dac_clk inverted and delayed, forwarded with dac_d
+ret_clk_out      north    generated           ref_clk inverted, forwarded with ret_d
+===============  =======  ==================  ==========================================================
+
+The source clocks are asynchronous to each other, and there is no divided clock. Three timing modes
+are used. In ``func`` (test_mode = 0, scan_en = 0) every clock runs at its own rate. In ``shift``
+(test_mode = 1, scan_en = 1) a clock mux at each domain root selects core_clk, which runs at 40 ns,
+so every flop shifts on one clock. In ``capture`` (test_mode = 1, scan_en = 0) every domain also
+runs on core_clk at 40 ns, and the paths between domains, which are asynchronous in ``func``, are
+timed as ordinary paths. The ``capture`` mode is timed by the project's own timing script at both
+corners, because the sign-off timing covers only ``func`` and ``shift``.
+
+Resets
+------
+
+The ``rst_n`` pad asserts every domain asynchronously, and each domain leaves reset through its own
+two-flop synchronizer, 2 to 3 of its own clock edges after ``rst_n`` rises. The soft resets in the
+CONTROL register hold one part of the chip in reset while the rest runs. A soft reset request is an
+asynchronous AND of the pad and a register bit, so it asserts at once and is released in step with
+the domain's clock. While test_mode is high every domain reset, and the SPI chip-select clear, come
+straight from the pad, so no scanned flop can clear a domain during shift.
+
+The minimum lengths follow from the slowest clock that each reset must clear. A synchronizer
+releases on its third edge at the latest, and the slowest functional clocks behind ``rst_n`` are
+the 20 ns lane and reference clocks, so ``rst_n`` needs 60 ns with every clock running. We specify
+100 ns, which also covers a converter clock down to 30 MHz. A soft reset is set by one SPI write and
+cleared by a second, so it lasts at least one 32-clock frame, 3.2 us at 10 MHz. That is more than
+150 edges of the slowest clock it clears, so every pipeline and clock-crossing FIFO behind it is
+empty when it ends.
+
+=================  =================================================  ==========================  ==================
+reset              what it clears                                     domains                     minimum length
+=================  =================================================  ==========================  ==================
+rst_n              every domain, the registers and counters, the      all                         100 ns, every clock
+                   expected ackID                                                                 running
+lane_reset[i]      lane i (both sides and its elastic buffer)         lane i                      one SPI frame
+link_reset         deskew, framer, accept except the expected ackID,  link, playout core side,    one SPI frame
+                   ring pointers, playout, converter FIFO, answer     converter, answer queue
+                   queue
+ret_reset          return transmitter and answer queue                return, answer queue        one SPI frame
+play_reset         playout, converter FIFO, DAC output registers      playout core side,          one SPI frame
+                                                                      converter
+=================  =================================================  ==========================  ==================
+
+Each reset alone has this effect on the link:
+
+- ``lane_reset[i]`` drops lane i's sync, so the deskew fails that lane and retrains narrower. The
+  lane is used again only at the next training (``link_reset`` or ``rst_n``).
+- ``link_reset`` loses every packet in flight and every queued answer, and plays out nothing more
+  from the ring. The expected ackID is kept, so the DSP's next link-request learns where to resume.
+  The lanes stay in sync and the deskew trains again when the reset ends.
+- ``ret_reset`` loses the queued answers and sends 5'b00000 on ``ret_d`` while ``ret_clk_out`` keeps
+  running. The DSP times out and recovers with a link-request.
+- ``play_reset`` drops the committed packets not yet played (counted in PLAY_DROPS) and restarts
+  the playout at the next committed packet. Packets keep being accepted, but none fits while the
+  reset is asserted, so they are answered retry.
+
+The register file and the counters are reset only by ``rst_n``. The SPI shift logic has no
+synchronizer on ``spi_sclk``, because that clock runs only during transfers. It is cleared
+asynchronously while ``spi_cs_n`` is high or ``rst_n`` is low, and leaves reset when ``spi_cs_n``
+falls.
+
+Data path
+---------
+
+Each lane delivers five bits on each edge of its 20 ns clock, so one 10-bit character per lane
+clock (50 M characters/s). The lane finds K28.5 in a 20-bit window, decodes 8b/10b with running
+disparity, drops /K/ and /R/, and counts every character since the previous /A/ so that the
+deskew can tell the /A/ characters apart after the drop. Kept characters cross into the core domain
+through an 8-entry Gray-pointer FIFO.
+
+The deskew unit holds ``DESKEW_DEPTH`` characters per lane (32, with 16 to 64 accepted). It pairs
+the lanes' /A/ characters where their counts agree over two successive /A/, then pops the active
+lanes together while the head counts agree. A lane one character behind holds an extra character,
+which is popped alone and counted, and a lane one character ahead has lost one, which is replaced
+by an error character. A lane that loses sync, overflows or fails to realign is failed, and the
+unit retrains to x2 on lanes 0 and 1 (else 2 and 3) or to x1 on the lowest good lane. The output
+register carries one column per core cycle with per-byte K and error flags.
+
+The framer checks CRC-5 on every control symbol, and CRC-16 and length on every packet. It knows a
+packet's last column from the sample count in column 1. The accept unit decides in the cycle after
+the verdict from the CRC verdict, the ackID and the buffer's fit flag. The buffer is one 2048-word
+ring over the eight banks (bank = address[2:0]) with committed, speculative and read pointers. A
+packet is written from the committed pointer only if it fits the free words and the link is in the
+normal state, so no write can reach unplayed data. The playout reads word 2 first and word 1 next,
+unpacks two samples a word and writes one sample per cycle into the 32-entry converter FIFO.
+
+Latency and throughput
+----------------------
+
+Latency counts core-clock edges from the edge that loads a packet's last column into the deskew
+output register to the edge that writes its first sample into the converter FIFO, with the ring
+holding no unplayed packet. The bound is 12 edges.
+
+====  ===============================================================================
+edge  stage
+====  ===============================================================================
+0     last column in the deskew output register
+1     CRC-16 folded in, verdict registered (framer)
+2     decision registered, committed pointer moved (accept, buffer manager)
+3     read request for word 2 registered (playout)
+4     bank input register beside the SRAM pins
+5     SRAM clocked
+6     bank read register beside the pins (5.26 ns clock to data at the slow corner)
+7     read mux register east of the SRAM column
+8     unpack register
+9     first sample written into the converter FIFO
+10    held for a bank conflict (a write wins, the read waits one cycle)
+11    held for one more bus station if the bus plan needs it
+12    margin
+====  ===============================================================================
+
+Reading word 1 before word 2 would put the first sample at edge 11, and at 12 or 13 with a
+conflict or a station, which is why the playout starts with word 2. In a 67-word packet the CRC
+word is in the same bank as word 2 (66 is 2 modulo 8), so the conflict of edge 10 is real and
+latency is measured with maximum-size packets as well as short ones.
+
+The sustained rate follows from the column rate. A column carries two samples, and the lanes give
+50 M columns/s in x4. A 128-sample packet takes 64 sample columns and four more (start symbol,
+header, count, CRC), so the link carries 50 x 64/68 x 2 = 94.1 MSPS against the 90 MSPS that the
+DAC consumes, a margin of 4.6%. The return lane sends 25 M characters/s, and an answer is four
+characters, so it carries 6.25 M answers/s. A stream of 1-sample packets (5 columns, 10 M packets/s)
+outruns it, so the answer queue holds 32 entries and the DSP's 31-packet window throttles the DSP.
+
+Floorplan
+---------
+
+The die height is set by the west pad column. It holds four lanes of six pads and two I/O supply
+pairs, 28 pads of 80 um (2,240 um), plus 5 um of filler on each side of the four supply pads
+(40 um). The two 180 um corners bring this to 2,640 um. The plan's first estimate allowed a thin
+seal ring and came to about 2,700 um. The pad cells' bond pads and the seal ring take 140 um
+outside each end of the pad row, so the floorplan generator gives 2,920 um. The core starts 350 um
+inside the die edge (140 um, the 180 um pad depth and 30 um for the core ring), so the core is
+about 2,215 um high.
+
+The core width is set for 50% utilization of standard cells, lanes and SRAMs over the core area.
+The eight SRAMs take 8 x 416.64 x 118.78 um = 0.396 mm2, the four lane blocks about 0.22 mm2 and
+the first synthesis about 0.43 mm2 of standard cells, so 1.05 mm2 at 50% needs 2.1 mm2, and
+2.1 mm2 / 2,215 um gives a core about 950 um wide. The first chip floorplan run gives a die of
+1,660 x 2,920 um with a 959 um core.
+
+The SRAMs form one column in four pairs. The upper SRAM of a pair is R0 (pins down) and the lower
+MX (pins up), so both face an 80 um channel that holds the two banks' input and read registers.
+Pairs meet back to back with a 20 um gap, so the column is 8 x 118.78 + 4 x 80 + 3 x 20 = 1,330 um
+high. The write and request buses enter the channels from the west and read data leaves them to
+the east. The column stands between a west strip (lanes, deskew, framer) and an east strip
+(playout, converter FIFO, DAC output), and the floorplan generator sizes the strips from their
+units' areas, which puts the column east of the core's centre (775 to 784 um from the die's west
+edge in the first runs, against a centre at 830 um).
+
+=================  =========================================================================
+region             contents and place
+=================  =========================================================================
+lanes              four lane blocks on the west core edge, each beside its own six pads
+deskew             between lanes 1 and 2, with the framer and accept unit east of it
+sram column        eight SRAMs and their bank registers in the channels
+east strip         read mux, playout and converter FIFO write side, east of the column's middle
+dac                converter FIFO read side and DAC output registers by the east pads,
+                   on one dac_clk tree
+return             return-lane transmitter and answer queue read side by the north pads
+control            SPI slave, registers, clock muxes and reset synchronizers by the south pads
+=================  =========================================================================
+
+Region assignment starts from a balanced min-cut of the unit-level netlist (Kernighan and Lin, as
+described in "Optimization Based Heuristics for the Graph Partitioning Problem", section 5.1).
+Signals route on Metal1 to Metal5. The core ring and grid use TopMetal1 and TopMetal2, fed from the
+VDD and VSS pads on the north and south sides, with Metal5 straps over the SRAMs to reach their
+Metal4 supply pins. The lane blocks route on Metal1 to Metal4 with supply pins on TopMetal1.
+
+Clocking at the edges
+---------------------
+
+The lane data changes 1.0 to 4.0 ns after each lane clock edge, so each half period of 10 ns leaves
+a 7 ns window. The capture flops of both edges sit by their pads on a short local tree. At the slow
+corner the input pad passes a falling clock edge about 0.65 ns later than a rising data edge, and
+the shift clock mux adds to the clock path, so the falling-edge flops' data inputs carry about
+0.4 ns of hold delay.
+
+The DAC and the return lane each forward an inverted clock, so data launched on a rising edge of
+the source clock is captured by the receiver on the forwarded rising edge half a period later. For
+an output delay D (setup at the receiver) and hold H, and a source period T, the data may change
+at the pins from T/2 - H before to T/2 - D after the launching edge, which is the forwarded
+clock's falling edge.
+
+==========  ========  ========  ==========  ===============================  ===============
+port        T         D         H           window around the forwarded      width
+                                            falling edge
+==========  ========  ========  ==========  ===============================  ===============
+dac_d       11.11 ns  5.0 ns    1.0 ns      4.55 ns before to 0.55 ns after  5.11 ns
+ret_d       20 ns     4.0 ns    1.0 ns      9 ns before to 6 ns after        15 ns
+==========  ========  ========  ==========  ===============================  ===============
+
+The DAC window is narrow and lies mostly before the edge, while the data register's clock to output
+puts the data after it. The forwarded DAC clock is therefore taken from the same tree leaf as the
+dac_d registers and delayed by about 2 ns, which moves the data to the middle of the window with
+about 2.5 ns on each side. The return lane's window is wide enough for a plain inverted clock.
+The SRAM inputs need up to 0.91 ns of hold at the slow corner, so the SRAM clock pins are taken
+early from the tree, which also shortens the read path.
+
+Tolerated skew
+--------------
+
+The deskew FIFOs set the skew that the link tolerates between its earliest and latest lane. During
+training the earliest lane's FIFO must keep its /A/ and the characters after it until the latest
+lane's matching /A/ arrives, and after training it holds the skew for good. Half the depth is kept
+for the training's search over two /A/ distances, and four entries for the elastic buffer's crossing
+jitter and the pop pipeline, so the tolerated skew is DESKEW_DEPTH/2 - 4 characters, 12 characters
+(240 ns) at the planned depth of 32. The deskew unit states its exact figure in its SKEW_LIMIT
+parameter, and the skew run of the testbench uses that figure in both directions.
+
+IR drop
+-------
+
+The static drop limit is 3% per rail, and the lane's own grid drop adds to the chip grid's drop at
+the lane's supply pins. We give 2% to the chip (24 mV of the 1.2 V core supply) and 1% to a lane
+(12 mV), because the chip grid carries the whole core's current over the longest distance while a
+lane block is 460 um high with its pins on TopMetal1 just above its cells.
+
+Size estimate
+-------------
+
+==================================  =========  =======================
+unit                                cells      first synthesis, um2
+==================================  =========  =======================
+lane (each of four)                 1,500      22,900
+deskew at depth 32                  4,000      203,000
+framer                              2,000      10,500
+accept and return-lane transmitter  2,000      46,400
+buffer manager and bank registers   3,500      56,500
+playout, converter FIFO, DAC out    2,500      76,200
+SPI slave, registers, counters      3,000      38,600
+clocks, resets, pad muxes           500        4,600
+==================================  =========  =======================
+
+The estimate gives 23,500 cells before scan and repair, and DESKEW_DEPTH is the parameter that
+moves the total most. In the first synthesis the deskew at depth 32 is already near half of the
+chip's standard-cell area, far above its estimate. The areas come from the first chip floorplan
+run and will change with the design.
+
+Protocol models
+---------------
+
+The link protocol and the pipeline that reads and writes its state are checked with two Murphi
+models, run by ``make model`` (rumur, four threads). Each model's bad states are assertions, and
+"from every state the link can return to progress" is a liveness property (from every reachable
+state some state that satisfies it is reachable). Every fix of the plan that a model covers can be
+turned off by a constant, and ``make model`` also runs those fault variants, which must fail.
+Every field that a state does not use is undefined, so idle records do not multiply the states.
+
+The message model (``model/messages.m``) holds the DSP and the chip with a channel each way that
+loses messages and corrupts them (a corrupted packet reaches the chip as a bad packet, a corrupted
+symbol as a bad symbol, a corrupted answer is lost). The DSP sends packets within its window, may
+cut one by a stomp, answers retry with restart-from-retry, and answers not-accepted, an answer it
+does not expect and its own time-out with link-request. The chip follows the accept rules, with
+the buffer's fit as a free choice. A lane failure narrows the link once and for good, and one
+link_reset may come at any time. The model checks that the DSP releases only packets the chip
+committed, that the chip commits exactly the DSP's packets in order and once each, that the answer
+queue never overflows, that no state receives a message it does not expect, and that from every
+state the link can get every sent packet released and go idle.
+
+The ackID space is cut to 4 and the window to 3, keeping the chip's ratio (window = ackIDs - 1).
+That is the smallest size at which a retried or stomped packet has other packets in flight behind
+it while the ackIDs wrap within one recovery, so a stale ackID meets the expected one. The answer
+queue has window + 1 entries, as in the chip. Window 4 over 5 ackIDs also passes (847,160 states,
+10 s).
+
+The pipeline model (``model/pipeline.m``) runs the framer, accept unit and buffer manager one
+rule firing per core clock edge, with the deskew output register, the framer's packet table, the
+verdict register, the accept state, the expected ackID and the committed, speculative and read
+pointers, over an 8-word ring with packets of 4 and 5 columns and 2 ackID values. Each edge takes
+any column (none, start, data with a chosen ackID, length or CRC verdict, stomp, restart,
+link-request, bad symbol), may free the oldest committed packet, and may assert play_reset or one
+link_reset. A reference decides every column at once in column order, and every answer of the
+pipeline must equal the reference's next one. The model checks that no write reaches a committed
+word not yet played, that every committed packet was written whole by itself from the committed
+pointer, that the playout frees packets in commit order, that the pointers stay in order, and that
+from every state a packet can be accepted. A cover point shows that a header is taken in the edge
+after the previous packet's decision.
+
+========================  ==========  ============  ======  ==========================================
+model run                 states      rules fired   time    result
+========================  ==========  ============  ======  ==========================================
+messages                  203,760     1,058,824     2 s     no error
+pipeline                  685,568     13,228,800    81 s    no error, cover hit 512 times
+lost_retry (R4 off)       20,968      82,288        1 s     liveness violated
+link_reset_ackid (C4 off) 8,984       31,359        0 s     released a packet never committed
+width_once (C2 off)       125,584     587,400       2 s     liveness violated
+base_at_sop               6,832       81,698        1 s     pointers out of order
+header_early              27,312      356,329       0 s     write into unplayed committed data
+========================  ==========  ============  ======  ==========================================
+
+The fault variants run on four threads, so their state counts and traces vary a little from run to
+run. Each counterexample is a testbench case (the list of protocol model counterexamples in the test
+cases).
+
+What the models found and decided
+---------------------------------
+
+The message model confirms R4, C2 and C4 as the plan had them: with link-request leaving the
+stopped state, a lost retry or restart ends the link for good; with one width status symbol after a
+narrowing, its loss leaves the DSP striping over four lanes for good; with the expected ackID
+cleared by link_reset, a link-response names packets that were never committed and the DSP drops
+them. The fixed protocol passes. The queue check shows that with one link-request outstanding the
+answer queue never holds more than the window, so the 32 entries leave one spare.
+
+The pipeline model shows two rules that the plan leaves implicit. The write base of a packet must
+be taken from the committed pointer when column 0 is taken, never at the start symbol, because a
+short packet's start symbol reaches the framer in the same edge as the previous packet's decision
+(edge 2), when the committed pointer is still the old one. And column 0 must not be written before
+column 1 gives the fit, because with a full ring it lands on the oldest unplayed word. The framer
+therefore holds each column for one edge and writes it on the next, starting with column 0 in the
+edge that decides the fit, so a packet's last word is written in its decision edge. Symbols pass
+the same two stages as packet verdicts, so an answer and a link-response never reach the queue in
+one edge, and a link-request right after a packet is answered with the ackID that the packet's
+decision has just set.
+
+The models needed these decisions, which the interface specification adopts. A stomp or a start
+symbol that cuts a packet before its column 0 is answered with the expected ackID. A bad symbol
+inside a packet ends the packet in every state. The DSP's time-out is longer than a round trip, so
+in the model it expires only when both channels are empty, and the DSP has one link-request
+outstanding at a time. The DSP treats an answer whose ackID is not its oldest unanswered packet as
+an error and sends link-request.
+
+What the models leave out
+-------------------------
+
+The message model has no timing, so it checks neither the time-out's length nor the answer rate.
+It treats a packet as one message (a symbol inside a packet is a packet cut short), reorders
+nothing, models ret_reset only as the loss of answers, lets a lane fail only once and a link_reset
+come only once per run, and tags packet data modulo 8. It models the DSP as the chip expects it to
+behave and does not check the DSP's own recovery beyond that.
+
+The pipeline model leaves out the lanes and deskew (columns arrive in x4 at one per edge at most),
+the SRAM's write and read latency, bank conflicts, the playout's reads and the converter FIFO
+(freeing a packet is one free choice), the CRC arithmetic (a verdict is a free choice at the last
+column), sample counts above 2, and the counters. It has 2 ackID values, so an ackID error is only
+ever the other value.
