@@ -47,6 +47,7 @@ module tb_lrx_lane;
 
   // Clocks: 7.5 ns core, lane 20 ns plus an offset so the phase between them drifts, from a random start
   int unsigned seed = 1;
+  logic        lane_running = 1'b1;
   realtime lane_half = 10.003ns;
   realtime lane_start = 3.1ns;
 
@@ -57,7 +58,10 @@ module tb_lrx_lane;
     void'($urandom(seed));
     lane_start = real'($urandom_range(0, 19999)) * 1ps;
     #(lane_start);
-    forever #(lane_half) lane_clk = ~lane_clk;
+    forever begin
+      #(lane_half);
+      lane_clk = lane_running ? ~lane_clk : 1'b0;
+    end
   end
 
   always #3.75ns core_clk = ~core_clk;
@@ -477,6 +481,27 @@ module tb_lrx_lane;
       drain();
     end
     $display("resets done, errors %0d", errors);
+
+    // Reset released while the lane clock is stopped: the core side runs and reports no lock, and the lane
+    // side leaves reset when its clock returns
+    reset_lane(100ns, 0);
+    lane_running = 1'b0;
+    rst_req_n = 1'b0;
+    in_reset = 1'b1;
+    #100ns;
+    rst_req_n = 1'b1;
+    in_reset = 1'b0;
+    repeat (200) begin
+      @(negedge core_clk);
+      if (char_valid || lane_sync) begin
+        fail("output while the lane clock is stopped");
+      end
+    end
+    lane_running = 1'b1;
+    lock_and_anchor(16);
+    send_random(40);
+    drain();
+    $display("stopped lane clock done, errors %0d", errors);
 
     // Test mode: the lane runs on core_clk and resets straight from the request
     reset_lane(100ns, 0);
