@@ -325,17 +325,17 @@ pointer, that the playout frees packets in commit order, that the pointers stay 
 from every state a packet can be accepted. A cover point shows that a header is taken in the edge
 after the previous packet's decision.
 
-========================  ==========  ============  ======  ==========================================
-model run                 states      rules fired   time    result
-========================  ==========  ============  ======  ==========================================
-messages                  203,760     1,058,824     2 s     no error
-pipeline                  685,568     13,228,800    81 s    no error, cover hit 512 times
-lost_retry (R4 off)       20,968      82,288        1 s     liveness violated
-link_reset_ackid (C4 off) 8,984       31,359        0 s     released a packet never committed
-width_once (C2 off)       125,584     587,400       2 s     liveness violated
-base_at_sop               6,832       81,698        1 s     pointers out of order
-header_early              27,312      356,329       0 s     write into unplayed committed data
-========================  ==========  ============  ======  ==========================================
+==========================  ==========  ============  ======  ==========================================
+model run                   states      rules fired   time    result
+==========================  ==========  ============  ======  ==========================================
+messages                    203,760     1,058,824     2 s     no error
+pipeline                    685,568     13,228,800    81 s    no error, cover hit 512 times
+lost_retry (R4 off)         20,968      82,288        1 s     liveness violated
+link_reset_ackid (C4 off)   8,984       31,359        0 s     released a packet never committed
+width_once (C2 off)         125,584     587,400       2 s     liveness violated
+base_at_sop                 6,832       81,698        1 s     pointers out of order
+header_early                27,312      356,329       0 s     write into unplayed committed data
+==========================  ==========  ============  ======  ==========================================
 
 The fault variants run on four threads, so their state counts and traces vary a little from run to
 run. Each counterexample is a testbench case (the list of protocol model counterexamples in the test

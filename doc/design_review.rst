@@ -1,0 +1,82 @@
+Electrum-LRX design review
+==========================
+
+The plan was reviewed before design work by reviewers who had only the requirements and the plan.
+They worked concrete cases through it and reported the faults they could show (R1 to R11). A
+second review of the revised plan added five cases (C1 to C5). Every finding below is fixed in the
+specification. The last column names the testbench run (test=NAME), model run or flow check that
+covers it.
+
+=====  ===========================================  ========  ========================================  ==========================
+ref    failing case                                 severity  fix                                       covered by
+=====  ===========================================  ========  ========================================  ==========================
+R1     With /K/ and /R/ dropped, a lane 4           serious   Each lane counts characters since the     test=skew at the stated
+       characters late shows an older /A/ at its              last /A/ and keeps the count with each    limit, both directions,
+       head, the deskew pairs /A/ one apart, tears            kept character; /A/ are paired where      several start phases;
+       the first packet and fails a good lane                 counts agree over two /A/; every later    test=errors (corrupted
+                                                              /A/ column is checked; the skew limit     idle character)
+                                                              is stated
+R2     Back-to-back 1-sample packets (10 M/s)       serious   32-entry answer queue of type, ackID      test=short_packets;
+       outrun the return lane (6.25 M answers/s),             and cause, bounded by the DSP's           message model (queue
+       so an 8-entry answer FIFO loses answers                31-packet window                          never over the window)
+R3     A 67-word packet arriving with 40 words      serious   Fit tested at column 1 against the free   test=workload;
+       free overwrites unplayed words; discarded              words; no write without fit or in a       test=retry; test=stomp;
+       and stomped packets move the write                     stopped state; every packet end but       pipeline model
+       pointer, so replays play twice                         accepted returns the write pointer        (header_early)
+R4     The retry for P5 is lost; the link-request   serious   Link-request is answered in every state   test=lost_answers;
+       is answered but the chip stays                         and ends both stopped states              message model
+       retry-stopped and discards every replay                                                          (lost_retry)
+R5     link_reset alone leaves the read pointer     serious   link_reset clears all three pointers and  test=resets;
+       mid-ring and plays stale packets, and                  the playout; play_reset moves the read    test=resets_together
+       play_reset alone restarts the playout                  pointer to the committed one and drops
+       mid-packet
+                                                              the queued packets; no fit during either
+R6     The first SPI transfer after reset loses     serious   No synchronizer on spi_sclk; the shift    test=spi; test=resets
+       two bits to a reset synchronizer on                    logic is cleared while spi_cs_n is high   (an SPI write in the first
+       spi_sclk and can hit the control register              or rst_n is low                           frame after each reset)
+R7     Shifting a one through a soft-reset bit      moderate  In test mode every reset and the          scan shift simulation
+       clears domains during scan shift                       chip-select clear come from rst_n         through every chain
+                                                                                                        (planned for a later
+                                                                                                        stage)
+R8     After 1 ms without traffic the underflow     moderate  Converter FIFO entries carry first and    test=workload (idle gaps
+       counter reads about 90,000                             last flags; underflows count only         leave it at 0);
+                                                              inside a packet                           test=resets
+R9     Reading words 0, 1, 2 in order puts the      moderate  The playout reads word 2 first, then      test=workload latency
+       first sample at edge 11, or 12 to 13 with              word 1, and never word 0                  figure over short and
+       a bank conflict or bus station                                                                   67-word packets, and on
+                                                                                                        the final netlist
+R10    With the SRAM column centred, the west       moderate  The floorplan generator sizes both        floorplan check script
+       strip runs near 75% density and the east               strips from their units' areas, so the    (flow/check_floorplan.py)
+       strip near 8%                                          column sits east of centre
+R11    Hold at the falling-edge lane capture is     moderate  About 0.4 ns of hold delay ahead of       sign-off timing
+       about -0.18 ns at the slow corner                      the falling-edge flops                    (pin-timed hold of the
+                                                                                                        lane inputs, both corners)
+C1     A lane whose clock stops delivers nothing;   serious   On an overflow the empty active lanes     test=lane_failure (lane
+       the others overflow and are failed one by              fail, and the overflowing lane only if    clock stopped in
+       one until the link has no lane                         none is empty                             mid-traffic)
+C2     The one width status symbol after a          serious   A width status symbol follows every       test=lane_failure (first
+       narrowing is lost; the DSP keeps striping              clock compensation sequence               width symbol corrupted);
+       over four lanes and no packet gets through                                                       message model
+                                                                                                        (width_once)
+C3     A bit error turns one /R/ into an error      serious   Per-character counts; the deskew pops a   test=errors; test=skew
+       character that is kept, so the lane runs               lane one behind alone and fills a lane
+       a character behind until the next /A/                  one ahead with an error character
+       check and tears the packets between
+C4     link_reset clears the expected ackID; the    serious   The expected ackID is cleared only by     test=resets; message
+       next link-response names ackID 0 and the               rst_n                                     model (link_reset_ackid)
+       DSP releases packets never committed
+C5     Capture-mode paths between domains are       moderate  A third timing mode, capture, timed by    capture timing run at
+       neither functional nor shift paths, so no              the project's own script at both          both corners
+       timing run covers them                                 corners
+=====  ===========================================  ========  ========================================  ==========================
+
+The protocol models found two further rules that the plan left implicit: a packet's write base is
+taken at its column 0, one edge after the previous packet's decision, and column 0 is written only
+once column 1 gives the fit. Both are in the specification, and test=short_packets and test=retry
+carry the cases.
+
+The reviewers also checked these and found them sound: the pad count per side against the package,
+the die height, the core size at 50% utilization, the SRAM read path (about 1.5 ns of slack), the
+DAC and return-lane output windows, the link throughput of 94.1 MSPS, the ackID check between
+back-to-back packets, the one-cycle accept path (about 300 um), the channel tracks and the static
+IR drop on the TopMetal straps.

@@ -1,0 +1,359 @@
+Electrum-LRX interface specification
+====================================
+
+Electrum-LRX receives sample packets from a DSP on four lanes, answers each packet on a return
+lane, and plays the samples into a DAC. This document gives what is seen at every pin and register,
+fully enough to build a testbench from. The design behind it is described in the specification.
+
+Pins
+----
+
+The pad order is the bond list's and never changes.
+
+=======================  ====  =====  ==========================  ================================================
+pin                      dir   width  timed to                    use
+=======================  ====  =====  ==========================  ================================================
+lane0_d .. lane3_d       in    5      laneN_clk, both edges       lane data, two half characters per clock
+lane0_clk .. lane3_clk   in    1                                  lane clocks, 50 MHz
+dac_d                    out   16     dac_clk_out                 DAC sample, two's complement as received
+dac_frame                out   1      dac_clk_out                 high with the first sample of a packet
+dac_clk_out              out   1                                  dac_clk inverted and delayed
+dac_clk                  in    1                                  converter clock, up to 90 MHz
+ret_d                    out   5      ret_clk_out                 return lane, five bits per ref_clk cycle
+ret_clk_out              out   1                                  ref_clk inverted
+ref_clk                  in    1                                  link reference, 50 MHz
+spi_sclk                 in    1                                  SPI clock, up to 10 MHz, mode 0
+spi_cs_n                 in    1                                  SPI chip select, active low
+spi_mosi                 in    1      spi_sclk rising             SPI data in
+spi_miso                 out   1      spi_sclk falling            SPI data out, 0 while spi_cs_n is high
+core_clk                 in    1                                  core clock, 133 MHz
+rst_n                    in    1                                  chip reset, asynchronous, active low
+test_mode, scan_en       in    1                                  test controls, 0 in use
+=======================  ====  =====  ==========================  ================================================
+
+=======  ==================================================================================================
+side     pads, in order (north to south, west to east)
+=======  ==================================================================================================
+west     lane0_d[0], lane0_d[1], lane0_clk, lane0_d[2:4], IOVDD, IOVSS, lane1 (same order), lane2, IOVDD,
+         IOVSS, lane3
+east     dac_d[15:12], IOVDD, IOVSS, dac_d[11:8], dac_frame, dac_clk_out, dac_clk, dac_d[7:4], IOVSS, IOVDD,
+         dac_d[3:0]
+north    ret_d[0], ret_d[1], ret_d[2], VDD, VSS, ret_clk_out, ret_d[3], ret_d[4], ref_clk
+south    spi_sclk, spi_cs_n, spi_mosi, spi_miso, VDD, VSS, core_clk, rst_n, test_mode, scan_en
+=======  ==================================================================================================
+
+In scan test the 16 scan chains enter on lane0_d to lane2_d and lane3_d[0] and leave on dac_d.
+
+Lanes
+-----
+
+Each lane carries 8b/10b characters (IEEE 802.3 clause 36 code tables) with its own running
+disparity, which starts negative after sync. A character's bits go in the order a, b, c, d, e, i,
+f, g, h, j. On each lane clock edge the pins carry five bits, the earlier on lane_d[0]. The rising
+edge carries one half and the falling edge the next, and a character may start on either edge.
+Lane data changes 1.0 to 4.0 ns after each lane clock edge.
+
+=========  ========  ===================================================
+character  code      use
+=========  ========  ===================================================
+/K/        K28.5     comma and idle, dropped after alignment
+/R/        K29.7     idle, dropped
+/A/        K27.7     alignment, kept for the deskew
+/SC/       K28.0     start of a control symbol column
+/PD/       K28.3     start of a control symbol column (same meaning)
+=========  ========  ===================================================
+
+Any other K code, and any code or disparity error, gives an error character (err = 1, k = 0,
+data 8'h00), which is kept. A lane locks when it finds K28.5 (either disparity) three times at the
+same one of its 10 bit offsets with no code error between them. It loses lock after 4 code or
+disparity errors within 16 characters (the error count rises by one for each error and falls by one
+after 4 clean characters, never below 0), or when K28.5 appears at another offset three times in a
+row.
+
+The lane counts every character, dropped or kept, since the last /A/. Every kept character carries
+the count at that character. An /A/ carries its distance from the previous /A/ modulo 32, and the
+count then restarts at 0. Before the first /A/ after sync the count starts at 0 at sync. For
+example /A/ /K/ /R/ /SC/ gives the /SC/ the count 3.
+
+The DSP sends idle as columns of /K/ or /R/ (pseudo-random), the same character on every lane in a
+column, with /A/ columns 16 to 31 columns apart (pseudo-random) and the clock compensation sequence
+/K/ /R/ /R/ /R/ at least every 5000 columns.
+
+Link width and deskew
+---------------------
+
+At training the chip aligns the lanes on /A/ columns whose counts agree over two successive /A/.
+The link tolerates DESKEW_DEPTH/2 - 4 characters of skew between its earliest and latest lane,
+12 characters (240 ns) at the chip's depth of 32. After training a lane whose count runs one behind
+holds an extra character, which is dropped and counted in IDLE_ERRORS. A lane whose count runs one
+ahead has lost a character, which becomes an error character in that column. Any other count
+mismatch, or an /A/ column whose lanes disagree, retrains the link (REALIGNS). An error character
+between columns outside a symbol or packet is dropped and counted in IDLE_ERRORS.
+
+A lane fails when it loses sync, fails to realign, or overflows its deskew FIFO. On an overflow the
+active lanes whose FIFOs are empty fail, since they have stopped delivering, or the overflowing
+lane if no FIFO is empty. A failed lane is used again only at the next training (link_reset or
+rst_n). The link then trains to the widest width its good lanes allow.
+
+=====  ===============================  ==================================================================
+width  lanes                            column
+=====  ===============================  ==================================================================
+x4     all four                         one character from each lane, lane 0 in byte 0
+x2     lanes 0 and 1, else 2 and 3      two successive character pairs, bytes 0 and 1, then bytes 2 and 3
+x1     lowest good lane                 four successive characters, bytes 0 to 3
+none   no good lane                     nothing, the chip waits for any lane
+=====  ===============================  ==================================================================
+
+In x2 and x1 a column starts at /SC/ or /PD/, and inside a packet columns follow back to back.
+The chip reports the width and the active lanes on the return lane and in STATUS.
+
+Control symbols
+---------------
+
+A control symbol fills one column: /SC/ or /PD/ in byte 0 and 24 bits in bytes 1 to 3, MSB of
+byte 1 first.
+
+========  ======  =================================================
+field     bits    contents
+========  ======  =================================================
+stype0    23:21   answer type (chip to DSP), ignored from the DSP
+param0    20:16   ackID or lanes
+param1    15:11   cause, status or width
+stype1    10:8    request type (DSP to chip), 7 (NOP) from the chip
+cmd       7:5     link-request command, 0 from the chip
+crc5      4:0     CRC-5 of bits 23:5
+========  ======  =================================================
+
+The CRC-5 uses the polynomial x^5+x^4+x^2+1 with the register preset to 5'b11111, over the 19 bits
+stype0 to cmd, MSB first, with no final inversion. A symbol with a wrong CRC-5, or with a K or error
+character in bytes 1 to 3, is a bad symbol.
+
+=======  =======================  ==============================================================
+stype1   from the DSP             effect
+=======  =======================  ==============================================================
+0        start-of-packet          a packet follows
+1        stomp                    cuts the packet in progress
+2        end-of-packet            optional after a packet's last column, ignored
+3        restart-from-retry       ends retry-stopped
+4        link-request             asks for the expected ackID (any cmd is taken as input-status)
+5, 6     reserved                 ignored
+7        NOP                      ignored
+=======  =======================  ==============================================================
+
+=======  ===================  =================================  ===============================
+stype0   to the DSP           param0                             param1
+=======  ===================  =================================  ===============================
+0        packet-accepted      ackID                              0
+1        packet-retry         ackID                              0
+2        packet-not-accepted  ackID (see the accept rules)       cause
+6        link-response        expected ackID                     5'b10000 (port OK)
+7        width status         {lane_active[3:0], 1'b0}           0 none, 1 x1, 2 x2, 4 x4
+=======  ===================  =================================  ===============================
+
+Not-accepted causes are 1 (unexpected ackID), 2 (bad control symbol), 4 (bad CRC-16) and 5 (bad
+length: a count over 128, or a packet cut short by a start-of-packet).
+
+Packets
+-------
+
+A packet follows a start-of-packet symbol and is 4 to 67 columns, MSB of byte 0 first.
+
+========  ======================================================================================
+column    contents
+========  ======================================================================================
+0         ackID[4:0], reserved[1:0], crf, prio[1:0], tt[1:0], ftype[3:0], destID[7:0], srcID[7:0]
+1         streamID[7:0], count_minus_one[7:0], sequence[15:0]
+2 .. n    samples, sample i in bytes 0 and 1 (big-endian), sample i+1 in bytes 2 and 3; an odd
+          count leaves bytes 2 and 3 of the last sample column zero
+last      CRC-16 in bytes 0 and 1, bytes 2 and 3 zero (not checked)
+========  ======================================================================================
+
+Only the ackID and count are interpreted, and the other header fields are stored and ignored.
+The sample count is count_minus_one + 1, from 1 to 128, and the packet has (count + 1)/2 + 3
+columns, rounded down. The CRC-16 uses the CCITT polynomial 0x1021, preset 0xFFFF, MSB first, with
+no reflection and no final XOR, over every bit of columns 0 to n with the first 6 bits (the ackID
+and the first reserved bit) taken as zero.
+
+Inside a packet, stomp, restart-from-retry, link-request and a bad symbol end the packet. NOP,
+reserved types and end-of-packet are ignored and do not count as columns. A start-of-packet inside
+a packet ends it with a length error and starts a new packet, which the error-stopped link then
+discards. A data column outside a packet is ignored and counted in LENGTH_ERRORS.
+
+Accept rules
+------------
+
+The chip is in one of three states: normal, retry-stopped and error-stopped. It keeps a 5-bit
+expected ackID, which only rst_n clears. A packet is decided in the cycle after its last column.
+
+================================  ==============  ======================================  ==============
+event, in the normal state        answer          effect                                  next state
+================================  ==============  ======================================  ==============
+packet, bad length                NACC cause 5    discarded                               error-stopped
+packet, bad CRC-16                NACC cause 4    discarded                               error-stopped
+packet, ackID not expected        NACC cause 1    discarded                               error-stopped
+packet that does not fit          RTY             discarded                               retry-stopped
+packet otherwise                  ACC             committed, expected ackID + 1 mod 32    normal
+stomp inside a packet             RTY             packet discarded                        retry-stopped
+start-of-packet inside a packet   NACC cause 5    packet discarded                        error-stopped
+bad symbol                        NACC cause 2    packet in progress discarded            error-stopped
+restart-from-retry                none            packet in progress discarded            normal
+link-request                      LRESP           packet in progress discarded            normal
+stomp outside a packet            none            ignored                                 normal
+================================  ==============  ======================================  ==============
+
+The checks of a packet go in the order of the table, so a packet with a bad length and a bad CRC is
+answered cause 5. Answers to a packet carry the packet's ackID. A not-accepted for a bad symbol
+carries the expected ackID, and so do a retry for a stomp and a not-accepted for a start symbol
+that cut a packet before its column 0.
+
+In a stopped state packets are discarded without an answer, write nothing and count in DISCARDED.
+A bad symbol is counted and otherwise ignored. Restart-from-retry ends retry-stopped only.
+Link-request is answered in every state and returns the link to normal, so a lost answer costs the
+DSP one time-out. The DSP must keep at most 31 packets unanswered.
+
+The buffer is a 2048-word ring that keeps whole packets, CRC word included. A packet fits when its
+length, known at column 1, is at most the free words (2048 less the committed words not yet played).
+Nothing fits while link_reset or play_reset is asserted. A packet that does not fit, and every
+packet in a stopped state, writes nothing, so a packet is never written over unplayed data.
+
+Return lane
+-----------
+
+The return lane is one 8b/10b lane with its own running disparity. The chip launches five bits on
+each rising ref_clk edge, ret_d[0] first in serial order, the first half of a character and then
+the second, so one character takes two ref_clk cycles (25 M characters/s). ret_clk_out is ref_clk
+inverted, and the DSP samples on its rising edge. The data changes from 9 ns before to 6 ns after
+the falling edge of ret_clk_out at the pins.
+
+Between answers the chip sends /K/ and /R/ (pseudo-random) with /A/ every 16 to 31 characters and
+the clock compensation sequence /K/ /R/ /R/ /R/ every 4096 characters. A width status symbol
+follows every clock compensation sequence, and one more is sent within 1 us after the trained width
+or the active lanes change. An answer is /SC/ and three bytes (160 ns), and answers are sent in
+queue order, back to back, at up to 6.25 M answers/s. The answer queue holds 32 answers. An answer
+that meets a full queue, or arrives while the queue is in reset, is lost and counted in
+ANSWER_DROPS. During ret_reset ret_d is 5'b00000 every cycle and ret_clk_out keeps running.
+
+DAC port
+--------
+
+The chip sends one sample per dac_clk cycle. dac_frame is high with the first sample of each
+packet. dac_clk_out is dac_clk inverted and delayed by about 2 ns, and dac_d and dac_frame change
+from 4.55 ns before to 0.55 ns after its falling edge at the pins, for a 90 MHz converter clock
+(output delay 5.0 ns, hold 1.0 ns, 10 pF). When no sample is ready the port holds the last sample
+with dac_frame low. A cycle without a sample after a packet's first sample and before its last
+counts one underflow, and gaps between packets are not counted.
+
+With the ring empty, the first sample of a packet is written into the converter FIFO at most 12
+core cycles after its last column leaves the deskew. LATENCY reports the last and the largest such
+figure (the last column's cycle counts 0).
+
+SPI
+---
+
+The SPI port works in mode 0 (MOSI sampled on the rising spi_sclk edge, MISO changed on the
+falling edge), MSB first, with 32 clocks per frame while spi_cs_n is low. The frame is a command
+byte {read = 1 or write = 0, address[6:0]}, one ignored byte, and 16 data bits. A write takes
+effect within 4 core cycles after the 32nd rising edge. A read returns the value captured after
+the 8th rising edge. MISO carries the data bits, bit 15 first, on the last 16 clocks (the DSP
+samples bit 15 on the 17th rising edge) and is 0 otherwise. A frame of fewer than 32 clocks is
+discarded. The shift logic is cleared while spi_cs_n is high or rst_n is low.
+
+Registers
+---------
+
+Registers are 16 bits wide. Unmapped addresses read 0, and writes to read-only registers are
+ignored.
+
+===========  ===============  ===============  ======  =====================================================
+address      name             access           reset   contents
+===========  ===============  ===============  ======  =====================================================
+0x00         ID               RO               0x4C52  chip identifier
+0x01         CONTROL          RW               0x0000  bit 0 link_reset, bit 1 ret_reset, bit 2 play_reset,
+                                                       bits 7:4 lane_reset[3:0]
+0x02         STATUS           RO                       bits 3:0 lane_sync, 7:4 lane_active, 10:8 link_width,
+                                                       11 aligned, 13:12 accept state (0 normal,
+                                                       1 retry-stopped, 2 error-stopped)
+0x03         ACKID            RO               0       bits 4:0 expected ackID
+0x04         BUFFER           RO               0       bits 11:0 committed words not yet played
+0x05         LATENCY          RO, write        0       bits 7:0 latency_last, 15:8 latency_max
+                              clears
+0x08         CRC5_ERRORS      counter          0       bad control symbols
+0x09         CRC16_ERRORS     counter          0       packets with a bad CRC-16
+0x0A         LENGTH_ERRORS    counter          0       length errors and stray data columns
+0x0B         ACKID_ERRORS     counter          0       unexpected ackIDs
+0x0C         ACCEPTED         counter          0       packets accepted
+0x0D         RETRIED          counter          0       packets answered retry, stomps included
+0x0E         DISCARDED        counter          0       packets discarded in a stopped state
+0x0F         STOMPS           counter          0       stomp symbols received
+0x10..0x13   LANE0..3_ERRORS  counter          0       code and disparity errors of each lane
+0x14         IDLE_ERRORS      counter          0       characters dropped alone by the deskew
+0x15         REALIGNS         counter          0       realignments
+0x16         LANE_FAILS       counter          0       lane failures
+0x17         UNDERFLOWS       counter          0       converter FIFO underflows inside packets
+0x18         PLAY_DROPS       counter          0       packets dropped by play_reset
+0x19         ANSWER_DROPS     counter          0       answers lost on a full queue or in reset
+===========  ===============  ===============  ======  =====================================================
+
+link_width reads 0 (none), 1 (x1), 2 (x2) or 4 (x4). Counters are 16 bits, stop at 0xFFFF, and are
+cleared by any write to them. The register file and counters are reset only by rst_n.
+
+Resets
+------
+
+================  ============================================  ===========================================
+reset             minimum length                                what it clears
+================  ============================================  ===========================================
+rst_n             100 ns with every clock running               everything; each domain leaves reset 2 to 3
+                                                                of its own clock edges after rst_n rises
+lane_reset[i]     one SPI frame (set by one write, cleared      lane i and its elastic buffer; the deskew
+                  by a second)                                  fails the lane
+link_reset        one SPI frame                                 deskew, framer, accept except the expected
+                                                                ackID, ring pointers, playout, converter
+                                                                FIFO, answer queue
+ret_reset         one SPI frame                                 return transmitter and answer queue
+play_reset        one SPI frame                                 playout, converter FIFO, DAC output
+                                                                registers
+================  ============================================  ===========================================
+
+No port accepts a transfer while the logic behind it is in reset. During link_reset the lanes'
+columns are dropped, no packet is accepted and no answer is queued. During play_reset and link_reset
+the DAC port holds its reset value (dac_d = 0, dac_frame = 0). During ret_reset ret_d is 5'b00000.
+A lane in reset reports lane_sync = 0. The SPI port works through every soft reset, because the
+register file is reset only by rst_n. The first cycle after a reset ends may carry a transfer: a
+column, an answer, a sample or an SPI frame.
+
+Requests that meet
+------------------
+
+==================================================  ==============================================================
+requests in one cycle or on one resource             outcome
+==================================================  ==============================================================
+a ring write and a playout read in one bank          the write wins and the read waits one cycle
+a packet's answer and a link-request                 cannot share a cycle, since symbols and packet verdicts pass
+                                                     the same two stages; a link-request right after a packet is
+                                                     answered after the packet's answer, with the ackID that the
+                                                     packet's decision set
+a packet's decision and the next packet's            the next packet's ackID, state and write base are taken when
+header                                               its column 0 reaches the framer, one edge after the decision
+a stomp and a packet's last column                   cannot happen: a column carries a symbol or packet data,
+                                                     never both, and one column arrives per cycle
+an SPI write to a counter and a counted event        the write wins and the event is lost
+an SPI write and a soft reset                        the write completes, because soft resets never reset the
+                                                     register file
+a read of a counter and an event                     the read returns the value captured after the 8th clock; the
+                                                     event counts after it
+a write to LATENCY and a latency measurement         the write wins; the next packet starts a new measurement
+an answer and a full answer queue                    the answer is lost and counted in ANSWER_DROPS
+an answer and ret_reset or link_reset                the answer is lost and counted in ANSWER_DROPS
+lane_reset during training                           the lane fails; the training goes on with the other lanes
+                                                     and trains narrower
+link_reset during training or in a packet            training restarts when it ends; the packet is lost with no
+                                                     answer
+play_reset and a packet's decision                   a packet accepted during play_reset is dropped with the queue
+lane failure and a packet in progress                the deskew retrains; the packet is cut short and answered as
+                                                     a bad length or lost with no answer
+two lanes that overflow in one cycle                 every empty active lane fails, else both overflowing lanes
+==================================================  ==============================================================
+
+Where two requests in this table cannot meet, the testbench checks that they never do. Any other
+pair of requests in the chip meets on no shared address or resource, so their order is free.
