@@ -356,4 +356,4 @@ two lanes that overflow in one cycle                 every empty active lane fai
 ==================================================  ==============================================================
 
 Where two requests in this table cannot meet, the testbench checks that they never do. Any other
-pair of requests in the chip meets on no shared address or resource, so their order is free.
+pair of requests in the chip meets on no common address or resource, so their order is free.
