@@ -48,7 +48,7 @@ module lrx_async_fifo #(
   end
 
   always_ff @(posedge wr_clk) begin
-    if (wr_valid && wr_ready) begin
+    if (wr_valid && !full) begin
       storage[wr_binary[DEPTH_LOG2-1:0]] <= wr_data;
     end
   end
@@ -60,8 +60,8 @@ module lrx_async_fifo #(
     .q(rd_gray_synced)
   );
 
-  // Read side
-  assign rd_valid = rd_rst_n & (rd_gray != wr_gray_synced);
+  // Read side, empty while in reset because both Gray values are then zero
+  assign rd_valid = (rd_gray != wr_gray_synced);
   assign rd_data = storage[rd_binary[DEPTH_LOG2-1:0]];
   assign rd_binary_next = rd_binary + 1'b1;
 
