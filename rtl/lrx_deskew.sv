@@ -30,14 +30,12 @@ module lrx_deskew #(
   // Tolerated skew in characters. The training names an /A/ by its own and the previous two distances, so
   // lanes may be two /A/ apart at most (at least 16 characters each); beyond 32 entries the depth adds margin only.
   localparam int SKEW_LIMIT = (DESKEW_DEPTH - 6 < 26) ? DESKEW_DEPTH - 6 : 26;
-  localparam logic [7:0] ALIGN = 8'hFB;
 
   logic [3:0]             input_valid;
   logic [ENTRY_WIDTH-1:0] input_entry [4];
   logic [3:0]             sync;
   logic [3:0]             deliver;
 
-  logic [3:0]             fifo_pop;
   logic [3:0]             head_valid;
   logic [ENTRY_WIDTH-1:0] head_entry [4];
   logic [3:0]             fifo_empty;
@@ -98,7 +96,6 @@ module lrx_deskew #(
   for (genvar i = 0; i < 4; i++) begin : g_lane
     lrx_deskew_fifo #(
       .DEPTH(DESKEW_DEPTH),
-      .WIDTH(ENTRY_WIDTH),
       .NEARLY_FULL(SKEW_LIMIT + 4)
     ) u_fifo (
       .clk(clk),
@@ -106,22 +103,21 @@ module lrx_deskew #(
       .flush(~active[i] | train_flush[i]),
       .write(input_valid[i]),
       .write_data(input_entry[i]),
-      .pop(fifo_pop[i]),
+      .pop(align_pop[i]),
+      .pop_next(train_pop[i]),
       .head_valid(head_valid[i]),
       .head_data(head_entry[i]),
+      .head_k(head_k[i]),
+      .head_err(head_err[i]),
+      .head_align(head_align[i]),
       .empty(fifo_empty[i]),
       .nearly_full(fifo_nearly_full[i]),
       .overflow(fifo_overflow[i])
     );
 
     assign head_count[5*i +: 5] = head_entry[i][13:9];
-    assign head_err[i] = head_entry[i][8] & (head_entry[i][7:0] == 8'h00);
-    assign head_k[i] = head_entry[i][8] & ~head_err[i];
     assign head_data[8*i +: 8] = head_entry[i][7:0];
-    assign head_align[i] = head_k[i] & (head_entry[i][7:0] == ALIGN);
   end
-
-  assign fifo_pop = (running ? align_pop : train_pop) & active;
 
   // Training and lane set
   lrx_deskew_train #(

@@ -34,6 +34,11 @@ module lrx_deskew_align (
   } step_t;
 
   step_t      step;
+  logic [3:0] idle_lanes;
+  logic       mode_x4;
+  logic       mode_low;
+  logic       mode_high;
+  logic       mode_none;
   logic [4:0] count [4];
   logic [4:0] count_plus [4];
   logic       all_valid;
@@ -68,18 +73,39 @@ module lrx_deskew_align (
     assign count_plus[i] = count[i] + 5'd1;
   end
 
+  // Lane set decoded for the fast path; it changes only while the unit trains
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      idle_lanes <= 4'b1111;
+      mode_x4 <= 1'b0;
+      mode_low <= 1'b0;
+      mode_high <= 1'b0;
+      mode_none <= 1'b1;
+    end else begin
+      idle_lanes <= ~active;
+      mode_x4 <= (active == 4'b1111);
+      mode_low <= (active == 4'b0011);
+      mode_high <= (active == 4'b1100);
+      mode_none <= (active == 4'b0000);
+    end
+  end
+
   // Fast path
-  assign all_valid = ((head_valid | ~active) == 4'b1111) & (active != 4'b0000);
-  assign all_align = ((head_align | ~active) == 4'b1111);
-  assign no_align = ((head_align & active) == 4'b0000);
+  assign all_valid = ((head_valid | idle_lanes) == 4'b1111) & ~mode_none;
+  assign all_align = ((head_align | idle_lanes) == 4'b1111);
+  assign no_align = ((head_align & ~idle_lanes) == 4'b0000);
 
   always_comb begin
-    case (active)
-      4'b1111: all_equal = (count[0] == count[1]) & (count[0] == count[2]) & (count[0] == count[3]);
-      4'b0011: all_equal = (count[0] == count[1]);
-      4'b1100: all_equal = (count[2] == count[3]);
-      default: all_equal = 1'b1;
-    endcase
+    all_equal = 1'b1;
+    if (mode_x4) begin
+      all_equal = (count[0] == count[1]) & (count[0] == count[2]) & (count[0] == count[3]);
+    end
+    if (mode_low) begin
+      all_equal = (count[0] == count[1]);
+    end
+    if (mode_high) begin
+      all_equal = (count[2] == count[3]);
+    end
   end
 
   assign fast_go = running & (step == FAST) & all_valid & all_equal & (all_align | no_align);
@@ -194,7 +220,7 @@ module lrx_deskew_align (
   always_comb begin
     pop = 4'b0000;
     if (fast_go) begin
-      pop = active;
+      pop = ~idle_lanes;
     end else if (act_lone) begin
       pop = lone;
     end else if (act_column) begin

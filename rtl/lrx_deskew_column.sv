@@ -2,6 +2,7 @@
 // two or four successive pops; it starts at /SC/ or /PD/ or at a pop whose count follows the previous column's
 // last pop, and other pops outside a column are dropped. A count gap inside a column leaves error characters in
 // the missing places; an /A/, /SC/ or /PD/ or a larger gap closes the column early with error characters.
+// The pops of x2 and x1 pass a unit register first, so narrow columns leave one cycle later than x4 columns.
 module lrx_deskew_column (
   input  logic        clk,
   input  logic        rst_n,
@@ -24,8 +25,17 @@ module lrx_deskew_column (
   localparam logic [7:0] START_CONTROL = 8'h1C;
   localparam logic [7:0] PACKET_DELIMITER = 8'h7C;
 
+  logic [3:0]  lanes;
+  logic [7:0]  select_data [2];
+  logic [1:0]  select_k;
+  logic [1:0]  select_err;
+
   logic        narrow;
   logic        single;
+  logic        unit_running;
+  logic        unit_align;
+  logic [4:0]  unit_count;
+  logic [4:0]  expected_next;
   logic [7:0]  unit_data [2];
   logic [1:0]  unit_k;
   logic [1:0]  unit_err;
@@ -53,33 +63,66 @@ module lrx_deskew_column (
   logic [3:0]  next_err;
 
   // Unit of one pop: lanes a and b in x2, the one lane in x1
-  assign narrow = running & slice_valid & (slice_width != 3'd4);
-  assign single = (slice_width == 3'd1);
-
-  always_comb begin
-    unit_data[0] = slice_data[7:0];
-    unit_data[1] = slice_data[15:8];
-    unit_k = slice_k[1:0];
-    unit_err = slice_err[1:0];
-    if (active[2] && !active[0] && !active[1]) begin
-      unit_data[0] = slice_data[23:16];
-      unit_data[1] = slice_data[31:24];
-      unit_k = slice_k[3:2];
-      unit_err = slice_err[3:2];
-    end else if (active == 4'b0010) begin
-      unit_data[0] = slice_data[15:8];
-      unit_k[0] = slice_k[1];
-      unit_err[0] = slice_err[1];
-    end else if (active == 4'b1000) begin
-      unit_data[0] = slice_data[31:24];
-      unit_k[0] = slice_k[3];
-      unit_err[0] = slice_err[3];
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lanes <= 4'b0000;
+    end else begin
+      lanes <= active;
     end
   end
 
-  assign unit_control = unit_k[0] & ((unit_data[0] == START_CONTROL) | (unit_data[0] == PACKET_DELIMITER));
+  always_comb begin
+    select_data[0] = slice_data[7:0];
+    select_data[1] = slice_data[15:8];
+    select_k = slice_k[1:0];
+    select_err = slice_err[1:0];
+    if (lanes[2] && !lanes[0] && !lanes[1]) begin
+      select_data[0] = slice_data[23:16];
+      select_data[1] = slice_data[31:24];
+      select_k = slice_k[3:2];
+      select_err = slice_err[3:2];
+    end else if (lanes == 4'b0010) begin
+      select_data[0] = slice_data[15:8];
+      select_k[0] = slice_k[1];
+      select_err[0] = slice_err[1];
+    end else if (lanes == 4'b1000) begin
+      select_data[0] = slice_data[31:24];
+      select_k[0] = slice_k[3];
+      select_err[0] = slice_err[3];
+    end
+  end
+
+  // Unit register; the count gap is taken against the unit that the column steps take in the same cycle
+  assign expected_next = narrow ? unit_count + 5'd1 : expected;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      narrow <= 1'b0;
+      single <= 1'b0;
+      unit_running <= 1'b0;
+      unit_align <= 1'b0;
+      unit_count <= '0;
+      gap <= '0;
+      unit_data[0] <= '0;
+      unit_data[1] <= '0;
+      unit_k <= 2'b00;
+      unit_err <= 2'b00;
+      unit_control <= 1'b0;
+    end else begin
+      narrow <= running & slice_valid & (slice_width != 3'd4);
+      single <= (slice_width == 3'd1);
+      unit_running <= running;
+      unit_align <= slice_align;
+      unit_count <= slice_count;
+      gap <= slice_count - expected_next;
+      unit_data <= select_data;
+      unit_k <= select_k;
+      unit_err <= select_err;
+      unit_control <= select_k[0] & ((select_data[0] == START_CONTROL) | (select_data[0] == PACKET_DELIMITER));
+    end
+  end
+
   assign last_phase = single ? 2'd3 : 2'd1;
-  assign gap = slice_count - expected;
   assign position = {1'b0, phase} + gap[2:0];
   assign fits = framing & (gap[4:2] == 3'b000) & (position <= {1'b0, last_phase});
 
@@ -91,7 +134,7 @@ module lrx_deskew_column (
     place_phase = phase;
     dropped = 1'b0;
     if (narrow) begin
-      if (slice_align) begin
+      if (unit_align) begin
         close = (phase != 2'd0);
       end else if (phase == 2'd0) begin
         start = unit_control | (framing & (gap == 5'd0));
@@ -147,12 +190,12 @@ module lrx_deskew_column (
       phase <= 2'd0;
       framing <= 1'b0;
       expected <= '0;
-    end else if (!running) begin
+    end else if (!unit_running) begin
       phase <= 2'd0;
       framing <= 1'b0;
     end else if (narrow) begin
-      expected <= slice_count + 5'd1;
-      if (slice_align || dropped) begin
+      expected <= expected_next;
+      if (unit_align || dropped) begin
         phase <= 2'd0;
         framing <= 1'b0;
       end else if (start || place) begin

@@ -1,20 +1,23 @@
-// Per-lane deskew FIFO with a registered head entry
+// Per-lane deskew FIFO with a registered head entry and its decoded character flags
 module lrx_deskew_fifo #(
   parameter int DEPTH = 32,
-  parameter int WIDTH = 14,
   parameter int NEARLY_FULL = DEPTH - 2
 ) (
-  input  logic             clk,
-  input  logic             rst_n,
-  input  logic             flush,
-  input  logic             write,
-  input  logic [WIDTH-1:0] write_data,
-  input  logic             pop,
-  output logic             head_valid,
-  output logic [WIDTH-1:0] head_data,
-  output logic             empty,
-  output logic             nearly_full,
-  output logic             overflow
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        flush,
+  input  logic        write,
+  input  logic [13:0] write_data,
+  input  logic        pop,
+  input  logic        pop_next,
+  output logic        head_valid,
+  output logic [13:0] head_data,
+  output logic        head_k,
+  output logic        head_err,
+  output logic        head_align,
+  output logic        empty,
+  output logic        nearly_full,
+  output logic        overflow
 );
 
   localparam int POINTER_WIDTH = $clog2(DEPTH);
@@ -22,27 +25,51 @@ module lrx_deskew_fifo #(
   localparam logic [POINTER_WIDTH-1:0] LAST_INDEX = POINTER_WIDTH'(DEPTH - 1);
   localparam logic [LEVEL_WIDTH-1:0] FULL_LEVEL = LEVEL_WIDTH'(DEPTH);
   localparam logic [LEVEL_WIDTH-1:0] NEARLY_FULL_LEVEL = LEVEL_WIDTH'(NEARLY_FULL);
+  localparam logic [7:0] ALIGN = 8'hFB;
+  localparam int GROUPS = DEPTH / 8;
 
-  logic [WIDTH-1:0]         storage [DEPTH];
+  logic [13:0]              storage [DEPTH];
   logic [POINTER_WIDTH-1:0] write_pointer;
-  logic [POINTER_WIDTH-1:0] read_pointer;
+  logic [7:0]               read_row;
+  logic [GROUPS-1:0]        read_group;
   logic [LEVEL_WIDTH-1:0]   level;
+  logic [LEVEL_WIDTH-1:0]   level_up;
+  logic [LEVEL_WIDTH-1:0]   level_down;
   logic                     storage_empty;
   logic                     full;
-  logic                     accept;
+  logic                     store;
+  logic                     head_present;
+  logic                     pop_pending;
   logic                     head_load;
+  logic [13:0]              read_data;
+  logic                     read_err;
 
   assign storage_empty = (level == '0);
   assign full = (level == FULL_LEVEL);
-  assign accept = write & ~full & ~flush;
-  assign head_load = ~storage_empty & (pop | ~head_valid);
-  assign empty = storage_empty & ~head_valid;
+  assign store = write & ~full;
+  assign head_load = ~storage_empty & (pop | pop_pending | ~head_present);
+  assign head_valid = head_present & ~pop_pending;
+  assign empty = storage_empty & ~head_present;
   assign nearly_full = (level >= NEARLY_FULL_LEVEL);
+  assign level_up = level + 1'b1;
+  assign level_down = level - 1'b1;
 
-  // Storage
+  if (DEPTH % 8 != 0 || DEPTH < 16) begin : g_depth_check
+    $error("deskew FIFO depth must be a multiple of 8 from 16");
+  end
+
+  // Storage; a write in a flush cycle lands beyond the cleared level and is never read
   always_ff @(posedge clk) begin
-    if (accept) begin
+    if (store) begin
       storage[write_pointer] <= write_data;
+    end
+  end
+
+  // Read through one-hot group and row selects, so no pointer bit drives every entry
+  always_comb begin
+    read_data = '0;
+    for (int r = 0; r < DEPTH; r++) begin
+      read_data = read_data | (storage[r] & {14{read_group[r/8] & read_row[r%8]}});
     end
   end
 
@@ -50,43 +77,58 @@ module lrx_deskew_fifo #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_pointer <= '0;
-      read_pointer <= '0;
+      read_row <= 8'd1;
+      read_group <= GROUPS'(1);
       level <= '0;
     end else if (flush) begin
       write_pointer <= '0;
-      read_pointer <= '0;
+      read_row <= 8'd1;
+      read_group <= GROUPS'(1);
       level <= '0;
     end else begin
-      if (accept) begin
+      if (store) begin
         write_pointer <= (write_pointer == LAST_INDEX) ? '0 : write_pointer + 1'b1;
       end
       if (head_load) begin
-        read_pointer <= (read_pointer == LAST_INDEX) ? '0 : read_pointer + 1'b1;
+        read_row <= {read_row[6:0], read_row[7]};
       end
-      if (accept && !head_load) begin
-        level <= level + 1'b1;
-      end else if (!accept && head_load) begin
-        level <= level - 1'b1;
+      if (head_load && read_row[7]) begin
+        read_group <= {read_group[GROUPS-2:0], read_group[GROUPS-1]};
+      end
+      if (head_load) begin
+        level <= store ? level : level_down;
+      end else begin
+        level <= store ? level_up : level;
       end
     end
   end
 
-  // Head entry
+  // Head entry; a pop_next request removes the head in the following cycle and hides it until then
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      head_valid <= 1'b0;
+      head_present <= 1'b0;
+      pop_pending <= 1'b0;
     end else if (flush) begin
-      head_valid <= 1'b0;
-    end else if (head_load) begin
-      head_valid <= 1'b1;
-    end else if (pop) begin
-      head_valid <= 1'b0;
+      head_present <= 1'b0;
+      pop_pending <= 1'b0;
+    end else begin
+      pop_pending <= pop_next;
+      if (head_load) begin
+        head_present <= 1'b1;
+      end else if (pop || pop_pending) begin
+        head_present <= 1'b0;
+      end
     end
   end
+
+  assign read_err = read_data[8] & (read_data[7:0] == 8'h00);
 
   always_ff @(posedge clk) begin
     if (head_load) begin
-      head_data <= storage[read_pointer];
+      head_data <= read_data;
+      head_err <= read_err;
+      head_k <= read_data[8] & ~read_err;
+      head_align <= read_data[8] & (read_data[7:0] == ALIGN);
     end
   end
 

@@ -1,7 +1,7 @@
 # Deskew unit testbench (Verilator)
 ROOT := ../../..
-BUILD := $(ROOT)/build/deskew/unit
 DEPTH ?= 32
+BUILD := $(ROOT)/build/deskew/unit$(DEPTH)
 RTL := $(addprefix $(ROOT)/rtl/,lrx_deskew.sv lrx_deskew_fifo.sv lrx_deskew_train.sv lrx_deskew_align.sv lrx_deskew_column.sv)
 
 .PHONY: test clean
