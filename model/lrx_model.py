@@ -107,21 +107,31 @@ def decode(code, rd_negative):
     return False, 0, "code", rd_negative
 
 
-def find_bad_code():
-    """A balanced code that decodes at neither disparity, for error injection."""
+def subblock_disparity(code, rd_negative):
+    """Running disparity after a code taken sub-block by sub-block, as a decoder does on a code error."""
+    for block, half in ((code >> 4, 3), (code & 0xF, 2)):
+        if ones(block) > half:
+            rd_negative = False
+        elif ones(block) < half:
+            rd_negative = True
+    return rd_negative
+
+
+def find_bad_code(rd_negative):
+    """An invalid balanced code that leaves the running disparity as it was, taken whole or by sub-blocks."""
     for code in range(1024):
-        if ones(code) != 5:
-            continue
         if (True, code) in DECODE or (False, code) in DECODE:
+            continue
+        if ones(code) != 5 or subblock_disparity(code, rd_negative) != rd_negative:
             continue
         text = format(code, "010b")
         if "11111" in text or "00000" in text or "0011111" in text or "1100000" in text:
             continue
         return code
-    raise RuntimeError("no balanced invalid code")
+    raise RuntimeError("no invalid code")
 
 
-BAD_CODE = find_bad_code()
+BAD_CODE = {True: find_bad_code(True), False: find_bad_code(False)}
 
 
 class Encoder:
@@ -130,7 +140,7 @@ class Encoder:
 
     def __call__(self, byte, k=False, bad=False):
         if bad:
-            return BAD_CODE
+            return BAD_CODE[self.rd_negative]
         code, self.rd_negative = encode(byte, k, self.rd_negative)
         return code
 
@@ -520,7 +530,9 @@ def self_test():
             assert offset % 10 == 0 and sent[offset // 10] == (COMMA, True), "comma at %d" % offset
 
     # a code error and a disparity error are seen
-    assert decode(BAD_CODE, True)[2] == "code" and decode(BAD_CODE, False)[2] == "code"
+    for rd in (True, False):
+        assert decode(BAD_CODE[rd], rd)[2] == "code" and decode(BAD_CODE[rd], not rd)[2] == "code"
+        assert subblock_disparity(BAD_CODE[rd], rd) == rd
     wrong_rd, _ = encode(0x00, False, False)
     assert decode(wrong_rd, True)[2] == "disparity"
 

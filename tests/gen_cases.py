@@ -129,16 +129,28 @@ def errors_case():
 
     # bad control symbols: CRC-5 outside and inside a packet, ignored while stopped, malformed
     s.columns(s.symbol(m.STYPE1_SOP, bad_crc=True))
+    s.wait()
+    s.register("DISCARDED", s.counter("DISCARDED"))
     s.columns(s.symbol(m.STYPE1_NOP, bad_crc=True))
+    s.wait()
+    s.register("DISCARDED", s.counter("DISCARDED"))
     s.columns(s.link_request())
+    s.wait()
+    s.register("DISCARDED", s.counter("DISCARDED"))
+    # the packet cut by the bad symbol was not in a stopped state; whether it counts as discarded is open
     s.columns(s.packet(5, 12)[:4] + s.symbol(m.STYPE1_NOP, bad_crc=True))
     s.columns(s.link_request())
+    s.wait()
+    s.register("DISCARDED", s.counter("DISCARDED"), s.counter("DISCARDED") + 1)
+    s.clear("DISCARDED")
+    s.receiver.counters["discarded"] = 0
     malformed = m.symbol_column(m.STYPE1_NOP)
-    malformed = m.Column((malformed.data & 0xFF00FFFF) | (m.PD << 16), kmask=0b1010)
+    malformed = m.Column((malformed.data & 0xFFFF00FF) | (m.PD << 8), kmask=0b1010)
     s.columns([malformed])
     s.columns(s.link_request())
     s.columns(s.packet(5, 9, delimiter=m.PD))
     s.wait()
+    s.register("DISCARDED", s.counter("DISCARDED"))
     s.register("CRC5_ERRORS", s.counter("CRC5_ERRORS"))
     s.register("ACCEPTED", s.counter("ACCEPTED"))
 
@@ -264,7 +276,8 @@ def vectors_case():
         samples = [m.sample_value(seq, i) for i in range(count)]
         crc = m.packet_words(ackid, samples, seq=seq)[-1] >> 16
         lines.append(line(OP_PACKET_CHECK, (ackid << 48) | ((count - 1) << 40) | (seq << 16) | crc))
-    lines.append(line(OP_BAD_CODE, m.BAD_CODE))
+    for rd_negative in (True, False):
+        lines.append(line(OP_BAD_CODE, (int(rd_negative) << 12) | m.BAD_CODE[rd_negative]))
     lines.append(line(OP_END, 0))
     with open(os.path.join(CASES, "vectors.hex"), "w") as out:
         out.write(HEADER)

@@ -1,0 +1,1060 @@
+// Electrum-LRX chip testbench, pins only
+`timescale 1ns/1ps
+
+module lrx_chip_tb;
+  import lrx_tb_pkg::*;
+
+  // Tolerated skew between the earliest and the latest lane, in characters
+  localparam int SKEW_LIMIT_CHARACTERS = 12;
+  localparam int LATENCY_BOUND = 12;
+  // Pin-to-pin time around the core latency: lane capture, decode, elastic FIFO and deskew ahead of edge 0,
+  // the converter FIFO crossing and the DAC register after the FIFO write
+  localparam real PIN_OVERHEAD_MIN_NS = 30.0;
+  localparam real PIN_OVERHEAD_MAX_NS = 400.0;
+  // Spread of that overhead between packets: one lane character, one core and one converter cycle
+  localparam real PIN_OVERHEAD_SPREAD_NS = 20.0 + 7.5 + 11.11 + 2.0;
+  localparam real MSPS_REQUIRED = 90.0;
+
+  real core_period_ns = 7.5;
+  real dac_period_ns = 11.11;
+  real ref_half_ns = 10.0 * (1.0 - 25.0e-6);
+  bit  clocks_running = 0;
+  real watchdog_ns = 600000.0;
+  string test_name = "workload";
+
+  logic        core_clk = 1'b0;
+  logic        ref_clk = 1'b0;
+  logic        dac_clk = 1'b0;
+  logic        rst_n = 1'b0;
+  logic        test_mode = 1'b0;
+  logic        scan_en = 1'b0;
+  logic [3:0]  lane_clk;
+  logic [19:0] lane_d;
+  logic [15:0] dac_d;
+  logic        dac_frame;
+  logic        dac_clk_out;
+  logic [4:0]  ret_d;
+  logic        ret_clk_out;
+  logic        spi_sclk;
+  logic        spi_cs_n;
+  logic        spi_mosi;
+  logic        spi_miso;
+
+  lrx_chip dut (
+    .lane0_d     (lane_d[4:0]),
+    .lane1_d     (lane_d[9:5]),
+    .lane2_d     (lane_d[14:10]),
+    .lane3_d     (lane_d[19:15]),
+    .lane0_clk   (lane_clk[0]),
+    .lane1_clk   (lane_clk[1]),
+    .lane2_clk   (lane_clk[2]),
+    .lane3_clk   (lane_clk[3]),
+    .dac_d       (dac_d),
+    .dac_frame   (dac_frame),
+    .dac_clk_out (dac_clk_out),
+    .dac_clk     (dac_clk),
+    .ret_d       (ret_d),
+    .ret_clk_out (ret_clk_out),
+    .ref_clk     (ref_clk),
+    .spi_sclk    (spi_sclk),
+    .spi_cs_n    (spi_cs_n),
+    .spi_mosi    (spi_mosi),
+    .spi_miso    (spi_miso),
+    .core_clk    (core_clk),
+    .rst_n       (rst_n),
+    .test_mode   (test_mode),
+    .scan_en     (scan_en)
+  );
+
+  lrx_tb_dsp dsp (
+    .lane_clk    (lane_clk),
+    .lane_d      (lane_d),
+    .ret_d       (ret_d),
+    .ret_clk_out (ret_clk_out)
+  );
+
+  lrx_tb_spi spi (
+    .spi_sclk (spi_sclk),
+    .spi_cs_n (spi_cs_n),
+    .spi_mosi (spi_mosi),
+    .spi_miso (spi_miso)
+  );
+
+  lrx_tb_dac dac (
+    .dac_clk_out (dac_clk_out),
+    .dac_d       (dac_d),
+    .dac_frame   (dac_frame)
+  );
+
+  // Clocks
+  initial begin
+    wait (clocks_running);
+    forever begin
+      #(core_period_ns / 2.0);
+      core_clk = ~core_clk;
+    end
+  end
+
+  initial begin
+    wait (clocks_running);
+    #(1.7);
+    forever begin
+      #(dac_period_ns / 2.0);
+      dac_clk = ~dac_clk;
+    end
+  end
+
+  initial begin
+    longint edges;
+    realtime edge_time;
+    wait (clocks_running);
+    edges = 0;
+    forever begin
+      edge_time = 3.3 + real'(edges) * ref_half_ns;
+      #(edge_time - $realtime);
+      ref_clk = ~ref_clk;
+      edges++;
+    end
+  end
+
+  // Watchdog
+  initial begin
+    wait (clocks_running);
+    while ($realtime < watchdog_ns)
+      #1000;
+    $display("watchdog: %s still running at %0.1f ns", test_name, $realtime);
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+  // Lane timing: one transmit frequency with small per-lane offsets, own phases and output delays
+  task automatic configure_lanes(bit random_skew);
+    real tco [4];
+    tco = '{1.0, 4.0, 2.0, 3.0};
+    for (int lane = 0; lane < 4; lane++) begin
+      dsp.lane_half_ns[lane] = 10.0 * (1.0 + real'(40 + random_range(-3, 3)) * 1.0e-6);
+      dsp.lane_start_ns[lane] = 0.5 + real'(random_range(0, 190)) / 10.0;
+      dsp.lane_tco_ns[lane] = tco[lane];
+      if (random_skew)
+        dsp.delay_lane(lane, random_range(0, 3), random_range(0, 1) == 1);
+    end
+  endtask
+
+  // Vectors from the reference model
+  task automatic check_vectors();
+    logic [63:0] vectors [0:63];
+    logic [31:0] words [$];
+    logic [18:0] fields;
+    foreach (vectors[index])
+      vectors[index] = '0;
+    $readmemh("tests/cases/vectors.hex", vectors);
+    foreach (vectors[index]) begin
+      case (vectors[index][63:56])
+        8'h10: begin
+          fields = vectors[index][42:24];
+          check(symbol_bits(fields[18:16], fields[15:11], fields[10:6], fields[5:3], fields[2:0]) ==
+                vectors[index][23:0], $sformatf("CRC-5 of %05h differs from the model", fields));
+        end
+        8'h11: begin
+          build_packet(int'(vectors[index][31:16]), vectors[index][52:48], int'(vectors[index][47:40]) + 1, 0,
+                       words);
+          check(words[words.size() - 1][31:16] == vectors[index][15:0],
+                $sformatf("CRC-16 of packet %0d differs from the model", vectors[index][31:16]));
+        end
+        8'h12: dsp.bad_code[vectors[index][12]] = vectors[index][9:0];
+        default: ;
+      endcase
+    end
+    check(dsp.code_table[{1'b1, 1'b1, CHAR_K}] == 11'h4FA && dsp.code_table[{1'b0, 1'b0, 8'h00}] == 11'h58B,
+          "8b/10b table not loaded");
+  endtask
+
+  // Chip reset, link bring-up
+  task automatic chip_reset(real length_ns);
+    rst_n = 1'b0;
+    dsp.chip_was_reset();
+    #(length_ns);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic wait_link(real timeout_ns, string what);
+    realtime limit;
+    limit = $realtime + timeout_ns;
+    while (!(dsp.link_up() && dsp.tx_width == dsp.rx_width) && $realtime < limit)
+      #100;
+    check(dsp.link_up(), $sformatf("%s: no width status from the chip within %0.0f ns", what, timeout_ns));
+  endtask
+
+  task automatic wait_width(int width, logic [3:0] active, real timeout_ns, string what);
+    realtime limit;
+    limit = $realtime + timeout_ns;
+    while (!(dsp.rx_width == width && dsp.rx_active == active) && $realtime < limit)
+      #100;
+    check(dsp.rx_width == width && dsp.rx_active == active,
+          $sformatf("%s: width x%0d lanes %04b, expected x%0d lanes %04b", what, dsp.rx_width, dsp.rx_active,
+                    width, active));
+  endtask
+
+  // The DSP waits for the deskew to report alignment before its first packet
+  task automatic wait_aligned(string what);
+    logic [15:0] value;
+    realtime limit;
+    limit = $realtime + 30000.0;
+    value = '0;
+    while (!value[11] && $realtime < limit)
+      read_register(REG_STATUS, value);
+    check(value[11] == 1'b1, $sformatf("%s: STATUS %04h, not aligned", what, value));
+  endtask
+
+  task automatic start_chip();
+    configure_lanes(1);
+    clocks_running = 1;
+    dsp.lanes_running = 1;
+    #(200);
+    rst_n = 1'b1;
+    spi.miso_checked = 1;
+    wait_link(20000.0, "bring-up");
+    wait_aligned("bring-up");
+    spi.expect_masked(REG_STATUS, 16'h3FF0, 16'h0CF0, "STATUS at bring-up");
+    dsp.ret_errors_allowed = 0;
+    dac.enabled = 1;
+  endtask
+
+  // Traffic
+  task automatic traffic(int window, int count_low, int count_high, int packets);
+    dsp.window = window;
+    dsp.count_low = count_low;
+    dsp.count_high = count_high;
+    dsp.packets_left = packets;
+    dsp.new_packets_allowed = 1;
+  endtask
+
+  task automatic wait_accepted(int packets, real timeout_ns, string what);
+    realtime limit;
+    int target;
+    target = dsp.accepted_packets + packets;
+    limit = $realtime + timeout_ns;
+    while (dsp.accepted_packets < target && $realtime < limit)
+      #100;
+    check(dsp.accepted_packets >= target,
+          $sformatf("%s: %0d of %0d packets accepted in %0.0f ns", what, dsp.accepted_packets + packets - target,
+                    packets, timeout_ns));
+  endtask
+
+  task automatic drain(real timeout_ns, string what);
+    realtime limit;
+    limit = $realtime + timeout_ns;
+    while (dsp.packets_left > 0 && $realtime < limit)
+      #100;
+    dsp.new_packets_allowed = 0;
+    while (!dsp.idle() && $realtime < limit)
+      #100;
+    check(dsp.idle(), $sformatf("%s: %0d packets still unanswered", what, dsp.outstanding.size()));
+    while (!(dac.last_seq == dsp.last_accepted_seq && dac.packet_done()) && $realtime < limit)
+      #100;
+    check(dac.last_seq == dsp.last_accepted_seq && dac.packet_done(),
+          $sformatf("%s: last packet played %0d, last accepted %0d", what, dac.last_seq, dsp.last_accepted_seq));
+    #(1000);
+  endtask
+
+  task automatic read_register(logic [6:0] address, output logic [15:0] data);
+    spi.read(address, data);
+  endtask
+
+  task automatic expect_register(logic [6:0] address, int low, int high, string name);
+    spi.expect_register(address, 16'(low), 16'(high), name);
+  endtask
+
+  task automatic soft_reset(logic [15:0] bits);
+    spi.write(REG_CONTROL, bits);
+    spi.write(REG_CONTROL, 16'h0000);
+  endtask
+
+  // Script from the reference model
+  task automatic wait_script(string what);
+    realtime limit;
+    limit = $realtime + 100000.0;
+    while ((dsp.script_queue.size() > 0 || dsp.script_answers.size() > 0 || dac.expected.size() > 0) &&
+           $realtime < limit)
+      #100;
+    check(dsp.script_queue.size() == 0 && dsp.script_answers.size() == 0 && dac.expected.size() == 0,
+          $sformatf("%s: %0d answers and %0d samples missing", what, dsp.script_answers.size(),
+                    dac.expected.size()));
+    #(2000);
+  endtask
+
+  task automatic run_script(string file_name);
+    logic [63:0] script [0:4095];
+    column_t column;
+    answer_t answer;
+    expected_sample_t sample;
+    foreach (script[index])
+      script[index] = '0;
+    $readmemh(file_name, script);
+    check(script[0] != '0, $sformatf("script %s is empty", file_name));
+    dsp.script_mode = 1;
+    dac.script_mode = 1;
+    foreach (script[index]) begin
+      if ($isunknown(script[index]) || script[index][63:56] == 8'h00)
+        break;
+      column.data = script[index][31:0];
+      column.k = script[index][39:36];
+      column.bad = script[index][43:40];
+      column.tag = 0;
+      column.idle_count = 0;
+      case (script[index][63:56])
+        8'h01: dsp.script_queue.push_back(column);
+        8'h02: begin
+          column.idle_count = int'(script[index][31:0]);
+          dsp.script_queue.push_back(column);
+        end
+        8'h03: begin
+          answer.kind = int'(script[index][17:16]);
+          answer.ackid = script[index][12:8];
+          answer.param = script[index][4:0];
+          dsp.script_answers.push_back(answer);
+        end
+        8'h04: expect_register(script[index][54:48], int'(script[index][47:32]), int'(script[index][31:16]),
+                               $sformatf("%s line %0d register %02h", file_name, index + 2, script[index][54:48]));
+        8'h05: wait_script($sformatf("%s line %0d", file_name, index + 2));
+        8'h06: begin
+          sample.first = script[index][17];
+          sample.last = script[index][16];
+          sample.sample = script[index][15:0];
+          dac.expected.push_back(sample);
+        end
+        8'h07: spi.write(script[index][54:48], script[index][15:0]);
+        8'h08: spi.expect_masked(script[index][54:48], script[index][47:32], script[index][31:16],
+                                 $sformatf("%s line %0d register %02h", file_name, index + 2,
+                                           script[index][54:48]));
+        default: fail($sformatf("%s line %0d: unknown operation", file_name, index + 2));
+      endcase
+    end
+    wait_script(file_name);
+    dsp.script_mode = 0;
+    dac.script_mode = 0;
+    dac.in_packet = 0;
+    dac.next_seq = -1;
+  endtask
+
+  // Continue the closed-loop sender from the chip's expected ackID
+  task automatic resume_link_mode();
+    logic [15:0] ackid;
+    read_register(REG_ACKID, ackid);
+    dsp.next_ackid = ackid[4:0];
+    dsp.last_progress = $realtime;
+  endtask
+
+  // Counters that must not move in a clean run
+  task automatic expect_clean_counters(string what);
+    expect_register(REG_CRC5_ERRORS, 0, 0, {what, " CRC5_ERRORS"});
+    expect_register(REG_CRC16_ERRORS, 0, 0, {what, " CRC16_ERRORS"});
+    expect_register(REG_LENGTH_ERRORS, 0, 0, {what, " LENGTH_ERRORS"});
+    expect_register(REG_ACKID_ERRORS, 0, 0, {what, " ACKID_ERRORS"});
+    expect_register(REG_UNDERFLOWS, 0, 0, {what, " UNDERFLOWS"});
+    expect_register(REG_ANSWER_DROPS, 0, 0, {what, " ANSWER_DROPS"});
+    expect_register(REG_LANE_FAILS, 0, 0, {what, " LANE_FAILS"});
+    for (int lane = 0; lane < 4; lane++)
+      expect_register(REG_LANE0_ERRORS + 7'(lane), 0, 0, $sformatf("%s LANE%0d_ERRORS", what, lane));
+  endtask
+
+  //--------------------------------------------------------------------------
+  // workload: latency probes, then back-to-back 128-sample packets into a full ring
+
+  task automatic test_workload();
+    int counts [6];
+    logic [15:0] latency;
+    int worst;
+    int running_max;
+    real overhead;
+    real overhead_low;
+    real overhead_high;
+    real pin_ns;
+    real msps;
+    realtime limit;
+    int seq;
+    logic [15:0] buffer_words;
+
+    watchdog_ns = 2500000.0;
+    start_chip();
+    counts = '{1, 2, 128, 3, 127, 64};
+    worst = 0;
+    running_max = 0;
+    overhead_low = 1.0e9;
+    overhead_high = -1.0e9;
+    foreach (counts[index]) begin
+      seq = dsp.next_seq;
+      traffic(1, counts[index], counts[index], 1);
+      drain(30000.0, $sformatf("latency probe of %0d samples", counts[index]));
+      read_register(REG_LATENCY, latency);
+      check(dac.first_sample_time.exists(seq) && dsp.last_column_time.exists(seq),
+            $sformatf("latency probe %0d not seen at the pins", seq));
+      pin_ns = dac.first_sample_time[seq] - dsp.last_column_time[seq];
+      overhead = pin_ns - real'(latency[7:0]) * core_period_ns;
+      $display("latency probe: %0d samples, LATENCY last %0d max %0d, pins %0.2f ns, overhead %0.2f ns",
+               counts[index], latency[7:0], latency[15:8], pin_ns, overhead);
+      check(latency[7:0] > 0, $sformatf("LATENCY last is 0 after a %0d-sample packet", counts[index]));
+      running_max = (int'(latency[7:0]) > running_max) ? int'(latency[7:0]) : running_max;
+      check(int'(latency[15:8]) == running_max, $sformatf("LATENCY max %0d, largest last value %0d",
+                                                          latency[15:8], running_max));
+      check(overhead >= PIN_OVERHEAD_MIN_NS && overhead <= PIN_OVERHEAD_MAX_NS,
+            $sformatf("pin latency %0.2f ns does not fit LATENCY %0d", pin_ns, latency[7:0]));
+      overhead_low = (overhead < overhead_low) ? overhead : overhead_low;
+      overhead_high = (overhead > overhead_high) ? overhead : overhead_high;
+      worst = (int'(latency[15:8]) > worst) ? int'(latency[15:8]) : worst;
+    end
+    check(overhead_high - overhead_low <= PIN_OVERHEAD_SPREAD_NS,
+          $sformatf("pin latency minus LATENCY spreads %0.2f ns over the probes", overhead_high - overhead_low));
+    $display("FIGURE latency_cycles %0d", worst);
+    check(worst <= LATENCY_BOUND, $sformatf("latency %0d core cycles over the bound of %0d", worst, LATENCY_BOUND));
+
+    // Sustained stream until the ring is full and retries have run for a while
+    traffic(31, 128, 128, -1);
+    limit = $realtime + 2000000.0;
+    while (dac.packets < 8 && $realtime < limit)
+      #100;
+    dac.window_start = $realtime;
+    dac.window_end = 1.0e12;
+    while (dsp.retry_answers == 0 && $realtime < limit)
+      #1000;
+    check(dsp.retry_answers > 0, "the ring never filled during the stream");
+    read_register(REG_BUFFER, buffer_words);
+    $display("ring full at %0.1f us: BUFFER %0d words", $realtime / 1000.0, buffer_words);
+    check(buffer_words >= 16'd1700 && buffer_words <= 16'd2048, $sformatf("BUFFER %0d with the ring full",
+                                                                         buffer_words));
+    #(60000);
+    dac.window_end = $realtime;
+    drain(200000.0, "stream");
+    msps = real'(dac.window_samples) * 1000.0 / (dac.window_end - dac.window_start);
+    $display("stream: %0d packets accepted, %0d retries, window %0.1f us with %0d samples and %0d holds",
+             dsp.accepted_packets, dsp.retry_answers, (dac.window_end - dac.window_start) / 1000.0,
+             dac.window_samples, dac.window_holds);
+    $display("FIGURE msps %0.2f", msps);
+    check(msps >= MSPS_REQUIRED, $sformatf("%0.2f samples per microsecond at the DAC", msps));
+    check(dac.window_holds == 0, $sformatf("%0d converter underflows in the stream", dac.window_holds));
+    expect_register(REG_ACCEPTED, dsp.accepted_packets, dsp.accepted_packets, "ACCEPTED");
+    expect_register(REG_RETRIED, dsp.retry_answers, dsp.retry_answers, "RETRIED");
+    expect_register(REG_BUFFER, 0, 0, "BUFFER after the stream");
+    expect_clean_counters("workload");
+  endtask
+
+  //--------------------------------------------------------------------------
+  // errors: the model's script, then bad CRC-16 packets in closed loop
+
+  task automatic test_errors();
+    logic [15:0] crc16_before;
+    start_chip();
+    run_script("tests/cases/errors.hex");
+    resume_link_mode();
+    read_register(REG_CRC16_ERRORS, crc16_before);
+    dsp.errors_expected = 1;
+    traffic(8, 1, 128, 40);
+    for (int index = 0; index < 6; index++) begin
+      wait_accepted(5, 40000.0, "bad CRC-16 in closed loop");
+      dsp.inject_bad_crc = 1;
+    end
+    drain(60000.0, "errors");
+    check(dsp.bad_crc_sent == 6, $sformatf("%0d bad packets sent", dsp.bad_crc_sent));
+    check(dsp.not_accepted_answers == 6, $sformatf("%0d not-accepted for 6 bad packets",
+                                                   dsp.not_accepted_answers));
+    expect_register(REG_CRC16_ERRORS, crc16_before + 6, crc16_before + 6, "CRC16_ERRORS after closed loop");
+    expect_register(REG_UNDERFLOWS, 0, 0, "UNDERFLOWS");
+  endtask
+
+  //--------------------------------------------------------------------------
+  // stomp: the model's script, then random stomps with every sample checked
+
+  task automatic test_stomp();
+    logic [15:0] stomps_before;
+    logic [15:0] retried_before;
+    logic [15:0] accepted_before;
+    start_chip();
+    run_script("tests/cases/stomp.hex");
+    resume_link_mode();
+    read_register(REG_STOMPS, stomps_before);
+    read_register(REG_RETRIED, retried_before);
+    read_register(REG_ACCEPTED, accepted_before);
+    dsp.stomp_percent = 30;
+    traffic(31, 1, 128, 80);
+    wait_accepted(80, 250000.0, "stomped stream");
+    dsp.stomp_percent = 0;
+    drain(60000.0, "stomp");
+    $display("stomp: %0d stomps, %0d retries, %0d accepted", dsp.stomps_sent, dsp.retry_answers,
+             dsp.accepted_packets);
+    check(dsp.stomps_sent > 10, $sformatf("only %0d stomps sent", dsp.stomps_sent));
+    check(dsp.retry_answers > 0 && dsp.retry_answers <= dsp.stomps_sent,
+          $sformatf("%0d retries for %0d stomps", dsp.retry_answers, dsp.stomps_sent));
+    expect_register(REG_STOMPS, stomps_before + dsp.stomps_sent, stomps_before + dsp.stomps_sent, "STOMPS");
+    expect_register(REG_RETRIED, retried_before + dsp.retry_answers, retried_before + dsp.retry_answers,
+                    "RETRIED");
+    expect_register(REG_ACCEPTED, accepted_before + dsp.accepted_packets, accepted_before + dsp.accepted_packets,
+                    "ACCEPTED");
+    expect_register(REG_UNDERFLOWS, 0, 0, "UNDERFLOWS");
+  endtask
+
+  //--------------------------------------------------------------------------
+  // retry: a full ring with packets in flight; the converter runs at 45 MHz so the ring fills early
+
+  task automatic test_retry();
+    logic [15:0] buffer_words;
+    logic [15:0] discarded;
+    realtime limit;
+    int first_retries;
+    watchdog_ns = 2500000.0;
+    start_chip();
+    traffic(31, 128, 128, -1);
+    limit = $realtime + 1800000.0;
+    while (dsp.retry_answers == 0 && $realtime < limit)
+      #1000;
+    check(dsp.retry_answers > 0, "no retry: the ring never filled");
+    read_register(REG_BUFFER, buffer_words);
+    $display("ring full at %0.1f us: BUFFER %0d words", $realtime / 1000.0, buffer_words);
+    check(buffer_words >= 16'd1700 && buffer_words <= 16'd2048, $sformatf("BUFFER %0d with the ring full",
+                                                                         buffer_words));
+    first_retries = dsp.retry_answers;
+    limit = $realtime + 300000.0;
+    dsp.count_low = 64;
+    while (dsp.retry_answers < first_retries + 3 && $realtime < limit)
+      #1000;
+    check(dsp.retry_answers >= first_retries + 3, $sformatf("only %0d retries", dsp.retry_answers));
+    drain(200000.0, "retry");
+    read_register(REG_DISCARDED, discarded);
+    $display("retry: %0d accepted, %0d retries, at most %0d packets in flight behind a retried one, DISCARDED %0d",
+             dsp.accepted_packets, dsp.retry_answers, dsp.most_in_flight, discarded);
+    check(dsp.most_in_flight > 0, "no packet was in flight behind a retried one");
+    check(discarded > 0, "no packet in flight was discarded after a retry");
+    check(dac.holds == 0, $sformatf("%0d converter underflows with a full ring", dac.holds));
+    expect_register(REG_RETRIED, dsp.retry_answers, dsp.retry_answers, "RETRIED");
+    expect_register(REG_ACCEPTED, dsp.accepted_packets, dsp.accepted_packets, "ACCEPTED");
+    expect_clean_counters("retry");
+  endtask
+
+  //--------------------------------------------------------------------------
+  // lost_answers: each answer type lost once, then a lost width status symbol (C2)
+
+  task automatic drop_and_wait(int kind, string what);
+    realtime limit;
+    dsp.drop_next[kind] = 1;
+    limit = $realtime + 80000.0;
+    while (dsp.drop_next[kind] && $realtime < limit)
+      #100;
+    check(!dsp.drop_next[kind], $sformatf("%s: no answer to drop", what));
+    wait_accepted(6, 80000.0, {what, " recovery"});
+  endtask
+
+  task automatic test_lost_answers();
+    int timeouts_before;
+    watchdog_ns = 900000.0;
+    start_chip();
+    dsp.lossy = 1;
+    dsp.errors_expected = 1;
+    dsp.timeouts_allowed = 1;
+    traffic(31, 1, 128, -1);
+    wait_accepted(10, 40000.0, "start");
+
+    // accepted lost inside a stream: the next accepted covers it
+    drop_and_wait(ANSWER_ACCEPTED, "accepted lost mid-stream");
+
+    // accepted lost for the last packet: only the time-out recovers
+    drain(60000.0, "before the lost last answer");
+    timeouts_before = dsp.timeouts;
+    dsp.drop_next[ANSWER_ACCEPTED] = 1;
+    traffic(31, 1, 128, 1);
+    drain(60000.0, "accepted lost at the end");
+    check(dsp.timeouts > timeouts_before, "the lost last answer needed no time-out");
+
+    // retry lost: the chip stays retry-stopped until the link-request
+    traffic(31, 1, 128, -1);
+    timeouts_before = dsp.timeouts;
+    dsp.inject_stomp = 1;
+    drop_and_wait(ANSWER_RETRY, "retry lost");
+    check(dsp.timeouts > timeouts_before, "the lost retry needed no time-out");
+
+    // not-accepted lost: the chip stays error-stopped until the link-request
+    timeouts_before = dsp.timeouts;
+    dsp.inject_bad_crc = 1;
+    drop_and_wait(ANSWER_NOT_ACCEPTED, "not-accepted lost");
+    check(dsp.timeouts > timeouts_before, "the lost not-accepted needed no time-out");
+
+    // link-response lost: the link-request is sent again
+    timeouts_before = dsp.timeouts;
+    dsp.inject_bad_crc = 1;
+    drop_and_wait(ANSWER_LINK_RESPONSE, "link-response lost");
+    check(dsp.timeouts > timeouts_before, "the lost link-response needed no time-out");
+
+    // C2: the width status after a lane reset is lost, the repeated one after clock compensation recovers
+    dsp.drop_next[ANSWER_WIDTH] = 1;
+    soft_reset(16'h0080);
+    begin
+      realtime limit;
+      limit = $realtime + 300000.0;
+      while (!(dsp.rx_width == 2 && dsp.rx_active == 4'b0011) && $realtime < limit)
+        #500;
+      check(!dsp.drop_next[ANSWER_WIDTH], "the width status after the lane reset was not dropped");
+      check(dsp.rx_width == 2 && dsp.rx_active == 4'b0011,
+            $sformatf("width x%0d lanes %04b after a lost width status, expected x2 lanes 0011", dsp.rx_width,
+                      dsp.rx_active));
+    end
+    wait_accepted(10, 60000.0, "after the repeated width status");
+    drain(100000.0, "lost_answers");
+    check(dsp.periodic_width_symbols > 0, "no width status after a clock compensation sequence");
+    $display("lost_answers: %0d time-outs, %0d link-requests, %0d dropped, %0d accepted", dsp.timeouts,
+             dsp.link_requests, dsp.answers_dropped, dsp.accepted_packets);
+    expect_register(REG_ACCEPTED, dsp.accepted_packets, dsp.accepted_packets, "ACCEPTED");
+    expect_register(REG_UNDERFLOWS, 0, 0, "UNDERFLOWS");
+  endtask
+
+  //--------------------------------------------------------------------------
+  // short_packets: 1-sample packets back to back, every answer in order (R2)
+
+  task automatic test_short_packets();
+    start_chip();
+    traffic(31, 1, 1, 700);
+    wait_accepted(700, 300000.0, "short packets");
+    drain(50000.0, "short packets");
+    check(dac.packets == 700, $sformatf("%0d of 700 packets played", dac.packets));
+    check(dsp.timeouts == 0 && dsp.retry_answers == 0, "time-outs or retries with short packets");
+    expect_register(REG_ACCEPTED, 700, 700, "ACCEPTED");
+    expect_register(REG_RETRIED, 0, 0, "RETRIED");
+    expect_clean_counters("short packets");
+  endtask
+
+  //--------------------------------------------------------------------------
+  // lane_failure: sync loss to x2 and x1, then a lane clock that stops (C1)
+
+  task automatic test_lane_failure();
+    logic [15:0] fails;
+    start_chip();
+    dsp.errors_expected = 1;
+    dsp.lossy = 1;
+    dsp.timeouts_allowed = 1;
+    traffic(31, 1, 128, -1);
+    wait_accepted(10, 40000.0, "x4");
+
+    dsp.lane_corrupt[2] = 1;
+    wait_width(2, 4'b0011, 10000.0, "lane 2 sync loss");
+    dsp.lane_corrupt[2] = 0;
+    wait_accepted(10, 60000.0, "x2 on lanes 0 and 1");
+    spi.expect_masked(REG_STATUS, 16'h07F0, 16'h0230, "STATUS width x2 lanes 0011");
+
+    dsp.lane_corrupt[1] = 1;
+    wait_width(1, 4'b0001, 10000.0, "lane 1 sync loss");
+    dsp.lane_corrupt[1] = 0;
+    wait_accepted(6, 80000.0, "x1 on lane 0");
+    spi.expect_masked(REG_STATUS, 16'h07F0, 16'h0110, "STATUS width x1 lanes 0001");
+
+    dac.gap_allowed = 1;
+    dac.cut_allowed = 1;
+    soft_reset(CONTROL_LINK_RESET);
+    wait_width(4, 4'b1111, 20000.0, "retraining after link_reset");
+    wait_accepted(6, 60000.0, "x4 after link_reset");
+    dac.gap_allowed = 0;
+    dac.cut_allowed = 0;
+
+    dsp.lane_stopped[3] = 1;
+    wait_width(2, 4'b0011, 20000.0, "lane 3 clock stopped");
+    wait_accepted(10, 60000.0, "x2 with lane 3 dead");
+    drain(100000.0, "lane_failure");
+    read_register(REG_LANE_FAILS, fails);
+    check(fails >= 3, $sformatf("LANE_FAILS %0d after three failures", fails));
+    expect_register(REG_UNDERFLOWS, 0, 0, "UNDERFLOWS");
+  endtask
+
+  //--------------------------------------------------------------------------
+  // skew: the tolerated skew in both directions from several start phases, and a corrupted idle (C3)
+
+  task automatic test_skew();
+    int target [4];
+    int current [4];
+    int shift;
+    int difference;
+    logic [15:0] idle_before;
+    logic [15:0] idle_after;
+    logic [15:0] lane_before;
+    logic [15:0] lane_after;
+    int corrupt_lane;
+    bit boundary;
+
+    // Lanes 0 and 3 share one clock so that their skew is exactly the limit; delays count half characters
+    configure_lanes(0);
+    dsp.lane_start_ns[3] = dsp.lane_start_ns[0];
+    dsp.lane_half_ns[3] = dsp.lane_half_ns[0];
+    foreach (current[lane])
+      current[lane] = 0;
+    clocks_running = 1;
+    dsp.lanes_running = 1;
+    spi.miso_checked = 1;
+
+    for (int setting = 0; setting < 6; setting++) begin
+      boundary = (setting / 2) % 2 == 1;
+      target[0] = 2 * ((setting % 2 == 0) ? SKEW_LIMIT_CHARACTERS : 0) + int'(boundary);
+      target[3] = 2 * ((setting % 2 == 0) ? 0 : SKEW_LIMIT_CHARACTERS) + int'(boundary);
+      target[1] = random_range(2, 2 * SKEW_LIMIT_CHARACTERS - 3);
+      target[2] = random_range(2, 2 * SKEW_LIMIT_CHARACTERS - 3);
+      rst_n = 1'b0;
+      dsp.chip_was_reset();
+      dsp.ret_errors_allowed = 1;
+      dac.enabled = 0;
+      dac.in_packet = 0;
+      dac.next_seq = -1;
+      #(150);
+      shift = 0;
+      foreach (target[lane])
+        if (current[lane] - target[lane] > shift)
+          shift = current[lane] - target[lane];
+      for (int lane = 0; lane < 4; lane++) begin
+        difference = target[lane] + shift - current[lane];
+        dsp.delay_lane(lane, difference / 2, difference % 2 == 1);
+        current[lane] = target[lane] + shift;
+      end
+      dsp.idle_lfsr = 7'(random_range(1, 127));
+      dsp.since_align = random_range(0, 15);
+      $display("skew setting %0d: lanes delayed by %0.1f %0.1f %0.1f %0.1f characters", setting,
+               real'(target[0]) / 2.0, real'(target[1]) / 2.0, real'(target[2]) / 2.0, real'(target[3]) / 2.0);
+      #(100);
+      rst_n = 1'b1;
+      wait_link(20000.0, $sformatf("skew setting %0d", setting));
+      wait_aligned($sformatf("skew setting %0d", setting));
+      dsp.ret_errors_allowed = 0;
+      dac.enabled = 1;
+      wait_width(4, 4'b1111, 1000.0, $sformatf("skew setting %0d", setting));
+      traffic(8, 1, 128, 12);
+      wait_accepted(12, 60000.0, $sformatf("skew setting %0d", setting));
+
+      corrupt_lane = (setting % 2 == 0) ? 0 : 3;
+      drain(60000.0, "before the corrupted idle");
+      read_register(REG_IDLE_ERRORS, idle_before);
+      read_register(REG_LANE0_ERRORS + 7'(corrupt_lane), lane_before);
+      dsp.bad_idle_before_sop = 4'b0001 << corrupt_lane;
+      traffic(8, 1, 128, 4);
+      wait_accepted(4, 30000.0, $sformatf("packets after a corrupted idle on lane %0d", corrupt_lane));
+      drain(60000.0, "after the corrupted idle");
+      read_register(REG_IDLE_ERRORS, idle_after);
+      read_register(REG_LANE0_ERRORS + 7'(corrupt_lane), lane_after);
+      check(idle_after == idle_before + 1, $sformatf("IDLE_ERRORS %0d -> %0d after one corrupted idle",
+                                                     idle_before, idle_after));
+      check(lane_after == lane_before + 1, $sformatf("LANE%0d_ERRORS %0d -> %0d after one corrupted idle",
+                                                     corrupt_lane, lane_before, lane_after));
+      expect_register(REG_LANE_FAILS, 0, 0, "LANE_FAILS");
+      spi.expect_masked(REG_STATUS, 16'h0FF0, 16'h0CF0, "STATUS x4 aligned");
+    end
+  endtask
+
+  //--------------------------------------------------------------------------
+  // resets: each reset alone in mid-traffic at its minimum length, an access right after
+
+  task automatic reset_window(bit open);
+    dac.gap_allowed = open;
+    dac.cut_allowed = open;
+  endtask
+
+  task automatic test_resets();
+    logic [15:0] value;
+    logic [15:0] ackid_before;
+    logic [15:0] drops_before;
+    int skipped_before;
+    logic [15:0] lane_bits;
+    logic [3:0] expected_lanes;
+
+    watchdog_ns = 900000.0;
+    start_chip();
+    dsp.lossy = 1;
+    dsp.errors_expected = 1;
+    dsp.timeouts_allowed = 1;
+    dsp.timeout_ns = 5000.0;
+    dsp.ret_errors_allowed = 1;
+    traffic(31, 1, 128, -1);
+    wait_accepted(8, 40000.0, "start");
+
+    // link_reset in mid-traffic
+    reset_window(1);
+    soft_reset(CONTROL_LINK_RESET);
+    read_register(REG_ACKID, value);
+    wait_accepted(8, 80000.0, "after link_reset");
+    reset_window(0);
+
+    // link_reset with the link quiet keeps the expected ackID (C4) and empties the ring
+    drain(80000.0, "before the quiet link_reset");
+    read_register(REG_ACKID, ackid_before);
+    check(ackid_before[4:0] == dsp.next_ackid, $sformatf("ACKID %0d, the DSP's next ackID %0d", ackid_before,
+                                                         dsp.next_ackid));
+    reset_window(1);
+    soft_reset(CONTROL_LINK_RESET);
+    read_register(REG_ACKID, value);
+    check(value == ackid_before, $sformatf("ACKID %0d after link_reset, %0d before", value, ackid_before));
+    expect_register(REG_BUFFER, 0, 0, "BUFFER after link_reset");
+    wait_width(4, 4'b1111, 20000.0, "after the quiet link_reset");
+    traffic(31, 1, 128, -1);
+    wait_accepted(8, 40000.0, "after the quiet link_reset");
+    reset_window(0);
+
+    // ret_reset: the return lane sends zeros, answers are lost, no sample is lost
+    spi.write(REG_CONTROL, CONTROL_RET_RESET);
+    fork
+      spi.write(REG_CONTROL, 16'h0000);
+      begin
+        #(1500);
+        repeat (20) begin
+          @(posedge ret_clk_out);
+          check(ret_d == 5'b00000, $sformatf("ret_d %05b during ret_reset", ret_d));
+        end
+      end
+    join
+    read_register(REG_STATUS, value);
+    wait_accepted(8, 80000.0, "after ret_reset");
+
+    // play_reset: queued packets dropped and counted, playout restarts at a packet boundary
+    read_register(REG_PLAY_DROPS, drops_before);
+    wait_accepted(4, 40000.0, "before play_reset");
+    skipped_before = dac.skipped_packets;
+    reset_window(1);
+    spi.write(REG_CONTROL, CONTROL_PLAY_RESET);
+    if (verbose)
+      $display("%0.1f ns: play_reset set", $realtime);
+    spi.write(REG_CONTROL, 16'h0000);
+    if (verbose)
+      $display("%0.1f ns: play_reset cleared", $realtime);
+    #(100);
+    dac.cut_allowed = 0;
+    read_register(REG_CONTROL, value);
+    check(value == 16'h0000, $sformatf("CONTROL %04h after play_reset", value));
+    wait_accepted(8, 80000.0, "after play_reset");
+    drain(80000.0, "after play_reset");
+    dac.gap_allowed = 0;
+    read_register(REG_PLAY_DROPS, value);
+    $display("play_reset: %0d packets skipped at the pins, PLAY_DROPS %0d -> %0d",
+             dac.skipped_packets - skipped_before, drops_before, value);
+    check(int'(value - drops_before) >= dac.skipped_packets - skipped_before - 1 &&
+          int'(value - drops_before) <= dac.skipped_packets - skipped_before + 1,
+          $sformatf("PLAY_DROPS moved by %0d, %0d packets skipped", value - drops_before,
+                    dac.skipped_packets - skipped_before));
+
+    // each lane_reset alone, then a link_reset to return to x4
+    for (int lane = 0; lane < 4; lane++) begin
+      traffic(31, 1, 128, -1);
+      wait_accepted(4, 40000.0, "before lane_reset");
+      lane_bits = 16'h0010 << lane;
+      expected_lanes = (lane < 2) ? 4'b1100 : 4'b0011;
+      soft_reset(lane_bits);
+      read_register(REG_STATUS, value);
+      wait_width(2, expected_lanes, 20000.0, $sformatf("lane_reset %0d", lane));
+      wait_accepted(6, 80000.0, $sformatf("after lane_reset %0d", lane));
+      reset_window(1);
+      soft_reset(CONTROL_LINK_RESET);
+      wait_width(4, 4'b1111, 20000.0, $sformatf("link_reset after lane_reset %0d", lane));
+      wait_accepted(6, 80000.0, $sformatf("x4 after lane_reset %0d", lane));
+      reset_window(0);
+    end
+
+    // chip reset for 100 ns in mid-traffic, then an SPI frame at once (R6)
+    reset_window(1);
+    chip_reset(100.0);
+    read_register(REG_ID, value);
+    check(value == CHIP_ID, $sformatf("ID %04h in the first frame after rst_n", value));
+    wait_link(20000.0, "after rst_n");
+    wait_accepted(8, 80000.0, "after rst_n");
+    reset_window(0);
+    drain(80000.0, "resets");
+    expect_register(REG_UNDERFLOWS, 0, 0, "UNDERFLOWS");
+  endtask
+
+  //--------------------------------------------------------------------------
+  // resets_together: random sets of resets from random start times
+
+  task automatic test_resets_together();
+    logic [15:0] bits;
+    bit with_chip_reset;
+    real chip_reset_at;
+    watchdog_ns = 900000.0;
+    start_chip();
+    dsp.lossy = 1;
+    dsp.errors_expected = 1;
+    dsp.timeouts_allowed = 1;
+    dsp.timeout_ns = 5000.0;
+    dsp.ret_errors_allowed = 1;
+    traffic(31, 1, 128, -1);
+    wait_accepted(6, 40000.0, "start");
+    for (int round = 0; round < 6; round++) begin
+      #(real'(random_range(500, 9000)) + real'(random_range(0, 99)) / 10.0);
+      bits = {8'h00, 4'(random_range(0, 15)), 1'b0, 3'(random_range(1, 7))};
+      with_chip_reset = random_range(0, 2) == 0;
+      chip_reset_at = real'(random_range(0, 7000)) + real'(random_range(0, 99)) / 10.0;
+      $display("round %0d: CONTROL %04h%s", round, bits, with_chip_reset ? " with rst_n" : "");
+      reset_window(1);
+      fork
+        soft_reset(bits);
+        if (with_chip_reset) begin
+          #(chip_reset_at);
+          chip_reset(100.0);
+        end
+      join
+      spi.write(REG_CONTROL, 16'h0000);
+      read_register(REG_CONTROL, bits);
+      check(bits == 16'h0000, $sformatf("CONTROL %04h after the resets", bits));
+      wait_link(30000.0, "after the resets");
+      if (dsp.rx_width != 4) begin
+        soft_reset(CONTROL_LINK_RESET);
+        wait_width(4, 4'b1111, 30000.0, "link_reset after the resets");
+      end
+      wait_accepted(6, 100000.0, $sformatf("round %0d", round));
+      reset_window(0);
+    end
+    drain(80000.0, "resets_together");
+  endtask
+
+  //--------------------------------------------------------------------------
+  // spi: register access, the first frame after each reset (R6), a soft reset during a write
+
+  task automatic test_spi();
+    logic [15:0] value;
+    logic [15:0] ignored;
+    logic [6:0] unmapped [5];
+    logic [15:0] resets [4];
+    configure_lanes(1);
+    clocks_running = 1;
+    dsp.lanes_running = 1;
+    #(20);
+    check(spi_miso === 1'b0 || spi_miso === 1'bx, "spi_miso during reset");
+    #(180);
+    rst_n = 1'b1;
+    spi.miso_checked = 1;
+
+    // first frame after the chip reset: a write, read back
+    spi.write(REG_CONTROL, CONTROL_PLAY_RESET);
+    read_register(REG_CONTROL, value);
+    check(value == CONTROL_PLAY_RESET, $sformatf("CONTROL %04h after the first write after rst_n", value));
+    spi.write(REG_CONTROL, 16'h0000);
+    read_register(REG_ID, value);
+    check(value == CHIP_ID, $sformatf("ID reads %04h", value));
+
+    // read-only and unmapped addresses
+    spi.write(REG_ID, 16'h1234);
+    expect_register(REG_ID, CHIP_ID, CHIP_ID, "ID after a write");
+    unmapped = '{7'h06, 7'h07, 7'h1A, 7'h40, 7'h7F};
+    foreach (unmapped[index])
+      expect_register(unmapped[index], 0, 0, $sformatf("unmapped %02h", unmapped[index]));
+    spi.write(REG_CONTROL, 16'h00F6);
+    spi.expect_masked(REG_CONTROL, 16'h00F7, 16'h00F6, "CONTROL all resets but link_reset");
+    spi.write(REG_CONTROL, 16'h0000);
+    expect_register(REG_CONTROL, 0, 0, "CONTROL cleared");
+
+    // a frame of 31 clocks is discarded
+    spi.frame({1'b0, REG_CONTROL, 8'h00, CONTROL_PLAY_RESET}, 31, ignored);
+    expect_register(REG_CONTROL, 0, 0, "CONTROL after a 31-clock frame");
+
+    // the lane resets above failed every lane, so the link is trained again; the deskew must be aligned by
+    // the time the chip announces its width
+    wait_link(20000.0, "bring-up");
+    soft_reset(CONTROL_LINK_RESET);
+    wait_width(4, 4'b1111, 20000.0, "link_reset after the lane resets");
+    spi.expect_masked(REG_STATUS, 16'h3FF0, 16'h0CF0, "STATUS right after the width status");
+    wait_aligned("bring-up");
+    dsp.ret_errors_allowed = 0;
+    dac.enabled = 1;
+    traffic(8, 1, 128, 10);
+    drain(60000.0, "spi traffic");
+    expect_register(REG_ACCEPTED, 10, 10, "ACCEPTED");
+    spi.write(REG_ACCEPTED, 16'h5555);
+    expect_register(REG_ACCEPTED, 0, 0, "ACCEPTED after a write");
+    read_register(REG_LATENCY, value);
+    check(value[7:0] != 0 && value[15:8] >= value[7:0], $sformatf("LATENCY %04h after traffic", value));
+    spi.write(REG_LATENCY, 16'h0000);
+    expect_register(REG_LATENCY, 0, 0, "LATENCY after a write");
+    spi.expect_masked(REG_STATUS, 16'h3FFF, 16'h0CFF, "STATUS with x4 trained");
+    expect_register(REG_ACKID, 10, 10, "ACKID");
+
+    // writes during a soft reset take effect, the first frame after it too
+    dsp.ret_errors_allowed = 1;
+    reset_window(1);
+    spi.write(REG_CONTROL, CONTROL_LINK_RESET);
+    spi.write(REG_CONTROL, CONTROL_LINK_RESET | CONTROL_RET_RESET);
+    read_register(REG_CONTROL, value);
+    check(value == 16'h0003, $sformatf("CONTROL %04h, written during link_reset", value));
+    spi.write(REG_ACKID_ERRORS, 16'h0000);
+    spi.write(REG_CONTROL, 16'h0000);
+    read_register(REG_CONTROL, value);
+    check(value == 16'h0000, $sformatf("CONTROL %04h in the first frame after the soft resets", value));
+    expect_register(REG_ACKID, 10, 10, "ACKID after link_reset");
+    resets = '{CONTROL_RET_RESET, CONTROL_PLAY_RESET, 16'h0010, 16'h0080};
+    foreach (resets[index]) begin
+      spi.write(REG_CONTROL, resets[index]);
+      spi.write(REG_CONTROL, 16'h0000);
+      expect_register(REG_ID, CHIP_ID, CHIP_ID, $sformatf("ID in the first frame after CONTROL %04h", resets[index]));
+    end
+
+    // chip reset in the middle of a write frame: the frame is lost, the next one works
+    dsp.ret_errors_allowed = 1;
+    fork
+      spi.write(REG_CONTROL, CONTROL_RET_RESET);
+      begin
+        #(2000);
+        chip_reset(100.0);
+      end
+    join
+    // a packet sent as soon as the chip announces its width is answered without a time-out
+    wait_link(20000.0, "bring-up after rst_n");
+    dsp.ret_errors_allowed = 0;
+    dac.next_seq = -1;
+    traffic(1, 1, 128, 1);
+    drain(30000.0, "packet right after the width status");
+    read_register(REG_CONTROL, value);
+    check(value == 16'h0000, $sformatf("CONTROL %04h after rst_n cut a write", value));
+    for (int attempt = 0; attempt < 3; attempt++) begin
+      dsp.ret_errors_allowed = 1;
+      reset_window(1);
+      dsp.idle_lfsr = 7'(random_range(1, 127));
+      chip_reset(100.0);
+      wait_link(20000.0, "bring-up after rst_n");
+      dsp.ret_errors_allowed = 0;
+      traffic(1, 1, 128, 1);
+      drain(30000.0, $sformatf("packet right after the width status, attempt %0d", attempt));
+    end
+    read_register(REG_CONTROL, value);
+    check(value == 16'h0000, $sformatf("CONTROL %04h after rst_n cut a write", value));
+    spi.write(REG_CONTROL, CONTROL_PLAY_RESET);
+    read_register(REG_CONTROL, value);
+    check(value == CONTROL_PLAY_RESET, $sformatf("CONTROL %04h written right after rst_n", value));
+    spi.write(REG_CONTROL, 16'h0000);
+    expect_register(REG_ACCEPTED, 1, 1, "ACCEPTED after rst_n");
+    expect_register(REG_ACKID, 1, 1, "ACKID after rst_n");
+    check(spi.frames > 30, "SPI frames");
+  endtask
+
+  //--------------------------------------------------------------------------
+
+  initial begin
+    int seed;
+    void'($value$plusargs("test=%s", test_name));
+    verbose = $test$plusargs("verbose");
+    if ($value$plusargs("seed=%d", seed))
+      random_state = 32'h2545F491 ^ (32'(seed) * 32'h9E3779B9);
+    if (!$value$plusargs("period_ns=%f", core_period_ns))
+      core_period_ns = 7.5;
+    $display("test %s, core clock %0.3f ns", test_name, core_period_ns);
+    check_vectors();
+
+    case (test_name)
+      "workload": test_workload();
+      "errors": test_errors();
+      "retry": test_retry();
+      "stomp": test_stomp();
+      "lost_answers": test_lost_answers();
+      "short_packets": test_short_packets();
+      "lane_failure": test_lane_failure();
+      "skew": test_skew();
+      "resets": test_resets();
+      "resets_together": test_resets_together();
+      "spi": test_spi();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    $display("%s: %0d checks, %0d failed, %0d packets played, %0d samples, %0.1f us simulated", test_name, checks,
+             failures, dac.packets, dac.samples, $realtime / 1000.0);
+    if (failures == 0 && checks > 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  end
+
+endmodule
