@@ -56,6 +56,7 @@ module lrx_deskew #(
   logic                   realign;
   logic [3:0]             align_pop;
   logic                   slice_valid;
+  logic                   slice_column;
   logic                   slice_align;
   logic [2:0]             slice_width;
   logic [31:0]            slice_data;
@@ -158,6 +159,7 @@ module lrx_deskew #(
     .head_count(head_count),
     .pop(align_pop),
     .slice_valid(slice_valid),
+    .slice_column(slice_column),
     .slice_align(slice_align),
     .slice_width(slice_width),
     .slice_data(slice_data),
@@ -175,6 +177,7 @@ module lrx_deskew #(
     .running(running),
     .active(active),
     .slice_valid(slice_valid),
+    .slice_column(slice_column),
     .slice_align(slice_align),
     .slice_width(slice_width),
     .slice_data(slice_data),

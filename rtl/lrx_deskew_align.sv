@@ -17,6 +17,7 @@ module lrx_deskew_align (
   input  logic [19:0] head_count,
   output logic [3:0]  pop,
   output logic        slice_valid,
+  output logic        slice_column,
   output logic        slice_align,
   output logic [2:0]  slice_width,
   output logic [31:0] slice_data,
@@ -34,7 +35,7 @@ module lrx_deskew_align (
   } step_t;
 
   step_t      step;
-  logic [3:0] idle_lanes;
+  logic [3:0] lanes;
   logic       mode_x4;
   logic       mode_low;
   logic       mode_high;
@@ -73,16 +74,16 @@ module lrx_deskew_align (
     assign count_plus[i] = count[i] + 5'd1;
   end
 
-  // Lane set decoded for the fast path; it changes only while the unit trains
+  // Lane set registered here; it changes only while the unit trains, two cycles or more before it runs
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      idle_lanes <= 4'b1111;
+      lanes <= 4'b0000;
       mode_x4 <= 1'b0;
       mode_low <= 1'b0;
       mode_high <= 1'b0;
       mode_none <= 1'b1;
     end else begin
-      idle_lanes <= ~active;
+      lanes <= active;
       mode_x4 <= (active == 4'b1111);
       mode_low <= (active == 4'b0011);
       mode_high <= (active == 4'b1100);
@@ -91,9 +92,9 @@ module lrx_deskew_align (
   end
 
   // Fast path
-  assign all_valid = ((head_valid | idle_lanes) == 4'b1111) & ~mode_none;
-  assign all_align = ((head_align | idle_lanes) == 4'b1111);
-  assign no_align = ((head_align & ~idle_lanes) == 4'b0000);
+  assign all_valid = ((head_valid | ~lanes) == 4'b1111) & ~mode_none;
+  assign all_align = ((head_align | ~lanes) == 4'b1111);
+  assign no_align = ((head_align & lanes) == 4'b0000);
 
   always_comb begin
     all_equal = 1'b1;
@@ -112,11 +113,11 @@ module lrx_deskew_align (
   assign slow_start = running & (step == FAST) & all_valid & ~fast_go;
 
   always_comb begin
-    if (active[0]) begin
+    if (lanes[0]) begin
       lowest_count = count[0];
-    end else if (active[1]) begin
+    end else if (lanes[1]) begin
       lowest_count = count[1];
-    end else if (active[2]) begin
+    end else if (lanes[2]) begin
       lowest_count = count[2];
     end else begin
       lowest_count = count[3];
@@ -144,10 +145,10 @@ module lrx_deskew_align (
       score[i] = '0;
       key[i][0] = 1'b0;
       for (int j = 0; j < 4; j++) begin
-        if (j != i && active[j] && equal_reg[i][j]) begin
+        if (j != i && lanes[j] && equal_reg[i][j]) begin
           score[i] = score[i] + 2'd1;
         end
-        if (j != i && active[j] && behind_reg[j][i]) begin
+        if (j != i && lanes[j] && behind_reg[j][i]) begin
           key[i][0] = 1'b1;
         end
       end
@@ -157,11 +158,11 @@ module lrx_deskew_align (
     for (int i = 0; i < 4; i++) begin
       beaten = 1'b0;
       for (int j = 0; j < 4; j++) begin
-        if (active[j] && ((j < i && key[j] >= key[i]) || (j > i && key[j] > key[i]))) begin
+        if (lanes[j] && ((j < i && key[j] >= key[i]) || (j > i && key[j] > key[i]))) begin
           beaten = 1'b1;
         end
       end
-      reference[i] = active[i] & ~beaten;
+      reference[i] = lanes[i] & ~beaten;
     end
   end
 
@@ -183,10 +184,10 @@ module lrx_deskew_align (
     for (int i = 0; i < 4; i++) begin
       for (int r = 0; r < 4; r++) begin
         if (reference_reg[r]) begin
-          in_column[i] = active[i] & (r == i || equal_reg[i][r]);
-          ahead[i] = active[i] & ~in_column[i] & behind_reg[r][i];
-          lone[i] = active[i] & ~in_column[i] & ~ahead[i] & (behind_reg[i][r] | err_reg[i]);
-          bad[i] = active[i] & ~in_column[i] & ~ahead[i] & ~lone[i];
+          in_column[i] = lanes[i] & (r == i || equal_reg[i][r]);
+          ahead[i] = lanes[i] & ~in_column[i] & behind_reg[r][i];
+          lone[i] = lanes[i] & ~in_column[i] & ~ahead[i] & (behind_reg[i][r] | err_reg[i]);
+          bad[i] = lanes[i] & ~in_column[i] & ~ahead[i] & ~lone[i];
         end
       end
       if (reference_reg[i]) begin
@@ -220,7 +221,7 @@ module lrx_deskew_align (
   always_comb begin
     pop = 4'b0000;
     if (fast_go) begin
-      pop = ~idle_lanes;
+      pop = lanes;
     end else if (act_lone) begin
       pop = lone;
     end else if (act_column) begin
@@ -232,6 +233,7 @@ module lrx_deskew_align (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       slice_valid <= 1'b0;
+      slice_column <= 1'b0;
       slice_align <= 1'b0;
       slice_width <= 3'd0;
       slice_data <= '0;
@@ -242,9 +244,10 @@ module lrx_deskew_align (
       realign_request <= 1'b0;
     end else begin
       slice_valid <= fast_go | act_column;
-      slice_align <= fast_go ? all_align : column_all_align;
+      slice_column <= ((fast_go & ~all_align) | (act_column & ~column_all_align)) & (width == 3'd4);
+      slice_align <= act_column ? column_all_align : all_align;
       slice_width <= width;
-      slice_count <= fast_go ? lowest_count : reference_count;
+      slice_count <= act_column ? reference_count : lowest_count;
       for (int i = 0; i < 4; i++) begin
         slice_data[8*i +: 8] <= (act_column && ahead[i]) ? 8'h00 : head_data[8*i +: 8];
         slice_k[i] <= head_k[i] & ~(act_column & ahead[i]);

@@ -2,13 +2,15 @@
 // two or four successive pops; it starts at /SC/ or /PD/ or at a pop whose count follows the previous column's
 // last pop, and other pops outside a column are dropped. A count gap inside a column leaves error characters in
 // the missing places; an /A/, /SC/ or /PD/ or a larger gap closes the column early with error characters.
-// The pops of x2 and x1 pass a unit register first, so narrow columns leave one cycle later than x4 columns.
+// The pops of x2 and x1 pass a unit register and a column register, so narrow columns leave two cycles later
+// than x4 columns.
 module lrx_deskew_column (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        running,
   input  logic [3:0]  active,
   input  logic        slice_valid,
+  input  logic        slice_column,
   input  logic        slice_align,
   input  logic [2:0]  slice_width,
   input  logic [31:0] slice_data,
@@ -25,7 +27,9 @@ module lrx_deskew_column (
   localparam logic [7:0] START_CONTROL = 8'h1C;
   localparam logic [7:0] PACKET_DELIMITER = 8'h7C;
 
-  logic [3:0]  lanes;
+  logic        use_upper;
+  logic        use_lane1;
+  logic        use_lane3;
   logic [7:0]  select_data [2];
   logic [1:0]  select_k;
   logic [1:0]  select_err;
@@ -61,13 +65,24 @@ module lrx_deskew_column (
   logic [31:0] next_data;
   logic [3:0]  next_k;
   logic [3:0]  next_err;
+  logic [15:0] last_data;
+  logic [1:0]  last_k;
+  logic [1:0]  last_err;
+  logic        narrow_emit;
+  logic [31:0] narrow_data;
+  logic [3:0]  narrow_k;
+  logic [3:0]  narrow_err;
 
   // Unit of one pop: lanes a and b in x2, the one lane in x1
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      lanes <= 4'b0000;
+      use_upper <= 1'b0;
+      use_lane1 <= 1'b0;
+      use_lane3 <= 1'b0;
     end else begin
-      lanes <= active;
+      use_upper <= active[2] & ~active[0] & ~active[1];
+      use_lane1 <= (active == 4'b0010);
+      use_lane3 <= (active == 4'b1000);
     end
   end
 
@@ -76,16 +91,16 @@ module lrx_deskew_column (
     select_data[1] = slice_data[15:8];
     select_k = slice_k[1:0];
     select_err = slice_err[1:0];
-    if (lanes[2] && !lanes[0] && !lanes[1]) begin
+    if (use_upper) begin
       select_data[0] = slice_data[23:16];
       select_data[1] = slice_data[31:24];
       select_k = slice_k[3:2];
       select_err = slice_err[3:2];
-    end else if (lanes == 4'b0010) begin
+    end else if (use_lane1) begin
       select_data[0] = slice_data[15:8];
       select_k[0] = slice_k[1];
       select_err[0] = slice_err[1];
-    end else if (lanes == 4'b1000) begin
+    end else if (use_lane3) begin
       select_data[0] = slice_data[31:24];
       select_k[0] = slice_k[3];
       select_err[0] = slice_err[3];
@@ -205,12 +220,34 @@ module lrx_deskew_column (
     end
   end
 
+  // A completing unit always lands in the last places, so the output needs no placement decode
+  always_comb begin
+    last_data = {single ? buffer_data[15:8] : unit_data[0], single ? unit_data[0] : unit_data[1]};
+    last_k = {single ? buffer_k[1] : unit_k[0], single ? unit_k[0] : unit_k[1]};
+    last_err = {single ? buffer_err[1] : unit_err[0], single ? unit_err[0] : unit_err[1]};
+  end
+
   always_ff @(posedge clk) begin
     if (start || place) begin
       buffer_data <= next_data;
       buffer_k <= next_k;
       buffer_err <= next_err;
     end
+  end
+
+  // Narrow column register, loaded every cycle so that no late enable fans out; read only with narrow_emit
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      narrow_emit <= 1'b0;
+    end else begin
+      narrow_emit <= close | complete;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    narrow_data <= {buffer_data[31:16], complete ? last_data : buffer_data[15:0]};
+    narrow_k <= {buffer_k[3:2], complete ? last_k : buffer_k[1:0]};
+    narrow_err <= {buffer_err[3:2], complete ? last_err : buffer_err[1:0]};
   end
 
   // Output register
@@ -224,23 +261,18 @@ module lrx_deskew_column (
     end else begin
       col_valid <= 1'b0;
       drop <= dropped;
-      if (slice_valid && !slice_align && slice_width == 3'd4) begin
+      if (slice_column) begin
         col_valid <= 1'b1;
         for (int i = 0; i < 4; i++) begin
           col_data[31-8*i -: 8] <= slice_data[8*i +: 8];
           col_k[3-i] <= slice_k[i];
           col_err[3-i] <= slice_err[i];
         end
-      end else if (close) begin
+      end else if (narrow_emit) begin
         col_valid <= 1'b1;
-        col_data <= buffer_data;
-        col_k <= buffer_k;
-        col_err <= buffer_err;
-      end else if (complete) begin
-        col_valid <= 1'b1;
-        col_data <= next_data;
-        col_k <= next_k;
-        col_err <= next_err;
+        col_data <= narrow_data;
+        col_k <= narrow_k;
+        col_err <= narrow_err;
       end
     end
   end

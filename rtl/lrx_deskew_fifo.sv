@@ -21,9 +21,10 @@ module lrx_deskew_fifo #(
 );
 
   localparam int POINTER_WIDTH = $clog2(DEPTH);
-  localparam int LEVEL_WIDTH = $clog2(DEPTH + 1);
+  localparam int LEVEL_WIDTH = $clog2(DEPTH + 2);
   localparam logic [POINTER_WIDTH-1:0] LAST_INDEX = POINTER_WIDTH'(DEPTH - 1);
   localparam logic [LEVEL_WIDTH-1:0] FULL_LEVEL = LEVEL_WIDTH'(DEPTH);
+  localparam logic [LEVEL_WIDTH-1:0] OVER_FULL_LEVEL = LEVEL_WIDTH'(DEPTH + 1);
   localparam logic [LEVEL_WIDTH-1:0] NEARLY_FULL_LEVEL = LEVEL_WIDTH'(NEARLY_FULL);
   localparam logic [7:0] ALIGN = 8'hFB;
   localparam int GROUPS = DEPTH / 8;
@@ -33,8 +34,7 @@ module lrx_deskew_fifo #(
   logic [7:0]               read_row;
   logic [GROUPS-1:0]        read_group;
   logic [LEVEL_WIDTH-1:0]   level;
-  logic [LEVEL_WIDTH-1:0]   level_up;
-  logic [LEVEL_WIDTH-1:0]   level_down;
+  logic                     head_loaded;
   logic                     storage_empty;
   logic                     full;
   logic                     store;
@@ -44,15 +44,16 @@ module lrx_deskew_fifo #(
   logic [13:0]              read_data;
   logic                     read_err;
 
-  assign storage_empty = (level == '0);
-  assign full = (level == FULL_LEVEL);
+  // The level counts an entry until the cycle after it moves into the head, so the late head load never
+  // reaches the counter. A pending pop frees its entry in this cycle, so full and nearly full read as if it
+  // were done, the same as a pop in the cycle of the request.
+  assign storage_empty = head_loaded ? (level == LEVEL_WIDTH'(1)) : (level == '0);
+  assign full = ~pop_pending & (head_loaded ? (level == OVER_FULL_LEVEL) : (level == FULL_LEVEL));
+  assign nearly_full = (head_loaded | pop_pending) ? (level > NEARLY_FULL_LEVEL + LEVEL_WIDTH'(head_loaded & pop_pending)) : (level >= NEARLY_FULL_LEVEL);
   assign store = write & ~full;
   assign head_load = ~storage_empty & (pop | pop_pending | ~head_present);
   assign head_valid = head_present & ~pop_pending;
-  assign empty = storage_empty & ~head_present;
-  assign nearly_full = (level >= NEARLY_FULL_LEVEL);
-  assign level_up = level + 1'b1;
-  assign level_down = level - 1'b1;
+  assign empty = storage_empty & ~head_valid;
 
   if (DEPTH % 8 != 0 || DEPTH < 16) begin : g_depth_check
     $error("deskew FIFO depth must be a multiple of 8 from 16");
@@ -80,11 +81,13 @@ module lrx_deskew_fifo #(
       read_row <= 8'd1;
       read_group <= GROUPS'(1);
       level <= '0;
+      head_loaded <= 1'b0;
     end else if (flush) begin
       write_pointer <= '0;
       read_row <= 8'd1;
       read_group <= GROUPS'(1);
       level <= '0;
+      head_loaded <= 1'b0;
     end else begin
       if (store) begin
         write_pointer <= (write_pointer == LAST_INDEX) ? '0 : write_pointer + 1'b1;
@@ -95,10 +98,11 @@ module lrx_deskew_fifo #(
       if (head_load && read_row[7]) begin
         read_group <= {read_group[GROUPS-2:0], read_group[GROUPS-1]};
       end
-      if (head_load) begin
-        level <= store ? level : level_down;
-      end else begin
-        level <= store ? level_up : level;
+      head_loaded <= head_load;
+      if (store && !head_loaded) begin
+        level <= level + 1'b1;
+      end else if (!store && head_loaded) begin
+        level <= level - 1'b1;
       end
     end
   end

@@ -466,6 +466,30 @@ module tb_deskew #(
       expect_true(realigns == 0 && lane_fails == 0, "no realign or failure");
     end
 
+    // Lane 2 misses one /A/ of an idle column: the /A/ column check realigns, and the link trains again in x4
+    if (selected == "all" || selected == "realign") begin
+      int misaligned_at = -1;
+      clear_test();
+      test = "realign";
+      traffic(4000, 6, 8);
+      for (int n = 1500; n < tx_length; n++) begin
+        if (tx[2][n].k && tx[2][n].data == K27_7) begin
+          tx[2][n] = make(K28_5, 1'b1);
+          misaligned_at = n;
+          break;
+        end
+      end
+      skew[0] = 4;
+      skew[3] = 9;
+      run(4000);
+      report();
+      expect_true(misaligned_at > 0, "an /A/ column to break");
+      expect_clean(4, 4'b1111);
+      expect_true(realigns == 1, "one realignment");
+      expect_true(lane_fails == 0, "no lane failure");
+      expect_true(error_columns == 0 && idle_errors == 0, "no error characters");
+    end
+
     // Sync loss on lane 2 then lane 1: x4, x2 on lanes 0 and 1, x1 on lane 0
     if (selected == "all" || selected == "sync_loss") begin
       clear_test();
