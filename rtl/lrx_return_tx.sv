@@ -2,8 +2,8 @@
 // the next character: the clock compensation block every 4096 characters, /A/ when its pseudo-random
 // spacing runs out, a width status symbol when the trained width changed, a queued answer, or /K/ and /R/
 // at random. It then encodes the character and sends it as two 5-bit halves, bit a first on ret_d[0].
-// Symbols start only where they end before the next /A/ or compensation block is due, so answers and
-// status symbols never delay those, and the compensation block delays an /A/ by at most 8 characters.
+// Symbols start only where they end before the next /A/ or compensation block is due; a waiting symbol
+// instead takes /A/ up to three characters early, and the compensation block delays an /A/ by up to 8.
 module lrx_return_tx (
   input  logic        clk,
   input  logic        rst_n,
@@ -40,6 +40,8 @@ module lrx_return_tx (
   logic        width_pending;
   logic        compensation_due;
   logic        align_due;
+  logic        align_early;
+  logic        send_align;
   logic        symbol_fits;
   logic        start_width;
   logic        start_answer;
@@ -100,6 +102,8 @@ module lrx_return_tx (
   assign width_pending = width_status != width_sent;
   assign compensation_due = compensation_count == 12'd0;
   assign align_due = align_count == 5'd0;
+  assign align_early = align_count < 5'd4 && (width_pending || answer_valid);
+  assign send_align = remaining == 3'd0 && !compensation_due && (align_due || align_early);
   assign symbol_fits = align_count >= 5'd4 && compensation_count <= 12'd4092;
   assign start_width = remaining == 3'd0 && !compensation_due && symbol_fits && width_pending;
   assign start_answer = remaining == 3'd0 && !compensation_due && symbol_fits && !width_pending && answer_valid;
@@ -123,7 +127,7 @@ module lrx_return_tx (
     end else if (compensation_due) begin
       next_k = 1'b1;
       next_data = CODE_K;
-    end else if (align_due) begin
+    end else if (send_align) begin
       next_k = 1'b1;
       next_data = CODE_A;
     end else if (start_width || start_answer) begin
@@ -149,8 +153,9 @@ module lrx_return_tx (
       lfsr <= {lfsr[14:0], lfsr[15] ^ lfsr[14] ^ lfsr[12] ^ lfsr[3]};
       compensation_count <= compensation_count + 12'd1;
 
-      if (remaining == 3'd0 && !compensation_due && align_due) begin
-        align_count <= 5'd15 + {2'd0, lfsr[6:4]};
+      // Spacing 19 to 23, so 16 to 23 when early and at most 31 behind a compensation block
+      if (send_align) begin
+        align_count <= 5'd18 + {3'd0, lfsr[5:4]} + {4'd0, lfsr[6]};
       end else if (!align_due) begin
         align_count <= align_count - 5'd1;
       end
