@@ -163,6 +163,9 @@ module tb_return_lane;
   int width_symbols = 0;
   int compensations_checked = 0;
   int aligns_checked = 0;
+  int align_min = 99;
+  int align_max = 0;
+  realtime answer_times [$];
 
   // Width tracking
   logic [6:0] width_expected = {4'hF, 3'd4};
@@ -207,6 +210,8 @@ module tb_return_lane;
           fail($sformatf("/A/ spacing %0d", char_index - last_align));
         end
         aligns_checked++;
+        if (char_index - last_align < align_min) align_min = char_index - last_align;
+        if (char_index - last_align > align_max) align_max = char_index - last_align;
       end
       last_align = char_index;
     end
@@ -276,6 +281,7 @@ module tb_return_lane;
             if (got != want) fail($sformatf("answer %h, expected %h", got, want));
           end
           answers_checked++;
+          answer_times.push_back($realtime);
         end
         in_compensation_symbol = 1'b0;
       end
@@ -374,12 +380,19 @@ module tb_return_lane;
     for (int i = 0; i < 48; i++) begin
       push_answer(2'd0, 5'(i), 5'd0);
     end
+    answer_times.delete();
     repeat (2) @(posedge core_clk);
     if (drops_seen - drops_before < 10) fail($sformatf("only %0d drops on a 48-answer burst", drops_seen - drops_before));
     $display("burst of 48 answers: %0d dropped", drops_seen - drops_before);
 
-    // Width changes
+    // Sustained answer rate from the full queue
     repeat (3000) @(posedge core_clk);
+    if (answer_times.size() < 30) fail("burst answers missing");
+    else $display("burst: %0d answers in %0.0f ns, %0.2f M answers/s", answer_times.size() - 1,
+                  answer_times[answer_times.size() - 1] - answer_times[0],
+                  1000.0 * (answer_times.size() - 1) / (answer_times[answer_times.size() - 1] - answer_times[0]));
+
+    // Width changes
     change_width(3'd2, 4'b0011);
     repeat (300) @(posedge core_clk);
     if (width_change_open) fail("no width symbol 2.25 us after the change");
@@ -394,6 +407,12 @@ module tb_return_lane;
     for (int i = 0; i < 2000; i++) begin
       push_answer(2'(i % 4), 5'(i), 5'(i));
       repeat (30 + (i * 7) % 50) @(posedge core_clk);
+    end
+
+    // Long run for /A/ positions against many compensation blocks
+    for (int i = 0; i < 4000; i++) begin
+      push_answer(2'(i % 4), 5'(i), 5'(i));
+      repeat (100 + (i * 11) % 300) @(posedge core_clk);
     end
 
     // ret_reset in mid-traffic: queue and transmitter reset, answers meanwhile dropped
@@ -431,8 +450,8 @@ module tb_return_lane;
     if (compensations_checked < 2) fail($sformatf("only %0d compensation distances checked", compensations_checked));
     if (width_symbols < 5) fail("too few width symbols");
     if (answers_checked < 2000) fail("too few answers checked");
-    $display("answers %0d, drops %0d, width symbols %0d, compensation distances %0d, /A/ distances %0d",
-             answers_checked, drops_seen, width_symbols, compensations_checked, aligns_checked);
+    $display("answers %0d, drops %0d, width symbols %0d, compensation distances %0d, /A/ distances %0d (%0d to %0d)",
+             answers_checked, drops_seen, width_symbols, compensations_checked, aligns_checked, align_min, align_max);
     if (errors == 0) $display("PASS tb_return_lane");
     else $display("FAIL tb_return_lane: %0d errors", errors);
     $finish;
