@@ -15,3 +15,7 @@ run: $(BUILD)/Vtb_control
 $(BUILD)/Vtb_control: $(SOURCES)
 	verilator --binary --timing -j 4 -Wno-fatal -Wno-SPECIFYIGN -Wno-lint -Wno-style \
 		--top-module tb_control -Mdir $(BUILD) $(SOURCES)
+
+.PHONY: lint
+lint:
+	verilator --lint-only -Wall -Wno-SPECIFYIGN kit_cells.vlt --top-module lrx_control $(KIT_VERILOG)/sg13g2_udp.v $(KIT_VERILOG)/sg13g2_stdcell.v $(filter-out tb_control.sv %.v,$(SOURCES))

@@ -15,3 +15,7 @@ run: $(BUILD)/Vtb_return_lane
 $(BUILD)/Vtb_return_lane: $(SOURCES)
 	verilator --binary --timing -j 4 -Wno-fatal -Wno-SPECIFYIGN -Wno-lint -Wno-style \
 		--top-module tb_return_lane -Mdir $(BUILD) $(SOURCES)
+
+.PHONY: lint
+lint:
+	verilator --lint-only -Wall -Wno-SPECIFYIGN ../control/kit_cells.vlt --top-module lrx_return_lane $(KIT_VERILOG)/sg13g2_udp.v $(KIT_VERILOG)/sg13g2_stdcell.v $(filter-out tb_return_lane.sv %.v,$(SOURCES))
