@@ -213,15 +213,15 @@ module lrx_deskew #(
     end
   end
 
-  // Status
+  // Status: width and lanes are reported once training has finished, so the width symbol names a trained link
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       link_width <= 3'd0;
       lane_active <= 4'b0000;
       aligned <= 1'b0;
     end else begin
-      link_width <= width;
-      lane_active <= active;
+      link_width <= running ? width : 3'd0;
+      lane_active <= running ? active : 4'b0000;
       aligned <= running;
     end
   end
