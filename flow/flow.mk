@@ -57,10 +57,10 @@ LANE_SDC := $(LRX_ROOT)/constraints/lrx_lane_func.sdc
 
 lane-synth:
 	$(call stage,$(LANE_BUILD)/synth.stamp,$(RTL) $(LRX_ROOT)/tools/synth.tcl $(LANE_SDC),\
-	  cd $(LANE_BUILD) && mkdir -p synth && \
+	  cd $(LANE_BUILD) && rm -rf synth/rtl && mkdir -p synth/rtl && cp $(RTL) synth/rtl/ && \
 	  SYNTH_TOP=lrx_lane SYNTH_RESULTS=$(LANE_BUILD)/synth SYNTH_LIBS="$(STDCELL_SLOW)" \
 	  TECH_LEF=$(TECH_LEF) SC_LEF=$(STDCELL_LEF) SYNTH_LEFS="" SYNTH_THREADS=$(THREADS) SYNTH_KEEP="" \
-	  SYNTH_BLACKBOXES="" SYNTH_RTL="$(RTL)" SYNTH_SDC=$(LANE_SDC) SYNTH_FORWARDED_OUTPUTS="" \
+	  SYNTH_BLACKBOXES="" SYNTH_RTL="$$(ls $(LANE_BUILD)/synth/rtl/*.sv)" SYNTH_SDC=$(LANE_SDC) SYNTH_FORWARDED_OUTPUTS="" \
 	  $(SYNTHESIS) > synth/synth.log 2>&1 && \
 	  python3 $(LRX_ROOT)/flow/floorplan.py cells --netlist synth/lrx_lane.v --lef $(STDCELL_LEF) > synth/cells.txt && \
 	  cat synth/cells.txt)
@@ -113,10 +113,10 @@ CHIP_FAST_LIBS := $(STDCELL_FAST) $(IO_FAST) $(SRAM_DIR)/lib/$(SRAM)_fast_1p32V_
 
 chip-synth: lane-views
 	$(call stage,$(CHIP_BUILD)/synth.stamp,$(RTL) $(LRX_ROOT)/tools/synth.tcl $(CHIP_SDC) $(LANE_BUILD)/views.stamp,\
-	  cd $(CHIP_BUILD) && mkdir -p synth && \
+	  cd $(CHIP_BUILD) && rm -rf synth/rtl && mkdir -p synth/rtl && cp $(RTL) synth/rtl/ && \
 	  SYNTH_TOP=lrx_chip SYNTH_RESULTS=$(CHIP_BUILD)/synth SYNTH_LIBS="$(CHIP_LIBS)" \
 	  TECH_LEF=$(TECH_LEF) SC_LEF=$(STDCELL_LEF) SYNTH_LEFS="$(CHIP_LEFS)" SYNTH_THREADS=$(THREADS) \
-	  SYNTH_KEEP="-all -across" SYNTH_BLACKBOXES="lrx_lane" SYNTH_RTL="$(RTL)" SYNTH_SDC=$(CHIP_SDC) \
+	  SYNTH_KEEP="-all -across" SYNTH_BLACKBOXES="lrx_lane" SYNTH_RTL="$$(ls $(CHIP_BUILD)/synth/rtl/*.sv)" SYNTH_SDC=$(CHIP_SDC) \
 	  SYNTH_FORWARDED_OUTPUTS="dac_d* dac_frame ret_d*" \
 	  $(SYNTHESIS) > synth/synth.log 2>&1 && \
 	  python3 $(LRX_ROOT)/flow/floorplan.py cells --netlist synth/lrx_chip.v --lef $(STDCELL_LEF) $(addprefix --lef ,$(CHIP_LEFS)) > synth/cells.txt && \
@@ -157,6 +157,40 @@ placed_checks = \
   python3 $(LRX_ROOT)/flow/check_floorplan.py --level $(1) --def $(BUILD)/$(1)/$(3).def $(addprefix --lef ,$(7)) \
     --config $(LRX_ROOT)/flow/$(1)/config.mk --floorplan $(BUILD)/$(1)/floorplan/floorplan.mk \
     --checks $(BUILD)/$(1)/$(3).checks.txt $(if $(filter 3_place,$(3)),--legal)
+
+# ---------------------------------------------------------------------------
+# Equivalence of the last placed netlist of each level with the RTL that synthesis read
+# The check runs in the build folder's real path, with its inputs one folder below.
+
+EQ_BUILD = $(realpath $(BUILD))
+LANE_EQ = $(EQ_BUILD)/lrx_lane/eqcheck
+CHIP_EQ = $(EQ_BUILD)/lrx_chip/eqcheck
+EQ_STAGE ?= 3_3_place_gp
+
+# $(call eqcheck_inputs,FOLDER,ODB,STAGES)
+eqcheck_inputs = \
+  rm -rf $(1) && mkdir -p $(1)/in && cp -r $(3) $(1)/in/stages && \
+  LRX_ODB=$(2) LRX_NETLIST=$(1)/in/net.v $(PNR_DEF) $(LRX_ROOT)/flow/export_netlist.tcl > $(1)/export.log 2>&1
+
+flow-eqcheck: chip-global-place
+	$(call stage,$(LANE_BUILD)/eqcheck.stamp,$(LANE_BUILD)/global_place.stamp $(LRX_ROOT)/tools/eqcheck_job.yaml,\
+	  $(call eqcheck_inputs,$(LANE_EQ),$(LANE_RESULTS)/$(EQ_STAGE).odb,$(LANE_BUILD)/synth/stages) && \
+	  $(call eqcheck_reference,$(LANE_EQ),lrx_lane,$(STDCELL_SLOW),,$(LANE_BUILD)/synth/rtl/*.sv) && \
+	  $(call eqcheck_check,$(LANE_EQ),lrx_lane,$(STDCELL_SLOW),lane_clk core_clk))
+	$(call stage,$(CHIP_BUILD)/eqcheck.stamp,$(CHIP_BUILD)/global_place.stamp $(LRX_ROOT)/tools/eqcheck_job.yaml \
+	  $(LRX_ROOT)/flow/pads_as_wires.py,\
+	  $(call eqcheck_inputs,$(CHIP_EQ),$(CHIP_RESULTS)/$(EQ_STAGE).odb,$(CHIP_BUILD)/synth/stages) && \
+	  $(call eqcheck_reference,$(CHIP_EQ),lrx_chip,$(CHIP_LIBS),lrx_lane,$(CHIP_BUILD)/synth/rtl/*.sv) && \
+	  $(call pads_as_wires,$(CHIP_EQ)) && \
+	  $(call eqcheck_check,$(CHIP_EQ),lrx_chip,$(CHIP_LIBS),$(CHIP_CLOCKS)))
+
+CHIP_CLOCKS = core_clk lane0_clk lane1_clk lane2_clk lane3_clk ref_clk dac_clk spi_sclk
+
+# The checker takes pad cells as opaque, so the scan enable would reach the flops from a free pad output.
+# Both designs are therefore compared with every signal pad as a wire, which holds scan_en low at the flops.
+pads_as_wires = \
+  python3 $(LRX_ROOT)/flow/pads_as_wires.py $(1)/in/ref.v $(1)/in/ref_pads.v && mv $(1)/in/ref_pads.v $(1)/in/ref.v && \
+  python3 $(LRX_ROOT)/flow/pads_as_wires.py $(1)/in/net.v $(1)/in/net_pads.v && mv $(1)/in/net_pads.v $(1)/in/net.v
 
 # ---------------------------------------------------------------------------
 # Whole runs
