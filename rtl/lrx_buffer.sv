@@ -85,8 +85,11 @@ module lrx_buffer (
       end
       free_space <= {~read_pointer[11], read_pointer[10:0]} - committed;
       buffer_words <= committed - read_pointer;
+      // A play_reset seen after column 1 spoils the fit, since it has suppressed some of the writes
       if (length_valid) begin
-        fit_packet <= ~length_count[7] & ({5'b00000, needed_words} <= free_space);
+        fit_packet <= ~length_count[7] & ({5'b00000, needed_words} <= free_space) & ~play_reset_active;
+      end else if (play_reset_active) begin
+        fit_packet <= 1'b0;
       end
     end
   end
