@@ -18,6 +18,7 @@ module lrx_clocks (
   output logic       dac_clk,
   output logic       spi_clk,
   output logic       spi_clear_n,
+  output logic       spi_select_clear_n,
   output logic       spi_hold_rst_n,
   output logic       core_rst_n,
   output logic       link_rst_n,
@@ -66,7 +67,9 @@ module lrx_clocks (
   // SPI clears
   // The SPI domain has no synchronizer on spi_sclk, because that clock only runs inside a frame. The frame
   // logic is held clear while spi_cs_n is high and the held access registers by the rst_n pad alone.
+  // The select clear ignores rst_n, so the slave can tell a frame that rst_n cut from a new one.
   assign spi_clear_n = rst_n_in & (test_mode | ~spi_cs_n);
+  assign spi_select_clear_n = test_mode ? rst_n_in : ~spi_cs_n;
   assign spi_hold_rst_n = rst_n_in;
 
   // Core domain resets

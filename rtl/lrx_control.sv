@@ -50,6 +50,7 @@ module lrx_control (
 
   logic        spi_clk;
   logic        spi_clear_n;
+  logic        spi_select_clear_n;
   logic        spi_hold_rst_n;
   logic        link_reset;
   logic        ret_reset;
@@ -76,6 +77,7 @@ module lrx_control (
     .dac_clk(dac_clk),
     .spi_clk(spi_clk),
     .spi_clear_n(spi_clear_n),
+    .spi_select_clear_n(spi_select_clear_n),
     .spi_hold_rst_n(spi_hold_rst_n),
     .core_rst_n(core_rst_n),
     .link_rst_n(link_rst_n),
@@ -90,6 +92,7 @@ module lrx_control (
   lrx_spi_slave u_spi_slave (
     .spi_clk(spi_clk),
     .spi_clear_n(spi_clear_n),
+    .spi_select_clear_n(spi_select_clear_n),
     .spi_hold_rst_n(spi_hold_rst_n),
     .spi_mosi(spi_mosi),
     .spi_miso(spi_miso),

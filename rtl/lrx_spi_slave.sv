@@ -6,6 +6,7 @@
 module lrx_spi_slave (
   input  logic        spi_clk,
   input  logic        spi_clear_n,
+  input  logic        spi_select_clear_n,
   input  logic        spi_hold_rst_n,
   input  logic        spi_mosi,
   output logic        spi_miso,
@@ -17,6 +18,8 @@ module lrx_spi_slave (
   input  logic [15:0] read_value
 );
 
+  logic        frame_started;
+  logic        frame_cut;
   logic [5:0]  bit_count;
   logic [14:0] shift_in;
   logic        read_frame;
@@ -35,7 +38,19 @@ module lrx_spi_slave (
   logic        read_capture;
   logic [15:0] read_hold;
 
+  // Frame start
+  // A frame that had clocked before rst_n cut it is ignored up to spi_cs_n rising, so the frame logic
+  // leaves reset only at a falling spi_cs_n.
+  always_ff @(posedge spi_clk or negedge spi_select_clear_n) begin
+    if (!spi_select_clear_n) begin
+      frame_started <= 1'b0;
+    end else begin
+      frame_started <= 1'b1;
+    end
+  end
+
   // Frame counter and shift register
+  assign frame_cut = (bit_count == 6'd0) & frame_started;
   assign command_edge = (bit_count == 6'd7);
   assign last_edge = (bit_count == 6'd31);
 
@@ -45,7 +60,7 @@ module lrx_spi_slave (
       shift_in <= '0;
       read_frame <= 1'b0;
     end else begin
-      if (!bit_count[5]) begin
+      if (!bit_count[5] && !frame_cut) begin
         bit_count <= bit_count + 6'd1;
       end
       shift_in <= {shift_in[13:0], spi_mosi};

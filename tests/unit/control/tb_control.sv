@@ -251,6 +251,17 @@ module tb_control;
     expect_read(7'h00, 16'h4C52);
     expect_read(7'h01, 16'h0000);
 
+    // A frame cut by rst_n is ignored up to spi_cs_n rising; after the 14th clock its rest would read ID
+    fork
+      spi_write(7'h01, 16'h0000);
+      begin
+        #1300;
+        chip_reset();
+      end
+    join
+    expect_read(7'h00, 16'h4C52);
+    expect_read(7'h01, 16'h0000);
+
     // Read-only and unmapped addresses
     spi_write(7'h00, 16'h1234);
     expect_read(7'h00, 16'h4C52);
