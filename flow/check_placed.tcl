@@ -81,6 +81,14 @@ if {$open_supplies > 0} {
   fail "$open_supplies supply pins unconnected"
 }
 
+# Supplies in metal: the grid joined up, and once cells sit on rows, every cell on it
+set grid_scope [expr {$::env(LRX_LEGAL) ? {} : {-floorplanning}}]
+foreach net {VDD VSS} {
+  if {[catch {check_power_grid -net $net {*}$grid_scope} message]} {
+    fail "$net grid not connected: $message"
+  }
+}
+
 # Placement legality, once cells are legalized; macros alone are held by the floorplan check before that
 if {$::env(LRX_LEGAL)} {
   if {[catch {check_placement -verbose} message]} {
@@ -113,22 +121,28 @@ puts $report "plain_flops $plain"
 
 # Setup at the slow corner by endpoint; outputs against a forwarded clock are counted apart, because with
 # ideal clocks the forwarded clock lacks its own delay until the tree is built
-set worst 0.0
+set worst ""
 set total 0.0
-set forwarded_worst 1e9
+set forwarded_worst ""
 foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 100000 -endpoint_path_count 1 -slack_max 1e9] {
   set slack [expr {[$path slack] * 1e9}]
   set clock [$path target_clk]
   if {$clock ne "NULL" && [$clock is_generated]} {
-    set forwarded_worst [expr {min($forwarded_worst, $slack)}]
+    if {$forwarded_worst eq "" || $slack < $forwarded_worst} { set forwarded_worst $slack }
     continue
   }
-  set worst [expr {min($worst, $slack)}]
+  if {$worst eq "" || $slack < $worst} { set worst $slack }
   if {$slack < 0} { set total [expr {$total + $slack}] }
+}
+if {$worst eq ""} {
+  fail "no timed endpoint"
+  set worst 0.0
 }
 puts $report "setup_wns_ns [format %.3f $worst]"
 puts $report "setup_tns_ns [format %.3f $total]"
-puts $report "forwarded_wns_ns [format %.3f $forwarded_worst]"
+if {$forwarded_worst ne ""} {
+  puts $report "forwarded_wns_ns [format %.3f $forwarded_worst]"
+}
 puts $report "hold_wns_ns [format %.3f [sta::worst_slack -min -corner fast]]"
 report_checks -path_delay max -corner slow -group_path_count 5 -format full_clock_expanded > $::env(LRX_REPORT).paths
 

@@ -18,6 +18,10 @@ IO_SLOW := $(PLATFORM_DIR)/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
 IO_FAST := $(PLATFORM_DIR)/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib
 RTL := $(sort $(wildcard $(LRX_ROOT)/rtl/*.sv)) $(EXTRA_RTL)
 
+# Scripts that a stage runs count among its inputs
+CHECK_SCRIPTS = $(LRX_ROOT)/flow/check_placed.tcl $(LRX_ROOT)/flow/check_floorplan.py $(LRX_ROOT)/flow/floorplan.py
+EQCHECK_SCRIPTS = $(LRX_ROOT)/tools/eqcheck_job.yaml $(LRX_ROOT)/tools/flow.mk $(LRX_ROOT)/flow/export_netlist.tcl
+
 # Global placement is the last stage that CI runs; the lane's views for the chip come from it there
 LANE_VIEW_STAGE ?= 3_3_place_gp
 
@@ -45,7 +49,7 @@ DETAIL_PLACE_STEPS = do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.
 
 .PHONY: lane-synth lane-floorplan lane-global-place lane-place lane-views
 .PHONY: chip-synth chip-floorplan chip-global-place chip-place
-.PHONY: flow-place ci-flow flow-eqcheck flow-early
+.PHONY: flow-place ci-flow flow-eqcheck flow-early flow-pictures
 
 # ---------------------------------------------------------------------------
 # Lane partition
@@ -75,12 +79,12 @@ lane-floorplan: lane-synth
 	  $(LANE_ORFS) do-1_synth do-2_1_floorplan do-2_2_floorplan_macro $(FLOORPLAN_STEPS))
 
 lane-global-place: lane-floorplan
-	$(call stage,$(LANE_BUILD)/global_place.stamp,$(LANE_BUILD)/floorplan.stamp,\
+	$(call stage,$(LANE_BUILD)/global_place.stamp,$(LANE_BUILD)/floorplan.stamp $(CHECK_SCRIPTS),\
 	  $(LANE_ORFS) $(GLOBAL_PLACE_STEPS) && \
 	  $(call placed_checks,lrx_lane,$(LANE_RESULTS),3_3_place_gp,$(LANE_SDC),$(STDCELL_SLOW),$(STDCELL_FAST),$(STDCELL_LEF)))
 
 lane-place: lane-global-place
-	$(call stage,$(LANE_BUILD)/place.stamp,$(LANE_BUILD)/global_place.stamp,\
+	$(call stage,$(LANE_BUILD)/place.stamp,$(LANE_BUILD)/global_place.stamp $(CHECK_SCRIPTS),\
 	  $(LANE_ORFS) $(DETAIL_PLACE_STEPS) && \
 	  cp $(LANE_RESULTS)/3_6_place_repair_timing.odb $(LANE_RESULTS)/3_place.odb && \
 	  $(call placed_checks,lrx_lane,$(LANE_RESULTS),3_place,$(LANE_SDC),$(STDCELL_SLOW),$(STDCELL_FAST),$(STDCELL_LEF)))
@@ -135,12 +139,12 @@ chip-floorplan: chip-synth
 	  $(CHIP_ORFS) $(FLOORPLAN_STEPS))
 
 chip-global-place: chip-floorplan
-	$(call stage,$(CHIP_BUILD)/global_place.stamp,$(CHIP_BUILD)/floorplan.stamp,\
+	$(call stage,$(CHIP_BUILD)/global_place.stamp,$(CHIP_BUILD)/floorplan.stamp $(CHECK_SCRIPTS),\
 	  $(CHIP_ORFS) $(GLOBAL_PLACE_STEPS) && \
 	  $(call placed_checks,lrx_chip,$(CHIP_RESULTS),3_3_place_gp,$(CHIP_SDC),$(CHIP_LIBS),$(CHIP_FAST_LIBS),$(STDCELL_LEF) $(CHIP_LEFS)))
 
 chip-place: chip-global-place
-	$(call stage,$(CHIP_BUILD)/place.stamp,$(CHIP_BUILD)/global_place.stamp,\
+	$(call stage,$(CHIP_BUILD)/place.stamp,$(CHIP_BUILD)/global_place.stamp $(CHECK_SCRIPTS),\
 	  $(CHIP_ORFS) $(DETAIL_PLACE_STEPS) && \
 	  cp $(CHIP_RESULTS)/3_6_place_repair_timing.odb $(CHIP_RESULTS)/3_place.odb && \
 	  $(call placed_checks,lrx_chip,$(CHIP_RESULTS),3_place,$(CHIP_SDC),$(CHIP_LIBS),$(CHIP_FAST_LIBS),$(STDCELL_LEF) $(CHIP_LEFS)))
@@ -173,11 +177,11 @@ eqcheck_inputs = \
   LRX_ODB=$(2) LRX_NETLIST=$(1)/in/net.v $(PNR_DEF) $(LRX_ROOT)/flow/export_netlist.tcl > $(1)/export.log 2>&1
 
 flow-eqcheck: chip-global-place
-	$(call stage,$(LANE_BUILD)/eqcheck.stamp,$(LANE_BUILD)/global_place.stamp $(LRX_ROOT)/tools/eqcheck_job.yaml,\
+	$(call stage,$(LANE_BUILD)/eqcheck.stamp,$(LANE_BUILD)/global_place.stamp $(EQCHECK_SCRIPTS),\
 	  $(call eqcheck_inputs,$(LANE_EQ),$(LANE_RESULTS)/$(EQ_STAGE).odb,$(LANE_BUILD)/synth/stages) && \
 	  $(call eqcheck_reference,$(LANE_EQ),lrx_lane,$(STDCELL_SLOW),,$(LANE_BUILD)/synth/rtl/*.sv) && \
 	  $(call eqcheck_check,$(LANE_EQ),lrx_lane,$(STDCELL_SLOW),lane_clk core_clk))
-	$(call stage,$(CHIP_BUILD)/eqcheck.stamp,$(CHIP_BUILD)/global_place.stamp $(LRX_ROOT)/tools/eqcheck_job.yaml \
+	$(call stage,$(CHIP_BUILD)/eqcheck.stamp,$(CHIP_BUILD)/global_place.stamp $(EQCHECK_SCRIPTS) \
 	  $(LRX_ROOT)/flow/pads_as_wires.py,\
 	  $(call eqcheck_inputs,$(CHIP_EQ),$(CHIP_RESULTS)/$(EQ_STAGE).odb,$(CHIP_BUILD)/synth/stages) && \
 	  $(call eqcheck_reference,$(CHIP_EQ),lrx_chip,$(CHIP_LIBS),lrx_lane,$(CHIP_BUILD)/synth/rtl/*.sv) && \
@@ -200,6 +204,17 @@ flow-place:
 
 ci-flow: chip-global-place flow-eqcheck flow-early
 
+# Sign-off's early checks of both levels on the placed DEF; both run, and either failing fails the target
 flow-early: chip-global-place
-	signoff run signoff/lrx_lane.toml --early $(LANE_BUILD)/3_3_place_gp.def
-	signoff run signoff/lrx_chip.toml --early $(CHIP_BUILD)/3_3_place_gp.def
+	cd $(LRX_ROOT) && status=0; \
+	signoff run signoff/lrx_lane.toml --early $(LANE_BUILD)/3_3_place_gp.def || status=1; \
+	signoff run signoff/lrx_chip.toml --early $(CHIP_BUILD)/3_3_place_gp.def || status=1; \
+	exit $$status
+
+# Layout pictures of the placed levels for the run records
+flow-pictures:
+	mkdir -p $(LRX_ROOT)/runs
+	LRX_LEFS="$(TECH_LEF) $(STDCELL_LEF)" LRX_DEF=$(LANE_BUILD)/3_place.def LRX_PNG=$(LRX_ROOT)/runs/lrx_lane_place.png \
+	  LRX_WIDTH=240 $(PICTURE) $(LRX_ROOT)/flow/picture.tcl > $(LANE_BUILD)/picture.log 2>&1
+	LRX_LEFS="$(TECH_LEF) $(STDCELL_LEF) $(CHIP_LEFS)" LRX_DEF=$(CHIP_BUILD)/3_place.def \
+	  LRX_PNG=$(LRX_ROOT)/runs/lrx_chip_place.png LRX_WIDTH=420 $(PICTURE) $(LRX_ROOT)/flow/picture.tcl > $(CHIP_BUILD)/picture.log 2>&1
