@@ -39,6 +39,12 @@ foreach module $::env(SYNTH_BLACKBOXES) {
 read_rtl -top $top {*}$::env(SYNTH_RTL)
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
+# Outputs timed against a forwarded clock are left to layout: with ideal clocks the forwarded clock lacks
+# its centring delay, the paths look 5 ns late, and the whole clock would be relaxed for them.
+if {$::env(SYNTH_FORWARDED_OUTPUTS) ne ""} {
+  set_false_path -to [get_ports $::env(SYNTH_FORWARDED_OUTPUTS)]
+}
+
 synthesize -effort medium -stages $results/stages
 write_netlist -flat -paths $results/$top.v
 
