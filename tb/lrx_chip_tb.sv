@@ -453,7 +453,14 @@ module lrx_chip_tb;
       wait_accepted(5, 40000.0, "bad CRC-16 in closed loop");
       dsp.inject_bad_crc = 1;
     end
+    // a corrupted idle character on lane 2 right before a start-of-packet symbol (C3)
     drain(60000.0, "errors");
+    dsp.bad_idle_before_sop = 4'b0100;
+    traffic(8, 1, 128, 3);
+    drain(60000.0, "packets after a corrupted idle");
+    check(dsp.bad_idle_before_sop == 4'b0000, "no corrupted idle sent");
+    expect_register(REG_IDLE_ERRORS, 1, 1, "IDLE_ERRORS after one corrupted idle");
+    expect_register(REG_LANE0_ERRORS + 7'd2, 1, 1, "LANE2_ERRORS after one corrupted idle");
     check(dsp.bad_crc_sent == 6, $sformatf("%0d bad packets sent", dsp.bad_crc_sent));
     check(dsp.not_accepted_answers == 6, $sformatf("%0d not-accepted for 6 bad packets",
                                                    dsp.not_accepted_answers));
@@ -624,6 +631,7 @@ module lrx_chip_tb;
 
   task automatic test_lane_failure();
     logic [15:0] fails;
+    watchdog_ns = 900000.0;
     start_chip();
     dsp.errors_expected = 1;
     dsp.lossy = 1;
@@ -633,6 +641,7 @@ module lrx_chip_tb;
 
     dsp.lane_corrupt[2] = 1;
     wait_width(2, 4'b0011, 10000.0, "lane 2 sync loss");
+    spi.expect_masked(REG_STATUS, 16'h0004, 16'h0000, "STATUS lane_sync of the corrupted lane 2");
     dsp.lane_corrupt[2] = 0;
     wait_accepted(10, 60000.0, "x2 on lanes 0 and 1");
     spi.expect_masked(REG_STATUS, 16'h07F0, 16'h0230, "STATUS width x2 lanes 0011");
@@ -651,12 +660,26 @@ module lrx_chip_tb;
     dac.gap_allowed = 0;
     dac.cut_allowed = 0;
 
-    dsp.lane_stopped[3] = 1;
-    wait_width(2, 4'b0011, 20000.0, "lane 3 clock stopped");
-    wait_accepted(10, 60000.0, "x2 with lane 3 dead");
+    // lane 3's clock stops, three times; the first time the width status that follows is lost (C1, C2)
+    for (int episode = 0; episode < 5; episode++) begin
+      if (episode > 0) begin
+        dsp.restart_lane(3);
+        reset_window(1);
+        soft_reset(CONTROL_LINK_RESET);
+        wait_width(4, 4'b1111, 20000.0, "retraining with lane 3 running again");
+        wait_accepted(6, 60000.0, "x4 with lane 3 running again");
+        reset_window(0);
+        #(real'(random_range(0, 5000)));
+      end
+      dsp.drop_next[ANSWER_WIDTH] = episode == 0;
+      dsp.lane_stopped[3] = 1;
+      wait_width(2, 4'b0011, 250000.0, $sformatf("lane 3 clock stopped, episode %0d", episode));
+      check(!dsp.drop_next[ANSWER_WIDTH], "no width status was lost");
+      wait_accepted(10, 60000.0, "x2 with lane 3 dead");
+    end
     drain(100000.0, "lane_failure");
     read_register(REG_LANE_FAILS, fails);
-    check(fails >= 3, $sformatf("LANE_FAILS %0d after three failures", fails));
+    check(fails >= 7, $sformatf("LANE_FAILS %0d after seven failures", fails));
     expect_register(REG_UNDERFLOWS, 0, 0, "UNDERFLOWS");
   endtask
 
@@ -672,6 +695,7 @@ module lrx_chip_tb;
     logic [15:0] idle_after;
     logic [15:0] lane_before;
     logic [15:0] lane_after;
+    logic [15:0] realigns_before;
     int corrupt_lane;
     bit boundary;
 
@@ -725,6 +749,7 @@ module lrx_chip_tb;
       drain(60000.0, "before the corrupted idle");
       read_register(REG_IDLE_ERRORS, idle_before);
       read_register(REG_LANE0_ERRORS + 7'(corrupt_lane), lane_before);
+      read_register(REG_REALIGNS, realigns_before);
       dsp.bad_idle_before_sop = 4'b0001 << corrupt_lane;
       traffic(8, 1, 128, 4);
       wait_accepted(4, 30000.0, $sformatf("packets after a corrupted idle on lane %0d", corrupt_lane));
@@ -735,6 +760,7 @@ module lrx_chip_tb;
                                                      idle_before, idle_after));
       check(lane_after == lane_before + 1, $sformatf("LANE%0d_ERRORS %0d -> %0d after one corrupted idle",
                                                      corrupt_lane, lane_before, lane_after));
+      expect_register(REG_REALIGNS, realigns_before, realigns_before, "REALIGNS after one corrupted idle");
       expect_register(REG_LANE_FAILS, 0, 0, "LANE_FAILS");
       spi.expect_masked(REG_STATUS, 16'h0FF0, 16'h0CF0, "STATUS x4 aligned");
     end
@@ -753,6 +779,7 @@ module lrx_chip_tb;
     logic [15:0] ackid_before;
     logic [15:0] drops_before;
     int skipped_before;
+    int skipped;
     logic [15:0] lane_bits;
     logic [3:0] expected_lanes;
 
@@ -803,31 +830,33 @@ module lrx_chip_tb;
     read_register(REG_STATUS, value);
     wait_accepted(8, 80000.0, "after ret_reset");
 
-    // play_reset: queued packets dropped and counted, playout restarts at a packet boundary
-    read_register(REG_PLAY_DROPS, drops_before);
-    wait_accepted(4, 40000.0, "before play_reset");
-    skipped_before = dac.skipped_packets;
-    reset_window(1);
-    spi.write(REG_CONTROL, CONTROL_PLAY_RESET);
-    if (verbose)
-      $display("%0.1f ns: play_reset set", $realtime);
-    spi.write(REG_CONTROL, 16'h0000);
-    if (verbose)
-      $display("%0.1f ns: play_reset cleared", $realtime);
-    #(100);
-    dac.cut_allowed = 0;
-    read_register(REG_CONTROL, value);
-    check(value == 16'h0000, $sformatf("CONTROL %04h after play_reset", value));
-    wait_accepted(8, 80000.0, "after play_reset");
-    drain(80000.0, "after play_reset");
-    dac.gap_allowed = 0;
-    read_register(REG_PLAY_DROPS, value);
-    $display("play_reset: %0d packets skipped at the pins, PLAY_DROPS %0d -> %0d",
-             dac.skipped_packets - skipped_before, drops_before, value);
-    check(int'(value - drops_before) >= dac.skipped_packets - skipped_before - 1 &&
-          int'(value - drops_before) <= dac.skipped_packets - skipped_before + 1,
-          $sformatf("PLAY_DROPS moved by %0d, %0d packets skipped", value - drops_before,
-                    dac.skipped_packets - skipped_before));
+    // play_reset, three times: queued packets dropped and counted, playout restarts at a packet boundary
+    for (int repeat_index = 0; repeat_index < 3; repeat_index++) begin
+      traffic(31, 1, 128, -1);
+      read_register(REG_PLAY_DROPS, drops_before);
+      wait_accepted(4, 40000.0, "before play_reset");
+      #(real'(random_range(0, 3000)));
+      skipped_before = dac.skipped_packets;
+      reset_window(1);
+      spi.write(REG_CONTROL, CONTROL_PLAY_RESET);
+      spi.write(REG_CONTROL, 16'h0000);
+      if (verbose)
+        $display("%0.1f ns: play_reset cleared", $realtime);
+      #(100);
+      dac.cut_allowed = 0;
+      read_register(REG_CONTROL, value);
+      check(value == 16'h0000, $sformatf("CONTROL %04h after play_reset", value));
+      wait_accepted(8, 80000.0, "after play_reset");
+      drain(80000.0, "after play_reset");
+      dac.gap_allowed = 0;
+      read_register(REG_PLAY_DROPS, value);
+      $display("play_reset: %0d packets skipped at the pins, PLAY_DROPS %0d -> %0d",
+               dac.skipped_packets - skipped_before, drops_before, value);
+      skipped = int'(dac.skipped_packets) - skipped_before;
+      check(int'(value - drops_before) >= skipped - 1 && int'(value - drops_before) <= skipped + 1,
+            $sformatf("PLAY_DROPS moved by %0d, %0d packets skipped", value - drops_before,
+                      dac.skipped_packets - skipped_before));
+    end
 
     // each lane_reset alone, then a link_reset to return to x4
     for (int lane = 0; lane < 4; lane++) begin
@@ -913,9 +942,9 @@ module lrx_chip_tb;
     configure_lanes(1);
     clocks_running = 1;
     dsp.lanes_running = 1;
-    #(20);
-    check(spi_miso === 1'b0 || spi_miso === 1'bx, "spi_miso during reset");
-    #(180);
+    #(150);
+    check(spi_miso === 1'b0, "spi_miso during reset");
+    #(50);
     rst_n = 1'b1;
     spi.miso_checked = 1;
 

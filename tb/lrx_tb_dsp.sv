@@ -117,6 +117,8 @@ module lrx_tb_dsp (
   logic [23:0] symbol_data = '0;
   int         idle_history = 0;
   int         chars_since_width = 0;
+  int         idle_since_align = -1;
+  int         chars_since_align = 0;
   bit         width_check_armed = 0;
   int unsigned ret_code_errors = 0;
   int unsigned ret_symbols = 0;
@@ -227,6 +229,12 @@ module lrx_tb_dsp (
     end
     if (half)
       half_queue[lane].push_back(5'b00000);
+  endfunction
+
+  // A stopped lane clock runs again; the characters queued meanwhile are dropped so the lane is not late
+  function automatic void restart_lane(int lane);
+    lane_queue[lane].delete();
+    lane_stopped[lane] = 0;
   endfunction
 
   // Idle characters
@@ -683,6 +691,7 @@ module lrx_tb_dsp (
     k = entry[8];
     data = entry[7:0];
     chars_since_width++;
+    chars_since_align++;
     if (width_check_armed && chars_since_width > 4096 + 48) begin
       fail($sformatf("no width status for %0d characters on the return lane", chars_since_width));
       width_check_armed = 0;
@@ -709,6 +718,17 @@ module lrx_tb_dsp (
     if (!k) begin
       ret_error($sformatf("data character %02h outside a symbol", data));
       return;
+    end
+    // /A/ spacing: at most 31 idle characters and a compensation sequence between two /A/, at least 16 in all
+    if (data == CHAR_K || data == CHAR_R)
+      idle_since_align += (idle_since_align >= 0) ? 1 : 0;
+    if (data == CHAR_A) begin
+      if (idle_since_align >= 0 && !ret_errors_allowed)
+        check(idle_since_align <= 31 + 4 && chars_since_align >= 16,
+              $sformatf("return lane /A/ after %0d characters, %0d of them idle", chars_since_align,
+                        idle_since_align));
+      idle_since_align = 0;
+      chars_since_align = 0;
     end
     case (data)
       CHAR_K: idle_history = 1;
@@ -739,6 +759,7 @@ module lrx_tb_dsp (
         ret_error_level = 0;
         symbol_bytes = -1;
         idle_history = 0;
+        idle_since_align = -1;
       end
       if (ret_locked && ret_edge_parity == ret_phase)
         ret_character(code);

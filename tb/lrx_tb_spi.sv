@@ -21,10 +21,16 @@ module lrx_tb_spi (
     spi_mosi = 1'b0;
   end
 
-  // MISO idles low between frames
-  always @(spi_miso or spi_cs_n)
+  // MISO idles low between frames; the clear settles within the time step in which spi_cs_n rises
+  always @(spi_miso)
     if (miso_checked && spi_cs_n && spi_miso !== 1'b0)
       fail($sformatf("spi_miso is %b while spi_cs_n is high", spi_miso));
+
+  always @(posedge spi_cs_n) begin
+    #(1);
+    if (miso_checked && spi_cs_n && spi_miso !== 1'b0)
+      fail($sformatf("spi_miso is %b after spi_cs_n rose", spi_miso));
+  end
 
   // One frame of clock_count clocks; the first 16 returned bits must be zero
   task automatic frame(input logic [31:0] bits_out, input int clock_count, output logic [15:0] data_in);
@@ -43,12 +49,16 @@ module lrx_tb_spi (
       spi_sclk = 1'b0;
     end
     #(HALF_NS);
+    if (clock_count == 32 && miso_checked && spi_miso !== 1'b0)
+      fail($sformatf("spi_miso is %b after the last data bit", spi_miso));
     spi_cs_n = 1'b1;
     spi_mosi = 1'b0;
     if (clock_count == 32 && bits_in[31:16] !== 16'h0000)
       fail($sformatf("spi_miso not low outside the data bits: %04h", bits_in[31:16]));
     data_in = bits_in[15:0];
     frames++;
+    if (verbose)
+      $display("%0.1f ns: SPI frame of %0d clocks, out %08h, in %08h", $realtime, clock_count, bits_out, bits_in);
     #(HALF_NS);
     busy = 0;
   endtask
