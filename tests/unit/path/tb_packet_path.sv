@@ -621,6 +621,32 @@ module tb_packet_path;
       end
     end
 
+    // play_reset inside a packet after column 1, released before its CRC column: retry, then replay
+    $display("test play_reset inside a packet");
+    begin
+      send_packet(ackid, 128, 850, 1'b0);
+      wanted.push_back(answer(ANSWER_RETRY, ackid, 0));
+      send_symbol(3'd3);
+      send_packet(ackid, 128, 850, 1'b1);
+      wanted.push_back(answer(ANSWER_ACCEPTED, ackid, 0));
+      ackid = (ackid + 1) % 32;
+      while (!dut.length_valid) begin
+        @(posedge clk);
+      end
+      wait_cycles(4);
+      play_rst_n = 1'b0;
+      dac_rst_n = 1'b0;
+      wait_cycles(20);
+      @(posedge clk);
+      play_rst_n <= 1'b1;
+      @(posedge dac_clk);
+      dac_rst_n <= 1'b1;
+      drain();
+      wait_played();
+      check_answers(wanted, "play_reset inside a packet");
+      wanted.delete();
+    end
+
     // A stall inside a packet counts underflows; the idle time after it does not
     $display("test underflow inside a packet");
     begin
