@@ -639,7 +639,8 @@ module lrx_tb_dsp (
       width_check_armed = 1;
     end
     idle_history = 0;
-    if (drop_next[kind]) begin
+    // a lost width status is one that names a width, not the link going down for retraining
+    if (drop_next[kind] && !(kind == ANSWER_WIDTH && param1 == 5'd0)) begin
       drop_next[kind] = 0;
       answers_dropped++;
       $display("note: %0.1f ns dropped answer kind %0d ackID %0d param %0d", $realtime, kind, param0, param1);
