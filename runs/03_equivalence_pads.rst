@@ -29,7 +29,7 @@ The chip's reference and netlist are now both compared with every signal pad wri
      - NOT-EQUIVALENT (exit 1)
    * - The same, pads as wires in both designs
      - EQUIVALENT (6 s)
-   * - ``3_3_place_gp.odb``, pads as wires, commit 45efb81
+   * - ``3_3_place_gp.odb``, pads as wires, commit 5d28b89
      - EQUIVALENT (4 s; lane 3 s)
 
 What the pass claims is listed by the checker: registers free, not paired one to one; ``scan_en`` held at 0;

@@ -1,7 +1,7 @@
 Run 04: both levels placed with scan flops
 ===========================================
 
-Both levels were rebuilt from an empty build folder at commit 45efb81, first with ``make -f flow/flow.mk
+Both levels were rebuilt from an empty build folder at commit 5d28b89, first with ``make -f flow/flow.mk
 ci-flow`` (synthesis, floorplan and global placement of the lane and the chip, the placed-design and floorplan
 checks, equivalence, sign-off's early checks) and then with ``make -f flow/flow.mk flow-place`` (detailed
 placement with setup repair, the chip timed against the lane's views from its detailed placement). A second

@@ -2,7 +2,7 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,commit
 01,lrx_lane,detailed placement,2.018,0.000,0.172,0.099,not routed,27541,da155a2
 02,lrx_chip,global placement,-1.759,-14.711,-0.215,0.098,not routed,553087,c8fc6c8
 03,lrx_chip,detailed placement,-0.222,-1.504,0.019,0.098,not routed,551667,c8fc6c8
-04,lrx_lane,global placement,1.985,0.000,0.172,0.100,not routed,29197,45efb81
-04,lrx_lane,detailed placement,1.983,0.000,0.173,0.100,not routed,28446,45efb81
-04,lrx_chip,global placement,-0.578,-3.286,-0.214,0.097,not routed,549123,45efb81
-04,lrx_chip,detailed placement,0.071,0.000,0.019,0.097,not routed,546000,45efb81
+04,lrx_lane,global placement,1.985,0.000,0.172,0.100,not routed,29197,5d28b89
+04,lrx_lane,detailed placement,1.983,0.000,0.173,0.100,not routed,28446,5d28b89
+04,lrx_chip,global placement,-0.578,-3.286,-0.214,0.097,not routed,549123,5d28b89
+04,lrx_chip,detailed placement,0.071,0.000,0.019,0.097,not routed,546000,5d28b89
