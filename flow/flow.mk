@@ -25,10 +25,11 @@ EQCHECK_SCRIPTS = $(LRX_ROOT)/tools/eqcheck_job.yaml $(LRX_ROOT)/tools/flow.mk $
 # Global placement is the last stage that CI runs; the lane's views for the chip come from it there
 LANE_VIEW_STAGE ?= 3_3_place_gp
 
-# $(call stage,STAMP,INPUTS,COMMANDS): runs COMMANDS unless STAMP holds the hash of the inputs' content
+# $(call stage,STAMP,INPUTS,COMMANDS): runs COMMANDS unless STAMP holds the hash of the inputs' content and
+# of the commands, taken relative to the checkout so that a moved checkout keeps its stages
 define stage
 @mkdir -p $(dir $(1))
-@hash=$$( { echo '$(subst ','"'"',$(2) $(3))'; cat $(2); } | sha256sum | cut -c1-16 ); \
+@hash=$$( { echo '$(subst ','"'"',$(subst $(LRX_ROOT)/,,$(2) $(3)))'; cat $(2); } | sha256sum | cut -c1-16 ); \
 if [ -f $(1) ] && [ "$$(cat $(1))" = "$$hash" ]; then \
   echo "flow: $(notdir $(1)) is current"; \
 else \
