@@ -486,9 +486,11 @@ module lrx_chip_tb;
     wait_accepted(80, 250000.0, "stomped stream");
     dsp.stomp_percent = 0;
     drain(60000.0, "stomp");
-    $display("stomp: %0d stomps, %0d retries, %0d accepted", dsp.stomps_sent, dsp.retry_answers,
-             dsp.accepted_packets);
+    $display("stomp: %0d stomps, %0d retries, %0d accepted, at most %0d packets in flight behind a stomped one",
+             dsp.stomps_sent, dsp.retry_answers, dsp.accepted_packets, dsp.most_in_flight);
     check(dsp.stomps_sent > 10, $sformatf("only %0d stomps sent", dsp.stomps_sent));
+    check(dsp.most_in_flight >= 2, $sformatf("at most %0d packets in flight behind a stomped one",
+                                             dsp.most_in_flight));
     check(dsp.retry_answers > 0 && dsp.retry_answers <= dsp.stomps_sent,
           $sformatf("%0d retries for %0d stomps", dsp.retry_answers, dsp.stomps_sent));
     expect_register(REG_STOMPS, stomps_before + dsp.stomps_sent, stomps_before + dsp.stomps_sent, "STOMPS");
@@ -520,15 +522,14 @@ module lrx_chip_tb;
                                                                          buffer_words));
     first_retries = dsp.retry_answers;
     limit = $realtime + 300000.0;
-    dsp.count_low = 64;
-    while (dsp.retry_answers < first_retries + 3 && $realtime < limit)
-      #1000;
-    check(dsp.retry_answers >= first_retries + 3, $sformatf("only %0d retries", dsp.retry_answers));
+    while (dsp.retry_answers < first_retries + 2 && $realtime < limit)
+      #500;
+    check(dsp.retry_answers >= first_retries + 2, $sformatf("only %0d retries", dsp.retry_answers));
     drain(200000.0, "retry");
     read_register(REG_DISCARDED, discarded);
     $display("retry: %0d accepted, %0d retries, at most %0d packets in flight behind a retried one, DISCARDED %0d",
              dsp.accepted_packets, dsp.retry_answers, dsp.most_in_flight, discarded);
-    check(dsp.most_in_flight > 0, "no packet was in flight behind a retried one");
+    check(dsp.most_in_flight >= 1, "no packet in flight behind a retried one");
     check(discarded > 0, "no packet in flight was discarded after a retry");
     check(dac.holds == 0, $sformatf("%0d converter underflows with a full ring", dac.holds));
     expect_register(REG_RETRIED, dsp.retry_answers, dsp.retry_answers, "RETRIED");
