@@ -1009,7 +1009,11 @@ module lrx_chip_tb;
     foreach (resets[index]) begin
       spi.write(REG_CONTROL, resets[index]);
       spi.write(REG_CONTROL, 16'h0000);
-      expect_register(REG_ID, CHIP_ID, CHIP_ID, $sformatf("ID in the first frame after CONTROL %04h", resets[index]));
+      spi.write(REG_CONTROL, CONTROL_PLAY_RESET);
+      expect_register(REG_CONTROL, CONTROL_PLAY_RESET, CONTROL_PLAY_RESET,
+                      $sformatf("CONTROL written in the first frame after CONTROL %04h", resets[index]));
+      spi.write(REG_CONTROL, 16'h0000);
+      expect_register(REG_ID, CHIP_ID, CHIP_ID, "ID");
     end
 
     // chip reset in the middle of a write frame: the frame is lost, the next one works

@@ -1,0 +1,180 @@
+Chip-level verification
+=======================
+
+The chip testbench (``tb/lrx_chip_tb.sv``) drives ``lrx_chip`` through its pins only. It was
+written from the interface specification, not from the RTL. A DSP link partner model stripes
+characters over the four lanes with the DDR pin timing, reads the return lane, keeps the ackID
+window and recovers from lost answers. An SPI master reads and writes the registers, and a DAC
+scoreboard checks every sample at the converter pins. A Python reference model of the link
+(``model/lrx_model.py``) generates the expected answers, samples and counter values for the error
+and stomp scripts, and the 8b/10b tables and check vectors that the testbench loads.
+
+Testbench parts
+---------------
+
+================  ===================  ==================================================================
+part              file                 function
+================  ===================  ==================================================================
+top               lrx_chip_tb.sv       clocks, rst_n, the runs, register checks, figures, watchdog
+DSP partner       lrx_tb_dsp.sv        lane clocks and data, idle sequence, column scheduler, ackID
+                                       window, answers, time-out, return-lane receiver
+SPI master        lrx_tb_spi.sv        mode 0 frames at 100 ns, MISO low outside the data bits
+DAC scoreboard    lrx_tb_dac.sv        samples and frames at dac_clk_out, throughput window
+shared            lrx_tb_pkg.sv        CRC-5, CRC-16, packet builder, sample values, check counting
+================  ===================  ==================================================================
+
+The lane clocks run at 20 ns with +37 to +43 ppm, each with its own phase. Lane data changes 1.0,
+4.0, 2.0 and 3.0 ns after each edge on lanes 0 to 3, the two limits of the input window. Every run
+starts the lanes with a random skew of 0 to 3 characters and a random character boundary (rising
+or falling edge). ref_clk runs at 20 ns less 25 ppm, dac_clk at 11.11 ns and core_clk at the
+period given by ``+period_ns``. spi_sclk toggles only during frames.
+
+The DSP sends a column per character time in x4, and spreads a column over two or four character
+times in x2 and x1, as the width status symbol tells it. Idle is /K/ and /R/ from an LFSR with /A/
+16 to 31 columns apart. Back-to-back packets carry no idle, so the DSP forces an /A/ between
+packets after 256 characters without one and a clock compensation sequence after 4800 columns.
+It starts packets only after the chip has sent a width status and the STATUS register reports
+the lanes aligned. It keeps at most 31 packets unanswered. On retry it sends restart-from-retry
+and replays from the retried packet. On not-accepted, or after 8 us without an answer (5 us in
+the reset runs), it sends link-request/input-status and replays from the ackID in the
+link-response.
+
+The DAC scoreboard knows each packet's sample count by its sequence number, and every sample is a
+function of the sequence number and index, so a sample never equals its neighbour in a packet.
+A frame must start the next packet in sequence. A repeated value inside a packet is a converter
+underflow, and any other value is a mismatch. Gaps in the sequence are allowed only around a reset
+that drops queued packets.
+
+The return-lane receiver locks on K28.5, checks the running disparity, CRC-5, stype1 = NOP and
+cmd = 0 of every symbol, /A/ spacing (at least 16 characters, at most 31 idle characters and one
+compensation sequence between two /A/), and a width status after every clock compensation
+sequence, no more than 4144 characters apart.
+
+The tolerated skew is one named parameter, ``SKEW_LIMIT_CHARACTERS`` (12 characters, 240 ns, as
+the interface specification states for a deskew depth of 32).
+
+Runs
+----
+
+Each run is one plusargs entry. A run passes when its last line is BENCH PASS. A failed check
+prints MISMATCH with its time, and every run has a watchdog on simulated time (600 us, 900 us for
+the long recovery runs and 2.5 ms for workload and retry).
+
+=====================  ============================================================  ================
+run                    what it checks                                                review findings
+=====================  ============================================================  ================
+test=workload          Six latency probes (1, 2, 3, 64, 127 and 128 samples) with    R3, R8, R9
+                       the ring empty: LATENCY over SPI against the pin-to-pin
+                       time, then back-to-back 128-sample packets until the ring
+                       is full and retries run, every sample checked, FIGURE msps
+                       over the steady window and FIGURE latency_cycles
+test=errors            The model's error script (CRC-16, CRC-5, malformed symbol,    R1, C3
+                       ackID, count over 128, packet cut by a start-of-packet,
+                       stray data columns, cause priorities, ignored symbols,
+                       /PD/ delimiter), every answer, sample and counter; then
+                       bad CRC-16 packets in closed loop and a corrupted idle
+                       before a start-of-packet symbol
+test=retry             128-sample stream into a full ring, BUFFER at the first       R3
+                       retry, retries with the next packet in flight, every sample,
+                       no underflow, RETRIED, ACCEPTED and DISCARDED
+test=stomp             The model's stomp script (stomp in and outside a packet,      R3
+                       retry-stopped state, restart and link-request inside a
+                       packet), then 80 packets with 30% stomped at a random
+                       column, packets in flight behind a stomped one
+test=lost_answers      Accepted lost inside a stream and at its end, retry,          R4, C2
+                       not-accepted and link-response lost, each recovered by the
+                       time-out; the width status after lane_reset[3] lost, then
+                       recovered from the one after clock compensation
+test=short_packets     700 1-sample packets with a 31-packet window, every answer    R2
+                       accepted in order, no time-out, no answer drop
+test=lane_failure      Lane 2 loses sync (x2 on lanes 0 and 1), lane 1 loses sync    C1, C2
+                       (x1 on lane 0), link_reset back to x4, then lane 3's clock
+                       stops five times (x2 on lanes 0 and 1), the first time
+                       with the width status lost
+test=skew              Six chip resets with lanes 0 and 3 exactly 12 characters      R1, C3
+                       apart in either direction, lanes 1 and 2 in between, both
+                       character boundaries; packets, then one corrupted idle
+                       before a start-of-packet (IDLE_ERRORS and lane errors +1,
+                       REALIGNS and LANE_FAILS unchanged)
+test=resets            In mid-traffic: link_reset, link_reset with the link quiet    R5, R6, C4
+                       (ACKID kept, BUFFER 0), ret_reset (ret_d zero), play_reset
+                       three times (PLAY_DROPS against the packets skipped, restart
+                       at a frame), each lane_reset (x2 on the other pair), rst_n
+                       for 100 ns; each at its minimum length with an SPI frame
+                       right after it
+test=resets_together   Six rounds from random times of random CONTROL reset sets,    R5
++seed=1                some with rst_n inside the frames; recovery and the sample
+                       order after each
+test=spi               First frame after rst_n is a write read back, ID,             R6, C4
+                       read-only and unmapped addresses, a 31-clock frame, counter
+                       and LATENCY clears, writes during link_reset and ret_reset,
+                       a write read back in the first frame after each soft reset,
+                       rst_n inside a write frame, a packet sent right after the
+                       width status
+=====================  ============================================================  ================
+
+R7, R10, R11 and C5 are covered by the scan, floorplan and timing checks, not by this testbench.
+
+Results
+-------
+
+The runs below were made by the sign-off's bench check on the RTL at the time of writing. Wall
+times are per run on one thread. All eleven runs took 10.7 s together.
+
+=====================  ======  =============  ========
+run                    result  simulated      wall
+=====================  ======  =============  ========
+test=workload          pass    1181 us        2.3 s
+test=errors            pass    284 us         0.8 s
+test=retry             pass    1178 us        2.7 s
+test=stomp             pass    185 us         0.4 s
+test=lost_answers      pass    190 us         0.5 s
+test=short_packets     pass    171 us         0.4 s
+test=lane_failure      pass    344 us         0.9 s
+test=skew              pass    301 us         0.7 s
+test=resets            pass    320 us         0.9 s
+test=resets_together   pass    156 us         0.4 s
+test=spi               pass    254 us         0.6 s
+=====================  ======  =============  ========
+
+The workload run gives FIGURE msps 90.01 over a 1045 us window with no underflow (the converter
+clock allows 90.009) and FIGURE latency_cycles 9. The pin-to-pin time of the probes is 184 to
+199 ns more than LATENCY times 7.5 ns, which the run holds within 30 to 400 ns and a spread of
+41 ns between probes.
+
+With other seeds, test=lane_failure fails in 3 of 13 (``+seed=1``, 11 and 12): after lane 3's clock
+stops, the chip trains x1 on lane 1 instead of x2 on lanes 0 and 1.
+
+Reference model and cases
+-------------------------
+
+``python3 model/lrx_model.py`` runs the model's self-test: the 8b/10b codes against hand-worked
+codes and a 20,000-character round trip with running disparity, CRC-5 of 19 zero bits (00111,
+worked through the register by hand), CRC-16 of "123456789" (0x29B1), symbol and packet formats,
+x4, x2 and x1 striping through the lane and deskew models, and the accept rules.
+``python3 tests/gen_cases.py`` runs that self-test and writes the files in ``tests/cases/``:
+
+==================  ===========================================================================
+file                contents
+==================  ===========================================================================
+code_8b10b.hex      8b/10b code of each byte, K flag and running disparity
+vectors.hex         CRC-5 and CRC-16 check vectors and the two error-injection codes, which are
+                    balanced and keep the running disparity whole or by sub-block
+errors.hex          column script of test=errors with the model's answers, samples and registers
+stomp.hex           column script of test=stomp, likewise
+==================  ===========================================================================
+
+The model takes the ring as never full, so the scripts stay far below 2048 words. Where the
+specification leaves a counter open, the script accepts a range: LENGTH_ERRORS for a count over
+128 (the framer may end the packet early and count the rest as stray columns), DISCARDED for the
+packet after a cut one and for a packet cut by a bad control symbol, and ACKID_ERRORS and
+CRC16_ERRORS for packets with two faults.
+
+Limits
+------
+
+A converter underflow cannot be forced from the pins, since the playout outruns the converter, so
+UNDERFLOWS is only checked to stay at zero. Counter saturation at 0xFFFF is not reached. REALIGNS
+is only checked not to move on a corrupted idle. ANSWER_DROPS is checked at zero in clean runs, but
+not counted after ret_reset or link_reset. The DSP's /A/ gap inside back-to-back packets (up to 256
+characters) exceeds the idle sequence's 31 columns.
