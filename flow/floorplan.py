@@ -326,8 +326,8 @@ def chip_floorplan(args):
     # Keep-outs around every macro, so that no cell crowds its pins or its power connections
     tcl += ["# Keep-outs around the macros", f"keep_out_around_macros {SRAM_HALO}", ""]
 
-    # Regions for units that belong beside their pads, sized from their areas
-    density = REGION_DENSITY
+    # Regions for units that belong beside their pads, sized from their areas with the growth still to come
+    density = REGION_DENSITY / GROWTH
     strip_x0 = core_x0 + lane_w + 5.0
     strip_x1 = column_x - SRAM_HALO - 5.0
     deskew_height = areas["deskew"] / density / (strip_x1 - strip_x0)
