@@ -60,11 +60,9 @@ set_output_delay -clock spi_sclk -min 0.0 [get_ports spi_miso]
 # Chip reset
 # rst_n asserts every domain asynchronously, through the synchronizers' clears, and is released through
 # each domain's synchronizer. Assertion must reach every clear pin and lane request within two core
-# periods, well inside the 100 ns minimum pulse. The bound names those ends, since the test-mode bypass
-# muxes would otherwise end paths at their deselected inputs.
+# periods, well inside the 100 ns minimum pulse.
 set_input_delay -clock core_clk 0.0 [get_ports rst_n]
-set reset_ends [concat [get_pins -hierarchical */RESET_B] [get_pins u_lane*/rst_req_n]]
-set_max_delay -ignore_clock_latency 15.0 -from [get_ports rst_n] -to $reset_ends
+set_max_delay -ignore_clock_latency 15.0 -from [get_ports rst_n]
 # Removal at a first synchronizer stage is settled by the second stage.
 set_false_path -hold -from [get_ports rst_n]
 

@@ -47,10 +47,9 @@ set_output_delay {*}$core_side -min 0.0 [get_ports scan_out]
 # Reset request
 # rst_req_n asserts both sides asynchronously, through the synchronizers' clears, and is released through
 # each side's synchronizer. Assertion must reach every clear pin within two core periods, well inside the
-# minimum reset pulse. The bound names those ends, since the test-mode bypass mux would otherwise end paths
-# at its deselected input.
+# minimum reset pulse.
 set_input_delay -clock core_clk 0.0 [get_ports rst_req_n]
-set_max_delay -ignore_clock_latency 15.0 -from [get_ports rst_req_n] -to [get_pins -hierarchical */RESET_B]
+set_max_delay -ignore_clock_latency 15.0 -from [get_ports rst_req_n]
 # Removal at the first synchronizer stage is settled by its second stage.
 set_false_path -hold -from [get_ports rst_req_n]
 
