@@ -6,3 +6,7 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,commit
 04,lrx_lane,detailed placement,1.983,0.000,0.173,0.100,not routed,28446,5d28b89
 04,lrx_chip,global placement,-0.578,-3.286,-0.214,0.097,not routed,549123,5d28b89
 04,lrx_chip,detailed placement,0.071,0.000,0.019,0.097,not routed,546000,5d28b89
+05,lrx_lane,global placement,1.989,0.000,0.172,0.099,not routed,29177,a794fbe
+05,lrx_lane,detailed placement,1.987,0.000,0.173,0.099,not routed,28444,a794fbe
+05,lrx_chip,global placement,-0.785,-1.478,-0.210,0.097,not routed,548753,a794fbe
+05,lrx_chip,detailed placement,1.300,0.000,0.020,0.097,not routed,542433,a794fbe
