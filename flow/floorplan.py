@@ -35,6 +35,8 @@ LANE_CORE_PINS = (["core_clk", "rst_req_n", "test_mode", "scan_en", "scan_in", "
 CORE_UTILIZATION = 0.50
 # cell density inside a unit's region
 REGION_DENSITY = 0.60
+# the framer and accept unit sit in a column between the deskew unit and the SRAMs
+FRAMER_WIDTH = 60.0
 LANE_UTILIZATION = 0.55
 # scan flops and repair buffers still to come after synthesis
 GROWTH = 1.20
@@ -330,9 +332,12 @@ def chip_floorplan(args):
     density = REGION_DENSITY / GROWTH
     strip_x0 = core_x0 + lane_w + 5.0
     strip_x1 = column_x - SRAM_HALO - 5.0
-    deskew_height = areas["deskew"] / density / (strip_x1 - strip_x0)
+    framer_width = FRAMER_WIDTH
+    deskew_x1 = strip_x1 - framer_width - 5.0
+    deskew_height = areas["deskew"] / density / (deskew_x1 - strip_x0)
     deskew_middle = (centres["lane1_d4"] + centres["lane2_d0"]) / 2
     deskew_y0 = min(max(deskew_middle - deskew_height / 2, core_y0), core_y1 - deskew_height)
+    framer_height = (areas["framer"] + areas["accept"]) / density / framer_width
     band_width = core_x1 - strip_x0
     return_height = areas["return"] / density / band_width
     control_height = areas["control"] / density / band_width
@@ -340,14 +345,17 @@ def chip_floorplan(args):
     dac_height = areas["dac"] / density / dac_width
     dac_middle = centres_east["dac_clk"]
     regions = {
-        "deskew": (strip_x0, deskew_y0, strip_x1, deskew_y0 + deskew_height),
+        "deskew": (strip_x0, deskew_y0, deskew_x1, deskew_y0 + deskew_height),
+        "framer": (strip_x1 - framer_width, deskew_middle - framer_height / 2, strip_x1,
+                   deskew_middle + framer_height / 2),
         "return": (strip_x0, core_y1 - return_height, core_x1, core_y1),
         "control": (strip_x0, core_y0, core_x1, core_y0 + control_height),
         "dac": (core_x1 - dac_width, dac_middle - dac_height / 2, core_x1, dac_middle + dac_height / 2),
     }
     tcl.append("# Regions by unit")
     for unit, (x0, y0, x1, y1) in regions.items():
-        prefixes = next(p for u, _, p in UNITS if u == unit)
+        prefixes = [p for u, _, unit_prefixes in UNITS if u == unit or (unit == "framer" and u == "accept")
+                    for p in unit_prefixes]
         tcl.append(f"region_by_prefix {unit} {{{' '.join(prefixes)}}} {snap(x0, SITE_WIDTH)} {snap(y0, ROW_HEIGHT)}"
                    f" {snap_up(x1, SITE_WIDTH)} {snap_up(y1, ROW_HEIGHT)}")
     tcl.append("")
