@@ -44,3 +44,8 @@ inside the 100 ns minimum reset pulse.
 At global placement the worst core-clock path is now ``u_path.u_framer.end_overlength`` to
 ``u_path.u_accept.ev_discarded`` (-0.79 ns, 8 cells), which detailed placement and repair close. The lane is
 unchanged at +1.99 ns.
+
+Run 06 then gave the framer and accept unit a region of their own, 60 um wide, between the deskew region and
+the SRAM column and centred on the lanes' middle, as the plan's data flow places them (commit 4200c7c). The worst
+core-clock path at global placement went from -0.785 to +0.835 ns; detailed placement ends at +1.277 ns,
+again on the SRAM read.
