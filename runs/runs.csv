@@ -10,5 +10,5 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,commit
 05,lrx_lane,detailed placement,1.987,0.000,0.173,0.099,not routed,28444,a794fbe
 05,lrx_chip,global placement,-0.785,-1.478,-0.210,0.097,not routed,548753,a794fbe
 05,lrx_chip,detailed placement,1.300,0.000,0.020,0.097,not routed,542433,a794fbe
-06,lrx_chip,global placement,0.835,0.000,-0.209,0.097,not routed,547662,4200c7c
-06,lrx_chip,detailed placement,1.277,0.000,0.018,0.097,not routed,544946,4200c7c
+06,lrx_chip,global placement,0.835,0.000,-0.209,0.098,not routed,547662,4200c7c
+06,lrx_chip,detailed placement,1.277,0.000,0.018,0.098,not routed,544946,4200c7c
