@@ -11,19 +11,18 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile OPENROAD_EXE=$(PNR_
 PNR_DEF = $(PNR_EXE) -exit -no_init -threads $(THREADS)
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash
 
-# Equivalence: eqcheck on a job written from tools/eqcheck_job.yaml
-EQCHECK = eqcheck
-
 # Equivalence check: the RTL's reference, then the job filled from tools/eqcheck_job.yaml and its run
-# $(call eqcheck_reference,FOLDER,TOP,LIBS,BLACKBOXES,RTL)
-eqcheck_reference = \
+EQUIVALENCE_JOB = $(LRX_ROOT)/tools/eqcheck_job.yaml
+
+# $(call equivalence_reference,FOLDER,TOP,LIBS,BLACKBOXES,RTL)
+equivalence_reference = \
   gatesyn ref --top $(2) $(addprefix --lib ,$(3)) $(addprefix --blackbox ,$(4)) -o $(1)/in/ref.v $(5) > $(1)/ref.log 2>&1
 
-# $(call eqcheck_check,FOLDER,TOP,LIBS,CLOCKS)
-eqcheck_check = \
+# $(call equivalence_check,FOLDER,TOP,LIBS,CLOCKS)
+equivalence_check = \
   sed -e 's|@TOP@|$(2)|' -e "s|@LIBS@|$(subst $(space),$(comma) ,$(foreach lib,$(3),'$(lib)'))|" \
     -e 's|@CLOCKS@|$(subst $(space),$(comma) ,$(strip $(4)))|' -e 's|@THREADS@|$(THREADS)|' \
-    $(LRX_ROOT)/tools/eqcheck_job.yaml > $(1)/job.yaml && \
+    $(EQUIVALENCE_JOB) > $(1)/job.yaml && \
   cd $(1) && eqcheck --config job.yaml > eqcheck.out 2>&1; status=$$?; grep Verdict $(1)/eqcheck.out; exit $$status
 
 empty :=
