@@ -20,7 +20,7 @@ RTL := $(sort $(wildcard $(LRX_ROOT)/rtl/*.sv)) $(EXTRA_RTL)
 
 # Scripts that a stage runs count among its inputs
 CHECK_SCRIPTS = $(LRX_ROOT)/flow/check_placed.tcl $(LRX_ROOT)/flow/check_floorplan.py $(LRX_ROOT)/flow/floorplan.py
-EQCHECK_SCRIPTS = $(LRX_ROOT)/tools/eqcheck_job.yaml $(LRX_ROOT)/tools/flow.mk $(LRX_ROOT)/flow/export_netlist.tcl
+EQUIVALENCE_SCRIPTS = $(EQUIVALENCE_JOB) $(LRX_ROOT)/tools/flow.mk $(LRX_ROOT)/flow/export_netlist.tcl
 
 # Global placement is the last stage that CI runs; the lane's views for the chip come from it there
 LANE_VIEW_STAGE ?= 3_3_place_gp
@@ -50,7 +50,7 @@ DETAIL_PLACE_STEPS = do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.
 
 .PHONY: lane-synth lane-floorplan lane-global-place lane-place lane-views
 .PHONY: chip-synth chip-floorplan chip-global-place chip-place
-.PHONY: flow-place ci-flow flow-eqcheck flow-early flow-pictures
+.PHONY: flow-place ci-flow flow-equivalence flow-early flow-pictures
 
 # ---------------------------------------------------------------------------
 # Lane partition
@@ -168,26 +168,26 @@ placed_checks = \
 # The check runs in the build folder's real path, with its inputs one folder below.
 
 EQ_BUILD = $(realpath $(BUILD))
-LANE_EQ = $(EQ_BUILD)/lrx_lane/eqcheck
-CHIP_EQ = $(EQ_BUILD)/lrx_chip/eqcheck
+LANE_EQ = $(EQ_BUILD)/lrx_lane/equivalence
+CHIP_EQ = $(EQ_BUILD)/lrx_chip/equivalence
 EQ_STAGE ?= 3_3_place_gp
 
-# $(call eqcheck_inputs,FOLDER,ODB,STAGES)
-eqcheck_inputs = \
+# $(call equivalence_inputs,FOLDER,ODB,STAGES)
+equivalence_inputs = \
   rm -rf $(1) && mkdir -p $(1)/in && cp -r $(3) $(1)/in/stages && \
   LRX_ODB=$(2) LRX_NETLIST=$(1)/in/net.v $(PNR_DEF) $(LRX_ROOT)/flow/export_netlist.tcl > $(1)/export.log 2>&1
 
-flow-eqcheck: chip-global-place
-	$(call stage,$(LANE_BUILD)/eqcheck.stamp,$(LANE_BUILD)/global_place.stamp $(EQCHECK_SCRIPTS),\
-	  $(call eqcheck_inputs,$(LANE_EQ),$(LANE_RESULTS)/$(EQ_STAGE).odb,$(LANE_BUILD)/synth/stages) && \
-	  $(call eqcheck_reference,$(LANE_EQ),lrx_lane,$(STDCELL_SLOW),,$(LANE_BUILD)/synth/rtl/*.sv) && \
-	  $(call eqcheck_check,$(LANE_EQ),lrx_lane,$(STDCELL_SLOW),lane_clk core_clk))
-	$(call stage,$(CHIP_BUILD)/eqcheck.stamp,$(CHIP_BUILD)/global_place.stamp $(EQCHECK_SCRIPTS) \
+flow-equivalence: chip-global-place
+	$(call stage,$(LANE_BUILD)/equivalence.stamp,$(LANE_BUILD)/global_place.stamp $(EQUIVALENCE_SCRIPTS),\
+	  $(call equivalence_inputs,$(LANE_EQ),$(LANE_RESULTS)/$(EQ_STAGE).odb,$(LANE_BUILD)/synth/stages) && \
+	  $(call equivalence_reference,$(LANE_EQ),lrx_lane,$(STDCELL_SLOW),,$(LANE_BUILD)/synth/rtl/*.sv) && \
+	  $(call equivalence_check,$(LANE_EQ),lrx_lane,$(STDCELL_SLOW),lane_clk core_clk))
+	$(call stage,$(CHIP_BUILD)/equivalence.stamp,$(CHIP_BUILD)/global_place.stamp $(EQUIVALENCE_SCRIPTS) \
 	  $(LRX_ROOT)/flow/pads_as_wires.py,\
-	  $(call eqcheck_inputs,$(CHIP_EQ),$(CHIP_RESULTS)/$(EQ_STAGE).odb,$(CHIP_BUILD)/synth/stages) && \
-	  $(call eqcheck_reference,$(CHIP_EQ),lrx_chip,$(CHIP_LIBS),lrx_lane,$(CHIP_BUILD)/synth/rtl/*.sv) && \
+	  $(call equivalence_inputs,$(CHIP_EQ),$(CHIP_RESULTS)/$(EQ_STAGE).odb,$(CHIP_BUILD)/synth/stages) && \
+	  $(call equivalence_reference,$(CHIP_EQ),lrx_chip,$(CHIP_LIBS),lrx_lane,$(CHIP_BUILD)/synth/rtl/*.sv) && \
 	  $(call pads_as_wires,$(CHIP_EQ)) && \
-	  $(call eqcheck_check,$(CHIP_EQ),lrx_chip,$(CHIP_LIBS),$(CHIP_CLOCKS)))
+	  $(call equivalence_check,$(CHIP_EQ),lrx_chip,$(CHIP_LIBS),$(CHIP_CLOCKS)))
 
 CHIP_CLOCKS = core_clk lane0_clk lane1_clk lane2_clk lane3_clk ref_clk dac_clk spi_sclk
 
@@ -203,7 +203,7 @@ pads_as_wires = \
 flow-place:
 	$(MAKE) -f $(LRX_ROOT)/flow/flow.mk chip-place LANE_VIEW_STAGE=3_place
 
-ci-flow: chip-global-place flow-eqcheck flow-early
+ci-flow: chip-global-place flow-equivalence flow-early
 
 # Sign-off's early checks of both levels on the placed DEF; both run, and either failing fails the target
 flow-early: chip-global-place

@@ -2,7 +2,7 @@ Run 03: equivalence of the placed chip
 =======================================
 
 The first equivalence checks of the globally placed netlists against the RTL (``make -f flow/flow.mk
-flow-eqcheck``) passed for the lane and failed for the chip: NOT-EQUIVALENT, first at the
+flow-equivalence``) passed for the lane and failed for the chip: NOT-EQUIVALENT, first at the
 ``u_pads.u_pad_ret_d2`` output, with 5,370 register inputs that differ and ``u_deskew.link_width`` among the
 suspects.
 
