@@ -117,6 +117,45 @@ module lrx_chip_tb;
     end
   end
 
+  // Outputs change only at their launching edges, or to their reset value when a reset asserts
+  realtime ref_rise_time = -1.0;
+  realtime dac_rise_time = -1.0;
+  realtime sclk_fall_time = -1.0;
+  realtime cs_edge_time = -1.0;
+
+  always @(posedge ref_clk)
+    ref_rise_time = $realtime;
+
+  always @(posedge dac_clk)
+    dac_rise_time = $realtime;
+
+  always @(negedge spi_sclk)
+    sclk_fall_time = $realtime;
+
+  always @(spi_cs_n)
+    cs_edge_time = $realtime;
+
+  always @(ret_d)
+    if (rst_n && spi.miso_checked && ret_d != 5'b00000 && $realtime != ref_rise_time)
+      fail($sformatf("ret_d changed to %05b away from a rising ref_clk edge", ret_d));
+
+  always @(dac_d or dac_frame)
+    if (rst_n && spi.miso_checked && {dac_d, dac_frame} != 17'h0 && $realtime != dac_rise_time)
+      fail($sformatf("DAC pins changed to %04h %b away from a rising dac_clk edge", dac_d, dac_frame));
+
+  always @(spi_miso)
+    if (rst_n && spi.miso_checked && spi_miso !== 1'b0 && $realtime != sclk_fall_time &&
+        $realtime != cs_edge_time)
+      fail("spi_miso rose away from a falling spi_sclk edge");
+
+  always @(posedge ret_clk_out)
+    if (rst_n && clocks_running)
+      check(ref_clk === 1'b0, "ret_clk_out rose while ref_clk was high");
+
+  always @(posedge dac_clk_out)
+    if (rst_n && clocks_running)
+      check(dac_clk === 1'b0, "dac_clk_out rose while dac_clk was high");
+
   // Watchdog
   initial begin
     wait (clocks_running);
@@ -443,6 +482,7 @@ module lrx_chip_tb;
 
   task automatic test_errors();
     logic [15:0] crc16_before;
+    logic [15:0] realigns_before;
     start_chip();
     run_script("tests/cases/errors.hex");
     resume_link_mode();
@@ -461,10 +501,18 @@ module lrx_chip_tb;
     check(dsp.bad_idle_before_sop == 4'b0000, "no corrupted idle sent");
     expect_register(REG_IDLE_ERRORS, 1, 1, "IDLE_ERRORS after one corrupted idle");
     expect_register(REG_LANE0_ERRORS + 7'd2, 1, 1, "LANE2_ERRORS after one corrupted idle");
-    check(dsp.bad_crc_sent == 6, $sformatf("%0d bad packets sent", dsp.bad_crc_sent));
-    check(dsp.not_accepted_answers == 6, $sformatf("%0d not-accepted for 6 bad packets",
+    // a data character turned into /R/ on lane 1: the deskew fills the column with an error character
+    read_register(REG_REALIGNS, realigns_before);
+    dsp.lose_char_lane = 1;
+    traffic(8, 16, 128, 3);
+    drain(60000.0, "packets after a lost character");
+    check(dsp.lose_char_lane < 0, "no character lost");
+    check(dsp.not_accepted_answers == 7, $sformatf("%0d not-accepted after 6 bad packets and a lost character",
                                                    dsp.not_accepted_answers));
-    expect_register(REG_CRC16_ERRORS, crc16_before + 6, crc16_before + 6, "CRC16_ERRORS after closed loop");
+    expect_register(REG_REALIGNS, realigns_before, realigns_before, "REALIGNS after a lost character");
+    expect_register(REG_LANE_FAILS, 0, 0, "LANE_FAILS after a lost character");
+    check(dsp.bad_crc_sent == 6, $sformatf("%0d bad packets sent", dsp.bad_crc_sent));
+    expect_register(REG_CRC16_ERRORS, crc16_before + 6, crc16_before + 7, "CRC16_ERRORS after closed loop");
     expect_register(REG_UNDERFLOWS, 0, 0, "UNDERFLOWS");
   endtask
 
@@ -630,6 +678,17 @@ module lrx_chip_tb;
   //--------------------------------------------------------------------------
   // lane_failure: sync loss to x2 and x1, then a lane clock that stops (C1)
 
+  // Once the DSP stripes for the new width, packets must flow with no error and no time-out
+  task automatic clean_phase(int packets, string what);
+    dsp.errors_expected = 0;
+    dsp.timeouts_allowed = 0;
+    dsp.pd_percent = 50;
+    wait_accepted(packets, 80000.0, what);
+    dsp.pd_percent = 0;
+    dsp.errors_expected = 1;
+    dsp.timeouts_allowed = 1;
+  endtask
+
   task automatic test_lane_failure();
     logic [15:0] fails;
     watchdog_ns = 900000.0;
@@ -645,12 +704,14 @@ module lrx_chip_tb;
     spi.expect_masked(REG_STATUS, 16'h0004, 16'h0000, "STATUS lane_sync of the corrupted lane 2");
     dsp.lane_corrupt[2] = 0;
     wait_accepted(10, 60000.0, "x2 on lanes 0 and 1");
+    clean_phase(12, "clean x2 on lanes 0 and 1");
     spi.expect_masked(REG_STATUS, 16'h07F0, 16'h0230, "STATUS width x2 lanes 0011");
 
     dsp.lane_corrupt[1] = 1;
     wait_width(1, 4'b0001, 10000.0, "lane 1 sync loss");
     dsp.lane_corrupt[1] = 0;
     wait_accepted(6, 80000.0, "x1 on lane 0");
+    clean_phase(8, "clean x1 on lane 0");
     spi.expect_masked(REG_STATUS, 16'h07F0, 16'h0110, "STATUS width x1 lanes 0001");
 
     dac.gap_allowed = 1;
@@ -677,6 +738,7 @@ module lrx_chip_tb;
       wait_width(2, 4'b0011, 250000.0, $sformatf("lane 3 clock stopped, episode %0d", episode));
       check(!dsp.drop_next[ANSWER_WIDTH], "no width status was lost");
       wait_accepted(10, 60000.0, "x2 with lane 3 dead");
+      clean_phase(6, "clean x2 with lane 3 dead");
     end
     drain(100000.0, "lane_failure");
     read_register(REG_LANE_FAILS, fails);

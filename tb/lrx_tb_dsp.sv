@@ -71,6 +71,9 @@ module lrx_tb_dsp (
   int          count_low = 1;
   int          count_high = 128;
   int          stomp_percent = 0;
+  int          pd_percent = 0;
+  int          lose_char_lane = -1;
+  int          lose_char_at = -1;
   bit          inject_bad_crc = 0;
   bit          inject_stomp = 0;
   bit          lossy = 0;
@@ -128,6 +131,7 @@ module lrx_tb_dsp (
   bit         drop_next [5];
   answer_t    script_answers [$];
   int         rx_width = 0;
+  logic [9:0] last_width_fields = 10'h3FF;
   logic [3:0] rx_active = 4'b0000;
   realtime    last_width_time = 0;
   bit         width_pending = 0;
@@ -389,6 +393,12 @@ module lrx_tb_dsp (
       column.data = current_words.pop_front();
       column.k = 4'b0000;
       column.bad = 4'b0000;
+      if (word_index == lose_char_at) begin
+        column.data[31 - 8 * lose_char_lane -: 8] = CHAR_R;
+        column.k[3 - lose_char_lane] = 1'b1;
+        lose_char_at = -1;
+        lose_char_lane = -1;
+      end
       column.tag = current_words.size() == 0 ? current_tag : 0;
       column.idle_count = 0;
       word_index++;
@@ -436,12 +446,16 @@ module lrx_tb_dsp (
       inject_stomp = 0;
       stomp_at = random_range(1, current_words.size() - 1);
     end
+    if (lose_char_lane >= 0 && current_words.size() > 4)
+      lose_char_at = 3;
     current_tag = packet.seq + 1;
     packets_started++;
     if (verbose)
       $display("%0.1f ns: DSP sends packet %0d ackID %0d count %0d%s%s", $realtime, packet.seq, packet.ackid,
                packet.count, packet.bad_crc ? " bad CRC" : "", stomp_at >= 0 ? " stomped" : "");
     column = symbol_column(STYPE1_SOP, 3'd0);
+    if (pd_percent > 0 && random_range(1, 100) <= pd_percent)
+      column.data[31:24] = CHAR_PD;
     return 1;
   endfunction
 
@@ -629,6 +643,11 @@ module lrx_tb_dsp (
 
     if (kind == ANSWER_WIDTH) begin
       width_symbols++;
+      if (idle_history != 4 && !ret_errors_allowed)
+        check({param0, param1} != last_width_fields,
+              $sformatf("width status x%0d lanes %04b repeated with no change and no compensation", param1,
+                        param0[4:1]));
+      last_width_fields = {param0, param1};
       if (idle_history == 4) begin
         periodic_width_symbols++;
         if (width_check_armed)

@@ -163,12 +163,12 @@ def errors_case():
     s.register("ACKID_ERRORS", s.counter("ACKID_ERRORS"))
     s.register("DISCARDED", s.counter("DISCARDED"))
 
-    # count over 128: the framer may end the packet early and count the rest as stray columns
+    # count over 128: the packet still runs to the column its count gives
     over_length = s.packet(7, 201, count_minus_one=200)
     s.columns(over_length)
     s.columns(s.link_request())
     s.wait()
-    s.register("LENGTH_ERRORS", 1, len(over_length))
+    s.register("LENGTH_ERRORS", s.counter("LENGTH_ERRORS"))
     s.clear("LENGTH_ERRORS")
     s.register("LENGTH_ERRORS", 0)
 
@@ -205,7 +205,7 @@ def errors_case():
     s.columns(too_long)
     s.columns(s.link_request())
     s.wait()
-    s.register("LENGTH_ERRORS", 1, len(too_long))
+    s.register("LENGTH_ERRORS", s.counter("LENGTH_ERRORS"))
     s.register("CRC16_ERRORS", s.counter("CRC16_ERRORS"), s.counter("CRC16_ERRORS") + 1)
     s.clear("LENGTH_ERRORS")
     s.clear("CRC16_ERRORS")
