@@ -173,6 +173,9 @@ def main():
     report.check(not clashes, f"macros apart {clashes[:3]}")
     if args.level == "lrx_chip":
         srams = sorted((c["y"], n) for n, c in macros.items() if c["master"] == floorplan.SRAM)
+        column_x = float(plan["LRX_SRAM_COLUMN_X"])
+        astray = [n for _, n in srams if abs(macros[n]["x"] - column_x) > 0.5]
+        report.check(len(srams) == 8 and not astray, f"8 SRAMs in one column at x = {column_x} um {' '.join(astray)}")
         for index, (_, name) in enumerate(srams):
             wanted = "FS" if index % 2 == 0 else "N"
             report.check(macros[name]["orient"] == wanted,

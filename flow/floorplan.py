@@ -164,10 +164,6 @@ def lane_floorplan(args):
     write(args.out_tcl, "\n".join(lines) + "\n")
 
 
-def pad_master(name, masters):
-    return masters[name]
-
-
 def chip_floorplan(args):
     sizes = lef_sizes(args.lef)
     cells = netlist_cells(args.netlist)
@@ -259,7 +255,7 @@ def chip_floorplan(args):
         spare = along - 2 * (IO_OFFSET + CORNER) - length
         if spare < 0:
             raise SystemExit(f"floorplan: the {side} pads need {length} um, the die gives {along - 2 * (IO_OFFSET + CORNER)}")
-        # west and east run north to south, so count down from the top
+        # the table lists west and east from north to south, and the rows count from the south
         position = IO_OFFSET + CORNER + spare / 2
         order = list(reversed(pads)) if side in ("west", "east") else pads
         for pad in order:
