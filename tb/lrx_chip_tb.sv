@@ -679,12 +679,23 @@ module lrx_chip_tb;
   // lane_failure: sync loss to x2 and x1, then a lane clock that stops (C1)
 
   // Once the DSP stripes for the new width, packets must flow with no error and no time-out
+  // Once the DSP stripes for the new width, packets must flow with no error and no time-out, with /PD/
+  // delimiters, NOP and end-of-packet symbols inside packets, stomps, and a corrupted idle on an active lane
   task automatic clean_phase(int packets, string what);
+    logic [15:0] idle_before;
+    read_register(REG_IDLE_ERRORS, idle_before);
     dsp.errors_expected = 0;
     dsp.timeouts_allowed = 0;
     dsp.pd_percent = 50;
-    wait_accepted(packets, 80000.0, what);
+    dsp.nop_percent = 10;
+    dsp.stomp_percent = 20;
+    dsp.bad_idle_before_sop = 4'b0001 << dsp.tx_lanes[0];
+    wait_accepted(packets, 120000.0, what);
     dsp.pd_percent = 0;
+    dsp.nop_percent = 0;
+    dsp.stomp_percent = 0;
+    check(dsp.bad_idle_before_sop == 4'b0000, {what, ": no corrupted idle sent"});
+    expect_register(REG_IDLE_ERRORS, idle_before + 1, idle_before + 1, {what, ": IDLE_ERRORS"});
     dsp.errors_expected = 1;
     dsp.timeouts_allowed = 1;
   endtask

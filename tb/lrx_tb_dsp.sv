@@ -72,6 +72,8 @@ module lrx_tb_dsp (
   int          count_high = 128;
   int          stomp_percent = 0;
   int          pd_percent = 0;
+  int          nop_percent = 0;
+  int unsigned nops_sent = 0;
   int          lose_char_lane = -1;
   int          lose_char_at = -1;
   bit          inject_bad_crc = 0;
@@ -383,6 +385,11 @@ module lrx_tb_dsp (
       return 1;
     end
     if (current_words.size() > 0) begin
+      if (nop_percent > 0 && word_index > 0 && random_range(1, 100) <= nop_percent) begin
+        column = symbol_column(random_range(0, 1) == 0 ? STYPE1_NOP : STYPE1_EOP, 3'd0);
+        nops_sent++;
+        return 1;
+      end
       if (word_index == stomp_at) begin
         column = symbol_column(STYPE1_STOMP, 3'd0);
         current_words.delete();

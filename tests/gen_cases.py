@@ -180,6 +180,13 @@ def errors_case():
     s.clear("LENGTH_ERRORS")
     s.receiver.counters["length"] = 0
 
+    # stray data columns while error-stopped count as well
+    s.columns(s.packet(7, 12, bad_crc=True) + [m.Column(0x0BADC0DE), m.Column(0x00000001)])
+    s.columns(s.link_request())
+    s.wait()
+    s.register("LENGTH_ERRORS", s.counter("LENGTH_ERRORS"))
+    s.register("CRC16_ERRORS", s.counter("CRC16_ERRORS"))
+
     # a packet cut short by the next start-of-packet; the next packet may count as discarded
     discarded = s.counter("DISCARDED")
     s.columns(s.packet(7, 40)[:7] + s.packet(8, 3))
