@@ -37,7 +37,11 @@ foreach module $::env(SYNTH_BLACKBOXES) {
   read_rtl -blackbox $module
 }
 read_rtl -top $top {*}$::env(SYNTH_RTL)
-read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
+# Constraints: the functional set in its synthesis form, then the level's additions for synthesis
+set ::lrx_synthesis 1
+foreach sdc $::env(SYNTH_SDC) {
+  read_sdc -read_dir /opt/signoff $sdc
+}
 
 # Outputs timed against a forwarded clock are left to layout: with ideal clocks the forwarded clock lacks
 # its centring delay, the paths look 5 ns late, and the whole clock would be relaxed for them.
