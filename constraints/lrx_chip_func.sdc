@@ -58,13 +58,17 @@ set_output_delay -clock spi_sclk -max 10.0 [get_ports spi_miso]
 set_output_delay -clock spi_sclk -min 0.0 [get_ports spi_miso]
 
 # Chip reset
-# rst_n asserts every domain asynchronously, through the synchronizers' clears, and is released through
-# each domain's synchronizer. Assertion must reach every clear pin and lane request within two core
-# periods, well inside the 100 ns minimum pulse.
+# Synthesis reads these constraints without the reset's bound, which would keep every enable behind a
+# reset synchronizer as a multiplexer instead of a clock gate. Layout and sign-off keep the bound.
 set_input_delay -clock core_clk 0.0 [get_ports rst_n]
-set_max_delay -ignore_clock_latency 15.0 -from [get_ports rst_n]
-# Removal at a first synchronizer stage is settled by the second stage.
-set_false_path -hold -from [get_ports rst_n]
+if {![info exists ::lrx_synthesis]} {
+  # rst_n asserts every domain asynchronously, through the synchronizers' clears, and is released through
+  # each domain's synchronizer. Assertion must reach every clear pin and lane request within two core
+  # periods, well inside the 100 ns minimum pulse.
+  set_max_delay -ignore_clock_latency 15.0 -from [get_ports rst_n]
+  # Removal at a first synchronizer stage is settled by the second stage.
+  set_false_path -hold -from [get_ports rst_n]
+}
 
 # Answer queue and width status, core_clk to ref_clk and back
 # Gray pointers and handshakes pass two-flop synchronizers, and queue entries are read only after their

@@ -45,13 +45,17 @@ set_output_delay {*}$core_side -max 3.0 [get_ports scan_out]
 set_output_delay {*}$core_side -min 0.0 [get_ports scan_out]
 
 # Reset request
-# rst_req_n asserts both sides asynchronously, through the synchronizers' clears, and is released through
-# each side's synchronizer. Assertion must reach every clear pin within two core periods, well inside the
-# minimum reset pulse.
+# Synthesis reads these constraints without the reset's bound, which would keep every enable behind a
+# reset synchronizer as a multiplexer instead of a clock gate. Layout and sign-off keep the bound.
 set_input_delay -clock core_clk 0.0 [get_ports rst_req_n]
-set_max_delay -ignore_clock_latency 15.0 -from [get_ports rst_req_n]
-# Removal at the first synchronizer stage is settled by its second stage.
-set_false_path -hold -from [get_ports rst_req_n]
+if {![info exists ::lrx_synthesis]} {
+  # rst_req_n asserts both sides asynchronously, through the synchronizers' clears, and is released through
+  # each side's synchronizer. Assertion must reach every clear pin within two core periods, well inside the
+  # minimum reset pulse.
+  set_max_delay -ignore_clock_latency 15.0 -from [get_ports rst_req_n]
+  # Removal at the first synchronizer stage is settled by its second stage.
+  set_false_path -hold -from [get_ports rst_req_n]
+}
 
 # Elastic buffer crossings
 # The Gray pointers pass two-flop synchronizers, and an entry is read only after its pointer has
