@@ -246,6 +246,11 @@ def main():
     driven = sum(enables.values())
     report.check(driven == len(scan_flops), f"scan enables connected ({driven} of {len(scan_flops)},"
                                              f" on {len(enables)} nets)")
+    gates = sum(1 for c in cells.values() if c["master"] == "sg13g2_slgcp_1")
+    report.check(gates > 0 and str(gates) == checks.get("clock_gates"), f"{gates} clock gates")
+    report.check(checks.get("scan_enable_roots") == "1" and checks.get("clock_gates_shut") == "0",
+                 f"one scan enable reaches every scan flop and opens every clock gate"
+                 f" ({checks.get('scan_enable_roots')} sources, {checks.get('clock_gates_shut')} gates apart)")
     report.check("SCANCHAINS" not in Path(args.def_file).read_text(),
                  "chains not stitched at this stage (stitching follows placement)")
 

@@ -96,6 +96,47 @@ if {$::env(LRX_LEGAL)} {
   }
 }
 
+# Scan enable: one source, through buffers and pairs of inverters, to every scan flop and every clock
+# gate's test enable
+proc enable_source {net} {
+  set inversions 0
+  while {$net ne "NULL"} {
+    set driver "NULL"
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "NULL"} break
+    set master [[$driver getMaster] getName]
+    if {[string match "sg13g2_inv_*" $master]} {
+      incr inversions
+    } elseif {![string match "sg13g2_buf_*" $master]} {
+      break
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  if {$net eq "NULL"} { return "NULL" }
+  return "[$net getName] inverted [expr {$inversions % 2}]"
+}
+set flop_sources {}
+set gate_sources {}
+set gates 0
+foreach inst [$block getInsts] {
+  set name [[$inst getMaster] getName]
+  if {[string match "sg13g2_sdf*" $name]} {
+    dict incr flop_sources [enable_source [[$inst findITerm SCE] getNet]]
+  } elseif {$name eq "sg13g2_slgcp_1"} {
+    incr gates
+    dict incr gate_sources [enable_source [[$inst findITerm SCE] getNet]]
+  }
+}
+set shut 0
+dict for {source count} $gate_sources {
+  if {![dict exists $flop_sources $source]} { incr shut $count }
+}
+puts $report "scan_enable_roots [dict size $flop_sources]"
+puts $report "clock_gates $gates"
+puts $report "clock_gates_shut $shut"
+
 # Figures for the run table
 set flops 0
 set plain 0

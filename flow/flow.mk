@@ -59,13 +59,14 @@ LANE_BUILD := $(call level_build,lrx_lane)
 LANE_RESULTS := $(call results,lrx_lane)
 LANE_ORFS := $(call orfs_call,lrx_lane)
 LANE_SDC := $(LRX_ROOT)/constraints/lrx_lane_func.sdc
+LANE_SYNTH_SDC := $(LANE_SDC) $(LRX_ROOT)/constraints/lrx_lane_synth.sdc
 
 lane-synth:
-	$(call stage,$(LANE_BUILD)/synth.stamp,$(RTL) $(LRX_ROOT)/tools/synth.tcl $(LANE_SDC),\
+	$(call stage,$(LANE_BUILD)/synth.stamp,$(RTL) $(LRX_ROOT)/tools/synth.tcl $(LANE_SYNTH_SDC),\
 	  cd $(LANE_BUILD) && rm -rf synth/rtl && mkdir -p synth/rtl && cp $(RTL) synth/rtl/ && \
 	  SYNTH_TOP=lrx_lane SYNTH_RESULTS=$(LANE_BUILD)/synth SYNTH_LIBS="$(STDCELL_SLOW)" \
 	  TECH_LEF=$(TECH_LEF) SC_LEF=$(STDCELL_LEF) SYNTH_LEFS="" SYNTH_THREADS=$(THREADS) SYNTH_KEEP="" \
-	  SYNTH_BLACKBOXES="" SYNTH_RTL="$$(ls $(LANE_BUILD)/synth/rtl/*.sv)" SYNTH_SDC=$(LANE_SDC) SYNTH_FORWARDED_OUTPUTS="" \
+	  SYNTH_BLACKBOXES="" SYNTH_RTL="$$(ls $(LANE_BUILD)/synth/rtl/*.sv)" SYNTH_SDC="$(LANE_SYNTH_SDC)" SYNTH_FORWARDED_OUTPUTS="" \
 	  $(SYNTHESIS) > synth/synth.log 2>&1 && \
 	  python3 $(LRX_ROOT)/flow/floorplan.py cells --netlist synth/lrx_lane.v --lef $(STDCELL_LEF) > synth/cells.txt && \
 	  cat synth/cells.txt)
@@ -112,16 +113,17 @@ CHIP_BUILD := $(call level_build,lrx_chip)
 CHIP_RESULTS := $(call results,lrx_chip)
 CHIP_ORFS := $(call orfs_call,lrx_chip)
 CHIP_SDC := $(LRX_ROOT)/constraints/lrx_chip_func.sdc
+CHIP_SYNTH_SDC := $(CHIP_SDC) $(LRX_ROOT)/constraints/lrx_chip_synth.sdc
 CHIP_LEFS := $(IO_LEF) $(SRAM_DIR)/lef/$(SRAM).lef $(LANE_BUILD)/views/lrx_lane.lef
 CHIP_LIBS := $(STDCELL_SLOW) $(IO_SLOW) $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib $(LANE_BUILD)/views/lrx_lane_slow.lib
 CHIP_FAST_LIBS := $(STDCELL_FAST) $(IO_FAST) $(SRAM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib $(LANE_BUILD)/views/lrx_lane_fast.lib
 
 chip-synth: lane-views
-	$(call stage,$(CHIP_BUILD)/synth.stamp,$(RTL) $(LRX_ROOT)/tools/synth.tcl $(CHIP_SDC) $(LANE_BUILD)/views.stamp,\
+	$(call stage,$(CHIP_BUILD)/synth.stamp,$(RTL) $(LRX_ROOT)/tools/synth.tcl $(CHIP_SYNTH_SDC) $(LANE_BUILD)/views.stamp,\
 	  cd $(CHIP_BUILD) && rm -rf synth/rtl && mkdir -p synth/rtl && cp $(RTL) synth/rtl/ && \
 	  SYNTH_TOP=lrx_chip SYNTH_RESULTS=$(CHIP_BUILD)/synth SYNTH_LIBS="$(CHIP_LIBS)" \
 	  TECH_LEF=$(TECH_LEF) SC_LEF=$(STDCELL_LEF) SYNTH_LEFS="$(CHIP_LEFS)" SYNTH_THREADS=$(THREADS) \
-	  SYNTH_KEEP="-all -across" SYNTH_BLACKBOXES="lrx_lane" SYNTH_RTL="$$(ls $(CHIP_BUILD)/synth/rtl/*.sv)" SYNTH_SDC=$(CHIP_SDC) \
+	  SYNTH_KEEP="-all -across" SYNTH_BLACKBOXES="lrx_lane" SYNTH_RTL="$$(ls $(CHIP_BUILD)/synth/rtl/*.sv)" SYNTH_SDC="$(CHIP_SYNTH_SDC)" \
 	  SYNTH_FORWARDED_OUTPUTS="dac_d* dac_frame ret_d*" \
 	  $(SYNTHESIS) > synth/synth.log 2>&1 && \
 	  python3 $(LRX_ROOT)/flow/floorplan.py cells --netlist synth/lrx_chip.v --lef $(STDCELL_LEF) $(addprefix --lef ,$(CHIP_LEFS)) > synth/cells.txt && \

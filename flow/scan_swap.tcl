@@ -17,11 +17,38 @@ if {$enable_net eq "" || $enable_net eq "NULL"} {
   error "scan: no scan enable net"
 }
 
-proc driver_master {net} {
+proc driver {net} {
   foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} { return [[[$iterm getInst] getMaster] getName] }
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
   }
-  return ""
+  return "NULL"
+}
+
+# Synthesis ties an inferred gate's test enable low, directly or through buffers that share one tie cell
+proc tied_low {net} {
+  while {$net ne "NULL"} {
+    set inst [driver $net]
+    if {$inst eq "NULL"} { return 0 }
+    set master [[$inst getMaster] getName]
+    if {[string match "sg13g2_tielo" $master]} { return 1 }
+    if {![string match "sg13g2_buf_*" $master]} { return 0 }
+    set net [[$inst findITerm A] getNet]
+  }
+  return 0
+}
+
+# Buffers and tie cells that drive nothing after the reconnection go
+proc remove_unloaded {net} {
+  while {$net ne "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+    set inst [driver $net]
+    if {$inst eq "NULL"} { return }
+    set master [[$inst getMaster] getName]
+    if {![string match "sg13g2_buf_*" $master] && ![string match "sg13g2_tie*" $master]} { return }
+    set input [expr {[string match "sg13g2_buf_*" $master] ? [[$inst findITerm A] getNet] : "NULL"}]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    set net $input
+  }
 }
 
 # Flop swap
@@ -34,6 +61,7 @@ set twins {
 }
 set swapped 0
 set gates 0
+set released {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {[dict exists $twins $master]} {
@@ -66,14 +94,27 @@ foreach inst [$block getInsts] {
     # Gates that synthesis inferred have their test enable tied low; shift needs them open
     set test_enable [$inst findITerm SCE]
     set net [$test_enable getNet]
-    if {$net eq "NULL" || [string match "sg13g2_tie*" [driver_master $net]]} {
+    if {$net eq "NULL" || [tied_low $net]} {
       $test_enable disconnect
       $test_enable connect $enable_net
+      if {$net ne "NULL"} { lappend released $net }
       incr gates
     }
   }
 }
+foreach net [lsort -unique $released] {
+  remove_unloaded $net
+}
 puts "scan: $swapped flops swapped, $gates inferred clock gates opened by [$enable_net getName]"
+
+# Every clock gate must open in shift, or its registers miss the shift clock
+set shut 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1" && [[$inst findITerm SCE] getNet] ne $enable_net} { incr shut }
+}
+if {$shut > 0} {
+  puts "scan: $shut clock gates keep a test enable of their own"
+}
 
 set plain 0
 foreach inst [$block getInsts] {
