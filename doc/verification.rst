@@ -48,7 +48,13 @@ that drops queued packets.
 The return-lane receiver locks on K28.5, checks the running disparity, CRC-5, stype1 = NOP and
 cmd = 0 of every symbol, /A/ spacing (at least 16 characters, at most 31 idle characters and one
 compensation sequence between two /A/), and a width status after every clock compensation
-sequence, no more than 4144 characters apart.
+sequence, no more than 4144 characters apart. A width status outside a compensation sequence must
+name a new width or lane set.
+
+The top checks the pin timing of the outputs at zero delay. ret_d changes only at rising ref_clk
+edges and the DAC pins only at rising dac_clk edges, except to their reset value when a reset
+asserts. spi_miso rises only at a falling spi_sclk edge, and ret_clk_out and dac_clk_out rise
+only while their source clock is low.
 
 The tolerated skew is one named parameter, ``SKEW_LIMIT_CHARACTERS`` (12 characters, 240 ns, as
 the interface specification states for a deskew depth of 32).
@@ -70,10 +76,12 @@ test=workload          Six latency probes (1, 2, 3, 64, 127 and 128 samples) wit
                        over the steady window and FIGURE latency_cycles
 test=errors            The model's error script (CRC-16, CRC-5, malformed symbol,    R1, C3
                        ackID, count over 128, packet cut by a start-of-packet,
-                       stray data columns, cause priorities, ignored symbols,
-                       /PD/ delimiter), every answer, sample and counter; then
-                       bad CRC-16 packets in closed loop and a corrupted idle
-                       before a start-of-packet symbol
+                       stray data columns in the normal and error-stopped states,
+                       cause priorities, ignored symbols, /PD/ delimiter), every
+                       answer, sample and counter; then bad CRC-16 packets in
+                       closed loop, a corrupted idle before a start-of-packet
+                       symbol, and a data character lost on lane 1 (not-accepted,
+                       no realignment, no lane failure)
 test=retry             128-sample stream into a full ring, BUFFER at the first       R3
                        retry, retries with the next packet in flight, every sample,
                        no underflow, RETRIED, ACCEPTED and DISCARDED
@@ -87,10 +95,13 @@ test=lost_answers      Accepted lost inside a stream and at its end, retry,     
                        recovered from the one after clock compensation
 test=short_packets     700 1-sample packets with a 31-packet window, every answer    R2
                        accepted in order, no time-out, no answer drop
-test=lane_failure      Lane 2 loses sync (x2 on lanes 0 and 1), lane 1 loses sync    C1, C2
+test=lane_failure      Lane 2 loses sync (x2 on lanes 0 and 1), lane 1 loses sync    C1, C2, C3
                        (x1 on lane 0), link_reset back to x4, then lane 3's clock
                        stops five times (x2 on lanes 0 and 1), the first time
-                       with the width status lost
+                       with the width status lost; after each narrowing a phase
+                       with no error or time-out allowed, /PD/ delimiters, NOP and
+                       end-of-packet symbols inside packets, stomps and one
+                       corrupted idle on an active lane
 test=skew              Six chip resets with lanes 0 and 3 exactly 12 characters      R1, C3
                        apart in either direction, lanes 1 and 2 in between, both
                        character boundaries; packets, then one corrupted idle
@@ -119,22 +130,22 @@ Results
 -------
 
 The runs below were made by the sign-off's bench check on the RTL at the time of writing. Wall
-times are per run on one thread. All eleven runs took 10.7 s together.
+times are per run on one thread. All eleven runs took 9.3 s together.
 
 =====================  ======  =============  ========
 run                    result  simulated      wall
 =====================  ======  =============  ========
-test=workload          pass    1181 us        2.3 s
-test=errors            pass    284 us         0.8 s
-test=retry             pass    1178 us        2.7 s
+test=workload          pass    1181 us        2.2 s
+test=errors            pass    310 us         0.6 s
+test=retry             pass    1178 us        2.3 s
 test=stomp             pass    185 us         0.4 s
-test=lost_answers      pass    190 us         0.5 s
-test=short_packets     pass    171 us         0.4 s
-test=lane_failure      pass    344 us         0.9 s
-test=skew              pass    301 us         0.7 s
-test=resets            pass    320 us         0.9 s
+test=lost_answers      pass    190 us         0.4 s
+test=short_packets     pass    171 us         0.3 s
+test=lane_failure      pass    415 us         0.8 s
+test=skew              pass    301 us         0.6 s
+test=resets            pass    320 us         0.7 s
 test=resets_together   pass    156 us         0.4 s
-test=spi               pass    254 us         0.6 s
+test=spi               pass    254 us         0.5 s
 =====================  ======  =============  ========
 
 The workload run gives FIGURE msps 90.01 over a 1045 us window with no underflow (the converter
@@ -142,8 +153,15 @@ clock allows 90.009) and FIGURE latency_cycles 9. The pin-to-pin time of the pro
 199 ns more than LATENCY times 7.5 ns, which the run holds within 30 to 400 ns and a spread of
 41 ns between probes.
 
-With other seeds, test=lane_failure fails in 3 of 13 (``+seed=1``, 11 and 12): after lane 3's clock
-stops, the chip trains x1 on lane 1 instead of x2 on lanes 0 and 1.
+The sign-off's coverage check on these runs gives 98.4% of the RTL's lines and 96.5% of its
+branches, and its mutant check catches 26 of 30 mutants and 14 of 20 in control logic. The
+underflow branch of the DAC output is among the lines not reached (see Limits).
+
+With other seeds, test=lane_failure fails in 8 of 13 (``+seed=1`` to 6, 11 and 12) on two faults.
+After lane 3's clock stops, the chip trains x1 on lane 1 instead of x2 on lanes 0 and 1 (seeds 1,
+5, 11 and 12). In x1, an error character in idle right before a start-of-packet symbol is taken
+into the symbol column, so the packet is answered not-accepted cause 2 and IDLE_ERRORS does not
+count it (seeds 1 to 4, 6 and 11). The other runs pass with seeds 1 to 6.
 
 Reference model and cases
 -------------------------
@@ -165,9 +183,8 @@ stomp.hex           column script of test=stomp, likewise
 ==================  ===========================================================================
 
 The model takes the ring as never full, so the scripts stay far below 2048 words. Where the
-specification leaves a counter open, the script accepts a range: LENGTH_ERRORS for a count over
-128 (the framer may end the packet early and count the rest as stray columns), DISCARDED for the
-packet after a cut one and for a packet cut by a bad control symbol, and ACKID_ERRORS and
+specification leaves a counter open, the script accepts a range: DISCARDED for the packet after a
+cut one and for a packet cut by a bad control symbol in the normal state, and ACKID_ERRORS and
 CRC16_ERRORS for packets with two faults.
 
 Limits
@@ -177,4 +194,6 @@ A converter underflow cannot be forced from the pins, since the playout outruns 
 UNDERFLOWS is only checked to stay at zero. Counter saturation at 0xFFFF is not reached. REALIGNS
 is only checked not to move on a corrupted idle. ANSWER_DROPS is checked at zero in clean runs, but
 not counted after ret_reset or link_reset. The DSP's /A/ gap inside back-to-back packets (up to 256
-characters) exceeds the idle sequence's 31 columns.
+characters) exceeds the idle sequence's 31 columns. A comma found at another bit offset is not
+injected, so lock loss by comma offset is not told apart from lock loss by code errors. The
+testbench drives test_mode and scan_en low throughout.
