@@ -12,3 +12,7 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,commit
 05,lrx_chip,detailed placement,1.300,0.000,0.020,0.097,not routed,542433,a794fbe
 06,lrx_chip,global placement,0.835,0.000,-0.209,0.098,not routed,547662,4200c7c
 06,lrx_chip,detailed placement,1.277,0.000,0.018,0.098,not routed,544946,4200c7c
+08,lrx_lane,global placement,2.016,0.000,0.173,0.099,not routed,28751,894c7ce
+08,lrx_lane,detailed placement,2.020,0.000,0.174,0.099,not routed,27944,894c7ce
+08,lrx_chip,global placement,0.328,0.000,-0.229,0.098,not routed,492103,894c7ce
+08,lrx_chip,detailed placement,1.505,0.000,0.016,0.098,not routed,492608,894c7ce
