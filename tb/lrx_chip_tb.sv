@@ -851,6 +851,7 @@ module lrx_chip_tb;
   task automatic test_resets();
     logic [15:0] value;
     logic [15:0] ackid_before;
+    logic [4:0] oldest_ackid;
     logic [15:0] drops_before;
     int skipped_before;
     int skipped;
@@ -870,7 +871,11 @@ module lrx_chip_tb;
     // link_reset in mid-traffic
     reset_window(1);
     soft_reset(CONTROL_LINK_RESET);
+    oldest_ackid = (dsp.outstanding.size() > 0) ? dsp.outstanding[0].ackid : dsp.next_ackid;
     read_register(REG_ACKID, value);
+    check(5'(value[4:0] - oldest_ackid) <= 5'(dsp.next_ackid - oldest_ackid),
+          $sformatf("ACKID %0d after link_reset is outside the DSP's window %0d to %0d", value, oldest_ackid,
+                    dsp.next_ackid));
     wait_accepted(8, 80000.0, "after link_reset");
     reset_window(0);
 
