@@ -1160,6 +1160,10 @@ module lrx_chip_tb;
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
+    $display("DSP: %0d packets made, %0d sent, %0d accepted answers, %0d link-responses, %0d NOP or EOP inside packets",
+             dsp.packets_created, dsp.packets_started, dsp.accepted_answers, dsp.link_responses, dsp.nops_sent);
+    $display("return lane: %0d symbols, %0d width status, %0d code errors; DAC: %0d holds, %0d cut, %0d skipped",
+             dsp.ret_symbols, dsp.width_symbols, dsp.ret_code_errors, dac.holds, dac.cut_packets, dac.skipped_packets);
     $display("%s: %0d checks, %0d failed, %0d packets played, %0d samples, %0.1f us simulated", test_name, checks,
              failures, dac.packets, dac.samples, $realtime / 1000.0);
     if (failures == 0 && checks > 0)

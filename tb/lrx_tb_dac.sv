@@ -31,7 +31,6 @@ module lrx_tb_dac (
   int unsigned skipped_packets = 0;
   int unsigned cut_packets = 0;
   int last_seq = -1;
-  realtime last_sample_time = 0;
   realtime first_sample_time[int];
 
   // Throughput window
@@ -46,7 +45,6 @@ module lrx_tb_dac (
 
   function automatic void count_sample();
     samples++;
-    last_sample_time = $realtime;
     if (in_window())
       window_samples++;
   endfunction

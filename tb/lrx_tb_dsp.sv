@@ -107,7 +107,6 @@ module lrx_tb_dsp (
   int unsigned bad_crc_sent = 0;
   int          most_in_flight = 0;
   int          last_accepted_seq = -1;
-  logic [4:0]  last_link_response_ackid = 5'd0;
 
   // Return-lane receiver
   bit         ret_locked = 0;
@@ -135,7 +134,6 @@ module lrx_tb_dsp (
   int         rx_width = 0;
   logic [9:0] last_width_fields = 10'h3FF;
   logic [3:0] rx_active = 4'b0000;
-  realtime    last_width_time = 0;
   bit         width_pending = 0;
 
   // Tables
@@ -458,8 +456,8 @@ module lrx_tb_dsp (
     current_tag = packet.seq + 1;
     packets_started++;
     if (verbose)
-      $display("%0.1f ns: DSP sends packet %0d ackID %0d count %0d%s%s", $realtime, packet.seq, packet.ackid,
-               packet.count, packet.bad_crc ? " bad CRC" : "", stomp_at >= 0 ? " stomped" : "");
+      $display("%0.1f ns: DSP sends packet %0d ackID %0d count %0d, bad CRC %0d, stomp at %0d", $realtime,
+               packet.seq, packet.ackid, packet.count, packet.bad_crc, stomp_at);
     column = symbol_column(STYPE1_SOP, 3'd0);
     if (pd_percent > 0 && random_range(1, 100) <= pd_percent)
       column.data[31:24] = CHAR_PD;
@@ -544,7 +542,6 @@ module lrx_tb_dsp (
       end
       ANSWER_LINK_RESPONSE: begin
         link_responses++;
-        last_link_response_ackid = ackid;
         check(param == PORT_OK, $sformatf("link-response port status %05b", param));
         if (!waiting_link_response && !lossy)
           fail($sformatf("link-response %0d without a link-request", ackid));
@@ -681,7 +678,6 @@ module lrx_tb_dsp (
       rx_width = int'(param1);
       rx_active = param0[4:1];
       width_pending = 1;
-      last_width_time = $realtime;
       return;
     end
     if (script_mode) begin
