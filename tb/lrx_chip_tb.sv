@@ -550,7 +550,7 @@ module lrx_chip_tb;
   endtask
 
   //--------------------------------------------------------------------------
-  // retry: a full ring with packets in flight; the converter runs at 45 MHz so the ring fills early
+  // retry: 128-sample packets into a full ring, retries with the next packet in flight
 
   task automatic test_retry();
     logic [15:0] buffer_words;
@@ -678,7 +678,6 @@ module lrx_chip_tb;
   //--------------------------------------------------------------------------
   // lane_failure: sync loss to x2 and x1, then a lane clock that stops (C1)
 
-  // Once the DSP stripes for the new width, packets must flow with no error and no time-out
   // Once the DSP stripes for the new width, packets must flow with no error and no time-out, with /PD/
   // delimiters, NOP and end-of-packet symbols inside packets, stomps, and a corrupted idle on an active lane
   task automatic clean_phase(int packets, string what);
@@ -733,7 +732,7 @@ module lrx_chip_tb;
     dac.gap_allowed = 0;
     dac.cut_allowed = 0;
 
-    // lane 3's clock stops, three times; the first time the width status that follows is lost (C1, C2)
+    // lane 3's clock stops, five times; the first time the width status that follows is lost (C1, C2)
     for (int episode = 0; episode < 5; episode++) begin
       if (episode > 0) begin
         dsp.restart_lane(3);
