@@ -28,8 +28,9 @@ module lrx_chip (
   input  logic        scan_en
 );
 
-  // Deskew FIFO depth per lane, set at the first synthesis to bring the chip nearest its planned size
-  localparam int DESKEW_DEPTH = 32;
+  // Deskew FIFO depth per lane (16 to 64, a multiple of 8), set from the synthesized cell count to bring the
+  // chip nearest its planned size; the tolerated skew stops growing above 32
+  localparam int DESKEW_DEPTH = 64;
 
   // Pad side
   logic [4:0]  lane_d_core [4];

@@ -67,7 +67,7 @@ module lrx_comma_align (
       aligned_comma_offset <= '0;
       aligned_offset <= '0;
     end else begin
-      code <= candidate[align_offset];
+      code <= (align_offset < 4'd10) ? candidate[align_offset] : candidate[0];
       aligned_comma_found <= comma_found;
       aligned_comma_offset <= comma_offset;
       aligned_offset <= align_offset;

@@ -2,7 +2,7 @@ include = "signoff/lrx_chip.limits.toml"
 design = "design.json"
 
 [files]
-synth = "build/lrx_chip/synth.v"
+synth = "build/lrx_chip/synth/lrx_chip.v"
 def = "build/lrx_chip/final.def"
 gds = "build/lrx_chip/final.gds"
 
@@ -24,6 +24,37 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "lrx_lane"
+lef = "build/lrx_lane/views/lrx_lane.lef"
+lib = { slow = "build/lrx_lane/views/lrx_lane_slow.lib", typical = "build/lrx_lane/views/lrx_lane_typ.lib", fast = "build/lrx_lane/views/lrx_lane_fast.lib" }
+
+# SPI pins: the master changes MOSI and chip select on the falling spi_sclk edge and samples MISO on the rising one
+[[timing.port]]
+name = ["spi_mosi", "spi_cs_n"]
+modes = ["func"]
+input_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = ["spi_miso"]
+modes = ["func"]
+output_ns = [0.0, 10.0]
+
+# Shift mode: every pin on the 40 ns test clock
+[[timing.port]]
+name = ["lane*_d*", "spi_mosi", "spi_cs_n", "rst_n"]
+modes = ["shift"]
+input_ns = [0.5, 10.0]
+
+[[timing.port]]
+name = ["dac_d*", "dac_frame", "dac_clk_out", "ret_d*", "ret_clk_out", "spi_miso"]
+modes = ["shift"]
+output_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "sg13g2_buf_4"
 
 [[mode]]
 name = "func"

@@ -2,7 +2,7 @@ include = "signoff/lrx_lane.limits.toml"
 design = "designs/lrx_lane.json"
 
 [files]
-synth = "build/lrx_lane/synth.v"
+synth = "build/lrx_lane/synth/lrx_lane.v"
 def = "build/lrx_lane/final.def"
 gds = "build/lrx_lane/final.gds"
 
@@ -32,3 +32,37 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3
 name = "fast_1p32V_m40C"
 role = "fast"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+# Port budgets of the partition. The lane data inputs keep a 0.2 ns hold bound at the block's pins, because
+# the input pads delay the falling clock edge up to about 0.8 ns more than the data.
+[[timing.port]]
+name = ["lane_d*"]
+modes = ["func"]
+input_ns = [0.2, 4.0]
+both_edges = true
+against = "pin"
+
+[[timing.port]]
+name = ["char_*", "lane_sync", "scan_out"]
+modes = ["func"]
+output_ns = [0.0, 4.5]
+
+[[timing.port]]
+name = ["scan_in"]
+modes = ["func"]
+input_ns = [0.5, 3.0]
+
+[[timing.port]]
+name = ["lane_d*", "scan_in", "rst_req_n"]
+modes = ["shift"]
+input_ns = [0.5, 10.0]
+
+[[timing.port]]
+name = ["char_*", "lane_sync", "scan_out"]
+modes = ["shift"]
+output_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "sg13g2_buf_4"
+load_ff = 200.0
