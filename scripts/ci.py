@@ -10,6 +10,7 @@ STEPS = [
     ("lane function", ["signoff", "run", "signoff/lrx_lane.toml", "--only", "lock,design,bench"]),
     ("chip function", ["signoff", "run", "signoff/lrx_chip.toml", "--only", "lock,design,bench"]),
     ("unit benches", ["make", "unit"]),
+    ("flow to global placement", ["make", "-f", "flow/flow.mk", "ci-flow"]),
 ]
 
 
