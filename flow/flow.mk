@@ -49,6 +49,7 @@ GLOBAL_PLACE_STEPS = do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 DETAIL_PLACE_STEPS = do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc do-3_6_place_repair_timing
 
 .PHONY: lane-synth lane-floorplan lane-global-place lane-place lane-views
+.PHONY: lane-cts lane-route lane-final lane-handoff
 .PHONY: chip-synth chip-floorplan chip-global-place chip-place
 .PHONY: flow-place ci-flow flow-equivalence flow-early flow-pictures
 
@@ -91,20 +92,42 @@ lane-place: lane-global-place
 	  cp $(LANE_RESULTS)/3_6_place_repair_timing.odb $(LANE_RESULTS)/3_place.odb && \
 	  $(call placed_checks,lrx_lane,$(LANE_RESULTS),3_place,$(LANE_SDC),$(STDCELL_SLOW),$(STDCELL_FAST),$(STDCELL_LEF)))
 
-# Abstract and timing views for the chip, one session a corner
-LANE_VIEW_LIBS := slow:$(STDCELL_SLOW) fast:$(STDCELL_FAST) typ:$(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+# Clock tree with setup and hold repair, routing with antenna repair and fill, then the final database and GDS
+LANE_HOOKS := $(wildcard $(LRX_ROOT)/flow/lrx_lane/*.tcl)
 
-lane-views: $(if $(filter 3_place,$(LANE_VIEW_STAGE)),lane-place,lane-global-place)
+lane-cts: lane-place
+	$(call stage,$(LANE_BUILD)/cts.stamp,$(LANE_BUILD)/place.stamp $(LANE_HOOKS),\
+	  $(LANE_ORFS) do-4_1_cts do-4_cts)
+
+lane-route: lane-cts
+	$(call stage,$(LANE_BUILD)/route.stamp,$(LANE_BUILD)/cts.stamp $(LANE_HOOKS),\
+	  $(LANE_ORFS) do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+
+lane-final: lane-route
+	$(call stage,$(LANE_BUILD)/final.stamp,$(LANE_BUILD)/route.stamp,\
+	  $(LANE_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds && \
+	  cp $(LANE_RESULTS)/6_final.def $(LANE_BUILD)/final.def && cp $(LANE_RESULTS)/6_final.gds $(LANE_BUILD)/final.gds)
+
+# Abstract and timing views for the chip, one session a corner; from the routed lane with extracted wires
+LANE_VIEW_LIBS := slow:$(STDCELL_SLOW) fast:$(STDCELL_FAST) typ:$(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+LANE_VIEW_ROUTED := $(filter 6_final,$(LANE_VIEW_STAGE))
+
+lane-views: $(if $(LANE_VIEW_ROUTED),lane-final,$(if $(filter 3_place,$(LANE_VIEW_STAGE)),lane-place,lane-global-place))
 	$(call stage,$(LANE_BUILD)/views.stamp,$(LANE_BUILD)/global_place.stamp $(wildcard $(LANE_BUILD)/place.stamp) \
-	  $(LRX_ROOT)/flow/write_views.tcl,\
-	  mkdir -p $(LANE_BUILD)/views && \
+	  $(if $(LANE_VIEW_ROUTED),$(LANE_BUILD)/final.stamp) $(LRX_ROOT)/flow/write_views.tcl,\
+	  mkdir -p $(LANE_BUILD)/views && rm -f $(LANE_BUILD)/views/lrx_lane.gds && \
 	  for view in $(LANE_VIEW_LIBS); do \
 	    corner=$${view%%:*}; \
 	    LRX_ODB=$(LANE_RESULTS)/$(LANE_VIEW_STAGE).odb LRX_LIBS=$${view#*:} LRX_SDC=$(LANE_SDC) \
 	    LRX_VIEW_NAME=lrx_lane_$$corner LRX_VIEW_LIB=$(LANE_BUILD)/views/lrx_lane_$$corner.lib \
 	    LRX_VIEW_LEF=$(LANE_BUILD)/views/lrx_lane.lef \
+	    LRX_RCX_RULES=$(if $(LANE_VIEW_ROUTED),$(PLATFORM_DIR)/rcx_patterns.rules) \
 	    $(PNR_DEF) $(LRX_ROOT)/flow/write_views.tcl > $(LANE_BUILD)/views/$$corner.log 2>&1 || exit 1; \
-	  done)
+	  done $(if $(LANE_VIEW_ROUTED),&& cp $(LANE_BUILD)/final.gds $(LANE_BUILD)/views/lrx_lane.gds))
+
+# Hand-off views of the routed lane: LEF, GDS and a Liberty file for each corner
+lane-handoff:
+	$(MAKE) -f $(LRX_ROOT)/flow/flow.mk lane-views LANE_VIEW_STAGE=6_final
 
 # ---------------------------------------------------------------------------
 # Chip

@@ -25,3 +25,20 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT = 100
 export SETUP_SLACK_MARGIN = 0.05
 export HOLD_SLACK_MARGIN = 0.05
+
+# Clock tree: capture beside the pins first, sink clusters within the fanout limit of 8
+export PRE_CTS_TCL = $(LRX_ROOT)/flow/lrx_lane/capture_place.tcl
+export CTS_CLUSTER_SIZE = 8
+
+# Repair after the tree: the port budgets are read again against it, so the flow's own repair is skipped
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(LRX_ROOT)/flow/lrx_lane/post_cts.tcl
+export LRX_LANE_SDC = $(SDC_FILE)
+
+# Routing and antennas
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+export PRE_DETAIL_ROUTE_TCL = $(LRX_ROOT)/flow/lrx_lane/pre_detail_route.tcl
+
+# Fill: decap cells break the Metal1 spacing rule beside routed wires
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
