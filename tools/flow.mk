@@ -28,3 +28,6 @@ equivalence_check = \
 empty :=
 space := $(empty) $(empty)
 comma := ,
+
+# Four-state netlist simulation: the simulator with the kit's cell models, their timing paths off
+NETLIST_SIM = poppy sim -nospecify --threads $(THREADS) --timescale 1ns/1ps
