@@ -1142,6 +1142,7 @@ module lrx_chip_tb;
     if (!$value$plusargs("period_ns=%f", core_period_ns))
       core_period_ns = 7.5;
     $display("test %s, core clock %0.3f ns", test_name, core_period_ns);
+    wait (dsp.tables_loaded);
     check_vectors();
 
     case (test_name)

@@ -35,16 +35,17 @@ module lrx_tb_dsp (
   logic [9:0]  bad_code [2] = '{10'b0000101111, 10'b0011110001};
 
   // Lane timing, set by the test before the lanes start
-  real  lane_half_ns [4];
-  real  lane_start_ns [4];
-  real  lane_tco_ns [4];
-  bit   lane_stopped [4];
-  bit   lane_corrupt [4];
+  real  lane_half_ns [4] = '{10.0, 10.0, 10.0, 10.0};
+  real  lane_start_ns [4] = '{1.0, 1.0, 1.0, 1.0};
+  real  lane_tco_ns [4] = '{2.0, 2.0, 2.0, 2.0};
+  bit   lane_stopped [4] = '{0, 0, 0, 0};
+  bit   lane_corrupt [4] = '{0, 0, 0, 0};
   bit   lanes_running = 0;
+  bit   tables_loaded = 0;
 
   lane_char_t lane_queue [4][$];
   logic [4:0] half_queue [4][$];
-  bit         lane_rd_negative [4];
+  bit         lane_rd_negative [4] = '{1, 1, 1, 1};
   realtime    last_column_time [int];
 
   // Column source
@@ -129,7 +130,7 @@ module lrx_tb_dsp (
   int unsigned width_symbols = 0;
   int unsigned periodic_width_symbols = 0;
   int unsigned answers_dropped = 0;
-  bit         drop_next [5];
+  bit         drop_next [5] = '{0, 0, 0, 0, 0};
   answer_t    script_answers [$];
   int         rx_width = 0;
   logic [9:0] last_width_fields = 10'h3FF;
@@ -147,18 +148,9 @@ module lrx_tb_dsp (
       if (entry[10])
         decode_table[{index[8], entry[9:0]}] = {1'b1, index[9], index[7:0]};
     end
-    for (int lane = 0; lane < 4; lane++) begin
-      lane_half_ns[lane] = 10.0;
-      lane_start_ns[lane] = 1.0;
-      lane_tco_ns[lane] = 2.0;
-      lane_stopped[lane] = 0;
-      lane_corrupt[lane] = 0;
-      lane_rd_negative[lane] = 1;
-    end
-    foreach (drop_next[kind])
-      drop_next[kind] = 0;
     lane_clk = 4'b0000;
     lane_d = '0;
+    tables_loaded = 1;
   end
 
   // 8b/10b encoding with the lane's running disparity
