@@ -157,11 +157,11 @@ The sign-off's coverage check on these runs gives 98.4% of the RTL's lines and 9
 branches, and its mutant check catches 26 of 30 mutants and 14 of 20 in control logic. The
 underflow branch of the DAC output is among the lines not reached (see Limits).
 
-With other seeds, test=lane_failure fails in 8 of 13 (``+seed=1`` to 6, 11 and 12) on two faults.
+With other seeds, test=lane_failure fails in 7 of 13 (``+seed=1`` to 4, 6, 11 and 12) on two faults.
 After lane 3's clock stops, the chip trains x1 on lane 1 instead of x2 on lanes 0 and 1 (seeds 1,
-5, 11 and 12). In x1, an error character in idle right before a start-of-packet symbol is taken
-into the symbol column, so the packet is answered not-accepted cause 2 and IDLE_ERRORS does not
-count it (seeds 1 to 4, 6 and 11). The other runs pass with seeds 1 to 6.
+11 and 12). In x1, an error character in idle right before a start-of-packet symbol is not dropped
+and counted in IDLE_ERRORS; the packet is then answered not-accepted cause 2 or the error is not
+counted at all (seeds 1 to 4, 6 and 11). The other runs pass with seeds 1 to 6.
 
 Reference model and cases
 -------------------------
