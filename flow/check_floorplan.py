@@ -96,6 +96,114 @@ class Report:
             self.failures += 1
 
 
+# Scan chains: count, balance, and each link in the layout as the chain file gives it
+CHAIN_COUNT = {"lrx_lane": 1, "lrx_chip": 16}
+CHAIN_SPREAD_MAX = 0.05
+OUTPUT_PINS = {"Q", "X", "Y", "p2c", "scan_out", "L_HI", "L_LO"}
+
+
+def read_chains(path):
+    chains = []
+    for line in Path(path).read_text().splitlines():
+        words = line.split()
+        if not words or words[0] == "#" or words[0] == "end":
+            continue
+        if words[0] == "chain":
+            chains.append({"in": words[words.index("in") + 1], "out": words[words.index("out") + 1],
+                           "length": int(words[words.index("length") + 1]), "elements": []})
+        else:
+            chains[-1]["elements"].append((words[0], words[1].replace("\\", "")))
+    return chains
+
+
+def check_chains(report, level, design, scan_flops, chains_file):
+    chains = read_chains(chains_file)
+    report.check(len(chains) == CHAIN_COUNT[level], f"{len(chains)} scan chains ({CHAIN_COUNT[level]} planned)")
+    lengths = [c["length"] for c in chains]
+    if lengths:
+        spread = (max(lengths) - min(lengths)) / max(lengths)
+        report.check(spread <= CHAIN_SPREAD_MAX, f"chains of {min(lengths)} to {max(lengths)} flops"
+                                                 f" (spread {spread:.1%}, at most {CHAIN_SPREAD_MAX:.0%})")
+    stitched = [name for c in chains for kind, name in c["elements"] if kind in ("pos", "neg")]
+    report.check(sorted(stitched) == sorted(scan_flops),
+                 f"every scan flop in exactly one chain ({len(stitched)} stitched, {len(scan_flops)} scan flops)")
+
+    components = design["components"]
+    pin_net = {}
+    for net, connections in design["nets"].items():
+        for instance, pin in connections:
+            pin_net[(instance.replace("\\", ""), pin)] = net
+    sources = {}
+    for net, connections in design["nets"].items():
+        for instance, pin in connections:
+            instance = instance.replace("\\", "")
+            if instance == "PIN":
+                if pin.startswith("scan_in"):
+                    sources[net] = ("PIN", pin)
+            elif pin in OUTPUT_PINS:
+                sources[net] = (instance, pin)
+
+    # Back from a net through buffers, delay cells and inverter pairs to the cell that drives the data
+    def source(net):
+        inversions = 0
+        while net in sources:
+            instance, pin = sources[net]
+            master = components.get(instance, {}).get("master", "")
+            if master.startswith(("sg13g2_buf_", "sg13g2_dlygate")):
+                net = pin_net.get((instance, "A"))
+            elif master.startswith("sg13g2_inv_"):
+                inversions += 1
+                net = pin_net.get((instance, "A"))
+            else:
+                return instance, pin, inversions
+        return None, None, inversions
+
+    breaks = []
+    for index, chain in enumerate(chains):
+        if level == "lrx_lane":
+            expected = ("PIN", chain["in"])
+        else:
+            name, bit = chain["in"].rstrip("]").split("[")
+            expected = (f"u_pads.u_pad_{name}{bit}", "p2c")
+        for kind, name in chain["elements"]:
+            data_pin = {"pos": "SCD", "neg": "SCD", "latch": "D", "block": "scan_in"}[kind]
+            instance, pin, inversions = source(pin_net.get((name, data_pin)))
+            if (instance, pin) != expected or inversions % 2:
+                breaks.append(f"chain {index} at {name}")
+            expected = (name, "scan_out" if kind == "block" else "Q")
+        if level == "lrx_lane":
+            instance, pin, inversions = source(next((n for n, c in design["nets"].items() if ("PIN", "scan_out") in c), None))
+        else:
+            name, bit = chain["out"].rstrip("]").split("[")
+            mux = sources.get(pin_net.get((f"u_pads.u_pad_{name}{bit}", "c2p")), (None,))[0]
+            if mux is None or not components.get(mux, {}).get("master", "").startswith("sg13g2_mux2"):
+                breaks.append(f"chain {index}: no test-mode mux at {chain['out']}")
+                continue
+            if source(pin_net.get((mux, "S")))[0] != "u_pads.u_pad_test_mode":
+                breaks.append(f"chain {index}: {mux} not selected by test_mode")
+            instance, pin, inversions = source(pin_net.get((mux, "A1")))
+        if (instance, pin) != expected or inversions % 2:
+            breaks.append(f"chain {index} at its output {chain['out']}")
+    report.check(not breaks, f"every chain link in place {' '.join(breaks[:5])}")
+
+    # Synchronizers: a first stage is never last, and hands its bit to its own last stage
+    hazards = []
+    for index, chain in enumerate(chains):
+        elements = chain["elements"]
+        for position, (kind, name) in enumerate(elements):
+            if "stage_first" not in name:
+                continue
+            following = elements[position + 1][1] if position + 1 < len(elements) else ""
+            if following != name.replace("stage_first", "stage_last"):
+                hazards.append(name)
+        falling = [position for position, (kind, _) in enumerate(elements) if kind == "neg"]
+        for position in falling:
+            if position == 0 or elements[position - 1][0] not in ("pos", "neg"):
+                hazards.append(f"chain {index}: falling-edge {elements[position][1]} not after a flop")
+    report.check(not hazards, f"synchronizer first stages followed by their last stage, falling-edge flops after"
+                              f" rising-edge ones {' '.join(hazards[:3])}")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--level", required=True, choices=["lrx_lane", "lrx_chip"])
@@ -104,6 +212,7 @@ def main():
     parser.add_argument("--config", required=True)
     parser.add_argument("--floorplan", required=True)
     parser.add_argument("--checks", required=True)
+    parser.add_argument("--chains", required=True, help="scan chain order written at stitching")
     parser.add_argument("--legal", action="store_true", help="cells are legalized, so keep-outs must be clear")
     args = parser.parse_args()
 
@@ -251,8 +360,7 @@ def main():
     report.check(checks.get("scan_enable_roots") == "1" and checks.get("clock_gates_shut") == "0",
                  f"one scan enable reaches every scan flop and opens every clock gate"
                  f" ({checks.get('scan_enable_roots')} sources, {checks.get('clock_gates_shut')} gates apart)")
-    report.check("SCANCHAINS" not in Path(args.def_file).read_text(),
-                 "chains not stitched at this stage (stitching follows placement)")
+    check_chains(report, args.level, design, scan_flops, args.chains)
 
     # Routing layers
     low, high = ROUTING_LAYERS[args.level]

@@ -20,7 +20,7 @@ RTL := $(sort $(wildcard $(LRX_ROOT)/rtl/*.sv)) $(EXTRA_RTL)
 
 # Scripts that a stage runs count among its inputs
 CHECK_SCRIPTS = $(LRX_ROOT)/flow/check_placed.tcl $(LRX_ROOT)/flow/check_floorplan.py $(LRX_ROOT)/flow/floorplan.py
-EQUIVALENCE_SCRIPTS = $(EQUIVALENCE_JOB) $(LRX_ROOT)/tools/flow.mk $(LRX_ROOT)/flow/export_netlist.tcl
+EQUIVALENCE_SCRIPTS = $(EQUIVALENCE_JOB) $(LRX_ROOT)/tools/flow.mk $(LRX_ROOT)/flow/export_netlist.tcl $(LRX_ROOT)/flow/scan_off.py
 
 # Global placement is the last stage that CI runs; the lane's views for the chip come from it there
 LANE_VIEW_STAGE ?= 3_3_place_gp
@@ -82,7 +82,7 @@ lane-floorplan: lane-synth
 	  $(LANE_ORFS) do-1_synth do-2_1_floorplan do-2_2_floorplan_macro $(FLOORPLAN_STEPS))
 
 lane-global-place: lane-floorplan
-	$(call stage,$(LANE_BUILD)/global_place.stamp,$(LANE_BUILD)/floorplan.stamp $(CHECK_SCRIPTS),\
+	$(call stage,$(LANE_BUILD)/global_place.stamp,$(LANE_BUILD)/floorplan.stamp $(CHECK_SCRIPTS) $(SCAN_STITCH),\
 	  $(LANE_ORFS) $(GLOBAL_PLACE_STEPS) && \
 	  $(call placed_checks,lrx_lane,$(LANE_RESULTS),3_3_place_gp,$(LANE_SDC),$(STDCELL_SLOW),$(STDCELL_FAST),$(STDCELL_LEF)))
 
@@ -165,7 +165,7 @@ chip-floorplan: chip-synth
 	  $(CHIP_ORFS) $(FLOORPLAN_STEPS))
 
 chip-global-place: chip-floorplan
-	$(call stage,$(CHIP_BUILD)/global_place.stamp,$(CHIP_BUILD)/floorplan.stamp $(CHECK_SCRIPTS),\
+	$(call stage,$(CHIP_BUILD)/global_place.stamp,$(CHIP_BUILD)/floorplan.stamp $(CHECK_SCRIPTS) $(SCAN_STITCH),\
 	  $(CHIP_ORFS) $(GLOBAL_PLACE_STEPS) && \
 	  $(call placed_checks,lrx_chip,$(CHIP_RESULTS),3_3_place_gp,$(CHIP_SDC),$(CHIP_LIBS),$(CHIP_FAST_LIBS),$(STDCELL_LEF) $(CHIP_LEFS)))
 
@@ -186,7 +186,7 @@ placed_checks = \
     > $(BUILD)/$(1)/$(3).checks.log 2>&1 && \
   python3 $(LRX_ROOT)/flow/check_floorplan.py --level $(1) --def $(BUILD)/$(1)/$(3).def $(addprefix --lef ,$(7)) \
     --config $(LRX_ROOT)/flow/$(1)/config.mk --floorplan $(BUILD)/$(1)/floorplan/floorplan.mk \
-    --checks $(BUILD)/$(1)/$(3).checks.txt $(if $(filter 3_place,$(3)),--legal)
+    --checks $(BUILD)/$(1)/$(3).checks.txt --chains $(BUILD)/$(1)/scan/chains.txt $(if $(filter 3_place,$(3)),--legal)
 
 # ---------------------------------------------------------------------------
 # Equivalence of the last placed netlist of each level with the RTL that synthesis read
@@ -205,11 +205,13 @@ equivalence_inputs = \
 flow-equivalence: chip-global-place
 	$(call stage,$(LANE_BUILD)/equivalence.stamp,$(LANE_BUILD)/global_place.stamp $(EQUIVALENCE_SCRIPTS),\
 	  $(call equivalence_inputs,$(LANE_EQ),$(LANE_RESULTS)/$(EQ_STAGE).odb,$(LANE_BUILD)/synth/stages) && \
+	  $(call scan_off,$(LANE_EQ)) && \
 	  $(call equivalence_reference,$(LANE_EQ),lrx_lane,$(STDCELL_SLOW),,$(LANE_BUILD)/synth/rtl/*.sv) && \
 	  $(call equivalence_check,$(LANE_EQ),lrx_lane,$(STDCELL_SLOW),lane_clk core_clk))
 	$(call stage,$(CHIP_BUILD)/equivalence.stamp,$(CHIP_BUILD)/global_place.stamp $(EQUIVALENCE_SCRIPTS) \
 	  $(LRX_ROOT)/flow/pads_as_wires.py,\
 	  $(call equivalence_inputs,$(CHIP_EQ),$(CHIP_RESULTS)/$(EQ_STAGE).odb,$(CHIP_BUILD)/synth/stages) && \
+	  $(call scan_off,$(CHIP_EQ)) && \
 	  $(call equivalence_reference,$(CHIP_EQ),lrx_chip,$(CHIP_LIBS),lrx_lane,$(CHIP_BUILD)/synth/rtl/*.sv) && \
 	  $(call pads_as_wires,$(CHIP_EQ)) && \
 	  $(call equivalence_check,$(CHIP_EQ),lrx_chip,$(CHIP_LIBS),$(CHIP_CLOCKS)))
@@ -244,3 +246,32 @@ flow-pictures:
 	  LRX_WIDTH=240 $(PICTURE) $(LRX_ROOT)/flow/picture.tcl > $(LANE_BUILD)/picture.log 2>&1
 	LRX_LEFS="$(TECH_LEF) $(STDCELL_LEF) $(CHIP_LEFS)" LRX_DEF=$(CHIP_BUILD)/3_place.def \
 	  LRX_PNG=$(LRX_ROOT)/runs/lrx_chip_place.png LRX_WIDTH=420 $(PICTURE) $(LRX_ROOT)/flow/picture.tcl > $(CHIP_BUILD)/picture.log 2>&1
+
+# ---------------------------------------------------------------------------
+# Scan: chains stitched after global placement, taken off again for the equivalence check, and the shift
+# simulation of every chain on the placed netlists
+
+SCAN_STITCH := $(LRX_ROOT)/flow/scan_stitch.tcl
+SCAN_SIM := $(LRX_ROOT)/scripts/scan_shift_sim.py
+SCAN_SIM_STAGE ?= 3_place
+SCAN_SIM_BUILD := $(BUILD)/scan_sim
+
+# $(call scan_off,FOLDER): the netlist in FOLDER/in/net.v without its stitching
+scan_off = \
+  python3 $(LRX_ROOT)/flow/scan_off.py $(1)/in/net.v $(1)/in/net_scan_off.v > $(1)/scan_off.log && \
+  mv $(1)/in/net_scan_off.v $(1)/in/net.v
+
+.PHONY: scan-sim
+
+scan-sim: $(if $(filter 3_place,$(SCAN_SIM_STAGE)),chip-place,chip-global-place)
+	$(call stage,$(SCAN_SIM_BUILD)/scan_sim.stamp,$(LANE_BUILD)/global_place.stamp $(CHIP_BUILD)/global_place.stamp \
+	  $(wildcard $(LANE_BUILD)/place.stamp $(CHIP_BUILD)/place.stamp) $(SCAN_SIM),\
+	  mkdir -p $(SCAN_SIM_BUILD) && \
+	  LRX_ODB=$(LANE_RESULTS)/$(SCAN_SIM_STAGE).odb LRX_NETLIST=$(SCAN_SIM_BUILD)/lrx_lane.v \
+	    $(PNR_DEF) $(LRX_ROOT)/flow/export_netlist.tcl > $(SCAN_SIM_BUILD)/export_lane.log 2>&1 && \
+	  LRX_ODB=$(CHIP_RESULTS)/$(SCAN_SIM_STAGE).odb LRX_NETLIST=$(SCAN_SIM_BUILD)/lrx_chip.v \
+	    $(PNR_DEF) $(LRX_ROOT)/flow/export_netlist.tcl > $(SCAN_SIM_BUILD)/export_chip.log 2>&1 && \
+	  python3 $(SCAN_SIM) --build $(SCAN_SIM_BUILD) --threads $(THREADS) \
+	    --lane $(SCAN_SIM_BUILD)/lrx_lane.v --lane-chains $(LANE_BUILD)/scan/chains.txt \
+	    --chip $(SCAN_SIM_BUILD)/lrx_chip.v --chip-chains $(CHIP_BUILD)/scan/chains.txt \
+	    --lib $(STDCELL_SLOW) --lib $(IO_SLOW) --lib $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib)

@@ -31,7 +31,8 @@ export MAX_ROUTING_LAYER = Metal5
 export DONT_BUFFER_PORTS = 1
 export DONT_USE_CELLS = sg13g2_IOPad*
 
-# Placement
+# Placement, with the scan chains stitched by location after global placement
+export POST_GLOBAL_PLACE_TCL = $(LRX_ROOT)/flow/scan_stitch.tcl
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1

@@ -18,7 +18,8 @@ export PDN_TCL = $(LRX_ROOT)/flow/pdn.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal4
 
-# Placement
+# Placement, with the scan chains stitched by location after global placement
+export POST_GLOBAL_PLACE_TCL = $(LRX_ROOT)/flow/scan_stitch.tcl
 export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
