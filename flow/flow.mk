@@ -49,7 +49,7 @@ GLOBAL_PLACE_STEPS = do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 DETAIL_PLACE_STEPS = do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc do-3_6_place_repair_timing
 
 .PHONY: lane-synth lane-floorplan lane-global-place lane-place lane-views
-.PHONY: lane-cts lane-route lane-final lane-handoff
+.PHONY: lane-cts lane-route lane-final lane-handoff lane-picture
 .PHONY: chip-synth chip-floorplan chip-global-place chip-place
 .PHONY: flow-place ci-flow flow-equivalence flow-early flow-pictures
 
@@ -128,6 +128,11 @@ lane-views: $(if $(LANE_VIEW_ROUTED),lane-final,$(if $(filter 3_place,$(LANE_VIE
 # Hand-off views of the routed lane: LEF, GDS and a Liberty file for each corner
 lane-handoff:
 	$(MAKE) -f $(LRX_ROOT)/flow/flow.mk lane-views LANE_VIEW_STAGE=6_final
+
+# Layout picture of the routed lane for the run records
+lane-picture: lane-final
+	LRX_LEFS="$(TECH_LEF) $(STDCELL_LEF)" LRX_DEF=$(LANE_BUILD)/final.def LRX_PNG=$(LRX_ROOT)/runs/lrx_lane_route.png \
+	  LRX_WIDTH=240 $(PICTURE) $(LRX_ROOT)/flow/picture.tcl > $(LANE_BUILD)/picture.log 2>&1
 
 # ---------------------------------------------------------------------------
 # Chip

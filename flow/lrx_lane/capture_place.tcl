@@ -1,4 +1,4 @@
-# Lane capture beside its pins, ahead of the clock tree
+# Lane capture beside its pins
 
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]

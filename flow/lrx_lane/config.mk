@@ -27,8 +27,8 @@ export TNS_END_PERCENT = 100
 export SETUP_SLACK_MARGIN = 0.05
 export HOLD_SLACK_MARGIN = 0.05
 
-# Clock tree: capture beside the pins first, sink clusters within the fanout limit of 8
-export PRE_CTS_TCL = $(LRX_ROOT)/flow/lrx_lane/capture_place.tcl
+# Clock tree: port buffers and capture beside the pins first, sink clusters within the fanout limit of 8
+export PRE_CTS_TCL = $(LRX_ROOT)/flow/lrx_lane/pre_cts.tcl
 export CTS_CLUSTER_SIZE = 8
 
 # Repair after the tree: the port budgets are read again against it, so the flow's own repair is skipped

@@ -1,4 +1,6 @@
-# Port budgets against the built tree, then setup and hold repair at both corners
+# Capture branch, port budgets against the built tree, then setup and hold repair at both corners
+
+source [file join [file dirname [info script]] capture_clock.tcl]
 
 # The constraints place port delays at the mean clock arrival once the tree stands, so they are read again
 set ::clock_tree_built 1
