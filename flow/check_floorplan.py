@@ -175,7 +175,7 @@ def check_chains(report, level, design, scan_flops, chains_file):
             instance, pin, inversions = source(next((n for n, c in design["nets"].items() if ("PIN", "scan_out") in c), None))
         else:
             name, bit = chain["out"].rstrip("]").split("[")
-            mux = sources.get(pin_net.get((f"u_pads.u_pad_{name}{bit}", "c2p")), (None,))[0]
+            mux = source(pin_net.get((f"u_pads.u_pad_{name}{bit}", "c2p")))[0]
             if mux is None or not components.get(mux, {}).get("master", "").startswith("sg13g2_mux2"):
                 breaks.append(f"chain {index}: no test-mode mux at {chain['out']}")
                 continue
