@@ -129,7 +129,9 @@ module lrx_deskew_train #(
   // Failures
   assign sync_fail = usable & sync_seen & ~lane_sync;
   assign empty_active = fifo_empty & active;
-  assign overflow_any = |(fifo_overflow & active);
+  // An overflow counts only while the link runs. The lanes that fill behind a dead lane overflow over a few
+  // cycles, and those reported after the first failure has restarted training are flushed, not failed.
+  assign overflow_any = |(fifo_overflow & active & {4{running}});
   assign overflow_fail = !overflow_any ? 4'b0000 : (|empty_active) ? empty_active : (fifo_overflow & active);
   assign fail_mask = usable & (sync_fail | overflow_fail | timeout_fail);
 

@@ -66,6 +66,7 @@ module tb_deskew #(
   int         sync_start [4];
   int         stop_at [4];
   real        sync_lost_at [4];
+  int         jitter_tenths;
   kept_t      kept [4][$];
   int         kept_index [4];
 
@@ -189,7 +190,7 @@ module tb_deskew #(
       for (int n = sync_start[i]; n < tx_length && n < stop_at[i]; n++) begin
         character_t c = tx[i][n];
         logic [4:0] written = count + 5'd1;
-        real arrival = (n + skew[i]) * CHARACTER_NS + phase[i] + 15.0 + $urandom_range(0, 80) / 10.0;
+        real arrival = (n + skew[i]) * CHARACTER_NS + phase[i] + 15.0 + $urandom_range(0, jitter_tenths) / 10.0;
         if (c.k && !c.err && c.data == K27_7) begin
           count = '0;
         end else begin
@@ -321,6 +322,7 @@ module tb_deskew #(
       stop_at[i] = MAX_CHARS;
       sync_lost_at[i] = 1.0e12;
     end
+    jitter_tenths = 80;
     outputs = 0;
     error_columns = 0;
     gaps = 0;
@@ -550,6 +552,28 @@ module tb_deskew #(
       traffic(6000, 3, 20);
       skew[0] = 3;
       skew[2] = 6;
+      run(6000);
+      report();
+      expect_clean(2, 4'b0011);
+      expect_true(lane_fails == 1, "one lane failure");
+    end
+
+    // Lane 3 stops with lanes 0 to 2 level and lane 0 one core cycle behind lane 1, so the live lanes overflow
+    // on successive cycles and only lane 3 may fail
+    if (selected == "all" || selected == "dead_lane_level") begin
+      clear_test();
+      test = "dead_lane_level";
+      traffic(2500, 3, 20);
+      stop_at[3] = 2300;
+      settle(2300, 2500);
+      mode_width = 2;
+      mode_lane = 0;
+      traffic(6000, 3, 20);
+      jitter_tenths = 0;
+      phase[1] = 2.0;
+      phase[0] = phase[1] + 7.5;
+      phase[2] = phase[1] + 7.5;
+      phase[3] = 12.0;
       run(6000);
       report();
       expect_clean(2, 4'b0011);
