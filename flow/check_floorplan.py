@@ -164,7 +164,11 @@ def check_chains(report, level, design, scan_flops, chains_file):
             expected = ("PIN", chain["in"])
         else:
             name, bit = chain["in"].rstrip("]").split("[")
-            expected = (f"u_pads.u_pad_{name}{bit}", "p2c")
+            gate = f"u_scan.in_gate_{index}"
+            if source(pin_net.get((gate, "A")))[:2] != (f"u_pads.u_pad_{name}{bit}", "p2c") or \
+                    source(pin_net.get((gate, "B")))[0] != "u_pads.u_pad_test_mode":
+                breaks.append(f"chain {index}: input not taken from {chain['in']} through a test-mode gate")
+            expected = (gate, "X")
         for kind, name in chain["elements"]:
             data_pin = {"pos": "SCD", "neg": "SCD", "latch": "D", "block": "scan_in"}[kind]
             instance, pin, inversions = source(pin_net.get((name, data_pin)))

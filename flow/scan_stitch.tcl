@@ -351,6 +351,17 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set net [odb::dbNet_create $block "scan_in_net"]
     [$block findBTerm scan_in] connect $net
   }
+  if {$chip} {
+    # Test mode gates the scan input, so that functional timing sees no path from the lane data pads to the
+    # first scan flop
+    set first [lindex [dict get [lindex $order 0] members] 0]
+    lassign [$first getLocation] x y
+    set gate [new_cell sg13g2_and2_1 "u_scan.in_gate_$chain" $first $x $y]
+    [$gate findITerm A] connect $net
+    [$gate findITerm B] connect $test_mode
+    set net [odb::dbNet_create $block "u_scan.in_$chain"]
+    [$gate findITerm X] connect $net
+  }
   set lines {}
   set length 0
   set previous ""
