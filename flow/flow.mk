@@ -280,3 +280,96 @@ scan-sim: $(if $(filter 3_place,$(SCAN_SIM_STAGE)),chip-place,chip-global-place)
 	    --lane $(SCAN_SIM_BUILD)/lrx_lane.v --lane-chains $(LANE_BUILD)/scan/chains.txt \
 	    --chip $(SCAN_SIM_BUILD)/lrx_chip.v --chip-chains $(CHIP_BUILD)/scan/chains.txt \
 	    --lib $(STDCELL_SLOW) --lib $(IO_SLOW) --lib $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib)
+
+# ---------------------------------------------------------------------------
+# Own checks beside sign-off: flat timing, outputs after reset, netlist latency, port clocks, IR drop sum
+# OWN_DATA=final reads sign-off's netlists and parasitics of the routed levels. OWN_DATA=placed reads the
+# placed databases with estimated parasitics and ideal clocks instead, until routed data exists.
+
+.PHONY: own-checks own-placed-data own-flat-timing own-reset-x own-latency own-port-clocks own-ir-sum
+
+OWN_DATA ?= final
+OWN_BUILD := $(BUILD)/own_checks
+OWN_TIMEOUT ?= 1800
+OWN_CORNERS := slow_1p08V_125C fast_1p32V_m40C
+OWN_LIBS_slow_1p08V_125C := $(STDCELL_SLOW),$(IO_SLOW),$(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
+OWN_LIBS_fast_1p32V_m40C := $(STDCELL_FAST),$(IO_FAST),$(SRAM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib
+KIT_VERILOG := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+KIT_MODELS := $(KIT_VERILOG)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT_VERILOG)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+  $(KIT_VERILOG)/sg13g2_io/verilog/sg13g2_io.v $(KIT_VERILOG)/sg13g2_sram/verilog/$(SRAM).v \
+  $(KIT_VERILOG)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+
+ifeq ($(OWN_DATA),placed)
+OWN_LANE_NETLIST := $(OWN_BUILD)/placed/lrx_lane.v
+OWN_CHIP_NETLIST := $(OWN_BUILD)/placed/lrx_chip.v
+OWN_LANE_SPEF := $(OWN_BUILD)/placed/lrx_lane.spef
+OWN_CHIP_SPEF := $(OWN_BUILD)/placed/lrx_chip.spef
+OWN_PROPAGATED ?= 0
+OWN_INPUTS := own-placed-data
+else
+OWN_LANE_NETLIST := $(BUILD)/signoff/lrx_lane/layout/final.v
+OWN_CHIP_NETLIST := $(BUILD)/signoff/lrx_chip/layout/final.v
+OWN_LANE_SPEF := $(BUILD)/signoff/lrx_lane/parasitics/{corner}.spef
+OWN_CHIP_SPEF := $(BUILD)/signoff/lrx_chip/parasitics/{corner}.spef
+OWN_PROPAGATED ?= 1
+OWN_INPUTS :=
+endif
+
+# Every check runs, and any failing fails the target
+own-checks:
+	status=0; \
+	for check in own-flat-timing own-reset-x own-latency own-port-clocks own-ir-sum; do \
+	  $(MAKE) --no-print-directory -f $(LRX_ROOT)/flow/flow.mk $$check OWN_DATA=$(OWN_DATA) || status=1; \
+	done; \
+	exit $$status
+
+# Placed stand-ins: netlists and placement-estimated parasitics, one file for both corners
+own-placed-data:
+	mkdir -p $(OWN_BUILD)/placed
+	LRX_ODB=$(LANE_RESULTS)/3_place.odb LRX_LIB=$(STDCELL_SLOW) LRX_SPEF=$(OWN_LANE_SPEF) LRX_NETLIST=$(OWN_LANE_NETLIST) \
+	  $(PNR_DEF) $(LRX_ROOT)/flow/placed_parasitics.tcl > $(OWN_BUILD)/placed/lrx_lane.log 2>&1
+	LRX_ODB=$(CHIP_RESULTS)/3_place.odb LRX_LIB=$(STDCELL_SLOW) LRX_SPEF=$(OWN_CHIP_SPEF) LRX_NETLIST=$(OWN_CHIP_NETLIST) \
+	  $(PNR_DEF) $(LRX_ROOT)/flow/placed_parasitics.tcl > $(OWN_BUILD)/placed/lrx_chip.log 2>&1
+
+own-flat-timing: $(OWN_INPUTS)
+	python3 $(LRX_ROOT)/flow/flat_timing.py --pnr "$(PNR_DEF)" --script $(LRX_ROOT)/flow/flat_timing.tcl \
+	  --chip-netlist $(OWN_CHIP_NETLIST) --lane-netlist $(OWN_LANE_NETLIST) \
+	  --chip-spef $(OWN_CHIP_SPEF) --lane-spef $(OWN_LANE_SPEF) \
+	  --mode func=$(LRX_ROOT)/constraints/lrx_chip_func.sdc,$(LRX_ROOT)/constraints/lrx_chip_flat_func.sdc \
+	  --mode shift=$(LRX_ROOT)/constraints/lrx_chip_shift.sdc --mode capture=$(LRX_ROOT)/constraints/lrx_chip_capture.sdc \
+	  $(foreach corner,$(OWN_CORNERS),--corner $(corner)=$(OWN_LIBS_$(corner))) \
+	  --propagated $(OWN_PROPAGATED) --timeout $(OWN_TIMEOUT) --out $(OWN_BUILD)/flat_timing
+
+# $(call reset_x,LEVEL,NETLISTS): the level's reset bench on its netlist, passed only by its own verdict line
+reset_x = \
+  mkdir -p $(OWN_BUILD)/reset_x/$(1) && cd $(OWN_BUILD)/reset_x/$(1) && \
+  timeout $(OWN_TIMEOUT) $(NETLIST_SIM) --top $(1)_reset_tb $(LRX_ROOT)/tests/netlist/$(1)_reset_tb.sv $(2) \
+    $(addprefix -v ,$(KIT_MODELS)) > sim.log 2>&1; \
+  status=$$?; grep "RESET X" sim.log; test $$status -eq 0 && grep -q "^RESET X PASS" sim.log
+
+own-reset-x: $(OWN_INPUTS)
+	status=0; \
+	( $(call reset_x,lrx_lane,$(OWN_LANE_NETLIST)) ) || status=1; \
+	( $(call reset_x,lrx_chip,$(OWN_CHIP_NETLIST) $(OWN_LANE_NETLIST)) ) || status=1; \
+	exit $$status
+
+# Lanes as RTL by default; OWN_LATENCY_LANE=netlist takes the lane's netlist
+OWN_LATENCY_LANE ?= rtl
+own-latency: $(OWN_INPUTS)
+	python3 $(LRX_ROOT)/flow/netlist_latency.py --root $(LRX_ROOT) --chip-netlist $(OWN_CHIP_NETLIST) \
+	  $(if $(filter netlist,$(OWN_LATENCY_LANE)),--lane-netlist $(OWN_LANE_NETLIST)) \
+	  --liberty $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+	  --models $(LRX_ROOT)/tests/netlist/lrx_pad_cells.v $(LRX_ROOT)/tests/netlist/lrx_clock_gate_cells.v \
+	    $(KIT_VERILOG)/sg13g2_sram/verilog/$(SRAM).v $(KIT_VERILOG)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	  --threads $(THREADS) --timeout $(OWN_TIMEOUT) --out $(OWN_BUILD)/latency
+
+own-port-clocks: $(OWN_INPUTS)
+	python3 $(LRX_ROOT)/flow/port_clocks.py --pnr "$(PNR_DEF)" --script $(LRX_ROOT)/flow/port_clocks.tcl \
+	  --level "name=lrx_lane;top=lrx_lane;netlists=$(OWN_LANE_NETLIST);spef=$(OWN_LANE_SPEF);sdc=$(LANE_SDC)" \
+	  --level "name=lrx_chip;top=lrx_chip;netlists=$(OWN_LANE_NETLIST),$(OWN_CHIP_NETLIST);spef=$(OWN_CHIP_SPEF);lane_spef=$(OWN_LANE_SPEF);sdc=$(CHIP_SDC)" \
+	  $(foreach corner,$(OWN_CORNERS),--corner $(corner)=$(OWN_LIBS_$(corner))) \
+	  --propagated $(OWN_PROPAGATED) --timeout $(OWN_TIMEOUT) --out $(OWN_BUILD)/port_clocks
+
+own-ir-sum:
+	python3 $(LRX_ROOT)/flow/ir_drop_sum.py --chip $(BUILD)/signoff/lrx_chip/report.json \
+	  --lane $(BUILD)/signoff/lrx_lane/report.json --out $(OWN_BUILD)/ir_drop

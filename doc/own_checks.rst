@@ -1,0 +1,123 @@
+Own checks beside sign-off
+==========================
+
+Sign-off judges each level on its own. It times the chip against the lane's timing view, so it never
+sees a path inside a lane from the chip's pads, and it does not add up the levels' IR drops. We cover
+those gaps, and the targets that sign-off does not measure, with five short checks of our own. They
+run with ``make own-checks`` after both levels have been signed off, and each one can also run
+alone. Every check fails when it cannot run: a missing file, a tool that crashes or times out, and a
+report line that it cannot read all end in a non-zero exit, never in a pass.
+
+The checks read the routed data that sign-off leaves in ``build/signoff/LEVEL``: the final netlist
+``layout/final.v`` and the extracted parasitics ``parasitics/CORNER.spef``. Until routed data exists,
+``make own-checks OWN_DATA=placed`` reads the placed databases of both levels instead, with
+parasitics estimated from placement and ideal clocks. Results go to ``build/own_checks``, one folder
+a check, each with a ``summary.txt``.
+
+Checks
+------
+
+================  ==============================  ============================================================
+target            script                          what it checks
+================  ==============================  ============================================================
+own-flat-timing   flow/flat_timing.py, .tcl       setup and hold of the chip read flat with its four lanes,
+                                                  in the modes func, shift and capture at the slow and fast
+                                                  corners; fails on a negative slack
+own-reset-x       tests/netlist/\*_reset_tb.sv    four-state simulation of each level's netlist: no output
+                                                  unknown after the minimum reset
+own-latency       flow/netlist_latency.py         the chip testbench's workload on the chip's netlist; fails
+                                                  when the latency exceeds 12 core cycles
+own-port-clocks   flow/port_clocks.py, .tcl       clock insertion delay and skew at the registers on each
+                                                  level's port paths, per clock and corner
+own-ir-sum        flow/ir_drop_sum.py             the levels' static IR drops added per rail; fails above 3%
+own-placed-data   flow/placed_parasitics.tcl      placed stand-ins: netlists and estimated parasitics
+================  ==============================  ============================================================
+
+Utilization per region is held by the floorplan check of the flow and is not repeated here.
+
+Flat timing
+-----------
+
+One session a mode and corner links the chip's netlist with the lane's, reads the chip's parasitics,
+then the lane's once for each of ``u_lane0`` to ``u_lane3`` at its own instance path, and reads the
+mode's constraints with clocks propagated through the built tree. Functional mode adds
+``constraints/lrx_chip_flat_func.sdc``, which bounds the elastic buffer crossings from each lane
+clock into ``core_clk`` as the lane's own constraints do, because the chip's constraints leave them
+to the partition. Capture mode uses ``constraints/lrx_chip_capture.sdc`` (test_mode high, scan_en
+low, every domain on ``core_clk`` at 40 ns, no asynchronous groups).
+
+The check records setup and hold WNS and TNS over all endpoints, recovery and removal included. It
+fails on a negative slack, on gaps in the timing set-up other than the forwarded clock ports, and
+when more than 5% of the nets inside a lane have no parasitics. With ideal clocks (placed data) the
+outputs timed against a forwarded clock, and the forwarded clock ports themselves, are reported
+apart and not judged, because the unbuilt tree then counts as their data path. The check does not
+judge slew, capacitance or fanout, clock gating checks beyond their slack, or the typical corner.
+
+Outputs after reset
+-------------------
+
+The simulator runs each level's netlist in four states with the kit's cell, pad and SRAM models and
+their timing paths switched off (the command is ``NETLIST_SIM`` in the tools make include). Every
+input is driven to a known value, every clock runs with its own phase, the lanes carry K28.5 of
+both disparities, and the reset is held for its minimum length of 100 ns from the start. From
+200 ns (lane) or 250 ns (chip) after the reset is released, the bench samples for 2 or 3 us and fails
+if any watched pin is X or Z.
+
+================  ==================================================================================
+level             watched pins
+================  ==================================================================================
+lrx_lane          scan_out, char_valid, char_data, char_k, char_err, char_count, lane_sync
+lrx_chip          dac_d, dac_frame, dac_clk_out, ret_d, ret_clk_out, spi_miso, and char_valid and
+                  lane_sync of each lane instance
+================  ==================================================================================
+
+It holds test_mode, scan_en and spi_cs_n at their functional values, so it says nothing about test
+mode, SPI frames, soft resets or traffic, and nothing about timing.
+
+Latency on the netlist
+----------------------
+
+The chip testbench's ``+test=workload`` run (files and plusargs from ``design.json``) is built in
+Verilator on the chip's netlist, with the lanes as their RTL (``OWN_LATENCY_LANE=netlist`` takes the
+lane's netlist). Standard cells come from the functions in the kit's Liberty, the clock gate cells
+and the pads from ``tests/netlist``, and the SRAMs from the kit's model. Cells have no delay. The run
+starts from random register values, and the first value of every signal counts as an edge
+(``--x-initial-edge``), because the cells' asynchronous clears act on an edge and the bench holds
+``rst_n`` low from time zero. The check records ``FIGURE latency_cycles`` and fails when it is
+missing or above 12, when the bench does not end with BENCH PASS, or when the run crashes.
+
+Port clocks and IR drop
+-----------------------
+
+For each level, the registers on its port paths are those that capture from an input (data pins
+only, not clears or scan pins) or launch to an output. The chip is read flat, so that the capture
+registers inside the lanes count for the chip's lane pins. For each clock and corner the check lists
+the number of registers and their least, mean and largest insertion delay, and the skew between them.
+It fails only when it cannot measure (a register that no clock reaches, or a level without port
+registers). The bar on skew at port registers is sign-off's, which we do not repeat. With ideal
+clocks every insertion delay is zero.
+
+The IR drop sum reads the ``drop/NET`` items of the ``ir`` check in both levels' sign-off reports and
+adds them per rail. The specification allows 3% per rail across the hierarchy, split as 2% in the
+chip and 1% in a lane. A rail of the chip that no lane draws from carries the chip's drop alone, and a
+lane rail that the chip does not have fails. The sum adds each level's worst point, wherever it lies,
+so it is pessimistic.
+
+Results
+-------
+
+Only placed data existed when these checks were written. The figures below are from one run of
+``make own-checks OWN_DATA=placed`` on the placed databases in the build folder at that time, with
+estimated parasitics and ideal clocks, so none of them is a sign-off figure.
+
+=================  ==========================================================================
+check              result on placed data
+=================  ==========================================================================
+flat timing        passes; setup WNS 1.473 ns (func, slow) and hold WNS 0.020 ns (fast), shift
+                   and capture 2.950 ns and 0.020 ns; forwarded outputs not judged
+outputs after      passes at both levels
+reset
+latency            9 core cycles, BENCH PASS, lanes as RTL
+port clocks        passes, but every insertion delay is zero with ideal clocks
+IR drop sum        fails: the levels' sign-off reports hold no ir check yet
+=================  ==========================================================================
