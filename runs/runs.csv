@@ -16,3 +16,7 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,commit
 08,lrx_lane,detailed placement,2.020,0.000,0.174,0.099,not routed,27944,894c7ce
 08,lrx_chip,global placement,0.328,0.000,-0.229,0.098,not routed,492103,894c7ce
 08,lrx_chip,detailed placement,1.505,0.000,0.016,0.098,not routed,492608,894c7ce
+09,lrx_lane,global placement,1.957,0.000,0.170,0.099,not routed,29000,aaa7943
+09,lrx_lane,detailed placement,2.000,0.000,0.169,0.099,not routed,28110,aaa7943
+09,lrx_chip,global placement,0.395,0.000,-0.236,0.098,not routed,653344,aaa7943
+09,lrx_chip,detailed placement,1.097,0.000,0.019,0.098,not routed,644085,aaa7943
