@@ -20,3 +20,7 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,commit
 09,lrx_lane,detailed placement,2.000,0.000,0.169,0.099,not routed,28110,aaa7943
 09,lrx_chip,global placement,0.395,0.000,-0.236,0.098,not routed,653344,aaa7943
 09,lrx_chip,detailed placement,1.097,0.000,0.019,0.098,not routed,644085,aaa7943
+10,lrx_lane,clock tree,1.940,0.000,0.120,,not routed,28793,1390577
+10,lrx_lane,routed (sign-off),1.985,0.000,0.139,,0,29045,1390577
+11,lrx_lane,clock tree,1.920,0.000,0.100,,not routed,28793,4d54d51
+11,lrx_lane,routed (sign-off),1.972,0.000,0.093,0.000,0,29101,4d54d51
