@@ -326,10 +326,11 @@ own-checks:
 # Placed stand-ins: netlists and placement-estimated parasitics, one file for both corners
 own-placed-data:
 	mkdir -p $(OWN_BUILD)/placed
-	LRX_ODB=$(LANE_RESULTS)/3_place.odb LRX_LIB=$(STDCELL_SLOW) LRX_SPEF=$(OWN_LANE_SPEF) LRX_NETLIST=$(OWN_LANE_NETLIST) \
-	  $(PNR_DEF) $(LRX_ROOT)/flow/placed_parasitics.tcl > $(OWN_BUILD)/placed/lrx_lane.log 2>&1
-	LRX_ODB=$(CHIP_RESULTS)/3_place.odb LRX_LIB=$(STDCELL_SLOW) LRX_SPEF=$(OWN_CHIP_SPEF) LRX_NETLIST=$(OWN_CHIP_NETLIST) \
-	  $(PNR_DEF) $(LRX_ROOT)/flow/placed_parasitics.tcl > $(OWN_BUILD)/placed/lrx_chip.log 2>&1
+	for level in lrx_lane lrx_chip; do \
+	  LRX_ODB=$(BUILD)/$$level/orfs/results/ihp-sg13g2/$$level/base/3_place.odb LRX_LIB=$(STDCELL_SLOW) \
+	  LRX_SPEF=$(OWN_BUILD)/placed/$$level.spef LRX_NETLIST=$(OWN_BUILD)/placed/$$level.v \
+	    $(PNR_DEF) $(LRX_ROOT)/flow/placed_parasitics.tcl > $(OWN_BUILD)/placed/$$level.log 2>&1 || exit 1; \
+	done
 
 own-flat-timing: $(OWN_INPUTS)
 	python3 $(LRX_ROOT)/flow/flat_timing.py --pnr "$(PNR_DEF)" --script $(LRX_ROOT)/flow/flat_timing.tcl \
