@@ -63,3 +63,15 @@ sdc = ["constraints/lrx_chip_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/lrx_chip_shift.sdc"]
+
+# Scan is put in by the layout flow: 16 chains from the lane data pads to the DAC pads, through the lanes' chains
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["u_lane*/scan_in"]
+stage = "layout"
+reason = "the layout flow stitches 16 chains from the lane data pads to the DAC pads, through the lanes' own chains, and selects the chain ends onto dac_d by test_mode"
+
+[[allow]]
+what = "latch"
+names = ["u_scan.lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock tree to another"

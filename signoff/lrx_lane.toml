@@ -43,9 +43,14 @@ both_edges = true
 against = "pin"
 
 [[timing.port]]
-name = ["char_*", "lane_sync", "scan_out"]
+name = ["char_*", "lane_sync"]
 modes = ["func"]
 output_ns = [0.0, 4.5]
+
+[[timing.port]]
+name = ["scan_out"]
+modes = ["func"]
+output_ns = [0.0, 3.0]
 
 [[timing.port]]
 name = ["scan_in"]
@@ -66,3 +71,10 @@ output_ns = [0.0, 10.0]
 name = ["*"]
 driver = "sg13g2_buf_4"
 load_ff = 200.0
+
+# Scan is put in by the layout flow: flops swapped after the floorplan, the chain stitched after global placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in", "scan_out"]
+stage = "layout"
+reason = "the layout flow stitches the lane's chain between its scan ports after placement; the RTL ties scan_out low"
