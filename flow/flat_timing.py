@@ -68,6 +68,9 @@ def run_session(args, mode, sdcs, corner, libs):
     text = (folder / "session.log").read_text()
     if result.returncode != 0 or "flat_timing: done" not in text:
         return None, [f"session ended with {result.returncode}, see {folder}/session.log"]
+    mismatches = [line for line in text.splitlines() if ".spef:" in line and "WARNING" in line]
+    if mismatches:
+        return None, [f"{len(mismatches)} parasitics that do not match the netlist, first: {mismatches[0]}"]
     try:
         figures = read_figures(folder / "figures.txt")
     except (OSError, ValueError) as error:

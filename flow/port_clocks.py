@@ -48,8 +48,12 @@ def measure(args, spec, corner, libs):
                                     stderr=subprocess.STDOUT, timeout=args.timeout)
         except subprocess.TimeoutExpired:
             return [], [f"session timed out after {args.timeout} s"]
-    if result.returncode != 0 or "port_clocks: done" not in (folder / "session.log").read_text():
+    text = (folder / "session.log").read_text()
+    if result.returncode != 0 or "port_clocks: done" not in text:
         return [], [f"session ended with {result.returncode}, see {folder}/session.log"]
+    mismatches = [line for line in text.splitlines() if ".spef:" in line and "WARNING" in line]
+    if mismatches:
+        return [], [f"{len(mismatches)} parasitics that do not match the netlist, first: {mismatches[0]}"]
     rows, problems = [], []
     for line in table.read_text().splitlines():
         fields = line.split("\t")
