@@ -115,7 +115,7 @@ LANE_VIEW_ROUTED := $(filter 6_final,$(LANE_VIEW_STAGE))
 lane-views: $(if $(LANE_VIEW_ROUTED),lane-final,$(if $(filter 3_place,$(LANE_VIEW_STAGE)),lane-place,lane-global-place))
 	$(call stage,$(LANE_BUILD)/views.stamp,$(LANE_BUILD)/global_place.stamp $(wildcard $(LANE_BUILD)/place.stamp) \
 	  $(if $(LANE_VIEW_ROUTED),$(LANE_BUILD)/final.stamp) $(LRX_ROOT)/flow/write_views.tcl,\
-	  mkdir -p $(LANE_BUILD)/views && rm -f $(LANE_BUILD)/views/lrx_lane.gds && \
+	  mkdir -p $(LANE_BUILD)/views && rm -f $(LANE_BUILD)/views/lrx_lane.gds $(LANE_BUILD)/views/*.spef && \
 	  for view in $(LANE_VIEW_LIBS); do \
 	    corner=$${view%%:*}; \
 	    LRX_ODB=$(LANE_RESULTS)/$(LANE_VIEW_STAGE).odb LRX_LIBS=$${view#*:} LRX_SDC=$(LANE_SDC) \
