@@ -47,8 +47,9 @@ to the partition. Capture mode uses ``constraints/lrx_chip_capture.sdc`` (test_m
 low, every domain on ``core_clk`` at 40 ns, no asynchronous groups).
 
 The check records setup and hold WNS and TNS over all endpoints, recovery and removal included. It
-fails on a negative slack, on gaps in the timing set-up other than the forwarded clock ports, and
-when more than 5% of the nets inside a lane have no parasitics. With ideal clocks (placed data) the
+fails on a negative slack, on gaps in the timing set-up other than the forwarded clock ports, when
+a parasitics file names a net or pin that the netlist lacks, and when more than 5% of the nets inside
+a lane have no parasitics. With ideal clocks (placed data) the
 outputs timed against a forwarded clock, and the forwarded clock ports themselves, are reported
 apart and not judged, because the unbuilt tree then counts as their data path. The check does not
 judge slew, capacitance or fanout, clock gating checks beyond their slack, or the typical corner.
@@ -106,18 +107,27 @@ so it is pessimistic.
 Results
 -------
 
-Only placed data existed when these checks were written. The figures below are from one run of
-``make own-checks OWN_DATA=placed`` on the placed databases in the build folder at that time, with
-estimated parasitics and ideal clocks, so none of them is a sign-off figure.
+When these checks were written the lane was routed and the chip only placed, and neither level had
+been signed off. We ran them twice. The first run, ``make own-checks OWN_DATA=placed``, read both
+placed databases with estimated parasitics and ideal clocks. The second read the routed lane from its
+flow results (``6_final.v`` and ``6_final.spef``) with the placed chip, by giving
+``OWN_LANE_NETLIST`` and ``OWN_LANE_SPEF`` on the command line. None of these figures is a sign-off
+figure, and the chip's rest on an unbuilt clock tree.
 
-=================  ==========================================================================
-check              result on placed data
-=================  ==========================================================================
-flat timing        passes; setup WNS 1.473 ns (func, slow) and hold WNS 0.020 ns (fast), shift
-                   and capture 2.950 ns and 0.020 ns; forwarded outputs not judged
-outputs after      passes at both levels
+=================  =================================  =================================================
+check              placed levels                      routed lane, placed chip
+=================  =================================  =================================================
+flat timing        passes; setup WNS 1.097 ns (func,  passes with the same figures; every lane net
+                   slow), hold WNS 0.019 ns (fast);   has parasitics
+                   shift and capture 3.821 and 0.019
+                   ns; forwarded outputs not judged
+outputs after      passes at both levels              passes at both levels
 reset
-latency            9 core cycles, BENCH PASS, lanes as RTL
-port clocks        passes, but every insertion delay is zero with ideal clocks
-IR drop sum        fails: the levels' sign-off reports hold no ir check yet
-=================  ==========================================================================
+latency            9 core cycles, BENCH PASS, lanes   9 core cycles, BENCH PASS, lanes as the routed
+                   as RTL                             netlist
+port clocks        zero everywhere (ideal clocks)     lane alone, propagated: core_clk 0.43 ns mean,
+                                                      0.19 ns skew; lane_clk 0.49 ns mean, 0.12 ns
+                                                      skew (slow); 0.18/0.08 and 0.21/0.05 ns (fast)
+IR drop sum        fails: no ir check in either       not run
+                   level's sign-off report yet
+=================  =================================  =================================================
