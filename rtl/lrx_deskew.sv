@@ -65,9 +65,9 @@ module lrx_deskew #(
   logic [4:0]             slice_count;
   logic [3:0]             lone_pop;
   logic                   realign_request;
-  logic                   column_drop;
+  logic [2:0]             column_drop;
 
-  logic [2:0]             idle_new;
+  logic [3:0]             idle_new;
   logic [2:0]             fail_new;
   logic [3:0]             idle_pending;
   logic [3:0]             fail_pending;
@@ -192,7 +192,7 @@ module lrx_deskew #(
   );
 
   // Events; several in one cycle leave as pulses on the following cycles
-  assign idle_new = 3'(lone_pop[0]) + 3'(lone_pop[1]) + 3'(lone_pop[2]) + 3'(lone_pop[3]) + 3'(column_drop);
+  assign idle_new = 4'(lone_pop[0]) + 4'(lone_pop[1]) + 4'(lone_pop[2]) + 4'(lone_pop[3]) + 4'(column_drop);
   assign fail_new = 3'(lane_fail[0]) + 3'(lane_fail[1]) + 3'(lane_fail[2]) + 3'(lane_fail[3]);
   assign idle_total = 5'(idle_pending) + 5'(idle_new);
   assign fail_total = 5'(fail_pending) + 5'(fail_new);

@@ -2,6 +2,8 @@
 // two or four successive pops; it starts at /SC/ or /PD/ or at a pop whose count follows the previous column's
 // last pop, and other pops outside a column are dropped. A count gap inside a column leaves error characters in
 // the missing places; an /A/, /SC/ or /PD/ or a larger gap closes the column early with error characters.
+// A column that closes early holding only error characters is dropped and counted instead, so that an error
+// character in idle right after a packet never tears the next column.
 // The pops of x2 and x1 pass a unit register and a column register, so narrow columns leave two cycles later
 // than x4 columns.
 module lrx_deskew_column (
@@ -21,7 +23,7 @@ module lrx_deskew_column (
   output logic [31:0] col_data,
   output logic [3:0]  col_k,
   output logic [3:0]  col_err,
-  output logic        drop
+  output logic [2:0]  drop
 );
 
   localparam logic [7:0] START_CONTROL = 8'h1C;
@@ -62,6 +64,9 @@ module lrx_deskew_column (
   logic [1:0]  place_phase;
   logic        complete;
   logic        dropped;
+  logic [1:0]  held;
+  logic        error_only;
+  logic        discard;
   logic [31:0] next_data;
   logic [3:0]  next_k;
   logic [3:0]  next_err;
@@ -171,6 +176,10 @@ module lrx_deskew_column (
     complete = place & (place_phase == last_phase);
   end
 
+  // Early close of a column without a good character
+  assign error_only = (buffer_err == 4'b1111);
+  assign discard = close & error_only;
+
   // Buffer with the unit placed; free places hold error characters
   always_comb begin
     next_data = buffer_data;
@@ -205,6 +214,7 @@ module lrx_deskew_column (
       phase <= 2'd0;
       framing <= 1'b0;
       expected <= '0;
+      held <= 2'd0;
     end else if (!unit_running) begin
       phase <= 2'd0;
       framing <= 1'b0;
@@ -216,6 +226,11 @@ module lrx_deskew_column (
       end else if (start || place) begin
         phase <= complete ? 2'd0 : place_phase + 2'd1;
         framing <= 1'b1;
+      end
+      if (start) begin
+        held <= 2'd1;
+      end else if (place) begin
+        held <= held + 2'd1;
       end
     end
   end
@@ -240,7 +255,7 @@ module lrx_deskew_column (
     if (!rst_n) begin
       narrow_emit <= 1'b0;
     end else begin
-      narrow_emit <= close | complete;
+      narrow_emit <= (close & ~error_only) | complete;
     end
   end
 
@@ -257,10 +272,10 @@ module lrx_deskew_column (
       col_data <= '0;
       col_k <= 4'b0000;
       col_err <= 4'b0000;
-      drop <= 1'b0;
+      drop <= 3'd0;
     end else begin
       col_valid <= 1'b0;
-      drop <= dropped;
+      drop <= 3'(dropped) + (discard ? 3'(held) : 3'd0);
       if (slice_column) begin
         col_valid <= 1'b1;
         for (int i = 0; i < 4; i++) begin

@@ -76,6 +76,9 @@ module tb_deskew #(
   int         gaps;
   int         unexpected;
   int         idle_errors;
+  int         settled_idle_errors;
+  int         settled_error_columns;
+  int         settled_realigns;
   int         realigns;
   int         lane_fails;
   int         expected_index;
@@ -92,6 +95,12 @@ module tb_deskew #(
     c.k = k;
     c.err = 1'b0;
     return c;
+  endfunction
+
+  function automatic void corrupt(int lane, int index);
+    tx[lane][index].err = 1'b1;
+    tx[lane][index].k = 1'b0;
+    tx[lane][index].data = 8'h00;
   endfunction
 
   // Mode of the transmitter: 4, 2 (lanes 0,1 or 2,3) or 1 (one lane)
@@ -233,9 +242,15 @@ module tb_deskew #(
       end
       if (ev_idle_error) begin
         idle_errors++;
+        if (!settling()) begin
+          settled_idle_errors++;
+        end
       end
       if (ev_realign) begin
         realigns++;
+        if (!settling()) begin
+          settled_realigns++;
+        end
         disturbed = 1'b1;
       end
       if (ev_lane_fail) begin
@@ -280,6 +295,9 @@ module tb_deskew #(
     outputs++;
     if (col_err != 4'b0000) begin
       error_columns++;
+      if (!settling()) begin
+        settled_error_columns++;
+      end
     end
     for (int j = expected_index; j < sent.size(); j++) begin
       if (column_matches(sent[j])) begin
@@ -328,6 +346,9 @@ module tb_deskew #(
     gaps = 0;
     unexpected = 0;
     idle_errors = 0;
+    settled_idle_errors = 0;
+    settled_error_columns = 0;
+    settled_realigns = 0;
     realigns = 0;
     lane_fails = 0;
     expected_index = 0;
@@ -578,6 +599,48 @@ module tb_deskew #(
       report();
       expect_clean(2, 4'b0011);
       expect_true(lane_fails == 1, "one lane failure");
+    end
+
+    // x1 on lane 0 and x2 on lanes 0 and 1: an idle character between a packet's last column and the next /SC/
+    // arrives as an error character on lane 0, and later the first character of a data column does
+    for (int width = 1; width <= 2; width++) begin
+      if (selected == "all" || selected == "narrow_idle_error") begin
+        int idle_at;
+        int data_at;
+        clear_test();
+        idle_at = -1;
+        data_at = -1;
+        test = $sformatf("x%0d_idle_error", width);
+        mode_width = width;
+        traffic(5000, 2, 4);
+        for (int i = width; i < 4; i++) begin
+          sync_lost_at[i] = 300 * CHARACTER_NS;
+        end
+        settle(0, 600);
+        for (int n = 1500; n < tx_length - 1 && idle_at < 0; n++) begin
+          if (tx[0][n+1].k && tx[0][n+1].data == K28_0 && tx[0][n].k && tx[0][n].data != K27_7 && !tx[0][n-1].k) begin
+            idle_at = n;
+          end
+        end
+        for (int n = 3000; n < tx_length - 4 && data_at < 0; n++) begin
+          if (tx[0][n].k && tx[0][n].data == K28_0 && !tx[0][n+4/width].k) begin
+            data_at = n + 4 / width;
+          end
+        end
+        if (idle_at > 0 && data_at > 0) begin
+          corrupt(0, idle_at);
+          corrupt(0, data_at);
+        end
+        skew[1] = 4;
+        run(5000);
+        report();
+        expect_true(idle_at > 0 && data_at > 0, "an idle character and a data character to corrupt");
+        expect_clean(width, width == 1 ? 4'b0001 : 4'b0011);
+        expect_true(settled_idle_errors == 1, "one idle error after training");
+        expect_true(settled_error_columns == 1, "one column with an error character after training");
+        expect_true(settled_realigns == 0, "no realign after training");
+        expect_true(lane_fails == 4 - width, "only the lanes without sync fail");
+      end
     end
 
     // Skew beyond the FIFO: must not pass clean
