@@ -78,3 +78,21 @@ hold = { scan_en = 0 }
 ports = ["scan_in", "scan_out"]
 stage = "layout"
 reason = "the layout flow stitches the lane's chain between its scan ports after placement; the RTL ties scan_out low"
+
+# Crossings between the lane clock and the core clock
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_elastic_fifo.rd_gray", "u_elastic_fifo.wr_gray", "u_idle_drop.write_locked"]
+reason = "Gray pointers of the elastic buffer and the lock flag, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_req_n"]
+to = ["u_core_reset_sync.stage_first", "u_core_reset_sync.stage_last", "u_lane_reset_sync.stage_first", "u_lane_reset_sync.stage_last"]
+reason = "reset request, asserted asynchronously and released through each side's synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_elastic_fifo.storage"]
+to = ["char_count", "char_data", "char_err", "char_k"]
+reason = "an entry is read on the core side only after its write pointer has crossed through the synchronizer"
