@@ -5,7 +5,7 @@ module lrx_chip_tb;
   import lrx_tb_pkg::*;
 
   // Tolerated skew between the earliest and the latest lane, in characters
-  localparam int SKEW_LIMIT_CHARACTERS = 12;
+  localparam int SKEW_LIMIT_CHARACTERS = 26;
   localparam int LATENCY_BOUND = 12;
   // Pin-to-pin time around the core latency: lane capture, decode, elastic FIFO and deskew ahead of edge 0,
   // the converter FIFO crossing and the DAC register after the FIFO write
@@ -17,6 +17,7 @@ module lrx_chip_tb;
 
   real core_period_ns = 7.5;
   real dac_period_ns = 11.11;
+  bit  dac_stopped = 0;
   real ref_half_ns = 10.0 * (1.0 - 25.0e-6);
   bit  clocks_running = 0;
   real watchdog_ns = 600000.0;
@@ -98,9 +99,11 @@ module lrx_chip_tb;
   initial begin
     wait (clocks_running);
     #(1.7);
+    // a stopped converter clock stays low
     forever begin
       #(dac_period_ns / 2.0);
-      dac_clk = ~dac_clk;
+      if (!dac_stopped || dac_clk)
+        dac_clk = ~dac_clk;
     end
   end
 
@@ -483,6 +486,9 @@ module lrx_chip_tb;
   task automatic test_errors();
     logic [15:0] crc16_before;
     logic [15:0] realigns_before;
+    logic [15:0] length_before;
+    logic [15:0] lane_errors [4];
+    logic [15:0] value;
     start_chip();
     run_script("tests/cases/errors.hex");
     resume_link_mode();
@@ -511,9 +517,43 @@ module lrx_chip_tb;
                                                    dsp.not_accepted_answers));
     expect_register(REG_REALIGNS, realigns_before, realigns_before, "REALIGNS after a lost character");
     expect_register(REG_LANE_FAILS, 0, 0, "LANE_FAILS after a lost character");
+    // a count over 128 whose columns fit the count's low seven bits: not-accepted cause 5
+    read_register(REG_LENGTH_ERRORS, length_before);
+    dsp.inject_count_over = 1;
+    traffic(8, 2, 100, 2);
+    drain(60000.0, "packets after a count over 128");
+    check(dsp.not_accepted_answers == 8 && dsp.last_cause == 5'd5,
+          $sformatf("%0d not-accepted, the last with cause %0d, after a count over 128", dsp.not_accepted_answers,
+                    dsp.last_cause));
+    expect_register(REG_LENGTH_ERRORS, length_before + 1, length_before + 1, "LENGTH_ERRORS after a count over 128");
     check(dsp.bad_crc_sent == 6, $sformatf("%0d bad packets sent", dsp.bad_crc_sent));
     expect_register(REG_CRC16_ERRORS, crc16_before + 6, crc16_before + 7, "CRC16_ERRORS after closed loop");
     expect_register(REG_UNDERFLOWS, 0, 0, "UNDERFLOWS");
+
+    // every lane slips by half a character during link_reset, with commas at the new offset every fifth
+    // character and one error character in five at the old one: each lane must realign on the commas
+    reset_window(1);
+    spi.write(REG_CONTROL, CONTROL_LINK_RESET);
+    for (int lane = 0; lane < 4; lane++)
+      read_register(REG_LANE0_ERRORS + 7'(lane), lane_errors[lane]);
+    dsp.slip_pattern = 1;
+    #(200);
+    for (int lane = 0; lane < 4; lane++)
+      dsp.slip_lane(lane);
+    #(8000);
+    spi.expect_masked(REG_STATUS, 16'h000F, 16'h000F, "lane_sync after a slip of half a character");
+    for (int lane = 0; lane < 4; lane++) begin
+      read_register(REG_LANE0_ERRORS + 7'(lane), value);
+      $display("slip: LANE%0d_ERRORS %0d -> %0d", lane, lane_errors[lane], value);
+      check(value > lane_errors[lane] && value <= lane_errors[lane] + 12,
+            $sformatf("LANE%0d_ERRORS %0d -> %0d over a slip of half a character", lane, lane_errors[lane], value));
+    end
+    dsp.slip_pattern = 0;
+    spi.write(REG_CONTROL, 16'h0000);
+    wait_width(4, 4'b1111, 20000.0, "training after the slip");
+    reset_window(0);
+    traffic(8, 1, 128, 4);
+    drain(60000.0, "packets after the slip");
   endtask
 
   //--------------------------------------------------------------------------
@@ -550,38 +590,44 @@ module lrx_chip_tb;
   endtask
 
   //--------------------------------------------------------------------------
-  // retry: 128-sample packets into a full ring, retries with the next packet in flight
+  // retry: a slow converter clock keeps the ring full, so retries with several packets in flight repeat
 
   task automatic test_retry();
     logic [15:0] buffer_words;
     logic [15:0] discarded;
     realtime limit;
-    int first_retries;
-    watchdog_ns = 2500000.0;
+    watchdog_ns = 600000.0;
+    // 25 MHz unless +dac_period_ns says otherwise
+    if (!$test$plusargs("dac_period_ns="))
+      dac_period_ns = 40.0;
+    $display("converter clock %0.2f ns", dac_period_ns);
     start_chip();
-    traffic(31, 128, 128, -1);
-    limit = $realtime + 1800000.0;
+    traffic(31, 1, 48, -1);
+    limit = $realtime + 200000.0;
     while (dsp.retry_answers == 0 && $realtime < limit)
-      #1000;
+      #500;
     check(dsp.retry_answers > 0, "no retry: the ring never filled");
     read_register(REG_BUFFER, buffer_words);
     $display("ring full at %0.1f us: BUFFER %0d words", $realtime / 1000.0, buffer_words);
-    check(buffer_words >= 16'd1700 && buffer_words <= 16'd2048, $sformatf("BUFFER %0d with the ring full",
+    check(buffer_words >= 16'd1900 && buffer_words <= 16'd2048, $sformatf("BUFFER %0d with the ring full",
                                                                          buffer_words));
-    first_retries = dsp.retry_answers;
-    limit = $realtime + 300000.0;
-    while (dsp.retry_answers < first_retries + 2 && $realtime < limit)
+    limit = $realtime + 200000.0;
+    while (!(dsp.retry_answers >= 20 && dsp.most_in_flight >= 4) && $realtime < limit)
       #500;
-    check(dsp.retry_answers >= first_retries + 2, $sformatf("only %0d retries", dsp.retry_answers));
     drain(200000.0, "retry");
     read_register(REG_DISCARDED, discarded);
     $display("retry: %0d accepted, %0d retries, at most %0d packets in flight behind a retried one, DISCARDED %0d",
              dsp.accepted_packets, dsp.retry_answers, dsp.most_in_flight, discarded);
-    check(dsp.most_in_flight >= 1, "no packet in flight behind a retried one");
-    check(discarded > 0, "no packet in flight was discarded after a retry");
+    check(dsp.retry_answers >= 20, $sformatf("only %0d retries", dsp.retry_answers));
+    check(dsp.most_in_flight >= 3, $sformatf("at most %0d packets in flight behind a retried one",
+                                             dsp.most_in_flight));
+    check(discarded >= dsp.discards_low && discarded <= dsp.discards_high,
+          $sformatf("DISCARDED %0d, packets sent behind retried ones %0d to %0d", discarded, dsp.discards_low,
+                    dsp.discards_high));
     check(dac.holds == 0, $sformatf("%0d converter underflows with a full ring", dac.holds));
     expect_register(REG_RETRIED, dsp.retry_answers, dsp.retry_answers, "RETRIED");
     expect_register(REG_ACCEPTED, dsp.accepted_packets, dsp.accepted_packets, "ACCEPTED");
+    expect_register(REG_BUFFER, 0, 0, "BUFFER after the stream");
     expect_clean_counters("retry");
   endtask
 
@@ -1017,6 +1063,8 @@ module lrx_chip_tb;
     logic [15:0] ignored;
     logic [6:0] unmapped [5];
     logic [15:0] resets [4];
+    int seq;
+    real stall_ns;
     configure_lanes(1);
     clocks_running = 1;
     dsp.lanes_running = 1;
@@ -1070,6 +1118,28 @@ module lrx_chip_tb;
     spi.expect_masked(REG_STATUS, 16'h3FFF, 16'h0CFF, "STATUS with x4 trained");
     expect_register(REG_ACKID, 10, 10, "ACKID");
 
+    // a latency over 64 cycles: a 32-sample packet fills the converter FIFO while the converter clock is
+    // stopped, so the next packet's first sample waits until the clock runs again
+    spi.write(REG_LATENCY, 16'h0000);
+    dac_stopped = 1;
+    traffic(1, 32, 32, 1);
+    wait_accepted(1, 30000.0, "32 samples with the converter clock stopped");
+    #(2000);
+    seq = dsp.next_seq;
+    traffic(1, 1, 1, 1);
+    while (!dsp.last_column_time.exists(seq))
+      #(10);
+    stall_ns = 800.0 + real'(random_range(0, 100));
+    #(dsp.last_column_time[seq] + stall_ns - $realtime);
+    dac_stopped = 0;
+    drain(30000.0, "packet behind a stopped converter clock");
+    read_register(REG_LATENCY, value);
+    $display("converter clock stopped for %0.1f ns after the last column: LATENCY %04h", stall_ns, value);
+    check(real'(value[7:0]) * core_period_ns >= stall_ns - PIN_OVERHEAD_MAX_NS &&
+          real'(value[7:0]) * core_period_ns <= stall_ns + 100.0 && value[15:8] == value[7:0],
+          $sformatf("LATENCY %04h after a %0.1f ns stall of the converter clock", value, stall_ns));
+    spi.write(REG_LATENCY, 16'h0000);
+
     // writes during a soft reset take effect, the first frame after it too
     dsp.ret_errors_allowed = 1;
     reset_window(1);
@@ -1081,7 +1151,7 @@ module lrx_chip_tb;
     spi.write(REG_CONTROL, 16'h0000);
     read_register(REG_CONTROL, value);
     check(value == 16'h0000, $sformatf("CONTROL %04h in the first frame after the soft resets", value));
-    expect_register(REG_ACKID, 10, 10, "ACKID after link_reset");
+    expect_register(REG_ACKID, 12, 12, "ACKID after link_reset");
     resets = '{CONTROL_RET_RESET, CONTROL_PLAY_RESET, 16'h0010, 16'h0080};
     foreach (resets[index]) begin
       spi.write(REG_CONTROL, resets[index]);
@@ -1110,11 +1180,26 @@ module lrx_chip_tb;
     drain(30000.0, "packet right after the width status");
     read_register(REG_CONTROL, value);
     check(value == 16'h0000, $sformatf("CONTROL %04h after rst_n cut a write", value));
+    // the lanes lock on commas of one running disparity only, first negative, then positive; the link then
+    // trains again on plain idle
     for (int attempt = 0; attempt < 3; attempt++) begin
       dsp.ret_errors_allowed = 1;
       reset_window(1);
       dsp.idle_lfsr = 7'(random_range(1, 127));
+      dsp.comma_disparity = (attempt < 2) ? attempt + 1 : 0;
       chip_reset(100.0);
+      if (attempt < 2) begin
+        realtime limit;
+        limit = $realtime + 10000.0;
+        value = '0;
+        while (value[3:0] != 4'hF && $realtime < limit)
+          read_register(REG_STATUS, value);
+        check(value[3:0] == 4'hF, $sformatf("lane_sync %04b with commas of one disparity (mode %0d)", value[3:0],
+                                            dsp.comma_disparity));
+        dsp.comma_disparity = 0;
+        soft_reset(CONTROL_LINK_RESET);
+        wait_width(4, 4'b1111, 20000.0, "training after commas of one disparity");
+      end
       wait_link(20000.0, "bring-up after rst_n");
       dsp.ret_errors_allowed = 0;
       traffic(1, 1, 128, 1);
@@ -1141,6 +1226,7 @@ module lrx_chip_tb;
       random_state = 32'h2545F491 ^ (32'(seed) * 32'h9E3779B9);
     if (!$value$plusargs("period_ns=%f", core_period_ns))
       core_period_ns = 7.5;
+    void'($value$plusargs("dac_period_ns=%f", dac_period_ns));
     $display("test %s, core clock %0.3f ns", test_name, core_period_ns);
     wait (dsp.tables_loaded);
     check_vectors();

@@ -21,6 +21,7 @@ module lrx_tb_dsp (
     logic [4:0] ackid;
     int         count;
     bit         bad_crc;
+    bit         count_over;
   } packet_t;
 
   // Clock compensation at least every 5000 columns, forced between packets near that
@@ -39,6 +40,15 @@ module lrx_tb_dsp (
   real  lane_start_ns [4] = '{1.0, 1.0, 1.0, 1.0};
   real  lane_tco_ns [4] = '{2.0, 2.0, 2.0, 2.0};
   bit   lane_stopped [4] = '{0, 0, 0, 0};
+  // Idle for a lane that has not locked yet: 1 sends /K/ only at negative running disparity, 2 only at
+  // positive, with D3.0 (unbalanced either way) in between, since /K/ alone alternates its disparity
+  int   comma_disparity = 0;
+  localparam logic [7:0] COMMA_FILLER = 8'h03;
+  // Four D2.0 and a /K/, over and over: taken half a character late, every fifth character of the pattern
+  // is the only one that decodes in error, while /K/ shows at another comma offset
+  bit   slip_pattern = 0;
+  int   slip_position [4] = '{0, 0, 0, 0};
+  localparam logic [7:0] SLIP_FILLER = 8'h02;
   bit   lane_corrupt [4] = '{0, 0, 0, 0};
   bit   lanes_running = 0;
   bit   tables_loaded = 0;
@@ -78,6 +88,7 @@ module lrx_tb_dsp (
   int          lose_char_lane = -1;
   int          lose_char_at = -1;
   bit          inject_bad_crc = 0;
+  bit          inject_count_over = 0;
   bit          inject_stomp = 0;
   bit          lossy = 0;
   bit          errors_expected = 0;
@@ -106,7 +117,11 @@ module lrx_tb_dsp (
   int unsigned timeouts = 0;
   int unsigned stomps_sent = 0;
   int unsigned bad_crc_sent = 0;
+  logic [4:0]  last_cause = 5'd0;
   int          most_in_flight = 0;
+  // Packets sent behind retried ones, the one cut by restart-from-retry only in the high count
+  int unsigned discards_low = 0;
+  int unsigned discards_high = 0;
   int          last_accepted_seq = -1;
 
   // Return-lane receiver
@@ -172,6 +187,19 @@ module lrx_tb_dsp (
       while (lane_queue[lane].size() == 0)
         produce_char_time();
       char_out = lane_queue[lane].pop_front();
+      if (comma_disparity != 0 && char_out.k && (char_out.data == CHAR_K || char_out.data == CHAR_R)) begin
+        if (lane_rd_negative[lane] == (comma_disparity == 1)) begin
+          char_out.data = CHAR_K;
+        end else begin
+          char_out.data = COMMA_FILLER;
+          char_out.k = 0;
+        end
+      end
+      if (slip_pattern) begin
+        char_out.k = slip_position[lane] == 4;
+        char_out.data = char_out.k ? CHAR_K : SLIP_FILLER;
+        slip_position[lane] = (slip_position[lane] + 1) % 5;
+      end
       if (char_out.bad || lane_corrupt[lane])
         code = bad_code[lane_rd_negative[lane]];
       else
@@ -225,6 +253,11 @@ module lrx_tb_dsp (
     end
     if (half)
       half_queue[lane].push_back(5'b00000);
+  endfunction
+
+  // Half a character more on a running lane, so its comma offset moves by five bits
+  function automatic void slip_lane(int lane);
+    half_queue[lane].push_back(5'b00000);
   endfunction
 
   // A stopped lane clock runs again; the characters queued meanwhile are dropped so the lane is not late
@@ -420,7 +453,9 @@ module lrx_tb_dsp (
       packet.ackid = next_ackid;
       packet.count = random_range(count_low, count_high);
       packet.bad_crc = inject_bad_crc;
+      packet.count_over = inject_count_over;
       inject_bad_crc = 0;
+      inject_count_over = 0;
       count_by_seq[packet.seq] = packet.count;
       if (outstanding.size() == 0)
         last_progress = $realtime;
@@ -433,8 +468,9 @@ module lrx_tb_dsp (
     end
     packet = outstanding[send_index];
     outstanding[send_index].bad_crc = 0;
+    outstanding[send_index].count_over = 0;
     send_index++;
-    build_packet(packet.seq, packet.ackid, packet.count, packet.bad_crc, current_words);
+    build_packet(packet.seq, packet.ackid, packet.count, packet.bad_crc, current_words, packet.count_over);
     if (packet.bad_crc)
       bad_crc_sent++;
     word_index = 0;
@@ -521,12 +557,15 @@ module lrx_tb_dsp (
           retire(position);
           if (send_index - 1 > most_in_flight)
             most_in_flight = send_index - 1;
+          discards_high += send_index - 1;
+          discards_low += send_index - 1 - ((current_words.size() > 0) ? 1 : 0);
           push_symbol(STYPE1_RESTART, 3'd0);
           send_index = 0;
         end
       end
       ANSWER_NOT_ACCEPTED: begin
         not_accepted_answers++;
+        last_cause = param;
         if (!errors_expected)
           fail($sformatf("not-accepted %0d cause %0d", ackid, param));
         if (!waiting_link_response)

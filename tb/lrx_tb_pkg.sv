@@ -154,14 +154,14 @@ package lrx_tb_pkg;
     return crc;
   endfunction
 
-  // Packet words: header, samples, CRC column
+  // Packet words: header, samples, CRC column; count_over sets the top bit of count_minus_one
   function automatic void build_packet(int seq, logic [4:0] ackid, int count, bit bad_crc,
-                                       ref logic [31:0] words[$]);
+                                       ref logic [31:0] words[$], input bit count_over = 0);
     logic [15:0] crc;
     logic [15:0] low;
     words.delete();
     words.push_back({ackid, 2'b00, 1'b0, 2'b00, 2'b00, 4'h9, 8'h4C, 8'h0D});
-    words.push_back({8'h31, 8'(count - 1), 16'(seq)});
+    words.push_back({8'h31, count_over, 7'(count - 1), 16'(seq)});
     for (int index = 0; index < count; index += 2) begin
       low = (index + 1 < count) ? sample_value(seq, index + 1) : 16'h0000;
       words.push_back({sample_value(seq, index), low});
