@@ -51,6 +51,7 @@ DETAIL_PLACE_STEPS = do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.
 .PHONY: lane-synth lane-floorplan lane-global-place lane-place lane-views
 .PHONY: lane-cts lane-route lane-final lane-handoff lane-picture
 .PHONY: chip-synth chip-floorplan chip-global-place chip-place
+.PHONY: chip-cts chip-global-route chip-route chip-final
 .PHONY: flow-place ci-flow flow-equivalence flow-early flow-pictures
 
 # ---------------------------------------------------------------------------
@@ -170,7 +171,8 @@ chip-floorplan: chip-synth
 	  $(CHIP_ORFS) $(FLOORPLAN_STEPS))
 
 chip-global-place: chip-floorplan
-	$(call stage,$(CHIP_BUILD)/global_place.stamp,$(CHIP_BUILD)/floorplan.stamp $(CHECK_SCRIPTS) $(SCAN_STITCH),\
+	$(call stage,$(CHIP_BUILD)/global_place.stamp,$(CHIP_BUILD)/floorplan.stamp $(CHECK_SCRIPTS) $(SCAN_STITCH) \
+	  $(LRX_ROOT)/flow/lrx_chip/keep_forwarding.tcl,\
 	  $(CHIP_ORFS) $(GLOBAL_PLACE_STEPS) && \
 	  $(call placed_checks,lrx_chip,$(CHIP_RESULTS),3_3_place_gp,$(CHIP_SDC),$(CHIP_LIBS),$(CHIP_FAST_LIBS),$(STDCELL_LEF) $(CHIP_LEFS)))
 
@@ -179,6 +181,46 @@ chip-place: chip-global-place
 	  $(CHIP_ORFS) $(DETAIL_PLACE_STEPS) && \
 	  cp $(CHIP_RESULTS)/3_6_place_repair_timing.odb $(CHIP_RESULTS)/3_place.odb && \
 	  $(call placed_checks,lrx_chip,$(CHIP_RESULTS),3_place,$(CHIP_SDC),$(CHIP_LIBS),$(CHIP_FAST_LIBS),$(STDCELL_LEF) $(CHIP_LEFS)))
+
+# Clock tree, global and detailed routing, final database and GDS; the chip's timing is read after each
+# stage at both corners, one session a corner
+CHIP_HOOKS := $(LRX_ROOT)/flow/lrx_chip
+CHIP_BACKEND := $(CHIP_HOOKS)/config.mk $(CHIP_HOOKS)/backend.mk $(CHIP_HOOKS)/report_timing.tcl
+ROUTE_THREADS ?= 8
+
+# $(call chip_timing,STAGE,PARASITICS): setup and hold per mode and corner into build/lrx_chip/STAGE.timing.txt
+chip_timing = \
+  rm -f $(CHIP_BUILD)/$(1).timing.txt && \
+  for mode in func shift; do for corner in slow fast; do \
+    libs="$(CHIP_LIBS)"; [ $$corner = fast ] && libs="$(CHIP_FAST_LIBS)"; \
+    LRX_ODB=$(CHIP_RESULTS)/$(1).odb LRX_LIBS="$$libs" LRX_SDC=$(LRX_ROOT)/constraints/lrx_chip_$$mode.sdc \
+    LRX_PARASITICS=$(2) LRX_MODE=$$mode LRX_CORNER=$$corner LRX_REPORT=$(CHIP_BUILD)/$(1).$$mode.$$corner.txt \
+    $(PNR_DEF) $(CHIP_HOOKS)/report_timing.tcl > $(CHIP_BUILD)/$(1).$$mode.$$corner.log 2>&1 || exit 1; \
+    cat $(CHIP_BUILD)/$(1).$$mode.$$corner.txt >> $(CHIP_BUILD)/$(1).timing.txt; \
+  done; done && cat $(CHIP_BUILD)/$(1).timing.txt
+
+chip-cts: chip-place
+	$(call stage,$(CHIP_BUILD)/cts.stamp,$(CHIP_BUILD)/place.stamp $(CHIP_BACKEND) $(CHIP_SDC) \
+	  $(CHIP_HOOKS)/pre_cts.tcl $(CHIP_HOOKS)/post_cts.tcl,\
+	  $(CHIP_ORFS) do-4_1_cts do-4_cts && \
+	  $(call chip_timing,4_cts,placement))
+
+chip-global-route: chip-cts
+	$(call stage,$(CHIP_BUILD)/global_route.stamp,$(CHIP_BUILD)/cts.stamp $(CHIP_BACKEND) \
+	  $(CHIP_HOOKS)/pre_global_route.tcl,\
+	  $(CHIP_ORFS) NUM_CORES=$(ROUTE_THREADS) do-5_1_grt && \
+	  $(call chip_timing,5_1_grt,global_routing))
+
+chip-route: chip-global-route
+	$(call stage,$(CHIP_BUILD)/route.stamp,$(CHIP_BUILD)/global_route.stamp $(CHIP_HOOKS)/pre_detail_route.tcl,\
+	  $(CHIP_ORFS) NUM_CORES=$(ROUTE_THREADS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+
+chip-final: chip-route
+	$(call stage,$(CHIP_BUILD)/final.stamp,$(CHIP_BUILD)/route.stamp,\
+	  $(CHIP_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report && \
+	  cp $(CHIP_RESULTS)/6_final.def $(CHIP_BUILD)/final.def && \
+	  $(call chip_timing,6_final,extract))
+
 
 # ---------------------------------------------------------------------------
 # Checks of a placed level: timing set-up, supplies, floorplan targets, DEF for sign-off and pictures

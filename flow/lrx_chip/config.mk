@@ -33,9 +33,13 @@ export DONT_USE_CELLS = sg13g2_IOPad*
 
 # Placement, with the scan chains stitched by location after global placement
 export POST_GLOBAL_PLACE_TCL = $(LRX_ROOT)/flow/scan_stitch.tcl
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(LRX_ROOT)/flow/lrx_chip/keep_forwarding.tcl
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT = 100
 export SETUP_SLACK_MARGIN = 0.05
 export HOLD_SLACK_MARGIN = 0.1
+
+# Clock tree, routing and final stages
+include $(LRX_ROOT)/flow/lrx_chip/backend.mk

@@ -1,0 +1,22 @@
+# Chip: layout settings from the clock tree to the GDS, by stage
+
+LRX_CHIP_HOOKS = $(LRX_ROOT)/flow/lrx_chip
+
+# Clock tree
+# The kit's fanout limit of 8 holds on clock nets too
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(LRX_CHIP_HOOKS)/pre_cts.tcl
+export POST_CTS_TCL = $(LRX_CHIP_HOOKS)/post_cts.tcl
+export LRX_CHIP_SDC = $(LRX_ROOT)/constraints/lrx_chip_func.sdc
+
+# Global route; its layer adjustments are set in the hook, so that placement keeps the platform's
+export PRE_GLOBAL_ROUTE_TCL = $(LRX_CHIP_HOOKS)/pre_global_route.tcl
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -verbose
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 3
+
+# Detailed route: fill cells go in first, without decap cells
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+export PRE_DETAIL_ROUTE_TCL = $(LRX_CHIP_HOOKS)/pre_detail_route.tcl
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 3

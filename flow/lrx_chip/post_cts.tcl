@@ -1,0 +1,127 @@
+# Clock tree, once built: SRAM clock from near the root, then timing repair against the built tree
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc clock_buffer {name master x y input output} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  [$inst findITerm A] connect $input
+  [$inst findITerm X] connect $output
+  place_inst -name $name -location [list $x $y]
+  return $inst
+}
+
+proc pin_centre {iterm} {
+  set box [$iterm getBBox]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+}
+
+# SRAM clock: a chain of buffers from the root net up the column's middle, then one buffer in each pair's
+# channel for its two clock pins. The SRAMs are clocked ahead of the tree's registers, which covers their
+# hold at the bank input registers and leaves the read path the time that it gains.
+set root [$block findNet $::lrx_sram_root]
+set sram_clock [$block findNet lrx_sram_clock]
+set pins [lsort -real -index 1 [lmap pin [$sram_clock getITerms] { list $pin {*}[pin_centre $pin] }]]
+if {[llength $pins] != 8} { error "post_cts: expected 8 SRAM clock pins, found [llength $pins]" }
+set column_x [lindex $pins 0 1]
+set pairs {}
+foreach {low high} $pins {
+  lappend pairs [list [lindex $low 0] [lindex $high 0] [expr {([lindex $low 2] + [lindex $high 2]) / 2.0}]]
+}
+set middle_y [expr {([lindex $pairs 1 2] + [lindex $pairs 2 2]) / 2.0}]
+
+set pad_pin [[$block findInst u_pads.u_pad_core_clk] findITerm p2c]
+lassign [pin_centre $pad_pin] start_x start_y
+set core [$block getCoreArea]
+set start_y [expr {max($start_y, [$core yMin] / double($dbu) + 10.0)}]
+set length [expr {abs($column_x - $start_x) + abs($middle_y - $start_y)}]
+set stages [expr {max(1, int(ceil($length / 400.0)))}]
+
+set input $root
+for {set stage 0} {$stage < $stages} {incr stage} {
+  set share [expr {double($stage) / $stages}]
+  set x [expr {$start_x + ($column_x - $start_x) * $share}]
+  set y [expr {$start_y + ($middle_y - $start_y) * $share}]
+  set output [odb::dbNet_create $block lrx_sram_clock_trunk$stage]
+  clock_buffer lrx_sram_clock_trunk$stage sg13g2_buf_8 $x $y $input $output
+  set input $output
+}
+set index 0
+foreach pair $pairs {
+  lassign $pair low high y
+  set output [odb::dbNet_create $block lrx_sram_clock_pair$index]
+  $low disconnect
+  $high disconnect
+  $low connect $output
+  $high connect $output
+  clock_buffer lrx_sram_clock_pair$index sg13g2_buf_4 $column_x $y $input $output
+  incr index
+}
+odb::dbNet_destroy $sram_clock
+puts "post_cts: SRAM clock through $stages trunk buffers and 4 pair buffers"
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[string match lrx_sram_clock_* [$inst getName]]} { set_dont_touch [$inst getName] }
+}
+
+# Lane clocks straight from their pads
+# Each lane clock pin faces its own pad, but the tree builder, which finds no rows between them, led the
+# net round the lane through a chain of inverters. Their delay fell on the hold of the lane data inputs.
+set lanes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "lrx_lane"} { lappend lanes $inst }
+}
+foreach lane $lanes {
+  set pin [$lane findITerm lane_clk]
+  set net [$pin getNet]
+  set chain {}
+  while {1} {
+    set driver [$net getFirstDriverInst]
+    if {$driver eq "NULL" || ![string match sg13g2_inv_* [[$driver getMaster] getName]]} break
+    if {[$net getITermCount] != 2} { error "post_cts: [$net getName] has other loads than the lane clock" }
+    lappend chain $driver
+    set net [[$driver findITerm A] getNet]
+  }
+  if {[llength $chain] % 2} { error "post_cts: odd inverter chain on [$lane getName] lane_clk" }
+  $pin disconnect
+  $pin connect $net
+  foreach inst $chain {
+    set output [[$inst findITerm Y] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+  }
+  puts "post_cts: [$lane getName] lane_clk on [$net getName], [llength $chain] inverters removed"
+}
+
+# DAC forwarded clock trim
+# With the tree built, the DAC data reached the pins 0.7 ns short of the middle of their window at the slow
+# corner (setup 0.76 ns, hold 2.10 ns) and 1.4 ns short at the fast one. One more delay gate ahead of the
+# drive buffer brings both corners to about 1.4 ns of slack on the nearer side at slow and 0.8 ns at fast.
+set drive [$block findInst u_path.u_dac_out.u_clock_forward.u_drive]
+set input [$drive findITerm A]
+set delayed [$input getNet]
+set trimmed [odb::dbNet_create $block u_path.u_dac_out.u_clock_forward.trimmed]
+$drive setDoNotTouch 0
+$input disconnect
+$input connect $trimmed
+$drive setDoNotTouch 1
+lassign [$drive getLocation] x y
+set trim [clock_buffer u_path.u_dac_out.u_clock_forward.u_delay_trim sg13g2_dlygate4sd3_1 \
+  [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $delayed $trimmed]
+$trim setDoNotTouch 1
+detailed_placement
+
+# Port budgets follow the built tree, so the constraints are read again before repair
+set ::clock_tree_built 1
+read_sdc $::env(LRX_CHIP_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_latency
+repair_timing_helper
+detailed_placement
+estimate_parasitics -placement
+report_tns
+report_wns
+report_worst_slack -min

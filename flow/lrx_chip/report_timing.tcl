@@ -1,0 +1,49 @@
+# Timing of a chip stage at one corner and in one mode, in a session of its own as sign-off has it
+
+read_db $::env(LRX_ODB)
+foreach lib $::env(LRX_LIBS) {
+  read_liberty $lib
+}
+source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+set ::clock_tree_built 1
+read_sdc $::env(LRX_SDC)
+set_propagated_clock [all_clocks]
+
+set parasitics $::env(LRX_PARASITICS)
+if {$parasitics eq "extract"} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+} else {
+  estimate_parasitics -$parasitics
+}
+
+set tag "$::env(LRX_MODE) $::env(LRX_CORNER)"
+set report [open $::env(LRX_REPORT) w]
+proc figure {name value} {
+  global report tag
+  puts "timing: $tag $name $value"
+  puts $report "$tag $name $value"
+}
+figure setup_wns_ns [format %.3f [sta::worst_slack -max]]
+figure setup_tns_ns [format %.3f [sta::total_negative_slack -max]]
+figure hold_wns_ns [format %.3f [sta::worst_slack -min]]
+figure hold_tns_ns [format %.3f [sta::total_negative_slack -min]]
+
+# Forwarded ports: the slack on each side of their windows
+foreach {port pattern} {dac {dac_d* dac_frame} return {ret_d*}} {
+  foreach {side delay} {setup max hold min} {
+    set paths [find_timing_paths -to [get_ports $pattern] -path_delay $delay]
+    if {[llength $paths]} {
+      figure ${port}_${side}_ns [format %.3f [get_property [lindex $paths 0] slack]]
+    }
+  }
+}
+close $report
+
+# Worst paths, clock latency and skew for reading
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout}
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded
+report_clock_latency
+report_clock_skew
+report_clock_skew -hold
+report_check_types -max_slew -max_capacitance -max_fanout -violators
