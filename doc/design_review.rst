@@ -29,15 +29,13 @@ R4     The retry for P5 is lost; the link-request   serious   Link-request is an
 R5     link_reset alone leaves the read pointer     serious   link_reset clears all three pointers and  test=resets;
        mid-ring and plays stale packets, and                  the playout; play_reset moves the read    test=resets_together
        play_reset alone restarts the playout                  pointer to the committed one and drops
-       mid-packet
-                                                              the queued packets; no fit during either
+       mid-packet                                             the queued packets; no fit during either
 R6     The first SPI transfer after reset loses     serious   No synchronizer on spi_sclk; the shift    test=spi; test=resets
        two bits to a reset synchronizer on                    logic is cleared while spi_cs_n is high   (an SPI write in the first
        spi_sclk and can hit the control register              or rst_n is low                           frame after each reset)
 R7     Shifting a one through a soft-reset bit      moderate  In test mode every reset and the          scan shift simulation
        clears domains during scan shift                       chip-select clear come from rst_n         through every chain
-                                                                                                        (planned for a later
-                                                                                                        stage)
+                                                                                                        (run 09)
 R8     After 1 ms without traffic the underflow     moderate  Converter FIFO entries carry first and    test=workload (idle gaps
        counter reads about 90,000                             last flags; underflows count only         leave it at 0);
                                                               inside a packet                           test=resets
