@@ -8,7 +8,7 @@ fully enough to build a testbench from. The design behind it is described in the
 Pins
 ----
 
-The pad order is the bond list's and never changes.
+The bond list gives every pad's side, order and package lead. The pad order never changes.
 
 =======================  ====  =====  ==========================  ================================================
 pin                      dir   width  timed to                    use
@@ -30,17 +30,6 @@ core_clk                 in    1                                  core clock, 13
 rst_n                    in    1                                  chip reset, asynchronous, active low
 test_mode, scan_en       in    1                                  test controls, 0 in use
 =======================  ====  =====  ==========================  ================================================
-
-=======  ==================================================================================================
-side     pads, in order (north to south, west to east)
-=======  ==================================================================================================
-west     lane0_d[0], lane0_d[1], lane0_clk, lane0_d[2:4], IOVDD, IOVSS, lane1 (same order), lane2, IOVDD,
-         IOVSS, lane3
-east     dac_d[15:12], IOVDD, IOVSS, dac_d[11:8], dac_frame, dac_clk_out, dac_clk, dac_d[7:4], IOVSS, IOVDD,
-         dac_d[3:0]
-north    ret_d[0], ret_d[1], ret_d[2], VDD, VSS, ret_clk_out, ret_d[3], ret_d[4], ref_clk
-south    spi_sclk, spi_cs_n, spi_mosi, spi_miso, VDD, VSS, core_clk, rst_n, test_mode, scan_en
-=======  ==================================================================================================
 
 In scan test the 16 scan chains enter on lane0_d to lane2_d and lane3_d[0] and leave on dac_d.
 
@@ -82,13 +71,13 @@ column, with /A/ columns 16 to 31 columns apart (pseudo-random) and the clock co
 Link width and deskew
 ---------------------
 
-At training the chip aligns the lanes on /A/ columns whose counts agree over two successive /A/.
-The link tolerates DESKEW_DEPTH/2 - 4 characters of skew between its earliest and latest lane,
-12 characters (240 ns) at the chip's depth of 32. After training a lane whose count runs one behind
-holds an extra character, which is dropped and counted in IDLE_ERRORS. A lane whose count runs one
-ahead has lost a character, which becomes an error character in that column. Any other count
-mismatch, or an /A/ column whose lanes disagree, retrains the link (REALIGNS). An error character
-between columns outside a symbol or packet is dropped and counted in IDLE_ERRORS.
+At training the chip aligns the lanes on /A/ columns whose counts agree over two successive /A/. The
+link tolerates 26 characters (520 ns) of skew between its earliest and latest lane, at the chip's
+DESKEW_DEPTH of 64. After training a lane whose count runs one behind holds an extra character,
+which is dropped and counted in IDLE_ERRORS. A lane whose count runs one ahead has lost a character,
+which becomes an error character in that column. Any other count mismatch, or an /A/ column whose
+lanes disagree, retrains the link (REALIGNS). An error character between columns outside a symbol or
+packet is dropped and counted in IDLE_ERRORS.
 
 A lane fails when it loses sync, fails to realign, or overflows its deskew FIFO. On an overflow the
 active lanes whose FIFOs are empty fail, since they have stopped delivering, or the overflowing
@@ -105,7 +94,11 @@ none   no good lane                     nothing, the chip waits for any lane
 =====  ===============================  ==================================================================
 
 In x2 and x1 a column starts at /SC/ or /PD/, and inside a packet columns follow back to back.
-The chip reports the width and the active lanes on the return lane and in STATUS.
+
+The chip reports the width and the active lanes of a trained link only, in STATUS and in the width
+status symbol of the return lane. While the link trains, link_width reads 0 (none) and lane_active
+reads 4'b0000. After rst_n the DSP therefore sees the width go from none to x4 once the lanes are
+aligned, and a retraining reads none until it has finished.
 
 Control symbols
 ---------------
@@ -206,15 +199,19 @@ answered cause 5. Answers to a packet carry the packet's ackID. A not-accepted f
 carries the expected ackID, and so do a retry for a stomp and a not-accepted for a start symbol
 that cut a packet before its column 0.
 
-In a stopped state packets are discarded without an answer, write nothing and count in DISCARDED.
-A bad symbol is counted and otherwise ignored. Restart-from-retry ends retry-stopped only.
-Link-request is answered in every state and returns the link to normal, so a lost answer costs the
-DSP one time-out. The DSP must keep at most 31 packets unanswered.
+In a stopped state packets are discarded without an answer and write nothing. A bad symbol there is
+counted in CRC5_ERRORS and otherwise ignored. DISCARDED counts every packet that ends without an
+answer of its own: each packet that ends in a stopped state, and each packet that a
+restart-from-retry, a link-request or a bad control symbol ends, in any state. Restart-from-retry
+ends retry-stopped only. Link-request is answered in every state and returns the link to normal, so
+a lost answer costs the DSP one time-out. The DSP must keep at most 31 packets unanswered.
 
 The buffer is a 2048-word ring that keeps whole packets, CRC word included. A packet fits when its
 length, known at column 1, is at most the free words (2048 less the committed words not yet played).
-Nothing fits while link_reset or play_reset is asserted. A packet that does not fit, and every
-packet in a stopped state, writes nothing, so a packet is never written over unplayed data.
+Nothing fits while link_reset or play_reset is asserted. A packet whose column 1 arrives while
+play_reset is asserted, or which sees play_reset in any cycle from its column 1 to its decision,
+does not fit and is answered retry. A packet that does not fit, and every packet in a stopped state,
+writes nothing, so a packet is never written over unplayed data.
 
 Return lane
 -----------
@@ -225,13 +222,19 @@ the second, so one character takes two ref_clk cycles (25 M characters/s). ret_c
 inverted, and the DSP samples on its rising edge. The data changes from 9 ns before to 6 ns after
 the falling edge of ret_clk_out at the pins.
 
-Between answers the chip sends /K/ and /R/ (pseudo-random) with /A/ every 16 to 31 characters and
-the clock compensation sequence /K/ /R/ /R/ /R/ every 4096 characters. A width status symbol
-follows every clock compensation sequence, and one more is sent within 1 us after the trained width
-or the active lanes change. An answer is /SC/ and three bytes (160 ns), and answers are sent in
-queue order, back to back, at up to 6.25 M answers/s. The answer queue holds 32 answers. An answer
-that meets a full queue, or arrives while the queue is in reset, is lost and counted in
-ANSWER_DROPS. During ret_reset ret_d is 5'b00000 every cycle and ret_clk_out keeps running.
+Between answers the chip sends /K/ and /R/ (pseudo-random) and /A/, and the clock compensation
+sequence /K/ /R/ /R/ /R/ every 4096 characters. A width status symbol follows every clock
+compensation sequence, and one more is sent within 1 us when the reported width or active lanes
+differ from those of the last symbol sent. Successive /A/ are 16 to 31 characters apart, counting
+the later /A/, so an /A/ at character n is followed by the next one at n + 16 to n + 31. A clock
+compensation sequence with its width status symbol can delay one /A/ by up to 8 characters.
+
+An answer is /SC/ and three bytes (160 ns), and answers are sent in queue order. An answer never
+splits an /A/ or a compensation sequence, so a steady stream of answers goes out at 5.88 M
+answers/s, and the /A/ characters and compensation sequences take the rest of the lane's time. The
+answer queue holds 32 answers. An answer that meets a full queue, or arrives while the queue is in
+reset, is lost and counted in ANSWER_DROPS. During ret_reset ret_d is 5'b00000 every cycle and
+ret_clk_out keeps running.
 
 DAC port
 --------
@@ -245,7 +248,9 @@ counts one underflow, and gaps between packets are not counted.
 
 With the ring empty, the first sample of a packet is written into the converter FIFO at most 12
 core cycles after its last column leaves the deskew. LATENCY reports the last and the largest such
-figure (the last column's cycle counts 0).
+figure (the last column's cycle counts 0). The bound is counted from the deskew output at every
+width. In x2 and x1 a column leaves the deskew two core cycles later after its last character than
+in x4, and the latency figures of the testbench are taken in x4.
 
 SPI
 ---
@@ -256,7 +261,10 @@ byte {read = 1 or write = 0, address[6:0]}, one ignored byte, and 16 data bits. 
 effect within 4 core cycles after the 32nd rising edge. A read returns the value captured after
 the 8th rising edge. MISO carries the data bits, bit 15 first, on the last 16 clocks (the DSP
 samples bit 15 on the 17th rising edge) and is 0 otherwise. A frame of fewer than 32 clocks is
-discarded. The shift logic is cleared while spi_cs_n is high or rst_n is low.
+discarded. The shift logic is cleared while spi_cs_n is high or rst_n is low. A frame that has had
+a rising spi_sclk edge when rst_n is asserted is ignored until spi_cs_n rises: its remaining clocks
+neither read nor write, and spi_miso stays 0. A frame whose first rising edge comes after rst_n has
+risen works normally.
 
 Registers
 ---------
@@ -283,14 +291,14 @@ address      name             access           reset   contents
 0x0B         ACKID_ERRORS     counter          0       unexpected ackIDs
 0x0C         ACCEPTED         counter          0       packets accepted
 0x0D         RETRIED          counter          0       packets answered retry, stomps included
-0x0E         DISCARDED        counter          0       packets discarded in a stopped state
+0x0E         DISCARDED        counter          0       packets that end without an answer of their own
 0x0F         STOMPS           counter          0       stomp symbols received
 0x10..0x13   LANE0..3_ERRORS  counter          0       code and disparity errors of each lane
 0x14         IDLE_ERRORS      counter          0       characters dropped alone by the deskew
 0x15         REALIGNS         counter          0       realignments
 0x16         LANE_FAILS       counter          0       lane failures
 0x17         UNDERFLOWS       counter          0       converter FIFO underflows inside packets
-0x18         PLAY_DROPS       counter          0       packets dropped by play_reset
+0x18         PLAY_DROPS       counter          0       committed packets dropped by play_reset
 0x19         ANSWER_DROPS     counter          0       answers lost on a full queue or in reset
 ===========  ===============  ===============  ======  =====================================================
 
@@ -315,12 +323,17 @@ play_reset        one SPI frame                                 playout, convert
                                                                 registers
 ================  ============================================  ===========================================
 
+play_reset drops every committed packet whose last sample word has not been read from the ring,
+including a packet that is partly played, and PLAY_DROPS counts them. A packet whose words have
+all been read is not counted, even if some of its samples were still in the converter FIFO, which
+the reset clears.
+
 No port accepts a transfer while the logic behind it is in reset. During link_reset the lanes'
 columns are dropped, no packet is accepted and no answer is queued. During play_reset and link_reset
-the DAC port holds its reset value (dac_d = 0, dac_frame = 0). During ret_reset ret_d is 5'b00000.
-A lane in reset reports lane_sync = 0. The SPI port works through every soft reset, because the
-register file is reset only by rst_n. The first cycle after a reset ends may carry a transfer: a
-column, an answer, a sample or an SPI frame.
+the DAC port holds its reset value (dac_d = 0, dac_frame = 0). A lane in reset reports lane_sync =
+0. The SPI port works through every soft reset, because the register file is reset only by rst_n.
+The first cycle after a reset ends may carry a transfer: a column, an answer, a sample or an SPI
+frame.
 
 Requests that meet
 ------------------
@@ -349,10 +362,11 @@ lane_reset during training                           the lane fails; the trainin
                                                      and trains narrower
 link_reset during training or in a packet            training restarts when it ends; the packet is lost with no
                                                      answer
-play_reset and a packet's decision                   a packet accepted during play_reset is dropped with the queue
+play_reset and a packet's decision                   the packet does not fit and is answered retry
 lane failure and a packet in progress                the deskew retrains; the packet is cut short and answered as
                                                      a bad length or lost with no answer
 two lanes that overflow in one cycle                 every empty active lane fails, else both overflowing lanes
+rst_n and an SPI frame in progress                   the frame is ignored until spi_cs_n rises
 ==================================================  ==============================================================
 
 Where two requests in this table cannot meet, the testbench checks that they never do. Any other

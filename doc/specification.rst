@@ -62,33 +62,40 @@ Resets
 ------
 
 The ``rst_n`` pad asserts every domain asynchronously, and each domain leaves reset through its own
-two-flop synchronizer, 2 to 3 of its own clock edges after ``rst_n`` rises. The soft resets in the
-CONTROL register hold one part of the chip in reset while the rest runs. A soft reset request is an
-asynchronous AND of the pad and a register bit, so it asserts at once and is released in step with
-the domain's clock. While test_mode is high every domain reset, and the SPI chip-select clear, come
-straight from the pad, so no scanned flop can clear a domain during shift.
+two-flop synchronizer. The soft resets in the CONTROL register hold one part of the chip in reset
+while the rest runs. A soft reset request is an asynchronous AND of the pad and a register bit, so
+it asserts at once and is released in step with the domain's clock. While test_mode is high every
+domain reset, and the SPI chip-select clear, come straight from the pad, so no scanned flop can
+clear a domain during shift.
 
 The minimum lengths follow from the slowest clock that each reset must clear. A synchronizer
-releases on its third edge at the latest, and the slowest functional clocks behind ``rst_n`` are
-the 20 ns lane and reference clocks, so ``rst_n`` needs 60 ns with every clock running. We specify
-100 ns, which also covers a converter clock down to 30 MHz. A soft reset is set by one SPI write and
+releases on its third edge at the latest, and the slowest functional clocks behind ``rst_n`` are the
+20 ns lane and reference clocks, so ``rst_n`` needs 60 ns with every clock running. The specified
+minimum leaves room for a converter clock down to 30 MHz. A soft reset is set by one SPI write and
 cleared by a second, so it lasts at least one 32-clock frame, 3.2 us at 10 MHz. That is more than
 150 edges of the slowest clock it clears, so every pipeline and clock-crossing FIFO behind it is
-empty when it ends.
+empty when it ends. The interface specification gives each reset's minimum length and what it clears
+at the pins.
 
-=================  =================================================  ==========================  ==================
-reset              what it clears                                     domains                     minimum length
-=================  =================================================  ==========================  ==================
-rst_n              every domain, the registers and counters, the      all                         100 ns, every clock
-                   expected ackID                                                                 running
-lane_reset[i]      lane i (both sides and its elastic buffer)         lane i                      one SPI frame
-link_reset         deskew, framer, accept except the expected ackID,  link, playout core side,    one SPI frame
-                   ring pointers, playout, converter FIFO, answer     converter, answer queue
-                   queue
-ret_reset          return transmitter and answer queue                return, answer queue        one SPI frame
-play_reset         playout, converter FIFO, DAC output registers      playout core side,          one SPI frame
-                                                                      converter
-=================  =================================================  ==========================  ==================
+Each domain reset comes from its own ``lrx_reset_sync`` in ``lrx_clocks``. A reset of either side of
+a clock-crossing FIFO resets both of its pointers, so the FIFO's two sides get combined requests.
+
+=================  ===========  ===================================  ======================================
+domain reset       clock        asserted by                          holds
+=================  ===========  ===================================  ======================================
+core_rst_n         core_clk     rst_n                                registers, counters, SPI core side,
+                                                                     expected ackID, latency monitor
+link_rst_n         core_clk     rst_n, link_reset                    deskew, framer, accept, ring pointers
+play_rst_n         core_clk     rst_n, link_reset, play_reset        playout core side, converter FIFO
+                                                                     write side
+dac_rst_n          dac_clk      rst_n, link_reset, play_reset        converter FIFO read side, DAC output
+                                                                     registers
+ret_rst_n          ref_clk      rst_n, ret_reset                     return transmitter
+queue_wr_rst_n     core_clk     rst_n, ret_reset, link_reset         answer queue write side
+queue_rd_rst_n     ref_clk      rst_n, ret_reset, link_reset         answer queue read side
+lane_rst_req_n[i]  lane_clk,    rst_n, lane_reset[i]                 lane i, synchronized inside the lane
+                   core_clk                                          on each side
+=================  ===========  ===================================  ======================================
 
 Each reset alone has this effect on the link:
 
@@ -97,16 +104,19 @@ Each reset alone has this effect on the link:
 - ``link_reset`` loses every packet in flight and every queued answer, and plays out nothing more
   from the ring. The expected ackID is kept, so the DSP's next link-request learns where to resume.
   The lanes stay in sync and the deskew trains again when the reset ends.
-- ``ret_reset`` loses the queued answers and sends 5'b00000 on ``ret_d`` while ``ret_clk_out`` keeps
+- ``ret_reset`` loses the queued answers and holds ``ret_d`` low while ``ret_clk_out`` keeps
   running. The DSP times out and recovers with a link-request.
-- ``play_reset`` drops the committed packets not yet played (counted in PLAY_DROPS) and restarts
-  the playout at the next committed packet. Packets keep being accepted, but none fits while the
-  reset is asserted, so they are answered retry.
+- ``play_reset`` drops the committed packets that the playout has not finished reading from the
+  ring and restarts the playout at the next committed packet. Packets keep arriving, but none fits
+  while the reset is asserted, so they are answered retry.
 
 The register file and the counters are reset only by ``rst_n``. The SPI shift logic has no
 synchronizer on ``spi_sclk``, because that clock runs only during transfers. It is cleared
-asynchronously while ``spi_cs_n`` is high or ``rst_n`` is low, and leaves reset when ``spi_cs_n``
-falls.
+asynchronously while ``spi_cs_n`` is high or ``rst_n`` is low, and a frame that ``rst_n`` cuts is
+ignored until ``spi_cs_n`` rises, so the next frame starts clean.
+
+Single-bit and Gray-coded crossings pass ``lrx_sync``, a two-flop synchronizer with an asynchronous
+clear. It always has two stages and takes no stage-count parameter.
 
 Data path
 ---------
@@ -117,13 +127,16 @@ disparity, drops /K/ and /R/, and counts every character since the previous /A/ 
 deskew can tell the /A/ characters apart after the drop. Kept characters cross into the core domain
 through an 8-entry Gray-pointer FIFO.
 
-The deskew unit holds ``DESKEW_DEPTH`` characters per lane (32, with 16 to 64 accepted). It pairs
-the lanes' /A/ characters where their counts agree over two successive /A/, then pops the active
-lanes together while the head counts agree. A lane one character behind holds an extra character,
-which is popped alone and counted, and a lane one character ahead has lost one, which is replaced
-by an error character. A lane that loses sync, overflows or fails to realign is failed, and the
-unit retrains to x2 on lanes 0 and 1 (else 2 and 3) or to x1 on the lowest good lane. The output
-register carries one column per core cycle with per-byte K and error flags.
+The deskew unit holds ``DESKEW_DEPTH`` characters per lane (64 in this chip, see the size estimate
+below). It pairs the lanes' /A/ characters where their counts agree over two successive /A/, then
+pops the active lanes together while the head counts agree. A lane one character behind holds an
+extra character, which is popped alone and counted, and a lane one character ahead has lost one,
+which is replaced by an error character. A lane that loses sync, overflows or fails to realign is
+failed, and the unit retrains to x2 on lanes 0 and 1 (else 2 and 3) or to x1 on the lowest good
+lane. The output register carries one column per core cycle with per-byte K and error flags. In x2
+and x1 the pops pass a unit register and a column register, so a narrow column leaves the deskew two
+cycles later than an x4 column would. The unit reports a width and lane mask only for a trained
+link, and none with no lanes while it trains.
 
 The framer checks CRC-5 on every control symbol, and CRC-16 and length on every packet. It knows a
 packet's last column from the sample count in column 1. The accept unit decides in the cycle after
@@ -138,7 +151,8 @@ Latency and throughput
 
 Latency counts core-clock edges from the edge that loads a packet's last column into the deskew
 output register to the edge that writes its first sample into the converter FIFO, with the ring
-holding no unplayed packet. The bound is 12 edges.
+holding no unplayed packet. The interface specification gives the bound, and the table shows
+where each edge goes.
 
 ====  ===============================================================================
 edge  stage
@@ -161,14 +175,23 @@ edge  stage
 Reading word 1 before word 2 would put the first sample at edge 11, and at 12 or 13 with a
 conflict or a station, which is why the playout starts with word 2. In a 67-word packet the CRC
 word is in the same bank as word 2 (66 is 2 modulo 8), so the conflict of edge 10 is real and
-latency is measured with maximum-size packets as well as short ones.
+latency is measured with maximum-size packets as well as short ones. The count starts at the
+deskew output, so the two extra cycles of an x2 or x1 column come before edge 0. The latency
+figures of the testbench and of the netlist are taken in x4.
 
 The sustained rate follows from the column rate. A column carries two samples, and the lanes give
 50 M columns/s in x4. A 128-sample packet takes 64 sample columns and four more (start symbol,
 header, count, CRC), so the link carries 50 x 64/68 x 2 = 94.1 MSPS against the 90 MSPS that the
-DAC consumes, a margin of 4.6%. The return lane sends 25 M characters/s, and an answer is four
-characters, so it carries 6.25 M answers/s. A stream of 1-sample packets (5 columns, 10 M packets/s)
-outruns it, so the answer queue holds 32 entries and the DSP's 31-packet window throttles the DSP.
+DAC consumes, a margin of 4.6%.
+
+The return lane sends 25 M characters/s, and an answer is four characters, so it could carry 6.25 M
+answers/s if it sent nothing else. The /A/ characters and the clock compensation blocks take their
+share, and an answer never splits one, so a steady stream of answers sees a little less. The
+transmitter sends an /A/ up to three characters early when an answer waits, which brought the
+sustained rate in the return lane's unit testbench from 5.44 M answers/s to the rate that the
+interface specification gives (commit 39b51fc). A stream of 1-sample packets (5 columns, 10 M
+packets/s) outruns the return lane either way, so the answer queue holds 32 entries and the DSP's
+31-packet window throttles the DSP.
 
 Floorplan
 ---------
@@ -182,10 +205,11 @@ inside the die edge (140 um, the 180 um pad depth and 30 um for the core ring), 
 about 2,215 um high.
 
 The core width is set for 50% utilization of standard cells, lanes and SRAMs over the core area.
-The eight SRAMs take 8 x 416.64 x 118.78 um = 0.396 mm2, the four lane blocks about 0.22 mm2 and
-the first synthesis about 0.43 mm2 of standard cells, so 1.05 mm2 at 50% needs 2.1 mm2, and
-2.1 mm2 / 2,215 um gives a core about 950 um wide. The first chip floorplan run gives a die of
-1,660 x 2,920 um with a 959 um core.
+The eight SRAMs take 8 x 416.64 x 118.78 um = 0.396 mm2, the four lane blocks 0.22 mm2 and the
+chip's standard cells at DESKEW_DEPTH 64 about 0.49 mm2, so 1.11 mm2 at 50% needs 2.22 mm2, and
+2.22 mm2 / 2,215 um gives a core about 1,000 um wide. The floorplan generator rounds the die up to
+1,710 x 2,920 um with a 1,009 um core (chip floorplan at commit 577394e). The die was 1,660 um wide
+at depth 32 without clock gates (run 04) and 1,600 um with them (run 08).
 
 The SRAMs form one column in four pairs. The upper SRAM of a pair is R0 (pins down) and the lower
 MX (pins up), so both face an 80 um channel that holds the two banks' input and read registers.
@@ -193,8 +217,8 @@ Pairs meet back to back with a 20 um gap, so the column is 8 x 118.78 + 4 x 80 +
 high. The write and request buses enter the channels from the west and read data leaves them to
 the east. The column stands between a west strip (lanes, deskew, framer) and an east strip
 (playout, converter FIFO, DAC output), and the floorplan generator sizes the strips from their
-units' areas, which puts the column east of the core's centre (775 to 784 um from the die's west
-edge in the first runs, against a centre at 830 um).
+units' areas, which puts the column east of the core's centre. At commit 577394e its west edge is
+at 850 um and its middle at 1,058 um, against a core centre at 855 um.
 
 =================  =========================================================================
 region             contents and place
@@ -248,13 +272,16 @@ early from the tree, which also shortens the read path.
 Tolerated skew
 --------------
 
-The deskew FIFOs set the skew that the link tolerates between its earliest and latest lane. During
-training the earliest lane's FIFO must keep its /A/ and the characters after it until the latest
-lane's matching /A/ arrives, and after training it holds the skew for good. Half the depth is kept
-for the training's search over two /A/ distances, and four entries for the elastic buffer's crossing
-jitter and the pop pipeline, so the tolerated skew is DESKEW_DEPTH/2 - 4 characters, 12 characters
-(240 ns) at the planned depth of 32. The deskew unit states its exact figure in its SKEW_LIMIT
-parameter, and the skew run of the testbench uses that figure in both directions.
+The deskew FIFOs and the training set the skew that the link tolerates between its earliest and
+latest lane. During training the earliest lane's FIFO must keep its /A/ and the characters after it
+until the latest lane's matching /A/ arrives, and after training it holds the skew for good. Six
+entries are kept for the elastic buffer's crossing jitter and the pop pipeline. The training names
+each /A/ by its own distance and the distance before it, so it can pair lanes that are at most two
+/A/ intervals apart, and an interval may be as short as 16 characters. The tolerated skew is
+therefore min(DESKEW_DEPTH - 6, 32 - 6) characters. Above a depth of 32 the extra entries add
+margin only. The deskew unit holds the figure in its SKEW_LIMIT parameter, the interface
+specification states it for the chip's depth, and the skew run of the testbench uses it in both
+directions.
 
 IR drop
 -------
@@ -264,12 +291,12 @@ the lane's supply pins. We give 2% to the chip (24 mV of the 1.2 V core supply) 
 (12 mV), because the chip grid carries the whole core's current over the longest distance while a
 lane block is 460 um high with its pins on TopMetal1 just above its cells.
 
-Size estimate
--------------
+Size estimate and deskew depth
+------------------------------
 
-==================================  =========  =======================
-unit                                cells      first synthesis, um2
-==================================  =========  =======================
+==================================  =========  ===============================
+unit                                cells      first floorplan, um2 (run 02)
+==================================  =========  ===============================
 lane (each of four)                 1,500      22,900
 deskew at depth 32                  4,000      203,000
 framer                              2,000      10,500
@@ -278,12 +305,28 @@ buffer manager and bank registers   3,500      56,500
 playout, converter FIFO, DAC out    2,500      76,200
 SPI slave, registers, counters      3,000      38,600
 clocks, resets, pad muxes           500        4,600
-==================================  =========  =======================
+==================================  =========  ===============================
 
-The estimate gives 23,500 cells before scan and repair, and DESKEW_DEPTH is the parameter that
-moves the total most. In the first synthesis the deskew at depth 32 is already near half of the
-chip's standard-cell area, far above its estimate. The areas come from the first chip floorplan
-run and will change with the design.
+The estimate gives 23,500 cells before scan and repair, and DESKEW_DEPTH (16 to 64, a multiple of
+8) is the parameter that moves the total most. It is set from the synthesized cell count to bring
+the chip nearest its planned 30,000 cells. The first synthesis had no clock gates, and at depth 32
+it came to 29,893 cells with the four lanes (run 04), with the deskew unit near half of the chip's
+standard-cell area, far above its estimate. Clock gates then took the chip's own logic from 24,655
+to 15,561 cells, since a gated register needs no hold multiplexer (runs 07 and 08).
+
+=====================  ===========  ======================================  ======================
+depth                  clock gates  chip cells with four lanes              made by
+=====================  ===========  ======================================  ======================
+32                     no           29,893                                  run 04
+32                     yes          about 20,600                            run 08, commit 45fa338
+64                     yes          about 24,800 (19,687 chip logic and     commit 45fa338
+                                    4 x 1,282 lane)
+=====================  ===========  ======================================  ======================
+
+With gates in, depth 64 comes nearest 30,000 cells, so the chip uses DESKEW_DEPTH 64. Since the
+tolerated skew stops growing at depth 32, the deeper FIFOs give no wider skew, only margin against
+overflow. Synthesized alone with the same gating, the deskew unit has 4,778 cells at depth 16,
+6,787 at depth 32 and 10,797 at depth 64 (run 08, synthesis estimates, not placed).
 
 Protocol models
 ---------------
