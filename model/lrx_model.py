@@ -134,6 +134,24 @@ def find_bad_code(rd_negative):
 BAD_CODE = {True: find_bad_code(True), False: find_bad_code(False)}
 
 
+def misplaced_codes():
+    """Codes of valid sub-blocks in the wrong place: (disparity negative before, code, negative after).
+
+    A balanced 6b sub-block followed by the 4b sub-block of the other disparity (D3.0 both ways), and the
+    primary x.7 where the alternate is due (D11.7 and D20.7). Each is wrong at its running disparity, and
+    the disparity after it is the one a decoder takes sub-block by sub-block.
+    """
+    cases = []
+    for x, y, rd_negative, four in ((3, 0, False, THREE_FOUR[0]), (3, 0, True, invert(THREE_FOUR[0], 4)),
+                                    (11, 7, False, invert(THREE_FOUR[7], 4)), (20, 7, True, THREE_FOUR[7])):
+        code = (six_bits(x, rd_negative) << 4) | four
+        text = format(code, "010b")
+        assert "0011111" not in text and "1100000" not in text
+        assert decode(code, rd_negative)[2] is not None
+        cases.append((rd_negative, code, subblock_disparity(code, rd_negative)))
+    return cases
+
+
 class Encoder:
     def __init__(self):
         self.rd_negative = True
@@ -533,6 +551,8 @@ def self_test():
     for rd in (True, False):
         assert decode(BAD_CODE[rd], rd)[2] == "code" and decode(BAD_CODE[rd], not rd)[2] == "code"
         assert subblock_disparity(BAD_CODE[rd], rd) == rd
+    for rd, code, _ in misplaced_codes():
+        assert (rd, code) not in DECODE and decode(code, rd)[2] is not None
     wrong_rd, _ = encode(0x00, False, False)
     assert decode(wrong_rd, True)[2] == "disparity"
 

@@ -204,9 +204,11 @@ module lrx_chip_tb;
                 $sformatf("CRC-16 of packet %0d differs from the model", vectors[index][31:16]));
         end
         8'h12: dsp.bad_code[vectors[index][12]] = vectors[index][9:0];
+        8'h13: dsp.misplaced_codes.push_back({vectors[index][16], vectors[index][12], vectors[index][9:0]});
         default: ;
       endcase
     end
+    check(dsp.misplaced_codes.size() == 4, "misplaced sub-blocks not loaded");
     check(dsp.code_table[{1'b1, 1'b1, CHAR_K}] == 11'h4FA && dsp.code_table[{1'b0, 1'b0, 8'h00}] == 11'h58B,
           "8b/10b table not loaded");
   endtask
@@ -489,6 +491,7 @@ module lrx_chip_tb;
     logic [15:0] length_before;
     logic [15:0] lane_errors [4];
     logic [15:0] value;
+    logic [15:0] idle_before;
     start_chip();
     run_script("tests/cases/errors.hex");
     resume_link_mode();
@@ -526,6 +529,14 @@ module lrx_chip_tb;
           $sformatf("%0d not-accepted, the last with cause %0d, after a count over 128", dsp.not_accepted_answers,
                     dsp.last_cause));
     expect_register(REG_LENGTH_ERRORS, length_before + 1, length_before + 1, "LENGTH_ERRORS after a count over 128");
+    // and a count of 256 with all its 131 columns
+    dsp.inject_count_full = 1;
+    traffic(8, 2, 100, 2);
+    drain(60000.0, "packets after a count of 256");
+    check(dsp.not_accepted_answers == 9 && dsp.last_cause == 5'd5,
+          $sformatf("%0d not-accepted, the last with cause %0d, after a count of 256", dsp.not_accepted_answers,
+                    dsp.last_cause));
+    expect_register(REG_LENGTH_ERRORS, length_before + 2, length_before + 2, "LENGTH_ERRORS after a count of 256");
     check(dsp.bad_crc_sent == 6, $sformatf("%0d bad packets sent", dsp.bad_crc_sent));
     expect_register(REG_CRC16_ERRORS, crc16_before + 6, crc16_before + 7, "CRC16_ERRORS after closed loop");
     expect_register(REG_UNDERFLOWS, 0, 0, "UNDERFLOWS");
@@ -549,11 +560,44 @@ module lrx_chip_tb;
             $sformatf("LANE%0d_ERRORS %0d -> %0d over a slip of half a character", lane, lane_errors[lane], value));
     end
     dsp.slip_pattern = 0;
+
+    // after a loss of sync, commas two at a time between code errors never lock a lane
+    dsp.lane_corrupt = '{1, 1, 1, 1};
+    #(2000);
+    dsp.comma_pair_pattern = 1;
+    dsp.lane_corrupt = '{0, 0, 0, 0};
+    #(6000);
+    spi.expect_masked(REG_STATUS, 16'h000F, 16'h0000, "lane_sync with two commas between code errors");
+    dsp.comma_pair_pattern = 0;
+    #(2000);
+    spi.expect_masked(REG_STATUS, 16'h000F, 16'h000F, "lane_sync on plain idle");
     spi.write(REG_CONTROL, 16'h0000);
     wait_width(4, 4'b1111, 20000.0, "training after the slip");
     reset_window(0);
     traffic(8, 1, 128, 4);
     drain(60000.0, "packets after the slip");
+
+    // misplaced sub-blocks in idle, one at a time on every lane: each is one error character, popped alone
+    read_register(REG_IDLE_ERRORS, idle_before);
+    read_register(REG_REALIGNS, realigns_before);
+    for (int lane = 0; lane < 4; lane++)
+      read_register(REG_LANE0_ERRORS + 7'(lane), lane_errors[lane]);
+    for (int lane = 0; lane < 4; lane++) begin
+      foreach (dsp.misplaced_codes[index]) begin
+        dsp.inject_queue[lane].push_back(dsp.misplaced_codes[index]);
+        while (dsp.inject_queue[lane].size() > 0)
+          #(100);
+        #(1000);
+      end
+    end
+    for (int lane = 0; lane < 4; lane++)
+      expect_register(REG_LANE0_ERRORS + 7'(lane), lane_errors[lane] + 4, lane_errors[lane] + 4,
+                      $sformatf("LANE%0d_ERRORS after four misplaced sub-blocks", lane));
+    expect_register(REG_IDLE_ERRORS, idle_before + 16, idle_before + 16, "IDLE_ERRORS after 16 misplaced sub-blocks");
+    expect_register(REG_REALIGNS, realigns_before, realigns_before, "REALIGNS after misplaced sub-blocks");
+    expect_register(REG_LANE_FAILS, 0, 0, "LANE_FAILS after misplaced sub-blocks");
+    traffic(8, 1, 128, 4);
+    drain(60000.0, "packets after misplaced sub-blocks");
   endtask
 
   //--------------------------------------------------------------------------
@@ -741,6 +785,12 @@ module lrx_chip_tb;
     dsp.stomp_percent = 0;
     check(dsp.bad_idle_before_sop == 4'b0000, {what, ": no corrupted idle sent"});
     expect_register(REG_IDLE_ERRORS, idle_before + 1, idle_before + 1, {what, ": IDLE_ERRORS"});
+    // in x2 and x1 a column starts only at /SC/ or /PD/, so a data character in idle starts none
+    if (dsp.tx_width < 4) begin
+      dsp.stray_before_sop = 1;
+      wait_accepted(3, 60000.0, {what, ": packets after a data character in idle"});
+      check(!dsp.stray_before_sop, {what, ": no data character sent in idle"});
+    end
     dsp.errors_expected = 1;
     dsp.timeouts_allowed = 1;
   endtask
@@ -796,6 +846,31 @@ module lrx_chip_tb;
       wait_accepted(10, 60000.0, "x2 with lane 3 dead");
       clean_phase(6, "clean x2 with lane 3 dead");
     end
+    // lane 2's clock stops and a link_reset follows while it is still stopped: the link trains x2 again
+    dsp.restart_lane(3);
+    reset_window(1);
+    soft_reset(CONTROL_LINK_RESET);
+    wait_width(4, 4'b1111, 20000.0, "retraining with lane 3 running again");
+    wait_accepted(6, 60000.0, "x4 with lane 3 running again");
+    dsp.lane_stopped[2] = 1;
+    wait_width(2, 4'b0011, 250000.0, "lane 2 clock stopped");
+    wait_accepted(6, 60000.0, "x2 with lane 2 dead");
+    soft_reset(CONTROL_LINK_RESET);
+    begin
+      realtime limit;
+      limit = $realtime + 100000.0;
+      while (!(dsp.rx_width == 2 && dsp.rx_active == 4'b0011) && $realtime < limit) begin
+        check(dsp.rx_width != 4, "x4 announced with lane 2 dead");
+        #(100);
+      end
+    end
+    wait_width(2, 4'b0011, 0.0, "link_reset with lane 2 dead");
+    wait_accepted(6, 60000.0, "x2 after a link_reset with lane 2 dead");
+    dsp.restart_lane(2);
+    soft_reset(CONTROL_LINK_RESET);
+    wait_width(4, 4'b1111, 20000.0, "retraining with lane 2 running again");
+    wait_accepted(6, 60000.0, "x4 with lane 2 running again");
+    reset_window(0);
     drain(100000.0, "lane_failure");
     read_register(REG_LANE_FAILS, fails);
     check(fails >= 7, $sformatf("LANE_FAILS %0d after seven failures", fails));

@@ -22,6 +22,7 @@ module lrx_tb_dsp (
     int         count;
     bit         bad_crc;
     bit         count_over;
+    bit         count_full;
   } packet_t;
 
   // Clock compensation at least every 5000 columns, forced between packets near that
@@ -34,6 +35,10 @@ module lrx_tb_dsp (
   logic [9:0]  decode_table [0:2047];
   // Code errors that keep the running disparity, for a negative and a positive disparity, from the model
   logic [9:0]  bad_code [2] = '{10'b0000101111, 10'b0011110001};
+  // Misplaced sub-blocks from the model, {negative after, negative before, code}, sent in place of an idle
+  // character once the lane's running disparity is the one named
+  logic [11:0] misplaced_codes [$];
+  logic [11:0] inject_queue [4][$];
 
   // Lane timing, set by the test before the lanes start
   real  lane_half_ns [4] = '{10.0, 10.0, 10.0, 10.0};
@@ -49,6 +54,12 @@ module lrx_tb_dsp (
   bit   slip_pattern = 0;
   int   slip_position [4] = '{0, 0, 0, 0};
   localparam logic [7:0] SLIP_FILLER = 8'h02;
+  // Two /K/ and a code error, over and over: never three commas without an error between them
+  bit   comma_pair_pattern = 0;
+  // A data character on every lane in place of an idle character, right before a start-of-packet
+  bit   stray_before_sop = 0;
+  bit   stray_next = 0;
+  localparam logic [7:0] STRAY_DATA = 8'h5A;
   bit   lane_corrupt [4] = '{0, 0, 0, 0};
   bit   lanes_running = 0;
   bit   tables_loaded = 0;
@@ -89,6 +100,8 @@ module lrx_tb_dsp (
   int          lose_char_at = -1;
   bit          inject_bad_crc = 0;
   bit          inject_count_over = 0;
+  // The first sending of the next packet carries 256 samples, count_minus_one 255, with all its columns
+  bit          inject_count_full = 0;
   bit          inject_stomp = 0;
   bit          lossy = 0;
   bit          errors_expected = 0;
@@ -195,15 +208,27 @@ module lrx_tb_dsp (
           char_out.k = 0;
         end
       end
+      if (comma_pair_pattern) begin
+        char_out.k = 1;
+        char_out.data = CHAR_K;
+        char_out.bad = slip_position[lane] == 2;
+        slip_position[lane] = (slip_position[lane] + 1) % 3;
+      end
       if (slip_pattern) begin
         char_out.k = slip_position[lane] == 4;
         char_out.data = char_out.k ? CHAR_K : SLIP_FILLER;
         slip_position[lane] = (slip_position[lane] + 1) % 5;
       end
-      if (char_out.bad || lane_corrupt[lane])
+      if (inject_queue[lane].size() > 0 && char_out.k && (char_out.data == CHAR_K || char_out.data == CHAR_R) &&
+          inject_queue[lane][0][10] == lane_rd_negative[lane]) begin
+        code = inject_queue[lane][0][9:0];
+        lane_rd_negative[lane] = inject_queue[lane][0][11];
+        void'(inject_queue[lane].pop_front());
+      end else if (char_out.bad || lane_corrupt[lane]) begin
         code = bad_code[lane_rd_negative[lane]];
-      else
+      end else begin
         code = encode(lane, char_out.data, char_out.k);
+      end
       half_queue[lane].push_back({code[5], code[6], code[7], code[8], code[9]});
       half_queue[lane].push_back({code[0], code[1], code[2], code[3], code[4]});
       if (char_out.tag != 0) begin
@@ -334,7 +359,9 @@ module lrx_tb_dsp (
     if (!next_column(column)) begin
       idle_char = next_idle_char();
       for (int lane = 0; lane < 4; lane++)
-        lane_queue[lane].push_back(make_char(idle_char, 1, bad_idle_next[lane], 0));
+        lane_queue[lane].push_back(stray_next ? make_char(STRAY_DATA, 0, 0, 0) :
+                                                make_char(idle_char, 1, bad_idle_next[lane], 0));
+      stray_next = 0;
       bad_idle_next = 4'b0000;
       return;
     end
@@ -442,6 +469,11 @@ module lrx_tb_dsp (
     end
     if (since_align >= ALIGN_FORCE)
       return 0;
+    if (stray_before_sop) begin
+      stray_next = 1;
+      stray_before_sop = 0;
+      return 0;
+    end
     if (bad_idle_before_sop != 4'b0000) begin
       bad_idle_next = bad_idle_before_sop;
       bad_idle_before_sop = 4'b0000;
@@ -454,8 +486,10 @@ module lrx_tb_dsp (
       packet.count = random_range(count_low, count_high);
       packet.bad_crc = inject_bad_crc;
       packet.count_over = inject_count_over;
+      packet.count_full = inject_count_full;
       inject_bad_crc = 0;
       inject_count_over = 0;
+      inject_count_full = 0;
       count_by_seq[packet.seq] = packet.count;
       if (outstanding.size() == 0)
         last_progress = $realtime;
@@ -469,8 +503,10 @@ module lrx_tb_dsp (
     packet = outstanding[send_index];
     outstanding[send_index].bad_crc = 0;
     outstanding[send_index].count_over = 0;
+    outstanding[send_index].count_full = 0;
     send_index++;
-    build_packet(packet.seq, packet.ackid, packet.count, packet.bad_crc, current_words, packet.count_over);
+    build_packet(packet.seq, packet.ackid, packet.count_full ? 256 : packet.count, packet.bad_crc, current_words,
+                 packet.count_over);
     if (packet.bad_crc)
       bad_crc_sent++;
     word_index = 0;

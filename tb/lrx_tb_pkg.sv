@@ -161,7 +161,7 @@ package lrx_tb_pkg;
     logic [15:0] low;
     words.delete();
     words.push_back({ackid, 2'b00, 1'b0, 2'b00, 2'b00, 4'h9, 8'h4C, 8'h0D});
-    words.push_back({8'h31, count_over, 7'(count - 1), 16'(seq)});
+    words.push_back({8'h31, 8'(count - 1) | {count_over, 7'b0000000}, 16'(seq)});
     for (int index = 0; index < count; index += 2) begin
       low = (index + 1 < count) ? sample_value(seq, index + 1) : 16'h0000;
       words.push_back({sample_value(seq, index), low});

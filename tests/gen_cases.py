@@ -21,6 +21,7 @@ OP_MASKED = 0x08
 OP_SYMBOL_CHECK = 0x10
 OP_PACKET_CHECK = 0x11
 OP_BAD_CODE = 0x12
+OP_MISPLACED_CODE = 0x13
 OP_END = 0x00
 
 REGISTERS = {
@@ -285,6 +286,8 @@ def vectors_case():
         lines.append(line(OP_PACKET_CHECK, (ackid << 48) | ((count - 1) << 40) | (seq << 16) | crc))
     for rd_negative in (True, False):
         lines.append(line(OP_BAD_CODE, (int(rd_negative) << 12) | m.BAD_CODE[rd_negative]))
+    for rd_negative, code, rd_after in m.misplaced_codes():
+        lines.append(line(OP_MISPLACED_CODE, (int(rd_after) << 16) | (int(rd_negative) << 12) | code))
     lines.append(line(OP_END, 0))
     with open(os.path.join(CASES, "vectors.hex"), "w") as out:
         out.write(HEADER)
