@@ -62,10 +62,10 @@ spi_sclk       south   SPI shift register
 
 Both forwarded clocks are their source clock inverted, so the receiver captures on the forwarded
 rising edge half a period after launch. ``dac_clk_out`` is taken from the same tree leaf as the
-``dac_d`` registers and passes a centring delay. The window holds at the pins, so the board traces of
-``dac_d``, ``dac_frame`` and ``dac_clk_out`` should be matched in length. ``ret_clk_out`` is a plain inverted ``ref_clk``. In shift and
-capture mode a clock mux at each domain root selects ``core_clk``, so the tester drives only
-``core_clk``.
+``dac_d`` registers and passes a centring delay. The window holds at the pins, so the board traces
+of ``dac_d``, ``dac_frame`` and ``dac_clk_out`` should be matched in length. ``ret_clk_out`` is a
+plain inverted ``ref_clk``. In shift and capture mode a clock mux at each domain root selects
+``core_clk``, so the tester drives only ``core_clk``.
 
 Reset and test pins
 -------------------
