@@ -25,15 +25,17 @@ unit:
 	@test -n "$(UNIT_BENCHES)" || { echo "no unit benches found"; exit 1; }
 	@for bench in $(dir $(UNIT_BENCHES)); do $(MAKE) -C $$bench || exit 1; done
 
-# Sign-off: the lane to its routed views, the chip to GDS on them, then both sign-offs and the own checks.
+# Sign-off: the lane to its routed views, the chip to its final database on them, then both sign-offs and
+# the own checks.
 # Every check runs, and any failing fails the target. The shift simulation reads the final netlists, whose
 # stage its own stamp does not follow, so its stamp is dropped first.
 SIGNOFF_FLOW = $(MAKE) --no-print-directory -f flow/flow.mk LANE_VIEW_STAGE=6_final
 
 signoff:
 	$(MAKE) --no-print-directory -f flow/flow.mk LANE_VIEW_STAGE=6_final lane-handoff
-	$(MAKE) --no-print-directory -f flow/flow.mk LANE_VIEW_STAGE=6_final chip-gds
+	$(MAKE) --no-print-directory -f flow/flow.mk LANE_VIEW_STAGE=6_final chip-final
 	status=0; \
+	test -f $(CHIP_BUILD)/final.gds || { echo "signoff: the chip flow wrote no build/lrx_chip/final.gds"; status=1; }; \
 	signoff run signoff/lrx_lane.toml || status=1; \
 	signoff run signoff/lrx_chip.toml || status=1; \
 	$(SIGNOFF_FLOW) own-checks || status=1; \

@@ -101,10 +101,11 @@ The static drop limit is shared between the levels, as the specification gives.
 Where the results are
 ---------------------
 
-``make signoff`` rebuilds the lane to its routed views and the chip to GDS, and then runs sign-off
-of both levels, the own checks, the shift simulation on the final netlists and the bond list check.
+``make signoff`` rebuilds the lane to its routed views and the chip to its final database, and then
+runs sign-off of both levels, the own checks, the shift simulation on the final netlists and the bond list check.
 A stage of the flow is redone whenever the content of its inputs has changed, so from a clean
-checkout every stage runs. The target fails when any check fails, after running all of them.
+checkout every stage runs. The target fails when any check fails, after running all of them, and
+it fails as long as the chip's flow writes no GDS.
 
 ==================================  ====================================================
 result                              place
