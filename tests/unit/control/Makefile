@@ -13,6 +13,7 @@ run: $(BUILD)/Vtb_control
 	grep -q "^PASS tb_control" $(BUILD)/run.log
 
 $(BUILD)/Vtb_control: $(SOURCES)
+	mkdir -p $(BUILD)
 	verilator --binary --timing -j 4 -Wno-fatal -Wno-SPECIFYIGN -Wno-lint -Wno-style \
 		--top-module tb_control -Mdir $(BUILD) $(SOURCES)
 

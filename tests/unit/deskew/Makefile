@@ -11,6 +11,7 @@ test: $(BUILD)/Vtb_deskew
 	grep -q '^PASS' $(BUILD)/run.log
 
 $(BUILD)/Vtb_deskew: tb_deskew.sv $(RTL)
+	mkdir -p $(BUILD)
 	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -GDEPTH=$(DEPTH) \
 	  --top-module tb_deskew --Mdir $(BUILD) -o Vtb_deskew tb_deskew.sv $(RTL)
 

@@ -19,11 +19,13 @@ lint:
 	$(VERILATOR) --lint-only -Wall lint.vlt $(RTL) $(CELL_MODELS) --top-module lrx_lane
 
 decode:
+	mkdir -p $(BUILD)/decode
 	$(VERILATOR) $(BENCH_FLAGS) --Mdir $(BUILD)/decode -o tb lane_code_pkg.sv tb_lrx_decode_8b10b.sv \
 		$(ROOT)/rtl/lrx_decode_8b10b.sv --top-module tb_lrx_decode_8b10b > $(BUILD)/decode.build.log
 	$(BUILD)/decode/tb
 
 lane:
+	mkdir -p $(BUILD)/lane
 	$(VERILATOR) $(BENCH_FLAGS) --Mdir $(BUILD)/lane -o tb lane_code_pkg.sv tb_lrx_lane.sv $(RTL) $(CELL_MODELS) \
 		--top-module tb_lrx_lane > $(BUILD)/lane.build.log
 	for seed in $(SEEDS); do $(BUILD)/lane/tb +seed=$$seed || exit 1; done

@@ -20,5 +20,6 @@ lint:
 		$(DESIGN) $(addprefix -v ,$(KIT_MODELS))
 
 $(BUILD)/Vtb_packet_path: tb_packet_path.sv $(DESIGN)
+	mkdir -p $(BUILD)
 	verilator --binary --timing -j 4 --unroll-count 2 -DFUNCTIONAL -Wno-fatal -Wno-SPECIFYIGN -Wno-lint -Wno-style \
 		--top-module tb_packet_path -Mdir $(BUILD) tb_packet_path.sv $(DESIGN) $(addprefix -v ,$(KIT_MODELS))

@@ -13,6 +13,7 @@ run: $(BUILD)/Vtb_return_lane
 	grep -q "^PASS tb_return_lane" $(BUILD)/run.log
 
 $(BUILD)/Vtb_return_lane: $(SOURCES)
+	mkdir -p $(BUILD)
 	verilator --binary --timing -j 4 -Wno-fatal -Wno-SPECIFYIGN -Wno-lint -Wno-style \
 		--top-module tb_return_lane -Mdir $(BUILD) $(SOURCES)
 
