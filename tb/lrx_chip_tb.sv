@@ -151,12 +151,15 @@ module lrx_chip_tb;
         $realtime != cs_edge_time)
       fail("spi_miso rose away from a falling spi_sclk edge");
 
+  // Off while test_mode switches the clock muxes, which may glitch the forwarded clocks
+  bit forwarded_checked = 1;
+
   always @(posedge ret_clk_out)
-    if (rst_n && clocks_running)
+    if (rst_n && clocks_running && forwarded_checked)
       check(ref_clk === 1'b0, "ret_clk_out rose while ref_clk was high");
 
   always @(posedge dac_clk_out)
-    if (rst_n && clocks_running)
+    if (rst_n && clocks_running && forwarded_checked)
       check(dac_clk === 1'b0, "dac_clk_out rose while dac_clk was high");
 
   // Watchdog
@@ -1140,6 +1143,7 @@ module lrx_chip_tb;
     logic [15:0] resets [4];
     int seq;
     real stall_ns;
+    logic [31:0] frame_bits;
     configure_lanes(1);
     clocks_running = 1;
     dsp.lanes_running = 1;
@@ -1238,6 +1242,28 @@ module lrx_chip_tb;
       expect_register(REG_ID, CHIP_ID, CHIP_ID, "ID");
     end
 
+    // every lane relocks after a lane_reset on commas of one running disparity only, first negative, then
+    // positive, while link_reset holds the deskew; then the link trains on plain idle
+    dsp.ret_errors_allowed = 1;
+    reset_window(1);
+    for (int mode = 1; mode <= 2; mode++) begin
+      spi.write(REG_CONTROL, CONTROL_LINK_RESET | 16'h00F0);
+      dsp.comma_disparity = mode;
+      spi.write(REG_CONTROL, CONTROL_LINK_RESET);
+      begin
+        realtime limit;
+        limit = $realtime + 10000.0;
+        value = '0;
+        while (value[3:0] != 4'hF && $realtime < limit)
+          read_register(REG_STATUS, value);
+      end
+      check(value[3:0] == 4'hF, $sformatf("lane_sync %04b with commas of one disparity (mode %0d)", value[3:0],
+                                          mode));
+      dsp.comma_disparity = 0;
+    end
+    spi.write(REG_CONTROL, 16'h0000);
+    wait_width(4, 4'b1111, 20000.0, "training after commas of one disparity");
+
     // chip reset in the middle of a write frame: the frame is lost, the next one works
     dsp.ret_errors_allowed = 1;
     fork
@@ -1255,26 +1281,11 @@ module lrx_chip_tb;
     drain(30000.0, "packet right after the width status");
     read_register(REG_CONTROL, value);
     check(value == 16'h0000, $sformatf("CONTROL %04h after rst_n cut a write", value));
-    // the lanes lock on commas of one running disparity only, first negative, then positive; the link then
-    // trains again on plain idle
     for (int attempt = 0; attempt < 3; attempt++) begin
       dsp.ret_errors_allowed = 1;
       reset_window(1);
       dsp.idle_lfsr = 7'(random_range(1, 127));
-      dsp.comma_disparity = (attempt < 2) ? attempt + 1 : 0;
       chip_reset(100.0);
-      if (attempt < 2) begin
-        realtime limit;
-        limit = $realtime + 10000.0;
-        value = '0;
-        while (value[3:0] != 4'hF && $realtime < limit)
-          read_register(REG_STATUS, value);
-        check(value[3:0] == 4'hF, $sformatf("lane_sync %04b with commas of one disparity (mode %0d)", value[3:0],
-                                            dsp.comma_disparity));
-        dsp.comma_disparity = 0;
-        soft_reset(CONTROL_LINK_RESET);
-        wait_width(4, 4'b1111, 20000.0, "training after commas of one disparity");
-      end
       wait_link(20000.0, "bring-up after rst_n");
       dsp.ret_errors_allowed = 0;
       traffic(1, 1, 128, 1);
@@ -1289,6 +1300,42 @@ module lrx_chip_tb;
     expect_register(REG_ACCEPTED, 1, 1, "ACCEPTED after rst_n");
     expect_register(REG_ACKID, 1, 1, "ACKID after rst_n");
     check(spi.frames > 30, "SPI frames");
+
+    // capture mode: the SPI clock is core_clk and only rst_n clears the SPI logic, so a write frame that
+    // starts as rst_n rises reaches CONTROL; the mode is left with core_clk low so no clock glitches
+    spi.miso_checked = 0;
+    forwarded_checked = 0;
+    dsp.ret_errors_allowed = 1;
+    dac.enabled = 0;
+    frame_bits = {1'b0, REG_CONTROL, 8'h00, CONTROL_PLAY_RESET};
+    @(negedge core_clk);
+    test_mode = 1'b1;
+    rst_n = 1'b0;
+    dsp.chip_was_reset();
+    spi.spi_cs_n = 1'b0;
+    spi.spi_mosi = frame_bits[31];
+    #(100);
+    @(negedge core_clk);
+    rst_n = 1'b1;
+    for (int index = 1; index < 32; index++) begin
+      @(negedge core_clk);
+      spi.spi_mosi = frame_bits[31 - index];
+    end
+    @(negedge core_clk);
+    spi.spi_mosi = 1'b0;
+    repeat (8)
+      @(negedge core_clk);
+    test_mode = 1'b0;
+    spi.spi_cs_n = 1'b1;
+    #(200);
+    read_register(REG_CONTROL, value);
+    check(value == CONTROL_PLAY_RESET, $sformatf("CONTROL %04h after a write frame in capture mode", value));
+    spi.write(REG_CONTROL, 16'h0000);
+    chip_reset(100.0);
+    spi.miso_checked = 1;
+    forwarded_checked = 1;
+    wait_link(20000.0, "bring-up after capture mode");
+    expect_register(REG_ID, CHIP_ID, CHIP_ID, "ID after capture mode");
   endtask
 
   //--------------------------------------------------------------------------
