@@ -51,7 +51,7 @@ DETAIL_PLACE_STEPS = do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.
 .PHONY: lane-synth lane-floorplan lane-global-place lane-place lane-views
 .PHONY: lane-cts lane-route lane-final lane-handoff lane-picture
 .PHONY: chip-synth chip-floorplan chip-global-place chip-place
-.PHONY: chip-cts chip-global-route chip-route chip-final
+.PHONY: chip-cts chip-global-route chip-route chip-final chip-gds
 .PHONY: flow-place ci-flow flow-equivalence flow-early flow-pictures
 
 # ---------------------------------------------------------------------------
@@ -220,6 +220,24 @@ chip-final: chip-route
 	  $(CHIP_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report && \
 	  cp $(CHIP_RESULTS)/6_final.def $(CHIP_BUILD)/final.def && \
 	  $(call chip_timing,6_final,extract))
+
+# GDS: the kit's seal ring round the die, the layouts of cells, pads, SRAMs and lanes merged, Activ and
+# GatPoly fill where no cell lies, then the kit's metal fill
+KIT_KLAYOUT = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
+KIT_SCRIPTS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
+
+# The seal ring script takes its width along y
+chip-gds: chip-final
+	$(call stage,$(CHIP_BUILD)/gds.stamp,$(CHIP_BUILD)/final.stamp $(CHIP_HOOKS)/backend.mk $(CHIP_HOOKS)/fill_feol.py \
+	  $(LANE_BUILD)/views/lrx_lane.gds,\
+	  mkdir -p $(CHIP_BUILD)/gds && \
+	  set -- $$(sed -n 's/^export DIE_AREA = 0 0 //p' $(CHIP_BUILD)/floorplan/floorplan.mk) && \
+	  $(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/sealring.py -rd width=$$2 -rd height=$$1 \
+	    -rd output=$(CHIP_BUILD)/gds/sealring.gds > $(CHIP_BUILD)/gds/sealring.log 2>&1 && \
+	  $(CHIP_ORFS) do-gds && \
+	  $(PYTHON_EXE) $(CHIP_HOOKS)/fill_feol.py $(CHIP_RESULTS)/6_final.gds $(CHIP_BUILD)/gds/feol_fill.gds && \
+	  $(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/filler.py -rd output_file=$(CHIP_BUILD)/final.gds -rd no_activ \
+	    $(CHIP_BUILD)/gds/feol_fill.gds > $(CHIP_BUILD)/gds/metal_fill.log 2>&1)
 
 
 # ---------------------------------------------------------------------------

@@ -5,7 +5,7 @@ LRX_CHIP_HOOKS = $(LRX_ROOT)/flow/lrx_chip
 # Clock tree
 # The kit's fanout limit of 8 holds on clock nets too
 export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+export CTS_BUF_DISTANCE = 300
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(LRX_CHIP_HOOKS)/pre_cts.tcl
 export POST_CTS_TCL = $(LRX_CHIP_HOOKS)/post_cts.tcl
@@ -20,3 +20,7 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT = 3
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 export PRE_DETAIL_ROUTE_TCL = $(LRX_CHIP_HOOKS)/pre_detail_route.tcl
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
+
+# GDS: the lane's and the SRAMs' layouts merged, the kit's seal ring around the die
+export ADDITIONAL_GDS += $(LRX_LANE_VIEWS)/lrx_lane.gds
+export SEAL_GDS = $(LRX_LEVEL_BUILD)/gds/sealring.gds
