@@ -26,8 +26,9 @@ shared            lrx_tb_pkg.sv        CRC-5, CRC-16, packet builder, sample val
 The lane clocks run at 20 ns with +37 to +43 ppm, each with its own phase. Lane data changes 1.0,
 4.0, 2.0 and 3.0 ns after each edge on lanes 0 to 3, the two limits of the input window. Every run
 starts the lanes with a random skew of 0 to 3 characters and a random character boundary (rising
-or falling edge). ref_clk runs at 20 ns less 25 ppm, dac_clk at 11.11 ns and core_clk at the
-period given by ``+period_ns``. spi_sclk toggles only during frames.
+or falling edge). ref_clk runs at 20 ns less 25 ppm, dac_clk at 11.11 ns (40 ns in the retry run,
+or as ``+dac_period_ns`` gives) and core_clk at the period given by ``+period_ns``. spi_sclk
+toggles only during frames. The spi run stops dac_clk once, low, for about 1 us.
 
 The DSP sends a column per character time in x4, and spreads a column over two or four character
 times in x2 and x1, as the width status symbol tells it. Idle is /K/ and /R/ from an LFSR with /A/
@@ -54,10 +55,21 @@ name a new width or lane set.
 The top checks the pin timing of the outputs at zero delay. ret_d changes only at rising ref_clk
 edges and the DAC pins only at rising dac_clk edges, except to their reset value when a reset
 asserts. spi_miso rises only at a falling spi_sclk edge, and ret_clk_out and dac_clk_out rise
-only while their source clock is low.
+only while their source clock is low. The spi run switches test_mode once, and these checks are
+off from then until the chip reset that follows.
 
-The tolerated skew is one named parameter, ``SKEW_LIMIT_CHARACTERS`` (12 characters, 240 ns, as
-the interface specification states for a deskew depth of 32).
+The tolerated skew is one named parameter, ``SKEW_LIMIT_CHARACTERS``, set to the specification's
+26 characters (520 ns) for the chip's deskew depth of 64.
+
+For lane tests the DSP has a few idle patterns of its own, sent only where the specification lets
+no character reach the deskew (a lane out of sync, or link_reset held). After a lane_reset it can
+send /K/ only at one running disparity, with D3.0 between them, because /K/ alone alternates its
+disparity. It can send four D2.0 and a /K/ over and over, which, taken half a character late,
+shows a comma at another offset every fifth character and decodes in error only once in five
+characters. It can send two /K/ and a code error over and over. It can also put a code from the
+reference model in place of one idle character, a misplaced 8b/10b sub-block (D3.0 with the
+4b sub-block of the other disparity, and D11.7 and D20.7 with the primary x.7 where the alternate
+is due).
 
 Runs
 ----
@@ -81,10 +93,20 @@ test=errors            The model's error script (CRC-16, CRC-5, malformed symbol
                        answer, sample and counter; then bad CRC-16 packets in
                        closed loop, a corrupted idle before a start-of-packet
                        symbol, and a data character lost on lane 1 (not-accepted,
-                       no realignment, no lane failure)
-test=retry             128-sample stream into a full ring, BUFFER at the first       R3
-                       retry, retries with the next packet in flight, every sample,
-                       no underflow, RETRIED, ACCEPTED and DISCARDED
+                       no realignment, no lane failure); a count over 128 with the
+                       columns of its low seven bits, and a count of 256 with all
+                       131 columns (cause 5, LENGTH_ERRORS +1 each); with
+                       link_reset held, a slip of half a character on every lane
+                       (lane_sync back, 1 to 12 lane errors each) and commas two
+                       at a time between code errors (no lock); then 16
+                       misplaced sub-blocks in idle (exactly one lane error and one
+                       IDLE_ERRORS count each, no realignment)
+test=retry             dac_clk at 40 ns so the ring fills in about 80 us: 1- to      R3
+                       48-sample packets with a 31-packet window, BUFFER at the
+                       first retry, at least 20 retries and up to 4 packets in
+                       flight behind a retried one, every sample, no underflow,
+                       RETRIED, ACCEPTED, DISCARDED against the packets sent
+                       behind retried ones
 test=stomp             The model's stomp script (stomp in and outside a packet,      R3
                        retry-stopped state, restart and link-request inside a
                        packet), then 80 packets with 30% stomped at a random
@@ -100,9 +122,12 @@ test=lane_failure      Lane 2 loses sync (x2 on lanes 0 and 1), lane 1 loses syn
                        stops five times (x2 on lanes 0 and 1), the first time
                        with the width status lost; after each narrowing a phase
                        with no error or time-out allowed, /PD/ delimiters, NOP and
-                       end-of-packet symbols inside packets, stomps and one
-                       corrupted idle on an active lane
-test=skew              Six chip resets with lanes 0 and 3 exactly 12 characters      R1, C3
+                       end-of-packet symbols inside packets, stomps, one
+                       corrupted idle on an active lane, and in x2 and x1 a data
+                       character in idle before a start-of-packet; lane 2's clock
+                       stops and a link_reset while it is stopped trains x2 on
+                       lanes 0 and 1 with no x4 announced
+test=skew              Six chip resets with lanes 0 and 3 exactly 26 characters      R1, C3
                        apart in either direction, lanes 1 and 2 in between, both
                        character boundaries; packets, then one corrupted idle
                        before a start-of-packet (IDLE_ERRORS and lane errors +1,
@@ -121,7 +146,12 @@ test=spi               First frame after rst_n is a write read back, ID,        
                        and LATENCY clears, writes during link_reset and ret_reset,
                        a write read back in the first frame after each soft reset,
                        rst_n inside a write frame, a packet sent right after the
-                       width status
+                       width status; LATENCY over 64 cycles behind a stopped
+                       converter clock; every lane relocks on commas of one
+                       disparity, negative then positive; a write frame in capture
+                       mode (test_mode 1, clocked by core_clk) reaches CONTROL
+test=lane_failure      As test=lane_failure, with other skews, phases and times      C1, C2, C3
++seed=1
 =====================  ============================================================  ================
 
 R7, R10, R11 and C5 are covered by the scan, floorplan and timing checks, not by this testbench.
@@ -129,39 +159,67 @@ R7, R10, R11 and C5 are covered by the scan, floorplan and timing checks, not by
 Results
 -------
 
-The runs below were made by the sign-off's bench check on the RTL at the time of writing. Wall
-times are per run on one thread. All eleven runs took 9.3 s together.
+The runs below were made by the sign-off's bench check (``--only lock,design,bench``) on the RTL at
+the time of writing. Wall times are per run on one thread, with four runs at a time on a shared
+machine. All twelve runs took 13.0 s together.
 
 =====================  ======  =============  ========
 run                    result  simulated      wall
 =====================  ======  =============  ========
-test=workload          pass    1181 us        2.2 s
-test=errors            pass    310 us         0.6 s
-test=retry             pass    1178 us        2.3 s
-test=stomp             pass    185 us         0.4 s
-test=lost_answers      pass    190 us         0.4 s
-test=short_packets     pass    171 us         0.3 s
-test=lane_failure      pass    415 us         0.8 s
-test=skew              pass    301 us         0.6 s
-test=resets            pass    320 us         0.7 s
+test=workload          pass    1181 us        3.1 s
+test=errors            pass    462 us         1.5 s
+test=retry             pass    330 us         0.8 s
+test=stomp             pass    185 us         0.6 s
+test=lost_answers      pass    190 us         0.6 s
+test=short_packets     pass    171 us         0.6 s
+test=lane_failure      pass    673 us         1.6 s
+test=skew              pass    309 us         0.9 s
+test=resets            pass    320 us         1.0 s
 test=resets_together   pass    156 us         0.4 s
-test=spi               pass    254 us         0.5 s
+test=spi               pass    308 us         0.8 s
+test=lane_failure      pass    502 us         1.2 s
++seed=1
 =====================  ======  =============  ========
 
 The workload run gives FIGURE msps 90.01 over a 1045 us window with no underflow (the converter
-clock allows 90.009) and FIGURE latency_cycles 9. The pin-to-pin time of the probes is 184 to
-199 ns more than LATENCY times 7.5 ns, which the run holds within 30 to 400 ns and a spread of
-41 ns between probes.
+clock allows 90.009) and FIGURE latency_cycles 9. The retry run fills the ring in 78 us (BUFFER
+2045 words) and ends with 56 retries, up to 4 packets in flight behind a retried one and
+DISCARDED 107. The converter clock stopped for 833 ns after a packet's last column gives LATENCY
+101 cycles. The half-character slip costs each lane 4 error characters.
 
-The sign-off's coverage check on these runs gives 98.4% of the RTL's lines and 96.5% of its
-branches, and its mutant check catches 26 of 30 mutants and 14 of 20 in control logic. The
-underflow branch of the DAC output is among the lines not reached (see Limits).
+The same runs with other seeds pass: test=lane_failure with ``+seed=1`` to 6, 11 and 12, test=errors,
+test=retry and test=skew with seeds 1 to 3, and test=spi, test=workload, test=stomp and test=resets
+with seeds 1 to 4 (each run once by hand, outside the sign-off).
 
-With other seeds, test=lane_failure fails in 7 of 13 (``+seed=1`` to 4, 6, 11 and 12) on two faults.
-After lane 3's clock stops, the chip trains x1 on lane 1 instead of x2 on lanes 0 and 1 (seeds 1,
-11 and 12). In x1, an error character in idle right before a start-of-packet symbol is not dropped
-and counted in IDLE_ERRORS; the packet is then answered not-accepted cause 2 or the error is not
-counted at all (seeds 1 to 4, 6 and 11). The other runs pass with seeds 1 to 6.
+==============================  ==============  ================  =======  ========
+sign-off check                  level           result            bar      survivors
+==============================  ==============  ================  =======  ========
+mutants, all modules            lrx_chip        26 of 30 (86.7%)  26       4
+mutants, control logic          lrx_chip        17 of 20 (85%)    14       3
+mutants, all modules            lrx_lane        28 of 30 (93.3%)  26       2
+mutants, control logic          lrx_lane        18 of 20 (90%)    14       2
+coverage, lines                 lrx_chip        99.2% of 1477     90%
+coverage, branches              lrx_chip        98.3% of 636      90%
+coverage, lines                 lrx_lane        100% of 229       90%
+coverage, branches              lrx_lane        99.1% of 114      90%
+==============================  ==============  ================  =======  ========
+
+These figures come from ``signoff run signoff/lrx_chip.toml --only mutants`` and ``--only
+coverage``, and the same with ``signoff/lrx_lane.toml``, on the same runs. The chip's figure for all
+modules sits exactly at its bar.
+
+The survivors at chip level are a flipped bit of the playout's pending-count register, lane 2's
+valid forced high where the deskew judges whether a lane delivers again, the converter FIFO's
+write-pointer synchronizer without its reset, a stuck bit in the width status crossing's change
+compare, the /PD/ compare in the narrow column start stuck true, the count's top bit ignored where
+the framer sizes a packet, and rst_n stuck low in the SPI clear's capture-mode term. For the last
+three a test was written (a data character in x2 and x1 idle, counts over 128 of either length, a
+write frame in capture mode) which the real RTL passes and which does not catch them. At lane level
+the survivors are the lane clock inverted at its mux, char_valid and the lane_sync synchronizer's
+first stage without reset, and the comma count's clear value. We expect the lost resets not to
+show at the pins, since a reset lasts at least two edges of its clock, within which each of these
+flops takes a cleared value from the stage or FIFO ahead of it. The lane captures both clock edges,
+so an inverted lane clock only moves the character boundary, which comma alignment finds either way.
 
 Reference model and cases
 -------------------------
@@ -176,8 +234,9 @@ x4, x2 and x1 striping through the lane and deskew models, and the accept rules.
 file                contents
 ==================  ===========================================================================
 code_8b10b.hex      8b/10b code of each byte, K flag and running disparity
-vectors.hex         CRC-5 and CRC-16 check vectors and the two error-injection codes, which are
-                    balanced and keep the running disparity whole or by sub-block
+vectors.hex         CRC-5 and CRC-16 check vectors, the two error-injection codes, which are
+                    balanced and keep the running disparity whole or by sub-block, and four
+                    misplaced sub-blocks with the running disparity before and after each
 errors.hex          column script of test=errors with the model's answers, samples and registers
 stomp.hex           column script of test=stomp, likewise
 ==================  ===========================================================================
@@ -191,9 +250,11 @@ Limits
 ------
 
 A converter underflow cannot be forced from the pins, since the playout outruns the converter, so
-UNDERFLOWS is only checked to stay at zero. Counter saturation at 0xFFFF is not reached. REALIGNS
-is only checked not to move on a corrupted idle. ANSWER_DROPS is checked at zero in clean runs, but
-not counted after ret_reset or link_reset. The DSP's /A/ gap inside back-to-back packets (up to 256
-characters) exceeds the idle sequence's 31 columns. A comma found at another bit offset is not
-injected, so lock loss by comma offset is not told apart from lock loss by code errors. The
-testbench drives test_mode and scan_en low throughout.
+UNDERFLOWS is only checked to stay at zero. Counter saturation at 0xFFFF is not reached, and neither
+is a play_reset that drops more than 63 packets. REALIGNS is only checked not to move on a
+corrupted idle. ANSWER_DROPS is checked at zero in clean runs, but not counted after ret_reset or
+link_reset. The DSP's /A/ gap inside back-to-back packets (up to 256 characters) exceeds the idle
+sequence's 31 columns. The slip and misplaced sub-block checks count error characters exactly, so
+they take the running disparity after a code error sub-block by sub-block, as the reference model
+does. The specification leaves that choice open. The capture-mode frame drives spi_cs_n and spi_mosi
+from the top, and test_mode is otherwise low. scan_en is low throughout.
