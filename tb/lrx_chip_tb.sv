@@ -858,6 +858,23 @@ module lrx_chip_tb;
     dsp.lane_stopped[2] = 1;
     wait_width(2, 4'b0011, 250000.0, "lane 2 clock stopped");
     wait_accepted(6, 60000.0, "x2 with lane 2 dead");
+
+    // lane 1 then loses sync: lane 2 has delivered nothing since it failed, so the link narrows to x1 on
+    // lane 0 with exactly one more lane failure
+    read_register(REG_LANE_FAILS, fails);
+    dsp.lane_corrupt[1] = 1;
+    begin
+      realtime limit;
+      limit = $realtime + 20000.0;
+      while (!(dsp.rx_width == 1 && dsp.rx_active == 4'b0001) && $realtime < limit) begin
+        check(dsp.rx_active != 4'b1100, "x2 on lanes 2 and 3 announced with lane 2 dead");
+        #(100);
+      end
+    end
+    wait_width(1, 4'b0001, 0.0, "lane 1 sync loss with lane 2 dead");
+    dsp.lane_corrupt[1] = 0;
+    wait_accepted(4, 80000.0, "x1 on lane 0 with lane 2 dead");
+    expect_register(REG_LANE_FAILS, fails + 1, fails + 1, "LANE_FAILS after lane 1's sync loss with lane 2 dead");
     soft_reset(CONTROL_LINK_RESET);
     begin
       realtime limit;
@@ -1219,6 +1236,15 @@ module lrx_chip_tb;
           $sformatf("LATENCY %04h after a %0.1f ns stall of the converter clock", value, stall_ns));
     spi.write(REG_LATENCY, 16'h0000);
 
+    // packets queue behind a stopped converter clock and play in full when it runs again
+    dac_stopped = 1;
+    traffic(8, 100, 128, 4);
+    wait_accepted(4, 30000.0, "packets behind a stopped converter clock");
+    #(3000);
+    dac_stopped = 0;
+    drain(30000.0, "packets behind a stopped converter clock");
+    check(dac.holds == 0, $sformatf("%0d converter underflows after the converter clock ran again", dac.holds));
+
     // writes during a soft reset take effect, the first frame after it too
     dsp.ret_errors_allowed = 1;
     reset_window(1);
@@ -1230,7 +1256,7 @@ module lrx_chip_tb;
     spi.write(REG_CONTROL, 16'h0000);
     read_register(REG_CONTROL, value);
     check(value == 16'h0000, $sformatf("CONTROL %04h in the first frame after the soft resets", value));
-    expect_register(REG_ACKID, 12, 12, "ACKID after link_reset");
+    expect_register(REG_ACKID, 16, 16, "ACKID after link_reset");
     resets = '{CONTROL_RET_RESET, CONTROL_PLAY_RESET, 16'h0010, 16'h0080};
     foreach (resets[index]) begin
       spi.write(REG_CONTROL, resets[index]);
