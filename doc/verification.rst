@@ -28,7 +28,7 @@ The lane clocks run at 20 ns with +37 to +43 ppm, each with its own phase. Lane 
 starts the lanes with a random skew of 0 to 3 characters and a random character boundary (rising
 or falling edge). ref_clk runs at 20 ns less 25 ppm, dac_clk at 11.11 ns (40 ns in the retry run,
 or as ``+dac_period_ns`` gives) and core_clk at the period given by ``+period_ns``. spi_sclk
-toggles only during frames. The spi run stops dac_clk once, low, for about 1 us.
+toggles only during frames. The spi run stops dac_clk twice, low, for a few microseconds.
 
 The DSP sends a column per character time in x4, and spreads a column over two or four character
 times in x2 and x1, as the width status symbol tells it. Idle is /K/ and /R/ from an LFSR with /A/
@@ -125,8 +125,10 @@ test=lane_failure      Lane 2 loses sync (x2 on lanes 0 and 1), lane 1 loses syn
                        end-of-packet symbols inside packets, stomps, one
                        corrupted idle on an active lane, and in x2 and x1 a data
                        character in idle before a start-of-packet; lane 2's clock
-                       stops and a link_reset while it is stopped trains x2 on
-                       lanes 0 and 1 with no x4 announced
+                       stops (x2 on lanes 0 and 1), lane 1 then loses sync (x1 on
+                       lane 0, LANE_FAILS +1, never x2 on lanes 2 and 3), and a
+                       link_reset while lane 2 is stopped trains x2 on lanes 0
+                       and 1 with no x4 announced
 test=skew              Six chip resets with lanes 0 and 3 exactly 26 characters      R1, C3
                        apart in either direction, lanes 1 and 2 in between, both
                        character boundaries; packets, then one corrupted idle
@@ -147,7 +149,8 @@ test=spi               First frame after rst_n is a write read back, ID,        
                        a write read back in the first frame after each soft reset,
                        rst_n inside a write frame, a packet sent right after the
                        width status; LATENCY over 64 cycles behind a stopped
-                       converter clock; every lane relocks on commas of one
+                       converter clock, and four packets queued behind it played
+                       in full; every lane relocks on commas of one
                        disparity, negative then positive; a write frame in capture
                        mode (test_mode 1, clocked by core_clk) reaches CONTROL
 test=lane_failure      As test=lane_failure, with other skews, phases and times      C1, C2, C3
@@ -161,23 +164,23 @@ Results
 
 The runs below were made by the sign-off's bench check (``--only lock,design,bench``) on the RTL at
 the time of writing. Wall times are per run on one thread, with four runs at a time on a shared
-machine. All twelve runs took 13.0 s together.
+machine (load about 20 of 15 cores). All twelve runs took 14.7 s together.
 
 =====================  ======  =============  ========
 run                    result  simulated      wall
 =====================  ======  =============  ========
-test=workload          pass    1181 us        3.1 s
-test=errors            pass    462 us         1.5 s
+test=workload          pass    1181 us        3.5 s
+test=errors            pass    462 us         1.1 s
 test=retry             pass    330 us         0.8 s
 test=stomp             pass    185 us         0.6 s
 test=lost_answers      pass    190 us         0.6 s
 test=short_packets     pass    171 us         0.6 s
-test=lane_failure      pass    673 us         1.6 s
-test=skew              pass    309 us         0.9 s
-test=resets            pass    320 us         1.0 s
+test=lane_failure      pass    696 us         2.3 s
+test=skew              pass    309 us         0.8 s
+test=resets            pass    320 us         1.1 s
 test=resets_together   pass    156 us         0.4 s
-test=spi               pass    308 us         0.8 s
-test=lane_failure      pass    502 us         1.2 s
+test=spi               pass    322 us         0.9 s
+test=lane_failure      pass    526 us         1.9 s
 +seed=1
 =====================  ======  =============  ========
 
@@ -187,9 +190,10 @@ clock allows 90.009) and FIGURE latency_cycles 9. The retry run fills the ring i
 DISCARDED 107. The converter clock stopped for 833 ns after a packet's last column gives LATENCY
 101 cycles. The half-character slip costs each lane 4 error characters.
 
-The same runs with other seeds pass: test=lane_failure with ``+seed=1`` to 6, 11 and 12, test=errors,
-test=retry and test=skew with seeds 1 to 3, and test=spi, test=workload, test=stomp and test=resets
-with seeds 1 to 4 (each run once by hand, outside the sign-off).
+The same runs with other seeds pass: test=lane_failure with ``+seed=1`` to 6, 11 and 12, test=errors
+and test=spi with seeds 1 to 4, test=retry and test=skew with seeds 1 to 3, and test=workload,
+test=stomp and test=resets with seeds 1 to 4 (each run once by hand, outside the sign-off, with the
+run's test as it stands).
 
 ==============================  ==============  ================  =======  ========
 sign-off check                  level           result            bar      survivors
