@@ -83,7 +83,8 @@
    "+test=skew",
    "+test=resets",
    "+test=resets_together +seed=1",
-   "+test=spi"
+   "+test=spi",
+   "+test=lane_failure +seed=1"
   ]
  },
  "spec": "doc/interface.rst",
