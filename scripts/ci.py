@@ -7,10 +7,17 @@ import time
 from pathlib import Path
 
 STEPS = [
-    ("lane function", ["signoff", "run", "signoff/lrx_lane.toml", "--only", "lock,design,bench"]),
-    ("chip function", ["signoff", "run", "signoff/lrx_chip.toml", "--only", "lock,design,bench"]),
+    ("lane function", ["signoff", "run", "signoff/lrx_lane.toml", "--only", "lock,design,bench",
+                       "--out", "build/ci/lrx_lane"]),
+    ("chip function", ["signoff", "run", "signoff/lrx_chip.toml", "--only", "lock,design,bench",
+                       "--out", "build/ci/lrx_chip"]),
+    ("lane mutants and coverage", ["signoff", "run", "signoff/lrx_lane.toml", "--only", "mutants,coverage",
+                                   "--out", "build/ci/lrx_lane_mutants"]),
+    ("chip mutants and coverage", ["signoff", "run", "signoff/lrx_chip.toml", "--only", "mutants,coverage",
+                                   "--out", "build/ci/lrx_chip_mutants"]),
     ("unit benches", ["make", "unit"]),
     ("flow to global placement", ["make", "-f", "flow/flow.mk", "ci-flow"]),
+    ("bond list", ["python3", "flow/check_bond_list.py"]),
 ]
 
 
