@@ -21,6 +21,9 @@ export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 export PRE_DETAIL_ROUTE_TCL = $(LRX_CHIP_HOOKS)/pre_detail_route.tcl
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 
+# Final: metal fill in the database, by the platform's rules, so that extraction sees it
+export USE_FILL = 1
+
 # GDS: the lane's and the SRAMs' layouts merged, the kit's seal ring around the die
 export ADDITIONAL_GDS += $(LRX_LANE_VIEWS)/lrx_lane.gds
 export SEAL_GDS = $(LRX_LEVEL_BUILD)/gds/sealring.gds

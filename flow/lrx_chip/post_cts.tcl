@@ -45,7 +45,7 @@ for {set stage 0} {$stage < $stages} {incr stage} {
   set x [expr {$start_x + ($column_x - $start_x) * $share}]
   set y [expr {$start_y + ($middle_y - $start_y) * $share}]
   set output [odb::dbNet_create $block lrx_sram_clock_trunk$stage]
-  clock_buffer lrx_sram_clock_trunk$stage sg13g2_buf_8 $x $y $input $output
+  clock_buffer lrx_sram_trunk$stage sg13g2_buf_8 $x $y $input $output
   set input $output
 }
 set index 0
@@ -56,14 +56,16 @@ foreach pair $pairs {
   $high disconnect
   $low connect $output
   $high connect $output
-  clock_buffer lrx_sram_clock_pair$index sg13g2_buf_4 $column_x $y $input $output
+  clock_buffer lrx_sram_pair$index sg13g2_buf_4 $column_x $y $input $output
   incr index
 }
 odb::dbNet_destroy $sram_clock
 puts "post_cts: SRAM clock through $stages trunk buffers and 4 pair buffers"
 detailed_placement
 foreach inst [$block getInsts] {
-  if {[string match lrx_sram_clock_* [$inst getName]]} { set_dont_touch [$inst getName] }
+  if {[string match lrx_sram_trunk* [$inst getName]] || [string match lrx_sram_pair* [$inst getName]]} {
+    set_dont_touch [$inst getName]
+  }
 }
 
 # Lane clocks straight from their pads
