@@ -26,7 +26,7 @@ module lrx_chip_tb;
   logic        core_clk = 1'b0;
   logic        ref_clk = 1'b0;
   logic        dac_clk = 1'b0;
-  logic        rst_n = 1'b0;
+  logic        rst_n = 1'b1;
   logic        test_mode = 1'b0;
   logic        scan_en = 1'b0;
   logic [3:0]  lane_clk;
@@ -214,6 +214,18 @@ module lrx_chip_tb;
     check(dsp.misplaced_codes.size() == 4, "misplaced sub-blocks not loaded");
     check(dsp.code_table[{1'b1, 1'b1, CHAR_K}] == 11'h4FA && dsp.code_table[{1'b0, 1'b0, 8'h00}] == 11'h58B,
           "8b/10b table not loaded");
+  endtask
+
+  // Power-up
+  // The pins start with rst_n high and spi_cs_n low, and the first rst_n assertion raises spi_cs_n, so
+  // every clear in the chip falls once. A clear held low from time zero has no edge, and a simulator's
+  // flop that clears only on that edge would keep its random start state where silicon clears it.
+  task automatic power_up();
+    rst_n = 1'b1;
+    spi.spi_cs_n = 1'b0;
+    #(1.0);
+    rst_n = 1'b0;
+    spi.spi_cs_n = 1'b1;
   endtask
 
   // Chip reset, link bring-up
@@ -1376,6 +1388,7 @@ module lrx_chip_tb;
       core_period_ns = 7.5;
     void'($value$plusargs("dac_period_ns=%f", dac_period_ns));
     $display("test %s, core clock %0.3f ns", test_name, core_period_ns);
+    power_up();
     wait (dsp.tables_loaded);
     check_vectors();
 

@@ -15,9 +15,10 @@ module lrx_tb_spi (
   bit miso_checked = 0;
   int unsigned frames = 0;
 
+  // spi_cs_n starts low and the top raises it at power-up
   initial begin
     spi_sclk = 1'b0;
-    spi_cs_n = 1'b1;
+    spi_cs_n = 1'b0;
     spi_mosi = 1'b0;
   end
 
