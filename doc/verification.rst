@@ -30,6 +30,13 @@ or falling edge). ref_clk runs at 20 ns less 25 ppm, dac_clk at 11.11 ns (40 ns 
 or as ``+dac_period_ns`` gives) and core_clk at the period given by ``+period_ns``. spi_sclk
 toggles only during frames. The spi run stops dac_clk twice, low, for a few microseconds.
 
+Every run powers up with rst_n high and spi_cs_n low for 1 ns, then asserts rst_n and raises
+spi_cs_n before the run itself starts. The SPI clears are low from then on until the first frame,
+and spi_sclk does not toggle in between, so a clear that was low from time zero would have no edge.
+A simulator's flop that clears only on that edge then keeps its random start state, where silicon
+clears it while the level is low. The spi run would lose its first frame, because a frame-start flag
+left at 1 looks like a frame cut by rst_n, and spi_miso could stay 1 through the first reset.
+
 The DSP sends a column per character time in x4, and spreads a column over two or four character
 times in x2 and x1, as the width status symbol tells it. Idle is /K/ and /R/ from an LFSR with /A/
 16 to 31 columns apart. Back-to-back packets carry no idle, so the DSP forces an /A/ between
@@ -210,7 +217,17 @@ coverage, branches              lrx_lane        99.1% of 114      90%
 
 These figures come from ``signoff run signoff/lrx_chip.toml --only mutants`` and ``--only
 coverage``, and the same with ``signoff/lrx_lane.toml``, on the same runs. The chip's figure for all
-modules sits exactly at its bar.
+modules sits exactly at its bar. After the power-up above was added, both levels gave the same
+mutants with the same verdicts, and the chip the same coverage (``--only
+lock,design,bench,mutants,coverage`` for the chip, ``--only lock,design,bench,mutants`` for the lane).
+
+The sign-off's gate-level simulation runs every run from three random start states and from all
+ones. With the power-up, ``signoff run signoff/lrx_lane.toml --only gatesim`` passes all twelve runs
+from all four starts on the lane's synthesized and routed netlists, inside the chip's RTL. Before it,
+test=spi and test=skew failed there. ``signoff run signoff/lrx_chip.toml --only gatesim`` passes all
+twelve runs from all four starts on the chip's synthesized netlist. The chip's final netlist was not
+simulated, because the sign-off could not read the chip's routed DEF, which has pad, corner, filler
+and bond pad cells whose LEF the chip's sign-off configuration does not name.
 
 The survivors at chip level are a flipped bit of the playout's pending-count register, lane 2's
 valid forced high where the deskew judges whether a lane delivers again, the converter FIFO's
