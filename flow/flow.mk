@@ -215,9 +215,11 @@ chip-route: chip-global-route
 	$(call stage,$(CHIP_BUILD)/route.stamp,$(CHIP_BUILD)/global_route.stamp $(CHIP_HOOKS)/pre_detail_route.tcl,\
 	  $(CHIP_ORFS) NUM_CORES=$(ROUTE_THREADS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
+# Metal fill in the database by the chip's rules, which the platform's give with smaller shapes
 chip-final: chip-route
-	$(call stage,$(CHIP_BUILD)/final.stamp,$(CHIP_BUILD)/route.stamp,\
-	  $(CHIP_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report && \
+	$(call stage,$(CHIP_BUILD)/final.stamp,$(CHIP_BUILD)/route.stamp $(CHIP_HOOKS)/fill_rules.py,\
+	  python3 $(CHIP_HOOKS)/fill_rules.py $(PLATFORM_DIR)/fill.json $(CHIP_BUILD)/fill.json && \
+	  $(CHIP_ORFS) FILL_CONFIG=$(CHIP_BUILD)/fill.json do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report && \
 	  cp $(CHIP_RESULTS)/6_final.def $(CHIP_BUILD)/final.def && \
 	  $(call chip_timing,6_final,extract))
 

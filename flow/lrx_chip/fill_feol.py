@@ -8,6 +8,9 @@ import klayout.db as db
 EDGE_SEAL = (39, 0)
 ACTIV_FILL = (1, 22)
 GATPOLY_FILL = (5, 22)
+# Layers that the fillers keep their distance from: Activ, GatPoly, Cont, nSD, nSD block, SalBlock, pSD,
+# TRANS, NWell, nBuLay and PWell block
+FEOL_LAYERS = [(1, 0), (5, 0), (6, 0), (7, 0), (7, 21), (28, 0), (14, 0), (26, 0), (31, 0), (32, 0), (46, 21)]
 
 # Tile of the kit's fill rules: Activ filler 3.4 um square, 1.6 um apart across and 3.6 um along y, and a
 # GatPoly filler bar between the rows, 1.1 um from the Activ filler on both sides
@@ -38,11 +41,16 @@ def main():
     if seal.is_empty():
         raise SystemExit("fill_feol: no seal ring in the layout")
     inside = seal.holes()
+    # The ring's own corners reach into its hole on the device and implant layers, so its shapes count too
     cells = db.Region()
     for instance in top.each_inst():
-        if not instance.cell.name.startswith("sealring"):
+        if instance.cell.name.startswith("sealring"):
+            for layer, datatype in FEOL_LAYERS:
+                shapes = instance.cell.begin_shapes_rec(layout.layer(layer, datatype))
+                cells.insert(db.Region(shapes).transformed(instance.cplx_trans))
+        else:
             cells.insert(instance.bbox())
-    free = inside - cells.sized(round(CELL_MARGIN / dbu))
+    free = inside - cells.merged().sized(round(CELL_MARGIN / dbu))
 
     tile = layout.create_cell("lrx_fill_feol")
     tile.shapes(layout.layer(*ACTIV_FILL)).insert(box(*ACTIV_BOX))
