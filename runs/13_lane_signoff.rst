@@ -2,8 +2,8 @@ Run 13: whole sign-off of the lane
 ==================================
 
 The routed lane of run 11 (``make -f flow/flow.mk lane-final``) was signed off whole with
-``signoff run signoff/lrx_lane.toml --record`` at commit 08f4b3d plus the bench's power-up change
-(cf1dc2b). The verdict is ``SIGNOFF PASS lrx_lane: 27 passed``, and the run wrote the lane's rows of
+``signoff run signoff/lrx_lane.toml --record`` at commit cf1dc2b, which brought the bench's power-up
+change. The verdict is ``SIGNOFF PASS lrx_lane: 27 passed``, and the run wrote the lane's rows of
 ``runs/signoff.csv``.
 
 Three things had to change between the first whole runs of record 11 and this one. The configuration
