@@ -24,3 +24,7 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,commit
 10,lrx_lane,routed (sign-off),1.985,0.000,0.139,,0,29045,1390577
 11,lrx_lane,clock tree,1.920,0.000,0.100,,not routed,28793,4d54d51
 11,lrx_lane,routed (sign-off),1.972,0.000,0.093,0.000,0,29101,4d54d51
+12,lrx_chip,clock tree,0.923,0.000,0.100,,not routed,669254,eb41f74
+12,lrx_chip,global route,0.885,0.000,0.097,1152,not routed,678324,eb41f74
+12,lrx_chip,routed (final),1.407,0.000,0.019,,0,688975,eb41f74
+14,lrx_chip,routed (final),1.407,0.000,0.019,,0,688975,bdca6e8
