@@ -1,4 +1,4 @@
-# Clock tree, once built: SRAM clock from near the root, then timing repair against the built tree
+# Clock tree, once built: SRAM clock trunk, lane clocks from their pads and the DAC clock trim, then repair
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
