@@ -75,6 +75,12 @@ Clock skew reads 1.083 ns, port skew 0.673 ns and the worst clock-pin slew 105 p
 check. Die 1,710 x 2,920 um, core 1,009 x 2,215 um, utilization 58.0%, cell area 678,324 um2, signal wire
 2,283 mm with 251,205 vias, no router violation.
 
+Power and IR drop were run on their own afterwards, with the project's pad model in the same scratch
+configuration (``build/chip_signoff/power.log``): 87.1 mW, of which 64.3 mW in the pads driving their
+10 pF loads and 9.4 mW in the clock tree, and a static drop of 1.55 mV (0.13%) on the worse rail, fed from
+the supply pads' TopMetal2 pins, against the chip's 2%. The lane's own power counts only as its Liberty
+states it, so both are estimates.
+
 The shift-mode hold misses are the 12 scan-in lane pads of run 12, whose constraints time them against the
 lane clocks. The global GatPoly density cannot reach 15% with the core full of cells: the filler takes the
 11% of the die that no cell covers. Metal fill in the database with shapes down to 1 um raised Metal2 to
