@@ -75,3 +75,95 @@ reason = "the layout flow stitches 16 chains from the lane data pads to the DAC 
 what = "latch"
 names = ["u_scan.lockup_*"]
 reason = "lockup latches where a scan chain passes from one clock tree to another"
+
+# Clock-domain crossings
+
+# Domain reset requests
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "u_control.u_registers.control"]
+to = ["u_control.u_clocks.u_*_reset_sync.stage_first", "u_control.u_clocks.u_*_reset_sync.stage_last"]
+modes = ["func"]
+reason = "the chip reset and the CONTROL soft-reset bits form each domain's request, which asserts at once and is released through the domain's own two-flop synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "u_control.u_registers.control"]
+to = ["u_lane*.rst_req_n"]
+modes = ["func"]
+reason = "a lane's reset request asserts at once and is released inside the hardened lane through its own synchronizer on each side, listed as the lane's reset crossing"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_control.u_spi_slave.frame_started", "u_control.u_spi_slave.bit_count", "u_control.u_spi_slave.shift_in", "u_control.u_spi_slave.read_frame", "u_control.u_spi_slave.spi_miso", "u_control.u_spi_slave.address_hold", "u_control.u_spi_slave.data_hold", "u_control.u_spi_slave.read_toggle", "u_control.u_spi_slave.write_toggle"]
+modes = ["func"]
+reason = "spi_sclk has no reset synchronizer, since it runs only inside frames; a frame that rst_n cuts keeps bit_count at 0 until spi_cs_n rises, so no held register loads at release and the shift register's content is discarded, and a new frame must give its first rising edge after rst_n has risen"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_control.u_registers.*", "u_control.u_spi_slave.access_address", "u_control.u_spi_slave.access_data", "u_control.u_spi_slave.access_write", "u_control.u_spi_slave.read_capture", "u_control.u_spi_slave.read_hold", "u_control.u_spi_slave.read_toggle_seen", "u_control.u_spi_slave.write_toggle_seen", "u_control.u_spi_slave.u_toggle_sync.*", "u_deskew.*", "u_path.u_accept.*", "u_path.u_buffer.*", "u_path.u_framer.*", "u_path.u_latency_monitor.*", "u_path.u_playout.*", "u_return.ev_answer_drop", "u_return.u_answer_queue.wr_binary", "u_return.u_answer_queue.wr_gray", "u_return.u_answer_queue.u_sync_rd_gray.*", "u_return.u_width_crossing.held", "u_return.u_width_crossing.request", "u_return.u_width_crossing.u_acknowledge_sync.*"]
+modes = ["func"]
+reason = "with test_mode at 0 each core_clk domain reset is its synchronizer's stage_last; synthesis folded the test-mode select into gates that keep the rst_n pad on a redundant term (stage_last & request | stage_last), so the pad appears at these clears, and through the FIFOs' ready outputs at a few data and enable pins, without changing any value"
+
+# Test modes
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "with test_mode at 1 every domain reset and the SPI clear are the rst_n pad itself, which the tester holds high while shifting"
+
+# Two-flop synchronizers
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_control.u_spi_slave.read_toggle", "u_control.u_spi_slave.write_toggle"]
+reason = "the SPI slave toggles one bit per read or write access, synchronized into core_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_return.u_answer_queue.wr_gray", "u_return.u_answer_queue.rd_gray", "u_return.u_width_crossing.request", "u_return.u_width_crossing.acknowledge"]
+reason = "answer queue Gray pointers and the width status request and acknowledge toggles between core_clk and ref_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_path.u_converter_fifo.wr_gray", "u_path.u_converter_fifo.rd_gray", "u_path.u_dac_out.pop_gray"]
+reason = "converter FIFO Gray pointers and the DAC side's pop count in Gray code between core_clk and dac_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_path.u_dac_out.underflow_toggle"]
+reason = "the underflow toggle changes once per dac_clk cycle at most and is edge-detected on core_clk after the synchronizer"
+
+# Data behind a synchronizer
+[[crossing]]
+scheme = "qualified"
+from = ["u_return.u_answer_queue.storage"]
+to = ["u_return.u_transmitter.symbol"]
+reason = "an answer queue entry is read on ref_clk only after its write pointer has crossed through the synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_path.u_converter_fifo.storage"]
+to = ["u_path.u_dac_out.dac_d", "u_path.u_dac_out.dac_frame", "u_path.u_dac_out.in_packet"]
+reason = "a converter FIFO entry is read on dac_clk only after its write pointer has crossed through the synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_return.u_width_crossing.held"]
+to = ["u_return.u_width_crossing.dst_data"]
+reason = "the width and lane mask are held on core_clk while a request is outstanding and loaded on ref_clk when the synchronized request arrives"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control.u_spi_slave.address_hold", "u_control.u_spi_slave.data_hold"]
+to = ["u_control.u_spi_slave.access_address", "u_control.u_spi_slave.access_data"]
+reason = "the address and write data are held on spi_sclk until a later frame and captured on core_clk once the synchronized access toggle has changed"
+
+# SPI read data
+[[crossing]]
+scheme = "other"
+from = ["u_control.u_spi_slave.read_hold"]
+to = ["u_control.u_spi_slave.spi_miso"]
+modes = ["func"]
+reason = "read_hold is loaded a few core cycles after a read frame's 8th rising edge and stays still until the next read frame's capture; spi_miso first takes it on the 16th falling edge, eight SPI clocks later"
