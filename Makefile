@@ -33,7 +33,7 @@ SIGNOFF_FLOW = $(MAKE) --no-print-directory -f flow/flow.mk LANE_VIEW_STAGE=6_fi
 
 signoff:
 	$(MAKE) --no-print-directory -f flow/flow.mk LANE_VIEW_STAGE=6_final lane-handoff
-	$(MAKE) --no-print-directory -f flow/flow.mk LANE_VIEW_STAGE=6_final chip-final
+	$(MAKE) --no-print-directory -f flow/flow.mk LANE_VIEW_STAGE=6_final chip-gds
 	status=0; \
 	test -f $(CHIP_BUILD)/final.gds || { echo "signoff: the chip flow wrote no build/lrx_chip/final.gds"; status=1; }; \
 	signoff run signoff/lrx_lane.toml || status=1; \

@@ -120,7 +120,13 @@
  "model": "model/lrx_model.py",
  "macros": [
   "RM_IHPSG13_1P_256x32_c2_bm_bist",
-  "lrx_lane"
+  "lrx_lane",
+  "sg13g2_IOPadIn",
+  "sg13g2_IOPadOut16mA",
+  "sg13g2_IOPadVdd",
+  "sg13g2_IOPadVss",
+  "sg13g2_IOPadIOVdd",
+  "sg13g2_IOPadIOVss"
  ],
  "platform": "ihp-sg13g2",
  "flow": {

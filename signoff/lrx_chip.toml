@@ -29,6 +29,7 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 name = "lrx_lane"
 lef = "build/lrx_lane/views/lrx_lane.lef"
 lib = { slow = "build/lrx_lane/views/lrx_lane_slow.lib", typical = "build/lrx_lane/views/lrx_lane_typ.lib", fast = "build/lrx_lane/views/lrx_lane_fast.lib" }
+gds = "build/lrx_lane/final.gds"
 
 # SPI pins: the master changes MOSI and chip select on the falling spi_sclk edge and samples MISO on the rising one
 [[timing.port]]
@@ -41,16 +42,17 @@ name = ["spi_miso"]
 modes = ["func"]
 output_ns = [0.0, 10.0]
 
-# Shift mode: every pin on the 40 ns test clock
+# Shift mode: the tester drives every input 5 to 15 ns after its clock edge at the pin, and strobes outputs
+# 5 ns before the next edge
 [[timing.port]]
 name = ["lane*_d*", "spi_mosi", "spi_cs_n", "rst_n"]
 modes = ["shift"]
-input_ns = [0.5, 10.0]
+input_ns = [5.0, 15.0]
 
 [[timing.port]]
 name = ["dac_d*", "dac_frame", "dac_clk_out", "ret_d*", "ret_clk_out", "spi_miso"]
 modes = ["shift"]
-output_ns = [0.0, 10.0]
+output_ns = [0.0, 5.0]
 
 [[timing.port]]
 name = ["*"]
@@ -67,7 +69,6 @@ sdc = ["constraints/lrx_chip_shift.sdc"]
 # Scan is put in by the layout flow: 16 chains from the lane data pads to the DAC pads, through the lanes' chains
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
-ports = ["u_lane*/scan_in"]
 stage = "layout"
 reason = "the layout flow stitches 16 chains from the lane data pads to the DAC pads, through the lanes' own chains, and selects the chain ends onto dac_d by test_mode"
 
@@ -75,6 +76,87 @@ reason = "the layout flow stitches 16 chains from the lane data pads to the DAC 
 what = "latch"
 names = ["u_scan.lockup_*"]
 reason = "lockup latches where a scan chain passes from one clock tree to another"
+
+
+# Pad ring: the kit's I/O cells and the platform's bond pad
+[[macro]]
+name = "bondpad_70x70"
+lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"
+gds = "$FLOW_HOME/platforms/ihp-sg13g2/gds/bondpad_70x70.gds"
+lib = { slow = "views/bondpad_70x70.lib", typical = "views/bondpad_70x70.lib", fast = "views/bondpad_70x70.lib" }
+model = ["views/bondpad_70x70.v"]
+
+[[macro]]
+name = "sg13g2_Corner"
+lef = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lef/sg13g2_io.lef"
+gds = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/gds/sg13g2_io.gds"
+
+[[macro]]
+name = "sg13g2_Filler1000"
+lef = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lef/sg13g2_io.lef"
+gds = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/gds/sg13g2_io.gds"
+
+[[macro]]
+name = "sg13g2_Filler2000"
+lef = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lef/sg13g2_io.lef"
+gds = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/gds/sg13g2_io.gds"
+
+[[macro]]
+name = "sg13g2_Filler4000"
+lef = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lef/sg13g2_io.lef"
+gds = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/gds/sg13g2_io.gds"
+
+[[macro]]
+name = "sg13g2_Filler10000"
+lef = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lef/sg13g2_io.lef"
+gds = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/gds/sg13g2_io.gds"
+
+[[macro]]
+name = "sg13g2_IOPadIn"
+lef = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lef/sg13g2_io.lef"
+gds = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/gds/sg13g2_io.gds"
+lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib" }
+model = ["tests/netlist/lrx_pad_cells.v"]
+
+[[macro]]
+name = "sg13g2_IOPadOut16mA"
+lef = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lef/sg13g2_io.lef"
+gds = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/gds/sg13g2_io.gds"
+lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib" }
+model = ["tests/netlist/lrx_pad_cells.v"]
+
+[[macro]]
+name = "sg13g2_IOPadVdd"
+lef = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lef/sg13g2_io.lef"
+gds = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/gds/sg13g2_io.gds"
+model = ["tests/netlist/lrx_pad_cells.v"]
+
+[[macro]]
+name = "sg13g2_IOPadVss"
+lef = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lef/sg13g2_io.lef"
+gds = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/gds/sg13g2_io.gds"
+model = ["tests/netlist/lrx_pad_cells.v"]
+
+[[macro]]
+name = "sg13g2_IOPadIOVdd"
+lef = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lef/sg13g2_io.lef"
+gds = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/gds/sg13g2_io.gds"
+model = ["tests/netlist/lrx_pad_cells.v"]
+
+[[macro]]
+name = "sg13g2_IOPadIOVss"
+lef = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lef/sg13g2_io.lef"
+gds = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/gds/sg13g2_io.gds"
+model = ["tests/netlist/lrx_pad_cells.v"]
+
+# The board's 10 pF lies above the output pads' Liberty limits, though inside their delay tables
+[[timing.macro_pin]]
+name = ["u_pads.u_pad_dac_d*/pad", "u_pads.u_pad_dac_frame/pad", "u_pads.u_pad_dac_clk_out/pad", "u_pads.u_pad_ret_d*/pad", "u_pads.u_pad_ret_clk_out/pad", "u_pads.u_pad_spi_miso/pad"]
+reason = "the board's 10 pF load on each output lies above the output pads' Liberty limits and inside their delay tables' range"
+
+# The kit's extra rules are left out above 10,000 cells, as at a release
+[decks]
+extra_rules = false
 
 # Clock-domain crossings
 
