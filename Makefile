@@ -42,6 +42,7 @@ signoff:
 	rm -f $(SCAN_SIM_BUILD)/scan_sim.stamp; \
 	$(SIGNOFF_FLOW) scan-sim SCAN_SIM_STAGE=6_final || status=1; \
 	python3 flow/check_bond_list.py || status=1; \
+	python3 flow/check_signal_layers.py --def $(CHIP_BUILD)/final.def || status=1; \
 	exit $$status
 
 # Hand-off views of each level, copied from the flow's results: GDS, abstract, Liberty and SPEF for each

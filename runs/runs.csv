@@ -28,3 +28,4 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,commit
 12,lrx_chip,global route,0.885,0.000,0.097,1152,not routed,678324,eb41f74
 12,lrx_chip,routed (final),1.407,0.000,0.019,,0,688975,eb41f74
 14,lrx_chip,routed (sign-off),0.596,0.000,0.083,,1,678324,bdca6e8
+15,lrx_chip,routed (sign-off),0.596,0.000,0.083,,1,678324,c51b6f0

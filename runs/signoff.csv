@@ -1,4 +1,19 @@
 name,figure,value
+lrx_chip,bench_latency_cycles,9
+lrx_chip,bench_msps,90.01
+lrx_chip,cell_area_um2,678324
+lrx_chip,core_area_um2,2.23493e+06
+lrx_chip,die_area_um2,4.9932e+06
+lrx_chip,excepted_endpoints,4344
+lrx_chip,exceptions,25
+lrx_chip,hold_slack_ns,0.001197
+lrx_chip,max_delays_ns,62.5
+lrx_chip,period_ns,7.5
+lrx_chip,power_mw,91.7899
+lrx_chip,setup_slack_ns,0.596362
+lrx_chip,synth_cells,19749
+lrx_chip,timed_endpoints,36385
+lrx_chip,wire_length_um,2.28256e+06
 lrx_lane,bench_latency_cycles,9
 lrx_lane,bench_msps,90.01
 lrx_lane,cell_area_um2,29101.2
