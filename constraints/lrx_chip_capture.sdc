@@ -27,20 +27,32 @@ set_timing_derate -late 1.05
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 10.0 [all_outputs]
 
-# Tester inputs and outputs against core_clk, the forwarded clocks among the outputs
-set tester [at_mean_arrival core_clk]
+# Tester inputs and outputs against the core_clk pin, in the same window as shift mode: inputs 5 to 15 ns
+# after the tester's clock edge, outputs strobed 5 ns before the next one
+set tester {-clock core_clk}
 set inputs [get_ports {spi_mosi spi_cs_n rst_n}]
-set_input_delay {*}$tester -max 10.0 $inputs
-set_input_delay {*}$tester -min 0.5 $inputs
+set_input_delay {*}$tester -max 15.0 $inputs
+set_input_delay {*}$tester -min 5.0 $inputs
 set outputs [all_outputs]
-set_output_delay {*}$tester -max 10.0 $outputs
+set_output_delay {*}$tester -max 5.0 $outputs
 set_output_delay {*}$tester -min 0.0 $outputs
 
-# Lane data against the lane clock pins
+# Lane data against the lane clock pins, for the lane views, and against core_clk, for the chip's registers
 foreach lane {0 1 2 3} {
   set lane_data [get_ports lane${lane}_d[*]]
+  set_input_delay {*}$tester -max 15.0 -add_delay $lane_data
+  set_input_delay {*}$tester -min 5.0 -add_delay $lane_data
   set_input_delay -clock lane${lane}_clk -max 10.0 -add_delay $lane_data
   set_input_delay -clock lane${lane}_clk -min 0.5 -add_delay $lane_data
   set_input_delay -clock lane${lane}_clk -clock_fall -max 10.0 -add_delay $lane_data
   set_input_delay -clock lane${lane}_clk -clock_fall -min 0.5 -add_delay $lane_data
 }
+
+# The lane clocks are defined only so that the lane views time their own pins. In this mode the chip's
+# registers behind the lane data pads are clocked by core_clk and judged against the tester's core_clk window
+# above, so a path from a lane clock's input delay to a core_clk register is bounded by one period and has no
+# hold check, and the same holds from core_clk's input delay to the lane views' pins.
+set_max_delay -ignore_clock_latency 40.0 -from [get_clocks {lane0_clk lane1_clk lane2_clk lane3_clk}] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks {lane0_clk lane1_clk lane2_clk lane3_clk}] -to [get_clocks core_clk]
+set_max_delay -ignore_clock_latency 40.0 -from [get_clocks core_clk] -to [get_clocks {lane0_clk lane1_clk lane2_clk lane3_clk}]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks {lane0_clk lane1_clk lane2_clk lane3_clk}]

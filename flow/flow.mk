@@ -359,7 +359,7 @@ OWN_LIBS_fast_1p32V_m40C := $(STDCELL_FAST),$(IO_FAST),$(SRAM_DIR)/lib/$(SRAM)_f
 KIT_VERILOG := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 KIT_MODELS := $(KIT_VERILOG)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT_VERILOG)/sg13g2_stdcell/verilog/sg13g2_udp.v \
   $(KIT_VERILOG)/sg13g2_io/verilog/sg13g2_io.v $(KIT_VERILOG)/sg13g2_sram/verilog/$(SRAM).v \
-  $(KIT_VERILOG)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+  $(KIT_VERILOG)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v $(LRX_ROOT)/views/bondpad_70x70.v
 
 ifeq ($(OWN_DATA),placed)
 OWN_LANE_NETLIST := $(OWN_BUILD)/placed/lrx_lane.v
@@ -423,7 +423,7 @@ own-latency: $(OWN_INPUTS)
 	  $(if $(filter netlist,$(OWN_LATENCY_LANE)),--lane-netlist $(OWN_LANE_NETLIST)) \
 	  --liberty $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
 	  --models $(LRX_ROOT)/tests/netlist/lrx_pad_cells.v $(LRX_ROOT)/tests/netlist/lrx_clock_gate_cells.v \
-	    $(KIT_VERILOG)/sg13g2_sram/verilog/$(SRAM).v $(KIT_VERILOG)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	    $(LRX_ROOT)/views/bondpad_70x70.v $(KIT_VERILOG)/sg13g2_sram/verilog/$(SRAM).v $(KIT_VERILOG)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
 	  --threads $(THREADS) --timeout $(OWN_TIMEOUT) --out $(OWN_BUILD)/latency
 
 own-port-clocks: $(OWN_INPUTS)

@@ -6,11 +6,31 @@ at up to 90 MSPS. Every packet is answered on a one-lane return link with accept
 so the DSP replays from its own buffer. The core runs at 133 MHz, the design is about 30,000 cells with
 eight 256x32 SRAMs in a 70-pad ring, and each lane is a hardened partition placed four times.
 
-![Chip after placement](runs/lrx_chip_place.png)
+![Chip after routing](runs/lrx_chip_final.png)
 
 ## Targets and results
 
-@RESULTS@
+Figures come from the whole sign-off runs of both levels (runs 13 and 15 in `runs/`, commit c51b6f0) unless
+the row names another run. The chip is not signed off: two sign-off items stand in `signoff/pending` (below).
+
+| target | specification | measured | run |
+|---|---|---|---|
+| Core clock at the slow corner | 7.5 ns, setup slack at least 0 with 0.25 ns uncertainty and 5% OCV | chip +0.596 ns, lane +1.972 ns | 15, 13 |
+| Hold, every corner | at least 0 (0.05 ns uncertainty) | chip +0.083 ns (func, fast), +0.001 ns (shift, slow); lane +0.093 ns | 15, 13 |
+| Throughput | at least 90 MSPS with back-to-back 256-byte payloads | 90.01 MSPS (`test=workload`) | 15 |
+| Data latency | at most 12 core cycles | 9 cycles on the RTL and on the chip's final netlist | 15, own checks |
+| Lane input window | data 1.0 to 4.0 ns after each lane clock edge | met (sign-off slack, pin-timed, both edges) | 15 |
+| DAC port | 5.0 ns / 1.0 ns to the forwarded clock, 10 pF | setup +1.35 ns at the slow corner | 15 |
+| Static IR drop | 3% per rail, 2% chip and 1% lane | chip 0.129% + lane 0.018% on VDD | 15, 13 |
+| Size | about 30,000 cells, deskew depth 16 to 64 | 24,815 at synthesis with clock gates, depth 64 | 04, commit 45fa338 |
+| Die and utilization | height set by the west pad column, 50% at start | 1,710 x 2,920 um die, 54% at placement, 58% routed | 12 |
+| Layers | signals on Metal1 to Metal5 | no signal wire above Metal5; ports on TopMetal2 bond pads (pending) | 15 |
+| DRC and LVS | clean | LVS clean; DRC: global GatPoly density 12.74% against 15% (pending) | 15 |
+| Lane partition | signed off | SIGNOFF PASS | 13 |
+| Chip | signed off | 28 of 30 checks pass; routing top layer and GatPoly density pending | 15 |
+
+RTL freeze: the RTL is frozen at commit fd6998f, its last change. After it, an RTL change needs a reason from a report, a
+review finding or a failing test.
 
 ## Building and checking
 
@@ -21,6 +41,8 @@ eight 256x32 SRAMs in a 70-pad ring, and each lane is a hardened partition place
 | `make unit` | the unit benches of the RTL units |
 | `make model` | the two protocol models (outside CI, about two minutes) |
 | `make -f flow/flow.mk flow-place` | both levels through detailed placement |
+| `make signoff` | both levels from a clean checkout to GDS, both whole sign-offs and the project's own checks |
+| `make handoff` | the hand-off views of each level (GDS, LEF, Liberty and SPEF per corner, netlist, SDC) into `build/handoff/` |
 
 Results go to `build/`, which may be a link to a larger disk. A stage is redone only when the content of its
 inputs changes.
