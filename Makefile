@@ -46,21 +46,28 @@ signoff:
 	exit $$status
 
 # Hand-off views of each level, copied from the flow's results: GDS, abstract, Liberty and SPEF for each
-# corner, the final netlist and the constraints of each mode. A missing file is named and fails the target.
+# corner (the SPEF as sign-off extracted it), the final netlist and the constraints of each mode. A missing
+# file is named and fails the target.
 HANDOFF := $(CURDIR)/build/handoff
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_MODES := func shift capture
+SIGNOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 
 # $(call handoff_files,LEVEL,BUILD,RESULTS,GDS): source=name pairs of one level
 handoff_files = $(4)=$(1).gds $(2)/views/$(1).lef=$(1).lef $(3)/6_final.v=$(1).v \
   $(foreach corner,$(HANDOFF_CORNERS),$(2)/views/$(1)_$(corner).lib=$(1)_$(corner).lib) \
-  $(foreach corner,$(HANDOFF_CORNERS),$(2)/views/$(1)_$(corner).spef=$(1)_$(corner).spef) \
+  $(foreach corner,$(SIGNOFF_CORNERS),$(CURDIR)/build/signoff/$(1)/parasitics/$(corner).spef=$(1)_$(corner).spef) \
   $(foreach mode,$(HANDOFF_MODES),$(CURDIR)/constraints/$(1)_$(mode).sdc=$(1)_$(mode).sdc)
+
+# The chip is the die itself: its GDS, netlist, sign-off's extracted parasitics per corner and constraints
+chip_handoff_files = $(CHIP_BUILD)/final.gds=lrx_chip.gds $(CHIP_RESULTS)/6_final.v=lrx_chip.v \
+  $(foreach corner,$(SIGNOFF_CORNERS),$(CURDIR)/build/signoff/lrx_chip/parasitics/$(corner).spef=lrx_chip_$(corner).spef) \
+  $(foreach mode,$(HANDOFF_MODES),$(CURDIR)/constraints/lrx_chip_$(mode).sdc=lrx_chip_$(mode).sdc)
 
 handoff:
 	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/lrx_lane $(HANDOFF)/lrx_chip && status=0; \
 	for entry in $(addprefix lrx_lane:,$(call handoff_files,lrx_lane,$(LANE_BUILD),$(LANE_RESULTS),$(LANE_BUILD)/views/lrx_lane.gds)) \
-	    $(addprefix lrx_chip:,$(call handoff_files,lrx_chip,$(CHIP_BUILD),$(CHIP_RESULTS),$(CHIP_BUILD)/final.gds)); do \
+	    $(addprefix lrx_chip:,$(chip_handoff_files)); do \
 	  level=$${entry%%:*}; pair=$${entry#*:}; source=$${pair%%=*}; \
 	  if [ -f "$$source" ]; then \
 	    cp "$$source" $(HANDOFF)/$$level/$${pair#*=}; \
