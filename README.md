@@ -22,7 +22,7 @@ the row names another run. The chip is not signed off: two sign-off items stand 
 | Lane input window | data 1.0 to 4.0 ns after each lane clock edge | met (sign-off slack, pin-timed, both edges) | 15 |
 | DAC port | 5.0 ns / 1.0 ns to the forwarded clock, 10 pF | setup +1.35 ns at the slow corner | 15 |
 | Static IR drop | 3% per rail, 2% chip and 1% lane | chip 0.129% + lane 0.018% on VDD | 15, 13 |
-| Size | about 30,000 cells, deskew depth 16 to 64 | 24,815 at synthesis with clock gates, depth 64 | 04, commit 45fa338 |
+| Size | about 30,000 cells, deskew depth 16 to 64 | 24,815 at synthesis with clock gates, at depth 64 | 17 |
 | Die and utilization | height set by the west pad column, 50% at start | 1,710 x 2,920 um die, 54% at placement, 58% routed | 12 |
 | Layers | signals on Metal1 to Metal5 | no signal wire above Metal5; ports on TopMetal2 bond pads (pending) | 15 |
 | DRC and LVS | clean | LVS clean; DRC: global GatPoly density 12.74% against 15% (pending) | 15 |
