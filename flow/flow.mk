@@ -436,3 +436,18 @@ own-port-clocks: $(OWN_INPUTS)
 own-ir-sum:
 	python3 $(LRX_ROOT)/flow/ir_drop_sum.py --chip $(BUILD)/signoff/lrx_chip/report.json \
 	  --lane $(BUILD)/signoff/lrx_lane/report.json --out $(OWN_BUILD)/ir_drop
+
+# Bus plan of the signed-off chip
+.PHONY: bus-plan
+BUS_PLAN_BUILD := $(BUILD)/bus_plan
+BUS_PLAN_LEFS := $(TECH_LEF) $(STDCELL_LEF) $(CHIP_LEFS)
+BUS_PLAN_SIGNOFF := $(BUILD)/signoff/lrx_chip
+
+bus-plan:
+	mkdir -p $(BUS_PLAN_BUILD)
+	cd $(BUS_PLAN_BUILD) && BUS_LEFS="$(BUS_PLAN_LEFS)" BUS_LIBS="$(CHIP_LIBS) $(LRX_ROOT)/views/bondpad_70x70.lib" \
+	  BUS_NETLIST=$(BUS_PLAN_SIGNOFF)/layout/final.v BUS_SPEF=$(BUS_PLAN_SIGNOFF)/parasitics/slow_1p08V_125C.spef \
+	  BUS_SDC=$(CHIP_SDC) BUS_OUT=slack.tsv \
+	  openroad -no_splash -no_init -threads $(THREADS) -exit $(LRX_ROOT)/flow/bus_plan_slack.tcl > slack.log 2>&1
+	python3 $(LRX_ROOT)/flow/bus_plan.py --def $(CHIP_BUILD)/final.def $(addprefix --lef ,$(BUS_PLAN_LEFS)) \
+	  --slack $(BUS_PLAN_BUILD)/slack.tsv --out $(BUS_PLAN_BUILD)/bus_plan.tsv
