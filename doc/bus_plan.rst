@@ -44,7 +44,7 @@ to the control unit. The table gives each bus as routed in run 15's layout (comm
      - Metal5 33 %, Metal4 29 %, Metal2 19 %, Metal3 19 %
      - write stage, bank input register
      - 1 / 6
-     - +0.931 ns
+     - +0.930 ns
    * - Request bus
      - ``u_path.u_playout.read_address`` and ``read_request_tag`` to the bank input registers
      - 72
@@ -53,7 +53,7 @@ to the control unit. The table gives each bus as routed in run 15's layout (comm
      - Metal5 36 %, Metal4 28 %, Metal3 21 %, Metal2 15 %
      - read request register (edge 3), bank input register (edge 4)
      - 4 / 7
-     - +0.931 ns
+     - +0.930 ns
    * - Read data
      - ``u_path.u_buffer.bank_read_register`` to ``u_path.u_playout.word_data``
      - 128
@@ -62,7 +62,7 @@ to the control unit. The table gives each bus as routed in run 15's layout (comm
      - Metal4 33 %, Metal5 25 %, Metal2 23 %, Metal3 19 %
      - bank read register (edge 6), read mux register (edge 7)
      - 2 / 5
-     - +1.378 ns
+     - +1.376 ns
    * - Playout to converter FIFO
      - ``u_path.u_playout`` sample and count registers to ``u_path.u_converter_fifo.storage``
      - 576
@@ -89,7 +89,7 @@ to the control unit. The table gives each bus as routed in run 15's layout (comm
      - Metal4 34 %, Metal3 24 %, Metal5 22 %, Metal2 20 %
      - verdict register (edge 1), decision and committed pointer (edge 2)
      - 1 / 12
-     - +0.596 ns
+     - +0.595 ns
    * - Answer bus
      - ``u_path.u_accept.answer_*`` to ``u_return``
      - 385
@@ -98,7 +98,7 @@ to the control unit. The table gives each bus as routed in run 15's layout (comm
      - Metal4 45 %, Metal2 25 %, Metal3 25 %
      - answer register, answer queue word
      - 4 / 7
-     - +1.712 ns
+     - +1.718 ns
    * - Status and events
      - ``u_path`` and ``u_deskew`` to ``u_control``
      - 62
@@ -110,9 +110,9 @@ to the control unit. The table gives each bus as routed in run 15's layout (comm
      - +4.076 ns
 
 Every bus meets setup at the slow corner with the stations it has, so none needs a station beyond those of the
-latency table, and edges 10 to 12 stay free for the bank conflict. The tightest bus is the accept decision at +0.596 ns, which is
-also the chip's worst setup slack in run 15, and the write and request buses into the channels follow at
-+0.931 ns.
+latency table, and edges 10 to 12 stay free for the bank conflict. The tightest bus is the accept decision at +0.595 ns, within 1 ps of
+the chip's worst setup slack in run 15 (+0.596 ns), and the write and request buses into the channels follow at
++0.930 ns.
 
 Derivation
 ----------

@@ -448,6 +448,6 @@ bus-plan:
 	cd $(BUS_PLAN_BUILD) && BUS_LEFS="$(BUS_PLAN_LEFS)" BUS_LIBS="$(CHIP_LIBS) $(LRX_ROOT)/views/bondpad_70x70.lib" \
 	  BUS_NETLIST=$(BUS_PLAN_SIGNOFF)/layout/final.v BUS_SPEF=$(BUS_PLAN_SIGNOFF)/parasitics/slow_1p08V_125C.spef \
 	  BUS_SDC=$(CHIP_SDC) BUS_OUT=slack.tsv \
-	  openroad -no_splash -no_init -threads $(THREADS) -exit $(LRX_ROOT)/flow/bus_plan_slack.tcl > slack.log 2>&1
+	  $(PNR_DEF) $(LRX_ROOT)/flow/bus_plan_slack.tcl > slack.log 2>&1
 	python3 $(LRX_ROOT)/flow/bus_plan.py --def $(CHIP_BUILD)/final.def $(addprefix --lef ,$(BUS_PLAN_LEFS)) \
 	  --slack $(BUS_PLAN_BUILD)/slack.tsv --out $(BUS_PLAN_BUILD)/bus_plan.tsv
