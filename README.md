@@ -11,7 +11,7 @@ eight 256x32 SRAMs in a 70-pad ring, and each lane is a hardened partition place
 ## Targets and results
 
 Figures come from the whole sign-off runs of both levels (runs 13 and 15 in `runs/`, commit c51b6f0) unless
-the row names another run. The chip is not signed off: two sign-off items stand in `signoff/pending` (below).
+the row names another run. The chip is not signed off: two sign-off items stand in `signoff/pending`.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -23,11 +23,11 @@ the row names another run. The chip is not signed off: two sign-off items stand 
 | DAC port | 5.0 ns / 1.0 ns to the forwarded clock, 10 pF | setup +1.35 ns at the slow corner | 15 |
 | Static IR drop | 3% per rail, 2% chip and 1% lane | chip 0.129% + lane 0.018% on VDD | 15, 13 |
 | Size | about 30,000 cells, deskew depth 16 to 64 | 24,815 at synthesis with clock gates, at depth 64 | 17 |
-| Die and utilization | height set by the west pad column, 50% at start | 1,710 x 2,920 um die, 54% at placement, 58% routed | 12 |
+| Die and utilization | height set by the west pad column, 50% at start | 1,710 x 2,920 um die, 1,009 x 2,215 um core, 58% routed | 12 |
 | Layers | signals on Metal1 to Metal5 | no signal wire above Metal5; ports on TopMetal2 bond pads (pending) | 15 |
 | DRC and LVS | clean | LVS clean; DRC: global GatPoly density 12.74% against 15% (pending) | 15 |
 | Lane partition | signed off | SIGNOFF PASS | 13 |
-| Chip | signed off | 28 of 30 checks pass; routing top layer and GatPoly density pending | 15 |
+| Chip | signed off | 28 checks pass, 2 fail (routing top layer, GatPoly density), both pending | 15 |
 
 RTL freeze: the RTL is frozen at commit fd6998f, its last change. After it, an RTL change needs a reason from a report, a
 review finding or a failing test.
@@ -36,13 +36,15 @@ review finding or a failing test.
 
 | command | what it does |
 |---|---|
-| `make ci` | the landing checks (the test command): sign-off's lock, design, bench and mutants at both levels, the unit benches, both levels through global placement with their checks, the equivalence check, early sign-off of both levels, and the floorplan check |
+| `make ci` | the landing checks (the test command): sign-off's lock, design, bench, mutants and coverage at both levels, the unit benches, both levels through global placement with the placed and floorplan checks, the equivalence check, early sign-off of both levels, and the bond list check |
 | `make bench` | the chip testbench, every run, on the RTL |
 | `make unit` | the unit benches of the RTL units |
 | `make model` | the two protocol models (outside CI, about two minutes) |
 | `make -f flow/flow.mk flow-place` | both levels through detailed placement |
 | `make signoff` | both levels from a clean checkout to GDS, both whole sign-offs and the project's own checks |
-| `make handoff` | the hand-off views of each level (GDS, LEF, Liberty and SPEF per corner, netlist, SDC) into `build/handoff/` |
+| `make handoff` | the hand-off views into `build/handoff/`: the lane's GDS, LEF, Liberty and SPEF per corner, netlist and constraints, and the chip's GDS, netlist, SPEF per corner and constraints |
+| `make -f flow/flow.mk own-checks` | the project's own checks on the final layouts: flat timing in every mode, outputs after reset, latency on the netlist, port clocks, IR sum |
+| `make -f flow/flow.mk bus-plan` | the bus plan's table from the routed chip |
 
 Results go to `build/`, which may be a link to a larger disk. A stage is redone only when the content of its
 inputs changes.
@@ -63,5 +65,5 @@ described in [tools/README.rst](tools/README.rst).
 | `flow/` | floorplan generator, power grid, scan, placement and checks |
 | `tools/` | tool commands and versions |
 | `signoff/` | sign-off configurations, the specification's limits and the pending list |
-| `doc/` | specification, interface specification, design review table, verification plan |
+| `doc/` | specification, interface specification, design review table, verification plan, bond list, bus plan, integration notes |
 | `runs/` | the table of runs and a record of each run that decided something |
