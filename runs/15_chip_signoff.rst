@@ -66,3 +66,9 @@ global GatPoly density is 12.74 % against 15 %, because the core is full of cell
 left for the poly filler.
 
 Not run here: the kit's extra DRC rules, and the shift hold at the slow corner has only 1 ps of margin.
+
+Both whole runs were repeated on the same layouts at commit 4f308fd, with the two chip items in
+``signoff/pending`` and the figures compared with ``runs/signoff.csv``::
+
+    SIGNOFF PASS lrx_lane: 28 passed; not applicable: frozen, macros, rebuilt, levels, goals, faults
+    SIGNOFF OPEN lrx_chip (not signed off): 29 passed; open: routing, drc; not applicable: frozen, rebuilt, faults

@@ -26,8 +26,8 @@ the row names another run. The chip is not signed off: two sign-off items stand 
 | Die and utilization | height set by the west pad column, 50% at start | 1,710 x 2,920 um die, 1,009 x 2,215 um core, 58% routed | 12 |
 | Layers | signals on Metal1 to Metal5 | no signal wire above Metal5; ports on TopMetal2 bond pads (pending) | 15 |
 | DRC and LVS | clean | LVS clean; DRC: global GatPoly density 12.74% against 15% (pending) | 15 |
-| Lane partition | signed off | SIGNOFF PASS | 13 |
-| Chip | signed off | 28 checks pass, 2 fail (routing top layer, GatPoly density), both pending | 15 |
+| Lane partition | signed off | SIGNOFF PASS | 13, 15 |
+| Chip | signed off | SIGNOFF OPEN: 29 checks pass, routing's top layer and the GatPoly density are pending | 15 |
 
 RTL freeze: the RTL is frozen at commit fd6998f, its last change. After it, an RTL change needs a reason from a report, a
 review finding or a failing test.
