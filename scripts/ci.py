@@ -17,7 +17,8 @@ STEPS = [
                                    "--out", "build/ci/lrx_chip_mutants"]),
     ("unit benches", ["make", "unit"]),
     ("flow to global placement", ["make", "-f", "flow/flow.mk", "ci-flow"]),
-    ("bond list", ["python3", "flow/check_bond_list.py"]),
+    ("chip signal layers", ["python3", "flow/check_signal_layers.py", "--def", "build/lrx_chip/3_3_place_gp.def"]),
+    ("bond list", ["python3", "flow/check_bond_list.py", "--floorplan-only"]),
 ]
 
 

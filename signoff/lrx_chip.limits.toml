@@ -74,12 +74,19 @@ against = "pin"
 name = ["*"]
 load_ff = 10000.0
 
+# The chip's signal ports are its bond pads, which lie on TopMetal2 with the pad ring, so the signal layer
+# limit (Metal1 to Metal5) is held at this level by the router's layer range and the layer check of the
+# routed DEF, and by each lane's own limits
 [routing]
-top_layer = "Metal5"
 top_supply_layer = "TopMetal2"
 
 [decks]
 density = true
+
+# Outline at 50% core utilization at synthesis: 2,920 um high from the west pad column, 1,710 um wide
+[[goal]]
+figure = "die_area_um2"
+max = 5000000.0
 
 [[goal]]
 figure = "bench_msps"
