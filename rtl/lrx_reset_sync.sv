@@ -20,6 +20,13 @@ module lrx_reset_sync (
   end
 
   // In test mode the request is the rst_n pad itself, so no scanned flop can reset a domain during shift.
-  assign rst_n = test_mode ? rst_req_n : stage_last;
+  // The select is a kit mux cell, so that synthesis can't fold it into the pad's logic and the crossing
+  // check still finds the release flop behind each domain reset.
+  sg13g2_mux2_1 u_select (
+    .A0(stage_last),
+    .A1(rst_req_n),
+    .S(test_mode),
+    .X(rst_n)
+  );
 
 endmodule

@@ -182,13 +182,6 @@ to = ["u_control.u_spi_slave.frame_started", "u_control.u_spi_slave.bit_count", 
 modes = ["func"]
 reason = "spi_sclk has no reset synchronizer, since it runs only inside frames; a frame that rst_n cuts keeps bit_count at 0 until spi_cs_n rises, so no held register loads at release and the shift register's content is discarded, and a new frame must give its first rising edge after rst_n has risen"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n"]
-to = ["u_control.u_registers.*", "u_control.u_spi_slave.access_address", "u_control.u_spi_slave.access_data", "u_control.u_spi_slave.access_write", "u_control.u_spi_slave.read_capture", "u_control.u_spi_slave.read_hold", "u_control.u_spi_slave.read_toggle_seen", "u_control.u_spi_slave.write_toggle_seen", "u_control.u_spi_slave.u_toggle_sync.*", "u_deskew.*", "u_path.u_accept.*", "u_path.u_buffer.*", "u_path.u_framer.*", "u_path.u_latency_monitor.*", "u_path.u_playout.*", "u_return.ev_answer_drop", "u_return.u_answer_queue.wr_binary", "u_return.u_answer_queue.wr_gray", "u_return.u_answer_queue.u_sync_rd_gray.*", "u_return.u_width_crossing.held", "u_return.u_width_crossing.request", "u_return.u_width_crossing.u_acknowledge_sync.*"]
-modes = ["func"]
-reason = "with test_mode at 0 each core_clk domain reset is its synchronizer's stage_last; synthesis folded the test-mode select into gates that keep the rst_n pad on a redundant term (stage_last & request | stage_last), so the pad appears at these clears, and through the FIFOs' ready outputs at a few data and enable pins, without changing any value"
-
 # Test modes
 [[crossing]]
 scheme = "other"
