@@ -41,7 +41,7 @@ signoff:
 	$(SIGNOFF_FLOW) own-checks || status=1; \
 	rm -f $(SCAN_SIM_BUILD)/scan_sim.stamp; \
 	$(SIGNOFF_FLOW) scan-sim SCAN_SIM_STAGE=6_final || status=1; \
-	python3 flow/check_bond_list.py || status=1; \
+	python3 flow/check_bond_list.py --layout $(CHIP_BUILD)/final.def --lef $(IO_LEF) || status=1; \
 	python3 flow/check_signal_layers.py --def $(CHIP_BUILD)/final.def || status=1; \
 	exit $$status
 

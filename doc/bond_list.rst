@@ -23,137 +23,149 @@ VDD and VSS the core at 1.2 V. There are two I/O supply pairs on the west side a
 and one core pair each on the north and south sides. The scan chains use functional pads, as the
 interface specification gives.
 
-``flow/check_bond_list.py`` compares these tables with the floorplan's pad table and with the pad
-cells of the pad ring, and fails on any difference.
+Each bonded lead also gives where its pad sits on the die, in um from the die's lower-left corner as seen
+from the top. The centre column is the centre of the pad cell along its side (y on the west and east sides,
+x on the north and south sides), and the bond x and bond y columns give the centre of its 70 x 70 um bond
+pad, which lies outside the pad cell towards the die edge. The die is 1710.0 um wide and 2920.0 um tall.
+These positions and the die size were taken from the final layout signed off in run 15, and are written into
+the tables by ``flow/check_bond_list.py --layout DEF --update RUN``, which changes no other column.
+
+``flow/check_bond_list.py`` holds these tables to the design and fails on any difference. In layout mode,
+which ``make signoff`` runs on the final layout, it compares every pad's cell, side, centre and bond pad
+centre with the placed pad ring, checks that each signal's bond pad is on the net of its chip port and each
+supply's bond pads on one supply net, and fails when the layout is missing. In floorplan mode, which CI
+runs without a layout, it compares the lead order with the floorplan's pad table and the pad cells with
+the pad ring, and leaves the centres and the die size unchecked. Both modes check the lead order, the NC
+leads and the pad cells against the pad ring, and print which mode ran.
 
 West side, north to south
 -------------------------
 
-====  ============  ============  =======  ===================
-lead  pad           signal        type     pad cell
-====  ============  ============  =======  ===================
+====  ===========  ==========  ======  =================  ======  ======  ======
+lead  pad          signal      type    pad cell           centre  bond x  bond y
+====  ===========  ==========  ======  =================  ======  ======  ======
 1     NC
-2     lane0_d0      lane0_d[0]    input    sg13g2_IOPadIn
-3     lane0_d1      lane0_d[1]    input    sg13g2_IOPadIn
-4     lane0_clk     lane0_clk     input    sg13g2_IOPadIn
-5     lane0_d2      lane0_d[2]    input    sg13g2_IOPadIn
-6     lane0_d3      lane0_d[3]    input    sg13g2_IOPadIn
-7     lane0_d4      lane0_d[4]    input    sg13g2_IOPadIn
-8     iovdd_west0   IOVDD         supply   sg13g2_IOPadIOVdd
-9     iovss_west0   IOVSS         supply   sg13g2_IOPadIOVss
-10    lane1_d0      lane1_d[0]    input    sg13g2_IOPadIn
-11    lane1_d1      lane1_d[1]    input    sg13g2_IOPadIn
-12    lane1_clk     lane1_clk     input    sg13g2_IOPadIn
-13    lane1_d2      lane1_d[2]    input    sg13g2_IOPadIn
-14    lane1_d3      lane1_d[3]    input    sg13g2_IOPadIn
-15    lane1_d4      lane1_d[4]    input    sg13g2_IOPadIn
-16    lane2_d0      lane2_d[0]    input    sg13g2_IOPadIn
-17    lane2_d1      lane2_d[1]    input    sg13g2_IOPadIn
-18    lane2_clk     lane2_clk     input    sg13g2_IOPadIn
-19    lane2_d2      lane2_d[2]    input    sg13g2_IOPadIn
-20    lane2_d3      lane2_d[3]    input    sg13g2_IOPadIn
-21    lane2_d4      lane2_d[4]    input    sg13g2_IOPadIn
-22    iovdd_west1   IOVDD         supply   sg13g2_IOPadIOVdd
-23    iovss_west1   IOVSS         supply   sg13g2_IOPadIOVss
-24    lane3_d0      lane3_d[0]    input    sg13g2_IOPadIn
-25    lane3_d1      lane3_d[1]    input    sg13g2_IOPadIn
-26    lane3_clk     lane3_clk     input    sg13g2_IOPadIn
-27    lane3_d2      lane3_d[2]    input    sg13g2_IOPadIn
-28    lane3_d3      lane3_d[3]    input    sg13g2_IOPadIn
-29    lane3_d4      lane3_d[4]    input    sg13g2_IOPadIn
+2     lane0_d0     lane0_d[0]  input   sg13g2_IOPadIn     2560.0  105.0   2560.0
+3     lane0_d1     lane0_d[1]  input   sg13g2_IOPadIn     2480.0  105.0   2480.0
+4     lane0_clk    lane0_clk   input   sg13g2_IOPadIn     2400.0  105.0   2400.0
+5     lane0_d2     lane0_d[2]  input   sg13g2_IOPadIn     2320.0  105.0   2320.0
+6     lane0_d3     lane0_d[3]  input   sg13g2_IOPadIn     2240.0  105.0   2240.0
+7     lane0_d4     lane0_d[4]  input   sg13g2_IOPadIn     2160.0  105.0   2160.0
+8     iovdd_west0  IOVDD       supply  sg13g2_IOPadIOVdd  2075.0  105.0   2075.0
+9     iovss_west0  IOVSS       supply  sg13g2_IOPadIOVss  1985.0  105.0   1985.0
+10    lane1_d0     lane1_d[0]  input   sg13g2_IOPadIn     1900.0  105.0   1900.0
+11    lane1_d1     lane1_d[1]  input   sg13g2_IOPadIn     1820.0  105.0   1820.0
+12    lane1_clk    lane1_clk   input   sg13g2_IOPadIn     1740.0  105.0   1740.0
+13    lane1_d2     lane1_d[2]  input   sg13g2_IOPadIn     1660.0  105.0   1660.0
+14    lane1_d3     lane1_d[3]  input   sg13g2_IOPadIn     1580.0  105.0   1580.0
+15    lane1_d4     lane1_d[4]  input   sg13g2_IOPadIn     1500.0  105.0   1500.0
+16    lane2_d0     lane2_d[0]  input   sg13g2_IOPadIn     1420.0  105.0   1420.0
+17    lane2_d1     lane2_d[1]  input   sg13g2_IOPadIn     1340.0  105.0   1340.0
+18    lane2_clk    lane2_clk   input   sg13g2_IOPadIn     1260.0  105.0   1260.0
+19    lane2_d2     lane2_d[2]  input   sg13g2_IOPadIn     1180.0  105.0   1180.0
+20    lane2_d3     lane2_d[3]  input   sg13g2_IOPadIn     1100.0  105.0   1100.0
+21    lane2_d4     lane2_d[4]  input   sg13g2_IOPadIn     1020.0  105.0   1020.0
+22    iovdd_west1  IOVDD       supply  sg13g2_IOPadIOVdd  935.0   105.0   935.0
+23    iovss_west1  IOVSS       supply  sg13g2_IOPadIOVss  845.0   105.0   845.0
+24    lane3_d0     lane3_d[0]  input   sg13g2_IOPadIn     760.0   105.0   760.0
+25    lane3_d1     lane3_d[1]  input   sg13g2_IOPadIn     680.0   105.0   680.0
+26    lane3_clk    lane3_clk   input   sg13g2_IOPadIn     600.0   105.0   600.0
+27    lane3_d2     lane3_d[2]  input   sg13g2_IOPadIn     520.0   105.0   520.0
+28    lane3_d3     lane3_d[3]  input   sg13g2_IOPadIn     440.0   105.0   440.0
+29    lane3_d4     lane3_d[4]  input   sg13g2_IOPadIn     360.0   105.0   360.0
 30    NC
-====  ============  ============  =======  ===================
+====  ===========  ==========  ======  =================  ======  ======  ======
 
 South side, west to east
 ------------------------
 
-====  ============  ============  =======  ===================
-lead  pad           signal        type     pad cell
-====  ============  ============  =======  ===================
+====  ==========  =========  ======  ===================  ======  ======  ======
+lead  pad         signal     type    pad cell             centre  bond x  bond y
+====  ==========  =========  ======  ===================  ======  ======  ======
 31    NC
 32    NC
 33    NC
 34    NC
 35    NC
-36    spi_sclk      spi_sclk      input    sg13g2_IOPadIn
-37    spi_cs_n      spi_cs_n      input    sg13g2_IOPadIn
-38    spi_mosi      spi_mosi      input    sg13g2_IOPadIn
-39    spi_miso      spi_miso      output   sg13g2_IOPadOut16mA
-40    vdd_south0    VDD           supply   sg13g2_IOPadVdd
-41    vss_south0    VSS           supply   sg13g2_IOPadVss
-42    core_clk      core_clk      input    sg13g2_IOPadIn
-43    rst_n         rst_n         input    sg13g2_IOPadIn
-44    test_mode     test_mode     input    sg13g2_IOPadIn
-45    scan_en       scan_en       input    sg13g2_IOPadIn
+36    spi_sclk    spi_sclk   input   sg13g2_IOPadIn       485.0   485.0   105.0
+37    spi_cs_n    spi_cs_n   input   sg13g2_IOPadIn       565.0   565.0   105.0
+38    spi_mosi    spi_mosi   input   sg13g2_IOPadIn       645.0   645.0   105.0
+39    spi_miso    spi_miso   output  sg13g2_IOPadOut16mA  725.0   725.0   105.0
+40    vdd_south0  VDD        supply  sg13g2_IOPadVdd      810.0   810.0   105.0
+41    vss_south0  VSS        supply  sg13g2_IOPadVss      900.0   900.0   105.0
+42    core_clk    core_clk   input   sg13g2_IOPadIn       985.0   985.0   105.0
+43    rst_n       rst_n      input   sg13g2_IOPadIn       1065.0  1065.0  105.0
+44    test_mode   test_mode  input   sg13g2_IOPadIn       1145.0  1145.0  105.0
+45    scan_en     scan_en    input   sg13g2_IOPadIn       1225.0  1225.0  105.0
 46    NC
 47    NC
 48    NC
 49    NC
 50    NC
-====  ============  ============  =======  ===================
+====  ==========  =========  ======  ===================  ======  ======  ======
 
 East side, south to north
 -------------------------
 
-====  ============  ============  =======  ===================
-lead  pad           signal        type     pad cell
-====  ============  ============  =======  ===================
+====  ===========  ===========  ======  ===================  ======  ======  ======
+lead  pad          signal       type    pad cell             centre  bond x  bond y
+====  ===========  ===========  ======  ===================  ======  ======  ======
 51    NC
 52    NC
 53    NC
-54    dac_d0        dac_d[0]      output   sg13g2_IOPadOut16mA
-55    dac_d1        dac_d[1]      output   sg13g2_IOPadOut16mA
-56    dac_d2        dac_d[2]      output   sg13g2_IOPadOut16mA
-57    dac_d3        dac_d[3]      output   sg13g2_IOPadOut16mA
-58    iovdd_east1   IOVDD         supply   sg13g2_IOPadIOVdd
-59    iovss_east1   IOVSS         supply   sg13g2_IOPadIOVss
-60    dac_d4        dac_d[4]      output   sg13g2_IOPadOut16mA
-61    dac_d5        dac_d[5]      output   sg13g2_IOPadOut16mA
-62    dac_d6        dac_d[6]      output   sg13g2_IOPadOut16mA
-63    dac_d7        dac_d[7]      output   sg13g2_IOPadOut16mA
-64    dac_clk       dac_clk       input    sg13g2_IOPadIn
-65    dac_clk_out   dac_clk_out   output   sg13g2_IOPadOut16mA
-66    dac_frame     dac_frame     output   sg13g2_IOPadOut16mA
-67    dac_d8        dac_d[8]      output   sg13g2_IOPadOut16mA
-68    dac_d9        dac_d[9]      output   sg13g2_IOPadOut16mA
-69    dac_d10       dac_d[10]     output   sg13g2_IOPadOut16mA
-70    dac_d11       dac_d[11]     output   sg13g2_IOPadOut16mA
-71    iovss_east0   IOVSS         supply   sg13g2_IOPadIOVss
-72    iovdd_east0   IOVDD         supply   sg13g2_IOPadIOVdd
-73    dac_d12       dac_d[12]     output   sg13g2_IOPadOut16mA
-74    dac_d13       dac_d[13]     output   sg13g2_IOPadOut16mA
-75    dac_d14       dac_d[14]     output   sg13g2_IOPadOut16mA
-76    dac_d15       dac_d[15]     output   sg13g2_IOPadOut16mA
+54    dac_d0       dac_d[0]     output  sg13g2_IOPadOut16mA  560.0   1605.0  560.0
+55    dac_d1       dac_d[1]     output  sg13g2_IOPadOut16mA  640.0   1605.0  640.0
+56    dac_d2       dac_d[2]     output  sg13g2_IOPadOut16mA  720.0   1605.0  720.0
+57    dac_d3       dac_d[3]     output  sg13g2_IOPadOut16mA  800.0   1605.0  800.0
+58    iovdd_east1  IOVDD        supply  sg13g2_IOPadIOVdd    885.0   1605.0  885.0
+59    iovss_east1  IOVSS        supply  sg13g2_IOPadIOVss    975.0   1605.0  975.0
+60    dac_d4       dac_d[4]     output  sg13g2_IOPadOut16mA  1060.0  1605.0  1060.0
+61    dac_d5       dac_d[5]     output  sg13g2_IOPadOut16mA  1140.0  1605.0  1140.0
+62    dac_d6       dac_d[6]     output  sg13g2_IOPadOut16mA  1220.0  1605.0  1220.0
+63    dac_d7       dac_d[7]     output  sg13g2_IOPadOut16mA  1300.0  1605.0  1300.0
+64    dac_clk      dac_clk      input   sg13g2_IOPadIn       1380.0  1605.0  1380.0
+65    dac_clk_out  dac_clk_out  output  sg13g2_IOPadOut16mA  1460.0  1605.0  1460.0
+66    dac_frame    dac_frame    output  sg13g2_IOPadOut16mA  1540.0  1605.0  1540.0
+67    dac_d8       dac_d[8]     output  sg13g2_IOPadOut16mA  1620.0  1605.0  1620.0
+68    dac_d9       dac_d[9]     output  sg13g2_IOPadOut16mA  1700.0  1605.0  1700.0
+69    dac_d10      dac_d[10]    output  sg13g2_IOPadOut16mA  1780.0  1605.0  1780.0
+70    dac_d11      dac_d[11]    output  sg13g2_IOPadOut16mA  1860.0  1605.0  1860.0
+71    iovss_east0  IOVSS        supply  sg13g2_IOPadIOVss    1945.0  1605.0  1945.0
+72    iovdd_east0  IOVDD        supply  sg13g2_IOPadIOVdd    2035.0  1605.0  2035.0
+73    dac_d12      dac_d[12]    output  sg13g2_IOPadOut16mA  2120.0  1605.0  2120.0
+74    dac_d13      dac_d[13]    output  sg13g2_IOPadOut16mA  2200.0  1605.0  2200.0
+75    dac_d14      dac_d[14]    output  sg13g2_IOPadOut16mA  2280.0  1605.0  2280.0
+76    dac_d15      dac_d[15]    output  sg13g2_IOPadOut16mA  2360.0  1605.0  2360.0
 77    NC
 78    NC
 79    NC
 80    NC
-====  ============  ============  =======  ===================
+====  ===========  ===========  ======  ===================  ======  ======  ======
 
 North side, east to west
 ------------------------
 
-====  ============  ============  =======  ===================
-lead  pad           signal        type     pad cell
-====  ============  ============  =======  ===================
+====  ===========  ===========  ======  ===================  ======  ======  ======
+lead  pad          signal       type    pad cell             centre  bond x  bond y
+====  ===========  ===========  ======  ===================  ======  ======  ======
 81    NC
 82    NC
 83    NC
 84    NC
 85    NC
-86    ref_clk       ref_clk       input    sg13g2_IOPadIn
-87    ret_d4        ret_d[4]      output   sg13g2_IOPadOut16mA
-88    ret_d3        ret_d[3]      output   sg13g2_IOPadOut16mA
-89    ret_clk_out   ret_clk_out   output   sg13g2_IOPadOut16mA
-90    vss_north0    VSS           supply   sg13g2_IOPadVss
-91    vdd_north0    VDD           supply   sg13g2_IOPadVdd
-92    ret_d2        ret_d[2]      output   sg13g2_IOPadOut16mA
-93    ret_d1        ret_d[1]      output   sg13g2_IOPadOut16mA
-94    ret_d0        ret_d[0]      output   sg13g2_IOPadOut16mA
+86    ref_clk      ref_clk      input   sg13g2_IOPadIn       1185.0  1185.0  2815.0
+87    ret_d4       ret_d[4]     output  sg13g2_IOPadOut16mA  1105.0  1105.0  2815.0
+88    ret_d3       ret_d[3]     output  sg13g2_IOPadOut16mA  1025.0  1025.0  2815.0
+89    ret_clk_out  ret_clk_out  output  sg13g2_IOPadOut16mA  945.0   945.0   2815.0
+90    vss_north0   VSS          supply  sg13g2_IOPadVss      860.0   860.0   2815.0
+91    vdd_north0   VDD          supply  sg13g2_IOPadVdd      770.0   770.0   2815.0
+92    ret_d2       ret_d[2]     output  sg13g2_IOPadOut16mA  685.0   685.0   2815.0
+93    ret_d1       ret_d[1]     output  sg13g2_IOPadOut16mA  605.0   605.0   2815.0
+94    ret_d0       ret_d[0]     output  sg13g2_IOPadOut16mA  525.0   525.0   2815.0
 95    NC
 96    NC
 97    NC
 98    NC
 99    NC
 100   NC
-====  ============  ============  =======  ===================
+====  ===========  ===========  ======  ===================  ======  ======  ======

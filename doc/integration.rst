@@ -12,20 +12,21 @@ Levels and views
 ``make handoff`` gathers the views of both levels into ``build/handoff/lrx_lane`` and
 ``build/handoff/lrx_chip``. Every file keeps its level's name, as in the table for the lane.
 
-===================  ================================  =============================================
-view                 lane file                         made from
-===================  ================================  =============================================
-GDS                  ``lrx_lane.gds``                  the routed and filled lane
-abstract             ``lrx_lane.lef``                  the routed lane, occupied layers blocked
-Liberty, per corner  ``lrx_lane_slow.lib``,            the routed lane on extracted wires
+===================  ===================================  =============================================
+view                 lane file                            made from
+===================  ===================================  =============================================
+GDS                  ``lrx_lane.gds``                     the routed and filled lane
+abstract             ``lrx_lane.lef``                     the routed lane, occupied layers blocked
+Liberty, per corner  ``lrx_lane_slow.lib``,               the routed lane on extracted wires
                      ``lrx_lane_typ.lib``,
                      ``lrx_lane_fast.lib``
-SPEF, per corner     ``lrx_lane_slow.spef`` and so on  the extraction behind each Liberty file
-netlist              ``lrx_lane.v``                    the final database, scan chain stitched
-SDC, per mode        ``lrx_lane_func.sdc``,            the level's constraints, as sign-off reads
-                     ``lrx_lane_shift.sdc``,           them
+SPEF, per corner     ``lrx_lane_slow_1p08V_125C.spef``    sign-off's extraction at each corner
+                     and so on
+netlist              ``lrx_lane.v``                       the final database, scan chain stitched
+SDC, per mode        ``lrx_lane_func.sdc``,               the level's constraints, as sign-off reads
+                     ``lrx_lane_shift.sdc``,              them
                      ``lrx_lane_capture.sdc``
-===================  ================================  =============================================
+===================  ===================================  =============================================
 
 The corners are slow (1.08 V, 125 C), typical (1.2 V, 25 C) and fast (1.32 V, -40 C). The lane's
 views are written by ``make -f flow/flow.mk lane-handoff``, one session a corner, so that no view takes
@@ -40,12 +41,17 @@ placement, both without GDS and SPEF. Only ``lane-handoff`` writes them from the
 ``make handoff`` belongs after ``make signoff`` and names the lane's GDS and SPEF as missing after any
 earlier-stage build.
 
-The chip's own views are expected under the same names in ``build/lrx_chip/views``, and its GDS as
-``build/lrx_chip/final.gds``. The chip's back end is being finished, and no flow target writes these
-files yet, so ``make handoff`` fails and names each of them.
+The chip is the die itself, so it has no abstract or timing model. Its hand-off is the GDS
+(``lrx_chip.gds``, from ``build/lrx_chip/final.gds``), the final netlist (``lrx_chip.v``), the
+parasitics that sign-off extracted at each corner (``lrx_chip_slow_1p08V_125C.spef`` and so on) and the
+constraints of each mode (``lrx_chip_func.sdc``, ``lrx_chip_shift.sdc``, ``lrx_chip_capture.sdc``).
+``make handoff`` names every file that is missing and then fails.
 
 Clocks
 ------
+
+.. CLOCK PLAN: the clock plan section is drafted separately and goes here. It replaces the table and
+   the two paragraphs of this section, up to "Reset and test pins".
 
 Every clock enters on its own pad and is asynchronous to the others. The specification gives the
 periods and the interface specification the windows at the pins.
@@ -70,42 +76,98 @@ plain inverted ``ref_clk``. In shift and capture mode a clock mux at each domain
 Reset and test pins
 -------------------
 
-``rst_n`` resets every domain asynchronously and must be held low with every clock running for the
-minimum length that the interface specification gives. Each domain then leaves reset through its
-own synchronizer. The soft resets are register bits and need no pins.
+``rst_n`` resets every domain asynchronously. The board must hold it low for at least 100 ns with
+every clock running, the minimum that the interface specification gives, and it needs no timing
+against any clock, because each domain leaves reset through its own two-flop synchronizer 2 to 3 of
+its clock edges after ``rst_n`` rises. The functional constraints bound the assertion to 15 ns from the
+pad to every clear and lane reset request, and carry no hold check on ``rst_n``. An SPI frame must
+start with its first rising ``spi_sclk`` edge after ``rst_n`` has risen, since a frame that the reset
+cuts is ignored until ``spi_cs_n`` rises. The soft resets are register bits and need no pins.
 
-``test_mode`` and ``scan_en`` must be tied low in use. With ``test_mode`` high, every domain reset
-and the SPI chip-select clear come straight from ``rst_n``, and each chip scan input is enabled. The
-16 scan chains enter on ``lane0_d`` to ``lane2_d`` and ``lane3_d[0]`` and leave on ``dac_d``. Chains
-0, 5, 10 and 15 begin with the own chains of lanes 0 to 3. The shift simulation of run 09 gives the
-chain lengths.
+``test_mode`` and ``scan_en`` must be tied low in use, and the functional constraints time the chip
+with both at 0. With ``test_mode`` high, every domain reset and the SPI chip-select clear come
+straight from ``rst_n``, the clock muxes pass ``core_clk`` to every domain, and each chip scan input
+is enabled. The 16 scan chains enter on ``lane0_d`` to ``lane2_d`` and ``lane3_d[0]`` and leave on
+``dac_d``. Chains 0, 5, 10 and 15 begin with the own chains of lanes 0 to 3. The shift simulation of
+run 09 gives the chain lengths.
 
-Power pads
-----------
+=============  ===========  ========  ==========================================================
+mode           test_mode    scan_en   tester
+=============  ===========  ========  ==========================================================
+shift          1            1         ``core_clk`` at 40 ns, ``ref_clk``, ``dac_clk`` and
+                                      ``spi_sclk`` held low, ``rst_n`` held high
+capture        1            0         as in shift
+=============  ===========  ========  ==========================================================
+
+In both test modes the tester drives ``lane0_d`` to ``lane3_d``, ``spi_mosi``, ``spi_cs_n`` and
+``rst_n`` 5 to 15 ns after the rising ``core_clk`` edge at the pin, and strobes every output 5 ns
+before the next rising edge. The shift and capture constraints also define the four lane clocks at
+40 ns, only so that the lane views can time their own pins.
+
+Port windows
+------------
+
+The functional constraints time every port against its own clock at the pins, and sign-off holds
+them to the port budgets of its configuration for the chip. The constraints assume that the board
+drives each input as strongly as a ``sg13g2_buf_4`` and loads each output with 10 pF. The table gives what the board must
+provide at the chip's pins for each window in the functional mode, and the interface specification
+gives the same windows from the chip's side.
+
+===========================  ================  ==============================================================
+ports                        clock             board
+===========================  ================  ==============================================================
+``lane0_d`` .. ``lane3_d``   its lane clock,   data changes 1.0 to 4.0 ns after every rising and falling
+                             both edges        edge of the lane's clock at the pins; each lane is
+                                               asynchronous to the others and to the core
+``ret_d``                    ``ret_clk_out``   the receiver needs at most 4.0 ns setup and 1.0 ns hold to
+                             rising            the rising edge at the chip's pins, traces included
+``dac_d``, ``dac_frame``     ``dac_clk_out``   the converter needs at most 5.0 ns setup and 1.0 ns hold to
+                             rising            the rising edge at the chip's pins, traces included, with
+                                               10 pF on each pin and ``dac_clk`` at 90 MHz at most
+``spi_mosi``, ``spi_cs_n``   ``spi_sclk``      the master changes them 0 to 10 ns after the falling edge,
+                             falling           with ``spi_sclk`` at 10 MHz at most
+``spi_miso``                 ``spi_sclk``      the master samples on the rising edge and needs at most
+                             rising            10 ns setup and no hold
+``rst_n``                    none              low for at least 100 ns with every clock running
+``test_mode``, ``scan_en``   none              tied low
+===========================  ================  ==============================================================
+
+The clock inputs take 50 MHz on ``lane0_clk`` to ``lane3_clk`` and ``ref_clk``, 133 MHz on
+``core_clk``, up to 90 MHz on ``dac_clk`` and up to 10 MHz on ``spi_sclk``, each from its own source.
+The results document gives the slack that run 15 left on each window.
+
+Supplies
+--------
 
 The bond list gives every supply pad with its net and lead.
 
-======  ============================  ===============================================
-net     pads                          feeds
-======  ============================  ===============================================
-IOVDD   two west, two east            pad ring at 3.3 V
+======  ============================  ===============================================  ================
+net     pads                          feeds                                            range at the pads
+======  ============================  ===============================================  ================
+IOVDD   two west, two east            pad ring                                         3.0 to 3.6 V
 IOVSS   two west, two east            pad ring ground
-VDD     one north, one south          core ring and grid at 1.2 V
+VDD     one north, one south          core ring and grid                               1.08 to 1.32 V
 VSS     one north, one south          core ground
-======  ============================  ===============================================
+======  ============================  ===============================================  ================
 
-The core ring and grid use TopMetal1 and TopMetal2 and are fed from the north and south core pads.
-Metal5 straps over the SRAMs reach their Metal4 supply pins, and each lane connects on TopMetal1.
-The static drop limit is shared between the levels, as the specification gives.
+The ranges are those of the slow and fast sign-off corners, and the typical corner is 3.3 V and
+1.2 V. The core ring and grid use TopMetal1 and TopMetal2 and are fed from the north and south core
+pads. Metal5 straps over the SRAMs reach their Metal4 supply pins, and each lane connects on
+TopMetal1. The static drop limit of 3 % per rail is shared as 2 % at the chip and 1 % in a lane, as
+the specification gives, and the results document gives both levels' drops and their sum. Sign-off
+leaves the pads' own current and the pad ring's rails out of the drop analysis, so the board's
+decoupling of IOVDD is not covered by any figure here. In run 15 most of the chip's power was in the
+output pads that drive the board's 10 pF loads.
 
 Where the results are
 ---------------------
 
 ``make signoff`` rebuilds the lane to its routed views and the chip to its final database, and then
-runs sign-off of both levels, the own checks, the shift simulation on the final netlists and the bond list check.
-A stage of the flow is redone whenever the content of its inputs has changed, so from a clean
-checkout every stage runs. The target fails when any check fails, after running all of them, and
-it fails as long as the chip's flow writes no GDS.
+runs sign-off of both levels, the own checks, the shift simulation on the final netlists, the bond
+list check against the final layout and the signal layer check. A stage of the flow is redone
+whenever the content of its inputs has changed, so from a clean checkout every stage runs. The target
+fails when any check fails, after running all of them, and it fails when the chip's flow writes no
+GDS.
 
 ==================================  ====================================================
 result                              place
@@ -115,9 +177,13 @@ sign-off verdict and figures        ``build/signoff/LEVEL/report.json``
 own checks                          ``build/own_checks``, one folder a check
 shift simulation                    ``build/scan_sim``
 chip timing after each stage        ``build/lrx_chip/STAGE.timing.txt``
+bus plan figures                    ``build/bus_plan``
 run records and the table of runs   ``runs/``
 ==================================  ====================================================
 
-The lane's last recorded whole sign-off (run 11) passed every layout check and failed on items of the
-configuration and the testbench, which that record lists. The chip has not been through a whole
-sign-off yet.
+Two documents are written from these outputs once a whole run has finished, and each names the run
+it was written from. ``make -f flow/flow.mk results SIGNOFF_RUN=N`` writes the tables of the results
+document (timing of every mode and corner at both levels, the worst path of each class, the static
+drop of each rail, power on the sustained workload and the latency), and ``make -f flow/flow.mk
+bus-plan SIGNOFF_RUN=N`` the tables of the bus plan. Both fail when a report or a section they need
+is missing or can't be parsed.

@@ -1,4 +1,4 @@
-# Worst setup slack at every register data pin of the chip's final netlist
+# Slack and slew at every pin of the chip's final netlist, at one corner
 
 foreach lef $::env(BUS_LEFS) {
   read_lef $lef
@@ -14,14 +14,20 @@ foreach clock [all_clocks] {
   if {![$clock is_virtual]} { set_propagated_clock $clock }
 }
 
-# One line per data pin, slack in ns
-set pins [all_registers -edge_triggered -data_pins]
-if {[llength $pins] == 0} {
-  error "bus_plan_slack: no register data pins"
+# Setup at the slow corner, hold at the fast one
+set check $::env(BUS_CHECK)
+if {$check ni {max min}} {
+  error "bus_plan_slack: BUS_CHECK must be max or min, not $check"
 }
+set pins [get_pins -of_objects [get_cells *]]
+if {[llength $pins] == 0} {
+  error "bus_plan_slack: no instance pins"
+}
+
+# One line per pin: slack and worst slew in ns
 set out [open $::env(BUS_OUT) w]
 foreach pin $pins {
-  puts $out "[get_full_name $pin]\t[get_property $pin slack_max]"
+  puts $out "[get_full_name $pin]\t[get_property $pin slack_$check]\t[get_property $pin slew_max]"
 }
 close $out
-puts "bus_plan_slack: [llength $pins] pins"
+puts "bus_plan_slack: [llength $pins] pins, slack_$check"

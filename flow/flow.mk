@@ -437,17 +437,32 @@ own-ir-sum:
 	python3 $(LRX_ROOT)/flow/ir_drop_sum.py --chip $(BUILD)/signoff/lrx_chip/report.json \
 	  --lane $(BUILD)/signoff/lrx_lane/report.json --out $(OWN_BUILD)/ir_drop
 
-# Bus plan of the signed-off chip
+# Bus plan of the signed-off chip, written into the bus plan document for the run named by SIGNOFF_RUN
 .PHONY: bus-plan
 BUS_PLAN_BUILD := $(BUILD)/bus_plan
 BUS_PLAN_LEFS := $(TECH_LEF) $(STDCELL_LEF) $(CHIP_LEFS)
 BUS_PLAN_SIGNOFF := $(BUILD)/signoff/lrx_chip
 
+# $(call bus_plan_query,CHECK,LIBS,CORNER): slack and slew at every pin at one corner
+bus_plan_query = \
+  cd $(BUS_PLAN_BUILD) && BUS_LEFS="$(BUS_PLAN_LEFS)" BUS_LIBS="$(2) $(LRX_ROOT)/views/bondpad_70x70.lib" \
+    BUS_NETLIST=$(BUS_PLAN_SIGNOFF)/layout/final.v BUS_SPEF=$(BUS_PLAN_SIGNOFF)/parasitics/$(3).spef \
+    BUS_SDC=$(CHIP_SDC) BUS_CHECK=$(1) BUS_OUT=$(3).tsv \
+    $(PNR_DEF) $(LRX_ROOT)/flow/bus_plan_slack.tcl > $(3).log 2>&1 || { tail -20 $(3).log; exit 1; }
+
 bus-plan:
-	mkdir -p $(BUS_PLAN_BUILD)
-	cd $(BUS_PLAN_BUILD) && BUS_LEFS="$(BUS_PLAN_LEFS)" BUS_LIBS="$(CHIP_LIBS) $(LRX_ROOT)/views/bondpad_70x70.lib" \
-	  BUS_NETLIST=$(BUS_PLAN_SIGNOFF)/layout/final.v BUS_SPEF=$(BUS_PLAN_SIGNOFF)/parasitics/slow_1p08V_125C.spef \
-	  BUS_SDC=$(CHIP_SDC) BUS_OUT=slack.tsv \
-	  $(PNR_DEF) $(LRX_ROOT)/flow/bus_plan_slack.tcl > slack.log 2>&1
+	@test -n "$(SIGNOFF_RUN)" || { echo "bus-plan: give SIGNOFF_RUN, the run whose sign-off outputs are read"; exit 1; }
+	rm -rf $(BUS_PLAN_BUILD) && mkdir -p $(BUS_PLAN_BUILD)
+	$(call bus_plan_query,max,$(CHIP_LIBS),slow_1p08V_125C)
+	$(call bus_plan_query,min,$(CHIP_FAST_LIBS),fast_1p32V_m40C)
 	python3 $(LRX_ROOT)/flow/bus_plan.py --def $(CHIP_BUILD)/final.def $(addprefix --lef ,$(BUS_PLAN_LEFS)) \
-	  --slack $(BUS_PLAN_BUILD)/slack.tsv --out $(BUS_PLAN_BUILD)/bus_plan.tsv
+	  --slow $(BUS_PLAN_BUILD)/slow_1p08V_125C.tsv --fast $(BUS_PLAN_BUILD)/fast_1p32V_m40C.tsv \
+	  --out $(BUS_PLAN_BUILD)/bus_plan.tsv --rst $(LRX_ROOT)/doc/bus_plan_tables.rst --run $(SIGNOFF_RUN)
+
+# Results tables for integration, from both levels' sign-off reports and the own checks. OWN_CHECKS_RUN names
+# the run that made the own checks' outputs when it is not SIGNOFF_RUN.
+.PHONY: results
+results:
+	@test -n "$(SIGNOFF_RUN)" || { echo "results: give SIGNOFF_RUN, the run whose sign-off outputs are read"; exit 1; }
+	python3 $(LRX_ROOT)/flow/results.py --signoff $(BUILD)/signoff --own-checks $(OWN_BUILD) --run $(SIGNOFF_RUN) \
+	  $(if $(OWN_CHECKS_RUN),--own-run $(OWN_CHECKS_RUN)) --out $(LRX_ROOT)/doc/results_tables.rst

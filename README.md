@@ -65,5 +65,5 @@ described in [tools/README.rst](tools/README.rst).
 | `flow/` | floorplan generator, power grid, scan, placement and checks |
 | `tools/` | tool commands and versions |
 | `signoff/` | sign-off configurations, the specification's limits and the pending list |
-| `doc/` | specification, interface specification, design review table, verification plan, bond list, bus plan, integration notes |
+| `doc/` | specification, interface specification, design review table, verification plan, bond list, bus plan, results, integration notes |
 | `runs/` | the table of runs and a record of each run that decided something |
