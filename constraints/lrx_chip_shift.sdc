@@ -1,7 +1,5 @@
 # Chip, scan shift mode
 
-source /opt/signoff/sdc.tcl
-
 # Mode
 # test_mode high: the clock muxes pass core_clk to every domain
 set_case_analysis 1 [get_ports test_mode]
@@ -38,15 +36,17 @@ set outputs [all_outputs]
 set_output_delay {*}$tester -max 5.0 $outputs
 set_output_delay {*}$tester -min 0.0 $outputs
 
-# Lane data against the lane clock pins, for the lane views, and against core_clk, for the chain heads
+# Lane data against the lane clock pins, for the lane views, and against core_clk, for the chain heads.
+# The tester drives them in its own window after each edge of the lane clock too, so the lane views see
+# the same 5 to 15 ns as every other input.
 foreach lane {0 1 2 3} {
   set lane_data [get_ports lane${lane}_d[*]]
   set_input_delay {*}$tester -max 15.0 -add_delay $lane_data
   set_input_delay {*}$tester -min 5.0 -add_delay $lane_data
-  set_input_delay -clock lane${lane}_clk -max 10.0 -add_delay $lane_data
-  set_input_delay -clock lane${lane}_clk -min 0.5 -add_delay $lane_data
-  set_input_delay -clock lane${lane}_clk -clock_fall -max 10.0 -add_delay $lane_data
-  set_input_delay -clock lane${lane}_clk -clock_fall -min 0.5 -add_delay $lane_data
+  set_input_delay -clock lane${lane}_clk -max 15.0 -add_delay $lane_data
+  set_input_delay -clock lane${lane}_clk -min 5.0 -add_delay $lane_data
+  set_input_delay -clock lane${lane}_clk -clock_fall -max 15.0 -add_delay $lane_data
+  set_input_delay -clock lane${lane}_clk -clock_fall -min 5.0 -add_delay $lane_data
 }
 
 # The lane data pads carry scan-in to the chain heads, which core_clk clocks; the tester drives them against

@@ -199,15 +199,24 @@ chip_timing = \
     cat $(CHIP_BUILD)/$(1).$$mode.$$corner.txt >> $(CHIP_BUILD)/$(1).timing.txt; \
   done; done && cat $(CHIP_BUILD)/$(1).timing.txt
 
+# Hold in shift mode is repaired in a session of its own after the tree, with the shift constraints
 chip-cts: chip-place
 	$(call stage,$(CHIP_BUILD)/cts.stamp,$(CHIP_BUILD)/place.stamp $(CHIP_BACKEND) $(CHIP_SDC) \
-	  $(CHIP_HOOKS)/pre_cts.tcl $(CHIP_HOOKS)/post_cts.tcl,\
-	  $(CHIP_ORFS) do-4_1_cts do-4_cts && \
+	  $(CHIP_HOOKS)/pre_cts.tcl $(CHIP_HOOKS)/post_cts.tcl $(CHIP_HOOKS)/shift_hold.tcl \
+	  $(LRX_ROOT)/constraints/lrx_chip_shift.sdc,\
+	  $(CHIP_ORFS) do-4_1_cts && \
+	  LRX_ODB=$(CHIP_RESULTS)/4_1_cts.odb LRX_SLOW_LIBS="$(CHIP_LIBS)" LRX_FAST_LIBS="$(CHIP_FAST_LIBS)" \
+	    LRX_SHIFT_SDC=$(LRX_ROOT)/constraints/lrx_chip_shift.sdc LRX_HOLD_MARGIN=0.2 \
+	    $(PNR_DEF) $(CHIP_HOOKS)/shift_hold.tcl > $(CHIP_BUILD)/shift_hold.log 2>&1 && \
+	  grep "^shift_hold:" $(CHIP_BUILD)/shift_hold.log && \
+	  $(CHIP_ORFS) do-4_cts && \
 	  $(call chip_timing,4_cts,placement))
 
+# The router writes a congestion report only where some remains, so old reports are removed first
 chip-global-route: chip-cts
 	$(call stage,$(CHIP_BUILD)/global_route.stamp,$(CHIP_BUILD)/cts.stamp $(CHIP_BACKEND) \
 	  $(CHIP_HOOKS)/pre_global_route.tcl,\
+	  rm -f $(CHIP_BUILD)/orfs/reports/ihp-sg13g2/lrx_chip/base/congestion*.rpt && \
 	  $(CHIP_ORFS) NUM_CORES=$(ROUTE_THREADS) do-5_1_grt && \
 	  $(call chip_timing,5_1_grt,global_routing))
 
