@@ -25,8 +25,20 @@ SRAM = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 SRAM_CHANNEL = 80.0
 SRAM_PAIR_GAP = 20.0
 SRAM_HALO = 5.0
+# Routing beside and across the SRAM column: two layers each way (Metal2 and Metal4 upright, Metal3 and
+# Metal5 across) at the track pitch. Cell pins, local nets and the via stacks under the TopMetal1 stripes
+# take more than half of the tracks where the read data turn into the playout gap, so 40% is left for
+# through nets.
+ROUTING_LAYERS = 2
+THROUGH_SHARE = 0.4
+FIFO_STORAGE = "u_path.u_converter_fifo.storage"
+# Read address, tags and grants that run with the read data, and the DAC outputs down the east strip
+STRIP_CONTROL_NETS = 30
+DAC_OUTPUTS = 18
 LANE = "lrx_lane"
 LANE_HEIGHT = 460.0
+# Tracks beside a lane's east edge for the nets to its core-side pins and round its corners
+LANE_CHANNEL = 10.0
 LANE_SIDE_PINS = ["lane_d[0]", "lane_d[1]", "lane_clk", "lane_d[2]", "lane_d[3]", "lane_d[4]"]
 LANE_CORE_PINS = (["core_clk", "rst_req_n", "test_mode", "scan_en", "scan_in", "scan_out", "lane_sync",
                    "char_valid", "char_k", "char_err"]
@@ -65,8 +77,8 @@ UNITS = [
     ("framer", "west", ["u_path.u_framer.", "u_path.u_crc"]),
     ("accept", "west", ["u_path.u_accept."]),
     ("buffer", "column", ["u_path.u_buffer."]),
-    ("playout", "east", ["u_path.u_playout.", "u_path.u_converter_fifo."]),
-    ("dac", "east", ["u_path.u_dac_out."]),
+    ("playout", "gap", ["u_path.u_playout.", "u_path.u_converter_fifo."]),
+    ("dac", "gap", ["u_path.u_dac_out."]),
     ("return", "both", ["u_return."]),
     ("control", "both", ["u_control."]),
 ]
@@ -93,6 +105,19 @@ def lef_sizes(paths):
             elif words[:1] == ["END"] and len(words) > 1 and words[1] == macro:
                 macro = None
     return sizes
+
+
+def lef_pins(paths, master, prefix):
+    count = 0
+    macro = None
+    for path in paths:
+        for line in Path(path).read_text().splitlines():
+            words = line.split()
+            if words[:1] == ["MACRO"]:
+                macro = words[1]
+            elif words[:1] == ["PIN"] and macro == master and words[1].startswith(prefix):
+                count += 1
+    return count
 
 
 def netlist_cells(path):
@@ -208,24 +233,41 @@ def chip_floorplan(args):
     core_x1 = round(core_x0 + core_width, 3)
     core_y1 = round(core_y0 + core_height, 3)
 
-    # SRAM column between the strips, sized from the units on each side
-    west = 4 * lane_w * lane_h + sum(areas[u] for u, strip, _ in UNITS if strip == "west")
-    east = sum(areas[u] for u, strip, _ in UNITS if strip == "east")
-    shared = sum(areas[u] for u, strip, _ in UNITS if strip == "both") + areas["other"]
-    west += shared / 2
-    east += shared / 2
-    free_width = core_width - sram_w
-    column_x = snap(core_x0 + free_width * west / (west + east), SITE_WIDTH)
-    column_height = 8 * sram_h + 4 * SRAM_CHANNEL + 3 * SRAM_PAIR_GAP
-    column_y = snap(core_y0 + (core_height - column_height) / 2, ROW_HEIGHT)
+    # The east strip is sized by its wiring. The read data of the four banks below the playout gap climb it
+    # to the playout, with their control nets, and the DAC outputs run along it to their pads.
+    read_bits = 4 * lef_pins(args.lef, SRAM, "A_DOUT")
+    if read_bits == 0:
+        raise SystemExit(f"floorplan: no read data pins on {SRAM}")
+    upright_nets = read_bits + STRIP_CONTROL_NETS + DAC_OUTPUTS
+    east_strip = snap_up(upright_nets * TRACK_PITCH / (ROUTING_LAYERS * THROUGH_SHARE) + SRAM_HALO, SITE_WIDTH)
+    column_x = snap(core_x1 - east_strip - sram_w, SITE_WIDTH)
+
+    # Playout gap across the column, at the DAC clock pad, holding the playout, converter FIFO and DAC
+    # output registers. It sits between the lower and upper bank pairs, so that the converter FIFO stays
+    # compact beside the DAC pads and the read data of each half travel half the column.
+    density = REGION_DENSITY / GROWTH
+    # Its height holds its units at the region density, and the nets that run across it toward the DAC
+    # registers: every storage bit of the converter FIFO meets its read multiplexer there, and the read data
+    # of both halves enter from the strips.
+    gap_units = sum(areas[u] for u, strip, _ in UNITS if strip == "gap")
+    gap_for_cells = gap_units / density / (core_x1 - column_x)
+    storage_bits = sum(1 for _, name in cells if name.startswith(FIFO_STORAGE))
+    if storage_bits == 0:
+        raise SystemExit(f"floorplan: no {FIFO_STORAGE} registers in the netlist")
+    gap_for_wires = (storage_bits + 2 * read_bits) * TRACK_PITCH / (ROUTING_LAYERS * THROUGH_SHARE)
+    gap_height = snap_up(max(gap_for_cells, gap_for_wires) + 2 * SRAM_HALO, ROW_HEIGHT)
+    half_height = 4 * sram_h + 2 * SRAM_CHANNEL + SRAM_PAIR_GAP
+    column_height = 2 * half_height + gap_height
 
     summary = {
         "die": (die_width, die_height),
         "core": (core_x0, core_y0, core_x1, core_y1),
         "column_x": column_x,
         "cell_area": cell_area,
-        "west_area": west,
-        "east_area": east,
+        "east_strip": east_strip,
+        "upright_nets": upright_nets,
+        "storage_bits": storage_bits,
+        "gap_height": gap_height,
     }
     for key, value in summary.items():
         print(f"floorplan: {key} {value}")
@@ -312,10 +354,18 @@ def chip_floorplan(args):
         tcl.append(f"place_macro_by_master {LANE} {lane} {core_x0} {y} R0")
     tcl.append("")
 
-    # SRAM column: pairs of R0 over MX facing their channel
+    # SRAM column: pairs of R0 over MX facing their channel, two pairs below the playout gap and two above
+    dac_middle = centres_east["dac_clk"]
+    gap_y0 = snap(dac_middle - gap_height / 2, ROW_HEIGHT)
+    gap_y1 = gap_y0 + gap_height
+    column_y = gap_y0 - half_height
+    if column_y < core_y0 or gap_y1 + half_height > core_y1:
+        raise SystemExit(f"floorplan: the SRAM column ({column_y:.1f} to {gap_y1 + half_height:.1f} um) leaves the core")
     tcl.append("# SRAM column, each pair facing its channel")
     for pair in range(4):
         y_low = column_y + pair * (2 * sram_h + SRAM_CHANNEL + SRAM_PAIR_GAP)
+        if pair >= 2:
+            y_low = gap_y1 + (pair - 2) * (2 * sram_h + SRAM_CHANNEL + SRAM_PAIR_GAP)
         y_high = y_low + sram_h + SRAM_CHANNEL
         tcl.append(f"place_macro_by_master {SRAM} {2 * pair} {column_x} {snap(y_low, TRACK_PITCH)} MX")
         tcl.append(f"place_macro_by_master {SRAM} {2 * pair + 1} {column_x} {snap(y_high, TRACK_PITCH)} R0")
@@ -325,28 +375,35 @@ def chip_floorplan(args):
     tcl += ["# Keep-outs around the macros", f"keep_out_around_macros {SRAM_HALO}", ""]
 
     # Regions for units that belong beside their pads, sized from their areas with the growth still to come
-    density = REGION_DENSITY / GROWTH
-    strip_x0 = core_x0 + lane_w + 5.0
+    strip_x0 = core_x0 + lane_w + LANE_CHANNEL
     strip_x1 = column_x - SRAM_HALO - 5.0
     framer_width = FRAMER_WIDTH
     deskew_x1 = strip_x1 - framer_width - 5.0
-    deskew_height = areas["deskew"] / density / (deskew_x1 - strip_x0)
-    deskew_middle = (centres["lane1_d4"] + centres["lane2_d0"]) / 2
-    deskew_y0 = min(max(deskew_middle - deskew_height / 2, core_y0), core_y1 - deskew_height)
     framer_height = (areas["framer"] + areas["accept"]) / density / framer_width
     band_width = core_x1 - strip_x0
     return_height = areas["return"] / density / band_width
     control_height = areas["control"] / density / band_width
-    dac_width = 40.0
-    dac_height = areas["dac"] / density / dac_width
-    dac_middle = centres_east["dac_clk"]
+
+    # The deskew region stays between the control and return bands, denser than planned if it must
+    deskew_low = snap_up(core_y0 + control_height, ROW_HEIGHT)
+    deskew_high = snap(core_y1 - return_height, ROW_HEIGHT)
+    deskew_height = snap_up(areas["deskew"] / density / (deskew_x1 - strip_x0), ROW_HEIGHT)
+    deskew_height = min(deskew_height, deskew_high - deskew_low)
+    deskew_middle = (centres["lane1_d4"] + centres["lane2_d0"]) / 2
+    deskew_y0 = snap(deskew_middle - deskew_height / 2, ROW_HEIGHT)
+    deskew_y0 = min(max(deskew_y0, deskew_low), deskew_high - deskew_height)
+    # DAC output registers at the east edge of the gap, the playout and converter FIFO west of them
+    gap_inner_y0 = gap_y0 + SRAM_HALO
+    gap_inner_y1 = gap_y1 - SRAM_HALO
+    dac_width = snap_up(areas["dac"] / density / (gap_inner_y1 - gap_inner_y0), SITE_WIDTH)
     regions = {
         "deskew": (strip_x0, deskew_y0, deskew_x1, deskew_y0 + deskew_height),
         "framer": (strip_x1 - framer_width, deskew_middle - framer_height / 2, strip_x1,
                    deskew_middle + framer_height / 2),
         "return": (strip_x0, core_y1 - return_height, core_x1, core_y1),
         "control": (strip_x0, core_y0, core_x1, core_y0 + control_height),
-        "dac": (core_x1 - dac_width, dac_middle - dac_height / 2, core_x1, dac_middle + dac_height / 2),
+        "playout": (column_x, gap_inner_y0, core_x1 - dac_width - SRAM_HALO, gap_inner_y1),
+        "dac": (core_x1 - dac_width, gap_inner_y0, core_x1, gap_inner_y1),
     }
     tcl.append("# Regions by unit")
     for unit, (x0, y0, x1, y1) in regions.items():
