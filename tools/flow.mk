@@ -29,5 +29,8 @@ empty :=
 space := $(empty) $(empty)
 comma := ,
 
+# Messages that the hand-off check lets stand, with their reasons
+HANDOFF_MESSAGES = $(LRX_ROOT)/tools/handoff_messages.tsv
+
 # Four-state netlist simulation: the simulator with the kit's cell models, their timing paths off
 NETLIST_SIM = poppy sim -nospecify --threads $(THREADS) --timescale 1ns/1ps
