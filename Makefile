@@ -8,7 +8,7 @@ help:
 	@echo "make unit      the unit benches of the RTL units"
 	@echo "make model     the protocol models (outside CI)"
 	@echo "make signoff   every level rebuilt to GDS, sign-off of both levels and the own checks (outside CI)"
-	@echo "make handoff   the hand-off views of both levels into build/handoff"
+	@echo "make handoff   the hand-off views of both levels into build/handoff, then their check"
 
 -include model/model.mk
 -include flow/flow.mk
@@ -45,38 +45,88 @@ signoff:
 	python3 flow/check_signal_layers.py --def $(CHIP_BUILD)/final.def || status=1; \
 	exit $$status
 
-# Hand-off views of each level, copied from the flow's results: GDS, abstract, Liberty and SPEF for each
-# corner (the SPEF as sign-off extracted it), the final netlist and the constraints of each mode. A missing
-# file is named and fails the target.
+# Hand-off views of both levels into build/handoff, from the routed databases that make signoff leaves and
+# sign-off's parasitics. The lane's abstract, Liberty and GDS and the chip's GDS are the flow's. The netlists,
+# the chip's die abstract and timing models and the constraints of every mode at each corner are written here,
+# each timing view in a session of its own. A missing input is named and fails the target, which ends with
+# the check of every file.
 HANDOFF := $(CURDIR)/build/handoff
+HANDOFF_LOGS := $(CURDIR)/build/handoff_logs
+HANDOFF_LEVELS := lrx_lane lrx_chip
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_MODES := func shift capture
-SIGNOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+SIGNOFF_SDC_HELPER := /opt/signoff/sdc.tcl
 
-# $(call handoff_files,LEVEL,BUILD,RESULTS,GDS): source=name pairs of one level
-handoff_files = $(4)=$(1).gds $(2)/views/$(1).lef=$(1).lef $(3)/6_final.v=$(1).v \
-  $(foreach corner,$(HANDOFF_CORNERS),$(2)/views/$(1)_$(corner).lib=$(1)_$(corner).lib) \
-  $(foreach corner,$(SIGNOFF_CORNERS),$(CURDIR)/build/signoff/$(1)/parasitics/$(corner).spef=$(1)_$(corner).spef) \
-  $(foreach mode,$(HANDOFF_MODES),$(CURDIR)/constraints/$(1)_$(mode).sdc=$(1)_$(mode).sdc)
+# Sign-off's name and the Liberty files of each corner that sign-off reads, standard cells first
+signoff_corner_slow := slow_1p08V_125C
+signoff_corner_typ := typ_1p20V_25C
+signoff_corner_fast := fast_1p32V_m40C
+KIT_IO_LIB := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib
+handoff_libs_slow := $(STDCELL_SLOW) $(KIT_IO_LIB)/sg13g2_io_slow_1p08V_3p0V_125C.lib $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
+handoff_libs_typ := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(KIT_IO_LIB)/sg13g2_io_typ_1p2V_3p3V_25C.lib \
+  $(SRAM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib
+handoff_libs_fast := $(STDCELL_FAST) $(KIT_IO_LIB)/sg13g2_io_fast_1p32V_3p6V_m40C.lib $(SRAM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib
+HANDOFF_KIT_LEFS := $(TECH_LEF) $(STDCELL_LEF) $(IO_LEF) $(SRAM_DIR)/lef/$(SRAM).lef
 
-# The chip is the die itself: its GDS, netlist, sign-off's extracted parasitics per corner and constraints
-chip_handoff_files = $(CHIP_BUILD)/final.gds=lrx_chip.gds $(CHIP_RESULTS)/6_final.v=lrx_chip.v \
-  $(foreach corner,$(SIGNOFF_CORNERS),$(CURDIR)/build/signoff/lrx_chip/parasitics/$(corner).spef=lrx_chip_$(corner).spef) \
-  $(foreach mode,$(HANDOFF_MODES),$(CURDIR)/constraints/lrx_chip_$(mode).sdc=lrx_chip_$(mode).sdc)
+# $(call handoff_level_libs,LEVEL,CORNER): the views that a level's netlist needs beside the kit's
+handoff_level_libs = $(if $(filter lrx_chip,$(1)),$(HANDOFF)/lrx_lane/lrx_lane_$(2).lib $(HANDOFF)/lrx_chip/bondpad_70x70.lib)
+
+# Inputs, as source=name pairs for those that are copied
+HANDOFF_LANE_COPIES := $(LANE_BUILD)/views/lrx_lane.gds=lrx_lane.gds $(LANE_BUILD)/views/lrx_lane.lef=lrx_lane.lef \
+  $(foreach corner,$(HANDOFF_CORNERS),$(LANE_BUILD)/views/lrx_lane_$(corner).lib=lrx_lane_$(corner).lib \
+    $(CURDIR)/build/signoff/lrx_lane/parasitics/$(signoff_corner_$(corner)).spef=lrx_lane_$(corner).spef)
+HANDOFF_CHIP_COPIES := $(CHIP_BUILD)/final.gds=lrx_chip.gds $(CURDIR)/views/bondpad_70x70.lib=bondpad_70x70.lib \
+  $(foreach corner,$(HANDOFF_CORNERS), \
+    $(CURDIR)/build/signoff/lrx_chip/parasitics/$(signoff_corner_$(corner)).spef=lrx_chip_$(corner).spef)
+HANDOFF_ODB_lrx_lane := $(LANE_RESULTS)/6_final.odb
+HANDOFF_ODB_lrx_chip := $(CHIP_RESULTS)/6_final.odb
+HANDOFF_INPUTS := $(HANDOFF_ODB_lrx_lane) $(HANDOFF_ODB_lrx_chip) \
+  $(foreach pair,$(HANDOFF_LANE_COPIES) $(HANDOFF_CHIP_COPIES),$(firstword $(subst =, ,$(pair))))
+
+# $(call handoff_netlist,LEVEL)
+handoff_netlist = echo "handoff: $(1).v" && LRX_ODB=$(HANDOFF_ODB_$(1)) LRX_NETLIST=$(HANDOFF)/$(1)/$(1).v \
+  $(PNR_DEF) flow/write_netlist.tcl > $(HANDOFF_LOGS)/$(1).v.log 2>&1
+
+# $(call handoff_model,CORNER): the chip's timing model, from the functional constraints
+handoff_model = echo "handoff: lrx_chip_$(1).lib" && \
+  LRX_LIBS="$(handoff_libs_$(1)) $(call handoff_level_libs,lrx_chip,$(1))" LRX_NETLIST=$(HANDOFF)/lrx_chip/lrx_chip.v \
+  LRX_SPEF=$(HANDOFF)/lrx_chip/lrx_chip_$(1).spef LRX_SDC=$(CURDIR)/constraints/lrx_chip_func.sdc \
+  LRX_MODEL_NAME=lrx_chip_$(1) LRX_MODEL_LIB=$(HANDOFF)/lrx_chip/lrx_chip_$(1).lib \
+  $(PNR_DEF) flow/write_chip_model.tcl > $(HANDOFF_LOGS)/lrx_chip_$(1).lib.log 2>&1
+
+# $(call handoff_sdc,LEVEL,MODE,CORNER)
+handoff_sdc = echo "handoff: $(1)_$(2)_$(3).sdc" && \
+  LRX_LIBS="$(handoff_libs_$(3)) $(call handoff_level_libs,$(1),$(3))" LRX_NETLIST=$(HANDOFF)/$(1)/$(1).v LRX_TOP=$(1) \
+  LRX_SPEF=$(HANDOFF)/$(1)/$(1)_$(3).spef LRX_SDC=$(CURDIR)/constraints/$(1)_$(2).sdc \
+  LRX_SDC_HELPER=$(SIGNOFF_SDC_HELPER) LRX_MODE=$(2) LRX_CORNER=$(3) LRX_HANDOFF_SDC=$(HANDOFF)/$(1)/$(1)_$(2)_$(3).sdc \
+  $(PNR_DEF) flow/write_handoff_sdc.tcl > $(HANDOFF_LOGS)/$(1)_$(2)_$(3).sdc.log 2>&1
 
 handoff:
-	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/lrx_lane $(HANDOFF)/lrx_chip && status=0; \
-	for entry in $(addprefix lrx_lane:,$(call handoff_files,lrx_lane,$(LANE_BUILD),$(LANE_RESULTS),$(LANE_BUILD)/views/lrx_lane.gds)) \
-	    $(addprefix lrx_chip:,$(chip_handoff_files)); do \
-	  level=$${entry%%:*}; pair=$${entry#*:}; source=$${pair%%=*}; \
-	  if [ -f "$$source" ]; then \
-	    cp "$$source" $(HANDOFF)/$$level/$${pair#*=}; \
-	  else \
-	    echo "handoff: $$level has no $${source#$(CURDIR)/}"; status=1; \
-	  fi; \
+	@status=0; \
+	for source in $(HANDOFF_INPUTS); do \
+	  test -f $$source || { echo "handoff: no $${source#$(CURDIR)/}"; status=1; }; \
 	done; \
-	ls -l $(HANDOFF)/lrx_lane $(HANDOFF)/lrx_chip; \
-	if [ $$status -ne 0 ]; then echo "handoff: incomplete, the files named above are missing"; fi; \
+	if [ $$status -ne 0 ]; then echo "handoff: the inputs named above are missing, and make signoff builds them"; fi; \
 	exit $$status
+	rm -rf $(HANDOFF) $(HANDOFF_LOGS) && mkdir -p $(addprefix $(HANDOFF)/,$(HANDOFF_LEVELS)) $(HANDOFF_LOGS)
+	@for pair in $(HANDOFF_LANE_COPIES); do cp $${pair%%=*} $(HANDOFF)/lrx_lane/$${pair#*=} || exit 1; done
+	@for pair in $(HANDOFF_CHIP_COPIES); do cp $${pair%%=*} $(HANDOFF)/lrx_chip/$${pair#*=} || exit 1; done
+	@$(foreach level,$(HANDOFF_LEVELS),$(call handoff_netlist,$(level)) && ) true
+	LRX_ODB=$(HANDOFF_ODB_lrx_chip) LRX_DIE_LEF=$(HANDOFF)/lrx_chip/lrx_chip.lef \
+	  $(PNR_DEF) flow/write_die_abstract.tcl > $(HANDOFF_LOGS)/lrx_chip.lef.log 2>&1
+	@tail -1 $(HANDOFF_LOGS)/lrx_chip.lef.log
+	@$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_model,$(corner)) && ) true
+	@$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+	  $(call handoff_sdc,$(level),$(mode),$(corner)) && ))) true
+	ls -l $(addprefix $(HANDOFF)/,$(HANDOFF_LEVELS))
+	$(MAKE) --no-print-directory handoff-check
 
-.PHONY: help ci bench unit signoff handoff
+# Every hand-off file read back as a user reads it, each level, mode and corner in a session of its own
+handoff-check:
+	$(PYTHON_EXE) flow/check_handoff.py --pnr "$(PNR_DEF)" --script flow/check_handoff.tcl --handoff $(HANDOFF) \
+	  --accepted $(HANDOFF_MESSAGES) \
+	  $(addprefix --kit-lef ,$(HANDOFF_KIT_LEFS)) \
+	  $(foreach corner,$(HANDOFF_CORNERS),--corner $(corner)=$(subst $(space),$(comma),$(strip $(handoff_libs_$(corner))))) \
+	  --out $(CURDIR)/build/handoff_check
+
+.PHONY: help ci bench unit signoff handoff handoff-check

@@ -1,7 +1,5 @@
 # Chip, scan capture mode
 
-source /opt/signoff/sdc.tcl
-
 # Mode
 # test_mode high: the clock muxes pass core_clk to every domain
 set_case_analysis 1 [get_ports test_mode]

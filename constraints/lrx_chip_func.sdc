@@ -1,7 +1,5 @@
 # Chip, functional mode
 
-source /opt/signoff/sdc.tcl
-
 # Mode
 # test_mode low: the clock muxes pass each domain's own clock
 set_case_analysis 0 [get_ports test_mode]
@@ -28,7 +26,10 @@ set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
 # Board
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+# The chip's timing models are written without the drivers, so a board counts its own drivers once.
+if {![info exists ::lrx_views]} {
+  set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
 set_load 10.0 [all_outputs]
 
 # Lane data, both edges, against the lane clock pins

@@ -9,43 +9,74 @@ lane only through its views.
 Levels and views
 ----------------
 
-``make handoff`` gathers the views of both levels into ``build/handoff/lrx_lane`` and
-``build/handoff/lrx_chip``. Every file keeps its level's name, as in the table for the lane.
+``make handoff`` writes the views of both levels into ``build/handoff/lrx_lane`` and
+``build/handoff/lrx_chip`` and then reads each of them back. It starts from the routed databases and
+sign-off's extracted parasitics that ``make signoff`` leaves, so it runs after that target. A missing
+input is named and fails it. After a landing check's build, for example, the lane's views come from its
+placement and ``build/lrx_lane/views`` holds no GDS, so ``make handoff`` stops there.
 
-===================  ===================================  =============================================
-view                 lane file                            made from
-===================  ===================================  =============================================
-GDS                  ``lrx_lane.gds``                     the routed and filled lane
-abstract             ``lrx_lane.lef``                     the routed lane, occupied layers blocked
-Liberty, per corner  ``lrx_lane_slow.lib``,               the routed lane on extracted wires
-                     ``lrx_lane_typ.lib``,
-                     ``lrx_lane_fast.lib``
-SPEF, per corner     ``lrx_lane_slow_1p08V_125C.spef``    sign-off's extraction at each corner
-                     and so on
-netlist              ``lrx_lane.v``                       the final database, scan chain stitched
-SDC, per mode        ``lrx_lane_func.sdc``,               the level's constraints, as sign-off reads
-                     ``lrx_lane_shift.sdc``,              them
-                     ``lrx_lane_capture.sdc``
-===================  ===================================  =============================================
+====================  ============================  ============================  ========================================
+view                  lane file                     chip file                     made from
+====================  ============================  ============================  ========================================
+GDS                   ``lrx_lane.gds``              ``lrx_chip.gds``              the routed level, filled (the chip with
+                                                                                  its seal ring)
+abstract              ``lrx_lane.lef``              ``lrx_chip.lef``              the routed lane with occupied layers
+                                                                                  blocked, and the die with its bond pads
+Liberty               ``lrx_lane_CORNER.lib``       ``lrx_chip_CORNER.lib``       the routed level, one session a corner
+SPEF                  ``lrx_lane_CORNER.spef``      ``lrx_chip_CORNER.spef``      sign-off's extraction of the final layout
+netlist               ``lrx_lane.v``                ``lrx_chip.v``                the final database without fill, I/O
+                                                                                  fill and corner cells
+SDC                   ``lrx_lane_MODE_CORNER.sdc``  ``lrx_chip_MODE_CORNER.sdc``  the level's constraints, made to read
+                                                                                  without the sign-off helper
+bond pad Liberty                                    ``bondpad_70x70.lib``         ``views/`` of the repository
+====================  ============================  ============================  ========================================
 
-The corners are slow (1.08 V, 125 C), typical (1.2 V, 25 C) and fast (1.32 V, -40 C). The lane's
-views are written by ``make -f flow/flow.mk lane-handoff``, one session a corner, so that no view takes
-another corner's delays. Each session reads the routed lane, extracts its wires, times the clocks
-through the built tree, and writes a timing model whose arcs start at the lane's clock pins. The chip
-adds its own clock latency up to those pins. The abstract blocks every layer that the lane uses,
-Metal1 to Metal4 for signals, and shows the supply pins on TopMetal1.
+CORNER is ``slow`` (1.08 V, 125 C, maximum RC), ``typ`` (1.2 V, 25 C) or ``fast`` (1.32 V, -40 C, minimum
+RC), and MODE is ``func``, ``shift`` or ``capture``. The kit's own views of the standard cells, pad cells
+and SRAM at the same corner are read beside these files, and the chip's netlist also needs the lane's
+abstract and Liberty files.
 
-The chip reads whatever views the last lane build left in ``build/lrx_lane/views``. Landing checks
-build them from the globally placed lane and ``make -f flow/flow.mk flow-place`` from the detailed
-placement, both without GDS and SPEF. Only ``lane-handoff`` writes them from the routed lane, so
-``make handoff`` belongs after ``make signoff`` and names the lane's GDS and SPEF as missing after any
-earlier-stage build.
+The lane's abstract and Liberty files are written by ``make -f flow/flow.mk lane-handoff``, one session a
+corner, so that no view takes another corner's delays. Each session reads the routed lane, extracts its
+wires, times the clocks through the built tree, and writes a timing model whose arcs start at the lane's
+clock pins. The chip adds its own clock latency up to those pins. The abstract blocks every layer that
+the lane uses, Metal1 to Metal4 for signals, and shows the supply pins on TopMetal1. Sign-off of the chip
+reads these same files.
 
-The chip is the die itself, so it has no abstract or timing model. Its hand-off is the GDS
-(``lrx_chip.gds``, from ``build/lrx_chip/final.gds``), the final netlist (``lrx_chip.v``), the
-parasitics that sign-off extracted at each corner (``lrx_chip_slow_1p08V_125C.spef`` and so on) and the
-constraints of each mode (``lrx_chip_func.sdc``, ``lrx_chip_shift.sdc``, ``lrx_chip_capture.sdc``).
-``make handoff`` names every file that is missing and then fails.
+The chip's abstract describes the die as package and board integration see it. It gives the die outline
+(1,710 x 2,920 um) and each of the 70 bond pads, the platform's ``bondpad_70x70`` on TopMetal2, as a
+pin. A signal pad carries its port's name and direction. A supply pad carries the bond list's net name
+(IOVDD, IOVSS, VDD or VSS) with USE POWER or GROUND, and each supply pin has one port for each of its
+pads. Metal1 to TopMetal1 are blocked over the whole die, and TopMetal2 everywhere except on the pads.
+``flow/write_die_abstract.tcl`` finds the bond pads, their nets and the pad cells they abut in the final
+database.
+
+The chip's timing model at each corner is written by ``flow/write_chip_model.tcl`` from the chip's netlist,
+sign-off's parasitics and the lane's Liberty file at that corner, with the functional constraints and
+the clocks propagated through the built trees. Its arcs start at the chip's ports, so they include the
+chip's own clock latency. The constraints leave out the board's drivers in that session (``::lrx_views``),
+so a board counts its own drivers once. The timer leaves out exceptions with ``-to`` or ``-through`` from
+the model, which makes the model tighter than the netlist on the clock-domain crossings.
+
+The hand-off constraints are the level's own, written by ``flow/write_handoff_sdc.tcl`` for each mode and
+corner with a header that says so, and with propagated clocks set at the end. The lane's port budgets
+count from the mean clock arrival at its registers through the sign-off helper's ``at_mean_arrival``.
+In the hand-off copy each such call is replaced by the register clock pin that the helper chose, as
+``-reference_pin``, on the routed netlist with sign-off's parasitics at that corner. The choice differs
+between corners, which is why the lane's constraints come per corner. The chip's constraints use no
+helper and differ between corners only in their header.
+
+``make handoff-check`` first holds each level's GDS to its abstract (one top cell of the level's name, with
+the abstract's size). It then reads every other file back as a user would, with plain ``read_lef``,
+``read_liberty``, ``read_verilog``, ``link_design``, ``read_spef`` and ``read_sdc``, one session for each
+level, mode and corner. The chip's model is read with the die abstract in a board netlist of one instance, against the
+functional constraints. The check fails on a missing file, an error, a net without parasitics, a die
+abstract whose pins differ from the model's, and any warning except the few listed in
+``tools/handoff_messages.tsv`` with their reasons. Each chip port's net joins its bond pad to the pad cell by
+abutment and has no wire, so it has no parasitics and is counted apart. The check reports the worst
+setup and hold slack of each session in ``build/handoff_check/summary.txt`` but does not judge them,
+since sign-off does. A plain timer takes a reference pin's early arrival for setup, so the lane's
+output paths show a little less setup slack there than in sign-off.
 
 Clocks
 ------
@@ -173,6 +204,7 @@ GDS.
 result                              place
 ==================================  ====================================================
 hand-off views                      ``build/handoff/LEVEL``
+hand-off check                      ``build/handoff_check/summary.txt``
 sign-off verdict and figures        ``build/signoff/LEVEL/report.json``
 own checks                          ``build/own_checks``, one folder a check
 shift simulation                    ``build/scan_sim``

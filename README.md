@@ -42,7 +42,8 @@ review finding or a failing test.
 | `make model` | the two protocol models (outside CI, about two minutes) |
 | `make -f flow/flow.mk flow-place` | both levels through detailed placement |
 | `make signoff` | both levels from a clean checkout to GDS, both whole sign-offs and the project's own checks |
-| `make handoff` | the hand-off views into `build/handoff/`: the lane's GDS, LEF, Liberty and SPEF per corner, netlist and constraints, and the chip's GDS, netlist, SPEF per corner and constraints |
+| `make handoff` | after `make signoff`: the hand-off views of both levels into `build/handoff/` (GDS, LEF, netlist, and Liberty, SPEF and constraints of every mode at each corner, the chip's LEF being its die abstract and its Liberty a timing model of the die), then `make handoff-check` |
+| `make handoff-check` | each level's GDS held to its abstract, and every other hand-off file read back in a plain timing session, each level, mode and corner in its own; fails on a missing file, an error, an unmatched name or a net without parasitics |
 | `make -f flow/flow.mk own-checks` | the project's own checks on the final layouts: flat timing in every mode, outputs after reset, latency on the netlist, port clocks, IR sum |
 | `make -f flow/flow.mk bus-plan` | the bus plan's table from the routed chip |
 
