@@ -43,6 +43,10 @@ signoff:
 	$(SIGNOFF_FLOW) scan-sim SCAN_SIM_STAGE=6_final || status=1; \
 	python3 flow/check_bond_list.py --layout $(CHIP_BUILD)/final.def --lef $(IO_LEF) || status=1; \
 	python3 flow/check_signal_layers.py --def $(CHIP_BUILD)/final.def || status=1; \
+	for level in lrx_lane lrx_chip; do \
+	  python3 flow/utilization.py --def build/$$level/final.def $(addprefix --lef ,$(STDCELL_LEF) $(CHIP_LEFS)) \
+	    --core "$$(sed -n 's/^export CORE_AREA = //p' build/$$level/floorplan/floorplan.mk)" || status=1; \
+	done; \
 	exit $$status
 
 # Hand-off views of both levels into build/handoff, from the routed databases that make signoff leaves and

@@ -5,8 +5,8 @@ Electrum-LRX is a standalone receiver chip on IHP SG13G2. A baseband DSP sends s
 over four 500 Mbaud lanes, and the chip plays the samples into one 16-bit DAC at up to 90 MSPS.
 Every packet is answered on a one-lane return link with accepted, retry or not-accepted, and the DSP
 replays from its own buffer, so a bit error on the link costs a replay and never a sample. The core
-runs at 133 MHz (7.5 ns). The design is about 30,000 cells with eight 256x32 single-port SRAMs
-inside a 70-pad ring.
+runs at 133 MHz (7.5 ns). The design is about 24,800 cells at synthesis with eight 256x32
+single-port SRAMs inside a 70-pad ring.
 
 In normal operation the DSP streams packets of up to 128 samples across the four lanes. Each lane
 is captured, aligned on commas, decoded and stripped of idle characters, and the deskew unit lines
@@ -323,7 +323,10 @@ depth                  clock gates  chip cells with four lanes              made
                                     4 x 1,282 lane)
 =====================  ===========  ======================================  ======================
 
-With gates in, depth 64 comes nearest 30,000 cells, so the chip uses DESKEW_DEPTH 64. Since the
+With gates in, depth 64 comes nearest 30,000 cells, so the chip uses DESKEW_DEPTH 64. Since 64 is
+the top of the range, the planned size of about 30,000 cells is corrected to the measured one, 24,815
+cells at synthesis (run 17). The plan's figure assumed registers without clock gates. Logic is never
+added or cut to reach a size, so the smaller count stands. Since the
 tolerated skew stops growing at depth 32, the deeper FIFOs give no wider skew, only margin against
 overflow. Synthesized alone with the same gating, the deskew unit has 4,778 cells at depth 16,
 6,787 at depth 32 and 10,797 at depth 64 (run 08, synthesis estimates, not placed).

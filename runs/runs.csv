@@ -29,3 +29,9 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,commit
 12,lrx_chip,routed (final),1.407,0.000,0.019,,0,688975,eb41f74
 14,lrx_chip,routed (sign-off),0.596,0.000,0.083,,1,678324,bdca6e8
 15,lrx_chip,routed (sign-off),0.596,0.000,0.083,,1,678324,c51b6f0
+19a,lrx_chip,global route,0.322,0.000,0.073,209,not routed,,54003b2+
+19b,lrx_chip,global route,0.036,0.000,-0.215,52,not routed,,54003b2+
+19c,lrx_chip,global route,-3.741,-146.897,-0.229,51,not routed,,54003b2+
+19d,lrx_chip,global route,0.773,0.000,0.088,3,not routed,,54003b2+
+19g,lrx_chip,global route,0.992,0.000,0.124,0,not routed,,dccaa0d
+19g,lrx_chip,routed (sign-off subset),0.792,0.000,0.126,,not run,732940,dccaa0d
