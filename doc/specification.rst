@@ -164,7 +164,7 @@ edge  stage
 4     bank input register beside the SRAM pins
 5     SRAM clocked
 6     bank read register beside the pins (5.26 ns clock to data at the slow corner)
-7     read mux register east of the SRAM column
+7     read mux register (buffer manager)
 8     unpack register
 9     first sample written into the converter FIFO
 10    held for a bank conflict (a write wins, the read waits one cycle)
@@ -213,28 +213,41 @@ at depth 32 without clock gates (run 04) and 1,600 um with them (run 08).
 
 The SRAMs form one column in four pairs. The upper SRAM of a pair is R0 (pins down) and the lower
 MX (pins up), so both face an 80 um channel that holds the two banks' input and read registers.
-Pairs meet back to back with a 20 um gap, so the column is 8 x 118.78 + 4 x 80 + 3 x 20 = 1,330 um
-high. The write and request buses enter the channels from the west and read data leaves them to
-the east. The column stands between a west strip (lanes, deskew, framer) and an east strip
-(playout, converter FIFO, DAC output), and the floorplan generator sizes the strips from their
-units' areas, which puts the column east of the core's centre. At commit 577394e its west edge is
-at 850 um and its middle at 1,058 um, against a core centre at 855 um.
+Pairs meet back to back with a 20 um gap. Two pairs stand below a playout gap and two above it, and
+the gap is centred on the DAC clock pad. The write and request buses enter the channels from the
+west strip (lanes, deskew, framer). The read data leave the channels into the strips and climb to
+the gap, where the playout, the converter FIFO and the DAC output registers sit, the last at the
+gap's east end beside the DAC pads.
+
+The strips and the gap are sized from the nets that cross them, because the first layout showed
+that wiring, not cell area, limits them (run 19). Two layers run each way (Metal2 and Metal4
+upright, Metal3 and Metal5 across), and 40% of their tracks is taken as free for through nets,
+since cell pins, local nets and the via stacks under the TopMetal1 stripes take the rest. The east
+strip carries the 128 read bits of the lower half, about 30 control nets and the 18 DAC outputs,
+so it is 176 x 0.48 um / (2 x 0.4) plus a 5 um halo, 110.9 um. The gap carries the 576 storage bits
+of the converter FIFO to its read multiplexer and the 256 read bits that enter from the strips,
+so it is 832 x 0.48 um / (2 x 0.4) plus two halos, 510 um, about twice what its cells need. The
+column is then 2 x 654.9 + 510.3 = 1,820 um high, with its west edge at 832 um.
 
 =================  =========================================================================
 region             contents and place
 =================  =========================================================================
 lanes              four lane blocks on the west core edge, each beside its own six pads
-deskew             between lanes 1 and 2, with the framer and accept unit east of it
-sram column        eight SRAMs and their bank registers in the channels
-east strip         read mux, playout and converter FIFO write side, east of the column's middle
-dac                converter FIFO read side and DAC output registers by the east pads,
-                   on one dac_clk tree
+deskew             between the control and return bands, centred between lanes 1 and 2,
+                   with the framer and accept unit east of it
+sram column        eight SRAMs and their bank registers in the channels, in two halves
+playout            playout, read side of the buffer and converter FIFO, in the gap across the
+                   column
+dac                DAC output registers at the gap's east end by the DAC pads, on one dac_clk
+                   tree
 return             return-lane transmitter and answer queue read side by the north pads
 control            SPI slave, registers, clock muxes and reset synchronizers by the south pads
 =================  =========================================================================
 
-Region assignment starts from a balanced min-cut of the unit-level netlist (Kernighan and Lin, as
-described in "Optimization Based Heuristics for the Graph Partitioning Problem", section 5.1).
+Regions are assigned from the data flow, unit by unit, in the floorplan generator's table. A
+balanced min-cut of the unit-level netlist (Kernighan and Lin, as described in "Optimization Based
+Heuristics for the Graph Partitioning Problem", section 5.1) was planned as the starting point and
+has not been implemented.
 Signals route on Metal1 to Metal5. The core ring and grid use TopMetal1 and TopMetal2, fed from the
 VDD and VSS pads on the north and south sides, with Metal5 straps over the SRAMs to reach their
 Metal4 supply pins. The lane blocks route on Metal1 to Metal4 with supply pins on TopMetal1.
