@@ -68,9 +68,6 @@ BUSES = [
      "sink": r"u_path\.u_buffer\.", "across": True,
      "path": "``u_path.u_buffer`` pointers, stages and reset synchronizer to its channel registers",
      "stations": "pointer or stage register, channel register", "edges": NOT_COUNTED},
-    {"name": "playout across strips", "source": r"u_path\.u_playout\.", "pin": r"", "sink": r"u_path\.u_playout\.",
-     "across": True, "path": "``u_path.u_playout`` read mux and word registers to its unpack registers",
-     "stations": "read mux register, unpack register", "edges": "7 to 8"},
     {"name": "playout to converter FIFO", "source": r"u_path\.u_playout\.", "pin": r"",
      "sink": r"u_path\.u_converter_fifo\.",
      "path": "``u_path.u_playout`` sample registers to ``u_path.u_converter_fifo``",
@@ -78,9 +75,9 @@ BUSES = [
     {"name": "read pointer", "source": r"u_path\.u_playout\.", "pin": r"", "sink": r"u_path\.u_buffer\.",
      "path": "``u_path.u_playout`` read pointer to the free space in ``u_path.u_buffer``",
      "stations": "read pointer, free space register", "edges": NOT_COUNTED},
-    {"name": "converter FIFO read side", "source": r"u_path\.u_converter_fifo\.storage", "pin": r"",
+    {"name": "converter FIFO read side", "source": r"u_path\.u_converter_fifo\.(storage|rd_|u_sync_wr_gray)", "pin": r"",
      "sink": r"u_path\.u_dac_out\.",
-     "path": "``u_path.u_converter_fifo.storage`` to ``u_path.u_dac_out``",
+     "path": "``u_path.u_converter_fifo`` storage, read pointer and synchronized write pointer to ``u_path.u_dac_out``",
      "stations": "FIFO word, DAC output register on ``dac_clk``", "edges": "after edge 9"},
     {"name": "converter FIFO fill", "source": r"u_path\.(u_converter_fifo|u_dac_out)\.", "pin": r"",
      "sink": r"u_path\.u_playout\.",
@@ -305,8 +302,8 @@ def main():
                     receivers.append((cell, pin))
     receivers.sort()
 
-    # Strips: the SRAM column with its channels, the west and east strips on either side of its middle, the
-    # lanes, and the north and south regions
+    # Strips: the SRAM column with its channels, the playout gap across it, the west and east strips on either
+    # side of its middle, the lanes, and the north and south regions
     srams = [cell for cell in cells if SRAM_MACRO.match(cells[cell][0])]
     if not srams or not regions:
         fail(f"{args.def_path} has no SRAM or no region")
@@ -314,7 +311,8 @@ def main():
               max(cells[cell][1] + macros[cells[cell][0]]["size"][0] for cell in srams),
               max(cells[cell][2] + macros[cells[cell][0]]["size"][1] for cell in srams))
     column_middle = (column[0] + column[2]) / 2
-    region_strip = {"return": "north", "control": "south", "deskew": "west", "framer": "west", "dac": "east"}
+    region_strip = {"return": "north", "control": "south", "deskew": "west", "framer": "west", "playout": "gap",
+                    "dac": "east"}
     unknown = sorted(set(regions) - set(region_strip))
     if unknown:
         fail(f"regions without a strip: {' '.join(unknown)}")
