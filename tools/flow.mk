@@ -7,6 +7,10 @@ SYNTHESIS = gatesyn $(LRX_ROOT)/tools/synth.tcl
 PNR_EXE = /usr/local/bin/laypnr
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS)
 
+# Clock tree hooks that use the router's own skew bound and tree repair; the flow's hooks source them
+export PNR_CLOCK_TREE_BOUND = $(LRX_ROOT)/tools/clock_tree_bound.tcl
+export PNR_CLOCK_TREE_EVEN = $(LRX_ROOT)/tools/clock_tree_even.tcl
+
 # Pictures and DEF export for other tools: OpenROAD, which cannot read laypnr's databases
 PNR_DEF = $(PNR_EXE) -exit -no_init -threads $(THREADS)
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash
