@@ -3,9 +3,11 @@
 LRX_CHIP_HOOKS = $(LRX_ROOT)/flow/lrx_chip
 
 # Clock tree
-# The kit's fanout limit of 8 holds on clock nets too
-export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 300
+# The kit's fanout limit of 8 holds on clock nets too. The skew bound keeps the tree builder from delaying
+# branches on purpose for setup, which adds insertion delay that on-chip variation is then charged on.
+export LRX_CLOCK_GATE_CELL = sg13g2_slgcp_1
+export LRX_CLOCK_SKEW_BOUND = 0.3
+export CTS_ARGS = -sink_clustering_size 8
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(LRX_CHIP_HOOKS)/pre_cts.tcl
 export POST_CTS_TCL = $(LRX_CHIP_HOOKS)/post_cts.tcl

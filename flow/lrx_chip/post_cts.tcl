@@ -1,4 +1,5 @@
-# Clock tree, once built: SRAM clock trunk, lane clocks from their pads and the DAC clock trim, then repair
+# Clock tree, once built: leaf cells into their regions, SRAM clock trunk, lane clocks from their pads and
+# the DAC clock trim, then repair
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -17,6 +18,52 @@ proc pin_centre {iterm} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
 }
+
+proc is_clock_buffer {inst} {
+  set master [[$inst getMaster] getName]
+  expr {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]}
+}
+
+# Leaf cells into the regions of their registers
+# The regions hold their own units' cells alone, so the tree builder leaves every clock buffer outside them.
+# Over half of the registers lie in the deskew strip, and its leaf buffers stood in a file on the strip's
+# edge, with wires of up to 300 um into it. Each leaf cell whose registers and gates lie in one region joins
+# that region at their middle, and the tree is then evened out again. Cells nearer the root stay where the
+# tree builder put them, since moving a repeater onto its load leaves the wire before it unbuffered.
+set joined 0
+foreach inst [$block getInsts] {
+  if {[$inst getGroup] ne "NULL" || ![is_clock_buffer $inst]} continue
+  set output_pin [expr {[string match sg13g2_inv_* [[$inst getMaster] getName]] ? "Y" : "X"}]
+  set output [[$inst findITerm $output_pin] getNet]
+  if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} continue
+  set groups {}
+  set sum_x 0
+  set sum_y 0
+  set loads 0
+  foreach iterm [$output getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set load [$iterm getInst]
+    if {[is_clock_buffer $load]} {
+      set loads 0
+      break
+    }
+    lappend groups [$load getGroup]
+    set box [$load getBBox]
+    incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    incr loads
+  }
+  set group [lindex $groups 0]
+  if {$loads == 0 || $group eq "NULL" || [llength [lsearch -all -exact $groups $group]] != $loads} continue
+  $group addInst $inst
+  $inst setLocation [expr {$sum_x / $loads - [[$inst getMaster] getWidth] / 2}] \
+    [expr {$sum_y / $loads - [[$inst getMaster] getHeight] / 2}]
+  incr joined
+}
+puts "post_cts: $joined leaf cells joined the regions of their registers"
+detailed_placement
+estimate_parasitics -placement
+source $::env(PNR_CLOCK_TREE_EVEN)
 
 # SRAM clock: a chain of buffers from the root net up the column's middle, then one buffer in each pair's
 # channel for its two clock pins. The SRAMs are clocked ahead of the tree's registers, which covers their
