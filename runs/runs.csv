@@ -35,4 +35,4 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,commit
 19d,lrx_chip,global route,0.773,0.000,0.088,3,not routed,,54003b2+
 19g,lrx_chip,global route,0.992,0.000,0.124,0,not routed,,dccaa0d
 19g,lrx_chip,routed (sign-off subset),0.792,0.000,0.126,,not run,732940,dccaa0d
-21,lrx_chip,GDS fill on run 15 layout (sign-off drc),,,,,0,,e130822+
+21,lrx_chip,GDS fill on run 15 layout (sign-off drc),,,,,0,,a60dd3a
