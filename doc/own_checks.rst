@@ -3,7 +3,7 @@ Own checks beside sign-off
 
 Sign-off judges each level on its own. It times the chip against the lane's timing view, so it never
 sees a path inside a lane from the chip's pads, and it does not add up the levels' IR drops. We cover
-those gaps, and the targets that sign-off does not measure, with five short checks of our own. They
+those gaps, and the targets that sign-off does not measure, with six short checks of our own. They
 run with ``make own-checks`` after both levels have been signed off, and each one can also run
 alone. Every check fails when it cannot run: a missing file, a tool that crashes or times out, and a
 report line that it cannot read all end in a non-zero exit, never in a pass.
@@ -26,9 +26,13 @@ own-flat-timing   flow/flat_timing.py, .tcl       setup and hold of the chip rea
 own-reset-x       tests/netlist/\*_reset_tb.sv    four-state simulation of each level's netlist: no output
                                                   unknown after the minimum reset
 own-latency       flow/netlist_latency.py         the chip testbench's workload on the chip's netlist; fails
-                                                  when the latency exceeds 12 core cycles
+                                                  when the shortest packet, the longest packet or the bank
+                                                  conflict candidates exceed 12 core cycles
 own-port-clocks   flow/port_clocks.py, .tcl       clock insertion delay and skew at the registers on each
                                                   level's port paths, per clock and corner
+own-clock-tree    flow/clock_report.py, .tcl      every clock's tree from its pad to all register clock
+                                                  pins: insertion delay, skew, levels and buffers, per
+                                                  clock and corner; routed data only
 own-ir-sum        flow/ir_drop_sum.py             the levels' static IR drops added per rail; fails above 3%
 own-placed-data   flow/placed_parasitics.tcl      placed stand-ins: netlists and estimated parasitics
 ================  ==============================  ============================================================
@@ -84,8 +88,38 @@ lane's netlist). Standard cells come from the functions in the kit's Liberty, th
 and the pads from ``tests/netlist``, and the SRAMs from the kit's model. Cells have no delay. The run
 starts from random register values, and the first value of every signal counts as an edge
 (``--x-initial-edge``), because the cells' asynchronous clears act on an edge and the bench holds
-``rst_n`` low from time zero. The check records ``FIGURE latency_cycles`` and fails when it is
-missing or above 12, when the bench does not end with BENCH PASS, or when the run crashes.
+``rst_n`` low from time zero. The check records ``FIGURE latency_cycles`` and the run's three latency
+cases, each read from LATENCY over SPI with the ring empty:
+
+================  ======================================================================================
+case              packets
+================  ======================================================================================
+shortest          one 1-sample packet (4 words)
+longest           one 128-sample packet (67 words, CRC word in the bank of word 2)
+bank_conflict     the largest of nine candidates: the 67-word packet, and packets of 4 to 11 words each
+                  with the next packet right behind it, so that its writes meet every bank alignment
+================  ======================================================================================
+
+It fails when a case or the figure is missing or above 12, when the bench does not end with BENCH
+PASS, or when the run crashes. The bank conflict line also gives the number of candidates that took
+a conflict's extra cycle.
+
+Clock trees
+-----------
+
+One session a corner reads both routed netlists and their parasitics flat, as flat timing does, with
+the functional constraints and clocks propagated, and without derates. From each clock's port it walks
+the netlist through every cell that passes the clock on, so a buffer, inverter, clock gate or clock mux
+counts as a level and the pad does not. Each register clock pin records its arrival of the clock's
+rising edge (its falling arrival behind an odd number of inverters) and its level. For each clock and
+corner the check lists the registers, their least, mean and largest arrival, the skew between them, the
+levels, the buffers at the top and inside the lanes, the gates and muxes, and the arrival at each lane's
+clock pin. ``core_clk`` also gets the mean arrival inside the lanes and at the top, and the SRAM clock
+pins apart, since those are clocked early on purpose. The check fails when an input is missing, a
+session ends in an error or times out, a parasitics file does not match the netlist, a line of its
+table cannot be read, a clock reaches no register, or a clock net past the pads has no parasitics. With
+ideal clocks it fails at once, since there is no tree to report. It sets no bar on skew or insertion
+delay. The expected figures are derived in the specification, section "Core clock tree".
 
 Port clocks and IR drop
 -----------------------
@@ -131,3 +165,21 @@ port clocks        zero everywhere (ideal clocks)     lane alone, propagated: co
 IR drop sum        fails: no ir check in either       not run
                    level's sign-off report yet
 =================  =================================  =================================================
+
+The latency check with its three cases was then run on the final netlists of both levels from the
+last whole sign-off run (``layout/final.v`` in each level's sign-off folder), with
+``OWN_LATENCY_LANE=netlist``. The build took 5.4 minutes on one thread and the run 20 s.
+
+=================  ===========  ====================================================
+case               core cycles  note
+=================  ===========  ====================================================
+shortest           9            1 sample
+longest            9            128 samples
+bank_conflict      9            largest of 9 candidates, none with the extra cycle
+=================  ===========  ====================================================
+
+The workload passed and gave ``FIGURE latency_cycles 9``. No candidate produced a bank conflict on
+the latency path, so edge 10 of the specification's latency table was not exercised (Chip-level
+verification, Results, gives the reason). The check fails when an input is missing (a lane netlist
+that does not exist), and when the bench prints none of the case lines (the bench before the cases
+were added).

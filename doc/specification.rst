@@ -174,8 +174,11 @@ edge  stage
 
 Reading word 1 before word 2 would put the first sample at edge 11, and at 12 or 13 with a
 conflict or a station, which is why the playout starts with word 2. In a 67-word packet the CRC
-word is in the same bank as word 2 (66 is 2 modulo 8), so the conflict of edge 10 is real and
-latency is measured with maximum-size packets as well as short ones. The count starts at the
+word is in the same bank as word 2 (66 is 2 modulo 8). Its write passes the bank one cycle before
+the read of word 2 is registered, and the next write comes two columns later, after the reads of
+words 2 and 1, so the conflict of edge 10 does not arise on the latency path in this RTL. Edge 10
+stays in the budget, and latency is still measured with maximum-size packets and with conflict
+candidates as well as short ones (all give 9 cycles, see the verification plan). The count starts at the
 deskew output, so the two extra cycles of an x2 or x1 column come before edge 0. The latency
 figures of the testbench and of the netlist are taken in x4.
 

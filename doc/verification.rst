@@ -89,10 +89,15 @@ the long recovery runs and 2.5 ms for workload and retry).
 run                    what it checks                                                review findings
 =====================  ============================================================  ================
 test=workload          Six latency probes (1, 2, 3, 64, 127 and 128 samples) with    R3, R8, R9
-                       the ring empty: LATENCY over SPI against the pin-to-pin
-                       time, then back-to-back 128-sample packets until the ring
+                       the ring empty, each after the first behind a play_reset:
+                       LATENCY over SPI against the pin-to-pin time, 9 cycles (10
+                       where a bank conflict is possible) as the latency table
+                       gives; then back-to-back 128-sample packets until the ring
                        is full and retries run, every sample checked, FIGURE msps
-                       over the steady window and FIGURE latency_cycles
+                       over the steady window and FIGURE latency_cycles; then
+                       eight bank conflict candidates (a packet of 4 to 11 words
+                       with the next one right behind it), and the three latency
+                       cases (shortest, longest, bank conflict) against 12 cycles
 test=errors            The model's error script (CRC-16, CRC-5, malformed symbol,    R1, C3
                        ackID, count over 128, packet cut by a start-of-packet,
                        stray data columns in the normal and error-stopped states,
@@ -105,7 +110,8 @@ test=errors            The model's error script (CRC-16, CRC-5, malformed symbol
                        131 columns (cause 5, LENGTH_ERRORS +1 each); with
                        link_reset held, a slip of half a character on every lane
                        (lane_sync back, 1 to 12 lane errors each) and commas two
-                       at a time between code errors (no lock); then 16
+                       at a time between code errors (no lock, lane errors
+                       unchanged); then 16
                        misplaced sub-blocks in idle (exactly one lane error and one
                        IDLE_ERRORS count each, no realignment)
 test=retry             dac_clk at 40 ns so the ring fills in about 80 us: 1- to      R3
@@ -133,7 +139,9 @@ test=lane_failure      Lane 2 loses sync (x2 on lanes 0 and 1), lane 1 loses syn
                        corrupted idle on an active lane, and in x2 and x1 a data
                        character in idle before a start-of-packet; lane 2's clock
                        stops (x2 on lanes 0 and 1), lane 1 then loses sync (x1 on
-                       lane 0, LANE_FAILS +1, never x2 on lanes 2 and 3), and a
+                       lane 0, LANE_FAILS +1, never x2 on lanes 2 and 3), lanes
+                       0, 1 and 3 reset with lane 2 still stopped (width none,
+                       then a link without lane 2, LANE_FAILS +2), and a
                        link_reset while lane 2 is stopped trains x2 on lanes 0
                        and 1 with no x4 announced
 test=skew              Six chip resets with lanes 0 and 3 exactly 26 characters      R1, C3
@@ -159,7 +167,9 @@ test=spi               First frame after rst_n is a write read back, ID,        
                        converter clock, and four packets queued behind it played
                        in full; every lane relocks on commas of one
                        disparity, negative then positive; a write frame in capture
-                       mode (test_mode 1, clocked by core_clk) reaches CONTROL
+                       mode (test_mode 1, clocked by core_clk) reaches CONTROL,
+                       and a frame that rst_n cut, continued in capture mode
+                       with spi_cs_n still low, writes nothing
 test=lane_failure      As test=lane_failure, with other skews, phases and times      C1, C2, C3
 +seed=1
 =====================  ============================================================  ================
@@ -169,33 +179,44 @@ R7, R10, R11 and C5 are covered by the scan, floorplan and timing checks, not by
 Results
 -------
 
-The runs below were made by the sign-off's bench check (``--only lock,design,bench``) on the RTL at
-the time of writing. Wall times are per run on one thread, with four runs at a time on a shared
-machine (load about 20 of 15 cores). All twelve runs took 14.7 s together.
+The runs below were made by the sign-off's bench check (``signoff run signoff/lrx_chip.toml --only
+lock,design,bench,mutants -j 2``) on the RTL at the time of writing. Wall times are per run on one
+thread, with two runs at a time on a shared machine (load about 20 of 15 cores). All twelve runs
+took 14.6 s together.
 
 =====================  ======  =============  ========
 run                    result  simulated      wall
 =====================  ======  =============  ========
-test=workload          pass    1181 us        3.5 s
-test=errors            pass    462 us         1.1 s
+test=workload          pass    1282 us        3.1 s
+test=errors            pass    490 us         1.3 s
 test=retry             pass    330 us         0.8 s
-test=stomp             pass    185 us         0.6 s
+test=stomp             pass    185 us         0.5 s
 test=lost_answers      pass    190 us         0.6 s
-test=short_packets     pass    171 us         0.6 s
-test=lane_failure      pass    696 us         2.3 s
-test=skew              pass    309 us         0.8 s
-test=resets            pass    320 us         1.1 s
+test=short_packets     pass    171 us         0.4 s
+test=lane_failure      pass    709 us         2.1 s
+test=skew              pass    308 us         1.0 s
+test=resets            pass    319 us         0.9 s
 test=resets_together   pass    156 us         0.4 s
-test=spi               pass    322 us         0.9 s
-test=lane_failure      pass    526 us         1.9 s
+test=spi               pass    327 us         0.9 s
+test=lane_failure      pass    724 us         2.5 s
 +seed=1
 =====================  ======  =============  ========
 
 The workload run gives FIGURE msps 90.01 over a 1045 us window with no underflow (the converter
-clock allows 90.009) and FIGURE latency_cycles 9. The retry run fills the ring in 78 us (BUFFER
-2045 words) and ends with 56 retries, up to 4 packets in flight behind a retried one and
-DISCARDED 107. The converter clock stopped for 833 ns after a packet's last column gives LATENCY
-101 cycles. The half-character slip costs each lane 4 error characters.
+clock allows 90.009) and FIGURE latency_cycles 9. Its latency cases are 9 core cycles for the
+shortest packet, 9 for the longest and 9 for the bank conflict candidates, none of which took a
+conflict's extra cycle.
+
+No candidate can take it in x4. The last column's write passes its bank in the cycle before the
+read of word 2 is registered, and the next packet's first data column comes at least two columns
+later, after the reads of words 2 and 1. The latency table keeps edge 10 for a conflict, but the RTL
+has none on this path. We traced this in the RTL bench for the 67-word packet, whose CRC word goes
+to bank 2 one cycle before word 2 is read from it.
+
+The retry run fills the ring in 78 us (BUFFER 2045 words) and ends with 56 retries, up to 4 packets
+in flight behind a retried one and DISCARDED 107. The converter clock stopped for 833 ns after a
+packet's last column gives LATENCY 101 cycles. The half-character slip costs each lane 4 error
+characters.
 
 The same runs with other seeds pass: test=lane_failure with ``+seed=1`` to 6, 11 and 12, test=errors
 and test=spi with seeds 1 to 4, test=retry and test=skew with seeds 1 to 3, and test=workload,
@@ -205,21 +226,22 @@ run's test as it stands).
 ==============================  ==============  ================  =======  ========
 sign-off check                  level           result            bar      survivors
 ==============================  ==============  ================  =======  ========
-mutants, all modules            lrx_chip        26 of 30 (86.7%)  26       4
-mutants, control logic          lrx_chip        17 of 20 (85%)    14       3
+mutants, all modules            lrx_chip        28 of 30 (93.3%)  26       2
+mutants, control logic          lrx_chip        18 of 20 (90%)    14       2
 mutants, all modules            lrx_lane        28 of 30 (93.3%)  26       2
-mutants, control logic          lrx_lane        18 of 20 (90%)    14       2
+mutants, control logic          lrx_lane        19 of 20 (95%)    14       1
 coverage, lines                 lrx_chip        99.2% of 1477     90%
 coverage, branches              lrx_chip        98.3% of 636      90%
 coverage, lines                 lrx_lane        100% of 229       90%
 coverage, branches              lrx_lane        99.1% of 114      90%
 ==============================  ==============  ================  =======  ========
 
-These figures come from ``signoff run signoff/lrx_chip.toml --only mutants`` and ``--only
-coverage``, and the same with ``signoff/lrx_lane.toml``, on the same runs. The chip's figure for all
-modules sits exactly at its bar. After the power-up above was added, both levels gave the same
-mutants with the same verdicts, and the chip the same coverage (``--only
-lock,design,bench,mutants,coverage`` for the chip, ``--only lock,design,bench,mutants`` for the lane).
+The mutant figures come from ``signoff run signoff/lrx_chip.toml --only lock,design,bench,mutants``,
+and the same with ``signoff/lrx_lane.toml``, on the runs above. Before the tests for mutants 0, 13,
+109 and 92 were added, the chip stood at 26 of 30 (exactly its bar) and 17 of 20, and the lane at 28
+of 30 and 18 of 20. The lane's draw over all modules has one more mutant that the sign-off proved
+equivalent and replaced. The coverage figures come from ``--only coverage`` at both levels on the
+same runs, and are those the runs gave before these tests were added.
 
 The sign-off's gate-level simulation runs every run from three random start states and from all
 ones. With the power-up, ``signoff run signoff/lrx_lane.toml --only gatesim`` passes all twelve runs
@@ -227,20 +249,93 @@ from all four starts on the lane's synthesized and routed netlists, inside the c
 test=spi and test=skew failed there. ``signoff run signoff/lrx_chip.toml --only gatesim`` passes all
 twelve runs from all four starts on the chip's synthesized netlist. The chip's final netlist was not
 simulated, because the sign-off could not read the chip's routed DEF, which has pad, corner, filler
-and bond pad cells whose LEF the chip's sign-off configuration does not name.
+and bond pad cells whose LEF the chip's sign-off configuration does not name. These gate-level runs
+were made before the tests for mutants 0, 13, 109 and 92 and the latency cases were added, and were
+not repeated since.
 
-The survivors at chip level are a flipped bit of the playout's pending-count register, lane 2's
-valid forced high where the deskew judges whether a lane delivers again, the converter FIFO's
-write-pointer synchronizer without its reset, a stuck bit in the width status crossing's change
-compare, the /PD/ compare in the narrow column start stuck true, the count's top bit ignored where
-the framer sizes a packet, and rst_n stuck low in the SPI clear's capture-mode term. For the last
-three a test was written (a data character in x2 and x1 idle, counts over 128 of either length, a
-write frame in capture mode) which the real RTL passes and which does not catch them. At lane level
-the survivors are the lane clock inverted at its mux, char_valid and the lane_sync synchronizer's
-first stage without reset, and the comma count's clear value. We expect the lost resets not to
-show at the pins, since a reset lasts at least two edges of its clock, within which each of these
-flops takes a cleared value from the stage or FIFO ahead of it. The lane captures both clock edges,
-so an inverted lane clock only moves the character boundary, which comma alignment finds either way.
+Mutants
+-------
+
+The sign-off draws 30 mutants over all modules and 20 more in control logic from the text of each
+expression, so the draw changes only with the RTL, and a changed bench meets the same mutants.
+The chip's draw covers the lanes as well. The mutants are numbered as in the sign-off's
+``mutants/mutants.csv``, 0 to 29 for all modules and 90 to 109 for control logic.
+
+Seven mutants had survived at the chip and four at the lane in the draw before the reset
+synchronizer's select became a kit cell. That change redrew the chip's mutants, and the numbers below
+are those of the new draw, in which the chip stands at 27 of 30 and 18 of 20. Four of them now fail a run, and each
+of those runs was seen to fail on its mutant alone (the sign-off's mutated bench with
+``+signoff_mutant=N``) and to pass without it.
+
+======  =======  ==================================================  ===============================
+level   mutant   change                                              answer
+======  =======  ==================================================  ===============================
+chip    0        the playout's pending-count register, bit 1         test=workload: a 1- to
+                 inverted                                            3-sample probe after a
+                                                                     play_reset gives LATENCY 10
+chip    13       lane 2 taken as delivering whenever it has sync,    test=lane_failure: with lane
+                 where a failed lane may come back                   2 stopped and lanes 0, 1 and
+                                                                     3 reset, the chip trains on
+                                                                     lane 2 and never links again
+chip    109      rst_n stuck low in the capture-mode term of the     test=spi: the cut frame
+                 SPI chip-select clear                               continued in capture mode
+                                                                     writes CONTROL
+lane    92       the comma count cleared to 1 on a code error        test=errors: commas two at a
+                 while hunting                                       time between code errors lock
+                                                                     the lane, and the lane error
+                                                                     counters move
+======  =======  ==================================================  ===============================
+
+The other survivors change no output that the interface specification fixes. We reasoned each one
+through the RTL, and the sign-off proved none of them equivalent.
+
+Chip mutant 22 holds the test-mode input of lane 2's core-side reset select at 1, so rst_n no longer
+resets lane 2's core side while test_mode is high. In functional mode the select passes the
+synchronizer, whose flops the same request still clears, so nothing changes there. In capture mode
+the difference would show only in the values that the scan chains capture, and the chains exist only
+in the layout. The bench runs the RTL without them, and the netlist scan simulation shifts the chains
+without a capture. This mutant is not killed, and no test of ours reaches it.
+
+Chip mutant 24 leaves the second stage of the converter FIFO's write-pointer synchronizer without
+its reset. The DAC domain's reset is released only at the second dac_clk edge after its request
+ends, so the stage takes the first stage's cleared value at least one edge before release. Until
+then its only reader, the FIFO's read-valid, drives the read pointer and the DAC registers, which
+the same reset holds. In capture mode the reset is the rst_n pad, which lasts 100 ns with core_clk,
+the DAC domain's clock there, running.
+
+Chip mutant 25 holds bit 1 of the width status crossing's held value at 1 in its change compare.
+With width bit 1 clear (x4, x1 or none) the source side then starts a new handshake with an
+unchanged value every round trip, and the destination reloads the same value. A real change waits
+for the handshake in flight, at most about three ref_clk and three core_clk cycles, so the width
+status symbol goes out that much later, well within the 1 us that the interface specification
+allows. A change that the compare would miss differs from the held value in width bit 1 alone,
+with that bit set. The deskew registers the width and the lane set together from one lane set, and
+x2 is the only width with bit 1 set and the only one with lanes 0011 or 1100, so no such change
+occurs.
+
+Chip mutant 103 takes every K character at the start of a narrow column unit as /SC/ or /PD/. The
+lanes turn every K code but K28.0, K28.3, K28.5, K27.7 and K29.7 into error characters, drop /K/
+and /R/, and the deskew FIFO clears the K flag of an error character. An /A/ that only some lanes
+of a column carry makes the column a realignment, and the K flag of a lane that runs ahead is
+cleared, so the only other K character that reaches the unit is an /A/ on every lane, which the
+column step handles before the start test.
+
+Chip mutant 108 loads the framer's packet length even when the count is over 128. That length
+feeds only the buffer's commit target. A packet with such a count is never committed, and its
+column 1 comes at least three columns after the last column of the packet before it, whose commit
+falls in the cycle after that column. Every committed packet has loaded its own length by then.
+
+Lane mutant 8 inverts the lane clock at its mux. The lane captures on both edges, so the inverted
+clock only moves the character boundary by half a lane clock, which comma alignment finds either way,
+and the characters reach the core side up to 10 ns later or earlier.
+
+Lane mutants 20 and 96 leave char_valid and the first stage of the lane_sync synchronizer without
+reset. The stage's input, write_locked, is cleared by the lane-side reset, which asserts with the
+core-side one, and the core side's reset is released only at its second core_clk edge, while the
+second stage stays cleared. char_valid keeps its value for less than one core cycle after a lane
+reset asserts, so the deskew may take one zeroed character from that lane. The deskew sees
+lane_sync low at the same edge and fails the lane at the next, so the lane leaves the active set
+before the character reaches the head of its deskew FIFO, which is then flushed.
 
 Reference model and cases
 -------------------------

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""The chip testbench's workload on the chip's netlist, with the lanes as RTL or netlist: latency in core cycles."""
+"""The chip testbench's workload on the chip's netlist, with the lanes as RTL or netlist: latency in core cycles
+for the shortest packet, the longest packet and the bank conflict candidates."""
 
 import argparse
 import json
@@ -10,6 +11,7 @@ import subprocess
 import sys
 
 LATENCY_BOUND = 12
+CASES = ("shortest", "longest", "bank_conflict")
 
 
 def run(command, log, timeout, cwd=None):
@@ -92,6 +94,18 @@ def main():
     latency = int(figures[0])
     lines.append(f"latency_cycles {latency} (bound {LATENCY_BOUND})")
     failed = latency > LATENCY_BOUND or status != 0 or verdict != "BENCH PASS"
+
+    # One line per case, each against the bound
+    for case in CASES:
+        found = re.findall(rf"^latency case {case}: (\d+) core cycles(.*)$", text, re.MULTILINE)
+        if len(found) != 1:
+            lines.append(f"{case}: {len(found)} results printed, see {log}")
+            failed = True
+            continue
+        cycles = int(found[0][0])
+        judged = "over the bound" if cycles > LATENCY_BOUND else "within the bound"
+        lines.append(f"{case}: {cycles} core cycles{found[0][1]} ({judged} of {LATENCY_BOUND})")
+        failed = failed or cycles > LATENCY_BOUND
     return finish(lines, failed)
 
 

@@ -433,6 +433,11 @@ module lrx_chip_tb;
     realtime limit;
     int seq;
     logic [15:0] buffer_words;
+    bit conflict_possible;
+    int shortest;
+    int longest;
+    int conflict_worst;
+    int conflicts_seen;
 
     watchdog_ns = 2500000.0;
     start_chip();
@@ -442,6 +447,12 @@ module lrx_chip_tb;
     overhead_low = 1.0e9;
     overhead_high = -1.0e9;
     foreach (counts[index]) begin
+      // each probe after the first follows a play_reset, so the latency is also taken right after one
+      if (index > 0) begin
+        reset_window(1);
+        soft_reset(CONTROL_PLAY_RESET);
+        reset_window(0);
+      end
       seq = dsp.next_seq;
       traffic(1, counts[index], counts[index], 1);
       drain(30000.0, $sformatf("latency probe of %0d samples", counts[index]));
@@ -452,12 +463,20 @@ module lrx_chip_tb;
       overhead = pin_ns - real'(latency[7:0]) * core_period_ns;
       $display("latency probe: %0d samples, LATENCY last %0d max %0d, pins %0.2f ns, overhead %0.2f ns",
                counts[index], latency[7:0], latency[15:8], pin_ns, overhead);
-      check(latency[7:0] > 0, $sformatf("LATENCY last is 0 after a %0d-sample packet", counts[index]));
+      // the latency table puts the first sample at edge 9, or at 10 after a bank conflict, which needs the
+      // CRC word in the bank of word 2 (a packet of 3 modulo 8 words)
+      conflict_possible = ((counts[index] + 1) / 2 + 3) % 8 == 3;
+      check(latency[7:0] == 8'd9 || (conflict_possible && latency[7:0] == 8'd10),
+            $sformatf("LATENCY last is %0d after a %0d-sample packet", latency[7:0], counts[index]));
       running_max = (int'(latency[7:0]) > running_max) ? int'(latency[7:0]) : running_max;
       check(int'(latency[15:8]) == running_max, $sformatf("LATENCY max %0d, largest last value %0d",
                                                           latency[15:8], running_max));
       check(overhead >= PIN_OVERHEAD_MIN_NS && overhead <= PIN_OVERHEAD_MAX_NS,
             $sformatf("pin latency %0.2f ns does not fit LATENCY %0d", pin_ns, latency[7:0]));
+      if (counts[index] == 1)
+        shortest = int'(latency[7:0]);
+      if (counts[index] == 128)
+        longest = int'(latency[7:0]);
       overhead_low = (overhead < overhead_low) ? overhead : overhead_low;
       overhead_high = (overhead > overhead_high) ? overhead : overhead_high;
       worst = (int'(latency[15:8]) > worst) ? int'(latency[15:8]) : worst;
@@ -495,6 +514,30 @@ module lrx_chip_tb;
     expect_register(REG_RETRIED, dsp.retry_answers, dsp.retry_answers, "RETRIED");
     expect_register(REG_BUFFER, 0, 0, "BUFFER after the stream");
     expect_clean_counters("workload");
+
+    // Bank conflict candidates: a packet with the next one right behind it, at each word count modulo 8 (4 to
+    // 11 words), and the 67-word packet above, whose CRC word shares the bank of word 2. A conflict costs the
+    // read of word 2 or 1 one cycle, edge 10 of the latency table.
+    conflict_worst = longest;
+    conflicts_seen = (longest == 10);
+    for (int words = 4; words < 12; words++) begin
+      spi.write(REG_LATENCY, 16'h0000);
+      traffic(2, 2 * words - 7, 2 * words - 7, 2);
+      drain(30000.0, $sformatf("latency probe of %0d words with a packet behind it", words));
+      read_register(REG_LATENCY, latency);
+      $display("latency probe: %0d words and a packet behind it, LATENCY max %0d", words, latency[15:8]);
+      check(latency[15:8] == 8'd9 || latency[15:8] == 8'd10,
+            $sformatf("LATENCY max is %0d after %0d words with a packet behind it", latency[15:8], words));
+      conflict_worst = (int'(latency[15:8]) > conflict_worst) ? int'(latency[15:8]) : conflict_worst;
+      conflicts_seen += (latency[15:8] == 8'd10);
+    end
+    $display("latency case shortest: %0d core cycles", shortest);
+    $display("latency case longest: %0d core cycles", longest);
+    $display("latency case bank_conflict: %0d core cycles, largest of 9 candidates, %0d with the extra cycle",
+             conflict_worst, conflicts_seen);
+    check(shortest <= LATENCY_BOUND && longest <= LATENCY_BOUND && conflict_worst <= LATENCY_BOUND,
+          $sformatf("latency cases %0d, %0d and %0d core cycles against the bound of %0d", shortest, longest,
+                    conflict_worst, LATENCY_BOUND));
   endtask
 
   //--------------------------------------------------------------------------
@@ -576,13 +619,20 @@ module lrx_chip_tb;
     end
     dsp.slip_pattern = 0;
 
-    // after a loss of sync, commas two at a time between code errors never lock a lane
+    // after a loss of sync, commas two at a time between code errors never lock a lane, so no lane delivers
+    // an error character and the lane error counters stand still
     dsp.lane_corrupt = '{1, 1, 1, 1};
     #(2000);
     dsp.comma_pair_pattern = 1;
     dsp.lane_corrupt = '{0, 0, 0, 0};
+    #(2000);
+    for (int lane = 0; lane < 4; lane++)
+      read_register(REG_LANE0_ERRORS + 7'(lane), lane_errors[lane]);
     #(6000);
     spi.expect_masked(REG_STATUS, 16'h000F, 16'h0000, "lane_sync with two commas between code errors");
+    for (int lane = 0; lane < 4; lane++)
+      expect_register(REG_LANE0_ERRORS + 7'(lane), lane_errors[lane], lane_errors[lane],
+                      $sformatf("LANE%0d_ERRORS with two commas between code errors", lane));
     dsp.comma_pair_pattern = 0;
     #(2000);
     spi.expect_masked(REG_STATUS, 16'h000F, 16'h000F, "lane_sync on plain idle");
@@ -887,6 +937,25 @@ module lrx_chip_tb;
     dsp.lane_corrupt[1] = 0;
     wait_accepted(4, 80000.0, "x1 on lane 0 with lane 2 dead");
     expect_register(REG_LANE_FAILS, fails + 1, fails + 1, "LANE_FAILS after lane 1's sync loss with lane 2 dead");
+
+    // lanes 0, 1 and 3 are reset, so no good lane is left: the chip waits for a lane that delivers
+    // characters, which lane 2 never does, and counts two more lane failures (lane 1 had already failed)
+    spi.write(REG_CONTROL, 16'h00B0);
+    wait_width(0, 4'b0000, 10000.0, "lanes 0, 1 and 3 in reset with lane 2 dead");
+    spi.write(REG_CONTROL, 16'h0000);
+    begin
+      realtime limit;
+      limit = $realtime + 40000.0;
+      while (!(dsp.rx_width != 0 && dsp.rx_active[2] == 1'b0) && $realtime < limit) begin
+        check(dsp.rx_active[2] == 1'b0, "lane 2 announced while its clock is stopped");
+        #(100);
+      end
+      check(dsp.rx_width != 0 && dsp.rx_active[2] == 1'b0,
+            $sformatf("no link without lane 2 after lanes 0, 1 and 3 were reset: x%0d lanes %04b", dsp.rx_width,
+                      dsp.rx_active));
+    end
+    expect_register(REG_LANE_FAILS, fails + 3, fails + 3,
+                    "LANE_FAILS after lanes 0, 1 and 3 were reset with lane 2 dead");
     soft_reset(CONTROL_LINK_RESET);
     begin
       realtime limit;
@@ -1369,6 +1438,32 @@ module lrx_chip_tb;
     read_register(REG_CONTROL, value);
     check(value == CONTROL_PLAY_RESET, $sformatf("CONTROL %04h after a write frame in capture mode", value));
     spi.write(REG_CONTROL, 16'h0000);
+
+    // a frame that rst_n cut stays ignored when capture mode follows with spi_cs_n still low, because the
+    // chip-select clear then comes from rst_n
+    spi.spi_cs_n = 1'b0;
+    repeat (4) begin
+      #(50);
+      spi.spi_sclk = 1'b1;
+      #(50);
+      spi.spi_sclk = 1'b0;
+    end
+    chip_reset(100.0);
+    #(100);
+    @(negedge core_clk);
+    test_mode = 1'b1;
+    for (int index = 0; index < 32; index++) begin
+      spi.spi_mosi = frame_bits[31 - index];
+      @(negedge core_clk);
+    end
+    spi.spi_mosi = 1'b0;
+    repeat (8)
+      @(negedge core_clk);
+    test_mode = 1'b0;
+    spi.spi_cs_n = 1'b1;
+    #(200);
+    read_register(REG_CONTROL, value);
+    check(value == 16'h0000, $sformatf("CONTROL %04h after a frame cut by rst_n went on in capture mode", value));
     chip_reset(100.0);
     spi.miso_checked = 1;
     forwarded_checked = 1;
