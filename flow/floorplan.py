@@ -380,6 +380,11 @@ def chip_floorplan(args):
     framer_width = FRAMER_WIDTH
     deskew_x1 = strip_x1 - framer_width - 5.0
     framer_height = (areas["framer"] + areas["accept"]) / density / framer_width
+    gap_inner_y0 = gap_y0 + SRAM_HALO
+    gap_inner_y1 = gap_y1 - SRAM_HALO
+    # The framer faces the playout gap, so that the write and request buses to the upper banks pass it
+    # beside the gap rather than squeezing between it and an SRAM
+    framer_y0 = min(max((gap_y0 + gap_y1 - framer_height) / 2, gap_inner_y0), gap_inner_y1 - framer_height)
     band_width = core_x1 - strip_x0
     return_height = areas["return"] / density / band_width
     control_height = areas["control"] / density / band_width
@@ -393,13 +398,10 @@ def chip_floorplan(args):
     deskew_y0 = snap(deskew_middle - deskew_height / 2, ROW_HEIGHT)
     deskew_y0 = min(max(deskew_y0, deskew_low), deskew_high - deskew_height)
     # DAC output registers at the east edge of the gap, the playout and converter FIFO west of them
-    gap_inner_y0 = gap_y0 + SRAM_HALO
-    gap_inner_y1 = gap_y1 - SRAM_HALO
     dac_width = snap_up(areas["dac"] / density / (gap_inner_y1 - gap_inner_y0), SITE_WIDTH)
     regions = {
         "deskew": (strip_x0, deskew_y0, deskew_x1, deskew_y0 + deskew_height),
-        "framer": (strip_x1 - framer_width, deskew_middle - framer_height / 2, strip_x1,
-                   deskew_middle + framer_height / 2),
+        "framer": (strip_x1 - framer_width, framer_y0, strip_x1, framer_y0 + framer_height),
         "return": (strip_x0, core_y1 - return_height, core_x1, core_y1),
         "control": (strip_x0, core_y0, core_x1, core_y0 + control_height),
         "playout": (column_x, gap_inner_y0, core_x1 - dac_width - SRAM_HALO, gap_inner_y1),

@@ -29,7 +29,7 @@ LANE_VIEW_STAGE ?= 3_3_place_gp
 # of the commands, taken relative to the checkout so that a moved checkout keeps its stages
 define stage
 @mkdir -p $(dir $(1))
-@hash=$$( { echo '$(subst ','"'"',$(subst $(LRX_ROOT)/,,$(2) $(3)))'; cat $(2); } | sha256sum | cut -c1-16 ); \
+@hash=$$( { echo '$(subst ','"'"',$(subst $(LRX_ROOT),.,$(2) $(3)))'; cat $(2); } | sha256sum | cut -c1-16 ); \
 if [ -f $(1) ] && [ "$$(cat $(1))" = "$$hash" ]; then \
   echo "flow: $(notdir $(1)) is current"; \
 else \
@@ -202,7 +202,8 @@ chip_timing = \
 # Hold in shift mode is repaired in a session of its own after the tree, with the shift constraints
 chip-cts: chip-place
 	$(call stage,$(CHIP_BUILD)/cts.stamp,$(CHIP_BUILD)/place.stamp $(CHIP_BACKEND) $(CHIP_SDC) \
-	  $(CHIP_HOOKS)/pre_cts.tcl $(CHIP_HOOKS)/post_cts.tcl $(CHIP_HOOKS)/shift_hold.tcl \
+	  $(CHIP_HOOKS)/pre_cts.tcl $(CHIP_HOOKS)/post_cts.tcl $(PNR_CLOCK_TREE_BOUND) $(PNR_CLOCK_TREE_EVEN) \
+	  $(CHIP_HOOKS)/shift_hold.tcl \
 	  $(LRX_ROOT)/constraints/lrx_chip_shift.sdc,\
 	  $(CHIP_ORFS) do-4_1_cts && \
 	  LRX_ODB=$(CHIP_RESULTS)/4_1_cts.odb LRX_SLOW_LIBS="$(CHIP_LIBS)" LRX_FAST_LIBS="$(CHIP_FAST_LIBS)" \
@@ -353,11 +354,12 @@ scan-sim: $(if $(filter 3_place,$(SCAN_SIM_STAGE)),chip-place,chip-global-place)
 	    --lib $(STDCELL_SLOW) --lib $(IO_SLOW) --lib $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib)
 
 # ---------------------------------------------------------------------------
-# Own checks beside sign-off: flat timing, outputs after reset, netlist latency, port clocks, IR drop sum
+# Own checks beside sign-off: flat timing, outputs after reset, netlist latency, port clocks, clock trees,
+# IR drop sum
 # OWN_DATA=final reads sign-off's netlists and parasitics of the routed levels. OWN_DATA=placed reads the
 # placed databases with estimated parasitics and ideal clocks instead, until routed data exists.
 
-.PHONY: own-checks own-placed-data own-flat-timing own-reset-x own-latency own-port-clocks own-ir-sum
+.PHONY: own-checks own-placed-data own-flat-timing own-reset-x own-latency own-port-clocks own-clock-tree own-ir-sum
 
 OWN_DATA ?= final
 OWN_BUILD := $(BUILD)/own_checks
@@ -389,7 +391,7 @@ endif
 # Every check runs, and any failing fails the target
 own-checks:
 	status=0; \
-	for check in own-flat-timing own-reset-x own-latency own-port-clocks own-ir-sum; do \
+	for check in own-flat-timing own-reset-x own-latency own-port-clocks own-clock-tree own-ir-sum; do \
 	  $(MAKE) --no-print-directory -f $(LRX_ROOT)/flow/flow.mk $$check OWN_DATA=$(OWN_DATA) || status=1; \
 	done; \
 	exit $$status
@@ -441,6 +443,16 @@ own-port-clocks: $(OWN_INPUTS)
 	  --level "name=lrx_chip;top=lrx_chip;netlists=$(OWN_LANE_NETLIST),$(OWN_CHIP_NETLIST);spef=$(OWN_CHIP_SPEF);lane_spef=$(OWN_LANE_SPEF);sdc=$(CHIP_SDC)" \
 	  $(foreach corner,$(OWN_CORNERS),--corner $(corner)=$(OWN_LIBS_$(corner))) \
 	  --propagated $(OWN_PROPAGATED) --timeout $(OWN_TIMEOUT) --out $(OWN_BUILD)/port_clocks
+
+# Insertion delay, skew, levels and buffers of every clock; only routed data has a tree to report
+OWN_TREE_CLOCKS := $(CHIP_CLOCKS)
+own-clock-tree: $(OWN_INPUTS)
+	python3 $(LRX_ROOT)/flow/clock_report.py --pnr "$(PNR_DEF)" --script $(LRX_ROOT)/flow/clock_report.tcl \
+	  --chip-netlist $(OWN_CHIP_NETLIST) --lane-netlist $(OWN_LANE_NETLIST) \
+	  --chip-spef $(OWN_CHIP_SPEF) --lane-spef $(OWN_LANE_SPEF) --sdc $(CHIP_SDC) \
+	  $(addprefix --clock ,$(OWN_TREE_CLOCKS)) --macro-cell $(SRAM) \
+	  $(foreach corner,$(OWN_CORNERS),--corner $(corner)=$(OWN_LIBS_$(corner))) \
+	  --propagated $(OWN_PROPAGATED) --timeout $(OWN_TIMEOUT) --out $(OWN_BUILD)/clock_tree
 
 own-ir-sum:
 	python3 $(LRX_ROOT)/flow/ir_drop_sum.py --chip $(BUILD)/signoff/lrx_chip/report.json \

@@ -1,10 +1,10 @@
 # Layer capacity for global routing
-# Metal2 and Metal3 carry the pin access of every cell, and the detailed router slows down and leaves
-# shorts where global routing fills them. Holding back 30% of their tracks keeps that room in the dense
-# deskew region. Metal4 and Metal5 keep the platform's adjustment.
-set_global_routing_layer_adjustment Metal2 0.3
+# The strips beside the SRAM column are sized for their crossing nets on the upright layers, and the
+# column's edge cuts into the strip's first gcells, so Metal2 and Metal4 keep all their tracks there.
+# Metal3 and Metal5 keep the platform's adjustment.
+set_global_routing_layer_adjustment Metal2 0.0
 set_global_routing_layer_adjustment Metal3 0.05
-set_global_routing_layer_adjustment Metal4 0.05
+set_global_routing_layer_adjustment Metal4 0.0
 set_global_routing_layer_adjustment Metal5 0.05
 
 # Antenna cells at the lane partitions' edges
