@@ -3,9 +3,10 @@ Electrum-LRX design review
 
 The plan was reviewed before design work by reviewers who had only the requirements and the plan.
 They worked concrete cases through it and reported the faults they could show (R1 to R11). A
-second review of the revised plan added five cases (C1 to C5). Every finding below is fixed in the
-specification. The last column names the testbench run (test=NAME), model run or flow check that
-covers it.
+second review of the revised plan added five cases (C1 to C5). Every finding of those two is fixed in
+the specification. The first routed chip showed eight more items (D1 to D8), fixed in the flow, the
+constraints, the fill and the testbench. The last column names the testbench run (test=NAME), model
+run, flow check or run record that covers each.
 
 =====  ===========================================  ========  ========================================  ==========================
 ref    failing case                                 severity  fix                                       covered by
@@ -66,6 +67,30 @@ C4     link_reset clears the expected ackID; the    serious   The expected ackID
 C5     Capture-mode paths between domains are       moderate  A third timing mode, capture, timed by    capture timing run at
        neither functional nor shift paths, so no              the project's own script at both          both corners
        timing run covers them                                 corners
+D1     The chip's signal ports are its bond pads    minor     The top-layer limit is gone at the chip;  flow/check_signal_layers.py
+       on TopMetal2, so a top layer of Metal5                 the router's layer range and a check of   in CI (placed) and in
+       cannot hold at this level                              the DEF hold signals to Metal1-Metal5     make signoff (routed)
+D2     Global GatPoly density 12.74% against the    serious   Front-end fill in 5 um tiles, a GatPoly   run 21 (sign-off drc,
+       15% minimum (GFil.g)                                   bar across each Activ filler and a        16.54%); run 22
+                                                              GatPoly-only second pass, kept only
+                                                              from cells that draw front-end shapes
+D3     1,152 tracks of global-route overflow in     moderate  A playout gap across the SRAM column at   run 19 (no overflow in
+       the 92 um east strip, where the converter              the DAC clock pad; strips and gap sized   the final global-route
+       FIFO spread along the strip                            from the nets that cross them             report)
+D4     The core_clk tree takes 3.3 to 4.2 ns, 27    moderate  Clock gates copied and placed at their    run 20; own-clock-tree
+       levels and 2,419 buffers, with 1.08 ns of              registers, a 0.3 ns skew bound, leaf      in run 22
+       skew                                                   buffers moved into their regions
+D5     Shift-mode hold of 1 ps at the lane pins,    moderate  The tester's 5 to 15 ns window at the     run 19; sign-off slack,
+       and crossings that become same-clock                   lane clocks, and a hold repair under the  shift mode, both corners
+       paths in shift mode are never repaired                 shift constraints after the tree
+D6     Synthesis folds the reset synchronizer's     minor     The select is a kit mux cell behind the   sign-off crossings (every
+       test-mode select into the pad's logic, so              wrapper                                   core-domain reset as a
+       core-domain resets show as scheme "other"                                                        reset crossing)
+D7     The chip's mutants stand exactly at the      moderate  New checks in test=workload, errors,      sign-off mutants, chip
+       bar, so a new survivor fails CI                        lane_failure and spi; the survivors left  27 of 30 and 18 of 20
+                                                              are reasoned in the verification plan
+D8     make signoff was never run end to end from   moderate  One run from a clean checkout with an     run 22 (SIGNOFF PASS at
+       a clean checkout                                       empty build folder                        both levels)
 =====  ===========================================  ========  ========================================  ==========================
 
 The protocol models found two further rules that the plan left implicit: a packet's write base is

@@ -285,6 +285,71 @@ about 2.5 ns on each side. The return lane's window is wide enough for a plain i
 The SRAM inputs need up to 0.91 ns of hold at the slow corner, so the SRAM clock pins are taken
 early from the tree, which also shortens the read path.
 
+Core clock tree
+---------------
+
+``core_clk`` enters at the south pad row, 945 um from the die's west edge, and clocks about 7,000
+registers at the top, the core-side registers of the four lanes behind each lane's ``core_clk`` pin,
+and the eight SRAMs. Synthesis gates every enable of four to eight register bits with an
+``sg13g2_slgcp_1``, about 900 gates. Most registers lie in the deskew region (about 4,300, mostly the
+deskew FIFOs), the rest in the SRAM channels, the playout gap, and the control and return bands.
+
+The tree is built by the router's tree builder to this plan:
+
+- The pad drives the root. The builder chooses the trunk, at most eight pins under each driver (the
+  kit's fanout limit), and no fixed distance between buffers, so each stage is as long as its slew
+  allows.
+- A skew bound of 0.3 ns keeps the builder from delaying branches on purpose to gain setup slack,
+  which adds insertion delay on which on-chip variation is charged.
+- Clock gates sit at their registers. The gate cell is weak (its output edge slows by about 6 ns per
+  pF at the slow corner), so before the tree is built every gate of four or more registers whose
+  registers span more than 60 um is copied, each copy taking the registers on one side of their
+  median, and every gate is placed at the middle of its registers. The copies join their original's
+  region. This gives about 1,550 gates.
+- The regions keep other units' cells out, so the builder places no clock cell inside them. After the
+  tree is built, each leaf buffer whose registers all lie in one region joins that region at their
+  middle, and the tree is evened out again within the skew bound.
+- The SRAM clock pins are taken off the tree and fed afterwards from the pad's net through three
+  ``sg13g2_buf_8`` up the column and one ``sg13g2_buf_4`` in each pair's channel. The SRAMs are then
+  clocked about 1 ns ahead of the bank registers at the slow corner, which covers their 0.91 ns input
+  hold and gives the read path the same time.
+- The builder balances each lane's ``core_clk`` pin against the top's registers with the lane's clock
+  latency from its Liberty view (0.53 to 0.56 ns at the slow corner).
+
+The expected insertion delay at the slow corner is about 2.4 ns: 0.44 ns for the board driver and the
+input pad, 0.8 ns of trunk over about 1.8 mm in five stages, four distribution levels of about 0.18 ns
+(1,550 gates, about 1,100 ungated registers and the lane pins at eight a driver need 8^4 places), and
+0.25 ns for a clock gate with 0.18 ns for the buffer behind it. The fast corner takes about 0.43 of
+that, about 1.0 ns. The skew is expected near 0.6 ns at the slow corner, from the coarse balance of
+gated against ungated branches, the farthest deskew branches, and the lanes, which the builder
+reaches about 0.2 ns early. With 5% derates a check pays 10% of the clock delay that its two
+registers do not share, about 0.12 ns here against about 0.2 ns for the first layout's tree of 2.8 ns
+with 1.1 ns of skew (run 15).
+
+The project's own report (``make -f flow/flow.mk own-clock-tree``) measures each clock on the routed
+chip, from the pad to the register clock pins without derates:
+
+=======  ======  ==========================  =======  =======  ==================  ================
+corner   levels  insertion, min to max (ns)  mean     skew     1st to 99th         SRAM clock pins
+                                                               percentile (ns)     (ns)
+=======  ======  ==========================  =======  =======  ==================  ================
+slow     10-11   1.86 to 3.42                2.23 ns  1.56 ns  1.92 to 2.77        1.43 to 1.57
+fast     10-11   0.80 to 1.36                0.93 ns  0.56 ns  0.82 to 1.13        0.54 to 0.66
+=======  ======  ==========================  =======  =======  ==================  ================
+
+The tree has 3,384 buffers at the top, 44 inside the lanes, and 1,550 clock gates (run 22).
+The mean insertion delay meets the plan's 2.4 ns, but the skew does not reach the plan's 0.6 ns. The
+spread is set by about 54 registers of the converter FIFO and the playout, behind a few gated branches
+in the playout gap that arrive up to 3.42 ns after the pad. The other 99% of the registers lie within
+0.85 ns at the slow corner. Sign-off's clock checks pass, and every register on a port path stays
+within its limit of the mean.
+
+The skew bound is not reached as a limit, because the builder balances gated against ungated branches
+only coarsely. The lanes' core registers stay about 0.3 ns early (1.93 ns mean in the lanes against
+2.23 ns at the top). A buffer ahead of each lane's
+``core_clk`` pin balanced them in a trial, but the soft-reset recovery path into the deskew region
+then lost its margin in that layout (run 20), so the lanes are left as they are.
+
 Tolerated skew
 --------------
 
