@@ -27,7 +27,7 @@ Each bonded lead also gives where its pad sits on the die, in um from the die's 
 from the top. The centre column is the centre of the pad cell along its side (y on the west and east sides,
 x on the north and south sides), and the bond x and bond y columns give the centre of its 70 x 70 um bond
 pad, which lies outside the pad cell towards the die edge. The die is 1710.0 um wide and 2920.0 um tall.
-These positions and the die size were taken from the final layout signed off in run 15, and are written into
+These positions and the die size were taken from the final layout signed off in run 22, and are written into
 the tables by ``flow/check_bond_list.py --layout DEF --update RUN``, which changes no other column.
 
 ``flow/check_bond_list.py`` holds these tables to the design and fails on any difference. In layout mode,

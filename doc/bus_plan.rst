@@ -28,29 +28,22 @@ the tables. A bus whose Crosses column reads "none" stays inside one strip and i
 Reading the tables
 ------------------
 
-.. RUN: the figures of this section are quoted from the generated tables of run 15. Bring them up to date
-   when the tables are written for the final run.
-
 Every counted edge from 0 to 9 is carried by one register hop, and each bus meets setup at the slow corner
-and hold at the fast corner with the stations it has. No bus needs edge 11, the spare bus station of the
-latency table, so edges 10 to 12 stay free for the bank conflict and margin. In run 15 the tightest counted
-edge is 1 to 2, where the accept decision has +0.595 ns at the slow corner, within 1 ps of the chip's worst
-setup slack in the sign-off report. The request bus and the write bus into the channels follow at
-+0.930 ns. The smallest hold slack on any bus at the fast corner is +0.099 ns, on the status and events bus
-into the control unit.
+and hold at the fast corner with the stations it has (run 22). No bus needs edge 11, the spare bus station
+of the latency table, so edges 10 to 12 stay free for the bank conflict and margin. The tightest counted
+edge is 1 to 2, where the accept decision has +0.802 ns at the slow corner, the chip's worst setup slack in
+the sign-off report. The request bus and the write bus into the channels follow at +0.870 ns. The smallest
+hold slack on any bus at the fast corner is +0.123 ns, on the lane status bus, and +0.124 ns on the
+playout's samples into the converter FIFO.
 
-The placement does not follow the floorplan table of the specification on one point. The read mux
-registers of the playout (edge 7) were placed west of the column's middle and not in the east strip, so
-read data leaves the channels to the west and the samples then cross the column eastwards to the
-converter FIFO (edge 8 to 9, the longest bits at about 1,600 um). Both hops meet timing with more than
-1.3 ns to spare in run 15, so the plan's stations still hold, but the bus crosses the column twice where the
-plan has it cross once.
+With the playout gap across the column, the read data leave the channels into the strips and enter the
+gap from both sides, and the playout, the converter FIFO and the DAC registers no longer cross a strip
+boundary among themselves. The read mux registers (edge 7) lie in the gap, and edge 8 to 9 stays inside
+it.
 
-The worst slew in run 15 is 2.03 ns at the slow corner, on a two-pin net inside the playout
-(``u_path.u_playout._0655_``) that the read data and committed pointer buses pass through. A size-1
-AOI gate drives it about 300 um from one channel to another, and its route detours west of the SRAMs on
-Metal5. It is within the slow Liberty's 2.507 ns transition limit, which the sign-off's electrical check
-holds, but it is the first place to look if the playout's timing moves.
+The worst slew is 1.673 ns at the slow corner, on a net of the playout (``u_path.u_playout._0697_``) that
+the read data and committed pointer buses pass through. It is within the slow Liberty's 2.507 ns
+transition limit, which the sign-off's electrical check holds.
 
 Derivation
 ----------

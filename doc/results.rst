@@ -13,30 +13,25 @@ level's ``build/signoff/LEVEL/report.json`` and path reports and from the own ch
 check or a section that it needs is missing or can't be parsed, and when the worst path of a path
 report differs from the worst slack that ``report.json`` gives for the same mode and corner.
 
-.. RUN: the paragraphs of this document quote run 15 (sign-off) and run 16 (own checks). Bring the
-   quoted figures and the pending items up to date when the tables are written for the final run.
-
 Summary
 -------
 
-In run 15 both levels meet setup and hold in every mode and at every corner. The lane signed off with
-SIGNOFF PASS. The chip's verdict, in the repeat of the whole run that the record of run 15 gives with
-the pending list in place, is SIGNOFF OPEN, with two items on that list: the signal ports
-on the kit's TopMetal2 bond pads, which the locked top routing layer counts as signal wiring, and the
-global GatPoly density of 12.74 % against the kit's 15 %. The chip is therefore not signed off.
+In run 22 (commit 6b40349) both levels meet setup and hold in every mode and at every corner, and both
+give SIGNOFF PASS.
 
-The tightest setup path is reg to reg in the functional mode at the slow corner, from the framer to
-the buffer's packet count (+0.596 ns), on the accept decision that the bus plan gives as edges 1 to 2.
-The tightest hold path is the lane data pad ``lane0_d[3]`` into ``u_lane0`` in shift mode at the slow
-corner, with 1 ps to spare. That path is timed only because the lane's view is its functional one,
-since in shift mode every lane register takes its scan input, but sign-off counts it, and 1 ps leaves
-no room for any change to the lane pads' wiring. The DAC port is the tightest output window, at the fast corner.
+The tightest setup path is reg to reg in the functional mode at the slow corner, from the deskew
+column to the buffer's fit flag (+0.802 ns), on the packet length that the bus plan gives at column 1.
+The DAC port is the tightest output window, +0.800 ns at the fast corner on ``dac_d[15]``. The
+tightest hold path at the chip is the DAC domain's pop pointer into its synchronizer in shift mode at the
+fast corner (+0.108 ns), where the DAC domain runs on core_clk, and at the lane a capture register pair
+at the fast corner (+0.086 ns). The shift-mode hold at the lane data pads, which had 1 ps in run 15, now
+has at least the +0.307 ns that is the worst shift-mode hold at the slow corner.
 
-The static drop of both core rails, the lane's added to the chip's, stays below 0.15 % of the
-supply against the specification's 3 %. On the sustained workload at the typical corner the chip
-draws about 92 mW, of which about 64 mW is in the pad cells. The latency is 9 core
-cycles on the RTL testbench and on the chip's final netlist, against the specification's bound of 12,
-and the sustained rate is 90.01 MSPS.
+The static drop of both core rails, the lane's added to the chip's, stays below 0.14 % of the supply
+against the specification's 3 %. On the sustained workload at the typical corner the chip draws about
+91 mW, of which about 62 mW is in the pad cells. The latency is 9 core cycles on the RTL testbench and
+on the chip's final netlist for the shortest and the longest packet and for the bank-conflict
+candidates, against the specification's bound of 12, and the sustained rate is 90.01 MSPS.
 
 Figures
 -------
@@ -48,7 +43,7 @@ What these figures leave out
 
 The worst path of a class comes from the sign-off's path reports, which keep the five worst paths of
 each path group, so a class with no path among them is marked as not reported. The lane's reg to
-reg setup paths and output hold paths are such classes in run 15. Their slack is at least the worst
+reg setup paths are such a class in run 22. Their slack is at least the worst
 slack of the level, which the timing table gives. Crossings between clock domains carry a maximum
 delay and no hold check, so their hold rows are empty by design.
 
