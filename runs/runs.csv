@@ -36,3 +36,6 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,commit
 19g,lrx_chip,global route,0.992,0.000,0.124,0,not routed,,dccaa0d
 19g,lrx_chip,routed (sign-off subset),0.792,0.000,0.126,,not run,732940,dccaa0d
 21,lrx_chip,GDS fill on run 15 layout (sign-off drc),,,,,0,,a60dd3a
+22a,lrx_chip,routed (sign-off),0.800,0.000,0.108,0,0,764071,69a369c
+22,lrx_lane,routed (sign-off),1.977,0.000,0.086,,0,29043,6b40349
+22,lrx_chip,routed (sign-off),0.800,0.000,0.108,0,0,764071,6b40349
