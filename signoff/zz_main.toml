@@ -1,0 +1,3 @@
+include = "signoff/zz_common.toml"
+[decks]
+extra_rules = false
