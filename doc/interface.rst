@@ -323,6 +323,11 @@ play_reset        one SPI frame                                 playout, convert
                                                                 registers
 ================  ============================================  ===========================================
 
+With test_mode high, rst_n needs no clock. Every domain and both sides of every lane are held in
+reset while rst_n is low and leave reset as it rises, even with core_clk stopped. When test_mode
+falls two or more core_clk edges after rst_n rose, no domain goes back into reset, and the link
+trains as it does after a functional rst_n.
+
 play_reset drops every committed packet whose last sample word has not been read from the ring,
 including a packet that is partly played, and PLAY_DROPS counts them. A packet whose words have
 all been read is not counted, even if some of its samples were still in the converter FIFO, which

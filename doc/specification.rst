@@ -66,7 +66,10 @@ two-flop synchronizer. The soft resets in the CONTROL register hold one part of 
 while the rest runs. A soft reset request is an asynchronous AND of the pad and a register bit, so
 it asserts at once and is released in step with the domain's clock. While test_mode is high every
 domain reset, and the SPI chip-select clear, come straight from the pad, so no scanned flop can
-clear a domain during shift.
+clear a domain during shift. Each lane bypasses both of its own synchronizers in the same way, so
+its lane side and its core side follow the pad too. In test mode rst_n therefore clears and
+releases every domain with no clock edge, and a tester may hold core_clk still while it pulses
+rst_n.
 
 The minimum lengths follow from the slowest clock that each reset must clear. A synchronizer
 releases on its third edge at the latest, and the slowest functional clocks behind ``rst_n`` are the
