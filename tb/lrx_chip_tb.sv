@@ -18,6 +18,7 @@ module lrx_chip_tb;
   real core_period_ns = 7.5;
   real dac_period_ns = 11.11;
   bit  dac_stopped = 0;
+  bit  core_stopped = 0;
   real ref_half_ns = 10.0 * (1.0 - 25.0e-6);
   bit  clocks_running = 0;
   real watchdog_ns = 600000.0;
@@ -88,11 +89,13 @@ module lrx_chip_tb;
   );
 
   // Clocks
+  // a stopped core clock stays low
   initial begin
     wait (clocks_running);
     forever begin
       #(core_period_ns / 2.0);
-      core_clk = ~core_clk;
+      if (!core_stopped || core_clk)
+        core_clk = ~core_clk;
     end
   end
 
@@ -1185,6 +1188,45 @@ module lrx_chip_tb;
     reset_window(0);
     drain(80000.0, "resets");
     expect_register(REG_UNDERFLOWS, 0, 0, "UNDERFLOWS");
+
+    // rst_n in capture mode with core_clk stopped, then eight capture cycles and back to functional mode.
+    // The clock stays stopped through the pulse because a lane core side that rst_n failed to clear would
+    // otherwise see its lane side lose sync and drain its FIFO before rst_n rose, and so look cleared.
+    spi.miso_checked = 0;
+    forwarded_checked = 0;
+    dsp.ret_errors_allowed = 1;
+    reset_window(1);
+    core_stopped = 1;
+    #(core_period_ns);
+    test_mode = 1'b1;
+    rst_n = 1'b0;
+    dsp.chip_was_reset();
+    #(100);
+    rst_n = 1'b1;
+    #(20);
+    core_stopped = 0;
+    repeat (8)
+      @(posedge core_clk);
+    core_stopped = 1;
+    #(core_period_ns);
+    test_mode = 1'b0;
+    #(20);
+    core_stopped = 0;
+    spi.miso_checked = 1;
+    forwarded_checked = 1;
+
+    // every lane trains as after a functional chip reset
+    wait_width(4, 4'b1111, 20000.0, "after rst_n in capture mode");
+    spi.expect_masked(REG_STATUS, 16'h0FFF, 16'h0CFF, "STATUS after rst_n in capture mode");
+    expect_register(REG_LANE_FAILS, 0, 0, "LANE_FAILS after rst_n in capture mode");
+    expect_register(REG_REALIGNS, 0, 0, "REALIGNS after rst_n in capture mode");
+    expect_register(REG_ACCEPTED, 0, 0, "ACCEPTED after rst_n in capture mode");
+    dsp.ret_errors_allowed = 0;
+    traffic(31, 1, 128, 8);
+    wait_accepted(8, 80000.0, "after rst_n in capture mode");
+    reset_window(0);
+    drain(80000.0, "after rst_n in capture mode");
+    expect_register(REG_ACCEPTED, 8, 8, "ACCEPTED after rst_n in capture mode");
   endtask
 
   //--------------------------------------------------------------------------
