@@ -28,7 +28,8 @@ The lane clocks run at 20 ns with +37 to +43 ppm, each with its own phase. Lane 
 starts the lanes with a random skew of 0 to 3 characters and a random character boundary (rising
 or falling edge). ref_clk runs at 20 ns less 25 ppm, dac_clk at 11.11 ns (40 ns in the retry run,
 or as ``+dac_period_ns`` gives) and core_clk at the period given by ``+period_ns``. spi_sclk
-toggles only during frames. The spi run stops dac_clk twice, low, for a few microseconds.
+toggles only during frames. The spi run stops dac_clk twice, low, for a few microseconds, and the
+resets run stops core_clk, low, around its capture-mode rst_n.
 
 Every run powers up with rst_n high and spi_cs_n low for 1 ns, then asserts rst_n and raises
 spi_cs_n before the run itself starts. The SPI clears are low from then on until the first frame,
@@ -62,8 +63,8 @@ name a new width or lane set.
 The top checks the pin timing of the outputs at zero delay. ret_d changes only at rising ref_clk
 edges and the DAC pins only at rising dac_clk edges, except to their reset value when a reset
 asserts. spi_miso rises only at a falling spi_sclk edge, and ret_clk_out and dac_clk_out rise
-only while their source clock is low. The spi run switches test_mode once, and these checks are
-off from then until the chip reset that follows.
+only while their source clock is low. The spi and resets runs switch test_mode, and these checks
+are off while test_mode is high, and in the spi run until the chip reset that follows.
 
 The tolerated skew is one named parameter, ``SKEW_LIMIT_CHARACTERS``, set to the specification's
 26 characters (520 ns) for the chip's deskew depth of 64.
@@ -154,7 +155,11 @@ test=resets            In mid-traffic: link_reset, link_reset with the link quie
                        three times (PLAY_DROPS against the packets skipped, restart
                        at a frame), each lane_reset (x2 on the other pair), rst_n
                        for 100 ns; each at its minimum length with an SPI frame
-                       right after it
+                       right after it; then rst_n for 100 ns in capture mode with
+                       core_clk stopped, eight capture cycles, and back in
+                       functional mode x4 on every lane in the width status and
+                       STATUS, LANE_FAILS, REALIGNS and ACCEPTED 0, then eight
+                       packets
 test=resets_together   Six rounds from random times of random CONTROL reset sets,    R5
 +seed=1                some with rst_n inside the frames; recovery and the sample
                        order after each
@@ -180,25 +185,25 @@ Results
 -------
 
 The runs below were made by the sign-off's bench check (``signoff run signoff/lrx_chip.toml --only
-lock,design,bench,mutants -j 2``) on the RTL at the time of writing. Wall times are per run on one
-thread, with two runs at a time on a shared machine (load about 20 of 15 cores). All twelve runs
-took 14.6 s together.
+lock,design,bench -j 2``) on the RTL at the time of writing. Wall times are per run on one thread,
+with two runs at a time on a shared machine (load about 4 of 15 cores). All twelve runs took 10.0 s
+together.
 
 =====================  ======  =============  ========
 run                    result  simulated      wall
 =====================  ======  =============  ========
-test=workload          pass    1282 us        3.1 s
-test=errors            pass    490 us         1.3 s
-test=retry             pass    330 us         0.8 s
-test=stomp             pass    185 us         0.5 s
-test=lost_answers      pass    190 us         0.6 s
-test=short_packets     pass    171 us         0.4 s
-test=lane_failure      pass    709 us         2.1 s
-test=skew              pass    308 us         1.0 s
-test=resets            pass    319 us         0.9 s
-test=resets_together   pass    156 us         0.4 s
-test=spi               pass    327 us         0.9 s
-test=lane_failure      pass    724 us         2.5 s
+test=workload          pass    1282 us        2.5 s
+test=errors            pass    490 us         0.9 s
+test=retry             pass    330 us         0.6 s
+test=stomp             pass    185 us         0.4 s
+test=lost_answers      pass    190 us         0.4 s
+test=short_packets     pass    171 us         0.3 s
+test=lane_failure      pass    709 us         1.3 s
+test=skew              pass    308 us         0.6 s
+test=resets            pass    346 us         0.7 s
+test=resets_together   pass    156 us         0.3 s
+test=spi               pass    327 us         0.6 s
+test=lane_failure      pass    724 us         1.3 s
 +seed=1
 =====================  ======  =============  ========
 
@@ -219,9 +224,11 @@ packet's last column gives LATENCY 101 cycles. The half-character slip costs eac
 characters.
 
 The same runs with other seeds pass: test=lane_failure with ``+seed=1`` to 6, 11 and 12, test=errors
-and test=spi with seeds 1 to 4, test=retry and test=skew with seeds 1 to 3, and test=workload,
-test=stomp and test=resets with seeds 1 to 4 (each run once by hand, outside the sign-off, with the
-run's test as it stands).
+and test=spi with seeds 1 to 4, test=retry and test=skew with seeds 1 to 3, and test=workload and
+test=stomp with seeds 1 to 4, each run once by hand outside the sign-off. test=resets passes with
+seeds 1 to 6 with its capture-mode rst_n. The other runs were repeated by hand before that rst_n was
+added. The change leaves them as they were but for the core clock's stop flag, which they never
+set.
 
 ==============================  ==============  ================  =======  ========
 sign-off check                  level           result            bar      survivors
@@ -229,19 +236,19 @@ sign-off check                  level           result            bar      survi
 mutants, all modules            lrx_chip        28 of 30 (93.3%)  26       2
 mutants, control logic          lrx_chip        18 of 20 (90%)    14       2
 mutants, all modules            lrx_lane        28 of 30 (93.3%)  26       2
-mutants, control logic          lrx_lane        19 of 20 (95%)    14       1
-coverage, lines                 lrx_chip        99.2% of 1477     90%
-coverage, branches              lrx_chip        98.3% of 636      90%
-coverage, lines                 lrx_lane        100% of 229       90%
-coverage, branches              lrx_lane        99.1% of 114      90%
+mutants, control logic          lrx_lane        20 of 20 (100%)   14       0
+coverage, lines                 lrx_chip        99.2% of 1476     90%
+coverage, branches              lrx_chip        98.3% of 634      90%
+coverage, lines                 lrx_lane        100% of 228       90%
+coverage, branches              lrx_lane        99.1% of 112      90%
 ==============================  ==============  ================  =======  ========
 
-The mutant figures come from ``signoff run signoff/lrx_chip.toml --only lock,design,bench,mutants``,
-and the same with ``signoff/lrx_lane.toml``, on the runs above. Before the tests for mutants 0, 13,
-109 and 92 were added, the chip stood at 26 of 30 (exactly its bar) and 17 of 20, and the lane at 28
-of 30 and 18 of 20. The lane's draw over all modules has one more mutant that the sign-off proved
-equivalent and replaced. The coverage figures come from ``--only coverage`` at both levels on the
-same runs, and are those the runs gave before these tests were added.
+The mutant and coverage figures come from ``signoff run signoff/lrx_chip.toml --only
+mutants,coverage -j 2``, and the same with ``signoff/lrx_lane.toml``, on the runs above. Before the
+capture-mode rst_n was added to test=resets, the same check gave the chip 27 of 30 and 18 of 20 and
+the lane 28 of 30 and 19 of 20. Before the tests for mutants 0, 13, 109 and 92 were added, the chip
+had stood at 26 of 30 (exactly its bar) and 17 of 20, and the lane at 28 of 30 and 18 of 20. The
+lane's draw over all modules has one more mutant that the sign-off proved equivalent and replaced.
 
 The sign-off's gate-level simulation runs every run from three random start states and from all
 ones. With the power-up, ``signoff run signoff/lrx_lane.toml --only gatesim`` passes all twelve runs
@@ -250,8 +257,8 @@ test=spi and test=skew failed there. ``signoff run signoff/lrx_chip.toml --only 
 twelve runs from all four starts on the chip's synthesized netlist. The chip's final netlist was not
 simulated, because the sign-off could not read the chip's routed DEF, which has pad, corner, filler
 and bond pad cells whose LEF the chip's sign-off configuration does not name. These gate-level runs
-were made before the tests for mutants 0, 13, 109 and 92 and the latency cases were added, and were
-not repeated since.
+were made before the tests for mutants 0, 13, 109 and 92, the latency cases and the capture-mode
+rst_n were added, and were not repeated since.
 
 Mutants
 -------
@@ -263,9 +270,9 @@ The chip's draw covers the lanes as well. The mutants are numbered as in the sig
 
 Seven mutants had survived at the chip and four at the lane in the draw before the reset
 synchronizer's select became a kit cell. That change redrew the chip's mutants, and the numbers below
-are those of the new draw, in which the chip stands at 27 of 30 and 18 of 20. Four of them now fail a run, and each
-of those runs was seen to fail on its mutant alone (the sign-off's mutated bench with
-``+signoff_mutant=N``) and to pass without it.
+are those of the new draw. Each mutant in the table below now fails a run, and that run was seen to
+fail on its mutant alone (the sign-off's mutated bench with ``+signoff_mutant=N``) and to pass
+without it.
 
 ======  =======  ==================================================  ===============================
 level   mutant   change                                              answer
@@ -280,21 +287,25 @@ chip    13       lane 2 taken as delivering whenever it has sync,    test=lane_f
 chip    109      rst_n stuck low in the capture-mode term of the     test=spi: the cut frame
                  SPI chip-select clear                               continued in capture mode
                                                                      writes CONTROL
+chip    22       lane 2's reset request stuck at 1 at the test-mode  test=resets: after rst_n in
+                 input (A1) of its core-side reset select, so rst_n  capture mode with core_clk
+                 does not clear lane 2's core side in test mode      stopped, lane 2 keeps
+                                                                     lane_sync, loses it in the
+                                                                     capture cycles and fails; x2
+                                                                     on lanes 0 and 1, LANE_FAILS 1
 lane    92       the comma count cleared to 1 on a code error        test=errors: commas two at a
                  while hunting                                       time between code errors lock
                                                                      the lane, and the lane error
                                                                      counters move
+lane    96       the first stage of the lane_sync synchronizer left  test=resets: after rst_n in
+                 without reset                                       capture mode with core_clk
+                                                                     stopped, every lane's first
+                                                                     stage keeps its 1; x1 on lane
+                                                                     1, LANE_FAILS 4
 ======  =======  ==================================================  ===============================
 
 The other survivors change no output that the interface specification fixes. We reasoned each one
 through the RTL, and the sign-off proved none of them equivalent.
-
-Chip mutant 22 holds the test-mode input of lane 2's core-side reset select at 1, so rst_n no longer
-resets lane 2's core side while test_mode is high. In functional mode the select passes the
-synchronizer, whose flops the same request still clears, so nothing changes there. In capture mode
-the difference would show only in the values that the scan chains capture, and the chains exist only
-in the layout. The bench runs the RTL without them, and the netlist scan simulation shifts the chains
-without a capture. This mutant is not killed, and no test of ours reaches it.
 
 Chip mutant 24 leaves the second stage of the converter FIFO's write-pointer synchronizer without
 its reset. The DAC domain's reset is released only at the second dac_clk edge after its request
@@ -329,13 +340,12 @@ Lane mutant 8 inverts the lane clock at its mux. The lane captures on both edges
 clock only moves the character boundary by half a lane clock, which comma alignment finds either way,
 and the characters reach the core side up to 10 ns later or earlier.
 
-Lane mutants 20 and 96 leave char_valid and the first stage of the lane_sync synchronizer without
-reset. The stage's input, write_locked, is cleared by the lane-side reset, which asserts with the
-core-side one, and the core side's reset is released only at its second core_clk edge, while the
-second stage stays cleared. char_valid keeps its value for less than one core cycle after a lane
-reset asserts, so the deskew may take one zeroed character from that lane. The deskew sees
-lane_sync low at the same edge and fails the lane at the next, so the lane leaves the active set
-before the character reaches the head of its deskew FIFO, which is then flushed.
+Lane mutant 20 leaves char_valid without reset. char_valid keeps its value for less than one core
+cycle after a lane reset asserts, so the deskew may take one zeroed character from that lane. The
+deskew sees lane_sync low at the same edge and fails the lane at the next, so the lane leaves the
+active set before the character reaches the head of its deskew FIFO, which is then flushed. The
+capture-mode rst_n of test=resets would keep a 1 through its pulse only if core_clk stopped in the
+cycle after a kept character, and the run does not aim for that cycle.
 
 Reference model and cases
 -------------------------
@@ -373,4 +383,5 @@ link_reset. The DSP's /A/ gap inside back-to-back packets (up to 256 characters)
 sequence's 31 columns. The slip and misplaced sub-block checks count error characters exactly, so
 they take the running disparity after a code error sub-block by sub-block, as the reference model
 does. The specification leaves that choice open. The capture-mode frame drives spi_cs_n and spi_mosi
-from the top, and test_mode is otherwise low. scan_en is low throughout.
+from the top. test_mode is otherwise low but for the resets run's capture-mode rst_n. scan_en is low
+throughout.
