@@ -1,5 +1,5 @@
-# Clock tree, once built: leaf cells into their regions, SRAM clock trunk, lane clocks from their pads and
-# the DAC clock trim, then repair
+# Clock tree, once built: regions closed again, SRAM clock trunk, lane clocks from their pads and the DAC
+# clock trim, then repair
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -24,43 +24,36 @@ proc is_clock_buffer {inst} {
   expr {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]}
 }
 
-# Leaf cells into the regions of their registers
-# The regions hold their own units' cells alone, so the tree builder leaves every clock buffer outside them.
-# Over half of the registers lie in the deskew strip, and its leaf buffers stood in a file on the strip's
-# edge, with wires of up to 300 um into it. Each leaf cell whose registers and gates lie in one region joins
-# that region at their middle, and the tree is then evened out again. Cells nearer the root stay where the
-# tree builder put them, since moving a repeater onto its load leaves the wire before it unbuffered.
+# Regions closed again, with the tree cells that stand in them
+# A member that the tree builder replaced is gone (the SPI output register's clock inverter, whose copy
+# joins as a tree cell).
+set gone 0
 set joined 0
-foreach inst [$block getInsts] {
-  if {[$inst getGroup] ne "NULL" || ![is_clock_buffer $inst]} continue
-  set output_pin [expr {[string match sg13g2_inv_* [[$inst getMaster] getName]] ? "Y" : "X"}]
-  set output [[$inst findITerm $output_pin] getNet]
-  if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} continue
-  set groups {}
-  set sum_x 0
-  set sum_y 0
-  set loads 0
-  foreach iterm [$output getITerms] {
-    if {[$iterm isOutputSignal]} continue
-    set load [$iterm getInst]
-    if {[is_clock_buffer $load]} {
-      set loads 0
-      break
+dict for {name members} $::lrx_members {
+  set group [$block findGroup $name]
+  foreach member $members {
+    set inst [$block findInst $member]
+    if {$inst eq "NULL"} {
+      incr gone
+      continue
     }
-    lappend groups [$load getGroup]
-    set box [$load getBBox]
-    incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
-    incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
-    incr loads
+    $group addInst $inst
   }
-  set group [lindex $groups 0]
-  if {$loads == 0 || $group eq "NULL" || [llength [lsearch -all -exact $groups $group]] != $loads} continue
-  $group addInst $inst
-  $inst setLocation [expr {$sum_x / $loads - [[$inst getMaster] getWidth] / 2}] \
-    [expr {$sum_y / $loads - [[$inst getMaster] getHeight] / 2}]
-  incr joined
+  set region [$group getRegion]
+  $region setRegionType INCLUSIVE
+  set box [lindex [$region getBoundaries] 0]
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL" || ![is_clock_buffer $inst]} continue
+    set cell [$inst getBBox]
+    set x [expr {([$cell xMin] + [$cell xMax]) / 2}]
+    set y [expr {([$cell yMin] + [$cell yMax]) / 2}]
+    if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+      $group addInst $inst
+      incr joined
+    }
+  }
 }
-puts "post_cts: $joined leaf cells joined the regions of their registers"
+puts "post_cts: regions closed, $joined tree cells joined the regions that they stand in, $gone members gone"
 detailed_placement
 estimate_parasitics -placement
 source $::env(PNR_CLOCK_TREE_EVEN)
