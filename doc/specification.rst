@@ -309,25 +309,29 @@ The tree is built by the router's tree builder to this plan:
   registers span more than 60 um is copied, each copy taking the registers on one side of their
   median, and every gate is placed at the middle of its registers. The copies join their original's
   region. This gives about 1,550 gates.
-- The regions keep other units' cells out, so the builder places no clock cell inside them. After the
-  tree is built, each leaf buffer whose registers all lie in one region joins that region at their
-  middle, and the tree is evened out again within the skew bound.
+- The regions keep other units' cells out, and the builder counts its own cells among those. While the
+  tree is built and placed, the regions are therefore guides only and hold no cells, so the builder
+  puts its cells beside their loads. After that every unit's cells go back into their regions, each
+  tree cell that stands in a region joins it, and the tree is evened out again within the skew bound.
+- The builder puts an inverter beside each gate and a second one at the gate's registers.
 - The SRAM clock pins are taken off the tree and fed afterwards from the pad's net through three
   ``sg13g2_buf_8`` up the column and one ``sg13g2_buf_4`` in each pair's channel. The SRAMs are then
-  clocked about 1 ns ahead of the bank registers at the slow corner, which covers their 0.91 ns input
-  hold and gives the read path the same time.
+  clocked about 0.5 ns ahead of the bank registers at the slow corner, which with the registers' clock
+  to output covers their 0.91 ns input hold and gives the read path that time.
 - The builder balances each lane's ``core_clk`` pin against the top's registers with the lane's clock
   latency from its Liberty view (0.53 to 0.56 ns at the slow corner).
 
-The expected insertion delay at the slow corner is about 2.4 ns: 0.44 ns for the board driver and the
-input pad, 0.8 ns of trunk over about 1.8 mm in five stages, four distribution levels of about 0.18 ns
-(1,550 gates, about 1,100 ungated registers and the lane pins at eight a driver need 8^4 places), and
-0.25 ns for a clock gate with 0.18 ns for the buffer behind it. The fast corner takes about 0.43 of
-that, about 1.0 ns. The skew is expected near 0.6 ns at the slow corner, from the coarse balance of
-gated against ungated branches, the farthest deskew branches, and the lanes, which the builder
-reaches about 0.2 ns early. With 5% derates a check pays 10% of the clock delay that its two
-registers do not share, about 0.12 ns here against about 0.2 ns for the first layout's tree of 2.8 ns
-with 1.1 ns of skew (run 15).
+The tree is planned for a mean insertion delay of at most 2.4 ns and a skew of at most 0.6 ns at the
+slow corner, with the lanes' core registers within 0.1 ns of the top's mean. The insertion delay comes
+to about 2.1 ns: 0.44 ns for the board driver and the input pad, 0.5 ns of trunk in six inverters up the
+column's west edge to the framer beside the playout gap, about 1.2 mm from the pad, four distribution
+levels of about 0.15 ns (1,550 gates, about 1,100 ungated registers and the lane pins at eight a driver
+need 8^4 places), 0.2 ns for the leaf buffer, 0.17 ns for the clock gate and 0.15 ns for the two
+inverters behind it. That is 14 cells after the pad. The fast corner takes about 0.43 of that, about
+0.9 ns. The skew is about 0.35 ns at the slow corner, from the builder's coarse balance of gated against
+ungated branches and of the SRAM channels' branches against the rest. With 5% derates a check pays 10%
+of the clock delay that its two registers do not share, about 0.11 ns here against about 0.2 ns for the
+first layout's tree of 2.8 ns with 1.1 ns of skew (run 15).
 
 The project's own report (``make -f flow/flow.mk own-clock-tree``) measures each clock on the routed
 chip, from the pad to the register clock pins without derates:
@@ -336,22 +340,22 @@ chip, from the pad to the register clock pins without derates:
 corner   levels  insertion, min to max (ns)  mean     skew     1st to 99th         SRAM clock pins
                                                                percentile (ns)     (ns)
 =======  ======  ==========================  =======  =======  ==================  ================
-slow     10-11   1.86 to 3.42                2.23 ns  1.56 ns  1.92 to 2.77        1.43 to 1.57
-fast     10-11   0.80 to 1.36                0.93 ns  0.56 ns  0.82 to 1.13        0.54 to 0.66
+slow     13-14   1.93 to 2.28                2.07 ns  0.34 ns  1.96 to 2.19        1.37 to 1.52
+fast     13-14   0.84 to 0.97                0.90 ns  0.12 ns  0.86 to 0.94        0.52 to 0.65
 =======  ======  ==========================  =======  =======  ==================  ================
 
-The tree has 3,384 buffers at the top, 44 inside the lanes, and 1,550 clock gates (run 22).
-The mean insertion delay meets the plan's 2.4 ns, but the skew does not reach the plan's 0.6 ns. The
-spread is set by about 54 registers of the converter FIFO and the playout, behind a few gated branches
-in the playout gap that arrive up to 3.42 ns after the pad. The other 99% of the registers lie within
-0.85 ns at the slow corner. Sign-off's clock checks pass, and every register on a port path stays
-within its limit of the mean.
+The tree has 3,302 buffers at the top, 44 inside the lanes, and 1,550 clock gates (run 23). The tree
+meets the plan. The lanes' core registers are reached 2.02 ns after the pad on average, against 2.07 ns
+at the top. Sign-off's clock checks pass, and every register on a port path stays within its limit of
+the mean.
 
-The skew bound is not reached as a limit, because the builder balances gated against ungated branches
-only coarsely. The lanes' core registers stay about 0.3 ns early (1.93 ns mean in the lanes against
-2.23 ns at the top). A buffer ahead of each lane's
-``core_clk`` pin balanced them in a trial, but the soft-reset recovery path into the deskew region
-then lost its margin in that layout (run 20), so the lanes are left as they are.
+While the builder was kept out of the regions (run 22), the inverter behind each gate stood outside its
+gate's region, 87 um away on average. In the playout gap that was the SRAM channel below it, 200 um from
+the gate, so the weak gate drove the wire out and the inverter drove it back, and the converter FIFO
+registers behind those gates came 3.42 ns after the pad (1.56 ns of skew). The builder balanced the rest
+of the tree against those wires, which put the top's mean 0.3 ns after the lanes. A tree of buffers
+alone has half the cells but 0.2 ns more insertion delay and slightly more clock power (run 23), so the
+inverters stay.
 
 Tolerated skew
 --------------
