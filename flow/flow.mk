@@ -51,7 +51,7 @@ DETAIL_PLACE_STEPS = do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.
 .PHONY: lane-synth lane-floorplan lane-global-place lane-place lane-views
 .PHONY: lane-cts lane-route lane-final lane-handoff lane-picture
 .PHONY: chip-synth chip-floorplan chip-global-place chip-place
-.PHONY: chip-cts chip-global-route chip-route chip-final chip-gds
+.PHONY: chip-cts chip-global-route chip-route chip-final chip-gds chip-reset-report
 .PHONY: flow-place ci-flow flow-equivalence flow-early flow-pictures
 
 # ---------------------------------------------------------------------------
@@ -177,7 +177,7 @@ chip-global-place: chip-floorplan
 	  $(call placed_checks,lrx_chip,$(CHIP_RESULTS),3_3_place_gp,$(CHIP_SDC),$(CHIP_LIBS),$(CHIP_FAST_LIBS),$(STDCELL_LEF) $(CHIP_LEFS)))
 
 chip-place: chip-global-place
-	$(call stage,$(CHIP_BUILD)/place.stamp,$(CHIP_BUILD)/global_place.stamp $(CHECK_SCRIPTS),\
+	$(call stage,$(CHIP_BUILD)/place.stamp,$(CHIP_BUILD)/global_place.stamp $(CHECK_SCRIPTS) $(LRX_ROOT)/flow/lrx_chip/reset_tree.tcl,\
 	  $(CHIP_ORFS) $(DETAIL_PLACE_STEPS) && \
 	  cp $(CHIP_RESULTS)/3_6_place_repair_timing.odb $(CHIP_RESULTS)/3_place.odb && \
 	  $(call placed_checks,lrx_chip,$(CHIP_RESULTS),3_place,$(CHIP_SDC),$(CHIP_LIBS),$(CHIP_FAST_LIBS),$(STDCELL_LEF) $(CHIP_LEFS)))
@@ -232,6 +232,17 @@ chip-final: chip-route
 	  $(CHIP_ORFS) FILL_CONFIG=$(CHIP_BUILD)/fill.json do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report && \
 	  cp $(CHIP_RESULTS)/6_final.def $(CHIP_BUILD)/final.def && \
 	  $(call chip_timing,6_final,extract))
+
+# Reset trees of the final chip, one session a corner: pins, buffers passed, insertion from the select,
+# recovery and removal
+chip-reset-report: chip-final
+	for corner in slow fast; do \
+	  libs="$(CHIP_LIBS)"; [ $$corner = fast ] && libs="$(CHIP_FAST_LIBS)"; \
+	  LRX_ODB=$(CHIP_RESULTS)/6_final.odb LRX_LIBS="$$libs" LRX_SDC=$(CHIP_SDC) LRX_PARASITICS=extract \
+	    LRX_CORNER=$$corner LRX_REPORT=$(CHIP_BUILD)/reset_trees.$$corner.txt \
+	    $(PNR_DEF) $(CHIP_HOOKS)/reset_report.tcl > $(CHIP_BUILD)/reset_trees.$$corner.log 2>&1 || exit 1; \
+	  cat $(CHIP_BUILD)/reset_trees.$$corner.txt; \
+	done
 
 # GDS: the kit's seal ring round the die, the layouts of cells, pads, SRAMs and lanes merged, Activ and
 # GatPoly fill where no cell lies, then the kit's metal fill
