@@ -357,6 +357,78 @@ of the tree against those wires, which put the top's mean 0.3 ns after the lanes
 alone has half the cells but 0.2 ns more insertion delay and slightly more clock power (run 23), so the
 inverters stay.
 
+Reset distribution
+------------------
+
+Every domain reset leaves its ``lrx_reset_sync`` through the test-mode select and goes to the reset
+pins of its domain's registers. The seven synchronizers sit in the control band by the south pads,
+while most of their pins lie far from it. The link reset reaches the deskew region, the framer and
+the bank registers in every SRAM channel, up to 1.9 mm away, and the return domain's resets cross the
+whole die to the north pads. The resets are found by query, from each select's output through the
+buffers that synthesis put behind it, down to the pins that are not buffers.
+
+===============  ========  =====  ====================================  ======  ======  ==========
+reset            clock     pins   regions (pins)                        trunk   tree    planned
+                                                                        cells   levels  insertion
+===============  ========  =====  ====================================  ======  ======  ==========
+link_rst_n       core_clk  1,412  SRAM channels 783, deskew 501,        4       4       1.6 ns
+                                  framer 128
+core_rst_n       core_clk  440    control 409, outside regions 26,      2       3       1.05 ns
+                                  framer 5
+play_rst_n       core_clk  310    playout 308, two other pins           3       3       1.2 ns
+ret_rst_n        ref_clk   95     return                                6       3       1.65 ns
+dac_rst_n        dac_clk   55     dac 31, playout 24                    3       2       0.95 ns
+queue_wr_rst_n   core_clk  35     return                                6       2       1.4 ns
+queue_rd_rst_n   ref_clk   34     return                                6       2       1.4 ns
+===============  ========  =====  ====================================  ======  ======  ==========
+
+Each reset is built as a tree after global placement, before the placement repair, to this plan:
+
+- The pins of each region are cut into clusters of at most eight (the kit's fanout limit), by halving
+  them across the longer side of their box in proportion to the clusters on each side. Each cluster
+  gets an ``sg13g2_buf_4`` at its middle, in its region.
+- The buffers of one level are clustered eight at a time in the same way, so a reset of N pins has
+  ceil(log8 N) levels (1,412 pins give 177, 23, 3 and 1 buffers). The second level uses
+  ``sg13g2_buf_8`` and the levels above ``sg13g2_buf_16``, as does a second-level cluster wider than
+  300 um. A cell joins the region of its loads when they share one, else the region it stands in.
+- A trunk of ``sg13g2_buf_16``, one every 400 um and the first beside the select, leads from the
+  select to the root.
+- Any tree cell whose output edge is slower than 0.25 ns at placement takes the next drive strength.
+- The tree's cells and nets are kept from the repair steps, which otherwise thread the reset through
+  chains of up to 69 buffers (41 in series on the link reset's worst path, run 22).
+
+A trunk stage takes about 0.15 ns at the slow corner and a level about 0.25 ns, which gives the
+insertion in the table, from the select's output to the latest pin. The fast corner takes about
+0.45 of it.
+
+Recovery on a core_clk reset has one period less the setup uncertainty (0.25 ns), the recovery time
+(up to 0.37 ns), the synchronizer's clock to output and the select (about 0.6 ns), and the clock skew
+between the synchronizer and the latest pin (up to 0.85 ns for 99% of the registers). That leaves
+about 5.4 ns for the tree at the slow corner against the link reset's 1.6 ns, and the dac_clk and
+ref_clk resets have longer periods. Removal at the fast corner needs the release to arrive after the
+sink's clock edge plus the hold uncertainty (0.05 ns) and the removal time, which is about -0.08 ns
+for the kit's reset flops. Clock to output and the select take about 0.2 ns, so the tree's shortest
+insertion must cover the clock skew between the synchronizer and its earliest pin less about 0.2 ns.
+The shortest tree, the core reset's, reaches its first pins 0.31 ns after the select at the fast
+corner, which covers up to 0.5 ns of skew. In test mode the select passes the ``rst_n`` pad to the
+same trees, and the tester's input window leaves recovery and removal several ns of margin.
+
+The project's own report (``make -f flow/flow.mk chip-reset-report``) measures each tree on the
+routed chip with extracted wires and the 5% derates, in functional mode (run 24):
+
+===============  ======  ==========  ==========  ==========  ==========  ==========  ==========
+reset            cells   insertion,  insertion,  recovery,   removal,    recovery,   removal,
+                 passed  slow (ns)   fast (ns)   slow (ns)   slow (ns)   fast (ns)   fast (ns)
+===============  ======  ==========  ==========  ==========  ==========  ==========  ==========
+link_rst_n       8       1.20-1.61   0.51-0.74   4.49        1.70        6.05        0.66
+core_rst_n       5       0.72-0.92   0.31-0.40   5.29        1.24        6.43        0.49
+play_rst_n       6       0.92-1.18   0.42-0.56   4.90        1.43        6.22        0.59
+ret_rst_n        9       1.24-1.39   0.57-0.64   17.40       1.75        18.76       0.72
+dac_rst_n        5       0.72-0.87   0.32-0.38   9.15        1.27        10.16       0.49
+queue_wr_rst_n   8       1.18-1.31   0.55-0.61   4.62        1.89        6.11        0.80
+queue_rd_rst_n   8       1.14-1.28   0.52-0.59   17.51       1.66        18.80       0.68
+===============  ======  ==========  ==========  ==========  ==========  ==========  ==========
+
 Tolerated skew
 --------------
 
