@@ -39,6 +39,6 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,commit
 22a,lrx_chip,routed (sign-off),0.800,0.000,0.108,0,0,764071,69a369c
 22,lrx_lane,routed (sign-off),1.977,0.000,0.086,,0,29043,6b40349
 22,lrx_chip,routed (sign-off),0.800,0.000,0.108,0,0,764071,6b40349
-23,lrx_chip,routed (sign-off subset),0.461,0.000,0.140,0,not run,757719,9b217a1
+23,lrx_chip,routed (sign-off subset),0.461,0.000,0.140,0,not run,757719,6158352
 24a,lrx_chip,routed (sign-off subset),0.800,0.000,0.108,0,0,,1fff1d6
-24,lrx_chip,routed (sign-off subset),0.801,0.000,0.078,0,0,753393,023461a
+24,lrx_chip,routed (sign-off subset),0.801,0.000,0.078,0,0,753393,377c361
