@@ -21,6 +21,10 @@ set_clock_uncertainty -hold 0.05 [all_clocks]
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
+# Data transition
+# No limit in this mode: core_clk launches every output here, and their board side takes the 10 pF board
+# load. Functional mode holds the same on-chip nets to the limit.
+
 # Board
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 10.0 [all_outputs]

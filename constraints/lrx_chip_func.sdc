@@ -25,6 +25,13 @@ set_clock_uncertainty -hold 0.05 [all_clocks]
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
+# Data transition
+# Data paths of the core and lane clocks are held to 0.75 ns, a tenth of the core period: above it a gate's
+# delay moves by more than 1% of the period under the 12% spread between nominal and worst-case wire
+# capacitance. The clock tree keeps its own, far lower slew. The dac_clk, ref_clk and spi_sclk data end on
+# the output pads' board side, whose slew the 10 pF board load sets, so those clocks get no limit.
+set_max_transition -data_path 0.75 [get_clocks {core_clk lane0_clk lane1_clk lane2_clk lane3_clk}]
+
 # Board
 # The chip's timing models are written without the drivers, so a board counts its own drivers once.
 if {![info exists ::lrx_views]} {

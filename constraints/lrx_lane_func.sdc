@@ -16,6 +16,12 @@ set_clock_uncertainty -hold 0.05 [all_clocks]
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
+# Data transition
+# Data paths are held to 0.75 ns, a tenth of the core period: above it a gate's delay moves by more than 1%
+# of the period under the 12% spread between nominal and worst-case wire capacitance. The clock tree keeps
+# its own, far lower slew.
+set_max_transition -data_path 0.75 [all_clocks]
+
 # Boundary
 # Timing views are written without the drivers, so the chip counts its own drivers once.
 if {![info exists ::lrx_views]} {

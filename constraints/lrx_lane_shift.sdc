@@ -17,6 +17,9 @@ set_clock_uncertainty -hold 0.05 [all_clocks]
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
+# Data transition, as in functional mode
+set_max_transition -data_path 0.75 [all_clocks]
+
 # Boundary
 # Timing views are written without the drivers, so the chip counts its own drivers once.
 if {![info exists ::lrx_views]} {

@@ -41,6 +41,10 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT = 100
 export SETUP_SLACK_MARGIN = 0.05
 export HOLD_SLACK_MARGIN = 0.1
+# Slew repair aims 25% under the constraints' max transition: its last pass sees global-route estimates,
+# and routed nets reach up to a third more slew in sign-off's extraction at the slow corner, most of them
+# long ones on Metal5
+export SLEW_MARGIN = 25
 
 # Clock tree, routing and final stages
 include $(LRX_ROOT)/flow/lrx_chip/backend.mk

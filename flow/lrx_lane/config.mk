@@ -26,6 +26,9 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT = 100
 export SETUP_SLACK_MARGIN = 0.05
 export HOLD_SLACK_MARGIN = 0.05
+# Slew repair aims 25% under the constraints' max transition, as at the chip, since its last pass sees
+# global-route estimates, which fall short of sign-off's extraction of the routed wires
+export SLEW_MARGIN = 25
 
 # Clock tree: port buffers and capture beside the pins first, sink clusters within the fanout limit of 8
 export PRE_CTS_TCL = $(LRX_ROOT)/flow/lrx_lane/pre_cts.tcl
