@@ -469,6 +469,29 @@ own-ir-sum:
 	python3 $(LRX_ROOT)/flow/ir_drop_sum.py --chip $(BUILD)/signoff/lrx_chip/report.json \
 	  --lane $(BUILD)/signoff/lrx_lane/report.json --out $(OWN_BUILD)/ir_drop
 
+# Data net slew of both routed levels against their functional constraints' max transition, at the slow
+# corner. The flow's own extraction is read unless SLEW_SPEF_LANE and SLEW_SPEF_CHIP name a SPEF of the slow
+# corner, such as sign-off's; SLEW_LIMIT replaces the constraints' limit.
+.PHONY: data-slew
+DATA_SLEW_BUILD := $(BUILD)/data_slew
+SLEW_SPEF_LANE ?=
+SLEW_SPEF_CHIP ?=
+SLEW_LIMIT ?=
+
+# $(call data_slew,LEVEL,ODB,LIBS,SPEF)
+data_slew = \
+  LRX_ODB=$(2) LRX_LIBS="$(3)" LRX_SDC=$(LRX_ROOT)/constraints/$(1)_func.sdc LRX_SPEF=$(4) \
+  LRX_SLEW_LIMIT=$(SLEW_LIMIT) LRX_LEVEL=$(1) LRX_MODE=func LRX_CORNER=slow LRX_REPORT=$(DATA_SLEW_BUILD)/$(1).txt \
+    $(PNR_DEF) $(LRX_ROOT)/flow/data_slew.tcl > $(DATA_SLEW_BUILD)/$(1).log 2>&1 || status=1; \
+  grep "^data_slew:" $(DATA_SLEW_BUILD)/$(1).log || { tail -5 $(DATA_SLEW_BUILD)/$(1).log; status=1; }
+
+data-slew:
+	rm -rf $(DATA_SLEW_BUILD) && mkdir -p $(DATA_SLEW_BUILD)
+	status=0; \
+	$(call data_slew,lrx_lane,$(LANE_RESULTS)/6_final.odb,$(STDCELL_SLOW),$(SLEW_SPEF_LANE)); \
+	$(call data_slew,lrx_chip,$(CHIP_RESULTS)/6_final.odb,$(CHIP_LIBS),$(SLEW_SPEF_CHIP)); \
+	exit $$status
+
 # Bus plan of the signed-off chip, written into the bus plan document for the run named by SIGNOFF_RUN
 .PHONY: bus-plan
 BUS_PLAN_BUILD := $(BUILD)/bus_plan
