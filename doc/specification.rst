@@ -429,6 +429,39 @@ queue_wr_rst_n   8       1.18-1.31   0.55-0.61   4.62        1.89        6.11   
 queue_rd_rst_n   8       1.14-1.28   0.52-0.59   17.51       1.66        18.80       0.68
 ===============  ======  ==========  ==========  ==========  ==========  ==========  ==========
 
+Data transition limit
+---------------------
+
+Every timed data path of core_clk and the lane clocks is held to a transition of 0.75 ns at every corner,
+well inside the kit's Liberty limit of 2.507 ns, which is the top of its tables. In the slow tables a weak
+gate's delay and output slew both grow almost in proportion to its load (the rising output of an
+``sg13g2_nor2_1`` by about 12 ps for each fF), so an error in a net's capacitance shifts the stage (the
+driving gate and the gate after it) by an amount that follows the net's slew. For the 12% between nominal
+and worst-case extraction the shift is about a tenth of the slew, as for an ``sg13g2_nor2_1`` driving an
+``sg13g2_nand2_1``:
+
+=============  ===========  ============================
+load (fF)      slew (ns)    stage shift for 12% (ns)
+=============  ===========  ============================
+20             0.29         0.034
+60             0.78         0.079
+106            1.35         0.131
+=============  ===========  ============================
+
+The last row is the net that release 1.0's worst setup path carried (run 22). We allow each stage 1% of the
+7.5 ns period, which gives 0.75 ns, a tenth of the period. The limit lies between the tables' index points
+of 0.64 and 1.26 ns at 30% of their range, and far above the clock tree's own slew, which the tree
+builder keeps to about 0.25 ns at the registers at the slow corner.
+
+The limit is set on the data paths of each clock (``set_max_transition -data_path``), so the clock tree
+keeps its own target and the scan enable and test-mode trees, which never switch within a mode, are not
+bound. dac_clk, ref_clk and spi_sclk get no limit, because their data end on the board side of the output
+pads, where the 10 pF board load sets a slew of about 2.8 ns at the slow corner. Their few on-chip nets are
+held only to the Liberty limit. Shift and capture set no limit at the chip, since core_clk launches every
+output there, and the functional mode covers the same nets. The lane holds the limit on all its clocks in
+every mode. Layout repairs to 25% under the limit, because the last repair sees global-route estimates,
+and the routed nets reach up to a third more slew in sign-off's extraction at the slow corner (run 25).
+
 Tolerated skew
 --------------
 
