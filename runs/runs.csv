@@ -39,10 +39,10 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,commit
 22a,lrx_chip,routed (sign-off),0.800,0.000,0.108,0,0,764071,69a369c
 22,lrx_lane,routed (sign-off),1.977,0.000,0.086,,0,29043,6b40349
 22,lrx_chip,routed (sign-off),0.800,0.000,0.108,0,0,764071,6b40349
-23,lrx_chip,routed (sign-off subset),0.461,0.000,0.140,0,not run,757719,6158352
+23,lrx_chip,routed (sign-off subset),0.461,0.000,0.140,0,not run,757719,6158352 on 1fff1d6
 24a,lrx_chip,routed (sign-off subset),0.800,0.000,0.108,0,0,,1fff1d6
-24,lrx_chip,routed (sign-off subset),0.801,0.000,0.078,0,0,753393,377c361
+24,lrx_chip,routed (sign-off subset),0.801,0.000,0.078,0,0,753393,377c361 on 1fff1d6
 25a,lrx_lane,routed (sign-off timing),1.962,0.000,0.089,,not kept,28947,1fff1d6+
 25a,lrx_chip,routed (sign-off timing; electrical failed),0.780,0.000,0.110,,not kept,766019,1fff1d6+
-25,lrx_lane,routed (sign-off timing),1.971,0.000,0.084,,0,28931,ae05abb
-25,lrx_chip,routed (sign-off timing),0.740,0.000,0.096,0,0,773052,ae05abb
+25,lrx_lane,routed (sign-off timing),1.971,0.000,0.084,,0,28931,6898926 on 1fff1d6
+25,lrx_chip,routed (sign-off timing),0.740,0.000,0.096,0,0,773052,6898926 on 1fff1d6
