@@ -5,7 +5,8 @@ The plan was reviewed before design work by reviewers who had only the requireme
 They worked concrete cases through it and reported the faults they could show (R1 to R11). A
 second review of the revised plan added five cases (C1 to C5). Every finding of those two is fixed in
 the specification. The first routed chip showed eight more items (D1 to D8), fixed in the flow, the
-constraints, the fill and the testbench. The last column names the testbench run (test=NAME), model
+constraints, the fill and the testbench. A read of the release 1.0 build added D9 to D13, fixed for
+release 1.1. The last column names the testbench run (test=NAME), model
 run, flow check or run record that covers each.
 
 =====  ===========================================  ========  ========================================  ==========================
@@ -78,8 +79,9 @@ D3     1,152 tracks of global-route overflow in     moderate  A playout gap acro
        the 92 um east strip, where the converter              the DAC clock pad; strips and gap sized   the final global-route
        FIFO spread along the strip                            from the nets that cross them             report)
 D4     The core_clk tree takes 3.3 to 4.2 ns, 27    moderate  Clock gates copied and placed at their    run 20; own-clock-tree
-       levels and 2,419 buffers, with 1.08 ns of              registers, a 0.3 ns skew bound, leaf      in run 22
-       skew                                                   buffers moved into their regions
+       levels and 2,419 buffers, with 1.08 ns of              registers, a 0.3 ns skew bound; since     in runs 22 and 28
+       skew                                                   run 23 the regions are open to the tree
+                                                              builder while the tree is built (D9)
 D5     Shift-mode hold of 1 ps at the lane pins,    moderate  The tester's 5 to 15 ns window at the     run 19; sign-off slack,
        and crossings that become same-clock                   lane clocks, and a hold repair under the  shift mode, both corners
        paths in shift mode are never repaired                 shift constraints after the tree
@@ -91,6 +93,23 @@ D7     The chip's mutants stand exactly at the      moderate  New checks in test
                                                               are reasoned in the verification plan
 D8     make signoff was never run end to end from   moderate  One run from a clean checkout with an     run 22 (SIGNOFF PASS at
        a clean checkout                                       empty build folder                        both levels)
+D9     Release 1.0 has 1.56 ns of core_clk skew at  moderate  The regions' groups are emptied while     run 23; own-clock-tree
+       the slow corner, since the playout region              the tree is built and placed, and filled  in run 28
+       keeps the tree's cells out and the gap's               again afterwards with every tree cell
+       gate inverters stand 193 um away                       that stands in a region
+D10    The repair steps thread each synchronized    moderate  Each synchronized reset is rebuilt after  run 24;
+       reset through chains of up to 69 buffers,              global placement as a tree of clusters    chip-reset-report and
+       so the link reset keeps only +1.22 ns of               of eight pins in one region, and kept     sign-off slack in run 28
+       recovery at the slow corner                            from the repair steps
+D11    Data nets reach 1.67 ns of slew on timing    minor     A 0.75 ns max transition on the data      run 25; data-slew and
+       paths, since the repair steps hold only                paths of the core and lane clocks, with   sign-off electrical in
+       the Liberty's 2.5 ns                                   the repair aiming 25% under it            run 28
+D12    Chip mutant 22 (the test-mode input of a     minor     test=resets ends with rst_n pulsed in     sign-off mutants, chip
+       lane's core reset select) survives, since              capture mode with core_clk stopped and    28 of 30
+       no test pulses rst_n in test mode                      checks that every lane trains x4
+D13    The kit's extra DRC rules were never run on  minor     A sign-off configuration that runs them   run 26 (release 1.0
+       the chip, which sign-off leaves out above              (lrx_chip_extra.toml), run on the         layout) and run 27
+       10,000 cells                                           release layouts                           (release 1.1 layout)
 =====  ===========================================  ========  ========================================  ==========================
 
 The protocol models found two further rules that the plan left implicit: a packet's write base is

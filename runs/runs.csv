@@ -46,3 +46,4 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,commit
 25a,lrx_chip,routed (sign-off timing; electrical failed),0.780,0.000,0.110,,not kept,766019,1fff1d6+
 25,lrx_lane,routed (sign-off timing),1.971,0.000,0.084,,0,28931,6898926 on 1fff1d6
 25,lrx_chip,routed (sign-off timing),0.740,0.000,0.096,0,0,773052,6898926 on 1fff1d6
+26,lrx_chip,drc with the extra rules (release 1.0 layout),,,,,0,,1fff1d6

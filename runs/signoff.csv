@@ -1,31 +1,31 @@
 name,figure,value
 lrx_chip,bench_latency_cycles,9
 lrx_chip,bench_msps,90.01
-lrx_chip,cell_area_um2,764071
+lrx_chip,cell_area_um2,768808
 lrx_chip,core_area_um2,2.23493e+06
 lrx_chip,die_area_um2,4.9932e+06
-lrx_chip,excepted_endpoints,494
+lrx_chip,excepted_endpoints,492
 lrx_chip,exceptions,25
-lrx_chip,hold_slack_ns,0.108463
+lrx_chip,hold_slack_ns,0.135764
 lrx_chip,max_delays_ns,62.5
 lrx_chip,period_ns,7.5
-lrx_chip,power_mw,90.7469
-lrx_chip,setup_slack_ns,0.80043
+lrx_chip,power_mw,91.0065
+lrx_chip,setup_slack_ns,0.76657
 lrx_chip,synth_cells,19751
-lrx_chip,timed_endpoints,37643
-lrx_chip,wire_length_um,2.69602e+06
+lrx_chip,timed_endpoints,37813
+lrx_chip,wire_length_um,2.26726e+06
 lrx_lane,bench_latency_cycles,9
 lrx_lane,bench_msps,90.01
-lrx_lane,cell_area_um2,29043.1
+lrx_lane,cell_area_um2,28930.6
 lrx_lane,core_area_um2,50275.2
 lrx_lane,die_area_um2,55569.6
 lrx_lane,excepted_endpoints,68
 lrx_lane,exceptions,11
-lrx_lane,hold_slack_ns,0.086312
+lrx_lane,hold_slack_ns,0.083791
 lrx_lane,max_delays_ns,22.5
 lrx_lane,period_ns,7.5
-lrx_lane,power_mw,1.16351
-lrx_lane,setup_slack_ns,1.97694
+lrx_lane,power_mw,1.15646
+lrx_lane,setup_slack_ns,1.97091
 lrx_lane,synth_cells,1283
 lrx_lane,timed_endpoints,1502
-lrx_lane,wire_length_um,52270.4
+lrx_lane,wire_length_um,51735
