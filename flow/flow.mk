@@ -234,8 +234,10 @@ chip-final: chip-route
 	  $(call chip_timing,6_final,extract))
 
 # Reset trees of the final chip, one session a corner: pins, buffers passed, insertion from the select,
-# recovery and removal
-chip-reset-report: chip-final
+# recovery and removal. It reads the routed database as it stands, like the other reports after make
+# signoff, since a call without that run's LANE_VIEW_STAGE would rebuild the chip on placed lane views.
+chip-reset-report:
+	test -f $(CHIP_RESULTS)/6_final.odb
 	for corner in slow fast; do \
 	  libs="$(CHIP_LIBS)"; [ $$corner = fast ] && libs="$(CHIP_FAST_LIBS)"; \
 	  LRX_ODB=$(CHIP_RESULTS)/6_final.odb LRX_LIBS="$$libs" LRX_SDC=$(CHIP_SDC) LRX_PARASITICS=extract \
