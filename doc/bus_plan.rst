@@ -29,21 +29,21 @@ Reading the tables
 ------------------
 
 Every counted edge from 0 to 9 is carried by one register hop, and each bus meets setup at the slow corner
-and hold at the fast corner with the stations it has (run 22). No bus needs edge 11, the spare bus station
+and hold at the fast corner with the stations it has (run 28). No bus needs edge 11, the spare bus station
 of the latency table, so edges 10 to 12 stay free for the bank conflict and margin. The tightest counted
-edge is 1 to 2, where the accept decision has +0.802 ns at the slow corner, the chip's worst setup slack in
-the sign-off report. The request bus and the write bus into the channels follow at +0.870 ns. The smallest
-hold slack on any bus at the fast corner is +0.123 ns, on the lane status bus, and +0.124 ns on the
-playout's samples into the converter FIFO.
+edge is 1 to 2, where the accept decision has +1.482 ns at the slow corner. The committed pointer and the
+read grant follow at +1.559 ns and the deskew column at +1.589 ns. The smallest hold slack on any bus at
+the fast corner is +0.176 ns, on the write bus, and +0.182 ns on the playout's samples into the converter
+FIFO.
 
 With the playout gap across the column, the read data leave the channels into the strips and enter the
 gap from both sides, and the playout, the converter FIFO and the DAC registers no longer cross a strip
 boundary among themselves. The read mux registers (edge 7) lie in the gap, and edge 8 to 9 stays inside
 it.
 
-The worst slew is 1.673 ns at the slow corner, on a net of the playout (``u_path.u_playout._0697_``) that
-the read data and committed pointer buses pass through. It is within the slow Liberty's 2.507 ns
-transition limit, which the sign-off's electrical check holds.
+The worst slew on a bus of the core clock is 0.577 ns at the slow corner, on the read data
+(``u_path._0241_``), within the 0.75 ns data transition limit of the constraints. The converter FIFO's
+read side, on ``dac_clk``, reaches 0.745 ns, and that clock's data paths carry no limit.
 
 Derivation
 ----------

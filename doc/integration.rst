@@ -83,8 +83,8 @@ Clocks
 
 Every clock enters on its own pad and is asynchronous to the others. The specification gives the
 periods and the core clock tree (section "Core clock tree"), and the interface specification the
-windows at the pins. ``core_clk`` enters at the south pad row and reaches its registers 2.23 ns after
-the pad on average at the slow corner and 0.93 ns at the fast one (run 22). The port windows count from
+windows at the pins. ``core_clk`` enters at the south pad row and reaches its registers 2.38 ns after
+the pad on average at the slow corner and 1.02 ns at the fast one (run 28). The port windows count from
 the pins, so the board needs no allowance for that delay.
 
 =============  ======  ===============================================  ===================
@@ -165,7 +165,7 @@ ports                        clock             board
 
 The clock inputs take 50 MHz on ``lane0_clk`` to ``lane3_clk`` and ``ref_clk``, 133 MHz on
 ``core_clk``, up to 90 MHz on ``dac_clk`` and up to 10 MHz on ``spi_sclk``, each from its own source.
-The results document gives the slack that run 22 left on each window.
+The results document gives the slack that run 28 left on each window.
 
 Supplies
 --------
@@ -187,7 +187,7 @@ pads. Metal5 straps over the SRAMs reach their Metal4 supply pins, and each lane
 TopMetal1. The static drop limit of 3 % per rail is shared as 2 % at the chip and 1 % in a lane, as
 the specification gives, and the results document gives both levels' drops and their sum. Sign-off
 leaves the pads' own current and the pad ring's rails out of the drop analysis, so the board's
-decoupling of IOVDD is not covered by any figure here. In run 22 most of the chip's power was in the
+decoupling of IOVDD is not covered by any figure here. In run 28 most of the chip's power was in the
 output pads that drive the board's 10 pF loads.
 
 Where the results are

@@ -1,6 +1,65 @@
 Electrum-LRX release notes
 ==========================
 
+Release 1.1
+-----------
+
+Release 1.1 is commit 60e93b1. It is release 1.0 with a new core clock tree, planned reset trees, a
+transition limit on data nets and one more test. The RTL and the pinout are unchanged. Both levels were
+rebuilt from a clean checkout with an empty build folder by one ``make signoff`` (run 28), and both give
+SIGNOFF PASS there, with every project check passing. The release runs and ``make handoff`` (HANDOFF
+CHECK PASS) were run on the same build.
+
+==========  ==========================  ==========================
+level       sign-off, run 28            release run
+==========  ==========================  ==========================
+lrx_lane    SIGNOFF PASS (28 passed)    SIGNOFF PASS (28 passed)
+lrx_chip    SIGNOFF PASS (31 passed)    SIGNOFF PASS (31 passed)
+==========  ==========================  ==========================
+
+What changed:
+
+- The regions are open to the tree builder while the core_clk tree is built and placed, so the
+  inverters behind the clock gates stand at their gates (run 23). The skew at the slow corner fell from
+  1.56 to 0.33 ns and the lanes' core registers now come within 0.08 ns of the top's.
+- Every synchronized reset is rebuilt after global placement as a tree of clusters in the regions
+  (run 24). The link reset's recovery at the slow corner went from +1.22 to +4.32 ns, and its chain of
+  41 buffers became 8 levels.
+- Data paths of the core and lane clocks are held to a transition of 0.75 ns (run 25). The worst data
+  slew fell from 1.67 to 0.58 ns at the chip.
+- ``test=resets`` pulses ``rst_n`` in capture mode with core_clk stopped, which kills chip mutant 22
+  and lane mutant 96. The chip scores 28 of 30 and 18 of 20, the lane 28 of 30 and 20 of 20.
+- ``signoff/lrx_chip_extra.toml`` runs the kit's extra DRC rules on the chip (runs 26 and 27).
+
+What moved: the worst chip setup is now the DAC port window at the fast corner (+0.767 against +0.800
+ns), clock power rose from 11.67 to 11.89 mW, and cell area by 0.6%. Run 27's record gives the causes
+and the full table against release 1.0.
+
+Release 1.0 stays buildable. A clean clone checked out at commit 6b40349, placed beside the lock, gives
+release 1.0 with ``make signoff`` and ``make handoff``, as run 22 did.
+
+Open items of release 1.1
+-------------------------
+
+- Chip mutants 24, 25, 103 and 108 and lane mutants 8 and 20 survive. Each was reasoned through the RTL
+  in the verification plan, and none was proved equivalent.
+- When sign-off finds the lane's own report, it takes the lane as a black box, and the chip's extra DRC
+  rules then give 123 minimum metal area markers inside the lane footprints, which it does not count.
+  Checked flat, the same layout gives none (run 28).
+- The bank conflict that the latency budget allows for (edge 10) does not arise on the latency path in
+  this RTL, so no test exercises it.
+- An SPI frame whose first clock edge coincides with the release of ``rst_n`` can go metastable; the
+  interface requires the first edge after ``rst_n`` has risen.
+- The underflow toggle can miss consecutive underflows under metastability; isolated ones are counted.
+- The region assignment comes from the data-flow table; the plan's balanced min-cut was not implemented.
+- The die abstract carries no antenna figures and no passivation opening.
+- The router's estimate says that neighbours could flip one level of the play reset tree (0.63 of the
+  supply); the couplings were not extracted. The scan enable tree is not held to the data transition
+  limit, and the dac_clk, ref_clk and spi_sclk data paths carry no limit, since they end on pads that
+  drive the board.
+- The flow's own stage timing reports are timed without wire parasitics. Sign-off's figures are the
+  ones quoted.
+
 Release 1.0
 -----------
 
@@ -41,8 +100,8 @@ CORNER is slow (1.08 V, 125 C), typ (1.2 V, 25 C) or fast (1.32 V, -40 C), and M
 capture. Every hand-off SDC reads without the sign-off installation's helper. The bond list in
 ``doc/bond_list.rst`` is checked against the released layout by ``make signoff``.
 
-Open items
-----------
+Open items of release 1.0
+-------------------------
 
 - The core clock's skew is 1.56 ns at the slow corner, against the 0.6 ns of the clock plan. About 54
   registers of the converter FIFO and the playout, behind a few gated branches in the playout gap, come

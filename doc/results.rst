@@ -16,22 +16,22 @@ report differs from the worst slack that ``report.json`` gives for the same mode
 Summary
 -------
 
-In run 22 (commit 6b40349) both levels meet setup and hold in every mode and at every corner, and both
-give SIGNOFF PASS.
+In run 28 (commit 60e93b1, release 1.1) both levels meet setup and hold in every mode and at every
+corner, and both give SIGNOFF PASS.
 
-The tightest setup path is reg to reg in the functional mode at the slow corner, from the deskew
-column to the buffer's fit flag (+0.802 ns), on the packet length that the bus plan gives at column 1.
-The DAC port is the tightest output window, +0.800 ns at the fast corner on ``dac_d[15]``. The
-tightest hold path at the chip is the DAC domain's pop pointer into its synchronizer in shift mode at the
-fast corner (+0.108 ns), where the DAC domain runs on core_clk, and at the lane a capture register pair
-at the fast corner (+0.086 ns). The shift-mode hold at the lane data pads, which had 1 ps in run 15, now
-has at least the +0.307 ns that is the worst shift-mode hold at the slow corner.
+The DAC port is the tightest window, +0.767 ns at the fast corner on ``dac_d[15]``, and the tightest
+reg to reg setup path is the accept decision into the buffer's packet count in the functional mode at
+the slow corner (+1.481 ns). The tightest hold path at the chip is the return domain's width
+acknowledge into its synchronizer in shift mode at the fast corner (+0.136 ns), and at the lane a
+capture register pair at the fast corner (+0.084 ns). The link reset's recovery has +4.32 ns at the slow
+corner, through its reset tree.
 
-The static drop of both core rails, the lane's added to the chip's, stays below 0.14 % of the supply
+The static drop of both core rails, the lane's added to the chip's, stays below 0.12 % of the supply
 against the specification's 3 %. On the sustained workload at the typical corner the chip draws about
-91 mW, of which about 62 mW is in the pad cells. The latency is 9 core cycles on the RTL testbench and
-on the chip's final netlist for the shortest and the longest packet and for the bank-conflict
-candidates, against the specification's bound of 12, and the sustained rate is 90.01 MSPS.
+91 mW, of which about 62 mW is in the pad cells and 12 mW in the clock trees. The latency is 9 core
+cycles on the RTL testbench and on the chip's final netlist for the shortest and the longest packet and
+for the bank-conflict candidates, against the specification's bound of 12, and the sustained rate is
+90.01 MSPS.
 
 Figures
 -------
@@ -43,7 +43,7 @@ What these figures leave out
 
 The worst path of a class comes from the sign-off's path reports, which keep the five worst paths of
 each path group, so a class with no path among them is marked as not reported. The lane's reg to
-reg setup paths are such a class in run 22. Their slack is at least the worst
+reg setup paths are such a class in run 28. Their slack is at least the worst
 slack of the level, which the timing table gives. Crossings between clock domains carry a maximum
 delay and no hold check, so their hold rows are empty by design.
 

@@ -340,13 +340,16 @@ chip, from the pad to the register clock pins without derates:
 corner   levels  insertion, min to max (ns)  mean     skew     1st to 99th         SRAM clock pins
                                                                percentile (ns)     (ns)
 =======  ======  ==========================  =======  =======  ==================  ================
-slow     13-14   1.93 to 2.28                2.07 ns  0.34 ns  1.96 to 2.19        1.37 to 1.52
-fast     13-14   0.84 to 0.97                0.90 ns  0.12 ns  0.86 to 0.94        0.52 to 0.65
+slow     11-13   2.22 to 2.55                2.38 ns  0.33 ns  2.26 to 2.50        1.41 to 1.59
+fast     11-13   0.95 to 1.09                1.02 ns  0.13 ns  0.97 to 1.06        0.54 to 0.69
 =======  ======  ==========================  =======  =======  ==================  ================
 
-The tree has 3,302 buffers at the top, 44 inside the lanes, and 1,550 clock gates (run 23). The tree
-meets the plan. The lanes' core registers are reached 2.02 ns after the pad on average, against 2.07 ns
-at the top. Sign-off's clock checks pass, and every register on a port path stays within its limit of
+The tree has 1,982 buffers at the top, 44 inside the lanes, and 1,636 clock gates (run 28, release
+1.1). The tree meets the plan. The lanes' core registers are reached 2.31 ns after the pad on average,
+against 2.38 ns at the top. Run 23, before the data transition limit and the reset trees, gave 2.07 ns
+mean and 0.34 ns of skew with 3,302 buffers. The slew repair and the reset trees then changed the
+placement, and the builder made a tree of fewer buffers in 11 to 13 levels, 0.31 ns longer on average and
+still within the plan. We did not trace why it chose fewer and longer stages there. Sign-off's clock checks pass, and every register on a port path stays within its limit of
 the mean.
 
 While the builder was kept out of the regions (run 22), the inverter behind each gate stood outside its

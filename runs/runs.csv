@@ -47,3 +47,8 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,commit
 25,lrx_lane,routed (sign-off timing),1.971,0.000,0.084,,0,28931,6898926 on 1fff1d6
 25,lrx_chip,routed (sign-off timing),0.740,0.000,0.096,0,0,773052,6898926 on 1fff1d6
 26,lrx_chip,drc with the extra rules (release 1.0 layout),,,,,0,,1fff1d6
+27,lrx_lane,routed (sign-off),1.971,0.000,0.084,,0,28931,4540d6c
+27,lrx_chip,routed (sign-off; record failed),0.767,0.000,0.136,0,0,768808,4540d6c
+28,lrx_lane,routed (sign-off),1.971,0.000,0.084,,0,28931,60e93b1
+28,lrx_chip,routed (sign-off),0.767,0.000,0.136,0,0,768808,60e93b1
+28,lrx_chip,drc with the extra rules (lanes flat),,,,,0,,60e93b1

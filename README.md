@@ -9,34 +9,37 @@ lane is a hardened partition placed four times. The plan's size of about 30,000 
 gates and is corrected to the measured one at the largest deskew depth, 64 (specification, "Size estimate
 and deskew depth").
 
-![Chip after routing, release 1.0](runs/lrx_chip_final.png)
+![Chip after routing, release 1.1](runs/lrx_chip_final.png)
 
 ## Targets and results
 
-Every figure comes from run 22, one `make signoff` on a clean checkout of commit 6b40349 with an empty
+Every figure comes from run 28, one `make signoff` on a clean checkout of commit 60e93b1 with an empty
 build folder, unless the row names another run. Both levels give SIGNOFF PASS there, and the project's own
 checks pass. The release runs of sign-off (`--release`) on the same build gave SIGNOFF PASS at both levels,
-and `make handoff` built and read back every hand-off view. Release 1.0 is commit 6b40349, described in
-[doc/release_notes.rst](doc/release_notes.rst).
+and `make handoff` built and read back every hand-off view. Release 1.1 is commit 60e93b1 and release 1.0
+is commit 6b40349, both described in [doc/release_notes.rst](doc/release_notes.rst).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| Core clock | 7.5 ns, setup slack at least 0 with 0.25 ns uncertainty and 5% OCV | chip +0.802 ns slow, +0.800 ns fast; lane +1.977 ns slow | 22 |
-| Hold, every corner | at least 0 (0.05 ns uncertainty) | chip +0.123 ns (func, fast), +0.108 ns (shift, fast); lane +0.086 ns | 22 |
-| Throughput | at least 90 MSPS with back-to-back 256-byte payloads | 90.01 MSPS (`test=workload`) | 22 |
-| Data latency | at most 12 core cycles | 9 cycles on the RTL, and 9 on the chip's final netlist for the shortest and longest packet and the bank-conflict candidates | 22 |
-| Lane input window | data 1.0 to 4.0 ns after each lane clock edge | met (sign-off, pin-timed, both edges) | 22 |
-| DAC port | 5.0 ns / 1.0 ns to the forwarded clock, 10 pF | met at both corners (sign-off slack and port skew) | 22 |
-| Static IR drop | 3% per rail, 2% chip and 1% lane | VDD chip 0.119% + lane 0.020% = 0.138%; VSS 0.119% | 22 |
-| Size | about 30,000 cells planned, deskew depth 16 to 64 | 24,883 at synthesis at depth 64, so the planned size is corrected to the measured one | 22 |
-| Die | height from the west pad column, width for 50% at synthesis, at most 5,000,000 um2 | 1,710 x 2,920 um = 4,993,200 um2, core 1,009 x 2,215 um | 22 |
-| Utilization | 50% at synthesis | 50% at synthesis by construction; routed 61.8% chip, 57.8% lane (`flow/utilization.py`) | 22 |
-| Signal layers | Metal1 to Metal5 | chip: no signal wire above Metal5, ports on the TopMetal2 bond pads (`flow/check_signal_layers.py`); lane: routed on Metal2 to Metal4, held to its top layer of Metal5 by its sign-off | 22 |
-| Global routing | no overflow | none after the router's repairs | 20, 22 |
-| DRC and LVS | clean, density rules included | clean at both levels; global GatPoly density 16.2% by the fill script (was 12.74%, run 21) | 22 |
-| Power | sustained workload | 90.7 mW, of which 61.5 mW in the pads | 22 |
-| Lane partition | signed off | SIGNOFF PASS | 22 |
-| Chip | signed off | SIGNOFF PASS | 22 |
+| Core clock | 7.5 ns, setup slack at least 0 with 0.25 ns uncertainty and 5% OCV | chip +1.308 ns slow, +0.767 ns fast (the DAC port); lane +1.971 ns slow | 28 |
+| Hold, every corner | at least 0 (0.05 ns uncertainty) | chip +0.136 ns (func and shift, fast); lane +0.084 ns | 28 |
+| Core clock tree | mean insertion at most 2.4 ns, skew at most 0.6 ns at the slow corner, lanes within 0.1 ns of the top | 2.38 ns mean, 0.33 ns skew, lanes 2.31 ns against 2.38 ns (`own-clock-tree`) | 28 |
+| Reset trees | planned depth for each synchronized reset | link reset 8 levels for 1,412 pins, recovery +4.32 ns at the slow corner, worst removal +0.29 ns at the fast corner | 28 |
+| Data transition | at most 0.75 ns on the core and lane clocks' data paths | worst 0.58 ns chip, 0.45 ns lane (`data-slew`) | 28 |
+| Throughput | at least 90 MSPS with back-to-back 256-byte payloads | 90.01 MSPS (`test=workload`) | 28 |
+| Data latency | at most 12 core cycles | 9 cycles on the RTL, and 9 on the chip's final netlist for the shortest and longest packet and the bank-conflict candidates | 28 |
+| Lane input window | data 1.0 to 4.0 ns after each lane clock edge | met (sign-off, pin-timed, both edges) | 28 |
+| DAC port | 5.0 ns / 1.0 ns to the forwarded clock, 10 pF | met at both corners (sign-off slack and port skew) | 28 |
+| Static IR drop | 3% per rail, 2% chip and 1% lane | VDD chip 0.092% + lane 0.021% = 0.113%; VSS 0.094% | 28 |
+| Size | about 30,000 cells planned, deskew depth 16 to 64 | 24,883 at synthesis at depth 64, so the planned size is corrected to the measured one | 28 |
+| Die | height from the west pad column, width for 50% at synthesis, at most 5,000,000 um2 | 1,710 x 2,920 um = 4,993,200 um2, core 1,009 x 2,215 um | 28 |
+| Utilization | 50% at synthesis | 50% at synthesis by construction; routed 62.1% chip, 57.5% lane (`flow/utilization.py`) | 28 |
+| Signal layers | Metal1 to Metal5 | chip: no signal wire above Metal5, ports on the TopMetal2 bond pads (`flow/check_signal_layers.py`); lane: routed on Metal2 to Metal4, held to its top layer of Metal5 by its sign-off | 28 |
+| Global routing | no overflow | none after the router's repairs | 28 |
+| DRC and LVS | clean, density rules included | clean at both levels; global GatPoly density 16.2% by the fill script (was 12.74%, run 21); the kit's extra rules clean on the chip (runs 27 and 28, `signoff/lrx_chip_extra.toml`) | 28 |
+| Power | sustained workload | 91.0 mW, of which 61.5 mW in the pads and 11.9 mW in the clock trees | 28 |
+| Lane partition | signed off | SIGNOFF PASS | 28 |
+| Chip | signed off | SIGNOFF PASS | 28 |
 
 The signal layer rule is checked at each level where it can hold. At the lane, sign-off's routing check
 holds the top layer to the lane's limit. At the chip, the signal ports are the bond pads, which lie on
@@ -44,10 +47,9 @@ TopMetal2 with the pad ring, so the rule is held by the router's layer range (Me
 on the placed chip by `flow/check_floorplan.py`) and by `flow/check_signal_layers.py`, which runs on the
 placed DEF in CI and on the routed DEF in `make signoff`.
 
-What stays open is listed in the release notes: the core clock's skew is 1.56 ns at the slow corner
-against the plan's 0.6 ns, set by a few gated branches in the playout gap; four chip mutants and three
-lane mutants survive with reasons in the verification plan, and one chip mutant (a test-mode reset
-select) has no test.
+What stays open is listed in the release notes. Four chip mutants and two lane mutants survive, each
+with its reasoning in the verification plan. The flow's own stage timing reports are timed without wire
+parasitics, so sign-off's figures are the ones quoted.
 
 RTL freeze: the RTL was frozen at commit fd6998f. After it, one change went in with its reason: the reset
 synchronizer's test-mode select became a kit mux cell (commit 54003b2), so that the crossing check sees
@@ -67,6 +69,9 @@ every core-domain reset behind its synchronizer.
 | `make handoff-check` | each level's GDS held to its abstract, and every other hand-off file read back in a plain timing session, each level, mode and corner in its own; fails on a missing file, an error, an unmatched name or a net without parasitics |
 | `make -f flow/flow.mk own-checks` | the project's own checks on the final layouts: flat timing in every mode, outputs after reset, latency on the netlist, port clocks, clock trees, IR sum |
 | `make -f flow/flow.mk bus-plan SIGNOFF_RUN=N` | the bus plan's tables from the routed chip and sign-off's parasitics |
+| `make -f flow/flow.mk chip-reset-report` | after `make signoff`: each synchronized reset's pins, buffers passed, insertion, recovery and removal at both corners |
+| `make -f flow/flow.mk data-slew SLEW_SPEF_LANE=F SLEW_SPEF_CHIP=F` | after `make signoff`: data nets over the constraints' max transition at both levels, on the SPEF files given (sign-off's slow corner) |
+| `signoff run signoff/lrx_chip_extra.toml --only drc --out DIR` | the kit's extra DRC rules on the chip, which the normal chip configuration leaves out (about 40 minutes) |
 | `make -f flow/flow.mk results SIGNOFF_RUN=N` | the results tables for integration from both levels' sign-off reports and the own checks |
 
 Results go to `build/`, which may be a link to a larger disk. A stage is redone only when the content of its
