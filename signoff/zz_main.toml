@@ -1,3 +1,0 @@
-include = "signoff/zz_common.toml"
-[decks]
-extra_rules = false
