@@ -1,0 +1,20 @@
+# Converter underflow crossing testbench (the simulator, with the kit's cell models for the forwarded clock)
+BUILD ?= ../../../build/underflow
+KIT_VERILOG = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+RTL = ../../../rtl
+SEEDS ?= 1 2 3
+SOURCES = tb_underflow_crossing.sv \
+	$(RTL)/lrx_dac_out.sv $(RTL)/lrx_clock_forward.sv $(RTL)/lrx_registers.sv $(RTL)/lrx_event_counter.sv \
+	$(RTL)/lrx_sync.sv $(KIT_VERILOG)/sg13g2_udp.v $(KIT_VERILOG)/sg13g2_stdcell.v
+
+.PHONY: run
+run: $(BUILD)/Vtb_underflow_crossing
+	for seed in $(SEEDS); do \
+		$(BUILD)/Vtb_underflow_crossing +seed=$$seed | tee $(BUILD)/run_$$seed.log; \
+		grep -q "^PASS tb_underflow_crossing" $(BUILD)/run_$$seed.log || exit 1; \
+	done
+
+$(BUILD)/Vtb_underflow_crossing: $(SOURCES)
+	mkdir -p $(BUILD)
+	verilator --binary --timing -j 4 -Wno-fatal -Wno-SPECIFYIGN -Wno-lint -Wno-style \
+		--top-module tb_underflow_crossing -Mdir $(BUILD) $(SOURCES)
