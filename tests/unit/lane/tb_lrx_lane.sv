@@ -227,14 +227,25 @@ module tb_lrx_lane;
     send(K27_7, 1'b1);
   endtask
 
-  // The filler goes in at once, so that idles added while the stream runs dry keep the new alignment
   task automatic reset_lane(realtime length, int filler);
     expecting = 1'b0;
     sync_required = 1'b0;
     #(real'($urandom_range(0, 20000)) * 1ps);
+    request_reset(length, filler);
+  endtask
+
+  // The request clears the outputs at once, with no core clock edge. The filler goes in at once, so that
+  // idles added while the stream runs dry keep the new alignment.
+  task automatic request_reset(realtime length, int filler);
+    expecting = 1'b0;
+    sync_required = 1'b0;
     rst_req_n = 1'b0;
     in_reset = 1'b1;
     expected.delete();
+    #1ns;
+    if (char_valid || lane_sync) begin
+      fail("outputs not cleared at once by the reset request");
+    end
     @(posedge drive_clock);
     #0.5ns;
     stream.delete();
@@ -481,6 +492,20 @@ module tb_lrx_lane;
       drain();
     end
     $display("resets done, errors %0d", errors);
+
+    // Reset requests half a nanosecond after a core edge that put a character on the outputs
+    for (int i = 0; i < 8; i++) begin
+      send_random(20 + $urandom_range(0, 10));
+      do begin
+        @(posedge core_clk);
+        #0.5ns;
+      end while (!char_valid);
+      request_reset(100ns, 0);
+      lock_and_anchor(16);
+      send_random(20);
+      drain();
+    end
+    $display("resets after a character done, errors %0d", errors);
 
     // Reset released while the lane clock is stopped: the core side runs and reports no lock, and the lane
     // side leaves reset when its clock returns
