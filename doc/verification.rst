@@ -249,6 +249,11 @@ capture-mode rst_n was added to test=resets, the same check gave the chip 27 of 
 the lane 28 of 30 and 19 of 20. Before the tests for mutants 0, 13, 109 and 92 were added, the chip
 had stood at 26 of 30 (exactly its bar) and 17 of 20, and the lane at 28 of 30 and 18 of 20. The
 lane's draw over all modules has one more mutant that the sign-off proved equivalent and replaced.
+The lane's figures were taken again after the lane unit bench's reset cases were added, with ``signoff run
+signoff/lrx_lane.toml --only mutants -j 3 --out build/so_mut_lane`` (28 of 30 and 20 of 20, mutants 8 and
+20 surviving, the same verdict for every mutant of the draw) and ``--only bench,coverage -j 3 --out
+build/so_bc_lane`` (all twelve runs pass, lines 228 of 228, branches 111 of 112). They cannot move, since
+the sign-off runs the chip bench only and the unit benches are not part of it.
 
 The sign-off's gate-level simulation runs every run from three random start states and from all
 ones. With the power-up, ``signoff run signoff/lrx_lane.toml --only gatesim`` passes all twelve runs
@@ -336,16 +341,35 @@ feeds only the buffer's commit target. A packet with such a count is never commi
 column 1 comes at least three columns after the last column of the packet before it, whose commit
 falls in the cycle after that column. Every committed packet has loaded its own length by then.
 
-Lane mutant 8 inverts the lane clock at its mux. The lane captures on both edges, so the inverted
-clock only moves the character boundary by half a lane clock, which comma alignment finds either way,
-and the characters reach the core side up to 10 ns later or earlier.
+Lane mutant 8 inverts lane_clk at the functional input of the lane's clock mux, so in functional mode
+every lane-side flop takes the other edge. The mutated lane driven with a lane clock is therefore the
+original lane driven with that clock inverted, and in test mode, where the mux selects core_clk, the two
+are the same. The interface specification treats both lane clock edges alike: each edge carries five
+bits, the data changes 1.0 to 4.0 ns after each edge, and a character may start on either edge. An
+inverted lane clock is thus another legal input, the original chip answers it correctly, and no check
+that follows the specification can fail on the mutant in a simulation without delays. We confirmed this
+with a copy of the chip bench that starts every lane clock high. The mutated bench with
+``+signoff_mutant=8`` and the original RTL with inverted lane clocks gave the same pin trace (every change
+of ret_d, dac_d, dac_frame, spi_miso and the forwarded clocks) in test=workload, test=resets and
+test=lane_failure, and the same summary lines in test=spi, test=skew and test=errors. The lane unit bench
+passes on a copy of the lane RTL with the same inversion, for the same reason.
 
-Lane mutant 20 leaves char_valid without reset. char_valid keeps its value for less than one core
-cycle after a lane reset asserts, so the deskew may take one zeroed character from that lane. The
-deskew sees lane_sync low at the same edge and fails the lane at the next, so the lane leaves the
-active set before the character reaches the head of its deskew FIFO, which is then flushed. The
-capture-mode rst_n of test=resets would keep a 1 through its pulse only if core_clk stopped in the
-cycle after a kept character, and the run does not aim for that cycle.
+Lane mutant 20 leaves char_valid without reset. When a lane reset asserts just after a core edge that put
+a character on the lane's outputs, char_valid stays 1 until the next core edge, and with core_clk stopped
+it stays 1 through the whole reset. The deskew then takes one zeroed character from that lane, but it sees
+lane_sync low in the same edge. A running link fails the lane before the character reaches the head of its
+FIFO, which is then flushed, and a link in training (as after rst_n) pops the character while it hunts for
+/A/. Nothing shows at the pins. We aimed copies of test=resets at these cycles with probes inside the chip,
+which the sign-off bench may not use. In one, core_clk stopped for the capture-mode rst_n right after lanes
+2 and 3 had put out a character, and both kept the 1 through the pulse. In the other, 36 lane resets came
+0.5 ns after such an edge, on an active lane of a running x4 link, on a lane outside an x2 link and during
+training. Every run passed with and without the mutant, with the same checks and samples, so aiming the
+capture-mode rst_n at that cycle does not kill the mutant. The lane's own outputs do show it. The lane unit
+bench checks that every reset request clears char_valid and lane_sync within 1 ns, with no core clock edge,
+and sends eight requests 0.5 ns after a core edge with a character on the outputs. The check rests on the
+specification's Resets section, in which a reset request asserts at once and holds all of lane i. On a copy of the lane RTL
+with the mutant applied it fails all four seeds in that case, and the lane RTL passes. The sign-off runs the
+chip bench only, so the mutant still counts as a survivor there.
 
 Reference model and cases
 -------------------------
@@ -372,11 +396,58 @@ specification leaves a counter open, the script accepts a range: DISCARDED for t
 cut one and for a packet cut by a bad control symbol in the normal state, and ACKID_ERRORS and
 CRC16_ERRORS for packets with two faults.
 
+Converter underflow crossing
+----------------------------
+
+The DAC output flips underflow_toggle in every dac_clk cycle in which a packet's next sample is missing.
+The register file passes the toggle through a two-flop synchronizer into core_clk and counts each change
+in UNDERFLOWS. A level of the toggle lasts at least one dac_clk period, 11.1 ns at 90 MHz, even when
+underflows come in consecutive cycles. The first flop can go metastable only when the toggle moves inside
+its setup and hold window around a core edge, and it then settles to the old or the new value. A level
+longer than the core period plus that window holds still through the whole window of at least one core
+edge, so every level is sampled cleanly at least once. The synchronized toggle then changes exactly once
+for each change at the source, at most one core cycle late, and no underflow is lost or counted twice.
+With the kit's tables for the synchronizer's flop (sg13g2_dfrbp_1) at the slow corner, setup is at most
+0.84 ns and hold at most 0.31 ns, so the bound is 7.5 + 1.15 = 8.65 ns, or about 115 MHz, against
+the 90 MHz that dac_clk may run at.
+
+The unit bench ``tests/unit/underflow`` (run by ``make unit``) joins the RTL's DAC output to the RTL's
+register file at a 7.5 ns core clock. A converter FIFO model sends packets with single missing samples,
+samples and missing samples alternating cycle by cycle, and runs of up to 12 missing samples, with gaps
+between packets that must not count. After each core edge at which the toggle moved within 1.0 ns before
+or after the edge, the bench overwrites the synchronizer's first flop with the old or the new value at
+random. dac_clk runs at eight periods from 33.33 ns (30 MHz, the slowest converter clock that the
+specification's reset lengths allow for) to 11.11 ns (90 MHz), among them the ratios 3:2, 2:1, 5:2 and
+3:1 to the core clock. Each period runs with its rising edges on core edges, at a random phase, and with a
+drift of 3e-4 that sweeps the phase. UNDERFLOWS must never exceed the underflows sent, must equal them
+whenever the toggle has been still for eight core cycles, and must equal them at the end of each setting.
+
+====  ======  ==========  ====================  ==============
+seed  result  underflows  random resolutions    counter checks
+                          (old, new)
+====  ======  ==========  ====================  ==============
+1     pass    27,190      9,550 (4,892, 4,658)  33,997
+2     pass    26,986      9,485 (4,769, 4,716)  33,783
+3     pass    27,548      8,077 (4,042, 4,035)  34,638
+====  ======  ==========  ====================  ==============
+
+The bench's window is 2.0 ns wide, so by the same reasoning it can lose underflows only at a dac_clk
+period below 9.5 ns, which is also where the check was seen to fail. Run alone at one period with
+``+dac_period_ns``, seed 1 passes at 9.6 ns and 10.0 ns, and fails at 9.4 ns (UNDERFLOWS 3,181 for
+3,193 underflows), 9.0 ns and 8.0 ns (3,016 for 3,234).
+
+A reset of the DAC domain alone (play_reset or link_reset) clears the toggle while the register file keeps
+its synchronizer, so a toggle left at 1 is counted as one more underflow. We saw this in a copy of the unit
+bench that resets the DAC domain after five packets at 90 MHz: in four of six seeds the toggle was 1 and
+UNDERFLOWS rose by one with no underflow. The committed bench does not reset the DAC domain, and the chip
+bench never sees an underflow, so no run checks this case.
+
 Limits
 ------
 
 A converter underflow cannot be forced from the pins, since the playout outruns the converter, so
-UNDERFLOWS is only checked to stay at zero. Counter saturation at 0xFFFF is not reached, and neither
+the chip bench only checks UNDERFLOWS to stay at zero. The crossing that counts underflows is tested in
+its unit bench (see above). Counter saturation at 0xFFFF is not reached, and neither
 is a play_reset that drops more than 63 packets. REALIGNS is only checked not to move on a
 corrupted idle. ANSWER_DROPS is checked at zero in clean runs, but not counted after ret_reset or
 link_reset. The DSP's /A/ gap inside back-to-back packets (up to 256 characters) exceeds the idle
