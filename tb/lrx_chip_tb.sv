@@ -165,6 +165,15 @@ module lrx_chip_tb;
     if (rst_n && clocks_running && forwarded_checked)
       check(dac_clk === 1'b0, "dac_clk_out rose while dac_clk was high");
 
+  // After a reset and before the next packet the DAC port holds its reset value
+  bit dac_reset_checked = 0;
+
+  always @(posedge dac_clk_out)
+    if (dac_reset_checked && {dac_d, dac_frame} !== 17'h00000) begin
+      fail($sformatf("DAC pins %04h %b after a reset with no packet sent", dac_d, dac_frame));
+      dac_reset_checked = 0;
+    end
+
   // Watchdog
   initial begin
     wait (clocks_running);
@@ -1189,6 +1198,17 @@ module lrx_chip_tb;
     drain(80000.0, "resets");
     expect_register(REG_UNDERFLOWS, 0, 0, "UNDERFLOWS");
 
+    // One 5-sample packet through a converter FIFO that play_reset has just emptied, so its write pointer
+    // stands at 5 and not at zero when rst_n comes in capture mode. A pointer synchronizer stage that rst_n
+    // failed to clear would then show the FIFO as full of samples after the pulse.
+    reset_window(1);
+    soft_reset(CONTROL_PLAY_RESET);
+    #(100);
+    reset_window(0);
+    traffic(31, 5, 5, 1);
+    wait_accepted(1, 40000.0, "5-sample packet before capture mode");
+    drain(80000.0, "5-sample packet before capture mode");
+
     // rst_n in capture mode with core_clk stopped, then eight capture cycles and back to functional mode.
     // The clock stays stopped through the pulse because a lane core side that rst_n failed to clear would
     // otherwise see its lane side lose sync and drain its FIFO before rst_n rose, and so look cleared.
@@ -1214,6 +1234,7 @@ module lrx_chip_tb;
     core_stopped = 0;
     spi.miso_checked = 1;
     forwarded_checked = 1;
+    dac_reset_checked = 1;
 
     // every lane trains as after a functional chip reset
     wait_width(4, 4'b1111, 20000.0, "after rst_n in capture mode");
@@ -1221,6 +1242,7 @@ module lrx_chip_tb;
     expect_register(REG_LANE_FAILS, 0, 0, "LANE_FAILS after rst_n in capture mode");
     expect_register(REG_REALIGNS, 0, 0, "REALIGNS after rst_n in capture mode");
     expect_register(REG_ACCEPTED, 0, 0, "ACCEPTED after rst_n in capture mode");
+    dac_reset_checked = 0;
     dsp.ret_errors_allowed = 0;
     traffic(31, 1, 128, 8);
     wait_accepted(8, 80000.0, "after rst_n in capture mode");
