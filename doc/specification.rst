@@ -121,6 +121,15 @@ ignored until ``spi_cs_n`` rises, so the next frame starts clean.
 Single-bit and Gray-coded crossings pass ``lrx_sync``, a two-flop synchronizer with an asynchronous
 clear. It always has two stages and takes no stage-count parameter.
 
+The trained width and lane set reach the return transmitter on ref_clk through
+``lrx_status_crossing``, a request and acknowledge handshake on a held copy of the value. The core_clk
+side starts a handshake only when the value differs from the held copy and no handshake is
+outstanding, and loads the copy on that edge, so the copy is still while the ref_clk side captures
+it. A change on an idle crossing therefore reaches the ref_clk side on the third ref_clk edge after
+the core_clk edge that loads it, within one core_clk and three ref_clk periods (67.5 ns). A change
+that meets a handshake in flight waits for its acknowledge. Both sides are cleared by the answer
+queue's resets, so link_reset and ret_reset restart the handshake on both sides together.
+
 Data path
 ---------
 
