@@ -155,11 +155,12 @@ test=resets            In mid-traffic: link_reset, link_reset with the link quie
                        three times (PLAY_DROPS against the packets skipped, restart
                        at a frame), each lane_reset (x2 on the other pair), rst_n
                        for 100 ns; each at its minimum length with an SPI frame
-                       right after it; then rst_n for 100 ns in capture mode with
-                       core_clk stopped, eight capture cycles, and back in
-                       functional mode x4 on every lane in the width status and
-                       STATUS, LANE_FAILS, REALIGNS and ACCEPTED 0, then eight
-                       packets
+                       right after it; then a play_reset and one 5-sample
+                       packet, rst_n for 100 ns in capture mode with core_clk
+                       stopped, eight capture cycles, and back in functional mode
+                       the DAC pins at 0 until the next packet, x4 on every lane
+                       in the width status and STATUS, LANE_FAILS, REALIGNS and
+                       ACCEPTED 0, then eight packets
 test=resets_together   Six rounds from random times of random CONTROL reset sets,    R5
 +seed=1                some with rst_n inside the frames; recovery and the sample
                        order after each
@@ -200,12 +201,16 @@ test=lost_answers      pass    190 us         0.4 s
 test=short_packets     pass    171 us         0.3 s
 test=lane_failure      pass    709 us         1.3 s
 test=skew              pass    308 us         0.6 s
-test=resets            pass    346 us         0.7 s
+test=resets            pass    356 us         0.6 s
 test=resets_together   pass    156 us         0.3 s
 test=spi               pass    327 us         0.6 s
 test=lane_failure      pass    724 us         1.3 s
 +seed=1
 =====================  ======  =============  ========
+
+The test=resets row is from the sign-off's bench check of the change that added its 5-sample packet
+and DAC pin check (``signoff run signoff/lrx_chip.toml --only bench,coverage -j 2``), in which all
+twelve runs passed and took 10.8 s together. The other rows are from the earlier run.
 
 The workload run gives FIGURE msps 90.01 over a 1045 us window with no underflow (the converter
 clock allows 90.009) and FIGURE latency_cycles 9. Its latency cases are 9 core cycles for the
@@ -226,14 +231,14 @@ characters.
 The same runs with other seeds pass: test=lane_failure with ``+seed=1`` to 6, 11 and 12, test=errors
 and test=spi with seeds 1 to 4, test=retry and test=skew with seeds 1 to 3, and test=workload and
 test=stomp with seeds 1 to 4, each run once by hand outside the sign-off. test=resets passes with
-seeds 1 to 6 with its capture-mode rst_n. The other runs were repeated by hand before that rst_n was
-added. The change leaves them as they were but for the core clock's stop flag, which they never
-set.
+seeds 1 to 6 with its capture-mode rst_n, and again with its 5-sample packet and DAC pin check. The
+other runs were repeated by hand before that rst_n was added. The change leaves them as they were
+but for the core clock's stop flag, which they never set.
 
 ==============================  ==============  ================  =======  ========
 sign-off check                  level           result            bar      survivors
 ==============================  ==============  ================  =======  ========
-mutants, all modules            lrx_chip        28 of 30 (93.3%)  26       2
+mutants, all modules            lrx_chip        29 of 30 (96.7%)  26       1
 mutants, control logic          lrx_chip        18 of 20 (90%)    14       2
 mutants, all modules            lrx_lane        28 of 30 (93.3%)  26       2
 mutants, control logic          lrx_lane        20 of 20 (100%)   14       0
@@ -243,17 +248,22 @@ coverage, lines                 lrx_lane        100% of 228       90%
 coverage, branches              lrx_lane        99.1% of 112      90%
 ==============================  ==============  ================  =======  ========
 
-The mutant and coverage figures come from ``signoff run signoff/lrx_chip.toml --only
-mutants,coverage -j 2``, and the same with ``signoff/lrx_lane.toml``, on the runs above. Before the
-capture-mode rst_n was added to test=resets, the same check gave the chip 27 of 30 and 18 of 20 and
-the lane 28 of 30 and 19 of 20. Before the tests for mutants 0, 13, 109 and 92 were added, the chip
-had stood at 26 of 30 (exactly its bar) and 17 of 20, and the lane at 28 of 30 and 18 of 20. The
-lane's draw over all modules has one more mutant that the sign-off proved equivalent and replaced.
+The chip's mutant figures come from ``signoff run signoff/lrx_chip.toml --only mutants -j 2`` and
+its coverage figures from ``signoff run signoff/lrx_chip.toml --only bench,coverage -j 2``, both on
+the testbench with the 5-sample packet and the DAC pin check in test=resets. The lane's mutant
+figures come from ``signoff run signoff/lrx_lane.toml --only mutants -j 2`` on that testbench too,
+and are as they were before it. The lane's coverage figures come from ``signoff run
+signoff/lrx_lane.toml --only mutants,coverage -j 2`` on the runs above. Before the DAC pin check,
+the chip stood at 28 of 30 and 18 of 20 with the same coverage. Before the capture-mode rst_n was
+added to test=resets, the mutant check gave the chip 27 of 30 and 18 of 20 and the lane 28 of 30
+and 19 of 20. Before the tests for mutants 0, 13, 109 and 92 were added, the chip had stood at 26
+of 30 (exactly its bar) and 17 of 20, and the lane at 28 of 30 and 18 of 20. The lane's draw over
+all modules has one more mutant that the sign-off proved equivalent and replaced.
 The lane's figures were taken again after the lane unit bench's reset cases were added, with ``signoff run
-signoff/lrx_lane.toml --only mutants -j 3 --out build/so_mut_lane`` (28 of 30 and 20 of 20, mutants 8 and
-20 surviving, the same verdict for every mutant of the draw) and ``--only bench,coverage -j 3 --out
-build/so_bc_lane`` (all twelve runs pass, lines 228 of 228, branches 111 of 112). They cannot move, since
-the sign-off runs the chip bench only and the unit benches are not part of it.
+signoff/lrx_lane.toml --only mutants -j 3`` (28 of 30 and 20 of 20, mutants 8 and 20 surviving, the same
+verdict for every mutant of the draw) and ``--only bench,coverage -j 3`` (all twelve runs pass, lines 228
+of 228, branches 111 of 112). Unit benches do not move the sign-off's figures, since the sign-off runs
+the chip bench only.
 
 The sign-off's gate-level simulation runs every run from three random start states and from all
 ones. With the power-up, ``signoff run signoff/lrx_lane.toml --only gatesim`` passes all twelve runs
@@ -262,8 +272,8 @@ test=spi and test=skew failed there. ``signoff run signoff/lrx_chip.toml --only 
 twelve runs from all four starts on the chip's synthesized netlist. The chip's final netlist was not
 simulated, because the sign-off could not read the chip's routed DEF, which has pad, corner, filler
 and bond pad cells whose LEF the chip's sign-off configuration does not name. These gate-level runs
-were made before the tests for mutants 0, 13, 109 and 92, the latency cases and the capture-mode
-rst_n were added, and were not repeated since.
+were made before the tests for mutants 0, 13, 109 and 92, the latency cases, the capture-mode
+rst_n and its DAC pin check were added, and were not repeated since.
 
 Mutants
 -------
@@ -275,9 +285,10 @@ The chip's draw covers the lanes as well. The mutants are numbered as in the sig
 
 Seven mutants had survived at the chip and four at the lane in the draw before the reset
 synchronizer's select became a kit cell. That change redrew the chip's mutants, and the numbers below
-are those of the new draw. Each mutant in the table below now fails a run, and that run was seen to
-fail on its mutant alone (the sign-off's mutated bench with ``+signoff_mutant=N``) and to pass
-without it.
+are those of the new draw. Each mutant in the table below now fails a run. A run of the chip
+testbench was seen to fail on its mutant alone (the sign-off's mutated bench with
+``+signoff_mutant=N``) and to pass without it. A unit testbench was seen to fail on a copy of the RTL
+with the mutant's change made by hand and to pass on the RTL.
 
 ======  =======  ==================================================  ===============================
 level   mutant   change                                              answer
@@ -307,39 +318,58 @@ lane    96       the first stage of the lane_sync synchronizer left  test=resets
                                                                      stopped, every lane's first
                                                                      stage keeps its 1; x1 on lane
                                                                      1, LANE_FAILS 4
+chip    24       the second stage of the converter FIFO's            test=resets: after a play_reset
+                 write-pointer synchronizer left without reset       and a 5-sample packet, rst_n in
+                                                                     capture mode with core_clk
+                                                                     stopped leaves the stage at the
+                                                                     pointer's code, the FIFO plays
+                                                                     stale samples, and the DAC pins
+                                                                     leave 0 before any packet
+chip    25       bit 1 of the width status crossing's held value     status crossing unit testbench:
+                 stuck at 1 in its change compare                    with width bit 1 clear a
+                                                                     handshake is always in flight,
+                                                                     and 35 to 40 of 88 changes on
+                                                                     an idle crossing take longer
+                                                                     than 67.5 ns
+chip    103      every K character at the start of a narrow column   narrow column unit testbench:
+                 unit taken as /SC/ or /PD/                          runs of pops led by /K/, /A/ or
+                                                                     /R/ become three extra columns
+                                                                     in x1 and three in x2
+chip    108      the framer's packet length loaded even when the     framer unit testbench: each of
+                 count is over 128                                   four counts over 128 changes the
+                                                                     packet length
 ======  =======  ==================================================  ===============================
 
-The other survivors change no output that the interface specification fixes. We reasoned each one
-through the RTL, and the sign-off proved none of them equivalent.
+Chip mutants 25, 103 and 108 change no pin of the chip, so the chip testbench cannot catch them and
+they still count as survivors in the sign-off's figures above, whose mutant check runs that
+testbench alone. The sign-off's design check refuses a testbench that binds a checker into the
+design, so an assertion on their registers cannot stand in the chip testbench either. Each of them
+changes a register from reset onward (the crossing's request and held copy, the column unit's
+control flag, the framer's packet length), so the mutated RTL is not equal to the original and the
+equivalence check cannot prove them. Their unit testbenches reach the unit's own ports, with
+stimulus that the chip never sends the unit or with a tighter timing check than the pins allow.
 
-Chip mutant 24 leaves the second stage of the converter FIFO's write-pointer synchronizer without
-its reset. The DAC domain's reset is released only at the second dac_clk edge after its request
-ends, so the stage takes the first stage's cleared value at least one edge before release. Until
-then its only reader, the FIFO's read-valid, drives the read pointer and the DAC registers, which
-the same reset holds. In capture mode the reset is the rst_n pad, which lasts 100 ns with core_clk,
-the DAC domain's clock there, running.
+Mutant 25 starts a handshake with an unchanged value every round trip while width bit 1 is clear
+(x4, x1 or none). A real change then waits for the handshake in flight, at most about three ref_clk
+and three core_clk cycles, so the width status symbol goes out that much later, well within the
+1 us that the interface specification allows. A change that the compare would miss differs from the
+held value in width bit 1 alone, which no change of the deskew's report does, because x2 is the only
+width with bit 1 set and the only one with lanes 0011 or 1100. The unit testbench holds the crossing
+to the 67.5 ns that the specification gives for a change on an idle crossing (Electrum-LRX
+specification, section Resets).
 
-Chip mutant 25 holds bit 1 of the width status crossing's held value at 1 in its change compare.
-With width bit 1 clear (x4, x1 or none) the source side then starts a new handshake with an
-unchanged value every round trip, and the destination reloads the same value. A real change waits
-for the handshake in flight, at most about three ref_clk and three core_clk cycles, so the width
-status symbol goes out that much later, well within the 1 us that the interface specification
-allows. A change that the compare would miss differs from the held value in width bit 1 alone,
-with that bit set. The deskew registers the width and the lane set together from one lane set, and
-x2 is the only width with bit 1 set and the only one with lanes 0011 or 1100, so no such change
-occurs.
-
-Chip mutant 103 takes every K character at the start of a narrow column unit as /SC/ or /PD/. The
-lanes turn every K code but K28.0, K28.3, K28.5, K27.7 and K29.7 into error characters, drop /K/
+Mutant 103 changes the column unit's control flag only for K characters other than /SC/ and /PD/.
+The lanes turn every K code but K28.0, K28.3, K28.5, K27.7 and K29.7 into error characters, drop /K/
 and /R/, and the deskew FIFO clears the K flag of an error character. An /A/ that only some lanes
-of a column carry makes the column a realignment, and the K flag of a lane that runs ahead is
-cleared, so the only other K character that reaches the unit is an /A/ on every lane, which the
-column step handles before the start test.
+of a column carry makes the column a realignment, so the only other K character that reaches the
+unit is an /A/ on every lane, which the column steps handle before they look at the flag.
 
-Chip mutant 108 loads the framer's packet length even when the count is over 128. That length
-feeds only the buffer's commit target. A packet with such a count is never committed, and its
-column 1 comes at least three columns after the last column of the packet before it, whose commit
-falls in the cycle after that column. Every committed packet has loaded its own length by then.
+Mutant 108 changes the framer's packet length only after a count over 128. That length feeds only
+the buffer's commit target. A packet with such a count is never committed, and the next packet that
+is loads its own length at its column 1, at least two columns before its last one.
+
+Lane mutants 8 and 20 survive with reasoning only. Neither changes an output that the interface
+specification fixes, and the sign-off proved neither equivalent.
 
 Lane mutant 8 inverts lane_clk at the functional input of the lane's clock mux, so in functional mode
 every lane-side flop takes the other edge. The mutated lane driven with a lane clock is therefore the
@@ -370,6 +400,36 @@ and sends eight requests 0.5 ns after a core edge with a character on the output
 specification's Resets section, in which a reset request asserts at once and holds all of lane i. On a copy of the lane RTL
 with the mutant applied it fails all four seeds in that case, and the lane RTL passes. The sign-off runs the
 chip bench only, so the mutant still counts as a survivor there.
+
+Unit testbenches
+----------------
+
+``make unit`` builds and runs every unit testbench under ``tests/unit/`` in the simulator, and each
+passes on its own verdict line. A unit testbench drives its unit at the unit's ports, which reaches
+cases that the chip's pins cannot set up or time.
+
+===============  ====================  ============================================================
+folder           unit                  what it checks
+===============  ====================  ============================================================
+control          lrx_control           SPI accesses, register map, counters, domain resets and
+                                       test-mode resets
+deskew           lrx_deskew            the deskew unit with a behavioural transmitter and four lane
+                                       models
+deskew_column    lrx_deskew_column     in x1 and x2, columns start only at /SC/ or /PD/ or at the
+                                       count after the previous column, and runs of pops led by
+                                       /K/, /A/ or /R/ are dropped whole
+framer           lrx_framer            the packet length comes only from a count in range, and a
+                                       count over 128 ends the packet as a length error
+lane             lrx_lane,             every 10-bit code from both disparities, and character
+                 lrx_decode_8b10b      streams on both lane clock edges against the count and
+                                       idle-drop rules
+path             lrx_packet_path       answers, samples at the DAC, latency and rate from deskewed
+                                       columns
+return           lrx_return_lane       line code, idle rules, compensation, width symbols, answer
+                                       order, drops on a full or reset queue
+status_crossing  lrx_status_crossing   values only in the order held, and a change on an idle
+                                       crossing within 67.5 ns
+===============  ====================  ============================================================
 
 Reference model and cases
 -------------------------
