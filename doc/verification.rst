@@ -328,9 +328,10 @@ chip    24       the second stage of the converter FIFO's            test=resets
 chip    25       bit 1 of the width status crossing's held value     status crossing unit testbench:
                  stuck at 1 in its change compare                    with width bit 1 clear a
                                                                      handshake is always in flight,
-                                                                     and 35 to 40 of 88 changes on
-                                                                     an idle crossing take longer
-                                                                     than 67.5 ns
+                                                                     and 37 of 88 changes on an
+                                                                     idle crossing take longer than
+                                                                     67.5 ns (34 to 40 with seeds 1
+                                                                     to 5)
 chip    103      every K character at the start of a narrow column   narrow column unit testbench:
                  unit taken as /SC/ or /PD/                          runs of pops led by /K/, /A/ or
                                                                      /R/ become three extra columns
