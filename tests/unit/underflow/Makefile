@@ -18,3 +18,20 @@ $(BUILD)/Vtb_underflow_crossing: $(SOURCES)
 	mkdir -p $(BUILD)
 	verilator --binary --timing -j 4 -Wno-fatal -Wno-SPECIFYIGN -Wno-lint -Wno-style \
 		--top-module tb_underflow_crossing -Mdir $(BUILD) $(SOURCES)
+
+# A reset of the converter domain alone with the toggle at 1 adds one count. The RTL is frozen, so this
+# case fails and stays out of the default target.
+DAC_RESET_SOURCES = tb_underflow_dac_reset.sv \
+	$(RTL)/lrx_clocks.sv $(RTL)/lrx_clock_mux.sv $(RTL)/lrx_reset_sync.sv \
+	$(RTL)/lrx_dac_out.sv $(RTL)/lrx_clock_forward.sv $(RTL)/lrx_registers.sv $(RTL)/lrx_event_counter.sv \
+	$(RTL)/lrx_sync.sv $(KIT_VERILOG)/sg13g2_udp.v $(KIT_VERILOG)/sg13g2_stdcell.v
+
+.PHONY: dac_reset
+dac_reset: $(BUILD)/dac_reset/Vtb_underflow_dac_reset
+	$(BUILD)/dac_reset/Vtb_underflow_dac_reset | tee $(BUILD)/dac_reset.log
+	grep -q "^PASS tb_underflow_dac_reset" $(BUILD)/dac_reset.log
+
+$(BUILD)/dac_reset/Vtb_underflow_dac_reset: $(DAC_RESET_SOURCES)
+	mkdir -p $(BUILD)/dac_reset
+	verilator --binary --timing -j 2 -Wno-fatal -Wno-SPECIFYIGN -Wno-lint -Wno-style \
+		--top-module tb_underflow_dac_reset -Mdir $(BUILD)/dac_reset $(DAC_RESET_SOURCES)
