@@ -497,11 +497,38 @@ period below 9.5 ns, which is also where the check was seen to fail. Run alone a
 ``+dac_period_ns``, seed 1 passes at 9.6 ns and 10.0 ns, and fails at 9.4 ns (UNDERFLOWS 3,181 for
 3,193 underflows), 9.0 ns and 8.0 ns (3,016 for 3,234).
 
-A reset of the DAC domain alone (play_reset or link_reset) clears the toggle while the register file keeps
-its synchronizer, so a toggle left at 1 is counted as one more underflow. We saw this in a copy of the unit
-bench that resets the DAC domain after five packets at 90 MHz: in four of six seeds the toggle was 1 and
-UNDERFLOWS rose by one with no underflow. The committed bench does not reset the DAC domain, and the chip
-bench never sees an underflow, so no run checks this case.
+The crossing has one listed miss, a fault in the RTL. The interface specification counts in UNDERFLOWS
+only the cycles without a sample inside a packet (its DAC port section), and resets the register file
+and its counters only by rst_n (its Registers section). play_reset and link_reset assert dac_rst_n,
+which clears the DAC output registers (the specification's Resets section). The underflow toggle is one
+of those registers, while its synchronizer and edge detect sit in the register file and stay as they
+are. A reset of the DAC domain alone therefore takes a toggle at 1 back to 0, and the register file
+counts that change as one more underflow. A toggle at 0 is left alone, so the count goes wrong only
+after an odd number of underflows since rst_n. A probe that reset the DAC domain after five packets at
+90 MHz first showed it, in four of six seeds (those that left the toggle at 1).
+
+``make -C tests/unit/underflow dac_reset`` shows the fault, and it is not part of ``make unit``. Its
+bench joins ``lrx_dac_out`` and ``lrx_registers`` through ``lrx_clocks``, and writes play_reset or
+link_reset into CONTROL for one SPI frame (3.2 us) between packets. It does so with the toggle at 1 and
+at 0, and with CONTROL taken 3 core edges after the toggle's last change (still crossing) and 20 edges
+after it (already counted). dac_clk runs at 15 ns with its rising edges on the falling core edges, so
+the toggle never moves within 3.75 ns of a sampling edge and no random resolution is needed. On the RTL
+of release 1.1 the four cases with the toggle at 1 fail and the four with the toggle at 0 pass, with the
+same output in each of ten runs::
+
+   FAIL 3881.250 ns: UNDERFLOWS 2 after play_reset with the toggle at 1, 1 underflow sent
+   FAIL 4001.250 ns: UNDERFLOWS 3 after play_reset and one more packet, 2 underflows sent
+   FAIL 7691.250 ns: UNDERFLOWS 2 after link_reset with the toggle at 1, 1 underflow sent
+   FAIL tb_underflow_dac_reset: 8 errors in 4 of 8 cases
+
+The count stays one high after the next packet, until rst_n or a write to UNDERFLOWS clears it. The
+fault is not fixed in this release because the RTL of release 1.1 is frozen. It costs one count of a
+diagnostic counter for each such reset that finds the toggle at 1, and no sample, frame or answer
+changes, since the toggle feeds only the register file. A fix would clear the toggle with rst_n alone,
+through a converter-domain reset synchronizer of its own, so that the toggle keeps its value through
+play_reset and link_reset and the register file sees no change. With that change made to copies of
+``lrx_dac_out`` and ``lrx_clocks``, the eight cases pass and the crossing bench still passes its seeds
+1 to 3. The chip bench never sees an underflow, so it does not check this case either.
 
 Limits
 ------
