@@ -523,3 +523,13 @@ results:
 	@test -n "$(SIGNOFF_RUN)" || { echo "results: give SIGNOFF_RUN, the run whose sign-off outputs are read"; exit 1; }
 	python3 $(LRX_ROOT)/flow/results.py --signoff $(BUILD)/signoff --own-checks $(OWN_BUILD) --run $(SIGNOFF_RUN) \
 	  $(if $(OWN_CHECKS_RUN),--own-run $(OWN_CHECKS_RUN)) --out $(LRX_ROOT)/doc/results_tables.rst
+
+# Glitch immunity of the control pins of the receiving cells, by ngspice on the kit's cell netlists
+.PHONY: glitch-immunity
+GLITCH_BUILD := $(BUILD)/glitch
+GLITCH_THREADS ?= 3
+
+glitch-immunity:
+	rm -rf $(GLITCH_BUILD) && mkdir -p $(GLITCH_BUILD)
+	python3 $(LRX_ROOT)/flow/glitch_immunity.py --out $(GLITCH_BUILD) --threads $(GLITCH_THREADS) \
+	  > $(GLITCH_BUILD)/table.txt; status=$$?; cat $(GLITCH_BUILD)/table.txt; exit $$status
