@@ -160,6 +160,8 @@ def check_netlists(cdl_path, spice_path, cases):
             raise Failure(f"{name} differs between the CDL and the ngspice netlist")
     for case in cases:
         pins = cdl[f"sg13g2_{case.cell}"]["pins"]
+        if pins != [*CELLS[case.cell], "VDD", "VSS"]:
+            raise Failure(f"sg13g2_{case.cell}: pin order {' '.join(pins)} in the kit")
         for pin in [case.pin, case.output, *case.levels, *case.events]:
             if pin not in pins:
                 raise Failure(f"{case.name}: sg13g2_{case.cell} has no pin {pin}")
@@ -272,7 +274,7 @@ class Job:
         width = width or self.width
         key = (round(peak, 6), apex, width)
         if key not in self.cache:
-            deck = f"{self.corner}_{self.case.name}_w{width:g}_a{apex:.4f}_p{peak:.4f}.sp"
+            deck = f"{self.corner}_{self.case.name}_{self.width:g}_w{width:g}_a{apex:.4f}_p{peak:.4f}.sp"
             write_deck(os.path.join(self.run_dir, deck), self.case, self.corner, width, peak, apex,
                        self.kit_root, self.models)
             measure = simulate(self.run_dir, deck, CORNERS[self.corner][1])
