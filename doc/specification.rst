@@ -441,6 +441,191 @@ queue_wr_rst_n   8       1.18-1.31   0.55-0.61   4.62        1.89        6.11   
 queue_rd_rst_n   8       1.14-1.28   0.52-0.59   17.51       1.66        18.80       0.68
 ===============  ======  ==========  ==========  ==========  ==========  ==========  ==========
 
+Crosstalk bound
+---------------
+
+A net that is held at one level can still take a glitch when its neighbours switch, and on a few kinds
+of net a glitch alone does harm. A dip on an asynchronous clear clears its registers, a bump on a clock
+pin captures, and a scan enable or test-mode select that moves at a clock edge picks the wrong input.
+The crosstalk check therefore holds the peak glitch on these nets, as a fraction of the supply, to the
+bound derived here. Data nets are not held to it, because a glitch there does harm only when it reaches
+a register at its capturing edge, which is a matter of crosstalk delay and is not covered here.
+
+The receiving pins in the routed chip (run 28) are:
+
+====================  ====================  ==========================================================
+cell                  pins                  instances
+====================  ====================  ==========================================================
+sg13g2_sdfrbpq_1, _2  RESET_B, CLK, SCE     about 7,200 scan registers at the top, 287 in each lane
+sg13g2_slgcp_1        CLK, GATE, SCE        1,624 clock gates at the top, 3 in each lane
+sg13g2_mux2_1, _2     S                     test-mode selects of the reset synchronizers (7 at the top,
+                                            2 in each lane) and of the clock muxes (3 at the top, 1 in
+                                            each lane), 16 scan-out selects
+sg13g2_dllrq_1        GATE_N                8 lockup latches between scan chains
+====================  ====================  ==========================================================
+
+The lockup latches' RESET_B is tied high by a tie cell beside them, and the seven muxes of the return
+lane's width crossing carry data on S, so neither is held to the bound. The SRAM macros and the pad cells
+have no transistor netlist that we simulate. The core clock tree ends at the SRAM clocks (A_CLK), and the
+forwarded clocks ``dac_clk_out`` and ``ret_clk_out`` end at the core-side inputs of their output pads.
+Both are held to the same bound as a register's clock pin, because each starts an action on any edge
+that passes its input stage (a read or write in the SRAM, a clock edge at the board), as a register
+clock does. This assumes that their input stages are no more sensitive than a standard cell's, which
+we have not simulated.
+
+Each receiving cell is simulated alone by ngspice with the kit's standard-cell transistor netlist and the
+kit's MOS corner models at three corners: ss at 1.08 V and 125 C (slow), tt at 1.20 V and 25 C (typical)
+and ff at 1.32 V and -40 C (fast). The kit's CDL and its ngspice netlist of the cells hold the same
+transistors, which the script checks device by device before it runs. The ngspice netlist is the one
+simulated, because ngspice cannot bind the CDL's transistor lines to the kit's subcircuit models, and it
+adds the diffusion areas. A triangular glitch with a base of 0.1, 0.3 or 1 ns is put on the pin by an
+ideal source, from the held level towards the active level, and its peak is bisected to 1/64 of the
+supply. We use an ideal source so that the figure is the peak at the pin itself, which is what the
+estimate below gives for a routed net. The victim driver's holding resistance already shapes that
+estimate, and a resistance in series here as well would count it twice. Every output drives one
+``sg13g2_inv_1``, the lightest real load, which lets the most disturbance through. The other inputs
+switch in 0.1 ns and the clocks in 0.2 ns.
+
+A false action is judged on the cell's output, in these set-ups:
+
+========================  ================================================  ============================
+pin, glitch               set-up                                            false action
+========================  ================================================  ============================
+sdfrbpq RESET_B, falling  register holds 1 with D = 1, CLK low or high      Q low 2 ns after the glitch
+sdfrbpq CLK, rising       register holds 1, D = 0, CLK low                  Q low 2 ns after the glitch
+sdfrbpq CLK, falling      register holds 1, D = 0, CLK high                 Q low 2 ns after the glitch
+sdfrbpq SCE, rising       SCE low, D = Q = 1, SCD = 0, one rising CLK edge  Q low 2 ns after the glitch
+sdfrbpq SCE, falling      SCE high, SCD = Q = 1, D = 0, one rising edge     Q low 2 ns after the glitch
+slgcp CLK, rising         GATE high, CLK low                                GCLK above half the supply
+slgcp CLK, falling        CLK high, GATE low at the edge and high since     GCLK above half the supply
+slgcp CLK, falling        CLK high, GATE high                               GCLK below half the supply
+slgcp GATE/SCE, rising    both low, one rising CLK edge                     GCLK above half the supply
+slgcp GATE/SCE, falling   one of them high, one rising CLK edge             GCLK below half the supply
+                                                                            from 0.5 ns after the edge
+mux2 S, both ways         A0 and A1 opposite, X held low and held high      X moves by half the supply
+dllrq GATE_N, falling     latch holds 1, D = 0, GATE_N high                 Q low 2 ns after the glitch
+========================  ================================================  ============================
+
+The looser criterion is any move of the output by 10% of the supply after the glitch begins. SCE and GATE
+act only at a clock edge, so for them the glitch's apex is swept from 0.4 ns plus half the base before
+the edge to 0.3 ns plus a quarter of the base after it. The sweep takes steps of a quarter of the base
+and then of a sixteenth around the most sensitive apex, and the lowest peak over the sweep is given.
+The script fails, and gives no figure, when a full-swing 2 ns pulse does not act, when the cell acts
+with no glitch, when the output is not at its held level before the glitch, when the most sensitive
+apex lies at an end of the sweep, or when a deck does not run or a measurement cannot be parsed.
+
+``make -f flow/flow.mk glitch-immunity`` (three simulations at once, about 8 minutes) gives the smallest
+peak for a false action, taken over the drive strengths and set-ups of each pin. The bisection stops at
+1/64 of the supply, and the figures are rounded to two places. "none" means that even a full-swing
+glitch of that base does nothing.
+
+========================  ======  ======  ======  ======  ======  ======  ======  ======  ======
+corner                    slow                    typ                     fast
+pin, glitch               0.1 ns  0.3 ns  1 ns    0.1 ns  0.3 ns  1 ns    0.1 ns  0.3 ns  1 ns
+========================  ======  ======  ======  ======  ======  ======  ======  ======  ======
+sdfrbpq RESET_B, falling  none    none    0.84    none    none    0.75    none    0.86    0.67
+sdfrbpq CLK, rising       none    0.92    0.70    none    0.80    0.64    0.97    0.72    0.59
+sdfrbpq CLK, falling      none    none    0.72    none    0.91    0.66    none    0.75    0.59
+sdfrbpq SCE, rising       none    none    0.72    none    none    0.65    none    0.77    0.61
+sdfrbpq SCE, falling      none    none    0.79    none    none    0.69    none    0.83    0.62
+slgcp CLK, rising         none    0.97    0.70    none    0.81    0.64    none    0.72    0.59
+slgcp CLK, falling        none    0.94    0.72    none    0.81    0.66    0.97    0.72    0.59
+slgcp GATE, rising        none    none    0.76    none    0.86    0.68    none    0.76    0.62
+slgcp GATE, falling       none    none    0.83    none    none    0.72    none    0.88    0.66
+slgcp SCE, rising         none    none    0.77    none    0.89    0.69    none    0.78    0.64
+slgcp SCE, falling        none    none    0.81    none    none    0.71    none    0.85    0.64
+mux2 S, rising            none    none    0.70    none    0.83    0.64    none    0.72    0.61
+mux2 S, falling           none    0.95    0.69    none    0.81    0.62    none    0.70    0.59
+dllrq GATE_N, falling     none    none    0.75    none    0.89    0.67    none    0.77    0.62
+========================  ======  ======  ======  ======  ======  ======  ======  ======  ======
+
+For an output disturbance of 10% of the supply the figures are:
+
+========================  ======  ======  ======  ======  ======  ======  ======  ======  ======
+corner                    slow                    typ                     fast
+pin, glitch               0.1 ns  0.3 ns  1 ns    0.1 ns  0.3 ns  1 ns    0.1 ns  0.3 ns  1 ns
+========================  ======  ======  ======  ======  ======  ======  ======  ======  ======
+sdfrbpq RESET_B, falling  none    none    0.78    none    0.91    0.70    none    0.80    0.64
+sdfrbpq CLK, rising       none    0.92    0.70    none    0.80    0.64    0.97    0.72    0.59
+sdfrbpq CLK, falling      none    none    0.72    none    0.91    0.66    none    0.75    0.59
+sdfrbpq SCE, rising       none    none    0.72    none    none    0.65    none    0.77    0.61
+sdfrbpq SCE, falling      none    none    0.79    none    none    0.69    none    0.83    0.62
+slgcp CLK, rising         none    0.88    0.69    none    0.75    0.62    0.89    0.67    0.58
+slgcp CLK, falling        none    0.88    0.69    none    0.77    0.62    0.89    0.69    0.58
+slgcp GATE, rising        none    none    0.76    none    0.86    0.68    none    0.76    0.62
+slgcp GATE, falling       none    none    0.82    none    none    0.72    none    0.88    0.66
+slgcp SCE, rising         none    none    0.77    none    0.89    0.69    none    0.78    0.64
+slgcp SCE, falling        none    none    0.81    none    none    0.71    none    0.85    0.64
+mux2 S, rising            none    0.94    0.70    none    0.80    0.64    0.97    0.70    0.59
+mux2 S, falling           none    0.92    0.69    none    0.80    0.62    0.97    0.69    0.58
+dllrq GATE_N, falling     none    none    0.75    none    0.89    0.67    none    0.77    0.62
+========================  ======  ======  ======  ======  ======  ======  ======  ======  ======
+
+A 0.1 ns glitch makes no cell act below 0.97 of the supply at any corner, because the first stage of
+the cell filters it. The wider the glitch, the closer its figure comes to the switching point of the
+first stage, which lies near half the supply. The figures for 3 ns, from
+``python3 flow/glitch_immunity.py --corners fast,slow --widths 3 --only
+sdfrbpq_1-CLK,sdfrbpq_1-RESET_B,slgcp_1-CLK,mux2_1-S,dllrq --out build/glitch_wide`` on the pins that
+act without a clock edge, show that limit:
+
+========================  =============  =============  =============  =============
+corner                    fast                          slow
+pin, glitch               false action   10% move       false action   10% move
+========================  =============  =============  =============  =============
+sdfrbpq RESET_B, falling  0.59           0.58           0.67           0.66
+sdfrbpq CLK, rising       0.56           0.56           0.61           0.61
+sdfrbpq CLK, falling      0.55           0.55           0.61           0.61
+slgcp CLK, rising         0.55           0.55           0.61           0.59
+slgcp CLK, falling        0.55           0.55           0.61           0.59
+mux2 S, rising            0.56           0.55           0.61           0.61
+mux2 S, falling           0.55           0.55           0.59           0.59
+dllrq GATE_N, falling     0.56           0.56           0.62           0.62
+========================  =============  =============  =============  =============
+
+Every pin is weakest at the fast corner, at every base, and strongest at the slow corner. A glitch must
+hold the input past the switching point of the first stage long enough for that stage, and in a register
+or latch the feedback loop, to turn over. The threshold voltage of the kit's low-voltage devices rises as
+they cool and falls as they heat, and the ff and ss corners move it down and up. At the fast corner the
+supply rises by more than the cold raises the threshold, so the ff devices at 1.32 V and -40 C have the
+most overdrive, and cold silicon has the highest mobility. The stages are fastest there and filter the
+least of a glitch. At the slow corner the supply drops by more than the heat lowers the threshold, so the
+ss devices at 1.08 V and 125 C have the least overdrive and hot silicon the lowest mobility, and a glitch
+must reach higher to turn a stage over in the time it lasts. The 3 ns figures, nearest to the static
+switching point, are still 0.05 to 0.08 lower at the fast corner, so the switching point also sits lower
+against the supply there. We have not extracted the threshold voltages themselves.
+
+The mux select, the clock pins and the lockup latch's enable are the weakest pins, all within 0.03 of
+each other. The register's clear is the least sensitive, and more so in ``sg13g2_sdfrbpq_2`` with CLK
+low (0.70 against 0.67 at 1 ns and the fast corner). The two drive strengths differ only in the output
+inverter, whose larger gates load the slave node that the clear must pull up. SCE acts through the
+master latch, which the two share transistor for transistor, so it is simulated on ``sg13g2_sdfrbpq_1``
+alone.
+
+The lowest figure for a false action is 0.55 of the supply, for a 3 ns glitch at the fast corner on the
+mux select, the register clock and the clock gate's clock (0.59 for 1 ns). From it we subtract 0.10 of the
+supply for supply noise at the receiving cell (the static drop within its 3% limit, and the dynamic droop
+and ground bounce that move the switching point against the pin) and 0.05 for device mismatch in the first
+stage and the bisection step. We then divide by 1.12 for the spread between nominal and worst-case
+extraction that the estimate carries. These allowances are chosen, not simulated. That gives
+(0.55 - 0.15) / 1.12 = 0.35, which is above 0.3, so the bound stays at 0.3 of the supply (0.32 V at the
+slow corner and 0.40 V at the fast corner). It leaves 0.25 of the supply to the lowest false action and
+to the lowest 10% output disturbance, a factor of 1.8.
+
+The check estimates each net's peak glitch from its extraction at the corner, by charge sharing
+through the holding resistance of the victim's driver. For aggressors i with coupling capacitance
+Cc,i and transition time tr,i, a victim of total capacitance Ctotal held by a driver of output
+resistance Rv takes
+
+::
+
+   V / Vdd = sum over i of  (Rv Cc,i / tr,i) (1 - exp(-tr,i / (Rv Ctotal)))
+
+and each term is at most Cc,i / Ctotal, the share of an undriven net, so the sum is at most the total
+coupling over Ctotal. Every aggressor is taken to switch at once, in the direction that moves the
+victim towards its active level. The glitch rises over tr and decays with Rv Ctotal, so a weakly held
+long net can take a glitch wider than 1 ns, which is why the bound is taken from the 3 ns figures.
+A net whose estimate exceeds 0.3 at either sign-off corner fails the check.
+
 Data transition limit
 ---------------------
 
