@@ -197,12 +197,24 @@ def pwl(points):
     return "PWL(" + " ".join(f"{time:.4f}n {value:.4f}" for time, value in points) + ")"
 
 
+# A glitch wider than the control pulse moves the clock edge under test, and every event from it on,
+# later by as much as the sweep reaches back
+def timeline(case, width):
+    if case.edge is None:
+        return None, case.events
+    delay = max(0.0, 2.4 + width - case.edge)
+    events = {pin: [(time + delay if time >= case.edge else time, level) for time, level in steps]
+              for pin, steps in case.events.items()}
+    return case.edge + delay, events
+
+
 # Apex times swept around the clock edge for the pins that act only at an edge
 def alignments(case, width, step):
     if case.edge is None:
         return [case.glitch_at + max(0.0, (width - CONTROL_WIDTH) / 2)]
-    first = case.edge - 0.4 - width / 2
-    count = int(round((case.edge + 0.3 + width / 4 - first) / step))
+    edge, _ = timeline(case, width)
+    first = edge - 0.4 - width / 2
+    count = int(round((edge + 0.3 + width / 4 - first) / step))
     return [round(first + index * step, 4) for index in range(count + 1)]
 
 
@@ -210,7 +222,8 @@ def write_deck(path, case, corner, width, peak, apex, kit_root, models):
     library, vdd, temperature = CORNERS[corner]
     start = apex - width / 2
     end = apex + width / 2 + SETTLE
-    window = max(case.edge + 0.5, start) if case.high_after_edge else start
+    edge, events = timeline(case, width)
+    window = max(edge + 0.5, start) if case.high_after_edge else start
     cell = f"sg13g2_{case.cell}"
     nodes = {pin: pin.lower() for pin in CELLS[case.cell]}
     nodes[case.output] = "out"
@@ -224,8 +237,8 @@ def write_deck(path, case, corner, width, peak, apex, kit_root, models):
     for pin, level in case.levels.items():
         if pin != case.pin:
             ramp = CLOCK_RAMP if pin == "CLK" else RAMP
-            lines.append(f"V{pin} {nodes[pin]} 0 {pwl(step_source(case.events.get(pin, []), level, vdd, ramp))}")
-    glitch = glitch_source(case, case.events.get(case.pin, []), vdd, peak, width, apex)
+            lines.append(f"V{pin} {nodes[pin]} 0 {pwl(step_source(events.get(pin, []), level, vdd, ramp))}")
+    glitch = glitch_source(case, events.get(case.pin, []), vdd, peak, width, apex)
     lines += [
         f"V{case.pin} {nodes[case.pin]} 0 {pwl(glitch)}",
         "XDUT " + " ".join(nodes[pin] for pin in CELLS[case.cell]) + f" vdd 0 {cell}",
@@ -330,7 +343,8 @@ class Job:
         return peak
 
     def measure(self):
-        control_apex = self.case.glitch_at if self.case.edge is None else self.case.edge - 0.2
+        edge, _ = timeline(self.case, CONTROL_WIDTH)
+        control_apex = self.case.glitch_at if edge is None else edge - 0.2
         if not self.run(1.0, control_apex, CONTROL_WIDTH)[0]:
             raise Failure(f"{self.case.name} {self.corner}: a full {CONTROL_WIDTH} ns pulse gives no false action")
         hard = self.threshold(1.0, False)

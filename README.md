@@ -72,7 +72,7 @@ every core-domain reset behind its synchronizer.
 | `make -f flow/flow.mk chip-reset-report` | after `make signoff`: each synchronized reset's pins, buffers passed, insertion, recovery and removal at both corners |
 | `make -f flow/flow.mk data-slew SLEW_SPEF_LANE=F SLEW_SPEF_CHIP=F` | after `make signoff`: data nets over the constraints' max transition at both levels, on the SPEF files given (sign-off's slow corner) |
 | `signoff run signoff/lrx_chip_extra.toml --only drc --out DIR` | the kit's extra DRC rules on the chip, which the normal chip configuration leaves out (about 40 minutes) |
-| `make -f flow/flow.mk glitch-immunity` | the smallest glitch on each clear, clock, scan enable and test-mode select pin that makes the receiving cell act, at three corners by ngspice on the kit's cell netlists, which sets the crosstalk bound (about 15 minutes, three simulations at once) |
+| `make -f flow/flow.mk glitch-immunity` | the smallest glitch on each clear, clock, scan enable and test-mode select pin that makes the receiving cell act, at three corners by ngspice on the kit's cell netlists, which sets the crosstalk bound (about 8 minutes, three simulations at once) |
 | `make -f flow/flow.mk results SIGNOFF_RUN=N` | the results tables for integration from both levels' sign-off reports and the own checks |
 
 Results go to `build/`, which may be a link to a larger disk. A stage is redone only when the content of its
