@@ -517,7 +517,7 @@ apex lies at an end of the sweep, or when a deck does not run or a measurement c
 ``make -f flow/flow.mk glitch-immunity`` (three simulations at once, about 8 minutes) gives the smallest
 peak for a false action, taken over the drive strengths and set-ups of each pin. The bisection stops at
 1/64 of the supply, and the figures are rounded to two places. "none" means that even a full-swing
-glitch of that base does nothing.
+glitch of that base does nothing (for SCE and GATE, at the apexes of the coarse sweep).
 
 ========================  ======  ======  ======  ======  ======  ======  ======  ======  ======
 corner                    slow                    typ                     fast
@@ -563,10 +563,9 @@ dllrq GATE_N, falling     none    none    0.75    none    0.89    0.67    none  
 
 A 0.1 ns glitch makes no cell act below 0.97 of the supply at any corner, because the first stage of
 the cell filters it. The wider the glitch, the closer its figure comes to the switching point of the
-first stage, which lies near half the supply. The figures for 3 ns, from
-``python3 flow/glitch_immunity.py --corners fast,slow --widths 3 --only
-sdfrbpq_1-CLK,sdfrbpq_1-RESET_B,slgcp_1-CLK,mux2_1-S,dllrq --out build/glitch_wide`` on the pins that
-act without a clock edge, show that limit:
+first stage, which lies near half the supply. The figures for 3 ns at the slow and fast corners, from
+``python3 flow/glitch_immunity.py --corners fast,slow --widths 3 --out build/glitch_wide``, show that
+limit:
 
 ========================  =============  =============  =============  =============
 corner                    fast                          slow
@@ -575,8 +574,14 @@ pin, glitch               false action   10% move       false action   10% move
 sdfrbpq RESET_B, falling  0.59           0.58           0.67           0.66
 sdfrbpq CLK, rising       0.56           0.56           0.61           0.61
 sdfrbpq CLK, falling      0.55           0.55           0.61           0.61
+sdfrbpq SCE, rising       0.56           0.56           0.61           0.61
+sdfrbpq SCE, falling      0.56           0.56           0.63           0.63
 slgcp CLK, rising         0.55           0.55           0.61           0.59
 slgcp CLK, falling        0.55           0.55           0.61           0.59
+slgcp GATE, rising        0.56           0.56           0.63           0.63
+slgcp GATE, falling       0.58           0.58           0.66           0.66
+slgcp SCE, rising         0.58           0.58           0.65           0.65
+slgcp SCE, falling        0.58           0.58           0.65           0.65
 mux2 S, rising            0.56           0.55           0.61           0.61
 mux2 S, falling           0.55           0.55           0.59           0.59
 dllrq GATE_N, falling     0.56           0.56           0.62           0.62
@@ -591,7 +596,7 @@ most overdrive, and cold silicon has the highest mobility. The stages are fastes
 least of a glitch. At the slow corner the supply drops by more than the heat lowers the threshold, so the
 ss devices at 1.08 V and 125 C have the least overdrive and hot silicon the lowest mobility, and a glitch
 must reach higher to turn a stage over in the time it lasts. The 3 ns figures, nearest to the static
-switching point, are still 0.05 to 0.08 lower at the fast corner, so the switching point also sits lower
+switching point, are still 0.04 to 0.08 lower at the fast corner, so the switching point also sits lower
 against the supply there. We have not extracted the threshold voltages themselves.
 
 The mux select, the clock pins and the lockup latch's enable are the weakest pins, all within 0.03 of

@@ -323,7 +323,8 @@ class Job:
         return high, candidates
 
     # Edge pins: a coarse sweep of the apex in quarters of the width, then a fine one around the most
-    # sensitive apex, where the threshold can be up to a third lower
+    # sensitive apex. The coarse apex lies within an eighth of the width of the worst one, so the fine
+    # threshold is at most a quarter lower and the bracket from 0.6 of the coarse one holds it.
     def threshold(self, high, loose):
         coarse_step = self.width / 4
         apexes = alignments(self.case, self.width, coarse_step)
