@@ -1,5 +1,17 @@
 include = "signoff/lrx_chip_base.toml"
 
+[files]
+synth = "build/lrx_chip/synth/lrx_chip.v"
+def = "build/lrx_chip/final.def"
+gds = "build/lrx_chip/final.gds"
+
+# The lane of release 1.1
+[[macro]]
+name = "lrx_lane"
+lef = "build/lrx_lane/views/lrx_lane.lef"
+lib = { slow = "build/lrx_lane/views/lrx_lane_slow.lib", typical = "build/lrx_lane/views/lrx_lane_typ.lib", fast = "build/lrx_lane/views/lrx_lane_fast.lib" }
+gds = "build/lrx_lane/final.gds"
+
 # The kit's extra rules are left out above 10,000 cells, as at a release
 [decks]
 extra_rules = false

@@ -1,11 +1,6 @@
 include = "signoff/lrx_chip.limits.toml"
 design = "design.json"
 
-[files]
-synth = "build/lrx_chip/synth/lrx_chip.v"
-def = "build/lrx_chip/final.def"
-gds = "build/lrx_chip/final.gds"
-
 # Pad cells' timing views, one per corner
 [[corner]]
 name = "slow_1p08V_125C"
@@ -24,12 +19,6 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
-
-[[macro]]
-name = "lrx_lane"
-lef = "build/lrx_lane/views/lrx_lane.lef"
-lib = { slow = "build/lrx_lane/views/lrx_lane_slow.lib", typical = "build/lrx_lane/views/lrx_lane_typ.lib", fast = "build/lrx_lane/views/lrx_lane_fast.lib" }
-gds = "build/lrx_lane/final.gds"
 
 # SPI pins: the master changes MOSI and chip select on the falling spi_sclk edge and samples MISO on the rising one
 [[timing.port]]
