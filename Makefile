@@ -7,7 +7,7 @@ help:
 	@echo "make bench     the chip testbench on the RTL, every run"
 	@echo "make unit      the unit benches of the RTL units"
 	@echo "make model     the protocol models (outside CI)"
-	@echo "make signoff   every level rebuilt to GDS, sign-off of both levels and the own checks (outside CI)"
+	@echo "make signoff   every level rebuilt to GDS with the ECO, sign-off of each and the own checks (outside CI)"
 	@echo "make handoff   the hand-off views of both levels into build/handoff, then their check"
 
 -include model/model.mk
@@ -25,32 +25,29 @@ unit:
 	@test -n "$(UNIT_BENCHES)" || { echo "no unit benches found"; exit 1; }
 	@for bench in $(dir $(UNIT_BENCHES)); do $(MAKE) -C $$bench || exit 1; done
 
-# Sign-off: the lane to its routed views, the chip to its final database on them, then both sign-offs and
-# the own checks.
-# Every check runs, and any failing fails the target. The shift simulation reads the final netlists, whose
-# stage its own stamp does not follow, so its stamp is dropped first.
-SIGNOFF_FLOW = $(MAKE) --no-print-directory -f flow/flow.mk LANE_VIEW_STAGE=6_final
+# Sign-off: the lane to its routed views and the chip to release 1.1's final database on them, the crosstalk
+# ECO on both levels, then the sign-off of release 1.1's levels and of both levels after the ECO, and the own
+# checks on the release layouts (both levels after the ECO).
+# Every check runs, and any failing fails the target.
+ECO_MAKE = $(MAKE) --no-print-directory -f eco/eco.mk
 
 signoff:
 	$(MAKE) --no-print-directory -f flow/flow.mk LANE_VIEW_STAGE=6_final lane-handoff
 	$(MAKE) --no-print-directory -f flow/flow.mk LANE_VIEW_STAGE=6_final chip-gds
+	$(ECO_MAKE) chip-eco-gds
 	status=0; \
-	test -f $(CHIP_BUILD)/final.gds || { echo "signoff: the chip flow wrote no build/lrx_chip/final.gds"; status=1; }; \
+	for gds in $(CHIP_BUILD)/final.gds build/lrx_lane_eco/final.gds build/lrx_chip_eco/final.gds; do \
+	  test -f $$gds || { echo "signoff: the flow wrote no $$gds"; status=1; }; \
+	done; \
 	signoff run signoff/lrx_lane.toml || status=1; \
 	signoff run signoff/lrx_chip.toml || status=1; \
-	$(SIGNOFF_FLOW) own-checks || status=1; \
-	rm -f $(SCAN_SIM_BUILD)/scan_sim.stamp; \
-	$(SIGNOFF_FLOW) scan-sim SCAN_SIM_STAGE=6_final || status=1; \
-	python3 flow/check_bond_list.py --layout $(CHIP_BUILD)/final.def --lef $(IO_LEF) || status=1; \
-	python3 flow/check_signal_layers.py --def $(CHIP_BUILD)/final.def || status=1; \
-	for level in lrx_lane lrx_chip; do \
-	  python3 flow/utilization.py --def build/$$level/final.def $(addprefix --lef ,$(STDCELL_LEF) $(CHIP_LEFS)) \
-	    --core "$$(sed -n 's/^export CORE_AREA = //p' build/$$level/floorplan/floorplan.mk)" || status=1; \
-	done; \
+	signoff run signoff/lrx_lane_eco.toml || status=1; \
+	signoff run signoff/lrx_chip_eco.toml || status=1; \
+	$(ECO_MAKE) eco-own-checks || status=1; \
 	exit $$status
 
-# Hand-off views of both levels into build/handoff, from the routed databases that make signoff leaves and
-# sign-off's parasitics. The lane's abstract, Liberty and GDS and the chip's GDS are the flow's. The netlists,
+# Hand-off views of both levels into build/handoff, from the routed databases after the ECO that make signoff
+# leaves and sign-off's parasitics. The lane's abstract, Liberty and GDS and the chip's GDS are the flow's. The netlists,
 # the chip's die abstract and timing models and the constraints of every mode at each corner are written here,
 # each timing view in a session of its own. A missing input is named and fails the target, which ends with
 # the check of every file.
@@ -76,14 +73,15 @@ HANDOFF_KIT_LEFS := $(TECH_LEF) $(STDCELL_LEF) $(IO_LEF) $(SRAM_DIR)/lef/$(SRAM)
 handoff_level_libs = $(if $(filter lrx_chip,$(1)),$(HANDOFF)/lrx_lane/lrx_lane_$(2).lib $(HANDOFF)/lrx_chip/bondpad_70x70.lib)
 
 # Inputs, as source=name pairs for those that are copied
-HANDOFF_LANE_COPIES := $(LANE_BUILD)/views/lrx_lane.gds=lrx_lane.gds $(LANE_BUILD)/views/lrx_lane.lef=lrx_lane.lef \
-  $(foreach corner,$(HANDOFF_CORNERS),$(LANE_BUILD)/views/lrx_lane_$(corner).lib=lrx_lane_$(corner).lib \
-    $(CURDIR)/build/signoff/lrx_lane/parasitics/$(signoff_corner_$(corner)).spef=lrx_lane_$(corner).spef)
-HANDOFF_CHIP_COPIES := $(CHIP_BUILD)/final.gds=lrx_chip.gds $(CURDIR)/views/bondpad_70x70.lib=bondpad_70x70.lib \
+HANDOFF_LANE_VIEWS := $(CURDIR)/build/lrx_lane_eco/views
+HANDOFF_LANE_COPIES := $(HANDOFF_LANE_VIEWS)/lrx_lane.gds=lrx_lane.gds $(HANDOFF_LANE_VIEWS)/lrx_lane.lef=lrx_lane.lef \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_LANE_VIEWS)/lrx_lane_$(corner).lib=lrx_lane_$(corner).lib \
+    $(CURDIR)/build/signoff/lrx_lane-eco/parasitics/$(signoff_corner_$(corner)).spef=lrx_lane_$(corner).spef)
+HANDOFF_CHIP_COPIES := $(CURDIR)/build/lrx_chip_eco/final.gds=lrx_chip.gds $(CURDIR)/views/bondpad_70x70.lib=bondpad_70x70.lib \
   $(foreach corner,$(HANDOFF_CORNERS), \
-    $(CURDIR)/build/signoff/lrx_chip/parasitics/$(signoff_corner_$(corner)).spef=lrx_chip_$(corner).spef)
-HANDOFF_ODB_lrx_lane := $(LANE_RESULTS)/6_final.odb
-HANDOFF_ODB_lrx_chip := $(CHIP_RESULTS)/6_final.odb
+    $(CURDIR)/build/signoff/lrx_chip-eco/parasitics/$(signoff_corner_$(corner)).spef=lrx_chip_$(corner).spef)
+HANDOFF_ODB_lrx_lane := $(CURDIR)/build/lrx_lane/orfs/results/ihp-sg13g2/lrx_lane/eco/6_final.odb
+HANDOFF_ODB_lrx_chip := $(CURDIR)/build/lrx_chip/orfs/results/ihp-sg13g2/lrx_chip/eco/6_final.odb
 HANDOFF_INPUTS := $(HANDOFF_ODB_lrx_lane) $(HANDOFF_ODB_lrx_chip) \
   $(foreach pair,$(HANDOFF_LANE_COPIES) $(HANDOFF_CHIP_COPIES),$(firstword $(subst =, ,$(pair))))
 
