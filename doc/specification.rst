@@ -342,6 +342,11 @@ ungated branches and of the SRAM channels' branches against the rest. With 5% de
 of the clock delay that its two registers do not share, about 0.11 ns here against about 0.2 ns for the
 first layout's tree of 2.8 ns with 1.1 ns of skew (run 15).
 
+At the next full build the tree's trunk nets and the SRAM clock feed should carry twice the width and
+three times the spacing of their layer from the start, and the SRAM feed should take more and shorter
+stages. In release 1.2 the crosstalk ECO gives these nets the rule afterwards and sizes some clock
+buffers up, and the feed's second stage still stays over the crosstalk bound.
+
 The project's own report (``make -f flow/flow.mk own-clock-tree``) measures each clock on the routed
 chip, from the pad to the register clock pins without derates:
 
@@ -424,6 +429,13 @@ insertion must cover the clock skew between the synchronizer and its earliest pi
 The shortest tree, the core reset's, reaches its first pins 0.31 ns after the select at the fast
 corner, which covers up to 0.5 ns of skew. In test mode the select passes the ``rst_n`` pad to the
 same trees, and the tester's input window leaves recovery and removal several ns of margin.
+
+At the next full build the main flow should build the trees of the ``rst_n``, ``scan_en`` and
+``test_mode`` pads the same way. Release 1.1 left them as the repair steps' chains of ``sg13g2_buf_1``
+and ``sg13g2_inv_1`` (26 cells deep on ``scan_en``), and release 1.2 rebuilds them only in its crosstalk
+ECO. Every net above the leaves should also get twice the width and three times the spacing of its
+layer from the start, and a second-level or trunk net over about 1 mm should be split, since such nets
+are what stays over the crosstalk bound after that ECO.
 
 The project's own report (``make -f flow/flow.mk chip-reset-report``) measures each tree on the
 routed chip with extracted wires and the 5% derates, in functional mode (run 24):
@@ -630,6 +642,28 @@ coupling over Ctotal. Every aggressor is taken to switch at once, in the directi
 victim towards its active level. The glitch rises over tr and decays with Rv Ctotal, so a weakly held
 long net can take a glitch wider than 1 ns, which is why the bound is taken from the 3 ns figures.
 A net whose estimate exceeds 0.3 at either sign-off corner fails the check.
+
+The check (``make -f eco/eco.mk crosstalk``) takes its nets and figures as follows:
+
+- The nets are found on the routed database. Asynchronous nets end on a RESET_B or SET_B pin, or on a
+  lane's ``rst_req_n``, and reach back through buffers, inverters and the reset selects' data inputs.
+  Clock nets are the timer's clock network. The scan enable and test mode nets are the buffer trees of
+  their pads, and the ``rst_n`` pad's tree counts as asynchronous. A class with no net fails the check.
+- Rv is the Liberty drive resistance of the driver at the corner, plus the wire resistance from the
+  driver to the farthest pin, so the coupling is taken as if it all sat at the far end. A lane input is
+  held by the constraints' driving cell, ``sg13g2_buf_4``. Ctotal is the extracted capacitance plus the
+  pins' capacitance from Liberty.
+- tr is the sharpest edge at each aggressor's driver at that corner, from the timer with the same
+  parasitics. A net driven by a tie cell never switches and is no aggressor.
+- The extraction is the router's, with the kit's rules, on the routed database before metal fill, with
+  every coupling kept and summed by pairs of nets. Sign-off's extraction grounds each coupling piece under
+  0.1 fF, and so loses most of the coupling of a long net crossed by many wires (a 400 um clock leaf net
+  of release 1.1 keeps 0.1 fF of 31 fF there). The fill is left out because the extraction would take it
+  as grounded shields, while the fill floats.
+- The router's own estimate during placement repair names the few nets ahead of reset pins that it
+  thinks neighbours could flip (0.65 of the supply for the play reset's widest second-level net in
+  release 1.1, where the check gives 0.48 at the fast corner). It works on placement and global-route
+  estimates, so the check does not use it.
 
 Data transition limit
 ---------------------
