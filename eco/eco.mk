@@ -204,3 +204,15 @@ chip-eco-picture:
 	LRX_LEFS="$(TECH_LEF) $(STDCELL_LEF) $(IO_LEF) $(SRAM_DIR)/lef/$(SRAM).lef $(LANE_ECO_VIEWS)/lrx_lane.lef" \
 	  LRX_DEF=$(ECO_BUILD)/final.def LRX_PNG=$(LRX_ROOT)/runs/lrx_chip_final.png LRX_WIDTH=420 \
 	  $(PICTURE) $(LRX_ROOT)/flow/picture.tcl > $(ECO_BUILD)/picture.log 2>&1
+
+# Results tables and bus plan of the release layouts, for the run named by SIGNOFF_RUN
+.PHONY: eco-results eco-bus-plan
+eco-results:
+	@test -n "$(SIGNOFF_RUN)" || { echo "eco-results: give SIGNOFF_RUN, the run whose sign-off outputs are read"; exit 1; }
+	python3 $(LRX_ROOT)/flow/results.py --signoff $(BUILD)/signoff --config lrx_lane=lrx_lane-eco \
+	  --config lrx_chip=lrx_chip-eco --own-checks $(ECO_OWN_BUILD) --run $(SIGNOFF_RUN) \
+	  --out $(LRX_ROOT)/doc/results_tables.rst
+
+eco-bus-plan:
+	$(MAKE) --no-print-directory -f $(LRX_ROOT)/flow/flow.mk bus-plan SIGNOFF_RUN=$(SIGNOFF_RUN) \
+	  BUS_PLAN_SIGNOFF=$(ECO_SIGNOFF) CHIP_BUILD=$(ECO_BUILD)
