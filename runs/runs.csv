@@ -52,3 +52,11 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,commit
 28,lrx_lane,routed (sign-off),1.971,0.000,0.084,,0,28931,60e93b1
 28,lrx_chip,routed (sign-off),0.767,0.000,0.136,0,0,768808,60e93b1
 28,lrx_chip,drc with the extra rules (lanes flat),,,,,0,,60e93b1
+29,lrx_lane,crosstalk ECO (sign-off lrx_lane-eco),1.971,0.000,0.084,,0,28943,d5651f6
+29,lrx_chip,crosstalk ECO (sign-off lrx_chip-eco; record failed),0.773,0.000,0.146,0,0,776754,d5651f6
+30,lrx_lane,crosstalk ECO (sign-off lrx_lane-eco),1.971,0.000,0.084,,0,28943,dd01452
+30,lrx_chip,crosstalk ECO (sign-off lrx_chip-eco),0.773,0.000,0.146,0,0,775888,dd01452
+31,lrx_lane,routed (sign-off),1.971,0.000,0.084,,0,28931,dd01452
+31,lrx_chip,routed (sign-off),0.767,0.000,0.136,0,0,768808,dd01452
+31,lrx_lane,crosstalk ECO (sign-off lrx_lane-eco),1.971,0.000,0.084,,0,28943,dd01452
+31,lrx_chip,crosstalk ECO (sign-off lrx_chip-eco),0.773,0.000,0.146,0,0,775888,dd01452
