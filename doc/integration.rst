@@ -83,8 +83,8 @@ Clocks
 
 Every clock enters on its own pad and is asynchronous to the others. The specification gives the
 periods and the core clock tree (section "Core clock tree"), and the interface specification the
-windows at the pins. ``core_clk`` enters at the south pad row and reaches its registers 2.38 ns after
-the pad on average at the slow corner and 1.02 ns at the fast one (run 28). The port windows count from
+windows at the pins. ``core_clk`` enters at the south pad row and reaches its registers 2.42 ns after
+the pad on average at the slow corner and 1.06 ns at the fast one (run 30). The port windows count from
 the pins, so the board needs no allowance for that delay.
 
 =============  ======  ===============================================  ===================
@@ -165,7 +165,7 @@ ports                        clock             board
 
 The clock inputs take 50 MHz on ``lane0_clk`` to ``lane3_clk`` and ``ref_clk``, 133 MHz on
 ``core_clk``, up to 90 MHz on ``dac_clk`` and up to 10 MHz on ``spi_sclk``, each from its own source.
-The results document gives the slack that run 28 left on each window.
+The results document gives the slack that run 30 left on each window.
 
 Supplies
 --------
@@ -187,15 +187,17 @@ pads. Metal5 straps over the SRAMs reach their Metal4 supply pins, and each lane
 TopMetal1. The static drop limit of 3 % per rail is shared as 2 % at the chip and 1 % in a lane, as
 the specification gives, and the results document gives both levels' drops and their sum. Sign-off
 leaves the pads' own current and the pad ring's rails out of the drop analysis, so the board's
-decoupling of IOVDD is not covered by any figure here. In run 28 most of the chip's power was in the
+decoupling of IOVDD is not covered by any figure here. In run 30 most of the chip's power was in the
 output pads that drive the board's 10 pF loads.
 
 Where the results are
 ---------------------
 
-``make signoff`` rebuilds the lane to its routed views and the chip to its final database, and then
-runs sign-off of both levels, the own checks, the shift simulation on the final netlists, the bond
-list check against the final layout and the signal layer check. A stage of the flow is redone
+``make signoff`` rebuilds the lane to its routed views and the chip to its final database as release
+1.1 built them, applies the crosstalk ECO to both (``eco/``), and then runs sign-off of release 1.1's
+levels and of both levels after the ECO, and the own checks on the latter: flat timing and the other
+own checks, the shift simulation on the final netlists, the bond list check against the final layout,
+the signal layer check, the utilization and the crosstalk check. A stage of the flow is redone
 whenever the content of its inputs has changed, so from a clean checkout every stage runs. The target
 fails when any check fails, after running all of them, and it fails when the chip's flow writes no
 GDS.
@@ -205,9 +207,12 @@ result                              place
 ==================================  ====================================================
 hand-off views                      ``build/handoff/LEVEL``
 hand-off check                      ``build/handoff_check/summary.txt``
-sign-off verdict and figures        ``build/signoff/LEVEL/report.json``
-own checks                          ``build/own_checks``, one folder a check
-shift simulation                    ``build/scan_sim``
+sign-off verdict and figures        ``build/signoff/NAME/report.json`` (``lrx_lane-eco`` and
+                                    ``lrx_chip-eco`` for the released layouts)
+own checks                          ``build/own_checks_eco``, one folder a check
+crosstalk check                     ``build/crosstalk``
+layouts after the ECO               ``build/lrx_lane_eco``, ``build/lrx_chip_eco``
+shift simulation                    ``build/own_checks_eco/scan_sim``
 chip timing after each stage        ``build/lrx_chip/STAGE.timing.txt``
 bus plan figures                    ``build/bus_plan``
 run records and the table of runs   ``runs/``

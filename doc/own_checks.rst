@@ -34,10 +34,20 @@ own-clock-tree    flow/clock_report.py, .tcl      every clock's tree from its pa
                                                   pins: insertion delay, skew, levels and buffers, per
                                                   clock and corner; routed data only
 own-ir-sum        flow/ir_drop_sum.py             the levels' static IR drops added per rail; fails above 3%
+crosstalk         flow/crosstalk_nets.tcl,        peak crosstalk glitch on every net ahead of a clear, a clock
+                  flow/crosstalk_report.py        pin, the scan enable or the test-mode select, at the slow
+                                                  and fast corners; fails above 0.3 of the supply or on an
+                                                  empty class (``make -f eco/eco.mk crosstalk``)
 own-placed-data   flow/placed_parasitics.tcl      placed stand-ins: netlists and estimated parasitics
 ================  ==============================  ============================================================
 
 Utilization per region is held by the floorplan check of the flow and is not repeated here.
+
+From release 1.2 the released layouts are the levels after the crosstalk ECO, so ``make signoff`` runs
+these checks with ``make -f eco/eco.mk eco-own-checks`` on sign-off's data of ``lrx_lane-eco`` and
+``lrx_chip-eco``, into ``build/own_checks_eco``, together with the scan shift, the bond list, the signal
+layers, the utilization and the crosstalk check. The crosstalk check extracts the routed databases itself
+(specification, "Crosstalk bound").
 
 Flat timing
 -----------

@@ -1,6 +1,84 @@
 Electrum-LRX release notes
 ==========================
 
+Release 1.2
+-----------
+
+Release 1.2 is commit dd01452. It is release 1.1 with a crosstalk ECO on both levels' routed databases,
+a crosstalk check, and tests for the mutants that release 1.1 left to reasoning. Release 1.1's RTL,
+constraints and flow are unchanged, so ``make signoff`` rebuilds release 1.1's databases exactly and then
+applies the ECO (``eco/``). One ``make signoff`` from a clean checkout with an empty build folder (run 31)
+gave the sign-off column below. Run 30, the same command in another clean clone, gave the same DEF files
+of all four layouts, and the release runs and ``make handoff`` (HANDOFF CHECK PASS) were run on its build.
+
+=================  ==========================  ==========================
+configuration      sign-off, run 31            release run, run 30
+=================  ==========================  ==========================
+lrx_lane           SIGNOFF PASS (28 passed)
+lrx_chip           SIGNOFF PASS (31 passed)
+lrx_lane-eco       SIGNOFF PASS (30 passed)    SIGNOFF PASS (30 passed)
+lrx_chip-eco       SIGNOFF PASS (32 passed)    SIGNOFF PASS (32 passed)
+=================  ==========================  ==========================
+
+``lrx_lane`` and ``lrx_chip`` are release 1.1's layouts, and ``lrx_lane-eco`` and ``lrx_chip-eco`` the
+released ones. The project's own checks pass on the released layouts but for the crosstalk check, and
+the core clock's mean insertion is 0.019 ns over its plan. Both stand in ``signoff/pending``, so release
+1.2 is not signed off.
+
+What changed:
+
+- The crosstalk check (``make -f eco/eco.mk crosstalk``) estimates the peak glitch on every net ahead
+  of a clear, a clock pin, the scan enable and the test-mode select, with the bound of 0.3 of the supply
+  derived from the receiving cells by ngspice (specification, "Crosstalk bound"). On release 1.1 it
+  found 435 chip nets over the bound at the slow corner (worst 0.725) and one lane net (0.328).
+- The ECO rebuilds the chip's ``rst_n``, ``scan_en`` and ``test_mode`` pads' repair chains (2,186
+  cells) as clustered trees, then in rounds sizes the drivers of nets over 0.2, spaces their wires and
+  routes them again, and ends with a hold repair at the fast corner. Chip nets over the bound fell to 2
+  at the slow corner and 5 at the fast (worst 0.375), and the lane's to none (0.170).
+- Chip mutant 24 is killed by ``test=resets`` (a 5-sample packet before the capture-mode ``rst_n``),
+  so the chip scores 29 of 30 and 18 of 20. Chip mutants 25, 103 and 108 and lane mutant 20 are killed
+  by new unit benches, which sign-off's mutant check does not run. Lane mutant 8 equals the original lane
+  fed an inverted lane clock, which the interface allows.
+- A unit bench of the underflow crossing shows every underflow counted at converter clocks up to 90
+  MHz, which replaces release 1.1's note that consecutive ones could be missed.
+
+What moved against release 1.1 (run 28 against run 31): setup improved at every corner and hold rose to +0.146 ns.
+Worse are the worst recovery (+4.321 to +4.206 ns, the link reset's widest second-level net with the
+wide rule), the core clock's mean insertion (2.380 to 2.419 ns), clock power (11.89 to 12.10 mW), cell
+area (+0.9%) and the summed IR drop on VDD (0.113% to 0.122%). Run 29's record gives the table and the
+causes.
+
+Release 1.1 stays buildable. A clean clone checked out at commit 60e93b1, placed beside the lock, gives
+release 1.1 with ``make signoff`` and ``make handoff``, as run 28 did. Release 1.2's ``make signoff``
+also rebuilds and signs off release 1.1's databases before the ECO.
+
+Open items of release 1.2
+-------------------------
+
+- Five chip nets stay over the crosstalk bound at the fast corner (worst 0.375 of the supply), all of
+  them trunks of 1 mm or more behind a ``sg13g2_buf_16``, coupled mostly to crossing wires. On sign-off's
+  extraction, which grounds small couplings, the worst is 0.145.
+- The core clock's mean insertion is 2.419 ns at the slow corner, against the planned 2.4 ns.
+- A reset of the DAC domain alone adds one count to UNDERFLOWS when the underflow toggle is 1
+  (``make -C tests/unit/underflow dac_reset`` fails). No sample, frame or answer is affected. The fix
+  (the toggle cleared by ``rst_n`` alone) needs a release that reopens the RTL.
+- Chip mutants 25, 103 and 108 still count as survivors in sign-off's mutant check, which runs only the
+  chip testbench; unit benches kill them. Lane mutant 8 cannot be killed by a test that follows the
+  interface specification, and lane mutant 20 is killed only by the lane unit bench.
+- The bank conflict that the latency budget allows for (edge 10) does not arise on the latency path in
+  this RTL, so no test exercises it.
+- An SPI frame whose first clock edge coincides with the release of ``rst_n`` can go metastable; the
+  interface requires the first edge after ``rst_n`` has risen.
+- The region assignment comes from the data-flow table; the plan's balanced min-cut was not implemented.
+- The die abstract carries no antenna figures and no passivation opening.
+- The scan enable tree is not held to the data transition limit, and the dac_clk, ref_clk and spi_sclk
+  data paths carry no limit, since they end on pads that drive the board.
+- The flow's own stage timing reports are timed without wire parasitics. Sign-off's figures are the
+  ones quoted.
+- The crosstalk check leaves out crosstalk delay on data nets, couplings between the chip's wires and
+  the lanes' (each level is extracted alone), the skewed model corners and mismatch in the bound, and
+  the SRAM's and pads' input stages, which are held to a register clock's bound without simulation.
+
 Release 1.1
 -----------
 

@@ -9,37 +9,43 @@ lane is a hardened partition placed four times. The plan's size of about 30,000 
 gates and is corrected to the measured one at the largest deskew depth, 64 (specification, "Size estimate
 and deskew depth").
 
-![Chip after routing, release 1.1](runs/lrx_chip_final.png)
+![Chip after routing and the crosstalk ECO, release 1.2](runs/lrx_chip_final.png)
 
 ## Targets and results
 
-Every figure comes from run 28, one `make signoff` on a clean checkout of commit 60e93b1 with an empty
-build folder, unless the row names another run. Both levels give SIGNOFF PASS there, and the project's own
-checks pass. The release runs of sign-off (`--release`) on the same build gave SIGNOFF PASS at both levels,
-and `make handoff` built and read back every hand-off view. Release 1.1 is commit 60e93b1 and release 1.0
-is commit 6b40349, both described in [doc/release_notes.rst](doc/release_notes.rst).
+Every figure comes from run 31, one `make signoff` on a clean checkout of commit dd01452 with an empty
+build folder, unless the row names another run. That run rebuilds release 1.1's layouts, applies the
+crosstalk ECO to both levels (`eco/`) and signs off all four configurations, each with SIGNOFF PASS.
+Release 1.2 is the layouts after the ECO, `lrx_lane-eco` and `lrx_chip-eco`. Run 30, the same command in
+another clean clone, gave the same DEF files; the release runs of sign-off (`--release`) and `make
+handoff` were run on its build and passed. **Release 1.2 is not signed
+off**: two of the project's own figures miss their targets and stand in `signoff/pending`. Five chip nets
+stay over the crosstalk bound, and the core clock's mean insertion is 0.019 ns over its plan. Every other
+own check passes. Release 1.1 is commit 60e93b1 and release 1.0 is commit 6b40349, both described with
+release 1.2 in [doc/release_notes.rst](doc/release_notes.rst).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| Core clock | 7.5 ns, setup slack at least 0 with 0.25 ns uncertainty and 5% OCV | chip +1.308 ns slow, +0.767 ns fast (the DAC port); lane +1.971 ns slow | 28 |
-| Hold, every corner | at least 0 (0.05 ns uncertainty) | chip +0.136 ns (func and shift, fast); lane +0.084 ns | 28 |
-| Core clock tree | mean insertion at most 2.4 ns, skew at most 0.6 ns at the slow corner, lanes within 0.1 ns of the top | 2.38 ns mean, 0.33 ns skew, lanes 2.31 ns against 2.38 ns (`own-clock-tree`) | 28 |
-| Reset trees | planned depth for each synchronized reset | link reset 8 levels for 1,412 pins, recovery +4.32 ns at the slow corner, worst removal +0.29 ns at the fast corner | 28 |
-| Data transition | at most 0.75 ns on the core and lane clocks' data paths | worst 0.58 ns chip, 0.45 ns lane (`data-slew`) | 28 |
-| Throughput | at least 90 MSPS with back-to-back 256-byte payloads | 90.01 MSPS (`test=workload`) | 28 |
-| Data latency | at most 12 core cycles | 9 cycles on the RTL, and 9 on the chip's final netlist for the shortest and longest packet and the bank-conflict candidates | 28 |
-| Lane input window | data 1.0 to 4.0 ns after each lane clock edge | met (sign-off, pin-timed, both edges) | 28 |
-| DAC port | 5.0 ns / 1.0 ns to the forwarded clock, 10 pF | met at both corners (sign-off slack and port skew) | 28 |
-| Static IR drop | 3% per rail, 2% chip and 1% lane | VDD chip 0.092% + lane 0.021% = 0.113%; VSS 0.094% | 28 |
-| Size | about 30,000 cells planned, deskew depth 16 to 64 | 24,883 at synthesis at depth 64, so the planned size is corrected to the measured one | 28 |
-| Die | height from the west pad column, width for 50% at synthesis, at most 5,000,000 um2 | 1,710 x 2,920 um = 4,993,200 um2, core 1,009 x 2,215 um | 28 |
-| Utilization | 50% at synthesis | 50% at synthesis by construction; routed 62.1% chip, 57.5% lane (`flow/utilization.py`) | 28 |
-| Signal layers | Metal1 to Metal5 | chip: no signal wire above Metal5, ports on the TopMetal2 bond pads (`flow/check_signal_layers.py`); lane: routed on Metal2 to Metal4, held to its top layer of Metal5 by its sign-off | 28 |
-| Global routing | no overflow | none after the router's repairs | 28 |
-| DRC and LVS | clean, density rules included | clean at both levels; global GatPoly density 16.2% by the fill script (was 12.74%, run 21); the kit's extra rules clean on the chip (runs 27 and 28, `signoff/lrx_chip_extra.toml`) | 28 |
-| Power | sustained workload | 91.0 mW, of which 61.5 mW in the pads and 11.9 mW in the clock trees | 28 |
-| Lane partition | signed off | SIGNOFF PASS | 28 |
-| Chip | signed off | SIGNOFF PASS | 28 |
+| Core clock | 7.5 ns, setup slack at least 0 with 0.25 ns uncertainty and 5% OCV | chip +1.331 ns slow, +0.773 ns fast (the DAC port); lane +1.971 ns slow | 31 |
+| Hold, every corner | at least 0 (0.05 ns uncertainty) | chip +0.146 ns (shift, fast), +0.154 ns (func, fast); lane +0.084 ns | 31 |
+| Core clock tree | mean insertion at most 2.4 ns, skew at most 0.6 ns at the slow corner, lanes within 0.1 ns of the top | **2.42 ns mean** (pending), 0.32 ns skew, lanes 2.36 ns against 2.42 ns (`own-clock-tree`) | 31 |
+| Reset trees | planned depth for each synchronized reset | link reset 8 levels for 1,412 pins, recovery +4.21 ns at the slow corner, worst removal +0.29 ns at the fast corner | 31 |
+| Crosstalk | peak glitch at most 0.3 of the supply on nets ahead of clears, clock pins, the scan enable and the test-mode select | **chip 0.375** at the fast corner on the worst of 5 nets over (pending), lane 0.170 (`make -f eco/eco.mk crosstalk`) | 31 |
+| Data transition | at most 0.75 ns on the core and lane clocks' data paths | worst 0.57 ns chip, 0.45 ns lane (`data-slew`) | 31 |
+| Throughput | at least 90 MSPS with back-to-back 256-byte payloads | 90.01 MSPS (`test=workload`) | 31 |
+| Data latency | at most 12 core cycles | 9 cycles on the RTL, and 9 on the chip's final netlist for the shortest and longest packet and the bank-conflict candidates | 31 |
+| Lane input window | data 1.0 to 4.0 ns after each lane clock edge | met (sign-off, pin-timed, both edges) | 31 |
+| DAC port | 5.0 ns / 1.0 ns to the forwarded clock, 10 pF | met at both corners (sign-off slack and port skew) | 31 |
+| Static IR drop | 3% per rail, 2% chip and 1% lane | VDD chip 0.102% + lane 0.021% = 0.122%; VSS 0.107% | 31 |
+| Size | about 30,000 cells planned, deskew depth 16 to 64 | 24,883 at synthesis at depth 64, so the planned size is corrected to the measured one | 31 |
+| Die | height from the west pad column, width for 50% at synthesis, at most 5,000,000 um2 | 1,710 x 2,920 um = 4,993,200 um2, core 1,009 x 2,215 um | 31 |
+| Utilization | 50% at synthesis | 50% at synthesis by construction; routed 62.4% chip, 57.6% lane (`flow/utilization.py`) | 31 |
+| Signal layers | Metal1 to Metal5 | chip: no signal wire above Metal5, ports on the TopMetal2 bond pads (`flow/check_signal_layers.py`); lane: routed on Metal2 to Metal4, held to its top layer of Metal5 by its sign-off | 31 |
+| Global routing | no overflow | none after the router's repairs | 31 |
+| DRC and LVS | clean, density rules included | clean at both levels; global GatPoly density 16.2% by the fill script (was 12.74%, run 21); the kit's extra rules clean on release 1.1's chip (runs 27 and 28, `signoff/lrx_chip_extra.toml`), not run after the ECO | 31 |
+| Power | sustained workload | 91.2 mW, of which 61.5 mW in the pads and 12.1 mW in the clock trees | 31 |
+| Lane partition | signed off | SIGNOFF PASS (`lrx_lane-eco`) | 31 |
+| Chip | signed off | SIGNOFF PASS (`lrx_chip-eco`); own checks pending as above | 31 |
 
 The signal layer rule is checked at each level where it can hold. At the lane, sign-off's routing check
 holds the top layer to the lane's limit. At the chip, the signal ports are the bond pads, which lie on
@@ -47,13 +53,20 @@ TopMetal2 with the pad ring, so the rule is held by the router's layer range (Me
 on the placed chip by `flow/check_floorplan.py`) and by `flow/check_signal_layers.py`, which runs on the
 placed DEF in CI and on the routed DEF in `make signoff`.
 
-What stays open is listed in the release notes. Four chip mutants and two lane mutants survive, each
-with its reasoning in the verification plan. The flow's own stage timing reports are timed without wire
-parasitics, so sign-off's figures are the ones quoted.
+What stays open is listed in the release notes. Sign-off's mutant check catches 29 of 30 chip mutants and
+18 of 20 in control logic. Its chip survivors (25, 103 and 108) show at no pin of the chip and are caught
+by unit testbenches. Lane mutant 20 is caught by the lane unit bench, and lane mutant 8 is the lane fed
+an inverted lane clock, which the interface allows. A reset of the DAC domain alone adds one count to
+UNDERFLOWS, a listed miss (`make -C tests/unit/underflow dac_reset` fails). The flow's own stage timing
+reports are timed without wire parasitics, so sign-off's figures are the ones quoted.
 
 RTL freeze: the RTL was frozen at commit fd6998f. After it, one change went in with its reason: the reset
 synchronizer's test-mode select became a kit mux cell (commit 54003b2), so that the crossing check sees
 every core-domain reset behind its synchronizer.
+
+Release 1.1's RTL, constraints and flow are frozen, so `make signoff` rebuilds its databases exactly. The
+crosstalk ECO of release 1.2 is a scripted stage on those databases (`eco/`), with its own sign-off
+configurations (`signoff/lrx_lane_eco.toml`, `signoff/lrx_chip_eco.toml`) under the same limits.
 
 ## Building and checking
 
@@ -64,16 +77,20 @@ every core-domain reset behind its synchronizer.
 | `make unit` | the unit benches of the RTL units |
 | `make model` | the two protocol models (outside CI, about two minutes) |
 | `make -f flow/flow.mk flow-place` | both levels through detailed placement |
-| `make signoff` | both levels from a clean checkout to GDS, both whole sign-offs and the project's own checks (flat timing in every mode, outputs after reset, latency on the final netlist, port clocks, clock trees, IR sum, scan shift through every chain, bond list against the layout, signal layers, utilization) |
-| `make handoff` | after `make signoff`: the hand-off views of both levels into `build/handoff/` (GDS, LEF, netlist, and Liberty, SPEF and constraints of every mode at each corner, the chip's LEF being its die abstract and its Liberty a timing model of the die), then `make handoff-check` |
+| `make signoff` | both levels from a clean checkout to release 1.1's GDS, the crosstalk ECO on both, the whole sign-off of release 1.1's levels and of both levels after the ECO, and the project's own checks on the latter (flat timing in every mode, outputs after reset, latency on the final netlist, port clocks, clock trees, IR sum, scan shift through every chain, bond list against the layout, signal layers, utilization, crosstalk) |
+| `make -f eco/eco.mk chip-eco-gds` | the ECO alone: the lane's and the chip's rounds on release 1.1's routed databases, the hold repair, the final databases and GDS |
+| `make -f eco/eco.mk crosstalk` | the crosstalk check on both levels after the ECO (`crosstalk-lane-1.1` and `crosstalk-chip-1.1` on release 1.1's) |
+| `make -f eco/eco.mk eco-own-checks` | the own checks on both levels after the ECO, into `build/own_checks_eco` |
+| `make handoff` | after `make signoff`: the hand-off views of both levels after the ECO into `build/handoff/` (GDS, LEF, netlist, and Liberty, SPEF and constraints of every mode at each corner, the chip's LEF being its die abstract and its Liberty a timing model of the die), then `make handoff-check` |
 | `make handoff-check` | each level's GDS held to its abstract, and every other hand-off file read back in a plain timing session, each level, mode and corner in its own; fails on a missing file, an error, an unmatched name or a net without parasitics |
 | `make -f flow/flow.mk own-checks` | the project's own checks on the final layouts: flat timing in every mode, outputs after reset, latency on the netlist, port clocks, clock trees, IR sum |
-| `make -f flow/flow.mk bus-plan SIGNOFF_RUN=N` | the bus plan's tables from the routed chip and sign-off's parasitics |
-| `make -f flow/flow.mk chip-reset-report` | after `make signoff`: each synchronized reset's pins, buffers passed, insertion, recovery and removal at both corners |
-| `make -f flow/flow.mk data-slew SLEW_SPEF_LANE=F SLEW_SPEF_CHIP=F` | after `make signoff`: data nets over the constraints' max transition at both levels, on the SPEF files given (sign-off's slow corner) |
+| `make -f eco/eco.mk eco-bus-plan SIGNOFF_RUN=N` | the bus plan's tables from the routed chip after the ECO and sign-off's parasitics (`make -f flow/flow.mk bus-plan` for release 1.1's) |
+| `make -f flow/flow.mk chip-reset-report` | after `make signoff`: each synchronized reset's pins, buffers passed, insertion, recovery and removal at both corners, on release 1.1's chip; with `CHIP_RESULTS=$PWD/build/lrx_chip/orfs/results/ihp-sg13g2/lrx_chip/eco CHIP_BUILD=$PWD/build/lrx_chip_eco` on the chip after the ECO |
+| `make -f flow/flow.mk data-slew SLEW_SPEF_LANE=F SLEW_SPEF_CHIP=F` | after `make signoff`: data nets over the constraints' max transition at both levels, on the SPEF files given (sign-off's slow corner); `CHIP_RESULTS` and `LANE_RESULTS` name the ECO's results folders for the levels after it |
 | `signoff run signoff/lrx_chip_extra.toml --only drc --out DIR` | the kit's extra DRC rules on the chip, which the normal chip configuration leaves out (about 40 minutes) |
 | `make -f flow/flow.mk glitch-immunity` | the smallest glitch on each clear, clock, scan enable and test-mode select pin that makes the receiving cell act, at three corners by ngspice on the kit's cell netlists, which sets the crosstalk bound (about 8 minutes, three simulations at once) |
-| `make -f flow/flow.mk results SIGNOFF_RUN=N` | the results tables for integration from both levels' sign-off reports and the own checks |
+| `make -f eco/eco.mk eco-results SIGNOFF_RUN=N` | the results tables for integration from both levels' sign-off reports after the ECO and their own checks (`make -f flow/flow.mk results` for release 1.1's) |
+| `make -C tests/unit/underflow dac_reset` | the listed miss of the DAC-domain reset's extra underflow count; it fails on the RTL |
 
 Results go to `build/`, which may be a link to a larger disk. A stage is redone only when the content of its
 inputs changes.
@@ -92,6 +109,7 @@ described in [tools/README.rst](tools/README.rst).
 | `model/` | the Python reference model and the two Murphi protocol models |
 | `constraints/` | timing constraints by level and mode (`func`, `shift`, `capture`) |
 | `flow/` | floorplan generator, power grid, scan, placement and checks |
+| `eco/` | the crosstalk ECO on release 1.1's routed databases |
 | `tools/` | tool commands and versions |
 | `signoff/` | sign-off configurations, the specification's limits and the pending list |
 | `doc/` | specification, interface specification, design review table, verification plan, bond list, bus plan, results, integration notes |
