@@ -203,10 +203,14 @@ These figures are worse than in release 1.1:
 - Worst recovery, by 0.115 ns. The link reset's second-level net in the SRAM channel
   (``lrx_reset_link_level2_4``) took the wide rule and a larger driver, and its stage now takes 0.55 ns.
 - The core clock's mean insertion, by 0.039 ns, to 0.019 ns over its plan. The clock cells are the same
-  in number and place, but stages whose nets the ECO routed again are slower (one stage at the fast
-  corner by 22 ps on an unchanged load). Variants without the wider clock wires, or without the clock
-  buffer growth, gave 2.419 and 2.415 ns with more crosstalk and less hold, so we kept the ECO as it is
-  and list the figure in ``signoff/pending``.
+  in number and place, and the clock nets' capacitance fell a little (21.28 to 21.02 pF in all), but the
+  resistance from driver to farthest pin of the clock nets that the ECO routed again rose, for instance
+  from 636 to 1,131 ohm on ``clknet_8_7__f__218_`` and from 1,122 to 1,957 ohm on the SRAM feed's second
+  stage (sign-off's parasitics). The spaced routes are longer, and probably change layers more often
+  (20 ohm a via), which the check's own holding resistance then pays too. Variants without the wider clock
+  wires, or without the clock buffer growth, gave 2.419 and 2.415 ns with more crosstalk and less hold, so
+  we kept the ECO as it is and list the figure in ``signoff/pending``. Routing clock nets that need
+  spacing on the upper layers only, from the start, is left to the next full build.
 - Clock power by 0.21 mW, from the wider clock wires and the clock buffers that grew.
 - The summed IR drop, from 0.113 to 0.122% on VDD and 0.094 to 0.107% on VSS, with the chip's own drop
   (0.092 to 0.102% on VDD). The new trees' cells and the larger drivers draw more current near their
