@@ -343,9 +343,11 @@ of the clock delay that its two registers do not share, about 0.11 ns here again
 first layout's tree of 2.8 ns with 1.1 ns of skew (run 15).
 
 At the next full build the tree's trunk nets and the SRAM clock feed should carry twice the width and
-three times the spacing of their layer from the start, and the SRAM feed should take more and shorter
-stages. In release 1.2 the crosstalk ECO gives these nets the rule afterwards and sizes some clock
-buffers up, and the feed's second stage still stays over the crosstalk bound.
+three times the spacing of their layer from the start, kept to Metal4 and Metal5 so that the spacing
+costs no detour, and the SRAM feed should take more and shorter stages. In release 1.2 the crosstalk
+ECO gives these nets the rule afterwards, on routes that came out about twice as resistive, and sizes
+some clock buffers up; the feed's second stage still stays over the crosstalk bound, and the mean
+insertion rose to 2.419 ns (run 31).
 
 The project's own report (``make -f flow/flow.mk own-clock-tree``) measures each clock on the routed
 chip, from the pad to the register clock pins without derates:
