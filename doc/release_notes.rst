@@ -75,6 +75,8 @@ Open items of release 1.2
   data paths carry no limit, since they end on pads that drive the board.
 - The flow's own stage timing reports are timed without wire parasitics. Sign-off's figures are the
   ones quoted.
+- The kit's extra DRC rules pass on the chip after the ECO with the lane taken as a black box
+  (``signoff/lrx_chip_eco_extra.toml``, run 31's layout); the lane was not checked flat inside it again.
 - The crosstalk check leaves out crosstalk delay on data nets, couplings between the chip's wires and
   the lanes' (each level is extracted alone), the skewed model corners and mismatch in the bound, and
   the SRAM's and pads' input stages, which are held to a register clock's bound without simulation.

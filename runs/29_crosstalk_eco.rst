@@ -225,7 +225,8 @@ What failed or went unchecked
 
 The crosstalk check fails on the five chip nets above, and the core clock's mean insertion misses its
 plan by 0.019 ns. Both stand in ``signoff/pending``, so release 1.2 is not signed off. The kit's extra
-DRC rules were not run on the layout after the ECO. The check leaves out crosstalk delay on data nets and
+DRC rules passed on the chip after the ECO (``signoff run signoff/lrx_chip_eco_extra.toml --only drc``
+on run 31's layout, 25 minutes, the lane taken as a black box with its own report). The check leaves out crosstalk delay on data nets and
 couplings between the chip's wires and a lane's (each level is extracted alone). A picture of the region
 around the worst net was drawn but not committed: its sinks span about 240 by 890 um beside the SRAM
 column, where the column's channel carries dense wiring on every layer; the picture could not mark the

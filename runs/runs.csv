@@ -60,3 +60,4 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,commit
 31,lrx_chip,routed (sign-off),0.767,0.000,0.136,0,0,768808,dd01452
 31,lrx_lane,crosstalk ECO (sign-off lrx_lane-eco),1.971,0.000,0.084,,0,28943,dd01452
 31,lrx_chip,crosstalk ECO (sign-off lrx_chip-eco),0.773,0.000,0.146,0,0,775888,dd01452
+31,lrx_chip,drc with the extra rules after the ECO (lanes as black boxes),,,,,0,,dd01452

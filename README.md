@@ -42,7 +42,7 @@ release 1.2 in [doc/release_notes.rst](doc/release_notes.rst).
 | Utilization | 50% at synthesis | 50% at synthesis by construction; routed 62.4% chip, 57.6% lane (`flow/utilization.py`) | 31 |
 | Signal layers | Metal1 to Metal5 | chip: no signal wire above Metal5, ports on the TopMetal2 bond pads (`flow/check_signal_layers.py`); lane: routed on Metal2 to Metal4, held to its top layer of Metal5 by its sign-off | 31 |
 | Global routing | no overflow | none after the router's repairs | 31 |
-| DRC and LVS | clean, density rules included | clean at both levels; global GatPoly density 16.2% by the fill script (was 12.74%, run 21); the kit's extra rules clean on release 1.1's chip (runs 27 and 28, `signoff/lrx_chip_extra.toml`), not run after the ECO | 31 |
+| DRC and LVS | clean, density rules included | clean at both levels; global GatPoly density 16.2% by the fill script (was 12.74%, run 21); the kit's extra rules clean on the chip after the ECO (`signoff/lrx_chip_eco_extra.toml`, on run 31's layout) and on release 1.1's (runs 27 and 28, `signoff/lrx_chip_extra.toml`) | 31 |
 | Power | sustained workload | 91.2 mW, of which 61.5 mW in the pads and 12.1 mW in the clock trees | 31 |
 | Lane partition | signed off | SIGNOFF PASS (`lrx_lane-eco`) | 31 |
 | Chip | signed off | SIGNOFF PASS (`lrx_chip-eco`); own checks pending as above | 31 |
@@ -87,7 +87,7 @@ configurations (`signoff/lrx_lane_eco.toml`, `signoff/lrx_chip_eco.toml`) under 
 | `make -f eco/eco.mk eco-bus-plan SIGNOFF_RUN=N` | the bus plan's tables from the routed chip after the ECO and sign-off's parasitics (`make -f flow/flow.mk bus-plan` for release 1.1's) |
 | `make -f flow/flow.mk chip-reset-report` | after `make signoff`: each synchronized reset's pins, buffers passed, insertion, recovery and removal at both corners, on release 1.1's chip; with `CHIP_RESULTS=$PWD/build/lrx_chip/orfs/results/ihp-sg13g2/lrx_chip/eco CHIP_BUILD=$PWD/build/lrx_chip_eco` on the chip after the ECO |
 | `make -f flow/flow.mk data-slew SLEW_SPEF_LANE=F SLEW_SPEF_CHIP=F` | after `make signoff`: data nets over the constraints' max transition at both levels, on the SPEF files given (sign-off's slow corner); `CHIP_RESULTS` and `LANE_RESULTS` name the ECO's results folders for the levels after it |
-| `signoff run signoff/lrx_chip_extra.toml --only drc --out DIR` | the kit's extra DRC rules on the chip, which the normal chip configuration leaves out (about 40 minutes) |
+| `signoff run signoff/lrx_chip_eco_extra.toml --only drc --out DIR` | the kit's extra DRC rules on the chip after the ECO, which the normal chip configuration leaves out (about 25 minutes; `lrx_chip_extra.toml` for release 1.1's chip) |
 | `make -f flow/flow.mk glitch-immunity` | the smallest glitch on each clear, clock, scan enable and test-mode select pin that makes the receiving cell act, at three corners by ngspice on the kit's cell netlists, which sets the crosstalk bound (about 8 minutes, three simulations at once) |
 | `make -f eco/eco.mk eco-results SIGNOFF_RUN=N` | the results tables for integration from both levels' sign-off reports after the ECO and their own checks (`make -f flow/flow.mk results` for release 1.1's) |
 | `make -C tests/unit/underflow dac_reset` | the listed miss of the DAC-domain reset's extra underflow count; it fails on the RTL |
