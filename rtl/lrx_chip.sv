@@ -58,6 +58,7 @@ module lrx_chip (
   logic        link_rst_n;
   logic        play_rst_n;
   logic        dac_rst_n;
+  logic        dac_count_rst_n;
   logic        ret_rst_n;
   logic        queue_wr_rst_n;
   logic        queue_rd_rst_n;
@@ -175,6 +176,7 @@ module lrx_chip (
     .link_rst_n(link_rst_n),
     .play_rst_n(play_rst_n),
     .dac_rst_n(dac_rst_n),
+    .dac_count_rst_n(dac_count_rst_n),
     .ret_rst_n(ret_rst_n),
     .queue_wr_rst_n(queue_wr_rst_n),
     .queue_rd_rst_n(queue_rd_rst_n),
@@ -306,6 +308,7 @@ module lrx_chip (
     .play_rst_n(play_rst_n),
     .dac_clk(dac_clk_root),
     .dac_rst_n(dac_rst_n),
+    .dac_count_rst_n(dac_count_rst_n),
     .col_valid(col_valid),
     .col_data(col_data),
     .col_k(col_k),

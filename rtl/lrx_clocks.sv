@@ -24,6 +24,7 @@ module lrx_clocks (
   output logic       link_rst_n,
   output logic       play_rst_n,
   output logic       dac_rst_n,
+  output logic       dac_count_rst_n,
   output logic       ret_rst_n,
   output logic       queue_wr_rst_n,
   output logic       queue_rd_rst_n,
@@ -107,6 +108,15 @@ module lrx_clocks (
     .rst_req_n(play_request_n),
     .test_mode(test_mode),
     .rst_n(dac_rst_n)
+  );
+
+  // Converter domain reset of the underflow toggle: rst_n alone, so that a soft reset of the domain keeps
+  // the toggle's level and UNDERFLOWS counts no underflow that did not happen
+  lrx_reset_sync u_dac_count_reset_sync (
+    .clk(dac_clk),
+    .rst_req_n(rst_n_in),
+    .test_mode(test_mode),
+    .rst_n(dac_count_rst_n)
   );
 
   // Reference domain resets

@@ -1,10 +1,13 @@
 // DAC output: takes one sample per dac_clk from the converter FIFO into the pad
 // registers, with dac_frame high on the first sample of a packet. An empty FIFO
 // holds the last sample; it counts as an underflow only between a first and a
-// last sample. The pop count goes back to the core side in Gray code.
+// last sample. The pop count goes back to the core side in Gray code. The underflow toggle has a reset of
+// its own, released from rst_n alone: a soft reset of the domain keeps its level, since any change would
+// count as an underflow on the core side.
 module lrx_dac_out (
   input  logic        dac_clk,
   input  logic        rst_n,
+  input  logic        count_rst_n,
 
   input  logic        fifo_valid,
   input  logic [17:0] fifo_data,
@@ -31,7 +34,6 @@ module lrx_dac_out (
       in_packet <= 1'b0;
       pop_count <= '0;
       pop_gray <= '0;
-      underflow_toggle <= 1'b0;
     end else begin
       if (fifo_valid) begin
         dac_d <= fifo_data[15:0];
@@ -41,10 +43,16 @@ module lrx_dac_out (
         pop_gray <= pop_count_next ^ (pop_count_next >> 1);
       end else begin
         dac_frame <= 1'b0;
-        if (in_packet) begin
-          underflow_toggle <= ~underflow_toggle;
-        end
       end
+    end
+  end
+
+  // An empty FIFO inside a packet; in_packet is clear while the domain is held in reset
+  always_ff @(posedge dac_clk or negedge count_rst_n) begin
+    if (!count_rst_n) begin
+      underflow_toggle <= 1'b0;
+    end else if (!fifo_valid && in_packet) begin
+      underflow_toggle <= ~underflow_toggle;
     end
   end
 

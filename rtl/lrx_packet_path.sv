@@ -10,6 +10,7 @@ module lrx_packet_path (
   input  logic        play_rst_n,
   input  logic        dac_clk,
   input  logic        dac_rst_n,
+  input  logic        dac_count_rst_n,
   input  logic        col_valid,
   input  logic [31:0] col_data,
   input  logic [3:0]  col_k,
@@ -228,6 +229,7 @@ module lrx_packet_path (
   lrx_dac_out u_dac_out (
     .dac_clk(dac_clk),
     .rst_n(dac_rst_n),
+    .count_rst_n(dac_count_rst_n),
     .fifo_valid(fifo_rd_valid),
     .fifo_data(fifo_rd_data),
     .fifo_pop(fifo_rd_pop),
