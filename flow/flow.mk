@@ -16,7 +16,10 @@ STDCELL_SLOW := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 STDCELL_FAST := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 IO_SLOW := $(PLATFORM_DIR)/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
 IO_FAST := $(PLATFORM_DIR)/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib
-RTL := $(sort $(wildcard $(LRX_ROOT)/rtl/*.sv)) $(EXTRA_RTL)
+
+# Every layout is built from release 1.1's RTL, which make recovers from rtl/ (eco/rtl.mk)
+include $(LRX_ROOT)/eco/rtl.mk
+RTL := $(addprefix $(RELEASE_RTL_DIR)/,$(notdir $(sort $(wildcard $(LRX_ROOT)/rtl/*.sv))))
 
 # Scripts that a stage runs count among its inputs
 CHECK_SCRIPTS = $(LRX_ROOT)/flow/check_placed.tcl $(LRX_ROOT)/flow/check_floorplan.py $(LRX_ROOT)/flow/floorplan.py
@@ -63,7 +66,7 @@ LANE_ORFS := $(call orfs_call,lrx_lane)
 LANE_SDC := $(LRX_ROOT)/constraints/lrx_lane_func.sdc
 LANE_SYNTH_SDC := $(LANE_SDC) $(LRX_ROOT)/constraints/lrx_lane_synth.sdc
 
-lane-synth:
+lane-synth: release-rtl
 	$(call stage,$(LANE_BUILD)/synth.stamp,$(RTL) $(LRX_ROOT)/tools/synth.tcl $(LANE_SYNTH_SDC),\
 	  cd $(LANE_BUILD) && rm -rf synth/rtl && mkdir -p synth/rtl && cp $(RTL) synth/rtl/ && \
 	  SYNTH_TOP=lrx_lane SYNTH_RESULTS=$(LANE_BUILD)/synth SYNTH_LIBS="$(STDCELL_SLOW)" \
@@ -147,7 +150,7 @@ CHIP_LEFS := $(IO_LEF) $(SRAM_DIR)/lef/$(SRAM).lef $(LANE_BUILD)/views/lrx_lane.
 CHIP_LIBS := $(STDCELL_SLOW) $(IO_SLOW) $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib $(LANE_BUILD)/views/lrx_lane_slow.lib
 CHIP_FAST_LIBS := $(STDCELL_FAST) $(IO_FAST) $(SRAM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib $(LANE_BUILD)/views/lrx_lane_fast.lib
 
-chip-synth: lane-views
+chip-synth: lane-views release-rtl
 	$(call stage,$(CHIP_BUILD)/synth.stamp,$(RTL) $(LRX_ROOT)/tools/synth.tcl $(CHIP_SYNTH_SDC) $(LANE_BUILD)/views.stamp,\
 	  cd $(CHIP_BUILD) && rm -rf synth/rtl && mkdir -p synth/rtl && cp $(RTL) synth/rtl/ && \
 	  SYNTH_TOP=lrx_chip SYNTH_RESULTS=$(CHIP_BUILD)/synth SYNTH_LIBS="$(CHIP_LIBS)" \
