@@ -18,6 +18,7 @@ module tb_control;
   logic        link_rst_n;
   logic        play_rst_n;
   logic        dac_rst_n;
+  logic        dac_count_rst_n;
   logic        ret_rst_n;
   logic        queue_wr_rst_n;
   logic        queue_rd_rst_n;
@@ -72,6 +73,7 @@ module tb_control;
     .link_rst_n(link_rst_n),
     .play_rst_n(play_rst_n),
     .dac_rst_n(dac_rst_n),
+    .dac_count_rst_n(dac_count_rst_n),
     .ret_rst_n(ret_rst_n),
     .queue_wr_rst_n(queue_wr_rst_n),
     .queue_rd_rst_n(queue_rd_rst_n),
@@ -149,14 +151,19 @@ module tb_control;
     if (got !== want) fail($sformatf("read 0x%02h = 0x%04h, expected 0x%04h", address, got, want));
   endtask
 
-  // Resets as a vector: core, link, play, dac, ret, queue_wr, queue_rd, lanes 3..0
-  function automatic logic [10:0] resets();
-    return {core_rst_n, link_rst_n, play_rst_n, dac_rst_n, ret_rst_n, queue_wr_rst_n, queue_rd_rst_n,
-            lane_rst_req_n};
+  // Resets as a vector: core, link, play, dac, dac_count, ret, queue_wr, queue_rd, lanes 3..0
+  function automatic logic [11:0] resets();
+    return {core_rst_n, link_rst_n, play_rst_n, dac_rst_n, dac_count_rst_n, ret_rst_n, queue_wr_rst_n,
+            queue_rd_rst_n, lane_rst_req_n};
   endfunction
 
+  // The underflow toggle's reset follows rst_n alone
+  always @(negedge dac_count_rst_n) begin
+    if (rst_n === 1'b1) fail("dac_count_rst_n asserted with rst_n high");
+  end
+
   // Check a soft-reset write: asserted within 4 core cycles of the 32nd edge, released after a clearing write
-  task automatic check_soft_reset(input logic [15:0] control, input logic [10:0] want, input string name);
+  task automatic check_soft_reset(input logic [15:0] control, input logic [11:0] want, input string name);
     realtime seen;
     realtime give_up;
     seen = -1.0;
@@ -174,7 +181,7 @@ module tb_control;
     if (resets() !== want) fail($sformatf("%s: resets %b during the read", name, resets()));
     spi_write(7'h01, 16'h0000);
     #100;
-    if (resets() !== 11'h7FF) fail($sformatf("%s: resets %b after release", name, resets()));
+    if (resets() !== 12'hFFF) fail($sformatf("%s: resets %b after release", name, resets()));
   endtask
 
   task automatic pulse_event(ref logic signal, input int count);
@@ -189,7 +196,7 @@ module tb_control;
   task automatic chip_reset();
     rst_n = 1'b0;
     #2;
-    if (resets() !== 11'h000) fail($sformatf("resets %b while rst_n is low", resets()));
+    if (resets() !== 12'h000) fail($sformatf("resets %b while rst_n is low", resets()));
     #100;
     rst_n = 1'b1;
   endtask
@@ -199,6 +206,7 @@ module tb_control;
     int core_edges = 0;
     int ref_edges = 0;
     int dac_edges = 0;
+    int dac_count_edges = 0;
     fork
       while (!core_rst_n || !link_rst_n || !play_rst_n || !queue_wr_rst_n) begin
         @(posedge core_clk);
@@ -215,10 +223,18 @@ module tb_control;
         dac_edges++;
         #0.1;
       end
+      while (!dac_count_rst_n) begin
+        @(posedge dac_clk);
+        dac_count_edges++;
+        #0.1;
+      end
     join
     if (core_edges < 2 || core_edges > 3) fail($sformatf("core domain left reset after %0d edges", core_edges));
     if (ref_edges < 2 || ref_edges > 3) fail($sformatf("ref domain left reset after %0d edges", ref_edges));
     if (dac_edges < 2 || dac_edges > 3) fail($sformatf("dac domain left reset after %0d edges", dac_edges));
+    if (dac_count_edges < 2 || dac_count_edges > 3) begin
+      fail($sformatf("dac_count_rst_n released after %0d edges", dac_count_edges));
+    end
     if (lane_rst_req_n !== 4'hF) fail("lane requests not released with rst_n");
   endtask
 
@@ -272,18 +288,18 @@ module tb_control;
     // Short frame is discarded
     spi_frame(1'b0, 7'h01, 16'h00F7, value, 31);
     expect_read(7'h01, 16'h0000);
-    if (resets() !== 11'h7FF) fail("short frame applied");
+    if (resets() !== 12'hFFF) fail("short frame applied");
 
     $display("soft resets");
     // Soft resets one at a time
-    check_soft_reset(16'h0001, 11'b10001001111, "link_reset");
-    check_soft_reset(16'h0002, 11'b11110001111, "ret_reset");
-    check_soft_reset(16'h0004, 11'b11001111111, "play_reset");
-    check_soft_reset(16'h0010, 11'b11111111110, "lane_reset[0]");
-    check_soft_reset(16'h0020, 11'b11111111101, "lane_reset[1]");
-    check_soft_reset(16'h0040, 11'b11111111011, "lane_reset[2]");
-    check_soft_reset(16'h0080, 11'b11111110111, "lane_reset[3]");
-    check_soft_reset(16'h00FF, 11'b10000000000, "every soft bit");
+    check_soft_reset(16'h0001, 12'b100011001111, "link_reset");
+    check_soft_reset(16'h0002, 12'b111110001111, "ret_reset");
+    check_soft_reset(16'h0004, 12'b110011111111, "play_reset");
+    check_soft_reset(16'h0010, 12'b111111111110, "lane_reset[0]");
+    check_soft_reset(16'h0020, 12'b111111111101, "lane_reset[1]");
+    check_soft_reset(16'h0040, 12'b111111111011, "lane_reset[2]");
+    check_soft_reset(16'h0080, 12'b111111110111, "lane_reset[3]");
+    check_soft_reset(16'h00FF, 12'b100010000000, "every soft bit");
 
     $display("status");
     // Status registers
@@ -384,14 +400,14 @@ module tb_control;
 
     // Test mode: every reset follows the rst_n pad, clocks come from core_clk
     spi_write(7'h01, 16'h00F7);
-    if (resets() !== 11'b10000000000) fail("soft bits not applied before test mode");
+    if (resets() !== 12'b100010000000) fail("soft bits not applied before test mode");
     test_mode = 1'b1;
     #1;
-    if (resets() !== 11'h7FF) fail($sformatf("test mode: resets %b with rst_n high", resets()));
+    if (resets() !== 12'hFFF) fail($sformatf("test mode: resets %b with rst_n high", resets()));
     if (dut.u_clocks.spi_clear_n !== 1'b1) fail("test mode: SPI cleared by spi_cs_n");
     rst_n = 1'b0;
     #1;
-    if (resets() !== 11'h000) fail($sformatf("test mode: resets %b with rst_n low", resets()));
+    if (resets() !== 12'h000) fail($sformatf("test mode: resets %b with rst_n low", resets()));
     if (dut.u_clocks.spi_clear_n !== 1'b0) fail("test mode: SPI clear does not follow rst_n");
     rst_n = 1'b1;
     repeat (5) begin

@@ -20,6 +20,7 @@ module tb_packet_path;
   logic link_rst_n = 1'b0;
   logic play_rst_n = 1'b0;
   logic dac_rst_n = 1'b0;
+  logic dac_count_rst_n = 1'b0;
 
   always #(CORE_HALF) clk = ~clk;
 
@@ -67,6 +68,7 @@ module tb_packet_path;
     .play_rst_n(play_rst_n),
     .dac_clk(dac_clk),
     .dac_rst_n(dac_rst_n),
+    .dac_count_rst_n(dac_count_rst_n),
     .col_valid(col_valid),
     .col_data(col_data),
     .col_k(col_k),
@@ -299,10 +301,27 @@ module tb_packet_path;
     end
   end
 
+  // Every change of the toggle counts in UNDERFLOWS, whose register file only rst_n resets
   always @(posedge dac_clk) begin
     underflow_seen <= underflow_toggle;
-    if (underflow_seen !== underflow_toggle && dac_rst_n) begin
+    if (underflow_seen !== underflow_toggle && dac_count_rst_n) begin
       underflows++;
+    end
+  end
+
+  // Underflow reference
+  // A cycle without a sample after a packet's first sample and before its last is one underflow. A reset of
+  // the converter domain ends the packet, so a play_reset or link_reset inside one adds nothing.
+  int underflows_expected = 0;
+  bit reference_in_packet = 1'b0;
+
+  always @(posedge dac_clk) begin
+    if (!dac_rst_n) begin
+      reference_in_packet = 1'b0;
+    end else if (dut.fifo_rd_valid) begin
+      reference_in_packet = !dut.fifo_rd_data[16] && (reference_in_packet || dut.fifo_rd_data[17]);
+    end else if (reference_in_packet) begin
+      underflows_expected++;
     end
   end
 
@@ -365,6 +384,7 @@ module tb_packet_path;
   task automatic reset_domains(input bit core, input bit link, input bit play, input int length = 20);
     if (core) begin
       core_rst_n = 1'b0;
+      dac_count_rst_n = 1'b0;
     end
     if (link || core) begin
       link_rst_n = 1'b0;
@@ -378,6 +398,7 @@ module tb_packet_path;
     play_rst_n <= 1'b1;
     @(posedge dac_clk);
     dac_rst_n <= 1'b1;
+    dac_count_rst_n <= 1'b1;
     wait_cycles(4);
   endtask
 
@@ -648,6 +669,7 @@ module tb_packet_path;
     end
 
     // A stall inside a packet counts underflows; the idle time after it does not
+    // 101 cycles give an odd count, so the link_reset test below meets the toggle at 1.
     $display("test underflow inside a packet");
     begin
       automatic int underflows_before = underflows;
@@ -658,16 +680,17 @@ module tb_packet_path;
         @(posedge clk);
       end
       force dut.read_grant = 1'b0;
-      wait_cycles(100);
+      wait_cycles(101);
       release dut.read_grant;
       drain();
       wait_played();
       check_answers(wanted, "stall");
       wanted.delete();
       if (underflows - underflows_before < 20) begin
-        fail($sformatf("%0d underflows counted in a 100-cycle stall", underflows - underflows_before));
+        fail($sformatf("%0d underflows counted in a 101-cycle stall", underflows - underflows_before));
       end
       $display("underflows in a forced stall: %0d", underflows - underflows_before);
+      check_equal("underflows against the reference after the stall", underflows, underflows_expected);
       underflows_before = underflows;
       wait_cycles(2000);
       check_equal("underflows while idle", underflows - underflows_before, 0);
@@ -676,6 +699,9 @@ module tb_packet_path;
     // A packet in the first cycle after link_reset ends
     $display("test access right after link_reset");
     begin
+      if (underflow_toggle !== 1'b1) begin
+        fail("the underflow toggle is 0 before link_reset, so the test does not show that the reset keeps it");
+      end
       link_rst_n = 1'b0;
       play_rst_n = 1'b0;
       dac_rst_n = 1'b0;
@@ -694,8 +720,10 @@ module tb_packet_path;
       wait_played();
       check_answers(wanted, "first cycle after link_reset");
       wanted.delete();
+      check_equal("underflows against the reference after link_reset", underflows, underflows_expected);
     end
 
+    check_equal("underflows against the reference", underflows, underflows_expected);
     $display("FIGURE latency_cycles %0d (maximum seen by the monitor)", latency_max);
     $display("samples %0d, answers %0d, accepted %0d, retried %0d, discarded %0d, underflows %0d",
              samples_seen, answers_total, count_accepted, count_retried, count_discarded, underflows);

@@ -17,6 +17,7 @@ module tb_underflow_crossing;
   logic        dac_clk = 1'b0;
   logic        core_rst_n = 1'b0;
   logic        dac_rst_n = 1'b0;
+  logic        dac_count_rst_n = 1'b0;
   logic        fifo_valid = 1'b0;
   logic [17:0] fifo_data = '0;
   logic        fifo_pop;
@@ -35,6 +36,7 @@ module tb_underflow_crossing;
   lrx_dac_out dac_out (
     .dac_clk(dac_clk),
     .rst_n(dac_rst_n),
+    .count_rst_n(dac_count_rst_n),
     .fifo_valid(fifo_valid),
     .fifo_data(fifo_data),
     .fifo_pop(fifo_pop),
@@ -94,7 +96,7 @@ module tb_underflow_crossing;
   logic    toggle_before = 1'b0;
 
   always @(underflow_toggle) begin
-    if (dac_rst_n) begin
+    if (dac_count_rst_n) begin
       toggle_change_time = $realtime;
       toggle_before = ~underflow_toggle;
     end
@@ -259,6 +261,7 @@ module tb_underflow_crossing;
     #(100);
     core_rst_n = 1'b1;
     dac_rst_n = 1'b1;
+    dac_count_rst_n = 1'b1;
     #(50);
 
     foreach (periods[index]) begin

@@ -29,6 +29,7 @@ module tb_underflow_dac_reset;
   logic        dac_clk;
   logic        core_rst_n;
   logic        dac_rst_n;
+  logic        dac_count_rst_n;
   logic        fifo_pop;
   logic [15:0] dac_d;
   logic        dac_frame;
@@ -72,6 +73,7 @@ module tb_underflow_dac_reset;
     .link_rst_n(),
     .play_rst_n(),
     .dac_rst_n(dac_rst_n),
+    .dac_count_rst_n(dac_count_rst_n),
     .ret_rst_n(),
     .queue_wr_rst_n(),
     .queue_rd_rst_n(),
@@ -81,6 +83,7 @@ module tb_underflow_dac_reset;
   lrx_dac_out dac_out (
     .dac_clk(dac_clk),
     .rst_n(dac_rst_n),
+    .count_rst_n(dac_count_rst_n),
     .fifo_valid(fifo_valid),
     .fifo_data(fifo_data),
     .fifo_pop(fifo_pop),
