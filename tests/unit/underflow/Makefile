@@ -7,8 +7,14 @@ SOURCES = tb_underflow_crossing.sv \
 	$(RTL)/lrx_dac_out.sv $(RTL)/lrx_clock_forward.sv $(RTL)/lrx_registers.sv $(RTL)/lrx_event_counter.sv \
 	$(RTL)/lrx_sync.sv $(KIT_VERILOG)/sg13g2_udp.v $(KIT_VERILOG)/sg13g2_stdcell.v
 
-.PHONY: run
-run: $(BUILD)/Vtb_underflow_crossing
+.PHONY: run crossing dac_reset
+run:
+	status=0; \
+	$(MAKE) --no-print-directory crossing || status=1; \
+	$(MAKE) --no-print-directory dac_reset || status=1; \
+	exit $$status
+
+crossing: $(BUILD)/Vtb_underflow_crossing
 	for seed in $(SEEDS); do \
 		$(BUILD)/Vtb_underflow_crossing +seed=$$seed | tee $(BUILD)/run_$$seed.log; \
 		grep -q "^PASS tb_underflow_crossing" $(BUILD)/run_$$seed.log || exit 1; \
@@ -19,14 +25,12 @@ $(BUILD)/Vtb_underflow_crossing: $(SOURCES)
 	verilator --binary --timing -j 4 -Wno-fatal -Wno-SPECIFYIGN -Wno-lint -Wno-style \
 		--top-module tb_underflow_crossing -Mdir $(BUILD) $(SOURCES)
 
-# A reset of the converter domain alone with the toggle at 1 adds one count. The RTL is frozen, so this
-# case fails and stays out of the default target.
+# Soft resets of the converter domain alone, with the toggle at 0 and at 1
 DAC_RESET_SOURCES = tb_underflow_dac_reset.sv \
 	$(RTL)/lrx_clocks.sv $(RTL)/lrx_clock_mux.sv $(RTL)/lrx_reset_sync.sv \
 	$(RTL)/lrx_dac_out.sv $(RTL)/lrx_clock_forward.sv $(RTL)/lrx_registers.sv $(RTL)/lrx_event_counter.sv \
 	$(RTL)/lrx_sync.sv $(KIT_VERILOG)/sg13g2_udp.v $(KIT_VERILOG)/sg13g2_stdcell.v
 
-.PHONY: dac_reset
 dac_reset: $(BUILD)/dac_reset/Vtb_underflow_dac_reset
 	$(BUILD)/dac_reset/Vtb_underflow_dac_reset | tee $(BUILD)/dac_reset.log
 	grep -q "^PASS tb_underflow_dac_reset" $(BUILD)/dac_reset.log
