@@ -412,8 +412,8 @@ cases that the chip's pins cannot set up or time.
 ===============  ====================  ============================================================
 folder           unit                  what it checks
 ===============  ====================  ============================================================
-control          lrx_control           SPI accesses, register map, counters, domain resets and
-                                       test-mode resets
+control          lrx_control           SPI accesses, register map, counters, domain resets (the
+                                       underflow toggle's by rst_n alone) and test-mode resets
 deskew           lrx_deskew            the deskew unit with a behavioural transmitter and four lane
                                        models
 deskew_column    lrx_deskew_column     in x1 and x2, columns start only at /SC/ or /PD/ or at the
@@ -425,11 +425,14 @@ lane             lrx_lane,             every 10-bit code from both disparities, 
                  lrx_decode_8b10b      streams on both lane clock edges against the count and
                                        idle-drop rules
 path             lrx_packet_path       answers, samples at the DAC, latency and rate from deskewed
-                                       columns
+                                       columns, underflows against the bench's own reference
 return           lrx_return_lane       line code, idle rules, compensation, width symbols, answer
                                        order, drops on a full or reset queue
 status_crossing  lrx_status_crossing   values only in the order held, and a change on an idle
                                        crossing within 67.5 ns
+underflow        lrx_dac_out,          UNDERFLOWS against the underflows sent, with random
+                 lrx_registers         resolution at the synchronizer, and soft resets of the
+                                       converter domain alone
 ===============  ====================  ============================================================
 
 Reference model and cases
@@ -492,43 +495,67 @@ seed  result  underflows  random resolutions    counter checks
 3     pass    27,548      8,077 (4,042, 4,035)  34,638
 ====  ======  ==========  ====================  ==============
 
+These figures come from ``make unit`` on the RTL with the toggle's own reset (commit c802a30), and are
+the same as before that change, since this bench runs no soft reset. The single-period runs below were
+repeated on the same build and gave the same figures.
+
 The bench's window is 2.0 ns wide, so by the same reasoning it can lose underflows only at a dac_clk
 period below 9.5 ns, which is also where the check was seen to fail. Run alone at one period with
 ``+dac_period_ns``, seed 1 passes at 9.6 ns and 10.0 ns, and fails at 9.4 ns (UNDERFLOWS 3,181 for
 3,193 underflows), 9.0 ns and 8.0 ns (3,016 for 3,234).
 
-The crossing has one listed miss, a fault in the RTL. The interface specification counts in UNDERFLOWS
-only the cycles without a sample inside a packet (its DAC port section), and resets the register file
-and its counters only by rst_n (its Registers section). play_reset and link_reset assert dac_rst_n,
-which clears the DAC output registers (the specification's Resets section). The underflow toggle is one
-of those registers, while its synchronizer and edge detect sit in the register file and stay as they
-are. A reset of the DAC domain alone therefore takes a toggle at 1 back to 0, and the register file
-counts that change as one more underflow. A toggle at 0 is left alone, so the count goes wrong only
-after an odd number of underflows since rst_n. A probe that reset the DAC domain after five packets at
-90 MHz first showed it, in four of six seeds (those that left the toggle at 1).
+The toggle has a reset of its own. The interface specification counts in UNDERFLOWS only the cycles
+without a sample inside a packet (its DAC port section), and resets the register file and its counters
+only by rst_n (its Registers section), while play_reset and link_reset clear the DAC output registers
+(its Resets section). In the RTL of releases 1.1 and 1.2 the underflow toggle was one of those registers
+and was cleared by dac_rst_n, while its synchronizer and edge detect in the register file kept their
+state. A reset of the DAC domain alone then took a toggle at 1 back to 0, and the register file counted
+that change as one more underflow. This happened after any odd number of underflows since rst_n, and the
+count stayed one high until rst_n or a write to UNDERFLOWS cleared it. A probe that reset the DAC domain
+after five packets at 90 MHz first showed it, in four of six seeds (those that left the toggle at 1).
 
-``make -C tests/unit/underflow dac_reset`` shows the fault, and it is not part of ``make unit``. Its
-bench joins ``lrx_dac_out`` and ``lrx_registers`` through ``lrx_clocks``, and writes play_reset or
-link_reset into CONTROL for one SPI frame (3.2 us) between packets. It does so with the toggle at 1 and
-at 0, and with CONTROL taken 3 core edges after the toggle's last change (still crossing) and 20 edges
-after it (already counted). dac_clk runs at 15 ns with its rising edges on the falling core edges, so
-the toggle never moves within 3.75 ns of a sampling edge and no random resolution is needed. On the RTL
-of release 1.1 the four cases with the toggle at 1 fail and the four with the toggle at 0 pass, with the
-same output in each of ten runs::
+The RTL now clears the toggle with dac_count_rst_n, which comes from a converter-domain reset
+synchronizer of its own (``u_dac_count_reset_sync`` in ``lrx_clocks``). Its request is rst_n alone, and
+it releases on the second dac_clk edge like the other domain resets. play_reset and link_reset still
+assert dac_rst_n, which clears the packet state that drives the toggle, so the toggle keeps its level
+through them and the register file sees no change. While the domain is held in reset no underflow is
+counted, because the DAC output is then outside any packet.
+
+``make -C tests/unit/underflow dac_reset`` tests this case, and ``make unit`` runs it after the
+crossing seeds. Its bench joins ``lrx_dac_out`` and ``lrx_registers`` through ``lrx_clocks``, and writes
+play_reset or link_reset into CONTROL for one SPI frame (3.2 us) between packets. It does so with the
+toggle at 1 and at 0, and with CONTROL taken 3 core edges after the toggle's last change (still
+crossing) and 20 edges after it (already counted). dac_clk runs at 15 ns with its rising edges on the
+falling core edges, so the toggle never moves within 3.75 ns of a sampling edge and no random
+resolution is needed. On the RTL with the fix, in the same ``make unit`` run, all eight cases pass::
+
+   play_reset with the toggle at 1, taken on core edge 3 after the toggle moved: pass
+   link_reset with the toggle at 1, taken on core edge 3 after the toggle moved: pass
+   play_reset with the toggle at 1, taken on core edge 20 after the toggle moved: pass
+   link_reset with the toggle at 1, taken on core edge 20 after the toggle moved: pass
+   play_reset with the toggle at 0, taken on core edge 3 after the toggle moved: pass
+   link_reset with the toggle at 0, taken on core edge 3 after the toggle moved: pass
+   play_reset with the toggle at 0, taken on core edge 20 after the toggle moved: pass
+   link_reset with the toggle at 0, taken on core edge 20 after the toggle moved: pass
+   PASS tb_underflow_dac_reset: 8 cases
+
+The bench still catches the fault. We ran it on a copy of ``lrx_dac_out`` in which dac_rst_n clears the
+toggle again, as in releases 1.1 and 1.2, with the rest of the RTL as committed. The four cases with the
+toggle at 1 fail and the four with the toggle at 0 pass, with the same lines as on the RTL of release
+1.1, where the output was also the same in each of ten runs::
 
    FAIL 3881.250 ns: UNDERFLOWS 2 after play_reset with the toggle at 1, 1 underflow sent
    FAIL 4001.250 ns: UNDERFLOWS 3 after play_reset and one more packet, 2 underflows sent
    FAIL 7691.250 ns: UNDERFLOWS 2 after link_reset with the toggle at 1, 1 underflow sent
    FAIL tb_underflow_dac_reset: 8 errors in 4 of 8 cases
 
-The count stays one high after the next packet, until rst_n or a write to UNDERFLOWS clears it. The
-fault is not fixed in this release because the RTL of release 1.1 is frozen. It costs one count of a
-diagnostic counter for each such reset that finds the toggle at 1, and no sample, frame or answer
-changes, since the toggle feeds only the register file. A fix would clear the toggle with rst_n alone,
-through a converter-domain reset synchronizer of its own, so that the toggle keeps its value through
-play_reset and link_reset and the register file sees no change. With that change made to copies of
-``lrx_dac_out`` and ``lrx_clocks``, the eight cases pass and the crossing bench still passes its seeds
-1 to 3. The chip bench never sees an underflow, so it does not check this case either.
+Two other unit testbenches cover the change. The control testbench checks that dac_count_rst_n is
+asserted by rst_n, released 2 to 3 dac_clk edges after rst_n rises, and never asserted by a CONTROL
+soft-reset bit. The packet path testbench counts every change of the toggle, as the register file does,
+and compares the total with its own reference of cycles without a sample inside a packet, in which a
+converter-domain reset ends the packet. Its 101-cycle stall leaves the toggle at 1 before a link_reset,
+so on the same copy of ``lrx_dac_out`` it fails with 54 changes for 53 underflows. The chip bench never
+sees an underflow, so it does not check this case.
 
 Limits
 ------
