@@ -1,0 +1,196 @@
+#!/usr/bin/env python3
+"""Fill windows of an ECO: where its cells and wires differ from the start, and the start's fill outside them."""
+
+import argparse
+import re
+import sys
+
+
+def fail(message):
+    print(f"fill_windows: {message}", file=sys.stderr)
+    sys.exit(1)
+
+
+def sections(path):
+    """Statements of the COMPONENTS, NETS and FILLS sections, each as one string"""
+    found = {"COMPONENTS": [], "NETS": [], "FILLS": []}
+    current = None
+    statement = []
+    with open(path) as lines:
+        for line in lines:
+            text = line.strip()
+            if current is None:
+                word = text.split(" ", 1)[0]
+                if word in found:
+                    current = word
+                continue
+            if text == f"END {current}":
+                if statement:
+                    fail(f"{path}: unfinished statement in {current}")
+                current = None
+                continue
+            statement.append(text)
+            if text.endswith(";"):
+                found[current].append(" ".join(statement))
+                statement = []
+    return found
+
+
+def components(statements):
+    placed = {}
+    for statement in statements:
+        match = re.match(r"- (\S+) (\S+) .*\+ (?:PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\S+)", statement)
+        if not match:
+            fail(f"unparsed component: {statement[:120]}")
+        name, master, x, y, orient = match.groups()
+        placed[name] = (master, int(x), int(y), orient)
+    return placed
+
+
+def nets(statements):
+    found = {}
+    for statement in statements:
+        match = re.match(r"- (\S+) ", statement)
+        if not match:
+            fail(f"unparsed net: {statement[:120]}")
+        found[match.group(1)] = statement
+    return found
+
+
+def routing_box(statement):
+    """Bounding box of a net's routing points; '*' repeats the previous coordinate"""
+    routing = statement.split("+ ROUTED", 1)
+    if len(routing) < 2:
+        return None
+    xs, ys = [], []
+    for path in re.split(r"\bNEW\b", routing[1]):
+        x = y = None
+        for px, py in re.findall(r"\( (\*|-?\d+) (\*|-?\d+)(?: -?\d+)? \)", path):
+            x = x if px == "*" else int(px)
+            y = y if py == "*" else int(py)
+            if x is None or y is None:
+                fail(f"a routing point repeats a coordinate that was never given: {statement[:120]}")
+            xs.append(x)
+            ys.append(y)
+    if not xs:
+        return None
+    return [min(xs), min(ys), max(xs), max(ys)]
+
+
+def grow(box, margin):
+    return [box[0] - margin, box[1] - margin, box[2] + margin, box[3] + margin]
+
+
+def overlap(a, b):
+    return a[0] <= b[2] and b[0] <= a[2] and a[1] <= b[3] and b[1] <= a[3]
+
+
+def merge(boxes, margin):
+    """Boxes closer than the margin are joined, until none are"""
+    boxes = [list(box) for box in boxes]
+    joined = True
+    while joined:
+        joined = False
+        result = []
+        while boxes:
+            box = boxes.pop()
+            for other in boxes:
+                if overlap(grow(box, margin), other):
+                    boxes.remove(other)
+                    boxes.append([min(box[0], other[0]), min(box[1], other[1]),
+                                  max(box[2], other[2]), max(box[3], other[3])])
+                    joined = True
+                    break
+            else:
+                result.append(box)
+        boxes = result
+    return boxes
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--start", required=True, help="DEF of the start, with its fill")
+    parser.add_argument("--patched", required=True, help="DEF after the ECO, before fill")
+    parser.add_argument("--lef", action="append", required=True, help="LEF files, for the cells' sizes")
+    parser.add_argument("--margin", type=float, required=True, help="fill spacing kept round a window, in um")
+    parser.add_argument("--windows", required=True, help="windows written here, one per line in um")
+    parser.add_argument("--fills", required=True, help="the start's fill outside the windows, one per line")
+    args = parser.parse_args()
+
+    sizes = {}
+    for path in args.lef:
+        master = None
+        with open(path) as lines:
+            for line in lines:
+                words = line.split()
+                if words[:1] == ["MACRO"]:
+                    master = words[1]
+                elif master and words[:1] == ["SIZE"]:
+                    sizes[master] = (float(words[1]), float(words[3]))
+    start = sections(args.start)
+    patched = sections(args.patched)
+    units = 1000
+    margin = int(args.margin * units)
+
+    # Cells added, removed, moved or resized
+    boxes = []
+    before = components(start["COMPONENTS"])
+    after = components(patched["COMPONENTS"])
+    changed_cells = 0
+    for name in set(before) | set(after):
+        if before.get(name) == after.get(name):
+            continue
+        changed_cells += 1
+        for placed in (before.get(name), after.get(name)):
+            if placed is None:
+                continue
+            master, x, y, orient = placed
+            if master not in sizes:
+                fail(f"no size for {master}")
+            width, height = sizes[master]
+            if orient in ("E", "W", "FE", "FW"):
+                width, height = height, width
+            boxes.append([x, y, x + int(width * units), y + int(height * units)])
+
+    # Nets whose connections or wires changed, at their new wires
+    old_nets = nets(start["NETS"])
+    new_nets = nets(patched["NETS"])
+    changed_nets = 0
+    for name, statement in new_nets.items():
+        if old_nets.get(name) == statement:
+            continue
+        changed_nets += 1
+        box = routing_box(statement)
+        if box is not None:
+            boxes.append(box)
+    removed_nets = len(set(old_nets) - set(new_nets))
+    if not boxes:
+        fail("the patched layout does not differ from the start")
+
+    windows = merge([grow(box, margin) for box in boxes], margin)
+    with open(args.windows, "w") as out:
+        for box in windows:
+            out.write(" ".join(f"{value / units:.3f}" for value in box) + "\n")
+
+    # The start's fill, kept where it keeps its spacing to every window
+    kept = dropped = 0
+    with open(args.fills, "w") as out:
+        for statement in start["FILLS"]:
+            match = re.match(r"- LAYER (\S+)(?: \+ OPC)? ((?:RECT \( -?\d+ -?\d+ \) \( -?\d+ -?\d+ \) ?)+);", statement)
+            if not match:
+                fail(f"unparsed fill: {statement[:120]}")
+            layer = match.group(1)
+            for rect in re.findall(r"RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", match.group(2)):
+                box = [int(value) for value in rect]
+                if any(overlap(grow(box, margin), window) for window in windows):
+                    dropped += 1
+                    continue
+                out.write(f"{layer} {box[0]} {box[1]} {box[2]} {box[3]}\n")
+                kept += 1
+    area = sum((box[2] - box[0]) * (box[3] - box[1]) for box in windows) / units ** 2
+    print(f"fill_windows: {changed_cells} cells and {changed_nets} nets changed, {removed_nets} nets removed;"
+          f" {len(windows)} windows, {area:.0f} um2; start's fill {kept} shapes kept, {dropped} dropped")
+
+
+if __name__ == "__main__":
+    main()
