@@ -303,7 +303,9 @@ address      name             access           reset   contents
 ===========  ===============  ===============  ======  =====================================================
 
 link_width reads 0 (none), 1 (x1), 2 (x2) or 4 (x4). Counters are 16 bits, stop at 0xFFFF, and are
-cleared by any write to them. The register file and counters are reset only by rst_n.
+cleared by any write to them. The register file and counters are reset only by rst_n. A soft reset
+neither clears a counter nor counts in one, so UNDERFLOWS counts no underflow for a play_reset or
+link_reset, even one that cuts a packet.
 
 Resets
 ------

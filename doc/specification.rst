@@ -92,7 +92,8 @@ link_rst_n         core_clk     rst_n, link_reset                    deskew, fra
 play_rst_n         core_clk     rst_n, link_reset, play_reset        playout core side, converter FIFO
                                                                      write side
 dac_rst_n          dac_clk      rst_n, link_reset, play_reset        converter FIFO read side, DAC output
-                                                                     registers
+                                                                     registers but the underflow toggle
+dac_count_rst_n    dac_clk      rst_n                                underflow toggle
 ret_rst_n          ref_clk      rst_n, ret_reset                     return transmitter
 queue_wr_rst_n     core_clk     rst_n, ret_reset, link_reset         answer queue write side
 queue_rd_rst_n     ref_clk      rst_n, ret_reset, link_reset         answer queue read side
@@ -113,7 +114,18 @@ Each reset alone has this effect on the link:
   ring and restarts the playout at the next committed packet. Packets keep arriving, but none fits
   while the reset is asserted, so they are answered retry.
 
-The register file and the counters are reset only by ``rst_n``. The SPI shift logic has no
+The register file and the counters are reset only by ``rst_n``. The DAC output's underflow toggle is
+one of the counters' sources, since the register file counts each change of it in UNDERFLOWS, so it
+has a reset of its own, ``dac_count_rst_n``, that follows ``rst_n`` alone. A ``play_reset`` or
+``link_reset`` therefore leaves the toggle as it stands and UNDERFLOWS unchanged. Up to release 1.2
+the toggle was one of the DAC output registers under ``dac_rst_n``, and a soft reset that found it at
+1 took it to 0 and added one count (design review D16).
+
+While ``dac_rst_n`` asserts, it clears the DAC output's packet flag and the converter FIFO's read side
+at once, and the toggle, which stays out of that reset, flips only on a dac_clk edge that finds the
+flag set and no sample. If a dac_clk edge falls in the short time between the two clears, the
+toggle can still flip once and add one count, or its flop can go metastable for one cycle. It needs a soft reset in the middle of a packet timed to a dac_clk edge, and no testbench
+covers it. The SPI shift logic has no
 synchronizer on ``spi_sclk``, because that clock runs only during transfers. It is cleared
 asynchronously while ``spi_cs_n`` is high or ``rst_n`` is low, and a frame that ``rst_n`` cuts is
 ignored until ``spi_cs_n`` rises, so the next frame starts clean.
@@ -263,6 +275,32 @@ Regions are assigned from the data flow, unit by unit, in the floorplan generato
 balanced min-cut of the unit-level netlist (Kernighan and Lin, as described in "Optimization Based
 Heuristics for the Graph Partitioning Problem", section 5.1) was planned as the starting point and
 has not been implemented.
+The layout has no spare cells, so the functional ECO of release 1.3 (the underflow toggle's reset
+synchronizer, run 32) had to add cells and route their nets. At the next full build, sets of spare
+cells should be placed after global placement, with their inputs tied, so that a fix of that size
+can be made in the metal layers alone. A set holds two ``sg13g2_sdfrbpq_1`` (the scan flop with an
+asynchronous clear that the synchronizers use), two ``sg13g2_mux2_1``, two each of ``sg13g2_nand2_1``,
+``sg13g2_nor2_1`` and ``sg13g2_inv_2``, one ``sg13g2_a21oi_1``, two ``sg13g2_buf_8``, one
+``sg13g2_buf_16`` and a ``sg13g2_tiehi`` and ``sg13g2_tielo``, about 323 um2. Thirty sets take about
+9,700 um2, 1.3% of the cell area:
+
+=====  =====================================================================================
+sets   place
+=====  =====================================================================================
+4      control band, one beside each pair of reset synchronizers and by the clock muxes
+2      dac region, by the DAC output registers
+4      playout gap, at its corners
+8      SRAM channels, one in each channel's middle
+6      along the column's west and east edges, every 400 um, where the reset, clock and
+       scan enable trunks run
+4      deskew and framer regions
+2      return band
+=====  =====================================================================================
+
+The flops are left free of dont_touch, which would stop the clock tree builder, and are clocked by
+the nearest leaf at the ECO. The buffers on the column's edges lie within 200 um of any point of a
+trunk, so a repeater like those of release 1.3 can be joined there.
+
 Signals route on Metal1 to Metal5. The core ring and grid use TopMetal1 and TopMetal2, fed from the
 VDD and VSS pads on the north and south sides, with Metal5 straps over the SRAMs to reach their
 Metal4 supply pins. The lane blocks route on Metal1 to Metal4 with supply pins on TopMetal1.

@@ -4,7 +4,7 @@
 
 include $(abspath $(dir $(lastword $(MAKEFILE_LIST))))/eco.mk
 
-.PHONY: feco-synth chip-feco chip-feco-gds
+.PHONY: feco-synth chip-feco chip-feco-fill chip-feco-gds
 
 FECO_BUILD := $(BUILD)/lrx_chip_feco
 FECO_RESULTS := $(BUILD)/lrx_chip/orfs/results/ihp-sg13g2/lrx_chip/feco
@@ -26,13 +26,12 @@ feco-synth: lane-eco
 # The patch on release 1.2's routed database, a hold repair at the fast corner in the functional and shift
 # modes as in the crosstalk ECO, then fill: the start's fill outside the windows of the change and new fill in
 # them, at the chip's widest fill spacing (TopMetal1 and TopMetal2 to other shapes, 4.9 um) round each window
-FECO_SCRIPTS := $(LRX_ROOT)/eco/feco.mk $(LRX_ROOT)/eco/functional_eco.tcl $(LRX_ROOT)/eco/hold_eco.tcl \
-  $(LRX_ROOT)/eco/fill_windows.py $(LRX_ROOT)/eco/feco_fill.tcl $(LRX_ROOT)/eco/write_def.tcl
 FECO_FILL_MARGIN := 5.0
 FECO_LEFS := $(STDCELL_LEF) $(IO_LEF) $(SRAM_DIR)/lef/$(SRAM).lef $(LANE_ECO_VIEWS)/lrx_lane.lef
 
 chip-feco: chip-eco feco-synth
-	$(call stage,$(FECO_BUILD)/eco.stamp,$(ECO_BUILD)/eco.stamp $(FECO_BUILD)/synth.stamp $(CHIP_BUILD)/scan/chains.txt $(FECO_SCRIPTS),\
+	$(call stage,$(FECO_BUILD)/eco.stamp,$(ECO_BUILD)/eco.stamp $(FECO_BUILD)/synth.stamp $(CHIP_BUILD)/scan/chains.txt \
+	  $(LRX_ROOT)/eco/functional_eco.tcl $(LRX_ROOT)/eco/hold_eco.tcl,\
 	  rm -rf $(FECO_RESULTS) && mkdir -p $(FECO_RESULTS) && \
 	  LRX_START=$(ECO_RESULTS)/5_route.odb LRX_LIBS="$(ECO_CHIP_LIBS)" LRX_SDC=$(CHIP_SDC) \
 	    LRX_LAYERS=$(CHIP_LAYERS) LRX_ADJUSTMENTS="$(CHIP_ADJUSTMENTS)" LRX_REPORT_DIR=$(FECO_BUILD) \
@@ -49,12 +48,17 @@ chip-feco: chip-eco feco-synth
 	    grep "^eco:\|^worst slack" $(FECO_BUILD)/hold_$$mode.log; \
 	    start=$(FECO_BUILD)/hold_$$mode.odb; \
 	  done && \
-	  cp $$start $(FECO_RESULTS)/5_route.odb && cp $(CHIP_RESULTS)/5_route.sdc $(FECO_RESULTS)/5_route.sdc && \
-	  LRX_ODB=$$start LRX_DEF=$(FECO_BUILD)/patched.def $(PNR_DEF) $(LRX_ROOT)/eco/write_def.tcl > $(FECO_BUILD)/patched_def.log 2>&1 && \
+	  cp $$start $(FECO_RESULTS)/5_route.odb && cp $(CHIP_RESULTS)/5_route.sdc $(FECO_RESULTS)/5_route.sdc)
+
+chip-feco-fill: chip-feco
+	$(call stage,$(FECO_BUILD)/fill.stamp,$(FECO_BUILD)/eco.stamp $(CHIP_BUILD)/fill.json $(LRX_ROOT)/eco/fill_windows.py \
+	  $(LRX_ROOT)/eco/feco_fill.tcl $(LRX_ROOT)/eco/write_def.tcl,\
+	  LRX_ODB=$(FECO_RESULTS)/5_route.odb LRX_DEF=$(FECO_BUILD)/patched.def \
+	    $(PNR_DEF) $(LRX_ROOT)/eco/write_def.tcl > $(FECO_BUILD)/patched_def.log 2>&1 && \
 	  python3 $(LRX_ROOT)/eco/fill_windows.py --start $(ECO_BUILD)/final.def --patched $(FECO_BUILD)/patched.def \
 	    $(addprefix --lef ,$(FECO_LEFS)) --margin $(FECO_FILL_MARGIN) \
 	    --windows $(FECO_BUILD)/fill_windows.txt --fills $(FECO_BUILD)/start_fill.txt && \
-	  LRX_ODB=$$start LRX_FILLS=$(FECO_BUILD)/start_fill.txt LRX_WINDOWS=$(FECO_BUILD)/fill_windows.txt \
+	  LRX_ODB=$(FECO_RESULTS)/5_route.odb LRX_FILLS=$(FECO_BUILD)/start_fill.txt LRX_WINDOWS=$(FECO_BUILD)/fill_windows.txt \
 	    LRX_FILL_MARGIN=$(FECO_FILL_MARGIN) FILL_CONFIG=$(CHIP_BUILD)/fill.json LRX_FILL_ODB=$(FECO_RESULTS)/6_1_fill.odb \
 	    $(PNR_DEF) $(LRX_ROOT)/eco/feco_fill.tcl > $(FECO_BUILD)/fill.log 2>&1 && \
 	  grep "^feco_fill:" $(FECO_BUILD)/fill.log && \
@@ -62,8 +66,8 @@ chip-feco: chip-eco feco-synth
 	  cp $(FECO_RESULTS)/6_final.def $(FECO_BUILD)/final.def)
 
 # GDS as for release 1.2: the layouts merged, Activ and GatPoly fill where no cell lies, then the kit's metal fill
-chip-feco-gds: chip-feco chip-eco-gds
-	$(call stage,$(FECO_BUILD)/gds.stamp,$(FECO_BUILD)/eco.stamp $(ECO_BUILD)/gds.stamp $(CHIP_HOOKS)/fill_feol.py,\
+chip-feco-gds: chip-feco-fill chip-eco-gds
+	$(call stage,$(FECO_BUILD)/gds.stamp,$(FECO_BUILD)/fill.stamp $(ECO_BUILD)/gds.stamp $(CHIP_HOOKS)/fill_feol.py,\
 	  $(FECO_ORFS) do-gds && \
 	  $(PYTHON_EXE) $(CHIP_HOOKS)/fill_feol.py $(FECO_RESULTS)/6_final.gds $(FECO_BUILD)/feol_fill.gds && \
 	  $(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/filler.py -rd output_file=$(FECO_BUILD)/final.gds -rd no_activ \
@@ -73,7 +77,7 @@ chip-feco-gds: chip-feco chip-eco-gds
 # its own ECO
 .PHONY: crosstalk-chip-feco crosstalk-feco feco-own-checks feco-scan-sim feco-reset-report feco-results feco-bus-plan
 
-crosstalk-chip-feco: chip-feco
+crosstalk-chip-feco: chip-feco-fill
 	$(call crosstalk_measure,$(FECO_RESULTS)/5_route.odb,lrx_chip_feco,$(CROSSTALK_BUILD),$(ECO_CHIP_LIBS),$(ECO_CHIP_FAST_LIBS),$(CHIP_SDC))
 	$(call crosstalk_verdict,lrx_chip_feco)
 

@@ -57,54 +57,63 @@ def nets(statements):
     return found
 
 
-def routing_box(statement):
-    """Bounding box of a net's routing points; '*' repeats the previous coordinate"""
+def segments(statement):
+    """Wire pieces of a net as (layer, x0, y0, x1, y1); a via or a lone point has x0 == x1 and y0 == y1"""
     routing = statement.split("+ ROUTED", 1)
     if len(routing) < 2:
-        return None
-    xs, ys = [], []
+        return set()
+    pieces = set()
     for path in re.split(r"\bNEW\b", routing[1]):
+        layer = path.split()[0]
         x = y = None
         for px, py in re.findall(r"\( (\*|-?\d+) (\*|-?\d+)(?: -?\d+)? \)", path):
+            last = (x, y)
             x = x if px == "*" else int(px)
             y = y if py == "*" else int(py)
             if x is None or y is None:
                 fail(f"a routing point repeats a coordinate that was never given: {statement[:120]}")
-            xs.append(x)
-            ys.append(y)
-    if not xs:
-        return None
-    return [min(xs), min(ys), max(xs), max(ys)]
+            if last[0] is None:
+                pieces.add((layer, x, y, x, y))
+            else:
+                pieces.add((layer, min(last[0], x), min(last[1], y), max(last[0], x), max(last[1], y)))
+    return pieces
 
 
 def grow(box, margin):
     return [box[0] - margin, box[1] - margin, box[2] + margin, box[3] + margin]
 
 
-def overlap(a, b):
-    return a[0] <= b[2] and b[0] <= a[2] and a[1] <= b[3] and b[1] <= a[3]
+def tiles_of(box, size):
+    for column in range(box[0] // size, box[2] // size + 1):
+        for row in range(box[1] // size, box[3] // size + 1):
+            yield column, row
 
 
-def merge(boxes, margin):
-    """Boxes closer than the margin are joined, until none are"""
-    boxes = [list(box) for box in boxes]
-    joined = True
-    while joined:
-        joined = False
-        result = []
-        while boxes:
-            box = boxes.pop()
-            for other in boxes:
-                if overlap(grow(box, margin), other):
-                    boxes.remove(other)
-                    boxes.append([min(box[0], other[0]), min(box[1], other[1]),
-                                  max(box[2], other[2]), max(box[3], other[3])])
-                    joined = True
-                    break
-            else:
-                result.append(box)
-        boxes = result
-    return boxes
+def windows_of(tiles, size):
+    """Marked tiles as rectangles: runs along each row of tiles, then runs of equal span joined upwards"""
+    runs = []
+    for row in sorted({row for _, row in tiles}):
+        columns = sorted(column for column, other in tiles if other == row)
+        start = previous = columns[0]
+        for column in columns[1:] + [None]:
+            if column is not None and column == previous + 1:
+                previous = column
+                continue
+            runs.append([start, row, previous, row])
+            if column is not None:
+                start = previous = column
+    windows = []
+    open_runs = {}
+    for run in runs:
+        key = (run[0], run[2])
+        above = open_runs.get(key)
+        if above is not None and above[3] == run[1] - 1:
+            above[3] = run[1]
+        else:
+            above = list(run)
+            windows.append(above)
+            open_runs[key] = above
+    return [[box[0] * size, box[1] * size, (box[2] + 1) * size, (box[3] + 1) * size] for box in windows]
 
 
 def main():
@@ -113,6 +122,7 @@ def main():
     parser.add_argument("--patched", required=True, help="DEF after the ECO, before fill")
     parser.add_argument("--lef", action="append", required=True, help="LEF files, for the cells' sizes")
     parser.add_argument("--margin", type=float, required=True, help="fill spacing kept round a window, in um")
+    parser.add_argument("--tile", type=float, default=20.0, help="tile of the windows, in um")
     parser.add_argument("--windows", required=True, help="windows written here, one per line in um")
     parser.add_argument("--fills", required=True, help="the start's fill outside the windows, one per line")
     args = parser.parse_args()
@@ -152,22 +162,28 @@ def main():
                 width, height = height, width
             boxes.append([x, y, x + int(width * units), y + int(height * units)])
 
-    # Nets whose connections or wires changed, at their new wires
+    # Wire pieces that are new, of nets whose connections or wires changed
     old_nets = nets(start["NETS"])
     new_nets = nets(patched["NETS"])
-    changed_nets = 0
+    changed_nets = new_pieces = 0
     for name, statement in new_nets.items():
-        if old_nets.get(name) == statement:
+        old = old_nets.get(name)
+        if old == statement:
             continue
         changed_nets += 1
-        box = routing_box(statement)
-        if box is not None:
-            boxes.append(box)
+        pieces = segments(statement) - (segments(old) if old else set())
+        new_pieces += len(pieces)
+        boxes += [list(piece[1:]) for piece in pieces]
     removed_nets = len(set(old_nets) - set(new_nets))
     if not boxes:
         fail("the patched layout does not differ from the start")
 
-    windows = merge([grow(box, margin) for box in boxes], margin)
+    # Tiles within the fill spacing of a change, and windows made of them
+    size = int(args.tile * units)
+    tiles = set()
+    for box in boxes:
+        tiles.update(tiles_of(grow(box, margin), size))
+    windows = windows_of(tiles, size)
     with open(args.windows, "w") as out:
         for box in windows:
             out.write(" ".join(f"{value / units:.3f}" for value in box) + "\n")
@@ -182,13 +198,14 @@ def main():
             layer = match.group(1)
             for rect in re.findall(r"RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", match.group(2)):
                 box = [int(value) for value in rect]
-                if any(overlap(grow(box, margin), window) for window in windows):
+                if any(tile in tiles for tile in tiles_of(grow(box, margin), size)):
                     dropped += 1
                     continue
                 out.write(f"{layer} {box[0]} {box[1]} {box[2]} {box[3]}\n")
                 kept += 1
-    area = sum((box[2] - box[0]) * (box[3] - box[1]) for box in windows) / units ** 2
-    print(f"fill_windows: {changed_cells} cells and {changed_nets} nets changed, {removed_nets} nets removed;"
+    area = len(tiles) * (size / units) ** 2
+    print(f"fill_windows: {changed_cells} cells and {changed_nets} nets changed ({new_pieces} new wire pieces),"
+          f" {removed_nets} nets removed;"
           f" {len(windows)} windows, {area:.0f} um2; start's fill {kept} shapes kept, {dropped} dropped")
 
 

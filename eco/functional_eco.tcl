@@ -70,8 +70,8 @@ proc group_at {x y} {
   return NULL
 }
 
-# A new cell takes the run of filler cells nearest its target that is wide enough for it, in place of those
-# fillers; the filler step fills what is left of the run afterwards
+# A new cell takes the run of filler cells nearest its target that is wide enough for it and lies on one side
+# of every region's edge, in place of those fillers; the filler step fills what is left of the run afterwards
 proc filler_runs {} {
   set rows [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
@@ -108,6 +108,7 @@ proc take_room {inst x y} {
     if {$end - $start < $width} continue
     set left [expr {max($start, min($end - $width, $x - $width / 2))}]
     set left [expr {$start + (($left - $start) / $step) * $step}]
+    if {[group_at $left [expr {$row + $height / 2}]] ne [group_at [expr {$left + $width}] [expr {$row + $height / 2}]]} continue
     set distance [expr {abs($left + $width / 2 - $x) + abs($row + $height / 2 - $y)}]
     if {$distance < $best} {
       set best $distance
@@ -363,18 +364,23 @@ set out [open $::env(LRX_CHAINS_OUT) w]
 puts $out [join $result \n]
 close $out
 
-# Repeaters at the middle of the reset trunks over the crosstalk bound
+# Repeaters at the middle of the trunks over the crosstalk bound
 # Each trunk keeps its near sinks; the far ones, read off the layout, go behind a repeater of the driver's
-# size, halfway between the driver and them. play_level2_0 reaches one leaf 660 um south of its cluster,
-# play_trunk1 is a single wire, and link_level2_2 and link_level4_0 fan out both ways from the driver, so
-# their northern arm goes behind the repeater.
+# size at the middle of the routed wire to them. play_level2_0 and core_level2_3 reach one leaf 660 um and
+# 670 um from their clusters, and play_trunk1 is a single wire that goes round an SRAM. link_level2_2 and
+# link_level4_0 fan out both ways from the driver: the first has a short southern arm, so only its northern
+# one goes behind a repeater, and the second gets one on each arm. The SRAM clock feed trunk2 reaches the
+# upper two SRAM pairs 800 um and 1,150 um north, which go behind a repeater; the lower pairs stay on it.
 set repeaters {
-  lrx_reset_play_level2_0 {lrx_reset_play_level1_0}
-  lrx_reset_play_trunk1 {lrx_reset_play_trunk2}
-  lrx_reset_link_level2_2 {lrx_reset_link_level1_93 lrx_reset_link_level1_74 lrx_reset_link_level1_96 lrx_reset_link_level1_100}
-  lrx_reset_link_level4_0 {lrx_reset_link_level3_2}
+  lrx_reset_play_level2_0 middle {lrx_reset_play_level1_0}
+  lrx_reset_core_level2_3 middle {lrx_reset_core_level1_56}
+  lrx_reset_play_trunk1 middle {lrx_reset_play_trunk2}
+  lrx_reset_link_level2_2 middle {lrx_reset_link_level1_93 lrx_reset_link_level1_74 lrx_reset_link_level1_96 lrx_reset_link_level1_100}
+  lrx_reset_link_level4_0 north {lrx_reset_link_level3_2}
+  lrx_reset_link_level4_0 south {lrx_reset_link_level3_0}
+  lrx_sram_trunk2 north {lrx_sram_pair2 lrx_sram_pair3}
 }
-foreach {driver far} $repeaters {
+foreach {driver side far} $repeaters {
   set driver_inst [find_inst $driver]
   set trunk_net [[$driver_inst findITerm X] getNet]
   set far_pins {}
@@ -384,8 +390,10 @@ foreach {driver far} $repeaters {
     lappend far_pins $iterm
   }
   lassign [wire_middle $trunk_net [$driver_inst findITerm X] $far_pins] middle_x middle_y length
-  set repeater [new_cell ${driver}_middle [[$driver_inst getMaster] getName] $middle_x $middle_y]
-  set middle_net [new_net ${driver}_middle_out]
+  set repeater [new_cell ${driver}_$side [[$driver_inst getMaster] getName] $middle_x $middle_y]
+  set middle_net [new_net ${driver}_${side}_out]
+  $middle_net setSigType [$trunk_net getSigType]
+  $repeater setDoNotTouch [$driver_inst isDoNotTouch]
   connect [$repeater findITerm A] $trunk_net
   connect [$repeater findITerm X] $middle_net
   foreach iterm $far_pins {
@@ -393,7 +401,8 @@ foreach {driver far} $repeaters {
   }
   set rule [$trunk_net getNonDefaultRule]
   if {$rule ne "NULL"} { assign_ndr -ndr [$rule getName] -net [$middle_net getName] }
-  puts "eco: repeater ${driver}_middle for [llength $far_pins] sinks, [format %.1f [expr {$length / double($dbu)}]] um\
+  $middle_net setDoNotTouch [$trunk_net isDoNotTouch]
+  puts "eco: repeater ${driver}_$side for [llength $far_pins] sinks, [format %.1f [expr {$length / double($dbu)}]] um\
     of wire to the nearest, middle at [format %.1f [expr {$middle_x / double($dbu)}]] [format %.1f [expr {$middle_y / double($dbu)}]] um"
 }
 

@@ -393,6 +393,8 @@ class Receiver:
     """Column stream to answers, counters and played samples.
 
     The ring is taken as never full (the scripts stay far below 2048 words), so fit is always true.
+    Counters are cleared only by rst_n (a new Receiver); link_reset keeps them, as play_reset keeps
+    UNDERFLOWS, whose converter timing the model leaves out.
     """
 
     NORMAL, RETRY_STOPPED, ERROR_STOPPED = 0, 1, 2
