@@ -557,6 +557,12 @@ converter-domain reset ends the packet. Its 101-cycle stall leaves the toggle at
 so on the same copy of ``lrx_dac_out`` it fails with 54 changes for 53 underflows. The chip bench never
 sees an underflow, so it does not check this case.
 
+One case stays untested. The toggle is now outside the reset that clears its enable, the packet flag and
+the converter FIFO's read side. A soft reset asserted inside a packet, within the short time between
+those two clears and a dac_clk edge, can still flip the toggle once or leave its flop metastable for a
+cycle (specification, "Resets"). Every bench above resets between packets, or at phases that do not
+reach that window, and no bench sweeps the assertion across a dac_clk period inside a packet.
+
 Limits
 ------
 

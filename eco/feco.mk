@@ -25,8 +25,11 @@ feco-synth: lane-eco
 
 # The patch on release 1.2's routed database, a hold repair at the fast corner in the functional and shift
 # modes as in the crosstalk ECO, then fill: the start's fill outside the windows of the change and new fill in
-# them, at the chip's widest fill spacing (TopMetal1 and TopMetal2 to other shapes, 4.9 um) round each window
+# them, with 5 um kept clear on each side of a window's edge, over the widest spacing of the Metal1 to Metal5
+# fill rules (1.2 um). The change routes on Metal2 to Metal5 and places cells on Metal1, so the TopMetal fill
+# is the start's whole; new TopMetal2 fill beside the start's merged into shapes over the rule's 10 um width.
 FECO_FILL_MARGIN := 5.0
+FECO_FILL_LAYERS := Metal1,Metal2,Metal3,Metal4,Metal5
 FECO_LEFS := $(STDCELL_LEF) $(IO_LEF) $(SRAM_DIR)/lef/$(SRAM).lef $(LANE_ECO_VIEWS)/lrx_lane.lef
 
 chip-feco: chip-eco feco-synth
@@ -56,10 +59,12 @@ chip-feco-fill: chip-feco
 	  LRX_ODB=$(FECO_RESULTS)/5_route.odb LRX_DEF=$(FECO_BUILD)/patched.def \
 	    $(PNR_DEF) $(LRX_ROOT)/eco/write_def.tcl > $(FECO_BUILD)/patched_def.log 2>&1 && \
 	  python3 $(LRX_ROOT)/eco/fill_windows.py --start $(ECO_BUILD)/final.def --patched $(FECO_BUILD)/patched.def \
-	    $(addprefix --lef ,$(FECO_LEFS)) --margin $(FECO_FILL_MARGIN) \
+	    $(addprefix --lef ,$(FECO_LEFS)) --margin $(FECO_FILL_MARGIN) --layers $(FECO_FILL_LAYERS) \
+	    --rules $(CHIP_BUILD)/fill.json --window-rules $(FECO_BUILD)/fill_window_rules.json \
 	    --windows $(FECO_BUILD)/fill_windows.txt --fills $(FECO_BUILD)/start_fill.txt && \
 	  LRX_ODB=$(FECO_RESULTS)/5_route.odb LRX_FILLS=$(FECO_BUILD)/start_fill.txt LRX_WINDOWS=$(FECO_BUILD)/fill_windows.txt \
-	    LRX_FILL_MARGIN=$(FECO_FILL_MARGIN) FILL_CONFIG=$(CHIP_BUILD)/fill.json LRX_FILL_ODB=$(FECO_RESULTS)/6_1_fill.odb \
+	    LRX_FILL_MARGIN=$(FECO_FILL_MARGIN) FILL_CONFIG=$(FECO_BUILD)/fill_window_rules.json \
+	    LRX_FILL_ODB=$(FECO_RESULTS)/6_1_fill.odb \
 	    $(PNR_DEF) $(LRX_ROOT)/eco/feco_fill.tcl > $(FECO_BUILD)/fill.log 2>&1 && \
 	  grep "^feco_fill:" $(FECO_BUILD)/fill.log && \
 	  $(FECO_ORFS) do-6_1_fill.sdc do-6_final.sdc do-6_report && \

@@ -2,6 +2,7 @@
 """Fill windows of an ECO: where its cells and wires differ from the start, and the start's fill outside them."""
 
 import argparse
+import json
 import re
 import sys
 
@@ -122,6 +123,10 @@ def main():
     parser.add_argument("--patched", required=True, help="DEF after the ECO, before fill")
     parser.add_argument("--lef", action="append", required=True, help="LEF files, for the cells' sizes")
     parser.add_argument("--margin", type=float, required=True, help="fill spacing kept round a window, in um")
+    parser.add_argument("--layers", required=True,
+                        help="comma-separated layers that the change can touch; fill on the others is kept whole")
+    parser.add_argument("--rules", required=True, help="the chip's fill rules")
+    parser.add_argument("--window-rules", required=True, help="the fill rules of those layers, written here")
     parser.add_argument("--tile", type=float, default=20.0, help="tile of the windows, in um")
     parser.add_argument("--windows", required=True, help="windows written here, one per line in um")
     parser.add_argument("--fills", required=True, help="the start's fill outside the windows, one per line")
@@ -188,7 +193,18 @@ def main():
         for box in windows:
             out.write(" ".join(f"{value / units:.3f}" for value in box) + "\n")
 
-    # The start's fill, kept where it keeps its spacing to every window
+    # Rules for the windows: the layers that the change can touch
+    layers = args.layers.split(",")
+    with open(args.rules) as source:
+        rules = json.load(source)
+    unknown = [layer for layer in layers if layer not in rules["layers"]]
+    if unknown:
+        fail(f"no fill rules for {', '.join(unknown)}")
+    rules["layers"] = {name: rule for name, rule in rules["layers"].items() if name in layers}
+    with open(args.window_rules, "w") as out:
+        json.dump(rules, out, indent=2)
+
+    # The start's fill, kept on the other layers, and on these where it keeps its spacing to every window
     kept = dropped = 0
     with open(args.fills, "w") as out:
         for statement in start["FILLS"]:
@@ -198,7 +214,7 @@ def main():
             layer = match.group(1)
             for rect in re.findall(r"RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", match.group(2)):
                 box = [int(value) for value in rect]
-                if any(tile in tiles for tile in tiles_of(grow(box, margin), size)):
+                if layer in layers and any(tile in tiles for tile in tiles_of(grow(box, margin), size)):
                     dropped += 1
                     continue
                 out.write(f"{layer} {box[0]} {box[1]} {box[2]} {box[3]}\n")

@@ -338,8 +338,11 @@ connect [$trunk1 findITerm A] $trunk0_net
 set trunk1_net [new_net lrx_feco_count_reset_trunk1_out]
 connect [$trunk1 findITerm X] $trunk1_net
 connect [$toggle findITerm RESET_B] $trunk1_net
+# The request runs beside the core clock's root net and the trunk beside the dac_clk trunk, so both take
+# three times the layer's spacing
+if {[$block findNonDefaultRule lrx_spaced3] eq "NULL"} { error "eco: the start has no rule lrx_spaced3" }
 foreach net [list $request_net $trunk0_net $trunk1_net] {
-  assign_ndr -ndr lrx_spaced2 -net [$net getName]
+  assign_ndr -ndr lrx_spaced3 -net [$net getName]
 }
 puts "eco: [dict size $changed_insts] cells for the toggle's reset synchronizer"
 
@@ -370,7 +373,8 @@ close $out
 # 670 um from their clusters, and play_trunk1 is a single wire that goes round an SRAM. link_level2_2 and
 # link_level4_0 fan out both ways from the driver: the first has a short southern arm, so only its northern
 # one goes behind a repeater, and the second gets one on each arm. The SRAM clock feed trunk2 reaches the
-# upper two SRAM pairs 800 um and 1,150 um north, which go behind a repeater; the lower pairs stay on it.
+# upper two SRAM pairs 800 um and 1,150 um north and the lowest 320 um south, which go behind a repeater
+# for each arm; the pair beside the driver stays on it.
 set repeaters {
   lrx_reset_play_level2_0 middle {lrx_reset_play_level1_0}
   lrx_reset_core_level2_3 middle {lrx_reset_core_level1_56}
@@ -379,6 +383,7 @@ set repeaters {
   lrx_reset_link_level4_0 north {lrx_reset_link_level3_2}
   lrx_reset_link_level4_0 south {lrx_reset_link_level3_0}
   lrx_sram_trunk2 north {lrx_sram_pair2 lrx_sram_pair3}
+  lrx_sram_trunk2 south {lrx_sram_pair0}
 }
 foreach {driver side far} $repeaters {
   set driver_inst [find_inst $driver]

@@ -99,6 +99,32 @@ def check_gds(folder, level):
     return []
 
 
+def check_scan(folder, level):
+    """Every cell that the level's scan description names is in its netlist."""
+    chains, netlist = folder / level / f"{level}_scan_chains.txt", folder / level / f"{level}.v"
+    missing = [str(path) for path in (chains, netlist) if not path.is_file()]
+    if missing:
+        return [f"missing {path}" for path in missing]
+    cells = {name.removeprefix("\\") for name in
+             re.findall(r"^\s*\S+\s+(\\\S+|\S+)\s*\(", netlist.read_text(), re.M)}
+    problems, chains_found = [], 0
+    for line in chains.read_text().splitlines():
+        words = line.split()
+        if not words or words[0].startswith("#") or words == ["end"]:
+            continue
+        if words[0] == "chain":
+            chains_found += 1
+        elif words[0] in ("pos", "neg", "latch", "block") and len(words) >= 2:
+            name = words[1].replace("\\", "")
+            if name not in cells:
+                problems.append(f"{chains.name}: {name} is not in {netlist.name}")
+        else:
+            problems.append(f"{chains.name}: unparsed line '{line}'")
+    if chains_found == 0:
+        problems.append(f"{chains.name}: no chain")
+    return problems
+
+
 def run_session(args, name, inputs):
     folder = args.out / name.replace(" ", "_")
     folder.mkdir(parents=True, exist_ok=True)
@@ -174,6 +200,12 @@ def main():
         failed = failed or bool(problems)
         row = f"{level + ' GDS':28} {'-':>10} {'-':>10} {'-':>10}"
         lines.append(f"{row}  {'FAIL  ' + '; '.join(problems) if problems else 'pass'}")
+    for level in ("lrx_lane", "lrx_chip"):
+        problems = check_scan(args.handoff, level)
+        failed = failed or bool(problems)
+        shown = "; ".join(problems[:3]) + (f"; and {len(problems) - 3} more" if len(problems) > 3 else "")
+        row = f"{level + ' scan chains':28} {'-':>10} {'-':>10} {'-':>10}"
+        lines.append(f"{row}  {'FAIL  ' + shown if problems else 'pass'}")
     for name, inputs in sessions(args):
         figures, problems = run_session(args, name, inputs)
         if figures is None:

@@ -21,20 +21,20 @@ extra_rules = false
 
 # Start: release 1.2's routed chip. logic is left out, since the function changes: the underflow toggle's
 # clear moves to a new synchronizer. clock_tree is left out, since the dac_clk tree gains the synchronizer's
-# two flops as sinks. Filler cells give way where a new cell goes, and the filler step fills the rest.
+# two flops as sinks. Filler cells, which give way where a new cell goes, are not counted by the check.
 [frozen]
 start = "build/lrx_chip_eco/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-except = ["FILLER_*"]
 reason = "a functional ECO on release 1.2: the underflow toggle's own reset synchronizer and repeaters on four reset trunks, placed in the filler cells' sites with every other cell in place; fill is redone only in windows round the change"
 
-# Size, estimated before the run: 12 cells of the patch and the repeaters, up to 10 hold cells and up to 60
-# filler cells in the gaps left round them; the nets are the patch's 22 with those of the hold cells and the
-# nets that the router moves beside them
+# Size, estimated before each run. The first estimate, for the patch with four repeaters, was 100 cells and
+# 120 nets; run 32 added three repeaters and measured 28 cells and 140 nets, since the router moved more
+# neighbours than estimated. For the final patch: 15 cells of the patch and the repeaters and up to 20 hold
+# cells; the patch's 27 nets, up to 30 of the hold cells and up to 100 neighbours
 [[goal]]
 figure = "cells_added"
-max = 100
+max = 40
 
 [[goal]]
 figure = "nets_rerouted"
-max = 120
+max = 160

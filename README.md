@@ -60,13 +60,22 @@ an inverted lane clock, which the interface allows. A reset of the DAC domain al
 UNDERFLOWS, a listed miss (`make -C tests/unit/underflow dac_reset` fails). The flow's own stage timing
 reports are timed without wire parasitics, so sign-off's figures are the ones quoted.
 
-RTL freeze: the RTL was frozen at commit fd6998f. After it, one change went in with its reason: the reset
-synchronizer's test-mode select became a kit mux cell (commit 54003b2), so that the crossing check sees
-every core-domain reset behind its synchronizer.
+RTL freeze: the RTL was frozen at commit fd6998f. After it, two changes went in, each with its reason. The
+reset synchronizer's test-mode select became a kit mux cell (commit 54003b2), so that the crossing check
+sees every core-domain reset behind its synchronizer. For release 1.3 the underflow toggle got a
+converter-domain reset synchronizer of its own, fed by `rst_n` alone (commit c802a30), because a soft
+reset of the converter domain added one count to UNDERFLOWS (design review D16, the failing case
+`make -C tests/unit/underflow dac_reset`).
 
-Release 1.1's RTL, constraints and flow are frozen, so `make signoff` rebuilds its databases exactly. The
-crosstalk ECO of release 1.2 is a scripted stage on those databases (`eco/`), with its own sign-off
-configurations (`signoff/lrx_lane_eco.toml`, `signoff/lrx_chip_eco.toml`) under the same limits.
+`rtl/` holds the fix, and every layout is still built from release 1.1's RTL: make takes
+`eco/underflow_clear.patch` out of a copy of `rtl/` and checks each file against release 1.1's hashes
+(`eco/rtl.mk`). Release 1.1's constraints and flow are frozen, so `make signoff` rebuilds its databases
+exactly. The crosstalk ECO of release 1.2 and the functional ECO of release 1.3 are scripted stages on
+those databases (`eco/`), each with its own sign-off configuration under the same limits
+(`signoff/lrx_lane_eco.toml`, `signoff/lrx_chip_eco.toml`, `signoff/lrx_chip_feco.toml`). The chip
+layouts of releases 1.1 and 1.2 no longer match the RTL, so they are signed off at their own commits
+(60e93b1 and dd01452), and `make signoff` signs off the lane, the lane after its ECO and the chip after
+the functional ECO.
 
 ## Building and checking
 
@@ -77,20 +86,21 @@ configurations (`signoff/lrx_lane_eco.toml`, `signoff/lrx_chip_eco.toml`) under 
 | `make unit` | the unit benches of the RTL units |
 | `make model` | the two protocol models (outside CI, about two minutes) |
 | `make -f flow/flow.mk flow-place` | both levels through detailed placement |
-| `make signoff` | both levels from a clean checkout to release 1.1's GDS, the crosstalk ECO on both, the whole sign-off of release 1.1's levels and of both levels after the ECO, and the project's own checks on the latter (flat timing in every mode, outputs after reset, latency on the final netlist, port clocks, clock trees, IR sum, scan shift through every chain, bond list against the layout, signal layers, utilization, crosstalk) |
-| `make -f eco/eco.mk chip-eco-gds` | the ECO alone: the lane's and the chip's rounds on release 1.1's routed databases, the hold repair, the final databases and GDS |
-| `make -f eco/eco.mk crosstalk` | the crosstalk check on both levels after the ECO (`crosstalk-lane-1.1` and `crosstalk-chip-1.1` on release 1.1's) |
-| `make -f eco/eco.mk eco-own-checks` | the own checks on both levels after the ECO, into `build/own_checks_eco` |
-| `make handoff` | after `make signoff`: the hand-off views of both levels after the ECO into `build/handoff/` (GDS, LEF, netlist, and Liberty, SPEF and constraints of every mode at each corner, the chip's LEF being its die abstract and its Liberty a timing model of the die), then `make handoff-check` |
-| `make handoff-check` | each level's GDS held to its abstract, and every other hand-off file read back in a plain timing session, each level, mode and corner in its own; fails on a missing file, an error, an unmatched name or a net without parasitics |
+| `make signoff` | both levels from a clean checkout to release 1.1's GDS, the crosstalk ECO on both (release 1.2), the functional ECO on the chip (release 1.3), the whole sign-off of the lane, the lane after its ECO and the chip after the functional ECO, and the project's own checks on the release layouts (flat timing in every mode, outputs after reset, latency on the final netlist, port clocks, clock trees, IR sum, scan shift through every chain, bond list against the layout, signal layers, utilization, reset trees, crosstalk) |
+| `make -f eco/feco.mk chip-feco-gds` | the functional ECO alone on release 1.2's routed chip: the fixed RTL synthesized as sign-off's reference, the patch and repeaters, the hold repair, fill in the windows of the change, the final database and GDS |
+| `make -f eco/feco.mk feco-own-checks` | the own checks on the lane after its ECO and the chip after the functional ECO, into `build/own_checks_feco`, with the reset report (`feco-reset-report`) and the crosstalk check (`crosstalk-feco`) |
+| `make -f eco/eco.mk chip-eco-gds` | the crosstalk ECO of release 1.2 alone: the lane's and the chip's rounds on release 1.1's routed databases, the hold repair, the final databases and GDS |
+| `make -f eco/eco.mk crosstalk` | the crosstalk check on both levels after the crosstalk ECO (`crosstalk-lane-1.1` and `crosstalk-chip-1.1` on release 1.1's) |
+| `make handoff` | after `make signoff`: the hand-off views of the release layouts into `build/handoff/` (GDS, LEF, netlist, scan chains, and Liberty, SPEF and constraints of every mode at each corner, the chip's LEF being its die abstract and its Liberty a timing model of the die), then `make handoff-check` |
+| `make handoff-check` | each level's GDS held to its abstract, each scan description's cells found in the netlist, and every other hand-off file read back in a plain timing session, each level, mode and corner in its own; fails on a missing file, an error, an unmatched name or a net without parasitics |
+| `make -f flow/pictures.mk chip-pictures` | after `make signoff`: the labelled layout picture of the chip (`runs/lrx_chip_final.png`) and close views of the functional ECO's cells (`runs/lrx_chip_feco_close*.png`); `PICTURE_DEF` and `CLOSE_CELLS` name another layout and other cells |
 | `make -f flow/flow.mk own-checks` | the project's own checks on the final layouts: flat timing in every mode, outputs after reset, latency on the netlist, port clocks, clock trees, IR sum |
-| `make -f eco/eco.mk eco-bus-plan SIGNOFF_RUN=N` | the bus plan's tables from the routed chip after the ECO and sign-off's parasitics (`make -f flow/flow.mk bus-plan` for release 1.1's) |
+| `make -f eco/feco.mk feco-bus-plan SIGNOFF_RUN=N` | the bus plan's tables from the release chip and sign-off's parasitics (`eco-bus-plan` in `eco/eco.mk` for release 1.2's, `make -f flow/flow.mk bus-plan` for release 1.1's) |
 | `make -f flow/flow.mk chip-reset-report` | after `make signoff`: each synchronized reset's pins, buffers passed, insertion, recovery and removal at both corners, on release 1.1's chip; with `CHIP_RESULTS=$PWD/build/lrx_chip/orfs/results/ihp-sg13g2/lrx_chip/eco CHIP_BUILD=$PWD/build/lrx_chip_eco` on the chip after the ECO |
 | `make -f flow/flow.mk data-slew SLEW_SPEF_LANE=F SLEW_SPEF_CHIP=F` | after `make signoff`: data nets over the constraints' max transition at both levels, on the SPEF files given (sign-off's slow corner); `CHIP_RESULTS` and `LANE_RESULTS` name the ECO's results folders for the levels after it |
-| `signoff run signoff/lrx_chip_eco_extra.toml --only drc --out DIR` | the kit's extra DRC rules on the chip after the ECO, which the normal chip configuration leaves out (about 25 minutes; `lrx_chip_extra.toml` for release 1.1's chip) |
+| `signoff run signoff/lrx_chip_feco_extra.toml --only drc --out DIR` | the kit's extra DRC rules on the release chip, which the normal chip configuration leaves out (about 25 minutes; `lrx_chip_eco_extra.toml` and `lrx_chip_extra.toml` for the chips of releases 1.2 and 1.1) |
 | `make -f flow/flow.mk glitch-immunity` | the smallest glitch on each clear, clock, scan enable and test-mode select pin that makes the receiving cell act, at three corners by ngspice on the kit's cell netlists, which sets the crosstalk bound (about 8 minutes, three simulations at once) |
-| `make -f eco/eco.mk eco-results SIGNOFF_RUN=N` | the results tables for integration from both levels' sign-off reports after the ECO and their own checks (`make -f flow/flow.mk results` for release 1.1's) |
-| `make -C tests/unit/underflow dac_reset` | the listed miss of the DAC-domain reset's extra underflow count; it fails on the RTL |
+| `make -f eco/feco.mk feco-results SIGNOFF_RUN=N` | the results tables for integration from the release layouts' sign-off reports and own checks (`eco-results` and `make -f flow/flow.mk results` for releases 1.2 and 1.1) |
 
 Results go to `build/`, which may be a link to a larger disk. A stage is redone only when the content of its
 inputs changes.
@@ -109,7 +119,7 @@ described in [tools/README.rst](tools/README.rst).
 | `model/` | the Python reference model and the two Murphi protocol models |
 | `constraints/` | timing constraints by level and mode (`func`, `shift`, `capture`) |
 | `flow/` | floorplan generator, power grid, scan, placement and checks |
-| `eco/` | the crosstalk ECO on release 1.1's routed databases |
+| `eco/` | the patch that recovers release 1.1's RTL, the crosstalk ECO of release 1.2 and the functional ECO of release 1.3 |
 | `tools/` | tool commands and versions |
 | `signoff/` | sign-off configurations, the specification's limits and the pending list |
 | `doc/` | specification, interface specification, design review table, verification plan, bond list, bus plan, results, integration notes |
