@@ -6,7 +6,8 @@ They worked concrete cases through it and reported the faults they could show (R
 second review of the revised plan added five cases (C1 to C5). Every finding of those two is fixed in
 the specification. The first routed chip showed eight more items (D1 to D8), fixed in the flow, the
 constraints, the fill and the testbench. A read of the release 1.0 build added D9 to D13, fixed for
-release 1.1, and the records of release 1.1 added D14 to D16, answered in release 1.2 as the table says.
+release 1.1, and the records of release 1.1 added D14 to D16, answered in releases 1.2 and 1.3 as the
+table says.
 The last column names the testbench run (test=NAME), model
 run, flow check or run record that covers each.
 
@@ -111,18 +112,20 @@ D12    Chip mutant 22 (the test-mode input of a     minor     test=resets ends w
 D13    The kit's extra DRC rules were never run on  minor     A sign-off configuration that runs them   run 26 (release 1.0
        the chip, which sign-off leaves out above              (lrx_chip_extra.toml), run on the         layout) and run 27
        10,000 cells                                           release layouts                           (release 1.1 layout)
-D14    Nets ahead of clears, clock pins, the scan   major     A crosstalk check with a bound derived    runs 29 and 30;
-       enable and the test-mode select were never             from the receiving cells, and an ECO on   crosstalk check (5 chip
-       measured for crosstalk, and the pads'                  release 1.1 that rebuilds the pads'       nets still over 0.3, in
-       repair chains reach 0.72 of the supply                 trees, sizes drivers and spaces wires     signoff/pending)
+D14    Nets ahead of clears, clock pins, the scan   major     A crosstalk check with a bound derived    runs 29 to 31 and 33;
+       enable and the test-mode select were never             from the receiving cells, and an ECO on   crosstalk check (every
+       measured for crosstalk, and the pads'                  release 1.1 that rebuilds the pads'       net under 0.3 after
+       repair chains reach 0.72 of the supply                 trees, sizes drivers and spaces wires;    release 1.3's
+                                                              release 1.3 puts repeaters on the         repeaters)
+                                                              trunks that stayed over
 D15    Six mutants survive with reasoning only      minor     Chip mutant 24 killed by test=resets;     sign-off mutants (chip
                                                               25, 103 and 108 and lane mutant 20 by     29 of 30); unit benches
                                                               unit benches; lane mutant 8 is a legal
                                                               input under the interface specification
-D16    A reset of the DAC domain alone adds one     minor     Listed miss with a failing unit case;     make -C
-       count to UNDERFLOWS when the toggle is 1               the RTL fix (the toggle cleared by rst_n  tests/unit/underflow
-                                                              only) waits for a release that reopens    dac_reset (fails)
-                                                              the RTL
+D16    A reset of the DAC domain alone adds one     minor     Release 1.3: the toggle has a reset       make -C
+       count to UNDERFLOWS when the toggle is 1               synchronizer of its own, fed by rst_n     tests/unit/underflow
+                                                              alone (commit c802a30), put into the      (8 of 8 pass); run 33
+                                                              routed chip by a functional ECO           (lrx_chip-feco)
 =====  ===========================================  ========  ========================================  ==========================
 
 The protocol models found two further rules that the plan left implicit: a packet's write base is

@@ -18,7 +18,7 @@ PICTURE_LOG ?= $(BUILD)/pictures/chip_pictures.log
 
 # Close views: glob patterns on instance names, one window per group of cells within CLOSE_REACH um of each
 # other, each at least CLOSE_SIZE um wide; the windows are written beside CLOSE_PNG as _1.png, _2.png and so on
-CLOSE_CELLS ?= u_control.u_clocks.u_dac_count_reset_sync.* lrx_feco_* lrx_reset_*_middle lrx_reset_*_north lrx_reset_*_south lrx_sram_trunk2_north
+CLOSE_CELLS ?= u_control.u_clocks.u_dac_count_reset_sync.* lrx_feco_* lrx_reset_*_middle lrx_reset_*_north lrx_reset_*_south lrx_sram_trunk2_*
 CLOSE_PNG ?= $(LRX_ROOT)/runs/lrx_chip_feco_close.png
 CLOSE_REACH ?= 150
 CLOSE_SIZE ?= 60
