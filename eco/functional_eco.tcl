@@ -70,8 +70,9 @@ proc group_at {x y} {
   return NULL
 }
 
-# A new cell takes the run of filler cells nearest its target that is wide enough for it and lies on one side
-# of every region's edge, in place of those fillers; the filler step fills what is left of the run afterwards
+# A new cell takes the run of filler cells nearest its target that is wide enough for it and lies wholly in
+# the target's region, or outside every region for a target outside them, in place of those fillers; the
+# filler step fills what is left of the run afterwards
 proc filler_runs {} {
   set rows [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
@@ -102,13 +103,15 @@ proc take_room {inst x y} {
   set step [$site getWidth]
   set width [[$inst getMaster] getWidth]
   set height [[$inst getMaster] getHeight]
+  set target_group [group_at $x $y]
   set best 1e18
   foreach run [filler_runs] {
     lassign $run start end row fillers
     if {$end - $start < $width} continue
     set left [expr {max($start, min($end - $width, $x - $width / 2))}]
     set left [expr {$start + (($left - $start) / $step) * $step}]
-    if {[group_at $left [expr {$row + $height / 2}]] ne [group_at [expr {$left + $width}] [expr {$row + $height / 2}]]} continue
+    if {[group_at [expr {$left + 1}] [expr {$row + 1}]] ne $target_group ||
+        [group_at [expr {$left + $width - 1}] [expr {$row + $height - 1}]] ne $target_group} continue
     set distance [expr {abs($left + $width / 2 - $x) + abs($row + $height / 2 - $y)}]
     if {$distance < $best} {
       set best $distance
@@ -252,10 +255,16 @@ lassign [centre_of $neighbour_first] first_x first_y
 lassign [centre_of $neighbour_last] last_x last_y
 lassign [centre_of $neighbour_select] select_x select_y
 
-set first [new_cell "${sync}.stage_first\$_DFF_PN0_" sg13g2_sdfrbpq_1 $first_x $first_y]
+# The last stage, the select and the trunk's first buffer take the free sites nearest the neighbour, since
+# the last stage's output and the select are ahead of the toggle's clear; the first stage may sit further
+# off, and the tie cell beside it
 set last [new_cell "${sync}.stage_last\$_DFF_PN0_" sg13g2_sdfrbpq_1 $last_x $last_y]
-set select [new_cell ${sync}.u_select sg13g2_mux2_1 $select_x $select_y]
-set tie [new_cell "${sync}.stage_first\$_DFF_PN0__tie" sg13g2_tiehi $first_x $first_y]
+lassign [centre_of $last] new_last_x new_last_y
+set select [new_cell ${sync}.u_select sg13g2_mux2_1 $new_last_x $new_last_y]
+lassign [centre_of $select] new_select_x new_select_y
+set first [new_cell "${sync}.stage_first\$_DFF_PN0_" sg13g2_sdfrbpq_1 $first_x $first_y]
+lassign [centre_of $first] new_first_x new_first_y
+set tie [new_cell "${sync}.stage_first\$_DFF_PN0__tie" sg13g2_tiehi $new_first_x $new_first_y]
 
 set clock_net [[$neighbour_first findITerm CLK] getNet]
 foreach flop [list $first $last] {
@@ -286,19 +295,11 @@ foreach iterm [list [$first findITerm RESET_B] [$last findITerm RESET_B] [$selec
   connect $iterm $request_net
 }
 
-# Scan: the new flops follow the neighbour's last stage in its chain. The neighbour's scan-out buffer moves
-# behind them, so the chain still ends at the same output select.
-set chain_net [[$neighbour_last findITerm Q] getNet]
+# Scan: the new flops go ahead of the neighbour's first stage in its chain, so the chain's end and its
+# scan-out buffer stay as they were
+set chain_net [[$neighbour_first findITerm SCD] getNet]
 connect [$first findITerm SCD] $chain_net
-set scan_out {}
-foreach iterm [$chain_net getITerms] {
-  if {![$iterm isInputSignal]} continue
-  set inst [$iterm getInst]
-  if {$inst eq $neighbour_select || $inst eq $first} continue
-  lappend scan_out $iterm
-}
-if {[llength $scan_out] != 1} { error "eco: expected one scan path after [$neighbour_last getName], found [llength $scan_out]" }
-connect [lindex $scan_out 0] $stage_last_net
+connect [$neighbour_first findITerm SCD] $stage_last_net
 
 # Scan enable: the nearest leaf of the scan_en tree is full, so one of its sinks and the new flops go behind
 # a buffer on it
@@ -314,7 +315,7 @@ foreach iterm [$leaf_net getITerms] {
     set moved $iterm
   }
 }
-set scan_buffer [new_cell lrx_feco_scan_en_0 sg13g2_buf_2 $first_x $first_y]
+set scan_buffer [new_cell lrx_feco_scan_en_0 sg13g2_buf_2 $new_last_x $new_last_y]
 set scan_net [new_net lrx_feco_scan_en_0_out]
 connect $moved $scan_net
 connect [$scan_buffer findITerm A] $leaf_net
@@ -328,12 +329,12 @@ set toggle [find_inst "u_path.u_dac_out.underflow_toggle\$_DFFE_PN0P_"]
 lassign [centre_of $toggle] toggle_x toggle_y
 set select_net [new_net ${sync}.u_select_out]
 connect [$select findITerm X] $select_net
-set trunk0 [new_cell lrx_feco_count_reset_trunk0 sg13g2_buf_8 $select_x $select_y]
+set trunk0 [new_cell lrx_feco_count_reset_trunk0 sg13g2_buf_8 $new_select_x $new_select_y]
 connect [$trunk0 findITerm A] $select_net
 set trunk0_net [new_net lrx_feco_count_reset_trunk0_out]
 connect [$trunk0 findITerm X] $trunk0_net
-set trunk1 [new_cell lrx_feco_count_reset_trunk1 sg13g2_buf_8 [expr {($select_x + $toggle_x) / 2}] \
-  [expr {($select_y + $toggle_y) / 2}]]
+set trunk1 [new_cell lrx_feco_count_reset_trunk1 sg13g2_buf_8 [expr {($new_select_x + $toggle_x) / 2}] \
+  [expr {($new_select_y + $toggle_y) / 2}]]
 connect [$trunk1 findITerm A] $trunk0_net
 set trunk1_net [new_net lrx_feco_count_reset_trunk1_out]
 connect [$trunk1 findITerm X] $trunk1_net
@@ -346,7 +347,7 @@ foreach net [list $request_net $trunk0_net $trunk1_net] {
 }
 puts "eco: [dict size $changed_insts] cells for the toggle's reset synchronizer"
 
-# Scan chains with the new flops after the neighbour's last stage
+# Scan chains with the new flops ahead of the neighbour's first stage
 set chains [open $::env(LRX_CHAINS_IN)]
 set lines [split [string trimright [read $chains] \n] \n]
 close $chains
@@ -354,15 +355,15 @@ set result {}
 set inserted 0
 foreach line $lines {
   if {[regexp {^chain } $line]} { set header [llength $result] }
-  lappend result $line
-  if {[string trim $line] eq "pos [$neighbour_last getName]"} {
+  if {[string trim $line] eq "pos [$neighbour_first getName]"} {
     lappend result "  pos [$first getName]" "  pos [$last getName]"
     regexp {length ([0-9]+)} [lindex $result $header] -> length
     lset result $header [regsub {length [0-9]+} [lindex $result $header] "length [expr {$length + 2}]"]
     incr inserted
   }
+  lappend result $line
 }
-if {$inserted != 1} { error "eco: [$neighbour_last getName] found $inserted times in the chains" }
+if {$inserted != 1} { error "eco: [$neighbour_first getName] found $inserted times in the chains" }
 set out [open $::env(LRX_CHAINS_OUT) w]
 puts $out [join $result \n]
 close $out
