@@ -112,7 +112,7 @@ D12    Chip mutant 22 (the test-mode input of a     minor     test=resets ends w
 D13    The kit's extra DRC rules were never run on  minor     A sign-off configuration that runs them   run 26 (release 1.0
        the chip, which sign-off leaves out above              (lrx_chip_extra.toml), run on the         layout) and run 27
        10,000 cells                                           release layouts                           (release 1.1 layout)
-D14    Nets ahead of clears, clock pins, the scan   major     A crosstalk check with a bound derived    runs 29 to 31 and 33;
+D14    Nets ahead of clears, clock pins, the scan   major     A crosstalk check with a bound derived    runs 29 to 31 and 34;
        enable and the test-mode select were never             from the receiving cells, and an ECO on   crosstalk check (every
        measured for crosstalk, and the pads'                  release 1.1 that rebuilds the pads'       net under 0.3 after
        repair chains reach 0.72 of the supply                 trees, sizes drivers and spaces wires;    release 1.3's
@@ -124,7 +124,7 @@ D15    Six mutants survive with reasoning only      minor     Chip mutant 24 kil
                                                               input under the interface specification
 D16    A reset of the DAC domain alone adds one     minor     Release 1.3: the toggle has a reset       make -C
        count to UNDERFLOWS when the toggle is 1               synchronizer of its own, fed by rst_n     tests/unit/underflow
-                                                              alone (commit c802a30), put into the      (8 of 8 pass); run 33
+                                                              alone (commit c802a30), put into the      (8 of 8 pass); run 34
                                                               routed chip by a functional ECO           (lrx_chip-feco)
 =====  ===========================================  ========  ========================================  ==========================
 

@@ -28,6 +28,8 @@ netlist               ``lrx_lane.v``                ``lrx_chip.v``              
                                                                                   fill and corner cells
 SDC                   ``lrx_lane_MODE_CORNER.sdc``  ``lrx_chip_MODE_CORNER.sdc``  the level's constraints, made to read
                                                                                   without the sign-off helper
+scan chains           ``lrx_lane_scan_chains.txt``  ``lrx_chip_scan_chains.txt``  each chain's ports and flops in shift
+                                                                                  order, as stitched and patched
 bond pad Liberty                                    ``bondpad_70x70.lib``         ``views/`` of the repository
 ====================  ============================  ============================  ========================================
 
@@ -119,8 +121,10 @@ cuts is ignored until ``spi_cs_n`` rises. The soft resets are register bits and 
 with both at 0. With ``test_mode`` high, every domain reset and the SPI chip-select clear come
 straight from ``rst_n``, the clock muxes pass ``core_clk`` to every domain, and each chip scan input
 is enabled. The 16 scan chains enter on ``lane0_d`` to ``lane2_d`` and ``lane3_d[0]`` and leave on
-``dac_d``. Chains 0, 5, 10 and 15 begin with the own chains of lanes 0 to 3. The shift simulation of
-run 09 gives the chain lengths.
+``dac_d``. Chains 0, 5, 10 and 15 begin with the own chains of lanes 0 to 3. The chains are 518 to 528
+flops long, and a tester shifts 528 cycles (run 34's shift simulation). Release 1.3 adds the underflow
+toggle's two synchronizer flops to the end of chain 6, which is now 528 flops long. The hand-off's scan
+chain files give every chain in shift order.
 
 =============  ===========  ========  ==========================================================
 mode           test_mode    scan_en   tester
@@ -194,10 +198,11 @@ Where the results are
 ---------------------
 
 ``make signoff`` rebuilds the lane to its routed views and the chip to its final database as release
-1.1 built them, applies the crosstalk ECO to both (``eco/``), and then runs sign-off of release 1.1's
-levels and of both levels after the ECO, and the own checks on the latter: flat timing and the other
-own checks, the shift simulation on the final netlists, the bond list check against the final layout,
-the signal layer check, the utilization and the crosstalk check. A stage of the flow is redone
+1.1 built them, applies the crosstalk ECO to both (release 1.2) and the functional ECO to the chip
+(release 1.3, ``eco/``), and then runs sign-off of the lane, the lane after its ECO and the chip after the
+functional ECO, and the own checks on the release layouts: flat timing and the other own checks, the
+shift simulation on the final netlists, the bond list check against the final layout, the signal layer
+check, the utilization, the reset report and the crosstalk check. A stage of the flow is redone
 whenever the content of its inputs has changed, so from a clean checkout every stage runs. The target
 fails when any check fails, after running all of them, and it fails when the chip's flow writes no
 GDS.
@@ -208,11 +213,12 @@ result                              place
 hand-off views                      ``build/handoff/LEVEL``
 hand-off check                      ``build/handoff_check/summary.txt``
 sign-off verdict and figures        ``build/signoff/NAME/report.json`` (``lrx_lane-eco`` and
-                                    ``lrx_chip-eco`` for the released layouts)
-own checks                          ``build/own_checks_eco``, one folder a check
+                                    ``lrx_chip-feco`` for the released layouts)
+own checks                          ``build/own_checks_feco``, one folder a check
 crosstalk check                     ``build/crosstalk``
-layouts after the ECO               ``build/lrx_lane_eco``, ``build/lrx_chip_eco``
-shift simulation                    ``build/own_checks_eco/scan_sim``
+release layouts                     ``build/lrx_lane_eco``, ``build/lrx_chip_feco``
+shift simulation                    ``build/own_checks_feco/scan_sim``
+reset report                        ``build/lrx_chip_feco/reset_trees.CORNER.txt``
 chip timing after each stage        ``build/lrx_chip/STAGE.timing.txt``
 bus plan figures                    ``build/bus_plan``
 run records and the table of runs   ``runs/``

@@ -43,10 +43,12 @@ own-placed-data   flow/placed_parasitics.tcl      placed stand-ins: netlists and
 
 Utilization per region is held by the floorplan check of the flow and is not repeated here.
 
-From release 1.2 the released layouts are the levels after the crosstalk ECO, so ``make signoff`` runs
-these checks with ``make -f eco/eco.mk eco-own-checks`` on sign-off's data of ``lrx_lane-eco`` and
-``lrx_chip-eco``, into ``build/own_checks_eco``, together with the scan shift, the bond list, the signal
-layers, the utilization and the crosstalk check. The crosstalk check extracts the routed databases itself
+From release 1.3 the released layouts are the lane after the crosstalk ECO and the chip after the
+functional ECO, so ``make signoff`` runs these checks with ``make -f eco/feco.mk feco-own-checks`` on
+sign-off's data of ``lrx_lane-eco`` and ``lrx_chip-feco``, into ``build/own_checks_feco``, together with
+the scan shift (the chip's chains with the new synchronizer's flops), the bond list, the signal layers,
+the utilization, the reset report and the crosstalk check. Release 1.2's checks
+(``make -f eco/eco.mk eco-own-checks``) stay for its own layouts. The crosstalk check extracts the routed databases itself
 (specification, "Crosstalk bound").
 
 Flat timing

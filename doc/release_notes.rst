@@ -1,6 +1,74 @@
 Electrum-LRX release notes
 ==========================
 
+Release 1.3
+-----------
+
+Release 1.3 is commit c2ebb64. It is release 1.2 with one RTL fix, put into the routed chip by a
+functional ECO, and repeaters on the trunks that release 1.2 left over the crosstalk bound. The lane is
+release 1.2's. One ``make signoff`` from a clean checkout with an empty build folder (run 34) rebuilt
+releases 1.1 and 1.2 exactly, applied the ECO and gave the sign-off column below. The release runs and
+``make handoff`` were run on its build. Run 33, of the commit before, also passed, but its synchronizer's
+last stage lay one row outside the control band (run 32's record).
+
+=================  ==========================  ==========================
+configuration      sign-off, run 34            release run, run 34
+=================  ==========================  ==========================
+lrx_lane           SIGNOFF PASS (28 passed)
+lrx_lane-eco       SIGNOFF PASS (30 passed)    SIGNOFF PASS (30 passed)
+lrx_chip-feco      SIGNOFF PASS (32 passed)    SIGNOFF PASS (32 passed)
+=================  ==========================  ==========================
+
+``lrx_lane-eco`` and ``lrx_chip-feco`` are the released layouts. Every own check passes on them but the
+core clock's mean insertion, 2.420 ns at the slow corner against the planned 2.4 ns, which stays in
+``signoff/pending``, so release 1.3 is not signed off. The chip layouts of releases 1.1 and 1.2 no longer
+match the RTL and are signed off at their own commits (runs 28 and 31).
+
+What changed:
+
+- The underflow toggle has a reset synchronizer of its own in the converter domain, fed by ``rst_n``
+  alone (commit c802a30), so a play_reset or link_reset no longer adds a count to UNDERFLOWS (design
+  review D16). ``make -C tests/unit/underflow dac_reset`` runs in ``make unit`` and passes 8 of 8.
+- ``rtl/`` holds the fix. Every layout is still built from release 1.1's RTL, recovered by taking
+  ``eco/underflow_clear.patch`` out of a copy of ``rtl/`` and checked against the release's hashes.
+- The functional ECO (``eco/feco.mk``) adds the synchronizer's two flops, its mux and tie cell, and four
+  buffers to release 1.2's routed chip, in filler sites with every other cell held, and stitches the flops
+  into scan chain 6 (now 528 flops). Sign-off proves the patched netlist against the fixed RTL's synthesis
+  (``lrx_chip-feco``, with a [frozen] table on release 1.2's chip).
+- Eight repeaters at the middle of the routed wire of six trunks bring every chip net under the crosstalk
+  bound (worst 0.293 of the supply, 0.375 in release 1.2), so the crosstalk item leaves the pending list.
+- Metal fill is redone only in windows round the change; release 1.2's fill stays elsewhere.
+- The hand-off carries each level's scan chain description, which ``make handoff-check`` reads against
+  the netlist.
+- The specification places spare cells at the next full build, so that a fix of this size can be made in
+  the metal layers alone.
+
+What moved against release 1.2 (run 31 against run 34): hold in functional mode rose to +0.156 ns, the
+dac_clk skew fell from 0.096 to 0.047 ns and the summed IR drop on VDD from 0.122% to 0.113%. Worse are
+the worst recovery (+4.206 to +4.130 ns, the repeaters' extra stage on the link reset), internal setup at
+the slow corner by 15 ps, shift-mode removal by 119 ps (now the new synchronizer's clear from ``rst_n``),
+shift-mode hold at the fast corner by 0.3 ps (still +0.146 ns), dac_clk's mean insertion by 3 ps and
+core_clk's by 1 ps, the worst clock slew at the typical corner (55 to 89 ps, at the new first stage),
+power by 0.06 mW and cell area by 710 um2. Run 32's record gives the table and the causes.
+
+Releases 1.1 and 1.2 stay buildable. A clean clone checked out at commit 60e93b1 or dd01452, placed beside
+the lock, gives that release with ``make signoff`` and ``make handoff``, as runs 28 and 31 did. Release
+1.3's ``make signoff`` also rebuilds both releases' databases before its ECO.
+
+Open items of release 1.3
+-------------------------
+
+- The core clock's mean insertion is 2.420 ns at the slow corner, against the planned 2.4 ns.
+- A soft reset of the converter domain asserted inside a packet, within the short time between the
+  clears of the packet flag and the converter FIFO and a dac_clk edge, can still flip the toggle once. No
+  bench sweeps that case.
+- Chip mutants 25, 103 and 108 still count as survivors in sign-off's mutant check, which runs only the
+  chip testbench; unit benches kill them. Lane mutant 8 cannot be killed by a test that follows the
+  interface specification, and lane mutant 20 is killed only by the lane unit bench.
+- The GDS-level Activ, GatPoly and metal fill run over the whole die, as in release 1.2; they were not
+  compared with release 1.2's.
+- The other items of release 1.2 below stand, but for the crosstalk trunks and the UNDERFLOWS count.
+
 Release 1.2
 -----------
 

@@ -16,14 +16,16 @@ report differs from the worst slack that ``report.json`` gives for the same mode
 Summary
 -------
 
-In run 28 (commit 60e93b1, release 1.1) both levels meet setup and hold in every mode and at every
-corner, and both give SIGNOFF PASS.
+In run 34 (commit c2ebb64, release 1.3) both released levels, the lane after its crosstalk ECO and the
+chip after its functional ECO, meet setup and hold in every mode and at every corner, and both give
+SIGNOFF PASS. ``make -f eco/feco.mk feco-results SIGNOFF_RUN=N`` writes the tables below for these
+levels; the tables of release 1.1 came from ``make -f flow/flow.mk results``.
 
-The DAC port is the tightest window, +0.767 ns at the fast corner on ``dac_d[15]``, and the tightest
+The DAC port is the tightest window, +0.773 ns at the fast corner on ``dac_d[15]``, and the tightest
 reg to reg setup path is the accept decision into the buffer's packet count in the functional mode at
-the slow corner (+1.481 ns). The tightest hold path at the chip is the return domain's width
-acknowledge into its synchronizer in shift mode at the fast corner (+0.136 ns), and at the lane a
-capture register pair at the fast corner (+0.084 ns). The link reset's recovery has +4.32 ns at the slow
+the slow corner (+1.502 ns). The tightest hold path at the chip is the DAC output's pop count in Gray
+code into the playout's synchronizer in shift mode at the fast corner (+0.146 ns), and at the lane a
+capture register pair at the fast corner (+0.084 ns). The link reset's recovery has +4.13 ns at the slow
 corner, through its reset tree.
 
 The static drop of both core rails, the lane's added to the chip's, stays below 0.12 % of the supply

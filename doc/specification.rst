@@ -439,6 +439,11 @@ queue_wr_rst_n   core_clk  35     return                                6       
 queue_rd_rst_n   ref_clk   34     return                                6       2       1.4 ns
 ===============  ========  =====  ====================================  ======  ======  ==========
 
+Release 1.3 adds ``dac_count_rst_n``, whose synchronizer sits beside the converter domain's own. It has one
+pin, the underflow toggle's clear in the dac region, 740 um north, reached through two ``sg13g2_buf_8``,
+the second halfway. In run 34 it arrives 0.29 to 0.32 ns after its select at the slow corner, with +9.74 ns
+of recovery and +0.35 ns of removal at the fast corner.
+
 Each reset is built as a tree after global placement, before the placement repair, to this plan:
 
 - The pins of each region are cut into clusters of at most eight (the kit's fanout limit), by halving

@@ -147,6 +147,7 @@ feco-results:
 	@test -n "$(SIGNOFF_RUN)" || { echo "feco-results: give SIGNOFF_RUN, the run whose sign-off outputs are read"; exit 1; }
 	python3 $(LRX_ROOT)/flow/results.py --signoff $(BUILD)/signoff --config lrx_lane=lrx_lane-eco \
 	  --config lrx_chip=lrx_chip-feco --own-checks $(FECO_OWN_BUILD) --run $(SIGNOFF_RUN) \
+	  --command "make -f eco/feco.mk feco-results SIGNOFF_RUN=$(SIGNOFF_RUN)" \
 	  --out $(LRX_ROOT)/doc/results_tables.rst
 
 feco-bus-plan:

@@ -61,3 +61,8 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,commit
 31,lrx_lane,crosstalk ECO (sign-off lrx_lane-eco),1.971,0.000,0.084,,0,28943,dd01452
 31,lrx_chip,crosstalk ECO (sign-off lrx_chip-eco),0.773,0.000,0.146,0,0,775888,dd01452
 31,lrx_chip,drc with the extra rules after the ECO (lanes as black boxes),,,,,0,,dd01452
+32,lrx_chip,functional ECO (sign-off lrx_chip-feco),0.773,0.000,0.146,0,0,776598,226bae3
+32,lrx_chip,drc with the extra rules after the functional ECO (lanes as black boxes),,,,,0,,226bae3
+33,lrx_lane,routed (sign-off),1.971,0.000,0.084,,0,28931,6a65dd7
+33,lrx_lane,crosstalk ECO (sign-off lrx_lane-eco),1.971,0.000,0.084,,0,28943,6a65dd7
+33,lrx_chip,functional ECO (sign-off lrx_chip-feco),0.773,0.000,0.146,0,0,776598,6a65dd7

@@ -4,48 +4,48 @@ Electrum-LRX is a standalone receiver chip on IHP SG13G2. A baseband DSP sends s
 four-lane Serial RapidIO-style link (500 Mbaud a lane), and the chip plays the samples into one 16-bit DAC
 at up to 90 MSPS. Every packet is answered on a one-lane return link with accepted, retry or not-accepted,
 so the DSP replays from its own buffer. The core runs at 133 MHz. The design has about 24,900 cells at
-synthesis (19,751 at the top and four lanes of 1,283) with eight 256x32 SRAMs in a 70-pad ring, and each
+synthesis (19,761 at the top and four lanes of 1,283) with eight 256x32 SRAMs in a 70-pad ring, and each
 lane is a hardened partition placed four times. The plan's size of about 30,000 cells assumed no clock
 gates and is corrected to the measured one at the largest deskew depth, 64 (specification, "Size estimate
 and deskew depth").
 
-![Chip after routing and the crosstalk ECO, release 1.2](runs/lrx_chip_final.png)
+![Chip after routing and the functional ECO, release 1.3: lanes, SRAM banks and regions labelled](runs/lrx_chip_final.png)
+
+Close views of the functional ECO's cells and nets are in `runs/lrx_chip_feco_close_*.png`.
 
 ## Targets and results
 
-Every figure comes from run 31, one `make signoff` on a clean checkout of commit dd01452 with an empty
-build folder, unless the row names another run. That run rebuilds release 1.1's layouts, applies the
-crosstalk ECO to both levels (`eco/`) and signs off all four configurations, each with SIGNOFF PASS.
-Release 1.2 is the layouts after the ECO, `lrx_lane-eco` and `lrx_chip-eco`. Run 30, the same command in
-another clean clone, gave the same DEF files; the release runs of sign-off (`--release`) and `make
-handoff` were run on its build and passed. **Release 1.2 is not signed
-off**: two of the project's own figures miss their targets and stand in `signoff/pending`. Five chip nets
-stay over the crosstalk bound, and the core clock's mean insertion is 0.019 ns over its plan. Every other
-own check passes. Release 1.1 is commit 60e93b1 and release 1.0 is commit 6b40349, both described with
-release 1.2 in [doc/release_notes.rst](doc/release_notes.rst).
+Every figure comes from run 34, one `make signoff` on a clean checkout of commit c2ebb64 with an empty
+build folder, unless the row names another run. That run rebuilds the layouts of releases 1.1 and 1.2
+exactly, applies the functional ECO to the chip (`eco/`) and signs off the lane, the lane after its ECO
+and the chip after the functional ECO, each with SIGNOFF PASS. Release 1.3 is the layouts `lrx_lane-eco`
+and `lrx_chip-feco`. The release runs of sign-off (`--release`) and `make handoff` were run on its build.
+**Release 1.3 is not signed off**: the core clock's mean insertion is 0.020 ns over its plan and stands in
+`signoff/pending`. Every other own check passes. Releases 1.2 (commit dd01452), 1.1 (60e93b1) and 1.0
+(6b40349) are described in [doc/release_notes.rst](doc/release_notes.rst).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| Core clock | 7.5 ns, setup slack at least 0 with 0.25 ns uncertainty and 5% OCV | chip +1.331 ns slow, +0.773 ns fast (the DAC port); lane +1.971 ns slow | 31 |
-| Hold, every corner | at least 0 (0.05 ns uncertainty) | chip +0.146 ns (shift, fast), +0.154 ns (func, fast); lane +0.084 ns | 31 |
-| Core clock tree | mean insertion at most 2.4 ns, skew at most 0.6 ns at the slow corner, lanes within 0.1 ns of the top | **2.42 ns mean** (pending), 0.32 ns skew, lanes 2.36 ns against 2.42 ns (`own-clock-tree`) | 31 |
-| Reset trees | planned depth for each synchronized reset | link reset 8 levels for 1,412 pins, recovery +4.21 ns at the slow corner, worst removal +0.29 ns at the fast corner | 31 |
-| Crosstalk | peak glitch at most 0.3 of the supply on nets ahead of clears, clock pins, the scan enable and the test-mode select | **chip 0.375** at the fast corner on the worst of 5 nets over (pending), lane 0.170 (`make -f eco/eco.mk crosstalk`) | 31 |
-| Data transition | at most 0.75 ns on the core and lane clocks' data paths | worst 0.57 ns chip, 0.45 ns lane (`data-slew`) | 31 |
-| Throughput | at least 90 MSPS with back-to-back 256-byte payloads | 90.01 MSPS (`test=workload`) | 31 |
-| Data latency | at most 12 core cycles | 9 cycles on the RTL, and 9 on the chip's final netlist for the shortest and longest packet and the bank-conflict candidates | 31 |
-| Lane input window | data 1.0 to 4.0 ns after each lane clock edge | met (sign-off, pin-timed, both edges) | 31 |
-| DAC port | 5.0 ns / 1.0 ns to the forwarded clock, 10 pF | met at both corners (sign-off slack and port skew) | 31 |
-| Static IR drop | 3% per rail, 2% chip and 1% lane | VDD chip 0.102% + lane 0.021% = 0.122%; VSS 0.107% | 31 |
-| Size | about 30,000 cells planned, deskew depth 16 to 64 | 24,883 at synthesis at depth 64, so the planned size is corrected to the measured one | 31 |
-| Die | height from the west pad column, width for 50% at synthesis, at most 5,000,000 um2 | 1,710 x 2,920 um = 4,993,200 um2, core 1,009 x 2,215 um | 31 |
-| Utilization | 50% at synthesis | 50% at synthesis by construction; routed 62.4% chip, 57.6% lane (`flow/utilization.py`) | 31 |
-| Signal layers | Metal1 to Metal5 | chip: no signal wire above Metal5, ports on the TopMetal2 bond pads (`flow/check_signal_layers.py`); lane: routed on Metal2 to Metal4, held to its top layer of Metal5 by its sign-off | 31 |
-| Global routing | no overflow | none after the router's repairs | 31 |
-| DRC and LVS | clean, density rules included | clean at both levels; global GatPoly density 16.2% by the fill script (was 12.74%, run 21); the kit's extra rules clean on the chip after the ECO (`signoff/lrx_chip_eco_extra.toml`, on run 31's layout) and on release 1.1's (runs 27 and 28, `signoff/lrx_chip_extra.toml`) | 31 |
-| Power | sustained workload | 91.2 mW, of which 61.5 mW in the pads and 12.1 mW in the clock trees | 31 |
-| Lane partition | signed off | SIGNOFF PASS (`lrx_lane-eco`) | 31 |
-| Chip | signed off | SIGNOFF PASS (`lrx_chip-eco`); own checks pending as above | 31 |
+| Core clock | 7.5 ns, setup slack at least 0 with 0.25 ns uncertainty and 5% OCV | chip +1.331 ns slow, +0.773 ns fast (the DAC port); lane +1.971 ns slow | 34 |
+| Hold, every corner | at least 0 (0.05 ns uncertainty) | chip +0.146 ns (shift, fast), +0.156 ns (func, fast); lane +0.084 ns | 34 |
+| Core clock tree | mean insertion at most 2.4 ns, skew at most 0.6 ns at the slow corner, lanes within 0.1 ns of the top | **2.420 ns mean** (pending), 0.312 ns skew, lanes 2.354 ns against 2.422 ns (`own-clock-tree`) | 34 |
+| Reset trees | planned depth for each synchronized reset | link reset 8 to 10 levels for 1,412 pins, recovery +4.13 ns at the slow corner, worst removal +0.29 ns at the fast corner; the underflow toggle's clear recovery +9.70 ns, removal +0.36 ns (`feco-reset-report`) | 34 |
+| Crosstalk | peak glitch at most 0.3 of the supply on nets ahead of clears, clock pins, the scan enable and the test-mode select | chip 0.293, lane 0.170 (`make -f eco/feco.mk crosstalk-feco`) | 34 |
+| Data transition | at most 0.75 ns on the core and lane clocks' data paths | worst 0.57 ns chip, 0.45 ns lane (`data-slew`) | 34 |
+| Throughput | at least 90 MSPS with back-to-back 256-byte payloads | 90.01 MSPS (`test=workload`) | 34 |
+| Data latency | at most 12 core cycles | 9 cycles on the RTL, and 9 on the chip's final netlist for the shortest and longest packet and the bank-conflict candidates | 34 |
+| Lane input window | data 1.0 to 4.0 ns after each lane clock edge | met (sign-off, pin-timed, both edges) | 34 |
+| DAC port | 5.0 ns / 1.0 ns to the forwarded clock, 10 pF | met at both corners (sign-off slack and port skew) | 34 |
+| Static IR drop | 3% per rail, 2% chip and 1% lane | VDD chip 0.092% + lane 0.021% = 0.113%; VSS 0.095% | 34 |
+| Size | about 30,000 cells planned, deskew depth 16 to 64 | 24,893 at synthesis of the fixed RTL at depth 64, so the planned size is corrected to the measured one | 34 |
+| Die | height from the west pad column, width for 50% at synthesis, at most 5,000,000 um2 | 1,710 x 2,920 um = 4,993,200 um2, core 1,009 x 2,215 um | 34 |
+| Utilization | 50% at synthesis | 50% at synthesis by construction; routed 62.4% chip, 57.6% lane (`flow/utilization.py`) | 34 |
+| Signal layers | Metal1 to Metal5 | chip: no signal wire above Metal5, ports on the TopMetal2 bond pads (`flow/check_signal_layers.py`); lane: routed on Metal2 to Metal4, held to its top layer of Metal5 by its sign-off | 34 |
+| Global routing | no overflow | none after the router's repairs | 34 |
+| DRC and LVS | clean, density rules included | clean at both levels; the kit's extra rules clean on the release chip (`signoff/lrx_chip_feco_extra.toml`) | 34 |
+| Power | sustained workload | 91.26 mW, of which 61.5 mW in the pads | 34 |
+| Lane partition | signed off | SIGNOFF PASS (`lrx_lane-eco`) | 34 |
+| Chip | signed off | SIGNOFF PASS (`lrx_chip-feco`); own checks pending as above | 34 |
 
 The signal layer rule is checked at each level where it can hold. At the lane, sign-off's routing check
 holds the top layer to the lane's limit. At the chip, the signal ports are the bond pads, which lie on
@@ -56,9 +56,10 @@ placed DEF in CI and on the routed DEF in `make signoff`.
 What stays open is listed in the release notes. Sign-off's mutant check catches 29 of 30 chip mutants and
 18 of 20 in control logic. Its chip survivors (25, 103 and 108) show at no pin of the chip and are caught
 by unit testbenches. Lane mutant 20 is caught by the lane unit bench, and lane mutant 8 is the lane fed
-an inverted lane clock, which the interface allows. A reset of the DAC domain alone adds one count to
-UNDERFLOWS, a listed miss (`make -C tests/unit/underflow dac_reset` fails). The flow's own stage timing
-reports are timed without wire parasitics, so sign-off's figures are the ones quoted.
+an inverted lane clock, which the interface allows. A soft reset of the converter domain in the middle of a
+packet can still add one count to UNDERFLOWS if it meets a dac_clk edge within the short time between two
+clears; no bench covers that case. The flow's own stage timing reports are timed without wire parasitics,
+so sign-off's figures are the ones quoted.
 
 RTL freeze: the RTL was frozen at commit fd6998f. After it, two changes went in, each with its reason. The
 reset synchronizer's test-mode select became a kit mux cell (commit 54003b2), so that the crossing check
@@ -96,8 +97,8 @@ the functional ECO.
 | `make -f flow/pictures.mk chip-pictures` | after `make signoff`: the labelled layout picture of the chip (`runs/lrx_chip_final.png`) and close views of the functional ECO's cells (`runs/lrx_chip_feco_close*.png`); `PICTURE_DEF` and `CLOSE_CELLS` name another layout and other cells |
 | `make -f flow/flow.mk own-checks` | the project's own checks on the final layouts: flat timing in every mode, outputs after reset, latency on the netlist, port clocks, clock trees, IR sum |
 | `make -f eco/feco.mk feco-bus-plan SIGNOFF_RUN=N` | the bus plan's tables from the release chip and sign-off's parasitics (`eco-bus-plan` in `eco/eco.mk` for release 1.2's, `make -f flow/flow.mk bus-plan` for release 1.1's) |
-| `make -f flow/flow.mk chip-reset-report` | after `make signoff`: each synchronized reset's pins, buffers passed, insertion, recovery and removal at both corners, on release 1.1's chip; with `CHIP_RESULTS=$PWD/build/lrx_chip/orfs/results/ihp-sg13g2/lrx_chip/eco CHIP_BUILD=$PWD/build/lrx_chip_eco` on the chip after the ECO |
-| `make -f flow/flow.mk data-slew SLEW_SPEF_LANE=F SLEW_SPEF_CHIP=F` | after `make signoff`: data nets over the constraints' max transition at both levels, on the SPEF files given (sign-off's slow corner); `CHIP_RESULTS` and `LANE_RESULTS` name the ECO's results folders for the levels after it |
+| `make -f eco/feco.mk feco-reset-report` | after `make signoff`: each synchronized reset's pins, buffers passed, insertion, recovery and removal at both corners, on the release chip (`make -f flow/flow.mk chip-reset-report` on release 1.1's chip) |
+| `make -f flow/flow.mk data-slew SLEW_SPEF_LANE=F SLEW_SPEF_CHIP=F` | after `make signoff`: data nets over the constraints' max transition at both levels, on the SPEF files given (sign-off's slow corner); `CHIP_RESULTS` and `LANE_RESULTS` name the ECOs' results folders (`.../lrx_chip/feco` and `.../lrx_lane/eco`) for the release layouts |
 | `signoff run signoff/lrx_chip_feco_extra.toml --only drc --out DIR` | the kit's extra DRC rules on the release chip, which the normal chip configuration leaves out (about 25 minutes; `lrx_chip_eco_extra.toml` and `lrx_chip_extra.toml` for the chips of releases 1.2 and 1.1) |
 | `make -f flow/flow.mk glitch-immunity` | the smallest glitch on each clear, clock, scan enable and test-mode select pin that makes the receiving cell act, at three corners by ngspice on the kit's cell netlists, which sets the crosstalk bound (about 8 minutes, three simulations at once) |
 | `make -f eco/feco.mk feco-results SIGNOFF_RUN=N` | the results tables for integration from the release layouts' sign-off reports and own checks (`eco-results` and `make -f flow/flow.mk results` for releases 1.2 and 1.1) |
