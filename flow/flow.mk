@@ -17,9 +17,7 @@ STDCELL_FAST := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 IO_SLOW := $(PLATFORM_DIR)/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
 IO_FAST := $(PLATFORM_DIR)/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib
 
-# Every layout is built from release 1.1's RTL, which make recovers from rtl/ (eco/rtl.mk)
-include $(LRX_ROOT)/eco/rtl.mk
-RTL := $(addprefix $(RELEASE_RTL_DIR)/,$(notdir $(sort $(wildcard $(LRX_ROOT)/rtl/*.sv))))
+RTL := $(sort $(wildcard $(LRX_ROOT)/rtl/*.sv))
 
 # Scripts that a stage runs count among its inputs
 CHECK_SCRIPTS = $(LRX_ROOT)/flow/check_placed.tcl $(LRX_ROOT)/flow/check_floorplan.py $(LRX_ROOT)/flow/floorplan.py
@@ -66,7 +64,7 @@ LANE_ORFS := $(call orfs_call,lrx_lane)
 LANE_SDC := $(LRX_ROOT)/constraints/lrx_lane_func.sdc
 LANE_SYNTH_SDC := $(LANE_SDC) $(LRX_ROOT)/constraints/lrx_lane_synth.sdc
 
-lane-synth: release-rtl
+lane-synth:
 	$(call stage,$(LANE_BUILD)/synth.stamp,$(RTL) $(LRX_ROOT)/tools/synth.tcl $(LANE_SYNTH_SDC),\
 	  cd $(LANE_BUILD) && rm -rf synth/rtl && mkdir -p synth/rtl && cp $(RTL) synth/rtl/ && \
 	  SYNTH_TOP=lrx_lane SYNTH_RESULTS=$(LANE_BUILD)/synth SYNTH_LIBS="$(STDCELL_SLOW)" \
@@ -90,6 +88,8 @@ lane-global-place: lane-floorplan
 	  $(LANE_ORFS) $(GLOBAL_PLACE_STEPS) && \
 	  $(call placed_checks,lrx_lane,$(LANE_RESULTS),3_3_place_gp,$(LANE_SDC),$(STDCELL_SLOW),$(STDCELL_FAST),$(STDCELL_LEF)))
 
+TREE_SCRIPTS = $(LRX_ROOT)/flow/tree_cells.tcl $(LRX_ROOT)/flow/pad_trees.tcl
+
 lane-place: lane-global-place
 	$(call stage,$(LANE_BUILD)/place.stamp,$(LANE_BUILD)/global_place.stamp $(CHECK_SCRIPTS),\
 	  $(LANE_ORFS) $(DETAIL_PLACE_STEPS) && \
@@ -100,7 +100,7 @@ lane-place: lane-global-place
 LANE_HOOKS := $(wildcard $(LRX_ROOT)/flow/lrx_lane/*.tcl)
 
 lane-cts: lane-place
-	$(call stage,$(LANE_BUILD)/cts.stamp,$(LANE_BUILD)/place.stamp $(LANE_HOOKS),\
+	$(call stage,$(LANE_BUILD)/cts.stamp,$(LANE_BUILD)/place.stamp $(LANE_HOOKS) $(TREE_SCRIPTS),\
 	  $(LANE_ORFS) do-4_1_cts do-4_cts)
 
 lane-route: lane-cts
@@ -150,7 +150,7 @@ CHIP_LEFS := $(IO_LEF) $(SRAM_DIR)/lef/$(SRAM).lef $(LANE_BUILD)/views/lrx_lane.
 CHIP_LIBS := $(STDCELL_SLOW) $(IO_SLOW) $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib $(LANE_BUILD)/views/lrx_lane_slow.lib
 CHIP_FAST_LIBS := $(STDCELL_FAST) $(IO_FAST) $(SRAM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib $(LANE_BUILD)/views/lrx_lane_fast.lib
 
-chip-synth: lane-views release-rtl
+chip-synth: lane-views
 	$(call stage,$(CHIP_BUILD)/synth.stamp,$(RTL) $(LRX_ROOT)/tools/synth.tcl $(CHIP_SYNTH_SDC) $(LANE_BUILD)/views.stamp,\
 	  cd $(CHIP_BUILD) && rm -rf synth/rtl && mkdir -p synth/rtl && cp $(RTL) synth/rtl/ && \
 	  SYNTH_TOP=lrx_chip SYNTH_RESULTS=$(CHIP_BUILD)/synth SYNTH_LIBS="$(CHIP_LIBS)" \
@@ -180,7 +180,8 @@ chip-global-place: chip-floorplan
 	  $(call placed_checks,lrx_chip,$(CHIP_RESULTS),3_3_place_gp,$(CHIP_SDC),$(CHIP_LIBS),$(CHIP_FAST_LIBS),$(STDCELL_LEF) $(CHIP_LEFS)))
 
 chip-place: chip-global-place
-	$(call stage,$(CHIP_BUILD)/place.stamp,$(CHIP_BUILD)/global_place.stamp $(CHECK_SCRIPTS) $(LRX_ROOT)/flow/lrx_chip/reset_tree.tcl,\
+	$(call stage,$(CHIP_BUILD)/place.stamp,$(CHIP_BUILD)/global_place.stamp $(CHECK_SCRIPTS) $(TREE_SCRIPTS) \
+	  $(LRX_ROOT)/flow/lrx_chip/reset_tree.tcl $(LRX_ROOT)/flow/lrx_chip/pre_resize.tcl $(LRX_ROOT)/flow/lrx_chip/clock_gates.tcl,\
 	  $(CHIP_ORFS) $(DETAIL_PLACE_STEPS) && \
 	  cp $(CHIP_RESULTS)/3_6_place_repair_timing.odb $(CHIP_RESULTS)/3_place.odb && \
 	  $(call placed_checks,lrx_chip,$(CHIP_RESULTS),3_place,$(CHIP_SDC),$(CHIP_LIBS),$(CHIP_FAST_LIBS),$(STDCELL_LEF) $(CHIP_LEFS)))
@@ -191,7 +192,9 @@ CHIP_HOOKS := $(LRX_ROOT)/flow/lrx_chip
 CHIP_BACKEND := $(CHIP_HOOKS)/config.mk $(CHIP_HOOKS)/backend.mk $(CHIP_HOOKS)/report_timing.tcl
 ROUTE_THREADS ?= 8
 
-# $(call chip_timing,STAGE,PARASITICS): setup and hold per mode and corner into build/lrx_chip/STAGE.timing.txt
+# $(call chip_timing,STAGE,PARASITICS): setup and hold per mode and corner into build/lrx_chip/STAGE.timing.txt,
+# with placement estimates after the tree, the global router's after global routing and the extraction after
+# detailed routing
 chip_timing = \
   rm -f $(CHIP_BUILD)/$(1).timing.txt && \
   for mode in func shift; do for corner in slow fast; do \
@@ -205,7 +208,7 @@ chip_timing = \
 # Hold in shift mode is repaired in a session of its own after the tree, with the shift constraints
 chip-cts: chip-place
 	$(call stage,$(CHIP_BUILD)/cts.stamp,$(CHIP_BUILD)/place.stamp $(CHIP_BACKEND) $(CHIP_SDC) \
-	  $(CHIP_HOOKS)/pre_cts.tcl $(CHIP_HOOKS)/post_cts.tcl $(PNR_CLOCK_TREE_BOUND) $(PNR_CLOCK_TREE_EVEN) \
+	  $(CHIP_HOOKS)/pre_cts.tcl $(CHIP_HOOKS)/clock_gates.tcl $(CHIP_HOOKS)/post_cts.tcl $(PNR_CLOCK_TREE_BOUND) $(PNR_CLOCK_TREE_EVEN) \
 	  $(CHIP_HOOKS)/shift_hold.tcl \
 	  $(LRX_ROOT)/constraints/lrx_chip_shift.sdc,\
 	  $(CHIP_ORFS) do-4_1_cts && \
@@ -219,10 +222,10 @@ chip-cts: chip-place
 # The router writes a congestion report only where some remains, so old reports are removed first
 chip-global-route: chip-cts
 	$(call stage,$(CHIP_BUILD)/global_route.stamp,$(CHIP_BUILD)/cts.stamp $(CHIP_BACKEND) \
-	  $(CHIP_HOOKS)/pre_global_route.tcl,\
+	  $(CHIP_HOOKS)/pre_global_route.tcl $(CHIP_HOOKS)/post_global_route.tcl,\
 	  rm -f $(CHIP_BUILD)/orfs/reports/ihp-sg13g2/lrx_chip/base/congestion*.rpt && \
 	  $(CHIP_ORFS) NUM_CORES=$(ROUTE_THREADS) do-5_1_grt && \
-	  $(call chip_timing,5_1_grt,global_routing))
+	  $(call chip_timing,5_1_grt,$(CHIP_RESULTS)/5_1_grt_$$corner.spef))
 
 chip-route: chip-global-route
 	$(call stage,$(CHIP_BUILD)/route.stamp,$(CHIP_BUILD)/global_route.stamp $(CHIP_HOOKS)/pre_detail_route.tcl,\
@@ -234,7 +237,7 @@ chip-final: chip-route
 	  python3 $(CHIP_HOOKS)/fill_rules.py $(PLATFORM_DIR)/fill.json $(CHIP_BUILD)/fill.json && \
 	  $(CHIP_ORFS) FILL_CONFIG=$(CHIP_BUILD)/fill.json do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report && \
 	  cp $(CHIP_RESULTS)/6_final.def $(CHIP_BUILD)/final.def && \
-	  $(call chip_timing,6_final,extract))
+	  $(call chip_timing,6_final,$(CHIP_RESULTS)/6_final.spef))
 
 # Reset trees of the final chip, one session a corner: pins, buffers passed, insertion from the select,
 # recovery and removal. It reads the routed database as it stands, like the other reports after make
@@ -536,3 +539,59 @@ glitch-immunity:
 	rm -rf $(GLITCH_BUILD) && mkdir -p $(GLITCH_BUILD)
 	python3 $(LRX_ROOT)/flow/glitch_immunity.py --out $(GLITCH_BUILD) --threads $(GLITCH_THREADS) \
 	  > $(GLITCH_BUILD)/table.txt; status=$$?; cat $(GLITCH_BUILD)/table.txt; exit $$status
+
+# ---------------------------------------------------------------------------
+# Crosstalk of the routed levels against the bound of 0.3 of the supply (specification, "Crosstalk bound"):
+# the flow's extraction of each routed database before its metal fill, which the extraction would take as
+# grounded shields, with every coupling kept, and the glitch of every victim at both corners. A report
+# that ends on anything but its verdict fails.
+.PHONY: crosstalk crosstalk-lane crosstalk-chip
+CROSSTALK_BOUND := 0.3
+CROSSTALK_BUILD := $(BUILD)/crosstalk
+
+# $(call crosstalk_measure,ODB,TAG,SLOW_LIBS,FAST_LIBS,SDC)
+crosstalk_measure = \
+  mkdir -p $(CROSSTALK_BUILD) && cd $(CROSSTALK_BUILD) && \
+  LRX_ODB=$(1) LRX_SPEF=$(2).spef $(PNR_DEF) $(LRX_ROOT)/tools/extract_couplings.tcl > $(2).extract.log 2>&1 && \
+  for corner in slow fast; do \
+    libs="$(3)"; [ $$corner = fast ] && libs="$(4)"; \
+    LRX_ODB=$(1) LRX_LIBS="$$libs $(LRX_ROOT)/views/bondpad_70x70.lib" LRX_SDC=$(5) \
+      LRX_SPEF=$(2).spef LRX_PORT_DRIVER=sg13g2_buf_4/X \
+      LRX_VICTIMS=$(2).$$corner.victims.tsv LRX_EDGES=$(2).$$corner.edges.tsv \
+      $(PNR_DEF) $(LRX_ROOT)/flow/crosstalk_nets.tcl > $(2).$$corner.log 2>&1 & \
+  done; wait && \
+  status=0; \
+  for corner in slow fast; do \
+    python3 $(LRX_ROOT)/flow/crosstalk_report.py --spef $(2).spef --bound $(CROSSTALK_BOUND) \
+      --victims $(2).$$corner.victims.tsv --edges $(2).$$corner.edges.tsv \
+      --tag "$(2) $$corner" --report $(2).$$corner.txt > $(2).$$corner.out; \
+    tail -1 $(2).$$corner.out; \
+    grep -q "^crosstalk: PASS" $(2).$$corner.out || status=1; \
+  done; \
+  exit $$status
+
+crosstalk-lane:
+	$(call crosstalk_measure,$(LANE_RESULTS)/5_route.odb,lrx_lane,$(STDCELL_SLOW),$(STDCELL_FAST),$(LANE_SDC))
+
+crosstalk-chip:
+	$(call crosstalk_measure,$(CHIP_RESULTS)/5_route.odb,lrx_chip,$(CHIP_LIBS),$(CHIP_FAST_LIBS),$(CHIP_SDC))
+
+crosstalk:
+	status=0; \
+	$(MAKE) --no-print-directory -f $(LRX_ROOT)/flow/flow.mk crosstalk-lane || status=1; \
+	$(MAKE) --no-print-directory -f $(LRX_ROOT)/flow/flow.mk crosstalk-chip || status=1; \
+	exit $$status
+
+# Clock trees of the routed levels on the flow's own extraction, for judging a layout before sign-off
+.PHONY: flow-clock-tree
+FLOW_CLOCK_BUILD := $(BUILD)/flow_clock_tree
+
+flow-clock-tree:
+	rm -rf $(FLOW_CLOCK_BUILD) && mkdir -p $(FLOW_CLOCK_BUILD)
+	for level in lrx_lane lrx_chip; do \
+	  LRX_ODB=$(BUILD)/$$level/orfs/results/ihp-sg13g2/$$level/base/6_final.odb LRX_NETLIST=$(FLOW_CLOCK_BUILD)/$$level.v \
+	    $(PNR_DEF) $(LRX_ROOT)/flow/write_netlist.tcl > $(FLOW_CLOCK_BUILD)/$$level.log 2>&1 || exit 1; \
+	done
+	$(MAKE) --no-print-directory -f $(LRX_ROOT)/flow/flow.mk own-clock-tree OWN_BUILD=$(FLOW_CLOCK_BUILD) \
+	  OWN_CHIP_NETLIST=$(FLOW_CLOCK_BUILD)/lrx_chip.v OWN_LANE_NETLIST=$(FLOW_CLOCK_BUILD)/lrx_lane.v \
+	  OWN_CHIP_SPEF=$(CHIP_RESULTS)/6_final.spef OWN_LANE_SPEF=$(LANE_RESULTS)/6_final.spef

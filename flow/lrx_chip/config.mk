@@ -33,7 +33,9 @@ export DONT_USE_CELLS = sg13g2_IOPad*
 
 # Placement, with the scan chains stitched by location after global placement
 export POST_GLOBAL_PLACE_TCL = $(LRX_ROOT)/flow/scan_stitch.tcl
-export PRE_RESIZE_TCL = $(LRX_ROOT)/flow/lrx_chip/reset_tree.tcl
+export PRE_RESIZE_TCL = $(LRX_ROOT)/flow/lrx_chip/pre_resize.tcl
+export LRX_TREE_PORTS = rst_n scan_en test_mode
+export LRX_TRUNK_PINS = rst_req_n
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(LRX_ROOT)/flow/lrx_chip/keep_forwarding.tcl
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1

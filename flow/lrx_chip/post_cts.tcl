@@ -54,16 +54,63 @@ dict for {name members} $::lrx_members {
   }
 }
 puts "post_cts: regions closed, $joined tree cells joined the regions that they stand in, $gone members gone"
+
+# Clock buffer sizes
+# The tree builder drives some leaves with buf_1 and buf_2, and long nets with buf_4 and buf_8, whose weak
+# hold lets neighbours pull a clock net more than the crosstalk bound allows. Before the tree is evened out,
+# every clock buffer grows to size 4, one that drives a leaf net spanning more than 100 um to size 8, and one
+# that drives a leaf net of more than 150 um or other buffers over more than 100 um to size 16.
+proc net_span {net} {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    set box [[$iterm getInst] getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] \
+    - [tcl::mathfunc::min {*}$ys]) / double([[ord::get_db_block] getDbUnitsPerMicron])}
+}
+
+proc is_trunk {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    if {![regexp {^sg13g2_(buf|inv|mux2|dlygate)} [[[$iterm getInst] getMaster] getName]]} { return 0 }
+  }
+  return 1
+}
+
+set grown 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]]} continue
+  if {![regexp {^sg13g2_buf_([0-9]+)$} [[$inst getMaster] getName] -> size]} continue
+  set net [[$inst findITerm X] getNet]
+  set span [net_span $net]
+  set new [expr {max($size, 4)}]
+  if {[is_trunk $net]} {
+    if {$span > 100} { set new 16 }
+  } elseif {$span > 150} {
+    set new 16
+  } elseif {$span > 100} {
+    set new [expr {max($new, 8)}]
+  }
+  if {$new == $size} continue
+  $inst swapMaster [[ord::get_db] findMaster sg13g2_buf_$new]
+  incr grown
+}
+puts "post_cts: $grown clock buffers grown"
 detailed_placement
 estimate_parasitics -placement
 source $::env(PNR_CLOCK_TREE_EVEN)
 
-# SRAM clock: a chain of buffers from the root net up the column's middle, then one buffer in each pair's
-# channel for its two clock pins. The SRAMs are clocked ahead of the tree's registers, which covers their
-# hold at the bank input registers and leaves the read path the time that it gains.
+# SRAM clock: a chain of buf_16 from the root net to the column's middle, a chain of buf_16 from there along
+# each half of the column, and one buf_4 in each pair's channel for its two clock pins. The SRAMs are clocked ahead of the
+# tree's registers, which covers their hold at the bank input registers and leaves the read path the time
+# that it gains. Stages of at most 250 um keep each net short: in release 1.2 the last stage of a chain of
+# 400 um stages drove all four channels over 1.8 mm of column.
 set root [$block findNet $::lrx_sram_root]
 set sram_clock [$block findNet lrx_sram_clock]
-set pins [lsort -real -index 1 [lmap pin [$sram_clock getITerms] { list $pin {*}[pin_centre $pin] }]]
+set pins [lsort -real -index 2 [lmap pin [$sram_clock getITerms] { list $pin {*}[pin_centre $pin] }]]
 if {[llength $pins] != 8} { error "post_cts: expected 8 SRAM clock pins, found [llength $pins]" }
 set column_x [lindex $pins 0 1]
 set pairs {}
@@ -77,33 +124,56 @@ lassign [pin_centre $pad_pin] start_x start_y
 set core [$block getCoreArea]
 set start_y [expr {max($start_y, [$core yMin] / double($dbu) + 10.0)}]
 set length [expr {abs($column_x - $start_x) + abs($middle_y - $start_y)}]
-set stages [expr {max(1, int(ceil($length / 400.0)))}]
+set stages [expr {max(1, int(ceil($length / 250.0)))}]
 
+set ::lrx_sram_feed_nets [list $root]
 set input $root
 for {set stage 0} {$stage < $stages} {incr stage} {
-  set share [expr {double($stage) / $stages}]
+  set share [expr {double($stage + 1) / $stages}]
   set x [expr {$start_x + ($column_x - $start_x) * $share}]
   set y [expr {$start_y + ($middle_y - $start_y) * $share}]
   set output [odb::dbNet_create $block lrx_sram_clock_trunk$stage]
-  clock_buffer lrx_sram_trunk$stage sg13g2_buf_8 $x $y $input $output
+  clock_buffer lrx_sram_trunk$stage sg13g2_buf_16 $x $y $input $output
+  lappend ::lrx_sram_feed_nets $output
   set input $output
 }
+# Each half: a chain from the middle toward its far pair, a buffer every 250 um at most and one at each
+# pair's channel, which feeds that pair's buffer
 set index 0
-foreach pair $pairs {
-  lassign $pair low high y
-  set output [odb::dbNet_create $block lrx_sram_clock_pair$index]
-  $low disconnect
-  $high disconnect
-  $low connect $output
-  $high connect $output
-  clock_buffer lrx_sram_pair$index sg13g2_buf_4 $column_x $y $input $output
-  incr index
+set chain_buffers 0
+foreach half {0 1} {
+  set half_pairs [lrange $pairs [expr {2 * $half}] [expr {2 * $half + 1}]]
+  set half_pairs [lsort -real -index 2 -increasing [lmap pair $half_pairs { list {*}$pair [expr {abs([lindex $pair 2] - $middle_y)}] }]]
+  set half_pairs [lsort -real -index 3 $half_pairs]
+  set chain_input $input
+  set chain_y $middle_y
+  foreach pair $half_pairs {
+    lassign $pair low high y
+    set steps [expr {max(1, int(ceil(abs($y - $chain_y) / 250.0)))}]
+    for {set step 1} {$step <= $steps} {incr step} {
+      set point_y [expr {$chain_y + ($y - $chain_y) * $step / double($steps)}]
+      set chain_net [odb::dbNet_create $block lrx_sram_clock_chain$chain_buffers]
+      clock_buffer lrx_sram_chain$chain_buffers sg13g2_buf_16 $column_x $point_y $chain_input $chain_net
+      lappend ::lrx_sram_feed_nets $chain_net
+      set chain_input $chain_net
+      incr chain_buffers
+    }
+    set chain_y $y
+    set output [odb::dbNet_create $block lrx_sram_clock_pair$index]
+    $low disconnect
+    $high disconnect
+    $low connect $output
+    $high connect $output
+    clock_buffer lrx_sram_pair$index sg13g2_buf_4 $column_x $y $chain_input $output
+    lappend ::lrx_sram_feed_nets $output
+    incr index
+  }
 }
 odb::dbNet_destroy $sram_clock
-puts "post_cts: SRAM clock through $stages trunk buffers and 4 pair buffers"
+puts "post_cts: SRAM clock through $stages trunk buffers, $chain_buffers chain buffers and 4 pair buffers"
 detailed_placement
 foreach inst [$block getInsts] {
-  if {[string match lrx_sram_trunk* [$inst getName]] || [string match lrx_sram_pair* [$inst getName]]} {
+  if {[regexp {^lrx_sram_(trunk|chain|pair)[0-9]+$} [$inst getName]]} {
     set_dont_touch [$inst getName]
   }
 }
@@ -154,6 +224,41 @@ set trim [clock_buffer u_path.u_dac_out.u_clock_forward.u_delay_trim sg13g2_dlyg
   [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $delayed $trimmed]
 $trim setDoNotTouch 1
 detailed_placement
+
+# Wiring rule of the clock trunks
+# Every clock net above the leaves, and the SRAM clock feed, takes twice the width and three times the
+# spacing of its layer, and the router keeps the trunks to Metal4 and Metal5 (pre_global_route.tcl), so that
+# the spacing costs no detour. Release 1.2 gave them the rule only in its crosstalk ECO, on routes that came
+# out about twice as resistive, and the core clock's insertion grew by 0.04 ns.
+if {[$block findNonDefaultRule lrx_wide] eq "NULL"} {
+  create_ndr -name lrx_wide -width *2 -spacing *3
+}
+set trunks [dict create]
+foreach net $::lrx_sram_feed_nets {
+  dict set trunks [$net getName] 1
+}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net getITermCount] < 2} continue
+  if {[is_trunk $net]} { dict set trunks [$net getName] 1 }
+}
+foreach name [dict keys $trunks] {
+  assign_ndr -ndr lrx_wide -net $name
+}
+
+# Clock leaf nets that span more than 100 um take the same rule, and those of 60 to 100 um three times the
+# spacing alone
+if {[$block findNonDefaultRule lrx_spaced3] eq "NULL"} {
+  create_ndr -name lrx_spaced3 -spacing *3
+}
+set spaced 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [dict exists $trunks [$net getName]] || [$net getITermCount] < 2} continue
+  set span [net_span $net]
+  if {$span <= 60} continue
+  assign_ndr -ndr [expr {$span > 100 ? "lrx_wide" : "lrx_spaced3"}] -net [$net getName]
+  incr spaced
+}
+puts "post_cts: [dict size $trunks] clock trunk nets with the wide rule, $spaced leaf nets with a rule"
 
 # Port budgets follow the built tree, so the constraints are read again before repair
 set ::clock_tree_built 1

@@ -16,85 +16,9 @@ foreach inst [$block getInsts] {
 if {$::lrx_sram_root eq ""} { error "pre_cts: no SRAM clock pin found" }
 puts "pre_cts: SRAM clock pins taken off $::lrx_sram_root"
 
-# Clock gates at their registers
-# Placement leaves a gate where its enable logic pulls it, on average 55 um and at worst 745 um from the
-# registers that it clocks, and spreads the registers of one gate over up to 300 um of the deskew strip.
-# The gate cell is weak, so the tree builder then buffers every gate, and a spread gate becomes the
-# slowest branch of the tree. A gate of four registers or more whose registers span more than 60 um (width
-# plus height) is therefore copied, each copy taking the registers on one side of their median, and every
-# gate then goes to the middle of its registers. The copies share the clock, enable and test enable of
-# their original, and its region.
-set dbu [$block getDbUnitsPerMicron]
-set gate_span [expr {60 * $dbu}]
-set work {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq $::env(LRX_CLOCK_GATE_CELL)} { lappend work $inst }
-}
-set copies 0
-while {[llength $work]} {
-  set inst [lindex $work end]
-  set work [lrange $work 0 end-1]
-  set output [[$inst findITerm GCLK] getNet]
-  set sinks {}
-  foreach iterm [$output getITerms] {
-    if {[$iterm isOutputSignal]} continue
-    set box [[$iterm getInst] getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    lappend sinks [list $iterm $x $y]
-  }
-  if {[llength $sinks] < 4} continue
-  set xs [lmap sink $sinks { lindex $sink 1 }]
-  set ys [lmap sink $sinks { lindex $sink 2 }]
-  set span_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set span_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {$span_x + $span_y <= $gate_span} continue
-  set axis [expr {$span_x >= $span_y ? 1 : 2}]
-  set sorted [lsort -integer -index $axis $sinks]
-  set half [expr {[llength $sorted] / 2}]
-  incr copies
-  set copy [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_copy$copies"]
-  foreach pin {CLK GATE SCE} {
-    [$copy findITerm $pin] connect [[$inst findITerm $pin] getNet]
-  }
-  set copy_output [odb::dbNet_create $block "[$output getName]_copy$copies"]
-  [$copy findITerm GCLK] connect $copy_output
-  foreach sink [lrange $sorted $half end] {
-    set iterm [lindex $sink 0]
-    $iterm disconnect
-    $iterm connect $copy_output
-  }
-  set group [$inst getGroup]
-  if {$group ne "NULL"} { $group addInst $copy }
-  lassign [$inst getLocation] x y
-  $copy setLocation $x $y
-  $copy setPlacementStatus PLACED
-  lappend work $inst $copy
-}
-puts "pre_cts: $copies clock gate copies for registers spread over more than [expr {$gate_span / $dbu}] um"
-
-set moved 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne $::env(LRX_CLOCK_GATE_CELL)} continue
-  set sum_x 0
-  set sum_y 0
-  set sinks 0
-  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
-    if {[$iterm isOutputSignal]} continue
-    set box [[$iterm getInst] getBBox]
-    incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
-    incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
-    incr sinks
-  }
-  if {$sinks == 0} continue
-  set width [[$inst getMaster] getWidth]
-  set height [[$inst getMaster] getHeight]
-  place_inst -name [$inst getName] -location [list [expr {($sum_x / $sinks - $width / 2) / double($dbu)}] \
-    [expr {($sum_y / $sinks - $height / 2) / double($dbu)}]]
-  incr moved
-}
-if {$moved == 0} { error "pre_cts: no clock gate found" }
-puts "pre_cts: $moved clock gates moved to their registers"
+# Clock gates at the middle of their registers again, since the placement repair moved the registers
+set ::lrx_gate_copies 0
+source [file join [file dirname [info script]] clock_gates.tcl]
 detailed_placement
 
 # Regions open to the tree

@@ -7,11 +7,14 @@ set_global_routing_layer_adjustment Metal3 0.05
 set_global_routing_layer_adjustment Metal4 0.0
 set_global_routing_layer_adjustment Metal5 0.05
 
+# Clock nets that reach no register or macro clock pin, the trees' trunks, keep to Metal4 and Metal5
+set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
+
 # Antenna cells at the lane partitions' edges
 
 # The lanes' abstracts carry no antenna figures, so a net that crosses a lane's edge can break the rule in
 # the GDS while the router's own check passes. Every lane input gets a diode beside its pin, and every gate
-# that a lane output drives gets one beside that gate.
+# that a lane output drives gets one beside that gate. A diode also joins the held nets of the trees.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set diode [[ord::get_db] findMaster sg13g2_antennanp]
@@ -22,7 +25,10 @@ proc lane_diode {net x y} {
   set block [ord::get_db_block]
   set name lrx_lane_antenna$diodes
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_antennanp] $name]
+  set held [$net isDoNotTouch]
+  $net setDoNotTouch 0
   [$inst findITerm A] connect $net
+  $net setDoNotTouch $held
   $inst setLocation [expr {int($x)}] [expr {int($y)}]
   $inst setPlacementStatus PLACED
   incr diodes

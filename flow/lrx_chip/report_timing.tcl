@@ -9,10 +9,11 @@ set ::clock_tree_built 1
 read_sdc $::env(LRX_SDC)
 set_propagated_clock [all_clocks]
 
+# Parasitics: a stage's SPEF (the global router's estimate, or the extraction of the routed chip), or the
+# placement's estimate
 set parasitics $::env(LRX_PARASITICS)
-if {$parasitics eq "extract"} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+if {[string match *.spef $parasitics]} {
+  read_spef $parasitics
 } else {
   estimate_parasitics -$parasitics
 }

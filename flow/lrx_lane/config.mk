@@ -32,6 +32,7 @@ export SLEW_MARGIN = 25
 
 # Clock tree: port buffers and capture beside the pins first, sink clusters within the fanout limit of 8
 export PRE_CTS_TCL = $(LRX_ROOT)/flow/lrx_lane/pre_cts.tcl
+export LRX_TREE_PORTS = scan_en test_mode
 export CTS_CLUSTER_SIZE = 8
 
 # Repair after the tree: the port budgets are read again against it, so the flow's own repair is skipped

@@ -1,4 +1,5 @@
-# Port buffers that placement could not give, then the capture registers beside their pins
+# Port buffers that placement could not give, the capture registers beside their pins, then the trees of the
+# static control inputs, whose sinks then stand where they stay
 
 # scan_in is unread until the chains are stitched, after the port buffers were placed, so its first scan
 # flop would hang on the pin. Every switching input that reaches logic other than a buffer gets one beside it.
@@ -31,3 +32,7 @@ foreach port [$block getBTerms] {
 global_connect
 
 source [file join [file dirname [info script]] capture_place.tcl]
+
+source [file join [file dirname [info script]] .. pad_trees.tcl]
+tree_finish
+detailed_placement
