@@ -1,9 +1,7 @@
-// DAC output: takes one sample per dac_clk from the converter FIFO into the pad
-// registers, with dac_frame high on the first sample of a packet. An empty FIFO
-// holds the last sample; it counts as an underflow only between a first and a
-// last sample. The pop count goes back to the core side in Gray code. The underflow toggle has a reset of
-// its own, released from rst_n alone: a soft reset of the domain keeps its level, since any change would
-// count as an underflow on the core side.
+// DAC output: takes one sample per dac_clk from the converter FIFO into the pad registers, with dac_frame
+// high on the first sample of a packet. An empty FIFO between a first and a last sample holds the last sample
+// and counts as an underflow, which flips underflow_toggle one cycle later. The pop count goes back to the
+// core side in Gray code, and the toggle is cleared by rst_n alone, so a soft reset of the domain keeps it.
 module lrx_dac_out (
   input  logic        dac_clk,
   input  logic        rst_n,
@@ -21,6 +19,7 @@ module lrx_dac_out (
 );
 
   logic       in_packet;
+  logic       underflow;
   logic [5:0] pop_count;
   logic [5:0] pop_count_next;
 
@@ -32,9 +31,11 @@ module lrx_dac_out (
       dac_d <= '0;
       dac_frame <= 1'b0;
       in_packet <= 1'b0;
+      underflow <= 1'b0;
       pop_count <= '0;
       pop_gray <= '0;
     end else begin
+      underflow <= in_packet & ~fifo_valid;
       if (fifo_valid) begin
         dac_d <= fifo_data[15:0];
         dac_frame <= fifo_data[17];
@@ -47,11 +48,15 @@ module lrx_dac_out (
     end
   end
 
-  // An empty FIFO inside a packet; in_packet is clear while the domain is held in reset
+  // Underflow toggle
+  // The toggle takes the registered underflow, never the FIFO's state, because a soft reset clears the
+  // FIFO's read side and in_packet at slightly different times. An empty FIFO seen between those two clears
+  // is held in underflow, which the same reset clears before the next edge while the reset tree's spread
+  // stays under one dac_clk period.
   always_ff @(posedge dac_clk or negedge count_rst_n) begin
     if (!count_rst_n) begin
       underflow_toggle <= 1'b0;
-    end else if (!fifo_valid && in_packet) begin
+    end else if (underflow) begin
       underflow_toggle <= ~underflow_toggle;
     end
   end

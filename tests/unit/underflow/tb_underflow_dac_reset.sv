@@ -201,7 +201,7 @@ module tb_underflow_dac_reset;
 
     // Packet, its last underflow crossing
     // The rest of the packet runs on while the core edges to the CONTROL write are counted from the
-    // toggle's last change.
+    // toggle's last change. The toggle moves on the dac_clk edge after the one that finds no sample.
     dac_cycle(1, 1, 0);
     for (int index = 0; index < underflows - 1; index++) begin
       dac_cycle(0, 0, 0);
@@ -215,6 +215,7 @@ module tb_underflow_dac_reset;
         fifo_valid = 1'b0;
       end
     join_none
+    @(posedge dac_clk_in);
     repeat (write_edge - 1)
       @(posedge core_clk);
 
