@@ -305,7 +305,9 @@ address      name             access           reset   contents
 link_width reads 0 (none), 1 (x1), 2 (x2) or 4 (x4). Counters are 16 bits, stop at 0xFFFF, and are
 cleared by any write to them. The register file and counters are reset only by rst_n. A soft reset
 neither clears a counter nor counts in one, so UNDERFLOWS counts no underflow for a play_reset or
-link_reset, even one that cuts a packet.
+link_reset, even one that cuts a packet. An underflow is passed to UNDERFLOWS one dac_clk cycle after
+the cycle without a sample, so an underflow in the last dac_clk cycle before a play_reset or
+link_reset asserts may go uncounted.
 
 Resets
 ------

@@ -121,14 +121,26 @@ has a reset of its own, ``dac_count_rst_n``, that follows ``rst_n`` alone. A ``p
 the toggle was one of the DAC output registers under ``dac_rst_n``, and a soft reset that found it at
 1 took it to 0 and added one count (design review D16).
 
-While ``dac_rst_n`` asserts, it clears the DAC output's packet flag and the converter FIFO's read side
-at once, and the toggle, which stays out of that reset, flips only on a dac_clk edge that finds the
-flag set and no sample. If a dac_clk edge falls in the short time between the two clears, the
-toggle can still flip once and add one count, or its flop can go metastable for one cycle. It needs a soft reset in the middle of a packet timed to a dac_clk edge, and no testbench
-covers it. The SPI shift logic has no
-synchronizer on ``spi_sclk``, because that clock runs only during transfers. It is cleared
-asynchronously while ``spi_cs_n`` is high or ``rst_n`` is low, and a frame that ``rst_n`` cuts is
-ignored until ``spi_cs_n`` rises, so the next frame starts clean.
+The toggle does not look at the FIFO directly. A dac_clk edge that finds the packet flag set and no
+sample sets the DAC output's underflow flop, which is under ``dac_rst_n``, and the toggle flips from
+that flop on the next edge. A soft reset clears the packet flag, the underflow flop and the converter
+FIFO's read side through one tree, so the clears arrive at slightly different times. When the FIFO's
+read side is cleared first and a dac_clk edge falls between the clears, that edge sees an empty FIFO
+inside a packet and sets the underflow flop, but the reset clears the flop again before the next
+edge, so the toggle keeps its level. This holds as long as the converter domain's reset tree spreads
+its clears over less than one dac_clk period, less the toggle flop's setup time. That is 11.1 ns at
+90 MHz, against a spread of 0.15 ns at the slow corner in run 24. Up to release 1.3 the toggle took
+the FIFO's state directly, and such an edge added one count to UNDERFLOWS (design review D17).
+
+Because the count is taken one cycle late, a soft reset can also drop a real underflow. An underflow
+found on the last dac_clk edge before the reset reaches the underflow flop is cleared with the packet
+and not counted. If that clear falls close to the next dac_clk edge, the toggle flop can go
+metastable for one cycle and settles to either level, so that underflow is counted once or not at
+all. Within the bound above, a soft reset never adds a count.
+
+The SPI shift logic has no synchronizer on ``spi_sclk``, because that clock runs only during
+transfers. It is cleared asynchronously while ``spi_cs_n`` is high or ``rst_n`` is low, and a frame
+that ``rst_n`` cuts is ignored until ``spi_cs_n`` rises, so the next frame starts clean.
 
 Single-bit and Gray-coded crossings pass ``lrx_sync``, a two-flop synchronizer with an asynchronous
 clear. It always has two stages and takes no stage-count parameter.

@@ -394,7 +394,8 @@ class Receiver:
 
     The ring is taken as never full (the scripts stay far below 2048 words), so fit is always true.
     Counters are cleared only by rst_n (a new Receiver); link_reset keeps them, as play_reset keeps
-    UNDERFLOWS, whose converter timing the model leaves out.
+    UNDERFLOWS. The model leaves out UNDERFLOWS' converter timing, in which each underflow is counted one
+    dac_clk cycle late and one in the last cycle before a soft reset may be dropped.
     """
 
     NORMAL, RETRY_STOPPED, ERROR_STOPPED = 0, 1, 2
