@@ -7,7 +7,7 @@ second review of the revised plan added five cases (C1 to C5). Every finding of 
 the specification. The first routed chip showed eight more items (D1 to D8), fixed in the flow, the
 constraints, the fill and the testbench. A read of the release 1.0 build added D9 to D13, fixed for
 release 1.1, and the records of release 1.1 added D14 to D16, answered in releases 1.2 and 1.3 as the
-table says.
+table says. A unit bench that sweeps a soft reset across the dac_clk period added D17, fixed in the RTL.
 The last column names the testbench run (test=NAME), model
 run, flow check or run record that covers each.
 
@@ -126,6 +126,13 @@ D16    A reset of the DAC domain alone adds one     minor     Release 1.3: the t
        count to UNDERFLOWS when the toggle is 1               synchronizer of its own, fed by rst_n     tests/unit/underflow
                                                               alone (commit c802a30), put into the      (8 of 8 pass); run 34
                                                               routed chip by a functional ECO           (lrx_chip-feco)
+D17    A soft reset inside a packet that clears     minor     The underflow condition is registered in  make -C
+       the converter FIFO's read side before the              a flop under dac_rst_n, and the toggle    tests/unit/underflow
+       DAC output's packet flag, with a dac_clk               flips from it one cycle later (commit     soft_reset (26,670 of
+       edge between the two clears, adds one count            0e440c3), so the reset clears a false     26,670 pass)
+       to UNDERFLOWS (228 of 26,670 cases of the              underflow first; holds while the reset
+       unit bench)                                            tree's spread is under one dac_clk
+                                                              period
 =====  ===========================================  ========  ========================================  ==========================
 
 The protocol models found two further rules that the plan left implicit: a packet's write base is

@@ -242,8 +242,8 @@ mutants, all modules            lrx_chip        29 of 30 (96.7%)  26       1
 mutants, control logic          lrx_chip        18 of 20 (90%)    14       2
 mutants, all modules            lrx_lane        28 of 30 (93.3%)  26       2
 mutants, control logic          lrx_lane        20 of 20 (100%)   14       0
-coverage, lines                 lrx_chip        99.2% of 1476     90%
-coverage, branches              lrx_chip        98.3% of 634      90%
+coverage, lines                 lrx_chip        99.2% of 1480     90%
+coverage, branches              lrx_chip        98.3% of 635      90%
 coverage, lines                 lrx_lane        100% of 228       90%
 coverage, branches              lrx_lane        99.1% of 112      90%
 ==============================  ==============  ================  =======  ========
@@ -264,6 +264,16 @@ signoff/lrx_lane.toml --only mutants -j 3`` (28 of 30 and 20 of 20, mutants 8 an
 verdict for every mutant of the draw) and ``--only bench,coverage -j 3`` (all twelve runs pass, lines 228
 of 228, branches 111 of 112). Unit benches do not move the sign-off's figures, since the sign-off runs
 the chip bench only.
+
+The table's figures were taken again on the RTL with the registered underflow (commit 0e440c3), each
+check with its own output folder: ``signoff run signoff/lrx_chip.toml --only mutants -j 2`` and
+``--only coverage -j 2``, and the same two on ``signoff/lrx_lane.toml``. The mutant figures and
+survivors are as before (chip 25, 103 and 108, lane 8 and 20), and so is the lane's coverage. The chip's
+coverage now counts 1,480 lines, 1,468 of them reached, and 635 branches, 624 of them reached. Among
+the points not reached is the toggle's flip in ``lrx_dac_out``, since no run of the chip bench meets an
+underflow. ``signoff run signoff/lrx_chip.toml --only lock,design,bench -j 4`` on the same commit passed
+design and bench (all twelve runs), and lock was not applicable, because that checkout had no lock
+folder beside it.
 
 The sign-off's gate-level simulation runs every run from three random start states and from all
 ones. With the power-up, ``signoff run signoff/lrx_lane.toml --only gatesim`` passes all twelve runs
@@ -431,8 +441,9 @@ return           lrx_return_lane       line code, idle rules, compensation, widt
 status_crossing  lrx_status_crossing   values only in the order held, and a change on an idle
                                        crossing within 67.5 ns
 underflow        lrx_dac_out,          UNDERFLOWS against the underflows sent, with random
-                 lrx_registers         resolution at the synchronizer, and soft resets of the
-                                       converter domain alone
+                 lrx_registers,        resolution at the synchronizer, soft resets of the
+                 lrx_async_fifo        converter domain alone, and soft resets that cut a
+                                       packet with the domain's two clears skewed
 ===============  ====================  ============================================================
 
 Reference model and cases
@@ -463,17 +474,17 @@ CRC16_ERRORS for packets with two faults.
 Converter underflow crossing
 ----------------------------
 
-The DAC output flips underflow_toggle in every dac_clk cycle in which a packet's next sample is missing.
-The register file passes the toggle through a two-flop synchronizer into core_clk and counts each change
-in UNDERFLOWS. A level of the toggle lasts at least one dac_clk period, 11.1 ns at 90 MHz, even when
-underflows come in consecutive cycles. The first flop can go metastable only when the toggle moves inside
-its setup and hold window around a core edge, and it then settles to the old or the new value. A level
-longer than the core period plus that window holds still through the whole window of at least one core
-edge, so every level is sampled cleanly at least once. The synchronized toggle then changes exactly once
-for each change at the source, at most one core cycle late, and no underflow is lost or counted twice.
-With the kit's tables for the synchronizer's flop (sg13g2_dfrbp_1) at the slow corner, setup is at most
-0.84 ns and hold at most 0.31 ns, so the bound is 7.5 + 1.15 = 8.65 ns, or about 115 MHz, against
-the 90 MHz that dac_clk may run at.
+The DAC output registers every dac_clk cycle in which a packet's next sample is missing, and flips
+underflow_toggle for it on the next edge. The register file passes the toggle through a two-flop
+synchronizer into core_clk and counts each change in UNDERFLOWS. A level of the toggle lasts at least
+one dac_clk period, 11.1 ns at 90 MHz, even when underflows come in consecutive cycles. The first flop
+can go metastable only when the toggle moves inside its setup and hold window around a core edge, and it
+then settles to the old or the new value. A level longer than the core period plus that window holds
+still through the whole window of at least one core edge, so every level is sampled cleanly at least
+once. The synchronized toggle then changes exactly once for each change at the source, at most one core
+cycle late, and no underflow is lost or counted twice. With the kit's tables for the synchronizer's flop
+(sg13g2_dfrbp_1) at the slow corner, setup is at most 0.84 ns and hold at most 0.31 ns, so the bound is
+7.5 + 1.15 = 8.65 ns, or about 115 MHz, against the 90 MHz that dac_clk may run at.
 
 The unit bench ``tests/unit/underflow`` (run by ``make unit``) joins the RTL's DAC output to the RTL's
 register file at a 7.5 ns core clock. A converter FIFO model sends packets with single missing samples,
@@ -486,23 +497,27 @@ specification's reset lengths allow for) to 11.11 ns (90 MHz), among them the ra
 drift of 3e-4 that sweeps the phase. UNDERFLOWS must never exceed the underflows sent, must equal them
 whenever the toggle has been still for eight core cycles, and must equal them at the end of each setting.
 
-====  ======  ==========  ====================  ==============
-seed  result  underflows  random resolutions    counter checks
+====  ======  ==========  =====================  ==============
+seed  result  underflows  random resolutions     counter checks
                           (old, new)
-====  ======  ==========  ====================  ==============
-1     pass    27,190      9,550 (4,892, 4,658)  33,997
-2     pass    26,986      9,485 (4,769, 4,716)  33,783
-3     pass    27,548      8,077 (4,042, 4,035)  34,638
-====  ======  ==========  ====================  ==============
+====  ======  ==========  =====================  ==============
+1     pass    28,013      10,003 (5,049, 4,954)  27,624
+2     pass    26,675      8,980 (4,477, 4,503)   28,657
+3     pass    27,493      8,717 (4,373, 4,344)   28,164
+====  ======  ==========  =====================  ==============
 
-These figures come from ``make unit`` on the RTL with the toggle's own reset (commit c802a30), and are
-the same as before that change, since this bench runs no soft reset. The single-period runs below were
-repeated on the same build and gave the same figures.
+These figures come from ``make unit`` on the RTL with the registered underflow (commit 0e440c3). On
+the RTL before it (commit c802a30) the same seeds passed with 27,190, 26,986 and 27,548 underflows and
+33,997, 33,783 and 34,638 counter checks. The packets differ because the bench draws a resolution
+whenever the toggle moves near a core edge, and the toggle now moves one dac_clk period later. There
+are fewer counter checks because each check waits eight core cycles from the toggle's last change,
+which now comes one period after the underflow.
 
 The bench's window is 2.0 ns wide, so by the same reasoning it can lose underflows only at a dac_clk
 period below 9.5 ns, which is also where the check was seen to fail. Run alone at one period with
-``+dac_period_ns``, seed 1 passes at 9.6 ns and 10.0 ns, and fails at 9.4 ns (UNDERFLOWS 3,181 for
-3,193 underflows), 9.0 ns and 8.0 ns (3,016 for 3,234).
+``+dac_period_ns`` on the build of commit 0e440c3, seed 1 passes at 9.6 ns and 10.0 ns, and fails at
+9.4 ns (UNDERFLOWS 3,139 for 3,147 underflows), 9.0 ns (3,068 for 3,164) and 8.0 ns (3,029 for
+3,249). On commit c802a30 it had passed and failed at the same periods.
 
 The toggle has a reset of its own. The interface specification counts in UNDERFLOWS only the cycles
 without a sample inside a packet (its DAC port section), and resets the register file and its counters
@@ -519,7 +534,7 @@ synchronizer of its own (``u_dac_count_reset_sync`` in ``lrx_clocks``). Its requ
 it releases on the second dac_clk edge like the other domain resets. play_reset and link_reset still
 assert dac_rst_n, which clears the packet state that drives the toggle, so the toggle keeps its level
 through them and the register file sees no change. While the domain is held in reset no underflow is
-counted, because the DAC output is then outside any packet.
+counted, because the DAC output is then outside any packet and its underflow register is cleared.
 
 ``make -C tests/unit/underflow dac_reset`` tests this case, and ``make unit`` runs it after the
 crossing seeds. Its bench joins ``lrx_dac_out`` and ``lrx_registers`` through ``lrx_clocks``, and writes
@@ -527,7 +542,9 @@ play_reset or link_reset into CONTROL for one SPI frame (3.2 us) between packets
 toggle at 1 and at 0, and with CONTROL taken 3 core edges after the toggle's last change (still
 crossing) and 20 edges after it (already counted). dac_clk runs at 15 ns with its rising edges on the
 falling core edges, so the toggle never moves within 3.75 ns of a sampling edge and no random
-resolution is needed. On the RTL with the fix, in the same ``make unit`` run, all eight cases pass::
+resolution is needed. The core edges are counted from the toggle's change, one dac_clk edge after the
+cycle without a sample. On the RTL of commit 0e440c3, in the same ``make unit`` run, all eight cases
+pass::
 
    play_reset with the toggle at 1, taken on core edge 3 after the toggle moved: pass
    link_reset with the toggle at 1, taken on core edge 3 after the toggle moved: pass
@@ -542,11 +559,11 @@ resolution is needed. On the RTL with the fix, in the same ``make unit`` run, al
 The bench still catches the fault. We ran it on a copy of ``lrx_dac_out`` in which dac_rst_n clears the
 toggle again, as in releases 1.1 and 1.2, with the rest of the RTL as committed. The four cases with the
 toggle at 1 fail and the four with the toggle at 0 pass, with the same lines as on the RTL of release
-1.1, where the output was also the same in each of ten runs::
+1.1 but for their times, since each case now waits one more dac_clk edge::
 
-   FAIL 3881.250 ns: UNDERFLOWS 2 after play_reset with the toggle at 1, 1 underflow sent
-   FAIL 4001.250 ns: UNDERFLOWS 3 after play_reset and one more packet, 2 underflows sent
-   FAIL 7691.250 ns: UNDERFLOWS 2 after link_reset with the toggle at 1, 1 underflow sent
+   FAIL 3896.250 ns: UNDERFLOWS 2 after play_reset with the toggle at 1, 1 underflow sent
+   FAIL 4016.250 ns: UNDERFLOWS 3 after play_reset and one more packet, 2 underflows sent
+   FAIL 7721.250 ns: UNDERFLOWS 2 after link_reset with the toggle at 1, 1 underflow sent
    FAIL tb_underflow_dac_reset: 8 errors in 4 of 8 cases
 
 Two other unit testbenches cover the change. The control testbench checks that dac_count_rst_n is
@@ -557,11 +574,52 @@ converter-domain reset ends the packet. Its 101-cycle stall leaves the toggle at
 so on the same copy of ``lrx_dac_out`` it fails with 54 changes for 53 underflows. The chip bench never
 sees an underflow, so it does not check this case.
 
-One case stays untested. The toggle is now outside the reset that clears its enable, the packet flag and
-the converter FIFO's read side. A soft reset asserted inside a packet, within the short time between
-those two clears and a dac_clk edge, can still flip the toggle once or leave its flop metastable for a
-cycle (specification, "Resets"). Every bench above resets between packets, or at phases that do not
-reach that window, and no bench sweeps the assertion across a dac_clk period inside a packet.
+``make -C tests/unit/underflow soft_reset`` tests a soft reset that cuts a packet, and ``make unit`` runs
+it after the dac_reset bench. Its bench joins the converter FIFO, the DAC output and the register file
+through ``lrx_clocks``. Each case starts from rst_n with a packet that has real underflows, then sends
+short packets until the toggle stands at the level that the case asks for, and then a packet as fast as
+the FIFO takes it, so that the FIFO never runs dry in it. play_reset or link_reset is written into
+CONTROL while that packet plays and held for one SPI frame, and one more packet with underflows follows.
+UNDERFLOWS must equal the bench's own count of real underflows before the reset, after it and at the end.
+
+A simulation without delays would clear the FIFO's read side and the DAC output in the same time step,
+so the bench gives each its own transport delay from the synchronizer's output. The one cleared first
+waits 0.72 ns and the other a skew of 0 to 1.0 ns more, in either order, where the chip's reset report
+gives a spread of 0.15 ns at the slow corner (run 24). The assertion is swept across the dac_clk period
+in 0.05 ns steps at 90 and 30 MHz, with the toggle at 0 and at 1, which gives 26,670 cases. In 228 of
+them for each order, a dac_clk edge falls between the two clears.
+
+==========================================  ===========================================================
+RTL                                         result
+==========================================  ===========================================================
+before the fix (commit 4815c72, whose RTL   fail, 228 of 26,670 cases: exactly those with the FIFO's
+is that of c802a30)                         read side cleared first and an edge between the clears,
+                                            each one count high, with the toggle at 0 and at 1
+commit 0e440c3                              pass, 26,670 cases
+a copy of commit 0e440c3 with the           fail, the same 228 cases
+underflow register under dac_count_rst_n
+==========================================  ===========================================================
+
+The first of the failing lines before the fix, and the verdict::
+
+   FAIL 90.0 MHz play_reset with the toggle at 0, dac_clk edge  0.725 ns after assertion, FIFO read side cleared 0.05 ns first, edge between the clears: UNDERFLOWS 13, expected 12 (first off after the reset, 11 against 10)
+   FAIL tb_underflow_soft_reset: 228 of 26670 cases failed
+
+The same bench on commit 0e440c3, in ``make unit``::
+
+   26670 cases, the toggle at 0 in 13335 and at 1 in 13335 at the reset
+   a dac_clk edge between the clears in 228 cases with the FIFO read side first, 228 with the DAC output first
+   PASS tb_underflow_soft_reset: 26670 cases
+
+The copy in the third row shows that the fix rests on the underflow register's reset. A register that
+only delays the condition takes the false underflow just as the toggle did.
+
+Three parts of the case stay untested. The bench's skew reaches 1.0 ns, so the bound of one dac_clk
+period in the specification is argued and not simulated. No underflow falls in the last cycles before
+the soft reset, since the bench keeps the cut packet's FIFO filled and checks that none came within
+eight core cycles of the reset, so the underflow that the specification allows a soft reset to drop is
+not driven. The simulation has no metastability, so a clear that meets a dac_clk edge at a flop is not
+modelled.
 
 Limits
 ------

@@ -56,19 +56,21 @@ placed DEF in CI and on the routed DEF in `make signoff`.
 What stays open is listed in the release notes. Sign-off's mutant check catches 29 of 30 chip mutants and
 18 of 20 in control logic. Its chip survivors (25, 103 and 108) show at no pin of the chip and are caught
 by unit testbenches. Lane mutant 20 is caught by the lane unit bench, and lane mutant 8 is the lane fed
-an inverted lane clock, which the interface allows. A soft reset of the converter domain in the middle of a
-packet can still add one count to UNDERFLOWS if it meets a dac_clk edge within the short time between two
-clears; no bench covers that case. The flow's own stage timing reports are timed without wire parasitics,
-so sign-off's figures are the ones quoted.
+an inverted lane clock, which the interface allows. The flow's own stage timing reports are timed without
+wire parasitics, so sign-off's figures are the ones quoted.
 
-RTL freeze: the RTL was frozen at commit fd6998f. After it, two changes went in, each with its reason. The
+RTL freeze: the RTL was frozen at commit fd6998f. After it, three changes went in, each with its reason. The
 reset synchronizer's test-mode select became a kit mux cell (commit 54003b2), so that the crossing check
 sees every core-domain reset behind its synchronizer. For release 1.3 the underflow toggle got a
 converter-domain reset synchronizer of its own, fed by `rst_n` alone (commit c802a30), because a soft
 reset of the converter domain added one count to UNDERFLOWS (design review D16, the failing case
-`make -C tests/unit/underflow dac_reset`).
+`make -C tests/unit/underflow dac_reset`). After release 1.3 the underflow toggle flips from a registered
+underflow under the converter domain's reset (commit 0e440c3), because a soft reset inside a packet could
+still add one count when a dac_clk edge fell between the clears of the converter FIFO's read side and the
+DAC output (design review D17, the failing case `make -C tests/unit/underflow soft_reset`). No layout holds
+this change yet, so the functional ECO's chip no longer matches `rtl/` until the chip is built again.
 
-`rtl/` holds the fix, and every layout is still built from release 1.1's RTL: make takes
+`rtl/` holds the fixes, and every layout is still built from release 1.1's RTL: make takes
 `eco/underflow_clear.patch` out of a copy of `rtl/` and checks each file against release 1.1's hashes
 (`eco/rtl.mk`). Release 1.1's constraints and flow are frozen, so `make signoff` rebuilds its databases
 exactly. The crosstalk ECO of release 1.2 and the functional ECO of release 1.3 are scripted stages on
