@@ -283,10 +283,19 @@ return             return-lane transmitter and answer queue read side by the nor
 control            SPI slave, registers, clock muxes and reset synchronizers by the south pads
 =================  =========================================================================
 
-Regions are assigned from the data flow, unit by unit, in the floorplan generator's table. A
-balanced min-cut of the unit-level netlist (Kernighan and Lin, as described in "Optimization Based
-Heuristics for the Graph Partitioning Problem", section 5.1) was planned as the starting point and
-has not been implemented.
+Regions are assigned from the data flow, unit by unit, in the floorplan generator's table. The
+generator also finds a balanced min-cut of the unit-level netlist (Kernighan and Lin, as described in
+"Optimization Based Heuristics for the Graph Partitioning Problem", section 5.1), starting from the
+table. Its vertices are the module instances two levels below the top, each bank of the buffer and
+each unit's own cells, weighted by their cell area. The pads, lane blocks and SRAMs are anchored in
+the cluster beside them (west pads and lanes with the deskew, east pads with the DAC registers,
+north pads with the return lane, south pads with control, SRAMs with the buffer). Every net adds
+one bit between each pair of vertices that it joins, apart from the core clock, a reset and the
+tie cells, which reach more than eight vertices where no data net does. Each cluster keeps its
+area within 10% of the table's.
+``floorplan.py partition`` prints the cut of both assignments and each unit that the min-cut moves,
+and ``floorplan.py chip --assign mincut`` takes the regions' contents and areas from it. The flow
+keeps the table, since the cut weighs no timing.
 The layout has no spare cells, so the functional ECO of release 1.3 (the underflow toggle's reset
 synchronizer, run 32) had to add cells and route their nets. At the next full build, sets of spare
 cells should be placed after global placement, with their inputs tied, so that a fix of that size

@@ -2,6 +2,7 @@
 """Floorplan generator: die, pads, macros and regions from the pad table and the data flow."""
 
 import argparse
+import itertools
 import math
 import re
 import sys
@@ -83,6 +84,15 @@ UNITS = [
     ("control", "both", ["u_control."]),
 ]
 
+# Balanced min-cut: clusters are the regions and the SRAM column, whose cells have no region
+CLUSTERS = ["deskew", "framer", "buffer", "playout", "dac", "return", "control"]
+PAD_CLUSTERS = {"west": "deskew", "east": "dac", "north": "return", "south": "control"}
+# A cluster's cell area stays within 10% of the table's, so that no region is emptied or overfilled
+BALANCE = 0.10
+# Nets that reach more vertices than this are the core clock, a reset and the top level's tie-high and tie-low.
+# The clock tree and buffering spread them whatever the regions, so they are left out of the cut.
+GLOBAL_NET_UNITS = 8
+
 
 def snap(value, grid):
     return round(math.floor(value / grid + 1e-6) * grid, 3)
@@ -148,6 +158,284 @@ def area_by_unit(cells, sizes):
     return areas, macros
 
 
+def netlist_instances(path):
+    """(master, instance name, nets) of every cell in a flat structural netlist."""
+    header = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$\[\]]*)\s*\($")
+    pin = re.compile(r"^\s*\.(\w+)\((.*)\),?$")
+    token = re.compile(r"(?:\\(\S+)|([A-Za-z_][\w$]*(?:\[\d+\])?)|[{},])\s*")
+    instances = []
+    current = None
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        if current is None:
+            match = header.match(line)
+            if match and match.group(1) != "module":
+                current = (match.group(1), match.group(2).lstrip("\\"), [])
+            elif line.split()[:1] == ["assign"]:
+                raise SystemExit(f"floorplan: {path}:{number}: assign statements are not read")
+            continue
+        if line.strip() == ");":
+            instances.append(current)
+            current = None
+            continue
+        match = pin.match(line)
+        if not match:
+            raise SystemExit(f"floorplan: {path}:{number}: unread connection: {line.strip()}")
+        expression = match.group(2).strip()
+        position = 0
+        while position < len(expression):
+            word = token.match(expression, position)
+            if not word:
+                raise SystemExit(f"floorplan: {path}:{number}: unread net: {expression[position:]}")
+            if word.group(1) or word.group(2):
+                current[2].append(word.group(1) or word.group(2))
+            position = word.end()
+    if current is not None:
+        raise SystemExit(f"floorplan: {path}: {current[1]} is not closed")
+    return instances
+
+
+def unit_vertex(name):
+    # A vertex is a module instance two levels down (u_path.u_framer, u_deskew.g_lane[0]) or a unit's own cells.
+    # One level would make the path one block, and three would part counters and synchronizers from their logic.
+    # The buffer's banks go one level further, since each has its own channel beside its own SRAM.
+    path = name.split(".")[:-1]
+    depth = 3 if path[:2] == ["u_path", "u_buffer"] else 2
+    return ".".join(path[:depth]) or "top"
+
+
+def unit_graph(instances, sizes):
+    """Vertices with table cluster, area, cells and anchoring, and the bits between every pair."""
+    table = {unit: "framer" if unit == "accept" else unit for unit, _, _ in UNITS}
+    pad_sides = {pad: side for side, pads in PAD_TABLE.items() for pad in pads}
+    vertices = {}
+    vertex_of = {}
+    for master, name, _ in instances:
+        if master not in sizes:
+            raise SystemExit(f"floorplan: no LEF size for {master} ({name})")
+        fixed = True
+        if master.startswith("sg13g2_IOPad"):
+            pad = name.split(".")[-1].removeprefix("u_pad_")
+            if pad not in pad_sides:
+                raise SystemExit(f"floorplan: pad {pad} is not in the pad table")
+            vertex, cluster = f"pad {pad}", PAD_CLUSTERS[pad_sides[pad]]
+        elif master == LANE:
+            vertex, cluster = f"lane {name}", "deskew"
+        elif master == SRAM:
+            vertex, cluster = f"sram {name}", "buffer"
+        else:
+            fixed = False
+            vertex = unit_vertex(name)
+            unit = next((unit for unit, _, prefixes in UNITS if any(name.startswith(p) for p in prefixes)), None)
+            cluster = table.get(unit)
+        entry = vertices.setdefault(vertex, {"cluster": cluster, "area": 0.0, "cells": [], "fixed": fixed})
+        if entry["cluster"] != cluster:
+            raise SystemExit(f"floorplan: {name} is in cluster {cluster} of the table, the rest of {vertex} in"
+                             f" {entry['cluster']}")
+        if not fixed:
+            entry["area"] += sizes[master][0] * sizes[master][1]
+        entry["cells"].append(name)
+        vertex_of[name] = vertex
+
+    # The top level's cells, u_path's own and the latency monitor have no region in the table, so they stay free
+    free = sorted(vertex for vertex, entry in vertices.items() if entry["cluster"] is None)
+    names = sorted(vertex for vertex, entry in vertices.items() if entry["cluster"] is not None)
+
+    # Prefixes: a module instance by its path, a unit's own cells by the shortest name starts no other cell has
+    for vertex in names:
+        entry = vertices[vertex]
+        if entry["fixed"]:
+            continue
+        start = vertex + "."
+        rivals = {name[len(start):].split(".")[0] for name, owner in vertex_of.items()
+                  if owner != vertex and name.startswith(start)}
+        if not rivals:
+            entry["prefixes"] = [start]
+            continue
+        prefixes = set()
+        for cell in entry["cells"]:
+            local = cell[len(start):]
+            length = next((k for k in range(1, len(local) + 1)
+                           if not any(rival.startswith(local[:k]) for rival in rivals)), None)
+            if length is None:
+                raise SystemExit(f"floorplan: no prefix tells {cell} from the rest of {vertex}")
+            prefixes.add(start + local[:length])
+        entry["prefixes"] = sorted(prefixes)
+
+    # Bits: every pair of vertices on a net shares one bit
+    index = {vertex: i for i, vertex in enumerate(names)}
+    members = {}
+    for _, name, nets in instances:
+        if vertex_of[name] in index:
+            for net in nets:
+                members.setdefault(net, set()).add(index[vertex_of[name]])
+    weights = [[0] * len(names) for _ in names]
+    global_nets = []
+    for net, group in members.items():
+        if len(group) > GLOBAL_NET_UNITS:
+            global_nets.append(net)
+            continue
+        for a, b in itertools.combinations(sorted(group), 2):
+            weights[a][b] += 1
+            weights[b][a] += 1
+    return vertices, names, free, weights, sorted(global_nets)
+
+
+def cut_weight(weights, assignment):
+    return sum(weights[a][b] for a, b in itertools.combinations(range(len(assignment)), 2)
+               if assignment[a] != assignment[b])
+
+
+def kernighan_lin(weights, areas, start, fixed, limits):
+    """K-way Kernighan-Lin partition from a start assignment, within the area limits of every cluster.
+
+    Kernighan and Lin's pair exchanges, extended to K clusters by scanning every pair of clusters until a
+    whole scan brings no gain ("Optimization Based Heuristics for the Graph Partitioning Problem", section 5.1).
+    An exchange may also take one vertex alone, as if paired with an empty vertex, since the clusters' areas
+    differ widely. Ties go to the first pair in name order, so the result is deterministic.
+    """
+    assignment = list(start)
+    clusters = list(limits)
+    loads = {c: sum(area for area, owner in zip(areas, assignment) if owner == c) for c in clusters}
+    for c in clusters:
+        if not limits[c][0] <= loads[c] <= limits[c][1]:
+            raise SystemExit(f"floorplan: cluster {c} starts at {loads[c]:.0f}, outside {limits[c]}")
+    passes = 0
+
+    def improve(first, second):
+        nonlocal passes
+        gained = False
+        while True:
+            passes += 1
+            unlocked = {v for v, owner in enumerate(assignment) if owner in (first, second) and not fixed[v]}
+            difference = {}
+            for v in unlocked:
+                external = sum(w for w, owner in zip(weights[v], assignment) if owner == second)
+                external -= sum(w for w, owner in zip(weights[v], assignment) if owner == first)
+                difference[v] = external if assignment[v] == first else -external
+            exchanges = []
+            total = best = best_length = 0
+            while True:
+                choice = None
+                side_first = sorted(v for v in unlocked if assignment[v] == first) + [None]
+                side_second = sorted(v for v in unlocked if assignment[v] == second) + [None]
+                for a in side_first:
+                    for b in side_second:
+                        if a is None and b is None:
+                            continue
+                        shift = (0.0 if a is None else areas[a]) - (0.0 if b is None else areas[b])
+                        if not (limits[first][0] <= loads[first] - shift <= limits[first][1]
+                                and limits[second][0] <= loads[second] + shift <= limits[second][1]):
+                            continue
+                        gain = (0 if a is None else difference[a]) + (0 if b is None else difference[b])
+                        if a is not None and b is not None:
+                            gain -= 2 * weights[a][b]
+                        if choice is None or gain > choice[0]:
+                            choice = (gain, a, b, shift)
+                if choice is None:
+                    break
+
+                # Exchange and lock the pair, then update the gains of the unlocked vertices
+                gain, a, b, shift = choice
+                for v, target in ((a, second), (b, first)):
+                    if v is not None:
+                        assignment[v] = target
+                        unlocked.discard(v)
+                for v in unlocked:
+                    change = 2 * ((0 if a is None else weights[v][a]) - (0 if b is None else weights[v][b]))
+                    difference[v] += change if assignment[v] == first else -change
+                loads[first] -= shift
+                loads[second] += shift
+                exchanges.append((a, b, shift))
+                total += gain
+                if total > best:
+                    best, best_length = total, len(exchanges)
+
+            # Keep the exchanges up to the best total gain and undo the rest
+            for a, b, shift in reversed(exchanges[best_length:]):
+                for v, target in ((a, first), (b, second)):
+                    if v is not None:
+                        assignment[v] = target
+                loads[first] += shift
+                loads[second] -= shift
+            if best <= 0:
+                return gained
+            gained = True
+
+    pairs = list(itertools.combinations(clusters, 2))
+    idle = 0
+    step = 0
+    while idle < len(pairs):
+        idle = 0 if improve(*pairs[step % len(pairs)]) else idle + 1
+        step += 1
+    return assignment, passes
+
+
+def min_cut(instances, sizes, balance):
+    """Table and min-cut assignment of the unit graph, with their report."""
+    vertices, names, free, weights, global_nets = unit_graph(instances, sizes)
+    areas = [vertices[v]["area"] for v in names]
+    table = [vertices[v]["cluster"] for v in names]
+    fixed = [vertices[v]["fixed"] for v in names]
+    targets = {c: sum(area for area, owner in zip(areas, table) if owner == c) for c in CLUSTERS}
+    limits = {c: (targets[c] * (1 - balance), targets[c] * (1 + balance)) for c in CLUSTERS}
+    assignment, passes = kernighan_lin(weights, areas, table, fixed, limits)
+
+    print(f"partition: {len(names)} vertices ({sum(fixed)} anchors), {sum(map(sum, weights)) // 2} bits between them,"
+          f" {len(global_nets)} nets to more than {GLOBAL_NET_UNITS} vertices left out")
+    print(f"partition: free of the partition: {' '.join(free)}"
+          f" ({sum(vertices[v]['area'] for v in free):.0f} um2)")
+    print(f"partition: cut weight {cut_weight(weights, table)} bits by the table,"
+          f" {cut_weight(weights, assignment)} bits by the min-cut ({passes} passes)")
+    for vertex, area, before, after in zip(names, areas, table, assignment):
+        if before != after:
+            print(f"partition: moved {vertex} {area:.0f} um2 from {before} to {after}")
+    for cluster in CLUSTERS:
+        area = sum(a for a, owner in zip(areas, assignment) if owner == cluster)
+        print(f"partition: cluster {cluster} {targets[cluster]:.0f} um2 by the table, {area:.0f} um2 by the min-cut")
+    return {v: (vertices[v], owner) for v, owner in zip(names, assignment)}
+
+
+def table_regions(areas):
+    """Area and instance prefixes of every region, from the table."""
+    regions = {}
+    for unit, _, prefixes in UNITS:
+        region = "framer" if unit == "accept" else unit
+        if region in regions:
+            area, known = regions[region]
+            regions[region] = (area + areas[unit], known + prefixes)
+        else:
+            regions[region] = (areas[unit], prefixes)
+    return regions
+
+
+def mincut_regions(partition, names):
+    """Area and instance prefixes of every region, from the min-cut, checked against every instance name."""
+    regions = {cluster: (0.0, []) for cluster in CLUSTERS}
+    for entry, cluster in partition.values():
+        if not entry["fixed"]:
+            area, prefixes = regions[cluster]
+            regions[cluster] = (area + entry["area"], prefixes + entry["prefixes"])
+    empty = [cluster for cluster, (_, prefixes) in regions.items() if not prefixes]
+    if empty:
+        raise SystemExit(f"floorplan: the min-cut leaves no cells in {' '.join(empty)}")
+    expected = {cell: cluster for entry, cluster in partition.values() if not entry["fixed"] and cluster != "buffer"
+                for cell in entry["cells"]}
+    for name in names:
+        found = [region for region, (_, prefixes) in regions.items()
+                 if region != "buffer" and any(name.startswith(prefix) for prefix in prefixes)]
+        wanted = [expected[name]] if name in expected else []
+        if found != wanted:
+            raise SystemExit(f"floorplan: {name} matches regions {found}, the min-cut puts it in {wanted}")
+    return regions
+
+
+def tcl_prefix(prefix):
+    """A prefix as a Tcl list element, with brackets escaped as the database holds them."""
+    if "[" not in prefix and "]" not in prefix:
+        return prefix
+    return "{" + prefix.replace("[", "\\[").replace("]", "\\]") + "}"
+
+
 def write(path, text):
     Path(path).write_text(text)
     print(f"floorplan: wrote {path}")
@@ -193,6 +481,13 @@ def chip_floorplan(args):
     sizes = lef_sizes(args.lef)
     cells = netlist_cells(args.netlist)
     areas, macros = area_by_unit(cells, sizes)
+    if args.assign == "mincut":
+        instances = netlist_instances(args.netlist)
+        if [(master, name) for master, name, _ in instances] != cells:
+            raise SystemExit("floorplan: the netlist's cells and their connections were read differently")
+        unit_regions = mincut_regions(min_cut(instances, sizes, args.balance), [name for _, name in cells])
+    else:
+        unit_regions = table_regions(areas)
     pad_masters = {}
     for master, name in cells:
         if master.startswith("sg13g2_IOPad"):
@@ -249,7 +544,7 @@ def chip_floorplan(args):
     # Its height holds its units at the region density, and the nets that run across it toward the DAC
     # registers: every storage bit of the converter FIFO meets its read multiplexer there, and the read data
     # of both halves enter from the strips.
-    gap_units = sum(areas[u] for u, strip, _ in UNITS if strip == "gap")
+    gap_units = unit_regions["playout"][0] + unit_regions["dac"][0]
     gap_for_cells = gap_units / density / (core_x1 - column_x)
     storage_bits = sum(1 for _, name in cells if name.startswith(FIFO_STORAGE))
     if storage_bits == 0:
@@ -379,26 +674,26 @@ def chip_floorplan(args):
     strip_x1 = column_x - SRAM_HALO - 5.0
     framer_width = FRAMER_WIDTH
     deskew_x1 = strip_x1 - framer_width - 5.0
-    framer_height = (areas["framer"] + areas["accept"]) / density / framer_width
+    framer_height = unit_regions["framer"][0] / density / framer_width
     gap_inner_y0 = gap_y0 + SRAM_HALO
     gap_inner_y1 = gap_y1 - SRAM_HALO
     # The framer faces the playout gap, so that the write and request buses to the upper banks pass it
     # beside the gap rather than squeezing between it and an SRAM
     framer_y0 = min(max((gap_y0 + gap_y1 - framer_height) / 2, gap_inner_y0), gap_inner_y1 - framer_height)
     band_width = core_x1 - strip_x0
-    return_height = areas["return"] / density / band_width
-    control_height = areas["control"] / density / band_width
+    return_height = unit_regions["return"][0] / density / band_width
+    control_height = unit_regions["control"][0] / density / band_width
 
     # The deskew region stays between the control and return bands, denser than planned if it must
     deskew_low = snap_up(core_y0 + control_height, ROW_HEIGHT)
     deskew_high = snap(core_y1 - return_height, ROW_HEIGHT)
-    deskew_height = snap_up(areas["deskew"] / density / (deskew_x1 - strip_x0), ROW_HEIGHT)
+    deskew_height = snap_up(unit_regions["deskew"][0] / density / (deskew_x1 - strip_x0), ROW_HEIGHT)
     deskew_height = min(deskew_height, deskew_high - deskew_low)
     deskew_middle = (centres["lane1_d4"] + centres["lane2_d0"]) / 2
     deskew_y0 = snap(deskew_middle - deskew_height / 2, ROW_HEIGHT)
     deskew_y0 = min(max(deskew_y0, deskew_low), deskew_high - deskew_height)
     # DAC output registers at the east edge of the gap, the playout and converter FIFO west of them
-    dac_width = snap_up(areas["dac"] / density / (gap_inner_y1 - gap_inner_y0), SITE_WIDTH)
+    dac_width = snap_up(unit_regions["dac"][0] / density / (gap_inner_y1 - gap_inner_y0), SITE_WIDTH)
     regions = {
         "deskew": (strip_x0, deskew_y0, deskew_x1, deskew_y0 + deskew_height),
         "framer": (strip_x1 - framer_width, framer_y0, strip_x1, framer_y0 + framer_height),
@@ -409,9 +704,8 @@ def chip_floorplan(args):
     }
     tcl.append("# Regions by unit")
     for unit, (x0, y0, x1, y1) in regions.items():
-        prefixes = [p for u, _, unit_prefixes in UNITS if u == unit or (unit == "framer" and u == "accept")
-                    for p in unit_prefixes]
-        tcl.append(f"region_by_prefix {unit} {{{' '.join(prefixes)}}} {snap(x0, SITE_WIDTH)} {snap(y0, ROW_HEIGHT)}"
+        prefixes = " ".join(tcl_prefix(prefix) for prefix in unit_regions[unit][1])
+        tcl.append(f"region_by_prefix {unit} {{{prefixes}}} {snap(x0, SITE_WIDTH)} {snap(y0, ROW_HEIGHT)}"
                    f" {snap_up(x1, SITE_WIDTH)} {snap_up(y1, ROW_HEIGHT)}")
     tcl.append("")
 
@@ -485,14 +779,20 @@ def cell_counts(args):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("level", choices=["lane", "chip", "cells"])
+    parser.add_argument("level", choices=["lane", "chip", "cells", "partition"])
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--out-mk")
     parser.add_argument("--out-tcl")
+    parser.add_argument("--assign", choices=["table", "mincut"], default="table",
+                        help="region assignment of the chip: the data-flow table or the balanced min-cut")
+    parser.add_argument("--balance", type=float, default=BALANCE,
+                        help="the min-cut's area tolerance of every cluster, as a fraction of the table's area")
     args = parser.parse_args()
     if args.level == "cells":
         cell_counts(args)
+    elif args.level == "partition":
+        min_cut(netlist_instances(args.netlist), lef_sizes(args.lef), args.balance)
     elif not (args.out_mk and args.out_tcl):
         parser.error("--out-mk and --out-tcl are needed for a floorplan")
     elif args.level == "lane":
