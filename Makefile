@@ -7,7 +7,7 @@ help:
 	@echo "make bench     the chip testbench on the RTL, every run"
 	@echo "make unit      the unit benches of the RTL units"
 	@echo "make model     the protocol models (outside CI)"
-	@echo "make signoff   every level rebuilt to GDS with the ECO, sign-off of each and the own checks (outside CI)"
+	@echo "make signoff   every level rebuilt to GDS, sign-off of each and the own checks (outside CI)"
 	@echo "make handoff   the hand-off views of both levels into build/handoff, then their check"
 
 -include model/model.mk
@@ -25,31 +25,25 @@ unit:
 	@test -n "$(UNIT_BENCHES)" || { echo "no unit benches found"; exit 1; }
 	@for bench in $(dir $(UNIT_BENCHES)); do $(MAKE) -C $$bench || exit 1; done
 
-# Sign-off: the lane to its routed views and the chip to release 1.1's final database on them, both built from
-# release 1.1's RTL; the crosstalk ECO on both levels (release 1.2); the functional ECO on release 1.2's chip.
-# Then the sign-off of the lane, of the lane after its ECO and of the chip after the functional ECO, and the own
-# checks on those release layouts. Releases 1.1 and 1.2 are signed off at their own commits, since their chip
-# layouts no longer match the RTL. Every check runs, and any failing fails the target.
-ECO_MAKE = $(MAKE) --no-print-directory -f eco/eco.mk
-FECO_MAKE = $(MAKE) --no-print-directory -f eco/feco.mk
+# Sign-off: both levels rebuilt from rtl/ to GDS, the sign-off of each, then the project's own checks on
+# them. Every check runs, and any failing fails the target. Earlier releases are built at their own commits
+# (README).
+FLOW_MAKE = $(MAKE) --no-print-directory -f flow/flow.mk
 
 signoff:
-	$(MAKE) --no-print-directory -f flow/flow.mk LANE_VIEW_STAGE=6_final lane-handoff
-	$(MAKE) --no-print-directory -f flow/flow.mk LANE_VIEW_STAGE=6_final chip-gds
-	$(ECO_MAKE) chip-eco-gds
-	$(FECO_MAKE) chip-feco-gds
+	$(FLOW_MAKE) LANE_VIEW_STAGE=6_final lane-handoff
+	$(FLOW_MAKE) LANE_VIEW_STAGE=6_final chip-gds
 	status=0; \
-	for gds in build/lrx_lane_eco/final.gds build/lrx_chip_feco/final.gds; do \
+	for gds in build/lrx_lane/final.gds build/lrx_chip/final.gds; do \
 	  test -f $$gds || { echo "signoff: the flow wrote no $$gds"; status=1; }; \
 	done; \
 	signoff run signoff/lrx_lane.toml || status=1; \
-	signoff run signoff/lrx_lane_eco.toml || status=1; \
-	signoff run signoff/lrx_chip_feco.toml || status=1; \
-	$(FECO_MAKE) feco-own-checks || status=1; \
+	signoff run signoff/lrx_chip.toml || status=1; \
+	$(FLOW_MAKE) release-checks || status=1; \
 	exit $$status
 
-# Hand-off views of both levels into build/handoff, from the release databases that make signoff leaves (the
-# lane after its ECO, the chip after the functional ECO) and sign-off's parasitics. The lane's abstract, Liberty and GDS and the chip's GDS are the flow's. The netlists,
+# Hand-off views of both levels into build/handoff, from the routed databases that make signoff leaves and
+# sign-off's parasitics. The lane's abstract, Liberty and GDS and the chip's GDS are the flow's. The netlists,
 # the chip's die abstract and timing models and the constraints of every mode at each corner are written here,
 # each timing view in a session of its own. A missing input is named and fails the target, which ends with
 # the check of every file.
@@ -75,17 +69,17 @@ HANDOFF_KIT_LEFS := $(TECH_LEF) $(STDCELL_LEF) $(IO_LEF) $(SRAM_DIR)/lef/$(SRAM)
 handoff_level_libs = $(if $(filter lrx_chip,$(1)),$(HANDOFF)/lrx_lane/lrx_lane_$(2).lib $(HANDOFF)/lrx_chip/bondpad_70x70.lib)
 
 # Inputs, as source=name pairs for those that are copied
-HANDOFF_LANE_VIEWS := $(CURDIR)/build/lrx_lane_eco/views
+HANDOFF_LANE_VIEWS := $(CURDIR)/build/lrx_lane/views
 HANDOFF_LANE_COPIES := $(HANDOFF_LANE_VIEWS)/lrx_lane.gds=lrx_lane.gds $(HANDOFF_LANE_VIEWS)/lrx_lane.lef=lrx_lane.lef \
   $(CURDIR)/build/lrx_lane/scan/chains.txt=lrx_lane_scan_chains.txt \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_LANE_VIEWS)/lrx_lane_$(corner).lib=lrx_lane_$(corner).lib \
-    $(CURDIR)/build/signoff/lrx_lane-eco/parasitics/$(signoff_corner_$(corner)).spef=lrx_lane_$(corner).spef)
-HANDOFF_CHIP_COPIES := $(CURDIR)/build/lrx_chip_feco/final.gds=lrx_chip.gds $(CURDIR)/views/bondpad_70x70.lib=bondpad_70x70.lib \
-  $(CURDIR)/build/lrx_chip_feco/chains.txt=lrx_chip_scan_chains.txt \
+    $(CURDIR)/build/signoff/lrx_lane/parasitics/$(signoff_corner_$(corner)).spef=lrx_lane_$(corner).spef)
+HANDOFF_CHIP_COPIES := $(CURDIR)/build/lrx_chip/final.gds=lrx_chip.gds $(CURDIR)/views/bondpad_70x70.lib=bondpad_70x70.lib \
+  $(CURDIR)/build/lrx_chip/scan/chains.txt=lrx_chip_scan_chains.txt \
   $(foreach corner,$(HANDOFF_CORNERS), \
-    $(CURDIR)/build/signoff/lrx_chip-feco/parasitics/$(signoff_corner_$(corner)).spef=lrx_chip_$(corner).spef)
-HANDOFF_ODB_lrx_lane := $(CURDIR)/build/lrx_lane/orfs/results/ihp-sg13g2/lrx_lane/eco/6_final.odb
-HANDOFF_ODB_lrx_chip := $(CURDIR)/build/lrx_chip/orfs/results/ihp-sg13g2/lrx_chip/feco/6_final.odb
+    $(CURDIR)/build/signoff/lrx_chip/parasitics/$(signoff_corner_$(corner)).spef=lrx_chip_$(corner).spef)
+HANDOFF_ODB_lrx_lane := $(CURDIR)/build/lrx_lane/orfs/results/ihp-sg13g2/lrx_lane/base/6_final.odb
+HANDOFF_ODB_lrx_chip := $(CURDIR)/build/lrx_chip/orfs/results/ihp-sg13g2/lrx_chip/base/6_final.odb
 HANDOFF_INPUTS := $(HANDOFF_ODB_lrx_lane) $(HANDOFF_ODB_lrx_chip) \
   $(foreach pair,$(HANDOFF_LANE_COPIES) $(HANDOFF_CHIP_COPIES),$(firstword $(subst =, ,$(pair))))
 

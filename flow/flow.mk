@@ -161,11 +161,14 @@ chip-synth: lane-views
 	  python3 $(LRX_ROOT)/flow/floorplan.py cells --netlist synth/lrx_chip.v --lef $(STDCELL_LEF) $(addprefix --lef ,$(CHIP_LEFS)) > synth/cells.txt && \
 	  cat synth/cells.txt)
 
+# Regions from the balanced min-cut of the unit-level netlist (table: the data-flow table alone)
+FLOORPLAN_ASSIGN ?= mincut
+
 chip-floorplan: chip-synth
 	$(call stage,$(CHIP_BUILD)/floorplan.stamp,$(CHIP_BUILD)/synth.stamp $(LRX_ROOT)/flow/floorplan.py \
 	  $(LRX_ROOT)/flow/lrx_chip/config.mk $(LRX_ROOT)/flow/pdn.tcl $(LRX_ROOT)/flow/scan_swap.tcl $(CHIP_SDC),\
 	  mkdir -p $(CHIP_BUILD)/floorplan $(CHIP_RESULTS) && \
-	  python3 $(LRX_ROOT)/flow/floorplan.py chip --netlist $(CHIP_BUILD)/synth/lrx_chip.v --lef $(STDCELL_LEF) \
+	  python3 $(LRX_ROOT)/flow/floorplan.py chip --assign $(FLOORPLAN_ASSIGN) --netlist $(CHIP_BUILD)/synth/lrx_chip.v --lef $(STDCELL_LEF) \
 	    $(addprefix --lef ,$(CHIP_LEFS)) \
 	    --out-mk $(CHIP_BUILD)/floorplan/floorplan.mk --out-tcl $(CHIP_BUILD)/floorplan/floorplan.tcl && \
 	  cp $(CHIP_BUILD)/synth/lrx_chip.v $(CHIP_RESULTS)/1_2_yosys.v && cp $(CHIP_SDC) $(CHIP_RESULTS)/1_2_yosys.sdc && \
@@ -595,3 +598,36 @@ flow-clock-tree:
 	$(MAKE) --no-print-directory -f $(LRX_ROOT)/flow/flow.mk own-clock-tree OWN_BUILD=$(FLOW_CLOCK_BUILD) \
 	  OWN_CHIP_NETLIST=$(FLOW_CLOCK_BUILD)/lrx_chip.v OWN_LANE_NETLIST=$(FLOW_CLOCK_BUILD)/lrx_lane.v \
 	  OWN_CHIP_SPEF=$(CHIP_RESULTS)/6_final.spef OWN_LANE_SPEF=$(LANE_RESULTS)/6_final.spef
+
+# ---------------------------------------------------------------------------
+# The own checks of a release, after both levels' sign-off: the checks above on sign-off's netlists and
+# parasitics, scan shift through every chain of the routed levels, the bond list, the signal layers,
+# utilization, the reset trees and crosstalk. Every check runs, and any failing fails the target.
+.PHONY: release-checks routed-scan-sim
+ROUTED_SCAN_BUILD := $(OWN_BUILD)/scan_sim
+
+routed-scan-sim:
+	rm -rf $(ROUTED_SCAN_BUILD) && mkdir -p $(ROUTED_SCAN_BUILD)
+	LRX_ODB=$(LANE_RESULTS)/6_final.odb LRX_NETLIST=$(ROUTED_SCAN_BUILD)/lrx_lane.v \
+	  $(PNR_DEF) $(LRX_ROOT)/flow/export_netlist.tcl > $(ROUTED_SCAN_BUILD)/export_lane.log 2>&1
+	LRX_ODB=$(CHIP_RESULTS)/6_final.odb LRX_NETLIST=$(ROUTED_SCAN_BUILD)/lrx_chip.v \
+	  $(PNR_DEF) $(LRX_ROOT)/flow/export_netlist.tcl > $(ROUTED_SCAN_BUILD)/export_chip.log 2>&1
+	python3 $(SCAN_SIM) --build $(ROUTED_SCAN_BUILD) --threads $(THREADS) \
+	  --lane $(ROUTED_SCAN_BUILD)/lrx_lane.v --lane-chains $(LANE_BUILD)/scan/chains.txt \
+	  --chip $(ROUTED_SCAN_BUILD)/lrx_chip.v --chip-chains $(CHIP_BUILD)/scan/chains.txt \
+	  --lib $(STDCELL_SLOW) --lib $(IO_SLOW) --lib $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
+
+release-checks:
+	status=0; \
+	$(MAKE) --no-print-directory -f $(LRX_ROOT)/flow/flow.mk own-checks OWN_DATA=final || status=1; \
+	$(MAKE) --no-print-directory -f $(LRX_ROOT)/flow/flow.mk routed-scan-sim || status=1; \
+	python3 $(LRX_ROOT)/flow/check_bond_list.py --layout $(CHIP_BUILD)/final.def --lef $(IO_LEF) || status=1; \
+	python3 $(LRX_ROOT)/flow/check_signal_layers.py --def $(CHIP_BUILD)/final.def || status=1; \
+	for level in lrx_lane lrx_chip; do \
+	  python3 $(LRX_ROOT)/flow/utilization.py --def $(BUILD)/$$level/final.def \
+	    $(addprefix --lef ,$(STDCELL_LEF) $(CHIP_LEFS)) \
+	    --core "$$(sed -n 's/^export CORE_AREA = //p' $(BUILD)/$$level/floorplan/floorplan.mk)" || status=1; \
+	done; \
+	$(MAKE) --no-print-directory -f $(LRX_ROOT)/flow/flow.mk chip-reset-report || status=1; \
+	$(MAKE) --no-print-directory -f $(LRX_ROOT)/flow/flow.mk crosstalk || status=1; \
+	exit $$status

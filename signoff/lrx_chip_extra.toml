@@ -6,7 +6,7 @@ synth = "build/lrx_chip/synth/lrx_chip.v"
 def = "build/lrx_chip/final.def"
 gds = "build/lrx_chip/final.gds"
 
-# The lane of release 1.1
+# The lane partition, from its routed database
 [[macro]]
 name = "lrx_lane"
 lef = "build/lrx_lane/views/lrx_lane.lef"
