@@ -96,6 +96,10 @@ class Report:
             self.failures += 1
 
 
+# Spare cells are left out of the scan checks, because a spare flop's inputs are tied off until an ECO uses
+# it, so it joins no chain
+SPARE_PREFIX = "lrx_spare"
+
 # Scan chains: count, balance, and each link in the layout as the chain file gives it
 CHAIN_COUNT = {"lrx_lane": 1, "lrx_chip": 16}
 CHAIN_SPREAD_MAX = 0.05
@@ -348,7 +352,7 @@ def main():
 
     # Scan: no plain flop, every scan enable on the scan enable net
     report.check(checks.get("plain_flops") == "0", f"no plain flops ({checks.get('plain_flops')})")
-    scan_flops = {n for n, c in cells.items() if c["master"].startswith("sg13g2_sdf")}
+    scan_flops = {n for n, c in cells.items() if c["master"].startswith("sg13g2_sdf") and not n.startswith(SPARE_PREFIX)}
     report.check(len(scan_flops) > 0 and str(len(scan_flops)) == checks.get("scan_flops"),
                  f"{len(scan_flops)} scan flops")
     enables = {}

@@ -12,6 +12,10 @@ source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 set report [open $::env(LRX_REPORT) w]
 set failures 0
 
+# Spare cells stay out of the timing set-up and scan checks, because their inputs are tied off until an ECO
+# uses them, so a spare flop has no clock and joins no chain.
+set spare_cells lrx_spare*
+
 proc fail {message} {
   global report failures
   puts "check: $message"
@@ -56,7 +60,7 @@ set open_items {}
 foreach line [split $gaps "\n"] {
   if {[string match "Warning:*" $line]} continue
   set name [string trim $line]
-  if {$name ne "" && $name ni $forwarded} { lappend open_items $name }
+  if {$name ne "" && $name ni $forwarded && ![string match $spare_cells $name]} { lappend open_items $name }
 }
 if {[llength $open_items] || ($gaps ne "" && ![llength $forwarded])} {
   fail "timing set-up has gaps: [lrange $open_items 0 9], see $setup_file"
@@ -122,6 +126,7 @@ set gate_sources {}
 set gates 0
 foreach inst [$block getInsts] {
   set name [[$inst getMaster] getName]
+  if {[string match $spare_cells [$inst getName]]} continue
   if {[string match "sg13g2_sdf*" $name]} {
     dict incr flop_sources [enable_source [[$inst findITerm SCE] getNet]]
   } elseif {$name eq "sg13g2_slgcp_1"} {
@@ -140,6 +145,7 @@ puts $report "clock_gates_shut $shut"
 # Figures for the run table
 set flops 0
 set plain 0
+set spares 0
 set cells 0
 set area 0.0
 set dbu [$block getDbUnitsPerMicron]
@@ -149,7 +155,11 @@ foreach inst [$block getInsts] {
   if {[$master isBlock] || [$master isPad] || [string match "sg13g2_Filler*" $name] || [string match "bondpad*" $name] || $name eq "sg13g2_Corner"} continue
   incr cells
   set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
-  if {[string match "sg13g2_sdf*" $name]} { incr flops }
+  if {[string match $spare_cells [$inst getName]]} {
+    incr spares
+  } elseif {[string match "sg13g2_sdf*" $name]} {
+    incr flops
+  }
   if {[string match "sg13g2_df*" $name]} { incr plain }
 }
 set core [$block getCoreArea]
@@ -159,6 +169,7 @@ puts $report "area_um2 [format %.0f $area]"
 puts $report "core_area_um2 [format %.0f $core_area]"
 puts $report "scan_flops $flops"
 puts $report "plain_flops $plain"
+puts $report "spare_cells $spares"
 
 # Setup at the slow corner by endpoint; outputs against a forwarded clock are counted apart, because with
 # ideal clocks the forwarded clock lacks its own delay until the tree is built

@@ -184,7 +184,7 @@ chip-global-place: chip-floorplan
 
 chip-place: chip-global-place
 	$(call stage,$(CHIP_BUILD)/place.stamp,$(CHIP_BUILD)/global_place.stamp $(CHECK_SCRIPTS) $(TREE_SCRIPTS) \
-	  $(LRX_ROOT)/flow/lrx_chip/reset_tree.tcl $(LRX_ROOT)/flow/lrx_chip/pre_resize.tcl $(LRX_ROOT)/flow/lrx_chip/clock_gates.tcl,\
+	  $(addprefix $(LRX_ROOT)/flow/lrx_chip/,reset_tree.tcl pre_resize.tcl clock_gates.tcl spare_cells.tcl),\
 	  $(CHIP_ORFS) $(DETAIL_PLACE_STEPS) && \
 	  cp $(CHIP_RESULTS)/3_6_place_repair_timing.odb $(CHIP_RESULTS)/3_place.odb && \
 	  $(call placed_checks,lrx_chip,$(CHIP_RESULTS),3_place,$(CHIP_SDC),$(CHIP_LIBS),$(CHIP_FAST_LIBS),$(STDCELL_LEF) $(CHIP_LEFS)))

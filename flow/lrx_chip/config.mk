@@ -31,7 +31,8 @@ export MAX_ROUTING_LAYER = Metal5
 export DONT_BUFFER_PORTS = 1
 export DONT_USE_CELLS = sg13g2_IOPad*
 
-# Placement, with the scan chains stitched by location after global placement
+# Placement, with the scan chains stitched by location after global placement, then the trees built and the
+# spare cells placed
 export POST_GLOBAL_PLACE_TCL = $(LRX_ROOT)/flow/scan_stitch.tcl
 export PRE_RESIZE_TCL = $(LRX_ROOT)/flow/lrx_chip/pre_resize.tcl
 export LRX_TREE_PORTS = rst_n scan_en test_mode
