@@ -44,7 +44,8 @@ signoff:
 
 # Hand-off views of both levels into build/handoff, from the routed databases that make signoff leaves and
 # sign-off's parasitics. The lane's abstract, Liberty and GDS and the chip's GDS are the flow's. The netlists,
-# the chip's die abstract and timing models and the constraints of every mode at each corner are written here,
+# the chip's die abstract, spare-cell file and timing models and the constraints of every mode at each corner
+# are written here,
 # each timing view in a session of its own. A missing input is named and fails the target, which ends with
 # the check of every file.
 HANDOFF := $(CURDIR)/build/handoff
@@ -112,6 +113,9 @@ handoff:
 	@for pair in $(HANDOFF_LANE_COPIES); do cp $${pair%%=*} $(HANDOFF)/lrx_lane/$${pair#*=} || exit 1; done
 	@for pair in $(HANDOFF_CHIP_COPIES); do cp $${pair%%=*} $(HANDOFF)/lrx_chip/$${pair#*=} || exit 1; done
 	@$(foreach level,$(HANDOFF_LEVELS),$(call handoff_netlist,$(level)) && ) true
+	LRX_ODB=$(HANDOFF_ODB_lrx_chip) LRX_SPARE_FILE=$(HANDOFF)/lrx_chip/lrx_chip_spare_cells.txt \
+	  $(PNR_DEF) flow/write_spare_cells.tcl > $(HANDOFF_LOGS)/lrx_chip_spare_cells.txt.log 2>&1
+	@tail -1 $(HANDOFF_LOGS)/lrx_chip_spare_cells.txt.log
 	LRX_ODB=$(HANDOFF_ODB_lrx_chip) LRX_DIE_LEF=$(HANDOFF)/lrx_chip/lrx_chip.lef \
 	  $(PNR_DEF) flow/write_die_abstract.tcl > $(HANDOFF_LOGS)/lrx_chip.lef.log 2>&1
 	@tail -1 $(HANDOFF_LOGS)/lrx_chip.lef.log
