@@ -63,10 +63,10 @@ to the partition. Capture mode uses ``constraints/lrx_chip_capture.sdc`` (test_m
 low, every domain on ``core_clk`` at 40 ns, no asynchronous groups).
 
 The check records setup and hold WNS and TNS over all endpoints, recovery and removal included. It
-fails on a negative slack, on gaps in the timing set-up other than the forwarded clock ports, when
-a parasitics file names a net or pin that the netlist lacks, and when more than 5% of the nets inside
-a lane have no parasitics. With ideal clocks (placed data) the
-outputs timed against a forwarded clock, and the forwarded clock ports themselves, are reported
+fails on a negative slack, on gaps in the timing set-up other than the forwarded clock ports and the
+spare flops' clock pins (tied low until an ECO takes them), when a parasitics file names a net or pin
+that the netlist lacks, and when more than 5% of the nets inside a lane have no parasitics. With ideal
+clocks (placed data) the outputs timed against a forwarded clock, and the forwarded clock ports themselves, are reported
 apart and not judged, because the unbuilt tree then counts as their data path. The check does not
 judge slew, capacitance or fanout, clock gating checks beyond their slack, or the typical corner.
 

@@ -9,6 +9,9 @@ import subprocess
 import sys
 
 FORWARDED_PORTS = {"dac_clk_out", "ret_clk_out"}
+# Spare cells are left out of the set-up gaps, because a spare flop's clock pin is tied low until an ECO
+# uses it, so it is an unclocked register
+SPARE_PREFIX = "lrx_spare"
 REQUIRED = ["setup_wns_ns", "setup_tns_ns", "hold_wns_ns", "hold_tns_ns", "setup_endpoints", "hold_endpoints"]
 # Share of a lane's nets that may lack parasitics (tie cells and nets the extraction leaves out)
 UNANNOTATED_SHARE = 0.05
@@ -38,7 +41,7 @@ def setup_gaps(path):
     gaps = []
     for line in path.read_text().splitlines():
         name = line.strip()
-        if not name or name.startswith(("Warning", "[WARNING", "[INFO")) or name in FORWARDED_PORTS:
+        if not name or name.startswith(("Warning", "[WARNING", "[INFO", SPARE_PREFIX)) or name in FORWARDED_PORTS:
             continue
         gaps.append(name)
     return gaps
