@@ -30,6 +30,7 @@ SDC                   ``lrx_lane_MODE_CORNER.sdc``  ``lrx_chip_MODE_CORNER.sdc``
                                                                                   without the sign-off helper
 scan chains           ``lrx_lane_scan_chains.txt``  ``lrx_chip_scan_chains.txt``  each chain's ports and flops in shift
                                                                                   order, as stitched and patched
+spare cells                                         ``lrx_chip_spare_cells.txt``  the final database's spare cells
 bond pad Liberty                                    ``bondpad_70x70.lib``         ``views/`` of the repository
 ====================  ============================  ============================  ========================================
 
@@ -53,6 +54,12 @@ pads. Metal1 to TopMetal1 are blocked over the whole die, and TopMetal2 everywhe
 ``flow/write_die_abstract.tcl`` finds the bond pads, their nets and the pad cells they abut in the final
 database.
 
+The chip's spare-cell file is written by ``flow/write_spare_cells.tcl`` from the final database. After
+a header line it gives one line per spare cell: its set (0 to 29), its place as named in the
+specification's floorplan section, the instance, its master, the x and y of its origin in um and its
+orientation. Every cell whose name starts with ``lrx_spare`` is listed and held to its tie-off by the
+check below, so a fix in the metal layers that takes a spare cell must rename it.
+
 The chip's timing model at each corner is written by ``flow/write_chip_model.tcl`` from the chip's netlist,
 sign-off's parasitics and the lane's Liberty file at that corner, with the functional constraints and
 the clocks propagated through the built trees. Its arcs start at the chip's ports, so they include the
@@ -69,9 +76,12 @@ between corners, which is why the lane's constraints come per corner. The chip's
 helper and differ between corners only in their header.
 
 ``make handoff-check`` first holds each level's GDS to its abstract (one top cell of the level's name, with
-the abstract's size). It then reads every other file back as a user would, with plain ``read_lef``,
-``read_liberty``, ``read_verilog``, ``link_design``, ``read_spef`` and ``read_sdc``, one session for each
-level, mode and corner. The chip's model is read with the die abstract in a board netlist of one instance, against the
+the abstract's size). It reads the chip's spare-cell file against the chip's netlist: every listed cell
+must be there with its master, the 30 sets must each be complete, every input of a spare cell must be
+tied to a tie cell of its own set, no spare output may drive anything and no spare cell may be left out
+of the file. The problems found go to ``build/handoff_check/spare_cells.txt``. It then reads every
+other file back as a user would, with plain ``read_lef``, ``read_liberty``, ``read_verilog``,
+``link_design``, ``read_spef`` and ``read_sdc``, one session for each level, mode and corner. The chip's model is read with the die abstract in a board netlist of one instance, against the
 functional constraints. The check fails on a missing file, an error, a net without parasitics, a die
 abstract whose pins differ from the model's, and any warning except the few listed in
 ``tools/handoff_messages.tsv`` with their reasons. Each chip port's net joins its bond pad to the pad cell by

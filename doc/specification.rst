@@ -283,44 +283,56 @@ return             return-lane transmitter and answer queue read side by the nor
 control            SPI slave, registers, clock muxes and reset synchronizers by the south pads
 =================  =========================================================================
 
-Regions are assigned from the data flow, unit by unit, in the floorplan generator's table. The
-generator also finds a balanced min-cut of the unit-level netlist (Kernighan and Lin, as described in
-"Optimization Based Heuristics for the Graph Partitioning Problem", section 5.1), starting from the
-table. Its vertices are the module instances two levels below the top, each bank of the buffer and
-each unit's own cells, weighted by their cell area. The pads, lane blocks and SRAMs are anchored in
-the cluster beside them (west pads and lanes with the deskew, east pads with the DAC registers,
-north pads with the return lane, south pads with control, SRAMs with the buffer). Every net adds
-one bit between each pair of vertices that it joins, apart from the core clock, a reset and the
-tie cells, which reach more than eight vertices where no data net does. Each cluster keeps its
-area within 10% of the table's.
-``floorplan.py partition`` prints the cut of both assignments and each unit that the min-cut moves,
-and ``floorplan.py chip --assign mincut`` takes the regions' contents and areas from it. The flow
-keeps the table, since the cut weighs no timing.
-The layout has no spare cells, so the functional ECO of release 1.3 (the underflow toggle's reset
-synchronizer, run 32) had to add cells and route their nets. At the next full build, sets of spare
-cells should be placed after global placement, with their inputs tied, so that a fix of that size
-can be made in the metal layers alone. A set holds two ``sg13g2_sdfrbpq_1`` (the scan flop with an
-asynchronous clear that the synchronizers use), two ``sg13g2_mux2_1``, two each of ``sg13g2_nand2_1``,
-``sg13g2_nor2_1`` and ``sg13g2_inv_2``, one ``sg13g2_a21oi_1``, two ``sg13g2_buf_8``, one
-``sg13g2_buf_16`` and a ``sg13g2_tiehi`` and ``sg13g2_tielo``, about 323 um2. Thirty sets take about
-9,700 um2, 1.3% of the cell area:
+Regions are assigned by a balanced min-cut of the unit-level netlist (Kernighan and Lin, as described
+in "Optimization Based Heuristics for the Graph Partitioning Problem", section 5.1), which starts from
+the floorplan generator's data-flow table. Its vertices are the module instances two levels below the
+top, each bank of the buffer and each unit's own cells, weighted by their cell area. The pads, lane
+blocks and SRAMs are anchored in the cluster beside them (west pads and lanes with the deskew, east pads
+with the DAC registers, north pads with the return lane, south pads with control, SRAMs with the
+buffer). Every net adds one bit between each pair of vertices that it joins, apart from the core clock,
+a reset and the tie cells, which reach more than eight vertices where no data net does. Each cluster
+keeps its area within 10% of the table's. On release 2.0's netlist the min-cut moves no unit, and both
+cut 1,141 bits, so the regions hold the same cells either way. ``floorplan.py partition`` prints the cut
+of both assignments and each unit that the min-cut moves. The flow takes the regions from the min-cut
+(``FLOORPLAN_ASSIGN=mincut``), and ``FLOORPLAN_ASSIGN=table`` takes them from the table alone.
+Release 1.3's functional ECO (the underflow toggle's reset synchronizer, run 32) had to add cells and
+route their nets, because the layout had no spare cells. The chip flow now places 30 sets of spare cells
+after global placement, so that a fix of that size can be made in the metal layers alone. A set holds
+two ``sg13g2_sdfrbpq_1`` (the scan flop with an asynchronous clear that the synchronizers use), two
+``sg13g2_mux2_1``, two each of ``sg13g2_nand2_1``, ``sg13g2_nor2_1`` and ``sg13g2_inv_2``, one
+``sg13g2_a21oi_1``, two ``sg13g2_buf_8``, one ``sg13g2_buf_16`` and a ``sg13g2_tiehi`` and
+``sg13g2_tielo``, 16 cells and 323 um2. The 30 sets add 480 cells and 9,689 um2, 1.5% of the standard
+cell area, and take core utilization from 57.0% to 57.5% after placement (run 35). Each set is placed
+as three rows of at most 28.8 um around its point, which ``flow/lrx_chip/spare_cells.tcl`` finds in the
+database:
 
-=====  =====================================================================================
-sets   place
-=====  =====================================================================================
-4      control band, one beside each pair of reset synchronizers and by the clock muxes
-2      dac region, by the DAC output registers
-4      playout gap, at its corners
-8      SRAM channels, one in each channel's middle
-6      along the column's west and east edges, every 400 um, where the reset, clock and
-       scan enable trunks run
-4      deskew and framer regions
-2      return band
-=====  =====================================================================================
+=====  =======  ==================================================================================
+sets   name     place
+=====  =======  ==================================================================================
+4      control  control band: the reset synchronizers and clock muxes are taken west to east and
+                split at the three widest gaps, and a set goes to the middle of each group
+2      dac      dac region, at the middle of the lower and of the upper half of the DAC output
+                registers
+4      playout  playout gap, one at each corner, two rows in
+8      channel  SRAM channels, two in each of the four, at a quarter and three quarters of its
+                length
+6      column   column edges, three on each side 10 um off the SRAMs, at the column's middle and
+                400 um above and below it, where the reset, clock and scan enable trunks run
+2      deskew   deskew region, at a third and two thirds of its height
+2      framer   framer region, at a third and two thirds of its height
+2      return   return band, at a third and two thirds of its width
+=====  =======  ==================================================================================
 
-The flops are left free of dont_touch, which would stop the clock tree builder, and are clocked by
-the nearest leaf at the ECO. The buffers on the column's edges lie within 200 um of any point of a
-trunk, so a repeater like those of release 1.3 can be joined there.
+Each cell joins the region whose area holds it, so that the legalizer keeps it there. The middle
+sets of the column's edges therefore belong to the framer region and the playout gap. Every input of
+a set is tied to the set's ``sg13g2_tielo``, the flops' clock, data, scan input, scan enable and
+``RESET_B`` included, so the flops sit cleared. The ``sg13g2_tiehi`` is left free for a fix that
+needs a constant one, and every output is left open. The gates, the tie cells and the tie nets are
+dont_touch, so that the repair steps neither use nor remove them. The flops are left free of
+dont_touch, which would stop the clock tree builder, and are clocked by the nearest leaf at the ECO.
+An edge set lies within 200 um of a trunk along the column over the 1,200 um around the column's
+middle. The column is 1,820 um high, so a repeater near either end takes a set of the outer channels
+instead.
 
 Signals route on Metal1 to Metal5. The core ring and grid use TopMetal1 and TopMetal2, fed from the
 VDD and VSS pads on the north and south sides, with Metal5 straps over the SRAMs to reach their

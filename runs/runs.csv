@@ -67,3 +67,5 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,commit
 33,lrx_lane,crosstalk ECO (sign-off lrx_lane-eco),1.971,0.000,0.084,,0,28943,6a65dd7
 33,lrx_chip,functional ECO (sign-off lrx_chip-feco),0.773,0.000,0.146,0,0,776598,6a65dd7
 34,lrx_chip,drc with the extra rules after the functional ECO (lanes as black boxes),,,,,0,,c2ebb64
+35,lrx_chip,detailed placement without spare cells,1.292,0.000,0.019,0.097,not routed,656272,3e6d465
+35,lrx_chip,detailed placement with 30 spare-cell sets,1.261,0.000,0.022,0.097,not routed,666349,db96996

@@ -94,8 +94,8 @@ the functional ECO.
 | `make -f eco/feco.mk feco-own-checks` | the own checks on the lane after its ECO and the chip after the functional ECO, into `build/own_checks_feco`, with the reset report (`feco-reset-report`) and the crosstalk check (`crosstalk-feco`) |
 | `make -f eco/eco.mk chip-eco-gds` | the crosstalk ECO of release 1.2 alone: the lane's and the chip's rounds on release 1.1's routed databases, the hold repair, the final databases and GDS |
 | `make -f eco/eco.mk crosstalk` | the crosstalk check on both levels after the crosstalk ECO (`crosstalk-lane-1.1` and `crosstalk-chip-1.1` on release 1.1's) |
-| `make handoff` | after `make signoff`: the hand-off views of the release layouts into `build/handoff/` (GDS, LEF, netlist, scan chains, and Liberty, SPEF and constraints of every mode at each corner, the chip's LEF being its die abstract and its Liberty a timing model of the die), then `make handoff-check` |
-| `make handoff-check` | each level's GDS held to its abstract, each scan description's cells found in the netlist, and every other hand-off file read back in a plain timing session, each level, mode and corner in its own; fails on a missing file, an error, an unmatched name or a net without parasitics |
+| `make handoff` | after `make signoff`: the hand-off views of the release layouts into `build/handoff/` (GDS, LEF, netlist, scan chains, the chip's spare cells, and Liberty, SPEF and constraints of every mode at each corner, the chip's LEF being its die abstract and its Liberty a timing model of the die), then `make handoff-check` |
+| `make handoff-check` | each level's GDS held to its abstract, each scan description's cells found in the netlist, the chip's spare cells found and tied off there, and every other hand-off file read back in a plain timing session, each level, mode and corner in its own; fails on a missing file, an error, an unmatched name or a net without parasitics |
 | `make -f flow/pictures.mk chip-pictures` | after `make signoff`: the labelled layout picture of the chip (`runs/lrx_chip_final.png`) and close views of the functional ECO's cells (`runs/lrx_chip_feco_close*.png`); `PICTURE_DEF` and `CLOSE_CELLS` name another layout and other cells |
 | `make -f flow/flow.mk own-checks` | the project's own checks on the final layouts: flat timing in every mode, outputs after reset, latency on the netlist, port clocks, clock trees, IR sum |
 | `make -f eco/feco.mk feco-bus-plan SIGNOFF_RUN=N` | the bus plan's tables from the release chip and sign-off's parasitics (`eco-bus-plan` in `eco/eco.mk` for release 1.2's, `make -f flow/flow.mk bus-plan` for release 1.1's) |
