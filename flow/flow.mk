@@ -88,7 +88,7 @@ lane-global-place: lane-floorplan
 	  $(LANE_ORFS) $(GLOBAL_PLACE_STEPS) && \
 	  $(call placed_checks,lrx_lane,$(LANE_RESULTS),3_3_place_gp,$(LANE_SDC),$(STDCELL_SLOW),$(STDCELL_FAST),$(STDCELL_LEF)))
 
-TREE_SCRIPTS = $(LRX_ROOT)/flow/tree_cells.tcl $(LRX_ROOT)/flow/pad_trees.tcl
+TREE_SCRIPTS = $(LRX_ROOT)/flow/tree_cells.tcl $(LRX_ROOT)/flow/pad_trees.tcl $(PNR_NET_LAYERS)
 
 lane-place: lane-global-place
 	$(call stage,$(LANE_BUILD)/place.stamp,$(LANE_BUILD)/global_place.stamp $(CHECK_SCRIPTS),\
@@ -211,7 +211,7 @@ chip_timing = \
 # Hold in shift mode is repaired in a session of its own after the tree, with the shift constraints
 chip-cts: chip-place
 	$(call stage,$(CHIP_BUILD)/cts.stamp,$(CHIP_BUILD)/place.stamp $(CHIP_BACKEND) $(CHIP_SDC) \
-	  $(CHIP_HOOKS)/pre_cts.tcl $(CHIP_HOOKS)/clock_gates.tcl $(CHIP_HOOKS)/post_cts.tcl $(PNR_CLOCK_TREE_BOUND) $(PNR_CLOCK_TREE_EVEN) \
+	  $(CHIP_HOOKS)/pre_cts.tcl $(CHIP_HOOKS)/clock_gates.tcl $(CHIP_HOOKS)/post_cts.tcl $(TREE_SCRIPTS) $(PNR_CLOCK_TREE_BOUND) $(PNR_CLOCK_TREE_EVEN) \
 	  $(CHIP_HOOKS)/shift_hold.tcl \
 	  $(LRX_ROOT)/constraints/lrx_chip_shift.sdc,\
 	  $(CHIP_ORFS) do-4_1_cts && \

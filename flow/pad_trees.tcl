@@ -2,9 +2,9 @@
 
 # Each input's net is taken down to its sink pins through the buffers and inverters that synthesis and
 # placement put on it, and built again as a tree of clusters from its pad, or from its port on the lane:
-# leaves of at most eight sinks within 200 um (inverters for a sink behind an odd number of inverters), of
-# size 4, or 8 over more than 60 um and for an input of under 200 sinks, whose leaves lie far apart, then the
-# levels and trunk of the reset trees, and repeaters on long nets. Left to the repair steps, these nets became chains
+# leaves of at most eight sinks within 150 um (inverters for a sink behind an odd number of inverters), of
+# size 4, or 8 over more than 60 um, and of size 16 for an input of under 200 sinks, whose leaves lie far
+# apart, then the levels and trunk of the reset trees, and repeaters on long nets. Left to the repair steps, these nets became chains
 # of buf_1 and inv_1 cells, 26 deep on the chip's scan_en in release 1.1, which neighbours could pull.
 source [file join [file dirname [info script]] tree_cells.tcl]
 set block [ord::get_db_block]
@@ -61,9 +61,9 @@ proc pad_tree {port} {
   set inverted 0
   dict for {key items} $groups {
     set kind [expr {[lindex $key 0] ? "inv" : "buf"}]
-    foreach cluster [tree_clusters $items 8 200] {
+    foreach cluster [tree_clusters $items 8 150] {
       if {$sinks < 200} {
-        lappend nodes [tree_cell lrx_${port}_level1_[llength $nodes] sg13g2_${kind}_8 $cluster]
+        lappend nodes [tree_cell lrx_${port}_level1_[llength $nodes] sg13g2_${kind}_16 $cluster]
       } else {
         lappend nodes [tree_leaf lrx_${port}_level1_[llength $nodes] $kind $cluster]
       }
@@ -86,8 +86,10 @@ proc pad_tree {port} {
 
 # Trunk to a far input pin
 # The lanes' reset requests leave their gates in the control band and run up to 2 mm to the lanes' pins on
-# the west edge. Each gets a buf_16 every 300 um in place of the buffers and inverter pairs that synthesis
-# and placement put on it, and an inv_4 beside the pin where those inverters were odd in number.
+# the west edge. Each gets a buf_16 every 250 um in place of the buffers and inverter pairs that synthesis
+# and placement put on it, and an inv_4 beside the pin where those inverters were odd in number. A buf_8 in
+# the gate's region takes the gate's weak output, since legalization moved one gate 150 um into its region,
+# away from a trunk buffer that global placement had left beside it.
 proc pin_trunk {pin} {
   set net [$pin getNet]
   set passed {}
@@ -121,6 +123,7 @@ proc pin_trunk {pin} {
   }
   lassign [tree_centre $driver] start_x start_y
   lassign [tree_trunk $prefix $node $start_x $start_y] node stages length
+  set node [tree_cell ${prefix}_drive sg13g2_buf_8 [list [list [lindex $node 0] $start_x $start_y [$driver getGroup]]]]
   [lindex $node 0] connect $net
   lappend ::tree_wide_nets $net
   puts "pin_trunk: $prefix, $stages trunk buffers over [format %.0f $length] um, [llength $passed] cells removed,\

@@ -124,17 +124,53 @@ proc tree_levels {prefix nodes} {
   list [lindex $nodes 0] $level
 }
 
-# Trunk from a driver at (x, y) to the root, a buf_16 every 300 um, the first beside the driver. Returns the
+# The nearest point to (x, y) that lies in the core and at least 20 um from every macro, searched along eight
+# directions in steps of 10 um. A trunk's straight line crosses the lanes and the SRAMs, and a trunk cell
+# placed on one of them was legalized up to 900 um away, which left its nets long.
+proc tree_legal_point {x y} {
+  set block [ord::get_db_block]
+  set dbu [tree_dbu]
+  if {![info exists ::tree_macro_boxes]} {
+    set margin [expr {20 * $dbu}]
+    set ::tree_macro_boxes {}
+    foreach inst [$block getInsts] {
+      if {![[$inst getMaster] isBlock]} continue
+      set box [$inst getBBox]
+      lappend ::tree_macro_boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+        [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+    }
+  }
+  set core [$block getCoreArea]
+  set edge [expr {5 * $dbu}]
+  for {set step 0} {$step <= 60} {incr step} {
+    set reach [expr {$step * 10 * $dbu}]
+    foreach {dx dy} {0 0 1 0 -1 0 0 1 0 -1 1 1 1 -1 -1 1 -1 -1} {
+      set px [expr {int($x + $dx * $reach)}]
+      set py [expr {int($y + $dy * $reach)}]
+      if {$px < [$core xMin] + $edge || $px > [$core xMax] - $edge || $py < [$core yMin] + $edge || $py > [$core yMax] - $edge} continue
+      set free 1
+      foreach box $::tree_macro_boxes {
+        lassign $box x0 y0 x1 y1
+        if {$px > $x0 && $px < $x1 && $py > $y0 && $py < $y1} { set free 0; break }
+      }
+      if {$free} { return [list $px $py] }
+      if {$step == 0} break
+    }
+  }
+  list [expr {int($x)}] [expr {int($y)}]
+}
+
+# Trunk from a driver at (x, y) to the root, a buf_16 every 250 um, the first beside the driver. Returns the
 # node whose input the driver's net joins.
 proc tree_trunk {prefix node start_x start_y} {
-  set step [expr {300 * [tree_dbu]}]
+  set step [expr {250 * [tree_dbu]}]
   lassign $node pin root_x root_y
   set length [expr {abs($root_x - $start_x) + abs($root_y - $start_y)}]
   set stages [expr {$length > $step / 2 ? int(ceil(double($length) / $step)) : 0}]
   for {set stage [expr {$stages - 1}]} {$stage >= 0} {incr stage -1} {
     set share [expr {double($stage) / $stages}]
-    set x [expr {int($start_x + ($root_x - $start_x) * $share)}]
-    set y [expr {int($start_y + ($root_y - $start_y) * $share)}]
+    lassign [tree_legal_point [expr {$start_x + ($root_x - $start_x) * $share}] \
+      [expr {$start_y + ($root_y - $start_y) * $share}]] x y
     set node [tree_cell ${prefix}_trunk$stage sg13g2_buf_16 [list [list [lindex $node 0] $x $y NULL]]]
     lappend ::tree_wide_nets [[tree_output [[lindex $node 0] getInst]] getNet]
   }
@@ -142,44 +178,43 @@ proc tree_trunk {prefix node start_x start_y} {
 }
 
 # Repeaters on long nets
-# A tree net of 1 mm or more runs mostly through wire, which holds it weakly against its neighbours, and
-# the crosstalk ECO of release 1.2 left exactly such nets over the bound. Each half of the sinks of a net
-# that spans 500 um or more and lies more than 250 um from the driver gets a buf_16 halfway to it, and the
-# new nets are looked at again.
-proc tree_repeaters {net prefix {depth 0}} {
+# A tree net that runs a millimetre or more is held mostly by its wire, and the crosstalk ECO of release 1.2
+# left exactly such nets over the bound. Every group of sinks more than 300 um from the driver, the farthest
+# first with the sinks within 200 um of it, gets a buf_16 at its middle, reached from the driver through a
+# buf_16 every 250 um.
+proc tree_repeaters {net prefix} {
   set dbu [tree_dbu]
   set driver [$net getFirstDriverInst]
-  if {$driver eq "NULL" || $depth > 2} { return 0 }
+  if {$driver eq "NULL"} { return 0 }
   lassign [tree_centre $driver] driver_x driver_y
   set sinks {}
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     lassign [tree_centre [$iterm getInst]] x y
-    lappend sinks [list $iterm $x $y [[$iterm getInst] getGroup]]
+    lappend sinks [list $iterm $x $y [[$iterm getInst] getGroup] [expr {abs($x - $driver_x) + abs($y - $driver_y)}]]
   }
-  if {[llength $sinks] == 0} { return 0 }
-  set points [concat $sinks [list [list - $driver_x $driver_y -]]]
-  if {[tree_span $points] < 500 * $dbu} { return 0 }
   set added 0
-  set halves [expr {[llength $sinks] > 1 ? [tree_split $sinks 2] : [list $sinks]}]
-  foreach half $halves {
-    set xs [lmap item $half { lindex $item 1 }]
-    set ys [lmap item $half { lindex $item 2 }]
-    set centre_x [expr {([tcl::mathfunc::max {*}$xs] + [tcl::mathfunc::min {*}$xs]) / 2}]
-    set centre_y [expr {([tcl::mathfunc::max {*}$ys] + [tcl::mathfunc::min {*}$ys]) / 2}]
-    if {abs($centre_x - $driver_x) + abs($centre_y - $driver_y) <= 250 * $dbu} continue
-    foreach item $half { [lindex $item 0] disconnect }
-    set x [expr {($driver_x + $centre_x) / 2}]
-    set y [expr {($driver_y + $centre_y) / 2}]
+  while {1} {
+    set sinks [lsort -integer -decreasing -index 4 $sinks]
+    if {![llength $sinks] || [lindex $sinks 0 4] <= 300 * $dbu} break
+    lassign [lindex $sinks 0] far_pin far_x far_y
+    set group {}
+    set rest {}
+    foreach item $sinks {
+      if {abs([lindex $item 1] - $far_x) + abs([lindex $item 2] - $far_y) <= 200 * $dbu} {
+        lappend group [lrange $item 0 3]
+        [lindex $item 0] disconnect
+      } else {
+        lappend rest $item
+      }
+    }
+    set sinks $rest
     set name ${prefix}_repeater[llength $::tree_cells]
-    set node [tree_cell $name sg13g2_buf_16 [list [list - $x $y NULL]]]
-    set repeater [[lindex $node 0] getInst]
-    set output [[tree_output $repeater] getNet]
-    foreach item $half { [lindex $item 0] connect $output }
+    set node [tree_cell $name sg13g2_buf_16 $group]
+    lappend ::tree_wide_nets [[tree_output [[lindex $node 0] getInst]] getNet]
+    lassign [tree_trunk $name $node $driver_x $driver_y] node stages
     [lindex $node 0] connect $net
-    lappend ::tree_wide_nets $output
-    incr added
-    incr added [tree_repeaters $output $prefix [expr {$depth + 1}]]
+    incr added [expr {$stages + 1}]
   }
   return $added
 }
@@ -188,8 +223,9 @@ proc tree_repeaters {net prefix {depth 0}} {
 # Any tree cell whose output edge is slower than 0.12 ns at placement takes the next drive strength, twice
 # over, since a weak driver on a long leaf lets neighbours pull the net. The nets above the leaves get twice
 # the width and three times the spacing of their layer, which the crosstalk ECO of release 1.2 found to
-# hold such nets. A leaf net that spans more than 100 um takes the same rule, and one of 60 to 100 um three
-# times the spacing alone. The cells and their nets are then kept from the repair steps, which would otherwise
+# hold such nets, and at the chip they keep to Metal4 and Metal5 like the clock trunks (LRX_TREE_LAYERS). A
+# leaf net that spans more than 100 um takes the same rule, and one of 60 to 100 um three times the spacing
+# alone. The cells and their nets are then kept from the repair steps, which would otherwise
 # thread them into chains of small buffers.
 proc tree_finish {} {
   set block [ord::get_db_block]
@@ -214,6 +250,10 @@ proc tree_finish {} {
   set wide [lsort -unique [lmap net $::tree_wide_nets { $net getName }]]
   foreach name $wide {
     assign_ndr -ndr lrx_wide -net $name
+  }
+  if {[info exists ::env(LRX_TREE_LAYERS)]} {
+    source $::env(PNR_NET_LAYERS)
+    pnr_net_layers $::env(LRX_TREE_LAYERS) [lmap name $wide { get_nets $name }]
   }
   set spaced 0
   foreach inst $::tree_cells {

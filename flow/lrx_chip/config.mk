@@ -37,6 +37,7 @@ export POST_GLOBAL_PLACE_TCL = $(LRX_ROOT)/flow/scan_stitch.tcl
 export PRE_RESIZE_TCL = $(LRX_ROOT)/flow/lrx_chip/pre_resize.tcl
 export LRX_TREE_PORTS = rst_n scan_en test_mode
 export LRX_TRUNK_PINS = rst_req_n
+export LRX_TREE_LAYERS = Metal4-Metal5
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(LRX_ROOT)/flow/lrx_chip/keep_forwarding.tcl
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1

@@ -1,15 +1,20 @@
 # Clock tree, once built: regions closed again, SRAM clock trunk, lane clocks from their pads and the DAC
 # clock trim, then repair
 
+source [file join [file dirname [info script]] .. tree_cells.tcl]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# A buffer of the trees built here joins the region where it stands, or the legalizer moves it out
 proc clock_buffer {name master x y input output} {
   set block [ord::get_db_block]
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
   [$inst findITerm A] connect $input
   [$inst findITerm X] connect $output
   place_inst -name $name -location [list $x $y]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set group [tree_region_at [expr {int($x * $dbu)}] [expr {int($y * $dbu)}]]
+  if {$group ne "NULL"} { $group addInst $inst }
   return $inst
 }
 
@@ -56,10 +61,11 @@ dict for {name members} $::lrx_members {
 puts "post_cts: regions closed, $joined tree cells joined the regions that they stand in, $gone members gone"
 
 # Clock buffer sizes
-# The tree builder drives some leaves with buf_1 and buf_2, and long nets with buf_4 and buf_8, whose weak
+# The tree builder drives some leaves with buffers and inverters of size 1 and 2, and long nets with buf_4 and buf_8, whose weak
 # hold lets neighbours pull a clock net more than the crosstalk bound allows. Before the tree is evened out,
-# every clock buffer grows to size 4, one that drives a leaf net spanning more than 100 um to size 8, and one
-# that drives a leaf net of more than 150 um or other buffers over more than 100 um to size 16.
+# every clock buffer and inverter grows to size 4, one that drives a leaf net spanning more than 100 um to size 8, and one
+# that drives a leaf net of more than 150 um or other buffers over more than 100 um to size 16. Evening out
+# the tree resizes some again, so the rule is applied once more after it.
 proc net_span {net} {
   set xs {}
   set ys {}
@@ -80,28 +86,36 @@ proc is_trunk {net} {
   return 1
 }
 
-set grown 0
-foreach inst [$block getInsts] {
-  if {![string match clkbuf_* [$inst getName]]} continue
-  if {![regexp {^sg13g2_buf_([0-9]+)$} [[$inst getMaster] getName] -> size]} continue
-  set net [[$inst findITerm X] getNet]
-  set span [net_span $net]
-  set new [expr {max($size, 4)}]
-  if {[is_trunk $net]} {
-    if {$span > 100} { set new 16 }
-  } elseif {$span > 150} {
-    set new 16
-  } elseif {$span > 100} {
-    set new [expr {max($new, 8)}]
+proc grow_clock_buffers {} {
+  set grown 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} continue
+    if {![regexp {^sg13g2_(buf|inv)_([0-9]+)$} [[$inst getMaster] getName] -> kind size]} continue
+    set net [[tree_output $inst] getNet]
+    set span [net_span $net]
+    set new [expr {max($size, 4)}]
+    if {[is_trunk $net]} {
+      if {$span > 100} { set new 16 }
+    } elseif {$span > 150} {
+      set new 16
+    } elseif {$span > 100} {
+      set new [expr {max($new, 8)}]
+    }
+    if {$new == $size} continue
+    $inst swapMaster [[ord::get_db] findMaster sg13g2_${kind}_$new]
+    incr grown
   }
-  if {$new == $size} continue
-  $inst swapMaster [[ord::get_db] findMaster sg13g2_buf_$new]
-  incr grown
+  return $grown
 }
+
+set grown [grow_clock_buffers]
 puts "post_cts: $grown clock buffers grown"
+
 detailed_placement
 estimate_parasitics -placement
 source $::env(PNR_CLOCK_TREE_EVEN)
+set regrown [grow_clock_buffers]
+puts "post_cts: $regrown clock buffers grown again after the tree was evened out"
 
 # SRAM clock: a chain of buf_16 from the root net to the column's middle, a chain of buf_16 from there along
 # each half of the column, and one buf_4 in each pair's channel for its two clock pins. The SRAMs are clocked ahead of the
@@ -177,6 +191,26 @@ foreach inst [$block getInsts] {
     set_dont_touch [$inst getName]
   }
 }
+
+# The buffers that take the lanes' reset requests from their gates go back beside the gates, which stand in
+# the narrow strip between the lanes and the regions. Each joins the nearest region to the east, since the
+# legalizer keeps a cell that joins none out of the regions' areas and had moved them up to 200 um away.
+foreach inst [$block getInsts] {
+  if {![string match lrx_*_rst_req_n_drive [$inst getName]]} continue
+  set gate [[[$inst findITerm A] getNet] getFirstDriverInst]
+  lassign [$gate getLocation] x y
+  if {[$inst getGroup] ne "NULL"} { [$inst getGroup] removeInst $inst }
+  foreach step {0 1 2 3} {
+    set group [tree_region_at [expr {$x + $step * 15 * $dbu}] $y]
+    if {$group ne "NULL"} break
+  }
+  if {$group ne "NULL"} {
+    $group addInst $inst
+    set x [expr {$x + $step * 15 * $dbu}]
+  }
+  $inst setLocation $x $y
+}
+detailed_placement
 
 # Lane clocks straight from their pads
 # Each lane clock pin faces its own pad, but the tree builder, which finds no rows between them, led the

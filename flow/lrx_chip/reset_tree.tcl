@@ -59,7 +59,7 @@ if {[llength $selects] == 0} { error "reset_tree: no reset synchronizer found" }
 
 # Leaf buffers are buf_4 (buf_8 over more than 60 um), the level above buf_8, and every other cell buf_16. A level 2 cluster spread over
 # more than 300 um takes a buf_16 too, because the router's estimate found that crosstalk could flip a
-# buf_8 with 1.4 mm of wire, and a glitch on a reset clears registers. A leaf cluster spans at most 200 um.
+# buf_8 with 1.4 mm of wire, and a glitch on a reset clears registers. A leaf cluster spans at most 150 um.
 set fanout 8
 foreach select $selects {
   regexp {u_([a-z_]+)_reset_sync} [$select getName] -> domain
@@ -84,7 +84,7 @@ foreach select $selects {
   # Leaf buffers, then levels of eight until one root, and a trunk from the select to the root
   set nodes {}
   dict for {group items} $regions {
-    foreach cluster [tree_clusters $items $fanout 200] {
+    foreach cluster [tree_clusters $items $fanout 150] {
       lappend nodes [tree_leaf lrx_reset_${domain}_level1_[llength $nodes] buf $cluster]
     }
   }
