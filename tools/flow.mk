@@ -11,6 +11,9 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile OPENROAD_EXE=$(PNR_
 export PNR_CLOCK_TREE_BOUND = $(LRX_ROOT)/tools/clock_tree_bound.tcl
 export PNR_CLOCK_TREE_EVEN = $(LRX_ROOT)/tools/clock_tree_even.tcl
 
+# Layer range of the buffer trees' wide nets, by the router's own command; flow/tree_cells.tcl sources it
+export PNR_NET_LAYERS = $(LRX_ROOT)/tools/net_layers.tcl
+
 # Pictures and DEF export for other tools: OpenROAD, which cannot read laypnr's databases
 PNR_DEF = $(PNR_EXE) -exit -no_init -threads $(THREADS)
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash
