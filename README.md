@@ -11,18 +11,26 @@ and deskew depth").
 
 ![Chip after routing and the functional ECO, release 1.3: lanes, SRAM banks and regions labelled](runs/lrx_chip_final.png)
 
-Close views of the functional ECO's cells and nets are in `runs/lrx_chip_feco_close_*.png`.
+Close views of release 1.3's functional ECO are in `runs/lrx_chip_feco_close_*.png`. Close views of one spare-cell set
+and of the SRAM clock feed on release 2.0's development build (run 36) are in `runs/lrx_chip_spare_close*.png` and
+`runs/lrx_chip_clock_close*.png`.
 
 ## Targets and results
 
-Every figure comes from run 34, one `make signoff` on a clean checkout of commit c2ebb64 with an empty
-build folder, unless the row names another run. That run rebuilds the layouts of releases 1.1 and 1.2
-exactly, applies the functional ECO to the chip (`eco/`) and signs off the lane, the lane after its ECO
-and the chip after the functional ECO, each with SIGNOFF PASS. Release 1.3 is the layouts `lrx_lane-eco`
-and `lrx_chip-feco`. The release runs of sign-off (`--release`) and `make handoff` were run on its build.
-**Release 1.3 is not signed off**: the core clock's mean insertion is 0.020 ns over its plan and stands in
-`signoff/pending`. Every other own check passes. Releases 1.2 (commit dd01452), 1.1 (60e93b1) and 1.0
-(6b40349) are described in [doc/release_notes.rst](doc/release_notes.rst).
+HEAD builds release 2.0 from `rtl/`: `make signoff` rebuilds both levels to GDS with the reset, pad and
+clock trees, the clock wiring rules and the spare cells built in, with no patch recovery and no ECO stage,
+then signs off `lrx_lane` and `lrx_chip` and runs the own checks (`make -f flow/flow.mk release-checks`).
+**Release 2.0 is not finished and not signed off.** Its first clean run (run 37, commit 78f25d9) gave
+SIGNOFF FAIL for both levels, on sign-off's `record` check (the figures moved from release 1.3's rows in
+`runs/signoff.csv`) and, at the chip, on its `levels` check, which was not yet read. Every own check
+passed there but crosstalk at the chip's fast corner (7 nets over 0.3 of the supply, worst 0.359; the slow
+corner and the lane pass), which stands in `signoff/pending`. On the development build (run 36) the core
+clock's mean insertion is 2.137 ns with 0.324 ns of skew at the slow corner on sign-off's parasitics.
+
+The table below is still release 1.3's. Release 1.3 is commit c2ebb64 and every figure comes from run 34,
+one `make signoff` of that commit on a clean checkout. Releases 1.3 (c2ebb64), 1.2 (dd01452), 1.1 (60e93b1)
+and 1.0 (6b40349) are built at their own commits, a clean clone beside the lock with `make signoff`, and
+are described in [doc/release_notes.rst](doc/release_notes.rst).
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -68,11 +76,11 @@ reset of the converter domain added one count to UNDERFLOWS (design review D16, 
 underflow under the converter domain's reset (commit 0e440c3), because a soft reset inside a packet could
 still add one count when a dac_clk edge fell between the clears of the converter FIFO's read side and the
 DAC output (design review D17, the failing case `make -C tests/unit/underflow soft_reset`). No layout holds
-this change yet, so the functional ECO's chip no longer matches `rtl/` until the chip is built again.
+this change but release 2.0's build, which is built from `rtl/`.
 
-`rtl/` holds the fixes, and every layout is still built from release 1.1's RTL: make takes
-`eco/underflow_clear.patch` out of a copy of `rtl/` and checks each file against release 1.1's hashes
-(`eco/rtl.mk`). Release 1.1's constraints and flow are frozen, so `make signoff` rebuilds its databases
+Up to release 1.3 every layout was built from release 1.1's RTL: make took
+`eco/underflow_clear.patch` out of a copy of `rtl/` and checked each file against release 1.1's hashes
+(`eco/rtl.mk` at commit c2ebb64). Release 1.1's constraints and flow were frozen, so `make signoff` rebuilt its databases
 exactly. The crosstalk ECO of release 1.2 and the functional ECO of release 1.3 are scripted stages on
 those databases (`eco/`), each with its own sign-off configuration under the same limits
 (`signoff/lrx_lane_eco.toml`, `signoff/lrx_chip_eco.toml`, `signoff/lrx_chip_feco.toml`). The chip
@@ -89,21 +97,16 @@ the functional ECO.
 | `make unit` | the unit benches of the RTL units |
 | `make model` | the two protocol models (outside CI, about two minutes) |
 | `make -f flow/flow.mk flow-place` | both levels through detailed placement |
-| `make signoff` | both levels from a clean checkout to release 1.1's GDS, the crosstalk ECO on both (release 1.2), the functional ECO on the chip (release 1.3), the whole sign-off of the lane, the lane after its ECO and the chip after the functional ECO, and the project's own checks on the release layouts (flat timing in every mode, outputs after reset, latency on the final netlist, port clocks, clock trees, IR sum, scan shift through every chain, bond list against the layout, signal layers, utilization, reset trees, crosstalk) |
-| `make -f eco/feco.mk chip-feco-gds` | the functional ECO alone on release 1.2's routed chip: the fixed RTL synthesized as sign-off's reference, the patch and repeaters, the hold repair, fill in the windows of the change, the final database and GDS |
-| `make -f eco/feco.mk feco-own-checks` | the own checks on the lane after its ECO and the chip after the functional ECO, into `build/own_checks_feco`, with the reset report (`feco-reset-report`) and the crosstalk check (`crosstalk-feco`) |
-| `make -f eco/eco.mk chip-eco-gds` | the crosstalk ECO of release 1.2 alone: the lane's and the chip's rounds on release 1.1's routed databases, the hold repair, the final databases and GDS |
-| `make -f eco/eco.mk crosstalk` | the crosstalk check on both levels after the crosstalk ECO (`crosstalk-lane-1.1` and `crosstalk-chip-1.1` on release 1.1's) |
+| `make signoff` | both levels from a clean checkout to GDS, the whole sign-off of each, and the project's own checks on them (flat timing in every mode, outputs after reset, latency on the final netlist, port clocks, clock trees, IR sum, scan shift through every chain, bond list against the layout, signal layers, utilization, reset trees, crosstalk) |
+| `make -f flow/flow.mk crosstalk` | the crosstalk check on both routed levels |
+| `make -f flow/flow.mk chip-reset-report` | each synchronized reset's pins, buffers passed, insertion, recovery and removal at both corners on the routed chip |
+| `signoff run signoff/lrx_chip_extra.toml --only drc --out DIR` | the kit's extra DRC rules on the chip, which the normal chip configuration leaves out |
 | `make handoff` | after `make signoff`: the hand-off views of the release layouts into `build/handoff/` (GDS, LEF, netlist, scan chains, the chip's spare cells, and Liberty, SPEF and constraints of every mode at each corner, the chip's LEF being its die abstract and its Liberty a timing model of the die), then `make handoff-check` |
 | `make handoff-check` | each level's GDS held to its abstract, each scan description's cells found in the netlist, the chip's spare cells found and tied off there, and every other hand-off file read back in a plain timing session, each level, mode and corner in its own; fails on a missing file, an error, an unmatched name or a net without parasitics |
-| `make -f flow/pictures.mk chip-pictures` | after `make signoff`: the labelled layout picture of the chip (`runs/lrx_chip_final.png`) and close views of the functional ECO's cells (`runs/lrx_chip_feco_close*.png`); `PICTURE_DEF` and `CLOSE_CELLS` name another layout and other cells |
+| `make -f flow/pictures.mk chip-pictures` | after `make signoff`: the labelled layout picture of the chip (`runs/lrx_chip_final.png`) and close views of one spare-cell set (`runs/lrx_chip_spare_close*.png`); `PICTURE_DEF` and `CLOSE_CELLS` name another layout and other cells |
 | `make -f flow/flow.mk own-checks` | the project's own checks on the final layouts: flat timing in every mode, outputs after reset, latency on the netlist, port clocks, clock trees, IR sum |
-| `make -f eco/feco.mk feco-bus-plan SIGNOFF_RUN=N` | the bus plan's tables from the release chip and sign-off's parasitics (`eco-bus-plan` in `eco/eco.mk` for release 1.2's, `make -f flow/flow.mk bus-plan` for release 1.1's) |
-| `make -f eco/feco.mk feco-reset-report` | after `make signoff`: each synchronized reset's pins, buffers passed, insertion, recovery and removal at both corners, on the release chip (`make -f flow/flow.mk chip-reset-report` on release 1.1's chip) |
-| `make -f flow/flow.mk data-slew SLEW_SPEF_LANE=F SLEW_SPEF_CHIP=F` | after `make signoff`: data nets over the constraints' max transition at both levels, on the SPEF files given (sign-off's slow corner); `CHIP_RESULTS` and `LANE_RESULTS` name the ECOs' results folders (`.../lrx_chip/feco` and `.../lrx_lane/eco`) for the release layouts |
-| `signoff run signoff/lrx_chip_feco_extra.toml --only drc --out DIR` | the kit's extra DRC rules on the release chip, which the normal chip configuration leaves out (about 25 minutes; `lrx_chip_eco_extra.toml` and `lrx_chip_extra.toml` for the chips of releases 1.2 and 1.1) |
+| `make -f flow/flow.mk data-slew SLEW_SPEF_LANE=F SLEW_SPEF_CHIP=F` | after `make signoff`: data nets over the constraints' max transition at both levels, on the SPEF files given (sign-off's slow corner) |
 | `make -f flow/flow.mk glitch-immunity` | the smallest glitch on each clear, clock, scan enable and test-mode select pin that makes the receiving cell act, at three corners by ngspice on the kit's cell netlists, which sets the crosstalk bound (about 8 minutes, three simulations at once) |
-| `make -f eco/feco.mk feco-results SIGNOFF_RUN=N` | the results tables for integration from the release layouts' sign-off reports and own checks (`eco-results` and `make -f flow/flow.mk results` for releases 1.2 and 1.1) |
 
 Results go to `build/`, which may be a link to a larger disk. A stage is redone only when the content of its
 inputs changes.
@@ -122,7 +125,6 @@ described in [tools/README.rst](tools/README.rst).
 | `model/` | the Python reference model and the two Murphi protocol models |
 | `constraints/` | timing constraints by level and mode (`func`, `shift`, `capture`) |
 | `flow/` | floorplan generator, power grid, scan, placement and checks |
-| `eco/` | the patch that recovers release 1.1's RTL, the crosstalk ECO of release 1.2 and the functional ECO of release 1.3 |
 | `tools/` | tool commands and versions |
 | `signoff/` | sign-off configurations, the specification's limits and the pending list |
 | `doc/` | specification, interface specification, design review table, verification plan, bond list, bus plan, results, integration notes |
