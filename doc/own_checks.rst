@@ -37,19 +37,25 @@ own-ir-sum        flow/ir_drop_sum.py             the levels' static IR drops ad
 crosstalk         flow/crosstalk_nets.tcl,        peak crosstalk glitch on every net ahead of a clear, a clock
                   flow/crosstalk_report.py        pin, the scan enable or the test-mode select, at the slow
                                                   and fast corners; fails above 0.3 of the supply or on an
-                                                  empty class (``make -f eco/eco.mk crosstalk``)
+                                                  empty class (``make -f flow/flow.mk crosstalk``)
+data-slew         flow/data_slew.tcl              transition on every data net of the core and lane clocks
+                                                  at both routed levels, at the slow corner; fails above the
+                                                  constraints' 0.75 ns
+tree-slew         flow/tree_slew.tcl              transition on every pin of the chip's scan enable and
+                                                  test-mode select trees, which the functional constraints
+                                                  hold by case analysis, at the slow corner; fails above
+                                                  0.75 ns or when a tree reads no transition
 own-placed-data   flow/placed_parasitics.tcl      placed stand-ins: netlists and estimated parasitics
 ================  ==============================  ============================================================
 
 Utilization per region is held by the floorplan check of the flow and is not repeated here.
 
-From release 1.3 the released layouts are the lane after the crosstalk ECO and the chip after the
-functional ECO, so ``make signoff`` runs these checks with ``make -f eco/feco.mk feco-own-checks`` on
-sign-off's data of ``lrx_lane-eco`` and ``lrx_chip-feco``, into ``build/own_checks_feco``, together with
-the scan shift (the chip's chains with the new synchronizer's flops), the bond list, the signal layers,
-the utilization, the reset report and the crosstalk check. Release 1.2's checks
-(``make -f eco/eco.mk eco-own-checks``) stay for its own layouts. The crosstalk check extracts the routed databases itself
-(specification, "Crosstalk bound").
+From release 2.0 ``make signoff`` runs these checks after both levels' sign-off with
+``make -f flow/flow.mk release-checks``, on sign-off's data of ``lrx_lane`` and ``lrx_chip``, together
+with scan shift through every chain of both routed levels, the bond list, the signal layers, the
+utilization, the reset report, the crosstalk check, data-slew on sign-off's slow-corner parasitics and
+tree-slew. The crosstalk check extracts the routed databases itself (specification, "Crosstalk bound").
+Releases 1.2 and 1.3 ran theirs through the ECO makefiles at their own commits.
 
 Flat timing
 -----------
@@ -149,6 +155,22 @@ adds them per rail. The specification allows 3% per rail across the hierarchy, s
 chip and 1% in a lane. A rail of the chip that no lane draws from carries the chip's drop alone, and a
 lane rail that the chip does not have fails. The sum adds each level's worst point, wherever it lies,
 so it is pessimistic.
+
+Scan enable and test-mode transition
+------------------------------------
+
+The functional constraints hold ``scan_en`` and ``test_mode`` by case analysis, so data-slew, which
+follows the clocks' data, never reads their trees. ``make -f flow/flow.mk tree-slew`` takes the case
+analysis off the two ports in a session of its own, follows each port's tree from its pad through
+buffers and inverters to the first pin of any other cell, and reads every pin at its worst slew at the
+slow corner on sign-off's parasitics of the chip (``build/signoff/lrx_chip/parasitics``). The net between
+the port and its pad faces the board and is left out, as data-slew leaves it out. The limit is the one
+data-slew reads, the constraints' 0.75 ns; ``SLEW_LIMIT`` replaces it. The check fails on a pin over the
+limit, on a missing port, on a pin with no slew, and on a tree whose pins all read none.
+
+On run 37's chip (commit 78f25d9) it passed for both trees: ``scan_en`` 11,567 pins on 1,389 nets,
+worst 0.199 ns, and ``test_mode`` 319 pins on 129 nets, worst 0.199 ns, both at their pad's output.
+With ``SLEW_LIMIT=0.1`` on the same data it failed, with 222 and 9 pins over, as it should.
 
 Results
 -------

@@ -476,6 +476,22 @@ own-clock-tree: $(OWN_INPUTS)
 	  $(foreach corner,$(OWN_CORNERS),--corner $(corner)=$(OWN_LIBS_$(corner))) \
 	  --propagated $(OWN_PROPAGATED) --timeout $(OWN_TIMEOUT) --out $(OWN_BUILD)/clock_tree
 
+# Transition on the chip's scan enable and test-mode select trees (flow/tree_slew.tcl), which the
+# functional constraints hold by case analysis, at the slow corner on sign-off's parasitics; SLEW_LIMIT
+# replaces the constraints' data-path limit
+.PHONY: tree-slew
+TREE_SLEW_BUILD := $(BUILD)/tree_slew
+TREE_SLEW_SPEF ?= $(BUILD)/signoff/lrx_chip/parasitics/slow_1p08V_125C.spef
+tree-slew:
+	rm -rf $(TREE_SLEW_BUILD) && mkdir -p $(TREE_SLEW_BUILD)
+	status=0; \
+	LRX_ODB=$(CHIP_RESULTS)/6_final.odb LRX_LIBS="$(CHIP_LIBS)" LRX_SDC=$(CHIP_SDC) LRX_SPEF=$(TREE_SLEW_SPEF) \
+	  LRX_SLEW_LIMIT=$(SLEW_LIMIT) LRX_TREE_PORTS="scan_en test_mode" LRX_CORNER=slow \
+	  LRX_REPORT=$(TREE_SLEW_BUILD)/lrx_chip.txt \
+	  $(PNR_DEF) $(LRX_ROOT)/flow/tree_slew.tcl > $(TREE_SLEW_BUILD)/lrx_chip.log 2>&1 || status=1; \
+	grep "^tree_slew:" $(TREE_SLEW_BUILD)/lrx_chip.log || { tail -5 $(TREE_SLEW_BUILD)/lrx_chip.log; status=1; }; \
+	exit $$status
+
 own-ir-sum:
 	python3 $(LRX_ROOT)/flow/ir_drop_sum.py --chip $(BUILD)/signoff/lrx_chip/report.json \
 	  --lane $(BUILD)/signoff/lrx_lane/report.json --out $(OWN_BUILD)/ir_drop
@@ -602,7 +618,8 @@ flow-clock-tree:
 # ---------------------------------------------------------------------------
 # The own checks of a release, after both levels' sign-off: the checks above on sign-off's netlists and
 # parasitics, scan shift through every chain of the routed levels, the bond list, the signal layers,
-# utilization, the reset trees and crosstalk. Every check runs, and any failing fails the target.
+# utilization, the reset trees, crosstalk, data-net transition at both levels and the transition on the
+# chip's scan enable and test-mode trees. Every check runs, and any failing fails the target.
 .PHONY: release-checks routed-scan-sim
 ROUTED_SCAN_BUILD := $(OWN_BUILD)/scan_sim
 
@@ -630,4 +647,8 @@ release-checks:
 	done; \
 	$(MAKE) --no-print-directory -f $(LRX_ROOT)/flow/flow.mk chip-reset-report || status=1; \
 	$(MAKE) --no-print-directory -f $(LRX_ROOT)/flow/flow.mk crosstalk || status=1; \
+	$(MAKE) --no-print-directory -f $(LRX_ROOT)/flow/flow.mk data-slew \
+	  SLEW_SPEF_LANE=$(BUILD)/signoff/lrx_lane/parasitics/slow_1p08V_125C.spef \
+	  SLEW_SPEF_CHIP=$(BUILD)/signoff/lrx_chip/parasitics/slow_1p08V_125C.spef || status=1; \
+	$(MAKE) --no-print-directory -f $(LRX_ROOT)/flow/flow.mk tree-slew || status=1; \
 	exit $$status
