@@ -58,7 +58,9 @@ if {$::env(LRX_MODEL) ne ""} {
 read_sdc $::env(LRX_SDC)
 
 # Nets without parasitics. A chip port's net joins its bond pad to the pad cell's pad pin by abutment and
-# carries no wire, so it is counted apart.
+# carries no wire, so it is counted apart. So is a spare cell's output, which drives no net until an ECO
+# takes the cell (the spare-cell check holds that it drives nothing); any other driver without a net
+# counts as missing.
 set figures [open $out/figures.txt w]
 if {$::env(LRX_MODEL) eq ""} {
   sta::redirect_file_begin $out/annotation.txt
@@ -70,6 +72,7 @@ if {$::env(LRX_MODEL) eq ""} {
   }
   set abutted {}
   set missing {}
+  set spare_outputs 0
   set counted 0
   foreach name [split [string trim $names] \n] {
     set name [string trim $name]
@@ -77,7 +80,17 @@ if {$::env(LRX_MODEL) eq ""} {
     if {![llength $driver]} {
       set driver [get_pins $name]
     }
-    set net [get_nets -of_objects $driver]
+    # A pin without a net gives the name NULL here
+    set net [get_nets -quiet -of_objects $driver]
+    if {![llength $net] || $net eq "NULL"} {
+      if {[string match lrx_spare* $name]} {
+        incr spare_outputs
+      } else {
+        lappend missing $name
+      }
+      incr counted
+      continue
+    }
     set pins [get_pins -quiet -of_objects $net]
     set ports [get_ports -quiet -of_objects $net]
     set pads [lmap pin $pins { expr {[get_name [get_property $pin liberty_port]] eq "pad" ? $pin : [continue]} }]
@@ -94,6 +107,7 @@ if {$::env(LRX_MODEL) eq ""} {
   puts $figures "unannotated_nets [llength $missing]"
   puts $figures "partially_annotated_nets $partial"
   puts $figures "abutted_port_nets [dict size $abutted]"
+  puts $figures "unconnected_spare_outputs $spare_outputs"
   foreach name $missing {
     puts "check handoff: no parasitics on the net of $name"
   }
