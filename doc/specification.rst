@@ -394,10 +394,11 @@ The tree is built by the router's tree builder to this plan:
   puts its cells beside their loads. After that every unit's cells go back into their regions, each
   tree cell that stands in a region joins it, and the tree is evened out again within the skew bound.
 - The builder puts an inverter beside each gate and a second one at the gate's registers.
-- The SRAM clock pins are taken off the tree and fed afterwards from the pad's net through three
-  ``sg13g2_buf_8`` up the column and one ``sg13g2_buf_4`` in each pair's channel. The SRAMs are then
-  clocked about 0.5 ns ahead of the bank registers at the slow corner, which with the registers' clock
-  to output covers their 0.91 ns input hold and gives the read path that time.
+- The SRAM clock pins are taken off the tree and fed afterwards from the pad's net: a trunk of
+  ``sg13g2_buf_16`` in stages of at most 250 um up the column to its middle, a chain of
+  ``sg13g2_buf_16`` along each half, and one ``sg13g2_buf_4`` in each pair's channel, each buffer joining
+  the region it stands in. The SRAMs are then clocked 0.06 to 0.41 ns ahead of the registers' mean at the
+  slow corner (run 38), which with the registers' clock to output covers their input hold.
 - The builder balances each lane's ``core_clk`` pin against the top's registers with the lane's clock
   latency from its Liberty view (0.53 to 0.56 ns at the slow corner).
 
@@ -413,12 +414,12 @@ ungated branches and of the SRAM channels' branches against the rest. With 5% de
 of the clock delay that its two registers do not share, about 0.11 ns here against about 0.2 ns for the
 first layout's tree of 2.8 ns with 1.1 ns of skew (run 15).
 
-At the next full build the tree's trunk nets and the SRAM clock feed should carry twice the width and
-three times the spacing of their layer from the start, kept to Metal4 and Metal5 so that the spacing
-costs no detour, and the SRAM feed should take more and shorter stages. In release 1.2 the crosstalk
-ECO gives these nets the rule afterwards, on routes that came out about twice as resistive, and sizes
-some clock buffers up; the feed's second stage still stays over the crosstalk bound, and the mean
-insertion rose to 2.419 ns (run 31).
+The clock wiring is built in with the tree. Trunk nets, every net above the leaves and the SRAM clock
+feed carry twice the width and three times the spacing of their layer, kept to Metal4 and Metal5 so
+that the spacing costs no detour; leaf nets over 100 um get the same rule, and leaf nets of 60 to
+100 um three times the spacing alone. Clock buffers and inverters are grown by the span of their nets,
+before and after the tree is evened out. Release 1.2 gave these nets the rule only in its crosstalk ECO,
+on routes that came out about twice as resistive, and its mean insertion rose to 2.419 ns (run 31).
 
 The project's own report (``make -f flow/flow.mk own-clock-tree``) measures each clock on the routed
 chip, from the pad to the register clock pins without derates:
@@ -427,16 +428,14 @@ chip, from the pad to the register clock pins without derates:
 corner   levels  insertion, min to max (ns)  mean     skew     1st to 99th         SRAM clock pins
                                                                percentile (ns)     (ns)
 =======  ======  ==========================  =======  =======  ==================  ================
-slow     11-13   2.22 to 2.55                2.38 ns  0.33 ns  2.26 to 2.50        1.41 to 1.59
-fast     11-13   0.95 to 1.09                1.02 ns  0.13 ns  0.97 to 1.06        0.54 to 0.69
+slow     10-12   2.02 to 2.34                2.14 ns  0.32 ns  2.04 to 2.29        1.73 to 2.08
+fast     10-12   0.86 to 1.00                0.92 ns  0.14 ns  0.87 to 0.99        0.77 to 0.97
 =======  ======  ==========================  =======  =======  ==================  ================
 
-The tree has 1,982 buffers at the top, 44 inside the lanes, and 1,636 clock gates (run 28, release
-1.1). The tree meets the plan. The lanes' core registers are reached 2.31 ns after the pad on average,
-against 2.38 ns at the top. Run 23, before the data transition limit and the reset trees, gave 2.07 ns
-mean and 0.34 ns of skew with 3,302 buffers. The slew repair and the reset trees then changed the
-placement, and the builder made a tree of fewer buffers in 11 to 13 levels, 0.31 ns longer on average and
-still within the plan. We did not trace why it chose fewer and longer stages there. Sign-off's clock checks pass, and every register on a port path stays within its limit of
+The tree has 2,011 buffers at the top, 44 inside the lanes, and 1,558 clock gates (run 38, release
+2.0). The tree meets the plan. The lanes' core registers are reached 2.108 ns after the pad on average,
+against 2.138 ns at the top. Release 1.3's tree, after release 1.2's ECO, gave 2.420 ns mean and
+0.312 ns of skew (run 34), and release 1.1's 2.38 ns (run 28). Sign-off's clock checks pass, and every register on a port path stays within its limit of
 the mean.
 
 While the builder was kept out of the regions (run 22), the inverter behind each gate stood outside its
@@ -472,10 +471,11 @@ queue_wr_rst_n   core_clk  35     return                                6       
 queue_rd_rst_n   ref_clk   34     return                                6       2       1.4 ns
 ===============  ========  =====  ====================================  ======  ======  ==========
 
-Release 1.3 adds ``dac_count_rst_n``, whose synchronizer sits beside the converter domain's own. It has one
-pin, the underflow toggle's clear in the dac region, 740 um north, reached through two ``sg13g2_buf_8``,
-the second halfway. In run 34 it arrives 0.29 to 0.32 ns after its select at the slow corner, with +9.74 ns
-of recovery and +0.35 ns of removal at the fast corner.
+Release 1.3 added ``dac_count_rst_n``, whose synchronizer sits beside the converter domain's own. It has
+one pin, the underflow toggle's clear in the dac region, 740 um north. Release 1.3's ECO reached it
+through two ``sg13g2_buf_8``; release 2.0 builds its tree like the others, four cells deep, and it arrives
+0.48 to 0.53 ns after its select at the slow corner, with +10.31 ns of recovery and +0.42 ns of removal
+at the fast corner (run 38).
 
 Each reset is built as a tree after global placement, before the placement repair, to this plan:
 
@@ -499,37 +499,45 @@ insertion in the table, from the select's output to the latest pin. The fast cor
 Recovery on a core_clk reset has one period less the setup uncertainty (0.25 ns), the recovery time
 (up to 0.37 ns), the synchronizer's clock to output and the select (about 0.6 ns), and the clock skew
 between the synchronizer and the latest pin (up to 0.85 ns for 99% of the registers). That leaves
-about 5.4 ns for the tree at the slow corner against the link reset's 1.6 ns, and the dac_clk and
+about 5.4 ns for the tree at the slow corner against the link reset's 2.6 ns, and the dac_clk and
 ref_clk resets have longer periods. Removal at the fast corner needs the release to arrive after the
 sink's clock edge plus the hold uncertainty (0.05 ns) and the removal time, which is about -0.08 ns
 for the kit's reset flops. Clock to output and the select take about 0.2 ns, so the tree's shortest
 insertion must cover the clock skew between the synchronizer and its earliest pin less about 0.2 ns.
-The shortest tree, the core reset's, reaches its first pins 0.31 ns after the select at the fast
+The shortest tree, the core reset's, reaches its first pins 0.28 ns after the select at the fast
 corner, which covers up to 0.5 ns of skew. In test mode the select passes the ``rst_n`` pad to the
 same trees, and the tester's input window leaves recovery and removal several ns of margin.
 
-At the next full build the main flow should build the trees of the ``rst_n``, ``scan_en`` and
-``test_mode`` pads the same way. Release 1.1 left them as the repair steps' chains of ``sg13g2_buf_1``
-and ``sg13g2_inv_1`` (26 cells deep on ``scan_en``), and release 1.2 rebuilds them only in its crosstalk
-ECO. Every net above the leaves should also get twice the width and three times the spacing of its
-layer from the start, and a second-level or trunk net over about 1 mm should be split, since such nets
-are what stays over the crosstalk bound after that ECO.
+The flow builds the trees of the ``rst_n``, ``scan_en`` and ``test_mode`` pads the same way, and the
+lanes' reset-request pins get a trunk with a ``sg13g2_buf_8`` beside each request gate. Leaves span at
+most 150 um and are sized by span, trunk buffers stand every 250 um at points clear of the macros, and
+sink groups more than 300 um from the tree get chains of repeaters. Every net above the leaves carries
+twice the width and three times the spacing of its layer, on Metal4 and Metal5. Release 1.1 left these
+trees as the repair steps' chains of ``sg13g2_buf_1`` and ``sg13g2_inv_1`` (26 cells deep on
+``scan_en``), and release 1.2 rebuilt them only in its crosstalk ECO. The transition on the ``scan_en``
+and ``test_mode`` trees is at most 0.199 ns at the slow corner, at the pads' outputs, against the data
+limit of 0.75 ns (``make -f flow/flow.mk tree-slew``, run 38).
 
 The project's own report (``make -f flow/flow.mk chip-reset-report``) measures each tree on the
-routed chip with extracted wires and the 5% derates, in functional mode (run 24):
+routed chip with extracted wires and the 5% derates, in functional mode (run 38, release 2.0):
 
-===============  ======  ==========  ==========  ==========  ==========  ==========  ==========
-reset            cells   insertion,  insertion,  recovery,   removal,    recovery,   removal,
-                 passed  slow (ns)   fast (ns)   slow (ns)   slow (ns)   fast (ns)   fast (ns)
-===============  ======  ==========  ==========  ==========  ==========  ==========  ==========
-link_rst_n       8       1.20-1.61   0.51-0.74   4.49        1.70        6.05        0.66
-core_rst_n       5       0.72-0.92   0.31-0.40   5.29        1.24        6.43        0.49
-play_rst_n       6       0.92-1.18   0.42-0.56   4.90        1.43        6.22        0.59
-ret_rst_n        9       1.24-1.39   0.57-0.64   17.40       1.75        18.76       0.72
-dac_rst_n        5       0.72-0.87   0.32-0.38   9.15        1.27        10.16       0.49
-queue_wr_rst_n   8       1.18-1.31   0.55-0.61   4.62        1.89        6.11        0.80
-queue_rd_rst_n   8       1.14-1.28   0.52-0.59   17.51       1.66        18.80       0.68
-===============  ======  ==========  ==========  ==========  ==========  ==========  ==========
+===============  ======  ======  ==========  ==========  ==========  ==========  ==========  ==========
+reset            pins    cells   insertion,  insertion,  recovery,   removal,    recovery,   removal,
+                         passed  slow (ns)   fast (ns)   slow (ns)   slow (ns)   fast (ns)   fast (ns)
+===============  ======  ======  ==========  ==========  ==========  ==========  ==========  ==========
+link_rst_n       1412    9-20    1.16-2.57   0.50-1.12   3.70        1.60        5.73        0.65
+core_rst_n       440     5-12    0.66-1.52   0.28-0.66   4.88        1.09        6.25        0.42
+play_rst_n       311     12-19   1.37-2.48   0.60-1.13   4.39        1.61        6.00        0.66
+ret_rst_n        95      13-13   1.48-1.70   0.65-0.74   17.19       2.00        18.66       0.82
+dac_rst_n        55      7-7     0.83-0.99   0.36-0.43   9.04        1.44        10.10       0.57
+dac_count_rst_n  1       4-4     0.48-0.53   0.20-0.23   9.53        1.07        10.31       0.42
+queue_wr_rst_n   35      12-12   1.40-1.60   0.61-0.70   4.65        1.99        6.15        0.81
+queue_rd_rst_n   34      12-12   1.39-1.58   0.61-0.69   17.32       1.92        18.72       0.79
+===============  ======  ======  ==========  ==========  ==========  ==========  ==========  ==========
+
+The link and play resets run over their planned insertion (up to 2.57 and 2.48 ns against 1.6 and
+1.2 ns), from the repeater chains that carry them to sink groups far from their trees; the link reset's
+recovery is +3.70 ns here and +3.60 ns in sign-off, against +4.13 ns in release 1.3 (run 34).
 
 Crosstalk bound
 ---------------
@@ -721,7 +729,7 @@ victim towards its active level. The glitch rises over tr and decays with Rv Cto
 long net can take a glitch wider than 1 ns, which is why the bound is taken from the 3 ns figures.
 A net whose estimate exceeds 0.3 at either sign-off corner fails the check.
 
-The check (``make -f eco/eco.mk crosstalk``) takes its nets and figures as follows:
+The check (``make -f flow/flow.mk crosstalk``) takes its nets and figures as follows:
 
 - The nets are found on the routed database. Asynchronous nets end on a RESET_B or SET_B pin, or on a
   lane's ``rst_req_n``, and reach back through buffers, inverters and the reset selects' data inputs.
@@ -742,6 +750,12 @@ The check (``make -f eco/eco.mk crosstalk``) takes its nets and figures as follo
   thinks neighbours could flip (0.65 of the supply for the play reset's widest second-level net in
   release 1.1, where the check gives 0.48 at the fast corner). It works on placement and global-route
   estimates, so the check does not use it.
+
+On release 2.0 (run 38) the lane passes at both corners (worst 0.233 of the supply at the slow corner,
+0.225 at the fast one) and the chip at the slow corner (worst 0.293). At the fast corner 7 chip nets stay
+over the bound, worst 0.359: clock nets and reset repeater nets between the SRAM channels, whose upright
+wiring must leave the column to pass its SRAMs. Each is driven by an ``sg13g2_buf_16`` and carries about
+half its capacitance as coupling. This item stays open (``signoff/pending``).
 
 Data transition limit
 ---------------------
@@ -769,7 +783,8 @@ builder keeps to about 0.25 ns at the registers at the slow corner.
 
 The limit is set on the data paths of each clock (``set_max_transition -data_path``), so the clock tree
 keeps its own target and the scan enable and test-mode trees, which never switch within a mode, are not
-bound. dac_clk, ref_clk and spi_sclk get no limit, because their data end on the board side of the output
+bound by the constraints. The flow still holds those two trees to the same 0.75 ns, and
+``make -f flow/flow.mk tree-slew`` checks every pin of them on the routed chip (worst 0.199 ns, run 38). dac_clk, ref_clk and spi_sclk get no limit, because their data end on the board side of the output
 pads, where the 10 pF board load sets a slew of about 2.8 ns at the slow corner. Their few on-chip nets are
 held only to the Liberty limit. Shift and capture set no limit at the chip, since core_clk launches every
 output there, and the functional mode covers the same nets. The lane holds the limit on all its clocks in
