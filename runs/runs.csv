@@ -69,3 +69,8 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,commit
 34,lrx_chip,drc with the extra rules after the functional ECO (lanes as black boxes),,,,,0,,c2ebb64
 35,lrx_chip,detailed placement without spare cells,1.292,0.000,0.019,0.097,not routed,656272,3e6d465
 35,lrx_chip,detailed placement with 30 spare-cell sets,1.261,0.000,0.022,0.097,not routed,666349,db96996
+37,lrx_lane,routed (sign-off),1.981,0.000,0.088,,0,29441,78f25d9
+37,lrx_chip,routed (sign-off),0.771,0.000,0.116,0,0,814845,78f25d9
+38,lrx_lane,routed (sign-off and release run),1.981,0.000,0.088,,0,29441,ab0adf4
+38,lrx_chip,routed (sign-off and release run),0.771,0.000,0.116,0,0,814845,ab0adf4
+38,lrx_chip,drc with the extra rules (lanes as black boxes),,,,,0,,ab0adf4
