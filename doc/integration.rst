@@ -85,7 +85,8 @@ other file back as a user would, with plain ``read_lef``, ``read_liberty``, ``re
 functional constraints. The check fails on a missing file, an error, a net without parasitics, a die
 abstract whose pins differ from the model's, and any warning except the few listed in
 ``tools/handoff_messages.tsv`` with their reasons. Each chip port's net joins its bond pad to the pad cell by
-abutment and has no wire, so it has no parasitics and is counted apart. The check reports the worst
+abutment and has no wire, so it has no parasitics and is counted apart, as is a spare cell's output,
+which drives no net until an ECO takes the cell. The check reports the worst
 setup and hold slack of each session in ``build/handoff_check/summary.txt`` but does not judge them,
 since sign-off does. A plain timer takes a reference pin's early arrival for setup, so the lane's
 output paths show a little less setup slack there than in sign-off.
@@ -207,32 +208,35 @@ output pads that drive the board's 10 pF loads.
 Where the results are
 ---------------------
 
-``make signoff`` rebuilds the lane to its routed views and the chip to its final database as release
-1.1 built them, applies the crosstalk ECO to both (release 1.2) and the functional ECO to the chip
-(release 1.3, ``eco/``), and then runs sign-off of the lane, the lane after its ECO and the chip after the
-functional ECO, and the own checks on the release layouts: flat timing and the other own checks, the
-shift simulation on the final netlists, the bond list check against the final layout, the signal layer
-check, the utilization, the reset report and the crosstalk check. A stage of the flow is redone
-whenever the content of its inputs has changed, so from a clean checkout every stage runs. The target
-fails when any check fails, after running all of them, and it fails when the chip's flow writes no
-GDS.
+``make signoff`` builds the lane to its routed views and the chip to its final database from ``rtl/``,
+runs sign-off of ``lrx_lane`` and ``lrx_chip``, and then the own checks on the routed layouts
+(``make -f flow/flow.mk release-checks``): flat timing and the other own checks, the shift simulation
+on the final netlists, the bond list check against the final layout, the signal layer check, the
+utilization, the reset report, the crosstalk check, data-slew on sign-off's parasitics and tree-slew. A
+stage of the flow is redone whenever the content of its inputs has changed, so from a clean checkout
+every stage runs. The target fails when any check fails, after running all of them, and it fails when
+the chip's flow writes no GDS.
 
 ==================================  ====================================================
 result                              place
 ==================================  ====================================================
 hand-off views                      ``build/handoff/LEVEL``
 hand-off check                      ``build/handoff_check/summary.txt``
-sign-off verdict and figures        ``build/signoff/NAME/report.json`` (``lrx_lane-eco`` and
-                                    ``lrx_chip-feco`` for the released layouts)
-own checks                          ``build/own_checks_feco``, one folder a check
+sign-off verdict and figures        ``build/signoff/NAME/report.json``
+own checks                          ``build/own_checks``, one folder a check
 crosstalk check                     ``build/crosstalk``
-release layouts                     ``build/lrx_lane_eco``, ``build/lrx_chip_feco``
-shift simulation                    ``build/own_checks_feco/scan_sim``
-reset report                        ``build/lrx_chip_feco/reset_trees.CORNER.txt``
+data transition                     ``build/data_slew``, ``build/tree_slew``
+release layouts                     ``build/lrx_lane``, ``build/lrx_chip``
+shift simulation                    ``build/own_checks/scan_sim``
+reset report                        ``build/lrx_chip/reset_trees.CORNER.txt``
 chip timing after each stage        ``build/lrx_chip/STAGE.timing.txt``
 bus plan figures                    ``build/bus_plan``
 run records and the table of runs   ``runs/``
 ==================================  ====================================================
+
+Releases 1.2 and 1.3 built release 1.1's databases and applied their ECOs (``eco/``) at their own
+commits; their results lay in ``build/lrx_lane_eco``, ``build/lrx_chip_feco`` and
+``build/own_checks_feco``.
 
 Two documents are written from these outputs once a whole run has finished, and each names the run
 it was written from. ``make -f flow/flow.mk results SIGNOFF_RUN=N`` writes the tables of the results

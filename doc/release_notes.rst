@@ -1,6 +1,89 @@
 Electrum-LRX release notes
 ==========================
 
+Release 2.0
+-----------
+
+Release 2.0 is commit ab0adf4. It is one full build of both levels from ``rtl/``, with the reset, pad and
+clock trees, the clock wiring rules and the spare cells built into the flow, and no ECO stage. One
+``make signoff`` of that commit from a clean checkout with an empty build folder (run 38, 26.7 minutes)
+gave the sign-off column below. The release runs, the kit's extra DRC rules and ``make handoff`` were
+run on its build; the hand-off ran at commit 0ee58d1, whose only change to the build is the hand-off
+check's reading of the spare cells' unconnected outputs.
+
+=================  ==========================  ==========================
+configuration      sign-off, run 38            release run, run 38
+=================  ==========================  ==========================
+lrx_lane           SIGNOFF PASS (28 passed)    SIGNOFF PASS (28 passed)
+lrx_chip           SIGNOFF PASS (31 passed)    SIGNOFF PASS (31 passed)
+=================  ==========================  ==========================
+
+The kit's extra DRC rules on the chip (``signoff/lrx_chip_extra.toml``, ``--only drc``) passed, with the
+lanes as black boxes.
+``make handoff`` ended with HANDOFF CHECK PASS, with the spare-cell file and both levels' scan chains.
+
+Every own check passes on run 38 but one: 7 chip nets stay over the crosstalk bound of 0.3 of the supply
+at the fast corner (worst 0.359), which stands in ``signoff/pending``, so release 2.0 is not signed off
+in the project's own terms. The core clock's mean insertion is 2.137 ns at the slow corner with 0.324 ns
+of skew, within the plan, and that item left ``signoff/pending``.
+
+What changed:
+
+- RTL: the underflow toggle flips from a registered underflow under the converter domain's reset (commit
+  8815b5f), so a soft reset inside a packet can no longer add a count when a dac_clk edge falls between
+  the clears (design review D17). ``make -C tests/unit/underflow soft_reset`` failed 228 of 26,670 cases
+  on the old RTL and passes all of them; ``make unit`` and CI run it. Mutants (chip 29 of 30 and 18 of 20,
+  lane 28 of 30 and 20 of 20) and coverage (lines 99.19%, branches 98.27%) are as before.
+- ``rtl/`` is what the layout is built from. eco/, the release RTL recovery and the ECO sign-off
+  configurations left HEAD; releases 1.0 to 1.3 build at their own commits.
+- Floorplan: regions come from a balanced Kernighan-Lin min-cut of the unit-level netlist
+  (``flow/floorplan.py partition``). On this netlist it moves no unit and cuts 1,141 bits, as the
+  data-flow table does, and both gave the same global-placed and globally routed databases.
+- Thirty sets of spare cells (480 cells, 9,689 um2) are placed after global placement with their inputs
+  tied low; the hand-off ships ``lrx_chip_spare_cells.txt`` and ``make handoff-check`` reads it against
+  the netlist.
+- Clock trees: trunk nets, the SRAM clock feed and the nets above the leaves carry twice the width and
+  three times the spacing of their layer on Metal4 and Metal5 from the start; the SRAM feed is a chain of
+  ``sg13g2_buf_16`` in stages of at most 250 um; clock buffers are grown by the span of their nets.
+- Resets, scan enable and test mode: the flow builds the domain reset trees, the ``rst_n``,
+  ``scan_en`` and ``test_mode`` pad trees and the lanes' reset-request trunks, with leaves within 150 um,
+  trunk buffers every 250 um and repeater chains to far sink groups, under the same wire rule. The new own
+  check ``tree-slew`` holds the scan enable and test-mode trees to the 0.75 ns data transition limit
+  (worst 0.199 ns).
+- The flow's stage reports after global route read the global router's parasitics, and after detailed
+  route the extracted ones. ``make signoff`` ends with ``make -f flow/flow.mk release-checks``.
+- ``runs/signoff.csv`` was renewed from run 37 (commit ab0adf4).
+
+What moved against release 1.3 (run 34 against run 38; the record of runs 36 to 38 gives the whole table,
+made by ``flow/compare_runs.py``, and the causes): the core clock's mean insertion fell from 2.420 to
+2.137 ns, the clock slew from 89 to 57 ps, the summed IR drop on VDD from 0.113% to 0.104%, and every
+removal slack rose. Worse are hold (+0.146 to
++0.116 ns at the fast corner, on scan paths in the SRAM column, which sign-off's extraction reads about
+0.03 ns shorter than the flow does), setup inside the chip at the slow corner (+1.502 to +1.176 ns, on
+the SRAM read path, now that the SRAMs are clocked 0.06 to 0.41 ns ahead of the registers instead of
+about 1 ns), the worst recovery (+4.130 to +3.603 ns, the link reset through its repeater chains), power
+(91.26 to 94.93 mW, of which 3.57 mW in the clock tree's grown buffers and wide wires), cell area (776,598
+to 814,845 um2: spare cells, the trees and the clock buffers), the worst data transition (0.57 to
+0.715 ns, still under 0.75 ns) and the summed IR drop on VSS (0.095% to 0.113%).
+
+Open items of release 2.0
+-------------------------
+
+- Seven chip nets stay over the crosstalk bound at the fast corner (worst 0.359 of the supply): clock nets
+  and reset repeater nets between the SRAM channels. Three approaches were tried (run 36's record).
+- Hold at the fast corner is +0.116 ns against release 1.3's +0.146 ns. A larger hold margin in the flow
+  reached +0.125 ns for 3,000 more hold buffers and was not kept.
+- Chip mutants 25, 103 and 108 count as survivors in sign-off's mutant check, which runs only the chip
+  testbench; unit benches kill them. Lane mutant 8 cannot be killed by a test that follows the interface
+  specification, and lane mutant 20 is killed only by the lane unit bench.
+- The crosstalk check leaves out crosstalk delay, couplings between the chip and a lane, skewed corners,
+  mismatch in the bound, and the SRAM and pad input stages.
+- The flow's final timing report reads the pad nets about eight times slower than sign-off's extraction,
+  so its worst hold at the slow corner is -0.81 ns on the lanes' input paths, where sign-off gives at
+  least +0.43 ns; sign-off's figures are the ones quoted.
+- The other open items of release 1.2 below stand, but for the crosstalk trunks, the UNDERFLOWS count
+  and the core clock's insertion.
+
 Release 1.3
 -----------
 
