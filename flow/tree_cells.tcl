@@ -160,10 +160,12 @@ proc tree_legal_point {x y} {
   list [expr {int($x)}] [expr {int($y)}]
 }
 
-# Trunk from a driver at (x, y) to the root, a buf_16 every 250 um, the first beside the driver. Returns the
-# node whose input the driver's net joins.
+# Trunk from a driver at (x, y) to the root, a buf_16 every 250 um (LRX_TRUNK_STEP_UM), the first beside
+# the driver. Returns the node whose input the driver's net joins.
 proc tree_trunk {prefix node start_x start_y} {
-  set step [expr {250 * [tree_dbu]}]
+  set step_um 250
+  if {[info exists ::env(LRX_TRUNK_STEP_UM)]} { set step_um $::env(LRX_TRUNK_STEP_UM) }
+  set step [expr {$step_um * [tree_dbu]}]
   lassign $node pin root_x root_y
   set length [expr {abs($root_x - $start_x) + abs($root_y - $start_y)}]
   set stages [expr {$length > $step / 2 ? int(ceil(double($length) / $step)) : 0}]

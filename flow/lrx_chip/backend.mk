@@ -7,6 +7,10 @@ LRX_CHIP_HOOKS = $(LRX_ROOT)/flow/lrx_chip
 # branches on purpose for setup, which adds insertion delay that on-chip variation is then charged on.
 export LRX_CLOCK_GATE_CELL = sg13g2_slgcp_1
 export LRX_CLOCK_SKEW_BOUND = 0.3
+# A buffer at least every 500 um on the builder's upper nets: without it the builder left two-pin nets of
+# 1.0 and 1.4 mm (one of ref_clk's, and core_clk's first leaf net), the two worst crosstalk victims of
+# run 38 at the fast corner. A distance of 250 um took the core clock's insertion 0.32 ns further.
+export LRX_CLOCK_BUFFER_DISTANCE = 500
 export CTS_ARGS = -sink_clustering_size 8
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(LRX_CHIP_HOOKS)/pre_cts.tcl

@@ -38,6 +38,9 @@ export PRE_RESIZE_TCL = $(LRX_ROOT)/flow/lrx_chip/pre_resize.tcl
 export LRX_TREE_PORTS = rst_n scan_en test_mode
 export LRX_TRUNK_PINS = rst_req_n
 export LRX_TREE_LAYERS = Metal4-Metal5
+# Trunk stages of 150 um at the chip: stages of 250 um placed clear of the SRAMs spanned up to 413 um in
+# run 38 and were routed up to 750 um around them, and four of them stayed over the crosstalk bound
+export LRX_TRUNK_STEP_UM = 150
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(LRX_ROOT)/flow/lrx_chip/keep_forwarding.tcl
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
