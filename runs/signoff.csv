@@ -1,19 +1,19 @@
 name,figure,value
 lrx_chip,bench_latency_cycles,9
 lrx_chip,bench_msps,90.01
-lrx_chip,cell_area_um2,814845
+lrx_chip,cell_area_um2,828789
 lrx_chip,core_area_um2,2.23493e+06
 lrx_chip,die_area_um2,4.9932e+06
 lrx_chip,excepted_endpoints,502
 lrx_chip,exceptions,25
-lrx_chip,hold_slack_ns,0.115508
+lrx_chip,hold_slack_ns,0.132747
 lrx_chip,max_delays_ns,62.5
 lrx_chip,period_ns,7.5
-lrx_chip,power_mw,94.9277
-lrx_chip,setup_slack_ns,0.771255
+lrx_chip,power_mw,89.299
+lrx_chip,setup_slack_ns,0.798656
 lrx_chip,synth_cells,19783
 lrx_chip,timed_endpoints,37674
-lrx_chip,wire_length_um,2.25465e+06
+lrx_chip,wire_length_um,2.25883e+06
 lrx_lane,bench_latency_cycles,9
 lrx_lane,bench_msps,90.01
 lrx_lane,cell_area_um2,29440.5
