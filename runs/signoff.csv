@@ -9,7 +9,7 @@ lrx_chip,exceptions,25
 lrx_chip,hold_slack_ns,0.132747
 lrx_chip,max_delays_ns,62.5
 lrx_chip,period_ns,7.5
-lrx_chip,power_mw,89.299
+lrx_chip,power_mw,93.93
 lrx_chip,setup_slack_ns,0.798656
 lrx_chip,synth_cells,19783
 lrx_chip,timed_endpoints,37674
