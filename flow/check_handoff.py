@@ -330,8 +330,14 @@ def main():
     failed = failed or bool(problems)
     shown = "; ".join(problems[:3]) + (f"; and {len(problems) - 3} more" if len(problems) > 3 else "")
     lines.append(f"{'lrx_chip spare cells':28} {'-':>10} {'-':>10} {'-':>10}  {'FAIL  ' + shown if problems else 'pass'}")
+    dangling = set()
     for name, inputs in sessions(args):
         figures, problems = run_session(args, name, inputs)
+        folder = args.out / name.replace(" ", "_")
+        if (folder / "session.log").is_file():
+            dangling.update(line.removeprefix("check handoff: ").removesuffix(" drives nothing")
+                            for line in (folder / "session.log").read_text().splitlines()
+                            if line.startswith("check handoff: ") and line.endswith(" drives nothing"))
         if figures is None:
             row = f"{name:28} {'-':>10} {'-':>10} {'-':>10}"
         else:
@@ -342,6 +348,8 @@ def main():
         lines.append(f"{row}  {'FAIL' if figures is None or problems else 'pass'}{'  ' + shown if problems else ''}")
     lines.append("Slack is reported, not judged: sign-off judges it. Port nets: chip port nets joined by abutment, "
                  "without wires or parasitics.")
+    if dangling:
+        lines.append(f"Dangling outputs, which drive nothing and need no parasitics: {', '.join(sorted(dangling))}.")
     lines.append("HANDOFF CHECK FAIL" if failed else "HANDOFF CHECK PASS")
     (args.out / "summary.txt").write_text("\n".join(lines) + "\n")
     print("\n".join(lines))

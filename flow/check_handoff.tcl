@@ -60,7 +60,8 @@ read_sdc $::env(LRX_SDC)
 # Nets without parasitics. A chip port's net joins its bond pad to the pad cell's pad pin by abutment and
 # carries no wire, so it is counted apart. So is a spare cell's output, which drives no net until an ECO
 # takes the cell (the spare-cell check holds that it drives nothing); any other driver without a net
-# counts as missing.
+# counts as missing. A driver whose net reaches no other pin has no wire either: it is counted as a
+# dangling output and named in the log and the summary, since its cell does nothing.
 set figures [open $out/figures.txt w]
 if {$::env(LRX_MODEL) eq ""} {
   sta::redirect_file_begin $out/annotation.txt
@@ -73,6 +74,7 @@ if {$::env(LRX_MODEL) eq ""} {
   set abutted {}
   set missing {}
   set spare_outputs 0
+  set dangling {}
   set counted 0
   foreach name [split [string trim $names] \n] {
     set name [string trim $name]
@@ -96,6 +98,9 @@ if {$::env(LRX_MODEL) eq ""} {
     set pads [lmap pin $pins { expr {[get_name [get_property $pin liberty_port]] eq "pad" ? $pin : [continue]} }]
     if {[llength $ports] == 1 && [llength $pads] == [llength $pins]} {
       dict set abutted [get_full_name $net] 1
+    } elseif {[llength $ports] == 0 && [llength $pins] == 1} {
+      # A net that holds its driver alone has no wire to annotate; its cell is dead and is named
+      lappend dangling $name
     } else {
       lappend missing $name
     }
@@ -108,6 +113,10 @@ if {$::env(LRX_MODEL) eq ""} {
   puts $figures "partially_annotated_nets $partial"
   puts $figures "abutted_port_nets [dict size $abutted]"
   puts $figures "unconnected_spare_outputs $spare_outputs"
+  puts $figures "dangling_outputs [llength $dangling]"
+  foreach name $dangling {
+    puts "check handoff: $name drives nothing"
+  }
   foreach name $missing {
     puts "check handoff: no parasitics on the net of $name"
   }
