@@ -397,8 +397,8 @@ The tree is built by the router's tree builder to this plan:
 - The SRAM clock pins are taken off the tree and fed afterwards from the pad's net: a trunk of
   ``sg13g2_buf_16`` in stages of at most 250 um up the column to its middle, a chain of
   ``sg13g2_buf_16`` along each half, and one ``sg13g2_buf_4`` in each pair's channel, each buffer joining
-  the region it stands in. The SRAMs are then clocked 0.06 to 0.41 ns ahead of the registers' mean at the
-  slow corner (run 38), which with the registers' clock to output covers their input hold.
+  the region it stands in. The SRAMs are then clocked 0.12 to 0.40 ns ahead of the registers' mean at the
+  slow corner (run 41), which with the registers' clock to output covers their input hold.
 - The builder balances each lane's ``core_clk`` pin against the top's registers with the lane's clock
   latency from its Liberty view (0.53 to 0.56 ns at the slow corner).
 
@@ -418,7 +418,9 @@ The clock wiring is built in with the tree. Trunk nets, every net above the leav
 feed carry twice the width and three times the spacing of their layer, kept to Metal4 and Metal5 so
 that the spacing costs no detour; leaf nets over 100 um get the same rule, and leaf nets of 60 to
 100 um three times the spacing alone. Clock buffers and inverters are grown by the span of their nets,
-before and after the tree is evened out. Release 1.2 gave these nets the rule only in its crosstalk ECO,
+before and after the tree is evened out. The tree builder puts a buffer at least every 500 um on its own
+upper nets, which otherwise ran up to 1.4 mm between two buffers and took the largest crosstalk glitches
+(run 39). Release 1.2 gave these nets the rule only in its crosstalk ECO,
 on routes that came out about twice as resistive, and its mean insertion rose to 2.419 ns (run 31).
 
 The project's own report (``make -f flow/flow.mk own-clock-tree``) measures each clock on the routed
@@ -428,13 +430,13 @@ chip, from the pad to the register clock pins without derates:
 corner   levels  insertion, min to max (ns)  mean     skew     1st to 99th         SRAM clock pins
                                                                percentile (ns)     (ns)
 =======  ======  ==========================  =======  =======  ==================  ================
-slow     10-12   2.02 to 2.34                2.14 ns  0.32 ns  2.04 to 2.29        1.73 to 2.08
-fast     10-12   0.86 to 1.00                0.92 ns  0.14 ns  0.87 to 0.99        0.77 to 0.97
+slow     13-16   2.12 to 2.34                2.22 ns  0.22 ns  2.14 to 2.32        1.81 to 2.09
+fast     13-16   0.95 to 1.06                1.00 ns  0.11 ns  0.96 to 1.05        0.81 to 0.95
 =======  ======  ==========================  =======  =======  ==================  ================
 
-The tree has 2,011 buffers at the top, 44 inside the lanes, and 1,558 clock gates (run 38, release
-2.0). The tree meets the plan. The lanes' core registers are reached 2.108 ns after the pad on average,
-against 2.138 ns at the top. Release 1.3's tree, after release 1.2's ECO, gave 2.420 ns mean and
+The tree has 3,380 buffers at the top, 44 inside the lanes, and 1,558 clock gates (run 41, release
+2.0). The tree meets the plan. The lanes' core registers are reached 2.241 ns after the pad on average,
+against 2.216 ns at the top. Release 1.3's tree, after release 1.2's ECO, gave 2.420 ns mean and
 0.312 ns of skew (run 34), and release 1.1's 2.38 ns (run 28). Sign-off's clock checks pass, and every register on a port path stays within its limit of
 the mean.
 
@@ -473,9 +475,9 @@ queue_rd_rst_n   ref_clk   34     return                                6       
 
 Release 1.3 added ``dac_count_rst_n``, whose synchronizer sits beside the converter domain's own. It has
 one pin, the underflow toggle's clear in the dac region, 740 um north. Release 1.3's ECO reached it
-through two ``sg13g2_buf_8``; release 2.0 builds its tree like the others, four cells deep, and it arrives
-0.48 to 0.53 ns after its select at the slow corner, with +10.31 ns of recovery and +0.42 ns of removal
-at the fast corner (run 38).
+through two ``sg13g2_buf_8``; release 2.0 builds its tree like the others, six cells deep, and it arrives
+0.65 to 0.72 ns after its select at the slow corner, with +10.24 ns of recovery and +0.48 ns of removal
+at the fast corner (run 41).
 
 Each reset is built as a tree after global placement, before the placement repair, to this plan:
 
@@ -499,45 +501,46 @@ insertion in the table, from the select's output to the latest pin. The fast cor
 Recovery on a core_clk reset has one period less the setup uncertainty (0.25 ns), the recovery time
 (up to 0.37 ns), the synchronizer's clock to output and the select (about 0.6 ns), and the clock skew
 between the synchronizer and the latest pin (up to 0.85 ns for 99% of the registers). That leaves
-about 5.4 ns for the tree at the slow corner against the link reset's 2.6 ns, and the dac_clk and
+about 5.4 ns for the tree at the slow corner against the link reset's 3.2 ns, and the dac_clk and
 ref_clk resets have longer periods. Removal at the fast corner needs the release to arrive after the
 sink's clock edge plus the hold uncertainty (0.05 ns) and the removal time, which is about -0.08 ns
 for the kit's reset flops. Clock to output and the select take about 0.2 ns, so the tree's shortest
 insertion must cover the clock skew between the synchronizer and its earliest pin less about 0.2 ns.
-The shortest tree, the core reset's, reaches its first pins 0.28 ns after the select at the fast
+The shortest tree, the core reset's, reaches its first pins 0.32 ns after the select at the fast
 corner, which covers up to 0.5 ns of skew. In test mode the select passes the ``rst_n`` pad to the
 same trees, and the tester's input window leaves recovery and removal several ns of margin.
 
 The flow builds the trees of the ``rst_n``, ``scan_en`` and ``test_mode`` pads the same way, and the
 lanes' reset-request pins get a trunk with a ``sg13g2_buf_8`` beside each request gate. Leaves span at
-most 150 um and are sized by span, trunk buffers stand every 250 um at points clear of the macros, and
-sink groups more than 300 um from the tree get chains of repeaters. Every net above the leaves carries
+most 150 um and are sized by span, trunk buffers stand every 150 um at the chip (250 um in the lane) at
+points clear of the macros, and sink groups more than 300 um from the tree get chains of repeaters. Every net above the leaves carries
 twice the width and three times the spacing of its layer, on Metal4 and Metal5. Release 1.1 left these
 trees as the repair steps' chains of ``sg13g2_buf_1`` and ``sg13g2_inv_1`` (26 cells deep on
 ``scan_en``), and release 1.2 rebuilt them only in its crosstalk ECO. The transition on the ``scan_en``
-and ``test_mode`` trees is at most 0.199 ns at the slow corner, at the pads' outputs, against the data
-limit of 0.75 ns (``make -f flow/flow.mk tree-slew``, run 38).
+and ``test_mode`` trees is at most 0.198 ns at the slow corner, at the pads' outputs, against the data
+limit of 0.75 ns (``make -f flow/flow.mk tree-slew``, run 41).
 
 The project's own report (``make -f flow/flow.mk chip-reset-report``) measures each tree on the
-routed chip with extracted wires and the 5% derates, in functional mode (run 38, release 2.0):
+routed chip with extracted wires and the 5% derates, in functional mode (run 41, release 2.0):
 
 ===============  ======  ======  ==========  ==========  ==========  ==========  ==========  ==========
 reset            pins    cells   insertion,  insertion,  recovery,   removal,    recovery,   removal,
                          passed  slow (ns)   fast (ns)   slow (ns)   slow (ns)   fast (ns)   fast (ns)
 ===============  ======  ======  ==========  ==========  ==========  ==========  ==========  ==========
-link_rst_n       1412    9-20    1.16-2.57   0.50-1.12   3.70        1.60        5.73        0.65
-core_rst_n       440     5-12    0.66-1.52   0.28-0.66   4.88        1.09        6.25        0.42
-play_rst_n       311     12-19   1.37-2.48   0.60-1.13   4.39        1.61        6.00        0.66
-ret_rst_n        95      13-13   1.48-1.70   0.65-0.74   17.19       2.00        18.66       0.82
-dac_rst_n        55      7-7     0.83-0.99   0.36-0.43   9.04        1.44        10.10       0.57
-dac_count_rst_n  1       4-4     0.48-0.53   0.20-0.23   9.53        1.07        10.31       0.42
-queue_wr_rst_n   35      12-12   1.40-1.60   0.61-0.70   4.65        1.99        6.15        0.81
-queue_rd_rst_n   34      12-12   1.39-1.58   0.61-0.69   17.32       1.92        18.72       0.79
+link_rst_n       1412    12-27   1.44-3.24   0.63-1.42   3.07        1.84        5.44        0.76
+core_rst_n       440     6-16    0.75-1.91   0.32-0.83   4.43        1.24        6.05        0.48
+play_rst_n       311     16-26   1.72-3.14   0.75-1.40   3.90        2.12        5.80        0.88
+ret_rst_n        95      19-19   2.01-2.29   0.88-1.00   16.64       2.50        18.42       1.05
+dac_rst_n        55      10-10   1.08-1.26   0.47-0.55   8.74        1.67        9.96        0.68
+dac_count_rst_n  1       6-6     0.65-0.72   0.28-0.31   9.41        1.21        10.24       0.48
+queue_wr_rst_n   35      18-18   1.92-2.18   0.84-0.95   4.13        2.37        5.91        0.99
+queue_rd_rst_n   34      18-18   1.92-2.17   0.84-0.95   16.74       2.41        18.46       1.00
 ===============  ======  ======  ==========  ==========  ==========  ==========  ==========  ==========
 
-The link and play resets run over their planned insertion (up to 2.57 and 2.48 ns against 1.6 and
-1.2 ns), from the repeater chains that carry them to sink groups far from their trees; the link reset's
-recovery is +3.70 ns here and +3.60 ns in sign-off, against +4.13 ns in release 1.3 (run 34).
+Every reset runs over its planned insertion, the link and play resets most (up to 3.24 and 3.14 ns
+against 1.6 and 1.2 ns): their repeater chains reach sink groups far from their trees, and at the chip
+the trunks take a stage every 150 um, which the crosstalk bound asked for (run 39). The link reset's
+recovery is +3.07 ns here and +2.93 ns in sign-off, against +4.13 ns in release 1.3 (run 34).
 
 Crosstalk bound
 ---------------
@@ -751,11 +754,11 @@ The check (``make -f flow/flow.mk crosstalk``) takes its nets and figures as fol
   release 1.1, where the check gives 0.48 at the fast corner). It works on placement and global-route
   estimates, so the check does not use it.
 
-On release 2.0 (run 38) the lane passes at both corners (worst 0.233 of the supply at the slow corner,
-0.225 at the fast one) and the chip at the slow corner (worst 0.293). At the fast corner 7 chip nets stay
-over the bound, worst 0.359: clock nets and reset repeater nets between the SRAM channels, whose upright
-wiring must leave the column to pass its SRAMs. Each is driven by an ``sg13g2_buf_16`` and carries about
-half its capacitance as coupling. This item stays open (``signoff/pending``).
+On release 2.0 (run 41) the check passes at both levels and corners: the lane's worst is 0.233 of the
+supply at the slow corner and 0.225 at the fast one, the chip's 0.250 and 0.276. Run 38, before the tree
+builder's buffer distance and the chip's 150 um trunk stages, left 7 chip nets over at the fast corner
+(worst 0.359): two of the builder's two-pin clock nets of 1.0 and 1.4 mm, and trunk stages that the router
+took up to 750 um around the SRAMs (run 39).
 
 Data transition limit
 ---------------------
@@ -784,7 +787,7 @@ builder keeps to about 0.25 ns at the registers at the slow corner.
 The limit is set on the data paths of each clock (``set_max_transition -data_path``), so the clock tree
 keeps its own target and the scan enable and test-mode trees, which never switch within a mode, are not
 bound by the constraints. The flow still holds those two trees to the same 0.75 ns, and
-``make -f flow/flow.mk tree-slew`` checks every pin of them on the routed chip (worst 0.199 ns, run 38). dac_clk, ref_clk and spi_sclk get no limit, because their data end on the board side of the output
+``make -f flow/flow.mk tree-slew`` checks every pin of them on the routed chip (worst 0.198 ns, run 41). dac_clk, ref_clk and spi_sclk get no limit, because their data end on the board side of the output
 pads, where the 10 pF board load sets a slew of about 2.8 ns at the slow corner. Their few on-chip nets are
 held only to the Liberty limit. Shift and capture set no limit at the chip, since core_clk launches every
 output there, and the functional mode covers the same nets. The lane holds the limit on all its clocks in
