@@ -74,3 +74,9 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,commit
 38,lrx_lane,routed (sign-off and release run),1.981,0.000,0.088,,0,29441,ab0adf4
 38,lrx_chip,routed (sign-off and release run),0.771,0.000,0.116,0,0,814845,ab0adf4
 38,lrx_chip,drc with the extra rules (lanes as black boxes),,,,,0,,ab0adf4
+39,lrx_chip,development build of the fourth crosstalk approach (sign-off slack),0.799,0.000,0.133,0,0,828789,3757162
+40,lrx_lane,routed (sign-off),1.981,0.000,0.088,,0,29441,21a6131
+40,lrx_chip,routed (sign-off; record failed on power),0.799,0.000,0.133,0,0,828789,21a6131
+41,lrx_lane,routed (sign-off and release run),1.981,0.000,0.088,,0,29441,ef4a6ec
+41,lrx_chip,routed (sign-off and release run),0.799,0.000,0.133,0,0,828789,ef4a6ec
+41,lrx_chip,drc with the extra rules (lanes as black boxes),,,,,0,,ef4a6ec
