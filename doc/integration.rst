@@ -86,7 +86,8 @@ functional constraints. The check fails on a missing file, an error, a net witho
 abstract whose pins differ from the model's, and any warning except the few listed in
 ``tools/handoff_messages.tsv`` with their reasons. Each chip port's net joins its bond pad to the pad cell by
 abutment and has no wire, so it has no parasitics and is counted apart, as is a spare cell's output,
-which drives no net until an ECO takes the cell. The check reports the worst
+which drives no net until an ECO takes the cell, and an output whose net reaches no other pin, which the
+summary names (two inverters of the timing repair in release 2.0). The check reports the worst
 setup and hold slack of each session in ``build/handoff_check/summary.txt`` but does not judge them,
 since sign-off does. A plain timer takes a reference pin's early arrival for setup, so the lane's
 output paths show a little less setup slack there than in sign-off.

@@ -4,15 +4,15 @@ Electrum-LRX release notes
 Release 2.0
 -----------
 
-Release 2.0 is commit ab0adf4. It is one full build of both levels from ``rtl/``, with the reset, pad and
+Release 2.0 is commit ef4a6ec. It is one full build of both levels from ``rtl/``, with the reset, pad and
 clock trees, the clock wiring rules and the spare cells built into the flow, and no ECO stage. One
-``make signoff`` of that commit from a clean checkout with an empty build folder (run 38, 26.7 minutes)
-gave the sign-off column below. The release runs, the kit's extra DRC rules and ``make handoff`` were
-run on its build; the hand-off ran at commit 0ee58d1, whose only change to the build is the hand-off
-check's reading of the spare cells' unconnected outputs.
+``make signoff`` of that commit from a clean checkout with an empty build folder (run 41, 29.9 minutes)
+gave the sign-off column below, and every own check passed on it, crosstalk included. ``signoff/pending``
+is empty, so release 2.0 is signed off. The release runs, the kit's extra DRC rules and ``make handoff``
+were run on its build.
 
 =================  ==========================  ==========================
-configuration      sign-off, run 38            release run, run 38
+configuration      sign-off, run 41            release run, run 41
 =================  ==========================  ==========================
 lrx_lane           SIGNOFF PASS (28 passed)    SIGNOFF PASS (28 passed)
 lrx_chip           SIGNOFF PASS (31 passed)    SIGNOFF PASS (31 passed)
@@ -20,12 +20,12 @@ lrx_chip           SIGNOFF PASS (31 passed)    SIGNOFF PASS (31 passed)
 
 The kit's extra DRC rules on the chip (``signoff/lrx_chip_extra.toml``, ``--only drc``) passed, with the
 lanes as black boxes.
-``make handoff`` ended with HANDOFF CHECK PASS, with the spare-cell file and both levels' scan chains.
+``make handoff`` ended with HANDOFF CHECK PASS at commit ceef49c, with the spare-cell file and both
+levels' scan chains; that commit only changes how the hand-off check counts an output that drives nothing.
 
-Every own check passes on run 38 but one: 7 chip nets stay over the crosstalk bound of 0.3 of the supply
-at the fast corner (worst 0.359), which stands in ``signoff/pending``, so release 2.0 is not signed off
-in the project's own terms. The core clock's mean insertion is 2.137 ns at the slow corner with 0.324 ns
-of skew, within the plan, and that item left ``signoff/pending``.
+The core clock's mean insertion is 2.217 ns at the slow corner with 0.221 ns of skew, within the plan.
+Run 38, of the flow before the tree builder's buffer distance and the chip's 150 um trunk stages, signed
+off both levels too, but left 7 chip nets over the crosstalk bound at the fast corner.
 
 What changed:
 
@@ -47,39 +47,47 @@ What changed:
   ``sg13g2_buf_16`` in stages of at most 250 um; clock buffers are grown by the span of their nets.
 - Resets, scan enable and test mode: the flow builds the domain reset trees, the ``rst_n``,
   ``scan_en`` and ``test_mode`` pad trees and the lanes' reset-request trunks, with leaves within 150 um,
-  trunk buffers every 250 um and repeater chains to far sink groups, under the same wire rule. The new own
-  check ``tree-slew`` holds the scan enable and test-mode trees to the 0.75 ns data transition limit
-  (worst 0.199 ns).
+  trunk buffers every 150 um at the chip (250 um in the lane) and repeater chains to far sink groups, under
+  the same wire rule. The tree builder puts a buffer at least every 500 um on its own upper nets. The
+  crosstalk check passes at both levels and corners (chip worst 0.276 of the supply at the fast corner).
+  The new own check ``tree-slew`` holds the scan enable and test-mode trees to the 0.75 ns data
+  transition limit (worst 0.198 ns).
 - The flow's stage reports after global route read the global router's parasitics, and after detailed
   route the extracted ones. ``make signoff`` ends with ``make -f flow/flow.mk release-checks``.
-- ``runs/signoff.csv`` was renewed from run 37 (commit ab0adf4).
+- ``runs/signoff.csv`` was renewed from runs 37, 39 and 40 (commits ab0adf4, 21a6131 and ef4a6ec).
 
-What moved against release 1.3 (run 34 against run 38; the record of runs 36 to 38 gives the whole table,
+What moved against release 1.3 (run 34 against run 41; the record of runs 36 to 41 gives the whole table,
 made by ``flow/compare_runs.py``, and the causes): the core clock's mean insertion fell from 2.420 to
-2.137 ns, the clock slew from 89 to 57 ps, the summed IR drop on VDD from 0.113% to 0.104%, and every
-removal slack rose. Worse are hold (+0.146 to
-+0.116 ns at the fast corner, on scan paths in the SRAM column, which sign-off's extraction reads about
-0.03 ns shorter than the flow does), setup inside the chip at the slow corner (+1.502 to +1.176 ns, on
-the SRAM read path, now that the SRAMs are clocked 0.06 to 0.41 ns ahead of the registers instead of
-about 1 ns), the worst recovery (+4.130 to +3.603 ns, the link reset through its repeater chains), power
-(91.26 to 94.93 mW, of which 3.57 mW in the clock tree's grown buffers and wide wires), cell area (776,598
-to 814,845 um2: spare cells, the trees and the clock buffers), the worst data transition (0.57 to
-0.715 ns, still under 0.75 ns) and the summed IR drop on VSS (0.095% to 0.113%).
+2.217 ns and its skew from 0.312 to 0.221 ns, the clock slew from 89 to 58 ps, the DAC port's setup at
+the fast corner rose by 25 ps, the crosstalk glitch fell from 0.293 to 0.276 of the supply, and the
+removals in shift mode rose. Worse are setup inside the chip at the slow corner (+1.502 to +0.977 ns, on
+the SRAM read path, now that the SRAMs are clocked 0.12 to 0.40 ns ahead of the registers instead of
+about 1 ns), the worst recovery (+4.130 to +2.935 ns, the deeper reset trees), removal in functional mode
+(+0.289 to +0.216 ns at the fast corner, the soft reset into the link reset synchronizer), hold (+0.146
+to +0.133 ns at the fast corner, on paths that sign-off's extraction reads about 0.03 ns shorter than
+the flow does), power (91.26 to 93.93 mW, 2.60 mW of it in the larger clock tree), cell area (776,598 to
+828,789 um2: spare cells, the trees and the clock buffers), the worst data transition (0.572 to 0.621 ns,
+still under 0.75 ns) and the summed IR drop on VSS (0.095% to 0.116%).
 
 Open items of release 2.0
 -------------------------
 
-- Seven chip nets stay over the crosstalk bound at the fast corner (worst 0.359 of the supply): clock nets
-  and reset repeater nets between the SRAM channels. Three approaches were tried (run 36's record).
-- Hold at the fast corner is +0.116 ns against release 1.3's +0.146 ns. A larger hold margin in the flow
-  reached +0.125 ns for 3,000 more hold buffers and was not kept.
+- Hold at the fast corner is +0.133 ns against release 1.3's +0.146 ns. A larger hold margin in the flow
+  reached +0.125 ns on run 37's flow for 3,000 more hold buffers and was not kept.
+- Two inverters of the timing repair (``rebuffer8773`` and ``rebuffer8834``) drive nothing. The flow
+  leaves them, and the hand-off check names them.
+- The chip's hand-off views give -0.066 ns of hold in capture mode at the slow corner on ``lane0_d[0]``
+  into the lane's view, where flat timing of both netlists gives at least +0.308 ns; the views are the
+  more pessimistic there, and the tester's 0.5 ns hold window on the lane inputs sets it.
+- Setup inside the chip at the slow corner is +0.977 ns, 0.525 ns less than release 1.3's, because the
+  SRAMs lead the registers by less; the SRAM feed's lead was not tuned.
 - Chip mutants 25, 103 and 108 count as survivors in sign-off's mutant check, which runs only the chip
   testbench; unit benches kill them. Lane mutant 8 cannot be killed by a test that follows the interface
   specification, and lane mutant 20 is killed only by the lane unit bench.
 - The crosstalk check leaves out crosstalk delay, couplings between the chip and a lane, skewed corners,
   mismatch in the bound, and the SRAM and pad input stages.
 - The flow's final timing report reads the pad nets about eight times slower than sign-off's extraction,
-  so its worst hold at the slow corner is -0.81 ns on the lanes' input paths, where sign-off gives at
+  so its worst hold at the slow corner is -0.99 ns on the lanes' input paths, where sign-off gives at
   least +0.43 ns; sign-off's figures are the ones quoted.
 - The other open items of release 1.2 below stand, but for the crosstalk trunks, the UNDERFLOWS count
   and the core clock's insertion.

@@ -9,9 +9,9 @@ lane is a hardened partition placed four times. The plan's size of about 30,000 
 gates and is corrected to the measured one at the largest deskew depth, 64 (specification, "Size estimate
 and deskew depth").
 
-![Chip after routing, release 2.0 (run 38): lanes, SRAM banks and regions labelled](runs/lrx_chip_final.png)
+![Chip after routing, release 2.0 (run 41): lanes, SRAM banks and regions labelled](runs/lrx_chip_final.png)
 
-Close views of release 2.0's chip (run 38): one spare-cell set in `runs/lrx_chip_spare_close*.png`, and the SRAM
+Close views of release 2.0's chip (run 41): one spare-cell set in `runs/lrx_chip_spare_close*.png`, and the SRAM
 clock feed's trunk and chain buffers with their nets in `runs/lrx_chip_clock_close*.png`. Close views of
 release 1.3's functional ECO are in `runs/lrx_chip_feco_close_*.png`.
 
@@ -20,37 +20,36 @@ release 1.3's functional ECO are in `runs/lrx_chip_feco_close_*.png`.
 HEAD builds release 2.0 from `rtl/`: `make signoff` rebuilds both levels to GDS with the reset, pad and
 clock trees, the clock wiring rules and the spare cells built in, with no patch recovery and no ECO stage,
 then signs off `lrx_lane` and `lrx_chip` and runs the own checks (`make -f flow/flow.mk release-checks`).
-Release 2.0 is commit ab0adf4, and every figure below comes from run 38, one `make signoff` of that commit
+Release 2.0 is commit ef4a6ec, and every figure below comes from run 41, one `make signoff` of that commit
 on a clean checkout with an empty build folder: **SIGNOFF PASS for `lrx_lane` (28 passed) and `lrx_chip`
-(31 passed)**. Every own check passes but one: crosstalk at the chip's fast corner (7 nets over 0.3 of
-the supply, worst 0.359), which stands in `signoff/pending`, so release 2.0 is not signed off in the
-project's own terms. Releases 1.3 (c2ebb64), 1.2 (dd01452), 1.1 (60e93b1) and 1.0 (6b40349) are built at
+(31 passed)**, and every own check passes, crosstalk included. `signoff/pending` is empty, so release 2.0
+is signed off. Releases 1.3 (c2ebb64), 1.2 (dd01452), 1.1 (60e93b1) and 1.0 (6b40349) are built at
 their own commits, a clean clone beside the lock with `make signoff`, and are described in
 [doc/release_notes.rst](doc/release_notes.rst).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| Core clock | 7.5 ns, setup slack at least 0 with 0.25 ns uncertainty and 5% OCV | chip +1.176 ns slow (SRAM read path), +0.771 ns fast (the DAC port); lane +1.981 ns slow | 38 |
-| Hold, every corner | at least 0 (0.05 ns uncertainty) | chip +0.116 ns (func and shift, fast); lane +0.088 ns | 38 |
-| Core clock tree | mean insertion at most 2.4 ns, skew at most 0.6 ns at the slow corner, lanes within 0.1 ns of the top | 2.137 ns mean, 0.324 ns skew, lanes 2.108 ns against 2.138 ns (`own-clock-tree`) | 38 |
-| Reset trees | recovery and removal of every synchronized reset at both corners | link reset 9 to 20 cells for 1,412 pins, recovery +3.60 ns at the slow corner, worst removal +0.36 ns at the fast corner (sign-off); every reset's figures in the specification's reset table (`chip-reset-report`) | 38 |
-| Crosstalk | peak glitch at most 0.3 of the supply on nets ahead of clears, clock pins, the scan enable and the test-mode select | lane 0.233; chip 0.293 slow, **0.359 fast, 7 nets over** (pending) | 38 |
-| Data transition | at most 0.75 ns on the core and lane clocks' data paths, and on the scan enable and test-mode trees | worst 0.715 ns chip, 0.434 ns lane (`data-slew`); 0.199 ns on both trees (`tree-slew`) | 38 |
-| Throughput | at least 90 MSPS with back-to-back 256-byte payloads | 90.01 MSPS (`test=workload`) | 38 |
-| Data latency | at most 12 core cycles | 9 cycles on the RTL, and 9 on the chip's final netlist for the shortest and longest packet and the bank-conflict candidates | 38 |
-| Lane input window | data 1.0 to 4.0 ns after each lane clock edge | met (sign-off, pin-timed, both edges) | 38 |
-| DAC port | 5.0 ns / 1.0 ns to the forwarded clock, 10 pF | met at both corners (sign-off slack and port skew) | 38 |
-| Static IR drop | 3% per rail, 2% chip and 1% lane | VDD chip 0.084% + lane 0.019% = 0.104%; VSS 0.113% | 38 |
-| Size | about 30,000 cells planned, deskew depth 16 to 64 | 24,915 at synthesis at depth 64, so the planned size is corrected to the measured one | 38 |
-| Die | height from the west pad column, width for 50% at synthesis, at most 5,000,000 um2 | 1,710 x 2,920 um = 4,993,200 um2, core 1,009 x 2,215 um | 38 |
-| Utilization | 50% at synthesis | 50% at synthesis by construction; routed 64.1% chip, 58.6% lane (`flow/utilization.py`) | 38 |
-| Signal layers | Metal1 to Metal5 | chip: no signal wire above Metal5, ports on the TopMetal2 bond pads (`flow/check_signal_layers.py`); lane: routed on Metal2 to Metal4, held to its top layer of Metal5 by its sign-off | 38 |
-| Global routing | no overflow | none after the router's repairs | 38 |
-| DRC and LVS | clean, density rules included | clean at both levels; the kit's extra rules clean on the chip (`signoff/lrx_chip_extra.toml`) | 38 |
-| Power | sustained workload | 94.93 mW, of which 61.55 mW in the pads | 38 |
-| Spare cells | 30 sets as the specification places them | 480 cells, 9,689 um2, in the hand-off's spare-cell file, read against the netlist by `make handoff-check` | 38 |
-| Lane partition | signed off | SIGNOFF PASS (`lrx_lane`), release run too | 38 |
-| Chip | signed off | SIGNOFF PASS (`lrx_chip`); own checks pending as above | 38 |
+| Core clock | 7.5 ns, setup slack at least 0 with 0.25 ns uncertainty and 5% OCV | chip +0.977 ns slow (SRAM read path), +0.799 ns fast (the DAC port); lane +1.981 ns slow | 41 |
+| Hold, every corner | at least 0 (0.05 ns uncertainty) | chip +0.133 ns (shift, fast), +0.138 ns (func, fast); lane +0.088 ns | 41 |
+| Core clock tree | mean insertion at most 2.4 ns, skew at most 0.6 ns at the slow corner, lanes within 0.1 ns of the top | 2.217 ns mean, 0.221 ns skew, lanes 2.241 ns against 2.216 ns (`own-clock-tree`) | 41 |
+| Reset trees | recovery and removal of every synchronized reset at both corners | link reset 12 to 27 cells for 1,412 pins, recovery +2.93 ns at the slow corner, worst removal +0.22 ns at the fast corner (sign-off); every reset's figures in the specification's reset table (`chip-reset-report`) | 41 |
+| Crosstalk | peak glitch at most 0.3 of the supply on nets ahead of clears, clock pins, the scan enable and the test-mode select | lane 0.233 slow, 0.225 fast; chip 0.250 slow, 0.276 fast (`make -f flow/flow.mk crosstalk`) | 41 |
+| Data transition | at most 0.75 ns on the core and lane clocks' data paths, and on the scan enable and test-mode trees | worst 0.621 ns chip, 0.434 ns lane (`data-slew`); 0.198 ns on the trees (`tree-slew`) | 41 |
+| Throughput | at least 90 MSPS with back-to-back 256-byte payloads | 90.01 MSPS (`test=workload`) | 41 |
+| Data latency | at most 12 core cycles | 9 cycles on the RTL, and 9 on the chip's final netlist for the shortest and longest packet and the bank-conflict candidates | 41 |
+| Lane input window | data 1.0 to 4.0 ns after each lane clock edge | met (sign-off, pin-timed, both edges) | 41 |
+| DAC port | 5.0 ns / 1.0 ns to the forwarded clock, 10 pF | met at both corners (sign-off slack and port skew) | 41 |
+| Static IR drop | 3% per rail, 2% chip and 1% lane | VDD chip 0.091% + lane 0.019% = 0.111%; VSS 0.116% | 41 |
+| Size | about 30,000 cells planned, deskew depth 16 to 64 | 24,915 at synthesis at depth 64, so the planned size is corrected to the measured one | 41 |
+| Die | height from the west pad column, width for 50% at synthesis, at most 5,000,000 um2 | 1,710 x 2,920 um = 4,993,200 um2, core 1,009 x 2,215 um | 41 |
+| Utilization | 50% at synthesis | 50% at synthesis by construction; routed 64.7% chip, 58.6% lane (`flow/utilization.py`) | 41 |
+| Signal layers | Metal1 to Metal5 | chip: no signal wire above Metal5, ports on the TopMetal2 bond pads (`flow/check_signal_layers.py`); lane: routed on Metal2 to Metal4, held to its top layer of Metal5 by its sign-off | 41 |
+| Global routing | no overflow | none after the router's repairs | 41 |
+| DRC and LVS | clean, density rules included | clean at both levels; the kit's extra rules clean on the chip (`signoff/lrx_chip_extra.toml`) | 41 |
+| Power | sustained workload | 93.93 mW, of which 61.56 mW in the pads | 41 |
+| Spare cells | 30 sets as the specification places them | 480 cells, 9,689 um2, in the hand-off's spare-cell file, read against the netlist by `make handoff-check` | 41 |
+| Lane partition | signed off | SIGNOFF PASS (`lrx_lane`), release run too | 41 |
+| Chip | signed off | SIGNOFF PASS (`lrx_chip`), release run too; every own check passes | 41 |
 
 The signal layer rule is checked at each level where it can hold. At the lane, sign-off's routing check
 holds the top layer to the lane's limit. At the chip, the signal ports are the bond pads, which lie on
@@ -63,8 +62,8 @@ What stays open is listed in the release notes. Sign-off's mutant check catches 
 by unit testbenches. Lane mutant 20 is caught by the lane unit bench, and lane mutant 8 is the lane fed
 an inverted lane clock, which the interface allows. The flow's stage reports after global and detailed
 routing read the router's and the flow's extracted parasitics; the flow's extraction gives the pad nets
-about eight times the delay that sign-off's does, so sign-off's figures are the ones quoted (run 38's
-record gives both).
+about eight times the delay that sign-off's does, so sign-off's figures are the ones quoted (the record of
+runs 36 to 41 gives both).
 
 RTL freeze: the RTL was frozen at commit fd6998f. After it, three changes went in, each with its reason. The
 reset synchronizer's test-mode select became a kit mux cell (commit 54003b2), so that the crossing check
@@ -98,7 +97,7 @@ signs off `lrx_lane` and `lrx_chip` alone.
 | `make -f flow/flow.mk chip-reset-report` | each synchronized reset's pins, buffers passed, insertion, recovery and removal at both corners on the routed chip |
 | `signoff run signoff/lrx_chip_extra.toml --only drc --out DIR` | the kit's extra DRC rules on the chip, which the normal chip configuration leaves out |
 | `make handoff` | after `make signoff`: the hand-off views of the release layouts into `build/handoff/` (GDS, LEF, netlist, scan chains, the chip's spare cells, and Liberty, SPEF and constraints of every mode at each corner, the chip's LEF being its die abstract and its Liberty a timing model of the die), then `make handoff-check` |
-| `make handoff-check` | each level's GDS held to its abstract, each scan description's cells found in the netlist, the chip's spare cells found and tied off there, and every other hand-off file read back in a plain timing session, each level, mode and corner in its own; fails on a missing file, an error, an unmatched name or a net without parasitics (a spare cell's unconnected output is counted apart) |
+| `make handoff-check` | each level's GDS held to its abstract, each scan description's cells found in the netlist, the chip's spare cells found and tied off there, and every other hand-off file read back in a plain timing session, each level, mode and corner in its own; fails on a missing file, an error, an unmatched name or a net without parasitics (a spare cell's unconnected output, and an output whose net reaches no other pin, are counted apart, the latter named in the summary) |
 | `make -f flow/pictures.mk chip-pictures` | after `make signoff`: the labelled layout picture of the chip (`runs/lrx_chip_final.png`) and close views of one spare-cell set (`runs/lrx_chip_spare_close*.png`); `PICTURE_DEF` and `CLOSE_CELLS` name another layout and other cells (`CLOSE_CELLS='lrx_sram_trunk* lrx_sram_chain*' CLOSE_REACH=300 CLOSE_PNG=runs/lrx_chip_clock_close.png` for the SRAM clock feed) |
 | `make -f flow/flow.mk own-checks` | the project's own checks on the final layouts: flat timing in every mode, outputs after reset, latency on the netlist, port clocks, clock trees, IR sum |
 | `make -f flow/flow.mk data-slew SLEW_SPEF_LANE=F SLEW_SPEF_CHIP=F` | after `make signoff`: data nets over the constraints' max transition at both levels, on the SPEF files given (sign-off's slow corner) |
