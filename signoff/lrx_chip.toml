@@ -1,4 +1,5 @@
 include = "signoff/lrx_chip_base.toml"
+design = "design.json"
 
 [files]
 synth = "build/lrx_chip/synth/lrx_chip.v"

@@ -1,5 +1,4 @@
 include = "signoff/lrx_chip.limits.toml"
-design = "design.json"
 
 # Pad cells' timing views, one per corner
 [[corner]]

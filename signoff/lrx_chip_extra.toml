@@ -1,4 +1,5 @@
 include = "signoff/lrx_chip_base.toml"
+design = "design.json"
 name = "lrx_chip-extra"
 
 [files]
