@@ -246,13 +246,13 @@ chip-final: chip-route
 # recovery and removal. It reads the routed database as it stands, like the other reports after make
 # signoff, since a call without that run's LANE_VIEW_STAGE would rebuild the chip on placed lane views.
 chip-reset-report:
-	test -f $(CHIP_RESULTS)/6_final.odb
+	test -f $(FINAL_CHIP_RESULTS)/6_final.odb
 	for corner in slow fast; do \
 	  libs="$(CHIP_LIBS)"; [ $$corner = fast ] && libs="$(CHIP_FAST_LIBS)"; \
-	  LRX_ODB=$(CHIP_RESULTS)/6_final.odb LRX_LIBS="$$libs" LRX_SDC=$(CHIP_SDC) LRX_PARASITICS=extract \
-	    LRX_CORNER=$$corner LRX_REPORT=$(CHIP_BUILD)/reset_trees.$$corner.txt \
-	    $(PNR_DEF) $(CHIP_HOOKS)/reset_report.tcl > $(CHIP_BUILD)/reset_trees.$$corner.log 2>&1 || exit 1; \
-	  cat $(CHIP_BUILD)/reset_trees.$$corner.txt; \
+	  LRX_ODB=$(FINAL_CHIP_RESULTS)/6_final.odb LRX_LIBS="$$libs" LRX_SDC=$(CHIP_SDC) LRX_PARASITICS=extract \
+	    LRX_CORNER=$$corner LRX_REPORT=$(FINAL_CHIP_BUILD)/reset_trees.$$corner.txt \
+	    $(PNR_DEF) $(CHIP_HOOKS)/reset_report.tcl > $(FINAL_CHIP_BUILD)/reset_trees.$$corner.log 2>&1 || exit 1; \
+	  cat $(FINAL_CHIP_BUILD)/reset_trees.$$corner.txt; \
 	done
 
 # GDS: the kit's seal ring round the die, the layouts of cells, pads, SRAMs and lanes merged, Activ and
@@ -383,8 +383,15 @@ scan-sim: $(if $(filter 3_place,$(SCAN_SIM_STAGE)),chip-place,chip-global-place)
 
 .PHONY: own-checks own-placed-data own-flat-timing own-reset-x own-latency own-port-clocks own-clock-tree own-ir-sum
 
+# The signed-off chip that the own checks read: release 2.0's unless a later stage names another layout,
+# its chains and its sign-off folder
+FINAL_CHIP_RESULTS ?= $(CHIP_RESULTS)
+FINAL_CHIP_BUILD ?= $(CHIP_BUILD)
+FINAL_CHIP_CHAINS ?= $(CHIP_BUILD)/scan/chains.txt
+CHIP_SIGNOFF ?= $(BUILD)/signoff/lrx_chip
+
 OWN_DATA ?= final
-OWN_BUILD := $(BUILD)/own_checks
+OWN_BUILD ?= $(BUILD)/own_checks
 OWN_TIMEOUT ?= 1800
 OWN_CORNERS := slow_1p08V_125C fast_1p32V_m40C
 OWN_LIBS_slow_1p08V_125C := $(STDCELL_SLOW),$(IO_SLOW),$(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
@@ -403,9 +410,9 @@ OWN_PROPAGATED ?= 0
 OWN_INPUTS := own-placed-data
 else
 OWN_LANE_NETLIST := $(BUILD)/signoff/lrx_lane/layout/final.v
-OWN_CHIP_NETLIST := $(BUILD)/signoff/lrx_chip/layout/final.v
+OWN_CHIP_NETLIST := $(CHIP_SIGNOFF)/layout/final.v
 OWN_LANE_SPEF := $(BUILD)/signoff/lrx_lane/parasitics/{corner}.spef
-OWN_CHIP_SPEF := $(BUILD)/signoff/lrx_chip/parasitics/{corner}.spef
+OWN_CHIP_SPEF := $(CHIP_SIGNOFF)/parasitics/{corner}.spef
 OWN_PROPAGATED ?= 1
 OWN_INPUTS :=
 endif
@@ -480,12 +487,12 @@ own-clock-tree: $(OWN_INPUTS)
 # functional constraints hold by case analysis, at the slow corner on sign-off's parasitics; SLEW_LIMIT
 # replaces the constraints' data-path limit
 .PHONY: tree-slew
-TREE_SLEW_BUILD := $(BUILD)/tree_slew
-TREE_SLEW_SPEF ?= $(BUILD)/signoff/lrx_chip/parasitics/slow_1p08V_125C.spef
+TREE_SLEW_BUILD ?= $(BUILD)/tree_slew
+TREE_SLEW_SPEF ?= $(CHIP_SIGNOFF)/parasitics/slow_1p08V_125C.spef
 tree-slew:
 	rm -rf $(TREE_SLEW_BUILD) && mkdir -p $(TREE_SLEW_BUILD)
 	status=0; \
-	LRX_ODB=$(CHIP_RESULTS)/6_final.odb LRX_LIBS="$(CHIP_LIBS)" LRX_SDC=$(CHIP_SDC) LRX_SPEF=$(TREE_SLEW_SPEF) \
+	LRX_ODB=$(FINAL_CHIP_RESULTS)/6_final.odb LRX_LIBS="$(CHIP_LIBS)" LRX_SDC=$(CHIP_SDC) LRX_SPEF=$(TREE_SLEW_SPEF) \
 	  LRX_SLEW_LIMIT=$(SLEW_LIMIT) LRX_TREE_PORTS="scan_en test_mode" LRX_CORNER=slow \
 	  LRX_REPORT=$(TREE_SLEW_BUILD)/lrx_chip.txt \
 	  $(PNR_DEF) $(LRX_ROOT)/flow/tree_slew.tcl > $(TREE_SLEW_BUILD)/lrx_chip.log 2>&1 || status=1; \
@@ -493,14 +500,14 @@ tree-slew:
 	exit $$status
 
 own-ir-sum:
-	python3 $(LRX_ROOT)/flow/ir_drop_sum.py --chip $(BUILD)/signoff/lrx_chip/report.json \
+	python3 $(LRX_ROOT)/flow/ir_drop_sum.py --chip $(CHIP_SIGNOFF)/report.json \
 	  --lane $(BUILD)/signoff/lrx_lane/report.json --out $(OWN_BUILD)/ir_drop
 
 # Data net slew of both routed levels against their functional constraints' max transition, at the slow
 # corner. The flow's own extraction is read unless SLEW_SPEF_LANE and SLEW_SPEF_CHIP name a SPEF of the slow
 # corner, such as sign-off's; SLEW_LIMIT replaces the constraints' limit.
 .PHONY: data-slew
-DATA_SLEW_BUILD := $(BUILD)/data_slew
+DATA_SLEW_BUILD ?= $(BUILD)/data_slew
 SLEW_SPEF_LANE ?=
 SLEW_SPEF_CHIP ?=
 SLEW_LIMIT ?=
@@ -516,7 +523,7 @@ data-slew:
 	rm -rf $(DATA_SLEW_BUILD) && mkdir -p $(DATA_SLEW_BUILD)
 	status=0; \
 	$(call data_slew,lrx_lane,$(LANE_RESULTS)/6_final.odb,$(STDCELL_SLOW),$(SLEW_SPEF_LANE)); \
-	$(call data_slew,lrx_chip,$(CHIP_RESULTS)/6_final.odb,$(CHIP_LIBS),$(SLEW_SPEF_CHIP)); \
+	$(call data_slew,lrx_chip,$(FINAL_CHIP_RESULTS)/6_final.odb,$(CHIP_LIBS),$(SLEW_SPEF_CHIP)); \
 	exit $$status
 
 # Bus plan of the signed-off chip, written into the bus plan document for the run named by SIGNOFF_RUN
@@ -566,7 +573,7 @@ glitch-immunity:
 # that ends on anything but its verdict fails.
 .PHONY: crosstalk crosstalk-lane crosstalk-chip
 CROSSTALK_BOUND := 0.3
-CROSSTALK_BUILD := $(BUILD)/crosstalk
+CROSSTALK_BUILD ?= $(BUILD)/crosstalk
 
 # $(call crosstalk_measure,ODB,TAG,SLOW_LIBS,FAST_LIBS,SDC)
 crosstalk_measure = \
@@ -593,7 +600,7 @@ crosstalk-lane:
 	$(call crosstalk_measure,$(LANE_RESULTS)/5_route.odb,lrx_lane,$(STDCELL_SLOW),$(STDCELL_FAST),$(LANE_SDC))
 
 crosstalk-chip:
-	$(call crosstalk_measure,$(CHIP_RESULTS)/5_route.odb,lrx_chip,$(CHIP_LIBS),$(CHIP_FAST_LIBS),$(CHIP_SDC))
+	$(call crosstalk_measure,$(FINAL_CHIP_RESULTS)/5_route.odb,lrx_chip,$(CHIP_LIBS),$(CHIP_FAST_LIBS),$(CHIP_SDC))
 
 crosstalk:
 	status=0; \
@@ -627,28 +634,28 @@ routed-scan-sim:
 	rm -rf $(ROUTED_SCAN_BUILD) && mkdir -p $(ROUTED_SCAN_BUILD)
 	LRX_ODB=$(LANE_RESULTS)/6_final.odb LRX_NETLIST=$(ROUTED_SCAN_BUILD)/lrx_lane.v \
 	  $(PNR_DEF) $(LRX_ROOT)/flow/export_netlist.tcl > $(ROUTED_SCAN_BUILD)/export_lane.log 2>&1
-	LRX_ODB=$(CHIP_RESULTS)/6_final.odb LRX_NETLIST=$(ROUTED_SCAN_BUILD)/lrx_chip.v \
+	LRX_ODB=$(FINAL_CHIP_RESULTS)/6_final.odb LRX_NETLIST=$(ROUTED_SCAN_BUILD)/lrx_chip.v \
 	  $(PNR_DEF) $(LRX_ROOT)/flow/export_netlist.tcl > $(ROUTED_SCAN_BUILD)/export_chip.log 2>&1
 	python3 $(SCAN_SIM) --build $(ROUTED_SCAN_BUILD) --threads $(THREADS) \
 	  --lane $(ROUTED_SCAN_BUILD)/lrx_lane.v --lane-chains $(LANE_BUILD)/scan/chains.txt \
-	  --chip $(ROUTED_SCAN_BUILD)/lrx_chip.v --chip-chains $(CHIP_BUILD)/scan/chains.txt \
+	  --chip $(ROUTED_SCAN_BUILD)/lrx_chip.v --chip-chains $(FINAL_CHIP_CHAINS) \
 	  --lib $(STDCELL_SLOW) --lib $(IO_SLOW) --lib $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
 
 release-checks:
 	status=0; \
 	$(MAKE) --no-print-directory -f $(LRX_ROOT)/flow/flow.mk own-checks OWN_DATA=final || status=1; \
 	$(MAKE) --no-print-directory -f $(LRX_ROOT)/flow/flow.mk routed-scan-sim || status=1; \
-	python3 $(LRX_ROOT)/flow/check_bond_list.py --layout $(CHIP_BUILD)/final.def --lef $(IO_LEF) || status=1; \
-	python3 $(LRX_ROOT)/flow/check_signal_layers.py --def $(CHIP_BUILD)/final.def || status=1; \
-	for level in lrx_lane lrx_chip; do \
-	  python3 $(LRX_ROOT)/flow/utilization.py --def $(BUILD)/$$level/final.def \
+	python3 $(LRX_ROOT)/flow/check_bond_list.py --layout $(FINAL_CHIP_BUILD)/final.def --lef $(IO_LEF) || status=1; \
+	python3 $(LRX_ROOT)/flow/check_signal_layers.py --def $(FINAL_CHIP_BUILD)/final.def || status=1; \
+	for level in $(LANE_BUILD):$(LANE_BUILD) $(FINAL_CHIP_BUILD):$(CHIP_BUILD); do \
+	  python3 $(LRX_ROOT)/flow/utilization.py --def $${level%%:*}/final.def \
 	    $(addprefix --lef ,$(STDCELL_LEF) $(CHIP_LEFS)) \
-	    --core "$$(sed -n 's/^export CORE_AREA = //p' $(BUILD)/$$level/floorplan/floorplan.mk)" || status=1; \
+	    --core "$$(sed -n 's/^export CORE_AREA = //p' $${level#*:}/floorplan/floorplan.mk)" || status=1; \
 	done; \
 	$(MAKE) --no-print-directory -f $(LRX_ROOT)/flow/flow.mk chip-reset-report || status=1; \
 	$(MAKE) --no-print-directory -f $(LRX_ROOT)/flow/flow.mk crosstalk || status=1; \
 	$(MAKE) --no-print-directory -f $(LRX_ROOT)/flow/flow.mk data-slew \
 	  SLEW_SPEF_LANE=$(BUILD)/signoff/lrx_lane/parasitics/slow_1p08V_125C.spef \
-	  SLEW_SPEF_CHIP=$(BUILD)/signoff/lrx_chip/parasitics/slow_1p08V_125C.spef || status=1; \
+	  SLEW_SPEF_CHIP=$(CHIP_SIGNOFF)/parasitics/slow_1p08V_125C.spef || status=1; \
 	$(MAKE) --no-print-directory -f $(LRX_ROOT)/flow/flow.mk tree-slew || status=1; \
 	exit $$status
