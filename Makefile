@@ -113,9 +113,7 @@ handoff:
 	@for pair in $(HANDOFF_LANE_COPIES); do cp $${pair%%=*} $(HANDOFF)/lrx_lane/$${pair#*=} || exit 1; done
 	@for pair in $(HANDOFF_CHIP_COPIES); do cp $${pair%%=*} $(HANDOFF)/lrx_chip/$${pair#*=} || exit 1; done
 	@$(foreach level,$(HANDOFF_LEVELS),$(call handoff_netlist,$(level)) && ) true
-	LRX_ODB=$(HANDOFF_ODB_lrx_chip) LRX_SPARE_FILE=$(HANDOFF)/lrx_chip/lrx_chip_spare_cells.txt \
-	  $(PNR_DEF) flow/write_spare_cells.tcl > $(HANDOFF_LOGS)/lrx_chip_spare_cells.txt.log 2>&1
-	@tail -1 $(HANDOFF_LOGS)/lrx_chip_spare_cells.txt.log
+	$(MAKE) --no-print-directory handoff-spare-cells
 	LRX_ODB=$(HANDOFF_ODB_lrx_chip) LRX_DIE_LEF=$(HANDOFF)/lrx_chip/lrx_chip.lef \
 	  $(PNR_DEF) flow/write_die_abstract.tcl > $(HANDOFF_LOGS)/lrx_chip.lef.log 2>&1
 	@tail -1 $(HANDOFF_LOGS)/lrx_chip.lef.log
@@ -125,12 +123,58 @@ handoff:
 	ls -l $(addprefix $(HANDOFF)/,$(HANDOFF_LEVELS))
 	$(MAKE) --no-print-directory handoff-check
 
+# The chip's spare-cell file alone, written again from the final database. SPARE_JOINED names a list of
+# cells that a fix adds to the spare sets, one a line: set, instance, master and reason.
+SPARE_JOINED ?=
+
+handoff-spare-cells:
+	mkdir -p $(HANDOFF)/lrx_chip $(HANDOFF_LOGS)
+	LRX_ODB=$(HANDOFF_ODB_lrx_chip) LRX_SPARE_JOINED=$(if $(SPARE_JOINED),$(abspath $(SPARE_JOINED))) \
+	  LRX_SPARE_FILE=$(HANDOFF)/lrx_chip/lrx_chip_spare_cells.txt \
+	  $(PNR_DEF) flow/write_spare_cells.tcl > $(HANDOFF_LOGS)/lrx_chip_spare_cells.txt.log 2>&1
+	@tail -1 $(HANDOFF_LOGS)/lrx_chip_spare_cells.txt.log
+
+# $(call handoff_check,FOLDER,OUT)
+handoff_check = $(PYTHON_EXE) flow/check_handoff.py --pnr "$(PNR_DEF)" --script flow/check_handoff.tcl --handoff $(1) \
+  --accepted $(HANDOFF_MESSAGES) \
+  $(addprefix --kit-lef ,$(HANDOFF_KIT_LEFS)) \
+  $(foreach corner,$(HANDOFF_CORNERS),--corner $(corner)=$(subst $(space),$(comma),$(strip $(handoff_libs_$(corner))))) \
+  --out $(2)
+
 # Every hand-off file read back as a user reads it, each level, mode and corner in a session of its own
 handoff-check:
-	$(PYTHON_EXE) flow/check_handoff.py --pnr "$(PNR_DEF)" --script flow/check_handoff.tcl --handoff $(HANDOFF) \
-	  --accepted $(HANDOFF_MESSAGES) \
-	  $(addprefix --kit-lef ,$(HANDOFF_KIT_LEFS)) \
-	  $(foreach corner,$(HANDOFF_CORNERS),--corner $(corner)=$(subst $(space),$(comma),$(strip $(handoff_libs_$(corner))))) \
-	  --out $(CURDIR)/build/handoff_check
+	$(call handoff_check,$(HANDOFF),$(CURDIR)/build/handoff_check)
 
-.PHONY: help ci bench unit signoff handoff handoff-check
+# The check on copies of build/handoff that differ only in the chip's spare-cell file, one for each
+# tests/cases/spare_cells_*.txt. The cases are written against release 2.0's netlist (run 41). Every copy
+# must fail, and the check must report each line that its case gives after "# expect:".
+HANDOFF_CASES := $(wildcard tests/cases/spare_cells_*.txt)
+HANDOFF_CASE_DIR := $(CURDIR)/build/handoff_cases
+
+handoff-check-cases:
+	@test -n "$(HANDOFF_CASES)" || { echo "handoff-check-cases: no case in tests/cases"; exit 1; }
+	@test -f $(HANDOFF)/lrx_chip/lrx_chip.v || { echo "handoff-check-cases: no hand-off in $(HANDOFF)"; exit 1; }
+	@status=0; \
+	for case in $(HANDOFF_CASES); do \
+	  name=$$(basename $$case .txt); copy=$(HANDOFF_CASE_DIR)/$$name; \
+	  rm -rf $$copy $$copy.check && mkdir -p $$copy/lrx_chip && ln -s $(HANDOFF)/lrx_lane $$copy/lrx_lane && \
+	    ln -s $(HANDOFF)/lrx_chip/* $$copy/lrx_chip/ && rm $$copy/lrx_chip/lrx_chip_spare_cells.txt && \
+	    cp $$case $$copy/lrx_chip/lrx_chip_spare_cells.txt || exit 1; \
+	  if $(call handoff_check,$$copy,$$copy.check) > $$copy.log 2>&1; then \
+	    echo "$$name: HANDOFF CHECK PASS, but a failure was expected"; status=1; continue; \
+	  fi; \
+	  grep -q "^HANDOFF CHECK FAIL" $$copy.log || { echo "$$name: no verdict, see $$copy.log"; status=1; continue; }; \
+	  expected=0; unreported=0; \
+	  while IFS= read -r line; do \
+	    expected=$$((expected + 1)); \
+	    cat $$copy.check/spare_cells.txt $$copy.check/dangling_outputs.txt | grep -qxF -- "$$line" || \
+	      { echo "$$name: not reported: $$line"; unreported=$$((unreported + 1)); }; \
+	  done < <(sed -n 's/^# expect: //p' $$case); \
+	  if [ $$expected -eq 0 ]; then echo "$$name: no expected problem given"; status=1; continue; fi; \
+	  if [ $$unreported -ne 0 ]; then echo "$$name: HANDOFF CHECK FAIL, but $$unreported of $$expected expected problems unreported"; status=1; continue; fi; \
+	  echo "$$name: HANDOFF CHECK FAIL as expected, reporting all $$expected expected problems"; \
+	  sed -n 's/^/  /; 1,6p' $$copy.check/spare_cells.txt $$copy.check/dangling_outputs.txt; \
+	done; \
+	exit $$status
+
+.PHONY: help ci bench unit signoff handoff handoff-spare-cells handoff-check handoff-check-cases

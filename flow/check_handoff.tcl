@@ -58,12 +58,18 @@ if {$::env(LRX_MODEL) ne ""} {
 read_sdc $::env(LRX_SDC)
 
 # Nets without parasitics. A chip port's net joins its bond pad to the pad cell's pad pin by abutment and
-# carries no wire, so it is counted apart. So is a spare cell's output, which drives no net until an ECO
-# takes the cell (the spare-cell check holds that it drives nothing); any other driver without a net
-# counts as missing. A driver whose net reaches no other pin has no wire either: it is counted as a
-# dangling output and named in the log and the summary, since its cell does nothing.
+# carries no wire, so it is counted apart. So is the output of a cell in the spare-cell file, which drives
+# no net, or a net that reaches no other pin, until a fix takes the cell. Any other driver without a net
+# counts as missing, and any other driver whose net reaches no other pin is named, which fails the check.
 set figures [open $out/figures.txt w]
 if {$::env(LRX_MODEL) eq ""} {
+  set spares [dict create]
+  if {$::env(LRX_SPARES) ne ""} {
+    foreach name [split [read [set file [open $::env(LRX_SPARES)]]][close $file] \n] {
+      if {$name ne ""} { dict set spares $name 1 }
+    }
+  }
+
   sta::redirect_file_begin $out/annotation.txt
   report_parasitic_annotation -report_unannotated
   sta::redirect_file_end
@@ -74,6 +80,7 @@ if {$::env(LRX_MODEL) eq ""} {
   set abutted {}
   set missing {}
   set spare_outputs 0
+  set spare_dangling {}
   set dangling {}
   set counted 0
   foreach name [split [string trim $names] \n] {
@@ -82,10 +89,15 @@ if {$::env(LRX_MODEL) eq ""} {
     if {![llength $driver]} {
       set driver [get_pins $name]
     }
+    set spare 0
+    if {[llength [get_pins -quiet $name]]} {
+      set spare [dict exists $spares [get_full_name [get_cells -of_objects $driver]]]
+    }
+
     # A pin without a net gives the name NULL here
     set net [get_nets -quiet -of_objects $driver]
     if {![llength $net] || $net eq "NULL"} {
-      if {[string match lrx_spare* $name]} {
+      if {$spare} {
         incr spare_outputs
       } else {
         lappend missing $name
@@ -98,8 +110,9 @@ if {$::env(LRX_MODEL) eq ""} {
     set pads [lmap pin $pins { expr {[get_name [get_property $pin liberty_port]] eq "pad" ? $pin : [continue]} }]
     if {[llength $ports] == 1 && [llength $pads] == [llength $pins]} {
       dict set abutted [get_full_name $net] 1
+    } elseif {[llength $ports] == 0 && [llength $pins] == 1 && $spare} {
+      lappend spare_dangling $name
     } elseif {[llength $ports] == 0 && [llength $pins] == 1} {
-      # A net that holds its driver alone has no wire to annotate; its cell is dead and is named
       lappend dangling $name
     } else {
       lappend missing $name
@@ -113,7 +126,11 @@ if {$::env(LRX_MODEL) eq ""} {
   puts $figures "partially_annotated_nets $partial"
   puts $figures "abutted_port_nets [dict size $abutted]"
   puts $figures "unconnected_spare_outputs $spare_outputs"
+  puts $figures "dangling_spare_outputs [llength $spare_dangling]"
   puts $figures "dangling_outputs [llength $dangling]"
+  foreach name $spare_dangling {
+    puts "check handoff: spare $name drives nothing"
+  }
   foreach name $dangling {
     puts "check handoff: $name drives nothing"
   }

@@ -1,11 +1,13 @@
-# Spare-cell file of the chip: every spare cell with its set, place, master, origin and orientation
+# Spare-cell file of the chip: every spare cell with its set, place, master, origin, orientation and state
 
 read_db $::env(LRX_ODB)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+set tie_masters {sg13g2_tiehi sg13g2_tielo}
 
-set lines {}
-set sets [dict create]
+# Cells of the spare sets
+set cells [dict create]
+set places [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![string match lrx_spare* $name]} continue
@@ -15,19 +17,100 @@ foreach inst [$block getInsts] {
   set place [odb::dbStringProperty_find $inst lrx_spare_place]
   if {$place eq "NULL"} { error "write_spare_cells: $name has no place" }
   set set_number [scan $set_number %d]
-  dict incr sets $set_number
-  lassign [$inst getOrigin] x y
-  lappend lines [list $set_number [$place getValue] $name [[$inst getMaster] getName] \
-    [format %.3f [expr {double($x) / $dbu}]] [format %.3f [expr {double($y) / $dbu}]] [$inst getOrient]]
+  dict set places $set_number [$place getValue]
+  dict set cells $name $set_number
 }
-if {[llength $lines] == 0} { error "write_spare_cells: no spare cell in $::env(LRX_ODB)" }
-if {[dict size $sets] != 30} { error "write_spare_cells: [dict size $sets] spare sets in $::env(LRX_ODB), 30 expected" }
+if {[dict size $cells] == 0} { error "write_spare_cells: no spare cell in $::env(LRX_ODB)" }
+if {[dict size $places] != 30} { error "write_spare_cells: [dict size $places] spare sets in $::env(LRX_ODB), 30 expected" }
+set built [dict size $cells]
 
+# Cells that join the spare list after a fix, each given with the set whose tie cells are nearest
+set joined_file ""
+set reasons {}
+if {[info exists ::env(LRX_SPARE_JOINED)] && $::env(LRX_SPARE_JOINED) ne ""} {
+  set joined_file $::env(LRX_SPARE_JOINED)
+  set number 0
+  foreach line [split [read [set file [open $joined_file]]][close $file] \n] {
+    incr number
+    set line [string trim [regsub {#.*} $line ""]]
+    if {$line eq ""} continue
+    if {![regexp {^([0-9]+)\s+(\S+)\s+(\S+)\s+(\S.*)$} $line -> set_number name master_name reason]} {
+      error "write_spare_cells: $joined_file:$number: unparsed line '$line'"
+    }
+    set set_number [scan $set_number %d]
+    set inst [$block findInst $name]
+    if {![dict exists $places $set_number]} { error "write_spare_cells: $joined_file:$number: no spare set $set_number" }
+    if {$inst eq "NULL"} { error "write_spare_cells: $joined_file:$number: no instance $name" }
+    if {[[$inst getMaster] getName] ne $master_name} {
+      error "write_spare_cells: $joined_file:$number: $name is a [[$inst getMaster] getName], not a $master_name"
+    }
+    if {[dict exists $cells $name]} { error "write_spare_cells: $joined_file:$number: $name is listed already" }
+    dict set cells $name $set_number
+    lappend reasons "# $name joins set $set_number: $reason"
+  }
+}
+
+# Tie nets of each set, from the outputs of its tie cells
+set tie_nets [dict create]
+dict for {name set_number} $cells {
+  set inst [$block findInst $name]
+  if {[[$inst getMaster] getName] ni $tie_masters} continue
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      dict set tie_nets $set_number [[$iterm getNet] getName] 1
+    }
+  }
+}
+
+# A cell is left while every input is on a tie net of its own set, and a tie cell while it ties only cells
+# of its own set. Any other cell has been taken by a fix.
+set lines {}
+set taken 0
+dict for {name set_number} $cells {
+  set inst [$block findInst $name]
+  set master [$inst getMaster]
+  set ties [expr {[dict exists $tie_nets $set_number] ? [dict get $tie_nets $set_number] : {}}]
+  set state left
+  set outputs {}
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+    set net [$iterm getNet]
+    if {[$iterm isInputSignal] && ($net eq "NULL" || ![dict exists $ties [$net getName]])} {
+      set state taken
+    }
+    if {[$iterm isOutputSignal]} {
+      lappend outputs [expr {$net eq "NULL" ? "-" : [$net getName]}]
+      if {$net ne "NULL" && [$master getName] in $tie_masters} {
+        foreach load [$net getITerms] {
+          set load_name [[$load getInst] getName]
+          if {![dict exists $cells $load_name] || [dict get $cells $load_name] != $set_number} {
+            set state taken
+          }
+        }
+      }
+    }
+  }
+  if {$state eq "taken"} { incr taken }
+  lassign [$inst getOrigin] x y
+  lappend lines [list $set_number [dict get $places $set_number] $name [$master getName] \
+    [format %.3f [expr {double($x) / $dbu}]] [format %.3f [expr {double($y) / $dbu}]] [$inst getOrient] \
+    $state [join $outputs ,]]
+}
+
+set source [file tail $::env(LRX_ODB)]
+if {$joined_file ne ""} {
+  append source " and [file tail $joined_file]"
+}
 set file [open $::env(LRX_SPARE_FILE) w]
-puts $file "# Spare cells of lrx_chip, generated by flow/write_spare_cells.tcl from [file tail $::env(LRX_ODB)]:\
-  set place instance master x_um y_um orientation"
-foreach line [lsort -dictionary -index 2 $lines] {
+puts $file "# Spare cells of lrx_chip, generated by flow/write_spare_cells.tcl from $source:\
+  set place instance master x_um y_um orientation state output_net"
+puts $file "# State left: every input on a tie net of the set (a tie cell: tying only cells of its set).\
+  State taken: used by a fix. output_net is - where the output has no net."
+foreach reason $reasons {
+  puts $file $reason
+}
+foreach line [lsort -integer -index 0 [lsort -dictionary -index 2 $lines]] {
   puts $file [join $line " "]
 }
 close $file
-puts "write_spare_cells: [dict size $sets] sets, [llength $lines] cells"
+puts "write_spare_cells: [dict size $places] sets, $built built cells, [llength $reasons] joined, $taken taken"
