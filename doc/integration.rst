@@ -55,10 +55,35 @@ pads. Metal1 to TopMetal1 are blocked over the whole die, and TopMetal2 everywhe
 database.
 
 The chip's spare-cell file is written by ``flow/write_spare_cells.tcl`` from the final database. After
-a header line it gives one line per spare cell: its set (0 to 29), its place as named in the
-specification's floorplan section, the instance, its master, the x and y of its origin in um and its
-orientation. Every cell whose name starts with ``lrx_spare`` is listed and held to its tie-off by the
-check below, so a fix in the metal layers that takes a spare cell must rename it.
+two comment lines it gives one line per spare cell, with these columns:
+
+=============  ==========================================================================
+column         content
+=============  ==========================================================================
+set            the cell's set, 0 to 29
+place          the set's place as named in the specification's floorplan section
+instance       the instance name
+master         the cell's master
+x_um, y_um     the origin of the cell in um
+orientation    the cell's orientation
+state          ``left`` or ``taken``
+output_net     the net on the cell's output, or ``-`` where the output has no net
+=============  ==========================================================================
+
+A cell is left while every input is on a tie net of its own set, and a tie cell is left while it ties
+only cells of its set. Any other cell has been taken by a fix. The 480 cells built into the sets are
+named ``lrx_spareNN_...`` and all of them are listed, taken or not, so a fix in the metal layers keeps
+their names. A fix can also add cells to the spare list, for example a repair inverter whose output
+drives nothing and whose inputs the fix ties to the nearest set's low tie. ``make handoff
+SPARE_JOINED=FILE`` reads such a list, one cell a line with its set, instance, master and reason, and
+``#`` starts a comment::
+
+    25 rebuffer8773 sg13g2_inv_1 output reaches no other pin, low tie of set 25 at 247 um
+
+Each cell of the list is given that set and its place, its state is found as for the built cells, and
+its reason goes into a comment line at the top of the file. ``make handoff-spare-cells`` writes the file
+alone. In release 2.0's database (run 41) the two repair inverters still have their inputs on logic
+nets, so with ``tests/cases/spare_joined_run41.txt`` they are listed as taken.
 
 The chip's timing model at each corner is written by ``flow/write_chip_model.tcl`` from the chip's netlist,
 sign-off's parasitics and the lane's Liberty file at that corner, with the functional constraints and
@@ -76,21 +101,36 @@ between corners, which is why the lane's constraints come per corner. The chip's
 helper and differ between corners only in their header.
 
 ``make handoff-check`` first holds each level's GDS to its abstract (one top cell of the level's name, with
-the abstract's size). It reads the chip's spare-cell file against the chip's netlist: every listed cell
-must be there with its master, the 30 sets must each be complete, every input of a spare cell must be
-tied to a tie cell of its own set, no spare output may drive anything and no spare cell may be left out
-of the file. The problems found go to ``build/handoff_check/spare_cells.txt``. It then reads every
-other file back as a user would, with plain ``read_lef``, ``read_liberty``, ``read_verilog``,
+the abstract's size). It reads the chip's spare-cell file against the chip's netlist. Every listed cell
+must be there with its master and output net, each of the 30 sets must hold its 16 built cells, and no
+cell named ``lrx_spare`` may be left out of the file. A left cell must have every input on a tie cell of
+its own set and an output that drives nothing, and a left tie cell may tie only cells of its set. A
+taken cell must have no open input and at least one input on a net that no tie cell drives, and a taken
+tie cell must tie some pin outside its set. The problems found go to
+``build/handoff_check/spare_cells.txt``. Next, every output in each level's netlist whose net reaches no
+other pin, port or assign fails the check unless its cell is in the spare-cell file. These failures go
+to ``build/handoff_check/dangling_outputs.txt``, and the listed cells' outputs are named in the
+summary. It then reads every other file back as a user would, with plain ``read_lef``, ``read_liberty``, ``read_verilog``,
 ``link_design``, ``read_spef`` and ``read_sdc``, one session for each level, mode and corner. The chip's model is read with the die abstract in a board netlist of one instance, against the
 functional constraints. The check fails on a missing file, an error, a net without parasitics, a die
 abstract whose pins differ from the model's, and any warning except the few listed in
 ``tools/handoff_messages.tsv`` with their reasons. Each chip port's net joins its bond pad to the pad cell by
-abutment and has no wire, so it has no parasitics and is counted apart, as is a spare cell's output,
-which drives no net until an ECO takes the cell, and an output whose net reaches no other pin, which the
-summary names (two inverters of the timing repair in release 2.0). The check reports the worst
+abutment and has no wire, so it has no parasitics and is counted apart. So is the output of a cell in
+the spare-cell file, whose output has no net, or a net that reaches no other pin, until a fix takes the
+cell. A session fails on any other output whose net reaches no other pin. Release 2.0 has two such
+outputs, on inverters of the timing repair (``rebuffer8773`` and ``rebuffer8834``), so its hand-off
+fails the check with the spare-cell file written without a list, and passes with
+``tests/cases/spare_joined_run41.txt``. The check reports the worst
 setup and hold slack of each session in ``build/handoff_check/summary.txt`` but does not judge them,
 since sign-off does. A plain timer takes a reference pin's early arrival for setup, so the lane's
 output paths show a little less setup slack there than in sign-off.
+
+``make handoff-check-cases`` runs the check on copies of the hand-off that differ only in the chip's
+spare-cell file, one copy for each ``tests/cases/spare_cells_*.txt``. Each case gives, after
+``# expect:``, the problems that the check must report, and the target passes only when every copy
+fails with all of them. The cases are written against release 2.0's netlist (run 41). They cover a
+changed master, a renamed cell, a tie cell and a repair inverter left out, wrong states and a wrong
+output net.
 
 Clocks
 ------

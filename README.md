@@ -96,8 +96,9 @@ signs off `lrx_lane` and `lrx_chip` alone.
 | `make -f flow/flow.mk crosstalk` | the crosstalk check on both routed levels |
 | `make -f flow/flow.mk chip-reset-report` | each synchronized reset's pins, buffers passed, insertion, recovery and removal at both corners on the routed chip |
 | `signoff run signoff/lrx_chip_extra.toml --only drc --out DIR` | the kit's extra DRC rules on the chip, which the normal chip configuration leaves out |
-| `make handoff` | after `make signoff`: the hand-off views of the release layouts into `build/handoff/` (GDS, LEF, netlist, scan chains, the chip's spare cells, and Liberty, SPEF and constraints of every mode at each corner, the chip's LEF being its die abstract and its Liberty a timing model of the die), then `make handoff-check` |
-| `make handoff-check` | each level's GDS held to its abstract, each scan description's cells found in the netlist, the chip's spare cells found and tied off there, and every other hand-off file read back in a plain timing session, each level, mode and corner in its own; fails on a missing file, an error, an unmatched name or a net without parasitics (a spare cell's unconnected output, and an output whose net reaches no other pin, are counted apart, the latter named in the summary) |
+| `make handoff` | after `make signoff`: the hand-off views of the release layouts into `build/handoff/` (GDS, LEF, netlist, scan chains, the chip's spare cells with the state of each, and Liberty, SPEF and constraints of every mode at each corner, the chip's LEF being its die abstract and its Liberty a timing model of the die), then `make handoff-check`; `SPARE_JOINED=FILE` adds the cells that a fix gives to the spare sets, and `make handoff-spare-cells` writes the spare-cell file alone |
+| `make handoff-check` | each level's GDS held to its abstract, each scan description's cells found in the netlist, the chip's spare cells found there in their state (left cells tied off, taken cells connected), and every other hand-off file read back in a plain timing session, each level, mode and corner in its own; fails on a missing file, an error, an unmatched name, a net without parasitics or an output whose net reaches no other pin, unless that output is a listed spare cell's (then counted apart and named in the summary) |
+| `make handoff-check-cases` | after `make handoff` of release 2.0: the check on copies of the hand-off with each `tests/cases/spare_cells_*.txt` as the spare-cell file, each of which must fail with the problems it lists |
 | `make -f flow/pictures.mk chip-pictures` | after `make signoff`: the labelled layout picture of the chip (`runs/lrx_chip_final.png`) and close views of one spare-cell set (`runs/lrx_chip_spare_close*.png`); `PICTURE_DEF` and `CLOSE_CELLS` name another layout and other cells (`CLOSE_CELLS='lrx_sram_trunk* lrx_sram_chain*' CLOSE_REACH=300 CLOSE_PNG=runs/lrx_chip_clock_close.png` for the SRAM clock feed) |
 | `make -f flow/flow.mk own-checks` | the project's own checks on the final layouts: flat timing in every mode, outputs after reset, latency on the netlist, port clocks, clock trees, IR sum |
 | `make -f flow/flow.mk data-slew SLEW_SPEF_LANE=F SLEW_SPEF_CHIP=F` | after `make signoff`: data nets over the constraints' max transition at both levels, on the SPEF files given (sign-off's slow corner) |
