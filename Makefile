@@ -172,7 +172,7 @@ handoff-check-cases:
 	  done < <(sed -n 's/^# expect: //p' $$case); \
 	  if [ $$expected -eq 0 ]; then echo "$$name: no expected problem given"; status=1; continue; fi; \
 	  if [ $$unreported -ne 0 ]; then echo "$$name: HANDOFF CHECK FAIL, but $$unreported of $$expected expected problems unreported"; status=1; continue; fi; \
-	  echo "$$name: HANDOFF CHECK FAIL as expected, reporting all $$expected expected problems"; \
+	  echo "$$name: HANDOFF CHECK FAIL as expected, every expected problem reported ($$expected)"; \
 	  sed -n 's/^/  /; 1,6p' $$copy.check/spare_cells.txt $$copy.check/dangling_outputs.txt; \
 	done; \
 	exit $$status
