@@ -7,7 +7,7 @@ help:
 	@echo "make bench     the chip testbench on the RTL, every run"
 	@echo "make unit      the unit benches of the RTL units"
 	@echo "make model     the protocol models (outside CI)"
-	@echo "make signoff   every level rebuilt to GDS, sign-off of each and the own checks (outside CI)"
+	@echo "make signoff   both levels rebuilt to GDS, the metal-only ECO, sign-off of all three and the own checks (outside CI)"
 	@echo "make handoff   the hand-off views of both levels into build/handoff, then their check"
 
 -include model/model.mk
@@ -25,21 +25,25 @@ unit:
 	@test -n "$(UNIT_BENCHES)" || { echo "no unit benches found"; exit 1; }
 	@for bench in $(dir $(UNIT_BENCHES)); do $(MAKE) -C $$bench || exit 1; done
 
-# Sign-off: both levels rebuilt from rtl/ to GDS, the sign-off of each, then the project's own checks on
-# them. Every check runs, and any failing fails the target. Earlier releases are built at their own commits
+# Sign-off: both levels rebuilt from rtl/ to GDS (release 2.0), the metal-only ECO on that chip (release
+# 2.1), the sign-off of all three, then the project's own checks on the ECO chip with release 2.0's lane.
+# Every check runs, and any failing fails the target. Earlier releases are built at their own commits
 # (README).
 FLOW_MAKE = $(MAKE) --no-print-directory -f flow/flow.mk
+MECO_MAKE = $(MAKE) --no-print-directory -f eco/meco.mk
 
 signoff:
 	$(FLOW_MAKE) LANE_VIEW_STAGE=6_final lane-handoff
 	$(FLOW_MAKE) LANE_VIEW_STAGE=6_final chip-gds
+	$(MECO_MAKE) LANE_VIEW_STAGE=6_final chip-meco-gds
 	status=0; \
-	for gds in build/lrx_lane/final.gds build/lrx_chip/final.gds; do \
+	for gds in build/lrx_lane/final.gds build/lrx_chip/final.gds build/lrx_chip_meco/final.gds; do \
 	  test -f $$gds || { echo "signoff: the flow wrote no $$gds"; status=1; }; \
 	done; \
 	signoff run signoff/lrx_lane.toml || status=1; \
 	signoff run signoff/lrx_chip.toml || status=1; \
-	$(FLOW_MAKE) release-checks || status=1; \
+	signoff run signoff/lrx_chip_meco.toml || status=1; \
+	$(MECO_MAKE) meco-checks || status=1; \
 	exit $$status
 
 # Hand-off views of both levels into build/handoff, from the routed databases that make signoff leaves and

@@ -119,3 +119,14 @@ chip-meco-gds: chip-meco-final
 	  $(PYTHON_EXE) $(CHIP_HOOKS)/fill_feol.py $(MECO_RESULTS)/6_final.gds $(MECO_BUILD)/gds/feol_fill.gds && \
 	  $(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/filler.py -rd output_file=$(MECO_BUILD)/final.gds -rd no_activ \
 	    $(MECO_BUILD)/gds/feol_fill.gds > $(MECO_BUILD)/gds/metal_fill.log 2>&1)
+
+# The project's own checks on the ECO chip after its sign-off, the lane being release 2.0's: the release
+# checks read the ECO's database, chains and sign-off folder, and write beside release 2.0's results
+.PHONY: meco-checks
+MECO_SIGNOFF := $(BUILD)/signoff/lrx_chip-meco
+
+meco-checks:
+	$(MAKE) --no-print-directory -f $(LRX_ROOT)/flow/flow.mk release-checks \
+	  FINAL_CHIP_RESULTS=$(MECO_RESULTS) FINAL_CHIP_BUILD=$(MECO_BUILD) FINAL_CHIP_CHAINS=$(MECO_BUILD)/chains.txt \
+	  CHIP_SIGNOFF=$(MECO_SIGNOFF) OWN_BUILD=$(BUILD)/own_checks_meco TREE_SLEW_BUILD=$(BUILD)/tree_slew_meco \
+	  DATA_SLEW_BUILD=$(BUILD)/data_slew_meco CROSSTALK_BUILD=$(BUILD)/crosstalk_meco
