@@ -43,9 +43,9 @@ signoff:
 	exit $$status
 
 # Hand-off views of both levels into build/handoff, from the routed databases that make signoff leaves and
-# sign-off's parasitics. The lane's abstract, Liberty and GDS and the chip's GDS are the flow's. The netlists,
-# the chip's die abstract, spare-cell file and timing models and the constraints of every mode at each corner
-# are written here,
+# sign-off's parasitics. The lane's abstract and GDS and the chip's GDS are the flow's. The netlists, the
+# lane's timing views, the chip's die abstract, spare-cell file and timing models and the constraints of every
+# mode at each corner are written here,
 # each timing view in a session of its own. A missing input is named and fails the target, which ends with
 # the check of every file.
 HANDOFF := $(CURDIR)/build/handoff
@@ -73,7 +73,7 @@ handoff_level_libs = $(if $(filter lrx_chip,$(1)),$(HANDOFF)/lrx_lane/lrx_lane_$
 HANDOFF_LANE_VIEWS := $(CURDIR)/build/lrx_lane/views
 HANDOFF_LANE_COPIES := $(HANDOFF_LANE_VIEWS)/lrx_lane.gds=lrx_lane.gds $(HANDOFF_LANE_VIEWS)/lrx_lane.lef=lrx_lane.lef \
   $(CURDIR)/build/lrx_lane/scan/chains.txt=lrx_lane_scan_chains.txt \
-  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_LANE_VIEWS)/lrx_lane_$(corner).lib=lrx_lane_$(corner).lib \
+  $(foreach corner,$(HANDOFF_CORNERS), \
     $(CURDIR)/build/signoff/lrx_lane/parasitics/$(signoff_corner_$(corner)).spef=lrx_lane_$(corner).spef)
 HANDOFF_CHIP_COPIES := $(CURDIR)/build/lrx_chip/final.gds=lrx_chip.gds $(CURDIR)/views/bondpad_70x70.lib=bondpad_70x70.lib \
   $(CURDIR)/build/lrx_chip/scan/chains.txt=lrx_chip_scan_chains.txt \
@@ -83,6 +83,16 @@ HANDOFF_ODB_lrx_lane := $(CURDIR)/build/lrx_lane/orfs/results/ihp-sg13g2/lrx_lan
 HANDOFF_ODB_lrx_chip := $(CURDIR)/build/lrx_chip/orfs/results/ihp-sg13g2/lrx_chip/base/6_final.odb
 HANDOFF_INPUTS := $(HANDOFF_ODB_lrx_lane) $(HANDOFF_ODB_lrx_chip) \
   $(foreach pair,$(HANDOFF_LANE_COPIES) $(HANDOFF_CHIP_COPIES),$(firstword $(subst =, ,$(pair))))
+
+# $(call handoff_lane_view,MODE,CORNER): the lane's timing view on sign-off's parasitics at that corner. The
+# functional view keeps the name without a mode, and the test modes get their own, since case analysis moves
+# the lane data pins from lane_clk to core_clk there.
+handoff_lane_view_name = lrx_lane$(if $(filter-out func,$(1)),_$(1))_$(2)
+handoff_lane_view = echo "handoff: $(call handoff_lane_view_name,$(1),$(2)).lib" && \
+  LRX_ODB=$(HANDOFF_ODB_lrx_lane) LRX_LIBS="$(firstword $(handoff_libs_$(2)))" \
+  LRX_SDC=$(CURDIR)/constraints/lrx_lane_$(1).sdc LRX_SPEF=$(HANDOFF)/lrx_lane/lrx_lane_$(2).spef \
+  LRX_VIEW_NAME=$(call handoff_lane_view_name,$(1),$(2)) LRX_VIEW_LIB=$(HANDOFF)/lrx_lane/$(call handoff_lane_view_name,$(1),$(2)).lib \
+  $(PNR_DEF) flow/write_handoff_view.tcl > $(HANDOFF_LOGS)/$(call handoff_lane_view_name,$(1),$(2)).lib.log 2>&1
 
 # $(call handoff_netlist,LEVEL)
 handoff_netlist = echo "handoff: $(1).v" && LRX_ODB=$(HANDOFF_ODB_$(1)) LRX_NETLIST=$(HANDOFF)/$(1)/$(1).v \
@@ -113,6 +123,7 @@ handoff:
 	@for pair in $(HANDOFF_LANE_COPIES); do cp $${pair%%=*} $(HANDOFF)/lrx_lane/$${pair#*=} || exit 1; done
 	@for pair in $(HANDOFF_CHIP_COPIES); do cp $${pair%%=*} $(HANDOFF)/lrx_chip/$${pair#*=} || exit 1; done
 	@$(foreach level,$(HANDOFF_LEVELS),$(call handoff_netlist,$(level)) && ) true
+	@$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_lane_view,$(mode),$(corner)) && )) true
 	LRX_ODB=$(HANDOFF_ODB_lrx_chip) LRX_SPARE_FILE=$(HANDOFF)/lrx_chip/lrx_chip_spare_cells.txt \
 	  $(PNR_DEF) flow/write_spare_cells.tcl > $(HANDOFF_LOGS)/lrx_chip_spare_cells.txt.log 2>&1
 	@tail -1 $(HANDOFF_LOGS)/lrx_chip_spare_cells.txt.log
