@@ -136,6 +136,19 @@ handoff:
 	ls -l $(addprefix $(HANDOFF)/,$(HANDOFF_LEVELS))
 	$(MAKE) --no-print-directory handoff-check
 
+# Hand-off views against flat timing on sign-off's netlists and parasitics: worst setup and hold of each
+# port class per level, mode and corner, into the integration notes' table. RUN names the run whose build it is.
+HANDOFF_TIMING_TABLE := doc/handoff_timing.inc
+handoff-timing:
+	test -n "$(RUN)" || { echo "handoff-timing: name the build's run with RUN=N"; exit 1; }
+	$(PYTHON_EXE) flow/handoff_timing.py --pnr "$(PNR_EXE) -exit -no_init -threads 1" --script flow/view_timing.tcl \
+	  --root $(CURDIR) --handoff $(HANDOFF) --run $(RUN) --threads $(THREADS) \
+	  --chip-netlist build/signoff/lrx_chip/layout/final.v --lane-netlist build/signoff/lrx_lane/layout/final.v \
+	  --chip-spef 'build/signoff/lrx_chip/parasitics/{corner}.spef' \
+	  --lane-spef 'build/signoff/lrx_lane/parasitics/{corner}.spef' \
+	  $(foreach corner,$(HANDOFF_CORNERS),--corner $(corner)=$(signoff_corner_$(corner))=$(subst $(space),$(comma),$(strip $(handoff_libs_$(corner))))) \
+	  --out $(CURDIR)/build/handoff_timing --table $(HANDOFF_TIMING_TABLE)
+
 # Every hand-off file read back as a user reads it, each level, mode and corner in a session of its own
 handoff-check:
 	$(PYTHON_EXE) flow/check_handoff.py --pnr "$(PNR_DEF)" --script flow/check_handoff.tcl --handoff $(HANDOFF) \
@@ -144,4 +157,4 @@ handoff-check:
 	  $(foreach corner,$(HANDOFF_CORNERS),--corner $(corner)=$(subst $(space),$(comma),$(strip $(handoff_libs_$(corner))))) \
 	  --out $(CURDIR)/build/handoff_check
 
-.PHONY: help ci bench unit signoff handoff handoff-check
+.PHONY: help ci bench unit signoff handoff handoff-check handoff-timing
