@@ -234,13 +234,20 @@ chip-route: chip-global-route
 	$(call stage,$(CHIP_BUILD)/route.stamp,$(CHIP_BUILD)/global_route.stamp $(CHIP_HOOKS)/pre_detail_route.tcl,\
 	  $(CHIP_ORFS) NUM_CORES=$(ROUTE_THREADS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
-# Metal fill in the database by the chip's rules, which the platform's give with smaller shapes
+# Metal fill in the database by the chip's rules, which the platform's give with smaller shapes. The final
+# report reads the extraction without the port nets and at sign-off's capacitance for each corner.
+CHIP_REPORT_CAPACITANCE_slow := 1.12
+CHIP_REPORT_CAPACITANCE_fast := 0.88
+
 chip-final: chip-route
-	$(call stage,$(CHIP_BUILD)/final.stamp,$(CHIP_BUILD)/route.stamp $(CHIP_HOOKS)/fill_rules.py,\
+	$(call stage,$(CHIP_BUILD)/final.stamp,$(CHIP_BUILD)/route.stamp $(CHIP_HOOKS)/fill_rules.py \
+	  $(CHIP_HOOKS)/spef_without_ports.py,\
 	  python3 $(CHIP_HOOKS)/fill_rules.py $(PLATFORM_DIR)/fill.json $(CHIP_BUILD)/fill.json && \
 	  $(CHIP_ORFS) FILL_CONFIG=$(CHIP_BUILD)/fill.json do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report && \
 	  cp $(CHIP_RESULTS)/6_final.def $(CHIP_BUILD)/final.def && \
-	  $(call chip_timing,6_final,$(CHIP_RESULTS)/6_final.spef))
+	  $(foreach corner,slow fast,python3 $(CHIP_HOOKS)/spef_without_ports.py $(CHIP_RESULTS)/6_final.spef \
+	    $(CHIP_BUILD)/6_final_$(corner).spef --capacitance-scale $(CHIP_REPORT_CAPACITANCE_$(corner)) && ) \
+	  $(call chip_timing,6_final,$(CHIP_BUILD)/6_final_$$corner.spef))
 
 # Reset trees of the final chip, one session a corner: pins, buffers passed, insertion from the select,
 # recovery and removal. It reads the routed database as it stands, like the other reports after make

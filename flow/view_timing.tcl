@@ -5,8 +5,8 @@ foreach lib $::env(LRX_LIBS) {
   read_liberty $lib
 }
 
-# Session data: the flat netlists with both levels' parasitics, a level's hand-off netlist, or the chip's
-# timing model inside a board netlist of one instance
+# Session data: the flat netlists with both levels' parasitics, a routed database with a SPEF, a level's
+# hand-off netlist, or the chip's timing model inside a board netlist of one instance
 set kind $::env(LRX_KIND)
 if {$kind eq "model"} {
   set cell [lindex [get_lib_cells */$::env(LRX_TOP)] 0]
@@ -33,6 +33,10 @@ if {$kind eq "model"} {
   close $board
   read_verilog $::env(LRX_OUT)/board.v
   link_design board
+} elseif {$kind eq "db"} {
+  read_db $::env(LRX_ODB)
+  read_spef $::env(LRX_SPEF)
+  set ::clock_tree_built 1
 } else {
   foreach netlist $::env(LRX_NETLISTS) {
     read_verilog $netlist
@@ -49,7 +53,7 @@ if {$kind eq "model"} {
 foreach sdc $::env(LRX_SDC) {
   read_sdc $sdc
 }
-if {$kind eq "flat"} {
+if {$kind in {flat db}} {
   foreach clock [all_clocks] {
     if {![$clock is_virtual]} { set_propagated_clock $clock }
   }
