@@ -22,7 +22,10 @@ GDS                   ``lrx_lane.gds``              ``lrx_chip.gds``            
                                                                                   its seal ring)
 abstract              ``lrx_lane.lef``              ``lrx_chip.lef``              the routed lane with occupied layers
                                                                                   blocked, and the die with its bond pads
-Liberty               ``lrx_lane_CORNER.lib``       ``lrx_chip_CORNER.lib``       the routed level, one session a corner
+Liberty               ``lrx_lane_CORNER.lib``       ``lrx_chip_CORNER.lib``       the routed level on sign-off's
+                      (func) and                                                  parasitics, one session a mode
+                      ``lrx_lane_MODE_CORNER.lib``                                (lane) and corner
+                      (shift, capture)
 SPEF                  ``lrx_lane_CORNER.spef``      ``lrx_chip_CORNER.spef``      sign-off's extraction of the final layout
 netlist               ``lrx_lane.v``                ``lrx_chip.v``                the final database without fill, I/O
                                                                                   fill and corner cells
@@ -39,12 +42,22 @@ RC), and MODE is ``func``, ``shift`` or ``capture``. The kit's own views of the 
 and SRAM at the same corner are read beside these files, and the chip's netlist also needs the lane's
 abstract and Liberty files.
 
-The lane's abstract and Liberty files are written by ``make -f flow/flow.mk lane-handoff``, one session a
-corner, so that no view takes another corner's delays. Each session reads the routed lane, extracts its
-wires, times the clocks through the built tree, and writes a timing model whose arcs start at the lane's
-clock pins. The chip adds its own clock latency up to those pins. The abstract blocks every layer that
-the lane uses, Metal1 to Metal4 for signals, and shows the supply pins on TopMetal1. Sign-off of the chip
-reads these same files.
+The lane's abstract is written by ``make -f flow/flow.mk lane-handoff``. It blocks every layer that the
+lane uses, Metal1 to Metal4 for signals, and shows the supply pins on TopMetal1. The same target writes the
+lane's Liberty files that the chip's flow and sign-off read (``build/lrx_lane/views``), from the flow's own
+extraction, which has nominal capacitance at every corner.
+
+The lane's hand-off Liberty files are written by ``make handoff`` with ``flow/write_handoff_view.tcl``, one
+session for each mode and corner, so that no view takes another corner's delays. Each session reads the
+routed lane and sign-off's parasitics at that corner, times the clocks through the built tree with the
+lane's constraints of that mode, and writes a timing model whose arcs start at the lane's clock pins. The
+chip adds its own clock latency up to those pins. The functional view keeps the name without a mode. The
+test modes need views of their own, because there ``test_mode`` is high and ``lane_clk`` is held low, so
+the lane's clock mux passes ``core_clk`` to the capture flops. The functional view times ``lane_d``
+against ``lane_clk``, and a chip session in capture mode that reads it finds a hold check that the chip
+does not have (-0.066 ns on ``lane0_d[0]`` at the slow corner in run 41's build, from the capture
+constraints' 0.5 ns minimum input delay against the falling ``lane0_clk`` edge at the lane's pin). The
+capture view times the same pins against ``core_clk``, where flat timing gives +3.316 ns.
 
 The chip's abstract describes the die as package and board integration see it. It gives the die outline
 (1,710 x 2,920 um) and each of the 70 bond pads, the platform's ``bondpad_70x70`` on TopMetal2, as a
@@ -90,7 +103,34 @@ which drives no net until an ECO takes the cell, and an output whose net reaches
 summary names (two inverters of the timing repair in release 2.0). The check reports the worst
 setup and hold slack of each session in ``build/handoff_check/summary.txt`` but does not judge them,
 since sign-off does. A plain timer takes a reference pin's early arrival for setup, so the lane's
-output paths show a little less setup slack there than in sign-off.
+output paths show a little less setup slack there than in sign-off. The check reads the functional
+lane view in every mode of the chip, so its test-mode sessions still show the capture-mode hold check
+above, which the chip does not have.
+
+Views against flat timing
+-------------------------
+
+``make handoff-timing RUN=N`` reads every hand-off view as ``make handoff-check`` does, but with the
+lane's view of the session's mode, and holds it against flat timing of the chip with its four lanes on
+sign-off's netlists and parasitics (``flow/view_timing.tcl`` in each session, ``flow/handoff_timing.py``
+for the table). Paths are grouped by the port that starts or ends them. Lane inputs start on a lane data
+pad, the DAC port ends on ``dac_d``, ``dac_frame`` or ``dac_clk_out``, the return port on ``ret_d`` or
+``ret_clk_out``, and SPI starts or ends on an ``spi_`` pad. Other ports are ``rst_n``, ``test_mode`` and
+``scan_en`` and, at the lane, its ports to the core. Inside paths start and end on a register or macro.
+For the lane's own session the flat figures are taken from paths inside a lane (inside) and across its
+boundary to the core (other ports). Each endpoint is searched for its eight worst paths from distinct
+startpoints, so a class whose worst path is ninth at an endpoint of another class can be read a little
+high. The gap is the view's slack less flat timing's, in ns, and the target fails when a view shows a
+negative slack where flat timing does not.
+
+The chip's sessions agree with flat timing within 1 ps at every port class, mode and corner. Their
+inside hold is higher than flat timing's because the worst hold path lies inside a lane, which the lane's
+own session shows at the flat figure. The lane's port rows differ from flat timing because its
+constraints are the lane's budget, not the chip's pads. The chip's timing model is pessimistic by up to
+0.19 ns at the DAC and return ports, and optimistic on setup from ``rst_n``, whose maximum delay is an
+exception that the model leaves out.
+
+.. include:: handoff_timing.inc
 
 Clocks
 ------
