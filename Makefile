@@ -9,6 +9,7 @@ help:
 	@echo "make model     the protocol models (outside CI)"
 	@echo "make signoff   every level rebuilt to GDS, sign-off of each and the own checks (outside CI)"
 	@echo "make handoff   the hand-off views of both levels into build/handoff, then their check"
+	@echo "make handoff-timing RUN=N   the hand-off views against flat timing, into doc/handoff_timing.inc"
 
 -include model/model.mk
 -include flow/flow.mk
