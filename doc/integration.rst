@@ -123,9 +123,12 @@ startpoints, so a class whose worst path is ninth at an endpoint of another clas
 high. The gap is the view's slack less flat timing's, in ns, and the target fails when a view shows a
 negative slack where flat timing does not.
 
-The chip's sessions agree with flat timing within 1 ps at every port class, mode and corner. Their
-inside hold is higher than flat timing's because the worst hold path lies inside a lane, which the lane's
-own session shows at the flat figure. The lane's port rows differ from flat timing because its
+The chip's sessions agree with flat timing within 1 ps at the lane inputs, the DAC and return ports and
+SPI, in every mode and at every corner. Their inside hold is higher than flat timing's because the worst
+hold path lies inside a lane, which the lane's own session shows at the flat figure. Their setup from
+the other ports is up to 0.216 ns higher in functional mode, because flat timing follows the 15 ns bound
+on ``rst_n`` into each lane, to the select mux of a reset synchronizer, where the lane's view ends at its
+``rst_req_n`` pin. The lane's port rows differ from flat timing because its
 constraints are the lane's budget, not the chip's pads. The chip's timing model is pessimistic by up to
 0.19 ns at the DAC and return ports, and optimistic on setup from ``rst_n``, whose maximum delay is an
 exception that the model leaves out.
