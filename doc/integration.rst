@@ -57,7 +57,8 @@ the lane's clock mux passes ``core_clk`` to the capture flops. The functional vi
 against ``lane_clk``, and a chip session in capture mode that reads it finds a hold check that the chip
 does not have (-0.066 ns on ``lane0_d[0]`` at the slow corner in run 41's build, from the capture
 constraints' 0.5 ns minimum input delay against the falling ``lane0_clk`` edge at the lane's pin). The
-capture view times the same pins against ``core_clk``, where flat timing gives +3.316 ns.
+capture view times the same pins against ``core_clk``, and its worst lane input hold at the slow corner
+is +3.316 ns, as in flat timing.
 
 The chip's abstract describes the die as package and board integration see it. It gives the die outline
 (1,710 x 2,920 um) and each of the 70 bond pads, the platform's ``bondpad_70x70`` on TopMetal2, as a
@@ -131,7 +132,7 @@ on ``rst_n`` into each lane, to the select mux of a reset synchronizer, where th
 ``rst_req_n`` pin. The lane's port rows differ from flat timing because its
 constraints are the lane's budget, not the chip's pads. The chip's timing model is pessimistic by up to
 0.19 ns at the DAC and return ports, and optimistic on setup from ``rst_n``, whose maximum delay is an
-exception that the model leaves out.
+exception that the model leaves out. The table is from run 41's build.
 
 .. include:: handoff_timing.inc
 
