@@ -80,12 +80,17 @@ HANDOFF_LANE_COPIES := $(HANDOFF_LANE_VIEWS)/lrx_lane.gds=lrx_lane.gds $(HANDOFF
   $(CURDIR)/build/lrx_lane/scan/chains.txt=lrx_lane_scan_chains.txt \
   $(foreach corner,$(HANDOFF_CORNERS), \
     $(CURDIR)/build/signoff/lrx_lane/parasitics/$(signoff_corner_$(corner)).spef=lrx_lane_$(corner).spef)
-HANDOFF_CHIP_COPIES := $(CURDIR)/build/lrx_chip/final.gds=lrx_chip.gds $(CURDIR)/views/bondpad_70x70.lib=bondpad_70x70.lib \
-  $(CURDIR)/build/lrx_chip/scan/chains.txt=lrx_chip_scan_chains.txt \
+# The chip is release 2.1's, the ECO's layout, unless HANDOFF_CHIP=base names release 2.0's
+HANDOFF_CHIP ?= meco
+HANDOFF_CHIP_BUILD := $(CURDIR)/build/$(if $(filter base,$(HANDOFF_CHIP)),lrx_chip,lrx_chip_meco)
+HANDOFF_CHIP_SIGNOFF := $(CURDIR)/build/signoff/$(if $(filter base,$(HANDOFF_CHIP)),lrx_chip,lrx_chip-meco)
+HANDOFF_CHIP_CHAINS := $(if $(filter base,$(HANDOFF_CHIP)),$(CURDIR)/build/lrx_chip/scan/chains.txt,$(HANDOFF_CHIP_BUILD)/chains.txt)
+HANDOFF_CHIP_COPIES := $(HANDOFF_CHIP_BUILD)/final.gds=lrx_chip.gds $(CURDIR)/views/bondpad_70x70.lib=bondpad_70x70.lib \
+  $(HANDOFF_CHIP_CHAINS)=lrx_chip_scan_chains.txt \
   $(foreach corner,$(HANDOFF_CORNERS), \
-    $(CURDIR)/build/signoff/lrx_chip/parasitics/$(signoff_corner_$(corner)).spef=lrx_chip_$(corner).spef)
+    $(HANDOFF_CHIP_SIGNOFF)/parasitics/$(signoff_corner_$(corner)).spef=lrx_chip_$(corner).spef)
 HANDOFF_ODB_lrx_lane := $(CURDIR)/build/lrx_lane/orfs/results/ihp-sg13g2/lrx_lane/base/6_final.odb
-HANDOFF_ODB_lrx_chip := $(CURDIR)/build/lrx_chip/orfs/results/ihp-sg13g2/lrx_chip/base/6_final.odb
+HANDOFF_ODB_lrx_chip := $(CURDIR)/build/lrx_chip/orfs/results/ihp-sg13g2/lrx_chip/$(HANDOFF_CHIP)/6_final.odb
 HANDOFF_INPUTS := $(HANDOFF_ODB_lrx_lane) $(HANDOFF_ODB_lrx_chip) \
   $(foreach pair,$(HANDOFF_LANE_COPIES) $(HANDOFF_CHIP_COPIES),$(firstword $(subst =, ,$(pair))))
 
@@ -141,7 +146,7 @@ handoff:
 
 # The chip's spare-cell file alone, written again from the final database. SPARE_JOINED names a list of
 # cells that a fix adds to the spare sets, one a line: set, instance, master and reason.
-SPARE_JOINED ?=
+SPARE_JOINED ?= $(if $(filter meco,$(HANDOFF_CHIP)),$(HANDOFF_CHIP_BUILD)/spare_joined.txt)
 
 handoff-spare-cells:
 	mkdir -p $(HANDOFF)/lrx_chip $(HANDOFF_LOGS)
@@ -164,8 +169,8 @@ handoff-timing:
 	test -n "$(RUN)" || { echo "handoff-timing: name the build's run with RUN=N"; exit 1; }
 	$(PYTHON_EXE) flow/handoff_timing.py --pnr "$(PNR_EXE) -exit -no_init -threads 1" --script flow/view_timing.tcl \
 	  --root $(CURDIR) --handoff $(HANDOFF) --run $(RUN) --threads $(THREADS) \
-	  --chip-netlist build/signoff/lrx_chip/layout/final.v --lane-netlist build/signoff/lrx_lane/layout/final.v \
-	  --chip-spef 'build/signoff/lrx_chip/parasitics/{corner}.spef' \
+	  --chip-netlist $(HANDOFF_CHIP_SIGNOFF)/layout/final.v --lane-netlist build/signoff/lrx_lane/layout/final.v \
+	  --chip-spef '$(HANDOFF_CHIP_SIGNOFF)/parasitics/{corner}.spef' \
 	  --lane-spef 'build/signoff/lrx_lane/parasitics/{corner}.spef' \
 	  $(foreach corner,$(HANDOFF_CORNERS),--corner $(corner)=$(signoff_corner_$(corner))=$(subst $(space),$(comma),$(strip $(handoff_libs_$(corner))))) \
 	  --out $(CURDIR)/build/handoff_timing --table $(HANDOFF_TIMING_TABLE)

@@ -70,18 +70,24 @@ chip-meco-final: chip-meco
 	  cp $(MECO_RESULTS)/6_final.def $(MECO_BUILD)/final.def && \
 	  $(call meco_timing,$(MECO_RESULTS)/6_final.spef,$(MECO_BUILD)/timing))
 
-# The ECO's timing in each mode at both corners on the flow's extraction of its own routed database. It
-# fails on any driven and loaded net that the extraction lacks, so that no new wire is timed as ideal.
-MECO_TIMING_SCRIPTS := $(LRX_ROOT)/eco/meco_timing.tcl $(LRX_ROOT)/eco/check_parasitics.py
+# The ECO's timing in each mode at both corners on the flow's extraction of its own routed database, read as
+# release 2.0's final report reads it (without the port nets, at each corner's capacitance). It fails on any
+# driven and loaded net that the extraction lacks, so that no new wire is timed as ideal.
+MECO_TIMING_SCRIPTS := $(LRX_ROOT)/eco/meco_timing.tcl $(LRX_ROOT)/eco/check_parasitics.py \
+  $(CHIP_HOOKS)/spef_without_ports.py
 MECO_NEW_FLOPS := lrx_spare00_flop0 lrx_spare00_flop1 lrx_spare05_flop0 lrx_spare05_flop1
 
 # $(call meco_timing,SPEF,FOLDER)
 meco_timing = \
   mkdir -p $(2) && rm -f $(2)/timing.txt && \
+  for corner in slow fast; do \
+    scale=$(CHIP_REPORT_CAPACITANCE_slow); [ $$corner = fast ] && scale=$(CHIP_REPORT_CAPACITANCE_fast); \
+    python3 $(CHIP_HOOKS)/spef_without_ports.py $(1) $(2)/$$corner.spef --capacitance-scale $$scale || exit 1; \
+  done && \
   for mode in func shift; do for corner in slow fast; do \
     libs="$(CHIP_LIBS)"; [ $$corner = fast ] && libs="$(CHIP_FAST_LIBS)"; \
     LRX_ODB=$(MECO_RESULTS)/6_final.odb LRX_LIBS="$$libs" LRX_SDC=$(LRX_ROOT)/constraints/lrx_chip_$$mode.sdc \
-    LRX_SPEF=$(1) LRX_MODE=$$mode LRX_CORNER=$$corner LRX_NETS=$(2)/nets.txt \
+    LRX_SPEF=$(2)/$$corner.spef LRX_MODE=$$mode LRX_CORNER=$$corner LRX_NETS=$(2)/nets.txt \
     LRX_NEW_FLOPS="$(MECO_NEW_FLOPS)" LRX_REPORT=$(2)/$$mode.$$corner.txt \
     $(PNR_DEF) $(LRX_ROOT)/eco/meco_timing.tcl > $(2)/$$mode.$$corner.log 2>&1 || \
       { grep "^meco_timing:" $(2)/$$mode.$$corner.log; exit 1; }; \

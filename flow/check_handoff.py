@@ -57,6 +57,11 @@ def read_figures(path, required):
     return figures
 
 
+def lane_view(mode, corner):
+    """The lane's timing view for a chip session: the functional one, or the test mode's own."""
+    return f"lrx_lane_{corner}.lib" if mode == "func" else f"lrx_lane_{mode}_{corner}.lib"
+
+
 def sessions(args):
     """(name, environment) of every session: each level's netlist in every mode and corner, then the chip's model."""
     folder = args.handoff
@@ -71,7 +76,7 @@ def sessions(args):
                 "LRX_SDC": [lane / f"lrx_lane_{mode}_{corner}.sdc"], "LRX_MODEL": "", "LRX_SPARES": ""}
             yield f"lrx_chip/{mode}/{corner}", {
                 "LRX_LEFS": args.kit_lefs + [lane / "lrx_lane.lef"],
-                "LRX_LIBS": kit_libs + [lane / f"lrx_lane_{corner}.lib", chip / "bondpad_70x70.lib"],
+                "LRX_LIBS": kit_libs + [lane / lane_view(mode, corner), chip / "bondpad_70x70.lib"],
                 "LRX_NETLIST": [chip / "lrx_chip.v"], "LRX_TOP": "lrx_chip",
                 "LRX_SPEF": [chip / f"lrx_chip_{corner}.spef"],
                 "LRX_SDC": [chip / f"lrx_chip_{mode}_{corner}.sdc"], "LRX_MODEL": "",
