@@ -90,9 +90,31 @@ proc take {inst_name purpose} {
   dict set ::taken $inst_name $purpose
 }
 
-# The leaf of a buffer tree nearest a point that can take one more sink
-proc leaf_near {pattern inst_name} {
+# Inverters between a tree's net and the first cell up the tree that is neither a buffer nor an inverter
+proc tree_parity {net} {
+  set parity 0
+  for {set depth 0} {$depth < 100} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq ""} break
+    set master [[$driver getMaster] getName]
+    if {[string match sg13g2_inv_* $master]} {
+      set parity [expr {1 - $parity}]
+    } elseif {![string match sg13g2_buf_* $master]} {
+      break
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return $parity
+}
+
+# The leaf of a buffer tree nearest a cell that can take one more sink and carries the reference net's
+# polarity, since some trees end in inverting leaves for active-high loads
+proc leaf_near {pattern inst_name reference} {
   lassign [centre_of [find_inst $inst_name]] x y
+  set parity [tree_parity $reference]
   set best ""
   set best_distance 1e18
   foreach net [[ord::get_db_block] getNets] {
@@ -101,7 +123,7 @@ proc leaf_near {pattern inst_name} {
       if {![$iterm isOutputSignal]} continue
       lassign [centre_of [$iterm getInst]] dx dy
       set distance [expr {abs($dx - $x) + abs($dy - $y)}]
-      if {$distance < $best_distance} {
+      if {$distance < $best_distance && [tree_parity $net] == $parity} {
         set best_distance $distance
         set best $net
       }
@@ -119,7 +141,7 @@ proc join_chain {flop ahead_of} {
   set scan_out [[[find_inst $flop] findITerm Q] getNet]
   if {$scan_out eq "NULL"} { error "eco: $flop has no output net" }
   connect $ahead_of SCD $scan_out
-  set scan_enable [leaf_near lrx_scan_en_level1_*_out $flop]
+  set scan_enable [leaf_near lrx_scan_en_level1_*_out $flop [pin_net $ahead_of SCE]]
   connect $flop SCE $scan_enable
   lappend ::chain_edits [list $flop $ahead_of]
 }
@@ -148,7 +170,8 @@ take $hold_enable "data_hold\[3\] load enable"
 set data_hold_net [new_net {u_control.u_spi_slave.data_hold\[3\]}]
 connect $data_hold Q $data_hold_net
 connect $data_hold CLK [pin_net {u_control.u_spi_slave.data_hold\[7\]$_DFFE_PN0P_} CLK]
-connect $data_hold RESET_B [leaf_near lrx_rst_n_level1_*_out $data_hold]
+connect $data_hold RESET_B [leaf_near lrx_rst_n_level1_*_out $data_hold \
+  [pin_net {u_control.u_spi_slave.data_hold\[7\]$_DFFE_PN0P_} RESET_B]]
 
 # The held data bits load from the shift register at a write frame's last edge, as nor(read_frame, _0018_)
 # selects for the others; that select already drives eight pins, so set 0 builds its own
@@ -166,7 +189,8 @@ connect $data_hold D $hold_next
 set access_data_net [new_net {u_control.u_spi_slave.access_data\[3\]}]
 connect $access_data Q $access_data_net
 connect $access_data CLK [pin_net {u_control.u_spi_slave.access_data\[6\]$_DFFE_PN0P_} CLK]
-connect $access_data RESET_B [leaf_near lrx_reset_core_level1_*_out $access_data]
+connect $access_data RESET_B [leaf_near lrx_reset_core_level1_*_out $access_data \
+  [pin_net {u_control.u_spi_slave.access_data\[6\]$_DFFE_PN0P_} RESET_B]]
 connect $access_data D $data_hold_net
 
 set control_flop {u_control.u_registers.control\[3\]$_DFFE_PN0P_}
@@ -229,7 +253,7 @@ connect $select_invert A $last_net
 connect $select_invert Y $inverted_net
 set select_net [new_net u_path.u_dac_out.format_select]
 connect $select_gate A $inverted_net
-connect $select_gate B [leaf_near lrx_test_mode_level1_*_out $select_gate]
+connect $select_gate B [leaf_near lrx_test_mode_level1_*_out $select_gate [pin_net u_scan.out_mux_0 S]]
 connect $select_gate Y $select_net
 
 set first_inverter rebuffer8684
