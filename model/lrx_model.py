@@ -226,6 +226,9 @@ CAUSE_CRC16 = 4
 CAUSE_LENGTH = 5
 PORT_OK = 0b10000
 
+CONTROL_LINK_RESET = 0x0001
+CONTROL_OFFSET_BINARY = 0x0008
+
 
 def symbol_bits(stype0, param0, param1, stype1, cmd, bad_crc=False):
     fields = (stype0 << 16) | (param0 << 11) | (param1 << 6) | (stype1 << 3) | cmd
@@ -396,12 +399,18 @@ class Receiver:
     Counters are cleared only by rst_n (a new Receiver); link_reset keeps them, as play_reset keeps
     UNDERFLOWS. The model leaves out UNDERFLOWS' converter timing, in which each underflow is counted one
     dac_clk cycle late and one in the last cycle before a soft reset may be dropped.
+
+    The sample format (CONTROL bit 3, offset_binary) is also cleared only by rst_n and is loaded by every
+    CONTROL write. Played samples and the rest value are given as the DAC pins show them. A packet takes
+    the format in force when it is accepted, since the model has no converter clock and leaves out the
+    four dac_clk edges that a change may take to reach the pins.
     """
 
     NORMAL, RETRY_STOPPED, ERROR_STOPPED = 0, 1, 2
 
     def __init__(self):
         self.expected = 0
+        self.offset_binary = False
         self.link_reset()
         self.counters = dict.fromkeys(
             ("crc5", "crc16", "length", "ackid", "accepted", "retried", "discarded", "stomps"), 0)
@@ -411,6 +420,18 @@ class Receiver:
         self.state = self.NORMAL
         self.packet = None
         self.answers = []
+
+    def write_control(self, value):
+        self.offset_binary = bool(value & CONTROL_OFFSET_BINARY)
+        if value & CONTROL_LINK_RESET:
+            self.link_reset()
+
+    def dac_value(self, sample):
+        return sample ^ (0x8000 if self.offset_binary else 0)
+
+    def rest_value(self):
+        """dac_d while play_reset or link_reset holds the DAC output registers."""
+        return self.dac_value(0)
 
     def answer(self, kind, ackid, param=0):
         self.answers.append((kind, ackid, param))
@@ -503,7 +524,7 @@ class Receiver:
                 samples += [word >> 16, word & 0xFFFF]
             samples = samples[:count]
             for index, sample in enumerate(samples):
-                self.played.append((index == 0, index == count - 1, sample))
+                self.played.append((index == 0, index == count - 1, self.dac_value(sample)))
 
 
 # Self-test
@@ -613,6 +634,22 @@ def self_test():
     assert receiver.answers == [(0, 0, 0), (2, 1, CAUSE_CRC16), (3, 1, PORT_OK), (1, 1, 0), (0, 1, 0)], receiver.answers
     assert receiver.counters["discarded"] == 1 and receiver.counters["stomps"] == 1
     assert [s for _, _, s in receiver.played] == samples * 2
+
+    # sample format: offset binary inverts bit 15 and rests at 0x8000; a soft-reset write without bit 3,
+    # and rst_n, return to two's complement
+    assert receiver.rest_value() == 0x0000
+    receiver.write_control(CONTROL_OFFSET_BINARY | 0x0004)
+    receiver.write_control(CONTROL_OFFSET_BINARY)
+    assert receiver.rest_value() == 0x8000
+    receiver.played = []
+    for column in [symbol_column(STYPE1_SOP)] + packet_columns(2, samples, seq=3):
+        receiver.column(column)
+    assert [s for _, _, s in receiver.played] == [sample ^ 0x8000 for sample in samples]
+    receiver.write_control(0x0002)
+    assert not receiver.offset_binary and receiver.rest_value() == 0x0000
+    receiver.write_control(CONTROL_OFFSET_BINARY | CONTROL_LINK_RESET)
+    assert receiver.offset_binary and receiver.expected == 3
+    assert not Receiver().offset_binary
     print("model self-test passed")
 
 
