@@ -15,7 +15,8 @@ pin                      dir   width  timed to                    use
 =======================  ====  =====  ==========================  ================================================
 lane0_d .. lane3_d       in    5      laneN_clk, both edges       lane data, two half characters per clock
 lane0_clk .. lane3_clk   in    1                                  lane clocks, 50 MHz
-dac_d                    out   16     dac_clk_out                 DAC sample, two's complement as received
+dac_d                    out   16     dac_clk_out                 DAC sample, two's complement as received or
+                                                                  offset binary (CONTROL bit 3)
 dac_frame                out   1      dac_clk_out                 high with the first sample of a packet
 dac_clk_out              out   1                                  dac_clk inverted and delayed
 dac_clk                  in    1                                  converter clock, up to 90 MHz
@@ -246,6 +247,20 @@ from 4.55 ns before to 0.55 ns after its falling edge at the pins, for a 90 MHz 
 with dac_frame low. A cycle without a sample after a packet's first sample and before its last
 counts one underflow, and gaps between packets are not counted.
 
+The samples leave in the format that CONTROL bit 3 (offset_binary) selects. At 0 they leave as
+received, in two's complement. At 1 every sample leaves with bit 15 inverted, which is offset
+binary: a received 0x0000 leaves as 0x8000, 0x7FFF as 0xFFFF and 0x8000 as 0x0000. dac_frame, the
+latency, the throughput and every counter are the same in both formats. Where the port holds its
+reset value (see Resets) it rests at mid-scale of the selected format, dac_d = 0x8000 with the bit
+at 1 and 0x0000 with it at 0, with dac_frame low.
+
+The DSP is expected to change the format while play_reset is asserted, so that no packet plays
+across the change. A change at any other time is still clean. It reaches the pins within four
+dac_clk edges after the write takes effect (see SPI), and every sample leaves whole in one format.
+The samples before the change are all in the old format and those after it in the new one, so a
+packet that is playing at the time changes format between two of its samples. While test_mode is
+high the select is off and dac_d is two's complement.
+
 With the ring empty, the first sample of a packet is written into the converter FIFO at most 12
 core cycles after its last column leaves the deskew. LATENCY reports the last and the largest such
 figure (the last column's cycle counts 0). The bound is counted from the deskew output at every
@@ -277,7 +292,7 @@ address      name             access           reset   contents
 ===========  ===============  ===============  ======  =====================================================
 0x00         ID               RO               0x4C52  chip identifier
 0x01         CONTROL          RW               0x0000  bit 0 link_reset, bit 1 ret_reset, bit 2 play_reset,
-                                                       bits 7:4 lane_reset[3:0]
+                                                       bit 3 offset_binary, bits 7:4 lane_reset[3:0]
 0x02         STATUS           RO                       bits 3:0 lane_sync, 7:4 lane_active, 10:8 link_width,
                                                        11 aligned, 13:12 accept state (0 normal,
                                                        1 retry-stopped, 2 error-stopped)
@@ -301,6 +316,13 @@ address      name             access           reset   contents
 0x18         PLAY_DROPS       counter          0       committed packets dropped by play_reset
 0x19         ANSWER_DROPS     counter          0       answers lost on a full queue or in reset
 ===========  ===============  ===============  ======  =====================================================
+
+Every write to CONTROL loads bits 7:0 together, offset_binary with the soft-reset bits, and bits 15:8
+are ignored and read 0. Software therefore pulses a soft reset by read, modify, write, so that the
+write carries the current value of bit 3. With offset binary selected, for example, ret_reset is
+pulsed by writing 0x000A and then 0x0008. The same pulse written as 0x0002 and 0x0000 clears
+offset_binary with its first write, and the port changes to two's complement, in mid-packet if a
+packet is playing. In release 2.0 and earlier bit 3 reads 0 and a write to it has no effect.
 
 link_width reads 0 (none), 1 (x1), 2 (x2) or 4 (x4). Counters are 16 bits, stop at 0xFFFF, and are
 cleared by any write to them. The register file and counters are reset only by rst_n. A soft reset
@@ -339,8 +361,13 @@ the reset clears.
 
 No port accepts a transfer while the logic behind it is in reset. During link_reset the lanes'
 columns are dropped, no packet is accepted and no answer is queued. During play_reset and link_reset
-the DAC port holds its reset value (dac_d = 0, dac_frame = 0). A lane in reset reports lane_sync =
-0. The SPI port works through every soft reset, because the register file is reset only by rst_n.
+the DAC port holds its reset value, which is mid-scale of the selected format (dac_d = 0x8000 with
+offset_binary at 1, else 0x0000, and dac_frame = 0). A lane in reset reports lane_sync = 0.
+
+Only rst_n clears offset_binary, so during and after rst_n the port gives 0x0000 and samples leave
+in two's complement. No soft reset changes the bit, although the CONTROL write that asserts or
+releases a soft reset loads it like any other write. lane_reset and ret_reset leave the DAC port
+running. The SPI port works through every soft reset, because the register file is reset only by rst_n.
 The first cycle after a reset ends may carry a transfer: a column, an answer, a sample or an SPI
 frame.
 
@@ -362,6 +389,8 @@ a stomp and a packet's last column                   cannot happen: a column car
 an SPI write to a counter and a counted event        the write wins and the event is lost
 an SPI write and a soft reset                        the write completes, because soft resets never reset the
                                                      register file
+a change of offset_binary and a sample on dac_d      the sample leaves whole in the old or the new format, and
+                                                     every later sample in the new one
 a read of a counter and an event                     the read returns the value captured after the 8th clock; the
                                                      event counts after it
 a write to LATENCY and a latency measurement         the write wins; the next packet starts a new measurement
