@@ -93,7 +93,8 @@ play_rst_n         core_clk     rst_n, link_reset, play_reset        playout cor
                                                                      write side
 dac_rst_n          dac_clk      rst_n, link_reset, play_reset        converter FIFO read side, DAC output
                                                                      registers but the underflow toggle
-dac_count_rst_n    dac_clk      rst_n                                underflow toggle
+dac_count_rst_n    dac_clk      rst_n                                underflow toggle, sample format
+                                                                     synchronizer (release 2.1)
 ret_rst_n          ref_clk      rst_n, ret_reset                     return transmitter
 queue_wr_rst_n     core_clk     rst_n, ret_reset, link_reset         answer queue write side
 queue_rd_rst_n     ref_clk      rst_n, ret_reset, link_reset         answer queue read side
@@ -114,7 +115,9 @@ Each reset alone has this effect on the link:
   ring and restarts the playout at the next committed packet. Packets keep arriving, but none fits
   while the reset is asserted, so they are answered retry.
 
-The register file and the counters are reset only by ``rst_n``. The DAC output's underflow toggle is
+The register file and the counters are reset only by ``rst_n``. That includes the sample format bit
+(CONTROL bit 3, release 2.1), whose synchronizer in the converter domain is under ``dac_count_rst_n``,
+so the format survives every soft reset. The DAC output's underflow toggle is
 one of the counters' sources, since the register file counts each change of it in UNDERFLOWS, so it
 has a reset of its own, ``dac_count_rst_n``, that follows ``rst_n`` alone. A ``play_reset`` or
 ``link_reset`` therefore leaves the toggle as it stands and UNDERFLOWS unchanged. Up to release 1.2
@@ -181,6 +184,50 @@ ring over the eight banks (bank = address[2:0]) with committed, speculative and 
 packet is written from the committed pointer only if it fits the free words and the link is in the
 normal state, so no write can reach unplayed data. The playout reads word 2 first and word 1 next,
 unpacks two samples a word and writes one sample per cycle into the 32-entry converter FIFO.
+
+Sample format select
+--------------------
+
+Many 16-bit converters take offset binary rather than two's complement, so release 2.1 adds a format
+select, CONTROL bit 3 (``offset_binary``). Offset binary is two's complement with bit 15 inverted, so
+the select costs one mux on bit 15 and leaves the rest of the data path alone. The interface
+specification gives what is seen at the pins. Release 2.0 has no select, and its bit 3 reads 0 and
+does nothing. Release 2.1 is built into release 2.0's routed chip by a metal-only ECO on the spare
+cells, so ``rtl/`` stays release 2.0's and the RTL change is a patch (``eco/offset_binary_rtl.patch``)
+that the build applies to a copy.
+
+The bit is a register in ``lrx_registers`` on core_clk, reset by ``rst_n`` alone like the rest of the
+register file. The register takes bits 7:0 of every CONTROL write as they come, so each write loads
+the format bit along with the soft-reset bits. We kept it that way rather than add a write mask, and
+software pulses a soft reset by read, modify, write (design review M3). A pulse written as release
+2.0's software wrote it (0x0002, then 0x0000) is a format change.
+
+The bit reaches the converter domain through an ``lrx_sync`` in ``lrx_dac_out``, clocked by dac_clk
+and cleared by ``dac_count_rst_n``, so play_reset and link_reset keep it. The output registers stay
+two's complement. The inversion is one mux between bit 15's output register and its pad, so when the
+soft resets clear the registers to 0x0000 the pins give 0x8000, which is mid-scale in offset binary.
+We placed it there because the ECO builds the function from spare flops, which have only an
+asynchronous clear and cannot rest at 1. The rest value therefore follows every place where release
+2.0 clears the output registers, which are play_reset and link_reset (design review M2). Under
+``rst_n`` the synchronizer is cleared as well, and the port gives 0x0000.
+
+The mux's select is the synchronized bit gated off while test_mode is high. A scan chain leaves on
+the ``dac_d[15]`` pad and the synchronizer's flops are on chains, so without the gate the mux would
+invert the chain's output in shift whenever the second stage held a 1 (design review M1).
+
+A write reaches CONTROL within 4 core cycles after the SPI frame's 32nd rising edge. The
+synchronizer's first stage takes the new value on the next dac_clk edge and its second stage on the
+edge after, or one edge later if the first stage went metastable, and the mux follows the second
+stage. The pins therefore change format on the second or third dac_clk edge after the write, and the
+interface specification allows four. The select moves only on a dac_clk edge, the edge that also
+loads the output registers, so each sample leaves whole in one format. Nothing else in the converter
+domain reads the bit, so a change inside a packet needs no handshake. The DSP is still expected to
+change the format with play_reset asserted, so that no packet plays across the change.
+
+For example, with offset binary selected and a packet playing, a write of 0x0000 lands in CONTROL,
+the next two dac_clk edges move it through the synchronizer, and the sample loaded on the second
+edge leaves as two's complement. The samples before it left in offset binary, and the packet is
+otherwise unchanged.
 
 Latency and throughput
 ----------------------
