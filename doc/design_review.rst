@@ -8,6 +8,8 @@ the specification. The first routed chip showed eight more items (D1 to D8), fix
 constraints, the fill and the testbench. A read of the release 1.0 build added D9 to D13, fixed for
 release 1.1, and the records of release 1.1 added D14 to D16, answered in releases 1.2 and 1.3 as the
 table says. A unit bench that sweeps a soft reset across the dac_clk period added D17, fixed in the RTL.
+The plan of release 2.1, the sample format select built into release 2.0's routed chip by a metal-only
+ECO, was reviewed in the same way and gave M1 to M5, fixed in the plan and the specifications.
 The last column names the testbench run (test=NAME), model
 run, flow check or run record that covers each.
 
@@ -133,6 +135,43 @@ D17    A soft reset inside a packet that clears     minor     The underflow cond
        to UNDERFLOWS (228 of 26,670 cases of the              underflow first; holds while the reset
        unit bench)                                            tree's spread is under one dac_clk
                                                               period
+M1     A scan chain leaves on the dac_d[15] pad.    serious   The mux's select is the synchronized bit  test=resets (dac_d in
+       In shift the synchronizer's second stage               gated off while test_mode is high         two's complement with
+       carries chain data, so the bit 15 mux                                                            test_mode high and offset
+       inverts the chain's output whenever that                                                         binary set); the scan
+       flop holds a 1 (a 0011 flush reads 1010)                                                         shift simulation through
+                                                                                                        every chain on the ECO
+                                                                                                        layout with the bit set
+                                                                                                        (run RUN)
+M2     The plan's data path has link_reset clear    moderate  None to the function: the interface       test=resets,
+       only the converter FIFO's core side, so the            specification holds dac_d at its reset    test=workload,
+       output registers would hold the last sample            value during link_reset as during         test=lane_failure and
+       where release 2.1 promises 0x8000                      play_reset, and the rest value follows    test=spi (dac_d through
+                                                              it                                        every play_reset and
+                                                                                                        link_reset pulse, in both
+                                                                                                        formats)
+M3     With offset binary selected, software        moderate  The interface specification says that     test=resets (a ret_reset
+       pulses ret_reset by writing 0x0002 and then            every CONTROL write loads bit 3 and that  pulse by read, modify,
+       0x0000 as before release 2.1; the first                soft resets are pulsed by read, modify,   write keeps the format,
+       write loads 0 into bit 3, and the converter            write                                     one written as 0x0002 and
+       steps by half of full scale in mid-packet                                                        0x0000 changes it in
+                                                                                                        mid-traffic); test=spi
+M4     The clock leaf nearest a control set may be  moderate  The register flop takes the leaf of       test=spi and test=resets
+       another register group's gated clock, so a             CONTROL's other flops, the synchronizer   (read-back of bit 3); the
+       CONTROL write is lost; a chain hop from an             the DAC output registers' leaf, and each  metal-only ECO stage
+       SPI flop to the new core flop fails hold in            new flop joins a chain beside a flop on   (eco/metal_eco.tcl) and
+       shift by the trees' insertion difference,              the same leaf                             its sign-off run, run RUN
+       and no spare set has a lockup latch                                                              (the bench on the ECO
+                                                                                                        netlist, shift-mode hold,
+                                                                                                        scan shift simulation)
+M5     Timing the ECO on release 2.0's parasitics   moderate  The ECO stage extracts its own routed     the metal-only ECO stage
+       leaves the 1.5 mm crossing, the mux-to-pad             database and fails on a net without       (eco/metal_eco.tcl) and
+       net and the new clock and scan nets as                 parasitics                                its sign-off run, run RUN
+       ideal wires, on the DAC port path whose                                                          (slack beside sign-off's
+       margin is the thinnest (+0.799 ns setup at                                                       on the DAC port and the
+       the fast corner)                                                                                 new hops; a copy without
+                                                                                                        one new net's parasitics
+                                                                                                        fails the stage)
 =====  ===========================================  ========  ========================================  ==========================
 
 The protocol models found two further rules that the plan left implicit: a packet's write base is
