@@ -412,6 +412,82 @@ specification's Resets section, in which a reset request asserts at once and hol
 with the mutant applied it fails all four seeds in that case, and the lane RTL passes. The sign-off runs the
 chip bench only, so the mutant still counts as a survivor there.
 
+Release 2.1 testbench
+---------------------
+
+Release 2.1 adds the sample format select (CONTROL bit 3, ``offset_binary``). ``tb/`` stays release
+2.0's, and the testbench change is a patch, ``eco/offset_binary_tb.patch``, which
+``make -f eco/meco.mk meco-sources`` applies to a copy of ``tb/`` beside the patched copy of ``rtl/``.
+The patch was written from the interface specification and not from the RTL patch. It adds no run,
+because the sign-off takes at most twelve runs and release 2.0 has twelve, so the ECO's configuration
+(lrx_chip-meco) runs the same twelve plusargs entries on the patched copies.
+
+The bench follows the format in three places:
+
+- The top decodes every SPI frame that writes CONTROL from the pins, at its 32nd rising spi_sclk
+  edge, so it sees the runs' plain frames as well as its own tasks' writes. It keeps the value last
+  written. rst_n clears the value and cuts a frame that has begun.
+- The DAC scoreboard judges each sample in the format in force. A write that changes bit 3 leaves
+  the change pending, each sample is then taken in the old format if it fits there and in the new
+  one otherwise, and the first sample in the new format ends the change. A later sample in the old
+  format is a mismatch, so each sample must leave whole in one format, with no way back. The top
+  checks that the change has ended at the first dac_clk_out edge after the fourth dac_clk edge that
+  follows the write's effect (the 32nd rising spi_sclk edge and 4 core cycles). The scoreboard counts
+  the changes, and those that fall between two samples of one packet.
+- The pin timing check lets a reset take the DAC pins to the rest value of a format in use between
+  dac_clk edges, but never from one rest value to the other, which is a format change. During every
+  play_reset and link_reset pulse of the runs, a check reads the pins at four dac_clk_out edges and
+  expects 0x8000 with dac_frame low in offset binary, 0x0000 in two's complement. Soft resets are
+  pulsed with the other CONTROL bits as last written.
+
+=====================  ============================================================  ================
+run                    release 2.1 additions                                         review findings
+=====================  ============================================================  ================
+test=workload          The latency probes in two's complement; offset binary         M2
+                       selected by read, modify, write under play_reset (rest value
+                       0x8000) before the stream, so the stream, FIGURE msps and
+                       the bank conflict probes run in offset binary; then four
+                       format changes without play_reset in a stream of 128-sample
+                       packets, at least two of them inside a packet, with CONTROL
+                       read back
+test=resets            link_reset pulses in two's complement; play_reset three       M1, M2, M3
+                       times, in two's complement, selecting offset binary inside
+                       the reset and keeping it; each lane_reset and link_reset in
+                       offset binary (rest value 0x8000); ret_reset by read,
+                       modify, write keeps offset binary, and ret_reset written as
+                       0x0002 and 0x0000 returns two's complement in mid-traffic;
+                       offset binary set in mid-traffic, then rst_n for 100 ns,
+                       CONTROL 0 and two's complement after it; offset binary under
+                       play_reset for the 5-sample packet, test_mode raised with
+                       the bit set gives dac_d in two's complement, then rst_n in
+                       capture mode leaves dac_d at 0x0000
+test=spi               The first write after rst_n sets bit 3 and is read back;      M3, M4
+                       0xFFFE reads back 0x00FE and 0x0008 reads 0x0008;
+                       link_reset, ret_reset, play_reset and lane resets 0 and 3
+                       each alone, in alternating formats, each followed by a write
+                       in the first frame after it that changes the format, read
+                       back
+test=lane_failure,     link_reset pulses keep CONTROL as last written and check the  M2
+test=lost_answers      rest value
+=====================  ============================================================  ================
+
+test=resets_together keeps bit 3 at 0 and pulses its resets with plain writes, since rst_n may cut
+a read there. The other runs never set the bit, and they run as in release 2.0 but for the rest value
+check in their soft-reset pulses.
+
+Run 42 records the results. On release 2.0's RTL the patched bench fails test=workload, test=resets
+and test=spi (a format change not at the pins within four dac_clk edges, the rest value 0x0000 where
+0x8000 is due, bit 3 reading 0), and the other nine runs pass. On the patched RTL every run passes in
+``signoff run signoff/lrx_chip_meco.toml --only lock,design,bench,coverage,mutants``, with 13.1 s of
+simulation against release 2.0's 9.6 s. The workload run sees five format changes at the pins, four
+of them inside a packet. The mutants check catches 29 of 30 and 18 of 20, and the survivors are
+release 2.0's (chip mutants 25, 103 and 108, answered by unit benches as above). No mutant of that
+draw falls in the new logic, so three copies of the patched RTL with a fault put in by hand stand in
+for them. The bench fails each one: without the test_mode gate (test=resets), with the synchronizer
+cleared by the soft resets' dac_rst_n (test=workload, test=resets, test=spi), and with the select
+taken from the core-domain bit without the synchronizer (the pin timing check in the same three
+runs).
+
 Unit testbenches
 ----------------
 
@@ -635,3 +711,11 @@ they take the running disparity after a code error sub-block by sub-block, as th
 does. The specification leaves that choice open. The capture-mode frame drives spi_cs_n and spi_mosi
 from the top. test_mode is otherwise low but for the resets run's capture-mode rst_n. scan_en is low
 throughout.
+
+The release 2.1 bench simulates RTL without delays or metastability, so a format change always takes
+two dac_clk edges, and the third edge that a metastable first stage may add is argued in the
+specification, not simulated. The bench's bound is counted from the 32nd rising spi_sclk edge plus 4
+core cycles, which allows for the latest effect of the write and so may accept a change up to 4 core
+cycles late. A format change with dac_clk stopped, and the test_mode gate during scan shift, are not
+run here. The scan shift simulation on the ECO's layout covers the gate, and the unit benches stay
+release 2.0's.
