@@ -1,6 +1,6 @@
 diff -ru a/tb/lrx_chip_tb.sv b/tb/lrx_chip_tb.sv
---- a/tb/lrx_chip_tb.sv	2026-12-24 21:05:56.692114441 +0000
-+++ b/tb/lrx_chip_tb.sv	2026-12-24 21:14:44.625871108 +0000
+--- a/tb/lrx_chip_tb.sv
++++ b/tb/lrx_chip_tb.sv
 @@ -145,9 +145,21 @@
      if (rst_n && spi.miso_checked && ret_d != 5'b00000 && $realtime != ref_rise_time)
        fail($sformatf("ret_d changed to %05b away from a rising ref_clk edge", ret_d));
@@ -360,8 +360,8 @@ diff -ru a/tb/lrx_chip_tb.sv b/tb/lrx_chip_tb.sv
      expect_register(REG_ACCEPTED, 1, 1, "ACCEPTED after rst_n");
      expect_register(REG_ACKID, 1, 1, "ACKID after rst_n");
 diff -ru a/tb/lrx_tb_dac.sv b/tb/lrx_tb_dac.sv
---- a/tb/lrx_tb_dac.sv	2026-12-24 21:05:56.692455229 +0000
-+++ b/tb/lrx_tb_dac.sv	2026-12-24 21:06:04.503047485 +0000
+--- a/tb/lrx_tb_dac.sv
++++ b/tb/lrx_tb_dac.sv
 @@ -24,6 +24,15 @@
    int next_seq = -1;
    bit lost = 0;
@@ -439,8 +439,8 @@ diff -ru a/tb/lrx_tb_dac.sv b/tb/lrx_tb_dac.sv
  
    function automatic bit packet_done();
 diff -ru a/tb/lrx_tb_pkg.sv b/tb/lrx_tb_pkg.sv
---- a/tb/lrx_tb_pkg.sv	2026-12-24 21:05:56.692760891 +0000
-+++ b/tb/lrx_tb_pkg.sv	2026-12-24 21:06:04.502783651 +0000
+--- a/tb/lrx_tb_pkg.sv
++++ b/tb/lrx_tb_pkg.sv
 @@ -58,6 +58,7 @@
    localparam logic [15:0] CONTROL_LINK_RESET = 16'h0001;
    localparam logic [15:0] CONTROL_RET_RESET = 16'h0002;
