@@ -467,8 +467,8 @@ test=spi               The first write after rst_n sets bit 3 and is read back; 
                        each alone, in alternating formats, each followed by a write
                        in the first frame after it that changes the format, read
                        back
-test=lane_failure,     link_reset pulses keep CONTROL as last written and check the  M2
-test=lost_answers      rest value
+test=lane_failure,     Soft-reset pulses keep CONTROL as last written, and the       M2
+test=lost_answers      link_reset pulses of test=lane_failure check the rest value
 =====================  ============================================================  ================
 
 test=resets_together keeps bit 3 at 0 and pulses its resets with plain writes, since rst_n may cut
