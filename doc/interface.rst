@@ -367,7 +367,8 @@ offset_binary at 1, else 0x0000, and dac_frame = 0). A lane in reset reports lan
 Only rst_n clears offset_binary, so during and after rst_n the port gives 0x0000 and samples leave
 in two's complement. No soft reset changes the bit, although the CONTROL write that asserts or
 releases a soft reset loads it like any other write. lane_reset and ret_reset leave the DAC port
-running. The SPI port works through every soft reset, because the register file is reset only by rst_n.
+running. The SPI port works through every soft reset, because the register file is reset only by
+rst_n.
 The first cycle after a reset ends may carry a transfer: a column, an answer, a sample or an SPI
 frame.
 
