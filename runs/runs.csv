@@ -80,3 +80,4 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,commit
 41,lrx_lane,routed (sign-off and release run),1.981,0.000,0.088,,0,29441,ef4a6ec
 41,lrx_chip,routed (sign-off and release run),0.799,0.000,0.133,0,0,828789,ef4a6ec
 41,lrx_chip,drc with the extra rules (lanes as black boxes),,,,,0,,ef4a6ec
+42,lrx_chip-meco,RTL function checks (lock design bench coverage mutants; release 2.0 RTL fails the bench),,,,,,,20249b5
