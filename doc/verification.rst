@@ -718,4 +718,6 @@ specification, not simulated. The bench's bound is counted from the 32nd rising 
 core cycles, which allows for the latest effect of the write and so may accept a change up to 4 core
 cycles late. A format change with dac_clk stopped, and the test_mode gate during scan shift, are not
 run here. The scan shift simulation on the ECO's layout covers the gate, and the unit benches stay
-release 2.0's.
+release 2.0's. The mutant draw with ``--seed 1`` catches 24 of 30 and misses the bar of 26, with the
+same nine survivors in release 2.0's logic on both configurations (run 42), and they are not yet
+answered.

@@ -86,6 +86,23 @@ select taken from the core-domain bit, without     workload, resets, spi        
 the synchronizer                                                                dac_clk edge
 =================================================  ===========================  =================================================
 
+Another draw
+------------
+
+As a probe, ``signoff run signoff/lrx_chip_meco.toml --only mutants --seed 1`` drew 30 and 20 other
+mutants. It failed the first bar, and ``signoff run signoff/lrx_chip.toml --only mutants --seed 1``
+on release 2.0 gave the same draw and the same verdict::
+
+    FAIL  mutants      1 of 2 items passed, 401 s
+            fail all: 80 % (at least 85), 24 of 30 caught (2 others proved equivalent)
+
+The control bar passed with 17 of 20. Both runs left the same nine survivors, all in release 2.0's
+logic: the deskew FIFO's nearly-full level, bit 14 of a counter's saturation, the latency monitor's
+start, the answer queue read side's reset select, the width status crossing's compare, the deskew's
+realign event, the DAC output's packet flag, the training hold time's reset and the deskew column's
+held count. Neither draw put a mutant in the format select. These survivors stand against the
+release 2.0 testbench and were not answered here.
+
 CI
 --
 
@@ -117,4 +134,4 @@ What was not run
 ----------------
 
 The bench on the ECO's netlists (gatesim), the crossing check and the rest of lrx_chip-meco's
-sign-off need the ECO's layout and were not run. No other seed of the mutant draw was tried.
+sign-off need the ECO's layout and were not run.
