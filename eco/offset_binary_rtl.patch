@@ -48,15 +48,12 @@ diff -ru a/rtl/lrx_control.sv b/rtl/lrx_control.sv
 diff -ru a/rtl/lrx_dac_out.sv b/rtl/lrx_dac_out.sv
 --- a/rtl/lrx_dac_out.sv
 +++ b/rtl/lrx_dac_out.sv
-@@ -2,23 +2,33 @@
+@@ -2,23 +2,30 @@
  // high on the first sample of a packet. An empty FIFO between a first and a last sample holds the last sample
  // and counts as an underflow, which flips underflow_toggle one cycle later. The pop count goes back to the
  // core side in Gray code, and the toggle is cleared by rst_n alone, so a soft reset of the domain keeps it.
-+// The sample format select (CONTROL bit 3, core domain) crosses through a two-flop synchronizer cleared by
-+// rst_n alone, and while it is 1 bit 15 leaves inverted (offset binary): the output registers keep
-+// two's complement, and one mux after bit 15's register inverts it, so the port rests at 0x8000 whenever
-+// the registers are cleared. The select is held off while test_mode is high, since a scan chain leaves on
-+// the bit 15 pad.
++// In offset binary (CONTROL bit 3, synchronized here) a mux after bit 15's register inverts it, held off in
++// test mode since a chain leaves on that pin, so a soft reset leaves the port at 0x8000.
  module lrx_dac_out (
    input  logic        dac_clk,
    input  logic        rst_n,
@@ -83,7 +80,7 @@ diff -ru a/rtl/lrx_dac_out.sv b/rtl/lrx_dac_out.sv
    logic       underflow;
    logic [5:0] pop_count;
    logic [5:0] pop_count_next;
-@@ -61,6 +71,17 @@
+@@ -61,6 +68,17 @@
      end
    end
  
