@@ -14,6 +14,21 @@ lrx_chip,setup_slack_ns,0.798656
 lrx_chip,synth_cells,19783
 lrx_chip,timed_endpoints,37674
 lrx_chip,wire_length_um,2.25883e+06
+lrx_chip-meco,bench_latency_cycles,9
+lrx_chip-meco,bench_msps,90.01
+lrx_chip-meco,cell_area_um2,828789
+lrx_chip-meco,core_area_um2,2.23493e+06
+lrx_chip-meco,die_area_um2,4.9932e+06
+lrx_chip-meco,excepted_endpoints,510
+lrx_chip-meco,exceptions,25
+lrx_chip-meco,hold_slack_ns,0.131876
+lrx_chip-meco,max_delays_ns,62.5
+lrx_chip-meco,period_ns,7.5
+lrx_chip-meco,power_mw,93.942
+lrx_chip-meco,setup_slack_ns,0.552057
+lrx_chip-meco,synth_cells,19759
+lrx_chip-meco,timed_endpoints,37700
+lrx_chip-meco,wire_length_um,2.26386e+06
 lrx_lane,bench_latency_cycles,9
 lrx_lane,bench_msps,90.01
 lrx_lane,cell_area_um2,29440.5
