@@ -236,7 +236,14 @@ take $format_mux "dac_d\[15\] format mux"
 
 set output_register {u_path.u_dac_out.dac_d\[15\]$_DFFE_PN0P_}
 set dac_leaf [pin_net $output_register CLK]
-set count_reset [pin_net "u_path.u_dac_out.underflow_toggle\$_DFFE_PN0P_" RESET_B]
+
+# The toggle's clear is a buf_4 leaf 430 um south of set 5; stretched there it took 0.37 of the supply in
+# crosstalk, so a buffer of set 4 beside the toggle drives the synchronizer's clear
+set count_buffer lrx_spare04_buffer0
+take $count_buffer "u_path.u_dac_out.u_format_sync clear driver"
+connect $count_buffer A [pin_net "u_path.u_dac_out.underflow_toggle\$_DFFE_PN0P_" RESET_B]
+set count_reset [new_net lrx_meco_format_sync_clear]
+connect $count_buffer X $count_reset
 foreach flop [list $first_stage $last_stage] {
   connect $flop CLK $dac_leaf
   connect $flop RESET_B $count_reset
@@ -313,6 +320,16 @@ lappend joined [list 0 [$freed_tie getName] [[$freed_tie getMaster] getName] \
   "low tie of CONTROL bit 3, freed when the bit took its data"]
 
 # Routing of the changed nets
+# Clears, scan enable and test-mode nets that were stretched to a spare cell take three times the spacing,
+# as the trees' upper nets do, since the crosstalk bound holds on them
+foreach name [dict keys $changed_nets] {
+  if {![regexp {^lrx_(rst_n|reset_[a-z_]+|scan_en|test_mode)_level1_[0-9]+_out$|^lrx_meco_format_sync_clear$} $name]} continue
+  set net [$block findNet $name]
+  if {[$net getNonDefaultRule] eq "NULL"} {
+    assign_ndr -ndr lrx_spaced3 -net $name
+    puts "eco: $name takes the spaced rule"
+  }
+}
 foreach name [dict keys $changed_nets] {
   set net [$block findNet $name]
   if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
