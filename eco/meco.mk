@@ -136,3 +136,16 @@ meco-checks:
 	  FINAL_CHIP_RESULTS=$(MECO_RESULTS) FINAL_CHIP_BUILD=$(MECO_BUILD) FINAL_CHIP_CHAINS=$(MECO_BUILD)/chains.txt \
 	  CHIP_SIGNOFF=$(MECO_SIGNOFF) OWN_BUILD=$(BUILD)/own_checks_meco TREE_SLEW_BUILD=$(BUILD)/tree_slew_meco \
 	  DATA_SLEW_BUILD=$(BUILD)/data_slew_meco CROSSTALK_BUILD=$(BUILD)/crosstalk_meco
+
+# Results tables and bus plan of release 2.1 (the ECO chip and release 2.0's lane), for the run named by
+# SIGNOFF_RUN
+.PHONY: meco-results meco-bus-plan
+
+meco-results:
+	@test -n "$(SIGNOFF_RUN)" || { echo "meco-results: give SIGNOFF_RUN, the run whose sign-off outputs are read"; exit 1; }
+	python3 $(LRX_ROOT)/flow/results.py --signoff $(BUILD)/signoff --config lrx_chip=lrx_chip-meco \
+	  --own-checks $(BUILD)/own_checks_meco --run $(SIGNOFF_RUN) --out $(LRX_ROOT)/doc/results_tables.rst
+
+meco-bus-plan:
+	$(MAKE) --no-print-directory -f $(LRX_ROOT)/flow/flow.mk bus-plan SIGNOFF_RUN=$(SIGNOFF_RUN) \
+	  BUS_PLAN_SIGNOFF=$(MECO_SIGNOFF) CHIP_BUILD=$(MECO_BUILD)

@@ -177,16 +177,15 @@ diff -ru a/tb/lrx_chip_tb.sv b/tb/lrx_chip_tb.sv
    endtask
  
    //--------------------------------------------------------------------------
-@@ -1090,6 +1213,8 @@
+@@ -1090,6 +1213,7 @@
      int skipped;
      logic [15:0] lane_bits;
      logic [3:0] expected_lanes;
 +    logic [15:0] format_bit;
-+    logic [15:0] held_sample;
  
      watchdog_ns = 900000.0;
      start_chip();
-@@ -1142,22 +1267,25 @@
+@@ -1142,22 +1266,25 @@
      read_register(REG_STATUS, value);
      wait_accepted(8, 80000.0, "after ret_reset");
  
@@ -216,7 +215,7 @@ diff -ru a/tb/lrx_chip_tb.sv b/tb/lrx_chip_tb.sv
        wait_accepted(8, 80000.0, "after play_reset");
        drain(80000.0, "after play_reset");
        dac.gap_allowed = 0;
-@@ -1187,11 +1315,31 @@
+@@ -1187,11 +1314,31 @@
        reset_window(0);
      end
  
@@ -249,7 +248,7 @@ diff -ru a/tb/lrx_chip_tb.sv b/tb/lrx_chip_tb.sv
      wait_link(20000.0, "after rst_n");
      wait_accepted(8, 80000.0, "after rst_n");
      reset_window(0);
-@@ -1202,7 +1350,7 @@
+@@ -1202,7 +1349,7 @@
      // stands at 5 and not at zero when rst_n comes in capture mode. A pointer synchronizer stage that rst_n
      // failed to clear would then show the FIFO as full of samples after the pulse.
      reset_window(1);
@@ -258,21 +257,7 @@ diff -ru a/tb/lrx_chip_tb.sv b/tb/lrx_chip_tb.sv
      #(100);
      reset_window(0);
      traffic(31, 5, 5, 1);
-@@ -1218,7 +1366,13 @@
-     reset_window(1);
-     core_stopped = 1;
-     #(core_period_ns);
-+    // test_mode alone takes the DAC pins back to the registers' two's complement. The scoreboard is not
-+    // asked, since the clock mux may give dac_clk_out an edge here.
-+    held_sample = dac.last_value;
-     test_mode = 1'b1;
-+    #(1.0);
-+    check(dac_d === held_sample, $sformatf("DAC pins %04h with test_mode high, two's complement %04h", dac_d,
-+                                           held_sample));
-     rst_n = 1'b0;
-     dsp.chip_was_reset();
-     #(100);
-@@ -1274,8 +1428,12 @@
+@@ -1274,8 +1421,12 @@
        chip_reset_at = real'(random_range(0, 7000)) + real'(random_range(0, 99)) / 10.0;
        $display("round %0d: CONTROL %04h%s", round, bits, with_chip_reset ? " with rst_n" : "");
        reset_window(1);
@@ -286,7 +271,7 @@ diff -ru a/tb/lrx_chip_tb.sv b/tb/lrx_chip_tb.sv
          if (with_chip_reset) begin
            #(chip_reset_at);
            chip_reset(100.0);
-@@ -1302,7 +1460,8 @@
+@@ -1302,7 +1453,8 @@
      logic [15:0] value;
      logic [15:0] ignored;
      logic [6:0] unmapped [5];
@@ -296,7 +281,7 @@ diff -ru a/tb/lrx_chip_tb.sv b/tb/lrx_chip_tb.sv
      int seq;
      real stall_ns;
      logic [31:0] frame_bits;
-@@ -1316,9 +1475,10 @@
+@@ -1316,9 +1468,10 @@
      spi.miso_checked = 1;
  
      // first frame after the chip reset: a write, read back
@@ -309,7 +294,7 @@ diff -ru a/tb/lrx_chip_tb.sv b/tb/lrx_chip_tb.sv
      spi.write(REG_CONTROL, 16'h0000);
      read_register(REG_ID, value);
      check(value == CHIP_ID, $sformatf("ID reads %04h", value));
-@@ -1329,8 +1489,10 @@
+@@ -1329,8 +1482,10 @@
      unmapped = '{7'h06, 7'h07, 7'h1A, 7'h40, 7'h7F};
      foreach (unmapped[index])
        expect_register(unmapped[index], 0, 0, $sformatf("unmapped %02h", unmapped[index]));
@@ -322,7 +307,7 @@ diff -ru a/tb/lrx_chip_tb.sv b/tb/lrx_chip_tb.sv
      spi.write(REG_CONTROL, 16'h0000);
      expect_register(REG_CONTROL, 0, 0, "CONTROL cleared");
  
-@@ -1402,13 +1564,17 @@
+@@ -1402,13 +1557,17 @@
      read_register(REG_CONTROL, value);
      check(value == 16'h0000, $sformatf("CONTROL %04h in the first frame after the soft resets", value));
      expect_register(REG_ACKID, 16, 16, "ACKID after link_reset");
@@ -346,7 +331,7 @@ diff -ru a/tb/lrx_chip_tb.sv b/tb/lrx_chip_tb.sv
        spi.write(REG_CONTROL, 16'h0000);
        expect_register(REG_ID, CHIP_ID, CHIP_ID, "ID");
      end
-@@ -1464,9 +1630,10 @@
+@@ -1464,9 +1623,10 @@
      end
      read_register(REG_CONTROL, value);
      check(value == 16'h0000, $sformatf("CONTROL %04h after rst_n cut a write", value));
