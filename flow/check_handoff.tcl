@@ -66,7 +66,8 @@ if {$::env(LRX_MODEL) eq ""} {
   set spares [dict create]
   if {$::env(LRX_SPARES) ne ""} {
     foreach name [split [read [set file [open $::env(LRX_SPARES)]]][close $file] \n] {
-      if {$name ne ""} { dict set spares $name 1 }
+      # Names are compared without the escapes that the database keeps before brackets
+      if {$name ne ""} { dict set spares [string map {\\ ""} $name] 1 }
     }
   }
 
@@ -91,7 +92,7 @@ if {$::env(LRX_MODEL) eq ""} {
     }
     set spare 0
     if {[llength [get_pins -quiet $name]]} {
-      set spare [dict exists $spares [get_full_name [get_cells -of_objects $driver]]]
+      set spare [dict exists $spares [string map {\\ ""} [get_full_name [get_cells -of_objects $driver]]]]
     }
 
     # A pin without a net gives the name NULL here
