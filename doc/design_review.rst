@@ -135,14 +135,15 @@ D17    A soft reset inside a packet that clears     minor     The underflow cond
        to UNDERFLOWS (228 of 26,670 cases of the              underflow first; holds while the reset
        unit bench)                                            tree's spread is under one dac_clk
                                                               period
-M1     A scan chain leaves on the dac_d[15] pad.    serious   The mux's select is the synchronized bit  test=resets (dac_d in
-       In shift the synchronizer's second stage               gated off while test_mode is high         two's complement with
-       carries chain data, so the bit 15 mux                                                            test_mode high and offset
-       inverts the chain's output whenever that                                                         binary set); the scan
-       flop holds a 1 (a 0011 flush reads 1010)                                                         shift simulation through
-                                                                                                        every chain on the ECO
-                                                                                                        layout with the bit set
-                                                                                                        (run RUN)
+M1     A scan chain leaves on the dac_d[15] pad.    serious   The mux's select is the synchronized bit  the scan shift simulation
+       In shift the synchronizer's second stage               gated off while test_mode is high         through every chain on
+       carries chain data, so the bit 15 mux                                                            the ECO layout, the
+       inverts the chain's output whenever that                                                         synchronizer's second
+       flop holds a 1 (a 0011 flush reads 1010)                                                         stage carrying ones in
+                                                                                                        chain 6 (run 45); the
+                                                                                                        bench's pin check of the
+                                                                                                        gate was taken out (run
+                                                                                                        44, verification plan)
 M2     The plan's data path has link_reset clear    moderate  None to the function: the interface       test=resets,
        only the converter FIFO's core side, so the            specification holds dac_d at its reset    test=workload,
        output registers would hold the last sample            value during link_reset as during         test=lane_failure and
@@ -160,18 +161,21 @@ M4     The clock leaf nearest a control set may be  moderate  The register flop 
        another register group's gated clock, so a             CONTROL's other flops, the synchronizer   (read-back of bit 3); the
        CONTROL write is lost; a chain hop from an             the DAC output registers' leaf, and each  metal-only ECO stage
        SPI flop to the new core flop fails hold in            new flop joins a chain beside a flop on   (eco/metal_eco.tcl) and
-       shift by the trees' insertion difference,              the same leaf                             its sign-off run, run RUN
+       shift by the trees' insertion difference,              the same leaf                             its sign-off run, run 45
        and no spare set has a lockup latch                                                              (the bench on the ECO
                                                                                                         netlist, shift-mode hold,
                                                                                                         scan shift simulation)
-M5     Timing the ECO on release 2.0's parasitics   moderate  The ECO stage extracts its own routed     the metal-only ECO stage
-       leaves the 1.5 mm crossing, the mux-to-pad             database and fails on a net without       (eco/metal_eco.tcl) and
-       net and the new clock and scan nets as                 parasitics                                its sign-off run, run RUN
-       ideal wires, on the DAC port path whose                                                          (slack beside sign-off's
-       margin is the thinnest (+0.799 ns setup at                                                       on the DAC port and the
-       the fast corner)                                                                                 new hops; a copy without
-                                                                                                        one new net's parasitics
-                                                                                                        fails the stage)
+M5     Timing the ECO on release 2.0's parasitics   moderate  The ECO stage extracts its own routed     the ECO's timing step
+       leaves the 1.5 mm crossing, the mux-to-pad             database and fails on a net without       (eco/meco_timing.tcl,
+       net and the new clock and scan nets as                 parasitics                                eco/check_parasitics.py)
+       ideal wires, on the DAC port path whose                                                          and its sign-off run,
+       margin is the thinnest (+0.799 ns setup at                                                       run 45 (slack beside
+       the fast corner)                                                                                 sign-off's on the DAC
+                                                                                                        port and the new hops);
+                                                                                                        make -f eco/meco.mk
+                                                                                                        meco-parasitics-probe
+                                                                                                        (a copy without one new
+                                                                                                        net's parasitics fails)
 =====  ===========================================  ========  ========================================  ==========================
 
 The protocol models found two further rules that the plan left implicit: a packet's write base is

@@ -11,7 +11,10 @@ Levels and views
 
 ``make handoff`` writes the views of both levels into ``build/handoff/lrx_lane`` and
 ``build/handoff/lrx_chip`` and then reads each of them back. It starts from the routed databases and
-sign-off's extracted parasitics that ``make signoff`` leaves, so it runs after that target. A missing
+sign-off's extracted parasitics that ``make signoff`` leaves, so it runs after that target. The chip is
+release 2.1's, the metal-only ECO's layout (``build/lrx_chip_meco``, signed off as lrx_chip-meco), with
+its scan chains and the ECO's list of cells that join the spare sets; ``make handoff HANDOFF_CHIP=base``
+hands off release 2.0's chip instead. The lane is release 2.0's in both. A missing
 input is named and fails it. After a landing check's build, for example, the lane's views come from its
 placement and ``build/lrx_lane/views`` holds no GDS, so ``make handoff`` stops there.
 

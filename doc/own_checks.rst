@@ -14,6 +14,12 @@ The checks read the routed data that sign-off leaves in ``build/signoff/LEVEL``:
 parasitics estimated from placement and ideal clocks. Results go to ``build/own_checks``, one folder
 a check, each with a ``summary.txt``.
 
+For release 2.1 the same checks, with the scan shift, bond list, layers, utilization, reset trees,
+crosstalk and transition checks of the release, run on the metal-only ECO's chip with release 2.0's lane
+(``make -f eco/meco.mk meco-checks``, which ``make signoff`` runs). They read ``build/signoff/lrx_chip-meco``,
+the ECO's database and its scan chains, and write to ``build/own_checks_meco`` and folders ending in
+``_meco``, beside release 2.0's.
+
 Checks
 ------
 

@@ -1,6 +1,88 @@
 Electrum-LRX release notes
 ==========================
 
+Release 2.1
+-----------
+
+Release 2.1 is commit 92da4bd. It adds the sample format select, CONTROL bit 3 (``offset_binary``), for
+converters that take offset binary, and builds it into release 2.0's routed chip by a metal-only ECO on
+the spare cells: every cell keeps its place, and only the metal layers change. ``rtl/`` and ``tb/`` stay
+release 2.0's, and the change is a patch of each in ``eco/``. The lane is release 2.0's. One
+``make signoff`` of that commit from a clean checkout with an empty build folder (run 45) rebuilt release
+2.0 with a final DEF equal to run 41's, applied the ECO and gave the sign-off column below. Every own
+check passed on the ECO chip with the lane, and ``signoff/pending`` is empty, so release 2.1 is signed
+off. The release runs, the kit's extra DRC rules on the ECO chip and on the lane, and ``make handoff``
+were run on its build.
+
+=================  ==========================  ==========================
+configuration      sign-off, run 45            release run, run 45
+=================  ==========================  ==========================
+lrx_lane           SIGNOFF PASS (28 passed)    RELLANE
+lrx_chip           SIGNOFF PASS (31 passed)
+lrx_chip-meco      SIGNOFF PASS (32 passed)    RELMECO
+=================  ==========================  ==========================
+
+``lrx_lane`` and ``lrx_chip-meco`` are the released layouts; ``lrx_chip`` is release 2.0's chip, which
+the ECO starts from. The kit's extra DRC rules passed on the ECO chip (``signoff/lrx_chip_meco_extra.toml``,
+lanes as black boxes) and on the lane (``signoff/lrx_lane_extra.toml``, which reports that density was not
+checked). ``make handoff`` ended with HANDOFF CHECK PASS at commit HANDOFFCOMMIT.
+
+What changed:
+
+- Function: CONTROL bit 3 is ``offset_binary``, read and write, reset 0 and cleared by ``rst_n`` alone.
+  While it is 1 every sample leaves with bit 15 inverted, and during ``play_reset`` and ``link_reset`` the
+  port rests at 0x8000 (0x0000 with the bit at 0). Every CONTROL write loads the bit, so soft resets are
+  pulsed by read, modify, write. A change takes effect within four dac_clk edges, each sample whole. The
+  interface specification and the specification give the rules (design review M1 to M5).
+- The bit crosses into dac_clk through a two-flop synchronizer under the underflow toggle's ``rst_n``-only
+  reset, and one mux after bit 15's output register inverts it, its select held off while test_mode is
+  high. The testbench patch covers both formats, read-back, writes right after each reset, the rest value
+  through every soft reset, a format change inside packets and soft-reset pulses that keep or clear the
+  bit; it fails on release 2.0's RTL (run 42).
+- The ECO (``eco/metal_eco.tcl``) takes 15 spare cells of sets 0, 1, 4, 5, 11, 21 and 22 and CONTROL bit
+  3's own flop, which synthesis had kept with its input tied low. The held and captured data bits behind it
+  take set 0's flops on their neighbours' leaves, the crossing runs about 1.9 mm through four spare
+  buffers, and the synchronizer takes bit 15's leaf. Four flops join the scan chains beside a flop on
+  their own leaf. The two repair inverters that drove nothing are tied to the nearest set and join the
+  spare list, with the freed tie cell. Sign-off's [frozen] check keeps base layers, pins, pin order and
+  outline: no cell added, removed, moved or resized, 227 nets routed again.
+- The ECO stage times its own routed database in both modes at both corners on its extraction and fails
+  on a net without parasitics (seen failing without one crossing wire's, ``meco-parasitics-probe``).
+- The hand-off is the ECO chip's. Its spare-cell file gives each cell's state and output net, and the
+  hand-off check fails on any output that drives nothing unless the cell is a listed spare. The lane's
+  timing views are written for each mode and corner on sign-off's parasitics, so the chip's capture-mode
+  session no longer invents a hold check on the lane inputs that flat timing lacks (-0.066 ns in release
+  2.0's views, +3.316 ns now, as flat timing gives). ``make handoff-timing`` tabulates every view against
+  flat timing in the integration notes.
+- The chip's final report reads the flow's extraction without the port nets, whose pad pin shapes it had
+  counted as 1.5 pF of wire each, and at sign-off's capacitance for each corner. Its functional-mode
+  figures are within 50 ps of sign-off's for every path class at both corners (the lane inputs' hold was
+  -0.99 ns in release 2.0's report and is +0.408 ns against sign-off's +0.434 ns). Only the report
+  changed, and release 2.0's layout is rebuilt exactly.
+
+What moved against release 2.0 (run 41 against runs 44 and 45, whose layouts are equal; the record of
+runs 43 to 45 gives the table from ``flow/compare_runs.py`` and the causes): the DAC port's setup fell
+from +0.799 to +0.554 ns at the fast corner and from +1.46 to +0.83 ns at the slow one, on the new path
+from the synchronizer through the select and the mux, so the chip's worst setup at the slow corner is
+now that port; hold in shift mode at the fast corner from +0.1328 to +0.1319 ns, with ref_clk arriving
+0.9 ps later; wire length by 0.23%. Power over the workload in both formats is 93.52 mW (93.93 mW over
+release 2.0's workload). The core clock tree, crosstalk, internal setup, functional hold, recovery and
+removal, data and tree transition, IR drop, utilization, latency and throughput are where run 41 put them
+or better.
+
+Open items of release 2.1
+-------------------------
+
+- The DAC port's setup margin is 0.24 ns smaller than release 2.0's at the fast corner, the price of the
+  mux on bit 15's path.
+- The testbench no longer checks the test_mode gate at the pins, since on the final netlist test_mode puts
+  the scan chains on dac_d (run 44's gate simulation); the scan shift simulation stands for it.
+- A second mutant draw (``--seed 1``) misses the mutant bar on release 2.0's logic, as on release 2.0.
+- The flow's final report in shift mode differs from sign-off by up to 160 ps on paths with 2 ns or more
+  of slack, from the flow's wire resistance.
+- The other open items of release 2.0 stand, but for the two repair inverters, the capture-mode view and
+  the flow's pad nets, which release 2.1 closes.
+
 Release 2.0
 -----------
 

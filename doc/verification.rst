@@ -458,9 +458,9 @@ test=resets            link_reset pulses in two's complement; play_reset three  
                        0x0002 and 0x0000 returns two's complement in mid-traffic;
                        offset binary set in mid-traffic, then rst_n for 100 ns,
                        CONTROL 0 and two's complement after it; offset binary under
-                       play_reset for the 5-sample packet, test_mode raised with
-                       the bit set gives dac_d in two's complement, then rst_n in
-                       capture mode leaves dac_d at 0x0000
+                       play_reset for the 5-sample packet, then test_mode raised
+                       with the bit set and rst_n in capture mode leaves dac_d at
+                       0x0000
 test=spi               The first write after rst_n sets bit 3 and is read back;      M3, M4
                        0xFFFE reads back 0x00FE and 0x0008 reads 0x0008;
                        link_reset, ret_reset, play_reset and lane resets 0 and 3
@@ -483,10 +483,13 @@ simulation against release 2.0's 9.6 s. The workload run sees five format change
 of them inside a packet. The mutants check catches 29 of 30 and 18 of 20, and the survivors are
 release 2.0's (chip mutants 25, 103 and 108, answered by unit benches as above). No mutant of that
 draw falls in the new logic, so three copies of the patched RTL with a fault put in by hand stand in
-for them. The bench fails each one: without the test_mode gate (test=resets), with the synchronizer
-cleared by the soft resets' dac_rst_n (test=workload, test=resets, test=spi), and with the select
-taken from the core-domain bit without the synchronizer (the pin timing check in the same three
-runs).
+for them. The bench fails two of them: the synchronizer cleared by the soft resets' dac_rst_n
+(test=workload, test=resets, test=spi), and the select taken from the core-domain bit without the
+synchronizer (the pin timing check in the same three runs). Run 42's bench also caught the select
+without the test_mode gate, by a check of the DAC pins with test_mode high in test=resets. That check
+came out after run 44: on the chip's final netlist test_mode puts the scan chains' ends on dac_d, so
+sign-off's gate simulation failed it there. The bench no longer catches a missing gate, which is left
+to the scan shift simulation of every chain on the ECO's layout (runs 44 and 45).
 
 Unit testbenches
 ----------------

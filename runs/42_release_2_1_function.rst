@@ -53,8 +53,8 @@ figure                      release 2.0 (lrx_chip)      release 2.1 (lrx_chip-me
 ==========================  ==========================  ==========================
 bench runs passing          12 of 12                    12 of 12
 simulated time, all runs    9.6 s                       13.1 s
-FIGURE msps                 90.01                       90.01
-FIGURE latency_cycles       9                           9
+throughput, MSPS            90.01                       90.01
+latency, core cycles        9                           9
 coverage, lines             not run                     99.19% (1468 of 1480)
 coverage, branches          not run                     98.27% (624 of 635)
 mutants, all modules        not run                     29 of 30
