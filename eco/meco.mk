@@ -144,7 +144,8 @@ meco-checks:
 meco-results:
 	@test -n "$(SIGNOFF_RUN)" || { echo "meco-results: give SIGNOFF_RUN, the run whose sign-off outputs are read"; exit 1; }
 	python3 $(LRX_ROOT)/flow/results.py --signoff $(BUILD)/signoff --config lrx_chip=lrx_chip-meco \
-	  --own-checks $(BUILD)/own_checks_meco --run $(SIGNOFF_RUN) --out $(LRX_ROOT)/doc/results_tables.rst
+	  --own-checks $(BUILD)/own_checks_meco --run $(SIGNOFF_RUN) --out $(LRX_ROOT)/doc/results_tables.rst \
+	  --command "make -f eco/meco.mk meco-results SIGNOFF_RUN=$(SIGNOFF_RUN)"
 
 meco-bus-plan:
 	$(MAKE) --no-print-directory -f $(LRX_ROOT)/flow/flow.mk bus-plan SIGNOFF_RUN=$(SIGNOFF_RUN) \

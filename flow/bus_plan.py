@@ -98,7 +98,9 @@ BUSES = [
     {"name": "lane reset requests", "source": r"u_control\.", "pin": r"", "sink": r"u_lane[0-3]/",
      "path": "``u_control`` soft resets to the lanes' ``rst_req_n``",
      "stations": "control register, lane reset synchronizers", "edges": NOT_COUNTED},
-    {"name": "resets and settings", "source": r"u_control\.", "pin": r"", "sink": r"u_(path|deskew|return)\.",
+    # Release 2.1's format select reaches its synchronizer, a spare flop of set 5, as a setting
+    {"name": "resets and settings", "source": r"u_control\.", "pin": r"",
+     "sink": r"u_(path|deskew|return)\.|lrx_spare05_flop0/D$",
      "path": "``u_control`` reset synchronizers and registers to the units",
      "stations": "synchronizer or control register, unit register", "edges": NOT_COUNTED},
 ]
