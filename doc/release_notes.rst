@@ -17,15 +17,17 @@ were run on its build.
 =================  ==========================  ==========================
 configuration      sign-off, run 45            release run, run 45
 =================  ==========================  ==========================
-lrx_lane           SIGNOFF PASS (28 passed)    RELLANE
+lrx_lane           SIGNOFF PASS (28 passed)    SIGNOFF PASS (28 passed)
 lrx_chip           SIGNOFF PASS (31 passed)
-lrx_chip-meco      SIGNOFF PASS (32 passed)    RELMECO
+lrx_chip-meco      SIGNOFF PASS (32 passed)    SIGNOFF PASS (32 passed)
 =================  ==========================  ==========================
 
 ``lrx_lane`` and ``lrx_chip-meco`` are the released layouts; ``lrx_chip`` is release 2.0's chip, which
 the ECO starts from. The kit's extra DRC rules passed on the ECO chip (``signoff/lrx_chip_meco_extra.toml``,
 lanes as black boxes) and on the lane (``signoff/lrx_lane_extra.toml``, which reports that density was not
-checked). ``make handoff`` ended with HANDOFF CHECK PASS at commit HANDOFFCOMMIT.
+checked). ``make handoff`` ended with HANDOFF CHECK PASS at commit 2db047b, whose changes after 92da4bd
+touch only the hand-off's spare-cell file and check and the documents; later commits add the format
+select to the bus plan's table of buses and change documents.
 
 What changed:
 

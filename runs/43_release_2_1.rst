@@ -98,7 +98,7 @@ and the gate is left to the scan shift simulation, which shifts ones through the
 stage in chain 6 while chain 0 leaves on ``dac_d[15]``. Every other check of run 44 passed, the own
 checks included, and its ECO chip is the one that run 45 rebuilt.
 
-Run 45 is ``make signoff`` of 92da4bd on a clean clone with an empty build folder, RUN45_TIME. Its
+Run 45 is ``make signoff`` of 92da4bd on a clean clone with an empty build folder, 56.5 minutes of wall time, exit status 0. Its
 release 2.0 DEF, lane DEF and ECO DEF are byte for byte those of run 44, and release 2.0's chip DEF is
 run 41's::
 
@@ -117,7 +117,16 @@ bond list, signal layers, utilization (chip 64.7%, lane 58.6%), the reset trees,
 slow and 0.276 fast, lane 0.233 and 0.225), data transition (chip 0.619 ns, lane 0.434 ns) and the
 scan enable and test-mode trees (0.198 and 0.197 ns).
 
-RUN45_RELEASE
+On run 45's build, each with its own ``--out``: ``signoff run signoff/lrx_lane.toml --release`` gave
+SIGNOFF PASS (28 passed) and ``signoff run signoff/lrx_chip_meco.toml --release`` SIGNOFF PASS (32
+passed). The kit's extra DRC rules passed on the lane (``signoff/lrx_lane_extra.toml --only drc``,
+0 markers in 36 s, with the note that density was not checked) and on the ECO chip
+(``signoff/lrx_chip_meco_extra.toml --only drc``, lanes as black boxes, 0 violations in 31 minutes). ``make handoff`` at
+2db047b (run 45's build with the hand-off fixes of 97ad3ca) ended with HANDOFF CHECK PASS, naming the
+three spare outputs that drive nothing (``rebuffer8773/Y``, ``rebuffer8834/Y`` and the freed tie's
+``L_LO``), and ``make handoff-timing RUN=45`` with HANDOFF TIMING PASS. Before those fixes the check
+failed on run 44's hand-off, since the spare-cell file kept the database's escaped names
+(``control\[3\]``) where the netlist has none.
 
 The ECO's timing against sign-off
 ---------------------------------
@@ -176,7 +185,7 @@ Before and after
 ----------------
 
 ``python3 flow/compare_runs.py`` on run 41's lrx_chip report against run 44's lrx_chip-meco report
-(run 45's layout is run 44's; 137 figures, 37 worse). Lines that moved by more than a picosecond or a
+(137 figures, 37 worse); run 45's report is equal to run 44's in all 137 figures. Lines that moved by more than a picosecond or a
 rounding step::
 
     figure                                   before (lrx_chip)  after (lrx_chip-meco)  change

@@ -81,3 +81,10 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,commit
 41,lrx_chip,routed (sign-off and release run),0.799,0.000,0.133,0,0,828789,ef4a6ec
 41,lrx_chip,drc with the extra rules (lanes as black boxes),,,,,0,,ef4a6ec
 42,lrx_chip-meco,RTL function checks (lock design bench coverage mutants; release 2.0 RTL fails the bench),,,,,,,20249b5
+43,lrx_chip-meco,routed ECO (development; third build's sign-off with --record),0.552,0.000,0.132,,0,828789,095e6cf
+44,lrx_chip-meco,routed ECO (make signoff; gate simulation failed),0.554,0.000,0.132,,0,828789,19e6fac
+45,lrx_lane,routed (sign-off and release run),1.981,0.000,0.088,,0,29441,92da4bd
+45,lrx_chip,release 2.0 rebuilt (sign-off),0.799,0.000,0.133,0,0,828789,92da4bd
+45,lrx_chip-meco,routed ECO (sign-off and release run),0.554,0.000,0.132,,0,828789,92da4bd
+45,lrx_chip-meco,drc with the extra rules (lanes as black boxes),,,,,0,,92da4bd
+45,lrx_lane,drc with the extra rules,,,,,0,,92da4bd

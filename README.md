@@ -27,10 +27,11 @@ checks on the ECO chip with the lane (`make -f eco/meco.mk meco-checks`). Releas
 and every figure below comes from run 45, one `make signoff` of that commit on a clean checkout with an
 empty build folder: **SIGNOFF PASS for `lrx_lane` (28 passed), `lrx_chip` (31 passed, release 2.0 rebuilt
 with its final DEF equal to run 41's) and `lrx_chip-meco` (32 passed)**, and every own check passes on the
-ECO chip. `signoff/pending` is empty, so release 2.1 is signed off. The commits after 92da4bd change the
-hand-off's spare-cell file and check and the documents only. Release 2.0 (ef4a6ec, run 41), 1.3
-(c2ebb64), 1.2 (dd01452), 1.1 (60e93b1) and 1.0 (6b40349) are built at their own commits, a clean clone
-beside the lock with `make signoff`, and are described in [doc/release_notes.rst](doc/release_notes.rst).
+ECO chip. `signoff/pending` is empty, so release 2.1 is signed off. The commits after 92da4bd change
+the hand-off's spare-cell file and check, the bus plan's table of buses and the documents only.
+Release 2.0 (ef4a6ec, run 41), 1.3 (c2ebb64), 1.2 (dd01452), 1.1 (60e93b1) and 1.0 (6b40349) are built
+at their own commits, a clean clone beside the lock with `make signoff`, and are described in
+[doc/release_notes.rst](doc/release_notes.rst).
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -99,7 +100,7 @@ that keeps base layers, pins, pin order and outline).
 
 | command | what it does |
 |---|---|
-| `make ci` | the landing checks (the test command): sign-off's lock, design, bench, mutants and coverage at both levels, the unit benches, both levels through global placement with the placed and floorplan checks, the equivalence check, early sign-off of both levels, the chip's signal layers on the placed DEF, and the bond list against the floorplan |
+| `make ci` | the landing checks (the test command): sign-off's lock, design, bench, mutants and coverage at both levels and on release 2.1's patched design (`lrx_chip-meco`), the unit benches, both levels through global placement with the placed and floorplan checks, the equivalence check, early sign-off of both levels, the chip's signal layers on the placed DEF, and the bond list against the floorplan |
 | `make bench` | the chip testbench, every run, on the RTL |
 | `make unit` | the unit benches of the RTL units |
 | `make model` | the two protocol models (outside CI, about two minutes) |
