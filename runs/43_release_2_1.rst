@@ -142,31 +142,31 @@ copy of the extraction, and the stage then fails::
 
 The table sets the stage's figures beside the same session on sign-off's extraction (``parasitics/``
 of lrx_chip-meco, run 44's build, whose layout run 45 repeats). Sign-off itself reports the DAC port at
-+0.829 ns at the slow corner and +0.554 ns at the fast one; the session has no derate, hence the
-difference. Slack in ns, the gap in the last column.
++0.829 ns at the slow corner and +0.554 ns at the fast one; the session sets no derate, which we take
+to be the difference. Slack in ns, the gap in the last column.
 
-=====  ======  ======================================  =====  ==========  ===========  =======
-mode   corner  path                                    check  ECO stage   sign-off's   gap
-                                                                          extraction
-=====  ======  ======================================  =====  ==========  ===========  =======
-func   slow    DAC port (format select to the pins)    setup  0.777       0.793        -0.016
-func   fast    DAC port (format select to the pins)    setup  0.546       0.541        +0.005
-func   slow    format select to the pins               hold   0.591       0.582        +0.009
-func   fast    format select to the pins               hold   0.203       0.201        +0.002
-func   slow    crossing into the synchronizer          setup  5.809       5.828        -0.019
-func   fast    crossing into the synchronizer          setup  6.835       6.815        +0.020
-shift  fast    hop into ``data_hold[3]``               hold   0.203       0.200        +0.003
-shift  fast    hop out of ``data_hold[3]``             hold   0.173       0.164        +0.009
-shift  fast    hop out of ``access_data[3]``           hold   0.209       0.192        +0.017
-shift  fast    hop into the synchronizer's first stage hold   0.276       0.274        +0.002
-shift  fast    first stage to last stage               hold   0.177       0.176        +0.001
-shift  fast    hop out of the last stage               hold   0.203       0.201        +0.002
-func   fast    ``access_data[3]`` to CONTROL bit 3     hold   0.210       0.192        +0.018
-=====  ======  ======================================  =====  ==========  ===========  =======
+=====  ======  ==========================================  =====  ==========  ===========  =======
+mode   corner  path                                        check  ECO stage   sign-off's   gap
+                                                                              extraction
+=====  ======  ==========================================  =====  ==========  ===========  =======
+func   slow    DAC port (format select to the pins)        setup  0.777       0.793        -0.016
+func   fast    DAC port (format select to the pins)        setup  0.546       0.541        +0.005
+func   slow    format select to the pins                   hold   0.591       0.582        +0.009
+func   fast    format select to the pins                   hold   0.203       0.201        +0.002
+func   slow    crossing into the synchronizer              setup  5.809       5.828        -0.019
+func   fast    crossing into the synchronizer              setup  6.835       6.815        +0.020
+shift  fast    hop into ``data_hold[3]``                   hold   0.203       0.200        +0.003
+shift  fast    hop out of ``data_hold[3]``                 hold   0.173       0.164        +0.009
+shift  fast    hop out of ``access_data[3]``               hold   0.209       0.192        +0.017
+shift  fast    hop into the synchronizer's first stage     hold   0.276       0.274        +0.002
+shift  fast    first stage to last stage                   hold   0.177       0.176        +0.001
+shift  fast    hop out of the last stage                   hold   0.203       0.201        +0.002
+func   fast    ``access_data[3]`` to CONTROL bit 3         hold   0.210       0.192        +0.018
+=====  ======  ==========================================  =====  ==========  ===========  =======
 
 The crossing's hold is untimed in functional mode, as the constraints have it between core_clk and
-dac_clk. The largest gap, 45 ps at the slow corner on the hop out of ``access_data[3]``, is within the
-50 ps that the flow's figures are held to.
+dac_clk. The largest gap of all the stage's figures, 45 ps on the hop out of ``access_data[3]`` at the slow
+corner (+0.632 against +0.587 ns, in both modes), is within the 50 ps that the flow's figures are held to.
 
 Spare cells
 -----------
