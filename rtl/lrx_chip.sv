@@ -49,6 +49,7 @@ module lrx_chip (
   logic        core_clk_core;
   logic        rst_n_core;
   logic        test_mode_core;
+  logic        offset_binary;
   logic        scan_en_core;
 
   // Clocks and resets
@@ -177,6 +178,7 @@ module lrx_chip (
     .play_rst_n(play_rst_n),
     .dac_rst_n(dac_rst_n),
     .dac_count_rst_n(dac_count_rst_n),
+    .offset_binary(offset_binary),
     .ret_rst_n(ret_rst_n),
     .queue_wr_rst_n(queue_wr_rst_n),
     .queue_rd_rst_n(queue_rd_rst_n),
@@ -309,6 +311,8 @@ module lrx_chip (
     .dac_clk(dac_clk_root),
     .dac_rst_n(dac_rst_n),
     .dac_count_rst_n(dac_count_rst_n),
+    .offset_binary(offset_binary),
+    .test_mode(test_mode_core),
     .col_valid(col_valid),
     .col_data(col_data),
     .col_k(col_k),

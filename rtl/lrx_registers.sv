@@ -1,4 +1,5 @@
-// Register file and error counters in the core domain, reset by the chip reset only. Status and event
+// Register file and error counters in the core domain, reset by the chip reset only. Every CONTROL write
+// loads all eight bits, the sample format select (bit 3) with the soft-reset bits. Status and event
 // inputs arrive from units across the die and are registered once here, and the converter-domain underflow
 // toggle is synchronized and edge-detected. The read multiplexer feeds the SPI slave's read capture.
 module lrx_registers (
@@ -6,7 +7,7 @@ module lrx_registers (
   input  logic        rst_n,
   input  logic        access_write,
   input  logic [6:0]  access_address,
-  // CONTROL is the only writable register and uses seven of the sixteen data bits
+  // CONTROL is the only writable register and uses the low eight of the sixteen data bits
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [15:0] access_data,
   /* verilator lint_on UNUSEDSIGNAL */
@@ -14,6 +15,7 @@ module lrx_registers (
   output logic        link_reset,
   output logic        ret_reset,
   output logic        play_reset,
+  output logic        offset_binary,
   output logic [3:0]  lane_reset,
   output logic        latency_clear,
   input  logic [3:0]  lane_sync,
@@ -77,7 +79,7 @@ module lrx_registers (
       latency_clear <= 1'b0;
     end else begin
       if (access_write && access_address == ADDRESS_CONTROL) begin
-        control <= {access_data[7:4], 1'b0, access_data[2:0]};
+        control <= access_data[7:0];
       end
       latency_clear <= access_write && access_address == ADDRESS_LATENCY;
     end
@@ -86,6 +88,7 @@ module lrx_registers (
   assign link_reset = control[0];
   assign ret_reset = control[1];
   assign play_reset = control[2];
+  assign offset_binary = control[3];
   assign lane_reset = control[7:4];
 
   // Status input registers

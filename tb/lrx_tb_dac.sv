@@ -24,6 +24,15 @@ module lrx_tb_dac (
   int next_seq = -1;
   bit lost = 0;
 
+  // Sample format at the pins, 1 for offset binary (bit 15 inverted). While a written change is pending,
+  // each sample is taken in the old format if it fits there and in the new one otherwise, and the first
+  // sample in the new format ends the change, so a return to the old format is a mismatch.
+  bit format = 0;
+  bit format_pending = 0;
+  int unsigned format_changes = 0;
+  int unsigned format_changes_in_packet = 0;
+  logic [15:0] sample;
+
   // Results
   int unsigned samples = 0;
   int unsigned packets = 0;
@@ -78,6 +87,40 @@ module lrx_tb_dac (
     packets++;
     first_sample_time[seq] = $realtime;
     count_sample();
+  endfunction
+
+  // Sample format
+  function automatic logic [15:0] format_mask();
+    return {format, 15'h0000};
+  endfunction
+
+  function automatic void expect_format(bit offset);
+    if (enabled) begin
+      format_pending = offset != format;
+    end else begin
+      format = offset;
+      format_pending = 0;
+    end
+  endfunction
+
+  function automatic bit fits(logic [15:0] value, logic frame);
+    if (script_mode)
+      return (expected.size() > 0 && expected[0].sample == value && expected[0].first == frame) ||
+             (!frame && value == last_value);
+    if (frame)
+      return count_by_seq.exists(int'(value ^ 16'h5A5A));
+    return value == last_value || (in_packet && index < count && value == sample_value(seq, index));
+  endfunction
+
+  function automatic logic [15:0] decode(logic [15:0] pins, logic frame);
+    if (format_pending && !fits(pins ^ format_mask(), frame) && fits(pins ^ format_mask() ^ 16'h8000, frame)) begin
+      if (in_packet && index < count && !frame)
+        format_changes_in_packet++;
+      format = !format;
+      format_pending = 0;
+      format_changes++;
+    end
+    return pins ^ format_mask();
   endfunction
 
   // Script mode: the model's sample list
@@ -135,14 +178,15 @@ module lrx_tb_dac (
 
   always @(posedge dac_clk_out) begin
     if (enabled && !$isunknown({dac_d, dac_frame})) begin
+      sample = decode(dac_d, dac_frame);
       if (script_mode)
-        script_sample(dac_d, dac_frame);
+        script_sample(sample, dac_frame);
       else
-        link_sample(dac_d, dac_frame);
+        link_sample(sample, dac_frame);
     end else if (enabled) begin
       fail($sformatf("DAC pins unknown: %h %b", dac_d, dac_frame));
     end
-    last_value = dac_d;
+    last_value = dac_d ^ format_mask();
   end
 
   function automatic bit packet_done();

@@ -58,6 +58,7 @@ package lrx_tb_pkg;
   localparam logic [15:0] CONTROL_LINK_RESET = 16'h0001;
   localparam logic [15:0] CONTROL_RET_RESET = 16'h0002;
   localparam logic [15:0] CONTROL_PLAY_RESET = 16'h0004;
+  localparam logic [15:0] CONTROL_OFFSET_BINARY = 16'h0008;
 
   // Bench records
   typedef struct {

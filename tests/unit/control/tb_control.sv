@@ -19,6 +19,7 @@ module tb_control;
   logic        play_rst_n;
   logic        dac_rst_n;
   logic        dac_count_rst_n;
+  logic        offset_binary;
   logic        ret_rst_n;
   logic        queue_wr_rst_n;
   logic        queue_rd_rst_n;
@@ -74,6 +75,7 @@ module tb_control;
     .play_rst_n(play_rst_n),
     .dac_rst_n(dac_rst_n),
     .dac_count_rst_n(dac_count_rst_n),
+    .offset_binary(offset_binary),
     .ret_rst_n(ret_rst_n),
     .queue_wr_rst_n(queue_wr_rst_n),
     .queue_rd_rst_n(queue_rd_rst_n),
@@ -177,7 +179,8 @@ module tb_control;
     join
     if (seen < 0.0) fail($sformatf("%s: resets %b, expected %b", name, resets(), want));
     else if (seen > last_rising_edge + 4 * 7.5 + 0.5) fail($sformatf("%s: asserted %0.1f ns after the 32nd edge", name, seen - last_rising_edge));
-    expect_read(7'h01, control & 16'h00F7);
+    expect_read(7'h01, control & 16'h00FF);
+    if (offset_binary !== control[3]) fail($sformatf("%s: offset_binary %b", name, offset_binary));
     if (resets() !== want) fail($sformatf("%s: resets %b during the read", name, resets()));
     spi_write(7'h01, 16'h0000);
     #100;
@@ -300,6 +303,18 @@ module tb_control;
     check_soft_reset(16'h0040, 12'b111111111011, "lane_reset[2]");
     check_soft_reset(16'h0080, 12'b111111110111, "lane_reset[3]");
     check_soft_reset(16'h00FF, 12'b100010000000, "every soft bit");
+
+    // Sample format bit: loaded by every CONTROL write, kept by the soft resets, cleared by rst_n
+    spi_write(7'h01, 16'h0008);
+    expect_read(7'h01, 16'h0008);
+    if (offset_binary !== 1'b1) fail("offset_binary not set by CONTROL bit 3");
+    check_soft_reset(16'h000D, 12'b100011001111, "link_reset and play_reset with bit 3");
+    spi_write(7'h01, 16'h0008);
+    expect_read(7'h01, 16'h0008);
+    if (resets() !== 12'hFFF || offset_binary !== 1'b1) fail("format bit or resets wrong after the soft reset");
+    chip_reset();
+    expect_read(7'h01, 16'h0000);
+    if (offset_binary !== 1'b0) fail("offset_binary not cleared by rst_n");
 
     $display("status");
     // Status registers
