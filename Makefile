@@ -7,7 +7,7 @@ help:
 	@echo "make bench     the chip testbench on the RTL, every run"
 	@echo "make unit      the unit benches of the RTL units"
 	@echo "make model     the protocol models (outside CI)"
-	@echo "make signoff   both levels rebuilt to GDS, the metal-only ECO, sign-off of all three and the own checks (outside CI)"
+	@echo "make signoff   both levels rebuilt to GDS, sign-off of both and the own checks (outside CI)"
 	@echo "make handoff   the hand-off views of both levels into build/handoff, then their check"
 	@echo "make handoff-timing RUN=N   the hand-off views against flat timing, into doc/handoff_timing.inc"
 
@@ -26,25 +26,21 @@ unit:
 	@test -n "$(UNIT_BENCHES)" || { echo "no unit benches found"; exit 1; }
 	@for bench in $(dir $(UNIT_BENCHES)); do $(MAKE) -C $$bench || exit 1; done
 
-# Sign-off: both levels rebuilt from rtl/ to GDS (release 2.0), the metal-only ECO on that chip (release
-# 2.1), the sign-off of all three, then the project's own checks on the ECO chip with release 2.0's lane.
+# Sign-off: both levels rebuilt from rtl/ to GDS, the sign-off of both, then the project's own checks.
 # Every check runs, and any failing fails the target. Earlier releases are built at their own commits
 # (README).
 FLOW_MAKE = $(MAKE) --no-print-directory -f flow/flow.mk
-MECO_MAKE = $(MAKE) --no-print-directory -f eco/meco.mk
 
 signoff:
 	$(FLOW_MAKE) LANE_VIEW_STAGE=6_final lane-handoff
 	$(FLOW_MAKE) LANE_VIEW_STAGE=6_final chip-gds
-	$(MECO_MAKE) LANE_VIEW_STAGE=6_final chip-meco-gds
 	status=0; \
-	for gds in build/lrx_lane/final.gds build/lrx_chip/final.gds build/lrx_chip_meco/final.gds; do \
+	for gds in build/lrx_lane/final.gds build/lrx_chip/final.gds; do \
 	  test -f $$gds || { echo "signoff: the flow wrote no $$gds"; status=1; }; \
 	done; \
 	signoff run signoff/lrx_lane.toml || status=1; \
 	signoff run signoff/lrx_chip.toml || status=1; \
-	signoff run signoff/lrx_chip_meco.toml || status=1; \
-	$(MECO_MAKE) meco-checks || status=1; \
+	$(FLOW_MAKE) release-checks || status=1; \
 	exit $$status
 
 # Hand-off views of both levels into build/handoff, from the routed databases that make signoff leaves and
@@ -80,17 +76,15 @@ HANDOFF_LANE_COPIES := $(HANDOFF_LANE_VIEWS)/lrx_lane.gds=lrx_lane.gds $(HANDOFF
   $(CURDIR)/build/lrx_lane/scan/chains.txt=lrx_lane_scan_chains.txt \
   $(foreach corner,$(HANDOFF_CORNERS), \
     $(CURDIR)/build/signoff/lrx_lane/parasitics/$(signoff_corner_$(corner)).spef=lrx_lane_$(corner).spef)
-# The chip is release 2.1's, the ECO's layout, unless HANDOFF_CHIP=base names release 2.0's
-HANDOFF_CHIP ?= meco
-HANDOFF_CHIP_BUILD := $(CURDIR)/build/$(if $(filter base,$(HANDOFF_CHIP)),lrx_chip,lrx_chip_meco)
-HANDOFF_CHIP_SIGNOFF := $(CURDIR)/build/signoff/$(if $(filter base,$(HANDOFF_CHIP)),lrx_chip,lrx_chip-meco)
-HANDOFF_CHIP_CHAINS := $(if $(filter base,$(HANDOFF_CHIP)),$(CURDIR)/build/lrx_chip/scan/chains.txt,$(HANDOFF_CHIP_BUILD)/chains.txt)
+HANDOFF_CHIP_BUILD := $(CURDIR)/build/lrx_chip
+HANDOFF_CHIP_SIGNOFF := $(CURDIR)/build/signoff/lrx_chip
+HANDOFF_CHIP_CHAINS := $(CURDIR)/build/lrx_chip/scan/chains.txt
 HANDOFF_CHIP_COPIES := $(HANDOFF_CHIP_BUILD)/final.gds=lrx_chip.gds $(CURDIR)/views/bondpad_70x70.lib=bondpad_70x70.lib \
   $(HANDOFF_CHIP_CHAINS)=lrx_chip_scan_chains.txt \
   $(foreach corner,$(HANDOFF_CORNERS), \
     $(HANDOFF_CHIP_SIGNOFF)/parasitics/$(signoff_corner_$(corner)).spef=lrx_chip_$(corner).spef)
 HANDOFF_ODB_lrx_lane := $(CURDIR)/build/lrx_lane/orfs/results/ihp-sg13g2/lrx_lane/base/6_final.odb
-HANDOFF_ODB_lrx_chip := $(CURDIR)/build/lrx_chip/orfs/results/ihp-sg13g2/lrx_chip/$(HANDOFF_CHIP)/6_final.odb
+HANDOFF_ODB_lrx_chip := $(CURDIR)/build/lrx_chip/orfs/results/ihp-sg13g2/lrx_chip/base/6_final.odb
 HANDOFF_INPUTS := $(HANDOFF_ODB_lrx_lane) $(HANDOFF_ODB_lrx_chip) \
   $(foreach pair,$(HANDOFF_LANE_COPIES) $(HANDOFF_CHIP_COPIES),$(firstword $(subst =, ,$(pair))))
 
@@ -146,7 +140,7 @@ handoff:
 
 # The chip's spare-cell file alone, written again from the final database. SPARE_JOINED names a list of
 # cells that a fix adds to the spare sets, one a line: set, instance, master and reason.
-SPARE_JOINED ?= $(if $(filter meco,$(HANDOFF_CHIP)),$(HANDOFF_CHIP_BUILD)/spare_joined.txt)
+SPARE_JOINED ?=
 
 handoff-spare-cells:
 	mkdir -p $(HANDOFF)/lrx_chip $(HANDOFF_LOGS)
