@@ -312,7 +312,6 @@ module lrx_chip (
     .dac_rst_n(dac_rst_n),
     .dac_count_rst_n(dac_count_rst_n),
     .offset_binary(offset_binary),
-    .test_mode(test_mode_core),
     .col_valid(col_valid),
     .col_data(col_data),
     .col_k(col_k),

@@ -2,14 +2,13 @@
 // high on the first sample of a packet. An empty FIFO between a first and a last sample holds the last sample
 // and counts as an underflow, which flips underflow_toggle one cycle later. The pop count goes back to the
 // core side in Gray code, and the toggle is cleared by rst_n alone, so a soft reset of the domain keeps it.
-// In offset binary (CONTROL bit 3, synchronized here) a mux after bit 15's register inverts it, held off in
-// test mode since a chain leaves on that pin, so a soft reset leaves the port at 0x8000.
+// In offset binary (CONTROL bit 3, synchronized here) a mux after bit 15's register inverts it, so a soft
+// reset leaves the port at 0x8000.
 module lrx_dac_out (
   input  logic        dac_clk,
   input  logic        rst_n,
   input  logic        count_rst_n,
   input  logic        offset_binary,
-  input  logic        test_mode,
 
   input  logic        fifo_valid,
   input  logic [17:0] fifo_data,
@@ -25,7 +24,6 @@ module lrx_dac_out (
   logic [15:0] dac_d;
   logic       in_packet;
   logic       offset_synced;
-  logic       format_select;
   logic       underflow;
   logic [5:0] pop_count;
   logic [5:0] pop_count_next;
@@ -76,8 +74,9 @@ module lrx_dac_out (
     .q(offset_synced)
   );
 
-  assign format_select = offset_synced & ~test_mode;
-  assign dac_sample = {format_select ? ~dac_d[15] : dac_d[15], dac_d[14:0]};
+  // The mux sits after the register because the rest value must follow the format at once. It needs no
+  // test-mode gate, since the scan chain's output mux lies between it and the dac_d[15] pad.
+  assign dac_sample = {offset_synced ? ~dac_d[15] : dac_d[15], dac_d[14:0]};
 
   // Forwarded clock from the same tree as the output registers
   lrx_clock_forward u_clock_forward (

@@ -70,7 +70,6 @@ module tb_packet_path;
     .dac_rst_n(dac_rst_n),
     .dac_count_rst_n(dac_count_rst_n),
     .offset_binary(1'b0),
-    .test_mode(1'b0),
     .col_valid(col_valid),
     .col_data(col_data),
     .col_k(col_k),

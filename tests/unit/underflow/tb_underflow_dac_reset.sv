@@ -88,7 +88,6 @@ module tb_underflow_dac_reset;
     .fifo_data(fifo_data),
     .fifo_pop(fifo_pop),
     .offset_binary(1'b0),
-    .test_mode(1'b0),
     .dac_sample(dac_d),
     .dac_frame(dac_frame),
     .dac_clk_out(dac_clk_out),
