@@ -18,6 +18,10 @@ export PNR_NET_LAYERS = $(LRX_ROOT)/tools/net_layers.tcl
 PNR_DEF = $(PNR_EXE) -exit -no_init -threads $(THREADS)
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash
 
+# Extraction of the final chip for the flow's timing report: OpenROAD on the final DEF. The router's own
+# extraction gave about 16% more capacitance than the kit's rules give in OpenROAD, which sign-off uses.
+EXTRACTION = openroad -exit -no_init -no_splash -threads $(THREADS)
+
 # Equivalence check: the RTL's reference, then the job filled from tools/eqcheck_job.yaml and its run
 EQUIVALENCE_JOB = $(LRX_ROOT)/tools/eqcheck_job.yaml
 
