@@ -235,17 +235,22 @@ chip-route: chip-global-route
 	  $(CHIP_ORFS) NUM_CORES=$(ROUTE_THREADS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
 # Metal fill in the database by the chip's rules, which the platform's give with smaller shapes. The final
-# report reads the extraction without the port nets and at sign-off's capacitance for each corner.
+# report reads its own extraction of the final DEF, by the kit's rules and the technology LEF's via
+# resistance, at sign-off's capacitance for each corner. That extraction gives the nets between bond pads
+# and pad cells no parasitics, as sign-off's does.
 CHIP_REPORT_CAPACITANCE_slow := 1.12
 CHIP_REPORT_CAPACITANCE_fast := 0.88
 
 chip-final: chip-route
 	$(call stage,$(CHIP_BUILD)/final.stamp,$(CHIP_BUILD)/route.stamp $(CHIP_HOOKS)/fill_rules.py \
-	  $(CHIP_HOOKS)/spef_without_ports.py,\
+	  $(CHIP_HOOKS)/final_extraction.tcl $(CHIP_HOOKS)/spef_corner.py,\
 	  python3 $(CHIP_HOOKS)/fill_rules.py $(PLATFORM_DIR)/fill.json $(CHIP_BUILD)/fill.json && \
 	  $(CHIP_ORFS) FILL_CONFIG=$(CHIP_BUILD)/fill.json do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report && \
 	  cp $(CHIP_RESULTS)/6_final.def $(CHIP_BUILD)/final.def && \
-	  $(foreach corner,slow fast,python3 $(CHIP_HOOKS)/spef_without_ports.py $(CHIP_RESULTS)/6_final.spef \
+	  LRX_LEFS="$(TECH_LEF) $(STDCELL_LEF) $(CHIP_LEFS)" LRX_DEF=$(CHIP_BUILD)/final.def \
+	    LRX_RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules LRX_SPEF=$(CHIP_BUILD)/6_final_nominal.spef \
+	    $(EXTRACTION) $(CHIP_HOOKS)/final_extraction.tcl > $(CHIP_BUILD)/final_extraction.log 2>&1 && \
+	  $(foreach corner,slow fast,python3 $(CHIP_HOOKS)/spef_corner.py $(CHIP_BUILD)/6_final_nominal.spef \
 	    $(CHIP_BUILD)/6_final_$(corner).spef --capacitance-scale $(CHIP_REPORT_CAPACITANCE_$(corner)) && ) \
 	  $(call chip_timing,6_final,$(CHIP_BUILD)/6_final_$$corner.spef))
 
