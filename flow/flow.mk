@@ -267,6 +267,20 @@ chip-reset-report:
 	  cat $(FINAL_CHIP_BUILD)/reset_trees.$$corner.txt; \
 	done
 
+# Clock network power of the chip after a stage, at the typical corner on placement estimates, for judging
+# the clock tree before the workload's activity is at hand
+.PHONY: chip-clock-power
+CLOCK_POWER_ODB ?= $(CHIP_RESULTS)/4_cts.odb
+CLOCK_POWER_REPORT ?= $(CHIP_BUILD)/clock_power.txt
+CHIP_TYP_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(PLATFORM_DIR)/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
+  $(SRAM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib $(LANE_BUILD)/views/lrx_lane_typ.lib
+
+chip-clock-power:
+	LRX_ODB=$(CLOCK_POWER_ODB) LRX_LIBS="$(CHIP_TYP_LIBS)" LRX_SDC=$(CHIP_SDC) LRX_CLOCK_GATE_CELL=sg13g2_slgcp_1 \
+	  LRX_REPORT=$(CLOCK_POWER_REPORT) $(PNR_DEF) $(CHIP_HOOKS)/clock_power.tcl > $(CLOCK_POWER_REPORT:.txt=.log) 2>&1 || \
+	  { tail -5 $(CLOCK_POWER_REPORT:.txt=.log); exit 1; }
+	grep -A9 "^Group" $(CLOCK_POWER_REPORT:.txt=.log); grep "^clock_power:" $(CLOCK_POWER_REPORT:.txt=.log)
+
 # GDS: the kit's seal ring round the die, the layouts of cells, pads, SRAMs and lanes merged, Activ and
 # GatPoly fill where no cell lies, then the kit's metal fill
 KIT_KLAYOUT = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
