@@ -211,7 +211,7 @@ chip_timing = \
 # Hold in shift mode is repaired in a session of its own after the tree, with the shift constraints
 chip-cts: chip-place
 	$(call stage,$(CHIP_BUILD)/cts.stamp,$(CHIP_BUILD)/place.stamp $(CHIP_BACKEND) $(CHIP_SDC) \
-	  $(CHIP_HOOKS)/pre_cts.tcl $(CHIP_HOOKS)/clock_gates.tcl $(CHIP_HOOKS)/post_cts.tcl $(TREE_SCRIPTS) $(PNR_CLOCK_TREE_BOUND) $(PNR_CLOCK_TREE_EVEN) \
+	  $(CHIP_HOOKS)/pre_cts.tcl $(CHIP_HOOKS)/clock_gates.tcl $(CHIP_HOOKS)/gated_leaves.tcl $(CHIP_HOOKS)/post_cts.tcl $(TREE_SCRIPTS) $(PNR_CLOCK_TREE_BOUND) $(PNR_CLOCK_TREE_EVEN) \
 	  $(CHIP_HOOKS)/shift_hold.tcl \
 	  $(LRX_ROOT)/constraints/lrx_chip_shift.sdc,\
 	  $(CHIP_ORFS) do-4_1_cts && \

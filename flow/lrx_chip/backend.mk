@@ -6,6 +6,10 @@ LRX_CHIP_HOOKS = $(LRX_ROOT)/flow/lrx_chip
 # The kit's fanout limit of 8 holds on clock nets too. The skew bound keeps the tree builder from delaying
 # branches on purpose for setup, which adds insertion delay that on-chip variation is then charged on.
 export LRX_CLOCK_GATE_CELL = sg13g2_slgcp_1
+# Slowest edge at a gated register's clock pin at the slow corner, on placement estimates, before a buffer
+# goes behind its gate: 0.2 ns is about 0.13 ns at the typical corner for these cells, under sign-off's
+# 0.15 ns with room for the routed wire
+export LRX_GATED_SLEW = 0.18
 export LRX_CLOCK_SKEW_BOUND = 0.3
 # A buffer at least every 500 um on the builder's upper nets: without it the builder left two-pin nets of
 # 1.0 and 1.4 mm (one of ref_clk's, and core_clk's first leaf net), the two worst crosstalk victims of

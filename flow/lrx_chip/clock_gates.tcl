@@ -4,18 +4,32 @@ set block [ord::get_db_block]
 
 # Clock gates at their registers
 # Placement leaves a gate where its enable logic pulls it, on average 55 um and at worst 745 um from the
-# registers that it clocks, and spreads the registers of one gate over up to 300 um of the deskew strip.
-# The gate cell is weak, so the tree builder then buffers every gate, and a spread gate becomes the
-# slowest branch of the tree. A gate of four registers or more whose registers span more than 60 um (width
-# plus height) is therefore copied, each copy taking the registers on one side of their median, and every
-# gate then goes to the middle of its registers. The copies share the clock, enable and test enable of
-# their original, and its region.
+# registers that it clocks, and spreads the registers of one gate over up to 900 um. Every gate therefore
+# goes to the middle of its registers. A gate of four registers or more whose registers span more than
+# LRX_CLOCK_GATE_SPLIT_UM (width plus height) is copied first, each copy taking the registers on one side
+# of their median, and the copies share the clock, enable and test enable of their original, and its
+# region. A copy takes the clock in every cycle, while a buffer behind one gate (gated_leaves.tcl)
+# switches only while the gate is open, so only the few widest gates are split.
+# A gate that clocks other gates (a coarse gate) is a node of the tree and is neither copied nor moved.
 set dbu [$block getDbUnitsPerMicron]
 if {![info exists ::lrx_gate_copies]} { set ::lrx_gate_copies 1 }
-set gate_span [expr {60 * $dbu}]
+set gate_span [expr {$::env(LRX_CLOCK_GATE_SPLIT_UM) * $dbu}]
 set work {}
+proc drives_gates {inst} {
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {![$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] eq $::env(LRX_CLOCK_GATE_CELL)} { return 1 }
+  }
+  return 0
+}
+
+set coarse 0
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq $::env(LRX_CLOCK_GATE_CELL)} { lappend work $inst }
+  if {[[$inst getMaster] getName] ne $::env(LRX_CLOCK_GATE_CELL)} continue
+  if {[drives_gates $inst]} {
+    incr coarse
+    continue
+  }
+  lappend work $inst
 }
 set copies 0
 while {$::lrx_gate_copies && [llength $work]} {
@@ -64,7 +78,7 @@ if {$::lrx_gate_copies} {
 
 set moved 0
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne $::env(LRX_CLOCK_GATE_CELL)} continue
+  if {[[$inst getMaster] getName] ne $::env(LRX_CLOCK_GATE_CELL) || [drives_gates $inst]} continue
   set sum_x 0
   set sum_y 0
   set sinks 0
@@ -83,4 +97,4 @@ foreach inst [$block getInsts] {
   incr moved
 }
 if {$moved == 0} { error "clock_gates: no clock gate found" }
-puts "clock_gates: $moved clock gates moved to their registers"
+puts "clock_gates: $moved clock gates moved to their registers, $coarse clocking other gates left in place"

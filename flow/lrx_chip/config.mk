@@ -35,6 +35,7 @@ export DONT_USE_CELLS = sg13g2_IOPad*
 # spare cells placed
 export POST_GLOBAL_PLACE_TCL = $(LRX_ROOT)/flow/scan_stitch.tcl
 export PRE_RESIZE_TCL = $(LRX_ROOT)/flow/lrx_chip/pre_resize.tcl
+export LRX_CLOCK_GATE_SPLIT_UM = 200
 export LRX_TREE_PORTS = rst_n scan_en test_mode
 export LRX_TRUNK_PINS = rst_req_n
 export LRX_TREE_LAYERS = Metal4-Metal5

@@ -5,6 +5,8 @@ source [file join [file dirname [info script]] .. tree_cells.tcl]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+source [file join [file dirname [info script]] gated_leaves.tcl]
+
 # A buffer of the trees built here joins the region where it stands, or the legalizer moves it out
 proc clock_buffer {name master x y input output} {
   set block [ord::get_db_block]
