@@ -634,7 +634,8 @@ crosstalk:
 	$(MAKE) --no-print-directory -f $(LRX_ROOT)/flow/flow.mk crosstalk-chip || status=1; \
 	exit $$status
 
-# Clock trees of the routed levels on the flow's own extraction, for judging a layout before sign-off
+# Clock trees of the routed levels on the flow's own extraction, for judging a layout before sign-off. The
+# chip's is the final report's, at each corner's capacitance (chip-final).
 .PHONY: flow-clock-tree
 FLOW_CLOCK_BUILD := $(BUILD)/flow_clock_tree
 
@@ -644,9 +645,11 @@ flow-clock-tree:
 	  LRX_ODB=$(BUILD)/$$level/orfs/results/ihp-sg13g2/$$level/base/6_final.odb LRX_NETLIST=$(FLOW_CLOCK_BUILD)/$$level.v \
 	    $(PNR_DEF) $(LRX_ROOT)/flow/write_netlist.tcl > $(FLOW_CLOCK_BUILD)/$$level.log 2>&1 || exit 1; \
 	done
+	ln -s $(CHIP_BUILD)/6_final_slow.spef $(FLOW_CLOCK_BUILD)/lrx_chip_slow_1p08V_125C.spef
+	ln -s $(CHIP_BUILD)/6_final_fast.spef $(FLOW_CLOCK_BUILD)/lrx_chip_fast_1p32V_m40C.spef
 	$(MAKE) --no-print-directory -f $(LRX_ROOT)/flow/flow.mk own-clock-tree OWN_BUILD=$(FLOW_CLOCK_BUILD) \
 	  OWN_CHIP_NETLIST=$(FLOW_CLOCK_BUILD)/lrx_chip.v OWN_LANE_NETLIST=$(FLOW_CLOCK_BUILD)/lrx_lane.v \
-	  OWN_CHIP_SPEF=$(CHIP_RESULTS)/6_final.spef OWN_LANE_SPEF=$(LANE_RESULTS)/6_final.spef
+	  OWN_CHIP_SPEF=$(FLOW_CLOCK_BUILD)/lrx_chip_{corner}.spef OWN_LANE_SPEF=$(LANE_RESULTS)/6_final.spef
 
 # ---------------------------------------------------------------------------
 # The own checks of a release, after both levels' sign-off: the checks above on sign-off's netlists and
