@@ -14,6 +14,7 @@ export LRX_CLOCK_SKEW_BOUND = 0.3
 # A buffer at least every 500 um on the builder's upper nets: without it the builder left two-pin nets of
 # 1.0 and 1.4 mm (one of ref_clk's, and core_clk's first leaf net), the two worst crosstalk victims of
 # run 38 at the fast corner. A distance of 250 um took the core clock's insertion 0.32 ns further.
+# 400 um took it 0.38 ns further with the builder's own cell sizes (2.60 ns mean at the slow corner).
 export LRX_CLOCK_BUFFER_DISTANCE = 500
 export CTS_ARGS = -sink_clustering_size 8
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -111,6 +111,7 @@ foreach size $sizes {
     set name "[$gate getName]_drive"
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $size] $name]
     set driven [odb::dbNet_create $block "[$output getName]_drive"]
+    $driven setSigType CLOCK
     foreach iterm [$output getITerms] {
       if {[$iterm isOutputSignal]} continue
       $iterm disconnect

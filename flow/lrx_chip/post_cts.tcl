@@ -62,12 +62,7 @@ dict for {name members} $::lrx_members {
 }
 puts "post_cts: regions closed, $joined tree cells joined the regions that they stand in, $gone members gone"
 
-# Clock buffer sizes
-# The tree builder drives some leaves with buffers and inverters of size 1 and 2, and long nets with buf_4 and buf_8, whose weak
-# hold lets neighbours pull a clock net more than the crosstalk bound allows. Before the tree is evened out,
-# every clock buffer and inverter grows to size 4, one that drives a leaf net spanning more than 100 um to size 8, and one
-# that drives a leaf net of more than 150 um or other buffers over more than 100 um to size 16. Evening out
-# the tree resizes some again, so the rule is applied once more after it.
+# Span of a net's pins, width plus height, in um
 proc net_span {net} {
   set xs {}
   set ys {}
@@ -80,44 +75,45 @@ proc net_span {net} {
     - [tcl::mathfunc::min {*}$ys]) / double([[ord::get_db_block] getDbUnitsPerMicron])}
 }
 
-proc is_trunk {net} {
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    if {![regexp {^sg13g2_(buf|inv|mux2|dlygate)} [[[$iterm getInst] getMaster] getName]]} { return 0 }
-  }
-  return 1
-}
-
-proc grow_clock_buffers {} {
+# Clock buffer sizes
+# The tree builder sizes its cells to their loads, and those sizes stand but on long nets, where a weak
+# driver lets neighbours pull the net. A buffer or inverter that drives a net of more than 60 um grows to
+# size 4, and over 150 um to size 8. A gated leaf's buffer is sized by gated_leaves.tcl up to 150 um, since
+# it switches only while its gate is open. The rule covers the clock nets and the reset, scan enable and
+# test-mode trees, whose cells the legalizer can leave far from their loads (a scan enable leaf buf_4
+# 281 um from its one register). The first routed build with the builder's sizes alone left seven clock
+# nets, driven by sizes 1 to 8, over the crosstalk bound, up to 0.41 of the supply. Release 2.0 grew every
+# clock buffer and inverter to size 4 or more and those over 150 um to size 16, which took a fifth of the
+# tree's power at the typical corner. Evening out the tree resizes some cells, so the rule is applied once
+# more after it.
+proc grow_long_drivers {} {
   set grown 0
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match clkbuf_* [$inst getName]]} continue
-    if {![regexp {^sg13g2_(buf|inv)_([0-9]+)$} [[$inst getMaster] getName] -> kind size]} continue
-    set net [[tree_output $inst] getNet]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK" && ![$net isDoNotTouch]} continue
+    set driver [$net getFirstDriverInst]
+    if {$driver eq "NULL" || ![regexp {^sg13g2_(buf|inv)_([0-9]+)$} [[$driver getMaster] getName] -> kind size]} continue
+    # The forwarded clocks' cells are kept as they stand
+    if {[$driver isDoNotTouch] && ![string match lrx_* [$driver getName]]} continue
     set span [net_span $net]
-    set new [expr {max($size, 4)}]
-    if {[is_trunk $net]} {
-      if {$span > 100} { set new 16 }
-    } elseif {$span > 150} {
-      set new 16
-    } elseif {$span > 100} {
-      set new [expr {max($new, 8)}]
-    }
-    if {$new == $size} continue
-    $inst swapMaster [[ord::get_db] findMaster sg13g2_${kind}_$new]
+    set source [[[lindex [lmap term [$driver getITerms] { expr {[$term isInputSignal] ? $term : [continue]} }] 0] getNet] getFirstDriverInst]
+    set gated [expr {$source ne "NULL" && [[$source getMaster] getName] eq $::env(LRX_CLOCK_GATE_CELL)}]
+    set least [expr {$span > 150 ? 8 : ($span > 60 && !$gated ? 4 : 0)}]
+    if {$size >= $least} continue
+    set held [$driver isDoNotTouch]
+    $driver setDoNotTouch 0
+    $driver swapMaster [[ord::get_db] findMaster sg13g2_${kind}_$least]
+    $driver setDoNotTouch $held
     incr grown
   }
   return $grown
 }
 
-set grown [grow_clock_buffers]
-puts "post_cts: $grown clock buffers grown"
-
+set grown [grow_long_drivers]
 detailed_placement
 estimate_parasitics -placement
 source $::env(PNR_CLOCK_TREE_EVEN)
-set regrown [grow_clock_buffers]
-puts "post_cts: $regrown clock buffers grown again after the tree was evened out"
+set regrown [grow_long_drivers]
+puts "post_cts: $grown drivers of long clock nets grown, $regrown after the tree was evened out"
 
 # SRAM clock: a chain of buf_16 from the root net to the column's middle, a chain of buf_16 from there along
 # each half of the column, and one buf_4 in each pair's channel for its two clock pins. The SRAMs are clocked ahead of the
@@ -261,40 +257,54 @@ set trim [clock_buffer u_path.u_dac_out.u_clock_forward.u_delay_trim sg13g2_dlyg
 $trim setDoNotTouch 1
 detailed_placement
 
-# Wiring rule of the clock trunks
-# Every clock net above the leaves, and the SRAM clock feed, takes twice the width and three times the
-# spacing of its layer, and the router keeps the trunks to Metal4 and Metal5 (pre_global_route.tcl), so that
-# the spacing costs no detour. Release 1.2 gave them the rule only in its crosstalk ECO, on routes that came
-# out about twice as resistive, and the core clock's insertion grew by 0.04 ns.
+# Wiring rule of the clock nets
+# A clock net that spans more than 100 um takes twice the width and three times the spacing of its layer,
+# and one of 60 to 100 um three times the spacing alone. The SRAM clock feed takes the wide rule
+# throughout. The router keeps the trunks to Metal4 and Metal5 (pre_global_route.tcl), so that the spacing
+# costs no detour. Release 2.0 gave every net above the leaves the wide rule, including the few microns
+# from a clock gate to its buffer.
+# Clock nets and the reset, scan enable and test-mode trees' nets over 150 um take five times the
+# spacing. They share Metal4 and Metal5, and with three times the spacing a 174 um run of the spi_sclk
+# mux's input beside a test-mode net, and a 391 um ref_clk net beside a scan enable trunk, coupled 0.4
+# and 0.6 of their capacitance and stayed over the crosstalk bound with size 16 drivers.
 if {[$block findNonDefaultRule lrx_wide] eq "NULL"} {
   create_ndr -name lrx_wide -width *2 -spacing *3
 }
-set trunks [dict create]
-foreach net $::lrx_sram_feed_nets {
-  dict set trunks [$net getName] 1
-}
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK" || [$net getITermCount] < 2} continue
-  if {[is_trunk $net]} { dict set trunks [$net getName] 1 }
-}
-foreach name [dict keys $trunks] {
-  assign_ndr -ndr lrx_wide -net $name
-}
-
-# Clock leaf nets that span more than 100 um take the same rule, and those of 60 to 100 um three times the
-# spacing alone
 if {[$block findNonDefaultRule lrx_spaced3] eq "NULL"} {
   create_ndr -name lrx_spaced3 -spacing *3
 }
-set spaced 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK" || [dict exists $trunks [$net getName]] || [$net getITermCount] < 2} continue
-  set span [net_span $net]
-  if {$span <= 60} continue
-  assign_ndr -ndr [expr {$span > 100 ? "lrx_wide" : "lrx_spaced3"}] -net [$net getName]
-  incr spaced
+if {[$block findNonDefaultRule lrx_wide_far] eq "NULL"} {
+  create_ndr -name lrx_wide_far -width *2 -spacing *5
 }
-puts "post_cts: [dict size $trunks] clock trunk nets with the wide rule, $spaced leaf nets with a rule"
+set ruled [dict create]
+foreach net $::lrx_sram_feed_nets {
+  dict set ruled [$net getName] lrx_wide
+}
+foreach net [$block getNets] {
+  if {[$net getITermCount] < 2} continue
+  set driver [$net getFirstDriverInst]
+  set tree [expr {[$net isDoNotTouch] && $driver ne "NULL" && [string match lrx_* [$driver getName]]}]
+  if {[$net getSigType] ne "CLOCK" && !$tree} continue
+  set span [net_span $net]
+  if {$span > 150} {
+    dict set ruled [$net getName] lrx_wide_far
+  } elseif {$tree || [dict exists $ruled [$net getName]] || $span <= 60} {
+    continue
+  } else {
+    dict set ruled [$net getName] [expr {$span > 100 ? "lrx_wide" : "lrx_spaced3"}]
+  }
+}
+set counts [dict create lrx_wide 0 lrx_spaced3 0 lrx_wide_far 0]
+dict for {name rule} $ruled {
+  set net [$block findNet $name]
+  set held [$net isDoNotTouch]
+  $net setDoNotTouch 0
+  assign_ndr -ndr $rule -net $name
+  $net setDoNotTouch $held
+  dict incr counts $rule
+}
+puts "post_cts: [dict get $counts lrx_wide_far] nets over 150 um with the wide rule at five times the spacing,\
+  [dict get $counts lrx_wide] clock nets with the wide rule, [dict get $counts lrx_spaced3] with the spaced one"
 
 # Port budgets follow the built tree, so the constraints are read again before repair
 set ::clock_tree_built 1
