@@ -58,6 +58,11 @@ foreach inst $all_gates {
     continue
   }
   lassign $subtree cells pins
+  # The kit's fanout limit of 8 holds on clock nets too, so a gate of more registers keeps its subtree
+  if {[llength $pins] > 8} {
+    incr nodes
+    continue
+  }
   foreach pin $pins {
     $pin disconnect
     $pin connect $output
@@ -71,7 +76,7 @@ foreach inst $all_gates {
   lappend gates $inst
 }
 if {![llength $gates]} { error "gated_leaves: no clock gate drives registers alone" }
-puts "gated_leaves: $removed tree cells removed behind [llength $gates] gates, $nodes gates are nodes of the tree"
+puts "gated_leaves: $removed tree cells removed behind [llength $gates] gates, $nodes gates keep their subtrees"
 
 # One buffer where the gate's edge is slow
 # A gate whose slowest register clock pin exceeds LRX_GATED_SLEW at the slow corner on placement
