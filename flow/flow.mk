@@ -52,7 +52,7 @@ DETAIL_PLACE_STEPS = do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.
 .PHONY: lane-synth lane-floorplan lane-global-place lane-place lane-views
 .PHONY: lane-cts lane-route lane-final lane-handoff lane-picture
 .PHONY: chip-synth chip-floorplan chip-global-place chip-place
-.PHONY: chip-cts chip-global-route chip-route chip-final chip-gds chip-reset-report
+.PHONY: chip-cts chip-global-route chip-route chip-downsize chip-final chip-gds chip-reset-report
 .PHONY: flow-place ci-flow flow-equivalence flow-early flow-pictures
 
 # ---------------------------------------------------------------------------
@@ -230,26 +230,82 @@ chip-global-route: chip-cts
 	  $(CHIP_ORFS) NUM_CORES=$(ROUTE_THREADS) do-5_1_grt && \
 	  $(call chip_timing,5_1_grt,$(CHIP_RESULTS)/5_1_grt_$$corner.spef))
 
+# The router's database is kept as 5_route_routed.odb, which the downsizing stage reads
 chip-route: chip-global-route
 	$(call stage,$(CHIP_BUILD)/route.stamp,$(CHIP_BUILD)/global_route.stamp $(CHIP_HOOKS)/pre_detail_route.tcl,\
-	  $(CHIP_ORFS) NUM_CORES=$(ROUTE_THREADS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	  $(CHIP_ORFS) NUM_CORES=$(ROUTE_THREADS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc && \
+	  cp $(CHIP_RESULTS)/5_route.odb $(CHIP_RESULTS)/5_route_routed.odb)
+
+# $(call open_extraction,DEF,SPEF,LOG): the kit's rules and the technology LEF's via resistance, by OpenROAD
+# on a DEF, which gives the nets between bond pads and pad cells no parasitics, as sign-off's extraction does
+open_extraction = \
+  LRX_LEFS="$(TECH_LEF) $(STDCELL_LEF) $(CHIP_LEFS)" LRX_DEF=$(1) LRX_RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+    LRX_SPEF=$(2) $(EXTRACTION) $(CHIP_HOOKS)/final_extraction.tcl > $(3) 2>&1
+
+# Downsizing after routing: cells on paths with slack take smaller sizes, and the nets at their pins are
+# routed again (flow/lrx_chip/downsize.tcl). A swap must leave every path through the cell 1.0 ns of setup
+# slack and no less hold slack than before or 0.1 ns, and its net's slew under 0.6 ns, 80% of the
+# specification's 0.75 ns, for the new wires and the metal fill. The stage then extracts the new layout
+# and times it in both modes at both corners, one session each, against the router's layout: it fails on
+# setup or hold under zero, on any transition, capacitance or fanout violator that is new or worse, and on
+# a net at a swapped cell over 0.75 ns in any clock's domain.
+DOWNSIZE_BUILD := $(CHIP_BUILD)/downsize
+DOWNSIZE_SETUP := 1.0
+DOWNSIZE_HOLD := 0.1
+DOWNSIZE_SLEW := 0.6
+DOWNSIZE_CHECK_SLEW := 0.75
+
+# $(call downsize_check,ODB,TAG,BASELINE TAG)
+downsize_check = \
+  for mode in func shift; do for corner in slow fast; do \
+    libs="$(CHIP_LIBS)"; [ $$corner = fast ] && libs="$(CHIP_FAST_LIBS)"; \
+    LRX_ODB=$(1) LRX_LIBS="$$libs" LRX_SDC=$(LRX_ROOT)/constraints/lrx_chip_$$mode.sdc \
+      LRX_SPEF=$(DOWNSIZE_BUILD)/$(2)_$$corner.spef LRX_SLEW_LIMIT=$(DOWNSIZE_CHECK_SLEW) LRX_SWAPS=$(CHIP_BUILD)/downsize.tsv \
+      LRX_MODE=$$mode LRX_CORNER=$$corner \
+      LRX_OUT=$(DOWNSIZE_BUILD)/$(2).$$mode.$$corner.txt \
+      LRX_BASELINE=$(if $(3),$(DOWNSIZE_BUILD)/$(3).$$mode.$$corner.txt) \
+      $(PNR_DEF) $(CHIP_HOOKS)/downsize_check.tcl > $(DOWNSIZE_BUILD)/$(2).$$mode.$$corner.log 2>&1 || status=1; \
+    grep "^downsize_check:" $(DOWNSIZE_BUILD)/$(2).$$mode.$$corner.log || { tail -3 $(DOWNSIZE_BUILD)/$(2).$$mode.$$corner.log; status=1; }; \
+  done; done
+
+# $(call downsize_extract,DEF,TAG)
+downsize_extract = \
+  $(call open_extraction,$(1),$(DOWNSIZE_BUILD)/$(2)_nominal.spef,$(DOWNSIZE_BUILD)/$(2)_extraction.log) && \
+  $(foreach corner,slow fast,python3 $(CHIP_HOOKS)/spef_corner.py $(DOWNSIZE_BUILD)/$(2)_nominal.spef \
+    $(DOWNSIZE_BUILD)/$(2)_$(corner).spef --capacitance-scale $(CHIP_REPORT_CAPACITANCE_$(corner)) &&) true
+
+chip-downsize: chip-route
+	$(call stage,$(CHIP_BUILD)/downsize.stamp,$(CHIP_BUILD)/route.stamp $(CHIP_HOOKS)/downsize.tcl \
+	  $(CHIP_HOOKS)/downsize_check.tcl $(LRX_ROOT)/flow/net_classes.tcl $(LRX_ROOT)/flow/write_def.tcl \
+	  $(CHIP_HOOKS)/final_extraction.tcl $(CHIP_HOOKS)/spef_corner.py,\
+	  rm -rf $(DOWNSIZE_BUILD) && mkdir -p $(DOWNSIZE_BUILD) && \
+	  LRX_ODB=$(CHIP_RESULTS)/5_route_routed.odb LRX_DEF=$(DOWNSIZE_BUILD)/routed.def \
+	    $(PNR_DEF) $(LRX_ROOT)/flow/write_def.tcl > $(DOWNSIZE_BUILD)/routed_def.log 2>&1 && \
+	  $(call downsize_extract,$(DOWNSIZE_BUILD)/routed.def,routed) && \
+	  status=0 && $(call downsize_check,$(CHIP_RESULTS)/5_route_routed.odb,routed,) && test $$status -eq 0 && \
+	  LRX_ODB=$(CHIP_RESULTS)/5_route_routed.odb LRX_SLOW_LIBS="$(CHIP_LIBS)" LRX_FAST_LIBS="$(CHIP_FAST_LIBS)" \
+	    LRX_SDC=$(CHIP_SDC) LRX_SPEF_SLOW=$(DOWNSIZE_BUILD)/routed_slow.spef LRX_SPEF_FAST=$(DOWNSIZE_BUILD)/routed_fast.spef \
+	    LRX_DOWNSIZE_SETUP=$(DOWNSIZE_SETUP) LRX_DOWNSIZE_HOLD=$(DOWNSIZE_HOLD) LRX_DOWNSIZE_SLEW=$(DOWNSIZE_SLEW) \
+	    LRX_DOWNSIZE_LAYERS=Metal2-Metal5 FILL_CELLS="sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1" \
+	    LRX_REPORT=$(CHIP_BUILD)/downsize.tsv LRX_OUT_ODB=$(DOWNSIZE_BUILD)/downsized.odb LRX_OUT_DEF=$(DOWNSIZE_BUILD)/downsized.def \
+	    $(PNR_DEF) $(CHIP_HOOKS)/downsize.tcl > $(DOWNSIZE_BUILD)/downsize.log 2>&1 && \
+	  grep "^downsize:" $(DOWNSIZE_BUILD)/downsize.log && \
+	  $(call downsize_extract,$(DOWNSIZE_BUILD)/downsized.def,downsized) && \
+	  $(call downsize_check,$(DOWNSIZE_BUILD)/downsized.odb,downsized,routed) && test $$status -eq 0 && \
+	  cp $(DOWNSIZE_BUILD)/downsized.odb $(CHIP_RESULTS)/5_route.odb)
 
 # Metal fill in the database by the chip's rules, which the platform's give with smaller shapes. The final
-# report reads its own extraction of the final DEF, by the kit's rules and the technology LEF's via
-# resistance, at sign-off's capacitance for each corner. That extraction gives the nets between bond pads
-# and pad cells no parasitics, as sign-off's does.
+# report reads its own extraction of the final DEF at sign-off's capacitance for each corner.
 CHIP_REPORT_CAPACITANCE_slow := 1.12
 CHIP_REPORT_CAPACITANCE_fast := 0.88
 
-chip-final: chip-route
-	$(call stage,$(CHIP_BUILD)/final.stamp,$(CHIP_BUILD)/route.stamp $(CHIP_HOOKS)/fill_rules.py \
+chip-final: chip-downsize
+	$(call stage,$(CHIP_BUILD)/final.stamp,$(CHIP_BUILD)/downsize.stamp $(CHIP_HOOKS)/fill_rules.py \
 	  $(CHIP_HOOKS)/final_extraction.tcl $(CHIP_HOOKS)/spef_corner.py,\
 	  python3 $(CHIP_HOOKS)/fill_rules.py $(PLATFORM_DIR)/fill.json $(CHIP_BUILD)/fill.json && \
 	  $(CHIP_ORFS) FILL_CONFIG=$(CHIP_BUILD)/fill.json do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report && \
 	  cp $(CHIP_RESULTS)/6_final.def $(CHIP_BUILD)/final.def && \
-	  LRX_LEFS="$(TECH_LEF) $(STDCELL_LEF) $(CHIP_LEFS)" LRX_DEF=$(CHIP_BUILD)/final.def \
-	    LRX_RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules LRX_SPEF=$(CHIP_BUILD)/6_final_nominal.spef \
-	    $(EXTRACTION) $(CHIP_HOOKS)/final_extraction.tcl > $(CHIP_BUILD)/final_extraction.log 2>&1 && \
+	  $(call open_extraction,$(CHIP_BUILD)/final.def,$(CHIP_BUILD)/6_final_nominal.spef,$(CHIP_BUILD)/final_extraction.log) && \
 	  $(foreach corner,slow fast,python3 $(CHIP_HOOKS)/spef_corner.py $(CHIP_BUILD)/6_final_nominal.spef \
 	    $(CHIP_BUILD)/6_final_$(corner).spef --capacitance-scale $(CHIP_REPORT_CAPACITANCE_$(corner)) && ) \
 	  $(call chip_timing,6_final,$(CHIP_BUILD)/6_final_$$corner.spef))
