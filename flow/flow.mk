@@ -197,13 +197,14 @@ ROUTE_THREADS ?= 8
 
 # $(call chip_timing,STAGE,PARASITICS): setup and hold per mode and corner into build/lrx_chip/STAGE.timing.txt,
 # with placement estimates after the tree, the global router's after global routing and the extraction after
-# detailed routing
+# detailed routing, and the setup at the coarse clock gates' enables where the design has any
 chip_timing = \
   rm -f $(CHIP_BUILD)/$(1).timing.txt && \
   for mode in func shift; do for corner in slow fast; do \
     libs="$(CHIP_LIBS)"; [ $$corner = fast ] && libs="$(CHIP_FAST_LIBS)"; \
     LRX_ODB=$(CHIP_RESULTS)/$(1).odb LRX_LIBS="$$libs" LRX_SDC=$(LRX_ROOT)/constraints/lrx_chip_$$mode.sdc \
     LRX_PARASITICS=$(2) LRX_MODE=$$mode LRX_CORNER=$$corner LRX_REPORT=$(CHIP_BUILD)/$(1).$$mode.$$corner.txt \
+    LRX_CLOCK_GATE_CELL=sg13g2_slgcp_1 \
     $(PNR_DEF) $(CHIP_HOOKS)/report_timing.tcl > $(CHIP_BUILD)/$(1).$$mode.$$corner.log 2>&1 || exit 1; \
     cat $(CHIP_BUILD)/$(1).$$mode.$$corner.txt >> $(CHIP_BUILD)/$(1).timing.txt; \
   done; done && cat $(CHIP_BUILD)/$(1).timing.txt

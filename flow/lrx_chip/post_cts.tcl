@@ -78,8 +78,8 @@ proc net_span {net} {
 # Clock buffer sizes
 # The tree builder sizes its cells to their loads, and those sizes stand but on long nets, where a weak
 # driver lets neighbours pull the net. A buffer or inverter that drives a net of more than 60 um grows to
-# size 4, and over 150 um to size 8. A gated leaf's buffer is sized by gated_leaves.tcl up to 150 um, since
-# it switches only while its gate is open. The rule covers the clock nets and the reset, scan enable and
+# size 4, and over 150 um to size 8. A buffer between a gate and its registers is sized by gated_leaves.tcl
+# up to 150 um, since it switches only while its gate is open. The rule covers the clock nets and the reset, scan enable and
 # test-mode trees, whose cells the legalizer can leave far from their loads (a scan enable leaf buf_4
 # 281 um from its one register). The first routed build with the builder's sizes alone left seven clock
 # nets, driven by sizes 1 to 8, over the crosstalk bound, up to 0.41 of the supply. Release 2.0 grew every
@@ -97,6 +97,10 @@ proc grow_long_drivers {} {
     set span [net_span $net]
     set source [[[lindex [lmap term [$driver getITerms] { expr {[$term isInputSignal] ? $term : [continue]} }] 0] getNet] getFirstDriverInst]
     set gated [expr {$source ne "NULL" && [[$source getMaster] getName] eq $::env(LRX_CLOCK_GATE_CELL)}]
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {[$iterm isInputSignal] && (![$master isSequential] || [$master getName] eq $::env(LRX_CLOCK_GATE_CELL))} { set gated 0 }
+    }
     set least [expr {$span > 150 ? 8 : ($span > 60 && !$gated ? 4 : 0)}]
     if {$size >= $least} continue
     set held [$driver isDoNotTouch]

@@ -39,6 +39,23 @@ foreach {port pattern} {dac {dac_d* dac_frame} return {ret_d*}} {
     }
   }
 }
+# Coarse clock gates, which clock other gates: setup at their enables, against each gate's own clock
+# arrival, which comes earlier in the tree than the word gates'
+set coarse {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] ne $::env(LRX_CLOCK_GATE_CELL)} continue
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] eq $::env(LRX_CLOCK_GATE_CELL)} {
+      lappend coarse [sta::db_to_sta_pin [$inst findITerm GATE]]
+      break
+    }
+  }
+}
+puts "timing: $tag [llength $coarse] coarse clock gates"
+if {[llength $coarse]} {
+  set paths [find_timing_paths -to $coarse -path_delay max]
+  figure coarse_gate_setup_ns [format %.3f [get_property [lindex $paths 0] slack]]
+}
 close $report
 
 # Worst paths, clock latency and skew for reading
@@ -47,4 +64,7 @@ report_checks -path_delay min -group_path_count 5 -format full_clock_expanded
 report_clock_latency
 report_clock_skew
 report_clock_skew -hold
+if {[llength $coarse]} {
+  report_checks -to $coarse -path_delay max -format full_clock_expanded
+}
 report_check_types -max_slew -max_capacitance -max_fanout -violators
