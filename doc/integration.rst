@@ -11,10 +11,7 @@ Levels and views
 
 ``make handoff`` writes the views of both levels into ``build/handoff/lrx_lane`` and
 ``build/handoff/lrx_chip`` and then reads each of them back. It starts from the routed databases and
-sign-off's extracted parasitics that ``make signoff`` leaves, so it runs after that target. The chip is
-release 2.1's, the metal-only ECO's layout (``build/lrx_chip_meco``, signed off as lrx_chip-meco), with
-its scan chains and the ECO's list of cells that join the spare sets; ``make handoff HANDOFF_CHIP=base``
-hands off release 2.0's chip instead. The lane is release 2.0's in both. A missing
+sign-off's extracted parasitics that ``make signoff`` leaves, so it runs after that target. A missing
 input is named and fails it. After a landing check's build, for example, the lane's views come from its
 placement and ``build/lrx_lane/views`` holds no GDS, so ``make handoff`` stops there.
 
@@ -322,9 +319,9 @@ bus plan figures                    ``build/bus_plan``
 run records and the table of runs   ``runs/``
 ==================================  ====================================================
 
-Releases 1.2 and 1.3 built release 1.1's databases and applied their ECOs (``eco/``) at their own
-commits; their results lay in ``build/lrx_lane_eco``, ``build/lrx_chip_feco`` and
-``build/own_checks_feco``.
+Releases 1.2, 1.3 and 2.1 applied their ECOs to an earlier release's databases at their own commits,
+and their results lay beside that release's in folders named after the ECO (``build/lrx_chip_feco``,
+``build/lrx_chip_meco``).
 
 Two documents are written from these outputs once a whole run has finished, and each names the run
 it was written from. ``make -f flow/flow.mk results SIGNOFF_RUN=N`` writes the tables of the results

@@ -14,12 +14,6 @@ The checks read the routed data that sign-off leaves in ``build/signoff/LEVEL``:
 parasitics estimated from placement and ideal clocks. Results go to ``build/own_checks``, one folder
 a check, each with a ``summary.txt``.
 
-For release 2.1 the same checks, with the scan shift, bond list, layers, utilization, reset trees,
-crosstalk and transition checks of the release, run on the metal-only ECO's chip with release 2.0's lane
-(``make -f eco/meco.mk meco-checks``, which ``make signoff`` runs). They read ``build/signoff/lrx_chip-meco``,
-the ECO's database and its scan chains, and write to ``build/own_checks_meco`` and folders ending in
-``_meco``, beside release 2.0's.
-
 Checks
 ------
 
@@ -61,7 +55,7 @@ From release 2.0 ``make signoff`` runs these checks after both levels' sign-off 
 with scan shift through every chain of both routed levels, the bond list, the signal layers, the
 utilization, the reset report, the crosstalk check, data-slew on sign-off's slow-corner parasitics and
 tree-slew. The crosstalk check extracts the routed databases itself (specification, "Crosstalk bound").
-Releases 1.2 and 1.3 ran theirs through the ECO makefiles at their own commits.
+Releases 1.2, 1.3 and 2.1 ran theirs on their ECO chips through the ECO makefiles at their own commits.
 
 Flat timing
 -----------

@@ -94,7 +94,7 @@ play_rst_n         core_clk     rst_n, link_reset, play_reset        playout cor
 dac_rst_n          dac_clk      rst_n, link_reset, play_reset        converter FIFO read side, DAC output
                                                                      registers but the underflow toggle
 dac_count_rst_n    dac_clk      rst_n                                underflow toggle, sample format
-                                                                     synchronizer (release 2.1)
+                                                                     synchronizer
 ret_rst_n          ref_clk      rst_n, ret_reset                     return transmitter
 queue_wr_rst_n     core_clk     rst_n, ret_reset, link_reset         answer queue write side
 queue_rd_rst_n     ref_clk      rst_n, ret_reset, link_reset         answer queue read side
@@ -116,7 +116,7 @@ Each reset alone has this effect on the link:
   while the reset is asserted, so they are answered retry.
 
 The register file and the counters are reset only by ``rst_n``. That includes the sample format bit
-(CONTROL bit 3, release 2.1), whose synchronizer in the converter domain is under ``dac_count_rst_n``,
+(CONTROL bit 3), whose synchronizer in the converter domain is under ``dac_count_rst_n``,
 so the format survives every soft reset. The DAC output's underflow toggle is
 one of the counters' sources, since the register file counts each change of it in UNDERFLOWS, so it
 has a reset of its own, ``dac_count_rst_n``, that follows ``rst_n`` alone. A ``play_reset`` or
@@ -188,13 +188,12 @@ unpacks two samples a word and writes one sample per cycle into the 32-entry con
 Sample format select
 --------------------
 
-Many 16-bit converters take offset binary rather than two's complement, so release 2.1 adds a format
-select, CONTROL bit 3 (``offset_binary``). Offset binary is two's complement with bit 15 inverted, so
-the select costs one mux on bit 15 and leaves the rest of the data path alone. The interface
-specification gives what is seen at the pins. Release 2.0 has no select, and its bit 3 reads 0 and
-does nothing. Release 2.1 is built into release 2.0's routed chip by a metal-only ECO on the spare
-cells, so ``rtl/`` stays release 2.0's and the RTL change is a patch (``eco/offset_binary_rtl.patch``)
-that the build applies to a copy.
+Many 16-bit converters take offset binary rather than two's complement, so CONTROL bit 3
+(``offset_binary``) selects the format of ``dac_d``. Offset binary is two's complement with bit 15
+inverted, so the select costs one mux on bit 15 and leaves the rest of the data path alone. The
+interface specification gives what is seen at the pins. The select came in with release 2.1 as a
+metal-only ECO on release 2.0's spare cells, and from release 3.0 on it is part of ``rtl/`` with the
+same function and structure.
 
 The bit is a register in ``lrx_registers`` on core_clk, reset by ``rst_n`` alone like the rest of the
 register file. The register takes bits 7:0 of every CONTROL write as they come, so each write loads
@@ -206,14 +205,20 @@ The bit reaches the converter domain through an ``lrx_sync`` in ``lrx_dac_out``,
 and cleared by ``dac_count_rst_n``, so play_reset and link_reset keep it. The output registers stay
 two's complement. The inversion is one mux between bit 15's output register and its pad, so when the
 soft resets clear the registers to 0x0000 the pins give 0x8000, which is mid-scale in offset binary.
-We placed it there because the ECO builds the function from spare flops, which have only an
-asynchronous clear and cannot rest at 1. The rest value therefore follows every place where release
-2.0 clears the output registers, which are play_reset and link_reset (design review M2). Under
-``rst_n`` the synchronizer is cleared as well, and the port gives 0x0000.
+The mux stays after the register in the RTL because the rest value must follow the format at once
+during play_reset and link_reset, and a register with an asynchronous clear rests at one value only.
+The rest value therefore follows every place where the output registers are cleared, which are
+play_reset and link_reset (design review M2). Under ``rst_n`` the synchronizer is cleared as well,
+and the port gives 0x0000.
 
-The mux's select is the synchronized bit gated off while test_mode is high. A scan chain leaves on
-the ``dac_d[15]`` pad and the synchronizer's flops are on chains, so without the gate the mux would
-invert the chain's output in shift whenever the second stage held a 1 (design review M1).
+The select needs no test-mode gate. A scan chain leaves on the ``dac_d[15]`` pad, and the
+synchronizer's flops are on chains, so a select that moved with shifted data would invert the
+chain's output (design review M1). The scan stitching, however, puts each chain's output mux at its
+``dac_d`` pad, between the format mux and the pad, and can place no chain end ahead of the format
+mux. In test mode the pad therefore shows the chain and never the format mux, whatever the select
+holds. Release 2.1's ECO had the gate, and its layout already put the chain's output mux after the
+format mux, so the gate changed nothing at the pin. The scan shift simulation reads every chain at
+its ``dac_d`` pad on the final netlist.
 
 A write reaches CONTROL within 4 core cycles after the SPI frame's 32nd rising edge. The
 synchronizer's first stage takes the new value on the next dac_clk edge and its second stage on the

@@ -412,15 +412,14 @@ specification's Resets section, in which a reset request asserts at once and hol
 with the mutant applied it fails all four seeds in that case, and the lane RTL passes. The sign-off runs the
 chip bench only, so the mutant still counts as a survivor there.
 
-Release 2.1 testbench
----------------------
+Format select in the testbench
+------------------------------
 
-Release 2.1 adds the sample format select (CONTROL bit 3, ``offset_binary``). ``tb/`` stays release
-2.0's, and the testbench change is a patch, ``eco/offset_binary_tb.patch``, which
-``make -f eco/meco.mk meco-sources`` applies to a copy of ``tb/`` beside the patched copy of ``rtl/``.
-The patch was written from the interface specification and not from the RTL patch. It adds no run,
-because the sign-off takes at most twelve runs and release 2.0 has twelve, so the ECO's configuration
-(lrx_chip-meco) runs the same twelve plusargs entries on the patched copies.
+The sample format select (CONTROL bit 3, ``offset_binary``) came in with release 2.1, whose
+testbench change was a patch of release 2.0's bench written from the interface specification and
+not from the RTL patch. From release 3.0 on that bench is ``tb/`` itself and is locked with its data
+files, so no check moves while the power work changes the design. It adds no run, because the
+sign-off takes at most twelve runs and release 2.0 has twelve.
 
 The bench follows the format in three places:
 
@@ -441,7 +440,7 @@ The bench follows the format in three places:
   pulsed with the other CONTROL bits as last written.
 
 =====================  ============================================================  ================
-run                    release 2.1 additions                                         review findings
+run                    format select checks                                          review findings
 =====================  ============================================================  ================
 test=workload          The latency probes in two's complement; offset binary         M2
                        selected by read, modify, write under play_reset (rest value
@@ -475,21 +474,17 @@ test=resets_together keeps bit 3 at 0 and pulses its resets with plain writes, s
 a read there. The other runs never set the bit, and they run as in release 2.0 but for the rest value
 check in their soft-reset pulses.
 
-Run 42 records the results. On release 2.0's RTL the patched bench fails test=workload, test=resets
-and test=spi (a format change not at the pins within four dac_clk edges, the rest value 0x0000 where
-0x8000 is due, bit 3 reading 0), and the other nine runs pass. On the patched RTL every run passes in
-``signoff run signoff/lrx_chip_meco.toml --only lock,design,bench,coverage,mutants``, with 13.1 s of
-simulation against release 2.0's 9.6 s. The workload run sees five format changes at the pins, four
-of them inside a packet. The mutants check catches 29 of 30 and 18 of 20, and the survivors are
-release 2.0's (chip mutants 25, 103 and 108, answered by unit benches as above). No mutant of that
-draw falls in the new logic, so three copies of the patched RTL with a fault put in by hand stand in
-for them. The bench fails two of them: the synchronizer cleared by the soft resets' dac_rst_n
+Run 42 records the results on release 2.1's patched copies. On release 2.0's RTL the bench fails
+test=workload, test=resets and test=spi (a format change not at the pins within four dac_clk edges,
+the rest value 0x0000 where 0x8000 is due, bit 3 reading 0), and the other nine runs pass. The
+workload run sees five format changes at the pins, four of them inside a packet. No mutant of that
+draw falls in the new logic, so three copies of the RTL with a fault put in by hand stood in for
+them. The bench fails two of them: the synchronizer cleared by the soft resets' dac_rst_n
 (test=workload, test=resets, test=spi), and the select taken from the core-domain bit without the
-synchronizer (the pin timing check in the same three runs). Run 42's bench also caught the select
-without the test_mode gate, by a check of the DAC pins with test_mode high in test=resets. That check
-came out after run 44: on the chip's final netlist test_mode puts the scan chains' ends on dac_d, so
-sign-off's gate simulation failed it there. The bench no longer catches a missing gate, which is left
-to the scan shift simulation of every chain on the ECO's layout (runs 44 and 45).
+synchronizer (the pin timing check in the same three runs). The third, the select without a
+test_mode gate, is no fault in release 3.0, which has no gate (specification, "Sample format
+select"). Run 42's bench caught it by a check of the DAC pins with test_mode high, which came out
+after run 44, because on the chip's final netlist test_mode puts the scan chains' ends on dac_d.
 
 Unit testbenches
 ----------------
@@ -715,12 +710,11 @@ does. The specification leaves that choice open. The capture-mode frame drives s
 from the top. test_mode is otherwise low but for the resets run's capture-mode rst_n. scan_en is low
 throughout.
 
-The release 2.1 bench simulates RTL without delays or metastability, so a format change always takes
-two dac_clk edges, and the third edge that a metastable first stage may add is argued in the
+The bench simulates RTL without delays or metastability, so a format change always takes two
+dac_clk edges, and the third edge that a metastable first stage may add is argued in the
 specification, not simulated. The bench's bound is counted from the 32nd rising spi_sclk edge plus 4
 core cycles, which allows for the latest effect of the write and so may accept a change up to 4 core
-cycles late. A format change with dac_clk stopped, and the test_mode gate during scan shift, are not
-run here. The scan shift simulation on the ECO's layout covers the gate, and the unit benches stay
-release 2.0's. The mutant draw with ``--seed 1`` catches 24 of 30 and misses the bar of 26, with the
-same nine survivors in release 2.0's logic on both configurations (run 42), and they are not yet
-answered.
+cycles late. A format change with dac_clk stopped is not run. The control unit bench checks the
+bit's read-back, its survival of a soft-reset write and its clear by rst_n. The mutant draw with
+``--seed 1`` caught 24 of 30 on release 2.1 and missed the bar of 26, with nine survivors in release
+2.0's logic (run 42), and they are not yet answered.
