@@ -629,6 +629,18 @@ flow-clock-tree:
 	  OWN_CHIP_NETLIST=$(FLOW_CLOCK_BUILD)/lrx_chip.v OWN_LANE_NETLIST=$(FLOW_CLOCK_BUILD)/lrx_lane.v \
 	  OWN_CHIP_SPEF=$(CHIP_RESULTS)/6_final.spef OWN_LANE_SPEF=$(LANE_RESULTS)/6_final.spef
 
+# Release 3.0's power target: sign-off's chip power over the workload at the typical corner, less the pads,
+# at most 15% below run 45's 32.28 mW, with the pads within 1% of run 45's, which the board's loads set
+.PHONY: own-power
+POWER_CORE_MAX_MW := 27.4
+POWER_PAD_MW := 61.24
+POWER_PAD_TOLERANCE := 0.01
+
+own-power:
+	python3 $(LRX_ROOT)/flow/power_target.py --report $(CHIP_SIGNOFF)/report.json \
+	  --lane-report $(BUILD)/signoff/lrx_lane/report.json --core-max-mw $(POWER_CORE_MAX_MW) \
+	  --pad-mw $(POWER_PAD_MW) --pad-tolerance $(POWER_PAD_TOLERANCE) --out $(OWN_BUILD)/power/summary.txt
+
 # ---------------------------------------------------------------------------
 # The own checks of a release, after both levels' sign-off: the checks above on sign-off's netlists and
 # parasitics, scan shift through every chain of the routed levels, the bond list, the signal layers,
@@ -665,4 +677,5 @@ release-checks:
 	  SLEW_SPEF_LANE=$(BUILD)/signoff/lrx_lane/parasitics/slow_1p08V_125C.spef \
 	  SLEW_SPEF_CHIP=$(CHIP_SIGNOFF)/parasitics/slow_1p08V_125C.spef || status=1; \
 	$(MAKE) --no-print-directory -f $(LRX_ROOT)/flow/flow.mk tree-slew || status=1; \
+	$(MAKE) --no-print-directory -f $(LRX_ROOT)/flow/flow.mk own-power || status=1; \
 	exit $$status
