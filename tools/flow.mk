@@ -41,3 +41,9 @@ HANDOFF_MESSAGES = $(LRX_ROOT)/tools/handoff_messages.tsv
 
 # Four-state netlist simulation: the simulator with the kit's cell models, their timing paths off
 NETLIST_SIM = poppy sim -nospecify --threads $(THREADS) --timescale 1ns/1ps
+
+# Workload activity of a netlist for the power report: the simulator from a zero start, with the SAIF of
+# every net and cell pin under the chip
+# $(call activity_sim,SAIF)
+activity_sim = poppy sim -nospecify --threads $(THREADS) --timescale 1ns/1ps --x-initial 0 --top lrx_chip_tb \
+  --activity $(1) --activity-scope lrx_chip_tb.dut
