@@ -43,7 +43,7 @@ HANDOFF_MESSAGES = $(LRX_ROOT)/tools/handoff_messages.tsv
 NETLIST_SIM = poppy sim -nospecify --threads $(THREADS) --timescale 1ns/1ps
 
 # Workload activity of a netlist for the power report: the simulator from a zero start, with the SAIF of
-# every net and cell pin under the chip
-# $(call activity_sim,SAIF)
+# every net under the chip; the cell models are read as libraries
+# $(call activity_sim,SAIF,MODELS)
 activity_sim = poppy sim -nospecify --threads $(THREADS) --timescale 1ns/1ps --x-initial 0 --top lrx_chip_tb \
-  --activity $(1) --activity-scope lrx_chip_tb.dut
+  --activity $(1) --activity-scope lrx_chip_tb.dut $(addprefix -v ,$(2))
