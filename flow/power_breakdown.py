@@ -51,6 +51,12 @@ DESKEW = "u_deskew."
 DESKEW_FIFOS = re.compile(r"u_deskew\.g_lane\[\d\]\.u_fifo\.")
 
 
+def unit(instance):
+    if DESKEW_FIFOS.match(instance):
+        return "u_deskew FIFOs"
+    return instance.split(".", 1)[0] if "." in instance else "top"
+
+
 class Failure(Exception):
     pass
 
@@ -131,7 +137,8 @@ def unescape(text):
 
 
 def read_saif(path, scope):
-    """Toggle counts of every cell pin directly under SCOPE, and the duration in ns."""
+    """Toggle counts of the nets of SCOPE and of the pins of the cells directly under it, and the duration in
+    ns."""
     if not path.is_file():
         raise Failure(f"missing activity file {path}")
     wanted = scope.split("/")
@@ -154,6 +161,8 @@ def read_saif(path, scope):
                 path_names = [entry for entry in stack if entry is not None]
                 if len(path_names) == len(wanted) + 1 and path_names[:-1] == wanted:
                     counts[(path_names[-1], unescape(match.group(1)))] = int(match.group(2))
+                elif path_names == wanted:
+                    counts[unescape(match.group(1))] = int(match.group(2))
             elif text.startswith("(DURATION"):
                 duration = float(text.split()[1].rstrip(")"))
             elif text.startswith("(TIMESCALE"):
@@ -167,7 +176,7 @@ def read_saif(path, scope):
     if duration is None or timescale is None or stack:
         raise Failure(f"{path}: no duration or timescale, or cut off")
     if not counts:
-        raise Failure(f"{path}: no cell pins under scope {scope}")
+        raise Failure(f"{path}: no nets or cell pins under scope {scope}")
     return counts, duration * timescale
 
 
@@ -364,7 +373,13 @@ def main():
         if args.saif:
             counts, window_ns = read_saif(args.saif, args.saif_scope)
             cycles = window_ns / args.period_ns
-            toggles = {key: count / cycles for key, count in counts.items()}
+            toggles = {key: count / cycles for key, count in counts.items() if isinstance(key, tuple)}
+
+            # A SAIF of nets alone gives each pin its net's toggles
+            for instance, (cell, pins) in instances.items():
+                for pin, net in pins.items():
+                    if (instance, pin) not in toggles and isinstance(net, str) and net in counts:
+                        toggles[(instance, pin)] = counts[net] / cycles
             source = f"{args.saif} ({window_ns:.0f} ns, {cycles:.0f} core_clk cycles)"
         else:
             densities = read_activity_tcl(args.activity_tcl)
@@ -374,7 +389,10 @@ def main():
         power = defaultdict(lambda: [0.0, 0.0, 0.0])
         count = defaultdict(int)
         activity = defaultdict(list)
-        deskew = defaultdict(lambda: [0.0, 0.0])
+        units = defaultdict(lambda: defaultdict(float))
+        trunk_cells = defaultdict(float)
+        quiet = [0, 0.0]
+        deskew = 0.0
         missing = []
         for instance, (cell, internal, switching, leakage) in table.items():
             kind = classes[instance]
@@ -393,21 +411,36 @@ def main():
             for share, *parts in shares:
                 for index, part in enumerate(parts):
                     power[share][index] += part
+            if kind == "trunk":
+                trunk_cells[cell] += internal + switching + leakage
 
-            # Deskew: its own registers and gates, and clock cells whose every clock pin is under it
-            under = instance.startswith(DESKEW)
-            fifo = bool(DESKEW_FIFOS.match(instance))
+            # Registers that would take an enable: ungated, with Q toggling in under a tenth of the cycles
+            if kind == "ungated_registers" and toggles.get((instance, "Q"), 1.0) < 0.1:
+                quiet[0] += 1
+                quiet[1] += internal + switching + leakage
+
+            # Clock power by unit: registers and gates by name, clock cells where every clock pin below
+            # them lies in one unit
+            if kind in ("logic", "physical", "pads", "srams", "lanes"):
+                continue
+            group = unit(instance)
             if kind in ("trunk", "gated", "sram_feed"):
-                below = fanout(instance)
-                under = bool(below) and all(sink.startswith(DESKEW) for sink, _ in below)
-                fifo = bool(below) and all(DESKEW_FIFOS.match(sink) for sink, _ in below)
-            if kind in ("logic", "physical"):
+                below = {unit(sink) for sink, _ in fanout(instance)}
+                group = below.pop() if len(below) == 1 else None
+            if kind in ("trunk", "gated", "sram_feed"):
+                sinks = fanout(instance)
+                in_deskew = bool(sinks) and all(sink.startswith(DESKEW) for sink, _ in sinks)
+            else:
+                in_deskew = instance.startswith(DESKEW)
+            deskew += in_deskew * (internal + switching + leakage)
+            if group is None:
                 continue
             for share, *parts in shares:
-                if under:
-                    deskew[share][0] += sum(parts)
-                if fifo:
-                    deskew[share][1] += sum(parts)
+                units[group][share] += sum(parts)
+            if kind == "gate":
+                units[group]["gates"] += 1
+                units[group]["copies"] += "_copy" in instance
+                units[group]["open"] += toggles.get((instance, "GCLK"), 0.0) / 2
         if missing:
             raise Failure(f"{len(missing)} pins without activity, first {missing[:5]}")
 
@@ -420,7 +453,11 @@ def main():
             if not args.report.is_file():
                 raise Failure(f"missing report {args.report}")
             figures = json.loads(args.report.read_text())["figures"]
-            for key, mine in (("power_mw", total_mw), ("pad_power_mw", pads_mw), ("macro_power_mw", macros_mw)):
+            # Sign-off's report counts the lanes; the flow's summary holds the table's own total
+            checks = (("power_mw", total_mw), ("pad_power_mw", pads_mw), ("macro_power_mw", macros_mw))
+            if "design_power_mw" in figures:
+                checks = (("design_power_mw", table_w * 1e3), ("pad_power_mw", pads_mw))
+            for key, mine in checks:
                 if key not in figures:
                     raise Failure(f"{args.report} has no figure {key}")
                 if abs(figures[key] - mine) > 0.005:
@@ -451,15 +488,27 @@ def main():
     if args.report:
         lines.append(f"totals match {args.report} (total, pads, macros within 0.005 mW)")
 
-    lines.append("deskew (u_deskew registers and gates, and clock cells whose every clock pin is under it), mW:")
-    lines.append(f"  {'class':<28} {'u_deskew':>9} {'its FIFOs':>9}")
-    for key, title in CLASSES:
-        if key in deskew:
-            lines.append(f"  {title:<28} {deskew[key][0] * 1e3:>9.3f} {deskew[key][1] * 1e3:>9.3f}")
-    all_deskew = sum(value[0] for value in deskew.values()) * 1e3
-    all_fifos = sum(value[1] for value in deskew.values()) * 1e3
-    lines.append(f"  {'total':<28} {all_deskew:>9.3f} {all_fifos:>9.3f}   "
-                 f"({100 * all_deskew / core_mw:.1f}% and {100 * all_fifos / core_mw:.1f}% of the core)")
+    # Clock power by unit, for the gating levers
+    lines.append("clock power by unit (registers and gates by name, clock cells whose clock pins lie in one unit), mW:")
+    lines.append(f"  {'unit':<16} {'gates':>6} {'copies':>6} {'open':>6} {'gate pins':>9} {'trunk':>7} {'branches':>8} "
+                 f"{'gated reg':>9} {'ungated reg':>11} {'total':>7}")
+    order = sorted(units, key=lambda key: -sum(value for name, value in units[key].items()
+                                                if name not in ("gates", "copies", "open")))
+    for key in order:
+        figures = units[key]
+        gates = int(figures["gates"])
+        clock = [figures[name] * 1e3 for name in ("gate_pins", "trunk", "gated", "gated_registers", "ungated_registers")]
+        opened = f"{figures['open'] / gates:6.3f}" if gates else ""
+        lines.append(f"  {key:<16} {gates:>6} {int(figures['copies']):>6} {opened:>6} {clock[0]:>9.3f} {clock[1]:>7.3f} "
+                     f"{clock[2]:>8.3f} {clock[3]:>9.3f} {clock[4]:>11.3f} {sum(clock):>7.3f}")
+    deskew *= 1e3
+    fifos = sum(value for name, value in units["u_deskew FIFOs"].items() if name not in ("gates", "copies", "open")) * 1e3
+    if deskew:
+        lines.append(f"deskew share (registers, gates and clock cells under u_deskew): {deskew:.3f} mW, "
+                     f"{100 * deskew / core_mw:.1f}% of the core; its FIFOs {fifos:.3f} mW ({100 * fifos / core_mw:.1f}%)")
+    lines.append("trunk by cell, mW: " + ", ".join(f"{cell.replace('sg13g2_', '')} {value * 1e3:.3f}" for cell, value in
+                                                   sorted(trunk_cells.items(), key=lambda item: -item[1])))
+    lines.append(f"ungated registers with Q toggling in under 10% of cycles: {quiet[0]}, {quiet[1] * 1e3:.3f} mW")
 
     # Each lane instance on the chip workload's activity, beside the lane's own run
     for entry in args.lane_table:
