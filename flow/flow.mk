@@ -666,3 +666,87 @@ release-checks:
 	  SLEW_SPEF_CHIP=$(CHIP_SIGNOFF)/parasitics/slow_1p08V_125C.spef || status=1; \
 	$(MAKE) --no-print-directory -f $(LRX_ROOT)/flow/flow.mk tree-slew || status=1; \
 	exit $$status
+
+# ---------------------------------------------------------------------------
+# Power over the chip testbench's workload at the typical corner, for judging a layout before sign-off: the
+# workload on the netlist of the stage's database (the lanes as the routed lane's netlist, or RTL with
+# POWER_LANE=rtl), the SAIF of every net, then the power of each instance in sign-off's columns and its
+# breakdown by class. The placement's estimate is read before routing (POWER_STAGE=3_place, 4_cts), and the
+# flow's final extraction on the routed database (6_final).
+# Like the other reports it reads the databases as they stand. POWER_CHIP_RESULTS, POWER_LANE_RESULTS and
+# POWER_LANE_VIEWS name another build's.
+.PHONY: chip-power-activity chip-power lane-power
+POWER_STAGE ?= 6_final
+POWER_LANE_STAGE ?= 6_final
+POWER_LANE ?= netlist
+POWER_CHIP_RESULTS ?= $(FINAL_CHIP_RESULTS)
+POWER_LANE_RESULTS ?= $(LANE_RESULTS)
+POWER_LANE_VIEWS ?= $(LANE_BUILD)/views
+POWER_LANE_REPORT ?= $(BUILD)/signoff/lrx_lane/report.json
+POWER_BUILD ?= $(BUILD)/power/$(POWER_STAGE)
+POWER_TYP := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+POWER_CHIP_LIBS := $(POWER_TYP) $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
+  $(SRAM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib $(POWER_LANE_VIEWS)/lrx_lane_typ.lib $(LRX_ROOT)/views/bondpad_70x70.lib
+# $(call power_parasitics,STAGE,SPEF): the final extraction after routing, the placement's estimate before it
+power_parasitics = $(if $(filter 6_final,$(1)),$(2),placement)
+POWER_MODELS := $(LRX_ROOT)/tests/netlist/lrx_pad_cells.v $(LRX_ROOT)/tests/netlist/lrx_clock_gate_cells.v \
+  $(LRX_ROOT)/views/bondpad_70x70.v $(KIT_VERILOG)/sg13g2_sram/verilog/$(SRAM).v \
+  $(KIT_VERILOG)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+
+chip-power-activity:
+	test -f $(POWER_CHIP_RESULTS)/$(POWER_STAGE).odb
+	test -f $(POWER_LANE_RESULTS)/$(POWER_LANE_STAGE).odb
+	$(call stage,$(POWER_BUILD)/activity.stamp,$(POWER_CHIP_RESULTS)/$(POWER_STAGE).odb \
+	  $(POWER_LANE_RESULTS)/$(POWER_LANE_STAGE).odb $(LRX_ROOT)/flow/workload_activity.py $(LRX_ROOT)/tools/flow.mk,\
+	  mkdir -p $(POWER_BUILD) && \
+	  LRX_ODB=$(POWER_CHIP_RESULTS)/$(POWER_STAGE).odb LRX_NETLIST=$(POWER_BUILD)/lrx_chip.v \
+	    $(PNR_DEF) $(LRX_ROOT)/flow/write_netlist.tcl > $(POWER_BUILD)/export_chip.log 2>&1 && \
+	  LRX_ODB=$(POWER_LANE_RESULTS)/$(POWER_LANE_STAGE).odb LRX_NETLIST=$(POWER_BUILD)/lrx_lane.v \
+	    $(PNR_DEF) $(LRX_ROOT)/flow/write_netlist.tcl > $(POWER_BUILD)/export_lane.log 2>&1 && \
+	  python3 $(LRX_ROOT)/flow/workload_activity.py --root $(LRX_ROOT) \
+	    --simulator "$(call activity_sim,$(POWER_BUILD)/workload.saif,$(POWER_BUILD)/cells.v $(POWER_MODELS))" \
+	    --saif $(POWER_BUILD)/workload.saif \
+	    --chip-netlist $(POWER_BUILD)/lrx_chip.v $(if $(filter netlist,$(POWER_LANE)),--lane-netlist $(POWER_BUILD)/lrx_lane.v) \
+	    --liberty $(POWER_TYP) --cells $(POWER_BUILD)/cells.v --models $(POWER_MODELS) --out $(POWER_BUILD)/activity)
+
+# The router's own power engine gives a register's clock pin half the internal power that OpenROAD's, and
+# so sign-off's, gives it on the same activity (run 46). POWER_OPENROAD=1 reads the stage's DEF in OpenROAD
+# instead, which matches sign-off's registers.
+POWER_OPENROAD ?=
+OPENROAD_POWER = openroad -exit -no_init -no_splash -threads $(THREADS)
+POWER_LEFS := $(TECH_LEF) $(STDCELL_LEF) $(IO_LEF) $(SRAM_DIR)/lef/$(SRAM).lef $(POWER_LANE_VIEWS)/lrx_lane.lef
+
+# $(call power_def,ODB,DEF) writes the DEF where OpenROAD reads it; $(call power_program,ODB,DEF,LEFS) is
+# the report's program with the layout that it reads
+power_def = $(if $(POWER_OPENROAD),LRX_ODB=$(1) LRX_DEF=$(2) $(PNR_DEF) $(LRX_ROOT)/flow/write_def.tcl > $(2).log 2>&1 &&)
+power_program = $(if $(POWER_OPENROAD),LRX_DEF=$(2) LRX_LEFS="$(3)" $(OPENROAD_POWER),LRX_ODB=$(1) $(PNR_DEF))
+
+# The chip's extraction is read without its port nets, as the final timing report reads it
+chip-power: chip-power-activity
+	$(if $(filter 6_final,$(POWER_STAGE)),python3 $(CHIP_HOOKS)/spef_without_ports.py $(POWER_CHIP_RESULTS)/6_final.spef \
+	  $(POWER_BUILD)/6_final_typ.spef)
+	$(call power_def,$(POWER_CHIP_RESULTS)/$(POWER_STAGE).odb,$(POWER_BUILD)/lrx_chip.def) \
+	LRX_LIBS="$(POWER_CHIP_LIBS)" LRX_SDC=$(CHIP_SDC) \
+	  LRX_PARASITICS=$(call power_parasitics,$(POWER_STAGE),$(POWER_BUILD)/6_final_typ.spef) \
+	  LRX_SAIF=$(POWER_BUILD)/workload.saif LRX_SCOPE=lrx_chip_tb/dut \
+	  LRX_TABLE=$(POWER_BUILD)/instances.tsv LRX_SUMMARY=$(POWER_BUILD)/summary.json \
+	  $(call power_program,$(POWER_CHIP_RESULTS)/$(POWER_STAGE).odb,$(POWER_BUILD)/lrx_chip.def,$(POWER_LEFS)) \
+	  $(LRX_ROOT)/flow/power_report.tcl > $(POWER_BUILD)/power.log 2>&1 || { tail -5 $(POWER_BUILD)/power.log; exit 1; }
+	grep "^power_report:" $(POWER_BUILD)/power.log | head -2
+	python3 $(LRX_ROOT)/flow/power_breakdown.py --instances $(POWER_BUILD)/instances.tsv \
+	  --netlist $(POWER_BUILD)/lrx_chip.v --lane-report $(POWER_LANE_REPORT) --report $(POWER_BUILD)/summary.json \
+	  --saif $(POWER_BUILD)/workload.saif --saif-scope lrx_chip_tb/dut --out $(POWER_BUILD)/classes.tsv \
+	  > $(POWER_BUILD)/breakdown.txt; status=$$?; cat $(POWER_BUILD)/breakdown.txt; exit $$status
+
+# Each lane instance of the chip on the chip workload's activity, on the lane's database and extraction
+lane-power: chip-power-activity
+	$(call power_def,$(POWER_LANE_RESULTS)/$(POWER_LANE_STAGE).odb,$(POWER_BUILD)/lrx_lane.def) true
+	for lane in 0 1 2 3; do \
+	  LRX_LIBS=$(POWER_TYP) LRX_SDC=$(LANE_SDC) \
+	    LRX_PARASITICS=$(call power_parasitics,$(POWER_LANE_STAGE),$(POWER_LANE_RESULTS)/6_final.spef) \
+	    LRX_SAIF=$(POWER_BUILD)/workload.saif LRX_SCOPE=lrx_chip_tb/dut/u_lane$$lane \
+	    LRX_TABLE=$(POWER_BUILD)/lane$$lane.tsv LRX_SUMMARY=$(POWER_BUILD)/lane$$lane.json \
+	    $(call power_program,$(POWER_LANE_RESULTS)/$(POWER_LANE_STAGE).odb,$(POWER_BUILD)/lrx_lane.def,$(TECH_LEF) $(STDCELL_LEF)) \
+	    $(LRX_ROOT)/flow/power_report.tcl > $(POWER_BUILD)/lane$$lane.log 2>&1 || { tail -5 $(POWER_BUILD)/lane$$lane.log; exit 1; }; \
+	  grep "^power_report: [0-9.]* mW" $(POWER_BUILD)/lane$$lane.log | sed "s/^power_report:/u_lane$$lane:/"; \
+	done
