@@ -390,8 +390,8 @@ def main():
         count = defaultdict(int)
         activity = defaultdict(list)
         units = defaultdict(lambda: defaultdict(float))
-        trunk_cells = defaultdict(float)
-        quiet = [0, 0.0]
+        trunk_cells = defaultdict(lambda: [0, 0.0, 0.0])
+        quiet = defaultdict(lambda: [0, 0.0])
         deskew = 0.0
         missing = []
         for instance, (cell, internal, switching, leakage) in table.items():
@@ -412,12 +412,14 @@ def main():
                 for index, part in enumerate(parts):
                     power[share][index] += part
             if kind == "trunk":
-                trunk_cells[cell] += internal + switching + leakage
+                trunk_cells[cell][0] += 1
+                trunk_cells[cell][1] += internal + leakage
+                trunk_cells[cell][2] += switching
 
             # Registers that would take an enable: ungated, with Q toggling in under a tenth of the cycles
             if kind == "ungated_registers" and toggles.get((instance, "Q"), 1.0) < 0.1:
-                quiet[0] += 1
-                quiet[1] += internal + switching + leakage
+                quiet[unit(instance)][0] += 1
+                quiet[unit(instance)][1] += internal + switching + leakage
 
             # Clock power by unit: registers and gates by name, clock cells where every clock pin below
             # them lies in one unit
@@ -506,9 +508,13 @@ def main():
     if deskew:
         lines.append(f"deskew share (registers, gates and clock cells under u_deskew): {deskew:.3f} mW, "
                      f"{100 * deskew / core_mw:.1f}% of the core; its FIFOs {fifos:.3f} mW ({100 * fifos / core_mw:.1f}%)")
-    lines.append("trunk by cell, mW: " + ", ".join(f"{cell.replace('sg13g2_', '')} {value * 1e3:.3f}" for cell, value in
-                                                   sorted(trunk_cells.items(), key=lambda item: -item[1])))
-    lines.append(f"ungated registers with Q toggling in under 10% of cycles: {quiet[0]}, {quiet[1] * 1e3:.3f} mW")
+    lines.append("trunk by cell (cells, internal and switching mW): " + ", ".join(
+        f"{cell.replace('sg13g2_', '')} {cells} {internal * 1e3:.3f} {switching * 1e3:.3f}"
+        for cell, (cells, internal, switching) in sorted(trunk_cells.items(), key=lambda item: -sum(item[1][1:]))))
+    lines.append(f"ungated registers with Q toggling in under 10% of cycles: {sum(value[0] for value in quiet.values())}, "
+                 f"{sum(value[1] for value in quiet.values()) * 1e3:.3f} mW; by unit: " + ", ".join(
+                     f"{key} {cells} {power * 1e3:.3f}" for key, (cells, power) in
+                     sorted(quiet.items(), key=lambda item: -item[1][1])))
 
     # Each lane instance on the chip workload's activity, beside the lane's own run
     for entry in args.lane_table:
