@@ -1,7 +1,6 @@
 #!/usr/bin/env python3
-"""Power of a routed chip by net class, from a per-instance power table, the flat netlist and the workload's
-activity. Switching power is the driver's, as in the table: a net's switching power belongs to the cell
-that drives it."""
+"""Power of a routed chip by net class, from a per-instance power table, its flat netlist and the workload's
+activity."""
 
 import argparse
 import json
@@ -284,11 +283,11 @@ def clock_structure(instances):
                         pending += [instances[load][1].get(pin) for pin in outputs(*instances[load])]
                     elif (load, load_pin) in sink_set:
                         gated.add((load, load_pin))
-    return clock_cells, gated, fanout, sinks
+    return clock_cells, gated, fanout
 
 
 def classify(instances, table):
-    clock_cells, gated, fanout, sinks = clock_structure(instances)
+    clock_cells, gated, fanout = clock_structure(instances)
     left_out = [instance for instance in instances if instance not in table]
     if left_out:
         raise Failure(f"the power table leaves out {len(left_out)} instances of the netlist, first {left_out[:3]}")
@@ -351,11 +350,9 @@ def main():
     parser.add_argument("--report", type=pathlib.Path,
                         help="the chip's sign-off report or the flow's power summary, whose totals must match")
     parser.add_argument("--saif", type=pathlib.Path, help="the workload's SAIF")
-    parser.add_argument("--saif-scope", default="lrx_power_tb/bench/dut")
+    parser.add_argument("--saif-scope", default="lrx_chip_tb/dut")
     parser.add_argument("--activity-tcl", type=pathlib.Path, help="sign-off's activity file instead of a SAIF")
     parser.add_argument("--period-ns", type=float, default=7.5, help="core_clk period")
-    parser.add_argument("--lane-table", action="append", default=[], metavar="INSTANCE=TSV",
-                        help="a lane instance's power table on the chip workload's activity")
     parser.add_argument("--out", type=pathlib.Path, help="the class table as TSV")
     args = parser.parse_args()
 
@@ -516,17 +513,6 @@ def main():
                      f"{key} {cells} {power * 1e3:.3f}" for key, (cells, power) in
                      sorted(quiet.items(), key=lambda item: -item[1][1])))
 
-    # Each lane instance on the chip workload's activity, beside the lane's own run
-    for entry in args.lane_table:
-        instance, _, path = entry.partition("=")
-        try:
-            rows_lane = read_table(pathlib.Path(path))
-        except Failure as failure:
-            print(f"power_breakdown: FAIL: {failure}")
-            return 1
-        parts = [sum(row[index] for row in rows_lane.values()) * 1e3 for index in (1, 2, 3)]
-        lines.append(f"lane {instance}: {sum(parts):.3f} mW on the chip workload (internal {parts[0]:.3f}, "
-                     f"switching {parts[1]:.3f}, leakage {parts[2]:.4f}), against {lane_mw:.3f} mW of the lane's run")
     print("\n".join(lines))
 
     if args.out:
