@@ -166,9 +166,10 @@ clock pin 2.32 uW (3.582 mW over 1,546 gates), and a gated register 0.84 uW.
      - basis
    * - 1
      - coarse gate above the word gates of each deskew FIFO's write side, and of the groups that stay idle
-     - 3.8 mW
-     - FIFO trunk 2.093 and gate pins 1.957 mW, idle 69.2% of the cycles (2.80), and the trunk and gate
-       pins of u_return and u_control, open 0.000 (1.02)
+     - 3.7 mW
+     - the trunk below one lane's FIFO alone (1.853 of the FIFOs' 2.093 mW) and the FIFO gate pins
+       (1.957), idle 69.2% of the cycles (2.64), and the trunk and gate pins of u_return and u_control,
+       open 0.000 (1.02)
    * - 4
      - enables on ungated registers that reload the same value
      - 1.5 mW (2.9 at most)
@@ -192,7 +193,8 @@ clock pin 2.32 uW (3.582 mW over 1,546 gates), and a gated register 0.84 uW.
 
 Lever 1 comes first because its figure rests on measured duty and on the largest share: the FIFOs'
 trunk and gate pins run every cycle while each FIFO is written in 30.8% of them, and the gates of
-u_return and u_control were never open at three decimals. u_path holds 3.95 mW more of trunk and gate
+u_return and u_control were never open at three decimals. The 0.24 mW of trunk that feeds the FIFOs of
+more than one lane is left running, since a gate there would need the lanes' strobes together. u_path holds 3.95 mW more of trunk and gate
 pins, with its gates open 6.7% of the cycles on average, but its groups' shared duty is not known from
 the table (the buffer is written in about a third of the cycles at 90 MSPS), so none of it is counted.
 
@@ -216,7 +218,7 @@ spaced rule's share of the trunk's 5.03 mW of switching was not measured.
 Lever 6 comes last: logic is 7.9% of the core, and clock cells, port registers and the crosstalk
 check's drivers stay out of it.
 
-Levers 1 and 4 together give about 5.3 mW against the 4.9 mW that the target needs (32.28 to 27.4 mW),
+Levers 1 and 4 together give about 5.2 mW against the 4.9 mW that the target needs (32.28 to 27.4 mW),
 and levers 2, 3 and 5 are the margin.
 
 What was not run or is open
@@ -225,7 +227,8 @@ What was not run or is open
 - ``chip-power POWER_STAGE=4_cts`` was run only on release 2.0's database, the last one of run 45 with
   a tree, and failed as it must: the locked testbench checks the format select that release 2.0 lacks
   (workload: 9 of 191,043 checks failed). The figures in the table's last column come from the same
-  scripts run by hand on that run's SAIF. The placed stage (``3_place``) was not run.
+  scripts run by hand on that run's SAIF. The placed stage (``3_place``) was not run, and it holds no
+  clock tree, so its clock classes do not compare with a routed chip's.
 - The router's power engine reads registers at half of sign-off's. ``chip-power`` runs the report in
   the router, as the flow's other reports do, so its total reads about 11% low unless
   ``POWER_OPENROAD=1`` is given.
