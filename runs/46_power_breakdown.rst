@@ -50,10 +50,11 @@ pads                              188     7.360     53.880     61.239
 total less pads                                                32.284   100%
 ================================  ======  ========  =========  =======  =========  ================
 
-Power is in mW, and leakage (0.013 mW in all) is in the totals. The classes add up to sign-off's 93.524 mW, its
-pads and its macros. The four clock classes make 14.74 mW, sign-off's clock network figure. The clock
-runs every cycle up to the gates: the trunk and the gates' clock pins take 13.75 mW, while everything
-behind the gates (gated branches and gated registers) takes 5.85 mW at 0.068 toggles a cycle.
+Power is in mW, and leakage (0.013 mW in all) is in the totals. The classes add up to sign-off's
+93.524 mW, its pads and its macros. The four clock classes make 14.74 mW, sign-off's clock network
+figure. The clock runs every cycle up to the gates: the trunk and the gates' clock pins take 13.75 mW,
+while everything behind the gates (gated branches and gated registers) takes 5.85 mW at 0.068 toggles a
+cycle.
 
 By unit (registers and gates by name, clock cells where every clock pin below them lies in one unit):
 
@@ -71,9 +72,9 @@ u_control       64     23      0.000  0.128      0.298  0.000     0.001       0.
 of cycles in which a gate passes the clock. The trunk cells that feed more than one unit (3.75 mW) are
 in no row, nor are the top level's and the pad ring's own clock cells (0.19 mW). The deskew takes
 11.17 mW, 34.6% of the core, counting its registers, its gates and every clock cell whose clock pins all
-lie under ``u_deskew``. Its four FIFOs alone take 7.16 mW (22.2%).
-In sign-off's activity each FIFO's write pointer bit 0 toggles 0.308 times a cycle, so each lane writes
-its FIFO in 30.8% of the core cycles, below the 38% that the lane rate allows.
+lie under ``u_deskew``. Its four FIFOs alone take 7.16 mW (22.2%). In sign-off's activity each FIFO's
+write pointer bit 0 toggles 0.308 times a cycle, so each lane writes its FIFO in 30.8% of the core
+cycles, below the 38% that the lane rate allows.
 
 The trunk by cell, in mW:
 
@@ -86,9 +87,9 @@ buf_4    189    0.911     1.090
 inv_16   40     0.137     0.384
 =======  =====  ========  =========
 
-Of the 1,002 ungated registers, 838 have a Q that
-toggles in under 10% of the cycles, with 3.674 mW (u_deskew 289 registers and 1.637 mW, u_path 210 and
-1.084, u_control 131 and 0.526, u_return 138 and 0.358).
+Of the 1,002 ungated registers, 838 have a Q that toggles in under 10% of the cycles, with 3.674 mW
+(u_deskew 289 registers and 1.637 mW, u_path 210 and 1.084, u_control 131 and 0.526, u_return 138 and
+0.358).
 
 The lanes on the chip workload
 ------------------------------
@@ -194,9 +195,10 @@ clock pin 2.32 uW (3.582 mW over 1,546 gates), and a gated register 0.84 uW.
 Lever 1 comes first because its figure rests on measured duty and on the largest share: the FIFOs'
 trunk and gate pins run every cycle while each FIFO is written in 30.8% of them, and the gates of
 u_return and u_control were never open at three decimals. The 0.24 mW of trunk that feeds the FIFOs of
-more than one lane is left running, since a gate there would need the lanes' strobes together. u_path holds 3.95 mW more of trunk and gate
-pins, with its gates open 6.7% of the cycles on average, but its groups' shared duty is not known from
-the table (the buffer is written in about a third of the cycles at 90 MSPS), so none of it is counted.
+more than one lane is left running, since a gate there would need the lanes' strobes together. u_path
+holds 3.95 mW more of trunk and gate pins, with its gates open 6.7% of the cycles on average, but its
+groups' shared duty is not known from the table (the buffer is written in about a third of the cycles
+at 90 MSPS), so none of it is counted.
 
 Lever 4 comes next. The quiet ungated registers hold 3.67 mW, and each keeps about a fifth of its power
 once gated. We count half of the 2.9 mW, since reset synchronizers and crossing synchronizers must keep
@@ -206,14 +208,14 @@ Lever 5 is the same case inside the lane: two fifths of the lane's 1.158 mW are 
 mostly the elastic FIFO, and sign-off counts the lane's own run four times, so a saving of 0.35 mW a
 lane counts 1.4 mW.
 
-Lever 2 is smaller than the plan expected. The gated clocks toggle 0.065 times a cycle, so the inverter
+Lever 2 is smaller than levers 4 and 5. The gated clocks toggle 0.065 times a cycle, so the inverter
 pairs behind the gates cost 0.55 mW in all with the gates' own gated nets. The copies cost their clock
 pins (1.47 mW), and lever 1 already stops 69% of the FIFO copies' share, which leaves about 0.8 mW
 plus the pairs.
 
 Lever 3 rests on an assumption. The trunk's buf_16 and buf_8 take 4.02 mW of internal power, and one
-step down halves that for each cell whose transition allows it, and we assume half of them do. The wide and
-spaced rule's share of the trunk's 5.03 mW of switching was not measured.
+step down halves that for each cell whose transition allows it. We assume half of them do. The wide
+and spaced rule's share of the trunk's 5.03 mW of switching was not measured.
 
 Lever 6 comes last: logic is 7.9% of the core, and clock cells, port registers and the crosstalk
 check's drivers stay out of it.
@@ -232,9 +234,10 @@ What was not run or is open
 - The router's power engine reads registers at half of sign-off's. ``chip-power`` runs the report in
   the router, as the flow's other reports do, so its total reads about 11% low unless
   ``POWER_OPENROAD=1`` is given.
-- In OpenROAD's reading of the DEF, 996 of 126,473 pins (0.8%) took no activity, among them the hold
-  buffers on the lane outputs. The cause was not found. The router's reading annotates every pin but
-  the 12 supply pads' bond pins.
+- In OpenROAD's reading of the DEF, 996 of 126,473 pins (0.8%) kept no activity, even when set one by
+  one: the SRAMs' read data pins and the bank read registers behind them, the lanes' outputs, and the
+  hold buffers and repeaters on those nets. The cause was not found. The router's reading annotates
+  every pin but the 12 supply pads' bond pins.
 - The lever estimates are upper bounds from the table. None is built or measured. Lever 3's wire rule
   and u_path's share of lever 1 are not estimated.
 - runs.csv has no row for run 46, since it reached no stage and has no timing or area.
