@@ -110,12 +110,13 @@ foreach inst [sta::network_leaf_instances] {
 }
 close $table
 
-# Totals for the breakdown's check: total, clock network, macros and pads, in mW
+# Totals for the breakdown's check, in mW: the design, its macros and its pads. With no clock defined the
+# timer's clock network group stays empty, so it is not written.
 set totals [sta::design_power [sta::cmd_scene]]
 set summary [open $::env(LRX_SUMMARY) w]
-puts $summary [format {{"figures": {"design_power_mw": %.6f, "clock_power_mw": %.6f, "macro_power_mw": %.6f, "pad_power_mw": %.6f}, "pins": %d, "pins_without_activity": %d}} \
-  [expr {[lindex $totals 3] * 1e3}] [expr {[lindex $totals 15] * 1e3}] [expr {[lindex $totals 19] * 1e3}] \
-  [expr {[lindex $totals 23] * 1e3}] $pins [llength $missing]]
+puts $summary [format {{"figures": {"design_power_mw": %.6f, "macro_power_mw": %.6f, "pad_power_mw": %.6f}, "pins": %d, "pins_without_activity": %d}} \
+  [expr {[lindex $totals 3] * 1e3}] [expr {[lindex $totals 19] * 1e3}] [expr {[lindex $totals 23] * 1e3}] \
+  $pins [llength $missing]]
 close $summary
 
 puts "power_report: [format %.3f [expr {[lindex $totals 3] * 1e3}]] mW, $pins pins, [llength $missing] without the workload's activity"
