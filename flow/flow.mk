@@ -674,7 +674,8 @@ release-checks:
 # breakdown by class. The placement's estimate is read before routing (POWER_STAGE=3_place, 4_cts), and the
 # flow's final extraction on the routed database (6_final).
 # Like the other reports it reads the databases as they stand. POWER_CHIP_RESULTS, POWER_LANE_RESULTS and
-# POWER_LANE_VIEWS name another build's.
+# POWER_LANE_VIEWS name another build's. The breakdown counts each lane with the lane's sign-off report
+# (POWER_LANE_REPORT), as sign-off does.
 .PHONY: chip-power-activity chip-power lane-power
 POWER_STAGE ?= 6_final
 POWER_LANE_STAGE ?= 6_final
