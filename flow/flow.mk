@@ -724,9 +724,9 @@ chip-power-activity:
 	    --liberty $(POWER_TYP) --cells $(POWER_BUILD)/cells.v --models $(POWER_MODELS) --out $(POWER_BUILD)/activity)
 
 # The router's own power engine gives a register's clock pin half the internal power that OpenROAD's, and
-# so sign-off's, gives it on the same activity (run 46). POWER_OPENROAD=1 reads the stage's DEF in OpenROAD
-# instead, which matches sign-off's registers.
-POWER_OPENROAD ?=
+# so sign-off's, gives it on the same activity (run 46), so the report reads the stage's DEF in OpenROAD
+# unless POWER_OPENROAD is set empty.
+POWER_OPENROAD ?= 1
 OPENROAD_POWER = openroad -exit -no_init -no_splash -threads $(THREADS)
 POWER_LEFS := $(TECH_LEF) $(STDCELL_LEF) $(IO_LEF) $(SRAM_DIR)/lef/$(SRAM).lef $(POWER_LANE_VIEWS)/lrx_lane.lef
 

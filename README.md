@@ -120,7 +120,7 @@ that keeps base layers, pins, pin order and outline).
 | `make -f flow/flow.mk own-checks` | the project's own checks on the final layouts: flat timing in every mode, outputs after reset, latency on the netlist, port clocks, clock trees, IR sum |
 | `make -f flow/flow.mk data-slew SLEW_SPEF_LANE=F SLEW_SPEF_CHIP=F` | after `make signoff`: data nets over the constraints' max transition at both levels, on the SPEF files given (sign-off's slow corner) |
 | `make -f flow/flow.mk tree-slew` | after `make signoff`: transition on every pin of the chip's scan enable and test-mode select trees at the slow corner on sign-off's parasitics, against the constraints' 0.75 ns |
-| `make -f flow/flow.mk chip-power POWER_STAGE=4_cts` | the chip's power over the testbench's workload at the typical corner for a stage's database (`3_place`, `4_cts`, or `6_final` by default): the workload on its netlist with the routed lane's, the SAIF of every net, each instance's power in sign-off's columns and the breakdown by class, into `build/power/STAGE/`; `POWER_OPENROAD=1` reads the layout in OpenROAD, whose register power is sign-off's (run 46) |
+| `make -f flow/flow.mk chip-power POWER_STAGE=4_cts` | the chip's power over the testbench's workload at the typical corner for a stage's database (`3_place`, `4_cts`, or `6_final` by default): the workload on its netlist with the routed lane's, the SAIF of every net, each instance's power in sign-off's columns and the breakdown by class, into `build/power/STAGE/`; the layout is read in OpenROAD, whose register power is sign-off's, unless `POWER_OPENROAD=` is given empty (run 46) |
 | `make -f flow/flow.mk lane-power` | each lane instance's power on the chip workload's activity, from the routed lane's database and extraction |
 | `python3 flow/power_breakdown.py --instances T --netlist V --lane-report R --report J --activity-tcl A` | a routed chip's power by net class, with each class's toggles per core cycle, the clock power by unit and the deskew's share, from sign-off's `power/instances.tsv`, `layout/final.v` and activity file (or the flow's, with `--saif`); fails on a missing or unread section or totals that differ from the report's |
 | `python3 flow/compare_runs.py A/report.json B/report.json` | a before-and-after table of two sign-off reports of one level, for the run records |
