@@ -495,6 +495,36 @@ of the tree against those wires, which put the top's mean 0.3 ns after the lanes
 alone has half the cells but 0.2 ns more insertion delay and slightly more clock power (run 23), so the
 inverters stay.
 
+Coarse clock gates
+~~~~~~~~~~~~~~~~~~
+
+The gates that synthesis infers sit at their registers, so the tree above them toggles in every
+cycle even where a whole group of registers takes nothing. Groups that the workload leaves idle for
+most cycles therefore get one more gate in the RTL, instantiated through ``lrx_clock_gate`` as
+``u_coarse_gate``, above the word gates that synthesis infers below it. While the group is idle the
+gate holds its clock low, and with it the word gates, their inverters and the tree cells that the
+builder puts under it.
+
+=================================  ===========================  ==========  ======================
+gate                               enable                       registers   enable high (run 45)
+=================================  ===========================  ==========  ======================
+``u_deskew.g_lane[i].u_fifo``      ``input_valid[i]``           896 each    30.8% of core cycles
+=================================  ===========================  ==========  ======================
+
+A coarse gate stands high in the tree, so its clock pin sees the edge earlier than the registers
+below it, and its enable has less of the cycle to arrive in. Its enable is therefore taken straight
+from a register with no logic between, and the gate's setup is checked at the slow corner with that
+early clock. The enable may be wider than the group's own write enables (a deskew FIFO write that is
+refused because the FIFO is full still opens the gate), which costs power only, because the word
+gates below still decide which registers load.
+
+The test enable of every coarse gate is ``scan_en``, which comes to the gate through a port of each
+module down to it (``lrx_deskew`` and ``lrx_deskew_fifo``). In shift the gate is open, so every
+register below it shifts. The gates that synthesis infers have their test enable tied low and get
+``scan_en`` from the flow's scan swap instead. The deskew FIFO's unit testbench checks that the
+storage clock pulses in exactly the cycles with a write or ``scan_en``, including a write in the first
+cycle after an idle stretch, back-to-back writes, a write during a flush and shift.
+
 Reset distribution
 ------------------
 

@@ -285,6 +285,7 @@ module lrx_chip (
   ) u_deskew (
     .clk(core_clk_core),
     .rst_n(link_rst_n),
+    .scan_en(scan_en_core),
     .lane_valid(lane_valid),
     .lane_data(lane_data),
     .lane_k(lane_k),

@@ -7,6 +7,7 @@ module lrx_deskew #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic [3:0]  lane_valid,
   input  logic [31:0] lane_data,
   input  logic [3:0]  lane_k,
@@ -93,7 +94,7 @@ module lrx_deskew #(
 
   assign deliver = input_valid & sync;
 
-  // Lane FIFOs
+  // Lane FIFOs; each FIFO gates its storage clock with input_valid, which must stay a register
   for (genvar i = 0; i < 4; i++) begin : g_lane
     lrx_deskew_fifo #(
       .DEPTH(DESKEW_DEPTH),
@@ -101,6 +102,7 @@ module lrx_deskew #(
     ) u_fifo (
       .clk(clk),
       .rst_n(rst_n),
+      .scan_en(scan_en),
       .flush(~active[i] | train_flush[i]),
       .write(input_valid[i]),
       .write_data(input_entry[i]),

@@ -1,10 +1,13 @@
-// Per-lane deskew FIFO with a registered head entry and its decoded character flags
+// Per-lane deskew FIFO with a registered head entry and its decoded character flags. The storage runs on its
+// own gated clock, which is open only in the cycles in which the lane writes, so the word gates below it see no
+// clock while the lane is idle.
 module lrx_deskew_fifo #(
   parameter int DEPTH = 32,
   parameter int NEARLY_FULL = DEPTH - 2
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        flush,
   input  logic        write,
   input  logic [13:0] write_data,
@@ -43,6 +46,7 @@ module lrx_deskew_fifo #(
   logic                     head_load;
   logic [13:0]              read_data;
   logic                     read_err;
+  logic                     storage_clk;
 
   // The level counts an entry until the cycle after it moves into the head, so the late head load never
   // reaches the counter. A pending pop frees its entry in this cycle, so full and nearly full read as if it
@@ -59,8 +63,18 @@ module lrx_deskew_fifo #(
     $error("deskew FIFO depth must be a multiple of 8 from 16");
   end
 
+  // Storage clock
+  // The gate stands above the word gates, so it sees its clock early, and write must therefore come straight
+  // from a register. A write refused by full opens it for nothing, which costs power only.
+  lrx_clock_gate u_coarse_gate (
+    .clk(clk),
+    .enable(write),
+    .test_enable(scan_en),
+    .gclk(storage_clk)
+  );
+
   // Storage; a write in a flush cycle lands beyond the cleared level and is never read
-  always_ff @(posedge clk) begin
+  always_ff @(posedge storage_clk) begin
     if (store) begin
       storage[write_pointer] <= write_data;
     end

@@ -2,7 +2,8 @@
 ROOT := ../../..
 DEPTH ?= 32
 BUILD := $(ROOT)/build/deskew/unit$(DEPTH)
-RTL := $(addprefix $(ROOT)/rtl/,lrx_deskew.sv lrx_deskew_fifo.sv lrx_deskew_train.sv lrx_deskew_align.sv lrx_deskew_column.sv)
+RTL := $(addprefix $(ROOT)/rtl/,lrx_deskew.sv lrx_deskew_fifo.sv lrx_deskew_train.sv lrx_deskew_align.sv lrx_deskew_column.sv \
+	lrx_clock_gate.sv) $(ROOT)/tests/netlist/lrx_clock_gate_cells.v
 
 .PHONY: test clean
 

@@ -33,6 +33,7 @@ module tb_deskew #(
 
   logic        clk = 1'b0;
   logic        rst_n = 1'b0;
+  logic        scan_en = 1'b0;
   logic [3:0]  lane_valid = '0;
   logic [31:0] lane_data = '0;
   logic [3:0]  lane_k = '0;
