@@ -505,11 +505,18 @@ most cycles therefore get one more gate in the RTL, instantiated through ``lrx_c
 gate holds its clock low, and with it the word gates, their inverters and the tree cells that the
 builder puts under it.
 
-=================================  ===========================  ==========  ======================
-gate                               enable                       registers   enable high (run 45)
-=================================  ===========================  ==========  ======================
-``u_deskew.g_lane[i].u_fifo``      ``input_valid[i]``           896 each    30.8% of core cycles
-=================================  ===========================  ==========  ======================
+==============================  ===================================  ==========  ====================
+gate in                         enable (a register)                  registers   enable high (run 45)
+==============================  ===================================  ==========  ====================
+``u_deskew.g_lane[i].u_fifo``   ``input_valid[i]``                   896 each    30.8% of core cycles
+``u_path``                      the playout's ``out_valid``          576         57.0%
+``u_return``                    the accept unit's ``answer_valid``   384         0.46%
+==============================  ===================================  ==========  ====================
+
+The gate in ``u_path`` clocks the converter FIFO's storage and the one in ``u_return`` the answer
+queue's. Both FIFOs are ``lrx_async_fifo``, whose storage takes its own clock input
+(``wr_storage_clk``). The lanes' elastic FIFOs are written in most lane clock cycles, so they take
+their write clock there.
 
 A coarse gate stands high in the tree, so its clock pin sees the edge earlier than the registers
 below it, and its enable has less of the cycle to arrive in. Its enable is therefore taken straight
@@ -519,11 +526,13 @@ refused because the FIFO is full still opens the gate), which costs power only, 
 gates below still decide which registers load.
 
 The test enable of every coarse gate is ``scan_en``, which comes to the gate through a port of each
-module down to it (``lrx_deskew`` and ``lrx_deskew_fifo``). In shift the gate is open, so every
-register below it shifts. The gates that synthesis infers have their test enable tied low and get
-``scan_en`` from the flow's scan swap instead. The deskew FIFO's unit testbench checks that the
-storage clock pulses in exactly the cycles with a write or ``scan_en``, including a write in the first
-cycle after an idle stretch, back-to-back writes, a write during a flush and shift.
+module down to it (``lrx_deskew``, ``lrx_deskew_fifo``, ``lrx_packet_path`` and ``lrx_return_lane``).
+In shift the gate is open, so every register below it shifts. The gates that synthesis infers have
+their test enable tied low and get ``scan_en`` from the flow's scan swap instead. The unit testbenches
+of the deskew FIFO, the packet path and the return lane check that each gated clock pulses at the
+rising clock edge in exactly the cycles with its enable or ``scan_en`` high. The deskew FIFO's
+testbench includes a write in the first cycle after an idle stretch, back-to-back writes, a write
+during a flush and shift.
 
 Reset distribution
 ------------------

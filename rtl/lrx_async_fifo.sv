@@ -1,10 +1,13 @@
 // Asynchronous FIFO with Gray pointers. The head entry is visible on rd_data while rd_valid is high, and
 // rd_pop removes it. Each side must be reset whenever the other side is, so both pointers restart together.
+// The storage takes its own clock, which is wr_clk itself or a gated copy of it that is open in every cycle
+// with wr_valid high.
 module lrx_async_fifo #(
   parameter int WIDTH = 8,
   parameter int DEPTH_LOG2 = 3
 ) (
   input  logic             wr_clk,
+  input  logic             wr_storage_clk,
   input  logic             wr_rst_n,
   input  logic             wr_valid,
   input  logic [WIDTH-1:0] wr_data,
@@ -47,7 +50,7 @@ module lrx_async_fifo #(
     end
   end
 
-  always_ff @(posedge wr_clk) begin
+  always_ff @(posedge wr_storage_clk) begin
     if (wr_valid && !full) begin
       storage[wr_binary[DEPTH_LOG2-1:0]] <= wr_data;
     end

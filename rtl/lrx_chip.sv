@@ -309,6 +309,7 @@ module lrx_chip (
     .core_rst_n(core_rst_n),
     .link_rst_n(link_rst_n),
     .play_rst_n(play_rst_n),
+    .scan_en(scan_en_core),
     .dac_clk(dac_clk_root),
     .dac_rst_n(dac_rst_n),
     .dac_count_rst_n(dac_count_rst_n),
@@ -346,6 +347,7 @@ module lrx_chip (
   lrx_return_lane u_return (
     .core_clk(core_clk_core),
     .queue_wr_rst_n(queue_wr_rst_n),
+    .scan_en(scan_en_core),
     .answer_valid(answer_valid),
     .answer_type(answer_type),
     .answer_ackid(answer_ackid),

@@ -108,6 +108,7 @@ module lrx_lane (
     .DEPTH_LOG2(3)
   ) u_elastic_fifo (
     .wr_clk(lane_clock),
+    .wr_storage_clk(lane_clock),
     .wr_rst_n(lane_rst_n),
     .wr_valid(write_valid),
     .wr_data(write_data),

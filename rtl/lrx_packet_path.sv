@@ -8,6 +8,7 @@ module lrx_packet_path (
   input  logic        core_rst_n,
   input  logic        link_rst_n,
   input  logic        play_rst_n,
+  input  logic        scan_en,
   input  logic        dac_clk,
   input  logic        dac_rst_n,
   input  logic        dac_count_rst_n,
@@ -179,6 +180,7 @@ module lrx_packet_path (
 
   // Playout
   logic        fifo_wr_valid;
+  logic        fifo_wr_open;
   logic [17:0] fifo_wr_data;
   logic        fifo_wr_ready;
   logic [5:0]  pop_gray;
@@ -199,6 +201,7 @@ module lrx_packet_path (
     .read_data(read_data),
     .read_tag(read_tag),
     .fifo_valid(fifo_wr_valid),
+    .fifo_open(fifo_wr_open),
     .fifo_data(fifo_wr_data),
     .fifo_ready(fifo_wr_ready),
     .pop_gray(pop_gray),
@@ -209,12 +212,22 @@ module lrx_packet_path (
   logic        fifo_rd_valid;
   logic [17:0] fifo_rd_data;
   logic        fifo_rd_pop;
+  logic        fifo_storage_clk;
+
+  // The storage clock opens with the playout's output register, which holds every sample offered
+  lrx_clock_gate u_coarse_gate (
+    .clk(clk),
+    .enable(fifo_wr_open),
+    .test_enable(scan_en),
+    .gclk(fifo_storage_clk)
+  );
 
   lrx_async_fifo #(
     .WIDTH(18),
     .DEPTH_LOG2(5)
   ) u_converter_fifo (
     .wr_clk(clk),
+    .wr_storage_clk(fifo_storage_clk),
     .wr_rst_n(play_rst_n),
     .wr_valid(fifo_wr_valid),
     .wr_data(fifo_wr_data),

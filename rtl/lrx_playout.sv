@@ -22,6 +22,7 @@ module lrx_playout (
   input  logic [6:0]  read_tag,
 
   output logic        fifo_valid,
+  output logic        fifo_open,
   output logic [17:0] fifo_data,
   input  logic        fifo_ready,
   input  logic [5:0]  pop_gray,
@@ -222,6 +223,7 @@ module lrx_playout (
   assign count_head = count_value[count_read];
 
   assign fifo_valid = out_valid & (~out_need_count | count_valid);
+  assign fifo_open = out_valid;
   assign fifo_data = {out_first, out_need_count ? (count_head == 8'd0) : out_last, out_sample};
   assign out_free = ~out_valid | (fifo_valid & fifo_ready);
 

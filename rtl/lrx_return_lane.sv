@@ -5,6 +5,7 @@
 module lrx_return_lane (
   input  logic        core_clk,
   input  logic        queue_wr_rst_n,
+  input  logic        scan_en,
   input  logic        answer_valid,
   input  logic [1:0]  answer_type,
   input  logic [4:0]  answer_ackid,
@@ -24,13 +25,23 @@ module lrx_return_lane (
   logic [11:0] queue_head;
   logic        queue_pop;
   logic [6:0]  width_status;
+  logic        queue_clk;
 
-  // Answer queue
+  // Answer queue, its storage clocked only in answer cycles
+  // answer_valid is the accept unit's register, so the gate's early clock leaves it the whole cycle.
+  lrx_clock_gate u_coarse_gate (
+    .clk(core_clk),
+    .enable(answer_valid),
+    .test_enable(scan_en),
+    .gclk(queue_clk)
+  );
+
   lrx_async_fifo #(
     .WIDTH(12),
     .DEPTH_LOG2(5)
   ) u_answer_queue (
     .wr_clk(core_clk),
+    .wr_storage_clk(queue_clk),
     .wr_rst_n(queue_wr_rst_n),
     .wr_valid(answer_valid),
     .wr_data({answer_type, answer_ackid, answer_param}),

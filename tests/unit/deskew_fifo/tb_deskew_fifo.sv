@@ -33,7 +33,13 @@ module tb_deskew_fifo;
   int          open_cycles = 0;
   int          seed = 1;
 
-  always @(posedge dut.storage_clk) storage_edges++;
+  always @(posedge dut.storage_clk) begin
+    storage_edges++;
+    if (clk !== 1'b1) begin
+      $display("ERROR storage clock edge away from a rising clk edge");
+      failures++;
+    end
+  end
 
   // The bench drives just after each edge, so the registers that the RTL reads are settled
   task automatic step();

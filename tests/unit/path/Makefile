@@ -5,7 +5,7 @@ RTL = ../../../rtl
 DESIGN = $(RTL)/lrx_packet_path.sv $(RTL)/lrx_framer.sv $(RTL)/lrx_crc5.sv $(RTL)/lrx_crc16.sv \
 	$(RTL)/lrx_accept.sv $(RTL)/lrx_buffer.sv $(RTL)/lrx_playout.sv $(RTL)/lrx_dac_out.sv \
 	$(RTL)/lrx_latency_monitor.sv $(RTL)/lrx_sram_bank.sv $(RTL)/lrx_async_fifo.sv $(RTL)/lrx_sync.sv \
-	$(RTL)/lrx_clock_forward.sv
+	$(RTL)/lrx_clock_forward.sv $(RTL)/lrx_clock_gate.sv ../../netlist/lrx_clock_gate_cells.v
 KIT_MODELS = $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
 	$(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
 	$(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v

@@ -21,6 +21,7 @@ module tb_packet_path;
   logic play_rst_n = 1'b0;
   logic dac_rst_n = 1'b0;
   logic dac_count_rst_n = 1'b0;
+  logic scan_en = 1'b0;
 
   always #(CORE_HALF) clk = ~clk;
 
@@ -66,6 +67,7 @@ module tb_packet_path;
     .core_rst_n(core_rst_n),
     .link_rst_n(link_rst_n),
     .play_rst_n(play_rst_n),
+    .scan_en(scan_en),
     .dac_clk(dac_clk),
     .dac_rst_n(dac_rst_n),
     .dac_count_rst_n(dac_count_rst_n),
@@ -106,6 +108,20 @@ module tb_packet_path;
     errors++;
     $display("ERROR %0t ps: %s", $time, message);
   endtask
+
+  // Converter FIFO storage clock: one edge in each cycle that opens with the playout's output register or
+  // scan_en, none in others. The gate takes its enable in the low phase, so the bench samples there too.
+  int storage_edges = 0;
+  int storage_open_cycles = 0;
+
+  always @(posedge dut.fifo_storage_clk) begin
+    storage_edges++;
+    if (clk !== 1'b1) fail("converter FIFO storage clock edge away from a rising clk edge");
+  end
+
+  always @(negedge clk) begin
+    if (dut.fifo_wr_open || scan_en) storage_open_cycles++;
+  end
 
   // Reference CRCs
   function automatic logic [4:0] crc5(input logic [18:0] bits);
@@ -444,6 +460,16 @@ module tb_packet_path;
     // Back-to-back 128-sample packets at 50 M columns/s
     $display("test Back-to-back 128-sample");
     begin
+      // The first part of the stream runs with scan_en high, which holds the storage clock open
+      #1000;
+      scan_en = 1'b1;
+      fork
+        begin
+          repeat (3000) @(posedge clk);
+          #1000;
+          scan_en = 1'b0;
+        end
+      join_none
       sample_timing = 1'b1;
       timed_samples = 0;
       for (int i = 0; i < 40; i++) begin
@@ -725,6 +751,12 @@ module tb_packet_path;
     end
 
     check_equal("underflows against the reference", underflows, underflows_expected);
+    @(posedge clk);
+    #1000;
+    check_equal("converter FIFO storage clock edges", storage_edges, storage_open_cycles);
+    if (storage_open_cycles < 10000) begin
+      fail($sformatf("only %0d cycles with the converter FIFO storage clock open", storage_open_cycles));
+    end
     $display("FIGURE latency_cycles %0d (maximum seen by the monitor)", latency_max);
     $display("samples %0d, answers %0d, accepted %0d, retried %0d, discarded %0d, underflows %0d",
              samples_seen, answers_total, count_accepted, count_retried, count_discarded, underflows);

@@ -9,6 +9,7 @@ module tb_return_lane;
   logic       queue_wr_rst_n = 1'b0;
   logic       ret_rst_n = 1'b0;
   logic       queue_rd_rst_n = 1'b0;
+  logic       scan_en = 1'b0;
   logic       answer_valid = 1'b0;
   logic [1:0] answer_type = '0;
   logic [4:0] answer_ackid = '0;
@@ -27,6 +28,7 @@ module tb_return_lane;
   lrx_return_lane dut (
     .core_clk(core_clk),
     .queue_wr_rst_n(queue_wr_rst_n),
+    .scan_en(scan_en),
     .answer_valid(answer_valid),
     .answer_type(answer_type),
     .answer_ackid(answer_ackid),
@@ -40,6 +42,19 @@ module tb_return_lane;
     .ret_d(ret_d),
     .ret_clk_out(ret_clk_out)
   );
+
+  // Answer queue storage clock: one edge in each cycle with an answer or scan_en, none in others
+  int queue_edges = 0;
+  int queue_open_cycles = 0;
+
+  always @(posedge dut.queue_clk) begin
+    queue_edges++;
+    if (core_clk !== 1'b1) fail("queue clock edge away from a rising core_clk edge");
+  end
+
+  always @(posedge core_clk) begin
+    if (answer_valid || scan_en) queue_open_cycles++;
+  end
 
   task automatic fail(input string message);
     errors++;
@@ -334,13 +349,17 @@ module tb_return_lane;
   end
 
   // Stimulus helpers
+  // Answers change 1 ns after the edge, because the simulator sees the gated queue clock's edge after the
+  // bench's nonblocking updates at the same edge
   task automatic push_answer(input logic [1:0] t, input logic [4:0] a, input logic [4:0] p);
-    answer_valid <= 1'b1;
-    answer_type <= t;
-    answer_ackid <= a;
-    answer_param <= p;
+    #1;
+    answer_valid = 1'b1;
+    answer_type = t;
+    answer_ackid = a;
+    answer_param = p;
     @(posedge core_clk);
-    answer_valid <= 1'b0;
+    #1;
+    answer_valid = 1'b0;
   endtask
 
   task automatic change_width(input logic [2:0] w, input logic [3:0] a);
@@ -374,6 +393,17 @@ module tb_return_lane;
       push_answer(2'(i % 4), 5'(i), 5'(i * 7));
       repeat (20 + (i * 13) % 40) @(posedge core_clk);
     end
+
+    // Answers with scan_en high: the storage clock runs in every cycle and the answers are unchanged
+    scan_en <= 1'b1;
+    for (int i = 0; i < 20; i++) begin
+      push_answer(2'(i % 4), 5'(i + 3), 5'(i * 5));
+      if (i % 2 == 0) push_answer(2'((i + 1) % 4), 5'(i + 4), 5'(i * 3));
+      repeat (25) @(posedge core_clk);
+    end
+    scan_en <= 1'b0;
+    repeat (2) @(posedge core_clk);
+    if (queue_edges != queue_open_cycles) fail($sformatf("%0d queue clock edges in %0d open cycles", queue_edges, queue_open_cycles));
 
     // Burst past the queue size
     drops_before = drops_seen;
@@ -447,6 +477,7 @@ module tb_return_lane;
     repeat (2000) @(posedge core_clk);
 
     if (expected.size() != 0) fail($sformatf("%0d answers never sent", expected.size()));
+    if (queue_edges != queue_open_cycles) fail($sformatf("%0d queue clock edges in %0d open cycles", queue_edges, queue_open_cycles));
     if (compensations_checked < 2) fail($sformatf("only %0d compensation distances checked", compensations_checked));
     if (width_symbols < 5) fail("too few width symbols");
     if (answers_checked < 2000) fail("too few answers checked");

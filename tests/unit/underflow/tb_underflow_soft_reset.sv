@@ -117,6 +117,7 @@ module tb_underflow_soft_reset;
     .DEPTH_LOG2(5)
   ) converter_fifo (
     .wr_clk(core_clk),
+    .wr_storage_clk(core_clk),
     .wr_rst_n(play_rst_n),
     .wr_valid(write_valid),
     .wr_data(write_data),
