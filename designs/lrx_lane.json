@@ -4,6 +4,7 @@
   "rtl/lrx_sync.sv",
   "rtl/lrx_reset_sync.sv",
   "rtl/lrx_clock_mux.sv",
+  "rtl/lrx_clock_gate.sv",
   "rtl/lrx_async_fifo.sv",
   "rtl/lrx_lane_capture.sv",
   "rtl/lrx_comma_align.sv",

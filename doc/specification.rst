@@ -515,8 +515,16 @@ gate in                         enable (a register)                  registers  
 
 The gate in ``u_path`` clocks the converter FIFO's storage and the one in ``u_return`` the answer
 queue's. Both FIFOs are ``lrx_async_fifo``, whose storage takes its own clock input
-(``wr_storage_clk``). The lanes' elastic FIFOs are written in most lane clock cycles, so they take
-their write clock there.
+(``wr_storage_clk``).
+
+The lanes' elastic FIFOs are written in most lane clock cycles, so a coarse gate would seldom close
+there. Their entries had no gates at all, because synthesis gates no enable behind the lane's clock
+mux, and each of the 120 storage registers took the lane clock in every cycle. With the parameter
+``ENTRY_GATES`` set, ``lrx_async_fifo`` gives each entry a gate of its own (``g_entry[e].u_gate``),
+which opens in the cycle that writes the entry and with ``scan_en``. These gates sit at their
+registers, where the clock arrives late, so their enable is the write decode itself. The lane's
+testbench counts each entry clock's edges against its write cycles and checks that ``scan_en`` opens
+all eight.
 
 A coarse gate stands high in the tree, so its clock pin sees the edge earlier than the registers
 below it, and its enable has less of the cycle to arrive in. Its enable is therefore taken straight

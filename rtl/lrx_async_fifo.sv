@@ -1,11 +1,14 @@
 // Asynchronous FIFO with Gray pointers. The head entry is visible on rd_data while rd_valid is high, and
 // rd_pop removes it. Each side must be reset whenever the other side is, so both pointers restart together.
 // The storage takes its own clock, which is wr_clk itself or a gated copy of it that is open in every cycle
-// with wr_valid high.
+// with wr_valid high. With ENTRY_GATES each entry gets a clock gate of its own, for a write clock on which
+// synthesis infers none.
 module lrx_async_fifo #(
   parameter int WIDTH = 8,
-  parameter int DEPTH_LOG2 = 3
+  parameter int DEPTH_LOG2 = 3,
+  parameter bit ENTRY_GATES = 1'b0
 ) (
+  input  logic             scan_en,
   input  logic             wr_clk,
   input  logic             wr_storage_clk,
   input  logic             wr_rst_n,
@@ -50,9 +53,29 @@ module lrx_async_fifo #(
     end
   end
 
-  always_ff @(posedge wr_storage_clk) begin
-    if (wr_valid && !full) begin
-      storage[wr_binary[DEPTH_LOG2-1:0]] <= wr_data;
+  if (ENTRY_GATES) begin : g_entry_gates
+    for (genvar e = 0; e < DEPTH; e++) begin : g_entry
+      logic             entry_clk;
+      logic [WIDTH-1:0] entry;
+
+      lrx_clock_gate u_gate (
+        .clk(wr_storage_clk),
+        .enable(wr_valid && !full && wr_binary[DEPTH_LOG2-1:0] == DEPTH_LOG2'(e)),
+        .test_enable(scan_en),
+        .gclk(entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        entry <= wr_data;
+      end
+
+      assign storage[e] = entry;
+    end
+  end else begin : g_entry_enables
+    always_ff @(posedge wr_storage_clk) begin
+      if (wr_valid && !full) begin
+        storage[wr_binary[DEPTH_LOG2-1:0]] <= wr_data;
+      end
     end
   end
 

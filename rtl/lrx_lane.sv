@@ -103,10 +103,13 @@ module lrx_lane (
   );
 
   // Elastic FIFO; a write into a full FIFO is lost, which only a stopped core clock can cause
+  // The lane clock passes the clock mux, behind which synthesis gates no enable, so the FIFO gates its entries
   lrx_async_fifo #(
     .WIDTH(15),
-    .DEPTH_LOG2(3)
+    .DEPTH_LOG2(3),
+    .ENTRY_GATES(1'b1)
   ) u_elastic_fifo (
+    .scan_en(scan_en),
     .wr_clk(lane_clock),
     .wr_storage_clk(lane_clock),
     .wr_rst_n(lane_rst_n),

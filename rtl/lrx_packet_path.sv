@@ -226,6 +226,7 @@ module lrx_packet_path (
     .WIDTH(18),
     .DEPTH_LOG2(5)
   ) u_converter_fifo (
+    .scan_en(scan_en),
     .wr_clk(clk),
     .wr_storage_clk(fifo_storage_clk),
     .wr_rst_n(play_rst_n),

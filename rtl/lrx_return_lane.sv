@@ -40,6 +40,7 @@ module lrx_return_lane (
     .WIDTH(12),
     .DEPTH_LOG2(5)
   ) u_answer_queue (
+    .scan_en(scan_en),
     .wr_clk(core_clk),
     .wr_storage_clk(queue_clk),
     .wr_rst_n(queue_wr_rst_n),

@@ -3,8 +3,8 @@
 // Kit cell models, read only for the clock mux cell
 lint_off -file "/opt/pdk/*"
 
-// scan_en and scan_in are kept for the scan chain that is stitched after placement
-lint_off -rule UNUSEDSIGNAL -file "*rtl/lrx_lane.sv" -match "*scan_*"
+// scan_in is kept for the scan chain that is stitched after placement
+lint_off -rule UNUSEDSIGNAL -file "*rtl/lrx_lane.sv" -match "*scan_in*"
 
 // The core side pops every cycle that the elastic FIFO holds a character, so the FIFO never fills and its
 // write ready is left open

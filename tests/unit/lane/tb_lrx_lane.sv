@@ -18,6 +18,7 @@ module tb_lrx_lane;
   logic       core_clk = 1'b0;
   logic       rst_req_n = 1'b0;
   logic       test_mode = 1'b0;
+  logic       scan_en = 1'b0;
   logic [4:0] lane_d = '0;
   logic       scan_out;
   logic       char_valid;
@@ -34,7 +35,7 @@ module tb_lrx_lane;
     .core_clk(core_clk),
     .rst_req_n(rst_req_n),
     .test_mode(test_mode),
-    .scan_en(1'b0),
+    .scan_en(scan_en),
     .scan_in(1'b0),
     .scan_out(scan_out),
     .char_valid(char_valid),
@@ -106,6 +107,42 @@ module tb_lrx_lane;
     errors++;
     if (errors <= 60) begin
       $display("FAIL %t %s", $realtime, message);
+    end
+  endtask
+
+  // Elastic FIFO entry clocks: one edge in each lane clock cycle with the entry's write or scan_en, none in
+  // others. The gates take their enable in the low phase, so the bench samples there too.
+  int entry_edges [8];
+  int entry_open_cycles [8];
+
+  for (genvar e = 0; e < 8; e++) begin : g_entry_check
+    always @(posedge dut.u_elastic_fifo.g_entry_gates.g_entry[e].entry_clk) begin
+      entry_edges[e]++;
+      if (dut.lane_clock !== 1'b1) begin
+        fail($sformatf("entry %0d clock edge away from a rising lane clock edge", e));
+      end
+    end
+
+    always @(negedge dut.lane_clock) begin
+      if (dut.u_elastic_fifo.g_entry_gates.g_entry[e].u_gate.enable === 1'b1 || scan_en) begin
+        entry_open_cycles[e]++;
+      end
+    end
+  end
+
+  task automatic clear_entry_counts();
+    for (int e = 0; e < 8; e++) begin
+      entry_edges[e] = 0;
+      entry_open_cycles[e] = 0;
+    end
+  endtask
+
+  task automatic check_entry_clocks(string name);
+    for (int e = 0; e < 8; e++) begin
+      if (entry_edges[e] != entry_open_cycles[e]) begin
+        fail($sformatf("%s: entry %0d clock has %0d edges in %0d open cycles", name, e, entry_edges[e],
+                       entry_open_cycles[e]));
+      end
     end
   endtask
 
@@ -477,9 +514,19 @@ module tb_lrx_lane;
     drain();
     $display("offset loss done, errors %0d", errors);
 
-    // Long random run across the clock crossing
+    // Long random run across the clock crossing; the entry clocks are counted here, away from resets and
+    // stopped clocks, which can move an enable after the bench has sampled it
+    @(posedge dut.lane_clock);
+    #1ns;
+    clear_entry_counts();
     send_random(3000);
     drain();
+    @(posedge dut.lane_clock);
+    #1ns;
+    check_entry_clocks("random run");
+    if (entry_edges[0] < 100) begin
+      fail($sformatf("only %0d writes into entry 0 in the random run", entry_edges[0]));
+    end
     $display("random run done, errors %0d", errors);
 
     // Resets in mid-traffic at random points; nothing may come out before the next anchor
@@ -527,6 +574,21 @@ module tb_lrx_lane;
     send_random(40);
     drain();
     $display("stopped lane clock done, errors %0d", errors);
+
+    // scan_en opens every entry clock in every cycle; the FIFO is empty, so no character is overwritten
+    @(posedge dut.lane_clock);
+    #1ns;
+    clear_entry_counts();
+    scan_en = 1'b1;
+    repeat (20) @(posedge dut.lane_clock);
+    #1ns;
+    scan_en = 1'b0;
+    for (int e = 0; e < 8; e++) begin
+      if (entry_edges[e] != 20) begin
+        fail($sformatf("entry %0d clock has %0d edges in 20 cycles with scan_en", e, entry_edges[e]));
+      end
+    end
+    $display("entry clocks done, errors %0d", errors);
 
     // Test mode: the lane runs on core_clk and resets straight from the request
     reset_lane(100ns, 0);

@@ -116,6 +116,7 @@ module tb_underflow_soft_reset;
     .WIDTH(18),
     .DEPTH_LOG2(5)
   ) converter_fifo (
+    .scan_en(1'b0),
     .wr_clk(core_clk),
     .wr_storage_clk(core_clk),
     .wr_rst_n(play_rst_n),
