@@ -285,6 +285,7 @@ module lrx_chip (
   ) u_deskew (
     .clk(core_clk_core),
     .rst_n(link_rst_n),
+    .scan_en(scan_en_core),
     .lane_valid(lane_valid),
     .lane_data(lane_data),
     .lane_k(lane_k),
@@ -308,6 +309,7 @@ module lrx_chip (
     .core_rst_n(core_rst_n),
     .link_rst_n(link_rst_n),
     .play_rst_n(play_rst_n),
+    .scan_en(scan_en_core),
     .dac_clk(dac_clk_root),
     .dac_rst_n(dac_rst_n),
     .dac_count_rst_n(dac_count_rst_n),
@@ -345,6 +347,7 @@ module lrx_chip (
   lrx_return_lane u_return (
     .core_clk(core_clk_core),
     .queue_wr_rst_n(queue_wr_rst_n),
+    .scan_en(scan_en_core),
     .answer_valid(answer_valid),
     .answer_type(answer_type),
     .answer_ackid(answer_ackid),
