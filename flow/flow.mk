@@ -765,9 +765,9 @@ release-checks:
 # POWER_LANE=rtl), the SAIF of every net, then the power of each instance in sign-off's columns and its
 # breakdown by class. The placement's estimate is read before routing (POWER_STAGE=3_place, 4_cts), and the
 # flow's final extraction on the routed database (6_final).
-# Like the other reports it reads the databases as they stand. POWER_CHIP_RESULTS, POWER_LANE_RESULTS and
-# POWER_LANE_VIEWS name another build's. The breakdown counts each lane with the lane's sign-off report
-# (POWER_LANE_REPORT), as sign-off does.
+# Like the other reports it reads the databases as they stand. POWER_CHIP_RESULTS, POWER_CHIP_SPEF,
+# POWER_LANE_RESULTS and POWER_LANE_VIEWS name another build's. The breakdown counts each lane with the
+# lane's sign-off report (POWER_LANE_REPORT), as sign-off does.
 .PHONY: chip-power-activity chip-power lane-power
 POWER_STAGE ?= 6_final
 POWER_LANE_STAGE ?= 6_final
@@ -814,13 +814,14 @@ POWER_LEFS := $(TECH_LEF) $(STDCELL_LEF) $(IO_LEF) $(SRAM_DIR)/lef/$(SRAM).lef $
 power_def = $(if $(POWER_OPENROAD),LRX_ODB=$(1) LRX_DEF=$(2) $(PNR_DEF) $(LRX_ROOT)/flow/write_def.tcl > $(2).log 2>&1 &&)
 power_program = $(if $(POWER_OPENROAD),LRX_DEF=$(2) LRX_LEFS="$(3)" $(OPENROAD_POWER),LRX_ODB=$(1) $(PNR_DEF))
 
-# The chip's extraction is read without its port nets, as the final timing report reads it
+# The chip's extraction is the final timing report's at nominal capacitance, without the port nets
+POWER_CHIP_SPEF ?= $(FINAL_CHIP_BUILD)/6_final_nominal.spef
+
 chip-power: chip-power-activity
-	$(if $(filter 6_final,$(POWER_STAGE)),python3 $(CHIP_HOOKS)/spef_without_ports.py $(POWER_CHIP_RESULTS)/6_final.spef \
-	  $(POWER_BUILD)/6_final_typ.spef)
+	$(if $(filter 6_final,$(POWER_STAGE)),test -f $(POWER_CHIP_SPEF))
 	$(call power_def,$(POWER_CHIP_RESULTS)/$(POWER_STAGE).odb,$(POWER_BUILD)/lrx_chip.def) \
 	LRX_LIBS="$(POWER_CHIP_LIBS)" LRX_SDC=$(CHIP_SDC) \
-	  LRX_PARASITICS=$(call power_parasitics,$(POWER_STAGE),$(POWER_BUILD)/6_final_typ.spef) \
+	  LRX_PARASITICS=$(call power_parasitics,$(POWER_STAGE),$(POWER_CHIP_SPEF)) \
 	  LRX_SAIF=$(POWER_BUILD)/workload.saif LRX_SCOPE=lrx_chip_tb/dut \
 	  LRX_TABLE=$(POWER_BUILD)/instances.tsv LRX_SUMMARY=$(POWER_BUILD)/summary.json \
 	  $(call power_program,$(POWER_CHIP_RESULTS)/$(POWER_STAGE).odb,$(POWER_BUILD)/lrx_chip.def,$(POWER_LEFS)) \
