@@ -39,16 +39,28 @@ foreach {port pattern} {dac {dac_d* dac_frame} return {ret_d*}} {
     }
   }
 }
-# Coarse clock gates, which clock other gates: setup at their enables, against each gate's own clock
-# arrival, which comes earlier in the tree than the word gates'
+# Coarse clock gates, which clock other gates through the tree's buffers: setup at their enables, against
+# each gate's own clock arrival, which comes earlier in the tree than the word gates'
+proc clocks_gates {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {$master eq $::env(LRX_CLOCK_GATE_CELL)} { return 1 }
+    if {[regexp {^sg13g2_(buf|inv)_} $master]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [clocks_gates [$output getNet]]} { return 1 }
+      }
+    }
+  }
+  return 0
+}
+
 set coarse {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] getName] ne $::env(LRX_CLOCK_GATE_CELL)} continue
-  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
-    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] eq $::env(LRX_CLOCK_GATE_CELL)} {
-      lappend coarse [sta::db_to_sta_pin [$inst findITerm GATE]]
-      break
-    }
+  if {[clocks_gates [[$inst findITerm GCLK] getNet]]} {
+    lappend coarse [sta::db_to_sta_pin [$inst findITerm GATE]]
   }
 }
 puts "timing: $tag [llength $coarse] coarse clock gates"
