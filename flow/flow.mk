@@ -212,7 +212,7 @@ chip_timing = \
 # Hold in shift mode is repaired in a session of its own after the tree, with the shift constraints
 chip-cts: chip-place
 	$(call stage,$(CHIP_BUILD)/cts.stamp,$(CHIP_BUILD)/place.stamp $(CHIP_BACKEND) $(CHIP_SDC) \
-	  $(CHIP_HOOKS)/pre_cts.tcl $(CHIP_HOOKS)/clock_gates.tcl $(CHIP_HOOKS)/gated_leaves.tcl $(CHIP_HOOKS)/post_cts.tcl $(TREE_SCRIPTS) $(PNR_CLOCK_TREE_BOUND) $(PNR_CLOCK_TREE_EVEN) \
+	  $(CHIP_HOOKS)/pre_cts.tcl $(CHIP_HOOKS)/clock_gates.tcl $(CHIP_HOOKS)/gated_leaves.tcl $(CHIP_HOOKS)/long_drivers.tcl $(CHIP_HOOKS)/post_cts.tcl $(TREE_SCRIPTS) $(PNR_CLOCK_TREE_BOUND) $(PNR_CLOCK_TREE_EVEN) \
 	  $(CHIP_HOOKS)/shift_hold.tcl \
 	  $(LRX_ROOT)/constraints/lrx_chip_shift.sdc,\
 	  $(CHIP_ORFS) do-4_1_cts && \
@@ -226,7 +226,8 @@ chip-cts: chip-place
 # The router writes a congestion report only where some remains, so old reports are removed first
 chip-global-route: chip-cts
 	$(call stage,$(CHIP_BUILD)/global_route.stamp,$(CHIP_BUILD)/cts.stamp $(CHIP_BACKEND) \
-	  $(CHIP_HOOKS)/pre_global_route.tcl $(CHIP_HOOKS)/post_global_route.tcl,\
+	  $(CHIP_HOOKS)/pre_global_route.tcl $(CHIP_HOOKS)/post_global_route.tcl $(CHIP_HOOKS)/long_drivers.tcl \
+	  $(LRX_ROOT)/flow/net_classes.tcl,\
 	  rm -f $(CHIP_BUILD)/orfs/reports/ihp-sg13g2/lrx_chip/base/congestion*.rpt && \
 	  $(CHIP_ORFS) NUM_CORES=$(ROUTE_THREADS) do-5_1_grt && \
 	  $(call chip_timing,5_1_grt,$(CHIP_RESULTS)/5_1_grt_$$corner.spef))
@@ -249,12 +250,15 @@ open_extraction = \
 # specification's 0.75 ns, for the new wires and the metal fill. The stage then extracts the new layout
 # and times it in both modes at both corners, one session each, against the router's layout: it fails on
 # setup or hold under zero, on any transition, capacitance or fanout violator that is new or worse, and on
-# a net at a swapped cell over 0.75 ns in any clock's domain.
+# a net at a swapped cell over 0.75 ns in any clock's domain. The router may take up a neighbouring net to
+# make room for a moved pin, so after a failed check the stage starts again from the router's layout and
+# keeps clear of the nets that broke a limit, three attempts at most.
 DOWNSIZE_BUILD := $(CHIP_BUILD)/downsize
 DOWNSIZE_SETUP := 1.0
 DOWNSIZE_HOLD := 0.1
 DOWNSIZE_SLEW := 0.6
 DOWNSIZE_CHECK_SLEW := 0.75
+DOWNSIZE_ATTEMPTS := 1 2 3
 
 # $(call downsize_check,ODB,TAG,BASELINE TAG)
 downsize_check = \
@@ -264,7 +268,7 @@ downsize_check = \
       LRX_SPEF=$(DOWNSIZE_BUILD)/$(2)_$$corner.spef LRX_SLEW_LIMIT=$(DOWNSIZE_CHECK_SLEW) LRX_SWAPS=$(CHIP_BUILD)/downsize.tsv \
       LRX_MODE=$$mode LRX_CORNER=$$corner \
       LRX_OUT=$(DOWNSIZE_BUILD)/$(2).$$mode.$$corner.txt \
-      LRX_BASELINE=$(if $(3),$(DOWNSIZE_BUILD)/$(3).$$mode.$$corner.txt) \
+      LRX_BASELINE=$(if $(3),$(DOWNSIZE_BUILD)/$(3).$$mode.$$corner.txt) LRX_BROKEN=$(DOWNSIZE_BUILD)/clear.txt \
       $(PNR_DEF) $(CHIP_HOOKS)/downsize_check.tcl > $(DOWNSIZE_BUILD)/$(2).$$mode.$$corner.log 2>&1 || status=1; \
     grep "^downsize_check:" $(DOWNSIZE_BUILD)/$(2).$$mode.$$corner.log || { tail -3 $(DOWNSIZE_BUILD)/$(2).$$mode.$$corner.log; status=1; }; \
   done; done
@@ -284,15 +288,19 @@ chip-downsize: chip-route
 	    $(PNR_DEF) $(LRX_ROOT)/flow/write_def.tcl > $(DOWNSIZE_BUILD)/routed_def.log 2>&1 && \
 	  $(call downsize_extract,$(DOWNSIZE_BUILD)/routed.def,routed) && \
 	  status=0 && $(call downsize_check,$(CHIP_RESULTS)/5_route_routed.odb,routed,) && test $$status -eq 0 && \
-	  LRX_ODB=$(CHIP_RESULTS)/5_route_routed.odb LRX_SLOW_LIBS="$(CHIP_LIBS)" LRX_FAST_LIBS="$(CHIP_FAST_LIBS)" \
-	    LRX_SDC=$(CHIP_SDC) LRX_SPEF_SLOW=$(DOWNSIZE_BUILD)/routed_slow.spef LRX_SPEF_FAST=$(DOWNSIZE_BUILD)/routed_fast.spef \
-	    LRX_DOWNSIZE_SETUP=$(DOWNSIZE_SETUP) LRX_DOWNSIZE_HOLD=$(DOWNSIZE_HOLD) LRX_DOWNSIZE_SLEW=$(DOWNSIZE_SLEW) \
-	    LRX_DOWNSIZE_LAYERS=Metal2-Metal5 FILL_CELLS="sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1" \
-	    LRX_REPORT=$(CHIP_BUILD)/downsize.tsv LRX_OUT_ODB=$(DOWNSIZE_BUILD)/downsized.odb LRX_OUT_DEF=$(DOWNSIZE_BUILD)/downsized.def \
-	    $(PNR_DEF) $(CHIP_HOOKS)/downsize.tcl > $(DOWNSIZE_BUILD)/downsize.log 2>&1 && \
-	  grep "^downsize:" $(DOWNSIZE_BUILD)/downsize.log && \
-	  $(call downsize_extract,$(DOWNSIZE_BUILD)/downsized.def,downsized) && \
-	  $(call downsize_check,$(DOWNSIZE_BUILD)/downsized.odb,downsized,routed) && test $$status -eq 0 && \
+	  for attempt in $(DOWNSIZE_ATTEMPTS); do \
+	    LRX_ODB=$(CHIP_RESULTS)/5_route_routed.odb LRX_SLOW_LIBS="$(CHIP_LIBS)" LRX_FAST_LIBS="$(CHIP_FAST_LIBS)" \
+	      LRX_SDC=$(CHIP_SDC) LRX_SPEF_SLOW=$(DOWNSIZE_BUILD)/routed_slow.spef LRX_SPEF_FAST=$(DOWNSIZE_BUILD)/routed_fast.spef \
+	      LRX_DOWNSIZE_SETUP=$(DOWNSIZE_SETUP) LRX_DOWNSIZE_HOLD=$(DOWNSIZE_HOLD) LRX_DOWNSIZE_SLEW=$(DOWNSIZE_SLEW) \
+	      LRX_DOWNSIZE_LAYERS=Metal2-Metal5 FILL_CELLS="sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1" \
+	      LRX_CLEAR=$(DOWNSIZE_BUILD)/clear.txt LRX_REPORT=$(CHIP_BUILD)/downsize.tsv \
+	      LRX_OUT_ODB=$(DOWNSIZE_BUILD)/downsized.odb LRX_OUT_DEF=$(DOWNSIZE_BUILD)/downsized.def \
+	      $(PNR_DEF) $(CHIP_HOOKS)/downsize.tcl > $(DOWNSIZE_BUILD)/downsize.$$attempt.log 2>&1 || exit 1; \
+	    grep "^downsize:" $(DOWNSIZE_BUILD)/downsize.$$attempt.log | sed "s/^downsize:/downsize: attempt $$attempt:/"; \
+	    $(call downsize_extract,$(DOWNSIZE_BUILD)/downsized.def,downsized) || exit 1; \
+	    status=0; $(call downsize_check,$(DOWNSIZE_BUILD)/downsized.odb,downsized,routed); \
+	    test $$status -eq 0 && break; \
+	  done && test $$status -eq 0 && \
 	  cp $(DOWNSIZE_BUILD)/downsized.odb $(CHIP_RESULTS)/5_route.odb)
 
 # Metal fill in the database by the chip's rules, which the platform's give with smaller shapes. The final

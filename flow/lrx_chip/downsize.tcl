@@ -101,15 +101,25 @@ foreach inst [concat [get_fanout -from [all_inputs -no_clocks] -flat -endpoints_
 }
 
 # Boxes round the nets already over the aim, 10 um wider: the router may take such a net up again to make
-# room for a moved pin nearby, which only lengthens it
+# room for a moved pin nearby, which only lengthens it. The nets that broke a limit in an earlier attempt
+# (LRX_CLEAR) are kept clear the same way.
 set dbu [$block getDbUnitsPerMicron]
 set margin [expr {10 * $dbu}]
+set clear [dict create]
+if {[file exists $::env(LRX_CLEAR)]} {
+  set handle [open $::env(LRX_CLEAR)]
+  foreach name [split [read $handle] "\n"] {
+    if {$name ne ""} { dict set clear $name 1 }
+  }
+  close $handle
+}
 set slow_boxes {}
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND} || [$net getITermCount] < 2} continue
-  set over 0
+  set over [dict exists $clear [$net getName]]
   foreach iterm [$net getITerms] {
-    if {[get_property [sta::db_to_sta_pin $iterm] slew_max] > $slew_limit} { set over 1; break }
+    if {$over} break
+    if {[get_property [sta::db_to_sta_pin $iterm] slew_max] > $slew_limit} { set over 1 }
   }
   if {!$over} continue
   set xs {}
@@ -141,7 +151,7 @@ foreach inst [$block getInsts] {
   if {[near_slow_net $inst]} continue
   lappend candidates $inst
 }
-puts "downsize: [llength $candidates] candidates, [dict size $left] cells left out, [llength $slow_boxes] nets over [format %.2f $slew_limit] ns kept clear"
+puts "downsize: [llength $candidates] candidates, [dict size $left] cells left out, [llength $slow_boxes] nets kept clear (over [format %.2f $slew_limit] ns, or [dict size $clear] named)"
 
 # Rounds of one size step each
 # Every candidate with slack to spare takes the next smaller size. A swap is taken back where a path through

@@ -76,6 +76,13 @@ if {$::env(LRX_BASELINE) ne ""} {
   close $handle
   if {[llength $broken]} {
     puts "downsize_check: $tag FAIL, [llength $broken] limits broken: [join [lrange $broken 0 9] {, }]"
+    # The nets of the broken pins, for the next attempt to keep clear of
+    set handle [open $::env(LRX_BROKEN) a]
+    foreach item $broken {
+      set pin [sta::find_pin [lindex $item 1]]
+      if {$pin ne "" && [set net [$pin net]] ne ""} { puts $handle [get_full_name $net] }
+    }
+    close $handle
     exit 1
   }
   puts "downsize_check: $tag PASS"

@@ -62,61 +62,20 @@ dict for {name members} $::lrx_members {
 }
 puts "post_cts: regions closed, $joined tree cells joined the regions that they stand in, $gone members gone"
 
-# Span of a net's pins, width plus height, in um
-proc net_span {net} {
-  set xs {}
-  set ys {}
-  foreach iterm [$net getITerms] {
-    set box [[$iterm getInst] getBBox]
-    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
-    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
-  }
-  expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] \
-    - [tcl::mathfunc::min {*}$ys]) / double([[ord::get_db_block] getDbUnitsPerMicron])}
+# Clock buffer sizes, by span (long_drivers.tcl), on the clock nets and the trees' nets. The legalizer can
+# leave a tree cell far from its loads (a scan enable leaf buf_4 281 um from its one register), so the
+# trees are sized again here. Evening out the tree resizes some cells, so the rule is applied once more
+# after it.
+source [file join [file dirname [info script]] long_drivers.tcl]
+proc tree_nets {} {
+  lmap net [[ord::get_db_block] getNets] { expr {[$net getSigType] eq "CLOCK" || [$net isDoNotTouch] ? $net : [continue]} }
 }
 
-# Clock buffer sizes
-# The tree builder sizes its cells to their loads, and those sizes stand but on long nets, where a weak
-# driver lets neighbours pull the net. A buffer or inverter that drives a net of more than 60 um grows to
-# size 4, and over 150 um to size 8. A buffer between a gate and its registers is sized by gated_leaves.tcl
-# up to 150 um, since it switches only while its gate is open. The rule covers the clock nets and the reset, scan enable and
-# test-mode trees, whose cells the legalizer can leave far from their loads (a scan enable leaf buf_4
-# 281 um from its one register). The first routed build with the builder's sizes alone left seven clock
-# nets, driven by sizes 1 to 8, over the crosstalk bound, up to 0.41 of the supply. Release 2.0 grew every
-# clock buffer and inverter to size 4 or more and those over 150 um to size 16, which took a fifth of the
-# tree's power at the typical corner. Evening out the tree resizes some cells, so the rule is applied once
-# more after it.
-proc grow_long_drivers {} {
-  set grown 0
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] ne "CLOCK" && ![$net isDoNotTouch]} continue
-    set driver [$net getFirstDriverInst]
-    if {$driver eq "NULL" || ![regexp {^sg13g2_(buf|inv)_([0-9]+)$} [[$driver getMaster] getName] -> kind size]} continue
-    # The forwarded clocks' cells are kept as they stand
-    if {[$driver isDoNotTouch] && ![string match lrx_* [$driver getName]]} continue
-    set span [net_span $net]
-    set source [[[lindex [lmap term [$driver getITerms] { expr {[$term isInputSignal] ? $term : [continue]} }] 0] getNet] getFirstDriverInst]
-    set gated [expr {$source ne "NULL" && [[$source getMaster] getName] eq $::env(LRX_CLOCK_GATE_CELL)}]
-    foreach iterm [$net getITerms] {
-      set master [[$iterm getInst] getMaster]
-      if {[$iterm isInputSignal] && (![$master isSequential] || [$master getName] eq $::env(LRX_CLOCK_GATE_CELL))} { set gated 0 }
-    }
-    set least [expr {$span > 150 ? 8 : ($span > 60 && !$gated ? 4 : 0)}]
-    if {$size >= $least} continue
-    set held [$driver isDoNotTouch]
-    $driver setDoNotTouch 0
-    $driver swapMaster [[ord::get_db] findMaster sg13g2_${kind}_$least]
-    $driver setDoNotTouch $held
-    incr grown
-  }
-  return $grown
-}
-
-set grown [grow_long_drivers]
+set grown [grow_long_drivers [tree_nets]]
 detailed_placement
 estimate_parasitics -placement
 source $::env(PNR_CLOCK_TREE_EVEN)
-set regrown [grow_long_drivers]
+set regrown [grow_long_drivers [tree_nets]]
 puts "post_cts: $grown drivers of long clock nets grown, $regrown after the tree was evened out"
 
 # SRAM clock: a chain of buf_16 from the root net to the column's middle, a chain of buf_16 from there along
