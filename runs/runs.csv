@@ -88,3 +88,4 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,commit
 45,lrx_chip-meco,routed ECO (sign-off and release run),0.554,0.000,0.132,,0,828789,92da4bd
 45,lrx_chip-meco,drc with the extra rules (lanes as black boxes),,,,,0,,92da4bd
 45,lrx_lane,drc with the extra rules,,,,,0,,92da4bd
+47,lrx_chip,routed and downsized (flow report; development build),0.651,0.000,0.095,,0,1372273,ccef550
