@@ -192,6 +192,11 @@ reason = "converter FIFO Gray pointers and the DAC side's pop count in Gray code
 
 [[crossing]]
 scheme = "synchroniser"
+from = ["u_control.u_registers.control[3]"]
+reason = "CONTROL bit 3 (offset_binary) is quasi-static and crosses into dac_clk through a two-flop synchronizer cleared by rst_n alone; the bench checks that each sample leaves whole in one format"
+
+[[crossing]]
+scheme = "synchroniser"
 from = ["u_path.u_dac_out.underflow_toggle"]
 reason = "the underflow toggle changes once per dac_clk cycle at most and is edge-detected on core_clk after the synchronizer"
 
