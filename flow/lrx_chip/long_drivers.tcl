@@ -45,3 +45,74 @@ proc grow_long_drivers {nets} {
   return $grown
 }
 
+
+# Long nets split where their driver is already the largest
+# A routed trunk net can still run long once placement has moved its ends, and a 309 um reset trunk whose
+# route doubled back over twice its span took 0.323 of the supply behind a buf_16. Such a net of the clear,
+# scan enable or test-mode classes, over LRX_SPLIT_SPAN_UM, gets a buf_16 halfway from its driver to its far
+# sinks, which then hang on the new net under the same wiring rule. Clock nets are left to the tree, whose
+# insertion a new stage would move.
+proc split_long_nets {nets limit_um} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set master [[ord::get_db] findMaster sg13g2_buf_16]
+  set split 0
+  foreach net $nets {
+    set driver [$net getFirstDriverInst]
+    if {$driver eq "NULL" || ![regexp {^sg13g2_(buf|inv)_16$} [[$driver getMaster] getName]]} continue
+    if {[net_span $net] <= $limit_um} continue
+    set box [$driver getBBox]
+    set driver_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set driver_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set box [[$iterm getInst] getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      lappend sinks [list $iterm $x $y [expr {abs($x - $driver_x) + abs($y - $driver_y)}]]
+    }
+    if {![llength $sinks]} continue
+    set reach [tcl::mathfunc::max {*}[lmap sink $sinks { lindex $sink 3 }]]
+    set far [lmap sink $sinks { expr {[lindex $sink 3] > $reach / 2 ? $sink : [continue]} }]
+    set far_x [expr {[tcl::mathop::+ {*}[lmap sink $far { lindex $sink 1 }]] / [llength $far]}]
+    set far_y [expr {[tcl::mathop::+ {*}[lmap sink $far { lindex $sink 2 }]] / [llength $far]}]
+    set x [expr {($driver_x + $far_x) / 2}]
+    set y [expr {($driver_y + $far_y) / 2}]
+
+    set name "[$driver getName]_split"
+    set buffer [odb::dbInst_create $block $master $name]
+    set output [odb::dbNet_create $block "${name}_out"]
+    $output setSigType [$net getSigType]
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL"} { $output setNonDefaultRule $rule }
+    set held [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    foreach sink $far {
+      set iterm [lindex $sink 0]
+      $iterm disconnect
+      $iterm connect $output
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output
+    $net setDoNotTouch $held
+    $output setDoNotTouch $held
+    $buffer setLocation [expr {int($x - [$master getWidth] / 2)}] [expr {int($y)}]
+    $buffer setPlacementStatus PLACED
+    $buffer setDoNotTouch [$driver isDoNotTouch]
+    foreach group [$block getGroups] {
+      set region [$group getRegion]
+      if {$region eq "NULL"} continue
+      foreach boundary [$region getBoundaries] {
+        if {$x >= [$boundary xMin] && $x <= [$boundary xMax] && $y >= [$boundary yMin] && $y <= [$boundary yMax]} {
+          $group addInst $buffer
+          break
+        }
+      }
+      if {[$buffer getGroup] ne "NULL"} break
+    }
+    puts "split_long_nets: [$net getName], [format %.0f [net_span $output]] um of [llength $far] far sinks moved behind $name"
+    incr split
+  }
+  return $split
+}

@@ -10,8 +10,10 @@ net_classes
 set block [ord::get_db_block]
 global_route -start_incremental
 set grown [grow_long_drivers [lmap name [dict keys $::classes] { $block findNet $name }]]
+set held_classes [lmap name [dict keys $::classes] { expr {[dict exists $::classes $name clock] ? [continue] : [$block findNet $name]} }]
+set split [split_long_nets $held_classes $::env(LRX_SPLIT_SPAN_UM)]
 detailed_placement
 global_route -end_incremental
-puts "post_global_route: $grown drivers of long clock, clear, scan enable and test-mode nets grown"
+puts "post_global_route: $grown drivers of long clock, clear, scan enable and test-mode nets grown, $split long nets split"
 
 estimate_parasitics -global_routing -spef_file $::env(RESULTS_DIR)/5_1_grt.spef
