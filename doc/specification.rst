@@ -436,16 +436,22 @@ The tree is built by the router's tree builder to this plan:
   allows.
 - A skew bound of 0.3 ns keeps the builder from delaying branches on purpose to gain setup slack,
   which adds insertion delay on which on-chip variation is charged.
-- Clock gates sit at their registers. The gate cell is weak (its output edge slows by about 6 ns per
-  pF at the slow corner), so before the tree is built every gate of four or more registers whose
-  registers span more than 60 um is copied, each copy taking the registers on one side of their
-  median, and every gate is placed at the middle of its registers. The copies join their original's
-  region. This gives about 1,550 gates.
+- Clock gates sit at their registers, at the middle of the registers that each one clocks. A gate
+  is copied only where its registers span more than 200 um, each copy taking the registers on one
+  side of their median, and a gate that clocks other gates (a coarse gate) is neither copied nor
+  moved. Release 2.0 copied every gate of four or more registers spread over 60 um, about 650
+  copies, and each copy's clock pin took the clock in every cycle.
 - The regions keep other units' cells out, and the builder counts its own cells among those. While the
   tree is built and placed, the regions are therefore guides only and hold no cells, so the builder
   puts its cells beside their loads. After that every unit's cells go back into their regions, each
   tree cell that stands in a region joins it, and the tree is evened out again within the skew bound.
-- The builder puts an inverter beside each gate and a second one at the gate's registers.
+- The builder puts an inverter pair behind every gate. The flow takes the pair out whole, so no
+  register changes polarity, and puts the gate's registers straight on its output. Where the gate's
+  edge at its slowest register would then exceed 0.18 ns at the slow corner on placement estimates,
+  one buffer goes behind the gate, grown a size at a time until the edge meets it (``buf_2`` for most
+  of them). The buffer switches only while the gate is open, where a second gate or a stronger gate
+  cell would take the clock in every cycle. A gate of more than eight registers keeps the builder's
+  subtree, since the kit's fanout limit holds on clock nets.
 - The SRAM clock pins are taken off the tree and fed afterwards from the pad's net: a trunk of
   ``sg13g2_buf_16`` in stages of at most 250 um up the column to its middle, a chain of
   ``sg13g2_buf_16`` along each half, and one ``sg13g2_buf_4`` in each pair's channel, each buffer joining
@@ -466,14 +472,19 @@ ungated branches and of the SRAM channels' branches against the rest. With 5% de
 of the clock delay that its two registers do not share, about 0.11 ns here against about 0.2 ns for the
 first layout's tree of 2.8 ns with 1.1 ns of skew (run 15).
 
-The clock wiring is built in with the tree. Trunk nets, every net above the leaves and the SRAM clock
-feed carry twice the width and three times the spacing of their layer, kept to Metal4 and Metal5 so
-that the spacing costs no detour; leaf nets over 100 um get the same rule, and leaf nets of 60 to
-100 um three times the spacing alone. Clock buffers and inverters are grown by the span of their nets,
-before and after the tree is evened out. The tree builder puts a buffer at least every 500 um on its own
-upper nets, which otherwise ran up to 1.4 mm between two buffers and took the largest crosstalk glitches
-(run 39). Release 1.2 gave these nets the rule only in its crosstalk ECO,
-on routes that came out about twice as resistive, and its mean insertion rose to 2.419 ns (run 31).
+The clock wiring is built in with the tree and set by each net's span, the width plus the height of
+its pins. A clock net over 100 um carries twice the width of its layer, one of 60 to 100 um three
+times the spacing alone, and one over 150 um twice the width and five times the spacing. Shorter nets
+keep the layer's default. The trunks keep to Metal4 and Metal5, so that the spacing costs no detour.
+The builder's own cell sizes stand, but the driver of a clock, clear, scan enable or test-mode net
+over 60 um grows to size 4, over 150 um to size 8 and over 300 um to size 16, after the tree and again
+after global routing, where timing repair may have put a small buffer on such a net. A buffer between a
+gate and its registers is sized by its edge instead, up to 150 um. A clear, scan enable or test-mode
+net that still spans over 300 um behind a ``buf_16`` after global routing is split by a second
+``buf_16`` halfway to its far sinks. Release 2.0 gave every net above the leaves the wide rule and
+grew every clock buffer and inverter to size 4 or more, which took a fifth of the tree's power at the
+typical corner (run 47). The tree builder puts a buffer at least every 500 um on its own upper nets,
+which otherwise ran up to 1.4 mm between two buffers and took the largest crosstalk glitches (run 39).
 
 The project's own report (``make -f flow/flow.mk own-clock-tree``) measures each clock on the routed
 chip, from the pad to the register clock pins without derates:
@@ -498,7 +509,8 @@ the gate, so the weak gate drove the wire out and the inverter drove it back, an
 registers behind those gates came 3.42 ns after the pad (1.56 ns of skew). The builder balanced the rest
 of the tree against those wires, which put the top's mean 0.3 ns after the lanes. A tree of buffers
 alone has half the cells but 0.2 ns more insertion delay and slightly more clock power (run 23), so the
-inverters stay.
+inverters stayed until release 2.0. With the gates at their registers and the pair gone, a gate drives
+its registers straight or through one buffer (above).
 
 Coarse clock gates
 ~~~~~~~~~~~~~~~~~~
