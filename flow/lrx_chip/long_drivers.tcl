@@ -90,8 +90,12 @@ proc split_long_nets {nets limit_um} {
     $net setDoNotTouch 0
     foreach sink $far {
       set iterm [lindex $sink 0]
+      set inst [$iterm getInst]
+      set inst_held [$inst isDoNotTouch]
+      $inst setDoNotTouch 0
       $iterm disconnect
       $iterm connect $output
+      $inst setDoNotTouch $inst_held
     }
     [$buffer findITerm A] connect $net
     [$buffer findITerm X] connect $output
