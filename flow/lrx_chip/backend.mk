@@ -25,8 +25,8 @@ export LRX_CHIP_SDC = $(LRX_ROOT)/constraints/lrx_chip_func.sdc
 # Global route; its layer adjustments are set in the hook, so that placement keeps the platform's
 export PRE_GLOBAL_ROUTE_TCL = $(LRX_CHIP_HOOKS)/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(LRX_CHIP_HOOKS)/post_global_route.tcl
-# Clear, scan enable and test-mode nets behind a buf_16 that still span more than twice the trunk step are
-# split in two after global routing
+# Two-pin clear, scan enable and test-mode nets behind a buf_16 that still span more than twice the trunk
+# step are split in two after global routing
 export LRX_SPLIT_SPAN_UM = 300
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -verbose
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 3

@@ -48,9 +48,10 @@ proc grow_long_drivers {nets} {
 
 # Long nets split where their driver is already the largest
 # A routed trunk net can still run long once placement has moved its ends, and a 309 um reset trunk whose
-# route doubled back over twice its span took 0.323 of the supply behind a buf_16. Such a net of the clear,
-# scan enable or test-mode classes, over LRX_SPLIT_SPAN_UM, gets a buf_16 halfway from its driver to its far
-# sinks, which then hang on the new net under the same wiring rule. Clock nets are left to the tree, whose
+# route doubled back over twice its span took 0.323 of the supply behind a buf_16. Such a two-pin net of the
+# clear, scan enable or test-mode classes, over LRX_SPLIT_SPAN_UM, gets a buf_16 halfway along, and its sink
+# hangs on the new net under the same wiring rule. A net of several sinks is left as the tree built it, since
+# its far sinks spread as far from a midpoint as from the driver, and clock nets are left to the tree, whose
 # insertion a new stage would move.
 proc split_long_nets {nets limit_um} {
   set block [ord::get_db_block]
@@ -72,7 +73,7 @@ proc split_long_nets {nets limit_um} {
       set y [expr {([$box yMin] + [$box yMax]) / 2}]
       lappend sinks [list $iterm $x $y [expr {abs($x - $driver_x) + abs($y - $driver_y)}]]
     }
-    if {![llength $sinks]} continue
+    if {[llength $sinks] != 1} continue
     set reach [tcl::mathfunc::max {*}[lmap sink $sinks { lindex $sink 3 }]]
     set far [lmap sink $sinks { expr {[lindex $sink 3] > $reach / 2 ? $sink : [continue]} }]
     set far_x [expr {[tcl::mathop::+ {*}[lmap sink $far { lindex $sink 1 }]] / [llength $far]}]
