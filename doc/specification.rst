@@ -446,11 +446,13 @@ The tree is built by the router's tree builder to this plan:
   puts its cells beside their loads. After that every unit's cells go back into their regions, each
   tree cell that stands in a region joins it, and the tree is evened out again within the skew bound.
 - The builder puts an inverter pair behind every gate. The flow takes the pair out whole, so no
-  register changes polarity, and puts the gate's registers straight on its output. Where the gate's
-  edge at its slowest register would then exceed 0.18 ns at the slow corner on placement estimates,
-  one buffer goes behind the gate, grown a size at a time until the edge meets it (``buf_2`` for most
-  of them). The buffer switches only while the gate is open, where a second gate or a stronger gate
-  cell would take the clock in every cycle. A gate of more than eight registers keeps the builder's
+  register changes polarity, and puts one ``buf_1`` beside the gate to drive its registers. Where the
+  edge at the slowest register would exceed 0.18 ns at the slow corner on placement estimates, the
+  buffer grows a size at a time until the edge meets it (``buf_2`` for most of them). The buffer
+  switches only while the gate is open, where a second gate or a stronger gate cell would take the
+  clock in every cycle. The gate's own output holds its level through about 6 kohm, so it drives only
+  the few um to the buffer: a 12 fF leaf driven straight by a gate took 0.307 of the supply from a
+  neighbouring scan enable net (run 49). A gate of more than eight registers keeps the builder's
   subtree, since the kit's fanout limit holds on clock nets.
 - The SRAM clock pins are taken off the tree and fed afterwards from the pad's net: a trunk of
   ``sg13g2_buf_16`` in stages of at most 250 um up the column to its middle, a chain of

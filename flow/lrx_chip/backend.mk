@@ -10,6 +10,10 @@ export LRX_CLOCK_GATE_CELL = sg13g2_slgcp_1
 # goes behind its gate: 0.2 ns is about 0.13 ns at the typical corner for these cells, under sign-off's
 # 0.15 ns with room for the routed wire
 export LRX_GATED_SLEW = 0.18
+# Every gate gets at least a buf_1 beside it: a gated leaf driven straight by the gate holds its level
+# through about 6 kohm, and one of 12 fF took 0.307 of the supply at the slow corner from a neighbouring
+# scan enable net (run 49), where the buffer's net to the gate is a few um long
+export LRX_GATED_BUFFER_EVERY = 1
 export LRX_CLOCK_SKEW_BOUND = 0.3
 # A buffer at least every 500 um on the builder's upper nets: without it the builder left two-pin nets of
 # 1.0 and 1.4 mm (one of ref_clk's, and core_clk's first leaf net), the two worst crosstalk victims of

@@ -1,5 +1,5 @@
-# Gated leaves: the tree builder's inverter pair behind each clock gate taken out, and one buffer put in
-# only where the gate's own edge is too slow for its registers
+# Gated leaves: the tree builder's inverter pair behind each clock gate taken out, and one buffer put in,
+# grown where the gate's own edge is too slow for its registers
 
 set block [ord::get_db_block]
 set gate_master [[ord::get_db] findMaster $::env(LRX_CLOCK_GATE_CELL)]
@@ -98,6 +98,7 @@ proc leaf_slew {gate} {
 }
 
 set limit $::env(LRX_GATED_SLEW)
+set every [expr {[info exists ::env(LRX_GATED_BUFFER_EVERY)] && $::env(LRX_GATED_BUFFER_EVERY)}]
 set sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set dbu [$block getDbUnitsPerMicron]
 set buffers [dict create]
@@ -105,7 +106,7 @@ estimate_parasitics -placement
 foreach size $sizes {
   set slow {}
   foreach gate $gates {
-    if {[leaf_slew $gate] > $limit} { lappend slow $gate }
+    if {[leaf_slew $gate] > $limit || ($every && $size eq "sg13g2_buf_1")} { lappend slow $gate }
   }
   foreach gate $slow {
     if {[dict exists $buffers $gate]} {
