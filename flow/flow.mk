@@ -52,7 +52,7 @@ DETAIL_PLACE_STEPS = do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.
 .PHONY: lane-synth lane-floorplan lane-global-place lane-place lane-views
 .PHONY: lane-cts lane-route lane-final lane-handoff lane-picture
 .PHONY: chip-synth chip-floorplan chip-global-place chip-place
-.PHONY: chip-cts chip-global-route chip-route chip-downsize chip-final chip-gds chip-reset-report
+.PHONY: chip-cts chip-global-route chip-route chip-downsize chip-crosstalk-repair chip-final chip-gds chip-reset-report
 .PHONY: flow-place ci-flow flow-equivalence flow-early flow-pictures
 
 # ---------------------------------------------------------------------------
@@ -303,13 +303,44 @@ chip-downsize: chip-route
 	  done && test $$status -eq 0 && \
 	  cp $(DOWNSIZE_BUILD)/downsized.odb $(CHIP_RESULTS)/5_route.odb)
 
+# Crosstalk repair on the routed chip: the nets over 0.28 of the supply at either corner take the wide rule
+# at five times the spacing and are routed again, up to three rounds, and the stage fails unless the last
+# measure passes the bound. A routed chip's worst victims sit near the bound, and which ones pass over it
+# changes with every routing (runs 48 to 50).
+XTALK_REPAIR_BUILD := $(CHIP_BUILD)/crosstalk_repair
+XTALK_TARGET_BOUND := 0.28
+XTALK_ROUNDS := 1 2 3
+
+chip-crosstalk-repair: chip-downsize
+	$(call stage,$(CHIP_BUILD)/crosstalk_repair.stamp,$(CHIP_BUILD)/downsize.stamp $(CHIP_HOOKS)/crosstalk_repair.tcl \
+	  $(LRX_ROOT)/tools/extract_couplings.tcl $(LRX_ROOT)/flow/crosstalk_nets.tcl $(LRX_ROOT)/flow/crosstalk_report.py \
+	  $(LRX_ROOT)/flow/net_classes.tcl,\
+	  rm -rf $(XTALK_REPAIR_BUILD) && mkdir -p $(XTALK_REPAIR_BUILD) && \
+	  cp $(CHIP_RESULTS)/5_route.odb $(XTALK_REPAIR_BUILD)/before.odb && \
+	  for round in $(XTALK_ROUNDS); do \
+	    rm -f $(CROSSTALK_BUILD)/lrx_chip.slow.targets.tsv $(CROSSTALK_BUILD)/lrx_chip.fast.targets.tsv; \
+	    ( $(call crosstalk_measure,$(CHIP_RESULTS)/5_route.odb,lrx_chip,$(CHIP_LIBS),$(CHIP_FAST_LIBS),$(CHIP_SDC),$(XTALK_TARGET_BOUND)) ) \
+	      > $(XTALK_REPAIR_BUILD)/measure.$$round.log 2>&1; \
+	    sed "s/^crosstalk:/crosstalk_repair: round $$round:/" $(XTALK_REPAIR_BUILD)/measure.$$round.log; \
+	    cat $(CROSSTALK_BUILD)/lrx_chip.slow.targets.tsv $(CROSSTALK_BUILD)/lrx_chip.fast.targets.tsv | cut -f1 | sort -u > $(XTALK_REPAIR_BUILD)/targets.$$round.txt || exit 1; \
+	    test -s $(XTALK_REPAIR_BUILD)/targets.$$round.txt || break; \
+	    LRX_ODB=$(CHIP_RESULTS)/5_route.odb LRX_TARGETS=$(XTALK_REPAIR_BUILD)/targets.$$round.txt \
+	      LRX_REPAIR_LAYERS=Metal2-Metal5 LRX_OUT_ODB=$(XTALK_REPAIR_BUILD)/repaired.odb \
+	      $(PNR_DEF) $(CHIP_HOOKS)/crosstalk_repair.tcl > $(XTALK_REPAIR_BUILD)/repair.$$round.log 2>&1 || exit 1; \
+	    grep "^crosstalk_repair:" $(XTALK_REPAIR_BUILD)/repair.$$round.log; \
+	    cp $(XTALK_REPAIR_BUILD)/repaired.odb $(CHIP_RESULTS)/5_route.odb; \
+	  done && \
+	  ( $(call crosstalk_measure,$(CHIP_RESULTS)/5_route.odb,lrx_chip,$(CHIP_LIBS),$(CHIP_FAST_LIBS),$(CHIP_SDC)) ) \
+	    > $(XTALK_REPAIR_BUILD)/measure.last.log 2>&1; status=$$?; \
+	  sed "s/^crosstalk:/crosstalk_repair: last:/" $(XTALK_REPAIR_BUILD)/measure.last.log; exit $$status)
+
 # Metal fill in the database by the chip's rules, which the platform's give with smaller shapes. The final
 # report reads its own extraction of the final DEF at sign-off's capacitance for each corner.
 CHIP_REPORT_CAPACITANCE_slow := 1.12
 CHIP_REPORT_CAPACITANCE_fast := 0.88
 
-chip-final: chip-downsize
-	$(call stage,$(CHIP_BUILD)/final.stamp,$(CHIP_BUILD)/downsize.stamp $(CHIP_HOOKS)/fill_rules.py \
+chip-final: chip-crosstalk-repair
+	$(call stage,$(CHIP_BUILD)/final.stamp,$(CHIP_BUILD)/crosstalk_repair.stamp $(CHIP_HOOKS)/fill_rules.py \
 	  $(CHIP_HOOKS)/final_extraction.tcl $(CHIP_HOOKS)/spef_corner.py,\
 	  python3 $(CHIP_HOOKS)/fill_rules.py $(PLATFORM_DIR)/fill.json $(CHIP_BUILD)/fill.json && \
 	  $(CHIP_ORFS) FILL_CONFIG=$(CHIP_BUILD)/fill.json do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report && \
@@ -666,7 +697,8 @@ glitch-immunity:
 CROSSTALK_BOUND := 0.3
 CROSSTALK_BUILD ?= $(BUILD)/crosstalk
 
-# $(call crosstalk_measure,ODB,TAG,SLOW_LIBS,FAST_LIBS,SDC)
+# $(call crosstalk_measure,ODB,TAG,SLOW_LIBS,FAST_LIBS,SDC[,TARGET_BOUND]); with a target bound it also lists
+# the nets over that bound for the repair
 crosstalk_measure = \
   mkdir -p $(CROSSTALK_BUILD) && cd $(CROSSTALK_BUILD) && \
   LRX_ODB=$(1) LRX_SPEF=$(2).spef $(PNR_DEF) $(LRX_ROOT)/tools/extract_couplings.tcl > $(2).extract.log 2>&1 && \
@@ -681,7 +713,8 @@ crosstalk_measure = \
   for corner in slow fast; do \
     python3 $(LRX_ROOT)/flow/crosstalk_report.py --spef $(2).spef --bound $(CROSSTALK_BOUND) \
       --victims $(2).$$corner.victims.tsv --edges $(2).$$corner.edges.tsv \
-      --tag "$(2) $$corner" --report $(2).$$corner.txt > $(2).$$corner.out; \
+      --tag "$(2) $$corner" --report $(2).$$corner.txt \
+      $(if $(6),--targets $(2).$$corner.targets.tsv --target-bound $(6)) > $(2).$$corner.out; \
     tail -1 $(2).$$corner.out; \
     grep -q "^crosstalk: PASS" $(2).$$corner.out || status=1; \
   done; \
