@@ -88,6 +88,6 @@ reason = "reset request, asserted asynchronously and released through each side'
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_elastic_fifo.storage"]
+from = ["u_elastic_fifo.g_entry_gates.g_entry[*].entry"]
 to = ["char_count", "char_data", "char_err", "char_k"]
-reason = "an entry is read on the core side only after its write pointer has crossed through the synchronizer"
+reason = "an entry (a register of its own behind its clock gate) is read on the core side only after its write pointer has crossed through the synchronizer"
