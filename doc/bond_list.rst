@@ -26,8 +26,8 @@ interface specification gives.
 Each bonded lead also gives where its pad sits on the die, in um from the die's lower-left corner as seen
 from the top. The centre column is the centre of the pad cell along its side (y on the west and east sides,
 x on the north and south sides), and the bond x and bond y columns give the centre of its 70 x 70 um bond
-pad, which lies outside the pad cell towards the die edge. The die is 1710.0 um wide and 2920.0 um tall.
-These positions and the die size were taken from the final layout signed off in run 22, and are written into
+pad, which lies outside the pad cell towards the die edge. The die is 1690.0 um wide and 2920.0 um tall.
+These positions and the die size were taken from the final layout signed off in run 50, and are written into
 the tables by ``flow/check_bond_list.py --layout DEF --update RUN``, which changes no other column.
 
 ``flow/check_bond_list.py`` holds these tables to the design and fails on any difference. In layout mode,
@@ -87,16 +87,16 @@ lead  pad         signal     type    pad cell             centre  bond x  bond y
 33    NC
 34    NC
 35    NC
-36    spi_sclk    spi_sclk   input   sg13g2_IOPadIn       485.0   485.0   105.0
-37    spi_cs_n    spi_cs_n   input   sg13g2_IOPadIn       565.0   565.0   105.0
-38    spi_mosi    spi_mosi   input   sg13g2_IOPadIn       645.0   645.0   105.0
-39    spi_miso    spi_miso   output  sg13g2_IOPadOut16mA  725.0   725.0   105.0
-40    vdd_south0  VDD        supply  sg13g2_IOPadVdd      810.0   810.0   105.0
-41    vss_south0  VSS        supply  sg13g2_IOPadVss      900.0   900.0   105.0
-42    core_clk    core_clk   input   sg13g2_IOPadIn       985.0   985.0   105.0
-43    rst_n       rst_n      input   sg13g2_IOPadIn       1065.0  1065.0  105.0
-44    test_mode   test_mode  input   sg13g2_IOPadIn       1145.0  1145.0  105.0
-45    scan_en     scan_en    input   sg13g2_IOPadIn       1225.0  1225.0  105.0
+36    spi_sclk    spi_sclk   input   sg13g2_IOPadIn       475.0   475.0   105.0
+37    spi_cs_n    spi_cs_n   input   sg13g2_IOPadIn       555.0   555.0   105.0
+38    spi_mosi    spi_mosi   input   sg13g2_IOPadIn       635.0   635.0   105.0
+39    spi_miso    spi_miso   output  sg13g2_IOPadOut16mA  715.0   715.0   105.0
+40    vdd_south0  VDD        supply  sg13g2_IOPadVdd      800.0   800.0   105.0
+41    vss_south0  VSS        supply  sg13g2_IOPadVss      890.0   890.0   105.0
+42    core_clk    core_clk   input   sg13g2_IOPadIn       975.0   975.0   105.0
+43    rst_n       rst_n      input   sg13g2_IOPadIn       1055.0  1055.0  105.0
+44    test_mode   test_mode  input   sg13g2_IOPadIn       1135.0  1135.0  105.0
+45    scan_en     scan_en    input   sg13g2_IOPadIn       1215.0  1215.0  105.0
 46    NC
 47    NC
 48    NC
@@ -113,29 +113,29 @@ lead  pad          signal       type    pad cell             centre  bond x  bon
 51    NC
 52    NC
 53    NC
-54    dac_d0       dac_d[0]     output  sg13g2_IOPadOut16mA  560.0   1605.0  560.0
-55    dac_d1       dac_d[1]     output  sg13g2_IOPadOut16mA  640.0   1605.0  640.0
-56    dac_d2       dac_d[2]     output  sg13g2_IOPadOut16mA  720.0   1605.0  720.0
-57    dac_d3       dac_d[3]     output  sg13g2_IOPadOut16mA  800.0   1605.0  800.0
-58    iovdd_east1  IOVDD        supply  sg13g2_IOPadIOVdd    885.0   1605.0  885.0
-59    iovss_east1  IOVSS        supply  sg13g2_IOPadIOVss    975.0   1605.0  975.0
-60    dac_d4       dac_d[4]     output  sg13g2_IOPadOut16mA  1060.0  1605.0  1060.0
-61    dac_d5       dac_d[5]     output  sg13g2_IOPadOut16mA  1140.0  1605.0  1140.0
-62    dac_d6       dac_d[6]     output  sg13g2_IOPadOut16mA  1220.0  1605.0  1220.0
-63    dac_d7       dac_d[7]     output  sg13g2_IOPadOut16mA  1300.0  1605.0  1300.0
-64    dac_clk      dac_clk      input   sg13g2_IOPadIn       1380.0  1605.0  1380.0
-65    dac_clk_out  dac_clk_out  output  sg13g2_IOPadOut16mA  1460.0  1605.0  1460.0
-66    dac_frame    dac_frame    output  sg13g2_IOPadOut16mA  1540.0  1605.0  1540.0
-67    dac_d8       dac_d[8]     output  sg13g2_IOPadOut16mA  1620.0  1605.0  1620.0
-68    dac_d9       dac_d[9]     output  sg13g2_IOPadOut16mA  1700.0  1605.0  1700.0
-69    dac_d10      dac_d[10]    output  sg13g2_IOPadOut16mA  1780.0  1605.0  1780.0
-70    dac_d11      dac_d[11]    output  sg13g2_IOPadOut16mA  1860.0  1605.0  1860.0
-71    iovss_east0  IOVSS        supply  sg13g2_IOPadIOVss    1945.0  1605.0  1945.0
-72    iovdd_east0  IOVDD        supply  sg13g2_IOPadIOVdd    2035.0  1605.0  2035.0
-73    dac_d12      dac_d[12]    output  sg13g2_IOPadOut16mA  2120.0  1605.0  2120.0
-74    dac_d13      dac_d[13]    output  sg13g2_IOPadOut16mA  2200.0  1605.0  2200.0
-75    dac_d14      dac_d[14]    output  sg13g2_IOPadOut16mA  2280.0  1605.0  2280.0
-76    dac_d15      dac_d[15]    output  sg13g2_IOPadOut16mA  2360.0  1605.0  2360.0
+54    dac_d0       dac_d[0]     output  sg13g2_IOPadOut16mA  560.0   1585.0  560.0
+55    dac_d1       dac_d[1]     output  sg13g2_IOPadOut16mA  640.0   1585.0  640.0
+56    dac_d2       dac_d[2]     output  sg13g2_IOPadOut16mA  720.0   1585.0  720.0
+57    dac_d3       dac_d[3]     output  sg13g2_IOPadOut16mA  800.0   1585.0  800.0
+58    iovdd_east1  IOVDD        supply  sg13g2_IOPadIOVdd    885.0   1585.0  885.0
+59    iovss_east1  IOVSS        supply  sg13g2_IOPadIOVss    975.0   1585.0  975.0
+60    dac_d4       dac_d[4]     output  sg13g2_IOPadOut16mA  1060.0  1585.0  1060.0
+61    dac_d5       dac_d[5]     output  sg13g2_IOPadOut16mA  1140.0  1585.0  1140.0
+62    dac_d6       dac_d[6]     output  sg13g2_IOPadOut16mA  1220.0  1585.0  1220.0
+63    dac_d7       dac_d[7]     output  sg13g2_IOPadOut16mA  1300.0  1585.0  1300.0
+64    dac_clk      dac_clk      input   sg13g2_IOPadIn       1380.0  1585.0  1380.0
+65    dac_clk_out  dac_clk_out  output  sg13g2_IOPadOut16mA  1460.0  1585.0  1460.0
+66    dac_frame    dac_frame    output  sg13g2_IOPadOut16mA  1540.0  1585.0  1540.0
+67    dac_d8       dac_d[8]     output  sg13g2_IOPadOut16mA  1620.0  1585.0  1620.0
+68    dac_d9       dac_d[9]     output  sg13g2_IOPadOut16mA  1700.0  1585.0  1700.0
+69    dac_d10      dac_d[10]    output  sg13g2_IOPadOut16mA  1780.0  1585.0  1780.0
+70    dac_d11      dac_d[11]    output  sg13g2_IOPadOut16mA  1860.0  1585.0  1860.0
+71    iovss_east0  IOVSS        supply  sg13g2_IOPadIOVss    1945.0  1585.0  1945.0
+72    iovdd_east0  IOVDD        supply  sg13g2_IOPadIOVdd    2035.0  1585.0  2035.0
+73    dac_d12      dac_d[12]    output  sg13g2_IOPadOut16mA  2120.0  1585.0  2120.0
+74    dac_d13      dac_d[13]    output  sg13g2_IOPadOut16mA  2200.0  1585.0  2200.0
+75    dac_d14      dac_d[14]    output  sg13g2_IOPadOut16mA  2280.0  1585.0  2280.0
+76    dac_d15      dac_d[15]    output  sg13g2_IOPadOut16mA  2360.0  1585.0  2360.0
 77    NC
 78    NC
 79    NC
@@ -153,15 +153,15 @@ lead  pad          signal       type    pad cell             centre  bond x  bon
 83    NC
 84    NC
 85    NC
-86    ref_clk      ref_clk      input   sg13g2_IOPadIn       1185.0  1185.0  2815.0
-87    ret_d4       ret_d[4]     output  sg13g2_IOPadOut16mA  1105.0  1105.0  2815.0
-88    ret_d3       ret_d[3]     output  sg13g2_IOPadOut16mA  1025.0  1025.0  2815.0
-89    ret_clk_out  ret_clk_out  output  sg13g2_IOPadOut16mA  945.0   945.0   2815.0
-90    vss_north0   VSS          supply  sg13g2_IOPadVss      860.0   860.0   2815.0
-91    vdd_north0   VDD          supply  sg13g2_IOPadVdd      770.0   770.0   2815.0
-92    ret_d2       ret_d[2]     output  sg13g2_IOPadOut16mA  685.0   685.0   2815.0
-93    ret_d1       ret_d[1]     output  sg13g2_IOPadOut16mA  605.0   605.0   2815.0
-94    ret_d0       ret_d[0]     output  sg13g2_IOPadOut16mA  525.0   525.0   2815.0
+86    ref_clk      ref_clk      input   sg13g2_IOPadIn       1175.0  1175.0  2815.0
+87    ret_d4       ret_d[4]     output  sg13g2_IOPadOut16mA  1095.0  1095.0  2815.0
+88    ret_d3       ret_d[3]     output  sg13g2_IOPadOut16mA  1015.0  1015.0  2815.0
+89    ret_clk_out  ret_clk_out  output  sg13g2_IOPadOut16mA  935.0   935.0   2815.0
+90    vss_north0   VSS          supply  sg13g2_IOPadVss      850.0   850.0   2815.0
+91    vdd_north0   VDD          supply  sg13g2_IOPadVdd      760.0   760.0   2815.0
+92    ret_d2       ret_d[2]     output  sg13g2_IOPadOut16mA  675.0   675.0   2815.0
+93    ret_d1       ret_d[1]     output  sg13g2_IOPadOut16mA  595.0   595.0   2815.0
+94    ret_d0       ret_d[0]     output  sg13g2_IOPadOut16mA  515.0   515.0   2815.0
 95    NC
 96    NC
 97    NC
