@@ -61,7 +61,7 @@ capture view times the same pins against ``core_clk``, and its worst lane input 
 is +3.316 ns, as in flat timing.
 
 The chip's abstract describes the die as package and board integration see it. It gives the die outline
-(1,710 x 2,920 um) and each of the 70 bond pads, the platform's ``bondpad_70x70`` on TopMetal2, as a
+(1,690 x 2,920 um in release 3.0, 1,710 x 2,920 um up to release 2.1) and each of the 70 bond pads, the platform's ``bondpad_70x70`` on TopMetal2, as a
 pin. A signal pad carries its port's name and direction. A supply pad carries the bond list's net name
 (IOVDD, IOVSS, VDD or VSS) with USE POWER or GROUND, and each supply pin has one port for each of its
 pads. Metal1 to TopMetal1 are blocked over the whole die, and TopMetal2 everywhere except on the pads.

@@ -299,8 +299,10 @@ The core width is set for 50% utilization of standard cells, lanes and SRAMs ove
 The eight SRAMs take 8 x 416.64 x 118.78 um = 0.396 mm2, the four lane blocks 0.22 mm2 and the
 chip's standard cells at DESKEW_DEPTH 64 about 0.49 mm2, so 1.11 mm2 at 50% needs 2.22 mm2, and
 2.22 mm2 / 2,215 um gives a core about 1,000 um wide. The floorplan generator rounds the die up to
-1,710 x 2,920 um with a 1,009 um core (chip floorplan at commit 577394e). The die was 1,660 um wide
-at depth 32 without clock gates (run 04) and 1,600 um with them (run 08).
+1,710 x 2,920 um with a 1,009 um core (chip floorplan at commit 577394e). Release 3.0's lanes are
+smaller (1,008 cells against 1,283, from the entry gates of their elastic FIFOs), and the same rule
+gives 1,690 x 2,920 um with a 989 um core (run 51). The die was 1,660 um wide at depth 32 without clock
+gates (run 04) and 1,600 um with them (run 08).
 
 The SRAMs form one column in four pairs. The upper SRAM of a pair is R0 (pins down) and the lower
 MX (pins up), so both face an 80 um channel that holds the two banks' input and read registers.
@@ -464,12 +466,13 @@ The tree is built by the router's tree builder to this plan:
 
 The tree is planned for a mean insertion delay of at most 2.4 ns and a skew of at most 0.6 ns at the
 slow corner, with the lanes' core registers within 0.1 ns of the top's mean. The insertion delay comes
-to about 2.1 ns: 0.44 ns for the board driver and the input pad, 0.5 ns of trunk in six inverters up the
+to about 2.2 ns: 0.44 ns for the board driver and the input pad, 0.5 ns of trunk in six inverters up the
 column's west edge to the framer beside the playout gap, about 1.2 mm from the pad, four distribution
-levels of about 0.15 ns (1,550 gates, about 1,100 ungated registers and the lane pins at eight a driver
-need 8^4 places), 0.2 ns for the leaf buffer, 0.17 ns for the clock gate and 0.15 ns for the two
-inverters behind it. That is 14 cells after the pad. The fast corner takes about 0.43 of that, about
-0.9 ns. The skew is about 0.35 ns at the slow corner, from the builder's coarse balance of gated against
+levels of about 0.15 ns (950 gates, about 1,000 ungated registers and the lane pins at eight a driver
+need 8^4 places), 0.2 ns for the leaf buffer, 0.17 ns for the clock gate and about 0.15 ns for the buffer
+behind it. A deskew FIFO's branch adds its coarse gate and the level of buffers between it and the word
+gates, about 0.3 ns, and the builder balances the other branches against it. That is 13 to 16 cells after
+the pad. The fast corner takes about 0.45 of that, about 1.0 ns. The skew is about 0.3 ns at the slow corner, from the builder's coarse balance of gated against
 ungated branches and of the SRAM channels' branches against the rest. With 5% derates a check pays 10%
 of the clock delay that its two registers do not share, about 0.11 ns here against about 0.2 ns for the
 first layout's tree of 2.8 ns with 1.1 ns of skew (run 15).
@@ -495,15 +498,18 @@ chip, from the pad to the register clock pins without derates:
 corner   levels  insertion, min to max (ns)  mean     skew     1st to 99th         SRAM clock pins
                                                                percentile (ns)     (ns)
 =======  ======  ==========================  =======  =======  ==================  ================
-slow     13-16   2.12 to 2.34                2.22 ns  0.22 ns  2.14 to 2.32        1.81 to 2.09
-fast     13-16   0.95 to 1.06                1.00 ns  0.11 ns  0.96 to 1.05        0.81 to 0.95
+slow     13-16   2.13 to 2.43                2.31 ns  0.30 ns  2.20 to 2.42        1.86 to 2.21
+fast     13-16   0.95 to 1.14                1.05 ns  0.19 ns  0.96 to 1.13        0.88 to 1.08
 =======  ======  ==========================  =======  =======  ==================  ================
 
-The tree has 3,380 buffers at the top, 44 inside the lanes, and 1,558 clock gates (run 41, release
-2.0). The tree meets the plan. The lanes' core registers are reached 2.241 ns after the pad on average,
-against 2.216 ns at the top. Release 1.3's tree, after release 1.2's ECO, gave 2.420 ns mean and
-0.312 ns of skew (run 34), and release 1.1's 2.38 ns (run 28). Sign-off's clock checks pass, and every register on a port path stays within its limit of
-the mean.
+The tree has 1,360 buffers at the top, 56 inside the lanes, and 946 clock gates (run 51, release 3.0),
+against 3,380 buffers and 1,558 gates in release 2.0 (run 41), whose tree gave 2.22 ns mean and 0.22 ns of
+skew. The tree meets the plan. The lanes' core registers are reached 2.298 ns after the pad on average,
+against 2.311 ns at the top. The mean rose by 0.09 ns against release 2.0, since the coarse gates add a
+gate and a level above the deskew FIFOs' word gates and the builder balances the rest of the tree against
+them, while the inverter pairs that came out behind the gates gave back part of it. Release 1.3's tree,
+after release 1.2's ECO, gave 2.420 ns mean and 0.312 ns of skew (run 34), and release 1.1's 2.38 ns (run
+28). Sign-off's clock checks pass, and every register on a port path stays within its limit of the mean.
 
 While the builder was kept out of the regions (run 22), the inverter behind each gate stood outside its
 gate's region, 87 um away on average. In the playout gap that was the SRAM channel below it, 200 um from
