@@ -45,6 +45,10 @@ tree-slew         flow/tree_slew.tcl              transition on every pin of the
                                                   test-mode select trees, which the functional constraints
                                                   hold by case analysis, at the slow corner; fails above
                                                   0.75 ns or when a tree reads no transition
+own-power         flow/power_target.py            sign-off's chip power over the workload at the typical
+                                                  corner less the pads, at most 27.4 mW, and the pads within
+                                                  1% of 61.24 mW (release 3.0's target); fails on a missing
+                                                  figure
 own-placed-data   flow/placed_parasitics.tcl      placed stand-ins: netlists and estimated parasitics
 ================  ==============================  ============================================================
 
@@ -53,8 +57,8 @@ Utilization per region is held by the floorplan check of the flow and is not rep
 From release 2.0 ``make signoff`` runs these checks after both levels' sign-off with
 ``make -f flow/flow.mk release-checks``, on sign-off's data of ``lrx_lane`` and ``lrx_chip``, together
 with scan shift through every chain of both routed levels, the bond list, the signal layers, the
-utilization, the reset report, the crosstalk check, data-slew on sign-off's slow-corner parasitics and
-tree-slew. The crosstalk check extracts the routed databases itself (specification, "Crosstalk bound").
+utilization, the reset report, the crosstalk check, data-slew on sign-off's slow-corner parasitics,
+tree-slew and, from release 3.0, the power target. The crosstalk check extracts the routed databases itself (specification, "Crosstalk bound").
 Releases 1.2, 1.3 and 2.1 ran theirs on their ECO chips through the ECO makefiles at their own commits.
 
 Flat timing
@@ -155,6 +159,18 @@ adds them per rail. The specification allows 3% per rail across the hierarchy, s
 chip and 1% in a lane. A rail of the chip that no lane draws from carries the chip's drop alone, and a
 lane rail that the chip does not have fails. The sum adds each level's worst point, wherever it lies,
 so it is pessimistic.
+
+Power target
+------------
+
+Release 3.0 must bring sign-off's power less the pads to at most 27.4 mW over ``test=workload`` at the
+typical corner, 15% below run 45's 32.28 mW, with the pads within 1% of run 45's 61.24 mW, which the
+board's loads set. ``make -f flow/flow.mk own-power`` reads ``power_mw`` and ``pad_power_mw`` from the
+chip's sign-off report and the lane's ``power_mw``, which sign-off counts four times in the chip's total,
+and fails on a missing or unread figure. On run 45's report it failed as it should (32.284 mW), and on a
+report without the pad figure it failed as unread. The breakdown by net class and each lane instance on
+the chip workload's activity come from the flow's power report (``chip-power``, ``lane-power``), which
+the record of run 46 describes.
 
 Scan enable and test-mode transition
 ------------------------------------
