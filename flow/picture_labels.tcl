@@ -150,6 +150,26 @@ if {[info exists ::env(LRX_CLOSE_PATTERNS)] && $::env(LRX_CLOSE_PATTERNS) ne ""}
       }
     }
   }
+  # With LRX_CLOSE_FANOUT the matched cells' fan-out joins them, through buffers and inverters down to the
+  # first other cells (a clock gate's subtree and the gates below it, say)
+  if {[info exists ::env(LRX_CLOSE_FANOUT)] && $::env(LRX_CLOSE_FANOUT)} {
+    set work $cells
+    foreach inst $cells { set seen([$inst getName]) 1 }
+    while {[llength $work]} {
+      set inst [lindex $work end]
+      set work [lrange $work 0 end-1]
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        foreach load [[$iterm getNet] getITerms] {
+          set next [$load getInst]
+          if {![$load isInputSignal] || [info exists seen([$next getName])]} continue
+          set seen([$next getName]) 1
+          lappend cells $next
+          if {[regexp {^sg13g2_(buf|inv)_[0-9]+$} [[$next getMaster] getName]]} { lappend work $next }
+        }
+      }
+    }
+  }
   puts "picture: [llength $cells] cells match $::env(LRX_CLOSE_PATTERNS)"
   if {[llength $cells] == 0} {
     error "no cell matches $::env(LRX_CLOSE_PATTERNS) in $::env(LRX_DEF)"

@@ -23,6 +23,8 @@ CLOSE_PNG ?= $(LRX_ROOT)/runs/lrx_chip_spare_close.png
 CLOSE_REACH ?= 150
 CLOSE_SIZE ?= 60
 CLOSE_WIDTH ?= 1200
+# CLOSE_FANOUT=1 adds each matched cell's fan-out through buffers and inverters to the first other cells
+CLOSE_FANOUT ?= 0
 
 .PHONY: chip-pictures
 chip-pictures:
@@ -31,7 +33,7 @@ chip-pictures:
 	LRX_LEFS="$(PICTURE_LEFS)" LRX_DEF=$(PICTURE_DEF) LRX_PNG=$(PICTURE_PNG) LRX_WIDTH=$(PICTURE_WIDTH) \
 	  LRX_SRAM_MASTER=$(SRAM) LRX_LANE_MASTER=lrx_lane \
 	  LRX_CLOSE_PATTERNS='$(CLOSE_CELLS)' LRX_CLOSE_PNG=$(CLOSE_PNG) LRX_CLOSE_REACH=$(CLOSE_REACH) \
-	  LRX_CLOSE_SIZE=$(CLOSE_SIZE) LRX_CLOSE_WIDTH=$(CLOSE_WIDTH) \
+	  LRX_CLOSE_SIZE=$(CLOSE_SIZE) LRX_CLOSE_WIDTH=$(CLOSE_WIDTH) LRX_CLOSE_FANOUT=$(CLOSE_FANOUT) \
 	  $(LABELLED_PICTURE) $(LRX_ROOT)/flow/picture_labels.tcl > $(PICTURE_LOG) 2>&1 || \
 	  { tail -5 $(PICTURE_LOG); exit 1; }
 	@grep "^picture:" $(PICTURE_LOG)
