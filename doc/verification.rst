@@ -288,6 +288,17 @@ rst_n and its DAC pin check were added, and were not repeated since.
 Mutants
 -------
 
+Release 3.0 (run 51, ``make signoff`` of f6f25b9, on the locked testbench): the chip's draw catches 28
+of 30 and 18 of 20, the lane's 27 of 30 (one more proved equivalent) and 20 of 20, with lines at 99.19%
+and branches at 98.27% at the chip. The RTL changes of the release moved the mutants' numbers by one in
+places. The chip's survivors are 26 (release 2.1's 25), 103 and 108, answered as below, and the new 25,
+which inverts the core clock at the answer queue's coarse gate and so moves the queue's writes by half a
+cycle. No pin shows it, and the return lane's unit bench catches it with its check that each gated
+clock edge falls on a rising clock edge (seen failing on a copy of the RTL with the mutation by hand).
+The lane's survivors are 9 and 21 (release 2.1's 8 and 20) and the new 6, the lane clock inverted at
+one elastic FIFO entry's gate, which the lane unit bench catches the same way. No mutant that release
+2.1 caught survives.
+
 The sign-off draws 30 mutants over all modules and 20 more in control logic from the text of each
 expression, so the draw changes only with the RTL, and a changed bench meets the same mutants.
 The chip's draw covers the lanes as well. The mutants are numbered as in the sign-off's
@@ -497,9 +508,15 @@ cases that the chip's pins cannot set up or time.
 folder           unit                  what it checks
 ===============  ====================  ============================================================
 control          lrx_control           SPI accesses, register map, counters, domain resets (the
-                                       underflow toggle's by rst_n alone) and test-mode resets
+                                       underflow toggle's by rst_n alone) and test-mode resets;
+                                       CONTROL bit 3 read back, kept by a soft-reset write and
+                                       cleared by rst_n
 deskew           lrx_deskew            the deskew unit with a behavioural transmitter and four lane
                                        models
+deskew_fifo      lrx_deskew_fifo       the coarse gate: gated clock edges only in cycles with a
+                                       write or scan_en, each on a rising clk edge; a write after
+                                       idle stretches of 1 to 40 cycles, back-to-back writes,
+                                       writes with pops and during flush, 20,000 random cycles
 deskew_column    lrx_deskew_column     in x1 and x2, columns start only at /SC/ or /PD/ or at the
                                        count after the previous column, and runs of pops led by
                                        /K/, /A/ or /R/ are dropped whole
@@ -507,11 +524,15 @@ framer           lrx_framer            the packet length comes only from a count
                                        count over 128 ends the packet as a length error
 lane             lrx_lane,             every 10-bit code from both disparities, and character
                  lrx_decode_8b10b      streams on both lane clock edges against the count and
-                                       idle-drop rules
+                                       idle-drop rules; each elastic FIFO entry clock against its
+                                       write cycles, and scan_en opening all eight
 path             lrx_packet_path       answers, samples at the DAC, latency and rate from deskewed
-                                       columns, underflows against the bench's own reference
+                                       columns, underflows against the bench's own reference; the
+                                       converter FIFO's coarse gate edges, with part of the
+                                       traffic under scan_en
 return           lrx_return_lane       line code, idle rules, compensation, width symbols, answer
-                                       order, drops on a full or reset queue
+                                       order, drops on a full or reset queue; the answer queue's
+                                       coarse gate edges, with part of the traffic under scan_en
 status_crossing  lrx_status_crossing   values only in the order held, and a change on an idle
                                        crossing within 67.5 ns
 underflow        lrx_dac_out,          UNDERFLOWS against the underflows sent, with random

@@ -89,3 +89,11 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,commit
 45,lrx_chip-meco,drc with the extra rules (lanes as black boxes),,,,,0,,92da4bd
 45,lrx_lane,drc with the extra rules,,,,,0,,92da4bd
 47,lrx_chip,routed and downsized (flow report; development build),0.651,0.000,0.095,,0,1372273,ccef550
+48,lrx_lane,routed (sign-off),1.981,0.000,0.088,,0,29440,6aa85a5+99e9b2c
+48,lrx_chip,routed (sign-off; electrical and crossings failed),0.674,0.000,0.111,0,0,770761,6aa85a5+99e9b2c
+49,lrx_chip,routed and downsized (flow report; crosstalk failed at slow),0.656,0.000,0.065,,0,,7b77068
+50,lrx_chip,routed after crosstalk repair (sign-off with --record),0.659,0.000,0.054,0,0,773422,132d516
+50,lrx_lane,routed (sign-off with --record),1.959,0.000,0.083,,0,27827,132d516
+51,lrx_lane,release 3.0 (sign-off and release run),1.959,0.000,0.083,,0,27827,f6f25b9
+51,lrx_chip,release 3.0 (sign-off and release run),0.659,0.000,0.054,0,0,773422,f6f25b9
+51,lrx_lane,drc with the extra rules,,,,,0,,f6f25b9
