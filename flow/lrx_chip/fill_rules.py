@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Metal fill rules for the chip: the platform's rules with smaller shapes and the kit's spacing on Metal2 to Metal5."""
+"""Metal fill rules for the chip: the platform's rules with smaller shapes and the kit's spacing on Metal2 to Metal5,
+and no TopMetal fill."""
 
 import argparse
 import json
@@ -27,6 +28,11 @@ def main():
         fill["height"] = [min(size, 2.0) for size in SHAPES] if along_x else SHAPES
         fill["space_to_fill"] = SPACING
         fill["space_to_non_fill"] = SPACING
+    # The kit's fill script fills TopMetal1 and TopMetal2 over the whole die after this, and its shapes met
+    # this fill's at the core's east edge 2 to 3 um apart, under the kit's 3 um filler spacing (TM2Fil.b,
+    # 204 markers on run 51's 1,690 um die), so the TopMetal layers are left to it alone.
+    for name in ("TopMetal1", "TopMetal2"):
+        del rules["layers"][name]
     with open(args.chip_rules, "w") as handle:
         json.dump(rules, handle, indent=2)
 
