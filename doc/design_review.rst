@@ -144,7 +144,7 @@ M1     A scan chain leaves on the dac_d[15] pad.    serious   The mux's select i
        flop holds a 1 (a 0011 flush reads 1010)               the format mux                            stage carrying ones in
                                                                                                         chain 6 (run 45), and on
                                                                                                         release 3.0's layout (run
-                                                                                                        51); the bench's pin check
+                                                                                                        52); the bench's pin check
                                                                                                         of the gate was taken out
                                                                                                         (run 44, verification plan)
 M2     The plan's data path has link_reset clear    moderate  None to the function: the interface       test=resets,
@@ -184,30 +184,30 @@ P1     Lane 2's clock stops mid-traffic with its    serious   None needed: the i
        their deskew FIFOs, are failed, and x1                 empty on an overflow, and the bench's     RTL and on release 3.0's
        retrains on the dead lane                              lane_failure run already stops lane 3's   final netlist (sign-off's
                                                               and lane 2's clocks (second review, C1)   bench and gate simulation,
-                                                                                                        run 51)
+                                                                                                        run 52)
 P2     Post-route downsizing turns a buf_8          moderate  A swap stands only with setup, hold,      the downsizing stage's own
        repeater on a long bus with slack into a               transition, capacitance and fanout        check on a new extraction
        buf_1; transition rises from 0.2 to 1.6 ns             inside their limits at both corners on a  (failed as it must on a
        against the 0.75 ns limit while setup                  new extraction; clock cells, drivers of   net that the router
        still passes                                           nets under the crosstalk check, port      lengthened, run 47);
                                                               registers and forwarded-clock cells stay  sign-off's electrical
-                                                              out (flow/lrx_chip/downsize.tcl)          check and data-slew, run 51
+                                                              out (flow/lrx_chip/downsize.tcl)          check and data-slew, run 52
 P3     A deskew FIFO leaf driven straight by a      moderate  The crosstalk check runs on every clock,  make -f flow/flow.mk
        weak clock gate holds low between writes               clear, scan enable and test-mode net of   crosstalk on the routed
        beside a switching write bus; a 0.1 glitch             the new layout at both corners, the       chip and lane at both
        becomes 0.3 to 0.4 of the supply and a                 gated leaves included                     corners, listing the
        false edge overwrites an entry                                                                   worst gated leaves (runs
-                                                                                                        47 to 51)
+                                                                                                        47 to 52)
 P4     Sign-off counts each lane with its own       moderate  The target is judged on sign-off's        flow/power_breakdown.py
        run's 1.158 mW, four times, though lanes 0             figure in both runs, and the breakdown    and make -f flow/flow.mk
        and 2 carry high bytes and 1 and 3 low                 gives each lane instance on the chip      lane-power (run 46 on run
-       bytes                                                  workload's activity                       45's build, run 51 on
+       bytes                                                  workload's activity                       45's build, run 52 on
                                                                                                         release 3.0's)
 P5     In capture mode every domain runs on         moderate  None needed: the capture-mode             the own flat timing in
        core_clk, so a lane's Gray pointer into its            constraints time every path on            capture mode, setup and
        core-side synchronizer is a path between               core_clk, crossings included, and the     hold at both corners, on
        two trees, untimed in functional mode                  new tree is read again                    release 3.0's layout
-                                                                                                        (runs 48 and 51)
+                                                                                                        (runs 48 and 52)
 =====  ===========================================  ========  ========================================  ==========================
 
 The protocol models found two further rules that the plan left implicit: a packet's write base is

@@ -301,7 +301,7 @@ chip's standard cells at DESKEW_DEPTH 64 about 0.49 mm2, so 1.11 mm2 at 50% need
 2.22 mm2 / 2,215 um gives a core about 1,000 um wide. The floorplan generator rounds the die up to
 1,710 x 2,920 um with a 1,009 um core (chip floorplan at commit 577394e). Release 3.0's lanes are
 smaller (1,008 cells against 1,283, from the entry gates of their elastic FIFOs), and the same rule
-gives 1,690 x 2,920 um with a 989 um core (run 51). The die was 1,660 um wide at depth 32 without clock
+gives 1,690 x 2,920 um with a 989 um core (run 52). The die was 1,660 um wide at depth 32 without clock
 gates (run 04) and 1,600 um with them (run 08).
 
 The SRAMs form one column in four pairs. The upper SRAM of a pair is R0 (pins down) and the lower
@@ -502,7 +502,7 @@ slow     13-16   2.13 to 2.43                2.31 ns  0.30 ns  2.20 to 2.42     
 fast     13-16   0.95 to 1.14                1.05 ns  0.19 ns  0.96 to 1.13        0.88 to 1.08
 =======  ======  ==========================  =======  =======  ==================  ================
 
-The tree has 1,360 buffers at the top, 56 inside the lanes, and 946 clock gates (run 51, release 3.0),
+The tree has 1,360 buffers at the top, 56 inside the lanes, and 946 clock gates (run 52, release 3.0),
 against 3,380 buffers and 1,558 gates in release 2.0 (run 41), whose tree gave 2.22 ns mean and 0.22 ns of
 skew. The tree meets the plan. The lanes' core registers are reached 2.298 ns after the pad on average,
 against 2.311 ns at the top. The mean rose by 0.09 ns against release 2.0, since the coarse gates add a

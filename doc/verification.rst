@@ -288,7 +288,7 @@ rst_n and its DAC pin check were added, and were not repeated since.
 Mutants
 -------
 
-Release 3.0 (run 51, ``make signoff`` of f6f25b9, on the locked testbench): the chip's draw catches 28
+Release 3.0 (run 52, ``make signoff`` of db49cea, on the locked testbench): the chip's draw catches 28
 of 30 and 18 of 20, the lane's 27 of 30 (one more proved equivalent) and 20 of 20, with lines at 99.19%
 and branches at 98.27% at the chip. The RTL changes of the release moved the mutants' numbers by one in
 places. The chip's survivors are 26 (release 2.1's 25), 103 and 108, answered as below, and the new 25,

@@ -94,6 +94,9 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,commit
 49,lrx_chip,routed and downsized (flow report; crosstalk failed at slow),0.656,0.000,0.065,,0,,7b77068
 50,lrx_chip,routed after crosstalk repair (sign-off with --record),0.659,0.000,0.054,0,0,773422,132d516
 50,lrx_lane,routed (sign-off with --record),1.959,0.000,0.083,,0,27827,132d516
-51,lrx_lane,release 3.0 (sign-off and release run),1.959,0.000,0.083,,0,27827,f6f25b9
-51,lrx_chip,release 3.0 (sign-off and release run),0.659,0.000,0.054,0,0,773422,f6f25b9
+51,lrx_lane,first release build (sign-off and release run),1.959,0.000,0.083,,0,27827,f6f25b9
+51,lrx_chip,first release build (sign-off and release run),0.659,0.000,0.054,0,0,773422,f6f25b9
 51,lrx_lane,drc with the extra rules,,,,,0,,f6f25b9
+51,lrx_chip,drc with the extra rules (TM2Fil.b),,,,,204,,f6f25b9
+52,lrx_lane,release 3.0 (sign-off and release run),1.959,0.000,0.083,,0,27827,db49cea
+52,lrx_chip,release 3.0 (sign-off and release run),0.659,0.000,0.054,0,0,773422,db49cea
