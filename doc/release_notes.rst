@@ -1,6 +1,116 @@
 Electrum-LRX release notes
 ==========================
 
+Release 3.0
+-----------
+
+Release 3.0 is commit db49cea, a new set of base layers. It builds release 2.1's sample format select
+from ``rtl/`` and recovers core power, and keeps the pads and their order, the SRAM column, the regions,
+the 30 spare sets, the scan architecture and every limit. One ``make signoff`` of that commit from a clean
+checkout with an empty build folder and an empty HOME (run 52) gave the sign-off column below, every own
+check passed on it, and ``signoff/pending`` is empty, so release 3.0 is signed off. A first such run of
+f6f25b9 (run 51) passed everything but the kit's extra DRC rules on the chip, where the database's
+TopMetal2 fill met the kit's fill script's under its 3 um filler spacing (TM2Fil.b), and db49cea leaves
+the TopMetal layers to the kit's script; every sign-off figure of the two runs is the same. The release runs, the
+kit's extra DRC rules on the chip and on the lane, and ``make handoff`` were run on its build.
+
+=================  ==========================  ==========================
+configuration      sign-off, run 52            release run, run 52
+=================  ==========================  ==========================
+lrx_lane           SIGNOFF PASS (28 passed)    SIGNOFF PASS (28 passed)
+lrx_chip           SIGNOFF PASS (31 passed)    SIGNOFF PASS (31 passed)
+=================  ==========================  ==========================
+
+The kit's extra DRC rules passed on the chip (``signoff/lrx_chip_extra.toml``, ``--only drc``, lanes as
+black boxes) and on the lane (``signoff/lrx_lane_extra.toml``, which reports that density was not
+checked). ``make handoff`` ended with HANDOFF CHECK PASS, with no output that drives nothing and no spare
+cell taken, and ``make handoff-timing RUN=52`` with HANDOFF TIMING PASS.
+
+Power over ``test=workload`` at the typical corner, sign-off's figures:
+
+======================  ===============  ===============  ==========
+group (mW)              run 45 (2.1)     run 52 (3.0)     change
+======================  ===============  ===============  ==========
+total                   93.52            85.60            -8.5%
+pads                    61.24            61.24            -0.01%
+less the pads           32.28            24.36            -24.5%
+clock network           14.74            7.53             -48.9%
+registers               10.11            10.10            -0.1%
+logic                   2.54             2.46             -3.1%
+macros (lanes, SRAMs)   4.89             4.27             -12.6%
+======================  ===============  ===============  ==========
+
+What changed:
+
+- Function: none. The format select is release 2.1's, now in ``rtl/``, without the test_mode gate on its
+  select, since the scan stitching puts each chain's output mux at the ``dac_d`` pad after the format mux.
+  Release 2.1's testbench is the locked testbench, and it passes unchanged on every change of this
+  release. ``lrx_chip-meco`` and the ECO's files stay at release 2.1's commit.
+- Coarse clock gates (RTL): one gate above the 128 word gates of each deskew FIFO's storage, enabled by
+  the ``input_valid`` register (open in 30.8% of core cycles), and one each on the converter FIFO's and the
+  answer queue's storage, enabled by the playout's ``out_valid`` and the accept unit's ``answer_valid``
+  registers. Each enable comes straight from a register, and the gate's setup is read at the slow corner
+  with its own clock arrival (at least +4.5 ns). Every gate's test enable is ``scan_en``.
+- Lane (RTL): each of the elastic FIFO's eight entries has its own clock gate, since synthesis gates no
+  enable behind the lane's clock mux. The lane falls from 1,283 to 1,008 cells and its power from 1.158 to
+  1.003 mW in its own run.
+- Clock tree: the tree builder's inverter pair behind each gate is taken out and one buffer beside the gate
+  drives its registers; gates are copied only over 200 um of register span (16 copies, against about 650);
+  the builder's own cell sizes stand but for the drivers of long clock, clear, scan enable and test-mode
+  nets; the wide rule goes by each net's span. The clock network's power fell from 14.74 to 7.53 mW.
+- After routing: a downsizing stage steps cells with setup to spare down a size, each swap kept only with
+  every limit met at both corners on a new extraction (design review P2), and a crosstalk repair stage
+  routes again, on the wide rule at five times the spacing, every net over 0.28 of the supply. Two-pin
+  clear, scan enable and test-mode nets over 300 um are split after global routing.
+- The flow's final report extracts the final DEF in OpenROAD with the kit's rules, which gives sign-off's
+  extraction, so shift mode is now within 3 ps of sign-off like functional mode (run 47). The flow's power
+  report (``chip-power``, ``lane-power``) and the breakdown by net class (``flow/power_breakdown.py``, run
+  46) judge a layout on the workload's activity before sign-off, and ``own-power`` holds sign-off's figure
+  to the target.
+- The die is 1,690 x 2,920 um, 20 um narrower than release 2.0's, since the floorplan generator sizes the
+  width for 50% utilization at synthesis and the lanes are smaller. The bond list's positions follow it,
+  and the pad order is unchanged.
+
+What moved against release 2.1 (run 45 against run 52; the record of runs 48 to 51 gives the table from
+``flow/compare_runs.py`` and the causes): the chip's setup at the slow corner fell from
++0.978 to +0.771 ns on the SRAM read path, whose bank read registers now take their clock through one
+buffer behind their gate in place of the inverter pair (not traced further); hold in shift mode at the
+fast corner from +0.132 to +0.054 ns on the width crossing's held register into its ref_clk copy, which
+shift mode times on core_clk between two trees whose arrivals moved; recovery and removal fell by up to
+0.9 and 1.2 ns with the split trunk nets and the resized reset drivers, and stay at +2.03 ns and +0.34 ns
+or more; the core clock's mean insertion rose from 2.217 to 2.311 ns, with the coarse gates' level
+above the deskew FIFOs, and its pin slew at typical from 56 to 114 ps, with one buffer behind each gate;
+sign-off's clock skew figure from 0.748 to 0.850 ns (the own report's register skew is 0.300 ns); chip
+mutants caught from 29 to 28 of 30, with the new survivor 25; wire length by 0.65% and static IR drop by
+0.003 points. In the lane, the entry gates add a gate to the write side's clock, so its sign-off clock
+latency rose from 0.625 to 0.821 ns and its skew from 0.187 to 0.388 ns, hold fell from +0.088 to
++0.083 ns, and the mutants caught from 28 to 27 of 30, with the new survivor 6. Every other figure is
+where run 45 put it or better.
+
+Open items of release 3.0
+-------------------------
+
+- Lever 4 of the plan (enables on registers that reload the same value) is not built. Its first trial,
+  a load enable on the deskew's 56 input register bits, came out of synthesis as a D-input mux with 243
+  more cells and no clock power saved, and was taken back. The 785 ungated registers whose output toggles
+  in under 10% of cycles still take 3.65 mW (run 52's breakdown), the largest share left.
+- The downsizing stage saves under 0.1 mW on the workload and routes about 1,900 nets again. It is kept,
+  since its checks pass, but it is no lever of weight, and it leaves registers alone.
+- The crosstalk margin is thin: the chip reads 0.297 of the supply at the fast corner after the repair
+  stage's three rounds, and which nets pass 0.28 changes with each routing.
+- Hold in shift mode at the fast corner is +0.054 ns, the smallest margin of the release.
+- Three functional port classes at the slow corner read 54 to 57 ps pessimistic in the flow's final
+  report against sign-off, from the router's timer (run 47); shift mode is within 3 ps.
+- The scan swap reports one clock gate that keeps a test enable of its own; the placed check finds every
+  gate's test enable on the scan enable tree, and the gate was not identified.
+- New mutant survivors (chip 25, lane 6) move a write by half a cycle at one clock gate's pin and show at
+  no pin of the chip; the return-lane and lane unit benches catch them.
+- The flow's power report reads 24.09 mW less the pads against sign-off's 24.36 mW on run 52, and leaves 1,084
+  of 119,443 pins without the workload's activity, mostly hold buffers (run 52).
+- The hand-off check's cases in ``tests/cases`` are written against release 2.0's netlist.
+- The older open items of release 2.1 stand (the second mutant draw, the bench without delays), but for
+  the shift-mode report, which release 3.0 closes.
+
 Release 2.1
 -----------
 

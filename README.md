@@ -3,61 +3,61 @@
 Electrum-LRX is a standalone receiver chip on IHP SG13G2. A baseband DSP sends sample packets over a
 four-lane Serial RapidIO-style link (500 Mbaud a lane), and the chip plays the samples into one 16-bit DAC
 at up to 90 MSPS. Every packet is answered on a one-lane return link with accepted, retry or not-accepted,
-so the DSP replays from its own buffer. The core runs at 133 MHz. The design has about 24,900 cells at
-synthesis (19,783 at the top and four lanes of 1,283) with eight 256x32 SRAMs in a 70-pad ring, and each
+so the DSP replays from its own buffer. The core runs at 133 MHz. The design has about 23,800 cells at
+synthesis (19,757 at the top and four lanes of 1,008) with eight 256x32 SRAMs in a 70-pad ring, and each
 lane is a hardened partition placed four times. The plan's size of about 30,000 cells assumed no clock
 gates and is corrected to the measured one at the largest deskew depth, 64 (specification, "Size estimate
 and deskew depth").
 
-![Chip after routing, release 2.1 (run 45): lanes, SRAM banks and regions labelled](runs/lrx_chip_final.png)
+![Chip after routing, release 3.0 (run 52): lanes, SRAM banks and regions labelled](runs/lrx_chip_final.png)
 
-Close views of release 2.1's metal-only ECO (run 45): the spare cells it took, with their nets, in
-`runs/lrx_chip_meco_close*.png`. Release 2.0's chip (run 41): one spare-cell set in
-`runs/lrx_chip_spare_close*.png`, and the SRAM clock feed's trunk and chain buffers with their nets in
-`runs/lrx_chip_clock_close*.png`. Close views of release 1.3's functional ECO are in
+A close view of one deskew FIFO's coarse clock gate with the subtree behind it (run 52) is in
+`runs/lrx_chip_coarse_gate_close*.png`. Close views of earlier releases: release 2.1's metal-only ECO in
+`runs/lrx_chip_meco_close*.png`, release 2.0's spare-cell set and SRAM clock feed in
+`runs/lrx_chip_spare_close*.png` and `runs/lrx_chip_clock_close*.png`, and release 1.3's functional ECO in
 `runs/lrx_chip_feco_close_*.png`.
 
 ## Targets and results
 
-HEAD builds release 2.1. `make signoff` rebuilds release 2.0 from `rtl/` (both levels to GDS with the
-reset, pad and clock trees, the clock wiring rules and the spare cells built in), then builds the sample
-format select (CONTROL bit 3, offset binary for the DAC) into that routed chip by a metal-only ECO on its
-spare cells (`eco/`), signs off `lrx_lane`, `lrx_chip` and the ECO chip `lrx_chip-meco`, and runs the own
-checks on the ECO chip with the lane (`make -f eco/meco.mk meco-checks`). Release 2.1 is commit 92da4bd,
-and every figure below comes from run 45, one `make signoff` of that commit on a clean checkout with an
-empty build folder: **SIGNOFF PASS for `lrx_lane` (28 passed), `lrx_chip` (31 passed, release 2.0 rebuilt
-with its final DEF equal to run 41's) and `lrx_chip-meco` (32 passed)**, and every own check passes on the
-ECO chip. `signoff/pending` is empty, so release 2.1 is signed off. The commits after 92da4bd change
-the hand-off's spare-cell file and check, the bus plan's table of buses and the documents only.
-Release 2.0 (ef4a6ec, run 41), 1.3 (c2ebb64), 1.2 (dd01452), 1.1 (60e93b1) and 1.0 (6b40349) are built
-at their own commits, a clean clone beside the lock with `make signoff`, and are described in
-[doc/release_notes.rst](doc/release_notes.rst).
+HEAD builds release 3.0. `make signoff` builds both levels from `rtl/` to GDS, with the sample format
+select (CONTROL bit 3) in the RTL and no ECO stage, signs off `lrx_lane` and `lrx_chip`, and runs the own
+checks. Release 3.0 recovers core power: coarse clock gates above the word gates of the deskew, converter
+and answer FIFOs, a clock gate on each entry of the lanes' elastic FIFOs, one buffer behind each clock
+gate in place of the tree builder's inverter pair, a clock tree sized and wired by each net's span, and
+downsizing and crosstalk repair stages after routing (release notes). Release 3.0 is commit db49cea,
+and every figure below comes from run 52, one `make signoff` of that commit on a clean checkout with an
+empty build folder: **SIGNOFF PASS for `lrx_lane` (28 passed) and `lrx_chip` (31 passed)**,
+and every own check passes. `signoff/pending` is empty, so release 3.0 is signed off. The commits after
+db49cea change documents, generated tables and pictures only. Release 2.1
+(92da4bd, run 45, the ECO chip `lrx_chip-meco`), 2.0 (ef4a6ec, run 41), 1.3 (c2ebb64), 1.2 (dd01452),
+1.1 (60e93b1) and 1.0 (6b40349) are built at their own commits, a clean clone beside the lock with
+`make signoff`, and are described in [doc/release_notes.rst](doc/release_notes.rst).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| Core clock | 7.5 ns, setup slack at least 0 with 0.25 ns uncertainty and 5% OCV | chip +0.829 ns slow (the DAC port; SRAM read path +0.977 ns), +0.554 ns fast (the DAC port, through the format mux); lane +1.981 ns slow | 45 |
-| Hold, every corner | at least 0 (0.05 ns uncertainty) | chip +0.132 ns (shift, fast), +0.138 ns (func, fast); lane +0.088 ns | 45 |
-| Core clock tree | mean insertion at most 2.4 ns, skew at most 0.6 ns at the slow corner, lanes within 0.1 ns of the top | 2.217 ns mean, 0.221 ns skew, lanes 2.241 ns against 2.216 ns (`own-clock-tree`) | 45 |
-| Reset trees | recovery and removal of every synchronized reset at both corners | link reset 12 to 27 cells for 1,412 pins, recovery +2.93 ns at the slow corner, worst removal +0.22 ns at the fast corner (sign-off); every reset's figures in the specification's reset table (`chip-reset-report`) | 45 |
-| Crosstalk | peak glitch at most 0.3 of the supply on nets ahead of clears, clock pins, the scan enable and the test-mode select | lane 0.233 slow, 0.225 fast; chip 0.250 slow, 0.276 fast, the ECO's nets included (`make -f eco/meco.mk meco-checks`) | 45 |
-| Data transition | at most 0.75 ns on the core and lane clocks' data paths, and on the scan enable and test-mode trees | worst 0.619 ns chip, 0.434 ns lane (`data-slew`); 0.198 ns on the trees (`tree-slew`) | 45 |
-| Throughput | at least 90 MSPS with back-to-back 256-byte payloads | 90.01 MSPS (`test=workload`, in both formats) | 45 |
-| Data latency | at most 12 core cycles | 9 cycles on the RTL, and 9 on the chip's final netlist for the shortest and longest packet and the bank-conflict candidates | 45 |
-| Lane input window | data 1.0 to 4.0 ns after each lane clock edge | met (sign-off, pin-timed, both edges) | 45 |
-| DAC port | 5.0 ns / 1.0 ns to the forwarded clock, 10 pF | met at both corners (sign-off slack and port skew), setup +0.554 ns at the fast corner | 45 |
-| Static IR drop | 3% per rail, 2% chip and 1% lane | VDD chip 0.091% + lane 0.019% = 0.110%; VSS 0.116% | 45 |
-| Size | about 30,000 cells planned, deskew depth 16 to 64 | 24,915 at synthesis at depth 64, so the planned size is corrected to the measured one | 41 |
-| Die | height from the west pad column, width for 50% at synthesis, at most 5,000,000 um2 | 1,710 x 2,920 um = 4,993,200 um2, core 1,009 x 2,215 um | 41 |
-| Utilization | 50% at synthesis | 50% at synthesis by construction; routed 64.7% chip, 58.6% lane (`flow/utilization.py`) | 45 |
-| Signal layers | Metal1 to Metal5 | chip: no signal wire above Metal5, ports on the TopMetal2 bond pads (`flow/check_signal_layers.py`); lane: routed on Metal2 to Metal4, held to its top layer of Metal5 by its sign-off | 45 |
-| Global routing | no overflow | none after the router's repairs | 41 |
-| DRC and LVS | clean, density rules included | clean at both levels and on the ECO chip; the kit's extra rules clean on the ECO chip (`signoff/lrx_chip_meco_extra.toml`) and on the lane (`signoff/lrx_lane_extra.toml`) | 45 |
-| Power | sustained workload | 93.52 mW over the workload in both formats, of which 61.24 mW in the pads | 45 |
-| Spare cells | 30 sets as the specification places them | 480 cells, 9,689 um2; the ECO took 15 and three cells joined the list (two repair inverters and a freed tie cell), all in the hand-off's spare-cell file with their state, read against the netlist by `make handoff-check` | 45 |
-| Lane partition | signed off | SIGNOFF PASS (`lrx_lane`), release run too | 45 |
-| Sample format select | CONTROL bit 3 selects offset binary on `dac_d`, within four dac_clk edges, each sample whole | the patched bench in both formats, failing on release 2.0's RTL (run 42); sign-off's bench, gate simulation, equivalence and RTL checks on the ECO chip | 45 |
-| Metal-only ECO | spare cells only, every cell in its place | [frozen] base layers, pins, pin order and outline kept: 0 cells added, removed, moved or resized, 227 nets routed again | 45 |
-| Chip | signed off | SIGNOFF PASS (`lrx_chip-meco`), release run too; every own check passes; release 2.0 (`lrx_chip`) rebuilt exactly and SIGNOFF PASS | 45 |
+| Core power | sign-off's power less the pads over the sustained workload at the typical corner, at most 27.4 mW (15% below release 2.1's 32.28 mW), pads within 1% of 61.24 mW | 24.36 mW less the pads (-24.5%), pads 61.24 mW; clock network 7.53 mW (14.74 in release 2.1), each lane 1.003 mW in its own run (1.158), 1.006 to 1.047 mW per instance on the chip workload (`own-power`, `lane-power`) | 52 |
+| Core clock | 7.5 ns, setup slack at least 0 with 0.25 ns uncertainty and 5% OCV | chip +0.771 ns slow (SRAM read path), +0.659 ns fast (the DAC port); lane +1.959 ns slow | 52 |
+| Hold, every corner | at least 0 (0.05 ns uncertainty) | chip +0.054 ns (shift, fast), +0.115 ns (func, fast); lane +0.083 ns | 52 |
+| Core clock tree | mean insertion at most 2.4 ns, skew at most 0.6 ns at the slow corner, lanes within 0.1 ns of the top | 2.311 ns mean, 0.300 ns skew, lanes 2.298 ns against 2.311 ns; clock pin slew 114 ps at typical against 150 (`own-clock-tree`, sign-off) | 52 |
+| Coarse gate enables | setup at the slow corner with the gate's own clock arrival | at least +4.5 ns (the flow's final report) | 52 |
+| Reset trees | recovery and removal of every synchronized reset at both corners | link reset 19 to 31 cells for 1,412 pins, recovery +2.43 ns at the slow corner; worst recovery +2.03 ns and removal +0.34 ns at sign-off (`chip-reset-report`) | 52 |
+| Crosstalk | peak glitch at most 0.3 of the supply on every clock, clear, scan enable and test-mode net, gated leaves included | lane 0.207 slow, 0.199 fast; chip 0.279 slow, 0.297 fast after the repair stage (`crosstalk`) | 52 |
+| Data transition | at most 0.75 ns on the core and lane clocks' data paths, and on the scan enable and test-mode trees | worst 0.738 ns chip, 0.441 ns lane (`data-slew`); 0.389 ns on the trees (`tree-slew`) | 52 |
+| Throughput | at least 90 MSPS with back-to-back 256-byte payloads | 90.01 MSPS (`test=workload`, in both formats) | 52 |
+| Data latency | at most 12 core cycles | 9 cycles on the RTL, and 9 on the chip's final netlist for the shortest and longest packet and the bank-conflict candidates | 52 |
+| Lane input window | data 1.0 to 4.0 ns after each lane clock edge | met (sign-off, pin-timed, both edges) | 52 |
+| DAC port | 5.0 ns / 1.0 ns to the forwarded clock, 10 pF | met at both corners (sign-off slack and port skew), setup +0.659 ns at the fast corner | 52 |
+| Capture mode | setup and hold of every path on core_clk, crossings included, at both corners | +4.489 ns and +0.314 ns slow, +4.751 ns and +0.054 ns fast (`own-flat-timing`) | 52 |
+| Static IR drop | 3% per rail, 2% chip and 1% lane | VDD chip 0.076% + lane 0.017% = 0.094%; VSS 0.121% | 52 |
+| Size | about 30,000 cells planned, deskew depth 16 to 64 | 23,789 at synthesis at depth 64 (19,757 and four lanes of 1,008), so the planned size is corrected to the measured one | 52 |
+| Die | height from the west pad column, width for 50% at synthesis, at most 5,000,000 um2 | 1,690 x 2,920 um = 4,934,800 um2, core 989 x 2,215 um (20 um narrower than release 2.1, from the smaller lanes) | 52 |
+| Utilization | 50% at synthesis | 50% at synthesis by construction; routed 62.7% chip, 60.6% lane (`flow/utilization.py`) | 52 |
+| Signal layers | Metal1 to Metal5 | chip: no signal wire above Metal5, ports on the TopMetal2 bond pads (`flow/check_signal_layers.py`); lane: routed on Metal2 to Metal4 | 52 |
+| DRC and LVS | clean, density rules included | clean at both levels; the kit's extra rules clean on the chip (`signoff/lrx_chip_extra.toml`, lanes as black boxes) and on the lane (`signoff/lrx_lane_extra.toml`, density not checked) | 52 |
+| Scan | every chain shifts | 16 chip chains and the lane's chain, 0 failures (`routed-scan-sim`) | 52 |
+| Spare cells | 30 sets as the specification places them | 480 cells in 30 sets, all in the hand-off's spare-cell file, read against the netlist by `make handoff-check` | 52 |
+| Lane partition | signed off | SIGNOFF PASS (`lrx_lane`), release run too | 52 |
+| Chip | signed off | SIGNOFF PASS (`lrx_chip`), release run too; every own check passes | 52 |
 
 The signal layer rule is checked at each level where it can hold. At the lane, sign-off's routing check
 holds the top layer to the lane's limit. At the chip, the signal ports are the bond pads, which lie on
@@ -65,57 +65,57 @@ TopMetal2 with the pad ring, so the rule is held by the router's layer range (Me
 on the placed chip by `flow/check_floorplan.py`) and by `flow/check_signal_layers.py`, which runs on the
 placed DEF in CI and on the routed DEF in `make signoff`.
 
-What stays open is listed in the release notes. Sign-off's mutant check catches 29 of 30 chip mutants and
-18 of 20 in control logic, on release 2.0 and on the ECO's patched design. Its chip survivors (25, 103 and 108) show at no pin of the chip and are caught
-by unit testbenches. Lane mutant 20 is caught by the lane unit bench, and lane mutant 8 is the lane fed
-an inverted lane clock, which the interface allows. The flow's stage reports after global and detailed
-routing read the router's and the flow's extracted parasitics. The chip's final report reads the flow's
-extraction without the port nets, whose pad pin shapes it counted as wire, and at sign-off's capacitance
-for each corner, so in functional mode every path class is within 50 ps of sign-off's (integration notes).
+What stays open is listed in the release notes. Sign-off's mutant check catches 28 of 30 chip mutants
+and 18 of 20 in control logic, and 27 of 30 lane mutants (one more proved equivalent) and 20 of 20 (run 52). The chip's survivors (26, 103 and 108,
+numbered 25, 103 and 108 in release 2.1) show at no pin of the chip and are caught by unit testbenches, as
+is the new survivor 25, the core clock inverted at the answer queue's coarse gate, which moves the write by
+half a cycle. The lane's survivors 9 and 21 are release 2.1's 8 and 20, and the new lane survivor 6 is the
+lane clock inverted at one entry gate of the elastic FIFO, which the lane unit bench catches. The flow's
+stage reports after global and detailed routing read the router's and the flow's extracted parasitics.
+The chip's final report extracts the final DEF in OpenROAD with the kit's rules, which gives sign-off's
+SPEF, and scales it to each corner's capacitance, so in both modes every path class is within 3 ps of
+sign-off's on run 45's chip but three functional port classes at the slow corner, which read 54 to 57 ps
+pessimistic from the router's timer (run 47).
 
-RTL freeze: the RTL was frozen at commit fd6998f. After it, three changes went in, each with its reason. The
-reset synchronizer's test-mode select became a kit mux cell (commit 54003b2), so that the crossing check
-sees every core-domain reset behind its synchronizer. For release 1.3 the underflow toggle got a
+RTL freeze: the RTL was frozen at commit fd6998f. After it, these changes went in, each with its reason.
+The reset synchronizer's test-mode select became a kit mux cell (commit 54003b2), so that the crossing
+check sees every core-domain reset behind its synchronizer. For release 1.3 the underflow toggle got a
 converter-domain reset synchronizer of its own, fed by `rst_n` alone (commit c802a30), because a soft
-reset of the converter domain added one count to UNDERFLOWS (design review D16, the failing case
-`make -C tests/unit/underflow dac_reset`). After release 1.3 the underflow toggle flips from a registered
-underflow under the converter domain's reset (commit 0e440c3), because a soft reset inside a packet could
-still add one count when a dac_clk edge fell between the clears of the converter FIFO's read side and the
-DAC output (design review D17, the failing case `make -C tests/unit/underflow soft_reset`). No layout holds
-this change but release 2.0's build, which is built from `rtl/`. Release 2.1's sample format select is not
-in `rtl/`: it is a patch, `eco/offset_binary_rtl.patch`, with the testbench's in
-`eco/offset_binary_tb.patch`, which `make -f eco/meco.mk meco-sources` applies to copies in
-`build/meco_src` (run 42 shows the patched bench failing on release 2.0's RTL).
+reset of the converter domain added one count to UNDERFLOWS (design review D16). After release 1.3 the
+underflow toggle flips from a registered underflow under the converter domain's reset (commit 0e440c3),
+because a soft reset inside a packet could still add one count (design review D17). Release 3.0 folds
+release 2.1's sample format select into `rtl/` (commit 9952dfb) without its test_mode gate, since the
+scan chain's output mux lies after the format mux (specification, "Sample format select"). Its power
+work adds the coarse clock gates on the deskew FIFOs, the converter FIFO and the answer queue (commits
+5d497e2 and 99e9b2c), whose reason is the clock power that run 46's breakdown found above the word gates
+(13.75 of 32.28 mW in the trunk and the gates' clock pins), and the entry gates of the lanes' elastic FIFOs
+(commit 4a2026d), whose 120 storage registers took the lane clock in every cycle. The testbench is locked
+from release 3.0 on, and every change passed it with the unit benches and the equivalence check.
 
-Up to release 1.3 every layout was built from release 1.1's RTL: make took
-`eco/underflow_clear.patch` out of a copy of `rtl/` and checked each file against release 1.1's hashes
-(`eco/rtl.mk` at commit c2ebb64). The crosstalk ECO of release 1.2 and the functional ECO of release 1.3
-were scripted stages on those databases, each with its own sign-off configuration under the same
-limits. Those files stay at the releases' commits. `eco/` now holds release 2.1's metal-only ECO
-(`eco/meco.mk`, `eco/metal_eco.tcl`), which starts from release 2.0's routed chip as `make signoff`
-rebuilds it and is signed off as `lrx_chip-meco` (`signoff/lrx_chip_meco.toml`, with a [frozen] table
-that keeps base layers, pins, pin order and outline).
+Up to release 1.3 every layout was built from release 1.1's RTL, and the crosstalk ECO of release 1.2,
+the functional ECO of release 1.3 and the metal-only ECO of release 2.1 were scripted stages on earlier
+databases, each with its own sign-off configuration under the same limits. Those files stay at the
+releases' commits.
 
 ## Building and checking
 
 | command | what it does |
 |---|---|
-| `make ci` | the landing checks (the test command): sign-off's lock, design, bench, mutants and coverage at both levels and on release 2.1's patched design (`lrx_chip-meco`), the unit benches, both levels through global placement with the placed and floorplan checks, the equivalence check, early sign-off of both levels, the chip's signal layers on the placed DEF, and the bond list against the floorplan |
+| `make ci` | the landing checks (the test command): sign-off's lock, design, bench, mutants and coverage at both levels, the unit benches, both levels through global placement with the placed and floorplan checks, the equivalence check, early sign-off of both levels, the chip's signal layers on the placed DEF, and the bond list against the floorplan |
 | `make bench` | the chip testbench, every run, on the RTL |
 | `make unit` | the unit benches of the RTL units |
 | `make model` | the two protocol models (outside CI, about two minutes) |
 | `make -f flow/flow.mk flow-place` | both levels through detailed placement |
-| `make signoff` | both levels from a clean checkout to GDS (release 2.0), the metal-only ECO on that chip (release 2.1), the whole sign-off of `lrx_lane`, `lrx_chip` and `lrx_chip-meco`, and the project's own checks on the ECO chip with the lane (flat timing in every mode, outputs after reset, latency on the final netlist, port clocks, clock trees, IR sum, scan shift through every chain, bond list against the layout, signal layers, utilization, reset trees, crosstalk, data transition at both levels and on the scan enable and test-mode trees) |
-| `make -f eco/meco.mk chip-meco-gds` | after release 2.0's chip: the ECO stage on its routed database (spare cells only, the changed nets routed again), metal fill, the final report, the ECO's timing in both modes at both corners on its own extraction (failing on any driven net without parasitics) and the GDS |
-| `make -f eco/meco.mk meco-checks` | after `make signoff`: the own checks above on the ECO chip, into `build/own_checks_meco` and folders ending in `_meco` |
-| `make -f eco/meco.mk meco-parasitics-probe` | the ECO's timing step on a copy of its extraction without one new wire, which must fail |
+| `make signoff` | both levels from a clean checkout to GDS, the whole sign-off of `lrx_lane` and `lrx_chip`, and the project's own checks (`make -f flow/flow.mk release-checks`: flat timing in every mode, outputs after reset, latency on the final netlist, port clocks, clock trees, IR sum, scan shift through every chain, bond list against the layout, signal layers, utilization, reset trees, crosstalk, data transition at both levels and on the scan enable and test-mode trees, and the power target) |
+| `make -f flow/flow.mk chip-downsize` and `chip-crosstalk-repair` | the stages after routing that `make signoff` runs: cells with setup slack to spare stepped down a size, each swap kept only with setup, hold, transition, capacitance and fanout inside their limits at both corners on a new extraction; then every net over 0.28 of the supply in the crosstalk check routed again on the wide rule at five times the spacing, up to three rounds, failing unless the last measure passes |
+| `make -f flow/flow.mk own-power` | after `make signoff`: sign-off's chip power less the pads against release 3.0's target of 27.4 mW, and the pads within 1% of 61.24 mW |
 | `make -f flow/flow.mk crosstalk` | the crosstalk check on both routed levels |
 | `make -f flow/flow.mk chip-reset-report` | each synchronized reset's pins, buffers passed, insertion, recovery and removal at both corners on the routed chip |
-| `signoff run signoff/lrx_chip_meco_extra.toml --only drc --out DIR` | the kit's extra DRC rules on the ECO chip, which the normal chip configuration leaves out (`lrx_chip_extra.toml` for release 2.0's chip, `lrx_lane_extra.toml` for the lane) |
-| `make handoff` | after `make signoff`: the hand-off views of release 2.1 (the ECO chip and release 2.0's lane; `HANDOFF_CHIP=base` for release 2.0's chip) into `build/handoff/` (GDS, LEF, netlist, scan chains, the chip's spare cells with the state of each, and Liberty, SPEF and constraints of every mode at each corner, the chip's LEF being its die abstract and its Liberty a timing model of the die), then `make handoff-check`; `SPARE_JOINED=FILE` adds the cells that a fix gives to the spare sets, and `make handoff-spare-cells` writes the spare-cell file alone |
+| `signoff run signoff/lrx_chip_extra.toml --only drc --out DIR` | the kit's extra DRC rules on the chip, which the normal chip configuration leaves out above 10,000 cells (`lrx_lane_extra.toml` for the lane) |
+| `make handoff` | after `make signoff`: the hand-off views of both levels into `build/handoff/` (GDS, LEF, netlist, scan chains, the chip's spare cells with the state of each, and Liberty, SPEF and constraints of every mode at each corner, the chip's LEF being its die abstract and its Liberty a timing model of the die), then `make handoff-check`; `SPARE_JOINED=FILE` adds the cells that a fix gives to the spare sets, and `make handoff-spare-cells` writes the spare-cell file alone |
 | `make handoff-timing RUN=N` | after `make handoff`: each hand-off view against flat timing on sign-off's netlists and parasitics, worst setup and hold per level, mode, corner and port class, into `doc/handoff_timing.inc`; fails where a view shows a violation that flat timing lacks |
 | `make handoff-check` | each level's GDS held to its abstract, each scan description's cells found in the netlist, the chip's spare cells found there in their state (left cells tied off, taken cells connected), and every other hand-off file read back in a plain timing session, each level, mode and corner in its own; fails on a missing file, an error, an unmatched name, a net without parasitics or an output whose net reaches no other pin, unless that output is a listed spare cell's (then counted apart and named in the summary) |
-| `make handoff-check-cases` | after `make handoff HANDOFF_CHIP=base` (release 2.0's chip, which the cases are written against): the check on copies of the hand-off with each `tests/cases/spare_cells_*.txt` as the spare-cell file, each of which must fail with the problems it lists |
+| `make handoff-check-cases` | after `make handoff` of release 2.0's chip (ef4a6ec), which the cases are written against: the check on copies of the hand-off with each `tests/cases/spare_cells_*.txt` as the spare-cell file, each of which must fail with the problems it lists |
 | `make -f flow/pictures.mk chip-pictures` | after `make signoff`: the labelled layout picture of the chip (`runs/lrx_chip_final.png`) and close views of one spare-cell set (`runs/lrx_chip_spare_close*.png`); `PICTURE_DEF` and `CLOSE_CELLS` name another layout and other cells (`CLOSE_CELLS='lrx_sram_trunk* lrx_sram_chain*' CLOSE_REACH=300 CLOSE_PNG=runs/lrx_chip_clock_close.png` for the SRAM clock feed) |
 | `make -f flow/flow.mk own-checks` | the project's own checks on the final layouts: flat timing in every mode, outputs after reset, latency on the netlist, port clocks, clock trees, IR sum |
 | `make -f flow/flow.mk data-slew SLEW_SPEF_LANE=F SLEW_SPEF_CHIP=F` | after `make signoff`: data nets over the constraints' max transition at both levels, on the SPEF files given (sign-off's slow corner) |
@@ -139,7 +139,6 @@ described in [tools/README.rst](tools/README.rst).
 | folder | contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; `lrx_chip` is the top and `lrx_lane` the lane partition |
-| `eco/` | release 2.1: the RTL and testbench patches and the metal-only ECO stage with its timing and parasitics checks |
 | `tb/`, `tests/` | the chip testbench, unit benches, generated cases and the case generator |
 | `model/` | the Python reference model and the two Murphi protocol models |
 | `constraints/` | timing constraints by level and mode (`func`, `shift`, `capture`) |
