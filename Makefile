@@ -7,7 +7,7 @@ help:
 	@echo "make bench     the chip testbench on the RTL, every run"
 	@echo "make unit      the unit benches of the RTL units"
 	@echo "make model     the protocol models (outside CI)"
-	@echo "make signoff   both levels rebuilt to GDS, sign-off of both and the own checks (outside CI)"
+	@echo "make signoff   both levels rebuilt to GDS, sign-off of both at both grades and the own checks (outside CI)"
 	@echo "make handoff   the hand-off views of both levels into build/handoff, then their check"
 	@echo "make handoff-timing RUN=N   the hand-off views against flat timing, into doc/handoff_timing.inc"
 
@@ -26,7 +26,8 @@ unit:
 	@test -n "$(UNIT_BENCHES)" || { echo "no unit benches found"; exit 1; }
 	@for bench in $(dir $(UNIT_BENCHES)); do $(MAKE) -C $$bench || exit 1; done
 
-# Sign-off: both levels rebuilt from rtl/ to GDS, the sign-off of both, then the project's own checks.
+# Sign-off: both levels rebuilt from rtl/ to GDS, closed at 150 MHz, the sign-off of both at both speed
+# grades (each chip sign-off counts the lane's of its grade), then the project's own checks.
 # Every check runs, and any failing fails the target. Earlier releases are built at their own commits
 # (README).
 FLOW_MAKE = $(MAKE) --no-print-directory -f flow/flow.mk
@@ -38,8 +39,9 @@ signoff:
 	for gds in build/lrx_lane/final.gds build/lrx_chip/final.gds; do \
 	  test -f $$gds || { echo "signoff: the flow wrote no $$gds"; status=1; }; \
 	done; \
-	signoff run signoff/lrx_lane.toml || status=1; \
-	signoff run signoff/lrx_chip.toml || status=1; \
+	for config in lrx_lane lrx_lane_150 lrx_chip lrx_chip_150; do \
+	  signoff run signoff/$$config.toml || status=1; \
+	done; \
 	$(FLOW_MAKE) release-checks || status=1; \
 	exit $$status
 

@@ -6,8 +6,22 @@ set_case_analysis 0 [get_ports test_mode]
 # scan_en low: the scan flops take their functional input
 set_case_analysis 0 [get_ports scan_en]
 
+# Core clock period: the speed grade's, 7.5 ns at 133 MHz or 6.667 ns at 150 MHz. It comes from the Tcl or
+# environment variable LRX_CORE_PERIOD: each sign-off configuration sets it for its mode, and the layout flow
+# to the grade that it closes at. Every core budget below follows it. A missing value stops the reading.
+if {[info exists ::LRX_CORE_PERIOD]} {
+  set ::lrx_core_period $::LRX_CORE_PERIOD
+} elseif {[info exists ::env(LRX_CORE_PERIOD)]} {
+  set ::lrx_core_period $::env(LRX_CORE_PERIOD)
+} else {
+  error "LRX_CORE_PERIOD is not set: the core clock's period is the speed grade's (7.5 or 6.667 ns)"
+}
+if {![string is double -strict $::lrx_core_period] || $::lrx_core_period <= 0} {
+  error "LRX_CORE_PERIOD is not a period in ns: '$::lrx_core_period'"
+}
+
 # Clocks
-create_clock -name core_clk -period 7.5 [get_ports core_clk]
+create_clock -name core_clk -period $::lrx_core_period [get_ports core_clk]
 create_clock -name lane0_clk -period 20.0 [get_ports lane0_clk]
 create_clock -name lane1_clk -period 20.0 [get_ports lane1_clk]
 create_clock -name lane2_clk -period 20.0 [get_ports lane2_clk]
@@ -26,7 +40,7 @@ set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
 # Data transition
-# Data paths of the core and lane clocks are held to 0.75 ns, a tenth of the core period: above it a gate's
+# Data paths of the core and lane clocks are held to 0.75 ns, a tenth of the 133 MHz period: above it a gate's
 # delay moves by more than 1% of the period under the 12% spread between nominal and worst-case wire
 # capacitance. The clock tree keeps its own, far lower slew. The dac_clk, ref_clk and spi_sclk data end on
 # the output pads' board side, whose slew the 10 pF board load sets, so those clocks get no limit.
@@ -73,7 +87,7 @@ if {![info exists ::lrx_synthesis]} {
   # rst_n asserts every domain asynchronously, through the synchronizers' clears, and is released through
   # each domain's synchronizer. Assertion must reach every clear pin and lane request within two core
   # periods, well inside the 100 ns minimum pulse.
-  set_max_delay -ignore_clock_latency 15.0 -from [get_ports rst_n]
+  set_max_delay -ignore_clock_latency [expr {2.0 * $::lrx_core_period}] -from [get_ports rst_n]
   # Removal at a first synchronizer stage is settled by the second stage.
   set_false_path -hold -from [get_ports rst_n]
 }
@@ -81,33 +95,33 @@ if {![info exists ::lrx_synthesis]} {
 # Answer queue and width status, core_clk to ref_clk and back
 # Gray pointers and handshakes pass two-flop synchronizers, and queue entries are read only after their
 # pointer has crossed. Each crossing is bounded by one core period, so a pointer arrives whole.
-set_max_delay -ignore_clock_latency 7.5 -from [get_clocks core_clk] -to [get_clocks ref_clk]
+set_max_delay -ignore_clock_latency $::lrx_core_period -from [get_clocks core_clk] -to [get_clocks ref_clk]
 # Hold across the asynchronous clocks is met by the synchronizers' second stage.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ref_clk]
 # The read pointer returns to the write side through its synchronizer, bounded alike.
-set_max_delay -ignore_clock_latency 7.5 -from [get_clocks ref_clk] -to [get_clocks core_clk]
+set_max_delay -ignore_clock_latency $::lrx_core_period -from [get_clocks ref_clk] -to [get_clocks core_clk]
 # Hold is met by the synchronizers' second stage.
 set_false_path -hold -from [get_clocks ref_clk] -to [get_clocks core_clk]
 
 # Converter FIFO and underflow count, core_clk to dac_clk and back
 # Gray pointers through synchronizers, entries read after their pointer, bounded by one core period.
-set_max_delay -ignore_clock_latency 7.5 -from [get_clocks core_clk] -to [get_clocks dac_clk]
+set_max_delay -ignore_clock_latency $::lrx_core_period -from [get_clocks core_clk] -to [get_clocks dac_clk]
 # Hold is met by the synchronizers' second stage.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks dac_clk]
 # The read pointer and the underflow toggle return through synchronizers, bounded alike.
-set_max_delay -ignore_clock_latency 7.5 -from [get_clocks dac_clk] -to [get_clocks core_clk]
+set_max_delay -ignore_clock_latency $::lrx_core_period -from [get_clocks dac_clk] -to [get_clocks core_clk]
 # Hold is met by the synchronizers' second stage.
 set_false_path -hold -from [get_clocks dac_clk] -to [get_clocks core_clk]
 
 # SPI frames, spi_sclk to core_clk and back
 # A frame's toggle passes a synchronizer, and its held command and data are read only after it. Bounded by
 # one core period.
-set_max_delay -ignore_clock_latency 7.5 -from [get_clocks spi_sclk] -to [get_clocks core_clk]
+set_max_delay -ignore_clock_latency $::lrx_core_period -from [get_clocks spi_sclk] -to [get_clocks core_clk]
 # Hold is met by the synchronizer's second stage.
 set_false_path -hold -from [get_clocks spi_sclk] -to [get_clocks core_clk]
 # Read data is held in the core domain from the eighth edge and loaded into the shift register eight edges
 # later, bounded by one core period.
-set_max_delay -ignore_clock_latency 7.5 -from [get_clocks core_clk] -to [get_clocks spi_sclk]
+set_max_delay -ignore_clock_latency $::lrx_core_period -from [get_clocks core_clk] -to [get_clocks spi_sclk]
 # The held data is stable for several spi_sclk periods around its load.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks spi_sclk]
 
@@ -115,7 +129,7 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks spi_sclk]
 # A lane_reset bit asserts the request asynchronously, and the lane releases it through its own synchronizer.
 foreach lane {0 1 2 3} {
   # Bounded by one core period, as the chip reset is.
-  set_max_delay -ignore_clock_latency 7.5 -from [get_clocks core_clk] -to [get_clocks lane${lane}_clk]
+  set_max_delay -ignore_clock_latency $::lrx_core_period -from [get_clocks core_clk] -to [get_clocks lane${lane}_clk]
   # Removal is settled by the synchronizer's second stage.
   set_false_path -hold -from [get_clocks core_clk] -to [get_clocks lane${lane}_clk]
 }

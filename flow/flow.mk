@@ -6,6 +6,12 @@ include $(LRX_ROOT)/tools/flow.mk
 
 THREADS ?= 4
 BUILD := $(LRX_ROOT)/build
+
+# The layout is one for both speed grades and is closed at the faster, 150 MHz. Every stage reads the
+# functional constraints at this core period, and each stage's stamp counts it. A check of the 133 MHz grade
+# sets LRX_CORE_PERIOD=7.5 on its own command.
+FLOW_CORE_PERIOD ?= 6.667
+export LRX_CORE_PERIOD := $(FLOW_CORE_PERIOD)
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SRAM := RM_IHPSG13_1P_256x32_c2_bm_bist
@@ -26,11 +32,11 @@ EQUIVALENCE_SCRIPTS = $(EQUIVALENCE_JOB) $(LRX_ROOT)/tools/flow.mk $(LRX_ROOT)/f
 # Global placement is the last stage that CI runs; the lane's views for the chip come from it there
 LANE_VIEW_STAGE ?= 3_3_place_gp
 
-# $(call stage,STAMP,INPUTS,COMMANDS): runs COMMANDS unless STAMP holds the hash of the inputs' content and
-# of the commands, taken relative to the checkout so that a moved checkout keeps its stages
+# $(call stage,STAMP,INPUTS,COMMANDS): runs COMMANDS unless STAMP holds the hash of the inputs' content, of
+# the commands and of the core period, taken relative to the checkout so that a moved checkout keeps its stages
 define stage
 @mkdir -p $(dir $(1))
-@hash=$$( { echo '$(subst ','"'"',$(subst $(LRX_ROOT),.,$(2) $(3)))'; cat $(2); } | sha256sum | cut -c1-16 ); \
+@hash=$$( { echo 'period=$(LRX_CORE_PERIOD) $(subst ','"'"',$(subst $(LRX_ROOT),.,$(2) $(3)))'; cat $(2); } | sha256sum | cut -c1-16 ); \
 if [ -f $(1) ] && [ "$$(cat $(1))" = "$$hash" ]; then \
   echo "flow: $(notdir $(1)) is current"; \
 else \
@@ -453,11 +459,14 @@ flow-place:
 
 ci-flow: chip-global-place flow-equivalence flow-early
 
-# Sign-off's early checks of both levels on the placed DEF; both run, and either failing fails the target
+# Sign-off's early checks of both levels at both grades on the placed DEF; all run, and any failing fails the
+# target
 flow-early: chip-global-place
 	cd $(LRX_ROOT) && status=0; \
-	signoff run signoff/lrx_lane.toml --early $(LANE_BUILD)/3_3_place_gp.def || status=1; \
-	signoff run signoff/lrx_chip.toml --early $(CHIP_BUILD)/3_3_place_gp.def || status=1; \
+	for grade in "" _150; do \
+	  signoff run signoff/lrx_lane$$grade.toml --early $(LANE_BUILD)/3_3_place_gp.def || status=1; \
+	  signoff run signoff/lrx_chip$$grade.toml --early $(CHIP_BUILD)/3_3_place_gp.def || status=1; \
+	done; \
 	exit $$status
 
 # Layout pictures of the placed levels for the run records

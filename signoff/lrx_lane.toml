@@ -1,4 +1,15 @@
-include = "signoff/lrx_lane_base.toml"
+# Electrum-LRX lane partition, signed off at the 133 MHz (7.5 ns) core grade
+include = ["signoff/lrx_lane.limits.toml", "signoff/lrx_lane_common.toml"]
+
+# Modes: functional at the grade's core period; shift at the tester's 40 ns in every grade
+[[mode]]
+name = "func"
+sdc = ["constraints/lrx_lane_func.sdc"]
+vars = { LRX_CORE_PERIOD = "7.5" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/lrx_lane_shift.sdc"]
 
 [files]
 synth = "build/lrx_lane/synth/lrx_lane.v"

@@ -1,13 +1,7 @@
-include = "signoff/lrx_lane.limits.toml"
+# Electrum-LRX lane partition: what both speed grades' sign-offs share. It includes no limits: each grade's
+# configuration includes its own locked limits with this file, and sets the core period of its modes.
+
 design = "designs/lrx_lane.json"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/lrx_lane_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/lrx_lane_shift.sdc"]
 
 # The lane is tested where it stands, in the chip's bench, which needs the chip's SRAM and pad models
 [[macro]]
@@ -37,20 +31,21 @@ input_ns = [0.2, 4.0]
 both_edges = true
 against = "pin"
 
+# The core side's budgets are shares of the core period (the functional constraints'), so they follow the grade
 [[timing.port]]
 name = ["char_*", "lane_sync"]
 modes = ["func"]
-output_ns = [0.0, 4.5]
+output_pct = [0.0, 60.0]
 
 [[timing.port]]
 name = ["scan_out"]
 modes = ["func"]
-output_ns = [0.0, 3.0]
+output_pct = [0.0, 40.0]
 
 [[timing.port]]
 name = ["scan_in"]
 modes = ["func"]
-input_ns = [0.5, 3.0]
+input_pct = [7.5, 40.0]
 
 [[timing.port]]
 name = ["lane_d*", "scan_in", "rst_req_n"]

@@ -1,4 +1,5 @@
-include = "signoff/lrx_chip.limits.toml"
+# Electrum-LRX chip: what both speed grades' sign-offs share. It includes no limits: each grade's
+# configuration includes its own locked limits with this file, and sets the core period of its modes.
 
 # Pad cells' timing views, one per corner
 [[corner]]
@@ -45,14 +46,6 @@ output_ns = [0.0, 5.0]
 [[timing.port]]
 name = ["*"]
 driver = "sg13g2_buf_4"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/lrx_chip_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/lrx_chip_shift.sdc"]
 
 # Scan is put in by the layout flow: 16 chains from the lane data pads to the DAC pads, through the lanes' chains
 [[inserted]]
