@@ -12,6 +12,10 @@ vars = { LRX_CORE_PERIOD = "6.667" }
 name = "shift"
 sdc = ["constraints/lrx_chip_shift.sdc"]
 
+# Power over the workload at the grade's core period
+[power]
+workload = "test=workload +period_ns=6.667"
+
 [files]
 synth = "build/lrx_chip/synth/lrx_chip.v"
 def = "build/lrx_chip/final.def"

@@ -11,6 +11,10 @@ vars = { LRX_CORE_PERIOD = "6.667" }
 name = "shift"
 sdc = ["constraints/lrx_lane_shift.sdc"]
 
+# Power over the workload at the grade's core period
+[power]
+workload = "test=workload +period_ns=6.667"
+
 [files]
 synth = "build/lrx_lane/synth/lrx_lane.v"
 def = "build/lrx_lane/final.def"
