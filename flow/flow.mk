@@ -345,16 +345,45 @@ chip-crosstalk-repair: chip-downsize
 CHIP_REPORT_CAPACITANCE_slow := 1.12
 CHIP_REPORT_CAPACITANCE_fast := 0.88
 
+# $(call chip_final_timing,FOLDER): the final chip's timing per mode and corner into FOLDER/6_final.timing.txt,
+# from FOLDER/final.def and the flow's extraction beside it. It runs in OpenROAD, whose timer sign-off runs:
+# the router's timer credits less clock reconvergence pessimism on the forwarded clocks' paths (0.1035 ns
+# against 0.1607 ns at dac_frame's hold), which left three port classes up to 57 ps pessimistic (run 47).
+FINAL_TIMING = openroad -exit -no_init -no_splash -threads $(THREADS)
+chip_final_timing = \
+  rm -f $(1)/6_final.timing.txt && \
+  for mode in func shift; do for corner in slow fast; do \
+    libs="$(CHIP_LIBS)"; [ $$corner = fast ] && libs="$(CHIP_FAST_LIBS)"; \
+    LRX_LIBS="$$libs" LRX_LEFS="$(TECH_LEF) $(STDCELL_LEF) $(CHIP_LEFS)" LRX_DEF=$(1)/final.def \
+    LRX_SDC=$(LRX_ROOT)/constraints/lrx_chip_$$mode.sdc LRX_SPEF=$(1)/6_final_$$corner.spef \
+    LRX_MODE=$$mode LRX_CORNER=$$corner LRX_REPORT=$(1)/6_final.$$mode.$$corner.txt LRX_CLOCK_GATE_CELL=sg13g2_slgcp_1 \
+    $(FINAL_TIMING) $(CHIP_HOOKS)/final_timing.tcl > $(1)/6_final.$$mode.$$corner.log 2>&1 || exit 1; \
+    cat $(1)/6_final.$$mode.$$corner.txt >> $(1)/6_final.timing.txt; \
+  done; done && cat $(1)/6_final.timing.txt
+
 chip-final: chip-crosstalk-repair
 	$(call stage,$(CHIP_BUILD)/final.stamp,$(CHIP_BUILD)/crosstalk_repair.stamp $(CHIP_HOOKS)/fill_rules.py \
-	  $(CHIP_HOOKS)/final_extraction.tcl $(CHIP_HOOKS)/spef_corner.py,\
+	  $(CHIP_HOOKS)/final_extraction.tcl $(CHIP_HOOKS)/spef_corner.py $(CHIP_HOOKS)/final_timing.tcl,\
 	  python3 $(CHIP_HOOKS)/fill_rules.py $(PLATFORM_DIR)/fill.json $(CHIP_BUILD)/fill.json && \
 	  $(CHIP_ORFS) FILL_CONFIG=$(CHIP_BUILD)/fill.json do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report && \
 	  cp $(CHIP_RESULTS)/6_final.def $(CHIP_BUILD)/final.def && \
 	  $(call open_extraction,$(CHIP_BUILD)/final.def,$(CHIP_BUILD)/6_final_nominal.spef,$(CHIP_BUILD)/final_extraction.log) && \
 	  $(foreach corner,slow fast,python3 $(CHIP_HOOKS)/spef_corner.py $(CHIP_BUILD)/6_final_nominal.spef \
 	    $(CHIP_BUILD)/6_final_$(corner).spef --capacitance-scale $(CHIP_REPORT_CAPACITANCE_$(corner)) && ) \
-	  $(call chip_timing,6_final,$(CHIP_BUILD)/6_final_$$corner.spef))
+	  $(call chip_final_timing,$(CHIP_BUILD)))
+
+# The final report again on a routed chip as it stands (FINAL_CHIP_BUILD), and its classes against a sign-off
+# run's timing of the same layout at the same core period (REPORT_SIGNOFF, a sign-off output folder)
+REPORT_SIGNOFF ?= $(BUILD)/signoff/lrx_chip_150
+REPORT_BOUND := 0.05
+.PHONY: chip-final-report chip-report-against-signoff
+chip-final-report:
+	test -f $(FINAL_CHIP_BUILD)/final.def
+	$(call chip_final_timing,$(FINAL_CHIP_BUILD))
+
+chip-report-against-signoff:
+	python3 $(LRX_ROOT)/flow/report_against_signoff.py --flow $(FINAL_CHIP_BUILD)/6_final.timing.txt \
+	  --signoff $(REPORT_SIGNOFF) --bound $(REPORT_BOUND)
 
 # Reset trees of the final chip, one session a corner: pins, buffers passed, insertion from the select,
 # recovery and removal. It reads the routed database as it stands, like the other reports after make
@@ -773,8 +802,9 @@ own-power:
 # ---------------------------------------------------------------------------
 # The own checks of a release, after both levels' sign-off: the checks above on sign-off's netlists and
 # parasitics, scan shift through every chain of the routed levels, the bond list, the signal layers,
-# utilization, the reset trees, crosstalk, data-net transition at both levels and the transition on the
-# chip's scan enable and test-mode trees. Every check runs, and any failing fails the target.
+# utilization, the reset trees, crosstalk, data-net transition at both levels, the transition on the
+# chip's scan enable and test-mode trees, and the flow's final report against the 150 MHz sign-off. Every
+# check runs, and any failing fails the target.
 .PHONY: release-checks routed-scan-sim
 ROUTED_SCAN_BUILD := $(OWN_BUILD)/scan_sim
 
@@ -807,6 +837,7 @@ release-checks:
 	  SLEW_SPEF_CHIP=$(CHIP_SIGNOFF)/parasitics/slow_1p08V_125C.spef || status=1; \
 	$(MAKE) --no-print-directory -f $(LRX_ROOT)/flow/flow.mk tree-slew || status=1; \
 	$(MAKE) --no-print-directory -f $(LRX_ROOT)/flow/flow.mk own-power || status=1; \
+	$(MAKE) --no-print-directory -f $(LRX_ROOT)/flow/flow.mk chip-report-against-signoff || status=1; \
 	exit $$status
 
 # ---------------------------------------------------------------------------
