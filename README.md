@@ -73,9 +73,10 @@ half a cycle. The lane's survivors 9 and 21 are release 2.1's 8 and 20, and the 
 lane clock inverted at one entry gate of the elastic FIFO, which the lane unit bench catches. The flow's
 stage reports after global and detailed routing read the router's and the flow's extracted parasitics.
 The chip's final report extracts the final DEF in OpenROAD with the kit's rules, which gives sign-off's
-SPEF, and scales it to each corner's capacitance, so in both modes every path class is within 3 ps of
-sign-off's on run 45's chip but three functional port classes at the slow corner, which read 54 to 57 ps
-pessimistic from the router's timer (run 47).
+SPEF, scales it to each corner's capacitance and times it in OpenROAD, so every class of both modes at
+both corners agrees with sign-off's within 0.5 ps on run 52's chip at 7.5 ns and run 54's at 6.667 ns.
+The router's timer had read the forwarded-clock ports and the lockup latches up to 58 ps pessimistic at
+the slow corner (runs 47 and 54).
 
 RTL freeze: the RTL was frozen at commit fd6998f. After it, these changes went in, each with its reason.
 The reset synchronizer's test-mode select became a kit mux cell (commit 54003b2), so that the crossing
@@ -110,6 +111,7 @@ releases' commits.
 | `make -f flow/flow.mk chip-downsize` and `chip-crosstalk-repair` | the stages after routing that `make signoff` runs: cells with setup slack to spare stepped down a size, each swap kept only with setup, hold, transition, capacitance and fanout inside their limits at both corners on a new extraction; then every net over 0.28 of the supply in the crosstalk check routed again on the wide rule at five times the spacing, up to three rounds, failing unless the last measure passes |
 | `make -f flow/flow.mk own-power` | after `make signoff`: sign-off's chip power less the pads against release 3.0's target of 27.4 mW, and the pads within 1% of 61.24 mW |
 | `make -f flow/flow.mk crosstalk` | the crosstalk check on both routed levels |
+| `make -f flow/flow.mk chip-report-against-signoff REPORT_SIGNOFF=DIR` | after `make signoff` (or `chip-final-report` on a routed chip as it stands): the flow's final report against a chip sign-off's timing (`build/signoff/lrx_chip_150` by default), worst slack of every class in both modes at both corners, failing on a class over 50 ps, a class on one side only, another core period or an unreadable line |
 | `make -f flow/flow.mk chip-reset-report` | each synchronized reset's pins, buffers passed, insertion, recovery and removal at both corners on the routed chip |
 | `signoff run signoff/lrx_chip_extra.toml --only drc --out DIR` | the kit's extra DRC rules on the chip, which the normal chip configuration leaves out above 10,000 cells (`lrx_lane_extra.toml` for the lane) |
 | `make handoff` | after `make signoff`: the hand-off views of both levels into `build/handoff/` (GDS, LEF, netlist, scan chains, the chip's spare cells with the state of each, and Liberty, SPEF and constraints of every mode at each corner, the chip's LEF being its die abstract and its Liberty a timing model of the die), then `make handoff-check`; `SPARE_JOINED=FILE` adds the cells that a fix gives to the spare sets, and `make handoff-spare-cells` writes the spare-cell file alone |
