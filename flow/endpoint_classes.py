@@ -18,6 +18,7 @@ FLOP = re.compile(r"^sg13g2_s?df\w*_\d+$")
 SRAM_PIN_CLASSES = {"A_ADDR": "SRAM address", "A_DIN": "SRAM write data", "A_MEN": "SRAM enables",
                     "A_WEN": "SRAM enables", "A_REN": "SRAM enables"}
 BANKS = 8
+CORE_CLOCK = "core_clk"
 READ_REGISTERS = 32
 # Slack at the faster grade below which an endpoint is counted as a near miss
 NEAR = 0.5
@@ -153,14 +154,19 @@ def group(ends):
     groups = {}
     for end in ends:
         key = (end["side"], classify(end), unit(end["endpoint"], end["end_master"]))
-        groups.setdefault(key, []).append(end["slack"])
+        groups.setdefault(key, []).append((end["slack"], CORE_CLOCK in (end["launch"], end["capture"])))
     return groups
 
 
 def cell(slacks, limit=0.0):
     if not slacks:
         return "", ""
-    return str(sum(1 for slack in slacks if slack < limit)), f"{min(slacks):.3f}"
+    return str(sum(1 for slack, _ in slacks if slack < limit)), f"{min(slack for slack, _ in slacks):.3f}"
+
+
+# Only paths that start or end on the core clock move with its period
+def core_candidates(slacks, limit):
+    return str(sum(1 for slack, core in slacks if core and slack < limit))
 
 
 def short(corner):
@@ -175,7 +181,7 @@ def group_table(results, periods, corner, side):
         header += [f"fail {period}", f"worst {period}"]
     candidates = side == "max" and len(periods) > 1
     if candidates:
-        header += [f"< {margin:.3f} at {slow_period}", f"< {NEAR:.1f} at {fast_period}"]
+        header += [f"core < {margin:.3f} at {slow_period}", f"< {NEAR:.1f} at {fast_period}"]
     keys = set()
     for period in periods:
         keys |= {key for key in results[period, corner] if key[0] == side}
@@ -185,7 +191,7 @@ def group_table(results, periods, corner, side):
         for period in periods:
             row += cell(results[period, corner].get(key, []))
         if candidates:
-            row.append(cell(results[slow_period, corner].get(key, []), margin)[0])
+            row.append(core_candidates(results[slow_period, corner].get(key, []), margin))
             row.append(cell(results[fast_period, corner].get(key, []), NEAR)[0])
         rows.append(row)
     return header, rows
@@ -199,7 +205,7 @@ def class_table(results, periods, corner):
         header += [f"fail {period}", f"worst {period}"]
     header.append(f"worst unit at {fast_period}")
     if len(periods) > 1:
-        header += [f"< {margin:.3f} at {slow_period}", f"< {NEAR:.1f} at {fast_period}"]
+        header += [f"core < {margin:.3f} at {slow_period}", f"< {NEAR:.1f} at {fast_period}"]
     rows = []
     for name in CLASS_ORDER:
         units = {key[2]: slacks for key, slacks in results[fast_period, corner].items() if key[:2] == ("max", name)}
@@ -210,9 +216,9 @@ def class_table(results, periods, corner):
         row = [name, str(len(merged[slow_period]))]
         for period in periods:
             row += cell(merged[period])
-        row.append(min(units, key=lambda unit: min(units[unit])))
+        row.append(min(units, key=lambda unit: min(units[unit])[0]))
         if len(periods) > 1:
-            row += [cell(merged[slow_period], margin)[0], cell(merged[fast_period], NEAR)[0]]
+            row += [core_candidates(merged[slow_period], margin), cell(merged[fast_period], NEAR)[0]]
         rows.append(row)
     return header, rows
 
