@@ -96,6 +96,13 @@ def read_table(path, period):
             raise Unparsed(f"{path}: no {side} endpoints or no worst {side} slack")
         if abs(min(slacks) - worst[side]) > 1e-5:
             raise Unparsed(f"{path}: worst {side} endpoint {min(slacks):.6f} differs from the timer's {worst[side]:.6f}")
+    # An endpoint that two clocks capture has a path in each group; its worst one stands for it
+    worst_ends = {}
+    for end in ends:
+        key = (end["side"], end["endpoint"])
+        if key not in worst_ends or end["slack"] < worst_ends[key]["slack"]:
+            worst_ends[key] = end
+    ends = list(worst_ends.values())
     if sorted(arrivals) != list(range(BANKS)):
         raise Unparsed(f"{path}: arrivals for banks {sorted(arrivals)}, {BANKS} expected")
     return ends, arrivals
