@@ -100,3 +100,4 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,commit
 51,lrx_chip,drc with the extra rules (TM2Fil.b),,,,,204,,f6f25b9
 52,lrx_lane,release 3.0 (sign-off and release run),1.959,0.000,0.083,,0,27827,db49cea
 52,lrx_chip,release 3.0 (sign-off and release run),0.659,0.000,0.054,0,0,773422,db49cea
+53,lrx_chip,run 52 layout timed at 6.667 ns (sign-off extraction; functional mode only),-0.063,-0.063,0.115,,,,928c6ff on db49cea
