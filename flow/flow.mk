@@ -285,7 +285,14 @@ downsize_extract = \
   $(foreach corner,slow fast,python3 $(CHIP_HOOKS)/spef_corner.py $(DOWNSIZE_BUILD)/$(2)_nominal.spef \
     $(DOWNSIZE_BUILD)/$(2)_$(corner).spef --capacitance-scale $(CHIP_REPORT_CAPACITANCE_$(corner)) &&) true
 
+# The stage is off in the release flow (CHIP_DOWNSIZE=0), which keeps the router's database. At 150 MHz it
+# swapped 676 cells for 0.02 mW of the flow's power estimate (24.153 to 24.134 mW less the pads) and routed
+# 1,335 nets again, and in release 3.0 its swaps of bank 1's SRAM read buffers cost that read 0.14 ns (runs
+# 53 and 54). CHIP_DOWNSIZE=1 runs it.
+CHIP_DOWNSIZE ?= 0
+
 chip-downsize: chip-route
+ifeq ($(CHIP_DOWNSIZE),1)
 	$(call stage,$(CHIP_BUILD)/downsize.stamp,$(CHIP_BUILD)/route.stamp $(CHIP_HOOKS)/downsize.tcl \
 	  $(CHIP_HOOKS)/downsize_check.tcl $(LRX_ROOT)/flow/net_classes.tcl $(LRX_ROOT)/flow/write_def.tcl \
 	  $(CHIP_HOOKS)/final_extraction.tcl $(CHIP_HOOKS)/spef_corner.py,\
@@ -308,6 +315,12 @@ chip-downsize: chip-route
 	    test $$status -eq 0 && break; \
 	  done && test $$status -eq 0 && \
 	  cp $(DOWNSIZE_BUILD)/downsized.odb $(CHIP_RESULTS)/5_route.odb)
+else
+	$(call stage,$(CHIP_BUILD)/downsize.stamp,$(CHIP_BUILD)/route.stamp,\
+	  rm -rf $(DOWNSIZE_BUILD) $(CHIP_BUILD)/downsize.tsv && \
+	  cp $(CHIP_RESULTS)/5_route_routed.odb $(CHIP_RESULTS)/5_route.odb && \
+	  echo "downsize: off, the router's database is kept")
+endif
 
 # Crosstalk repair on the routed chip: the nets over 0.28 of the supply at either corner take the wide rule
 # at five times the spacing and are routed again, up to three rounds, and the stage fails unless the last
