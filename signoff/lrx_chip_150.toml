@@ -12,6 +12,10 @@ vars = { LRX_CORE_PERIOD = "6.667" }
 name = "shift"
 sdc = ["constraints/lrx_chip_shift.sdc"]
 
+# Power of the workload at this grade's core period: the bench runs at 7.5 ns unless told
+[power]
+workload = "test=workload +period_ns=6.667"
+
 [files]
 synth = "build/lrx_chip/synth/lrx_chip.v"
 def = "build/lrx_chip/final.def"

@@ -11,6 +11,10 @@ vars = { LRX_CORE_PERIOD = "6.667" }
 name = "shift"
 sdc = ["constraints/lrx_lane_shift.sdc"]
 
+# Power of the workload at this grade's core period: the bench runs at 7.5 ns unless told
+[power]
+workload = "test=workload +period_ns=6.667"
+
 [files]
 synth = "build/lrx_lane/synth/lrx_lane.v"
 def = "build/lrx_lane/final.def"
