@@ -56,6 +56,15 @@ HANDOFF_LOGS := $(CURDIR)/build/handoff_logs
 HANDOFF_LEVELS := lrx_lane lrx_chip
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_MODES := func shift capture
+
+# Speed grades and their core periods. Each grade has functional constraints of its own (LEVEL_func_GRADE_CORNER.sdc);
+# shift and capture run at the tester's period in both. The timing views and models are written at the first
+# grade and again at the others, and the target fails unless they come out the same, because only their
+# constraint arcs could follow the period.
+HANDOFF_GRADES := 133 150
+grade_period_133 := 7.5
+grade_period_150 := 6.667
+HANDOFF_SDC_MODES := $(addprefix func_,$(HANDOFF_GRADES)) $(filter-out func,$(HANDOFF_MODES))
 SIGNOFF_SDC_HELPER := /opt/signoff/sdc.tcl
 
 # Sign-off's name and the Liberty files of each corner that sign-off reads, standard cells first
@@ -95,27 +104,46 @@ HANDOFF_INPUTS := $(HANDOFF_ODB_lrx_lane) $(HANDOFF_ODB_lrx_chip) \
 # the lane data pins from lane_clk to core_clk there.
 handoff_lane_view_name = lrx_lane$(if $(filter-out func,$(1)),_$(1))_$(2)
 handoff_lane_view = echo "handoff: $(call handoff_lane_view_name,$(1),$(2)).lib" && \
-  LRX_ODB=$(HANDOFF_ODB_lrx_lane) LRX_LIBS="$(firstword $(handoff_libs_$(2)))" \
+  $(foreach grade,$(if $(filter func,$(1)),$(HANDOFF_GRADES),$(firstword $(HANDOFF_GRADES))), \
+  LRX_CORE_PERIOD=$(grade_period_$(grade)) LRX_ODB=$(HANDOFF_ODB_lrx_lane) LRX_LIBS="$(firstword $(handoff_libs_$(2)))" \
   LRX_SDC=$(CURDIR)/constraints/lrx_lane_$(1).sdc LRX_SPEF=$(HANDOFF)/lrx_lane/lrx_lane_$(2).spef \
-  LRX_VIEW_NAME=$(call handoff_lane_view_name,$(1),$(2)) LRX_VIEW_LIB=$(HANDOFF)/lrx_lane/$(call handoff_lane_view_name,$(1),$(2)).lib \
-  $(PNR_DEF) flow/write_handoff_view.tcl > $(HANDOFF_LOGS)/$(call handoff_lane_view_name,$(1),$(2)).lib.log 2>&1
+  LRX_VIEW_NAME=$(call handoff_lane_view_name,$(1),$(2)) \
+  LRX_VIEW_LIB=$(call handoff_grade_file,$(grade),$(HANDOFF)/lrx_lane/$(call handoff_lane_view_name,$(1),$(2)).lib) \
+  $(PNR_DEF) flow/write_handoff_view.tcl > $(call handoff_grade_file,$(grade),$(HANDOFF_LOGS)/$(call handoff_lane_view_name,$(1),$(2)).lib.log) 2>&1 && ) \
+  $(if $(filter func,$(1)),$(call handoff_same_at_grades,$(HANDOFF)/lrx_lane/$(call handoff_lane_view_name,$(1),$(2)).lib),true)
+
+# $(call handoff_grade_file,GRADE,FILE): where a grade's copy of FILE goes, the first grade's into the hand-off
+handoff_grade_file = $(if $(filter $(firstword $(HANDOFF_GRADES)),$(1)),$(2),$(HANDOFF_LOGS)/$(1)/$(notdir $(2)))
+
+# $(call handoff_same_at_grades,FILE): the other grades' copies of FILE equal to FILE within 0.1 ps, the rounding
+# of a pulse width arc that is written through the period
+handoff_same_at_grades = for copy in $(foreach grade,$(wordlist 2,9,$(HANDOFF_GRADES)),$(call handoff_grade_file,$(grade),$(1))); do \
+    $(PYTHON_EXE) flow/compare_views.py --tolerance 1e-4 $(1) $$copy || \
+      { echo "handoff: $(notdir $(1)) follows the grade, so a file per grade is needed"; exit 1; }; \
+  done
 
 # $(call handoff_netlist,LEVEL)
 handoff_netlist = echo "handoff: $(1).v" && LRX_ODB=$(HANDOFF_ODB_$(1)) LRX_NETLIST=$(HANDOFF)/$(1)/$(1).v \
   $(PNR_DEF) flow/write_netlist.tcl > $(HANDOFF_LOGS)/$(1).v.log 2>&1
 
-# $(call handoff_model,CORNER): the chip's timing model, from the functional constraints
+# $(call handoff_model,CORNER): the chip's timing model, from the functional constraints, one for every grade
 handoff_model = echo "handoff: lrx_chip_$(1).lib" && \
-  LRX_LIBS="$(handoff_libs_$(1)) $(call handoff_level_libs,lrx_chip,$(1))" LRX_NETLIST=$(HANDOFF)/lrx_chip/lrx_chip.v \
-  LRX_SPEF=$(HANDOFF)/lrx_chip/lrx_chip_$(1).spef LRX_SDC=$(CURDIR)/constraints/lrx_chip_func.sdc \
-  LRX_MODEL_NAME=lrx_chip_$(1) LRX_MODEL_LIB=$(HANDOFF)/lrx_chip/lrx_chip_$(1).lib \
-  $(PNR_DEF) flow/write_chip_model.tcl > $(HANDOFF_LOGS)/lrx_chip_$(1).lib.log 2>&1
+  $(foreach grade,$(HANDOFF_GRADES), \
+  LRX_CORE_PERIOD=$(grade_period_$(grade)) LRX_LIBS="$(handoff_libs_$(1)) $(call handoff_level_libs,lrx_chip,$(1))" \
+  LRX_NETLIST=$(HANDOFF)/lrx_chip/lrx_chip.v LRX_SPEF=$(HANDOFF)/lrx_chip/lrx_chip_$(1).spef \
+  LRX_SDC=$(CURDIR)/constraints/lrx_chip_func.sdc LRX_MODEL_NAME=lrx_chip_$(1) \
+  LRX_MODEL_LIB=$(call handoff_grade_file,$(grade),$(HANDOFF)/lrx_chip/lrx_chip_$(1).lib) \
+  $(PNR_DEF) flow/write_chip_model.tcl > $(call handoff_grade_file,$(grade),$(HANDOFF_LOGS)/lrx_chip_$(1).lib.log) 2>&1 && ) \
+  $(call handoff_same_at_grades,$(HANDOFF)/lrx_chip/lrx_chip_$(1).lib)
 
-# $(call handoff_sdc,LEVEL,MODE,CORNER)
+# $(call handoff_sdc,LEVEL,MODE,CORNER), MODE being func_GRADE, shift or capture
+handoff_sdc_grade = $(word 2,$(subst _, ,$(1)))
 handoff_sdc = echo "handoff: $(1)_$(2)_$(3).sdc" && \
   LRX_LIBS="$(handoff_libs_$(3)) $(call handoff_level_libs,$(1),$(3))" LRX_NETLIST=$(HANDOFF)/$(1)/$(1).v LRX_TOP=$(1) \
-  LRX_SPEF=$(HANDOFF)/$(1)/$(1)_$(3).spef LRX_SDC=$(CURDIR)/constraints/$(1)_$(2).sdc \
-  LRX_SDC_HELPER=$(SIGNOFF_SDC_HELPER) LRX_MODE=$(2) LRX_CORNER=$(3) LRX_HANDOFF_SDC=$(HANDOFF)/$(1)/$(1)_$(2)_$(3).sdc \
+  LRX_SPEF=$(HANDOFF)/$(1)/$(1)_$(3).spef LRX_SDC=$(CURDIR)/constraints/$(1)_$(firstword $(subst _, ,$(2))).sdc \
+  LRX_HANDOFF_PERIOD=$(grade_period_$(call handoff_sdc_grade,$(2))) LRX_GRADE=$(call handoff_sdc_grade,$(2)) \
+  LRX_SDC_HELPER=$(SIGNOFF_SDC_HELPER) LRX_MODE=$(firstword $(subst _, ,$(2))) LRX_CORNER=$(3) \
+  LRX_HANDOFF_SDC=$(HANDOFF)/$(1)/$(1)_$(2)_$(3).sdc \
   $(PNR_DEF) flow/write_handoff_sdc.tcl > $(HANDOFF_LOGS)/$(1)_$(2)_$(3).sdc.log 2>&1
 
 handoff:
@@ -125,7 +153,7 @@ handoff:
 	done; \
 	if [ $$status -ne 0 ]; then echo "handoff: the inputs named above are missing, and make signoff builds them"; fi; \
 	exit $$status
-	rm -rf $(HANDOFF) $(HANDOFF_LOGS) && mkdir -p $(addprefix $(HANDOFF)/,$(HANDOFF_LEVELS)) $(HANDOFF_LOGS)
+	rm -rf $(HANDOFF) $(HANDOFF_LOGS) && mkdir -p $(addprefix $(HANDOFF)/,$(HANDOFF_LEVELS)) $(addprefix $(HANDOFF_LOGS)/,$(HANDOFF_GRADES))
 	@for pair in $(HANDOFF_LANE_COPIES); do cp $${pair%%=*} $(HANDOFF)/lrx_lane/$${pair#*=} || exit 1; done
 	@for pair in $(HANDOFF_CHIP_COPIES); do cp $${pair%%=*} $(HANDOFF)/lrx_chip/$${pair#*=} || exit 1; done
 	@$(foreach level,$(HANDOFF_LEVELS),$(call handoff_netlist,$(level)) && ) true
@@ -135,7 +163,7 @@ handoff:
 	  $(PNR_DEF) flow/write_die_abstract.tcl > $(HANDOFF_LOGS)/lrx_chip.lef.log 2>&1
 	@tail -1 $(HANDOFF_LOGS)/lrx_chip.lef.log
 	@$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_model,$(corner)) && ) true
-	@$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+	@$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_SDC_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
 	  $(call handoff_sdc,$(level),$(mode),$(corner)) && ))) true
 	ls -l $(addprefix $(HANDOFF)/,$(HANDOFF_LEVELS))
 	$(MAKE) --no-print-directory handoff-check
@@ -153,7 +181,7 @@ handoff-spare-cells:
 
 # $(call handoff_check,FOLDER,OUT)
 handoff_check = $(PYTHON_EXE) flow/check_handoff.py --pnr "$(PNR_DEF)" --script flow/check_handoff.tcl --handoff $(1) \
-  --accepted $(HANDOFF_MESSAGES) \
+  --accepted $(HANDOFF_MESSAGES) $(foreach grade,$(HANDOFF_GRADES),--grade $(grade)=$(grade_period_$(grade))) \
   $(addprefix --kit-lef ,$(HANDOFF_KIT_LEFS)) \
   $(foreach corner,$(HANDOFF_CORNERS),--corner $(corner)=$(subst $(space),$(comma),$(strip $(handoff_libs_$(corner))))) \
   --out $(2)

@@ -58,16 +58,22 @@ def read_figures(path, required):
 
 
 def lane_view(mode, corner):
-    """The lane's timing view for a chip session: the functional one, or the test mode's own."""
-    return f"lrx_lane_{corner}.lib" if mode == "func" else f"lrx_lane_{mode}_{corner}.lib"
+    """The lane's timing view for a chip session: the functional one of every grade, or the test mode's own."""
+    return f"lrx_lane_{corner}.lib" if mode.startswith("func") else f"lrx_lane_{mode}_{corner}.lib"
+
+
+def sdc_modes(args):
+    """The modes with constraints of their own: functional once per grade, then the test modes."""
+    return [f"func_{grade}" for grade in args.grades] + [mode for mode in args.modes if mode != "func"]
 
 
 def sessions(args):
-    """(name, environment) of every session: each level's netlist in every mode and corner, then the chip's model."""
+    """(name, environment) of every session: each level's netlist in every mode and corner, then the chip's model
+    at every grade."""
     folder = args.handoff
     lane, chip = folder / "lrx_lane", folder / "lrx_chip"
     for corner, kit_libs in args.corner:
-        for mode in args.modes:
+        for mode in sdc_modes(args):
             yield f"lrx_lane/{mode}/{corner}", {
                 "LRX_LEFS": args.kit_lefs,
                 "LRX_LIBS": kit_libs,
@@ -81,12 +87,14 @@ def sessions(args):
                 "LRX_SPEF": [chip / f"lrx_chip_{corner}.spef"],
                 "LRX_SDC": [chip / f"lrx_chip_{mode}_{corner}.sdc"], "LRX_MODEL": "",
                 "LRX_SPARES": str((args.out / "spare_instances.txt").resolve())}
-        # The model is written from the functional constraints, which are the only ones it serves
-        yield f"lrx_chip model/func/{corner}", {
-            "LRX_LEFS": args.kit_lefs[:2] + [chip / "lrx_chip.lef"],
-            "LRX_LIBS": kit_libs[:1] + [chip / f"lrx_chip_{corner}.lib"],
-            "LRX_NETLIST": [], "LRX_TOP": "board", "LRX_SPEF": [],
-            "LRX_SDC": [chip / f"lrx_chip_func_{corner}.sdc"], "LRX_MODEL": "lrx_chip", "LRX_SPARES": ""}
+        # The model is written from the functional constraints, which are the only ones it serves, and is one
+        # for every grade
+        for grade in args.grades:
+            yield f"lrx_chip model/func_{grade}/{corner}", {
+                "LRX_LEFS": args.kit_lefs[:2] + [chip / "lrx_chip.lef"],
+                "LRX_LIBS": kit_libs[:1] + [chip / f"lrx_chip_{corner}.lib"],
+                "LRX_NETLIST": [], "LRX_TOP": "board", "LRX_SPEF": [],
+                "LRX_SDC": [chip / f"lrx_chip_func_{grade}_{corner}.sdc"], "LRX_MODEL": "lrx_chip", "LRX_SPARES": ""}
 
 
 def check_gds(folder, level):
@@ -337,7 +345,9 @@ def run_session(args, name, inputs):
     missing = [str(path) for path in files if not path.is_file()]
     if missing:
         return None, [f"missing {path}" for path in missing]
+    # A hand-off file must not need the flow's period variable
     environment = dict(os.environ, LRX_OUT=str(folder.resolve()))
+    environment.pop("LRX_CORE_PERIOD", None)
     for key, value in inputs.items():
         environment[key] = " ".join(str(path) for path in value) if isinstance(value, list) else value
     command = shlex.split(args.pnr) + [str(args.script)]
@@ -368,6 +378,11 @@ def run_session(args, name, inputs):
         figures = read_figures(folder / "figures.txt", required)
     except (OSError, ValueError) as error:
         return None, problems + [str(error)]
+    mode = name.split("/")[1]
+    if mode.startswith("func_"):
+        expected = args.grades[mode.removeprefix("func_")]
+        if abs(figures.get("core_period_ns", -1.0) - expected) > 1e-4:
+            problems.append(f"core_clk period {figures.get('core_period_ns', 'not found')}, {expected} ns expected")
     if figures.get("unannotated_nets", 0) or figures.get("partially_annotated_nets", 0):
         problems.append(f"{figures['unannotated_nets']:.0f} nets without parasitics, "
                         f"{figures['partially_annotated_nets']:.0f} partly annotated")
@@ -386,10 +401,17 @@ def main():
     parser.add_argument("--accepted", type=pathlib.Path, required=True,
                         help="tab-separated id, scope and reason of each message that may stand")
     parser.add_argument("--modes", default="func,shift,capture")
+    parser.add_argument("--grade", action="append", required=True,
+                        help="GRADE=PERIOD: a speed grade by its core clock in MHz and its core period in ns")
     parser.add_argument("--timeout", type=int, default=900)
     parser.add_argument("--out", type=pathlib.Path, required=True)
     args = parser.parse_args()
     args.modes = args.modes.split(",")
+    try:
+        args.grades = {grade: float(period) for grade, _, period in (entry.partition("=") for entry in args.grade)}
+    except ValueError:
+        print(f"HANDOFF CHECK FAIL: unparsed --grade {args.grade}")
+        return 1
     try:
         args.accepted = read_accepted(args.accepted)
     except (OSError, ValueError) as error:
@@ -399,25 +421,28 @@ def main():
     args.kit_lefs = [pathlib.Path(lef) for lef in args.kit_lefs]
 
     args.out.mkdir(parents=True, exist_ok=True)
+    grades = ", ".join(f"{grade} MHz at {period} ns" for grade, period in args.grades.items())
     lines = [f"hand-off views in {args.handoff}, read with plain Liberty, LEF, Verilog, SPEF and SDC",
-             f"{'session':28} {'setup WNS':>10} {'hold WNS':>10} {'port nets':>10}  verdict"]
+             f"speed grades: {grades}; func_GRADE is that grade's functional mode, shift and capture serve both",
+             f"{'session':32} {'core_clk':>8} {'setup WNS':>10} {'hold WNS':>10} {'port nets':>10}  verdict"]
     failed = False
     for level in ("lrx_lane", "lrx_chip"):
         problems = check_gds(args.handoff, level)
         failed = failed or bool(problems)
-        row = f"{level + ' GDS':28} {'-':>10} {'-':>10} {'-':>10}"
+        row = f"{level + ' GDS':32} {'-':>8} {'-':>10} {'-':>10} {'-':>10}"
         lines.append(f"{row}  {'FAIL  ' + '; '.join(problems) if problems else 'pass'}")
     for level in ("lrx_lane", "lrx_chip"):
         problems = check_scan(args.handoff, level)
         failed = failed or bool(problems)
         shown = "; ".join(problems[:3]) + (f"; and {len(problems) - 3} more" if len(problems) > 3 else "")
-        row = f"{level + ' scan chains':28} {'-':>10} {'-':>10} {'-':>10}"
+        row = f"{level + ' scan chains':32} {'-':>8} {'-':>10} {'-':>10} {'-':>10}"
         lines.append(f"{row}  {'FAIL  ' + shown if problems else 'pass'}")
     problems = check_spares(args.handoff, args.kit_lefs)
     (args.out / "spare_cells.txt").write_text("".join(f"{problem}\n" for problem in problems))
     failed = failed or bool(problems)
     shown = "; ".join(problems[:3]) + (f"; and {len(problems) - 3} more" if len(problems) > 3 else "")
-    lines.append(f"{'lrx_chip spare cells':28} {'-':>10} {'-':>10} {'-':>10}  {'FAIL  ' + shown if problems else 'pass'}")
+    row = f"{'lrx_chip spare cells':32} {'-':>8} {'-':>10} {'-':>10} {'-':>10}"
+    lines.append(f"{row}  {'FAIL  ' + shown if problems else 'pass'}")
 
     # Only the chip has spare cells, so every lane output must reach another pin
     spares = spare_instances(args.handoff)
@@ -430,17 +455,19 @@ def main():
         found += problems
         failed = failed or bool(problems)
         shown = "; ".join(problems[:3]) + (f"; and {len(problems) - 3} more" if len(problems) > 3 else "")
-        row = f"{level + ' dangling outputs':28} {'-':>10} {'-':>10} {'-':>10}"
+        row = f"{level + ' dangling outputs':32} {'-':>8} {'-':>10} {'-':>10} {'-':>10}"
         lines.append(f"{row}  {'FAIL  ' + shown if problems else 'pass'}")
     (args.out / "dangling_outputs.txt").write_text("".join(f"{problem}\n" for problem in found))
 
     for name, inputs in sessions(args):
         figures, problems = run_session(args, name, inputs)
         if figures is None:
-            row = f"{name:28} {'-':>10} {'-':>10} {'-':>10}"
+            row = f"{name:32} {'-':>8} {'-':>10} {'-':>10} {'-':>10}"
         else:
             abutted = f"{figures['abutted_port_nets']:.0f}" if "abutted_port_nets" in figures else "-"
-            row = f"{name:28} {figures['setup_wns_ns']:10.3f} {figures['hold_wns_ns']:10.3f} {abutted:>10}"
+            period = f"{figures['core_period_ns']:.3f}" if "core_period_ns" in figures else "-"
+            row = (f"{name:32} {period:>8} {figures['setup_wns_ns']:10.3f} {figures['hold_wns_ns']:10.3f} "
+                   f"{abutted:>10}")
         failed = failed or figures is None or bool(problems)
         shown = "; ".join(problems[:3]) + (f"; and {len(problems) - 3} more" if len(problems) > 3 else "")
         lines.append(f"{row}  {'FAIL' if figures is None or problems else 'pass'}{'  ' + shown if problems else ''}")

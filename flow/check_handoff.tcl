@@ -140,6 +140,10 @@ if {$::env(LRX_MODEL) eq ""} {
   }
 }
 
+set core [get_clocks -quiet core_clk]
+if {[llength $core]} {
+  puts $figures "core_period_ns [format %.4f [get_property $core period]]"
+}
 puts $figures "setup_wns_ns [format %.3f [sta::worst_slack -max]]"
 puts $figures "hold_wns_ns [format %.3f [sta::worst_slack -min]]"
 close $figures

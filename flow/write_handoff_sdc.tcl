@@ -20,6 +20,12 @@ foreach {line helper} [regexp -all -inline -line {^[ \t]*source[ \t]+(\S+)[ \t]*
 }
 set added [lmap command [info commands] { expr {$command in $before ? [continue] : $command} }]
 
+# The core period of the grade, which a functional SDC otherwise takes from the environment
+set period $::env(LRX_HANDOFF_PERIOD)
+if {$period ne ""} {
+  set ::LRX_CORE_PERIOD $period
+}
+
 # Port budgets count from the mean clock arrival, so the helper is asked on the built trees at this corner
 set ::clock_tree_built 1
 read_sdc $::env(LRX_SDC)
@@ -50,6 +56,30 @@ foreach {call command clock} [regexp -all -inline {\[(at_mean_arrival|mean_clock
 set text [string map $resolved $text]
 set text [regsub -all -line {^[ \t]*source[ \t]+\S+[ \t]*\n\n?} $text ""]
 
+# The period's lookup gives way to the grade's value, so that the file reads without LRX_CORE_PERIOD
+set lookup [string first "if \{\[info exists ::LRX_CORE_PERIOD\]\}" $text]
+if {$lookup >= 0} {
+  if {$period eq ""} {
+    error "[file tail $::env(LRX_SDC)] reads LRX_CORE_PERIOD, and no grade's period was given"
+  }
+  set check [string first "LRX_CORE_PERIOD is not a period in ns" $text $lookup]
+  set last [expr {$check < 0 ? -1 : [string first "\n\}\n" $text $check]}]
+  if {$last < 0} {
+    error "[file tail $::env(LRX_SDC)]: the end of the period's lookup was not found"
+  }
+  # The comment above the lookup goes with it
+  set comment [string last "\n# Core clock period" $text $lookup]
+  if {$comment >= 0 && [string first "\n\n" $text $comment] > $lookup} {
+    set lookup [expr {$comment + 1}]
+  }
+  set text [string replace $text $lookup [expr {$last + 2}] \
+    "# Core clock period of the $::env(LRX_GRADE) MHz grade\nset ::lrx_core_period $period\n"]
+  puts "handoff sdc: core period fixed at $period ns"
+}
+if {[regexp {LRX_CORE_PERIOD} [regsub -all -line {^\s*#.*$} $text ""]]} {
+  error "[file tail $::env(LRX_SDC)] still reads LRX_CORE_PERIOD"
+}
+
 # No command of the helper may be left
 set code [regsub -all -line {^\s*#.*$} $text ""]
 foreach command $added {
@@ -59,7 +89,8 @@ foreach command $added {
 }
 
 set out [open $::env(LRX_HANDOFF_SDC) w]
-puts $out "# Hand-off constraints, $::env(LRX_MODE) mode at the $::env(LRX_CORNER) corner: written by flow/write_handoff_sdc.tcl"
+set grade [expr {$period eq "" ? "every grade" : "the $::env(LRX_GRADE) MHz grade (core_clk $period ns)"}]
+puts $out "# Hand-off constraints, $::env(LRX_MODE) mode of $grade at the $::env(LRX_CORNER) corner: written by flow/write_handoff_sdc.tcl"
 puts $out "# from [file tail $::env(LRX_SDC)], for the routed netlist with its parasitics at this corner."
 if {[dict size $resolved]} {
   puts $out "# The sign-off helper's mean clock arrivals are resolved here, on the built clock trees at this corner."
