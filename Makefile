@@ -9,7 +9,7 @@ help:
 	@echo "make model     the protocol models (outside CI)"
 	@echo "make signoff   both levels rebuilt to GDS, sign-off of both at both grades and the own checks (outside CI)"
 	@echo "make handoff   the hand-off views of both levels into build/handoff, then their check"
-	@echo "make handoff-timing RUN=N   the hand-off views against flat timing, into doc/handoff_timing.inc"
+	@echo "make handoff-timing RUN=N   the hand-off views against flat timing at both grades, into doc/handoff_timing.inc"
 
 -include model/model.mk
 -include flow/flow.mk
@@ -187,12 +187,14 @@ handoff_check = $(PYTHON_EXE) flow/check_handoff.py --pnr "$(PNR_DEF)" --script 
   --out $(2)
 
 # Hand-off views against flat timing on sign-off's netlists and parasitics: worst setup and hold of each
-# port class per level, mode and corner, into the integration notes' table. RUN names the run whose build it is.
+# port class per level, mode, grade and corner, into the integration notes' table. RUN names the run whose build
+# it is.
 HANDOFF_TIMING_TABLE := doc/handoff_timing.inc
 handoff-timing:
 	test -n "$(RUN)" || { echo "handoff-timing: name the build's run with RUN=N"; exit 1; }
 	$(PYTHON_EXE) flow/handoff_timing.py --pnr "$(PNR_EXE) -exit -no_init -threads 1" --script flow/view_timing.tcl \
 	  --root $(CURDIR) --handoff $(HANDOFF) --run $(RUN) --threads $(THREADS) \
+	  $(foreach grade,$(HANDOFF_GRADES),--grade $(grade)=$(grade_period_$(grade))) \
 	  --chip-netlist $(HANDOFF_CHIP_SIGNOFF)/layout/final.v --lane-netlist build/signoff/lrx_lane/layout/final.v \
 	  --chip-spef '$(HANDOFF_CHIP_SIGNOFF)/parasitics/{corner}.spef' \
 	  --lane-spef 'build/signoff/lrx_lane/parasitics/{corner}.spef' \

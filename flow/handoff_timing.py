@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Hand-off views against flat timing: worst setup and hold of each port class, per level, mode and corner."""
+"""Hand-off views against flat timing: worst setup and hold of each port class, per level, mode, speed grade and
+corner."""
 
 import argparse
 import concurrent.futures
@@ -16,35 +17,43 @@ CLASS_TITLES = {"lane_inputs": "lane inputs", "dac_port": "DAC port", "return_po
 SIDES = ("setup", "hold")
 
 
+def graded_modes(args):
+    """(mode, grade): the functional mode once for every grade, the test modes once for all ("both")."""
+    return [("func", grade) for grade in args.grades] + [(mode, "both") for mode in MODES if mode != "func"]
+
+
 def sessions(args, corners):
     handoff = args.handoff
     lane = handoff / "lrx_lane"
     chip = handoff / "lrx_chip"
     for corner, libs in corners:
-        flat_libs = libs
-        for mode in MODES:
+        for mode, grade in graded_modes(args):
+            # The flat constraints take the grade's period from the environment, the hand-off files hold it
+            tag = f"{mode}_{grade}" if mode == "func" else mode
             sdcs = [args.root / f"constraints/lrx_chip_{mode}.sdc"]
             if mode == "func":
                 sdcs.append(args.root / "constraints/lrx_chip_flat_func.sdc")
-            yield (f"flat/{mode}/{corner}", {
-                "LRX_KIND": "flat", "LRX_TOP": "lrx_chip", "LRX_LIBS": flat_libs,
+            yield (f"flat/{tag}/{corner}", {
+                "LRX_KIND": "flat", "LRX_TOP": "lrx_chip", "LRX_LIBS": libs,
                 "LRX_NETLISTS": [args.lane_netlist, args.chip_netlist],
                 "LRX_SPEF": [pathlib.Path(args.chip_spef.format(corner=args.signoff_corner[corner]))],
                 "LRX_LANE_SPEF": [pathlib.Path(args.lane_spef.format(corner=args.signoff_corner[corner]))],
-                "LRX_SDC": sdcs})
-            yield (f"lrx_lane/{mode}/{corner}", {
+                "LRX_SDC": sdcs, "LRX_CORE_PERIOD": args.grades.get(grade, "")})
+            yield (f"lrx_lane/{tag}/{corner}", {
                 "LRX_KIND": "netlist", "LRX_TOP": "lrx_lane", "LRX_LIBS": libs[:1],
                 "LRX_NETLISTS": [lane / "lrx_lane.v"], "LRX_SPEF": [lane / f"lrx_lane_{corner}.spef"],
-                "LRX_SDC": [lane / f"lrx_lane_{mode}_{corner}.sdc"]})
+                "LRX_SDC": [lane / f"lrx_lane_{tag}_{corner}.sdc"]})
             view = "lrx_lane" + ("" if mode == "func" else f"_{mode}") + f"_{corner}.lib"
-            yield (f"lrx_chip/{mode}/{corner}", {
+            yield (f"lrx_chip/{tag}/{corner}", {
                 "LRX_KIND": "netlist", "LRX_TOP": "lrx_chip",
                 "LRX_LIBS": libs + [lane / view, chip / "bondpad_70x70.lib"],
                 "LRX_NETLISTS": [chip / "lrx_chip.v"], "LRX_SPEF": [chip / f"lrx_chip_{corner}.spef"],
-                "LRX_SDC": [chip / f"lrx_chip_{mode}_{corner}.sdc"]})
-        yield (f"lrx_chip model/func/{corner}", {
-            "LRX_KIND": "model", "LRX_TOP": "lrx_chip", "LRX_LIBS": libs[:1] + [chip / f"lrx_chip_{corner}.lib"],
-            "LRX_SDC": [chip / f"lrx_chip_func_{corner}.sdc"]})
+                "LRX_SDC": [chip / f"lrx_chip_{tag}_{corner}.sdc"]})
+        for grade in args.grades:
+            yield (f"lrx_chip model/func_{grade}/{corner}", {
+                "LRX_KIND": "model", "LRX_TOP": "lrx_chip",
+                "LRX_LIBS": libs[:1] + [chip / f"lrx_chip_{corner}.lib"],
+                "LRX_SDC": [chip / f"lrx_chip_func_{grade}_{corner}.sdc"]})
 
 
 def run_session(args, name, inputs):
@@ -57,7 +66,10 @@ def run_session(args, name, inputs):
     if missing:
         return name, None, f"missing {', '.join(missing)}"
     environment = dict(os.environ, LRX_OUT=str(folder), LRX_REPORT=str(report))
+    environment.pop("LRX_CORE_PERIOD", None)
     for key, value in inputs.items():
+        if value == "":
+            continue
         environment[key] = " ".join(str(item) for item in value) if isinstance(value, list) else value
     command = shlex.split(args.pnr) + [str(args.script)]
     with open(folder / "session.log", "w") as log:
@@ -105,6 +117,8 @@ def main():
     parser.add_argument("--lane-spef", required=True, help="with {corner} for sign-off's corner name")
     parser.add_argument("--corner", action="append", required=True,
                         help="CORNER=SIGNOFF_NAME=LIB,LIB,...: standard cells first")
+    parser.add_argument("--grade", action="append", required=True,
+                        help="GRADE=PERIOD: a speed grade by its core clock in MHz and its core period in ns")
     parser.add_argument("--run", required=True, help="the run whose build is read, named in the table")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=900)
@@ -112,6 +126,7 @@ def main():
     parser.add_argument("--table", type=pathlib.Path, required=True)
     args = parser.parse_args()
 
+    args.grades = dict(entry.split("=", 1) for entry in args.grade)
     corners = []
     args.signoff_corner = {}
     for entry in args.corner:
@@ -132,17 +147,22 @@ def main():
 
     rows = []
     worse = []
+    shared = []
     for corner, _ in corners:
         for level in ("lrx_lane", "lrx_chip", "lrx_chip model"):
-            for mode in MODES if level != "lrx_chip model" else ("func",):
-                name = f"{level}/{mode}/{corner}"
-                flat_name = f"flat/{mode}/{corner}"
+            for mode, grade in graded_modes(args):
+                if level == "lrx_chip model" and mode != "func":
+                    continue
+                tag = f"{mode}_{grade}" if mode == "func" else mode
+                name = f"{level}/{tag}/{corner}"
+                flat_name = f"flat/{tag}/{corner}"
                 if name not in results or flat_name not in results:
                     continue
                 view, flat = results[name], results[flat_name]
                 classes = [klass for klass in CLASSES if any((side, klass) in view for side in SIDES)]
                 for klass in classes:
-                    row = [level if level != "lrx_chip model" else "chip model", mode, corner, CLASS_TITLES[klass]]
+                    row = [level if level != "lrx_chip model" else "chip model", mode,
+                           f"{grade} MHz" if grade != "both" else "both", corner, CLASS_TITLES[klass]]
                     for side in SIDES:
                         mine = view.get((side, klass))
                         theirs = flat_class(level.split()[0] if level != "lrx_chip model" else "lrx_chip",
@@ -151,9 +171,12 @@ def main():
                         row += [cell(mine), cell(theirs), "-" if gap is None else f"{gap:+.3f}"]
                         if mine is not None and mine < 0 and (theirs is None or theirs >= 0):
                             worse.append(f"{name} {klass} {side}: view {mine:.3f}, flat {cell(theirs)}")
+                        elif mine is not None and mine < 0:
+                            shared.append(f"{name} {klass} {side}: view {mine:.3f}, flat {theirs:.3f}")
                     rows.append(row)
 
-    header = ["level", "mode", "corner", "paths", "setup view", "setup flat", "gap", "hold view", "hold flat", "gap"]
+    header = ["level", "mode", "grade", "corner", "paths", "setup view", "setup flat", "gap", "hold view", "hold flat",
+              "gap"]
     widths = [max(len(str(item)) for item in column) for column in zip(header, *rows)]
     rule = "  ".join("=" * width for width in widths)
     lines = [f".. Generated by flow/handoff_timing.py (make handoff-timing) from run {args.run}'s build; "
@@ -168,6 +191,17 @@ def main():
         print(f"handoff timing: {failure}")
     for line in worse:
         print(f"handoff timing: a view violates where flat timing does not: {line}")
+    # A miss that the views share with flat timing is the layout's, which sign-off and flat timing judge
+    for line in shared:
+        print(f"handoff timing: the view and flat timing miss alike: {line}")
+
+    # Each grade's verdict: its functional rows and the test modes' that serve it
+    for grade in args.grades:
+        tags = [f"func_{grade}", "shift", "capture"]
+        count = sum(1 for row in rows if row[2] in (f"{grade} MHz", "both"))
+        bad = [item for item in sorted(failures) + worse if item.split("/")[1] in tags]
+        print(f"handoff timing, {grade} MHz grade (core_clk {args.grades[grade]} ns): {count} rows, "
+              f"{'FAIL' if bad or not count else 'pass'}")
     if failures or worse or not rows:
         print("HANDOFF TIMING FAIL")
         return 1
