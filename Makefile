@@ -57,13 +57,11 @@ HANDOFF_LEVELS := lrx_lane lrx_chip
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_MODES := func shift capture
 
-# Speed grades and their core periods. Each grade has functional constraints of its own (LEVEL_func_GRADE_CORNER.sdc);
-# shift and capture run at the tester's period in both. The timing views and models are written at the first
-# grade and again at the others, and the target fails unless they come out the same, because only their
-# constraint arcs could follow the period.
-HANDOFF_GRADES := 133 150
-grade_period_133 := 7.5
-grade_period_150 := 6.667
+# Speed grades, whose periods flow/flow.mk gives. Each grade has functional constraints of its own
+# (LEVEL_func_GRADE_CORNER.sdc), and shift and capture run at the tester's period in both. The timing views and
+# models are written at the first grade and again at the others, and the target fails unless they come out the
+# same, because only their constraint arcs could follow the period.
+HANDOFF_GRADES := $(GRADES)
 HANDOFF_SDC_MODES := $(addprefix func_,$(HANDOFF_GRADES)) $(filter-out func,$(HANDOFF_MODES))
 SIGNOFF_SDC_HELPER := /opt/signoff/sdc.tcl
 

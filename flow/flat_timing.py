@@ -49,6 +49,7 @@ def setup_gaps(path):
 
 def run_session(args, mode, sdcs, corner, libs):
     folder = args.out / mode / corner
+    grade = args.grades.get(mode)
     folder.mkdir(parents=True, exist_ok=True)
     for stale in ("figures.txt", "setup.txt", "annotation.txt"):
         (folder / stale).unlink(missing_ok=True)
@@ -61,6 +62,10 @@ def run_session(args, mode, sdcs, corner, libs):
                        LRX_CHIP_NETLIST=args.chip_netlist, LRX_LANE_NETLIST=args.lane_netlist,
                        LRX_CHIP_SPEF=args.chip_spef.format(corner=corner),
                        LRX_LANE_SPEF=args.lane_spef.format(corner=corner), LRX_PROPAGATED=str(args.propagated))
+    # A graded mode reads its grade's period, and any other must not need one
+    environment.pop("LRX_CORE_PERIOD", None)
+    if grade:
+        environment["LRX_CORE_PERIOD"] = grade[1]
     command = shlex.split(args.pnr) + [str(args.script)]
     with open(folder / "session.log", "w") as log:
         try:
@@ -79,6 +84,8 @@ def run_session(args, mode, sdcs, corner, libs):
     except (OSError, ValueError) as error:
         return None, [str(error)]
     problems = []
+    if grade and abs(figures.get("core_period_ns", -1.0) - float(grade[1])) > 1e-4:
+        problems.append(f"core_clk period {figures.get('core_period_ns', 'not found')}, {grade[1]} ns expected")
     gaps = setup_gaps(folder / "setup.txt")
     if gaps:
         problems.append(f"timing set-up has gaps: {', '.join(gaps[:5])}")
@@ -104,31 +111,55 @@ def main():
     parser.add_argument("--lane-spef", required=True, help="path with {corner}")
     parser.add_argument("--mode", type=pairs, action="append", required=True, help="NAME=SDC,SDC")
     parser.add_argument("--corner", type=pairs, action="append", required=True, help="NAME=LIB,LIB")
+    parser.add_argument("--grade", action="append", default=[],
+                        help="MODE=MHZ:PERIOD: the speed grade that a mode times, by its core clock and period")
     parser.add_argument("--propagated", type=int, choices=(0, 1), required=True)
     parser.add_argument("--timeout", type=int, default=900)
     parser.add_argument("--out", type=pathlib.Path, required=True)
     args = parser.parse_args()
 
+    args.grades = {}
+    for entry in args.grade:
+        mode, _, grade = entry.partition("=")
+        megahertz, _, period = grade.partition(":")
+        if not megahertz or not period:
+            parser.error(f"expected MODE=MHZ:PERIOD: {entry}")
+        args.grades[mode] = (megahertz, period)
+
     args.out.mkdir(parents=True, exist_ok=True)
     clocks = "propagated clocks" if args.propagated else "ideal clocks, forwarded clock outputs counted apart"
     lines = [f"flat timing of {args.chip_netlist} with {args.lane_netlist}, {clocks}",
-             f"{'mode':8} {'corner':18} {'setup WNS':>10} {'setup TNS':>10} {'hold WNS':>10} {'hold TNS':>10}  verdict"]
+             "grade: the speed grade that a row times; a mode of both grades runs at its own period",
+             f"{'mode':8} {'grade':8} {'core_clk':>8} {'corner':18} {'setup WNS':>10} {'setup TNS':>10} "
+             f"{'hold WNS':>10} {'hold TNS':>10}  verdict"]
     failed = False
+    failed_modes = set()
     for mode, sdcs in args.mode:
+        grade = f"{args.grades[mode][0]} MHz" if mode in args.grades else "both"
+        base = mode.split("_")[0]
         for corner, libs in args.corner:
             figures, problems = run_session(args, mode, sdcs, corner, libs)
             if figures is None:
-                row = f"{mode:8} {corner:18} {'-':>10} {'-':>10} {'-':>10} {'-':>10}"
+                row = f"{base:8} {grade:8} {'-':>8} {corner:18} {'-':>10} {'-':>10} {'-':>10} {'-':>10}"
             else:
-                row = (f"{mode:8} {corner:18} {figures['setup_wns_ns']:10.3f} {figures['setup_tns_ns']:10.3f} "
-                       f"{figures['hold_wns_ns']:10.3f} {figures['hold_tns_ns']:10.3f}")
+                period = f"{figures['core_period_ns']:.3f}" if "core_period_ns" in figures else "-"
+                row = (f"{base:8} {grade:8} {period:>8} {corner:18} {figures['setup_wns_ns']:10.3f} "
+                       f"{figures['setup_tns_ns']:10.3f} {figures['hold_wns_ns']:10.3f} {figures['hold_tns_ns']:10.3f}")
                 forwarded = [f"{side} {figures[side + '_forwarded_wns_ns']:.3f}" for side in ("setup", "hold")
                              if side + "_forwarded_wns_ns" in figures]
                 if forwarded:
                     problems = problems + [f"forwarded outputs, not judged: {', '.join(forwarded)} ns"]
             judged = [problem for problem in problems if "not judged" not in problem]
             failed = failed or bool(judged)
+            if judged:
+                failed_modes.add(mode)
             lines.append(f"{row}  {'FAIL' if judged else 'pass'}{'  ' + '; '.join(problems) if problems else ''}")
+    # Each grade's verdict covers its own functional mode and the modes that serve both grades
+    for mode, (megahertz, period) in args.grades.items():
+        covered = [name for name, _ in args.mode if name == mode or name not in args.grades]
+        bad = [name for name in covered if name in failed_modes]
+        verdict = f"FAIL in {', '.join(bad)}" if bad else "pass"
+        lines.append(f"flat timing, {megahertz} MHz grade (core_clk {period} ns): {verdict}")
     lines.append("FLAT TIMING FAIL" if failed else "FLAT TIMING PASS")
     (args.out / "summary.txt").write_text("\n".join(lines) + "\n")
     print("\n".join(lines))

@@ -38,6 +38,7 @@ check_setup -verbose > $::env(LRX_OUT)/setup.txt
 
 set report [open $::env(LRX_OUT)/figures.txt w]
 puts $report "propagated $propagated"
+puts $report "core_period_ns [format %.4f [get_property [get_clocks core_clk] period]]"
 
 # Nets inside the lanes without parasitics, which would time a lane as if unloaded
 set handle [open $annotation]

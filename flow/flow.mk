@@ -12,6 +12,11 @@ BUILD := $(LRX_ROOT)/build
 # sets LRX_CORE_PERIOD=7.5 on its own command.
 FLOW_CORE_PERIOD ?= 6.667
 export LRX_CORE_PERIOD := $(FLOW_CORE_PERIOD)
+
+# Speed grades by core clock in MHz, with their core periods, for the checks and views of each grade
+GRADES := 133 150
+grade_period_133 := 7.5
+grade_period_150 := 6.667
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SRAM := RM_IHPSG13_1P_256x32_c2_bm_bist
@@ -565,11 +570,13 @@ own-placed-data:
 	    $(PNR_DEF) $(LRX_ROOT)/flow/placed_parasitics.tcl > $(OWN_BUILD)/placed/$$level.log 2>&1 || exit 1; \
 	done
 
+# Functional mode at each grade's period; shift and capture at the tester's 40 ns serve both grades
 own-flat-timing: $(OWN_INPUTS)
 	python3 $(LRX_ROOT)/flow/flat_timing.py --pnr "$(PNR_DEF)" --script $(LRX_ROOT)/flow/flat_timing.tcl \
 	  --chip-netlist $(OWN_CHIP_NETLIST) --lane-netlist $(OWN_LANE_NETLIST) \
 	  --chip-spef $(OWN_CHIP_SPEF) --lane-spef $(OWN_LANE_SPEF) \
-	  --mode func=$(LRX_ROOT)/constraints/lrx_chip_func.sdc,$(LRX_ROOT)/constraints/lrx_chip_flat_func.sdc \
+	  $(foreach grade,$(GRADES),--mode func_$(grade)=$(LRX_ROOT)/constraints/lrx_chip_func.sdc,$(LRX_ROOT)/constraints/lrx_chip_flat_func.sdc \
+	    --grade func_$(grade)=$(grade):$(grade_period_$(grade))) \
 	  --mode shift=$(LRX_ROOT)/constraints/lrx_chip_shift.sdc --mode capture=$(LRX_ROOT)/constraints/lrx_chip_capture.sdc \
 	  $(foreach corner,$(OWN_CORNERS),--corner $(corner)=$(OWN_LIBS_$(corner))) \
 	  --propagated $(OWN_PROPAGATED) --timeout $(OWN_TIMEOUT) --out $(OWN_BUILD)/flat_timing
