@@ -17,6 +17,8 @@ export LRX_CORE_PERIOD := $(FLOW_CORE_PERIOD)
 GRADES := 133 150
 grade_period_133 := 7.5
 grade_period_150 := 6.667
+# $(call grade_signoff,LEVEL,GRADE): the sign-off configuration of a level at a grade
+grade_signoff = $(1)$(if $(filter-out 133,$(2)),_$(2))
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SRAM := RM_IHPSG13_1P_256x32_c2_bm_bist
@@ -637,9 +639,13 @@ tree-slew:
 	grep "^tree_slew:" $(TREE_SLEW_BUILD)/lrx_chip.log || { tail -5 $(TREE_SLEW_BUILD)/lrx_chip.log; status=1; }; \
 	exit $$status
 
+# Each grade's sign-offs, the 150 MHz grade's over its own workload
 own-ir-sum:
-	python3 $(LRX_ROOT)/flow/ir_drop_sum.py --chip $(CHIP_SIGNOFF)/report.json \
-	  --lane $(BUILD)/signoff/lrx_lane/report.json --out $(OWN_BUILD)/ir_drop
+	status=0; \
+	$(foreach grade,$(GRADES),python3 $(LRX_ROOT)/flow/ir_drop_sum.py --grade $(grade) \
+	  --chip $(if $(filter 133,$(grade)),$(CHIP_SIGNOFF),$(BUILD)/signoff/$(call grade_signoff,lrx_chip,$(grade)))/report.json \
+	  --lane $(BUILD)/signoff/$(call grade_signoff,lrx_lane,$(grade))/report.json --out $(OWN_BUILD)/ir_drop/$(grade) || status=1;) \
+	exit $$status
 
 # Data net slew of both routed levels against their functional constraints' max transition, at the slow
 # corner. The flow's own extraction is read unless SLEW_SPEF_LANE and SLEW_SPEF_CHIP name a SPEF of the slow

@@ -35,11 +35,12 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--chip", type=pathlib.Path, required=True, help="the chip's report.json")
     parser.add_argument("--lane", type=pathlib.Path, required=True, help="the lane's report.json")
+    parser.add_argument("--grade", required=True, help="the speed grade whose sign-offs are read, in MHz")
     parser.add_argument("--out", type=pathlib.Path, required=True)
     args = parser.parse_args()
 
     args.out.mkdir(parents=True, exist_ok=True)
-    lines = [f"static IR drop per rail, {args.chip} with {args.lane}",
+    lines = [f"static IR drop per rail at the {args.grade} MHz grade, {args.chip} with {args.lane}",
              f"{'rail':8} {'chip %':>8} {'lane %':>8} {'sum %':>8} {'limit %':>8}  verdict"]
     failed = False
     try:
@@ -58,7 +59,7 @@ def main():
         failed = failed or verdict == "FAIL"
         lane_text = f"{lane[net]:8.3f}" if net in lane else f"{'-':>8}"
         lines.append(f"{net:8} {chip[net]:8.3f} {lane_text} {total:8.3f} {LIMIT_PCT:8.1f}  {verdict}")
-    lines.append("IR DROP SUM FAIL" if failed else "IR DROP SUM PASS")
+    lines.append(f"IR DROP SUM {'FAIL' if failed else 'PASS'} at {args.grade} MHz")
     (args.out / "summary.txt").write_text("\n".join(lines) + "\n")
     print("\n".join(lines))
     return 1 if failed else 0
