@@ -778,10 +778,38 @@ POWER_CORE_MAX_MW := 27.4
 POWER_PAD_MW := 61.24
 POWER_PAD_TOLERANCE := 0.01
 
+# Beside the target, every grade's power by class from its sign-off's instance table and activity, and each lane
+# instance on the chip workload at that grade's period (lane-power). flow/power_grades.py holds each breakdown
+# to its report, so the breakdown is written without that check and reads a run whose figures differ.
+OWN_POWER := $(OWN_BUILD)/power
+own_power_signoff = $(BUILD)/signoff/$(call grade_signoff,$(1),$(2))
+
+# $(call own_power_classes,GRADE)
+own_power_classes = \
+  python3 $(LRX_ROOT)/flow/power_breakdown.py --instances $(call own_power_signoff,lrx_chip,$(1))/power/instances.tsv \
+    --netlist $(call own_power_signoff,lrx_chip,$(1))/layout/final.v \
+    --lane-report $(call own_power_signoff,lrx_lane,$(1))/report.json \
+    --activity-tcl $(call own_power_signoff,lrx_chip,$(1))/activity/activity.tcl --period-ns $(grade_period_$(1)) \
+    --out $(OWN_POWER)/classes_$(1).tsv > $(OWN_POWER)/breakdown_$(1).txt || \
+    { echo "own-power: the breakdown at $(1) MHz failed:"; tail -1 $(OWN_POWER)/breakdown_$(1).txt; status=1; }; \
+  $(MAKE) --no-print-directory -f $(LRX_ROOT)/flow/flow.mk lane-power POWER_GRADE=$(1) > $(OWN_POWER)/lanes_$(1).txt 2>&1 || \
+    { echo "own-power: the lanes at $(1) MHz failed:"; tail -3 $(OWN_POWER)/lanes_$(1).txt; status=1; };
+
+# $(call own_power_grade,GRADE): the arguments of one grade for flow/power_grades.py
+own_power_grade = --grade $(1) $(call own_power_signoff,lrx_chip,$(1))/report.json \
+  $(call own_power_signoff,lrx_lane,$(1))/report.json $(OWN_POWER)/classes_$(1).tsv \
+  $(subst $(space),$(comma),$(foreach lane,0 1 2 3,$(call power_grade_build,$(1))/lane$(lane).json))
+
 own-power:
+	mkdir -p $(OWN_POWER) && rm -f $(OWN_POWER)/classes_*.tsv
+	status=0; \
 	python3 $(LRX_ROOT)/flow/power_target.py --report $(CHIP_SIGNOFF)/report.json \
 	  --lane-report $(BUILD)/signoff/lrx_lane/report.json --core-max-mw $(POWER_CORE_MAX_MW) \
-	  --pad-mw $(POWER_PAD_MW) --pad-tolerance $(POWER_PAD_TOLERANCE) --out $(OWN_BUILD)/power/summary.txt
+	  --pad-mw $(POWER_PAD_MW) --pad-tolerance $(POWER_PAD_TOLERANCE) --out $(OWN_POWER)/summary.txt || status=1; \
+	$(foreach grade,$(GRADES),$(call own_power_classes,$(grade))) \
+	python3 $(LRX_ROOT)/flow/power_grades.py $(foreach grade,$(GRADES),$(call own_power_grade,$(grade))) \
+	  --out $(OWN_POWER)/grades.txt || status=1; \
+	exit $$status
 
 # ---------------------------------------------------------------------------
 # The own checks of a release, after both levels' sign-off: the checks above on sign-off's netlists and
@@ -831,15 +859,20 @@ release-checks:
 # Like the other reports it reads the databases as they stand. POWER_CHIP_RESULTS, POWER_CHIP_SPEF,
 # POWER_LANE_RESULTS and POWER_LANE_VIEWS name another build's. The breakdown counts each lane with the
 # lane's sign-off report (POWER_LANE_REPORT), as sign-off does.
+# POWER_GRADE=150 runs the workload at that grade's core period, into a folder of its own, and counts the lane
+# by its sign-off of that grade.
 .PHONY: chip-power-activity chip-power lane-power
 POWER_STAGE ?= 6_final
 POWER_LANE_STAGE ?= 6_final
 POWER_LANE ?= netlist
+POWER_GRADE ?= 133
+POWER_PERIOD := $(grade_period_$(POWER_GRADE))
 POWER_CHIP_RESULTS ?= $(FINAL_CHIP_RESULTS)
 POWER_LANE_RESULTS ?= $(LANE_RESULTS)
 POWER_LANE_VIEWS ?= $(LANE_BUILD)/views
-POWER_LANE_REPORT ?= $(BUILD)/signoff/lrx_lane/report.json
-POWER_BUILD ?= $(BUILD)/power/$(POWER_STAGE)
+POWER_LANE_REPORT ?= $(BUILD)/signoff/$(call grade_signoff,lrx_lane,$(POWER_GRADE))/report.json
+power_grade_build = $(BUILD)/power/$(POWER_STAGE)$(if $(filter-out 133,$(1)),_$(1))
+POWER_BUILD ?= $(call power_grade_build,$(POWER_GRADE))
 POWER_TYP := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 POWER_CHIP_LIBS := $(POWER_TYP) $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
   $(SRAM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib $(POWER_LANE_VIEWS)/lrx_lane_typ.lib $(LRX_ROOT)/views/bondpad_70x70.lib
@@ -861,7 +894,7 @@ chip-power-activity:
 	    $(PNR_DEF) $(LRX_ROOT)/flow/write_netlist.tcl > $(POWER_BUILD)/export_lane.log 2>&1 && \
 	  python3 $(LRX_ROOT)/flow/workload_activity.py --root $(LRX_ROOT) \
 	    --simulator "$(call activity_sim,$(POWER_BUILD)/workload.saif,$(POWER_BUILD)/cells.v $(POWER_MODELS))" \
-	    --saif $(POWER_BUILD)/workload.saif \
+	    --saif $(POWER_BUILD)/workload.saif --period-ns $(POWER_PERIOD) \
 	    --chip-netlist $(POWER_BUILD)/lrx_chip.v $(if $(filter netlist,$(POWER_LANE)),--lane-netlist $(POWER_BUILD)/lrx_lane.v) \
 	    --liberty $(POWER_TYP) --cells $(POWER_BUILD)/cells.v --models $(POWER_MODELS) --out $(POWER_BUILD)/activity)
 
@@ -883,7 +916,7 @@ POWER_CHIP_SPEF ?= $(FINAL_CHIP_BUILD)/6_final_nominal.spef
 chip-power: chip-power-activity
 	$(if $(filter 6_final,$(POWER_STAGE)),test -f $(POWER_CHIP_SPEF))
 	$(call power_def,$(POWER_CHIP_RESULTS)/$(POWER_STAGE).odb,$(POWER_BUILD)/lrx_chip.def) \
-	LRX_LIBS="$(POWER_CHIP_LIBS)" LRX_SDC=$(CHIP_SDC) \
+	LRX_CORE_PERIOD=$(POWER_PERIOD) LRX_LIBS="$(POWER_CHIP_LIBS)" LRX_SDC=$(CHIP_SDC) \
 	  LRX_PARASITICS=$(call power_parasitics,$(POWER_STAGE),$(POWER_CHIP_SPEF)) \
 	  LRX_SAIF=$(POWER_BUILD)/workload.saif LRX_SCOPE=lrx_chip_tb/dut \
 	  LRX_TABLE=$(POWER_BUILD)/instances.tsv LRX_SUMMARY=$(POWER_BUILD)/summary.json \
@@ -892,14 +925,15 @@ chip-power: chip-power-activity
 	grep "^power_report:" $(POWER_BUILD)/power.log | head -2
 	python3 $(LRX_ROOT)/flow/power_breakdown.py --instances $(POWER_BUILD)/instances.tsv \
 	  --netlist $(POWER_BUILD)/lrx_chip.v --lane-report $(POWER_LANE_REPORT) --report $(POWER_BUILD)/summary.json \
-	  --saif $(POWER_BUILD)/workload.saif --saif-scope lrx_chip_tb/dut --out $(POWER_BUILD)/classes.tsv \
+	  --saif $(POWER_BUILD)/workload.saif --saif-scope lrx_chip_tb/dut --period-ns $(POWER_PERIOD) \
+	  --out $(POWER_BUILD)/classes.tsv \
 	  > $(POWER_BUILD)/breakdown.txt; status=$$?; cat $(POWER_BUILD)/breakdown.txt; exit $$status
 
 # Each lane instance of the chip on the chip workload's activity, on the lane's database and extraction
 lane-power: chip-power-activity
 	$(call power_def,$(POWER_LANE_RESULTS)/$(POWER_LANE_STAGE).odb,$(POWER_BUILD)/lrx_lane.def) true
 	for lane in 0 1 2 3; do \
-	  LRX_LIBS=$(POWER_TYP) LRX_SDC=$(LANE_SDC) \
+	  LRX_CORE_PERIOD=$(POWER_PERIOD) LRX_LIBS=$(POWER_TYP) LRX_SDC=$(LANE_SDC) \
 	    LRX_PARASITICS=$(call power_parasitics,$(POWER_LANE_STAGE),$(POWER_LANE_RESULTS)/6_final.spef) \
 	    LRX_SAIF=$(POWER_BUILD)/workload.saif LRX_SCOPE=lrx_chip_tb/dut/u_lane$$lane \
 	    LRX_TABLE=$(POWER_BUILD)/lane$$lane.tsv LRX_SUMMARY=$(POWER_BUILD)/lane$$lane.json \

@@ -23,6 +23,7 @@ def main():
     parser.add_argument("--cells", type=pathlib.Path, required=True, help="where the cells' models are written")
     parser.add_argument("--models", type=pathlib.Path, nargs="+", required=True,
                         help="pad, SRAM and clock gate models")
+    parser.add_argument("--period-ns", type=float, help="core_clk period of the run; design.json's when left out")
     parser.add_argument("--timeout", type=int, default=7200)
     parser.add_argument("--out", type=pathlib.Path, required=True)
     args = parser.parse_args()
@@ -60,7 +61,7 @@ def main():
         return finish(lines + [f"cell models: exit {status}, see {args.out}/cells.log"], True)
 
     # The whole run, from time zero to the bench's finish, as sign-off's power check reads it
-    period = design["clocks"][0]["period_ns"]
+    period = args.period_ns or design["clocks"][0]["period_ns"]
     command = [*shlex.split(args.simulator), *workload[0].split(), f"+period_ns={period}",
                *map(str, [*lane_files, args.chip_netlist]),
                *(str(args.root / name) for name in bench["files"])]
