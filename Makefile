@@ -27,9 +27,10 @@ unit:
 	@for bench in $(dir $(UNIT_BENCHES)); do $(MAKE) -C $$bench || exit 1; done
 
 # Sign-off: both levels rebuilt from rtl/ to GDS, closed at 150 MHz, the sign-off of both at both speed
-# grades (each chip sign-off counts the lane's of its grade), then the project's own checks.
-# Every check runs, and any failing fails the target. Earlier releases are built at their own commits
-# (README).
+# grades (each chip sign-off counts the lane's of its grade), then the project's own checks at both grades, the
+# hand-off views with their check and their timing against flat timing (the table goes to build/handoff_timing;
+# make handoff-timing RUN=N writes the documents' copy). Every check runs, and any failing fails the target.
+# Earlier releases are built at their own commits (README).
 FLOW_MAKE = $(MAKE) --no-print-directory -f flow/flow.mk
 
 signoff:
@@ -43,6 +44,8 @@ signoff:
 	  signoff run signoff/$$config.toml || status=1; \
 	done; \
 	$(FLOW_MAKE) release-checks || status=1; \
+	$(MAKE) --no-print-directory handoff || status=1; \
+	$(MAKE) --no-print-directory handoff-timing RUN=signoff HANDOFF_TIMING_TABLE=$(CURDIR)/build/handoff_timing/table.inc || status=1; \
 	exit $$status
 
 # Hand-off views of both levels into build/handoff, from the routed databases that make signoff leaves and
