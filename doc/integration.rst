@@ -30,7 +30,8 @@ SPEF                  ``lrx_lane_CORNER.spef``      ``lrx_chip_CORNER.spef``    
 netlist               ``lrx_lane.v``                ``lrx_chip.v``                the final database without fill, I/O
                                                                                   fill and corner cells
 SDC                   ``lrx_lane_MODE_CORNER.sdc``  ``lrx_chip_MODE_CORNER.sdc``  the level's constraints, made to read
-                                                                                  without the sign-off helper
+                                                                                  without the sign-off helper, the
+                                                                                  functional ones once per speed grade
 scan chains           ``lrx_lane_scan_chains.txt``  ``lrx_chip_scan_chains.txt``  each chain's ports and flops in shift
                                                                                   order, as stitched and patched
 spare cells                                         ``lrx_chip_spare_cells.txt``  the final database's spare cells
@@ -38,9 +39,41 @@ bond pad Liberty                                    ``bondpad_70x70.lib``       
 ====================  ============================  ============================  ========================================
 
 CORNER is ``slow`` (1.08 V, 125 C, maximum RC), ``typ`` (1.2 V, 25 C) or ``fast`` (1.32 V, -40 C, minimum
-RC), and MODE is ``func``, ``shift`` or ``capture``. The kit's own views of the standard cells, pad cells
-and SRAM at the same corner are read beside these files, and the chip's netlist also needs the lane's
-abstract and Liberty files.
+RC). MODE is ``shift`` or ``capture`` for the test modes and, in the constraints, ``func_133`` or
+``func_150`` for functional mode at each speed grade. The Liberty files of functional mode keep the name
+without a mode and serve both grades. The kit's own views of the standard cells, pad cells and SRAM at the
+same corner are read beside these files, and the chip's netlist also needs the lane's abstract and Liberty
+files.
+
+Speed grades
+------------
+
+One layout is handed off for both speed grades. The grades differ only in core_clk's period, and with it
+in the budgets that follow the period: the crossing and reset bounds of both levels and the lane's
+core-side port budgets (60% and 40% of the period). Each level's functional constraints are therefore
+written once per grade, and a user picks the grade by the file name:
+
+=================================  =======  ==============
+constraints                        grade    core_clk
+=================================  =======  ==============
+``LEVEL_func_133_CORNER.sdc``      133 MHz  7.5 ns
+``LEVEL_func_150_CORNER.sdc``      150 MHz  6.667 ns
+``LEVEL_shift_CORNER.sdc``         both     40 ns (tester)
+``LEVEL_capture_CORNER.sdc``       both     40 ns (tester)
+=================================  =======  ==============
+
+The repository's functional constraints take the period from ``LRX_CORE_PERIOD``. In the hand-off copy
+that lookup is replaced by the grade's value, so the files read without the variable, and the header names
+the grade. Shift and capture run at the tester's period in both grades, because the tester sets that
+period and not the grade.
+
+The timing views (``lrx_lane_CORNER.lib`` and ``lrx_chip_CORNER.lib``) are one per corner for both
+grades. A period could reach them only through their constraint arcs, which are taken from the paths'
+delays, the setup and hold of the end registers and the uncertainty, not from the period. ``make handoff``
+writes each view at both periods, holds the second copy (``build/handoff_logs/150``) to the first word by
+word, and fails unless every number agrees within 0.1 ps. On run 52's build the slow and fast views come
+out the same, and at the typical corner one number differs by 10 fs (the minimum pulse width on
+``core_clk``, rounded through the period), in the lane's view and in the chip's model.
 
 The lane's abstract is written by ``make -f flow/flow.mk lane-handoff``. It blocks every layer that the
 lane uses, Metal1 to Metal4 for signals, and shows the supply pins on TopMetal1. The same target writes the
@@ -125,8 +158,12 @@ tie cell must tie some pin outside its set. The problems found go to
 other pin, port or assign fails the check unless its cell is in the spare-cell file. These failures go
 to ``build/handoff_check/dangling_outputs.txt``, and the listed cells' outputs are named in the
 summary. It then reads every other file back as a user would, with plain ``read_lef``, ``read_liberty``, ``read_verilog``,
-``link_design``, ``read_spef`` and ``read_sdc``, one session for each level, mode and corner. The chip's model is read with the die abstract in a board netlist of one instance, against the
-functional constraints. The check fails on a missing file, an error, a net without parasitics, a die
+``link_design``, ``read_spef`` and ``read_sdc``, one session for each level, mode and corner, and the
+functional mode once for each grade. The chip's model is read with the die abstract in a board netlist of
+one instance, against each grade's functional constraints. Every session runs without ``LRX_CORE_PERIOD``
+in its environment, and a functional session fails unless ``core_clk`` has its grade's period, so a
+missing grade's file, a file that still needs the variable and a file of the other grade all fail the
+check. The check fails on a missing file, an error, a net without parasitics, a die
 abstract whose pins differ from the model's, and any warning except the few listed in
 ``tools/handoff_messages.tsv`` with their reasons. Each chip port's net joins its bond pad to the pad cell by
 abutment and has no wire, so it has no parasitics and is counted apart. So is the output of a cell in
@@ -145,7 +182,8 @@ Views against flat timing
 -------------------------
 
 ``make handoff-timing RUN=N`` reads every hand-off view as ``make handoff-check`` does, but with the
-lane's view of the session's mode, and holds it against flat timing of the chip with its four lanes on
+lane's view of the session's mode and the constraints of each grade, and holds it against flat timing of
+the chip with its four lanes at the same grade's period on
 sign-off's netlists and parasitics (``flow/view_timing.tcl`` in each session, ``flow/handoff_timing.py``
 for the table). Paths are grouped by the port that starts or ends them. Lane inputs start on a lane data
 pad, the DAC port ends on ``dac_d``, ``dac_frame`` or ``dac_clk_out``, the return port on ``ret_d`` or
@@ -155,7 +193,9 @@ For the lane's own session the flat figures are taken from paths inside a lane (
 boundary to the core (other ports). Each endpoint is searched for its eight worst paths from distinct
 startpoints, so a class whose worst path is ninth at an endpoint of another class can be read a little
 high. The gap is the view's slack less flat timing's, in ns, and the target fails when a view shows a
-negative slack where flat timing does not.
+negative slack where flat timing does not. A negative slack that the view shares with flat timing is the
+layout's, which sign-off and the own flat timing judge, so it is listed and does not fail the target. Each
+grade gets its verdict over its functional rows and the test modes' rows.
 
 The chip's sessions agree with flat timing within 1 ps at the lane inputs, the DAC and return ports and
 SPI, in every mode and at every corner. Their inside hold is higher than flat timing's because the worst
@@ -165,7 +205,12 @@ on ``rst_n`` into each lane, to the select mux of a reset synchronizer, where th
 ``rst_req_n`` pin. The lane's port rows differ from flat timing because its
 constraints are the lane's budget, not the chip's pads. The chip's timing model is pessimistic by up to
 0.19 ns at the DAC and return ports, and optimistic on setup from ``rst_n``, whose maximum delay is an
-exception that the model leaves out. The table is from run 41's build.
+exception that the model leaves out. These figures are from run 41's build.
+
+The table is from run 52's build (release 3.0's layout) at both grades. Its 133 MHz rows and the test
+modes' equal release 3.0's table. At 150 MHz every functional row on core_clk loses up to the 0.833 ns that
+the shorter period takes, and the chip's inside setup at the slow corner reads -0.064 ns in the view and
+in flat timing alike (bank 1's SRAM read into its read register), which the target lists as a shared miss.
 
 .. include:: handoff_timing.inc
 

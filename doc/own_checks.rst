@@ -21,8 +21,9 @@ Checks
 target            script                          what it checks
 ================  ==============================  ============================================================
 own-flat-timing   flow/flat_timing.py, .tcl       setup and hold of the chip read flat with its four lanes,
-                                                  in the modes func, shift and capture at the slow and fast
-                                                  corners; fails on a negative slack
+                                                  in functional mode at both grades' periods and in shift
+                                                  and capture at 40 ns, at the slow and fast corners; fails
+                                                  on a negative slack
 own-reset-x       tests/netlist/\*_reset_tb.sv    four-state simulation of each level's netlist: no output
                                                   unknown after the minimum reset
 own-latency       flow/netlist_latency.py         the chip testbench's workload on the chip's netlist; fails
@@ -33,7 +34,8 @@ own-port-clocks   flow/port_clocks.py, .tcl       clock insertion delay and skew
 own-clock-tree    flow/clock_report.py, .tcl      every clock's tree from its pad to all register clock
                                                   pins: insertion delay, skew, levels and buffers, per
                                                   clock and corner; routed data only
-own-ir-sum        flow/ir_drop_sum.py             the levels' static IR drops added per rail; fails above 3%
+own-ir-sum        flow/ir_drop_sum.py             the levels' static IR drops added per rail at each grade;
+                                                  fails above 3%
 crosstalk         flow/crosstalk_nets.tcl,        peak crosstalk glitch on every net ahead of a clear, a clock
                   flow/crosstalk_report.py        pin, the scan enable or the test-mode select, at the slow
                                                   and fast corners; fails above 0.3 of the supply or on an
@@ -45,10 +47,12 @@ tree-slew         flow/tree_slew.tcl              transition on every pin of the
                                                   test-mode select trees, which the functional constraints
                                                   hold by case analysis, at the slow corner; fails above
                                                   0.75 ns or when a tree reads no transition
-own-power         flow/power_target.py            sign-off's chip power over the workload at the typical
-                                                  corner less the pads, at most 27.4 mW, and the pads within
-                                                  1% of 61.24 mW (release 3.0's target); fails on a missing
-                                                  figure
+own-power         flow/power_target.py,           sign-off's chip power over the workload at the typical
+                  flow/power_breakdown.py,        corner less the pads at 133 MHz, at most 27.4 mW, and the
+                  flow/power_grades.py            pads within 1% of 61.24 mW (release 3.0's target); beside
+                                                  it the power of both grades by class and each lane on the
+                                                  chip workload; fails on a missing figure or a breakdown that
+                                                  does not add up to its report
 own-placed-data   flow/placed_parasitics.tcl      placed stand-ins: netlists and estimated parasitics
 ================  ==============================  ============================================================
 
@@ -59,10 +63,26 @@ From release 2.0 ``make signoff`` runs these checks after both levels' sign-off 
 with scan shift through every chain of both routed levels, the bond list, the signal layers, the
 utilization, the reset report, the crosstalk check, data-slew on sign-off's slow-corner parasitics,
 tree-slew and, from release 3.0, the power target. The crosstalk check extracts the routed databases itself (specification, "Crosstalk bound").
+From release 4.0 flat timing, the IR drop sum and the power read both speed grades, and ``make signoff``
+ends with ``make handoff`` and ``make handoff-timing`` (its table into ``build/handoff_timing``). Each
+check's output names the grade of every row: ``133 MHz`` and ``150 MHz`` for functional mode, ``both``
+for shift and capture. The other checks (port clocks, clock trees, transition and crosstalk) read the
+functional constraints at the flow's 6.667 ns. None of them reads a slack or a timing window, so the
+period does not enter their figures. The netlist latency runs the workload at 7.5 ns only.
 Releases 1.2, 1.3 and 2.1 ran theirs on their ECO chips through the ECO makefiles at their own commits.
 
 Flat timing
 -----------
+
+Functional mode is read twice, as ``func`` at 133 MHz (7.5 ns) and at 150 MHz (6.667 ns). Each of those
+sessions sets ``LRX_CORE_PERIOD`` to its grade's period, and any other session runs without it. The check
+fails when ``core_clk`` in a graded session has another period than its grade's. Shift and capture are
+read once for both grades at the tester's 40 ns, because the capture window (inputs 5 to 15 ns after the
+edge) cannot be met at a grade's period and the tester does not change with the grade. The summary ends
+with a verdict for each grade over its functional rows and the test modes' rows, then the check's own.
+On run 52's build the 133 MHz grade passes as in release 3.0 (+0.769 ns setup at the slow corner) and
+the 150 MHz grade fails with -0.064 ns at the slow corner, bank 1's SRAM read, as it must on that layout.
+A functional mode given without a grade failed in its session, since its constraints found no period.
 
 One session a mode and corner links the chip's netlist with the lane's, reads the chip's parasitics,
 then the lane's once for each of ``u_lane0`` to ``u_lane3`` at its own instance path, and reads the
@@ -158,7 +178,9 @@ The IR drop sum reads the ``drop/NET`` items of the ``ir`` check in both levels'
 adds them per rail. The specification allows 3% per rail across the hierarchy, split as 2% in the
 chip and 1% in a lane. A rail of the chip that no lane draws from carries the chip's drop alone, and a
 lane rail that the chip does not have fails. The sum adds each level's worst point, wherever it lies,
-so it is pessimistic.
+so it is pessimistic. It is taken at each grade from that grade's pair of sign-offs (``lrx_chip`` with
+``lrx_lane``, ``lrx_chip_150`` with ``lrx_lane_150``), whose IR drop follows its own workload's power. On a
+copy of the 150 MHz chip report without its ``ir`` check it failed as it should.
 
 Power target
 ------------
@@ -171,6 +193,40 @@ and fails on a missing or unread figure. On run 45's report it failed as it shou
 report without the pad figure it failed as unread. The breakdown by net class and each lane instance on
 the chip workload's activity come from the flow's power report (``chip-power``, ``lane-power``), which
 the record of run 46 describes.
+
+The target stays release 3.0's and is judged at 133 MHz only. Beside it ``own-power`` reports both grades
+(``build/own_checks/power/grades.txt``). For each grade ``flow/power_breakdown.py`` splits the sign-off's
+instance table by class with that sign-off's activity, and ``lane-power POWER_GRADE=GRADE`` runs the
+chip workload on the routed netlists at the grade's period (``+period_ns=6.667`` for 150 MHz, into
+``build/power/6_final_150``) and reads each lane instance on it. ``flow/power_grades.py`` then prints
+the classes side by side with their change, and fails on a missing or unread figure, on classes that do
+not add up to the report's total or pads, and on a report whose macro power is less than its four lanes
+and the SRAMs, which means that the sign-off did not count the lanes. On run 52's layout, by class, mW:
+
+================================  =======  =======  ======
+class                             133 MHz  150 MHz  change
+================================  =======  =======  ======
+clock trunk and distribution      4.840    5.386    +11.3%
+clock gates, clock pins           1.260    1.331    +5.6%
+gated branches                    0.952    0.962    +1.0%
+SRAM clock feed                   0.475    0.535    +12.5%
+ungated registers                 4.834    5.307    +9.8%
+gated registers                   5.264    5.316    +1.0%
+logic                             2.463    2.494    +1.3%
+SRAMs                             0.261    0.243    -7.0%
+lanes (4 x the lane's own run)    4.013    4.107    +2.3%
+total less pads                   24.364   25.681   +5.4%
+pads                              61.236   61.248    0.0%
+lanes on the chip workload        4.109    4.198    +2.2%
+================================  =======  =======  ======
+
+The clock trunk, the SRAM feed and the ungated registers run on every core edge and grow about as the
+frequency (12.5%). The gated registers, the logic and the pads follow the data, whose rate is the
+workload's and not the core clock's. The 150 MHz column comes from sign-off runs of ``lrx_lane_150`` and
+``lrx_chip_150`` with ``--only timing,power,ir``, in which the chip's report counted no lane power
+(82.821 mW in all, 0.243 mW of macros), so the check failed on that run as it should. The column is the
+breakdown's, with each lane counted by its 1.027 mW 150 MHz run, and the figures of a whole sign-off
+are still to be read.
 
 Scan enable and test-mode transition
 ------------------------------------
