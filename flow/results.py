@@ -288,11 +288,18 @@ def flat_section(run, own_checks):
                                 f"({summary or 'no own checks folder'} is missing).")
     rows = []
     verdict = None
-    for line in summary.read_text().splitlines()[2:]:
-        words = line.split()
-        if len(words) == 7 and words[6] in ("pass", "fail", "FAIL"):
-            rows.append([words[0], words[1], f"{float(words[2]):+.3f}", f"{float(words[3]):.3f}",
-                         f"{float(words[4]):+.3f}", f"{float(words[5]):.3f}", words[6]])
+    grades = []
+    row = re.compile(r"(\w+) +(\d+ MHz|both) +(\S+) +(\S+) +(\S+) +(\S+) +(\S+) +(\S+) +(pass|FAIL)\b")
+    for line in summary.read_text().splitlines()[3:]:
+        match = row.match(line)
+        if match:
+            words = match.groups()
+            try:
+                rows.append([*words[:4], *(f"{float(value):+.3f}" for value in words[4:8]), words[8]])
+            except ValueError:
+                raise Missing(f"{summary}: unparsed line {line!r}")
+        elif line.startswith("flat timing, "):
+            grades.append(line.removeprefix("flat timing, "))
         elif line.startswith("FLAT TIMING "):
             verdict = line.split()[-1]
         elif line.strip():
@@ -300,8 +307,9 @@ def flat_section(run, own_checks):
     if not rows or verdict is None:
         raise Missing(f"{summary}: no verdict or no rows")
     text += paragraph(f"The chip with its four lanes timed flat by the own check of run {run}, in ns "
-                      f"(verdict {verdict}):")
-    text += rst_table(["Mode", "Corner", "Setup WNS", "Setup TNS", "Hold WNS", "Hold TNS", "Verdict"], rows)
+                      f"(verdict {verdict}; {'; '.join(grades)}). Shift and capture serve both grades:")
+    text += rst_table(["Mode", "Grade", "core_clk", "Corner", "Setup WNS", "Setup TNS", "Hold WNS", "Hold TNS",
+                       "Verdict"], rows)
     return text
 
 
