@@ -127,7 +127,7 @@ handoff_same_at_grades = for copy in $(foreach grade,$(wordlist 2,9,$(HANDOFF_GR
 handoff_netlist = echo "handoff: $(1).v" && LRX_ODB=$(HANDOFF_ODB_$(1)) LRX_NETLIST=$(HANDOFF)/$(1)/$(1).v \
   $(PNR_DEF) flow/write_netlist.tcl > $(HANDOFF_LOGS)/$(1).v.log 2>&1
 
-# $(call handoff_model,CORNER): the chip's timing model, from the functional constraints, one for every grade
+# $(call handoff_model,CORNER): the chip's timing model, from the functional constraints at every grade's period
 handoff_model = echo "handoff: lrx_chip_$(1).lib" && \
   $(foreach grade,$(HANDOFF_GRADES), \
   LRX_CORE_PERIOD=$(grade_period_$(grade)) LRX_LIBS="$(handoff_libs_$(1)) $(call handoff_level_libs,lrx_chip,$(1))" \

@@ -87,8 +87,8 @@ def sessions(args):
                 "LRX_SPEF": [chip / f"lrx_chip_{corner}.spef"],
                 "LRX_SDC": [chip / f"lrx_chip_{mode}_{corner}.sdc"], "LRX_MODEL": "",
                 "LRX_SPARES": str((args.out / "spare_instances.txt").resolve())}
-        # The model is written from the functional constraints, which are the only ones it serves, and is one
-        # for every grade
+        # The model is written from the functional constraints, which are the only ones it serves, and one model
+        # serves both grades
         for grade in args.grades:
             yield f"lrx_chip model/func_{grade}/{corner}", {
                 "LRX_LEFS": args.kit_lefs[:2] + [chip / "lrx_chip.lef"],
