@@ -222,11 +222,11 @@ lanes on the chip workload        4.109    4.198    +2.2%
 
 The clock trunk, the SRAM feed and the ungated registers run on every core edge and grow about as the
 frequency (12.5%). The gated registers, the logic and the pads follow the data, whose rate is the
-workload's and not the core clock's. The 150 MHz column comes from sign-off runs of ``lrx_lane_150`` and
-``lrx_chip_150`` with ``--only timing,power,ir``, in which the chip's report counted no lane power
-(82.821 mW in all, 0.243 mW of macros), so the check failed on that run as it should. The column is the
-breakdown's, with each lane counted by its 1.027 mW 150 MHz run, and the figures of a whole sign-off
-are still to be read.
+workload's and not the core clock's. Both columns come from whole sign-off runs of the four
+configurations on run 52's layout, and each breakdown adds up to its report (85.599 and 86.929 mW). An
+earlier run of ``lrx_chip_150`` with ``--only timing,power,ir`` counted no lane power in its report
+(82.821 mW in all, 0.243 mW of macros), since the lane's report it read was partial, and the check
+failed on it as it should, on the macros and on the total.
 
 Scan enable and test-mode transition
 ------------------------------------
