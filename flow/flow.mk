@@ -646,6 +646,7 @@ own-latency: $(OWN_INPUTS)
 	  --liberty $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
 	  --models $(LRX_ROOT)/tests/netlist/lrx_pad_cells.v $(LRX_ROOT)/tests/netlist/lrx_clock_gate_cells.v \
 	    $(LRX_ROOT)/views/bondpad_70x70.v $(KIT_VERILOG)/sg13g2_sram/verilog/$(SRAM).v $(KIT_VERILOG)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	  --period-ns $(foreach grade,$(GRADES),$(grade_period_$(grade))) \
 	  --threads $(THREADS) --timeout $(OWN_TIMEOUT) --out $(OWN_BUILD)/latency
 
 own-port-clocks: $(OWN_INPUTS)

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
-"""The chip testbench's workload on the chip's netlist, with the lanes as RTL or netlist: latency in core cycles
-for the shortest packet, the longest packet and the bank conflict candidates."""
+"""The chip testbench's workload on the chip's netlist, with the lanes as RTL or netlist, at each speed grade's core
+period: latency in core cycles for the shortest packet, the longest packet and the bank conflict candidates."""
 
 import argparse
 import json
@@ -30,6 +30,8 @@ def main():
     parser.add_argument("--liberty", type=pathlib.Path, required=True, help="standard cells, for their functions")
     parser.add_argument("--models", type=pathlib.Path, nargs="+", required=True,
                         help="pad, SRAM and clock gate models")
+    parser.add_argument("--period-ns", type=float, nargs="+", required=True,
+                        help="core_clk periods, one workload run each (the speed grades')")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--build-timeout", type=int, default=1800)
     parser.add_argument("--timeout", type=int, default=3600)
@@ -79,33 +81,37 @@ def main():
     if status != 0:
         return finish(lines + [f"build: {status}, see {args.out}/build.log"], True)
 
-    period = design["clocks"][0]["period_ns"]
-    plusargs = workload[0].split() + [f"+period_ns={period}", "+verilator+rand+reset+2", "+verilator+seed+1"]
-    log = args.out / "workload.log"
-    status = run([str(model / "bench"), *plusargs], log, args.timeout, cwd=args.root)
-    text = log.read_text(errors="replace")
-    figures = re.findall(r"^FIGURE latency_cycles (\d+)\s*$", text, re.MULTILINE)
-    verdict = "BENCH PASS" if re.search(r"^BENCH PASS\s*$", text, re.MULTILINE) else "no BENCH PASS"
-    if "BENCH FAIL" in text:
-        verdict = "BENCH FAIL"
-    lines.append(f"run: {' '.join(plusargs)}, exit {status}, {verdict}")
-    if len(figures) != 1:
-        return finish(lines + [f"{len(figures)} latency figures printed, see {log}"], True)
-    latency = int(figures[0])
-    lines.append(f"latency_cycles {latency} (bound {LATENCY_BOUND})")
-    failed = latency > LATENCY_BOUND or status != 0 or verdict != "BENCH PASS"
-
-    # One line per case, each against the bound
-    for case in CASES:
-        found = re.findall(rf"^latency case {case}: (\d+) core cycles(.*)$", text, re.MULTILINE)
-        if len(found) != 1:
-            lines.append(f"{case}: {len(found)} results printed, see {log}")
+    # One workload run per core period, each judged alone
+    failed = False
+    for period in args.period_ns:
+        plusargs = workload[0].split() + [f"+period_ns={period:g}", "+verilator+rand+reset+2", "+verilator+seed+1"]
+        log = args.out / f"workload_{period:g}.log"
+        status = run([str(model / "bench"), *plusargs], log, args.timeout, cwd=args.root)
+        text = log.read_text(errors="replace")
+        figures = re.findall(r"^FIGURE latency_cycles (\d+)\s*$", text, re.MULTILINE)
+        verdict = "BENCH PASS" if re.search(r"^BENCH PASS\s*$", text, re.MULTILINE) else "no BENCH PASS"
+        if "BENCH FAIL" in text:
+            verdict = "BENCH FAIL"
+        lines.append(f"run at {period:g} ns: {' '.join(plusargs)}, exit {status}, {verdict}")
+        if len(figures) != 1:
+            lines.append(f"{period:g} ns: {len(figures)} latency figures printed, see {log}")
             failed = True
             continue
-        cycles = int(found[0][0])
-        judged = "over the bound" if cycles > LATENCY_BOUND else "within the bound"
-        lines.append(f"{case}: {cycles} core cycles{found[0][1]} ({judged} of {LATENCY_BOUND})")
-        failed = failed or cycles > LATENCY_BOUND
+        latency = int(figures[0])
+        lines.append(f"{period:g} ns: latency_cycles {latency} (bound {LATENCY_BOUND})")
+        failed = failed or latency > LATENCY_BOUND or status != 0 or verdict != "BENCH PASS"
+
+        # One line per case, each against the bound
+        for case in CASES:
+            found = re.findall(rf"^latency case {case}: (\d+) core cycles(.*)$", text, re.MULTILINE)
+            if len(found) != 1:
+                lines.append(f"{period:g} ns: {case}: {len(found)} results printed, see {log}")
+                failed = True
+                continue
+            cycles = int(found[0][0])
+            judged = "over the bound" if cycles > LATENCY_BOUND else "within the bound"
+            lines.append(f"{period:g} ns: {case}: {cycles} core cycles{found[0][1]} ({judged} of {LATENCY_BOUND})")
+            failed = failed or cycles > LATENCY_BOUND
     return finish(lines, failed)
 
 
