@@ -4,6 +4,7 @@
 import argparse
 import os
 import pathlib
+import re
 import shlex
 import statistics
 import subprocess
@@ -15,6 +16,11 @@ def pairs(text):
     if not name or not files:
         raise argparse.ArgumentTypeError(f"expected NAME=FILE,FILE: {text}")
     return name, files.split(",")
+
+
+# SRAM banks: each macro's clock pin and the registers that take its read data
+BANK_CLOCK_PIN = re.compile(r"u_bank(\d+)\.u_sram/A_CLK$")
+BANK_READ_REGISTER = re.compile(r"\.bank_read_register\[(\d+)\]\[\d+\]")
 
 
 def run_session(args, corner, libs):
@@ -52,6 +58,7 @@ def summarize(lines, clocks, macro_cells):
     """Rows of figures by clock, and problems. Macro clock pins are counted apart from the registers."""
     registers = {clock: [] for clock in clocks}
     macros = {clock: [] for clock in clocks}
+    names = {clock: [] for clock in clocks}
     cells = {clock: {} for clock in clocks}
     lane_pins = {}
     problems = []
@@ -61,6 +68,7 @@ def summarize(lines, clocks, macro_cells):
             if fields[0] == "register" and len(fields) == 7:
                 sinks = macros if fields[6] in macro_cells else registers
                 sinks[fields[1]].append((float(fields[3]), int(fields[4]), fields[5]))
+                names[fields[1]].append((fields[2], float(fields[3])))
             elif fields[0] == "cell" and len(fields) == 5:
                 kind = "buffer" if fields[3] in ("buffer", "inverter") else "gate"
                 key = (kind, "top" if fields[4] == "top" else "lanes")
@@ -97,8 +105,31 @@ def summarize(lines, clocks, macro_cells):
             "lane_pins": lane_pins.get(clock, []),
             "means": {where: statistics.mean(values) for where, values in sorted(by_partition.items())},
             "macros": [arrival for arrival, _, _ in macros[clock]],
+            "banks": bank_leads(names[clock], problems),
         })
     return rows, problems
+
+
+def bank_leads(pins, problems):
+    """Each SRAM bank's clock pin against the mean of its read registers' clock pins: (bank, pin, mean, lead)."""
+    macro_pins = {}
+    read_registers = {}
+    for name, arrival in pins:
+        macro = BANK_CLOCK_PIN.search(name)
+        if macro:
+            macro_pins[int(macro.group(1))] = arrival
+            continue
+        register = BANK_READ_REGISTER.search(name)
+        if register:
+            read_registers.setdefault(int(register.group(1)), []).append(arrival)
+    leads = []
+    for bank in sorted(set(macro_pins) | set(read_registers)):
+        if bank not in macro_pins or bank not in read_registers:
+            problems.append(f"bank {bank} has {'no clock pin' if bank not in macro_pins else 'no read registers'}")
+            continue
+        mean = statistics.mean(read_registers[bank])
+        leads.append((bank, macro_pins[bank], mean, mean - macro_pins[bank]))
+    return leads
 
 
 def main():
@@ -142,6 +173,9 @@ def main():
             if row["macros"]:
                 lines.append(f"{'':10} {'':16} {len(row['macros'])} macro clock pins at "
                              f"{min(row['macros']):.3f} to {max(row['macros']):.3f} ns")
+            for bank, pin, mean, lead in row["banks"]:
+                lines.append(f"{'':10} {'':16} SRAM bank {bank}: clock pin {pin:.3f} ns, read registers' mean "
+                             f"{mean:.3f} ns, lead {lead:.3f} ns")
         for problem in problems + more:
             lines.append(f"{'-':10} {corner:16} FAIL {problem}")
         failed = failed or bool(problems or more)
