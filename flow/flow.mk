@@ -198,7 +198,7 @@ chip-place: chip-global-place
 # Clock tree, global and detailed routing, final database and GDS; the chip's timing is read after each
 # stage at both corners, one session a corner
 CHIP_HOOKS := $(LRX_ROOT)/flow/lrx_chip
-CHIP_BACKEND := $(CHIP_HOOKS)/config.mk $(CHIP_HOOKS)/backend.mk $(CHIP_HOOKS)/report_timing.tcl
+CHIP_BACKEND := $(CHIP_HOOKS)/config.mk $(CHIP_HOOKS)/backend.mk $(CHIP_HOOKS)/report_timing.tcl $(CHIP_HOOKS)/sram_leads.tcl
 ROUTE_THREADS ?= 8
 
 # $(call chip_timing,STAGE,PARASITICS): setup and hold per mode and corner into build/lrx_chip/STAGE.timing.txt,

@@ -78,12 +78,15 @@ source $::env(PNR_CLOCK_TREE_EVEN)
 set regrown [grow_long_drivers [tree_nets]]
 puts "post_cts: $grown drivers of long clock nets grown, $regrown after the tree was evened out"
 
-# SRAM clock: a chain of buf_16 from the root net to the column's middle, a chain of buf_16 from there along
-# each half of the column, and one buf_4 in each pair's channel for its two clock pins. The SRAMs are clocked ahead of the
-# tree's registers, which covers their hold at the bank input registers and leaves the read path the time
-# that it gains. Stages of at most 250 um keep each net short: in release 1.2 the last stage of a chain of
-# 400 um stages drove all four channels over 1.8 mm of column.
-set root [$block findNet $::lrx_sram_root]
+# SRAM clock: the feed leaves the core clock tree at the node that can reach both ends of the column
+# soonest, and runs from there in a spine of buf_16 along each half of the column, one buffer every 250 um
+# at most. The last buffer of each half drives that half's end pair, and each other pair takes the spine
+# where it passes its channel through a buf_4 of its own. Stages of at most 250 um keep each net short: in
+# release 1.2 the last stage of a chain of 400 um stages drove all four channels over 1.8 mm of column. The
+# nearer pairs are then brought back to the lead of the latest by delay cells ahead of their buffers, once
+# the constraints are read (below). Release 3.0 fed the column from the pad through a trunk to its middle,
+# so the end pairs had 0.11 to 0.15 ns of lead where the middle ones had 0.45 to 0.48 ns (run 52, slow
+# corner). A feed from the pad along the whole column would take ten stages to its far pair.
 set sram_clock [$block findNet lrx_sram_clock]
 set pins [lsort -real -index 2 [lmap pin [$sram_clock getITerms] { list $pin {*}[pin_centre $pin] }]]
 if {[llength $pins] != 8} { error "post_cts: expected 8 SRAM clock pins, found [llength $pins]" }
@@ -92,63 +95,149 @@ set pairs {}
 foreach {low high} $pins {
   lappend pairs [list [lindex $low 0] [lindex $high 0] [expr {([lindex $low 2] + [lindex $high 2]) / 2.0}]]
 }
-set middle_y [expr {([lindex $pairs 1 2] + [lindex $pairs 2 2]) / 2.0}]
 
-set pad_pin [[$block findInst u_pads.u_pad_core_clk] findITerm p2c]
-lassign [pin_centre $pad_pin] start_x start_y
-set core [$block getCoreArea]
-set start_y [expr {max($start_y, [$core yMin] / double($dbu) + 10.0)}]
-set length [expr {abs($column_x - $start_x) + abs($middle_y - $start_y)}]
-set stages [expr {max(1, int(ceil($length / 250.0)))}]
-
-set ::lrx_sram_feed_nets [list $root]
-set input $root
-for {set stage 0} {$stage < $stages} {incr stage} {
-  set share [expr {double($stage + 1) / $stages}]
-  set x [expr {$start_x + ($column_x - $start_x) * $share}]
-  set y [expr {$start_y + ($middle_y - $start_y) * $share}]
-  set output [odb::dbNet_create $block lrx_sram_clock_trunk$stage]
-  clock_buffer lrx_sram_trunk$stage sg13g2_buf_16 $x $y $input $output
-  lappend ::lrx_sram_feed_nets $output
-  set input $output
+# The macros and their keep-outs across the column's line, as ranges of y
+set blocked {}
+set boxes [lmap inst [$block getInsts] { expr {[[$inst getMaster] isBlock] ? [$inst getBBox] : [continue]} }]
+foreach blockage [$block getBlockages] {
+  if {![$blockage isSoft]} { lappend boxes [$blockage getBBox] }
 }
-# Each half: a chain from the middle toward its far pair, a buffer every 250 um at most and one at each
-# pair's channel, which feeds that pair's buffer
-set index 0
-set chain_buffers 0
-foreach half {0 1} {
-  set half_pairs [lrange $pairs [expr {2 * $half}] [expr {2 * $half + 1}]]
-  set half_pairs [lsort -real -index 2 -increasing [lmap pair $half_pairs { list {*}$pair [expr {abs([lindex $pair 2] - $middle_y)}] }]]
-  set half_pairs [lsort -real -index 3 $half_pairs]
-  set chain_input $input
-  set chain_y $middle_y
-  foreach pair $half_pairs {
-    lassign $pair low high y
-    set steps [expr {max(1, int(ceil(abs($y - $chain_y) / 250.0)))}]
-    for {set step 1} {$step <= $steps} {incr step} {
-      set point_y [expr {$chain_y + ($y - $chain_y) * $step / double($steps)}]
-      set chain_net [odb::dbNet_create $block lrx_sram_clock_chain$chain_buffers]
-      clock_buffer lrx_sram_chain$chain_buffers sg13g2_buf_16 $column_x $point_y $chain_input $chain_net
-      lappend ::lrx_sram_feed_nets $chain_net
-      set chain_input $chain_net
-      incr chain_buffers
+foreach box $boxes {
+  if {$column_x * $dbu < [$box xMin] || $column_x * $dbu > [$box xMax]} continue
+  lappend blocked [list [expr {[$box yMin] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+}
+proc on_macro {y} {
+  upvar blocked blocked
+  foreach range $blocked {
+    if {$y > [lindex $range 0] - 5.0 && $y < [lindex $range 1] + 1.0} { return 1 }
+  }
+  return 0
+}
+
+# Tap: a node of the core clock tree with the clock's own sense, between the column's halves and off the
+# macros' rows, whose estimated arrival at the farther end of the column is the earliest. A spine stage of buf_16 takes about 0.18 ns at
+# the slow corner on placement estimates.
+set stage_ns 0.18
+set step 240.0
+set_propagated_clock [all_clocks]
+set end_low [lindex $pairs 0 2]
+set end_high [lindex $pairs end 2]
+set middle_low [lindex $pairs 1 2]
+set middle_high [lindex $pairs 2 2]
+set best ""
+set front [list [$block findNet $::lrx_sram_root]]
+set seen {}
+while {[llength $front]} {
+  set net [lindex $front 0]
+  set front [lrange $front 1 end]
+  if {[dict exists $seen [$net getName]]} continue
+  dict set seen [$net getName] 1
+  set driver [$net getFirstDriverInst]
+  if {$driver ne "NULL" && [regexp {^sg13g2_(buf|inv)_} [[$driver getMaster] getName]]} {
+    set pin [sta::db_to_sta_pin [lindex [lmap term [$driver getITerms] { expr {[$term isOutputSignal] ? $term : [continue]} }] 0]]
+    set rise [get_property $pin arrival_max_rise]
+    set fall [get_property $pin arrival_max_fall]
+    lassign [pin_centre [$driver findITerm A]] x y
+    if {$rise < $fall && $y > $middle_low && $y < $middle_high && ![on_macro $y]} {
+      set reach [expr {abs($x - $column_x) + max(abs($y - $end_low), abs($y - $end_high))}]
+      set estimate [expr {$rise + $stage_ns * (1 + ceil($reach / $step))}]
+      if {$best eq "" || $estimate < [lindex $best 1]} { set best [list $net $estimate $x $y $rise] }
     }
-    set chain_y $y
-    set output [odb::dbNet_create $block lrx_sram_clock_pair$index]
-    $low disconnect
-    $high disconnect
-    $low connect $output
-    $high connect $output
-    clock_buffer lrx_sram_pair$index sg13g2_buf_4 $column_x $y $chain_input $output
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} continue
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend front [$output getNet] }
+    }
+  }
+}
+if {$best eq ""} { error "post_cts: no node of the core clock tree to feed the SRAMs from" }
+lassign $best tap estimate tap_x tap_y tap_arrival
+puts "post_cts: SRAM clock from [$tap getName] at ([format %.0f $tap_x], [format %.0f $tap_y]) um,\
+  [format %.3f $tap_arrival] ns, the column's ends estimated at [format %.3f $estimate] ns"
+
+# Spine of each half: across to the column at the tap's height, then along it; a buffer that would fall
+# on a macro goes back to the macro's near edge, since the legalizer would move it into the next gap and
+# leave its net over 250 um
+set output [odb::dbNet_create $block lrx_sram_clock_spine0]
+clock_buffer lrx_sram_spine0 sg13g2_buf_16 $tap_x $tap_y $tap $output
+set ::lrx_sram_feed_nets [list $output]
+set ::lrx_sram_pairs {}
+set stage 0
+set index 0
+foreach half [list [lrange $pairs 0 1] [lreverse [lrange $pairs 2 3]]] {
+  set end_y [lindex $half 0 2]
+  set direction [expr {$end_y > $tap_y ? 1 : -1}]
+  set across [expr {abs($column_x - $tap_x)}]
+  set length [expr {$across + abs($end_y - $tap_y)}]
+  set spine [list [list 0.0 [$block findNet lrx_sram_clock_spine0]]]
+  set input [$block findNet lrx_sram_clock_spine0]
+  set distance 0.0
+  while {$distance < $length} {
+    # The halves' first buffers share the net from the tap's buffer, so each takes half of a stage
+    set reach [expr {$distance == 0.0 ? $across + max(0.0, $step - $across) / 2 : $distance + $step}]
+    set next [expr {min($reach, $length)}]
+    if {$next > $across} {
+      foreach range [lsort -real -index 0 $blocked] {
+        lassign $range low high
+        set y [expr {$tap_y + $direction * ($next - $across)}]
+        if {$y > $low - 5.0 && $y < $high + 1.0} {
+          set next [expr {$across + abs(($direction > 0 ? $low - 5.0 : $high + 1.0) - $tap_y)}]
+        }
+      }
+    }
+    if {$next <= $distance + 10.0} { error "post_cts: no room for an SRAM spine buffer past [format %.0f $distance] um" }
+    if {$next <= $across} {
+      set x [expr {$tap_x + ($column_x - $tap_x) * $next / $across}]
+      set y $tap_y
+    } else {
+      set x $column_x
+      set y [expr {$tap_y + $direction * ($next - $across)}]
+    }
+    incr stage
+    set output [odb::dbNet_create $block lrx_sram_clock_spine$stage]
+    clock_buffer lrx_sram_spine$stage sg13g2_buf_16 $x $y $input $output
     lappend ::lrx_sram_feed_nets $output
+    lappend spine [list $next $output]
+    set input $output
+    set distance $next
+  }
+
+  # The end pair on the half's last net, the other on the spine net that passes its channel
+  foreach pair $half {
+    lassign $pair low high y
+    set banks {}
+    foreach pin [list $low $high] {
+      regexp {u_bank([0-9]+)} [[$pin getInst] getName] -> bank
+      lappend banks $bank
+      $pin disconnect
+    }
+    if {$y == $end_y} {
+      $low connect $output
+      $high connect $output
+      lappend ::lrx_sram_pairs [list lrx_sram_spine$stage $banks]
+      continue
+    }
+    set reach [expr {$across + abs($y - $tap_y)}]
+    foreach point $spine {
+      if {[lindex $point 0] <= $reach + 1.0} { set pair_tap [lindex $point 1] }
+    }
+    set pair_net [odb::dbNet_create $block lrx_sram_clock_pair$index]
+    $low connect $pair_net
+    $high connect $pair_net
+    clock_buffer lrx_sram_pair$index sg13g2_buf_4 $column_x $y $pair_tap $pair_net
+    lappend ::lrx_sram_feed_nets $pair_net
+    lappend ::lrx_sram_pairs [list lrx_sram_pair$index $banks]
     incr index
   }
 }
 odb::dbNet_destroy $sram_clock
-puts "post_cts: SRAM clock through $stages trunk buffers, $chain_buffers chain buffers and 4 pair buffers"
+puts "post_cts: SRAM clock through [expr {$stage + 1}] spine buffers and $index pair buffers"
 detailed_placement
 foreach inst [$block getInsts] {
-  if {[regexp {^lrx_sram_(trunk|chain|pair)[0-9]+$} [$inst getName]]} {
+  if {[regexp {^lrx_sram_(spine|pair)[0-9]+$} [$inst getName]]} {
     set_dont_touch [$inst getName]
   }
 }
@@ -275,6 +364,86 @@ read_sdc $::env(LRX_CHIP_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_latency
+
+# SRAM clock lead
+# Every pair's clock pins are brought to one lead over the mean clock of their banks' read registers, at the
+# slow corner on placement estimates, by delay cells ahead of the pair's buffer. At 6.667 ns the reads had
+# 0.12 to 0.44 ns of slack without lead after the tree, and routing took 0.29 ns more from bank 1's read in
+# run 52 (a buf_1 of the repair on one data pin), so a lead of 0.20 ns leaves the read about 0.2 ns after
+# such a loss. It is also about the lead of the latest pair with no delay cell, five buf_16 stages from the
+# tap, so that every pair can be brought to it. The lead comes off the macros' input setup (3.7 ns of
+# slack) and the read registers' hold (1.5 ns at the fast corner), and adds to the macros' input hold.
+set sram_lead 0.20
+set sram_lead_tolerance 0.05
+set ::lrx_sram_leads_library 1
+source [file join [file dirname [info script]] sram_leads.tcl]
+set trim_cells {dlygate4sd3_1 0.70 dlygate4sd2_1 0.40 dlygate4sd1_1 0.30 buf_1 0.08}
+# A pair whose last cell overshot the lead loses that cell and is then left as it stands
+set trims 0
+set settled {}
+for {set round 1} {$round <= 8} {incr round} {
+  set leads [dict create]
+  foreach row [sram_lead_rows] { dict set leads [lindex $row 0] [lindex $row 3] }
+  set changed 0
+  foreach pair $::lrx_sram_pairs {
+    lassign $pair name banks
+    if {$name in $settled} continue
+    set lead [expr {([dict get $leads [lindex $banks 0]] + [dict get $leads [lindex $banks 1]]) / 2.0}]
+    set excess [expr {$lead - $sram_lead}]
+    set buffer [$block findInst $name]
+    set buffer_input [$buffer findITerm A]
+    set net [$buffer_input getNet]
+    set previous [$net getFirstDriverInst]
+    set trimmed [expr {[string match lrx_sram_trim* [$previous getName]]}]
+    if {$excess > $sram_lead_tolerance} {
+      set cell ""
+      foreach {master delay} $trim_cells {
+        if {$delay <= $excess + $sram_lead_tolerance} {
+          set cell $master
+          break
+        }
+      }
+      if {$cell eq ""} continue
+      set output [odb::dbNet_create $block lrx_sram_clock_trim$trims]
+      lassign [pin_centre $buffer_input] x y
+      clock_buffer lrx_sram_trim$trims sg13g2_$cell $x $y $net $output
+      $buffer setDoNotTouch 0
+      $buffer_input disconnect
+      $buffer_input connect $output
+      $buffer setDoNotTouch 1
+      incr trims
+      incr changed
+    } elseif {$excess < -$sram_lead_tolerance && $trimmed} {
+      set input [[$previous findITerm A] getNet]
+      $buffer setDoNotTouch 0
+      $buffer_input disconnect
+      $buffer_input connect $input
+      $buffer setDoNotTouch 1
+      odb::dbInst_destroy $previous
+      odb::dbNet_destroy $net
+      lappend settled $name
+      incr changed
+    }
+  }
+  if {!$changed} break
+  detailed_placement
+  estimate_parasitics -placement
+}
+foreach inst [$block getInsts] {
+  if {[string match lrx_sram_trim* [$inst getName]]} { set_dont_touch [$inst getName] }
+}
+puts [sram_lead_report "post_cts: SRAM lead"]
+foreach pair $::lrx_sram_pairs {
+  set cells {}
+  set net [[[$block findInst [lindex $pair 0]] findITerm A] getNet]
+  while {[string match lrx_sram_trim* [[$net getFirstDriverInst] getName]]} {
+    set driver [$net getFirstDriverInst]
+    lappend cells [[$driver getMaster] getName]
+    set net [[$driver findITerm A] getNet]
+  }
+  puts "post_cts: [lindex $pair 0] (banks [join [lindex $pair 1] {, }]) behind [expr {[llength $cells] ? [join $cells {, }] : {no delay cell}}]"
+}
+
 repair_timing_helper
 detailed_placement
 estimate_parasitics -placement

@@ -2,7 +2,8 @@
 # the regions open to the tree
 
 # The SRAMs need up to 0.91 ns of hold at the slow corner. Their clock pins are taken off the tree here
-# and fed after it from near its root (post_cts.tcl), so that they are clocked ahead of the bank registers.
+# and fed after it from one of its upper nodes (post_cts.tcl), so that they are clocked ahead of the bank
+# registers.
 set block [ord::get_db_block]
 set sram_clock [odb::dbNet_create $block lrx_sram_clock]
 set ::lrx_sram_root ""

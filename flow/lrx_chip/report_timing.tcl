@@ -68,6 +68,16 @@ if {[llength $coarse]} {
   set paths [find_timing_paths -to $coarse -path_delay max]
   figure coarse_gate_setup_ns [format %.3f [get_property [lindex $paths 0] slack]]
 }
+# SRAM clock lead over the bank read registers, bank by bank, in functional mode
+if {$::env(LRX_MODE) eq "func"} {
+  set ::lrx_sram_leads_library 1
+  source [file join [file dirname [info script]] sram_leads.tcl]
+  set leads [sram_lead_rows]
+  set values [lmap row $leads { lindex $row 3 }]
+  figure sram_lead_min_ns [format %.3f [tcl::mathfunc::min {*}$values]]
+  figure sram_lead_max_ns [format %.3f [tcl::mathfunc::max {*}$values]]
+  puts [sram_lead_report "timing: $tag SRAM lead"]
+}
 close $report
 
 # Worst paths, clock latency and skew for reading
