@@ -233,6 +233,7 @@ chip-cts: chip-place
 chip-global-route: chip-cts
 	$(call stage,$(CHIP_BUILD)/global_route.stamp,$(CHIP_BUILD)/cts.stamp $(CHIP_BACKEND) \
 	  $(CHIP_HOOKS)/pre_global_route.tcl $(CHIP_HOOKS)/post_global_route.tcl $(CHIP_HOOKS)/long_drivers.tcl \
+	  $(CHIP_HOOKS)/crosstalk_spacing.tcl \
 	  $(LRX_ROOT)/flow/net_classes.tcl,\
 	  rm -f $(CHIP_BUILD)/orfs/reports/ihp-sg13g2/lrx_chip/base/congestion*.rpt && \
 	  $(CHIP_ORFS) NUM_CORES=$(ROUTE_THREADS) do-5_1_grt && \
