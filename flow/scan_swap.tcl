@@ -107,13 +107,35 @@ foreach net [lsort -unique $released] {
 }
 puts "scan: $swapped flops swapped, $gates inferred clock gates opened by [$enable_net getName]"
 
-# Every clock gate must open in shift, or its registers miss the shift clock
-set shut 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1" && [[$inst findITerm SCE] getNet] ne $enable_net} { incr shut }
+# Every clock gate must open in shift, or its registers miss the shift clock. Synthesis can put a buffer of
+# its own between the scan enable and an instantiated gate's test enable (a buf_8 ahead of the return
+# lane's coarse gate), so the enable is followed back through buffers.
+proc from_enable {net enable_net} {
+  while {$net ne "NULL" && $net ne $enable_net} {
+    set inst [driver $net]
+    if {$inst eq "NULL" || ![string match "sg13g2_buf_*" [[$inst getMaster] getName]]} { return 0 }
+    set net [[$inst findITerm A] getNet]
+  }
+  expr {$net eq $enable_net}
 }
-if {$shut > 0} {
-  puts "scan: $shut clock gates keep a test enable of their own"
+
+set shut {}
+set buffered 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
+  set net [[$inst findITerm SCE] getNet]
+  if {$net eq $enable_net} continue
+  if {[from_enable $net $enable_net]} {
+    incr buffered
+  } else {
+    lappend shut [$inst getName]
+  }
+}
+if {$buffered > 0} {
+  puts "scan: $buffered clock gates take the scan enable through buffers"
+}
+if {[llength $shut]} {
+  error "scan: [llength $shut] clock gates do not open in shift: [join [lrange $shut 0 4] {, }]"
 }
 
 set plain 0
