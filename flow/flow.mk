@@ -205,7 +205,7 @@ chip-place: chip-global-place
 # Clock tree, global and detailed routing, final database and GDS; the chip's timing is read after each
 # stage at both corners, one session a corner
 CHIP_HOOKS := $(LRX_ROOT)/flow/lrx_chip
-CHIP_BACKEND := $(CHIP_HOOKS)/config.mk $(CHIP_HOOKS)/backend.mk $(CHIP_HOOKS)/report_timing.tcl
+CHIP_BACKEND := $(CHIP_HOOKS)/config.mk $(CHIP_HOOKS)/backend.mk $(CHIP_HOOKS)/report_timing.tcl $(CHIP_HOOKS)/sram_leads.tcl
 ROUTE_THREADS ?= 8
 
 # $(call chip_timing,STAGE,PARASITICS): setup and hold per mode and corner into build/lrx_chip/STAGE.timing.txt,
@@ -240,6 +240,7 @@ chip-cts: chip-place
 chip-global-route: chip-cts
 	$(call stage,$(CHIP_BUILD)/global_route.stamp,$(CHIP_BUILD)/cts.stamp $(CHIP_BACKEND) \
 	  $(CHIP_HOOKS)/pre_global_route.tcl $(CHIP_HOOKS)/post_global_route.tcl $(CHIP_HOOKS)/long_drivers.tcl \
+	  $(CHIP_HOOKS)/crosstalk_spacing.tcl \
 	  $(LRX_ROOT)/flow/net_classes.tcl,\
 	  rm -f $(CHIP_BUILD)/orfs/reports/ihp-sg13g2/lrx_chip/base/congestion*.rpt && \
 	  $(CHIP_ORFS) NUM_CORES=$(ROUTE_THREADS) do-5_1_grt && \
