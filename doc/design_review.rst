@@ -11,7 +11,8 @@ table says. A unit bench that sweeps a soft reset across the dac_clk period adde
 The plan of release 2.1, the sample format select built into release 2.0's routed chip by a metal-only
 ECO, was reviewed in the same way and gave M1 to M5, fixed in the plan and the specifications.
 The plan of release 3.0, the power recovery with the format select folded into the RTL, gave P1 to
-P5, two of which found the design already sound.
+P5, two of which found the design already sound. The plan of release 4.0, a 150 MHz grade of the same
+layout, gave S1 and S2, fixed in the plan before any constraint or RTL was written.
 The last column names the testbench run (test=NAME), model
 run, flow check or run record that covers each.
 
@@ -208,6 +209,21 @@ P5     In capture mode every domain runs on         moderate  None needed: the c
        core-side synchronizer is a path between               core_clk, crossings included, and the     hold at both corners, on
        two trees, untimed in functional mode                  new tree is read again                    release 3.0's layout
                                                                                                         (runs 48 and 52)
+S1     Capture mode timed at the 150 MHz grade's    serious   Shift and capture stay at the tester's    the own flat timing of
+       6.667 ns: the tester's inputs arrive 5 to              40 ns in both grades, since the tester    release 4.0's layout: func
+       15 ns after the core_clk edge, so a 15 ns              sets that period; the crossings at 150    at 7.5 and 6.667 ns, shift
+       input delay falls after the next capture               MHz are bounded in functional mode by     and capture at 40 ns, both
+       edge and run 52's +4.489 ns becomes about              bounds that follow the core period        corners (run 56)
+       -28.8 ns, which no layout can meet
+S2     A stage added between the deskew output and  moderate  No stage between the deskew output and    the locked testbench's
+       the converter FIFO: a 1-sample packet (4               the converter FIFO; a stage may go only   latency probes at 7.5 and
+       words, no bank conflict) reads a latency of            ahead of the deskew output or off the     6.667 ns on the RTL and on
+       10 against the locked 9, and a stage ahead             packet path, and a change to the          the final netlist
+       of the accept decision breaks the fit                  framer's, accept unit's or buffer's       (sign-off's bench and gate
+       check, whose free-space count lags the                 timing goes through the pipeline model    simulation, and
+       committed pointer by exactly one edge, so a            first. Release 4.0 closed at 150 MHz      own-latency, run 56)
+       packet that does not fit overwrites                    without an RTL change (runs 53 to 56)
+       unplayed words
 =====  ===========================================  ========  ========================================  ==========================
 
 The protocol models found two further rules that the plan left implicit: a packet's write base is

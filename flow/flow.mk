@@ -327,7 +327,7 @@ else
 	$(call stage,$(CHIP_BUILD)/downsize.stamp,$(CHIP_BUILD)/route.stamp,\
 	  rm -rf $(DOWNSIZE_BUILD) $(CHIP_BUILD)/downsize.tsv && \
 	  cp $(CHIP_RESULTS)/5_route_routed.odb $(CHIP_RESULTS)/5_route.odb && \
-	  echo "downsize: off, the router's database is kept")
+	  echo "downsize: off; the router's database is kept")
 endif
 
 # Crosstalk repair on the routed chip: the nets over 0.28 of the supply at either corner take the wide rule
@@ -727,14 +727,23 @@ bus_plan_query = \
     BUS_SDC=$(CHIP_SDC) BUS_CHECK=$(1) BUS_OUT=$(3).tsv \
     $(PNR_DEF) $(LRX_ROOT)/flow/bus_plan_slack.tcl > $(3).log 2>&1 || { tail -20 $(3).log; exit 1; }
 
+# One table file per speed grade, timed at its core period: bus_plan_tables.rst at 133 MHz and
+# bus_plan_tables_150.rst at 150 MHz
+bus_plan_tables_133 := bus_plan_tables.rst
+bus_plan_tables_150 := bus_plan_tables_150.rst
+
 bus-plan:
 	@test -n "$(SIGNOFF_RUN)" || { echo "bus-plan: give SIGNOFF_RUN, the run whose sign-off outputs are read"; exit 1; }
-	rm -rf $(BUS_PLAN_BUILD) && mkdir -p $(BUS_PLAN_BUILD)
-	$(call bus_plan_query,max,$(CHIP_LIBS),slow_1p08V_125C)
-	$(call bus_plan_query,min,$(CHIP_FAST_LIBS),fast_1p32V_m40C)
-	python3 $(LRX_ROOT)/flow/bus_plan.py --def $(CHIP_BUILD)/final.def $(addprefix --lef ,$(BUS_PLAN_LEFS)) \
-	  --slow $(BUS_PLAN_BUILD)/slow_1p08V_125C.tsv --fast $(BUS_PLAN_BUILD)/fast_1p32V_m40C.tsv \
-	  --out $(BUS_PLAN_BUILD)/bus_plan.tsv --rst $(LRX_ROOT)/doc/bus_plan_tables.rst --run $(SIGNOFF_RUN)
+	$(foreach grade,$(GRADES),\
+	  rm -rf $(BUS_PLAN_BUILD) && mkdir -p $(BUS_PLAN_BUILD) && \
+	  export LRX_CORE_PERIOD=$(grade_period_$(grade)) && \
+	  $(call bus_plan_query,max,$(CHIP_LIBS),slow_1p08V_125C) && \
+	  $(call bus_plan_query,min,$(CHIP_FAST_LIBS),fast_1p32V_m40C) && \
+	  python3 $(LRX_ROOT)/flow/bus_plan.py --def $(CHIP_BUILD)/final.def $(addprefix --lef ,$(BUS_PLAN_LEFS)) \
+	    --slow $(BUS_PLAN_BUILD)/slow_1p08V_125C.tsv --fast $(BUS_PLAN_BUILD)/fast_1p32V_m40C.tsv \
+	    --out $(BUS_PLAN_BUILD)/bus_plan.tsv --rst $(LRX_ROOT)/doc/$(bus_plan_tables_$(grade)) --run $(SIGNOFF_RUN) \
+	    --grade "$(grade) MHz ($(grade_period_$(grade)) ns)"
+	)
 
 # Results tables for integration, from both levels' sign-off reports and the own checks. OWN_CHECKS_RUN names
 # the run that made the own checks' outputs when it is not SIGNOFF_RUN.
@@ -742,7 +751,12 @@ bus-plan:
 results:
 	@test -n "$(SIGNOFF_RUN)" || { echo "results: give SIGNOFF_RUN, the run whose sign-off outputs are read"; exit 1; }
 	python3 $(LRX_ROOT)/flow/results.py --signoff $(BUILD)/signoff --own-checks $(OWN_BUILD) --run $(SIGNOFF_RUN) \
-	  $(if $(OWN_CHECKS_RUN),--own-run $(OWN_CHECKS_RUN)) --out $(LRX_ROOT)/doc/results_tables.rst
+	  $(if $(OWN_CHECKS_RUN),--own-run $(OWN_CHECKS_RUN)) --out $(LRX_ROOT)/doc/results_tables.rst \
+	  --command "make -f flow/flow.mk results SIGNOFF_RUN=$(SIGNOFF_RUN)"
+	python3 $(LRX_ROOT)/flow/results.py --signoff $(BUILD)/signoff --own-checks $(OWN_BUILD) --run $(SIGNOFF_RUN) \
+	  $(if $(OWN_CHECKS_RUN),--own-run $(OWN_CHECKS_RUN)) --out $(LRX_ROOT)/doc/results_tables_150.rst \
+	  --config lrx_lane=lrx_lane_150 --config lrx_chip=lrx_chip_150 \
+	  --command "make -f flow/flow.mk results SIGNOFF_RUN=$(SIGNOFF_RUN)"
 
 # Glitch immunity of the control pins of the receiving cells, by ngspice on the kit's cell netlists
 .PHONY: glitch-immunity
