@@ -732,18 +732,21 @@ bus_plan_query = \
 bus_plan_tables_133 := bus_plan_tables.rst
 bus_plan_tables_150 := bus_plan_tables_150.rst
 
+# $(call bus_plan_grade,GRADE)
+define bus_plan_grade
+rm -rf $(BUS_PLAN_BUILD) && mkdir -p $(BUS_PLAN_BUILD)
+export LRX_CORE_PERIOD=$(grade_period_$(1)) && $(call bus_plan_query,max,$(CHIP_LIBS),slow_1p08V_125C)
+export LRX_CORE_PERIOD=$(grade_period_$(1)) && $(call bus_plan_query,min,$(CHIP_FAST_LIBS),fast_1p32V_m40C)
+python3 $(LRX_ROOT)/flow/bus_plan.py --def $(CHIP_BUILD)/final.def $(addprefix --lef ,$(BUS_PLAN_LEFS)) \
+  --slow $(BUS_PLAN_BUILD)/slow_1p08V_125C.tsv --fast $(BUS_PLAN_BUILD)/fast_1p32V_m40C.tsv \
+  --out $(BUS_PLAN_BUILD)/bus_plan.tsv --rst $(LRX_ROOT)/doc/$(bus_plan_tables_$(1)) --run $(SIGNOFF_RUN) \
+  --grade "$(1) MHz ($(grade_period_$(1)) ns)"
+endef
+
 bus-plan:
 	@test -n "$(SIGNOFF_RUN)" || { echo "bus-plan: give SIGNOFF_RUN, the run whose sign-off outputs are read"; exit 1; }
-	$(foreach grade,$(GRADES),\
-	  rm -rf $(BUS_PLAN_BUILD) && mkdir -p $(BUS_PLAN_BUILD) && \
-	  export LRX_CORE_PERIOD=$(grade_period_$(grade)) && \
-	  $(call bus_plan_query,max,$(CHIP_LIBS),slow_1p08V_125C) && \
-	  $(call bus_plan_query,min,$(CHIP_FAST_LIBS),fast_1p32V_m40C) && \
-	  python3 $(LRX_ROOT)/flow/bus_plan.py --def $(CHIP_BUILD)/final.def $(addprefix --lef ,$(BUS_PLAN_LEFS)) \
-	    --slow $(BUS_PLAN_BUILD)/slow_1p08V_125C.tsv --fast $(BUS_PLAN_BUILD)/fast_1p32V_m40C.tsv \
-	    --out $(BUS_PLAN_BUILD)/bus_plan.tsv --rst $(LRX_ROOT)/doc/$(bus_plan_tables_$(grade)) --run $(SIGNOFF_RUN) \
-	    --grade "$(grade) MHz ($(grade_period_$(grade)) ns)"
-	)
+	$(call bus_plan_grade,133)
+	$(call bus_plan_grade,150)
 
 # Results tables for integration, from both levels' sign-off reports and the own checks. OWN_CHECKS_RUN names
 # the run that made the own checks' outputs when it is not SIGNOFF_RUN.

@@ -229,7 +229,7 @@ def power_section(run, reports):
     runs = []
     for level in LEVELS:
         entry = item(reports[level], "power", "total", f"{level}/report.json")
-        match = re.search(r"on the run (\S+), mode (\S+), corner (\S+)", entry["text"])
+        match = re.search(r"on the run (.+?), mode (\S+), corner (\S+)$", entry["text"])
         if not match:
             raise Missing(f"{level}/report.json: unparsed power total: {entry['text']!r}")
         runs.append(f"``{level}`` on ``{match.group(1)}`` in mode {match.group(2)} at {match.group(3)}")
@@ -265,12 +265,13 @@ def latency_section(run, own_run, reports, own_checks):
     summary = own_checks / "latency" / "summary.txt" if own_checks else None
     if summary and summary.is_file():
         content = summary.read_text()
-        match = re.search(r"^latency_cycles (\d+) \(bound (\d+)\)", content, re.M)
+        matches = re.findall(r"^([\d.]+) ns: latency_cycles (\d+) \(bound (\d+)\)", content, re.M)
         verdict = re.search(r"^NETLIST LATENCY (PASS|FAIL)", content, re.M)
-        if not match or not verdict:
+        if not matches or not verdict:
             raise Missing(f"{summary}: unparsed")
-        rows.append([f"Latency, core cycles, final netlist (own check of run {own_run})", match.group(1),
-                     f"at most {match.group(2)}, {'met' if verdict.group(1) == 'PASS' else 'missed'}"])
+        for period, cycles, bound in matches:
+            rows.append([f"Latency, core cycles, final netlist at {period} ns (own check of run {own_run})", cycles,
+                         f"at most {bound}, {'met' if verdict.group(1) == 'PASS' else 'missed'}"])
     else:
         rows.append([f"Latency, core cycles, final netlist (own check of run {own_run})", "not in this build",
                      f"{summary or 'no own checks folder'} is missing"])
