@@ -7,6 +7,12 @@ include $(LRX_ROOT)/tools/flow.mk
 THREADS ?= 4
 BUILD := $(LRX_ROOT)/build
 
+# A Python with the klayout module, which the GDS fill and the hand-off scripts import; the machine's
+# environment names it
+ifeq ($(strip $(PYTHON_EXE)),)
+$(error PYTHON_EXE is not set: give the path of a Python with the klayout module)
+endif
+
 # The layout is one for both speed grades and is closed at the faster, 150 MHz. Every stage reads the
 # functional constraints at this core period, and each stage's stamp counts it. A check of the 133 MHz grade
 # sets LRX_CORE_PERIOD=7.5 on its own command.
