@@ -19,14 +19,25 @@ Buses
 -----
 
 The tables below are written by ``make -f flow/flow.mk bus-plan SIGNOFF_RUN=N`` from the routed layout and
-the sign-off outputs of run N, and name that run. The target fails when a register pair crosses a strip
+the sign-off outputs of run N, one file for each speed grade timed at its core period, and name that run. The target fails when a register pair crosses a strip
 boundary outside every bus of the list, so every bus across the SRAM column or a strip boundary is in
 the tables. A bus whose Crosses column reads "none" stays inside one strip and is listed for its length.
 
+At 133 MHz (7.5 ns):
+
 .. include:: bus_plan_tables.rst
+
+At 150 MHz (6.667 ns), the same buses on the same layout:
+
+.. include:: bus_plan_tables_150.rst
 
 Reading the tables
 ------------------
+
+In release 4.0 (run 57) the tightest bus at 150 MHz is the SRAM read, +0.618 ns at the slow corner,
+then the deskew column at +0.873 ns and the accept decision at +0.914 ns. The same buses have +1.451,
++1.706 and +1.747 ns at 133 MHz. Hold does not depend on the grade, and the counted edges are the same
+in both.
 
 Every counted edge from 0 to 9 is carried by one register hop, and each bus meets setup at the slow corner
 and hold at the fast corner with the stations it has (run 28). No bus needs edge 11, the spare bus station

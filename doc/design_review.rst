@@ -213,7 +213,7 @@ S1     Capture mode timed at the 150 MHz grade's    serious   Shift and capture 
        6.667 ns: the tester's inputs arrive 5 to              40 ns in both grades, since the tester    release 4.0's layout: func
        15 ns after the core_clk edge, so a 15 ns              sets that period; the crossings at 150    at 7.5 and 6.667 ns, shift
        input delay falls after the next capture               MHz are bounded in functional mode by     and capture at 40 ns, both
-       edge and run 52's +4.489 ns becomes about              bounds that follow the core period        corners (run 56)
+       edge and run 52's +4.489 ns becomes about              bounds that follow the core period        corners (run 57)
        -28.8 ns, which no layout can meet
 S2     A stage added between the deskew output and  moderate  No stage between the deskew output and    the locked testbench's
        the converter FIFO: a 1-sample packet (4               the converter FIFO; a stage may go only   latency probes at 7.5 and
@@ -221,8 +221,8 @@ S2     A stage added between the deskew output and  moderate  No stage between t
        10 against the locked 9, and a stage ahead             packet path, and a change to the          the final netlist
        of the accept decision breaks the fit                  framer's, accept unit's or buffer's       (sign-off's bench and gate
        check, whose free-space count lags the                 timing goes through the pipeline model    simulation, and
-       committed pointer by exactly one edge, so a            first. Release 4.0 closed at 150 MHz      own-latency, run 56)
-       packet that does not fit overwrites                    without an RTL change (runs 53 to 56)
+       committed pointer by exactly one edge, so a            first. Release 4.0 closed at 150 MHz      own-latency, run 57)
+       packet that does not fit overwrites                    without an RTL change (runs 53 to 57)
        unplayed words
 =====  ===========================================  ========  ========================================  ==========================
 

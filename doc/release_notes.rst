@@ -1,6 +1,109 @@
 Electrum-LRX release notes
 ==========================
 
+Release 4.0
+-----------
+
+Release 4.0 is commit 8192356, a 150 MHz grade of the chip on the same RTL. One layout is closed at
+150 MHz (core_clk 6.667 ns) and signed off twice, at 133 MHz as ``lrx_lane`` and ``lrx_chip`` and at
+150 MHz as ``lrx_lane_150`` and ``lrx_chip_150``, each under its own locked limits. Every other clock,
+port window, mode and limit, the function, the pads and their order, the outline, the SRAM column, the
+regions, the 30 spare sets and the locked testbench are release 3.0's. One ``make signoff`` of that
+commit from a clean checkout with an empty build folder and an empty HOME (run 57) gave the sign-off
+column below, every own check passed on it at both grades, and ``signoff/pending`` is empty, so release
+4.0 is signed off at both grades.
+
+=================  ==========================  ==========================
+configuration      sign-off, run 57            release run, run 57
+=================  ==========================  ==========================
+lrx_lane           SIGNOFF PASS (28 passed)    SIGNOFF PASS (28 passed)
+lrx_lane_150       SIGNOFF PASS (28 passed)    SIGNOFF PASS (28 passed)
+lrx_chip           SIGNOFF PASS (31 passed)    SIGNOFF PASS (31 passed)
+lrx_chip_150       SIGNOFF PASS (31 passed)    SIGNOFF PASS (31 passed)
+=================  ==========================  ==========================
+
+The kit's extra DRC rules passed on the chip and on the lane. ``make signoff`` ends with ``make
+handoff`` (HANDOFF CHECK PASS, with each grade's functional constraints in the views) and ``make
+handoff-timing`` (HANDOFF TIMING PASS at both grades).
+
+==============================  ===============  ===============  ===============
+figure                          run 52 (3.0)     run 57, 133 MHz  run 57, 150 MHz
+==============================  ===============  ===============  ===============
+setup, func, slow (ns)          +0.771           +1.453           +0.620
+setup, worst of all (ns)        +0.659           +0.675           +0.620
+hold, worst of all (ns)         +0.054           +0.111           +0.111
+power less the pads (mW)        24.36            23.72            24.96
+pads (mW)                       61.24            61.20            61.22
+core_clk mean, skew (ns)        2.311, 0.300     2.199, 0.427     one tree
+SRAM lead, slow corner (ns)     0.108 to 0.457   0.221 to 0.280   one feed
+crosstalk, chip (of VDD)        0.279, 0.297     0.250, 0.252     one layout
+wire length (mm)                2,278.6          2,219.4          one layout
+==============================  ===============  ===============  ===============
+
+What changed:
+
+- Constraints: the functional SDCs read core_clk's period from ``LRX_CORE_PERIOD``, and the crossing
+  bounds, the reset bounds and the lane's core-side port budgets (60% and 40% of the period) follow it.
+  No SDC is copied per grade. Shift and capture stay at the tester's 40 ns in both grades (design
+  review S1). The flow exports 6.667 ns to every stage and counts the period in each stage's stamp.
+- Sign-off: ``lrx_lane_150`` and ``lrx_chip_150`` share ``lrx_*_common.toml`` with the 133 MHz
+  configurations, which include no limits, and set the period of their modes and their power workload.
+  The chip at 150 MHz counts the lane by ``lrx_lane_150``'s run. CI runs the function checks and the early
+  checks of all four.
+- SRAM clock feed: the feed leaves the core clock tree at the node that reaches both ends of the column
+  soonest and runs in a ``buf_16`` spine along each half, and delay cells ahead of the nearer pairs bring
+  every bank to one lead of 0.20 ns at the slow corner on placement estimates. Release 3.0's feed from the
+  column's middle gave the end banks 0.11 ns and the middle ones 0.45 ns, and bank 1's read missed at
+  150 MHz by 0.063 ns (run 53).
+- Crosstalk: every net of the crosstalk check's classes whose global route runs over 150 um takes the
+  wide rule at five times the spacing before detailed routing, as the repair stage would give it. The
+  first route passes the check (0.288 and 0.275 of the supply), and the repair stage, kept as a guard,
+  took one round to 0.250 and 0.252.
+- Downsizing after routing is off (``CHIP_DOWNSIZE=0``). At 150 MHz it saved 0.019 mW of the flow's power
+  estimate for 676 swaps and 1,335 nets routed again (run 54), and in release 3.0 its swaps of bank 1's
+  read buffers cost that read 0.14 ns (run 53). ``CHIP_DOWNSIZE=1`` still runs it.
+- The flow's final report is timed in OpenROAD, whose timer sign-off runs, on the flow's own extraction,
+  and ``chip-report-against-signoff`` holds it class by class to ``lrx_chip_150``: all 44 classes agree
+  within 0.5 ps (runs 54 and 57). The router's timer read five classes 53 to 58 ps pessimistic.
+- The clock gate that the scan swap reported with a test enable of its own is the return lane's coarse
+  gate, whose test enable synthesis drives from ``scan_en`` through a buffer of its own. The check now
+  follows an enable back through buffers and reports none.
+- Own checks at both grades: flat timing in functional mode at 7.5 and 6.667 ns with shift and capture at
+  40 ns, the netlist latency at both periods, the IR sum of each grade's reports, power by class at both
+  grades beside the 133 MHz target, and each bank's SRAM lead in the own clock report.
+- Hand-off: the functional constraints of both levels are written per grade
+  (``LEVEL_func_133_CORNER.sdc`` and ``LEVEL_func_150_CORNER.sdc``), and the timing views, which came out
+  the same at both periods, stay one per corner.
+- RTL: none. The plan's levers 1 and 2 closed every class at 150 MHz, so no RTL lever was needed, and no
+  stage went between the deskew output and the converter FIFO (design review S2).
+
+What moved against release 3.0 (run 52 against run 57, ``flow/compare_runs.py`` in the record of runs 54
+to 56): the core clock's skew rose from 0.300 to 0.427 ns at the slow corner, from a few registers above
+the 99th percentile, with the mean down from 2.311 to 2.199 ns, which was not traced further; the lane's
+hold at the fast corner fell from +0.083 to +0.074 ns; and the macros' input hold at the fast corner from
++0.217 to +0.132 ns at bank 1's address pin, where the SRAM clock now comes from another tap and the
+address registers' clock moved too, which was not traced further. The record of runs 54 to 57 lists
+the other figures that got worse, all by less than 0.2 ns, 0.03 mW or 2%, with their causes where they
+were traced.
+
+Open items of release 4.0
+-------------------------
+
+- The global router drops the wide rule from a net where it meets congestion, with only a warning, so
+  some of the nets given the crosstalk spacing before detailed routing are routed without it (28 such
+  warnings in the development build). The first route passes the check, and the repair stage stays as a
+  guard.
+- The SRAM feed's nets detour around the macros after routing (six spine nets route 591 to 768 um for
+  spans under 250 um), and the lead is set at the slow corner only; the fast corner's leads (0.07 to
+  0.08 ns) follow from it and are read, not set.
+- The bank read registers do not all stand at their macros' pins (run 53 measured up to 324 um for bank
+  1 in release 3.0), so a read's wire still depends on placement.
+- The flow's stage reports after the tree and global routing still time in the router, with its
+  pessimism on the forwarded-clock paths; only the final report was moved.
+- Release 3.0's open items on quiet ungated registers (lever 4, 3.6 mW), mutant survivors caught only by
+  unit benches, the flow's power report against sign-off's, and the hand-off check's cases written against
+  release 2.0 stand.
+
 Release 3.0
 -----------
 

@@ -2,13 +2,13 @@ Electrum-LRX results
 ====================
 
 Electrum-LRX is signed off in two levels, the lane partition ``lrx_lane`` and the chip ``lrx_chip``
-with its four lanes, pad ring and eight SRAMs. This document gives the results that chip integration
+with its four lanes, pad ring and eight SRAMs, each at the 133 MHz and the 150 MHz grade. This document gives the results that chip integration
 needs from one whole run: the timing of every mode and corner at both levels, the worst path of each
 class, the static IR drop of each rail, the power on the sustained workload, and the latency of the
 packet path. The integration notes give the port windows and supplies that these figures are held to.
 
-The tables under "Figures" are written by ``make -f flow/flow.mk results SIGNOFF_RUN=N`` from each
-level's ``build/signoff/LEVEL/report.json`` and path reports and from the own checks in
+The tables under "Figures" are written by ``make -f flow/flow.mk results SIGNOFF_RUN=N``, one file per
+grade, from each configuration's ``build/signoff/NAME/report.json`` and path reports and from the own checks in
 ``build/own_checks``, and every table names the run that made it. The target fails when a report, a
 check or a section that it needs is missing or can't be parsed, and when the worst path of a path
 report differs from the worst slack that ``report.json`` gives for the same mode and corner.
@@ -16,29 +16,36 @@ report differs from the worst slack that ``report.json`` gives for the same mode
 Summary
 -------
 
-In run 34 (commit c2ebb64, release 1.3) both released levels, the lane after its crosstalk ECO and the
-chip after its functional ECO, meet setup and hold in every mode and at every corner, and both give
-SIGNOFF PASS. ``make -f eco/feco.mk feco-results SIGNOFF_RUN=N`` writes the tables below for these
-levels; the tables of release 1.1 came from ``make -f flow/flow.mk results``.
+In run 57 (commit 8192356, release 4.0) one layout of both levels is signed off at two core clock
+periods, 7.5 ns (``lrx_lane``, ``lrx_chip``) and 6.667 ns (``lrx_lane_150``, ``lrx_chip_150``), and all four
+sign-offs give SIGNOFF PASS. Setup and hold are met in every mode and at every corner at both grades.
 
-The DAC port is the tightest window, +0.773 ns at the fast corner on ``dac_d[15]``, and the tightest
-reg to reg setup path is the accept decision into the buffer's packet count in the functional mode at
-the slow corner (+1.502 ns). The tightest hold path at the chip is the DAC output's pop count in Gray
-code into the playout's synchronizer in shift mode at the fast corner (+0.146 ns), and at the lane a
-capture register pair at the fast corner (+0.084 ns). The link reset's recovery has +4.13 ns at the slow
-corner, through its reset tree.
+At 150 MHz the tightest core path is bank 2's SRAM read into its read register, +0.620 ns at the slow
+corner, and every SRAM bank is clocked with a lead of 0.22 to 0.28 ns over its read registers at that
+corner. At 133 MHz the same read has +1.453 ns. The DAC port is the tightest window in both grades,
++0.675 ns at the fast corner on ``dac_d[15]``, since the converter clock does not move with the grade.
+The tightest hold path at the chip is the width status request into its ref_clk synchronizer in shift
+mode at the fast corner (+0.111 ns), and at the lane a capture register pair at the fast corner
+(+0.074 ns). The link reset's recovery into bank 6's read registers has +1.51 ns at 150 MHz and
++2.34 ns at 133 MHz at the slow corner.
 
-The static drop of both core rails, the lane's added to the chip's, stays below 0.12 % of the supply
-against the specification's 3 %. On the sustained workload at the typical corner the chip draws about
-91 mW, of which about 62 mW is in the pad cells and 12 mW in the clock trees. The latency is 9 core
-cycles on the RTL testbench and on the chip's final netlist for the shortest and the longest packet and
-for the bank-conflict candidates, against the specification's bound of 12, and the sustained rate is
-90.01 MSPS.
+The static drop of both core rails, the lane's added to the chip's, stays below 0.17% of the supply
+against the specification's 3% at both grades. On the sustained workload at the typical corner the chip
+draws 84.9 mW at 133 MHz and 86.2 mW at 150 MHz, of which 61.2 mW is in the pad cells, so the core
+less the pads takes 23.7 and 25.0 mW. The latency is 9 core cycles on the RTL testbench and on the
+chip's final netlist at both periods, for the shortest and the longest packet and for the bank-conflict
+candidates, against the specification's bound of 12, and the sustained rate is 90.01 MSPS.
 
 Figures
 -------
 
+The 133 MHz grade:
+
 .. include:: results_tables.rst
+
+The 150 MHz grade:
+
+.. include:: results_tables_150.rst
 
 What these figures leave out
 ----------------------------
@@ -51,5 +58,6 @@ delay and no hold check, so their hold rows are empty by design.
 
 Power comes from a simulation without cell delays, so glitch power is left out, and each lane counts
 with the power of its own run. The static drop leaves out the pads' own current and the pad ring's
-rails. The flat timing of the own checks covers the slow and fast corners only. The typical corner,
+rails. The flat timing of the own checks covers the slow and fast corners only, and its table in each grade's
+figures lists both grades, since one run of the check times functional mode at both periods. The typical corner,
 slew and capacitance are judged per level by sign-off.

@@ -5,7 +5,7 @@ Electrum-LRX is a standalone receiver chip on IHP SG13G2. A baseband DSP sends s
 over four 500 Mbaud lanes, and the chip plays the samples into one 16-bit DAC at up to 90 MSPS.
 Every packet is answered on a one-lane return link with accepted, retry or not-accepted, and the DSP
 replays from its own buffer, so a bit error on the link costs a replay and never a sample. The core
-runs at 133 MHz (7.5 ns). The design is about 24,800 cells at synthesis with eight 256x32
+runs at 133 MHz (7.5 ns), and a faster grade of the same layout runs it at 150 MHz (6.667 ns). The design is about 24,800 cells at synthesis with eight 256x32
 single-port SRAMs inside a 70-pad ring.
 
 In normal operation the DSP streams packets of up to 128 samples across the four lanes. Each lane
@@ -40,7 +40,7 @@ Clocks and modes
 ===============  =======  ==================  ==========================================================
 clock            pad      period              domain
 ===============  =======  ==================  ==========================================================
-core_clk         south    7.5 ns              deskew, packet path up to the converter FIFO write side,
+core_clk         south    7.5 ns, 6.667 ns    deskew, packet path up to the converter FIFO write side,
                                               registers, read side of the elastic buffers
 lane0_clk..3     west     20 ns               each lane's capture to elastic buffer write side
 ref_clk          north    20 ns               return-lane transmitter, answer queue read side
@@ -57,6 +57,29 @@ so every flop shifts on one clock. In ``capture`` (test_mode = 1, scan_en = 0) e
 runs on core_clk at 40 ns, and the paths between domains, which are asynchronous in ``func``, are
 timed as ordinary paths. The ``capture`` mode is timed by the project's own timing script at both
 corners, because the sign-off timing covers only ``func`` and ``shift``.
+
+Speed grades
+------------
+
+One layout is signed off at two core clock periods. The 133 MHz grade (``lrx_lane``, ``lrx_chip``) runs
+core_clk at 7.5 ns, and the 150 MHz grade (``lrx_lane_150``, ``lrx_chip_150``) at 6.667 ns. Every other
+clock, port window and limit is the same in both. The functional constraints read core_clk's period from
+``LRX_CORE_PERIOD``, and the budgets derived from it follow each grade:
+
+=================================================  ==============  ==============
+budget                                             133 MHz         150 MHz
+=================================================  ==============  ==============
+crossing bounds (set_max_delay), one core period   7.5 ns          6.667 ns
+chip reset and lane reset request, two periods     15.0 ns         13.333 ns
+lane characters to the deskew unit, 60%            4.5 ns          4.0 ns
+lane scan ports in functional mode, 40%            3.0 ns          2.667 ns
+=================================================  ==============  ==============
+
+Shift and capture stay at the tester's 40 ns in both grades, because the tester sets that period and its
+input window (5 to 15 ns after the edge) would fall after a 6.667 ns capture edge. The layout is closed
+at 150 MHz: placement, every repair and the final report read the 6.667 ns constraints. The clock-domain
+FIFOs were sized from the rate of the data that fills them, and the testbench passes at both periods
+with a latency of 9 core cycles, so no depth or threshold depends on the grade.
 
 Resets
 ------
@@ -456,11 +479,16 @@ The tree is built by the router's tree builder to this plan:
   the few um to the buffer: a 12 fF leaf driven straight by a gate took 0.307 of the supply from a
   neighbouring scan enable net (run 49). A gate of more than eight registers keeps the builder's
   subtree, since the kit's fanout limit holds on clock nets.
-- The SRAM clock pins are taken off the tree and fed afterwards from the pad's net: a trunk of
-  ``sg13g2_buf_16`` in stages of at most 250 um up the column to its middle, a chain of
-  ``sg13g2_buf_16`` along each half, and one ``sg13g2_buf_4`` in each pair's channel, each buffer joining
-  the region it stands in. The SRAMs are then clocked 0.12 to 0.40 ns ahead of the registers' mean at the
-  slow corner (run 41), which with the registers' clock to output covers their input hold.
+- The SRAM clock pins are taken off the tree and fed afterwards from the tree node that reaches both
+  ends of the column soonest (about 1.15 ns at the slow corner): a spine of ``sg13g2_buf_16`` along
+  each half of the column in stages of at most 250 um, a ``sg13g2_buf_4`` for each middle pair, and
+  delay cells ahead of the nearer pairs' buffers, so that every bank is clocked with one lead of
+  0.20 ns over the mean of its read registers at the slow corner on placement estimates. The bank
+  whose clock arrives latest has the least time for its read, and release 3.0's feed from the column's
+  middle left the end banks 0.11 ns of lead where the middle ones had 0.45 ns (run 53). The lead comes
+  off the macros' input setup, which keeps over 3.9 ns, and the read registers' hold, which keeps over
+  1.6 ns at the fast corner. After routing the leads are 0.22 to 0.28 ns at the slow corner and 0.07
+  to 0.08 ns at the fast one (run 57).
 - The builder balances each lane's ``core_clk`` pin against the top's registers with the lane's clock
   latency from its Liberty view (0.53 to 0.56 ns at the slow corner).
 
@@ -498,14 +526,15 @@ chip, from the pad to the register clock pins without derates:
 corner   levels  insertion, min to max (ns)  mean     skew     1st to 99th         SRAM clock pins
                                                                percentile (ns)     (ns)
 =======  ======  ==========================  =======  =======  ==================  ================
-slow     13-16   2.13 to 2.43                2.31 ns  0.30 ns  2.20 to 2.42        1.86 to 2.21
-fast     13-16   0.95 to 1.14                1.05 ns  0.19 ns  0.96 to 1.13        0.88 to 1.08
+slow     13-15   2.04 to 2.47                2.20 ns  0.43 ns  2.06 to 2.45        1.89 to 2.00
+fast     13-15   0.89 to 1.05                0.96 ns  0.17 ns  0.90 to 1.04        0.87 to 0.89
 =======  ======  ==========================  =======  =======  ==================  ================
 
-The tree has 1,360 buffers at the top, 56 inside the lanes, and 946 clock gates (run 52, release 3.0),
+The tree has 1,375 buffers at the top, 48 inside the lanes, and 945 clock gates (run 57, release 4.0),
 against 3,380 buffers and 1,558 gates in release 2.0 (run 41), whose tree gave 2.22 ns mean and 0.22 ns of
-skew. The tree meets the plan. The lanes' core registers are reached 2.298 ns after the pad on average,
-against 2.311 ns at the top. The mean rose by 0.09 ns against release 2.0, since the coarse gates add a
+skew. The tree meets the plan. The lanes' core registers are reached 2.192 ns after the pad on average,
+against 2.199 ns at the top. Release 3.0's tree gave 2.311 ns mean and 0.300 ns of skew (run 52); the
+skew of release 4.0 comes from a few registers above the 99th percentile, which was not traced further. The mean rose by 0.09 ns against release 2.0, since the coarse gates add a
 gate and a level above the deskew FIFOs' word gates and the builder balances the rest of the tree against
 them, while the inverter pairs that came out behind the gates gave back part of it. Release 1.3's tree,
 after release 1.2's ECO, gave 2.420 ns mean and 0.312 ns of skew (run 34), and release 1.1's 2.38 ns (run

@@ -285,6 +285,13 @@ and bond pad cells whose LEF the chip's sign-off configuration does not name. Th
 were made before the tests for mutants 0, 13, 109 and 92, the latency cases, the capture-mode
 rst_n and its DAC pin check were added, and were not repeated since.
 
+The 150 MHz grade runs the same twelve runs with ``+period_ns=6.667``, which sign-off adds from the
+grade's locked core period (``signoff run signoff/lrx_chip_150.toml --only lock,design,bench``, in CI
+beside the 133 MHz runs). All twelve pass with the same latency of 9 cycles and 90.01 MSPS, so no FIFO
+depth or threshold depends on the core period. The gate simulation of each grade's sign-off repeats
+them on the final netlist at its own period, and ``own-latency`` runs the workload on the final netlist
+at both periods (run 57). Mutants and coverage run once, on the one RTL, at 7.5 ns.
+
 Mutants
 -------
 
@@ -579,7 +586,8 @@ still through the whole window of at least one core edge, so every level is samp
 once. The synchronized toggle then changes exactly once for each change at the source, at most one core
 cycle late, and no underflow is lost or counted twice. With the kit's tables for the synchronizer's flop
 (sg13g2_dfrbp_1) at the slow corner, setup is at most 0.84 ns and hold at most 0.31 ns, so the bound is
-7.5 + 1.15 = 8.65 ns, or about 115 MHz, against the 90 MHz that dac_clk may run at.
+7.5 + 1.15 = 8.65 ns, or about 115 MHz, against the 90 MHz that dac_clk may run at. At the 150 MHz
+grade the bound is 6.667 + 1.15 = 7.82 ns, or about 128 MHz, so the argument holds with more room.
 
 The unit bench ``tests/unit/underflow`` (run by ``make unit``) joins the RTL's DAC output to the RTL's
 register file at a 7.5 ns core clock. A converter FIFO model sends packets with single missing samples,

@@ -101,3 +101,15 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,commit
 52,lrx_lane,release 3.0 (sign-off and release run),1.959,0.000,0.083,,0,27827,db49cea
 52,lrx_chip,release 3.0 (sign-off and release run),0.659,0.000,0.054,0,0,773422,db49cea
 53,lrx_chip,run 52 layout timed at 6.667 ns (sign-off extraction; functional mode only),-0.063,-0.063,0.115,,,,928c6ff on db49cea
+54,lrx_chip,unchanged flow closed at 6.667 ns (sign-off timing only at 150 MHz),0.675,0.000,0.136,0,,,c8efecb
+55,lrx_lane,levers merged (whole sign-off at 133 MHz),1.964,0.000,0.074,,0,27710,ba201df
+55,lrx_lane_150,levers merged (whole sign-off at 150 MHz),1.631,0.000,0.074,,0,27710,ba201df
+55,lrx_chip,levers merged (whole sign-off at 133 MHz),0.675,0.000,0.111,0,0,772394,ba201df
+55,lrx_chip_150,levers merged (whole sign-off at 150 MHz),0.620,0.000,0.111,0,0,772394,ba201df
+56,lrx_chip,make signoff stopped at the GDS stage (PYTHON_EXE not set),,,,,,,4713b88
+57,lrx_lane,release 4.0 at 133 MHz (sign-off and release run),1.964,0.000,0.074,,0,27710,8192356
+57,lrx_lane_150,release 4.0 at 150 MHz (sign-off and release run),1.631,0.000,0.074,,0,27710,8192356
+57,lrx_chip,release 4.0 at 133 MHz (sign-off and release run),0.675,0.000,0.111,0,0,772394,8192356
+57,lrx_chip_150,release 4.0 at 150 MHz (sign-off and release run),0.620,0.000,0.111,0,0,772394,8192356
+57,lrx_chip,drc with the extra rules (lanes as black boxes),,,,,0,,8192356
+57,lrx_lane,drc with the extra rules,,,,,0,,8192356

@@ -3,61 +3,69 @@
 Electrum-LRX is a standalone receiver chip on IHP SG13G2. A baseband DSP sends sample packets over a
 four-lane Serial RapidIO-style link (500 Mbaud a lane), and the chip plays the samples into one 16-bit DAC
 at up to 90 MSPS. Every packet is answered on a one-lane return link with accepted, retry or not-accepted,
-so the DSP replays from its own buffer. The core runs at 133 MHz. The design has about 23,800 cells at
-synthesis (19,757 at the top and four lanes of 1,008) with eight 256x32 SRAMs in a 70-pad ring, and each
-lane is a hardened partition placed four times. The plan's size of about 30,000 cells assumed no clock
-gates and is corrected to the measured one at the largest deskew depth, 64 (specification, "Size estimate
-and deskew depth").
+so the DSP replays from its own buffer. The core runs at 133 MHz, and one layout is also signed off as a
+150 MHz grade. The design has about 23,800 cells at synthesis (19,777 at the top and four lanes of 1,004)
+with eight 256x32 SRAMs in a 70-pad ring, and each lane is a hardened partition placed four times. The
+plan's size of about 30,000 cells assumed no clock gates and is corrected to the measured one at the
+largest deskew depth, 64 (specification, "Size estimate and deskew depth").
 
-![Chip after routing, release 3.0 (run 52): lanes, SRAM banks and regions labelled](runs/lrx_chip_final.png)
+![Chip after routing, release 4.0 (run 57): lanes, SRAM banks and regions labelled](runs/lrx_chip_final.png)
 
-A close view of one deskew FIFO's coarse clock gate with the subtree behind it (run 52) is in
-`runs/lrx_chip_coarse_gate_close*.png`. Close views of earlier releases: release 2.1's metal-only ECO in
+A close view of the SRAM clock feed, the spine along the column with its pair buffers and delay cells
+(run 57), is in `runs/lrx_chip_sram_feed_close*.png`; the lead of each bank is in the record of runs 54
+to 57. Close views of earlier releases: release 3.0's deskew FIFO coarse gate in
+`runs/lrx_chip_coarse_gate_close*.png`, release 2.1's metal-only ECO in
 `runs/lrx_chip_meco_close*.png`, release 2.0's spare-cell set and SRAM clock feed in
 `runs/lrx_chip_spare_close*.png` and `runs/lrx_chip_clock_close*.png`, and release 1.3's functional ECO in
 `runs/lrx_chip_feco_close_*.png`.
 
 ## Targets and results
 
-HEAD builds release 3.0. `make signoff` builds both levels from `rtl/` to GDS, with the sample format
-select (CONTROL bit 3) in the RTL and no ECO stage, signs off `lrx_lane` and `lrx_chip`, and runs the own
-checks. Release 3.0 recovers core power: coarse clock gates above the word gates of the deskew, converter
-and answer FIFOs, a clock gate on each entry of the lanes' elastic FIFOs, one buffer behind each clock
-gate in place of the tree builder's inverter pair, a clock tree sized and wired by each net's span, and
-downsizing and crosstalk repair stages after routing (release notes). Release 3.0 is commit db49cea,
-and every figure below comes from run 52, one `make signoff` of that commit on a clean checkout with an
-empty build folder: **SIGNOFF PASS for `lrx_lane` (28 passed) and `lrx_chip` (31 passed)**,
-and every own check passes. `signoff/pending` is empty, so release 3.0 is signed off. The commits after
-db49cea change documents, generated tables and pictures only. Release 2.1
-(92da4bd, run 45, the ECO chip `lrx_chip-meco`), 2.0 (ef4a6ec, run 41), 1.3 (c2ebb64), 1.2 (dd01452),
-1.1 (60e93b1) and 1.0 (6b40349) are built at their own commits, a clean clone beside the lock with
-`make signoff`, and are described in [doc/release_notes.rst](doc/release_notes.rst).
+HEAD builds release 4.0, a 150 MHz core grade of the chip. `make signoff` builds both levels from `rtl/` to
+GDS once, closed at 150 MHz (core_clk 6.667 ns), signs off each level at 133 MHz (`lrx_lane`, `lrx_chip`)
+and at 150 MHz (`lrx_lane_150`, `lrx_chip_150`), and runs the own checks at both grades, the hand-off
+views and their timing. Release 4.0 balances the SRAM clock feed to one lead for all eight banks, gives
+the long clear, scan enable and test-mode nets their crosstalk spacing before detailed routing, drops the
+downsizing stage, and times the flow's final report in OpenROAD (release notes). The RTL is release
+3.0's. Release 4.0 is commit 8192356, and every figure below comes from run 57, one `make signoff` of
+that commit on a clean checkout with an empty build folder: **SIGNOFF PASS for `lrx_lane` and
+`lrx_lane_150` (28 passed each), `lrx_chip` and `lrx_chip_150` (31 passed each)**, and every own check
+passes. `signoff/pending` is empty, so release 4.0 is signed off at both grades. The commits after
+8192356 change documents, pictures, generated tables and their generators only. Run 56, the first such
+run, stopped at the GDS stage in an environment without `PYTHON_EXE`, which the flow now asks for at once.
 
-| target | specification | measured | run |
-|---|---|---|---|
-| Core power | sign-off's power less the pads over the sustained workload at the typical corner, at most 27.4 mW (15% below release 2.1's 32.28 mW), pads within 1% of 61.24 mW | 24.36 mW less the pads (-24.5%), pads 61.24 mW; clock network 7.53 mW (14.74 in release 2.1), each lane 1.003 mW in its own run (1.158), 1.006 to 1.047 mW per instance on the chip workload (`own-power`, `lane-power`) | 52 |
-| Core clock | 7.5 ns, setup slack at least 0 with 0.25 ns uncertainty and 5% OCV | chip +0.771 ns slow (SRAM read path), +0.659 ns fast (the DAC port); lane +1.959 ns slow | 52 |
-| Hold, every corner | at least 0 (0.05 ns uncertainty) | chip +0.054 ns (shift, fast), +0.115 ns (func, fast); lane +0.083 ns | 52 |
-| Core clock tree | mean insertion at most 2.4 ns, skew at most 0.6 ns at the slow corner, lanes within 0.1 ns of the top | 2.311 ns mean, 0.300 ns skew, lanes 2.298 ns against 2.311 ns; clock pin slew 114 ps at typical against 150 (`own-clock-tree`, sign-off) | 52 |
-| Coarse gate enables | setup at the slow corner with the gate's own clock arrival | at least +4.5 ns (the flow's final report) | 52 |
-| Reset trees | recovery and removal of every synchronized reset at both corners | link reset 19 to 31 cells for 1,412 pins, recovery +2.43 ns at the slow corner; worst recovery +2.03 ns and removal +0.34 ns at sign-off (`chip-reset-report`) | 52 |
-| Crosstalk | peak glitch at most 0.3 of the supply on every clock, clear, scan enable and test-mode net, gated leaves included | lane 0.207 slow, 0.199 fast; chip 0.279 slow, 0.297 fast after the repair stage (`crosstalk`) | 52 |
-| Data transition | at most 0.75 ns on the core and lane clocks' data paths, and on the scan enable and test-mode trees | worst 0.738 ns chip, 0.441 ns lane (`data-slew`); 0.389 ns on the trees (`tree-slew`) | 52 |
-| Throughput | at least 90 MSPS with back-to-back 256-byte payloads | 90.01 MSPS (`test=workload`, in both formats) | 52 |
-| Data latency | at most 12 core cycles | 9 cycles on the RTL, and 9 on the chip's final netlist for the shortest and longest packet and the bank-conflict candidates | 52 |
-| Lane input window | data 1.0 to 4.0 ns after each lane clock edge | met (sign-off, pin-timed, both edges) | 52 |
-| DAC port | 5.0 ns / 1.0 ns to the forwarded clock, 10 pF | met at both corners (sign-off slack and port skew), setup +0.659 ns at the fast corner | 52 |
-| Capture mode | setup and hold of every path on core_clk, crossings included, at both corners | +4.489 ns and +0.314 ns slow, +4.751 ns and +0.054 ns fast (`own-flat-timing`) | 52 |
-| Static IR drop | 3% per rail, 2% chip and 1% lane | VDD chip 0.076% + lane 0.017% = 0.094%; VSS 0.121% | 52 |
-| Size | about 30,000 cells planned, deskew depth 16 to 64 | 23,789 at synthesis at depth 64 (19,757 and four lanes of 1,008), so the planned size is corrected to the measured one | 52 |
-| Die | height from the west pad column, width for 50% at synthesis, at most 5,000,000 um2 | 1,690 x 2,920 um = 4,934,800 um2, core 989 x 2,215 um (20 um narrower than release 2.1, from the smaller lanes) | 52 |
-| Utilization | 50% at synthesis | 50% at synthesis by construction; routed 62.7% chip, 60.6% lane (`flow/utilization.py`) | 52 |
-| Signal layers | Metal1 to Metal5 | chip: no signal wire above Metal5, ports on the TopMetal2 bond pads (`flow/check_signal_layers.py`); lane: routed on Metal2 to Metal4 | 52 |
-| DRC and LVS | clean, density rules included | clean at both levels; the kit's extra rules clean on the chip (`signoff/lrx_chip_extra.toml`, lanes as black boxes) and on the lane (`signoff/lrx_lane_extra.toml`, density not checked) | 52 |
-| Scan | every chain shifts | 16 chip chains and the lane's chain, 0 failures (`routed-scan-sim`) | 52 |
-| Spare cells | 30 sets as the specification places them | 480 cells in 30 sets, all in the hand-off's spare-cell file, read against the netlist by `make handoff-check` | 52 |
-| Lane partition | signed off | SIGNOFF PASS (`lrx_lane`), release run too | 52 |
-| Chip | signed off | SIGNOFF PASS (`lrx_chip`), release run too; every own check passes | 52 |
+Each release is built at its own commit, a clean clone beside the lock with `make signoff`: 4.0
+(8192356, run 57), 3.0 (db49cea, run 52), 2.1 (92da4bd, run 45, the ECO chip `lrx_chip-meco`), 2.0
+(ef4a6ec, run 41), 1.3 (c2ebb64), 1.2 (dd01452), 1.1 (60e93b1) and 1.0 (6b40349). They are described in
+[doc/release_notes.rst](doc/release_notes.rst).
+
+| target | specification | 133 MHz grade | 150 MHz grade | run |
+|---|---|---|---|---|
+| Core clock | 7.5 ns and 6.667 ns, setup slack at least 0 with 0.25 ns uncertainty and 5% OCV | chip +1.453 ns slow (SRAM read), +0.675 ns fast (the DAC port); lane +1.964 ns | chip +0.620 ns slow (bank 2's SRAM read), +0.675 ns fast (the DAC port); lane +1.631 ns | 57 |
+| Hold, every corner | at least 0 (0.05 ns uncertainty) | chip +0.111 ns (shift, fast), +0.132 ns (func, fast, into an SRAM address pin); lane +0.074 ns | the same | 57 |
+| Core power | sign-off's power less the pads over the sustained workload at the typical corner, at most 27.4 mW at 133 MHz, pads within 1% of 61.24 mW | 23.72 mW less the pads, pads 61.20 mW (`own-power`); lanes 1.001 mW in their own run, 1.003 to 1.046 mW per instance on the chip workload | 24.96 mW less the pads, reported beside (clock trunk +11%, ungated registers +10%); lanes 1.026 mW, 1.028 to 1.068 mW per instance | 57 |
+| Core clock tree | mean insertion at most 2.4 ns, skew at most 0.6 ns at the slow corner, lanes within 0.1 ns of the top | 2.199 ns mean, 0.427 ns skew, lanes 2.192 ns against 2.199 ns; clock pin slew 118 ps at typical against 150 (`own-clock-tree`, sign-off) | one tree for both | 57 |
+| SRAM clock feed | one lead for all eight banks, listed apart | 0.221 to 0.280 ns at the slow corner, 0.069 to 0.081 ns at the fast one (`own-clock-tree`, without derates); macro input setup over 3.9 ns, read register hold over 1.6 ns | one feed for both | 57 |
+| Flow's final report | within 50 ps of sign-off for every class, both corners, both modes | | 44 classes within 0.5 ps of `lrx_chip_150` (`chip-report-against-signoff`) | 57 |
+| Reset trees | recovery and removal of every synchronized reset at both corners | recovery at least +2.34 ns, removal +0.33 ns (sign-off) | recovery at least +1.51 ns (the link reset into bank 6's read registers), removal +0.33 ns | 57 |
+| Crosstalk | peak glitch at most 0.3 of the supply on every clock, clear, scan enable and test-mode net, gated leaves included | first route chip 0.288 slow, 0.275 fast; after one repair round 0.250 and 0.252; lane 0.200 and 0.188 (`crosstalk`) | one layout | 57 |
+| Data transition | at most 0.75 ns on the core and lane clocks' data paths, and on the scan enable and test-mode trees | worst 0.611 ns chip, 0.458 ns lane (`data-slew`); 0.325 ns on the trees (`tree-slew`) | one layout | 57 |
+| Throughput | at least 90 MSPS with back-to-back 256-byte payloads | 90.01 MSPS (`test=workload`) | 90.01 MSPS | 57 |
+| Data latency | at most 12 core cycles, 9 in the locked testbench | 9 cycles on the RTL and on the chip's final netlist (`own-latency`) | 9 cycles on both | 57 |
+| Lane input window | data 1.0 to 4.0 ns after each lane clock edge | met (sign-off, pin-timed, both edges) | met | 57 |
+| DAC port | 5.0 ns / 1.0 ns to the forwarded clock, 10 pF | met at both corners, setup +0.675 ns at the fast corner | met, the same | 57 |
+| Capture and shift modes | every path on core_clk at the tester's 40 ns, both corners, in both grades | setup +4.335 ns slow, hold +0.075 ns fast in either mode (`own-flat-timing`) | the same 40 ns modes | 57 |
+| Flat timing, functional | both levels flat at each grade's period | setup +1.098 ns slow, +0.656 ns fast; hold +0.075 ns | setup +0.618 ns slow, +0.656 ns fast; hold +0.075 ns | 57 |
+| Static IR drop | 3% per rail, 2% chip and 1% lane | VDD chip 0.089% + lane 0.018% = 0.107%; VSS 0.128% + 0.023% = 0.151% (`own-ir-sum`) | VDD 0.097% + 0.018% = 0.115%; VSS 0.142% + 0.024% = 0.166% | 57 |
+| Size | about 30,000 cells planned, deskew depth 16 to 64 | 23,793 at synthesis at depth 64 (19,777 and four lanes of 1,004), so the planned size is corrected to the measured one | one netlist | 57 |
+| Die | height from the west pad column, width for 50% at synthesis, at most 5,000,000 um2 | 1,690 x 2,920 um = 4,934,800 um2, release 3.0's outline | the same | 57 |
+| Utilization | 50% at synthesis | routed 62.6% chip, 60.7% lane (`flow/utilization.py`) | the same | 57 |
+| Signal layers | Metal1 to Metal5 | chip: no signal wire above Metal5, ports on the TopMetal2 bond pads (`flow/check_signal_layers.py`); lane: routed below Metal5 | the same | 57 |
+| DRC and LVS | clean, density rules included | clean at both levels; the kit's extra rules clean on the chip (`signoff/lrx_chip_extra.toml`, lanes as black boxes) and on the lane (`signoff/lrx_lane_extra.toml`, density not checked) | one layout | 57 |
+| Scan | every chain shifts | 16 chip chains and the lane's chain, 0 failures (`routed-scan-sim`) | shift at 40 ns in both grades | 57 |
+| Spare cells | 30 sets as the specification places them | 480 cells in 30 sets, in the hand-off's spare-cell file, read against the netlist by `make handoff-check` | the same | 57 |
+| Hand-off | views of both levels, constraints of each grade | HANDOFF CHECK PASS; HANDOFF TIMING PASS | HANDOFF TIMING PASS | 57 |
+| Sign-off | both levels at both grades | SIGNOFF PASS (`lrx_lane`, `lrx_chip`), release runs too | SIGNOFF PASS (`lrx_lane_150`, `lrx_chip_150`), release runs too | 57 |
 
 The signal layer rule is checked at each level where it can hold. At the lane, sign-off's routing check
 holds the top layer to the lane's limit. At the chip, the signal ports are the bond pads, which lie on
@@ -66,17 +74,14 @@ on the placed chip by `flow/check_floorplan.py`) and by `flow/check_signal_layer
 placed DEF in CI and on the routed DEF in `make signoff`.
 
 What stays open is listed in the release notes. Sign-off's mutant check catches 28 of 30 chip mutants
-and 18 of 20 in control logic, and 27 of 30 lane mutants (one more proved equivalent) and 20 of 20 (run 52). The chip's survivors (26, 103 and 108,
-numbered 25, 103 and 108 in release 2.1) show at no pin of the chip and are caught by unit testbenches, as
-is the new survivor 25, the core clock inverted at the answer queue's coarse gate, which moves the write by
-half a cycle. The lane's survivors 9 and 21 are release 2.1's 8 and 20, and the new lane survivor 6 is the
-lane clock inverted at one entry gate of the elastic FIFO, which the lane unit bench catches. The flow's
-stage reports after global and detailed routing read the router's and the flow's extracted parasitics.
-The chip's final report extracts the final DEF in OpenROAD with the kit's rules, which gives sign-off's
-SPEF, scales it to each corner's capacitance and times it in OpenROAD, so every class of both modes at
-both corners agrees with sign-off's within 0.5 ps on run 52's chip at 7.5 ns and run 54's at 6.667 ns.
-The router's timer had read the forwarded-clock ports and the lockup latches up to 58 ps pessimistic at
-the slow corner (runs 47 and 54).
+and 18 of 20 in control logic, and 27 of 30 lane mutants (one more proved equivalent) and 20 of 20 (run
+57, the same draw and survivors as release 3.0's run 52). The chip's survivors 25, 26, 103 and 108 show at
+no pin of the chip and are caught by unit testbenches, and so are the lane's survivors 6, 9 and 21
+(verification plan, "Mutants"). The flow's final report extracts the final DEF in OpenROAD with the
+kit's rules, which gives sign-off's SPEF, scales it to each corner's capacitance and times it in
+OpenROAD, so every class of both modes at both corners agrees with sign-off's within 0.5 ps (runs 54 and
+57). The router's timer had read the forwarded-clock ports and the lockup latches up to 58 ps
+pessimistic at the slow corner (runs 47 and 54).
 
 RTL freeze: the RTL was frozen at commit fd6998f. After it, these changes went in, each with its reason.
 The reset synchronizer's test-mode select became a kit mux cell (commit 54003b2), so that the crossing
@@ -102,14 +107,14 @@ releases' commits.
 
 | command | what it does |
 |---|---|
-| `make ci` | the landing checks (the test command): sign-off's lock, design, bench, mutants and coverage at both levels, the unit benches, both levels through global placement with the placed and floorplan checks, the equivalence check, early sign-off of both levels, the chip's signal layers on the placed DEF, and the bond list against the floorplan |
+| `make ci` | the landing checks (the test command): sign-off's lock, design and bench of all four configurations (both levels at both grades), mutants and coverage at both levels, the unit benches, both levels through global placement with the placed and floorplan checks, the equivalence check, early sign-off of all four configurations, the chip's signal layers on the placed DEF, and the bond list against the floorplan |
 | `make bench` | the chip testbench, every run, on the RTL |
 | `make unit` | the unit benches of the RTL units |
 | `make model` | the two protocol models (outside CI, about two minutes) |
 | `make -f flow/flow.mk flow-place` | both levels through detailed placement |
-| `make signoff` | both levels from a clean checkout to GDS, the whole sign-off of `lrx_lane` and `lrx_chip`, and the project's own checks (`make -f flow/flow.mk release-checks`: flat timing in every mode, outputs after reset, latency on the final netlist, port clocks, clock trees, IR sum, scan shift through every chain, bond list against the layout, signal layers, utilization, reset trees, crosstalk, data transition at both levels and on the scan enable and test-mode trees, and the power target) |
-| `make -f flow/flow.mk chip-downsize` and `chip-crosstalk-repair` | the stages after routing that `make signoff` runs: cells with setup slack to spare stepped down a size, each swap kept only with setup, hold, transition, capacitance and fanout inside their limits at both corners on a new extraction; then every net over 0.28 of the supply in the crosstalk check routed again on the wide rule at five times the spacing, up to three rounds, failing unless the last measure passes |
-| `make -f flow/flow.mk own-power` | after `make signoff`: sign-off's chip power less the pads against release 3.0's target of 27.4 mW, and the pads within 1% of 61.24 mW |
+| `make signoff` | both levels from a clean checkout to GDS, closed at 150 MHz, the whole sign-off of `lrx_lane`, `lrx_lane_150`, `lrx_chip` and `lrx_chip_150`, the project's own checks at both grades (`make -f flow/flow.mk release-checks`: flat timing in every mode with functional mode at 7.5 and 6.667 ns, outputs after reset, latency on the final netlist at both periods, port clocks, clock trees with each SRAM bank's lead, IR sum of each grade, scan shift through every chain, bond list against the layout, signal layers, utilization, reset trees, crosstalk, data transition at both levels and on the scan enable and test-mode trees, the power target with both grades' power by class, and the flow's final report against sign-off), then `make handoff` and `make handoff-timing` |
+| `make -f flow/flow.mk chip-crosstalk-repair` | the stage after routing that `make signoff` runs: every net over 0.28 of the supply in the crosstalk check routed again on the wide rule at five times the spacing, up to three rounds, failing unless the last measure passes; the long nets of the check's classes already take that rule after global routing. `CHIP_DOWNSIZE=1` adds release 3.0's downsizing stage ahead of it, which the release flow leaves out |
+| `make -f flow/flow.mk own-power` | after `make signoff`: sign-off's chip power less the pads at 133 MHz against release 3.0's target of 27.4 mW, the pads within 1% of 61.24 mW, and both grades' power by class with each lane instance beside it |
 | `make -f flow/flow.mk crosstalk` | the crosstalk check on both routed levels |
 | `make -f flow/flow.mk chip-report-against-signoff REPORT_SIGNOFF=DIR` | after `make signoff` (or `chip-final-report` on a routed chip as it stands): the flow's final report against a chip sign-off's timing (`build/signoff/lrx_chip_150` by default), worst slack of every class in both modes at both corners, failing on a class over 50 ps, a class on one side only, another core period or an unreadable line |
 | `make -f flow/flow.mk chip-reset-report` | each synchronized reset's pins, buffers passed, insertion, recovery and removal at both corners on the routed chip |
@@ -118,7 +123,7 @@ releases' commits.
 | `make handoff-timing RUN=N` | after `make handoff`: each hand-off view against flat timing on sign-off's netlists and parasitics, worst setup and hold per level, mode, corner and port class, into `doc/handoff_timing.inc`; fails where a view shows a violation that flat timing lacks |
 | `make handoff-check` | each level's GDS held to its abstract, each scan description's cells found in the netlist, the chip's spare cells found there in their state (left cells tied off, taken cells connected), and every other hand-off file read back in a plain timing session, each level, mode and corner in its own; fails on a missing file, an error, an unmatched name, a net without parasitics or an output whose net reaches no other pin, unless that output is a listed spare cell's (then counted apart and named in the summary) |
 | `make handoff-check-cases` | after `make handoff` of release 2.0's chip (ef4a6ec), which the cases are written against: the check on copies of the hand-off with each `tests/cases/spare_cells_*.txt` as the spare-cell file, each of which must fail with the problems it lists |
-| `make -f flow/pictures.mk chip-pictures` | after `make signoff`: the labelled layout picture of the chip (`runs/lrx_chip_final.png`) and close views of one spare-cell set (`runs/lrx_chip_spare_close*.png`); `PICTURE_DEF` and `CLOSE_CELLS` name another layout and other cells (`CLOSE_CELLS='lrx_sram_trunk* lrx_sram_chain*' CLOSE_REACH=300 CLOSE_PNG=runs/lrx_chip_clock_close.png` for the SRAM clock feed) |
+| `make -f flow/pictures.mk chip-pictures` | after `make signoff`: the labelled layout picture of the chip (`runs/lrx_chip_final.png`) and close views of one spare-cell set (`runs/lrx_chip_spare_close*.png`); `PICTURE_DEF` and `CLOSE_CELLS` name another layout and other cells (`CLOSE_CELLS='lrx_sram_*' CLOSE_REACH=2500 CLOSE_SIZE=300 CLOSE_PNG=runs/lrx_chip_sram_feed_close.png` for the SRAM clock feed) |
 | `make -f flow/flow.mk own-checks` | the project's own checks on the final layouts: flat timing in every mode, outputs after reset, latency on the netlist, port clocks, clock trees, IR sum |
 | `make -f flow/flow.mk data-slew SLEW_SPEF_LANE=F SLEW_SPEF_CHIP=F` | after `make signoff`: data nets over the constraints' max transition at both levels, on the SPEF files given (sign-off's slow corner) |
 | `make -f flow/flow.mk tree-slew` | after `make signoff`: transition on every pin of the chip's scan enable and test-mode select trees at the slow corner on sign-off's parasitics, against the constraints' 0.75 ns |
@@ -126,6 +131,8 @@ releases' commits.
 | `make -f flow/flow.mk lane-power` | each lane instance's power on the chip workload's activity, from the routed lane's database and extraction |
 | `python3 flow/power_breakdown.py --instances T --netlist V --lane-report R --report J --activity-tcl A` | a routed chip's power by net class, with each class's toggles per core cycle, the clock power by unit and the deskew's share, from sign-off's `power/instances.tsv`, `layout/final.v` and activity file (or the flow's, with `--saif`); fails on a missing or unread section or totals that differ from the report's |
 | `python3 flow/compare_runs.py A/report.json B/report.json` | a before-and-after table of two sign-off reports of one level, for the run records |
+| `make -f flow/flow.mk results SIGNOFF_RUN=N` and `bus-plan SIGNOFF_RUN=N` | after `make signoff`: the results tables (`doc/results_tables.rst` at 133 MHz, `doc/results_tables_150.rst` at 150 MHz) and the bus plan tables of each grade |
+| `python3 flow/endpoint_classes.py` | every endpoint of a routed chip grouped by class and unit with its slack at each core period, on sign-off's extraction (run 53) |
 | `make -f flow/flow.mk glitch-immunity` | the smallest glitch on each clear, clock, scan enable and test-mode select pin that makes the receiving cell act, at three corners by ngspice on the kit's cell netlists, which sets the crosstalk bound (about 8 minutes, three simulations at once) |
 
 Results go to `build/`, which may be a link to a larger disk. A stage is redone only when the content of its
@@ -146,6 +153,6 @@ described in [tools/README.rst](tools/README.rst).
 | `constraints/` | timing constraints by level and mode (`func`, `shift`, `capture`) |
 | `flow/` | floorplan generator, power grid, scan, placement and checks |
 | `tools/` | tool commands and versions |
-| `signoff/` | sign-off configurations, the specification's limits and the pending list |
+| `signoff/` | sign-off configurations of both levels at both grades, the specification's limits and the pending list |
 | `doc/` | specification, interface specification, design review table, verification plan, bond list, bus plan, results, integration notes |
 | `runs/` | the table of runs and a record of each run that decided something |
