@@ -94,6 +94,8 @@ HOME, built both levels, signed off all four configurations, ran the own checks 
 the hand-off in 56.7 minutes, with the kit's extra DRC rules on the chip running beside it (31
 minutes), and ended with exit status 0. Its final DEFs equal run 55's byte for byte, and
 ``flow/compare_runs.py`` finds every figure of the four sign-off reports unchanged (137 and 125 figures).
+Whole sign-offs of all four with ``--record`` on run 57's build, after the release runs, rewrote
+``runs/signoff.csv`` byte for byte as run 55's build had recorded it.
 
 ==================================  ===================================================================
 check                               run 57
