@@ -53,12 +53,12 @@ character  code      use
 /PD/       K28.3     start of a control symbol column (same meaning)
 =========  ========  ===================================================
 
-Any other K code, and any code or disparity error, gives an error character (err = 1, k = 0,
-data 8'h00), which is kept. A lane locks when it finds K28.5 (either disparity) three times at the
-same one of its 10 bit offsets with no code error between them. It loses lock after 4 code or
-disparity errors within 16 characters (the error count rises by one for each error and falls by one
-after 4 clean characters, never below 0), or when K28.5 appears at another offset three times in a
-row.
+Any other K code is a code error. A code or disparity error gives an error character (err = 1,
+k = 0, data 8'h00), which is kept. A lane locks when it finds K28.5 (either disparity) three times
+at the same one of its 10 bit offsets with no code error between them. It loses lock after 4 code
+or disparity errors within 16 characters (the error count rises by one for each error and falls by
+one after 4 clean characters, never below 0), or when K28.5 appears at one other offset three times
+in a row.
 
 The lane counts every character, dropped or kept, since the last /A/. Every kept character carries
 the count at that character. An /A/ carries its distance from the previous /A/ modulo 32, and the
@@ -77,13 +77,18 @@ link tolerates 26 characters (520 ns) of skew between its earliest and latest la
 DESKEW_DEPTH of 64. After training a lane whose count runs one behind holds an extra character,
 which is dropped and counted in IDLE_ERRORS. A lane whose count runs one ahead has lost a character,
 which becomes an error character in that column. Any other count mismatch, or an /A/ column whose
-lanes disagree, retrains the link (REALIGNS). An error character between columns outside a symbol or
-packet is dropped and counted in IDLE_ERRORS.
+lanes disagree, retrains the link (REALIGNS). The one or two characters that the deskew drops alone
+before it finds such a mismatch count in IDLE_ERRORS too. An error character between columns outside
+a symbol or packet is dropped and counted in IDLE_ERRORS. Error characters on three or four lanes of
+one column may retrain the link or reach the framer as a column.
 
 A lane fails when it loses sync, fails to realign, or overflows its deskew FIFO. On an overflow the
 active lanes whose FIFOs are empty fail, since they have stopped delivering, or the overflowing
-lane if no FIFO is empty. A failed lane is used again only at the next training (link_reset or
-rst_n). The link then trains to the widest width its good lanes allow.
+lane if no FIFO is empty. A failed lane does not fail again before it is used again, so LANE_FAILS
+counts it once, and a lane_reset of a failed lane adds nothing. A failed lane is used again only at
+the next training (link_reset or rst_n). The link then trains to the widest width its good lanes
+allow. With no lane left, the link trains on the first failed lanes that deliver in sync again, and
+the others wait for the next training.
 
 =====  ===============================  ==================================================================
 width  lanes                            column
@@ -120,7 +125,8 @@ crc5      4:0     CRC-5 of bits 23:5
 
 The CRC-5 uses the polynomial x^5+x^4+x^2+1 with the register preset to 5'b11111, over the 19 bits
 stype0 to cmd, MSB first, with no final inversion. A symbol with a wrong CRC-5, or with a K or error
-character in bytes 1 to 3, is a bad symbol.
+character in bytes 1 to 3, is a bad symbol. Outside a packet, a column whose byte 0 is an error
+character is a bad symbol too.
 
 =======  =======================  ==============================================================
 stype1   from the DSP             effect
@@ -164,9 +170,12 @@ last      CRC-16 in bytes 0 and 1, bytes 2 and 3 zero (not checked)
 
 Only the ackID and count are interpreted, and the other header fields are stored and ignored.
 The sample count is count_minus_one + 1, from 1 to 128, and the packet has (count + 1)/2 + 3
-columns, rounded down. The CRC-16 uses the CCITT polynomial 0x1021, preset 0xFFFF, MSB first, with
-no reflection and no final XOR, over every bit of columns 0 to n with the first 6 bits (the ackID
-and the first reserved bit) taken as zero.
+columns, rounded down. A packet with a count over 128 is decided at its column 1, and the data
+columns after it are dropped uncounted up to the next control symbol. The CRC-16 uses the CCITT
+polynomial 0x1021, preset 0xFFFF, MSB first, with no reflection and no final XOR, over every bit of
+columns 0 to n with the first 6 bits (the ackID and the first reserved bit) taken as zero. A packet
+with an error character in columns 0 to n, or in bytes 0 and 1 of its last column, is answered as a
+bad CRC-16.
 
 Inside a packet, stomp, restart-from-retry, link-request and a bad symbol end the packet. NOP,
 reserved types and end-of-packet are ignored and do not count as columns. A start-of-packet inside
@@ -196,11 +205,12 @@ stomp outside a packet            none            ignored                       
 ================================  ==============  ======================================  ==============
 
 The checks of a packet go in the order of the table, so a packet with a bad length and a bad CRC is
-answered cause 5. Answers to a packet carry the packet's ackID. A not-accepted for a bad symbol
+answered cause 5 and counts in LENGTH_ERRORS alone. Answers to a packet carry the packet's ackID. A not-accepted for a bad symbol
 carries the expected ackID, and so do a retry for a stomp and a not-accepted for a start symbol
 that cut a packet before its column 0.
 
-In a stopped state packets are discarded without an answer and write nothing. A bad symbol there is
+In a stopped state packets are discarded without an answer and write nothing. A packet that ends in
+a stopped state counts in DISCARDED alone, whatever its faults. A bad symbol there is
 counted in CRC5_ERRORS and otherwise ignored. DISCARDED counts every packet that ends without an
 answer of its own: each packet that ends in a stopped state, and each packet that a
 restart-from-retry, a link-request or a bad control symbol ends, in any state. Restart-from-retry
@@ -234,7 +244,8 @@ An answer is /SC/ and three bytes (160 ns), and answers are sent in queue order.
 splits an /A/ or a compensation sequence, so a steady stream of answers goes out at 5.88 M
 answers/s, and the /A/ characters and compensation sequences take the rest of the lane's time. The
 answer queue holds 32 answers. An answer that meets a full queue, or arrives while the queue is in
-reset, is lost and counted in ANSWER_DROPS. During ret_reset ret_d is 5'b00000 every cycle and
+reset, is lost and counted in ANSWER_DROPS. Answers that a ret_reset or link_reset flushes from the
+queue are not counted. During ret_reset ret_d is 5'b00000 every cycle and
 ret_clk_out keeps running.
 
 DAC port
@@ -275,7 +286,7 @@ falling edge), MSB first, with 32 clocks per frame while spi_cs_n is low. The fr
 byte {read = 1 or write = 0, address[6:0]}, one ignored byte, and 16 data bits. A write takes
 effect within 4 core cycles after the 32nd rising edge. A read returns the value captured after
 the 8th rising edge. MISO carries the data bits, bit 15 first, on the last 16 clocks (the DSP
-samples bit 15 on the 17th rising edge) and is 0 otherwise. A frame of fewer than 32 clocks is
+samples bit 15 on the 17th rising edge) and is 0 otherwise. In a write frame MISO stays 0. A frame of fewer than 32 clocks is
 discarded. The shift logic is cleared while spi_cs_n is high or rst_n is low. A frame that has had
 a rising spi_sclk edge when rst_n is asserted is ignored until spi_cs_n rises: its remaining clocks
 neither read nor write, and spi_miso stays 0. A frame whose first rising edge comes after rst_n has
@@ -310,11 +321,13 @@ address      name             access           reset   contents
 0x0F         STOMPS           counter          0       stomp symbols received
 0x10..0x13   LANE0..3_ERRORS  counter          0       code and disparity errors of each lane
 0x14         IDLE_ERRORS      counter          0       characters dropped alone by the deskew
-0x15         REALIGNS         counter          0       realignments
+0x15         REALIGNS         counter          0       retrainings of a running link for a count mismatch
+                                                       or a disagreeing /A/ column
 0x16         LANE_FAILS       counter          0       lane failures
 0x17         UNDERFLOWS       counter          0       converter FIFO underflows inside packets
 0x18         PLAY_DROPS       counter          0       committed packets dropped by play_reset
-0x19         ANSWER_DROPS     counter          0       answers lost on a full queue or in reset
+0x19         ANSWER_DROPS     counter          0       answers lost on a full queue or arriving at a queue
+                                                       in reset
 ===========  ===============  ===============  ======  =====================================================
 
 Every write to CONTROL loads bits 7:0 together, offset_binary with the soft-reset bits, and bits 15:8
@@ -402,11 +415,36 @@ lane_reset during training                           the lane fails; the trainin
 link_reset during training or in a packet            training restarts when it ends; the packet is lost with no
                                                      answer
 play_reset and a packet's decision                   the packet does not fit and is answered retry
-lane failure and a packet in progress                the deskew retrains; the packet is cut short and answered as
-                                                     a bad length or lost with no answer
+lane failure and a packet in progress                the deskew retrains; the packet is cut short, and the next
+                                                     control symbol ends it as it ends any packet
 two lanes that overflow in one cycle                 every empty active lane fails, else both overflowing lanes
 rst_n and an SPI frame in progress                   the frame is ignored until spi_cs_n rises
 ==================================================  ==============================================================
 
 Where two requests in this table cannot meet, the testbench checks that they never do. Any other
 pair of requests in the chip meets on no common address or resource, so their order is free.
+
+Lane block ports
+----------------
+
+Each lane is the hard block ``lrx_lane``, placed four times. Its ports carry the following.
+
+==========  ====  =====  ==============================================================================
+port        dir   width  contents
+==========  ====  =====  ==============================================================================
+lane_clk    in    1      the lane clock (laneN_clk)
+lane_d      in    5      the lane data (laneN_d)
+core_clk    in    1      core clock, also the lane side's clock in test mode
+rst_req_n   in    1      resets both sides asynchronously; each side leaves reset through its own
+                         synchronizer, or straight from the pin in test mode
+test_mode   in    1      test mode
+scan_en     in    1      scan shift enable
+scan_in     in    1      the lane's scan chain in
+scan_out    out   1      the lane's scan chain out
+char_valid  out   1      high for one core_clk cycle for each kept character
+char_data   out   8      the character's data, held from its char_valid cycle to the next character
+char_k      out   1      K character, held as char_data
+char_err    out   1      error character, held as char_data
+char_count  out   5      the character's count, held as char_data
+lane_sync   out   1      the lock on core_clk; falls after the last character kept in lock
+==========  ====  =====  ==============================================================================
