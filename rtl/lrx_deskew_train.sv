@@ -1,6 +1,7 @@
 // Lane set, link width and /A/ training of the deskew unit. Each lane discards characters until its head is an
-// /A/ that follows another /A/, so the pair of counts (previous distance, this distance) names that /A/; the unit
-// then compares the pairs and either pops the /A/ column and runs, or advances the lanes that hold an earlier /A/.
+// /A/ with two named /A/ before it, so the pair of counts (previous distance, this distance) names that /A/ and the
+// distance before them is known too. The unit then compares the pairs and either pops the /A/ column and runs, or
+// advances the lanes that hold an /A/ one or two intervals earlier than another lane's.
 // Lane failures (sync loss, overflow, failure to train) shrink the lane set and select x4, x2, x1 or none anew.
 module lrx_deskew_train #(
   parameter int HOLD_LIMIT = 128,
@@ -162,7 +163,7 @@ module lrx_deskew_train #(
 
   // Hunt for a named /A/ on every lane
   assign training = ~running & (active != 4'b0000);
-  assign hold = head_valid & head_align & previous_valid & active;
+  assign hold = head_valid & head_align & second_valid & active;
   assign all_hold = training & ((hold | ~active) == 4'b1111);
   assign hunt_pop = head_valid & active & ~hold & {4{training}};
   assign release_pop = hold & hold_expired & ~fifo_nearly_full & {4{training & ~decide}};
@@ -224,7 +225,7 @@ module lrx_deskew_train #(
           if (count_is_previous[i][j] && !signature_equal[i][j]) begin
             behind[i] = 1'b1;
           end
-          if (count_is_second[i][j] && second_valid[j] && !signature_equal[i][j]) begin
+          if (count_is_second[i][j] && !signature_equal[i][j]) begin
             behind[i] = 1'b1;
           end
         end
