@@ -1,8 +1,9 @@
 // Column pop of the trained lanes. When every active head is present and their counts agree, the heads are
 // popped together in one cycle (an /A/ column is dropped). Any disagreement stops the pops for two cycles while
-// registered stages pick the reference count (most agreeing lanes, then a clean head, then the higher count);
+// registered stages pick the reference count (most agreeing lanes, then a clean head, then the lower count);
 // then a head one behind or a stray error character is popped alone, a head one ahead is replaced by an error
-// character, and anything else asks for a realignment.
+// character, and anything else asks for a realignment. Between two clean lanes one count apart the lane ahead
+// has lost a character, so the lower count is the reference.
 module lrx_deskew_align (
   input  logic        clk,
   input  logic        rst_n,
@@ -136,7 +137,7 @@ module lrx_deskew_align (
     end
   end
 
-  // Reference lane: most agreeing lanes, then a clean head, then a lane that another lane is one behind
+  // Reference lane: most agreeing lanes, then a clean head, then a lane one behind another
   always_comb begin
     logic [1:0] score [4];
     logic [3:0] key [4];
@@ -148,7 +149,7 @@ module lrx_deskew_align (
         if (j != i && lanes[j] && equal_reg[i][j]) begin
           score[i] = score[i] + 2'd1;
         end
-        if (j != i && lanes[j] && behind_reg[j][i]) begin
+        if (j != i && lanes[j] && behind_reg[i][j]) begin
           key[i][0] = 1'b1;
         end
       end
