@@ -346,6 +346,7 @@ module lrx_chip (
 
   lrx_return_lane u_return (
     .core_clk(core_clk_core),
+    .core_rst_n(core_rst_n),
     .queue_wr_rst_n(queue_wr_rst_n),
     .scan_en(scan_en_core),
     .answer_valid(answer_valid),

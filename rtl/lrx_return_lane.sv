@@ -4,6 +4,7 @@
 // link_reset or ret_reset restarts the handshake on both sides together.
 module lrx_return_lane (
   input  logic        core_clk,
+  input  logic        core_rst_n,
   input  logic        queue_wr_rst_n,
   input  logic        scan_en,
   input  logic        answer_valid,
@@ -54,12 +55,13 @@ module lrx_return_lane (
     .rd_pop(queue_pop)
   );
 
-  // Drop report
-  // This flop has no reset, because drops during a queue reset must still reach the counter. The accept
-  // unit sends no answer while the chip reset is asserted, so the flop is 0 well before the counters leave
-  // reset.
-  always_ff @(posedge core_clk) begin
-    ev_answer_drop <= answer_valid & ~queue_ready;
+  // Drop report, on the chip reset alone so that drops during a queue reset still reach the counter
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      ev_answer_drop <= 1'b0;
+    end else begin
+      ev_answer_drop <= answer_valid & ~queue_ready;
+    end
   end
 
   // Width and lane mask crossing

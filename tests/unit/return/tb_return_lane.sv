@@ -6,6 +6,7 @@ module tb_return_lane;
 
   logic       core_clk = 1'b0;
   logic       ref_clk = 1'b0;
+  logic       core_rst_n = 1'b0;
   logic       queue_wr_rst_n = 1'b0;
   logic       ret_rst_n = 1'b0;
   logic       queue_rd_rst_n = 1'b0;
@@ -27,6 +28,7 @@ module tb_return_lane;
 
   lrx_return_lane dut (
     .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
     .queue_wr_rst_n(queue_wr_rst_n),
     .scan_en(scan_en),
     .answer_valid(answer_valid),
@@ -380,6 +382,7 @@ module tb_return_lane;
   initial begin
     int drops_before;
     repeat (10) @(posedge core_clk);
+    core_rst_n <= 1'b1;
     queue_wr_rst_n <= 1'b1;
     @(posedge ref_clk);
     ret_rst_n <= 1'b1;
