@@ -76,7 +76,9 @@ At training the chip aligns the lanes on /A/ columns whose counts agree over two
 link tolerates 26 characters (520 ns) of skew between its earliest and latest lane, at the chip's
 DESKEW_DEPTH of 64. After training a lane whose count runs one behind holds an extra character,
 which is dropped and counted in IDLE_ERRORS. A lane whose count runs one ahead has lost a character,
-which becomes an error character in that column. Any other count mismatch, or an /A/ column whose
+which becomes an error character in that column. Where the lanes split evenly, as the two lanes of
+x2 always do, a lane whose head is an error character is the odd one, and otherwise the lane ahead
+has lost a character. Any other count mismatch, or an /A/ column whose
 lanes disagree, retrains the link (REALIGNS). The one or two characters that the deskew drops alone
 before it finds such a mismatch count in IDLE_ERRORS too. An error character between columns outside
 a symbol or packet is dropped and counted in IDLE_ERRORS. Error characters on three or four lanes of
