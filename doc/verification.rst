@@ -514,6 +514,11 @@ cases that the chip's pins cannot set up or time.
 ===============  ====================  ============================================================
 folder           unit                  what it checks
 ===============  ====================  ============================================================
+chip             lrx_chip              at the pins: a link_reset write whose last SPI edge is swept
+                                       across a packet's decision, against ACKID, ACCEPTED, the
+                                       answer and ANSWER_DROPS; ANSWER_DROPS after a test-mode
+                                       rst_n with every clock stopped, at power-up from random
+                                       flop values and in the middle of answer drops
 control          lrx_control           SPI accesses, register map, counters, domain resets (the
                                        underflow toggle's by rst_n alone) and test-mode resets;
                                        CONTROL bit 3 read back, kept by a soft-reset write and
@@ -547,6 +552,11 @@ underflow        lrx_dac_out,          UNDERFLOWS against the underflows sent, w
                  lrx_async_fifo        converter domain alone, and soft resets that cut a
                                        packet with the domain's two clears skewed
 ===============  ====================  ============================================================
+
+The bench in ``chip`` is the exception: it drives the chip's pins with the chip testbench's DSP
+model, for reset cases that need an SPI edge placed to the core cycle or random power-up values.
+Its tests run alone as ``make -C tests/unit/chip accept_link_reset``, ``test_mode_power_up`` (one
+run per seed in ``SEEDS``) and ``test_mode_reset_drops``.
 
 Reference model and cases
 -------------------------
