@@ -314,6 +314,7 @@ module tb_chip;
     int counted;
     int dropped;
     bit seen;
+    bit answer_ok;
     int cycle;
     string where;
     int failures_before;
@@ -393,13 +394,15 @@ module tb_chip;
             $sformatf("%s: ACKID %0d -> %0d, ACCEPTED +%0d", where, ackid[4:0], ackid_after[4:0], counted));
       accept_misses += !(moved == counted && moved <= 1);
 
-      // Interface specification, Requests that meet: an answer and link_reset, the answer is lost and
-      // counted in ANSWER_DROPS
-      check(int'(seen) + dropped == moved,
+      // Interface specification, Requests that meet and Return lane: an answer that arrives at the queue in
+      // link_reset is lost and counted in ANSWER_DROPS. From cycle 2 on the answer is already queued, and one
+      // that the reset flushes from the queue is not counted.
+      answer_ok = (cycle <= 1) ? int'(seen) + dropped == moved : dropped == 0;
+      check(answer_ok,
             $sformatf("%s: ACKID %0d -> %0d, answer %s, ANSWER_DROPS +%0d", where, ackid[4:0], ackid_after[4:0],
                       seen ? "sent" : "not sent", dropped));
-      answer_misses += int'(seen) + dropped != moved;
-      late_answer_misses += int'(seen) + dropped != moved && cycle > 1;
+      answer_misses += !answer_ok;
+      late_answer_misses += !answer_ok && cycle > 1;
 
       failed_points += failures != failures_before;
       $display("%s: ACKID +%0d, ACCEPTED +%0d, answer %s, ANSWER_DROPS +%0d: %s", where, moved, counted,
