@@ -5,12 +5,13 @@ module tb_deskew #(
   parameter int DEPTH = 32
 );
 
-  localparam int MAX_CHARS = 24000;
+  localparam int MAX_CHARS = 100000;
   localparam real CHARACTER_NS = 20.0;
   localparam logic [7:0] K28_5 = 8'hBC;
   localparam logic [7:0] K29_7 = 8'hFD;
   localparam logic [7:0] K27_7 = 8'hFB;
   localparam logic [7:0] K28_0 = 8'h1C;
+  localparam logic [7:0] K28_3 = 8'h7C;
 
   typedef struct {
     logic [7:0] data;
@@ -53,12 +54,15 @@ module tb_deskew #(
 
   lrx_deskew #(.DESKEW_DEPTH(DEPTH)) dut (.*);
 
-  always #3.75 clk = ~clk;
+  real half_period = 3.75;
+
+  always #(half_period) clk = ~clk;
 
   // Transmitter: character times of four lanes and the columns sent
   character_t tx [4][MAX_CHARS];
   int         tx_length;
   column_t    sent [$];
+  int         sent_time [$];
   int         align_countdown;
 
   // Lane models
@@ -70,6 +74,9 @@ module tb_deskew #(
   int         jitter_tenths;
   kept_t      kept [4][$];
   int         kept_index [4];
+  bit         lanes_free;
+  real        outage_from [4][$];
+  real        outage_to [4][$];
 
   // Results
   int         outputs;
@@ -89,6 +96,8 @@ module tb_deskew #(
   real        base;
   real        settle_from [$];
   real        settle_to [$];
+  int         delivered [$];
+  logic [3:0] delivered_err [$];
 
   function automatic character_t make(logic [7:0] data, logic k);
     character_t c;
@@ -129,6 +138,7 @@ module tb_deskew #(
       b[i] = make(c.data[31-8*i -: 8], c.k[3-i]);
     end
     sent.push_back(c);
+    sent_time.push_back(tx_length);
     if (mode_width == 4) begin
       for (int i = 0; i < 4; i++) begin
         tx[i][tx_length] = b[i];
@@ -159,9 +169,9 @@ module tb_deskew #(
 
   int serial;
 
-  function automatic void send_frame(int data_columns);
+  function automatic void send_frame(int data_columns, logic [7:0] start = K28_0);
     column_t c;
-    c.data = {K28_0, 8'($urandom_range(0, 255)), 16'(serial)};
+    c.data = {start, 8'($urandom_range(0, 255)), 16'(serial)};
     c.k = 4'b1000;
     serial++;
     send_column(c);
@@ -190,6 +200,16 @@ module tb_deskew #(
     end
   endfunction
 
+  // Lane down while its own reset lasts and until it has found sync again
+  function automatic bit lane_down(int lane, real at);
+    for (int w = 0; w < outage_from[lane].size(); w++) begin
+      if (at >= outage_from[lane][w] && at < outage_to[lane][w]) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
   // Lane model: sync, idle drop and count, delivery into the core domain
   function automatic void build_lanes();
     for (int i = 0; i < 4; i++) begin
@@ -199,8 +219,13 @@ module tb_deskew #(
       kept_index[i] = 0;
       for (int n = sync_start[i]; n < tx_length && n < stop_at[i]; n++) begin
         character_t c = tx[i][n];
-        logic [4:0] written = count + 5'd1;
+        logic [4:0] written;
         real arrival = (n + skew[i]) * CHARACTER_NS + phase[i] + 15.0 + $urandom_range(0, jitter_tenths) / 10.0;
+        if (lane_down(i, arrival)) begin
+          count = '0;
+          continue;
+        end
+        written = count + 5'd1;
         if (c.k && !c.err && c.data == K27_7) begin
           count = '0;
         end else begin
@@ -223,14 +248,15 @@ module tb_deskew #(
     end
   endfunction
 
-  // Drive lanes and watch outputs between clock edges
+  // Drive lanes and watch outputs between clock edges. Free-running lanes go on delivering while the unit is
+  // held in reset, as they do through link_reset.
   always @(negedge clk) begin
-    if (rst_n) begin
+    if (rst_n || lanes_free) begin
       real now;
       now = $realtime - base;
       for (int i = 0; i < 4; i++) begin
         real sync_time = (sync_start[i] + skew[i]) * CHARACTER_NS + phase[i];
-        lane_sync[i] <= (now >= sync_time) && (now < sync_lost_at[i]);
+        lane_sync[i] <= (now >= sync_time) && (now < sync_lost_at[i]) && !lane_down(i, now);
         lane_valid[i] <= 1'b0;
         if (kept_index[i] < kept[i].size() && kept[i][kept_index[i]].arrival <= now && now < sync_lost_at[i]) begin
           lane_valid[i] <= 1'b1;
@@ -241,6 +267,8 @@ module tb_deskew #(
           kept_index[i]++;
         end
       end
+    end
+    if (rst_n) begin
       if (ev_idle_error) begin
         idle_errors++;
         if (!settling()) begin
@@ -322,6 +350,8 @@ module tb_deskew #(
         $display("%s: %0d columns missing before %h at %0t", test, found - expected_index, col_data, $time);
       end
     end
+    delivered.push_back(found);
+    delivered_err.push_back(col_err);
     expected_index = found + 1;
     disturbed = 1'b0;
   endfunction
@@ -330,6 +360,7 @@ module tb_deskew #(
   function automatic void clear_test();
     tx_length = 0;
     sent.delete();
+    sent_time.delete();
     serial = 0;
     align_countdown = $urandom_range(0, 20);
     mode_width = 4;
@@ -340,7 +371,10 @@ module tb_deskew #(
       sync_start[i] = $urandom_range(0, 3);
       stop_at[i] = MAX_CHARS;
       sync_lost_at[i] = 1.0e12;
+      outage_from[i].delete();
+      outage_to[i].delete();
     end
+    lanes_free = 1'b0;
     jitter_tenths = 80;
     outputs = 0;
     error_columns = 0;
@@ -356,6 +390,8 @@ module tb_deskew #(
     disturbed = 1'b1;
     settle_from.delete();
     settle_to.delete();
+    delivered.delete();
+    delivered_err.delete();
   endfunction
 
   task automatic run(int characters);
@@ -399,7 +435,60 @@ module tb_deskew #(
     return -1;
   endfunction
 
+  // Restarts on the bench's time base
+  task automatic wait_until(real at);
+    if (base + at > $realtime) begin
+      #(base + at - $realtime);
+    end
+  endtask
+
+  task automatic pulse_reset(real from, real to);
+    wait_until(from);
+    @(negedge clk);
+    rst_n = 1'b0;
+    wait_until(to);
+    @(negedge clk);
+    rst_n = 1'b1;
+  endtask
+
+  function automatic bit trained_x4(int fails_before);
+    return link_width == 3'd4 && lane_active == 4'b1111 && aligned && lane_fails == fails_before && lane_sync == 4'b1111;
+  endfunction
+
+  function automatic real tolerated_ns();
+    return ((DEPTH - 6 < 26) ? DEPTH - 6 : 26) * CHARACTER_NS;
+  endfunction
+
+  // Arrival of a character time at a lane, without the crossing jitter
+  function automatic real nominal_arrival(int lane, int index);
+    return (index + skew[lane]) * CHARACTER_NS + phase[lane] + 15.0;
+  endfunction
+
+  // Columns first to last delivered in order, each once
+  function automatic bit delivered_in_order(int first, int last);
+    int next = first;
+    for (int n = 0; n < delivered.size(); n++) begin
+      if (delivered[n] >= first && delivered[n] <= last) begin
+        if (delivered[n] != next) begin
+          return 1'b0;
+        end
+        next++;
+      end
+    end
+    return next == last + 1;
+  endfunction
+
+  function automatic logic [3:0] delivered_err_of(int index);
+    for (int n = 0; n < delivered.size(); n++) begin
+      if (delivered[n] == index) begin
+        return delivered_err[n];
+      end
+    end
+    return 4'bxxxx;
+  endfunction
+
   string selected;
+  int seed;
   int skew_limit;
   int characters;
 
@@ -410,8 +499,16 @@ module tb_deskew #(
     if (!$value$plusargs("skew=%d", skew_limit)) begin
       skew_limit = (DEPTH - 6 < 26) ? DEPTH - 6 : 26;
     end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
     failures = 0;
     characters = 6000;
+    if (!(selected inside {"all", "skew", "phases", "idle_error", "lost_byte", "realign", "sync_loss", "x2_upper", "dead_lane",
+                           "dead_lane_level", "narrow_idle_error", "restart_skew", "retrain_skew", "x2_lost_byte",
+                           "over_skew"})) begin
+      expect_true(1'b0, $sformatf("no test named %s", selected));
+    end
 
     // Skew at the limit, lane 0 late, then lane 0 early, dense traffic
     if (selected == "all" || selected == "skew") begin
@@ -641,6 +738,312 @@ module tb_deskew #(
         expect_true(settled_error_columns == 1, "one column with an error character after training");
         expect_true(settled_realigns == 0, "no realign after training");
         expect_true(lane_fails == 4 - width, "only the lanes without sync fail");
+      end
+    end
+
+    // Restarts at 503 ns of skew with the transmitter idle (interface specification, Link width and deskew, and
+    // specification, Tolerated skew). Lanes 1 and 3 lead lanes 0 and 2 by 364 ns or more. When two /A/ are a short
+    // interval apart, a restart after the second has passed the leading pair and before the first reaches the late
+    // pair leaves the late pair's first /A/ two /A/ behind. Every other pair of restarts is placed so.
+    if (selected == "all" || selected == "restart_skew") begin
+      int restarts;
+      int align_at [$];
+      real release_at [$];
+      real reset_length [$];
+      bit chip_reset [$];
+      bit placed [$];
+      int narrow;
+      int narrow_placed;
+      int fails_before;
+      real free_from;
+      void'($urandom(seed));
+      clear_test();
+      test = "restart_skew";
+      restarts = 120;
+
+      // core_clk at 6.669 ns, lane offsets, bits ahead and lane clock phases
+      half_period = 6.669 / 2.0;
+      skew = '{23, 2, 27, 4};
+      phase = '{2.057 - 7 * 2.0, 3.852 - 1 * 2.0, 6.781 - 1 * 2.0, 7.909 - 2 * 2.0};
+      while (tx_length < MAX_CHARS) begin
+        idle_time();
+      end
+      for (int n = 0; n < tx_length; n++) begin
+        if (tx[0][n].data == K27_7) begin
+          align_at.push_back(n);
+        end
+      end
+
+      // Restart plan: rst_n, which also resets the lanes, and link_reset in turn. After rst_n each lane finds sync
+      // again 40 to 140 ns after the release, which keeps every lane's first /A/ within two /A/ of the others.
+      free_from = 500 * CHARACTER_NS;
+      for (int r = 0; r < restarts; r++) begin
+        bit chip;
+        bit aim;
+        real length;
+        real resync [4];
+        real start_low [4];
+        real start_high [4];
+        real release_time;
+        real low;
+        real high;
+        int first;
+        chip = (r % 2) == 0;
+        aim = (r % 4) < 2;
+        length = chip ? 100.0 + $urandom_range(0, 50) : 200.0 + $urandom_range(0, 1400);
+        release_time = -1.0;
+        if (aim) begin
+
+          // Each lane starts after the /A/ before its first and by its first, with 7 ns for jitter and clock edges
+          for (int a = 3; a < align_at.size() && release_time < 0.0; a++) begin
+            low = 0.0;
+            high = 1.0e12;
+            for (int i = 0; i < 4; i++) begin
+              first = (i == 1 || i == 3) ? a : a - 2;
+              start_low[i] = nominal_arrival(i, align_at[first-1]) + 8.0 + 7.0;
+              start_high[i] = nominal_arrival(i, align_at[first]) - 7.0;
+              if (start_low[i] - (chip ? 140.0 : 0.0) > low) begin
+                low = start_low[i] - (chip ? 140.0 : 0.0);
+              end
+              if (start_high[i] - (chip ? 40.0 : 0.0) < high) begin
+                high = start_high[i] - (chip ? 40.0 : 0.0);
+              end
+            end
+            if (low >= free_from + length && high - low >= 2.0) begin
+              release_time = low + $urandom_range(0, int'((high - low) * 10.0)) / 10.0;
+              for (int i = 0; i < 4; i++) begin
+                low = start_low[i] - release_time > 40.0 ? start_low[i] - release_time : 40.0;
+                high = start_high[i] - release_time < 140.0 ? start_high[i] - release_time : 140.0;
+                resync[i] = low + $urandom_range(0, int'((high - low) * 10.0)) / 10.0;
+              end
+            end
+          end
+        end else begin
+          release_time = free_from + length + $urandom_range(0, 800);
+          for (int i = 0; i < 4; i++) begin
+            resync[i] = 40.0 + $urandom_range(0, 100);
+          end
+        end
+        if (release_time < 0.0 || release_time > (tx_length - 400) * CHARACTER_NS) begin
+          break;
+        end
+        release_at.push_back(release_time);
+        reset_length.push_back(length);
+        chip_reset.push_back(chip);
+        placed.push_back(aim);
+        if (chip) begin
+          for (int i = 0; i < 4; i++) begin
+            outage_from[i].push_back(release_time - length);
+            outage_to[i].push_back(release_time + resync[i]);
+          end
+        end
+        free_from = release_time + 500 * CHARACTER_NS + 100.0;
+      end
+
+      build_lanes();
+      rst_n = 1'b0;
+      repeat (3) @(posedge clk);
+      base = $realtime;
+      rst_n = 1'b1;
+      lanes_free = 1'b1;
+      narrow = 0;
+      narrow_placed = 0;
+
+      // First training, then each restart checked 500 characters after its release. That leaves room for a
+      // retraining after a false pairing where three successive intervals are equal.
+      for (int r = -1; r < release_at.size(); r++) begin
+        if (r < 0) begin
+          fails_before = 0;
+          wait_until(400 * CHARACTER_NS);
+        end else begin
+          pulse_reset(release_at[r] - reset_length[r], release_at[r]);
+          fails_before = lane_fails;
+          wait_until(release_at[r] + 500 * CHARACTER_NS);
+        end
+        if (!trained_x4(fails_before)) begin
+          narrow++;
+          if (r >= 0 && placed[r]) begin
+            narrow_placed++;
+          end
+          if (narrow <= 10) begin
+            string cause;
+            cause = "the start";
+            if (r >= 0) begin
+              cause = chip_reset[r] ? "rst_n" : "link_reset";
+              cause = {cause, placed[r] ? " (placed)" : " (random)"};
+            end
+            $display("%s: training %0d after %s ends width %0d active %b sync %b, %0d lane failures", test, r + 1, cause,
+                     link_width, lane_active, lane_sync, lane_fails - fails_before);
+          end
+        end
+      end
+      $display("%-14s trainings %0d narrow %0d (placed restarts %0d of %0d)", test, release_at.size() + 1, narrow,
+               narrow_placed, (release_at.size() + 1) / 2);
+      expect_true(tolerated_ns() >= 503.0, "503 ns within the tolerated skew at this depth");
+      expect_true(release_at.size() == restarts, "every restart fits the run");
+      expect_true(narrow == 0, "every training ends x4, no lane failure, every lane in sync");
+      half_period = 3.75;
+    end
+
+    // Retraining at 384 ns of skew with the transmitter idle (interface specification, Link width and deskew). In one
+    // /A/ column one lane carries /K/ instead of /A/. Each lane in turn misses the /A/ and leads the others. In every
+    // other case the next interval is 31, so that lane's next /A/ runs one behind and is dropped as an extra
+    // character, and the lane trains two /A/ ahead of the others. In the rest it is 16 to 30 and the lane trains one
+    // /A/ ahead.
+    if (selected == "all" || selected == "retrain_skew") begin
+      int cases;
+      int missed_at [$];
+      bit two_ahead [$];
+      int failed;
+      int failed_two_ahead;
+      int fails_before;
+      int realigns_before;
+      bit ready;
+      int total_failed;
+      int total_two_ahead;
+      total_failed = 0;
+      total_two_ahead = 0;
+      cases = 15;
+      for (int lane = 0; lane < 4; lane++) begin
+        void'($urandom(seed * 4 + lane));
+        clear_test();
+        test = $sformatf("retrain_skew_%0d", lane);
+        half_period = 6.669 / 2.0;
+        missed_at.delete();
+        two_ahead.delete();
+
+        // The others trail by 17 to 19 characters
+        for (int i = 0; i < 4; i++) begin
+          skew[i] = 16 + (i + 4 - lane) % 4;
+          phase[i] = 3.0 + i * 0.7;
+        end
+        skew[lane] = 0;
+        phase[lane] = 1.0;
+
+        for (int c = 0; c < cases; c++) begin
+          int previous;
+          int interval;
+          int next_interval;
+          while (tx_length < 400 + c * 800) begin
+            idle_time();
+          end
+          while (align_countdown > 0) begin
+            idle_time();
+          end
+          idle_time();
+          missed_at.push_back(tx_length - 1);
+          two_ahead.push_back(c % 2 == 0);
+          tx[lane][tx_length - 1] = make(K28_5, 1'b1);
+          if (!two_ahead[c]) begin
+            align_countdown = 15 + $urandom_range(0, 14);
+          end else begin
+            previous = tx_length - 2;
+            while (tx[0][previous].data != K27_7) begin
+              previous--;
+            end
+            interval = tx_length - 1 - previous;
+            align_countdown = 30;
+            while (align_countdown > 0) begin
+              idle_time();
+            end
+            idle_time();
+
+            // Next interval off by two or more, so the disagreeing /A/ retrains rather than pairs
+            do begin
+              next_interval = 16 + $urandom_range(0, 15);
+            end while (next_interval >= interval - 1 && next_interval <= interval + 1);
+            align_countdown = next_interval - 1;
+          end
+        end
+        while (tx_length < 400 + cases * 800) begin
+          idle_time();
+        end
+
+        build_lanes();
+        rst_n = 1'b0;
+        repeat (3) @(posedge clk);
+        base = $realtime;
+        rst_n = 1'b1;
+        lanes_free = 1'b1;
+        failed = 0;
+        failed_two_ahead = 0;
+
+        // A failed case gets a link_reset, so that the next case starts from x4 again
+        for (int c = 0; c < cases; c++) begin
+          wait_until((missed_at[c] - 40) * CHARACTER_NS);
+          ready = trained_x4(lane_fails);
+          fails_before = lane_fails;
+          realigns_before = realigns;
+          wait_until((missed_at[c] + 500) * CHARACTER_NS);
+          if (!ready || !trained_x4(fails_before) || realigns == realigns_before) begin
+            failed++;
+            if (two_ahead[c]) begin
+              failed_two_ahead++;
+            end
+            if (failed <= 4) begin
+              string kind;
+              string start;
+              kind = two_ahead[c] ? "two /A/ ahead" : "one /A/ ahead";
+              start = ready ? "x4 before" : "not x4 before";
+              $display("%s: case %0d (%s) %s, ends width %0d active %b sync %b, %0d realigns, %0d lane failures", test, c,
+                       kind, start, link_width, lane_active, lane_sync, realigns - realigns_before,
+                       lane_fails - fails_before);
+            end
+            if (c < cases - 1) begin
+              pulse_reset($realtime - base + 20.0, $realtime - base + 220.0);
+            end
+          end
+        end
+        $display("%-14s cases %0d failed %0d (two /A/ ahead %0d of %0d)", test, cases, failed, failed_two_ahead,
+                 (cases + 1) / 2);
+        expect_true(tolerated_ns() >= 384.0, "384 ns within the tolerated skew at this depth");
+        expect_true(failed == 0, "every retraining ends x4, no lane failure, every lane in sync");
+        total_failed += failed;
+        total_two_ahead += failed_two_ahead;
+      end
+      $display("retrain_skew   cases %0d failed %0d (two /A/ ahead %0d of %0d)", 4 * cases, total_failed,
+               total_two_ahead, 4 * ((cases + 1) / 2));
+      half_period = 3.75;
+    end
+
+    // x2 on lanes 0 and 1: one data character of column 6 of a packet is lost on its lane, for each byte position
+    // (interface specification, Link width and deskew)
+    if (selected == "all" || selected == "x2_lost_byte") begin
+      for (int position = 0; position < 4; position++) begin
+        int first_column;
+        int lost_column;
+        void'($urandom(seed * 4 + position));
+        clear_test();
+        test = $sformatf("x2_lost_byte_%0d", position);
+        mode_width = 2;
+
+        // Lanes 2 and 3 lose sync before the first training can end, so the link trains x2 from the start
+        for (int i = 2; i < 4; i++) begin
+          sync_lost_at[i] = 40 * CHARACTER_NS;
+        end
+        settle(0, 600);
+        traffic(1500, 6, 8);
+        if (align_countdown <= 0) begin
+          idle_time();
+        end
+
+        // Packet of 22 columns. Bytes 0 and 2 of a column go on lane 0, bytes 1 and 3 on lane 1.
+        first_column = sent.size();
+        send_frame(21, position % 2 ? K28_0 : K28_3);
+        lost_column = first_column + 6;
+        tx[position % 2][sent_time[lost_column] + position / 2] = make(K28_5, 1'b1);
+        traffic(3000, 6, 8);
+        skew[0] = position < 2 ? 0 : 6;
+        skew[1] = position < 2 ? 4 : 0;
+        run(3000);
+        report();
+        expect_clean(2, 4'b0011);
+        expect_true(lane_fails == 2, "only the lanes without sync fail");
+        expect_true(delivered_err_of(lost_column) == 4'b1000 >> position, "error character in place of the lost one");
+        expect_true(delivered_in_order(first_column, first_column + 21), "packet columns in order");
+        expect_true(settled_error_columns == 1, "one column with an error character after training");
+        expect_true(settled_idle_errors == 0, "no idle error after training");
+        expect_true(settled_realigns == 0, "no realign after training");
       end
     end
 
