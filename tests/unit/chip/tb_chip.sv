@@ -421,10 +421,21 @@ module tb_chip;
   //--------------------------------------------------------------------------
   // test_mode_power_up: the first reset is a test-mode rst_n with every clock still
 
+  string counter_names [18] = '{"CRC5_ERRORS", "CRC16_ERRORS", "LENGTH_ERRORS", "ACKID_ERRORS", "ACCEPTED",
+                                "RETRIED", "DISCARDED", "STOMPS", "LANE0_ERRORS", "LANE1_ERRORS", "LANE2_ERRORS",
+                                "LANE3_ERRORS", "IDLE_ERRORS", "REALIGNS", "LANE_FAILS", "UNDERFLOWS", "PLAY_DROPS",
+                                "ANSWER_DROPS"};
+
+  task automatic check_reset_value(logic [6:0] address, string name, logic [15:0] wanted);
+    logic [15:0] value;
+    read_register(address, value);
+    check(value === wanted, $sformatf("%s reads %04h after the test-mode power-up, reset value %04h", name, value,
+                                      wanted));
+  endtask
+
   task automatic test_test_mode_power_up();
     real pulse_ns;
     int core_edges;
-    logic [15:0] drops;
     test_mode = 1'b1;
     pulse_ns = real'(random_range(10, 500)) / 10.0;
     core_edges = random_range(2, 8);
@@ -437,9 +448,16 @@ module tb_chip;
     test_mode_reset(pulse_ns, core_edges);
     wait_trained("after the test-mode power-up");
 
-    // Interface specification, Resets: rst_n clears every counter, with test_mode high and no clock alike
-    read_register(REG_ANSWER_DROPS, drops);
-    check(drops == 16'd0, $sformatf("ANSWER_DROPS reads %0d after the test-mode power-up", drops));
+    // Interface specification, Resets and Registers: rst_n clears every register and counter to its reset
+    // value, with test_mode high and no clock alike. STATUS has no reset value. An event flop that misses the
+    // reset passes its power-up value to its counter at the first core_clk edge.
+    check_reset_value(REG_ID, "ID", CHIP_ID);
+    check_reset_value(REG_CONTROL, "CONTROL", 16'h0000);
+    check_reset_value(REG_ACKID, "ACKID", 16'h0000);
+    check_reset_value(REG_BUFFER, "BUFFER", 16'h0000);
+    check_reset_value(REG_LATENCY, "LATENCY", 16'h0000);
+    foreach (counter_names[index])
+      check_reset_value(REG_CRC5_ERRORS + 7'(index), counter_names[index], 16'h0000);
   endtask
 
   //--------------------------------------------------------------------------
