@@ -10,9 +10,12 @@ KIT_MODELS = $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/ve
 	$(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
 	$(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 
+# One test alone from reset: TEST=length_error_ackid
+TEST ?= all
+
 .PHONY: run lint
 run: $(BUILD)/Vtb_packet_path
-	$(BUILD)/Vtb_packet_path | tee $(BUILD)/run.log
+	$(BUILD)/Vtb_packet_path +test=$(TEST) | tee $(BUILD)/run.log
 	grep -q "^PASS tb_packet_path" $(BUILD)/run.log
 
 lint:

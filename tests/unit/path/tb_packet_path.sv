@@ -431,9 +431,60 @@ module tb_packet_path;
   int ackid = 0;
   logic [11:0] wanted[$];
 
-  initial begin
-    reset_domains(1'b1, 1'b1, 1'b1);
+  // Interface specification, Accept rules: an answer to a packet carries the packet's ackID, and a length
+  // error is answered ahead of an unexpected ackID. Both length errors are sent with an unexpected ackID: a
+  // count over 128, decided at column 1, and a packet cut by a start symbol right after its column 0.
+  task automatic test_length_error_ackid();
+    automatic int length_before = count_length;
+    automatic int ackid_errors_before = count_ackid;
+    automatic int discarded_before = count_discarded;
+    automatic int offsets[3] = '{1, 16, 31};
+    foreach (offsets[i]) begin
+      automatic int other = (ackid + offsets[i]) % 32;
+      send_packet(other, 129 + 60 * i, 1100 + i, 1'b0);
+      wanted.push_back(answer(ANSWER_NOT_ACCEPTED, other, 5));
+      send_symbol(3'd4);
+      wanted.push_back(answer(ANSWER_LINK_RESPONSE, ackid, 16));
+      send_packet(other, 20, 1110 + i, 1'b0, 1'b0, 1);
+      send_packet(ackid, 20, 1120 + i, 1'b0);
+      wanted.push_back(answer(ANSWER_NOT_ACCEPTED, other, 5));
+      send_symbol(3'd4);
+      wanted.push_back(answer(ANSWER_LINK_RESPONSE, ackid, 16));
+    end
+    send_packet(ackid, 7, 1130, 1'b1);
+    wanted.push_back(answer(ANSWER_ACCEPTED, ackid, 0));
+    ackid = (ackid + 1) % 32;
+    drain();
+    wait_played();
+    check_answers(wanted, "length error with an unexpected ackID");
+    wanted.delete();
+    check_equal("length errors", count_length - length_before, 6);
+    check_equal("ackID errors behind length errors", count_ackid - ackid_errors_before, 0);
+    check_equal("packets discarded behind the cuts", count_discarded - discarded_before, 3);
+    check_equal("expected ackID", int'(expected_ackid), ackid);
+  endtask
 
+  // Tests that also run alone, from reset, with +test=NAME
+  string test_name = "all";
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    reset_domains(1'b1, 1'b1, 1'b1);
+    case (test_name)
+      "all": run_all();
+      "length_error_ackid": test_length_error_ackid();
+      default: fail($sformatf("unknown test '%s'", test_name));
+    endcase
+    if (errors == 0) begin
+      $display("PASS tb_packet_path%s", test_name == "all" ? "" : {" ", test_name});
+    end else begin
+      $display("FAIL tb_packet_path%s: %0d errors", test_name == "all" ? "" : {" ", test_name}, errors);
+    end
+    $finish;
+  end
+
+  // Default run, every test in order
+  task automatic run_all();
     // Good packets, one at a time: latency with the queue empty
     $display("test good packets");
     begin
@@ -531,6 +582,9 @@ module tb_packet_path;
       check_equal("ackID errors", count_ackid, 1);
       check_equal("discarded", count_discarded, 2);
     end
+
+    $display("test length error with an unexpected ackID");
+    test_length_error_ackid();
 
     // Retry on a full buffer with packets in flight, then restart-from-retry and replay
     $display("test Retry on a full buffer");
@@ -760,13 +814,7 @@ module tb_packet_path;
     $display("FIGURE latency_cycles %0d (maximum seen by the monitor)", latency_max);
     $display("samples %0d, answers %0d, accepted %0d, retried %0d, discarded %0d, underflows %0d",
              samples_seen, answers_total, count_accepted, count_retried, count_discarded, underflows);
-    if (errors == 0) begin
-      $display("PASS tb_packet_path");
-    end else begin
-      $display("FAIL tb_packet_path: %0d errors", errors);
-    end
-    $finish;
-  end
+  endtask
 
   initial begin
     #(20ms);
