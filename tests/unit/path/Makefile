@@ -10,7 +10,7 @@ KIT_MODELS = $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/ve
 	$(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
 	$(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 
-# One test alone from reset: TEST=length_error_ackid
+# One test alone from reset: TEST=length_error_ackid or TEST=latency_after_play_reset
 TEST ?= all
 
 .PHONY: run lint

@@ -464,6 +464,45 @@ module tb_packet_path;
     check_equal("expected ackID", int'(expected_ackid), ackid);
   endtask
 
+  // Specification, Latency and throughput: with the ring empty the first sample reaches the converter FIFO at
+  // edge 9 after the last column, or at edge 10 after a bank conflict, which a packet of 4 or 5 words can't
+  // meet. The interface specification's DAC port section gives only the bound of 12. Short packets after a
+  // play_reset are probed with the last column on four successive core cycles, so that a stage that
+  // loses a cycle on every other edge shows.
+  task automatic test_latency_after_play_reset();
+    full_rate = 1'b1;
+    for (int count = 1; count <= 3; count++) begin
+      for (int offset = 0; offset < 4; offset++) begin
+        automatic int latency;
+        play_rst_n = 1'b0;
+        dac_rst_n = 1'b0;
+        wait_cycles(20);
+        @(posedge clk);
+        play_rst_n <= 1'b1;
+        fork
+          begin
+            @(posedge dac_clk);
+            dac_rst_n <= 1'b1;
+          end
+        join_none
+        wait_cycles(4 + offset);
+        send_packet(ackid, count, 1300 + 4 * count + offset, 1'b1);
+        wanted.push_back(answer(ANSWER_ACCEPTED, ackid, 0));
+        ackid = (ackid + 1) % 32;
+        drain();
+        wait_played();
+        latency = take_latency();
+        $display("latency %0d samples, packet %0d cycles after play_reset: %0d cycles (monitor %0d)", count,
+                 4 + offset, latency, latency_last);
+        check_equal("latency of a short packet after play_reset", latency, 9);
+        check_equal("latency monitor", int'(latency_last), latency);
+      end
+    end
+    full_rate = 1'b0;
+    check_answers(wanted, "latency after play_reset");
+    wanted.delete();
+  endtask
+
   // Tests that also run alone, from reset, with +test=NAME
   string test_name = "all";
 
@@ -473,6 +512,7 @@ module tb_packet_path;
     case (test_name)
       "all": run_all();
       "length_error_ackid": test_length_error_ackid();
+      "latency_after_play_reset": test_latency_after_play_reset();
       default: fail($sformatf("unknown test '%s'", test_name));
     endcase
     if (errors == 0) begin
@@ -722,6 +762,9 @@ module tb_packet_path;
         check_equal("latency after play_reset", latency, 9);
       end
     end
+
+    $display("test latency after play_reset");
+    test_latency_after_play_reset();
 
     // play_reset inside a packet after column 1, released before its CRC column: retry, then replay
     $display("test play_reset inside a packet");
