@@ -367,6 +367,23 @@ chip    103      every K character at the start of a narrow column   narrow colu
 chip    108      the framer's packet length loaded even when the     framer unit testbench: each of
                  count is over 128                                   four counts over 128 changes the
                                                                      packet length
+chip    0        run 58's draw, the same change as chip 0 above,     path unit testbench,
+                 which test=workload no longer exposes               test=latency_after_play_reset:
+                                                                     1- to 3-sample packets sent on
+                                                                     four successive cycles after a
+                                                                     play_reset give latency 10 in 6
+                                                                     of 12 probes
+chip    12       run 58's draw: the accept unit's CRC-5 event flop   chip unit testbench,
+                 left without reset, so a test-mode rst_n with       test=test_mode_power_up: after
+                 every clock stopped keeps its power-up value        that reset CRC5_ERRORS reads 1
+                                                                     with 19 of the 24 seeds
+chip    91       run 58's draw: packet_decided inverted in the       path unit testbench,
+                 logic of the answer's ackID alone, so the answer    test=length_error_ackid: a
+                 takes the ackID of the cycle before the decision    count over 128 and a packet cut
+                                                                     after its column 0, each with
+                                                                     an unexpected ackID, are
+                                                                     answered with the expected
+                                                                     ackID
 ======  =======  ==================================================  ===============================
 
 Chip mutants 25, 103 and 108 change no pin of the chip, so the chip testbench cannot catch them and
