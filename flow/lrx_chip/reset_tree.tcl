@@ -50,6 +50,38 @@ proc reset_scan_tap {prefix} {
   [lindex $node 0] connect $net
 }
 
+# An inverter that the floorplan's timing repair put on a reset net joined the region of its driver, the
+# synchronizer's, which can lie far from the logic that it feeds (run 58: the play reset's inverter into the
+# converter FIFO's ready sat in the control region, 1 mm from its loads). Such a data sink moves to the region
+# and the centre of its own loads before the tree is built.
+proc reset_sink_home {pin} {
+  set inst [$pin getInst]
+  if {![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} return
+  set output [[tree_output $inst] getNet]
+  set counts [dict create]
+  set xs {}
+  set ys {}
+  foreach iterm [$output getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set load [$iterm getInst]
+    dict incr counts [$load getGroup]
+    lassign [tree_centre $load] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  if {![llength $xs]} return
+  set home [lindex [lsort -stride 2 -index 1 -integer -decreasing $counts] 0]
+  set group [$inst getGroup]
+  if {$home eq "NULL" || $home eq $group} return
+  if {$group ne "NULL"} { $group removeInst $inst }
+  $home addInst $inst
+  set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+  set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  puts "reset_tree: [$inst getName] moved to region [$home getName] beside its [llength $xs] loads"
+}
+
 # The selects are listed first, since the rebuild destroys cells of the block
 set selects {}
 foreach inst [$block getInsts] {
@@ -66,6 +98,10 @@ foreach select $selects {
   set root_net [[$select findITerm X] getNet]
   lassign [reset_cone $root_net] sinks buffers
   reset_scan_tap [regsub {u_select$} [$select getName] stage_last]
+
+  foreach pin $sinks {
+    if {[[$pin getMTerm] getName] ne "RESET_B"} { reset_sink_home $pin }
+  }
 
   # Sinks by region
   set regions [dict create]
