@@ -1,7 +1,8 @@
 // Lane set, link width and /A/ training of the deskew unit. Each lane discards characters until its head is an
 // /A/ with two named /A/ before it, so the pair of counts (previous distance, this distance) names that /A/ and the
-// distance before them is known too. The unit then compares the pairs and either pops the /A/ column and runs, or
-// advances the lanes that hold an /A/ one or two intervals earlier than another lane's.
+// distance before them is known too, and the lanes hold such an /A/ once every lane has one. The unit then
+// compares the pairs and either pops the /A/ column and runs, or advances the lanes that hold an /A/ one or two
+// intervals earlier than another lane's.
 // Lane failures (sync loss, overflow, failure to train) shrink the lane set and select x4, x2, x1 or none anew.
 module lrx_deskew_train #(
   parameter int HOLD_LIMIT = 128,
@@ -48,6 +49,10 @@ module lrx_deskew_train #(
   logic [4:0]                previous [4];
   logic [3:0]                previous_valid;
   logic [3:0]                first_seen;
+  logic [3:0]                named;
+  logic                      all_named;
+  logic [3:0]                pacer;
+  logic                      wait_event;
   logic [3:0]                hold;
   logic                      all_hold;
   logic                      training;
@@ -65,13 +70,13 @@ module lrx_deskew_train #(
   logic [HOLD_WIDTH-1:0]     hold_time [4];
   logic [3:0]                hold_expired;
   logic [3:0]                advance;
-  logic [3:0]                seen_hold;
+  logic [3:0]                seen_named;
   logic [9:0]                held_signature [4];
   logic [3:0]                held_equal [4];
   logic [PROGRESS_WIDTH-1:0] progress;
   logic                      progress_event;
   logic                      timeout;
-  logic [3:0]                never_held;
+  logic [3:0]                never_named;
   logic [3:0]                held_reference;
   logic [3:0]                held_agree;
   logic [3:0]                highest_active;
@@ -161,9 +166,12 @@ module lrx_deskew_train #(
     end
   end
 
-  // Hunt for a named /A/ on every lane
+  // Hunt for a named /A/ on every lane. No lane holds until every lane can name its /A/, because a lane that
+  // synced early would otherwise hold for as long as the latest lane takes to name three, and fill up.
   assign training = ~running & (active != 4'b0000);
-  assign hold = head_valid & head_align & second_valid & active;
+  assign named = head_valid & head_align & second_valid & active;
+  assign all_named = ((second_valid | ~active) == 4'b1111);
+  assign hold = named & {4{all_named}};
   assign all_hold = training & ((hold | ~active) == 4'b1111);
   assign hunt_pop = head_valid & active & ~hold & {4{training}};
   assign release_pop = hold & hold_expired & ~fifo_nearly_full & {4{training & ~decide}};
@@ -277,19 +285,22 @@ module lrx_deskew_train #(
     end
   end
 
-  // Failure to train
-  assign progress_event = (|release_pop) | (|train_flush) | (decide & ~all_match);
+  // Failure to train. While lanes wait to be named, each /A/ of the lowest named lane counts as progress, so a
+  // lane that never names an /A/ still times out.
+  assign pacer = (second_valid & active) & ~((second_valid & active) - 4'd1);
+  assign wait_event = ~all_named & (|(hunt_pop & head_align & pacer));
+  assign progress_event = (|release_pop) | (|train_flush) | (decide & ~all_match) | wait_event;
   assign timeout = training & progress_event & (progress == PROGRESS_LAST);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       progress <= '0;
-      seen_hold <= 4'b0000;
+      seen_named <= 4'b0000;
     end else if (restart) begin
       progress <= '0;
-      seen_hold <= 4'b0000;
+      seen_named <= 4'b0000;
     end else begin
-      seen_hold <= seen_hold | hold;
+      seen_named <= seen_named | named;
       if (timeout) begin
         progress <= '0;
       end else if (training && progress_event) begin
@@ -309,8 +320,8 @@ module lrx_deskew_train #(
     end
   end
 
-  // The lanes that never held fail; else those outside the largest agreeing group; else the highest lane
-  assign never_held = active & ~seen_hold;
+  // The lanes that never named an /A/ fail; else those outside the largest agreeing group; else the highest lane
+  assign never_named = active & ~seen_named;
   assign held_reference = majority_lane(held_equal, active);
 
   always_comb begin
@@ -328,7 +339,7 @@ module lrx_deskew_train #(
     end
   end
 
-  assign timeout_mask = (never_held != 4'b0000) ? never_held : ((active & ~held_agree) != 4'b0000) ? (active & ~held_agree) : highest_active;
+  assign timeout_mask = (never_named != 4'b0000) ? never_named : ((active & ~held_agree) != 4'b0000) ? (active & ~held_agree) : highest_active;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
