@@ -191,14 +191,19 @@ through an 8-entry Gray-pointer FIFO.
 
 The deskew unit holds ``DESKEW_DEPTH`` characters per lane (64 in this chip, see the size estimate
 below). It pairs the lanes' /A/ characters where their counts agree over two successive /A/, then
-pops the active lanes together while the head counts agree. A lane one character behind holds an
-extra character, which is popped alone and counted, and a lane one character ahead has lost one,
-which is replaced by an error character. A lane that loses sync, overflows or fails to realign is
-failed, and the unit retrains to x2 on lanes 0 and 1 (else 2 and 3) or to x1 on the lowest good
-lane. The output register carries one column per core cycle with per-byte K and error flags. In x2
-and x1 the pops pass a unit register and a column register, so a narrow column leaves the deskew two
-cycles later than an x4 column would. The unit reports a width and lane mask only for a trained
-link, and none with no lanes while it trains.
+pops the active lanes together while the head counts agree. A lane holds the fourth /A/ after
+training starts, named by its own distance and the one before it, with the distance before those
+known too (the first is not used, since after sync its count runs from sync). No lane holds until every
+lane has reached such an /A/, so a lane that synced early keeps popping while a late one catches up,
+and its FIFO does not fill during training. A lane one character behind holds an extra character,
+which is popped alone and counted, and a lane one character ahead has lost one, which is replaced by
+an error character. Between two lanes that disagree by one, as in x2, a clean lane is believed
+before one with an error character, and then the lane behind. A lane that loses sync, overflows or
+fails to realign is failed, and the unit retrains to x2 on lanes 0 and 1 (else 2 and 3) or to x1 on
+the lowest good lane. The output register carries one column per core cycle with per-byte K and
+error flags. In x2 and x1 the pops pass a unit register and a column register, so a narrow column
+leaves the deskew two cycles later than an x4 column would. The unit reports a width and lane mask
+only for a trained link, and none with no lanes while it trains.
 
 The framer checks CRC-5 on every control symbol, and CRC-16 and length on every packet. It knows a
 packet's last column from the sample count in column 1. The accept unit decides in the cycle after
