@@ -295,6 +295,18 @@ at both periods (run 57). Mutants and coverage run once, on the one RTL, at 7.5 
 Mutants
 -------
 
+Release 4.1 changes the accept unit, the deskew's training and reference choice and the return lane,
+which redraws the chip's mutants, and the lane's RTL and draw are release 4.0's. On the locked
+testbench the chip's draw catches 26 of 30 (exactly the bar) and 17 of 20 (runs 58 to 61, the same
+verdict for every mutant in each). Its survivors are 25 and 26 over all modules and 104 and 109 in
+control logic, which are release 3.0's 25, 26, 103 and 108 below with the same answers, and 0, 12
+and 91, which are new. Mutant 0 is the playout's pending-count bit that test=workload caught before;
+the training now ends a few cycles later, and the workload's probe after a play_reset no longer
+meets the cycle parity that shows it. Mutants 12 and 91 fall in the accept unit's new reset split.
+Each of the three has a unit bench test (the table's rows for release 4.1's draw) that was seen to
+fail on a copy of the RTL with the mutant made by hand and to pass on the RTL. The lane's survivors
+are 6, 9 and 21 as in release 3.0.
+
 Release 3.0 (run 52, ``make signoff`` of db49cea, on the locked testbench): the chip's draw catches 28
 of 30 and 18 of 20, the lane's 27 of 30 (one more proved equivalent) and 20 of 20, with lines at 99.19%
 and branches at 98.27% at the chip. The RTL changes of the release moved the mutants' numbers by one in
@@ -367,17 +379,17 @@ chip    103      every K character at the start of a narrow column   narrow colu
 chip    108      the framer's packet length loaded even when the     framer unit testbench: each of
                  count is over 128                                   four counts over 128 changes the
                                                                      packet length
-chip    0        run 58's draw, the same change as chip 0 above,     path unit testbench,
-                 which test=workload no longer exposes               test=latency_after_play_reset:
+chip    0        release 4.1's draw, the same change as chip 0       path unit testbench,
+                 above, which test=workload no longer exposes        test=latency_after_play_reset:
                                                                      1- to 3-sample packets sent on
                                                                      four successive cycles after a
                                                                      play_reset give latency 10 in 6
                                                                      of 12 probes
-chip    12       run 58's draw: the accept unit's CRC-5 event flop   chip unit testbench,
-                 left without reset, so a test-mode rst_n with       test=test_mode_power_up: after
+chip    12       release 4.1's draw: the accept unit's CRC-5 event   chip unit testbench,
+                 flop left without reset, so a test-mode rst_n with  test=test_mode_power_up: after
                  every clock stopped keeps its power-up value        that reset CRC5_ERRORS reads 1
                                                                      with 19 of the 24 seeds
-chip    91       run 58's draw: packet_decided inverted in the       path unit testbench,
+chip    91       release 4.1's draw: packet_decided inverted in the  path unit testbench,
                  logic of the answer's ackID alone, so the answer    test=length_error_ackid: a
                  takes the ackID of the cycle before the decision    count over 128 and a packet cut
                                                                      after its column 0, each with
