@@ -183,17 +183,23 @@ module tb_deskew #(
     end
   endfunction
 
-  // Traffic up to a character index; idle_max bounds the idle times between frames
-  function automatic void traffic(int last_time, int idle_max, int frame_max);
+  // Traffic up to a character index; idle_max bounds the idle times between frames. A frame may push the next /A/
+  // past 31 columns unless on_time is set, which holds the frame back until it fits before that /A/.
+  function automatic void traffic(int last_time, int idle_max, int frame_max, bit on_time = 1'b0);
     while (tx_length < last_time - 80) begin
       int idle = $urandom_range(0, idle_max);
+      int columns;
       for (int n = 0; n < idle; n++) begin
         idle_time();
       end
       if (align_countdown <= 0) begin
         idle_time();
       end
-      send_frame($urandom_range(0, frame_max));
+      columns = $urandom_range(0, frame_max);
+      while (on_time && align_countdown < (columns + 1) * 4 / mode_width) begin
+        idle_time();
+      end
+      send_frame(columns);
     end
     while (tx_length < last_time) begin
       idle_time();
@@ -249,13 +255,15 @@ module tb_deskew #(
   endfunction
 
   // Drive lanes and watch outputs between clock edges. Free-running lanes go on delivering while the unit is
-  // held in reset, as they do through link_reset.
+  // held in reset, as they do through link_reset, and the others are reset with it.
   always @(negedge clk) begin
     if (rst_n || lanes_free) begin
       real now;
       now = $realtime - base;
       for (int i = 0; i < 4; i++) begin
-        real sync_time = (sync_start[i] + skew[i]) * CHARACTER_NS + phase[i];
+        // Assigned apart from the declaration, because an initializer here would run once at time 0
+        real sync_time;
+        sync_time = (sync_start[i] + skew[i]) * CHARACTER_NS + phase[i];
         lane_sync[i] <= (now >= sync_time) && (now < sync_lost_at[i]) && !lane_down(i, now);
         lane_valid[i] <= 1'b0;
         if (kept_index[i] < kept[i].size() && kept[i][kept_index[i]].arrival <= now && now < sync_lost_at[i]) begin
@@ -267,6 +275,9 @@ module tb_deskew #(
           kept_index[i]++;
         end
       end
+    end else begin
+      lane_sync <= 4'b0000;
+      lane_valid <= 4'b0000;
     end
     if (rst_n) begin
       if (ev_idle_error) begin
@@ -506,7 +517,7 @@ module tb_deskew #(
     characters = 6000;
     if (!(selected inside {"all", "skew", "phases", "idle_error", "lost_byte", "realign", "sync_loss", "x2_upper", "dead_lane",
                            "dead_lane_level", "narrow_idle_error", "restart_skew", "retrain_skew", "x2_lost_byte",
-                           "over_skew"})) begin
+                           "sync_skew", "over_skew"})) begin
       expect_true(1'b0, $sformatf("no test named %s", selected));
     end
 
@@ -1045,6 +1056,127 @@ module tb_deskew #(
         expect_true(settled_idle_errors == 0, "no idle error after training");
         expect_true(settled_realigns == 0, "no realign after training");
       end
+    end
+
+    // Trainings from sync points up to 62 characters apart with lane skews within the tolerated skew (interface
+    // specification, Lanes, and Link width and deskew, and specification, Tolerated skew). A lane names an /A/ only
+    // at its fourth /A/ after sync, so the lanes that sync first reach a named /A/ up to three /A/ intervals before
+    // the last, while dense traffic fills their FIFOs. Cases 0 and 1 take the skews and sync points of two phases
+    // trials that trained x1 on earlier RTL. Each drawn case syncs one lane first and another whose first /A/ comes
+    // two or three /A/ later, and the other two in between. In every other pair of cases the late lane's skew is
+    // within 4 characters of the limit and the early lane's within 4 of zero.
+    if (selected == "all" || selected == "sync_skew") begin
+      int cases;
+      int failed;
+      int retrained;
+      int bad_intervals;
+      int drawn_cases [5];
+      int failed_cases [5];
+      int align_at [$];
+      int first_align [4];
+      int early;
+      int late;
+      int early_align;
+      int late_align;
+      int align_gap;
+      int spread;
+      int first;
+      int low;
+      int high;
+      bit placed;
+      void'($urandom(seed));
+      cases = 40;
+      failed = 0;
+      retrained = 0;
+      bad_intervals = 0;
+      drawn_cases = '{0, 0, 0, 0, 0};
+      failed_cases = '{0, 0, 0, 0, 0};
+      for (int c = 0; c < cases; c++) begin
+        clear_test();
+        test = $sformatf("sync_skew_%0d", c);
+        traffic(1500, 3, 12, 1'b1);
+        align_at.delete();
+        for (int n = 0; n < tx_length; n++) begin
+          if (tx[0][n].k && tx[0][n].data == K27_7) begin
+            align_at.push_back(n);
+          end
+        end
+        for (int a = 1; a < align_at.size(); a++) begin
+          if (align_at[a] - align_at[a - 1] < 16 || align_at[a] - align_at[a - 1] > 31) begin
+            bad_intervals++;
+          end
+        end
+
+        if (c == 0) begin
+          skew = '{0, 25, 16, 15};
+          sync_start = '{3, 57, 17, 56};
+        end else if (c == 1) begin
+          skew = '{11, 1, 26, 22};
+          sync_start = '{52, 0, 56, 8};
+        end else begin
+
+          // Early lane by one of the first four /A/, late lane after the one two or three later
+          early = $urandom_range(0, 3);
+          late = (early + $urandom_range(1, 3)) % 4;
+          align_gap = 2 + c % 2;
+          first = $urandom_range(0, 3);
+          placed = 1'b0;
+          for (int attempt = 0; attempt < 4 && !placed; attempt++) begin
+            early_align = (first + attempt) % 4;
+            late_align = early_align + align_gap;
+            low = early_align == 0 ? 0 : align_at[early_align - 1] + 1;
+            high = align_at[late_align] < align_at[early_align] + 62 ? align_at[late_align] : align_at[early_align] + 62;
+            if (align_at[late_align - 1] < high) begin
+              sync_start[late] = $urandom_range(align_at[late_align - 1] + 1, high);
+              low = low > sync_start[late] - 62 ? low : sync_start[late] - 62;
+              sync_start[early] = $urandom_range(low, align_at[early_align]);
+              placed = 1'b1;
+            end
+          end
+          expect_true(placed, "sync points within 62 characters");
+
+          for (int i = 0; i < 4; i++) begin
+            if (i != early && i != late) begin
+              sync_start[i] = $urandom_range(sync_start[early], sync_start[late]);
+            end
+            skew[i] = $urandom_range(0, skew_limit);
+          end
+          if (c % 4 >= 2) begin
+            skew[early] = $urandom_range(0, 4);
+            skew[late] = skew_limit - $urandom_range(0, 4);
+          end
+        end
+
+        // First /A/ of each lane after its sync
+        for (int i = 0; i < 4; i++) begin
+          first_align[i] = 0;
+          while (align_at[first_align[i]] < sync_start[i]) begin
+            first_align[i]++;
+          end
+        end
+        align_gap = first_align.max()[0] - first_align.min()[0];
+        spread = sync_start.max()[0] - sync_start.min()[0];
+        drawn_cases[align_gap]++;
+
+        run(1500);
+        if (realigns != 0) begin
+          retrained++;
+        end
+        if (!trained_x4(0)) begin
+          failed++;
+          failed_cases[align_gap]++;
+          $display("%s: skew %0d %0d %0d %0d, sync at %0d %0d %0d %0d (%0d apart, first /A/ %0d later) ends width %0d active %b sync %b, %0d lane failures",
+                   test, skew[0], skew[1], skew[2], skew[3], sync_start[0], sync_start[1], sync_start[2], sync_start[3],
+                   spread, align_gap, link_width, lane_active, lane_sync, lane_fails);
+        end
+      end
+      test = "sync_skew";
+      $display("%-14s cases %0d failed %0d, realigned %0d; first /A/ 2, 3 and 4 later: failed %0d of %0d, %0d of %0d, %0d of %0d",
+               test, cases, failed, retrained, failed_cases[2], drawn_cases[2], failed_cases[3], drawn_cases[3],
+               failed_cases[4], drawn_cases[4]);
+      expect_true(bad_intervals == 0, "/A/ columns 16 to 31 apart");
+      expect_true(drawn_cases[2] > 0 && drawn_cases[3] > 0, "lanes that see their first /A/ two and three later");
+      expect_true(failed == 0, "every training ends x4, no lane failure, every lane in sync");
     end
 
     // Skew beyond the FIFO: must not pass clean
