@@ -553,7 +553,11 @@ control          lrx_control           SPI accesses, register map, counters, dom
                                        CONTROL bit 3 read back, kept by a soft-reset write and
                                        cleared by rst_n
 deskew           lrx_deskew            the deskew unit with a behavioural transmitter and four lane
-                                       models
+                                       models: skew at the limit, random phases and sync points,
+                                       error characters, lost and extra characters in x4 and x2,
+                                       realignment, sync loss, lane failures, trainings and
+                                       retrainings at 384 to 503 ns of skew, and lanes that find
+                                       sync up to 62 characters apart
 deskew_fifo      lrx_deskew_fifo       the coarse gate: gated clock edges only in cycles with a
                                        write or scan_en, each on a rising clk edge; a write after
                                        idle stretches of 1 to 40 cycles, back-to-back writes,
