@@ -384,6 +384,13 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       [$latch findITerm D] connect $net
       set net [odb::dbNet_create $block "u_scan.lockup_q_$lockups"]
       [$latch findITerm Q] connect $net
+
+      # The latch comes in size 1 only, and its next flop can lie in another region: a buffer beside it
+      # drives the way there (run 62: 0.83 ns of slew on a 390 um net from the latch)
+      set drive [new_cell sg13g2_buf_4 "u_scan.lockup_drive_$lockups" $launch $x $y]
+      [$drive findITerm A] connect $net
+      set net [odb::dbNet_create $block "u_scan.lockup_out_$lockups"]
+      [$drive findITerm X] connect $net
       lappend lines "latch u_scan.lockup_$lockups"
       incr lockups
     }
