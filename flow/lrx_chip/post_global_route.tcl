@@ -12,6 +12,11 @@ set block [ord::get_db_block]
 set lengths [guide_lengths $::env(RESULTS_DIR)/route.guide]
 global_route -start_incremental
 
+# Slew again, on the global router's parasitics, against half the limit. On long nets the routed slew came
+# out about twice the estimate here (run 62: 0.39 ns estimated and 0.82 ns routed on an 805 um net that the
+# timing repair had just made), which the flow's 25% margin does not cover.
+repair_design -slew_margin 50
+
 # Nets of the crosstalk check's classes whose global route runs over 150 um take the wide rule at five times
 # the spacing before detailed routing, as the crosstalk repair stage gives it, and the incremental route
 # below takes them up with it. The post-tree step gives the rule by span, 150 um as here.
