@@ -34,9 +34,9 @@ At 150 MHz (6.667 ns), the same buses on the same layout:
 Reading the tables
 ------------------
 
-In release 4.0 (run 57) the tightest bus at 150 MHz is the SRAM read, +0.618 ns at the slow corner,
-then the deskew column at +0.873 ns and the accept decision at +0.914 ns. The same buses have +1.451,
-+1.706 and +1.747 ns at 133 MHz. Hold does not depend on the grade, and the counted edges are the same
+In release 4.1 (run 64) the tightest bus at 150 MHz is the SRAM read, +0.681 ns at the slow corner,
+then the deskew column at +0.862 ns and the accept decision at +0.970 ns. The same buses have +1.514,
++1.695 and +1.803 ns at 133 MHz. Hold does not depend on the grade, and the counted edges are the same
 in both.
 
 Every counted edge from 0 to 9 is carried by one register hop, and each bus meets setup at the slow corner

@@ -207,9 +207,9 @@ constraints are the lane's budget, not the chip's pads. The chip's timing model 
 0.19 ns at the DAC and return ports, and optimistic on setup from ``rst_n``, whose maximum delay is an
 exception that the model leaves out. These figures are from run 41's build.
 
-The table is from run 57's build (release 4.0) at both grades, and both end in a pass. At 150 MHz every
+The table is from run 64's build (release 4.1) at both grades, and both end in a pass. At 150 MHz every
 functional row on core_clk loses up to the 0.833 ns that the shorter period takes, and the chip's inside
-setup at the slow corner is the SRAM read at about +0.62 ns. On release 3.0's layout (run 52) the same
+setup at the slow corner is the SRAM read at about +0.68 ns. On release 3.0's layout (run 52) the same
 row read -0.064 ns in the view and in flat timing alike, which the target listed as a shared miss.
 
 .. include:: handoff_timing.inc

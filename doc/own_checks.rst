@@ -82,7 +82,7 @@ edge) cannot be met at a grade's period and the tester does not change with the 
 with a verdict for each grade over its functional rows and the test modes' rows, then the check's own.
 On run 52's build the 133 MHz grade passes as in release 3.0 (+0.769 ns setup at the slow corner) and
 the 150 MHz grade fails with -0.064 ns at the slow corner, bank 1's SRAM read, as it must on that layout.
-On release 4.0's layout (run 57) both grades pass, with +1.098 ns and +0.618 ns at the slow corner.
+On release 4.1's layout (run 64) both grades pass, with +1.109 ns and +0.681 ns at the slow corner.
 A functional mode given without a grade failed in its session, since its constraints found no period.
 
 One session a mode and corner links the chip's netlist with the lane's, reads the chip's parasitics,

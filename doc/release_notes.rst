@@ -1,6 +1,109 @@
 Electrum-LRX release notes
 ==========================
 
+Release 4.1
+-----------
+
+Release 4.1 is commit 4513706, release 4.0's chip with its RTL mended against the interface specification.
+Pads, outline, regions, SRAM column, spare sets, clocks, modes, limits and the locked testbench are
+release 4.0's, and one layout is signed off at 133 MHz and at 150 MHz as before. The lane's RTL and
+layout are unchanged. One ``make signoff`` of that commit from a clean checkout with an empty build
+folder and an empty HOME (run 64) gave the sign-off column below, every own check passed on it at both
+grades, and ``signoff/pending`` is empty, so release 4.1 is signed off at both grades.
+
+=================  ==========================
+configuration      sign-off, run 64
+=================  ==========================
+lrx_lane           SIGNOFF PASS (28 passed)
+lrx_lane_150       SIGNOFF PASS (28 passed)
+lrx_chip           SIGNOFF PASS (31 passed)
+lrx_chip_150       SIGNOFF PASS (31 passed)
+=================  ==========================
+
+``make signoff`` (41.7 minutes) ends with HANDOFF CHECK PASS and HANDOFF TIMING PASS at both grades. The
+kit's extra DRC rules passed on the chip and on the lane of run 63, whose DEFs equal run 64's. The
+release runs (``--release``) were not run for this release.
+
+Mended in the RTL, each with a unit bench test that fails on release 4.0's RTL:
+
+- Deskew training. A lane held its third /A/ after training started, before the distance two back was
+  known, so a lane two /A/ intervals behind another was never advanced, and 16 idle compares timed the
+  training out: 1 to 3 of 120 trainings at about 500 ns of skew, and some retrainings after a
+  disagreeing /A/ column, came back x2 or x1. A lane now holds its fourth /A/, and no lane holds until
+  every lane has reached one, so a lane that synced early no longer fills its FIFO while a late one
+  catches up (deskew bench: restart_skew, retrain_skew, sync_skew).
+- Deskew reference choice. Between two clean lanes one count apart, as x2 always has, the lane ahead
+  was taken as the reference, so a character lost inside a packet dropped the packet's later columns
+  into IDLE_ERRORS. The lane behind is now the reference, and the lane ahead gets the error character,
+  so the packet is answered as a bad CRC-16 (deskew bench: x2_lost_byte).
+- Accept unit. The answer and the unit's events now take the chip reset, as the expected ackID does, so
+  a link_reset in the cycle after an accept no longer moves ACKID without counting the packet in
+  ACCEPTED and the answer in ANSWER_DROPS (chip bench: accept_link_reset).
+- Return lane. The answer drop report takes the chip reset, so a test-mode rst_n with the clocks stopped
+  no longer leaves ANSWER_DROPS at 1 (chip bench: test_mode_power_up, test_mode_reset_drops).
+
+The interface specification now says that other K codes are code errors, and gives the points that it
+left open (release 4.0 RTL) on lock, IDLE_ERRORS, failed lanes, REALIGNS, bad symbols, error characters
+in packets, overlong packets, LENGTH_ERRORS, DISCARDED, lane failure during a packet, ANSWER_DROPS, MISO
+in a write frame and the lane block's ports.
+
+The new netlist's layout met four faults of the flow, each mended where it arose: an inverter that the
+floorplan's repair put on a reset net now moves to its loads' region before the reset tree is built (run
+58 lost 0.33 ns at 150 MHz to one in the control region); buffers and inverters that drive nothing are
+removed after global placement (run 61 left two, which the hand-off check refused); each scan lockup
+latch drives its next flop through a ``buf_4`` beside it; and slew is repaired again after global routing
+against half the limit, since the routed slew of long nets came out about twice the router's estimate
+(run 62 had two nets at 0.83 ns). The ECO scripts of releases 1.2, 1.3 and 2.1 are kept in ``eco/``,
+outside the build and CI, with the commit at which each runs.
+
+==============================  ===============  ===============  ===============
+figure                          run 57 (4.0)     run 64, 133 MHz  run 64, 150 MHz
+==============================  ===============  ===============  ===============
+setup, func, slow (ns)          +1.453, +0.620   +1.149           +0.682
+setup, worst of all (ns)        +0.675, +0.620   +0.681           +0.681
+hold, worst of all (ns)         +0.111           +0.086           +0.086
+power less the pads (mW)        23.72, 24.96     23.82            25.08
+pads (mW)                       61.20, 61.22     61.17            61.20
+core_clk mean, skew (ns)        2.199, 0.427     2.100, 0.376     one tree
+SRAM lead, slow corner (ns)     0.221 to 0.280   0.282 to 0.380   one feed
+crosstalk, chip (of VDD)        0.250, 0.252     0.263, 0.269     one layout
+wire length (mm)                2,219.4          2,268.3          one layout
+==============================  ===============  ===============  ===============
+
+Worse than release 4.0: setup at 133 MHz at the slow corner (+1.453 to +1.149 ns, while 150 MHz rose from
++0.620 to +0.682 ns), hold (+0.111 to +0.086 ns), power less the pads
+(+0.10 mW at 133 MHz, +0.12 mW at 150 MHz), the SRAM lead (every bank over the 0.20 ns set on placement
+estimates, up to 0.380 ns) and the wire length (+2.2%), all from the new placement and routing of the
+chip. None of these was traced one by one. Latency (9 cycles), throughput (90.01 MSPS), the tolerated skew
+and the die are unchanged.
+
+
+Open items of release 4.1
+-------------------------
+
+- The deskew bench's sync_skew test with other seeds ends x2 in 3 of about 12,000 trainings (seeds 59,
+  201 and 249), each with one lane at no skew and the others at 23 to 26 characters: the early lane
+  reaches the training flush level (SKEW_LIMIT + 4 = 30 entries, also at depth 64) while the late lanes
+  are advanced through their /A/ one compare at a time. This was traced but not mended.
+- The training can pair lanes one /A/ apart when three successive /A/ intervals are equal, which the
+  interface specification's rule allows; the next /A/ column then retrains the link once more (REALIGNS
+  counts it). The deskew bench's realign test expects one realignment and fails so with 2 of 30 seeds at
+  depth 32 (none on release 4.0's RTL), and phases with 2 of 200 at depth 64.
+- With other seeds the deskew bench's lost_byte test fails 3 of 30 at depth 32 (a retraining where an
+  error column is due) and narrow_idle_error 5 of 30 (9 on release 4.0's RTL); neither was traced. The
+  older deskew tests' transmitter lets a frame delay an /A/ past 31 columns, which the interface
+  specification does not allow; sync_skew keeps the /A/ on time.
+- At DESKEW_DEPTH 16, which the chip does not build, restart_skew, retrain_skew and sync_skew's two fixed
+  cases fail, since their skews are beyond that depth's tolerated 10 characters; the other tests pass
+  there.
+- The chip's mutant check catches 26 of 30, exactly its bar. Mutant 0 is caught only by the unit bench's
+  9-cycle latency, which is the specification's figure; the interface specification allows 12 cycles.
+- The chip bench's accept_link_reset reads two inner signals to place its sweep; the cause 4 answer of a
+  lost character in x2 is checked in the deskew bench only, not at the chip's pins.
+- The layout's wire length is 2.2% over release 4.0's, from global placement on, which was not traced,
+  and ``runs/signoff.csv`` was recorded again on run 63.
+- Release 4.0's open items stand.
+
 Release 4.0
 -----------
 

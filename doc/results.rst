@@ -16,23 +16,22 @@ report differs from the worst slack that ``report.json`` gives for the same mode
 Summary
 -------
 
-In run 57 (commit 8192356, release 4.0) one layout of both levels is signed off at two core clock
+In run 64 (commit 4513706, release 4.1) one layout of both levels is signed off at two core clock
 periods, 7.5 ns (``lrx_lane``, ``lrx_chip``) and 6.667 ns (``lrx_lane_150``, ``lrx_chip_150``), and all four
 sign-offs give SIGNOFF PASS. Setup and hold are met in every mode and at every corner at both grades.
 
-At 150 MHz the tightest core path is bank 2's SRAM read into its read register, +0.620 ns at the slow
-corner, and every SRAM bank is clocked with a lead of 0.22 to 0.28 ns over its read registers at that
-corner. At 133 MHz the same read has +1.453 ns. The DAC port is the tightest window in both grades,
-+0.675 ns at the fast corner on ``dac_d[15]``, since the converter clock does not move with the grade.
-The tightest hold path at the chip is the width status request into its ref_clk synchronizer in shift
-mode at the fast corner (+0.111 ns), and at the lane a capture register pair at the fast corner
-(+0.074 ns). The link reset's recovery into bank 6's read registers has +1.51 ns at 150 MHz and
-+2.34 ns at 133 MHz at the slow corner.
+At 150 MHz the tightest core path is bank 4's SRAM read into its read register, +0.682 ns at the slow
+corner, and every SRAM bank is clocked with a lead of 0.28 to 0.38 ns over its read registers at that
+corner. At 133 MHz the same read has +1.514 ns. The DAC port is the tightest window in both grades,
++0.681 ns at the fast corner, since the converter clock does not move with the grade. The tightest hold
+at the chip is +0.086 ns in shift mode at the fast corner, and at the lane a capture register pair at
+the fast corner (+0.074 ns). The link reset's recovery into the deskew's input registers has +1.36 ns at
+150 MHz and +2.19 ns at 133 MHz at the slow corner.
 
-The static drop of both core rails, the lane's added to the chip's, stays below 0.17% of the supply
+The static drop of both core rails, the lane's added to the chip's, stays below 0.12% of the supply
 against the specification's 3% at both grades. On the sustained workload at the typical corner the chip
-draws 84.9 mW at 133 MHz and 86.2 mW at 150 MHz, of which 61.2 mW is in the pad cells, so the core
-less the pads takes 23.7 and 25.0 mW. The latency is 9 core cycles on the RTL testbench and on the
+draws 85.0 mW at 133 MHz and 86.3 mW at 150 MHz, of which 61.2 mW is in the pad cells, so the core
+less the pads takes 23.8 and 25.1 mW. The latency is 9 core cycles on the RTL testbench and on the
 chip's final netlist at both periods, for the shortest and the longest packet and for the bank-conflict
 candidates, against the specification's bound of 12, and the sustained rate is 90.01 MSPS.
 

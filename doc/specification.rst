@@ -527,23 +527,23 @@ which otherwise ran up to 1.4 mm between two buffers and took the largest crosst
 The project's own report (``make -f flow/flow.mk own-clock-tree``) measures each clock on the routed
 chip, from the pad to the register clock pins without derates:
 
-=======  ======  ==========================  =======  =======  ==================  ================
-corner   levels  insertion, min to max (ns)  mean     skew     1st to 99th         SRAM clock pins
-                                                               percentile (ns)     (ns)
-=======  ======  ==========================  =======  =======  ==================  ================
-slow     13-15   2.04 to 2.47                2.20 ns  0.43 ns  2.06 to 2.45        1.89 to 2.00
-fast     13-15   0.89 to 1.05                0.96 ns  0.17 ns  0.90 to 1.04        0.87 to 0.89
-=======  ======  ==========================  =======  =======  ==================  ================
+=======  ======  ==========================  =======  =======  ================
+corner   levels  insertion, min to max (ns)  mean     skew     SRAM clock pins
+                                                               (ns)
+=======  ======  ==========================  =======  =======  ================
+slow     14-15   1.90 to 2.28                2.10 ns  0.38 ns  1.70 to 1.86
+fast     14-15   0.81 to 1.05                0.96 ns  0.24 ns  0.80 to 0.84
+=======  ======  ==========================  =======  =======  ================
 
-The tree has 1,375 buffers at the top, 48 inside the lanes, and 945 clock gates (run 57, release 4.0),
-against 3,380 buffers and 1,558 gates in release 2.0 (run 41), whose tree gave 2.22 ns mean and 0.22 ns of
-skew. The tree meets the plan. The lanes' core registers are reached 2.192 ns after the pad on average,
-against 2.199 ns at the top. Release 3.0's tree gave 2.311 ns mean and 0.300 ns of skew (run 52); the
-skew of release 4.0 comes from a few registers above the 99th percentile, which was not traced further. The mean rose by 0.09 ns against release 2.0, since the coarse gates add a
-gate and a level above the deskew FIFOs' word gates and the builder balances the rest of the tree against
-them, while the inverter pairs that came out behind the gates gave back part of it. Release 1.3's tree,
-after release 1.2's ECO, gave 2.420 ns mean and 0.312 ns of skew (run 34), and release 1.1's 2.38 ns (run
-28). Sign-off's clock checks pass, and every register on a port path stays within its limit of the mean.
+The tree has 1,365 buffers at the top, 48 inside the lanes, and 948 clock gates (run 64, release 4.1),
+against 3,380 buffers and 1,558 gates in release 2.0 (run 41), whose tree gave 2.22 ns mean and 0.22 ns
+of skew. The tree meets the plan. The lanes' core registers are reached 2.080 ns after the pad on
+average, against 2.100 ns at the top. Release 4.0's tree gave 2.199 ns mean and 0.427 ns of skew (run
+57), and release 3.0's 2.311 ns and 0.300 ns (run 52). The coarse gates of release 3.0 add a gate and a
+level above the deskew FIFOs' word gates, and the builder balances the rest of the tree against them,
+while the inverter pairs that came out behind the gates gave back part of it. Release 1.3's tree, after
+release 1.2's ECO, gave 2.420 ns mean and 0.312 ns of skew (run 34), and release 1.1's 2.38 ns (run 28).
+Sign-off's clock checks pass, and every register on a port path stays within its limit of the mean.
 
 While the builder was kept out of the regions (run 22), the inverter behind each gate stood outside its
 gate's region, 87 um away on average. In the playout gap that was the SRAM channel below it, 200 um from

@@ -238,15 +238,19 @@ but for the core clock's stop flag, which they never set.
 ==============================  ==============  ================  =======  ========
 sign-off check                  level           result            bar      survivors
 ==============================  ==============  ================  =======  ========
-mutants, all modules            lrx_chip        29 of 30 (96.7%)  26       1
-mutants, control logic          lrx_chip        18 of 20 (90%)    14       2
-mutants, all modules            lrx_lane        28 of 30 (93.3%)  26       2
+mutants, all modules            lrx_chip        26 of 30 (86.7%)  26       4
+mutants, control logic          lrx_chip        17 of 20 (85%)    14       3
+mutants, all modules            lrx_lane        27 of 30 (90%)    26       3
 mutants, control logic          lrx_lane        20 of 20 (100%)   14       0
-coverage, lines                 lrx_chip        99.2% of 1480     90%
-coverage, branches              lrx_chip        98.3% of 635      90%
-coverage, lines                 lrx_lane        100% of 228       90%
+coverage, lines                 lrx_chip        99.2% of 1506     90%
+coverage, branches              lrx_chip        98.3% of 639      90%
+coverage, lines                 lrx_lane        100% of 230       90%
 coverage, branches              lrx_lane        99.1% of 112      90%
 ==============================  ==============  ================  =======  ========
+
+The table gives release 4.1's figures, from run 61 (``make signoff`` of f2ebdec, whose RTL is the
+release's). The lane's draw also has one mutant that the sign-off proved equivalent and replaced. The
+paragraphs below tell how the figures of earlier releases were taken.
 
 The chip's mutant figures come from ``signoff run signoff/lrx_chip.toml --only mutants -j 2`` and
 its coverage figures from ``signoff run signoff/lrx_chip.toml --only bench,coverage -j 2``, both on
@@ -290,14 +294,14 @@ grade's locked core period (``signoff run signoff/lrx_chip_150.toml --only lock,
 beside the 133 MHz runs). All twelve pass with the same latency of 9 cycles and 90.01 MSPS, so no FIFO
 depth or threshold depends on the core period. The gate simulation of each grade's sign-off repeats
 them on the final netlist at its own period, and ``own-latency`` runs the workload on the final netlist
-at both periods (run 57). Mutants and coverage run once, on the one RTL, at 7.5 ns.
+at both periods (run 64). Mutants and coverage run once, on the one RTL, at 7.5 ns.
 
 Mutants
 -------
 
 Release 4.1 changes the accept unit, the deskew's training and reference choice and the return lane,
 which redraws the chip's mutants, and the lane's RTL and draw are release 4.0's. On the locked
-testbench the chip's draw catches 26 of 30 (exactly the bar) and 17 of 20 (runs 58 to 61, the same
+testbench the chip's draw catches 26 of 30 (exactly the bar) and 17 of 20 (runs 58 to 64, the same
 verdict for every mutant in each). Its survivors are 25 and 26 over all modules and 104 and 109 in
 control logic, which are release 3.0's 25, 26, 103 and 108 below with the same answers, and 0, 12
 and 91, which are new. Mutant 0 is the playout's pending-count bit that test=workload caught before;
@@ -545,9 +549,10 @@ folder           unit                  what it checks
 ===============  ====================  ============================================================
 chip             lrx_chip              at the pins: a link_reset write whose last SPI edge is swept
                                        across a packet's decision, against ACKID, ACCEPTED, the
-                                       answer and ANSWER_DROPS; ANSWER_DROPS after a test-mode
-                                       rst_n with every clock stopped, at power-up from random
-                                       flop values and in the middle of answer drops
+                                       answer and ANSWER_DROPS; every register's reset value after
+                                       a test-mode rst_n with every clock stopped, at power-up from
+                                       random flop values, and ANSWER_DROPS after one in the middle
+                                       of answer drops
 control          lrx_control           SPI accesses, register map, counters, domain resets (the
                                        underflow toggle's by rst_n alone) and test-mode resets;
                                        CONTROL bit 3 read back, kept by a soft-reset write and
@@ -574,7 +579,9 @@ lane             lrx_lane,             every 10-bit code from both disparities, 
 path             lrx_packet_path       answers, samples at the DAC, latency and rate from deskewed
                                        columns, underflows against the bench's own reference; the
                                        converter FIFO's coarse gate edges, with part of the
-                                       traffic under scan_en
+                                       traffic under scan_en; the latency of short packets after
+                                       play_reset, and the ackID of answers to packets decided at
+                                       column 1 or cut after column 0
 return           lrx_return_lane       line code, idle rules, compensation, width symbols, answer
                                        order, drops on a full or reset queue; the answer queue's
                                        coarse gate edges, with part of the traffic under scan_en

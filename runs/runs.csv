@@ -113,3 +113,19 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,commit
 57,lrx_chip_150,release 4.0 at 150 MHz (sign-off and release run),0.620,0.000,0.111,0,0,772394,8192356
 57,lrx_chip,drc with the extra rules (lanes as black boxes),,,,,0,,8192356
 57,lrx_lane,drc with the extra rules,,,,,0,,8192356
+58,lrx_lane,RTL mends (whole sign-off at 133 MHz; layout equals release 4.0's),1.964,0.000,0.074,,0,27710,9895d5a
+58,lrx_chip,RTL mends (whole sign-off at 133 MHz),0.689,0.000,0.085,0,0,774450,9895d5a
+58,lrx_chip_150,RTL mends (whole sign-off at 150 MHz; record failed on setup),0.288,0.000,0.085,0,0,774450,9895d5a
+59,lrx_chip_150,reset tree data sinks moved to their loads' region (whole sign-off at 150 MHz),0.649,0.000,0.117,0,0,771720,20d9505
+60,lrx_chip,training waits for every lane (flow only; final report at 150 MHz),0.604,0.000,0.097,0,,,3351b8a
+61,lrx_chip,make signoff (record failed on wire length; hand-off check failed on two dead inverters),0.680,0.000,0.097,0,0,775030,f2ebdec
+61,lrx_chip_150,make signoff (record failed on wire length),0.604,0.000,0.097,0,0,775030,f2ebdec
+62,lrx_chip,dead cells removed (whole sign-off; electrical failed on two nets' slew),0.683,0.000,0.118,0,0,777655,684f18b
+63,lrx_chip,lockup drivers and slew repair after global route (whole sign-off with record),0.681,0.000,0.086,0,0,776365,14890f6
+63,lrx_chip_150,lockup drivers and slew repair after global route (whole sign-off with record),0.681,0.000,0.086,0,0,776365,14890f6
+63,lrx_chip,drc with the extra rules (lanes as black boxes),,,,,0,,14890f6
+63,lrx_lane,drc with the extra rules,,,,,0,,14890f6
+64,lrx_lane,release 4.1 at 133 MHz (sign-off),1.964,0.000,0.074,,0,27710,4513706
+64,lrx_lane_150,release 4.1 at 150 MHz (sign-off),1.631,0.000,0.074,,0,27710,4513706
+64,lrx_chip,release 4.1 at 133 MHz (sign-off),0.681,0.000,0.086,0,0,776365,4513706
+64,lrx_chip_150,release 4.1 at 150 MHz (sign-off),0.681,0.000,0.086,0,0,776365,4513706

@@ -4,16 +4,16 @@ Electrum-LRX is a standalone receiver chip on IHP SG13G2. A baseband DSP sends s
 four-lane Serial RapidIO-style link (500 Mbaud a lane), and the chip plays the samples into one 16-bit DAC
 at up to 90 MSPS. Every packet is answered on a one-lane return link with accepted, retry or not-accepted,
 so the DSP replays from its own buffer. The core runs at 133 MHz, and one layout is also signed off as a
-150 MHz grade. The design has about 23,800 cells at synthesis (19,777 at the top and four lanes of 1,004)
+150 MHz grade. The design has about 23,800 cells at synthesis (19,764 at the top and four lanes of 1,004)
 with eight 256x32 SRAMs in a 70-pad ring, and each lane is a hardened partition placed four times. The
 plan's size of about 30,000 cells assumed no clock gates and is corrected to the measured one at the
 largest deskew depth, 64 (specification, "Size estimate and deskew depth").
 
-![Chip after routing, release 4.0 (run 57): lanes, SRAM banks and regions labelled](runs/lrx_chip_final.png)
+![Chip after routing, release 4.1 (run 64): lanes, SRAM banks and regions labelled](runs/lrx_chip_final.png)
 
-A close view of the SRAM clock feed, the spine along the column with its pair buffers and delay cells
-(run 57), is in `runs/lrx_chip_sram_feed_close*.png`; the lead of each bank is in the record of runs 54
-to 57. Close views of earlier releases: release 3.0's deskew FIFO coarse gate in
+A close view of the SRAM clock feed as release 4.0 laid it out, the spine along the column with its pair
+buffers and delay cells (run 57), is in `runs/lrx_chip_sram_feed_close*.png`; the lead of each bank in
+release 4.1 is in the record of runs 58 to 64. Close views of earlier releases: release 3.0's deskew FIFO coarse gate in
 `runs/lrx_chip_coarse_gate_close*.png`, release 2.1's metal-only ECO in
 `runs/lrx_chip_meco_close*.png`, release 2.0's spare-cell set and SRAM clock feed in
 `runs/lrx_chip_spare_close*.png` and `runs/lrx_chip_clock_close*.png`, and release 1.3's functional ECO in
@@ -21,51 +21,51 @@ to 57. Close views of earlier releases: release 3.0's deskew FIFO coarse gate in
 
 ## Targets and results
 
-HEAD builds release 4.0, a 150 MHz core grade of the chip. `make signoff` builds both levels from `rtl/` to
-GDS once, closed at 150 MHz (core_clk 6.667 ns), signs off each level at 133 MHz (`lrx_lane`, `lrx_chip`)
-and at 150 MHz (`lrx_lane_150`, `lrx_chip_150`), and runs the own checks at both grades, the hand-off
-views and their timing. Release 4.0 balances the SRAM clock feed to one lead for all eight banks, gives
-the long clear, scan enable and test-mode nets their crosstalk spacing before detailed routing, drops the
-downsizing stage, and times the flow's final report in OpenROAD (release notes). The RTL is release
-3.0's. Release 4.0 is commit 8192356, and every figure below comes from run 57, one `make signoff` of
-that commit on a clean checkout with an empty build folder: **SIGNOFF PASS for `lrx_lane` and
-`lrx_lane_150` (28 passed each), `lrx_chip` and `lrx_chip_150` (31 passed each)**, and every own check
-passes. `signoff/pending` is empty, so release 4.0 is signed off at both grades. The commits after
-8192356 change documents, pictures, generated tables and their generators only. Run 56, the first such
-run, stopped at the GDS stage in an environment without `PYTHON_EXE`, which the flow now asks for at once.
+HEAD builds release 4.1, release 4.0's 150 MHz chip with its RTL mended against the interface
+specification: the deskew's training and reference choice, the accept unit's reset split and the answer
+drop report's reset (release notes). `make signoff` builds both levels from `rtl/` to GDS once, closed at
+150 MHz (core_clk 6.667 ns), signs off each level at 133 MHz (`lrx_lane`, `lrx_chip`) and at 150 MHz
+(`lrx_lane_150`, `lrx_chip_150`), and runs the own checks at both grades, the hand-off views and their
+timing. Release 4.1 is commit 4513706, and every figure below comes from run 64, one `make signoff` of that
+commit on a clean checkout with an empty build folder: **SIGNOFF PASS for `lrx_lane` and `lrx_lane_150`
+(28 passed each), `lrx_chip` and `lrx_chip_150` (31 passed each)**, and every own check passes.
+`signoff/pending` is empty, so release 4.1 is signed off at both grades. The commits after 4513706 change
+documents, pictures, generated tables and their generators only.
 
-Each release is built at its own commit, a clean clone beside the lock with `make signoff`: 4.0
-(8192356, run 57), 3.0 (db49cea, run 52), 2.1 (92da4bd, run 45, the ECO chip `lrx_chip-meco`), 2.0
-(ef4a6ec, run 41), 1.3 (c2ebb64), 1.2 (dd01452), 1.1 (60e93b1) and 1.0 (6b40349). They are described in
-[doc/release_notes.rst](doc/release_notes.rst).
+Each release is built at its own commit, a clean clone beside the lock with `make signoff`: 4.1
+(4513706, run 64), 4.0 (8192356, run 57), 3.0 (db49cea, run 52), 2.1 (92da4bd, run 45, the ECO chip
+`lrx_chip-meco`), 2.0 (ef4a6ec, run 41), 1.3 (c2ebb64), 1.2 (dd01452), 1.1 (60e93b1) and 1.0 (6b40349).
+They are described in [doc/release_notes.rst](doc/release_notes.rst). The ECO scripts of releases 1.2,
+1.3 and 2.1 are kept in [eco/](eco/README.rst), outside the build and CI, and run at dd01452, c2ebb64 and
+92da4bd.
 
 | target | specification | 133 MHz grade | 150 MHz grade | run |
 |---|---|---|---|---|
-| Core clock | 7.5 ns and 6.667 ns, setup slack at least 0 with 0.25 ns uncertainty and 5% OCV | chip +1.453 ns slow (SRAM read), +0.675 ns fast (the DAC port); lane +1.964 ns | chip +0.620 ns slow (bank 2's SRAM read), +0.675 ns fast (the DAC port); lane +1.631 ns | 57 |
-| Hold, every corner | at least 0 (0.05 ns uncertainty) | chip +0.111 ns (shift, fast), +0.132 ns (func, fast, into an SRAM address pin); lane +0.074 ns | the same | 57 |
-| Core power | sign-off's power less the pads over the sustained workload at the typical corner, at most 27.4 mW at 133 MHz, pads within 1% of 61.24 mW | 23.72 mW less the pads, pads 61.20 mW (`own-power`); lanes 1.001 mW in their own run, 1.003 to 1.046 mW per instance on the chip workload | 24.96 mW less the pads, reported beside (clock trunk +11%, ungated registers +10%); lanes 1.026 mW, 1.028 to 1.068 mW per instance | 57 |
-| Core clock tree | mean insertion at most 2.4 ns, skew at most 0.6 ns at the slow corner, lanes within 0.1 ns of the top | 2.199 ns mean, 0.427 ns skew, lanes 2.192 ns against 2.199 ns; clock pin slew 118 ps at typical against 150 (`own-clock-tree`, sign-off) | one tree for both | 57 |
-| SRAM clock feed | one lead for all eight banks, listed apart | 0.221 to 0.280 ns at the slow corner, 0.069 to 0.081 ns at the fast one (`own-clock-tree`, without derates); macro input setup over 3.9 ns, read register hold over 1.6 ns | one feed for both | 57 |
-| Flow's final report | within 50 ps of sign-off for every class, both corners, both modes | | 44 classes within 0.5 ps of `lrx_chip_150` (`chip-report-against-signoff`) | 57 |
-| Reset trees | recovery and removal of every synchronized reset at both corners | recovery at least +2.34 ns, removal +0.33 ns (sign-off) | recovery at least +1.51 ns (the link reset into bank 6's read registers), removal +0.33 ns | 57 |
-| Crosstalk | peak glitch at most 0.3 of the supply on every clock, clear, scan enable and test-mode net, gated leaves included | first route chip 0.288 slow, 0.275 fast; after one repair round 0.250 and 0.252; lane 0.200 and 0.188 (`crosstalk`) | one layout | 57 |
-| Data transition | at most 0.75 ns on the core and lane clocks' data paths, and on the scan enable and test-mode trees | worst 0.611 ns chip, 0.458 ns lane (`data-slew`); 0.325 ns on the trees (`tree-slew`) | one layout | 57 |
-| Throughput | at least 90 MSPS with back-to-back 256-byte payloads | 90.01 MSPS (`test=workload`) | 90.01 MSPS | 57 |
-| Data latency | at most 12 core cycles, 9 in the locked testbench | 9 cycles on the RTL and on the chip's final netlist (`own-latency`) | 9 cycles on both | 57 |
-| Lane input window | data 1.0 to 4.0 ns after each lane clock edge | met (sign-off, pin-timed, both edges) | met | 57 |
-| DAC port | 5.0 ns / 1.0 ns to the forwarded clock, 10 pF | met at both corners, setup +0.675 ns at the fast corner | met, the same | 57 |
-| Capture and shift modes | every path on core_clk at the tester's 40 ns, both corners, in both grades | setup +4.335 ns slow, hold +0.075 ns fast in either mode (`own-flat-timing`) | the same 40 ns modes | 57 |
-| Flat timing, functional | both levels flat at each grade's period | setup +1.098 ns slow, +0.656 ns fast; hold +0.075 ns | setup +0.618 ns slow, +0.656 ns fast; hold +0.075 ns | 57 |
-| Static IR drop | 3% per rail, 2% chip and 1% lane | VDD chip 0.089% + lane 0.018% = 0.107%; VSS 0.128% + 0.023% = 0.151% (`own-ir-sum`) | VDD 0.097% + 0.018% = 0.115%; VSS 0.142% + 0.024% = 0.166% | 57 |
-| Size | about 30,000 cells planned, deskew depth 16 to 64 | 23,793 at synthesis at depth 64 (19,777 and four lanes of 1,004), so the planned size is corrected to the measured one | one netlist | 57 |
-| Die | height from the west pad column, width for 50% at synthesis, at most 5,000,000 um2 | 1,690 x 2,920 um = 4,934,800 um2, release 3.0's outline | the same | 57 |
-| Utilization | 50% at synthesis | routed 62.6% chip, 60.7% lane (`flow/utilization.py`) | the same | 57 |
-| Signal layers | Metal1 to Metal5 | chip: no signal wire above Metal5, ports on the TopMetal2 bond pads (`flow/check_signal_layers.py`); lane: routed below Metal5 | the same | 57 |
-| DRC and LVS | clean, density rules included | clean at both levels; the kit's extra rules clean on the chip (`signoff/lrx_chip_extra.toml`, lanes as black boxes) and on the lane (`signoff/lrx_lane_extra.toml`, density not checked) | one layout | 57 |
-| Scan | every chain shifts | 16 chip chains and the lane's chain, 0 failures (`routed-scan-sim`) | shift at 40 ns in both grades | 57 |
-| Spare cells | 30 sets as the specification places them | 480 cells in 30 sets, in the hand-off's spare-cell file, read against the netlist by `make handoff-check` | the same | 57 |
-| Hand-off | views of both levels, constraints of each grade | HANDOFF CHECK PASS; HANDOFF TIMING PASS | HANDOFF TIMING PASS | 57 |
-| Sign-off | both levels at both grades | SIGNOFF PASS (`lrx_lane`, `lrx_chip`), release runs too | SIGNOFF PASS (`lrx_lane_150`, `lrx_chip_150`), release runs too | 57 |
+| Core clock | 7.5 ns and 6.667 ns, setup slack at least 0 with 0.25 ns uncertainty and 5% OCV | chip +1.149 ns slow, +0.681 ns fast (the DAC port); lane +1.964 ns | chip +0.682 ns slow, +0.681 ns fast (the DAC port); lane +1.631 ns | 64 |
+| Hold, every corner | at least 0 (0.05 ns uncertainty) | chip +0.086 ns (shift, fast), +0.088 ns (func, fast); lane +0.074 ns | the same | 64 |
+| Core power | sign-off's power less the pads over the sustained workload at the typical corner, at most 27.4 mW at 133 MHz, pads within 1% of 61.24 mW | 23.82 mW less the pads, pads 61.17 mW (`own-power`); lanes 1.001 mW in their own run, 1.003 to 1.046 mW per instance on the chip workload | 25.08 mW less the pads, reported beside (clock trunk +11%, ungated registers +10%); lanes 1.026 mW, 1.028 to 1.068 mW per instance | 64 |
+| Core clock tree | mean insertion at most 2.4 ns, skew at most 0.6 ns at the slow corner, lanes within 0.1 ns of the top | 2.100 ns mean, 0.376 ns skew, lanes 2.080 ns against 2.100 ns; clock pin slew 125 ps at typical against 150 (`own-clock-tree`, sign-off) | one tree for both | 64 |
+| SRAM clock feed | one lead for all eight banks, listed apart | 0.282 to 0.380 ns at the slow corner, 0.122 to 0.167 ns at the fast one (`own-clock-tree`, without derates) | one feed for both | 64 |
+| Flow's final report | within 50 ps of sign-off for every class, both corners, both modes | | 44 classes equal to `lrx_chip_150`'s at the report's 1 ps (`chip-report-against-signoff`) | 64 |
+| Reset trees | recovery and removal of every synchronized reset at both corners | recovery at least +2.19 ns, removal +0.32 ns (sign-off) | recovery at least +1.36 ns (the link reset into the deskew's input registers), removal +0.32 ns | 64 |
+| Crosstalk | peak glitch at most 0.3 of the supply on every clock, clear, scan enable and test-mode net, gated leaves included | first route chip 0.301 slow (one net over), 0.293 fast; after one repair round 0.263 and 0.269; lane 0.200 and 0.188 (`crosstalk`) | one layout | 64 |
+| Data transition | at most 0.75 ns on the core and lane clocks' data paths, and on the scan enable and test-mode trees | worst 0.539 ns chip, 0.458 ns lane (`data-slew`); 0.293 ns on the trees (`tree-slew`) | one layout | 64 |
+| Throughput | at least 90 MSPS with back-to-back 256-byte payloads | 90.01 MSPS (`test=workload`) | 90.01 MSPS | 64 |
+| Data latency | at most 12 core cycles, 9 in the locked testbench | 9 cycles on the RTL and on the chip's final netlist (`own-latency`) | 9 cycles on both | 64 |
+| Lane input window | data 1.0 to 4.0 ns after each lane clock edge | met (sign-off, pin-timed, both edges) | met | 64 |
+| DAC port | 5.0 ns / 1.0 ns to the forwarded clock, 10 pF | met at both corners, setup +0.681 ns at the fast corner | met, the same | 64 |
+| Capture and shift modes | every path on core_clk at the tester's 40 ns, both corners, in both grades | setup +4.288 ns slow, hold +0.075 ns fast in either mode (`own-flat-timing`) | the same 40 ns modes | 64 |
+| Flat timing, functional | both levels flat at each grade's period | setup +1.109 ns slow, +0.666 ns fast; hold +0.075 ns | setup +0.681 ns slow, +0.666 ns fast; hold +0.075 ns | 64 |
+| Static IR drop | 3% per rail, 2% chip and 1% lane | VDD chip 0.073% + lane 0.018% = 0.091%; VSS 0.084% + 0.023% = 0.108% (`own-ir-sum`) | VDD 0.080% + 0.018% = 0.098%; VSS 0.093% + 0.024% = 0.117% | 64 |
+| Size | about 30,000 cells planned, deskew depth 16 to 64 | 23,780 at synthesis at depth 64 (19,764 and four lanes of 1,004), so the planned size is corrected to the measured one | one netlist | 64 |
+| Die | height from the west pad column, width for 50% at synthesis, at most 5,000,000 um2 | 1,690 x 2,920 um = 4,934,800 um2, release 3.0's outline | the same | 64 |
+| Utilization | 50% at synthesis | routed 62.8% chip, 60.7% lane (`flow/utilization.py`) | the same | 64 |
+| Signal layers | Metal1 to Metal5 | chip: no signal wire above Metal5, ports on the TopMetal2 bond pads (`flow/check_signal_layers.py`); lane: routed below Metal5 | the same | 64 |
+| DRC and LVS | clean, density rules included | clean at both levels (64); the kit's extra rules clean on the chip (`signoff/lrx_chip_extra.toml`, lanes as black boxes) and on the lane (`signoff/lrx_lane_extra.toml`, density not checked) on run 63's layout, whose DEFs equal run 64's | one layout | 63, 64 |
+| Scan | every chain shifts | 16 chip chains and the lane's chain, 0 failures (`routed-scan-sim`) | shift at 40 ns in both grades | 64 |
+| Spare cells | 30 sets as the specification places them | 480 cells in 30 sets, in the hand-off's spare-cell file, read against the netlist by `make handoff-check` | the same | 64 |
+| Hand-off | views of both levels, constraints of each grade | HANDOFF CHECK PASS; HANDOFF TIMING PASS | HANDOFF TIMING PASS | 64 |
+| Sign-off | both levels at both grades | SIGNOFF PASS (`lrx_lane`, `lrx_chip`); the release runs (`--release`) were not run for 4.1 | SIGNOFF PASS (`lrx_lane_150`, `lrx_chip_150`) | 64 |
 
 The signal layer rule is checked at each level where it can hold. At the lane, sign-off's routing check
 holds the top layer to the lane's limit. At the chip, the signal ports are the bond pads, which lie on
@@ -73,14 +73,14 @@ TopMetal2 with the pad ring, so the rule is held by the router's layer range (Me
 on the placed chip by `flow/check_floorplan.py`) and by `flow/check_signal_layers.py`, which runs on the
 placed DEF in CI and on the routed DEF in `make signoff`.
 
-What stays open is listed in the release notes. Sign-off's mutant check catches 28 of 30 chip mutants
-and 18 of 20 in control logic, and 27 of 30 lane mutants (one more proved equivalent) and 20 of 20 (run
-57, the same draw and survivors as release 3.0's run 52). The chip's survivors 25, 26, 103 and 108 show at
-no pin of the chip and are caught by unit testbenches, and so are the lane's survivors 6, 9 and 21
-(verification plan, "Mutants"). The flow's final report extracts the final DEF in OpenROAD with the
+What stays open is listed in the release notes. Sign-off's mutant check catches 26 of 30 chip mutants
+(exactly its bar) and 17 of 20 in control logic, and 27 of 30 lane mutants (one more proved equivalent)
+and 20 of 20 (run 64; release 4.1's RTL redraws the chip's mutants). The chip's survivors 0, 12, 25, 26,
+91, 104 and 109 escape the locked testbench, and each is caught by a unit testbench, and so are the
+lane's survivors 6, 9 and 21 (verification plan, "Mutants"). The flow's final report extracts the final DEF in OpenROAD with the
 kit's rules, which gives sign-off's SPEF, scales it to each corner's capacitance and times it in
-OpenROAD, so every class of both modes at both corners agrees with sign-off's within 0.5 ps (runs 54 and
-57). The router's timer had read the forwarded-clock ports and the lockup latches up to 58 ps
+OpenROAD, so every class of both modes at both corners agrees with sign-off's within 0.5 ps (runs 54,
+57 and 64). The router's timer had read the forwarded-clock ports and the lockup latches up to 58 ps
 pessimistic at the slow corner (runs 47 and 54).
 
 RTL freeze: the RTL was frozen at commit fd6998f. After it, these changes went in, each with its reason.
@@ -97,6 +97,9 @@ work adds the coarse clock gates on the deskew FIFOs, the converter FIFO and the
 (13.75 of 32.28 mW in the trunk and the gates' clock pins), and the entry gates of the lanes' elastic FIFOs
 (commit 4a2026d), whose 120 storage registers took the lane clock in every cycle. The testbench is locked
 from release 3.0 on, and every change passed it with the unit benches and the equivalence check.
+Release 4.1 mends five faults against the interface specification: the deskew's training (commits 1258d83
+and 3351b8a) and reference choice (25e49bf), the accept unit's reset split (d81b3fb) and the answer drop
+report's reset (9895d5a), each with a unit bench test that fails on release 4.0's RTL.
 
 Up to release 1.3 every layout was built from release 1.1's RTL, and the crosstalk ECO of release 1.2,
 the functional ECO of release 1.3 and the metal-only ECO of release 2.1 were scripted stages on earlier
@@ -156,3 +159,4 @@ described in [tools/README.rst](tools/README.rst).
 | `signoff/` | sign-off configurations of both levels at both grades, the specification's limits and the pending list |
 | `doc/` | specification, interface specification, design review table, verification plan, bond list, bus plan, results, integration notes |
 | `runs/` | the table of runs and a record of each run that decided something |
+| `eco/` | the ECO scripts, patches and sign-off configurations of releases 1.2, 1.3 and 2.1, outside the build, each run at its release's commit |
