@@ -103,8 +103,8 @@ report's reset (9895d5a), each with a unit bench test that fails on release 4.0'
 
 Up to release 1.3 every layout was built from release 1.1's RTL, and the crosstalk ECO of release 1.2,
 the functional ECO of release 1.3 and the metal-only ECO of release 2.1 were scripted stages on earlier
-databases, each with its own sign-off configuration under the same limits. Those files stay at the
-releases' commits.
+databases, each with its own sign-off configuration under the same limits. Those files are kept in
+`eco/`, outside the build and CI, and run at the releases' commits.
 
 ## Building and checking
 
