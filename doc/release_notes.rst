@@ -11,18 +11,18 @@ layout are unchanged. One ``make signoff`` of that commit from a clean checkout 
 folder and an empty HOME (run 64) gave the sign-off column below, every own check passed on it at both
 grades, and ``signoff/pending`` is empty, so release 4.1 is signed off at both grades.
 
-=================  ==========================
-configuration      sign-off, run 64
-=================  ==========================
-lrx_lane           SIGNOFF PASS (28 passed)
-lrx_lane_150       SIGNOFF PASS (28 passed)
-lrx_chip           SIGNOFF PASS (31 passed)
-lrx_chip_150       SIGNOFF PASS (31 passed)
-=================  ==========================
+=================  ==========================  ==========================
+configuration      sign-off, run 64            release run, run 64
+=================  ==========================  ==========================
+lrx_lane           SIGNOFF PASS (28 passed)    SIGNOFF PASS (28 passed)
+lrx_lane_150       SIGNOFF PASS (28 passed)    SIGNOFF PASS (28 passed)
+lrx_chip           SIGNOFF PASS (31 passed)    SIGNOFF PASS (31 passed)
+lrx_chip_150       SIGNOFF PASS (31 passed)    SIGNOFF PASS (31 passed)
+=================  ==========================  ==========================
 
 ``make signoff`` (41.7 minutes) ends with HANDOFF CHECK PASS and HANDOFF TIMING PASS at both grades. The
 kit's extra DRC rules passed on the chip and on the lane of run 63, whose DEFs equal run 64's. The
-release runs (``--release``) were not run for this release.
+release runs (``--release``, own output folder each) ran on run 64's build.
 
 Mended in the RTL, each with a unit bench test that fails on release 4.0's RTL:
 

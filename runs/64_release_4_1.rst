@@ -116,7 +116,8 @@ HOME, took 41.7 minutes and exited 0. Its DEFs equal run 63's, and the lane's eq
 
 The first route of the chip had one net at 0.301 of the supply at the slow corner, and one round of the
 crosstalk repair took the chip to 0.263 and 0.269. The kit's extra DRC rules passed on run 63's chip (25
-minutes, lanes as black boxes) and lane.
+minutes, lanes as black boxes) and lane. Release runs (``--release``, own output folder each) on run 64's
+build gave SIGNOFF PASS for all four configurations (28, 28, 31 and 31 passed).
 
 SRAM leads from the own clock report, without derates:
 
@@ -152,6 +153,5 @@ wire length (mm)                2,219.4   2,268.3   from global placement on, no
 Not checked
 -----------
 
-- The release runs (``--release``) were not run on run 64's build.
 - The causes of the figures that got worse were not traced one by one.
 - The remaining deskew bench misses with other seeds are listed in the release notes.

@@ -65,7 +65,7 @@ They are described in [doc/release_notes.rst](doc/release_notes.rst). The ECO sc
 | Scan | every chain shifts | 16 chip chains and the lane's chain, 0 failures (`routed-scan-sim`) | shift at 40 ns in both grades | 64 |
 | Spare cells | 30 sets as the specification places them | 480 cells in 30 sets, in the hand-off's spare-cell file, read against the netlist by `make handoff-check` | the same | 64 |
 | Hand-off | views of both levels, constraints of each grade | HANDOFF CHECK PASS; HANDOFF TIMING PASS | HANDOFF TIMING PASS | 64 |
-| Sign-off | both levels at both grades | SIGNOFF PASS (`lrx_lane`, `lrx_chip`); the release runs (`--release`) were not run for 4.1 | SIGNOFF PASS (`lrx_lane_150`, `lrx_chip_150`) | 64 |
+| Sign-off | both levels at both grades | SIGNOFF PASS (`lrx_lane`, `lrx_chip`), release runs too | SIGNOFF PASS (`lrx_lane_150`, `lrx_chip_150`), release runs too | 64 |
 
 The signal layer rule is checked at each level where it can hold. At the lane, sign-off's routing check
 holds the top layer to the lane's limit. At the chip, the signal ports are the bond pads, which lie on
